@@ -1,0 +1,417 @@
+Sorgue-IBUF interface
+=====================
+
+Sorgue-IBUF takes flits from 16 link ports, holds them in a buffer shared by each pair of ports, and sends
+them on to the crossbar when an egress scheduler grants them. This page gives what you see at the ports and
+registers of the top level ``sorgue_ibuf``. Everything a testbench needs to check the block is here. How the
+block does it is in the specification (``doc/spec.rst``).
+
+Cycles are counted in core clock (``clk``) cycles. Cycle *n* is the time between rising edge *n* and rising
+edge *n+1*. A signal "in cycle *n*" is the value that the receiving flops sample at edge *n+1*. All ports
+are synchronous to ``clk``, except the AXI4-Lite ports, which are synchronous to ``axil_clk``.
+
+Ports
+-----
+
+Buses carry one field for each link port *p* (0 to 15). Field *p* of a bus of width *W* per port holds bits
+``[W*p + W-1 : W*p]``. Port *p* belongs to the pair *k* = *p*/2, and the two ports of a pair share one buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 937.5 MHz (period 1.0667 ns); 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, synchronous, active low
+   * - ``axil_rst_n``
+     - in
+     - 1
+     - AXI4-Lite and register reset, synchronous to ``axil_clk``, active low
+   * - ``ing_valid``
+     - in
+     - 16
+     - a flit is on ``ing_flit`` for port *p*
+   * - ``ing_flit``
+     - in
+     - 16 x 272
+     - flit, see `Flit format`_
+   * - ``ing_ready``
+     - out
+     - 16
+     - port *p* may send in the next cycle, see `Ingress and credits`_
+   * - ``crd_valid``
+     - out
+     - 16
+     - one credit returned to port *p*
+   * - ``crd_vl``
+     - out
+     - 16 x 2
+     - VL of that credit
+   * - ``qs_nonempty``
+     - out
+     - 16 x 32
+     - bit 32 *p* + *q* is high while queue *q* of port *p* holds a flit
+   * - ``gnt_valid``
+     - in
+     - 16
+     - a grant for port *p*
+   * - ``gnt_queue``
+     - in
+     - 16 x 5
+     - queue *q* of that grant
+   * - ``gnt_ready``
+     - out
+     - 16
+     - port *p* may be granted in the next cycle
+   * - ``egr_valid``
+     - out
+     - 16
+     - a flit of port *p* is on ``egr_flit``
+   * - ``egr_flit``
+     - out
+     - 16 x 272
+     - flit, exactly as it was received
+   * - ``axil_aw*``, ``axil_w*``, ``axil_b*``, ``axil_ar*``, ``axil_r*``
+     - in/out
+     -
+     - AXI4-Lite subordinate with a 12-bit address and 32-bit data, see `Registers`_; ``awprot`` and
+       ``arprot`` are not present
+   * - ``axil_phase``
+     - out
+     - 1
+     - high in each core cycle that ends at a rising edge of ``axil_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - selects shift in scan mode; low in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     - opens every clock gate and the clock divider; low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in/out
+     - 36
+     - scan chains, four in the top and four in each pair; ``scan_out`` is low in functional operation
+
+Flit format
+-----------
+
+A flit is 272 bits: 256 data bits (``flit[255:0]``) and a 16-bit sideband (``flit[271:256]``, called ``sb``
+below). Parity is even: the XOR of a group and its parity bit is zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits of ``sb``
+     - field
+   * - ``[1:0]``
+     - VL
+   * - ``[4:2]``
+     - egress group
+   * - ``[5]``
+     - start of packet
+   * - ``[6]``
+     - end of packet
+   * - ``[14:7]``
+     - data parity, bit 7+*i* covers ``data[32i+31:32i]``
+   * - ``[15]``
+     - sideband parity, covers ``sb[6:0]``
+
+The queue of a flit is *q* = ``sb[4:0]`` (egress group times four plus VL), so each port has 32 queues.
+Start and end bits are carried and not interpreted.
+
+Ingress and credits
+-------------------
+
+Credit state
+~~~~~~~~~~~~
+
+Each port has four VL limits ``L[v]`` and a pool limit ``P`` in its registers. The link partner holds, for
+each port, a credit count for each VL and a pool credit count. It sends a flit on VL *v* only while it holds
+a credit of VL *v* and a pool credit, and it spends one of each. The block returns one credit tagged with
+the VL for every flit that leaves, and each returned credit gives the partner back one VL credit and one
+pool credit. This is the scheme of "Switching Fabrics with Internal Backpressure using the ATLAS I
+Single-Chip ATM Switch", section 1.2, with the pool as the shared count.
+
+The partner loads ``L[v]`` VL credits and ``P`` pool credits in the cycle after it sees ``ing_ready`` rise,
+and sends only in a cycle that follows a cycle in which ``ing_ready`` was high. The block keeps the same counts
+(its used VL count ``U[v]`` and used pool count ``U``), which are zero whenever ``ing_ready`` rises.
+
+Acceptance
+~~~~~~~~~~
+
+A flit offered in cycle *n* (``ing_valid`` high) is judged in this order, and the first rule that applies
+decides:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - order
+     - condition
+     - outcome
+   * - 1
+     - ``ing_ready`` of the port was low in cycle *n-1*
+     - dropped, counted in ``CNT_NOT_READY``
+   * - 2
+     - sideband parity is bad
+     - dropped, counted in ``CNT_SB_PARITY``, ``ing_ready`` falls
+   * - 3
+     - ``U[v] >= L[v]`` or ``U >= P`` for the flit's VL *v*
+     - dropped, counted in ``CNT_NO_CREDIT``
+   * - 4
+     - otherwise
+     - accepted, ``U[v]`` and ``U`` rise by one; a bad data parity bit is counted in ``CNT_DATA_PARITY``
+       and the flit is carried unchanged
+
+A dropped flit uses no credit and returns none.
+
+``ing_ready``
+~~~~~~~~~~~~~
+
+``ing_ready`` of a port rises when all of these hold: the port is enabled (``CTRL.ENABLE``), the core is out
+of reset, the port holds no flit, every credit has been returned (``U`` is zero), no flit is in the block's
+input stage, and ``ing_ready`` has been low for at least two cycles. It falls in the cycle after any of these
+events: the port is disabled, a core reset starts, an AXI4-Lite reset starts (it disables the port), or a flit
+with bad sideband parity arrives. After a fall it rises again only under the rule above, so the partner and
+the block restart their credit counts together.
+
+Credit return
+~~~~~~~~~~~~~
+
+For every accepted flit, ``crd_valid`` of its port is high for exactly one cycle, with ``crd_vl`` set to the
+flit's VL, when its slot is freed. A slot is freed when its flit is read out of the buffer, three cycles before
+the flit appears on ``egr_valid``. The credit is on ``crd_valid`` at most 4 cycles after the slot is freed, so
+at most one cycle after the flit appears on ``egr_valid``. At most one credit is returned to a port in a cycle.
+Credits are returned in the order in which the flits leave. A disabled port still returns credits for the
+flits that it holds.
+
+Queues, grants and egress
+-------------------------
+
+Each accepted flit joins the tail of queue ``sb[4:0]`` of its port. ``qs_nonempty`` bit 32 *p* + *q* is high
+while that queue holds a flit that has not been read out. It rises 3 cycles after the offer cycle of the flit that makes the
+queue nonempty, and falls when the last flit is read out.
+
+A grant in cycle *n* (``gnt_valid`` high) allows one flit of queue ``gnt_queue`` of its port to leave. It is
+accepted if ``gnt_ready`` was high in cycle *n-1*; otherwise it is dropped and counted in ``CNT_GRANT_DROP``.
+An accepted grant is held in the queue's pending count until the queue has a flit, so a grant may arrive
+before its flit. A queue holds at most 15 pending grants. ``gnt_ready`` is low while any queue of the port
+holds 12 or more pending grants, counting those still in the input stage, and during a core reset. A grant
+that is accepted is never lost.
+
+Each cycle, each port reads out at most one flit: the head of a queue that holds a flit and a pending grant.
+Flits of one queue leave in the order they arrived. The order between queues is free (this implementation
+serves eligible queues round robin). A read-out takes one pending grant of the queue. The read of a flit can
+be delayed by one cycle when a new flit of the same port is written into the bank it reads.
+
+The flit appears on ``egr_valid`` and ``egr_flit`` for exactly one cycle, with all 272 bits as received,
+bad data parity included.
+
+Timing figures
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - value
+     - measured
+   * - cut-through latency
+     - 7 cycles, at most 9
+     - from the offer cycle of a flit whose grant is already held to the cycle it is on ``egr_valid``, with
+       no other traffic on the port
+   * - credit return
+     - at most 4 cycles
+     - from the cycle in which the slot is freed (the egress cycle less three) to the cycle of
+       ``crd_valid``
+   * - sustained rate
+     - at least 833 flits per 1,000 cycles
+     - each port in and out at once, all 16 ports
+   * - queue status
+     - 3 cycles
+     - from the offer cycle of a flit to an empty queue to ``qs_nonempty``
+
+Clocks and resets
+-----------------
+
+``axil_clk`` is ``clk`` divided by two inside the block. ``axil_phase`` is high in each core cycle that ends
+at a rising edge of ``axil_clk``, so a master clocked by ``clk`` can drive and sample the AXI4-Lite ports at
+the core edges that follow a cycle with ``axil_phase`` high. The divider keeps running through either reset
+alone, and its period is never shorter than two core cycles.
+
+While both resets are low together, the divider is stopped with ``axil_phase`` low. It starts when either
+reset rises, with its first rising edge within four core edges of that, so copies that leave reset together
+run in phase. The AXI4-Lite logic is held in reset until at least one ``axil_clk`` edge has
+seen ``axil_rst_n`` low, which is why the registers are known after power-on whichever reset rises first.
+
+What each reset does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - ``rst_n`` low alone
+     - ``axil_rst_n`` low alone
+   * - flits held and in flight
+     - lost, no credit returned; every queue, grant count and the free map are emptied
+     - kept; they drain on grants and return credits
+   * - ``ing_ready``
+     - low, rises after reset when the port is enabled
+     - falls, because every port is disabled
+   * - ``gnt_ready``
+     - low
+     - unchanged
+   * - ``crd_valid``, ``egr_valid``
+     - low
+     - unchanged
+   * - registers
+     - unchanged, counters cleared
+     - defaults, counters unchanged
+   * - AXI4-Lite transfers
+     - served; status reads show the reset state
+     - none accepted (``awready``, ``wready``, ``arready`` low)
+   * - ``axil_clk``
+     - keeps running
+     - keeps running
+
+``rst_n`` reaches the buffer logic three cycles after it changes at the port. ``axil_rst_n`` reaches the
+register logic two ``axil_clk`` edges after it changes at the port. A transfer offered in the first cycle
+after a reset ends is judged by the rules above: a flit is dropped unless ``ing_ready`` was high, a grant is
+dropped unless ``gnt_ready`` was high, and an AXI4-Lite request waits for its ready.
+
+Registers
+---------
+
+The registers are reached through an AXI4-Lite subordinate with a 12-bit byte address and 32-bit data, on
+``axil_clk``. The subordinate serves one access at a time. When a write (address and data) and a read address
+are both waiting, the write is served first, so a read returns the value after that write. Address and data
+of a write may arrive in either order. Byte strobes are honoured. Reads of an address with no register return
+zero, and writes to it are ignored; both give ``OKAY``. Writes to read-only registers are ignored and give
+``OKAY``.
+
+A write to ``CTRL``, ``POOL`` or ``LIMIT`` is decided four ``axil_clk`` cycles after its address and data are
+accepted, from status that includes every flit accepted up to then, and its response follows. A refused
+write changes nothing, sets ``STATUS.REFUSED`` and gives ``SLVERR``. An accepted write to one of those
+registers clears ``STATUS.REFUSED``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 60
+
+   * - address
+     - name
+     - access
+     - content
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x49425546``
+   * - ``0x400 + 0x40p``
+     - ``CTRL``
+     - RW
+     - bit 0 ``ENABLE``; bits 7:4 ``MASK``, the bank pairs the port may use; default ``ENABLE`` 0, ``MASK``
+       ``0x3`` for even ports and ``0xC`` for odd ports
+   * - ``0x404 + 0x40p``
+     - ``STATUS``
+     - RO
+     - bit 0 ``READY`` (``ing_ready``), bit 1 ``EMPTY`` (holds no flit), bit 2 ``REFUSED``, bit 3
+       ``LINK_ERROR``, bit 4 ``GNT_READY``, bits 25:16 ``HELD`` (flits held)
+   * - ``0x408 + 0x40p``
+     - ``POOL``
+     - RW
+     - bits 9:0 ``P``, default 256
+   * - ``0x410 + 0x40p + 4v``
+     - ``LIMIT[v]``
+     - RW
+     - bits 9:0 ``L[v]``, default 64
+   * - ``0x420 + 0x40p``
+     - ``CNT_NO_CREDIT``
+     - RO, W clears
+     - flits dropped without a VL or pool credit
+   * - ``0x424 + 0x40p``
+     - ``CNT_SB_PARITY``
+     - RO, W clears
+     - flits dropped for bad sideband parity
+   * - ``0x428 + 0x40p``
+     - ``CNT_DATA_PARITY``
+     - RO, W clears
+     - flits accepted with bad data parity
+   * - ``0x42C + 0x40p``
+     - ``CNT_NOT_READY``
+     - RO, W clears
+     - flits dropped because ``ing_ready`` was low in the cycle before
+   * - ``0x430 + 0x40p``
+     - ``CNT_GRANT_DROP``
+     - RO, W clears
+     - grants dropped because ``gnt_ready`` was low in the cycle before
+
+Counters are 16 bits wide, saturate at ``0xFFFF``, and are cleared by the core reset and by a write of any
+value. An event within four core cycles of the clear may be counted or lost; outside that window it is
+counted. Status fields and counters lag the traffic by at most six core cycles. ``LINK_ERROR`` is set when a
+next-pointer read from a link RAM has bad parity, and only a core reset clears it.
+
+Write rules
+~~~~~~~~~~~
+
+A bank pair is a pair of the buffer's eight banks: pair *r* holds banks 2 *r* and 2 *r* + 1, 128 slots. A port
+may use only the pairs in its ``MASK``.
+
+``POOL`` and ``LIMIT`` writes are refused while the port is enabled or holds a flit. A ``CTRL`` write that
+changes ``MASK`` is refused while the port is enabled or holds a flit. A ``CTRL`` write that sets ``ENABLE``
+on a disabled port is refused if any of these hold, with the ``MASK`` that the write gives:
+
+* ``L[v] > P`` for some VL *v*
+* the reserve of some VL *v*, ``P`` minus the sum of ``L[u]`` over the other three VLs, is below 1
+* ``P`` is more than 128 times the number of pairs in ``MASK``
+* ``MASK`` names a pair that the other port of the pair names in its own ``MASK`` while it is enabled
+* ``MASK`` names a pair in which the other port holds a flit
+
+Clearing ``ENABLE`` is never refused. With the defaults every port can be enabled: ``P`` = 256 over two pairs,
+and each reserve is 64.
+
+Ordering
+--------
+
+Where two requests meet on one address or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - enqueue and read-out of one queue in one cycle
+     - both take effect; when the last flit leaves as a new one arrives, the new one becomes the head, and no
+       flit or credit is lost
+   * - grant and flit of one queue in one cycle
+     - the grant is counted and the flit is enqueued; the flit leaves on that grant without another
+   * - grant to an empty queue
+     - held until the queue's next flit, which then leaves without another grant
+   * - enqueue and read-out in one bank in one cycle
+     - the enqueue is written; the read-out waits one cycle
+   * - two AXI4-Lite writes to one register
+     - served one after the other, in the order of their address handshakes; the later one decides the value
+   * - AXI4-Lite read and write of one register waiting together
+     - the write is served first, and the read returns the new value
+   * - limit write and enable
+     - a limit write while the port is enabled is refused; an enable is judged with the limits as they are
+       when it is decided
+   * - counter clear and a counted event
+     - free within four core cycles of the clear
+   * - core reset and an AXI4-Lite write
+     - the write completes and its register keeps the value
+   * - AXI4-Lite reset and traffic
+     - traffic in the buffer drains; new flits are dropped once ``ing_ready`` has fallen
