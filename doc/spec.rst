@@ -1,0 +1,336 @@
+Sorgue-IBUF specification
+=========================
+
+Sorgue-IBUF is the shared-buffer ingress block for 16 ports of a 64-port, 200 Gb/s scale-up switch. A switch
+chip carries four of them. Each pair of ports shares a buffer of 512 flits in eight SRAM banks, keeps 32
+linked-list queues for each port, and returns credits to the link partner as flits leave. An external egress
+scheduler sees the queue status and grants flits out toward the crossbar.
+
+The block is built in the ASAP7 PDK and runs at 937.5 MHz, which is 1.2 times the flit rate of a 200 Gb/s
+port on 256-bit flits (781.25 MHz). Each port must carry 0.83 flits per cycle in and out at the same time.
+
+What is seen at the ports and registers is specified in ``doc/interface.rst``. This page describes how the
+block is built.
+
+Hierarchy
+---------
+
+The design has two levels. The partition ``ibuf_pair`` serves two ports and is hardened once. The top
+``sorgue_ibuf`` places eight copies, ``u_pair0`` to ``u_pair7``, and holds the egress retiming registers, the
+AXI4-Lite registers, the clock divider ``u_clkdiv`` and the reset pipeline. Pair *k* serves ports 2 *k* and
+2 *k* + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - function
+   * - ``ing`` (one a port)
+     - input register, parity checks, admission against the VL and pool counts, ``ing_ready``
+   * - ``alloc``
+     - 512-bit free map in flops, bank and slot choice for two enqueues in one cycle
+   * - ``qtab``
+     - 64 queues, each with its first two flits (slot and stored sideband), tail slot and pending-grant count
+   * - ``link``
+     - four link RAMs, with forwarding from a write to a read of the same slot
+   * - ``deq`` (one a port)
+     - queue choice, head advance, bank and link reads
+   * - ``rdmux``
+     - 8:1 read mux for each port, egress registers, queue status
+   * - ``crd`` (one a port)
+     - one credit for each freed flit
+   * - ``pair_csr``
+     - configuration input registers, counters, status output registers
+   * - ``sram_bank``, ``link_ram``, ``clkgate``
+     - wrappers around the SRAM macros and the clock-gate cell
+
+Buffer organization
+-------------------
+
+A partition has eight single-port banks of 64 words by 256 bits (``fakeram7_64x256``). A slot is one word of
+one bank, and its identifier is {bank, address}, 9 bits. The banks are grouped in four bank pairs, pair *r*
+holding banks 2 *r* and 2 *r* + 1. Each port owns whole bank pairs through its ``MASK`` register, and the
+register rules keep the masks of the two ports disjoint while either is enabled. The two ports therefore never
+share a bank or a link RAM, and their enqueues and dequeues meet only their own port's.
+
+The queues are linked lists of slots. Four 1R1W link RAMs of 64 words by 64 bits (``fakeregfile_64x64``) hold
+the next pointers. Link RAM *r* holds the entries of bank pair *r*: the word address is the slot address,
+bank 2 *r* uses bits 31:0 and bank 2 *r* + 1 bits 63:32, and the bit mask writes one half. The link entry of
+slot *s* holds the next slot (9 bits), the stored sideband of the flit in that next slot (start, end and the
+nine parity bits, 11 bits) and a parity bit over the pointer. VL and egress group are not stored, because the
+queue gives them.
+
+The queue table keeps the first two flits of every queue in flops. The bank read of a dequeue therefore always
+comes from flops and is known a cycle ahead, and the link read fetches the third flit while the head is read.
+This is what lets one queue send a flit every cycle: with only the head in flops, the link RAM's 218 ps
+clock-to-output would leave the next head known only after the following edge, and a single queue would run at
+half rate.
+
+A 512-bit free map in flops marks the free slots, with a free count for each bank.
+
+Pipeline
+--------
+
+Edges are numbered from the edge at which the partition's input register samples the flit (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - enqueue
+   * - 0
+     - the input register samples the flit; parity and the credit counts are checked in the next cycle
+   * - 1
+     - admission and the allocator choose the bank and slot; the free map bit is cleared
+   * - 2
+     - the bank write, the link write (at the old tail, or into the queue table when the queue holds fewer
+       than two flits), the tail update and the queue status take effect
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - dequeue of a flit whose grant is held
+   * - 2
+     - the flit is in the queue table; the dequeue chooses its queue in the next cycle
+   * - 3
+     - the bank read of the head and the link read of the third flit are issued; the slot is freed
+   * - 4
+     - the 8:1 read mux output is registered; the link read data return to the queue table
+   * - 5
+     - the partition's egress output register
+   * - 6
+     - the top's egress retiming register, so the flit is on ``egr_flit`` in cycle 6
+
+The allocator loop (free map, bank choice, slot choice, and the tail forwarded to the next cycle's link
+write address) closes in one cycle. So does the dequeue loop, in which the link read data become the next link
+read address.
+
+Enqueue and dequeue of one queue commit at the same edge. When the last flit leaves as a new one arrives, the
+new one becomes the head. A link write forwards to a link read of the same slot in that cycle, because the
+link RAM's read-during-write result is not used.
+
+Bank choice
+~~~~~~~~~~~
+
+Each port enqueues and dequeues at most one flit a cycle. The allocator picks, among the banks of the port's
+mask that have a free slot:
+
+#. not the bank that the port's dequeue reads in the next cycle, unless it is the only one with room;
+#. of the rest, not the bank of the queue's tail, unless it is the only one with room;
+#. of the rest, the bank with the most free slots, the lower bank on a tie.
+
+When the only bank with room is the one that the dequeue reads, the enqueue takes it and the dequeue waits a
+cycle, since a grant can wait and ingress cannot. An enqueue therefore never waits, and no flit that holds a
+credit is lost. Spreading each queue over the banks keeps a drain of one queue from reading one bank for many
+cycles while every returned credit brings a flit that can only go to that bank.
+
+Grants and dequeue
+~~~~~~~~~~~~~~~~~~
+
+Grants are counted for each queue, up to 15. A grant to an empty queue waits for the queue's next flit, so a
+flit whose grant is already held leaves without a new grant. Each cycle the dequeue of a port takes, round
+robin, one queue that has both a pending grant and a head flit.
+
+Credit protocol
+---------------
+
+Flow control follows the credit scheme of "Switching Fabrics with Internal Backpressure using the ATLAS I
+Single-Chip ATM Switch", section 1.2. Each port has a limit ``L[v]`` for each of its four VLs and a pool
+limit ``P``. The reserve of VL *v* is ``P`` less the sum of the other VLs' limits, the slots that the other
+VLs can never take. VL *v* can borrow from the pool up to ``L[v]``. A reserve of at least one slot keeps each
+VL free of deadlock, because a VL always has room for one flit whatever the others hold.
+
+The partition keeps its own count of each VL and of the pool, and drops a flit that arrives without credit.
+The acceptance rules and the ``ing_ready`` rules are in ``doc/interface.rst``. They make the partner and the
+block restart their counts together. ``ing_ready`` rises only once every credit has been returned, and a flit
+counts only if ``ing_ready`` was high in the cycle before. A flit with bad sideband parity is dropped, because
+its VL and queue cannot be trusted, and ``ing_ready`` falls until the port is empty.
+
+The buffer of a pair is lent to its two ports in bank pairs of 128 slots, so a port's pool is at most 128
+slots for each pair in its mask. With the default masks each port has two pairs.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``clk``
+     - input port
+     - 1.0667 ns
+     - both levels
+   * - ``axil_clk``
+     - ``clk`` through the clock gate in ``u_clkdiv``, enabled on alternate cycles
+     - 2.1334 ns
+     - the top's AXI4-Lite logic and registers
+   * - ``clk`` in scan shift
+     - input port
+     - 10 ns
+     - every flop
+
+Nothing is asynchronous. ``axil_clk`` is derived from ``clk`` and its edges coincide with ``clk`` edges, so
+paths between the two domains are timed as ordinary synchronous paths. The configuration outputs of the
+registers reach the partitions' input registers in one core cycle, and the status inputs are registered on
+``clk`` in the top before the read mux samples them.
+
+The divider's toggle flop is held at zero while both resets are low together, so the divider stops. It
+starts when either reset rises, which puts copies that leave reset together in phase. It keeps running
+through either reset alone. In scan mode ``scan_mode`` opens the gate and ``axil_clk`` equals ``clk``.
+
+The SRAM clock pins are clocked about 40 ps ahead of the registers. The macros need 50 ps of hold at every
+corner, and a flop at the fast corner gives about 40 ps, so without the advance each of the 2,680 SRAM inputs
+of a partition would need hold buffers, far beyond the limit of 10% of the cell area.
+
+Resets and modes
+----------------
+
+Resets are synchronous and active low. ``rst_n`` is registered twice in the top and once more in each
+partition. ``axil_rst_n`` is registered first on ``clk``, so that it is known at power-on, and then in the
+AXI4-Lite domain, which stays in reset until an ``axil_clk`` edge has seen it. What each reset alone does to
+traffic in flight is given in the reset table of ``doc/interface.rst``.
+
+The modes are ``func`` and ``shift``. Full scan uses mux-D scan flops (``SDFH*``, which have no asynchronous
+reset) and clock gates with a test enable (``ICG*``). ``scan_mode`` opens every clock gate and the divider,
+and ``scan_en`` selects shift. Each partition has four chains, and the top has four chains of its own, so
+the top has 36 scan inputs and 36 scan outputs.
+
+Floorplan
+---------
+
+The die holds two rows of four square partitions, all in orientation R0. Column *c* holds pair *c* in the
+south row and pair *c* + 4 in the north row. Ingress and credits sit on the south edge, beside the link
+layer. Egress, queue status and grants sit on the north edge, toward the crossbar. The AXI4-Lite port sits on
+the west edge.
+
+Partition size
+~~~~~~~~~~~~~~
+
+The macros of a partition cover 8 x 33.25 x 46.8 + 4 x 8.36 x 28.0 = 13,385 um\ :sup:`2`. Standard cells
+and macros together fill 54% of the partition's core at placement, so with ``A`` um\ :sup:`2` of standard
+cells the side is the square root of (13,385 + ``A``) / 0.54. For 4,000 to 5,000 um\ :sup:`2` of cells
+that is 180 to 184 um. Trial synthesis settles ``A``.
+
+A column of four banks is 187.2 um tall and does not fit, so the banks stand in three columns. Banks 0 to 2
+stand on the west edge (MY, pins facing east) and banks 4 to 6 on the east edge (R0, pins facing west), flush
+with the south edge. Banks 3 (R0) and 7 (MY) stand back to back in the middle, pins facing the side columns.
+Each port's default banks face one datapath channel of about 24 um, port 0 on the west and port 1 on the
+east. Ingress enters on the south edge below its channel, the write data run north in the channel, and the
+read muxes and egress registers sit at the north end, under the egress pins. The link RAMs, free map and
+queue table sit in the central column between the channels. Reset, scan, ``cfg_*`` and ``sts_*`` pins share
+the south edge between the two ports' ingress pins.
+
+The clock pin is at mid-height of the west edge, in the gap between banks 1 and 2. The top reaches the clock
+pins of both rows from the middle channel through equal branches in the vertical channels, where a pin on
+the south edge would put the two rows about 196 um, and about 55 ps at SS, apart.
+
+Die
+~~~
+
+Channels between partitions are 12 um. A west strip of about 16 um holds the AXI4-Lite registers, the clock
+divider and the reset pipeline. A north strip of about 14 um holds the 4,352 egress retiming flops and the
+output buffers, and a south strip of about 8 um holds the input buffers. With 182 um partitions the die is
+16 + 4 x 182 + 3 x 12 + 4 = 784 um wide and 8 + 2 x 182 + 12 + 14 = 398 um tall.
+
+Routing
+~~~~~~~
+
+Partitions route up to M6 and the top up to M7. The partition leaves every third M6 track free for the
+top's east-west wiring, and the spine crosses the partitions on M7. Ingress of the north row and egress,
+status and grants of the south row cross one partition on M7, about 200 um with no repeater. With 12.5
+ohm/um and 0.147 fF/um on M7 such a wire has 2.5 kohm and 30 fF, so its driver sits at the channel edge and
+is strong.
+
+Power grid
+~~~~~~~~~~
+
+The partition grid has M1 and M2 rails, M5 straps over the banks and M6 straps no wider than the two tracks
+between the free ones, with its pins on M6. The top grid has M7, M8 and M9 straps and is fed from bumps on
+M9. Static IR drop is limited to 3% of the supply in all. The drops of the two levels add, so 1.2% is given
+to the partition and 1.8% to the top. Macro power is taken as 5 mW for each bank and 2 mW for each link RAM.
+
+Timing budgets
+--------------
+
+The targets hold at SS, 0.63 V and 100 C, and hold is also checked at FF. The period is 1,066.7 ps less
+30 ps of setup uncertainty, with 5% derates on cells and nets and 10% on the SRAM macros, whose Liberty is
+typical only. Every figure that rests on the SRAM models is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - top port
+     - input delay (ps)
+     - output delay (ps)
+   * - ``ing_valid``, ``ing_flit``
+     - 427
+     -
+   * - ``gnt_valid``, ``gnt_queue``
+     - 533
+     -
+   * - ``crd_*``, ``qs_nonempty``, ``ing_ready``, ``gnt_ready``
+     -
+     - 427
+   * - ``egr_valid``, ``egr_flit``
+     -
+     - 587
+   * - AXI4-Lite, against ``axil_clk``
+     - 1,067
+     - 1,067
+   * - every other port
+     - 533
+     - 533
+
+Port budgets count from the mean clock arrival at the registers. Every partition input and output is
+registered at the partition boundary, and the top gives each partition its share of the budgets above. The
+maximum transition is 160 ps, hold uncertainty is 5 ps, and clock skew through the hierarchy is at most
+100 ps. SLVT cells are at most 28% of the cells, and hold buffers at most 10% of the standard-cell area.
+
+The critical paths are the allocator loop, the 8:1 read mux across the partition's banks and the 4,352-bit
+egress spine.
+
+Revision B0
+-----------
+
+B0 raises hold uncertainty to 10 ps and cuts the maximum transition to 120 ps. A0 ships without them. The B0
+change is an ECO on A0's routed partition and top. It may resize and add cells but adds no flop, and moves at
+most 3% of the standard cells of a partition. Macros, pins, the power grid and the clock tree stay frozen,
+and the logic stays equivalent to A0. The A0 layout is built for it: the SRAM clock advance and the free HB
+delay cells keep the hold endpoints few, the drivers of the crossing nets can meet 120 ps, and the partitions
+keep their whitespace.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 38 20
+
+   * - level
+     - cells (estimate)
+     - flops (estimate)
+     - SRAMs
+   * - ``ibuf_pair``
+     - 25,000
+     - 7,400: free map 512, queue table 3,300, data registers 3,300
+     - 12
+   * - ``sorgue_ibuf``
+     - 12,000
+     - 5,300: egress retiming 4,368, registers 900
+     - 0
+   * - total
+     - 212,000
+     - 64,500
+     - 96
+
+The top also needs a buffer at each of its 9,607 switching ports, and each partition about 1,400, so the top
+is likely near 19,000 cells. The counts after synthesis are recorded in ``runs/``.
