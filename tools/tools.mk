@@ -1,0 +1,37 @@
+# Tool commands
+# The rest of the build calls SYNTH_LEVEL, PNR_RUN, EQUIV_JOB and EQUIV_RUN only.
+
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Thread count of every run, pinned
+THREADS := 8
+
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+
+# Synthesis of one level
+# The caller sets SYNTH_TOP, SYNTH_RTL, SYNTH_PARAMETERS, SYNTH_SDC, SYNTH_OUT, SYNTH_LIBS and SYNTH_LEFS.
+SYNTH_EFFORT := high
+SYNTH_DONT_USE := DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_LEVEL = SYNTH_TOP='$(SYNTH_TOP)' SYNTH_RTL='$(SYNTH_RTL)' SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' \
+	SYNTH_SDC='$(SYNTH_SDC)' SYNTH_SDC_DIR=/opt/signoff SYNTH_OUT='$(SYNTH_OUT)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_RC='$(SYNTH_RC)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(THREADS) \
+	$(SYNTH) $(TOOLS_DIR)/synth.tcl
+
+# Cell count of a netlist: $(call SYNTH_COUNT,netlist,top,libraries,report)
+SYNTH_COUNT = $(SYNTH) counts $(foreach lib,$(3),--lib $(lib)) --top $(2) -o $(4) $(1)
+
+# Place and route: $(call PNR_RUN,script,log)
+PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# Equivalence of a netlist with the RTL: $(call EQUIV_RUN,folder)
+# The folder holds rtl/, net/ and job.yaml, written by EQUIV_JOB.
+EQUIV_JOB = $(TOOLS_DIR)/equiv_job.sh
+EQUIV_RUN = cd $(1) && $(EQUIV) --config job.yaml
+
+endif
