@@ -1,0 +1,77 @@
+# sorgue_ibuf, functional mode
+# Units are ps and fF, as in the ASAP7 libraries.
+
+# Clocks
+create_clock -name clk -period 1066.7 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+# The divider is a clock gate that opens on alternate cycles, so its output carries half the core rate.
+create_generated_clock -name axil_clk -source [get_ports clk] -master_clock clk -divide_by 2 \
+    [get_pins -hierarchical u_clkdiv*/GCLK]
+set_clock_uncertainty -setup 30 [get_clocks axil_clk]
+set_clock_uncertainty -hold 5 [get_clocks axil_clk]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Design rules
+set_max_transition 160 [current_design]
+
+# Functional mode holds the scan multiplexers on D and the clock gates on their enables.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Loads
+set_load 5 [all_outputs]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set outside_axil [at_mean_arrival axil_clk]
+
+# Ingress (south edge)
+set_input_delay {*}$outside -max 427 [get_ports {ing_valid* ing_flit*}]
+set_input_delay {*}$outside -min 0 [get_ports {ing_valid* ing_flit*}]
+set_output_delay {*}$outside -max 427 [get_ports ing_ready*]
+set_output_delay {*}$outside -min 0 [get_ports ing_ready*]
+
+# Credits (south edge)
+set_output_delay {*}$outside -max 427 [get_ports {crd_valid* crd_vl*}]
+set_output_delay {*}$outside -min 0 [get_ports {crd_valid* crd_vl*}]
+
+# Queue status (north edge)
+set_output_delay {*}$outside -max 427 [get_ports qs_nonempty*]
+set_output_delay {*}$outside -min 0 [get_ports qs_nonempty*]
+
+# Grants (north edge)
+set_input_delay {*}$outside -max 533 [get_ports {gnt_valid* gnt_queue*}]
+set_input_delay {*}$outside -min 0 [get_ports {gnt_valid* gnt_queue*}]
+set_output_delay {*}$outside -max 427 [get_ports gnt_ready*]
+set_output_delay {*}$outside -min 0 [get_ports gnt_ready*]
+
+# Egress (north edge)
+set_output_delay {*}$outside -max 587 [get_ports {egr_valid* egr_flit*}]
+set_output_delay {*}$outside -min 0 [get_ports {egr_valid* egr_flit*}]
+
+# AXI4-Lite (west edge), on the divided clock
+set axil_inputs [get_ports {axil_rst_n axil_awvalid axil_awaddr* axil_wvalid axil_wdata* axil_wstrb* axil_bready axil_arvalid axil_araddr* axil_rready}]
+set axil_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp* axil_arready axil_rvalid axil_rdata* axil_rresp*}]
+set_input_delay {*}$outside_axil -max 1067 $axil_inputs
+set_input_delay {*}$outside_axil -min 0 $axil_inputs
+set_output_delay {*}$outside_axil -max 1067 $axil_outputs
+set_output_delay {*}$outside_axil -min 0 $axil_outputs
+
+# Phase of the divided clock, on the core clock
+set_output_delay {*}$outside -max 533 [get_ports axil_phase]
+set_output_delay {*}$outside -min 0 [get_ports axil_phase]
+
+# Reset and scan (west edge)
+set_input_delay {*}$outside -max 533 [get_ports {rst_n scan_en scan_mode scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_mode scan_in*}]
+set_output_delay {*}$outside -max 533 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Drivers
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
