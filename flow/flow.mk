@@ -1,0 +1,153 @@
+# Partition flow through global placement
+# A stage runs again only when the contents of its inputs change: each target depends on a stamp
+# file that holds a hash of those contents and is rewritten only when the hash differs.
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT := $(abspath $(FLOW_DIR)/..)
+include $(ROOT)/tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+FORCE:
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := R L
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACROS := fakeram7_64x256 fakeregfile_64x64
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+corner_libs = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call corner_libs,SS) $(MACRO_LIBS)
+FAST_LIBS := $(call corner_libs,FF) $(MACRO_LIBS)
+
+# Design
+DESIGN := ibuf_pair
+RTL ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
+PARAMETERS := NUM_BANKS=8
+SDC := $(ROOT)/constraints/$(DESIGN)_func.sdc
+SDC_FILES := $(wildcard $(ROOT)/constraints/$(DESIGN)_*.sdc)
+SYNTH_DIR := $(ROOT)/build/synth/$(DESIGN)
+BUILD_DIR := $(ROOT)/build/$(DESIGN)
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+# Environment of every layout stage
+export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS PLATFORM_DIR DESIGN SDC NETLIST BUILD_DIR
+
+# Stamp of a stage: $(call stamp,files,words)
+stamp = @mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+
+# Synthesis
+$(SYNTH_DIR)/synth.stamp: FORCE
+	$(call stamp,$(RTL) $(SDC_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(PARAMETERS) $(SLOW_LIBS))
+
+$(NETLIST): $(SYNTH_DIR)/synth.stamp
+	@echo "synthesis: $(DESIGN)"
+	$(SYNTH_LEVEL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.txt
+
+$(NETLIST): SYNTH_TOP = $(DESIGN)
+$(NETLIST): SYNTH_RTL = $(RTL)
+$(NETLIST): SYNTH_PARAMETERS = $(PARAMETERS)
+$(NETLIST): SYNTH_SDC = $(SDC)
+$(NETLIST): SYNTH_OUT = $(SYNTH_DIR)
+$(NETLIST): SYNTH_LIBS = $(SLOW_LIBS)
+$(NETLIST): SYNTH_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+$(NETLIST): SYNTH_RC = $(PLATFORM_DIR)/setRC.tcl
+
+# Picture of a stage's DEF: $(call picture,stage[,congestion report])
+picture = @DEF=$(BUILD_DIR)/$(1).def $(if $(filter 3_pdn,$(1)),POWER=1) IMAGE=$(BUILD_DIR)/$(1)$(if $(2),_congestion).png $(if $(2),CONGESTION=$(2)) \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) $(FLOW_DIR)/picture.tcl \
+	> $(BUILD_DIR)/$(1)$(if $(2),_congestion)_picture.log 2>&1 && grep '^picture:' $(BUILD_DIR)/$(1)$(if $(2),_congestion)_picture.log
+
+# Layout stages: $(call stage_rules,stage,script,input)
+define stage_rules
+$(BUILD_DIR)/$(1).stamp: $(3) FORCE
+	$$(call stamp,$(3) $(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(SDC_FILES) $(TOOLS_DIR)/tools.mk,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS))
+
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
+	@echo "stage: $(1)"
+	$$(call PNR_RUN,$(FLOW_DIR)/$(2).tcl,$(BUILD_DIR)/$(1).log) > /dev/null || { tail -30 $(BUILD_DIR)/$(1).log; exit 1; }
+	@grep -E '^$(2):' $(BUILD_DIR)/$(1).log || true
+	$$(call picture,$(1))
+
+$(2): $(BUILD_DIR)/$(1).odb
+.PHONY: $(2)
+endef
+
+$(eval $(call stage_rules,1_floorplan,floorplan,$(NETLIST)))
+$(eval $(call stage_rules,2_pins,pins,$(BUILD_DIR)/1_floorplan.odb))
+$(eval $(call stage_rules,3_pdn,pdn,$(BUILD_DIR)/2_pins.odb))
+$(eval $(call stage_rules,4_scan,scan,$(BUILD_DIR)/3_pdn.odb))
+$(eval $(call stage_rules,5_place,place,$(BUILD_DIR)/4_scan.odb))
+
+synth: $(NETLIST)
+.PHONY: synth
+
+# Congestion after a trial global route of the placement
+$(BUILD_DIR)/5_place_congestion.png: $(BUILD_DIR)/5_place.odb
+	$(call picture,5_place,$(BUILD_DIR)/5_place_congestion.rpt)
+	@grep -E 'GRT-0096|Total|overflow' $(BUILD_DIR)/5_place_congestion_picture.log | tail -4 || true
+
+congestion: $(BUILD_DIR)/5_place_congestion.png
+.PHONY: congestion
+
+# Timing of the placement: setup at the slow corner, hold at the fast one
+$(BUILD_DIR)/timing.stamp: $(BUILD_DIR)/5_place.odb FORCE
+	$(call stamp,$< $(FLOW_DIR)/timing.tcl $(SDC_FILES),$(SLOW_LIBS) $(FAST_LIBS))
+
+$(BUILD_DIR)/timing_slow.txt $(BUILD_DIR)/timing_fast.txt &: $(BUILD_DIR)/timing.stamp
+	@for corner in slow fast; do \
+	  CORNER=$$corner $(call PNR_RUN,$(FLOW_DIR)/timing.tcl,$(BUILD_DIR)/timing_$$corner.log) > /dev/null \
+	    || { tail -20 $(BUILD_DIR)/timing_$$corner.log; exit 1; }; \
+	  grep '^timing:' $(BUILD_DIR)/timing_$$corner.log | head -1; done
+
+timing: $(BUILD_DIR)/timing_slow.txt
+.PHONY: timing
+
+# Checks of the placement in each mode: endpoints, constraints that match nothing, macros, supplies
+MODES := func shift
+checks: $(BUILD_DIR)/5_place.odb
+	@for mode in $(MODES); do \
+	  SDC=$(ROOT)/constraints/$(DESIGN)_$$mode.sdc $(call PNR_RUN,$(FLOW_DIR)/checks.tcl,$(BUILD_DIR)/checks_$$mode.log) > /dev/null; \
+	  status=$$?; grep '^checks:' $(BUILD_DIR)/checks_$$mode.log; \
+	  unmatched=$$(sed -n '/^checks: constraints \//,/^checks: constraints read/p' $(BUILD_DIR)/checks_$$mode.log \
+	    | grep -E 'not found|does nothing|matches nothing'); \
+	  if [ -n "$$unmatched" ]; then echo "checks: FAIL constraints of $$mode that match nothing:"; echo "$$unmatched" | head; exit 1; fi; \
+	  [ $$status -eq 0 ] || exit 1; done
+.PHONY: checks
+
+# Floorplan and scan targets of the placement
+floorplan_check: $(BUILD_DIR)/5_place.odb
+	@$(call PNR_RUN,$(ROOT)/checks/floorplan_check.tcl,$(BUILD_DIR)/floorplan_check.log) > /dev/null; \
+	  status=$$?; grep '^floorplan_check:' $(BUILD_DIR)/floorplan_check.log; exit $$status
+.PHONY: floorplan_check
+
+# The same check must fail on a floorplan that breaks the plan
+FLOORPLAN_CASE := $(ROOT)/tests/cases/floorplan_broken.tcl
+floorplan_check_broken: $(BUILD_DIR)/5_place.odb
+	@CASE=$(FLOORPLAN_CASE) $(call PNR_RUN,$(ROOT)/checks/floorplan_check.tcl,$(BUILD_DIR)/floorplan_check_broken.log) > /dev/null; \
+	  status=$$?; grep '^floorplan_check:' $(BUILD_DIR)/floorplan_check_broken.log | grep -v ': ok '; \
+	  if [ $$status -eq 0 ]; then echo "floorplan_check_broken: the check passed a broken floorplan"; exit 1; fi; \
+	  echo "floorplan_check_broken: the check failed, as it must"
+.PHONY: floorplan_check_broken
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_DIR := $(BUILD_DIR)/equiv
+equiv: $(BUILD_DIR)/5_place.odb
+	@$(EQUIV_JOB) $(EQUIV_DIR) $(DESIGN) $(BUILD_DIR)/5_place.v $(SYNTH_DIR)/stages '$(PARAMETERS)' '$(SLOW_LIBS)' $(RTL)
+	@$(call EQUIV_RUN,$$(realpath $(EQUIV_DIR))) > $(EQUIV_DIR)/run.log 2>&1; status=$$?; \
+	  grep -o 'Verdict: [A-Z-]*[^,]*' $(EQUIV_DIR)/run.log | tail -1; exit $$status
+.PHONY: equiv
+
+# Continuous integration through global placement
+ci_place:
+	$(FLOW_DIR)/ci_place.sh
+.PHONY: ci_place

@@ -1,0 +1,41 @@
+# Layout picture of one stage
+# Runs in OpenROAD's viewer without a screen; with CONGESTION set it routes globally first.
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+# Route globally on the partition's layers for the congestion view
+if {[info exists ::env(CONGESTION)]} {
+    set_routing_layers -signal M2-M6 -clock M4-M6
+    set_global_routing_layer_adjustment M2-M6 0.25
+    global_route -allow_congestion -congestion_report_file $::env(CONGESTION)
+}
+
+# Draw in the viewer, which only a GUI session has
+proc draw {} {
+    set side [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Signal" visible false
+    if {![info exists ::env(POWER)]} {
+        gui::set_display_controls "Nets/Power" visible false
+        gui::set_display_controls "Nets/Ground" visible false
+    }
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Misc/Instances/Names" visible true
+    gui::set_display_controls "Misc/Instances/Pins" visible true
+    gui::set_display_controls "Misc/Instances/Blockages" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    if {[info exists ::env(CONGESTION)]} {
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    }
+    save_image -resolution [expr {$side / 1200}] $::env(IMAGE)
+    puts "picture: $::env(IMAGE)"
+}
+gui::show draw false

@@ -1,0 +1,111 @@
+# Global placement with timing repair at the slow corner
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage [file join $::env(BUILD_DIR) 4_scan.odb]
+set block [ord::get_db_block]
+set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
+    -clock $settings(clock_min_layer)-$settings(max_layer)
+
+# The flow leaves the test pins free, so that shift paths are timed and repaired too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# Place once without timing, for the order of the scan chains
+global_placement -density $settings(density) -random_seed $settings(seed)
+
+# Stitch the chains in bands across the core, each band in turn from the other side
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        set band [expr {int([microns $y] / $settings(scan_band))}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend flops [list $band $along $inst]
+    }
+}
+set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] { lindex $entry 2 }]
+set chains $settings(scan_chains)
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {[llength $flops] / $chains + ($chain < [llength $flops] % $chains)}]
+    set members [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $members {
+        [$inst findITerm SI] connect $previous
+        set out [$inst findITerm QN]
+        set previous [$out getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+            $out connect $previous
+        }
+    }
+
+    # The last flop drives the port, whose tie cell is no longer needed
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$port getNet]
+    $port connect $previous
+    foreach term [$old getITerms] {
+        set driver [$term getInst]
+        if {[$term isOutputSignal] && [llength [$old getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+        }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+    }
+    puts "place: scan chain $chain holds [llength $members] flops"
+}
+
+# Remove tie cells and buffers that drive nothing now
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} continue
+        set loads 0
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+            set net [$term getNet]
+            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+        if {$loads == 0} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+}
+
+# Buffer every port but the clock
+proc logic_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getType] eq "CORE"} {
+            incr count
+        }
+    }
+    return $count
+}
+set before [logic_cells]
+buffer_ports -inputs -outputs -buffer_cell $settings(port_buffer)
+puts "place: [logic_cells] cells with port buffers, [expr {[logic_cells] - $before}] of them at the ports"
+
+# Place for timing, then repair
+global_placement -timing_driven -density $settings(density) -random_seed $settings(seed)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $settings(setup_margin)
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Figures
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_design_area
+puts "place: [logic_cells] cells after repair"
+write_verilog [file join $::env(BUILD_DIR) 5_place.v]
+write_stage 5_place

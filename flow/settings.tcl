@@ -1,0 +1,58 @@
+# Partition settings by stage
+
+# Every stage
+set settings(dont_use) {DFFHQx4* DFFLQ* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*}
+set settings(site) asap7sc7p5t
+set settings(bank_master) fakeram7_64x256
+set settings(link_master) fakeregfile_64x64
+set settings(banks) 8
+set settings(links) 4
+
+# Floorplan
+set settings(utilization) 0.54
+set settings(core_margin) 2.16
+set settings(port_buffer) BUFx2_ASAP7_75t_R
+
+# Area that repair adds at placement, as a share of the scan netlist's cell area
+set settings(repair_growth) 0.06
+
+# Banks 1 and 2 stand apart by this much, for the clock pin and its first wire.
+set settings(clock_gap) 4.32
+set settings(halo) 2.0
+set settings(link_gap) 2.16
+set settings(tap_master) TAPCELL_ASAP7_75t_R
+set settings(tap_distance) 25
+
+# Top's M6 tracks: every third one, counted from the die's lower edge
+set settings(m6_offset) 0.016
+set settings(m6_pitch) 0.064
+
+# Pins
+set settings(pin_layer_vertical) M5
+set settings(pin_layer_horizontal) M4
+set settings(pin_tracks) 2
+
+# Power grid
+set settings(rail_width) 0.018
+set settings(m5_width) 0.12
+set settings(m5_spacing) 0.072
+set settings(m5_pitch) 5.4
+set settings(m5_offset) 0.3
+
+# M6 straps: a VDD and VSS pair on the two tracks between free ones, in every fourth group.
+# A strap of two tracks' width would be 0.096 um, which the layer's width table refuses.
+set settings(m6_width) 0.032
+set settings(m6_pitch_groups) 4
+set settings(power_pin_layer) M6
+
+# Scan
+set settings(scan_chains) 4
+set settings(scan_band) 10.0
+
+# Placement
+set settings(density) 0.60
+set settings(seed) 1
+set settings(setup_margin) 0
+set settings(max_layer) M6
+set settings(min_layer) M2
+set settings(clock_min_layer) M4
