@@ -28,38 +28,40 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Ingress (south edge): top 427, top input buffer 30, M7 crossing 75, strip wire 18
-set_input_delay {*}$outside -max 550 [get_ports {ing_valid* ing_flit*}]
+# Ingress (south edge): top 427, top input buffer 45, M7 crossing 75, strip and channel wire 20
+set_input_delay {*}$outside -max 567 [get_ports {ing_valid* ing_flit*}]
 set_input_delay {*}$outside -min 0 [get_ports {ing_valid* ing_flit*}]
-set_output_delay {*}$outside -max 550 [get_ports ing_ready*]
+set_output_delay {*}$outside -max 567 [get_ports ing_ready*]
 set_output_delay {*}$outside -min 0 [get_ports ing_ready*]
 
-# Credits (south edge): top 427, top output buffer 30, M7 crossing 75, strip wire 18
-set_output_delay {*}$outside -max 550 [get_ports {crd_valid* crd_vl*}]
+# Credits (south edge): top 427, top output buffer 45, M7 crossing 75, strip and channel wire 20
+set_output_delay {*}$outside -max 567 [get_ports {crd_valid* crd_vl*}]
 set_output_delay {*}$outside -min 0 [get_ports {crd_valid* crd_vl*}]
 
 # Queue status (north edge): as credits
-set_output_delay {*}$outside -max 550 [get_ports qs_nonempty*]
+set_output_delay {*}$outside -max 567 [get_ports qs_nonempty*]
 set_output_delay {*}$outside -min 0 [get_ports qs_nonempty*]
 
 # Grants (north edge): top 533 in, 427 out, with the same buffer and crossing
-set_input_delay {*}$outside -max 656 [get_ports {gnt_valid* gnt_queue*}]
+set_input_delay {*}$outside -max 673 [get_ports {gnt_valid* gnt_queue*}]
 set_input_delay {*}$outside -min 0 [get_ports {gnt_valid* gnt_queue*}]
-set_output_delay {*}$outside -max 550 [get_ports gnt_ready*]
+set_output_delay {*}$outside -max 567 [get_ports gnt_ready*]
 set_output_delay {*}$outside -min 0 [get_ports gnt_ready*]
 
-# Egress (north edge) into the top's retiming registers: M7 crossing 75, strip wire 18,
-# register setup 45, and 62 for clock skew between the levels
+# Egress (north edge) into the top's retiming registers: M7 crossing 75, strip wire 20,
+# register setup 30, and 75 for clock skew between the levels
 set_output_delay {*}$outside -max 200 [get_ports {egr_valid* egr_flit*}]
 set_output_delay {*}$outside -min 0 [get_ports {egr_valid* egr_flit*}]
 
-# Configuration and status (south edge), to and from the top's registers in the west strip
+# Configuration and status (south edge), from and to the top's registers in the west strip: clock to
+# output 65 or setup 30, four repeated M7 spans of 75 to the far column, strip wire 20, the rest for the
+# divided clock's gate and skew
 set_input_delay {*}$outside -max 533 [get_ports cfg_*]
 set_input_delay {*}$outside -min 0 [get_ports cfg_*]
 set_output_delay {*}$outside -max 533 [get_ports sts_*]
 set_output_delay {*}$outside -min 0 [get_ports sts_*]
 
-# Reset from the top's reset pipeline, and scan
+# Reset from the top's reset pipeline, as configuration; scan as the top's own scan ports
 set_input_delay {*}$outside -max 533 [get_ports {rst_n scan_en scan_mode scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_mode scan_in*}]
 set_output_delay {*}$outside -max 533 [get_ports scan_out*]

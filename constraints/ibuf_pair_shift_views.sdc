@@ -28,8 +28,8 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every port: the top's 5000, its port buffer 30, M7 crossing 75 and strip wire 18
-set_input_delay {*}$outside -max 5123 [all_inputs -no_clocks]
+# Every port: the top's 5000, its port buffer 45, repeated wire to the far column 300, strip wire 20
+set_input_delay {*}$outside -max 5365 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 5123 [all_outputs]
+set_output_delay {*}$outside -max 5365 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

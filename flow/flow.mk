@@ -29,7 +29,7 @@ FAST_LIBS := $(call corner_libs,FF) $(MACRO_LIBS)
 
 # Design
 DESIGN := ibuf_pair
-RTL ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
+RTL ?= $(wildcard $(ROOT)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 PARAMETERS := NUM_BANKS=8
 SDC := $(ROOT)/constraints/$(DESIGN)_func.sdc
 SDC_FILES := $(wildcard $(ROOT)/constraints/$(DESIGN)_*.sdc)
