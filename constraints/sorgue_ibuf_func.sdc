@@ -73,5 +73,12 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_mode scan_in*}
 set_output_delay {*}$outside -max 533 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# Exceptions
+
+# The core register of the AXI4-Lite reset loads only in the core cycle that ends at an axil_clk edge
+# (axil_phase high), two core cycles after the port changes, so its path from the port has two cycles.
+set_multicycle_path 2 -setup -from [get_ports axil_rst_n] -to [get_pins u_reset.axil_rst_core_n*/D]
+set_multicycle_path 1 -hold -from [get_ports axil_rst_n] -to [get_pins u_reset.axil_rst_core_n*/D]
+
 # Drivers
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
