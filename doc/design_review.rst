@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan of Sorgue-IBUF was reviewed before any design work by reviewers who had only the requirements and the
+plan. They worked concrete cases through it and reported only faults that they could show with a failing case.
+The table keeps each finding, its fix in the plan, and the test or run that covers it. Runs named
+``test=...`` are runs of the testbench (``tb/runs.txt``). Layout runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A queue holds three flits and is granted every cycle. With only the head in flops, the next head comes
+       from the link RAM after the following edge, so the queue sends every other cycle (0.5 flit a cycle
+       against 0.83).
+     - critical
+     - The queue table holds the first two flits of every queue. The bank read comes from flops and the link
+       read fetches the third flit, whose data return within one cycle.
+     - ``test=one_queue`` (one queue a port at full load, ``sustained_permille`` at least 833); back-to-back
+       grants to one queue in ``model/pipeline.m``
+   * - R2
+     - A grant that arrives before its flit finds the queue empty and is dropped, so the flit waits for
+       another grant. Queue status is several cycles old, so a scheduler grants queues that have just emptied.
+     - critical
+     - Grants are counted for each queue and wait for the queue's next flit. Cut-through is then at edge 6 in
+       the top's egress register.
+     - ``test=grant_first`` (grant before flit, and a scheduler that grants on the first visible status);
+       ``cut_through_cycles`` of ``test=workload``
+   * - R3
+     - A port fills its banks with four VLs interleaved, so one queue sits in one bank, then only that queue is
+       granted. Every returned credit brings a flit whose only free slot is in the bank being read, and an
+       elastic buffer in front of the writes overflows within about six cycles.
+     - critical
+     - The allocator spreads each queue over banks (most free slots first, never the tail's bank while another
+       has room). When the only bank with room is being read, the enqueue takes it and the dequeue waits.
+       Enqueues never wait, and the elastic buffer is removed.
+     - ``test=fill_drain`` (no drop, ``CNT_NO_CREDIT`` zero); the same fill and drain in
+       ``model/pipeline.m`` with three banks of four slots
+   * - R4
+     - Pools of 448 and 64 pass every planned check. Port 0's stalled queue fills banks 0 to 3 and its moving
+       traffic borrows banks 4 to 7, so the two ports share link RAMs and each falls to 0.75 flit a cycle.
+     - critical
+     - Each port owns whole bank pairs, each with its own link RAM, by a mask register. Its pool is at most 128
+       slots a pair, and overlapping masks are refused.
+     - ``test=pool_split`` (384 and 128 with one stalled queue at 833 per mille, and the refused 448/64 split)
+   * - R5
+     - A queue holds one flit A. Flit B plans to link at A while the dequeue takes A and marks the queue empty,
+       so B is never shown and its slot and credits never return.
+     - major
+     - Enqueue and dequeue of one queue commit at one edge. The new flit becomes the head when the last one
+       leaves, and a link write forwards to a link read of the same slot.
+     - ``test=collide`` (enqueue and grant offsets from -2 to +2 cycles, credits back to ``L`` and ``P`` when
+       traffic stops); the same offsets in ``model/pipeline.m``
+   * - R6
+     - Port 1 holds 448 flits with grants withheld, the AXI4-Lite reset returns the registers to their
+       defaults, and port 0 is enabled in the first AXI cycle. The check passes on default limits while only 64
+       slots are free, and credited flits are dropped.
+     - major
+     - Limits and masks are written only while the port is disabled and empty. An enable is refused while its
+       mask names a pair in which the other port is enabled or holds a flit.
+     - ``test=axil_reset`` (AXI4-Lite reset alone in mid-traffic, then an enable in the first AXI cycle, with
+       no flit dropped); enable rules in ``model/credit.m``
+   * - R7
+     - After a core reset the partner sends one more flit on an old credit as ``ing_ready`` rises. After a
+       re-enable the last credit can still be in its return path. A flit with a corrupted VL is linked into the
+       wrong queue and its credit returns to the wrong VL.
+     - major
+     - ``ing_ready`` rises only when the port holds no flit and has returned every credit. A flit counts only if
+       ``ing_ready`` was high in the cycle before. A flit with bad sideband parity is dropped and ``ing_ready``
+       falls until the port is empty.
+     - ``test=credit_restart`` (core reset, disable and enable, corrupted VL); the same three cases in
+       ``model/credit.m``
+   * - R8
+     - The divider flop, reset by ``rst_n``, holds its enable during a core reset, so ``axil_clk`` stops, or
+       runs at 937.5 MHz through paths timed for 468.75 MHz. At power-on no edge samples ``axil_rst_n`` and the
+       registers stay unknown.
+     - major
+     - The divider runs through either reset alone, never gives a period shorter than two core cycles, and
+       takes its phase while both resets are low. The AXI4-Lite domain stays in reset until an ``axil_clk``
+       edge has seen its reset.
+     - ``test=core_reset`` (``rst_n`` alone during an AXI write, then an access at the first ``axil_phase``
+       after release); the four-state reset simulation
+   * - R9
+     - Each partition has 2,680 SRAM inputs with 50 ps of hold at every corner. A flop at FF gives about 40 ps,
+       so each input is 25 to 37 ps short, and with the HB delay cells barred that is 5,400 to 13,400 hold
+       buffers, far over 10% of the cell area.
+     - major
+     - The SRAM clock pins are clocked about 40 ps ahead of the registers, and the HB delay cells are freed
+       for hold repair.
+     - the partition's clock tree and hold repair at FF, with the hold-cell count and area share, and a
+       min-delay report to the SRAM pins with 10 ps of uncertainty
+   * - R10
+     - With 13,385 um\ :sup:`2` of macros and 3,900 to 5,000 um\ :sup:`2` of cells, 54% gives a 179 to
+       184 um square, but a column of four banks is 187.2 um tall.
+     - major
+     - Three columns of banks: banks 0 to 2 and 4 to 6 on the side edges, banks 3 and 7 back to back in the
+       middle.
+     - floorplan and global placement of ``ibuf_pair`` with ``checks/floorplan_check.tcl`` (utilization,
+       macro legality and orientation)
+   * - R11
+     - The top has 9,607 switching ports that each need a buffer, 4,368 retiming flops and about 900 register
+       flops: about 19,000 cells against 12,000.
+     - major
+     - The size table is recounted by level after trial synthesis, and the planned size is corrected, never
+       padded or cut.
+     - synthesis and port buffering of each level, with the counts in ``runs/``
+   * - R12
+     - With every partition clock pin on the south edge, the pins of the two rows are about 196 um apart, about
+       55 ps at SS.
+     - minor
+     - The partition clock pin is at mid-height of the west edge, so both rows are reached by equal branches
+       from the middle channel.
+     - the top's clock tree and flat skew across partition and top registers at SS and FF
