@@ -57,9 +57,10 @@ package ibuf_pkg;
     logic [SLOT_W-1:0]   next;
   } link_entry_t;
 
-  function automatic logic [NUM_BANKS-1:0] bank_onehot(input logic [SLOT_W-1:0] slot);
+  // Bank field of a slot as a one-hot vector
+  function automatic logic [NUM_BANKS-1:0] bank_onehot(input logic [BANK_W-1:0] bank);
     bank_onehot = '0;
-    bank_onehot[slot[SLOT_W-1 -: BANK_W]] = 1'b1;
+    bank_onehot[bank] = 1'b1;
   endfunction
 
 endpackage
