@@ -1,0 +1,137 @@
+// Ingress of one port
+
+module ibuf_ing
+  import ibuf_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_mode,
+
+  // Ingress port
+  input  logic                                ing_valid,
+  input  logic [FLIT_W-1:0]                   ing_flit,
+  output logic                                ing_ready,
+
+  // Configuration
+  input  logic                                enable,
+  input  logic [CREDIT_W-1:0]                 pool_limit,
+  input  logic [NUM_VLS-1:0][CREDIT_W-1:0]    vl_limit,
+
+  // Credits returned and flits read out
+  input  logic                                credit_valid,
+  input  logic [VL_W-1:0]                     credit_vl,
+  input  logic                                read_valid,
+
+  // Admitted flit
+  output logic                                request,
+  output logic [QUEUE_W-1:0]                  request_queue,
+  output logic [STORED_W-1:0]                 request_stored,
+  output logic [DATA_W-1:0]                   write_data,
+
+  // Events and status
+  output logic                                drop_no_credit,
+  output logic                                drop_sb_parity,
+  output logic                                data_parity_error,
+  output logic                                drop_not_ready,
+  output logic [CREDIT_W-1:0]                 held
+);
+
+  logic                              flit_valid;
+  logic [FLIT_W-1:0]                 flit;
+  logic                              ready_last;
+  logic                              ready_before;
+  logic [NUM_VLS-1:0][CREDIT_W-1:0]  vl_used;
+  logic [CREDIT_W-1:0]               pool_used;
+
+  logic [SB_W-1:0]                   sideband;
+  logic [VL_W-1:0]                   vl;
+  logic                              sideband_error;
+  logic                              data_error;
+  logic                              no_credit;
+  logic                              data_clock;
+
+  // Register the ingress port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flit_valid <= 1'b0;
+    end else begin
+      flit_valid <= ing_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flit <= ing_flit;
+  end
+
+  // Keep the ready history: the flit in the input stage was offered one cycle after ready_before
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_last <= 1'b0;
+      ready_before <= 1'b0;
+    end else begin
+      ready_last <= ing_ready;
+      ready_before <= ready_last;
+    end
+  end
+
+  // Check parity
+  assign sideband = flit[DATA_W +: SB_W];
+  assign vl = sideband[VL_W-1:0];
+  assign sideband_error = ^{sideband[SB_PARITY_BIT], sideband[6:0]};
+
+  always_comb begin
+    data_error = 1'b0;
+    for (int i = 0; i < DATA_W / 32; i++) begin
+      data_error = data_error | (^{sideband[SB_DPAR_LSB + i], flit[32*i +: 32]});
+    end
+  end
+
+  // Judge the flit in the order of the acceptance rules
+  assign no_credit = (vl_used[vl] >= vl_limit[vl]) | (pool_used >= pool_limit);
+  assign drop_not_ready = flit_valid & !ready_before;
+  assign drop_sb_parity = flit_valid & ready_before & sideband_error;
+  assign drop_no_credit = flit_valid & ready_before & !sideband_error & no_credit;
+  assign request = flit_valid & ready_before & !sideband_error & !no_credit;
+  assign data_parity_error = request & data_error;
+  assign request_queue = sideband[QUEUE_W-1:0];
+  assign request_stored = sideband[SB_W-1:QUEUE_W];
+
+  // Count credits in use and flits held
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vl_used <= '0;
+      pool_used <= '0;
+      held <= '0;
+    end else begin
+      for (int v = 0; v < NUM_VLS; v++) begin
+        vl_used[v] <= vl_used[v] + CREDIT_W'(request & (vl == VL_W'(v))) - CREDIT_W'(credit_valid & (credit_vl == VL_W'(v)));
+      end
+      pool_used <= pool_used + CREDIT_W'(request) - CREDIT_W'(credit_valid);
+      held <= held + CREDIT_W'(request) - CREDIT_W'(read_valid);
+    end
+  end
+
+  // Raise ing_ready on an empty enabled port after two low cycles, drop it on disable or bad sideband
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ing_ready <= 1'b0;
+    end else if (ing_ready) begin
+      ing_ready <= enable & !drop_sb_parity;
+    end else begin
+      ing_ready <= enable & !ready_last & !flit_valid & (held == '0) & (pool_used == '0);
+    end
+  end
+
+  // Stage the data for the bank write
+  ibuf_clkgate u_data_gate (
+    .clk         (clk),
+    .enable      (request),
+    .test_enable (scan_mode),
+    .gated_clk   (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    write_data <= flit[DATA_W-1:0];
+  end
+
+endmodule
