@@ -1,7 +1,30 @@
 // Port-pair partition
 
 module ibuf_pair
-  import ibuf_pkg::*;
+  import
+    ibuf_pkg::NUM_PORTS,
+    ibuf_pkg::NUM_PAIRS,
+    ibuf_pkg::NUM_QUEUES,
+    ibuf_pkg::NUM_VLS,
+    ibuf_pkg::NUM_COUNTERS,
+    ibuf_pkg::FLIT_W,
+    ibuf_pkg::DATA_W,
+    ibuf_pkg::VL_W,
+    ibuf_pkg::QUEUE_W,
+    ibuf_pkg::SLOT_W,
+    ibuf_pkg::STORED_W,
+    ibuf_pkg::CREDIT_W,
+    ibuf_pkg::COUNT_W,
+    ibuf_pkg::CNT_NO_CREDIT,
+    ibuf_pkg::CNT_SB_PARITY,
+    ibuf_pkg::CNT_DATA_PARITY,
+    ibuf_pkg::CNT_NOT_READY,
+    ibuf_pkg::CNT_GRANT_DROP,
+    ibuf_pkg::flit_ref_t,
+    ibuf_pkg::link_entry_t;
+#(
+  parameter int NUM_BANKS = 8
+)
 (
   input  logic                                         clk,
   input  logic                                         rst_n,
@@ -94,6 +117,11 @@ module ibuf_pair
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                status_next;
 
   logic [NUM_BANKS-1:0][DATA_W-1:0]                    bank_data;
+
+  // Refuse other bank counts, since the link RAMs hold exactly four bank pairs
+  if (NUM_BANKS != ibuf_pkg::NUM_BANKS) begin : g_bank_count
+    $error("ibuf_pair is built for %0d banks", ibuf_pkg::NUM_BANKS);
+  end
 
   // Leave the scan chains to the flow, which stitches them after synthesis
   assign scan_out = '0;
@@ -228,6 +256,8 @@ module ibuf_pair
     .enq_slot         (enq_slot),
     .enq_queue        (enq_queue),
     .enq_stored       (enq_stored),
+    .request          (request),
+    .request_queue    (request_queue),
     .select           (select),
     .second_is_tail   (second_is_tail),
     .grant_add        (grant_add),

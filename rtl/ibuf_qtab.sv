@@ -13,6 +13,10 @@ module ibuf_qtab
   input  logic [NUM_PORTS-1:0][QUEUE_W-1:0]                enq_queue,
   input  logic [NUM_PORTS-1:0][STORED_W-1:0]               enq_stored,
 
+  // Flit admitted in this cycle
+  input  logic [NUM_PORTS-1:0]                             request,
+  input  logic [NUM_PORTS-1:0][QUEUE_W-1:0]                request_queue,
+
   // Dequeue choice and accepted grants
   input  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]             select,
   input  logic [NUM_PORTS-1:0]                             second_is_tail,
@@ -40,6 +44,9 @@ module ibuf_qtab
   output link_entry_t [NUM_PORTS-1:0]                      link_write_entry
 );
 
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0] second_valid_next;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0] second_pending_next;
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     flit_ref_t enqueued;
     flit_ref_t linked;
@@ -47,9 +54,24 @@ module ibuf_qtab
     assign enqueued = '{stored: enq_stored[p], slot: enq_slot[p]};
     assign linked = '{stored: link_data[p].stored, slot: link_data[p].next};
 
-    // Link the new flit behind the old tail when the queue already holds two
-    assign link_write[p] = enq_valid[p] & second_valid[p][enq_queue[p]];
-    assign link_write_slot[p] = tail[p][enq_queue[p]];
+    // Plan the link write of the admitted flit behind the tail that its queue will have, so that
+    // the link RAM inputs come from flops in the write cycle
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        link_write[p] <= 1'b0;
+      end else begin
+        link_write[p] <= request[p] & second_valid_next[p][request_queue[p]];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (enq_valid[p] && enq_queue[p] == request_queue[p]) begin
+        link_write_slot[p] <= enq_slot[p];
+      end else begin
+        link_write_slot[p] <= tail[p][request_queue[p]];
+      end
+    end
+
     assign link_write_entry[p] = '{parity: ^enq_slot[p], stored: enq_stored[p], next: enq_slot[p]};
 
     for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
@@ -92,6 +114,16 @@ module ibuf_qtab
         end
       end
 
+      always_comb begin
+        if (second_valid[p][q]) begin
+          second_valid_next[p][q] = !dequeue | second_stays;
+          second_pending_next[p][q] = dequeue & second_stays;
+        end else begin
+          second_valid_next[p][q] = head_valid[p][q] & !dequeue & enqueue;
+          second_pending_next[p][q] = 1'b0;
+        end
+      end
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           head_valid[p][q] <= 1'b0;
@@ -99,13 +131,8 @@ module ibuf_qtab
           second_pending[p][q] <= 1'b0;
         end else begin
           head_valid[p][q] <= head_valid_next[p][q];
-          if (second_valid[p][q]) begin
-            second_valid[p][q] <= !dequeue | second_stays;
-            second_pending[p][q] <= dequeue & second_stays;
-          end else begin
-            second_valid[p][q] <= head_valid[p][q] & !dequeue & enqueue;
-            second_pending[p][q] <= 1'b0;
-          end
+          second_valid[p][q] <= second_valid_next[p][q];
+          second_pending[p][q] <= second_pending_next[p][q];
         end
       end
 
