@@ -23,6 +23,7 @@ module ibuf_alloc
 
   // Slots read out
   input  logic [NUM_PORTS-1:0]                    release_valid,
+  input  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]     release_bank,
   input  logic [NUM_PORTS-1:0][SLOT_W-1:0]        release_slot,
 
   // Allocation register
@@ -58,8 +59,6 @@ module ibuf_alloc
   logic [NUM_BANKS-1:0]                 room;
   logic [NUM_BANKS-1:0][NUM_BANKS-1:0]  beats;
   logic [NUM_BANKS-1:0]                 owner;
-  logic [NUM_PORTS-1:0]                 release_held;
-  logic [NUM_PORTS-1:0][SLOT_W-1:0]     release_held_slot;
 
   logic [NUM_BANKS-1:0][BANK_DEPTH-1:0] taken;
   logic [NUM_BANKS-1:0][BANK_DEPTH-1:0] released;
@@ -74,20 +73,7 @@ module ibuf_alloc
   logic [NUM_BANKS-1:0][FREE_W-1:0]     released_count;
   logic [NUM_BANKS-1:0][NUM_BANKS-1:0]  beats_next;
 
-  // Hold each read-out slot for a cycle so that its count starts from a flop
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      release_held <= '0;
-    end else begin
-      release_held <= release_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    release_held_slot <= release_slot;
-  end
-
-  // Decode the slots allocated last cycle and those read out last cycle
+  // Decode the slots allocated last cycle and those read out now
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       taken[b] = '0;
@@ -97,8 +83,8 @@ module ibuf_alloc
         if (enq_bank[p][b]) begin
           taken[b][enq_slot[p][ADDR_W-1:0]] = 1'b1;
         end
-        if (release_held[p] && release_held_slot[p][SLOT_W-1 -: BANK_W] == BANK_W'(b)) begin
-          released[b][release_held_slot[p][ADDR_W-1:0]] = 1'b1;
+        if (release_valid[p] && release_bank[p][b]) begin
+          released[b][release_slot[p][ADDR_W-1:0]] = 1'b1;
           release_hit[b] = 1'b1;
         end
       end

@@ -239,6 +239,7 @@ module ibuf_pair
     .queue_tail     (tail),
     .read_bank      (next_read_bank),
     .release_valid  (read_valid),
+    .release_bank   (read_bank),
     .release_slot   (read_slot),
     .enq_valid      (enq_valid),
     .enq_bank       (enq_bank),
