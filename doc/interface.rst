@@ -181,10 +181,13 @@ A dropped flit uses no credit and returns none.
 
 ``ing_ready`` of a port rises when all of these hold: the port is enabled (``CTRL.ENABLE``), the core is out
 of reset, the port holds no flit, every credit has been returned (``U`` is zero), no flit is in the block's
-input stage, and ``ing_ready`` has been low for at least two cycles. It falls in the cycle after any of these
-events: the port is disabled, a core reset starts, an AXI4-Lite reset starts (it disables the port), or a flit
-with bad sideband parity arrives. After a fall it rises again only under the rule above, so the partner and
-the block restart their credit counts together.
+input stage, and ``ing_ready`` has been low for at least two cycles. It falls when the port is disabled, when
+either reset starts (an AXI4-Lite reset disables every port), and after a flit with bad sideband parity. The
+fall is seen at most 2 cycles after the offer cycle of a flit with bad sideband parity, at most 3 cycles after
+the register change that disables the port, at most 4 cycles after ``rst_n`` falls at the port, and at most 10
+cycles after ``axil_rst_n`` falls at the port. Flits offered while ``ing_ready`` was still high are judged as
+usual. After a fall it rises again only under the rule above, so the partner and the block restart their
+credit counts together.
 
 Credit return
 ~~~~~~~~~~~~~
