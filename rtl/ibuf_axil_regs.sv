@@ -3,6 +3,7 @@
 module ibuf_axil_regs (
   input  logic axil_clk,
   input  logic axil_rst_sync_n,
+  input  logic axil_live,
 
   // AXI4-Lite subordinate
   input  logic axil_awvalid,
@@ -92,7 +93,10 @@ module ibuf_axil_regs (
   logic check_free;
   logic refuse;
 
+  logic [15:0] enable;
   logic [15:0] refused;
+  logic bvalid;
+  logic rvalid;
 
   // Map a word address to a writable register
   function automatic target_t write_target(input logic [1:0] region, input logic [3:0] offset);
@@ -111,9 +115,14 @@ module ibuf_axil_regs (
   // Accept one access at a time
   // Address and data are taken only while the engine is idle and no read waits, and a read address only
   // while no whole write waits, so a write is decided a fixed time after it is accepted and goes first.
-  assign axil_awready = axil_rst_sync_n && state == ACCESS_IDLE && !aw_full && !ar_full;
-  assign axil_wready = axil_rst_sync_n && state == ACCESS_IDLE && !w_full && !ar_full;
-  assign axil_arready = axil_rst_sync_n && state == ACCESS_IDLE && !ar_full && !(aw_full && w_full);
+  // Handshakes and port enables are masked until the domain has seen its reset, because its flops are
+  // left at their power-up values while the divider is stopped.
+  assign axil_awready = axil_live && state == ACCESS_IDLE && !aw_full && !ar_full;
+  assign axil_wready = axil_live && state == ACCESS_IDLE && !w_full && !ar_full;
+  assign axil_arready = axil_live && state == ACCESS_IDLE && !ar_full && !(aw_full && w_full);
+  assign axil_bvalid = axil_live && bvalid;
+  assign axil_rvalid = axil_live && rvalid;
+  assign cfg_enable = axil_live ? enable : 16'd0;
 
   assign start_write = state == ACCESS_IDLE && aw_full && w_full;
   assign start_read = state == ACCESS_IDLE && ar_full && !(aw_full && w_full);
@@ -204,7 +213,7 @@ module ibuf_axil_regs (
       job_target <= write_target(aw_word[9:8], aw_word[3:0]);
       job_port <= aw_port;
       job_index <= aw_word[2:0];
-      job_enable <= w_strb[0] ? w_data[0] : cfg_enable[aw_port];
+      job_enable <= w_strb[0] ? w_data[0] : enable[aw_port];
       job_mask <= w_strb[0] ? w_data[7:4] : cfg_mask[4*aw_port +: 4];
       job_value[7:0] <= w_strb[0] ? w_data[7:0] : current_value[7:0];
       job_value[9:8] <= w_strb[1] ? w_data[9:8] : current_value[9:8];
@@ -235,8 +244,8 @@ module ibuf_axil_regs (
 
   assign limit_sum = {2'd0, limit[0]} + {2'd0, limit[1]} + {2'd0, limit[2]} + {2'd0, limit[3]};
   assign pair_count = {2'd0, job_mask[0]} + {2'd0, job_mask[1]} + {2'd0, job_mask[2]} + {2'd0, job_mask[3]};
-  assign own_enable = cfg_enable[job_port];
-  assign partner_overlap = cfg_enable[partner_port] && (cfg_mask[4*partner_port +: 4] & job_mask) != 4'd0;
+  assign own_enable = enable[job_port];
+  assign partner_overlap = enable[partner_port] && (cfg_mask[4*partner_port +: 4] & job_mask) != 4'd0;
   assign pool_bad = pool > {pair_count, 7'd0};
   assign mask_change = job_mask != cfg_mask[4*job_port +: 4];
   assign enabling = job_enable && !own_enable;
@@ -286,14 +295,14 @@ module ibuf_axil_regs (
   // Update the configuration
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_sync_n) begin
-      cfg_enable <= '0;
+      enable <= '0;
       cfg_mask <= {8{8'hC3}};
       cfg_pool <= {16{10'd256}};
       cfg_limit <= {64{10'd64}};
     end else if (decide && !refuse) begin
       case (job_target)
         TARGET_CTRL: begin
-          cfg_enable[job_port] <= job_enable;
+          enable[job_port] <= job_enable;
           cfg_mask[4*job_port +: 4] <= job_mask;
         end
         TARGET_POOL: begin
@@ -332,13 +341,13 @@ module ibuf_axil_regs (
   // Answer writes
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_sync_n) begin
-      axil_bvalid <= 1'b0;
+      bvalid <= 1'b0;
       axil_bresp <= RESP_OKAY;
     end else if (decide) begin
-      axil_bvalid <= 1'b1;
+      bvalid <= 1'b1;
       axil_bresp <= refuse ? RESP_SLVERR : RESP_OKAY;
     end else if (axil_bready) begin
-      axil_bvalid <= 1'b0;
+      bvalid <= 1'b0;
     end
   end
 
@@ -360,7 +369,7 @@ module ibuf_axil_regs (
       read_value = ID_VALUE;
     end else if (ar_word[9:8] == 2'b01) begin
       case (ar_word[3:0])
-        4'h0: read_value = {24'd0, cfg_mask[4*ar_port +: 4], 3'd0, cfg_enable[ar_port]};
+        4'h0: read_value = {24'd0, cfg_mask[4*ar_port +: 4], 3'd0, enable[ar_port]};
         4'h1: read_value = status_word;
         4'h2: read_value = {22'd0, cfg_pool[10*ar_port +: 10]};
         4'h4, 4'h5, 4'h6, 4'h7: read_value = {22'd0, cfg_limit[40*ar_port + 10*ar_word[1:0] +: 10]};
@@ -377,13 +386,13 @@ module ibuf_axil_regs (
   // Answer reads
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_sync_n) begin
-      axil_rvalid <= 1'b0;
+      rvalid <= 1'b0;
       axil_rdata <= '0;
     end else if (start_read) begin
-      axil_rvalid <= 1'b1;
+      rvalid <= 1'b1;
       axil_rdata <= read_value;
     end else if (axil_rready) begin
-      axil_rvalid <= 1'b0;
+      rvalid <= 1'b0;
     end
   end
 

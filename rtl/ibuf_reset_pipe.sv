@@ -8,7 +8,8 @@ module ibuf_reset_pipe (
   input  logic axil_rst_n,
   output logic core_rst_n,
   output logic axil_rst_core_n,
-  output logic axil_rst_sync_n
+  output logic axil_rst_sync_n,
+  output logic axil_live
 );
 
   logic core_rst_first_n;
@@ -47,5 +48,10 @@ module ibuf_reset_pipe (
   always_ff @(posedge axil_clk) begin
     axil_rst_sync_n <= axil_rst_core_n && !restart_hold;
   end
+
+  // Mark the AXI domain out of reset
+  // The hold term is known from power-on, when the domain's own flops are not, and it changes only at an
+  // axil_clk edge or while the divider is stopped, so its paths to the AXI4-Lite ports have two core cycles.
+  assign axil_live = axil_rst_sync_n && !restart_hold;
 
 endmodule

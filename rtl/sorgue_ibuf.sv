@@ -53,6 +53,7 @@ module sorgue_ibuf (
   logic core_rst_n;
   logic axil_rst_core_n;
   logic axil_rst_sync_n;
+  logic axil_live;
 
   logic [15:0] pair_egr_valid;
   logic [4351:0] pair_egr_flit;
@@ -83,7 +84,8 @@ module sorgue_ibuf (
     .axil_rst_n      (axil_rst_n),
     .core_rst_n      (core_rst_n),
     .axil_rst_core_n (axil_rst_core_n),
-    .axil_rst_sync_n (axil_rst_sync_n)
+    .axil_rst_sync_n (axil_rst_sync_n),
+    .axil_live       (axil_live)
   );
 
   // Divide the clock for the registers
@@ -363,6 +365,7 @@ module sorgue_ibuf (
   ibuf_axil_regs u_regs (
     .axil_clk        (axil_clk),
     .axil_rst_sync_n (axil_rst_sync_n),
+    .axil_live       (axil_live),
     .axil_awvalid    (axil_awvalid),
     .axil_awready    (axil_awready),
     .axil_awaddr     (axil_awaddr),
