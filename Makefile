@@ -1,0 +1,38 @@
+# Sorgue-IBUF build
+
+include flow/flow.mk
+
+SIGNOFF_OUT := build/signoff
+LEVELS := ibuf_pair sorgue_ibuf
+
+.PHONY: all bench model ci early lock-check help
+
+all: place timing bench
+
+help:
+	@echo "make bench        run every testbench run on the RTL"
+	@echo "make model        run the Murphi models and the reference model's self-test"
+	@echo "make synth        synthesize the partition"
+	@echo "make place        partition through global placement"
+	@echo "make timing       placed partition timing at SS and FF"
+	@echo "make ci           what continuous integration runs"
+	@echo "make early        sign-off constraint checks of both levels before routing"
+
+# Testbench on the RTL
+bench:
+	tb/run.sh
+
+# Murphi models and reference model
+model:
+	$(MAKE) -C model
+	python3 model/ibuf_ref.py --self-test
+
+# Sign-off constraint checks before routing: the partition on its placed DEF, the top on its netlist
+early: $(BUILD_DIR)/5_place.odb
+	signoff run signoff/ibuf_pair.toml --early $(BUILD_DIR)/5_place.def --out $(SIGNOFF_OUT)/ibuf_pair.early
+	$(MAKE) -f flow/top.mk synth
+	signoff run signoff/sorgue_ibuf.toml --early build/synth/sorgue_ibuf/sorgue_ibuf.v --out $(SIGNOFF_OUT)/sorgue_ibuf.early
+
+# Continuous integration
+ci:
+	.ci/run

@@ -1,0 +1,30 @@
+include = "signoff/ibuf_pair.limits.toml"
+design = "designs/ibuf_pair.json"
+patience = 2
+
+[files]
+synth = "build/synth/ibuf_pair/ibuf_pair.v"
+def = "build/ibuf_pair/final.def"
+gds = "build/ibuf_pair/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ibuf_pair_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ibuf_pair_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"

@@ -1,0 +1,36 @@
+include = "signoff/sorgue_ibuf.limits.toml"
+design = "designs/sorgue_ibuf.json"
+patience = 4
+
+[files]
+synth = "build/synth/sorgue_ibuf/sorgue_ibuf.v"
+def = "build/sorgue_ibuf/final.def"
+gds = "build/sorgue_ibuf/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sorgue_ibuf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sorgue_ibuf_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "ibuf_pair"
+lef = "build/ibuf_pair/abstract/ibuf_pair.lef"
+gds = "build/ibuf_pair/final.gds"
+lib = { slow = "build/ibuf_pair/abstract/ibuf_pair_slow.lib", typical = "build/ibuf_pair/abstract/ibuf_pair_typical.lib", fast = "build/ibuf_pair/abstract/ibuf_pair_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
