@@ -92,11 +92,12 @@ synth: $(NETLIST)
 .PHONY: synth
 
 # Congestion after a trial global route of the placement
-$(BUILD_DIR)/5_place_congestion.png: $(BUILD_DIR)/5_place.odb
-	$(call picture,5_place,$(BUILD_DIR)/5_place_congestion.rpt)
-	@grep -E 'GRT-0096|Total|overflow' $(BUILD_DIR)/5_place_congestion_picture.log | tail -4 || true
+$(BUILD_DIR)/5_place_congestion.rpt: $(BUILD_DIR)/5_place.odb $(FLOW_DIR)/congestion.tcl
+	$(call PNR_RUN,$(FLOW_DIR)/congestion.tcl,$(BUILD_DIR)/congestion.log) > /dev/null || { tail -20 $(BUILD_DIR)/congestion.log; exit 1; }
+	@grep -E 'GRT-9010|overflow' $(BUILD_DIR)/congestion.log | tail -3 || true
+	$(call picture,5_place,$@)
 
-congestion: $(BUILD_DIR)/5_place_congestion.png
+congestion: $(BUILD_DIR)/5_place_congestion.rpt
 .PHONY: congestion
 
 # Timing of the placement: setup at the slow corner, hold at the fast one

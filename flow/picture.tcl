@@ -1,5 +1,5 @@
 # Layout picture of one stage
-# Runs in OpenROAD's viewer without a screen; with CONGESTION set it routes globally first.
+# Runs in OpenROAD's viewer without a screen; CONGESTION names a report of a trial global route to mark.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -7,11 +7,10 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(DEF)
 
-# Route globally on the partition's layers for the congestion view
+# Mark the crowded routing cells of a trial global route
 if {[info exists ::env(CONGESTION)]} {
-    set_routing_layers -signal M2-M6 -clock M4-M6
-    set_global_routing_layer_adjustment M2-M6 0.25
-    global_route -allow_congestion -congestion_report_file $::env(CONGESTION)
+    set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $::env(CONGESTION)]
+    puts "picture: [$markers getMarkerCount] crowded routing cells"
 }
 
 # Draw in the viewer, which only a GUI session has
@@ -32,8 +31,7 @@ proc draw {} {
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     if {[info exists ::env(CONGESTION)]} {
-        gui::set_display_controls "Nets/*" visible false
-        gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+        gui::select_marker_category $::markers
     }
     save_image -resolution [expr {$side / 1200}] $::env(IMAGE)
     puts "picture: $::env(IMAGE)"

@@ -56,3 +56,4 @@ set settings(setup_margin) 0
 set settings(max_layer) M6
 set settings(min_layer) M2
 set settings(clock_min_layer) M4
+set settings(layer_adjustment) 0.25
