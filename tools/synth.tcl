@@ -27,6 +27,10 @@ set_design_rules -same_polarity -keep_macros
 foreach parameter $::env(SYNTH_PARAMETERS) {
     read_rtl -parameter $parameter
 }
+foreach box $::env(SYNTH_BLACKBOXES) {
+    read_rtl -blackbox $box
+}
+set_reset_inputs $::env(SYNTH_RESETS)
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 link_design
 
