@@ -80,5 +80,11 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_multicycle_path 2 -setup -from [get_ports axil_rst_n] -to [get_pins u_reset.axil_rst_core_n*/D]
 set_multicycle_path 1 -hold -from [get_ports axil_rst_n] -to [get_pins u_reset.axil_rst_core_n*/D]
 
+# The register that masks the AXI4-Lite handshakes after a reset also loads only in core cycles that end at
+# an axil_clk edge, or while both resets are low, so the handshake outputs behind it have two core cycles.
+set axil_handshakes [get_ports {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid}]
+set_multicycle_path 2 -setup -start -from [get_pins u_reset.restart_hold*/CLK] -to $axil_handshakes
+set_multicycle_path 1 -hold -start -from [get_pins u_reset.restart_hold*/CLK] -to $axil_handshakes
+
 # Drivers
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

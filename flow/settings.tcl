@@ -14,7 +14,7 @@ set settings(core_margin) 2.16
 set settings(port_buffer) BUFx2_ASAP7_75t_R
 
 # Area that repair adds at placement, as a share of the scan netlist's cell area
-set settings(repair_growth) 0.06
+set settings(repair_growth) 0.17
 
 # Banks 1 and 2 stand apart by this much, for the clock pin and its first wire.
 set settings(clock_gap) 4.32
