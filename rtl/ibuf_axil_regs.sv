@@ -221,12 +221,13 @@ module ibuf_axil_regs (
   end
 
   // Check the register values of the port and its partner
-  // Registers change only by this engine, so checks made in the first write cycle still hold when the
+  // Registers change only by this engine, so checks made in the first write cycles still hold when the
   // write is decided. Only the partition status is taken at the decision.
   logic [3:0] partner_port;
   logic [9:0] pool;
   logic [9:0] limit [4];
   logic [11:0] limit_sum;
+  logic [11:0] limit_sum_q;
   logic [2:0] pair_count;
   logic own_enable;
   logic partner_overlap;
@@ -250,6 +251,13 @@ module ibuf_axil_regs (
   assign mask_change = job_mask != cfg_mask[4*job_port +: 4];
   assign enabling = job_enable && !own_enable;
 
+  // Sum the limits in the first write cycle
+  always_ff @(posedge axil_clk) begin
+    if (state == ACCESS_WRITE && wait_count == 2'd0) begin
+      limit_sum_q <= limit_sum;
+    end
+  end
+
   // Flag a limit above the pool or a reserve below one
   always_comb begin
     limits_bad = 1'b0;
@@ -257,14 +265,15 @@ module ibuf_axil_regs (
       if (limit[v] > pool) begin
         limits_bad = 1'b1;
       end
-      if ({2'd0, pool} + {2'd0, limit[v]} <= limit_sum) begin
+      if ({2'd0, pool} + {2'd0, limit[v]} <= limit_sum_q) begin
         limits_bad = 1'b1;
       end
     end
   end
 
+  // Register the checks in the second write cycle
   always_ff @(posedge axil_clk) begin
-    if (state == ACCESS_WRITE && wait_count == 2'd0) begin
+    if (state == ACCESS_WRITE && wait_count == 2'd1) begin
       check_refuse <= 1'b0;
       check_empty <= 1'b0;
       check_free <= 1'b0;
