@@ -1,0 +1,2131 @@
+// Sorgue-IBUF top-level testbench
+
+`timescale 1ns/1ps
+
+module sorgue_ibuf_tb;
+  import sorgue_ibuf_tb_pkg::*;
+
+  // Run options
+  real period_ns = 1.0667;
+  string test_name = "workload";
+  int seed = 1;
+  int watchdog_cycles = 60000;
+  int window_cycles = 6000;
+
+  // Clock
+  logic clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0667;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Design ports
+  logic rst_n = 1'b0;
+  logic axil_rst_n = 1'b0;
+  logic [15:0] ing_valid = '0;
+  logic [PORTS*FLIT_BITS-1:0] ing_flit = '0;
+  logic [15:0] ing_ready;
+  logic [15:0] crd_valid;
+  logic [31:0] crd_vl;
+  logic [511:0] qs_nonempty;
+  logic [15:0] gnt_valid = '0;
+  logic [79:0] gnt_queue = '0;
+  logic [15:0] gnt_ready;
+  logic [15:0] egr_valid;
+  logic [PORTS*FLIT_BITS-1:0] egr_flit;
+  logic axil_awvalid = 1'b0;
+  logic axil_awready;
+  logic [11:0] axil_awaddr = '0;
+  logic axil_wvalid = 1'b0;
+  logic axil_wready;
+  logic [31:0] axil_wdata = '0;
+  logic [3:0] axil_wstrb = '0;
+  logic axil_bvalid;
+  logic axil_bready = 1'b0;
+  logic [1:0] axil_bresp;
+  logic axil_arvalid = 1'b0;
+  logic axil_arready;
+  logic [11:0] axil_araddr = '0;
+  logic axil_rvalid;
+  logic axil_rready = 1'b0;
+  logic [31:0] axil_rdata;
+  logic [1:0] axil_rresp;
+  logic axil_phase;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  sorgue_ibuf dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .axil_rst_n   (axil_rst_n),
+    .ing_valid    (ing_valid),
+    .ing_flit     (ing_flit),
+    .ing_ready    (ing_ready),
+    .crd_valid    (crd_valid),
+    .crd_vl       (crd_vl),
+    .qs_nonempty  (qs_nonempty),
+    .gnt_valid    (gnt_valid),
+    .gnt_queue    (gnt_queue),
+    .gnt_ready    (gnt_ready),
+    .egr_valid    (egr_valid),
+    .egr_flit     (egr_flit),
+    .axil_awvalid (axil_awvalid),
+    .axil_awready (axil_awready),
+    .axil_awaddr  (axil_awaddr),
+    .axil_wvalid  (axil_wvalid),
+    .axil_wready  (axil_wready),
+    .axil_wdata   (axil_wdata),
+    .axil_wstrb   (axil_wstrb),
+    .axil_bvalid  (axil_bvalid),
+    .axil_bready  (axil_bready),
+    .axil_bresp   (axil_bresp),
+    .axil_arvalid (axil_arvalid),
+    .axil_arready (axil_arready),
+    .axil_araddr  (axil_araddr),
+    .axil_rvalid  (axil_rvalid),
+    .axil_rready  (axil_rready),
+    .axil_rdata   (axil_rdata),
+    .axil_rresp   (axil_rresp),
+    .axil_phase   (axil_phase),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Item types
+  typedef struct packed {
+    flit_t flit;
+    int    cycle;
+    bit    force_send;
+    bit    measure;
+  } send_t;
+
+  typedef struct packed {
+    int queue;
+    int cycle;
+    bit force_grant;
+  } grant_t;
+
+  typedef struct packed {
+    flit_t      flit;
+    logic [3:0] mask;
+    int         cycle;
+  } held_t;
+
+  typedef struct packed {
+    int vl;
+    int cycle;
+    bit measure;
+  } egress_t;
+
+  typedef struct packed {
+    int vl;
+    int cycle;
+  } credit_t;
+
+  typedef struct packed {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    int          lead;
+    int          not_before;
+    int          id;
+  } write_t;
+
+  typedef struct packed {
+    logic [11:0] addr;
+    int          not_before;
+    int          id;
+  } read_t;
+
+  // Cycle count and failures
+  int now = 0;
+  int errors = 0;
+  bit monitors_on = 1'b0;
+
+  // Random numbers
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  // Register model
+  logic       reg_enable  [PORTS];
+  logic [3:0] reg_mask    [PORTS];
+  logic [9:0] reg_pool    [PORTS];
+  logic [9:0] reg_limit   [PORTS][VLS];
+  logic       reg_refused [PORTS];
+  int         ctrl_inflight [PORTS];
+
+  // Expected counters as a range, because events near a reset may or may not count
+  int count_min [PORTS][COUNTERS];
+  int count_max [PORTS][COUNTERS];
+  int count_loose_until = 0;
+
+  // Core and AXI4-Lite reset state
+  logic cur_rst_n = 1'b0;
+  logic cur_axil_rst_n = 1'b0;
+  logic rst_n_request = 1'b0;
+  logic axil_rst_n_request = 1'b0;
+  bit core_reset_active = 1'b1;
+  int core_assert_cycle = 0;
+  int core_release_cycle = 0;
+  int clear_at = 7;
+  bit axil_reset_active = 1'b1;
+  int axil_assert_cycle = 0;
+  int axil_release_cycle = 0;
+  int axil_low_edges = 0;
+  int check_from = 1 << 30;
+  int mask_loose_until = 0;
+
+  // Divider monitor
+  int both_low_run = 0;
+  int running_run = 0;
+  bit phase_previous = 1'b0;
+  bit phase_seen = 1'b0;
+
+  // Partner model
+  localparam int TRAFFIC_OFF = 0;
+  localparam int TRAFFIC_RATE = 1;
+  localparam int TRAFFIC_FULL = 2;
+  int traffic_mode [PORTS];
+  logic [31:0] traffic_queues [PORTS];
+  int rate_num [PORTS];
+  int rate_den [PORTS];
+  int vl_credit [PORTS][VLS];
+  int pool_credit [PORTS];
+  send_t sendq [PORTS][$];
+  int serial_next = 1;
+  int rise_count [PORTS];
+  int last_accept [PORTS];
+
+  // Scheduler model
+  localparam int SCHED_OFF = 0;
+  localparam int SCHED_STATUS = 1;
+  localparam int SCHED_DRAIN = 2;
+  int sched_mode [PORTS];
+  int sched_cap [PORTS];
+  logic [31:0] sched_block [PORTS];
+  int sched_rr [PORTS];
+  int sched_skip_permille [PORTS];
+  grant_t grantq [PORTS][$];
+
+  // Scoreboard
+  held_t expq [PORTS][QUEUES][$];
+  int pending [PORTS][QUEUES];
+  int held [PORTS];
+  int held_history [PORTS][32];
+  int credits_out [PORTS];
+  egress_t egress_list [PORTS][$];
+  credit_t credit_list [PORTS][$];
+  int offer_cycle [int];
+  bit measured [int];
+
+  // Delayed status checks
+  int readout [PORTS];
+  logic [511:0] qs_history [8];
+  logic [15:0] gnt_ready_history [8];
+  int visible_adds [8][$];
+  int occupancy [PORTS][QUEUES];
+  int grant_ring [8][PORTS];
+  int grant_count [PORTS][QUEUES];
+  logic [2:0] need_low [PORTS];
+  logic [2:0] need_high [PORTS];
+
+  // ing_ready monitor
+  logic [15:0] ready_1 = '0;
+  logic [15:0] ready_2 = '0;
+  logic [15:0] gnt_ready_1 = '0;
+  int ready_grace [PORTS];
+  int must_low [PORTS][$];
+
+  // Figures
+  int win_start = -1;
+  int win_end = -1;
+  int win_delay = 16;
+  int win_in [PORTS];
+  int win_out [PORTS];
+  int cut_max = 0;
+  int cut_min = 1 << 30;
+  int cut_count = 0;
+  int credit_max_measured = 0;
+  int credit_max_all = 0;
+
+  // AXI4-Lite manager
+  write_t write_queue [$];
+  write_t write_current;
+  bit write_active = 1'b0;
+  bit write_aw_done = 1'b0;
+  bit write_w_done = 1'b0;
+  int write_aw_wait = 0;
+  int write_w_wait = 0;
+  bit write_pipelined = 1'b0;
+  write_t write_response_queue [$];
+  read_t read_queue [$];
+  read_t read_current;
+  bit read_active = 1'b0;
+  read_t read_response_queue [$];
+  int axi_next_id = 1;
+  bit write_done_flag [int];
+  bit write_accepted_flag [int];
+  logic [1:0] write_result [int];
+  int write_expected [int];
+  bit read_done_flag [int];
+  logic [31:0] read_data [int];
+  logic [1:0] read_result [int];
+
+  // Values driven in the current cycle, applied at the falling edge
+  logic [15:0] d_ing_valid = '0;
+  logic [PORTS*FLIT_BITS-1:0] d_ing_flit = '0;
+  logic [15:0] d_gnt_valid = '0;
+  logic [79:0] d_gnt_queue = '0;
+  logic d_awvalid = 1'b0;
+  logic [11:0] d_awaddr = '0;
+  logic d_wvalid = 1'b0;
+  logic [31:0] d_wdata = '0;
+  logic [3:0] d_wstrb = '0;
+  logic d_bready = 1'b1;
+  logic d_arvalid = 1'b0;
+  logic [11:0] d_araddr = '0;
+  logic d_rready = 1'b1;
+
+  // Bench routines, kept out of line by the class
+  class bench;
+
+    static function void fail(string message);
+      errors++;
+      if (errors <= 60) $display("BENCH FAIL cycle %0d: %s", now, message);
+    endfunction
+
+    static function void note(string message);
+      $display("[%0d] %s", now, message);
+    endfunction
+
+    static function logic [31:0] rand32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[31:0] ^ random_state[63:32];
+    endfunction
+
+    static function int urange(int low, int high);
+      return low + int'(rand32() % 32'(high - low + 1));
+    endfunction
+
+    static function logic [3:0] default_mask(int p);
+      return p[0] ? 4'hC : 4'h3;
+    endfunction
+
+    static function void registers_to_defaults();
+      for (int p = 0; p < PORTS; p++) begin
+        reg_enable[p] = 1'b0;
+        reg_mask[p] = default_mask(p);
+        reg_pool[p] = 10'd256;
+        for (int v = 0; v < VLS; v++) reg_limit[p][v] = 10'd64;
+        reg_refused[p] = 1'b0;
+      end
+    endfunction
+
+    static function logic [31:0] ctrl_value(int p);
+      return {24'b0, reg_mask[p], 3'b0, reg_enable[p]};
+    endfunction
+
+    // Flit construction
+    static function flit_t make_flit(int p, int q);
+      logic [255:0] data;
+      logic [15:0] sb;
+      for (int i = 0; i < 8; i++) data[32*i +: 32] = rand32();
+      data[31:0] = 32'(serial_next);
+      data[39:32] = 8'(p);
+      serial_next++;
+      sb = sideband(q, data, rand32() % 2 == 0, rand32() % 2 == 0);
+      return {sb, data};
+    endfunction
+
+    static function flit_t bad_sideband(flit_t f);
+      f[256] = ~f[256];
+      return f;
+    endfunction
+
+    static function flit_t bad_data(flit_t f, int group);
+      f[263 + group] = ~f[263 + group];
+      return f;
+    endfunction
+
+    // Counter events
+    static function void count_event(int p, int c);
+      if (core_reset_active || now < count_loose_until) begin
+        if (count_max[p][c] < 'hFFFF) count_max[p][c]++;
+      end else begin
+        if (count_min[p][c] < 'hFFFF) count_min[p][c]++;
+        if (count_max[p][c] < 'hFFFF) count_max[p][c]++;
+      end
+    endfunction
+
+    // Holding state of a port: 0 empty, 1 holds a flit, 2 unsure
+    static function int held_state(int p);
+      int low = 1 << 30;
+      int high = 0;
+      for (int i = 0; i < 32; i++) begin
+        if (held_history[p][i] < low) low = held_history[p][i];
+        if (held_history[p][i] > high) high = held_history[p][i];
+      end
+      if (held[p] < low) low = held[p];
+      if (held[p] > high) high = held[p];
+      if (low > 3) return 1;
+      if (high == 0) return 0;
+      return 2;
+    endfunction
+
+    // Bank pairs in which a port holds flits, certainly or possibly
+    static function void pair_state(int p, output logic [3:0] certain, output logic [3:0] possible);
+      int single [4];
+      certain = '0;
+      possible = '0;
+      for (int r = 0; r < 4; r++) single[r] = 0;
+      for (int q = 0; q < QUEUES; q++)
+        foreach (expq[p][q][i]) begin
+          possible |= expq[p][q][i].mask;
+          for (int r = 0; r < 4; r++)
+            if (expq[p][q][i].mask == 4'(1 << r)) single[r]++;
+        end
+      for (int r = 0; r < 4; r++)
+        if (single[r] > 3) certain[r] = 1'b1;
+    endfunction
+
+    // Predicted verdict of a CTRL write
+    static function int predict_ctrl(int p, logic [31:0] value);
+      logic enable_new = value[0];
+      logic [3:0] mask_new = value[7:4];
+      int holds = held_state(p);
+      int other = p ^ 1;
+      logic [3:0] certain;
+      logic [3:0] possible;
+      int sum;
+      if (mask_new != reg_mask[p]) begin
+        if (!enable_new && reg_enable[p]) return EXPECT_ANY;
+        if (reg_enable[p] || holds == 1) return EXPECT_SLVERR;
+        if (holds == 2) return EXPECT_ANY;
+      end
+      if (enable_new && !reg_enable[p]) begin
+        for (int v = 0; v < VLS; v++)
+          if (reg_limit[p][v] > reg_pool[p]) return EXPECT_SLVERR;
+        for (int v = 0; v < VLS; v++) begin
+          sum = 0;
+          for (int u = 0; u < VLS; u++)
+            if (u != v) sum += int'(reg_limit[p][u]);
+          if (int'(reg_pool[p]) - sum < 1) return EXPECT_SLVERR;
+        end
+        if (int'(reg_pool[p]) > 128 * popcount4(mask_new)) return EXPECT_SLVERR;
+        if (reg_enable[other] && (mask_new & reg_mask[other]) != 0) return EXPECT_SLVERR;
+        pair_state(other, certain, possible);
+        if ((mask_new & certain) != 0) return EXPECT_SLVERR;
+        if ((mask_new & possible) != 0) return EXPECT_ANY;
+      end
+      return EXPECT_OKAY;
+    endfunction
+
+    // Predicted verdict of a POOL or LIMIT write
+    static function int predict_limits(int p);
+      int holds = held_state(p);
+      if (reg_enable[p] || holds == 1) return EXPECT_SLVERR;
+      if (holds == 2) return EXPECT_ANY;
+      return EXPECT_OKAY;
+    endfunction
+
+    static function string resp_name(logic [1:0] resp);
+      if (resp == RESP_OKAY) return "OKAY";
+      if (resp == RESP_SLVERR) return "SLVERR";
+      return $sformatf("%0d", resp);
+    endfunction
+
+    static function void check_response(int expected, logic [1:0] resp, string what);
+      if (expected == EXPECT_OKAY && resp != RESP_OKAY)
+        fail($sformatf("%s: response %s, expected OKAY", what, resp_name(resp)));
+      if (expected == EXPECT_SLVERR && resp != RESP_SLVERR)
+        fail($sformatf("%s: response %s, expected SLVERR", what, resp_name(resp)));
+      if (expected == EXPECT_ANY && resp != RESP_OKAY && resp != RESP_SLVERR)
+        fail($sformatf("%s: response %s", what, resp_name(resp)));
+    endfunction
+
+    // Apply a completed write to the register model
+    static function void write_complete(write_t w, logic [1:0] resp);
+      int kind;
+      int p;
+      int index;
+      int expected;
+      logic [31:0] merged;
+      logic enable_old;
+      string what;
+      decode(w.addr, kind, p, index);
+      what = $sformatf("write 0x%08h to 0x%03h", w.data, w.addr);
+      expected = EXPECT_OKAY;
+      case (kind)
+        REG_CTRL: begin
+          merged = strobe_merge(ctrl_value(p), w.data, w.strb);
+          expected = predict_ctrl(p, merged);
+          check_response(expected, resp, what);
+          if (resp == RESP_OKAY) begin
+            enable_old = reg_enable[p];
+            reg_enable[p] = merged[0];
+            reg_mask[p] = merged[7:4];
+            reg_refused[p] = 1'b0;
+            if (enable_old && !merged[0]) begin
+              ready_grace[p] = now + 2;
+              must_low[p].push_back(now + 2);
+            end
+          end else if (resp == RESP_SLVERR) begin
+            reg_refused[p] = 1'b1;
+          end
+          ctrl_inflight[p]--;
+        end
+        REG_POOL, REG_LIMIT: begin
+          merged = strobe_merge(kind == REG_POOL ? 32'(reg_pool[p]) : 32'(reg_limit[p][index]), w.data, w.strb);
+          expected = predict_limits(p);
+          check_response(expected, resp, what);
+          if (resp == RESP_OKAY) begin
+            if (kind == REG_POOL) reg_pool[p] = merged[9:0];
+            else reg_limit[p][index] = merged[9:0];
+            reg_refused[p] = 1'b0;
+          end else if (resp == RESP_SLVERR) begin
+            reg_refused[p] = 1'b1;
+          end
+        end
+        REG_COUNTER: begin
+          check_response(EXPECT_OKAY, resp, what);
+          count_min[p][index] = 0;
+          count_max[p][index] = 0;
+        end
+        default: check_response(EXPECT_OKAY, resp, what);
+      endcase
+      write_expected[w.id] = expected;
+    endfunction
+
+    // Expected read data of registers whose value the model knows exactly
+    static function bit static_value(logic [11:0] addr, output logic [31:0] value, output logic [31:0] mask);
+      int kind;
+      int p;
+      int index;
+      write_t w;
+      decode(addr, kind, p, index);
+      mask = 32'hFFFF_FFFF;
+      value = '0;
+      case (kind)
+        REG_ID: value = ID_VALUE;
+        REG_CTRL: begin
+          value = ctrl_value(p);
+          mask = 32'h0000_00F1;
+        end
+        REG_POOL: begin
+          value = 32'(reg_pool[p]);
+          mask = 32'h0000_03FF;
+        end
+        REG_LIMIT: begin
+          value = 32'(reg_limit[p][index]);
+          mask = 32'h0000_03FF;
+        end
+        REG_NONE: value = '0;
+        default: return 1'b0;
+      endcase
+
+      // A write to the same register that is still waiting for its response is served first
+      for (int i = 0; i < write_response_queue.size(); i++) begin
+        w = write_response_queue[i];
+        if (w.addr == addr && (kind == REG_CTRL || kind == REG_POOL || kind == REG_LIMIT)) begin
+          if (kind == REG_CTRL && predict_ctrl(p, strobe_merge(value, w.data, w.strb)) != EXPECT_OKAY) return 1'b0;
+          if (kind != REG_CTRL && predict_limits(p) != EXPECT_OKAY) return 1'b0;
+          value = strobe_merge(value, w.data, w.strb);
+          if (kind != REG_CTRL) value = value & 32'h3FF;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    static function void read_complete(read_t r, logic [31:0] data, logic [1:0] resp);
+      logic [31:0] value;
+      logic [31:0] mask;
+      if (resp != RESP_OKAY)
+        fail($sformatf("read of 0x%03h: response %s, expected OKAY", r.addr, resp_name(resp)));
+      if (static_value(r.addr, value, mask) && ((data ^ value) & mask) != 0)
+        fail($sformatf("read of 0x%03h: 0x%08h, expected 0x%08h (mask 0x%08h)", r.addr, data, value, mask));
+      read_done_flag[r.id] = 1'b1;
+      read_data[r.id] = data;
+      read_result[r.id] = resp;
+    endfunction
+
+    // Clear the scoreboard once a core reset has emptied the buffer
+    static function void clear_model();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int q = 0; q < QUEUES; q++) begin
+          expq[p][q].delete();
+          pending[p][q] = 0;
+          occupancy[p][q] = 0;
+          grant_count[p][q] = 0;
+        end
+        held[p] = 0;
+        credits_out[p] = 0;
+        egress_list[p].delete();
+        credit_list[p].delete();
+        for (int v = 0; v < VLS; v++) vl_credit[p][v] = 0;
+        pool_credit[p] = 0;
+        for (int c = 0; c < COUNTERS; c++) begin
+          count_min[p][c] = 0;
+          count_max[p][c] = 0;
+        end
+        need_low[p] = '0;
+        need_high[p] = '0;
+      end
+      for (int i = 0; i < 8; i++) begin
+        visible_adds[i].delete();
+        for (int p = 0; p < PORTS; p++) grant_ring[i][p] = 0;
+      end
+    endfunction
+
+    // Reset and divider monitor
+    static function void monitor_resets(int m);
+      bit both_low = !cur_rst_n && !cur_axil_rst_n;
+      if (both_low) begin
+        both_low_run++;
+        running_run = 0;
+        phase_seen = 1'b0;
+      end else begin
+        both_low_run = 0;
+        running_run++;
+      end
+      if (monitors_on) begin
+        if (axil_phase && phase_previous)
+          fail("axil_phase high in two cycles in a row");
+        if (both_low_run >= 5 && axil_phase)
+          fail("axil_phase high while both resets are low");
+        if (running_run >= 5 && axil_phase == phase_previous)
+          fail("axil_phase stopped alternating while a reset was high");
+        if (running_run == 4 && !phase_seen && !axil_phase)
+          fail("axil_clk did not start within four edges of a reset rising");
+        if (scan_out != '0)
+          fail($sformatf("scan_out 0x%09h in functional operation", scan_out));
+        if (core_reset_active && m >= core_assert_cycle + 5) begin
+          if (gnt_ready != '0) fail($sformatf("gnt_ready 0x%04h during core reset", gnt_ready));
+          if (ing_ready != '0) fail($sformatf("ing_ready 0x%04h during core reset", ing_ready));
+        end
+        if (axil_reset_active && axil_low_edges >= 3 && (axil_awready || axil_wready || axil_arready))
+          fail("AXI4-Lite ready high during its reset");
+      end
+      if (running_run > 0 && axil_phase) phase_seen = 1'b1;
+      phase_previous = axil_phase;
+    endfunction
+
+    // Egress and credit monitor
+    static function void monitor_egress(int m);
+      flit_t f;
+      held_t head;
+      int q;
+      int found;
+      for (int p = 0; p < PORTS; p++) begin
+        readout[p] = -1;
+        if (!egr_valid[p]) continue;
+        f = egr_flit[FLIT_BITS*p +: FLIT_BITS];
+        q = flit_queue(f);
+        readout[p] = q;
+        if (expq[p][q].size() == 0) begin
+          fail($sformatf("port %0d queue %0d: flit serial %0d left, none expected", p, q, flit_serial(f)));
+          continue;
+        end
+        head = expq[p][q][0];
+        if (head.flit != f) begin
+          found = -1;
+          foreach (expq[p][q][i])
+            if (expq[p][q][i].flit == f) found = i;
+          if (found > 0)
+            fail($sformatf("port %0d queue %0d: serial %0d left ahead of serial %0d", p, q,
+                           flit_serial(f), flit_serial(head.flit)));
+          else
+            fail($sformatf("port %0d queue %0d: flit differs from serial %0d (data %0s, sideband 0x%04h/0x%04h)",
+                           p, q, flit_serial(head.flit), head.flit[255:0] == f[255:0] ? "same" : "differs",
+                           f[271:256], head.flit[271:256]));
+        end
+        void'(expq[p][q].pop_front());
+        held[p]--;
+        if (pending[p][q] <= 0)
+          fail($sformatf("port %0d queue %0d: serial %0d left without a pending grant", p, q, flit_serial(f)));
+        else
+          pending[p][q]--;
+        egress_list[p].push_back('{vl: flit_vl(f), cycle: m, measure: measured.exists(flit_serial(f))});
+        if (win_start >= 0 && m >= win_start + win_delay && m < win_end + win_delay) win_out[p]++;
+        if (measured.exists(flit_serial(f))) begin
+          int latency = m - offer_cycle[flit_serial(f)];
+          if (latency > cut_max) cut_max = latency;
+          if (latency < cut_min) cut_min = latency;
+          cut_count++;
+          if (latency > 9)
+            fail($sformatf("port %0d: cut-through %0d cycles, limit 9", p, latency));
+        end
+      end
+    endfunction
+
+    static function void monitor_credits(int m);
+      egress_t e;
+      credit_t c;
+      int latency;
+      for (int p = 0; p < PORTS; p++) begin
+        if (crd_valid[p]) begin
+          credit_list[p].push_back('{vl: int'(crd_vl[2*p +: 2]), cycle: m});
+          credits_out[p]--;
+          vl_credit[p][crd_vl[2*p +: 2]]++;
+          pool_credit[p]++;
+        end
+        while (egress_list[p].size() > 0 && credit_list[p].size() > 0) begin
+          e = egress_list[p].pop_front();
+          c = credit_list[p].pop_front();
+          latency = c.cycle - (e.cycle - 3);
+          if (e.vl != c.vl)
+            fail($sformatf("port %0d: credit for VL %0d, flit of VL %0d left at %0d", p, c.vl, e.vl, e.cycle));
+          if (latency < 0 || latency > 4)
+            fail($sformatf("port %0d: credit %0d cycles after its slot was freed (limit 4)", p, latency));
+          if (latency > credit_max_all) credit_max_all = latency;
+          if (e.measure && latency > credit_max_measured) credit_max_measured = latency;
+        end
+        if (core_reset_active) continue;
+        if (egress_list[p].size() > 0 && egress_list[p][0].cycle + 1 <= m) begin
+          fail($sformatf("port %0d: no credit for the flit that left at %0d", p, egress_list[p][0].cycle));
+          void'(egress_list[p].pop_front());
+        end
+        if (credit_list[p].size() > 0 && credit_list[p][0].cycle + 3 <= m) begin
+          fail($sformatf("port %0d: credit at %0d with no flit leaving", p, credit_list[p][0].cycle));
+          void'(credit_list[p].pop_front());
+        end
+      end
+    endfunction
+
+    // Queue status and gnt_ready, checked three cycles late once every read-out is known
+    static function void monitor_status(int m);
+      int cm = m - 3;
+      int index;
+      int count_before;
+      int count_after;
+      int before_max;
+      int after_max;
+      bit checking = monitors_on && cm >= check_from && !core_reset_active;
+      logic [511:0] status;
+      qs_history[m & 7] = qs_nonempty;
+      gnt_ready_history[m & 7] = gnt_ready;
+
+      // Flits that become visible in cycle cm
+      while (visible_adds[cm & 7].size() > 0) begin
+        index = visible_adds[cm & 7].pop_front();
+        occupancy[index / 32][index % 32]++;
+      end
+      status = qs_history[cm & 7];
+      for (int p = 0; p < PORTS; p++)
+        for (int q = 0; q < QUEUES; q++) begin
+          count_before = occupancy[p][q];
+          count_after = count_before - (readout[p] == q ? 1 : 0);
+          occupancy[p][q] = count_after;
+          if (!checking) continue;
+          if (count_before <= 0 && status[32*p + q])
+            fail($sformatf("qs_nonempty port %0d queue %0d high in cycle %0d with the queue empty", p, q, cm));
+          if (count_after > 0 && !status[32*p + q])
+            fail($sformatf("qs_nonempty port %0d queue %0d low in cycle %0d with %0d flits", p, q, cm, count_after));
+        end
+
+      // Grants of cycle cm-1 sit in the input stage in cycle cm
+      for (int p = 0; p < PORTS; p++) begin
+        if (grant_ring[(cm - 1) & 7][p] != 0) grant_count[p][grant_ring[(cm - 1) & 7][p] - 1]++;
+        grant_ring[(cm - 1) & 7][p] = 0;
+        before_max = 0;
+        after_max = 0;
+        for (int q = 0; q < QUEUES; q++) begin
+          if (grant_count[p][q] > before_max) before_max = grant_count[p][q];
+          if (readout[p] == q) grant_count[p][q]--;
+          if (grant_count[p][q] > after_max) after_max = grant_count[p][q];
+        end
+        if (after_max > 15)
+          fail($sformatf("port %0d holds %0d pending grants in one queue, limit 15", p, after_max));
+        need_low[p] = {need_low[p][1:0], after_max >= 12};
+        need_high[p] = {need_high[p][1:0], before_max < 12};
+        if (!checking) continue;
+        if (need_low[p] == 3'b111 && gnt_ready_history[cm & 7][p])
+          fail($sformatf("gnt_ready port %0d high in cycle %0d with 12 or more pending grants", p, cm));
+        if (need_high[p] == 3'b111 && !gnt_ready_history[cm & 7][p])
+          fail($sformatf("gnt_ready port %0d low in cycle %0d with fewer than 12 pending grants", p, cm));
+      end
+    endfunction
+
+    // ing_ready rises and falls
+    static function void monitor_ready(int m);
+      for (int p = 0; p < PORTS; p++) begin
+        held_history[p][m & 31] = held[p];
+        if (!monitors_on) continue;
+        if (ing_ready[p] && !ready_1[p]) begin
+          if (ready_2[p])
+            fail($sformatf("ing_ready port %0d rose after one low cycle", p));
+          if (core_reset_active || m < core_release_cycle + 3)
+            fail($sformatf("ing_ready port %0d rose during core reset", p));
+          if (!reg_enable[p] && ctrl_inflight[p] == 0)
+            fail($sformatf("ing_ready port %0d rose on a disabled port", p));
+          if (credits_out[p] != 0)
+            fail($sformatf("ing_ready port %0d rose with %0d credits not returned", p, credits_out[p]));
+          rise_count[p]++;
+          for (int v = 0; v < VLS; v++) vl_credit[p][v] = int'(reg_limit[p][v]);
+          pool_credit[p] = int'(reg_pool[p]);
+        end
+        if (ing_ready[p] && !reg_enable[p] && ctrl_inflight[p] == 0 && m >= ready_grace[p])
+          fail($sformatf("ing_ready port %0d high on a disabled port", p));
+        while (must_low[p].size() > 0 && must_low[p][0] <= m) begin
+          if (must_low[p][0] == m && ing_ready[p])
+            fail($sformatf("ing_ready port %0d still high in cycle %0d", p, m));
+          void'(must_low[p].pop_front());
+        end
+      end
+    endfunction
+
+    // AXI4-Lite manager, stepped at each rising edge of axil_clk
+    static function void axi_edge(bit divider_running);
+      int kind;
+      int p;
+      int index;
+      int lead;
+      write_t w;
+      read_t r;
+
+      // Resets change only at an axil_clk edge, or at any edge while the divider is stopped
+      if (axil_rst_n_request != cur_axil_rst_n) apply_axil_reset();
+      if (!divider_running) return;
+      if (!cur_axil_rst_n) axil_low_edges++;
+
+      // Handshakes of the cycle that ended
+      if (d_awvalid && axil_awready) begin
+        d_awvalid = 1'b0;
+        write_aw_done = 1'b1;
+      end
+      if (d_wvalid && axil_wready) begin
+        d_wvalid = 1'b0;
+        write_w_done = 1'b1;
+      end
+      if (write_active && write_aw_done && write_w_done) begin
+        write_response_queue.push_back(write_current);
+        write_accepted_flag[write_current.id] = 1'b1;
+        write_active = 1'b0;
+      end
+      if (axil_bvalid && d_bready && !axil_reset_active) begin
+        if (write_response_queue.size() == 0) fail("bvalid with no write outstanding");
+        else begin
+          w = write_response_queue.pop_front();
+          write_complete(w, axil_bresp);
+          write_result[w.id] = axil_bresp;
+          write_done_flag[w.id] = 1'b1;
+        end
+      end
+      if (d_arvalid && axil_arready) begin
+        d_arvalid = 1'b0;
+        read_response_queue.push_back(read_current);
+        read_active = 1'b0;
+      end
+      if (axil_rvalid && d_rready && !axil_reset_active) begin
+        if (read_response_queue.size() == 0) fail("rvalid with no read outstanding");
+        else begin
+          r = read_response_queue.pop_front();
+          read_complete(r, axil_rdata, axil_rresp);
+        end
+      end
+
+      // Start the next write
+      if (!write_active && write_queue.size() > 0 && write_queue[0].not_before <= now && cur_axil_rst_n
+          && (write_pipelined || write_response_queue.size() == 0)) begin
+        write_current = write_queue.pop_front();
+        write_active = 1'b1;
+        write_aw_done = 1'b0;
+        write_w_done = 1'b0;
+        lead = write_current.lead;
+        write_aw_wait = lead > 0 ? lead : 0;
+        write_w_wait = lead < 0 ? -lead : 0;
+        decode(write_current.addr, kind, p, index);
+        if (kind == REG_CTRL) ctrl_inflight[p]++;
+      end
+      if (write_active && !write_aw_done && !d_awvalid) begin
+        if (write_aw_wait == 0) begin
+          d_awvalid = 1'b1;
+          d_awaddr = write_current.addr;
+        end else write_aw_wait--;
+      end
+      if (write_active && !write_w_done && !d_wvalid) begin
+        if (write_w_wait == 0) begin
+          d_wvalid = 1'b1;
+          d_wdata = write_current.data;
+          d_wstrb = write_current.strb;
+        end else write_w_wait--;
+      end
+
+      // Start the next read
+      if (!read_active && read_queue.size() > 0 && read_queue[0].not_before <= now && cur_axil_rst_n
+          && read_response_queue.size() == 0) begin
+        read_current = read_queue.pop_front();
+        read_active = 1'b1;
+        d_arvalid = 1'b1;
+        d_araddr = read_current.addr;
+      end
+    endfunction
+
+    static function void apply_axil_reset();
+      cur_axil_rst_n = axil_rst_n_request;
+      if (!cur_axil_rst_n) begin
+        axil_reset_active = 1'b1;
+        axil_assert_cycle = now;
+        axil_low_edges = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (reg_enable[p]) begin
+            ready_grace[p] = now + 8;
+            must_low[p].push_back(now + 8);
+          end
+        end
+        registers_to_defaults();
+        mask_loose_until = now + 12;
+        if (write_active || read_active || write_response_queue.size() > 0 || read_response_queue.size() > 0)
+          fail("AXI4-Lite reset asserted with a transfer in flight");
+      end else begin
+        axil_reset_active = 1'b0;
+        axil_release_cycle = now;
+      end
+    endfunction
+
+    static function void apply_core_reset();
+      cur_rst_n = rst_n_request;
+      if (!cur_rst_n) begin
+        core_reset_active = 1'b1;
+        core_assert_cycle = now;
+        clear_at = now + 7;
+        check_from = 1 << 30;
+      end else begin
+        core_reset_active = 1'b0;
+        core_release_cycle = now;
+        check_from = now + 10;
+        count_loose_until = now + 4;
+      end
+    endfunction
+
+    // Partner: one offer a cycle
+    static function bit has_credit(int p, int v);
+      return vl_credit[p][v] > 0 && pool_credit[p] > 0;
+    endfunction
+
+    static function int pick_queue(int p);
+      int q;
+      int start;
+      for (int tries = 0; tries < 6; tries++) begin
+        q = int'(rand32() % 32);
+        if (traffic_queues[p][q] && vl_credit[p][q % 4] > 0) return q;
+      end
+      start = int'(rand32() % 32);
+      for (int i = 0; i < QUEUES; i++) begin
+        q = (start + i) % QUEUES;
+        if (traffic_queues[p][q] && vl_credit[p][q % 4] > 0) return q;
+      end
+      return -1;
+    endfunction
+
+    static function void offer(int p, flit_t f, bit measure);
+      int q = flit_queue(f);
+      int v = flit_vl(f);
+      logic [3:0] mask;
+      d_ing_valid[p] = 1'b1;
+      d_ing_flit[FLIT_BITS*p +: FLIT_BITS] = f;
+      if (!ready_1[p]) begin
+        count_event(p, CNT_NOT_READY);
+        return;
+      end
+      if (!sideband_ok(f)) begin
+        count_event(p, CNT_SB_PARITY);
+        must_low[p].push_back(now + 2);
+        return;
+      end
+      if (!has_credit(p, v)) begin
+        count_event(p, CNT_NO_CREDIT);
+        return;
+      end
+      vl_credit[p][v]--;
+      pool_credit[p]--;
+      if (!data_ok(f)) count_event(p, CNT_DATA_PARITY);
+      mask = reg_mask[p];
+      if (now < mask_loose_until) mask = 4'hF;
+      expq[p][q].push_back('{flit: f, mask: mask, cycle: now});
+      held[p]++;
+      credits_out[p]++;
+      visible_adds[(now + 3) & 7].push_back(32 * p + q);
+      last_accept[p] = now;
+      if (measure) begin
+        measured[flit_serial(f)] = 1'b1;
+        offer_cycle[flit_serial(f)] = now;
+      end
+      if (win_start >= 0 && now >= win_start && now < win_end) win_in[p]++;
+    endfunction
+
+    static function void drive_traffic(int p);
+      send_t item;
+      int q;
+      bit slot;
+      if (sendq[p].size() > 0 && (sendq[p][0].cycle == 0 || sendq[p][0].cycle <= now)) begin
+        item = sendq[p][0];
+        if (item.cycle != 0 && item.cycle < now) begin
+          fail($sformatf("port %0d: flit for cycle %0d came too late", p, item.cycle));
+          void'(sendq[p].pop_front());
+        end else if (item.force_send || (ready_1[p] && has_credit(p, flit_vl(item.flit)))) begin
+          void'(sendq[p].pop_front());
+          offer(p, item.flit, item.measure);
+        end else if (item.cycle != 0) begin
+          fail($sformatf("port %0d: flit for cycle %0d found no ing_ready or credit", p, item.cycle));
+          void'(sendq[p].pop_front());
+        end
+        return;
+      end
+      case (traffic_mode[p])
+        TRAFFIC_RATE: slot = ((now + p) % rate_den[p]) < rate_num[p];
+        TRAFFIC_FULL: slot = 1'b1;
+        default: slot = 1'b0;
+      endcase
+      if (!slot || !ready_1[p] || pool_credit[p] <= 0) return;
+      q = pick_queue(p);
+      if (q >= 0) offer(p, make_flit(p, q), 1'b0);
+    endfunction
+
+    // Scheduler: one grant a cycle
+    static function void grant(int p, int q);
+      d_gnt_valid[p] = 1'b1;
+      d_gnt_queue[5*p +: 5] = 5'(q);
+      if (gnt_ready_1[p]) begin
+        pending[p][q]++;
+        grant_ring[now & 7][p] = q + 1;
+      end else begin
+        count_event(p, CNT_GRANT_DROP);
+      end
+    endfunction
+
+    static function void drive_grants(int p);
+      grant_t item;
+      logic [31:0] candidates;
+      int q;
+      if (grantq[p].size() > 0 && (grantq[p][0].cycle == 0 || grantq[p][0].cycle <= now)) begin
+        item = grantq[p][0];
+        if (item.cycle != 0 && item.cycle < now) begin
+          fail($sformatf("port %0d: grant for cycle %0d came too late", p, item.cycle));
+          void'(grantq[p].pop_front());
+        end else if (item.force_grant || gnt_ready_1[p]) begin
+          void'(grantq[p].pop_front());
+          grant(p, item.queue);
+        end else if (item.cycle != 0) begin
+          fail($sformatf("port %0d: grant for cycle %0d found gnt_ready low", p, item.cycle));
+          void'(grantq[p].pop_front());
+        end
+        return;
+      end
+      if (!gnt_ready_1[p] || sched_mode[p] == SCHED_OFF) return;
+      if (sched_skip_permille[p] > 0 && int'(rand32() % 1000) < sched_skip_permille[p]) return;
+      candidates = '0;
+      for (int i = 0; i < QUEUES; i++) begin
+        if (sched_mode[p] == SCHED_STATUS)
+          candidates[i] = qs_nonempty[32*p + i] && !sched_block[p][i] && pending[p][i] < sched_cap[p];
+        else
+          candidates[i] = expq[p][i].size() > pending[p][i];
+      end
+      if (candidates == '0) return;
+      for (int i = 1; i <= QUEUES; i++) begin
+        q = (sched_rr[p] + i) % QUEUES;
+        if (candidates[q]) begin
+          sched_rr[p] = q;
+          grant(p, q);
+          return;
+        end
+      end
+    endfunction
+
+    // Sequencer helpers, which run at the falling edge
+    static task tick(int cycles = 1);
+      repeat (cycles) @(negedge clk);
+    endtask
+
+    static function int write_submit(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF,
+                                        int lead = 0, int not_before = 0);
+      int id = axi_next_id++;
+      write_queue.push_back('{addr: addr, data: data, strb: strb, lead: lead, not_before: not_before, id: id});
+      write_done_flag[id] = 1'b0;
+      write_accepted_flag[id] = 1'b0;
+      return id;
+    endfunction
+
+    static function int read_submit(logic [11:0] addr, int not_before = 0);
+      int id = axi_next_id++;
+      read_queue.push_back('{addr: addr, not_before: not_before, id: id});
+      read_done_flag[id] = 1'b0;
+      return id;
+    endfunction
+
+    static task write_wait(int id, output logic [1:0] resp);
+      int waited = 0;
+      while (!write_done_flag[id] && waited < 2000) begin
+        tick();
+        waited++;
+      end
+      if (!write_done_flag[id]) begin
+        fail($sformatf("AXI4-Lite write %0d got no response", id));
+        resp = 2'b11;
+      end else resp = write_result[id];
+    endtask
+
+    static task read_wait(int id, output logic [31:0] data);
+      int waited = 0;
+      while (!read_done_flag[id] && waited < 2000) begin
+        tick();
+        waited++;
+      end
+      if (!read_done_flag[id]) begin
+        fail($sformatf("AXI4-Lite read %0d got no response", id));
+        data = '0;
+      end else data = read_data[id];
+    endtask
+
+    static task reg_write(logic [11:0] addr, logic [31:0] data, int expected = EXPECT_OKAY,
+                             logic [3:0] strb = 4'hF);
+      logic [1:0] resp;
+      int id = write_submit(addr, data, strb);
+      write_wait(id, resp);
+      check_response(expected, resp, $sformatf("write 0x%08h to 0x%03h", data, addr));
+    endtask
+
+    static task reg_read(logic [11:0] addr, output logic [31:0] data);
+      int id = read_submit(addr);
+      read_wait(id, data);
+    endtask
+
+    static task reg_check(logic [11:0] addr, logic [31:0] value, logic [31:0] mask, string what);
+      logic [31:0] data;
+      reg_read(addr, data);
+      if (((data ^ value) & mask) != 0)
+        fail($sformatf("%s (0x%03h): read 0x%08h, expected 0x%08h under mask 0x%08h", what, addr, data, value, mask));
+    endtask
+
+    // STATUS as the model sees it, for a quiet port
+    static task check_status(int p);
+      logic [31:0] value;
+      value = '0;
+      value[0] = ing_ready[p];
+      value[1] = held[p] == 0;
+      value[2] = reg_refused[p];
+      value[4] = gnt_ready[p];
+      value[25:16] = 10'(held[p]);
+      reg_check(status_addr(p), value, 32'h03FF_001F, $sformatf("STATUS of port %0d", p));
+    endtask
+
+    static task check_counters(int p);
+      logic [31:0] data;
+      for (int c = 0; c < COUNTERS; c++) begin
+        reg_read(counter_addr(p, c), data);
+        if (int'(data[15:0]) < count_min[p][c] || int'(data[15:0]) > count_max[p][c])
+          fail($sformatf("counter %0d of port %0d reads %0d, expected %0d to %0d", c, p, data[15:0],
+                         count_min[p][c], count_max[p][c]));
+      end
+    endtask
+
+    static task wait_axil_phase();
+      @(negedge clk);
+      while (!axil_phase) @(negedge clk);
+    endtask
+
+    static task wait_ready(logic [15:0] ports, int limit = 2000);
+      int waited = 0;
+      while ((ing_ready & ports) != ports && waited < limit) begin
+        tick();
+        waited++;
+      end
+      if ((ing_ready & ports) != ports)
+        fail($sformatf("ing_ready 0x%04h did not rise for ports 0x%04h", ing_ready, ports));
+    endtask
+
+    static task wait_sent(int limit = 3000);
+      int waited = 0;
+      bit busy = 1'b1;
+      while (busy && waited < limit) begin
+        busy = 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          if (sendq[p].size() > 0 || grantq[p].size() > 0) busy = 1'b1;
+        if (busy) begin
+          tick();
+          waited++;
+        end
+      end
+      if (busy) fail("directed flits or grants were not all sent");
+    endtask
+
+    static function int total_held();
+      int total = 0;
+      for (int p = 0; p < PORTS; p++) total += held[p];
+      return total;
+    endfunction
+
+    static function bit port_quiet(int p);
+      return held[p] == 0 && credits_out[p] == 0 && egress_list[p].size() == 0 && credit_list[p].size() == 0;
+    endfunction
+
+    static task wait_drained(logic [15:0] ports, int limit = 3000);
+      int waited = 0;
+      bit busy = 1'b1;
+      while (busy && waited < limit) begin
+        busy = 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          if (ports[p] && !port_quiet(p)) busy = 1'b1;
+        if (busy) begin
+          tick();
+          waited++;
+        end
+      end
+      if (busy)
+        for (int p = 0; p < PORTS; p++)
+          if (ports[p] && !port_quiet(p))
+            fail($sformatf("port %0d did not drain: %0d flits held, %0d credits out", p, held[p], credits_out[p]));
+    endtask
+
+    static task set_traffic(logic [15:0] ports, int mode, logic [31:0] queues = '1, int num = 5, int den = 6);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p]) begin
+          traffic_mode[p] = mode;
+          traffic_queues[p] = queues;
+          rate_num[p] = num;
+          rate_den[p] = den;
+        end
+    endtask
+
+    static task set_scheduler(logic [15:0] ports, int mode, int cap = 2, logic [31:0] block = '0);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p]) begin
+          sched_mode[p] = mode;
+          sched_cap[p] = cap;
+          sched_block[p] = block;
+        end
+    endtask
+
+    static task send(int p, flit_t f, int cycle = 0, bit force_send = 1'b0, bit measure = 1'b0);
+      sendq[p].push_back('{flit: f, cycle: cycle, force_send: force_send, measure: measure});
+    endtask
+
+    static task send_grant(int p, int q, int cycle = 0, bit force_grant = 1'b0);
+      grantq[p].push_back('{queue: q, cycle: cycle, force_grant: force_grant});
+    endtask
+
+    static task enable_ports(logic [15:0] ports);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p]) reg_write(ctrl_addr(p), {24'b0, reg_mask[p], 4'b0001});
+      wait_ready(ports);
+    endtask
+
+    static task disable_ports(logic [15:0] ports);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p]) reg_write(ctrl_addr(p), {24'b0, reg_mask[p], 4'b0000});
+    endtask
+
+    static task set_limits(int p, int pool, int l0, int l1, int l2, int l3);
+      reg_write(pool_addr(p), 32'(pool));
+      reg_write(limit_addr(p, 0), 32'(l0));
+      reg_write(limit_addr(p, 1), 32'(l1));
+      reg_write(limit_addr(p, 2), 32'(l2));
+      reg_write(limit_addr(p, 3), 32'(l3));
+    endtask
+
+    static task expect_queue(int p, int q, int count, string what);
+      if (expq[p][q].size() != count)
+        fail($sformatf("%s: port %0d queue %0d holds %0d flits, expected %0d", what, p, q, expq[p][q].size(), count));
+    endtask
+
+    static task stop_traffic();
+      set_traffic('1, TRAFFIC_OFF);
+      wait_sent();
+    endtask
+
+    // Start with both resets low, then release them in the given order
+    static task power_on(int order);
+      tick(12);
+      case (order)
+        1: begin
+          rst_n_request = 1'b1;
+          tick(10);
+          axil_rst_n_request = 1'b1;
+        end
+        2: begin
+          axil_rst_n_request = 1'b1;
+          tick(10);
+          rst_n_request = 1'b1;
+        end
+        default: begin
+          rst_n_request = 1'b1;
+          axil_rst_n_request = 1'b1;
+        end
+      endcase
+      while (!cur_axil_rst_n || !cur_rst_n) tick();
+      tick(12);
+      note($sformatf("out of reset, release order %0d", order));
+    endtask
+
+    // Cut-through and credit return on single flits whose grant is already held
+    static task measure_cut_through(logic [15:0] ports, int rounds);
+      int queue_of [PORTS];
+      for (int r = 0; r < rounds; r++) begin
+        for (int p = 0; p < PORTS; p++)
+          if (ports[p]) begin
+            queue_of[p] = (p * 7 + r * 13 + 3) % QUEUES;
+            if (pending[p][queue_of[p]] == 0) send_grant(p, queue_of[p]);
+          end
+        tick(12);
+        for (int p = 0; p < PORTS; p++)
+          if (ports[p]) send(p, make_flit(p, queue_of[p]), 0, 1'b0, 1'b1);
+        tick(30);
+      end
+    endtask
+
+    static function int window_rate(logic [15:0] ports, output int worst_port, output string worst_side);
+      int length = win_end - win_start;
+      int rate;
+      int lowest = 1 << 30;
+      worst_port = 0;
+      worst_side = "in";
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        rate = (win_in[p] * 1000 + length / 2) / length;
+        if (rate < lowest) begin
+          lowest = rate;
+          worst_port = p;
+          worst_side = "in";
+        end
+        rate = (win_out[p] * 1000 + length / 2) / length;
+        if (rate < lowest) begin
+          lowest = rate;
+          worst_port = p;
+          worst_side = "out";
+        end
+      end
+      return lowest;
+    endfunction
+
+    static task measure_window(int warm, int length);
+      for (int p = 0; p < PORTS; p++) begin
+        win_in[p] = 0;
+        win_out[p] = 0;
+      end
+      tick(warm);
+      win_start = now + 1;
+      win_end = win_start + length;
+      while (now < win_end + win_delay + 1) tick();
+    endtask
+
+    static task check_rate(logic [15:0] ports, string label, bit figure);
+      int worst_port;
+      string worst_side;
+      int rate = window_rate(ports, worst_port, worst_side);
+      if (figure) $display("FIGURE sustained_permille %0d", rate);
+      else $display("%s %0d", label, rate);
+      note($sformatf("lowest rate on port %0d (%s), window of %0d cycles", worst_port, worst_side, win_end - win_start));
+      if (rate < 833) fail($sformatf("%s %0d per mille on port %0d (%s), at least 833 required", label, rate,
+                                     worst_port, worst_side));
+      win_start = -1;
+    endtask
+
+    // Drain, then check the state that every run ends in
+    static task finish_test();
+      logic [31:0] data;
+      stop_traffic();
+      tick(8);
+      set_scheduler('1, SCHED_DRAIN);
+      wait_drained('1);
+      tick(12);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ing_ready[p]) continue;
+        for (int v = 0; v < VLS; v++)
+          if (vl_credit[p][v] != int'(reg_limit[p][v]))
+            fail($sformatf("port %0d: partner holds %0d VL %0d credits, L is %0d", p, vl_credit[p][v], v, reg_limit[p][v]));
+        if (pool_credit[p] != int'(reg_pool[p]))
+          fail($sformatf("port %0d: partner holds %0d pool credits, P is %0d", p, pool_credit[p], reg_pool[p]));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        check_status(p);
+        check_counters(p);
+      end
+      reg_check(12'h000, ID_VALUE, '1, "ID");
+      $display("FIGURE cycles %0d", now);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %0d errors in %s", errors, test_name);
+      $finish;
+    endtask
+
+    // Runs
+    static task test_workload();
+      power_on(0);
+      enable_ports('1);
+      set_scheduler('1, SCHED_STATUS, 2);
+      set_traffic('1, TRAFFIC_RATE, '1, 5, 6);
+      note("all ports at 5 flits in 6 cycles");
+      measure_window(500, window_cycles);
+      check_rate('1, "sustained_permille", 1'b1);
+      stop_traffic();
+      wait_drained('1);
+      set_scheduler('1, SCHED_OFF);
+      note("single flits with the grant held");
+      measure_cut_through('1, 4);
+      $display("FIGURE cut_through_cycles %0d", cut_max);
+      $display("FIGURE credit_return_cycles %0d", credit_max_measured);
+      note($sformatf("cut-through %0d to %0d cycles over %0d flits, credit return at most %0d over all flits",
+                     cut_min, cut_max, cut_count, credit_max_all));
+      if (cut_count == 0) fail("no cut-through sample");
+      finish_test();
+    endtask
+
+    static task test_one_queue();
+      power_on(0);
+      enable_ports('1);
+      for (int p = 0; p < PORTS; p++)
+        set_traffic(16'(1 << p), TRAFFIC_FULL, 32'(1) << ((p * 5 + 3) % QUEUES));
+      set_scheduler('1, SCHED_STATUS, 10);
+      note("one queue a port, full load");
+      measure_window(300, 2400);
+      check_rate('1, "sustained_permille", 1'b0);
+      finish_test();
+    endtask
+
+    static task test_grant_first();
+      int extra [PORTS][QUEUES];
+      power_on(0);
+      enable_ports('1);
+      note("grants ahead of their flits");
+      measure_cut_through('1, 4);
+      $display("cut_through_cycles %0d", cut_max);
+      if (cut_count != 4 * PORTS) fail($sformatf("%0d cut-through samples, expected %0d", cut_count, 4 * PORTS));
+
+      note("scheduler grants on the first visible status");
+      set_scheduler('1, SCHED_STATUS, 11);
+      set_traffic('1, TRAFFIC_RATE, 32'h0101_0F0F, 5, 6);
+      tick(1500);
+      stop_traffic();
+      tick(100);
+      set_scheduler('1, SCHED_OFF);
+      tick(20);
+      for (int p = 0; p < PORTS; p++)
+        for (int q = 0; q < QUEUES; q++)
+          if (expq[p][q].size() > pending[p][q])
+            fail($sformatf("port %0d queue %0d: %0d flits stranded", p, q, expq[p][q].size() - pending[p][q]));
+
+      note("held grants release later flits");
+      for (int p = 0; p < PORTS; p++)
+        for (int q = 0; q < QUEUES; q++) begin
+          extra[p][q] = 0;
+          if (pending[p][q] > 0 && expq[p][q].size() == 0) begin
+            for (int i = 0; i < pending[p][q]; i++) send(p, make_flit(p, q));
+            send(p, make_flit(p, q));
+            extra[p][q] = 1;
+          end
+        end
+      wait_sent();
+      tick(60);
+      for (int p = 0; p < PORTS; p++)
+        for (int q = 0; q < QUEUES; q++)
+          if (extra[p][q] != 0) expect_queue(p, q, 1, "after the held grants were used");
+      finish_test();
+    endtask
+
+    static task test_fill_drain();
+      logic [31:0] data;
+      power_on(0);
+      enable_ports('1);
+      note("fill every port with four interleaved VLs");
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 256; i++) send(p, make_flit(p, i % 4));
+      wait_sent();
+      tick(20);
+      for (int p = 0; p < PORTS; p++)
+        if (held[p] != 256) fail($sformatf("port %0d holds %0d flits after the fill, expected 256", p, held[p]));
+      check_status(0);
+      check_status(9);
+      note("grant only queue 0, refill it as credits return");
+      set_scheduler('1, SCHED_STATUS, 10, ~32'h1);
+      set_traffic('1, TRAFFIC_FULL, 32'h1);
+      tick(600);
+      for (int p = 0; p < PORTS; p += 5) check_counters(p);
+      finish_test();
+    endtask
+
+    static task test_pool_split();
+      power_on(0);
+      note("pools of 384 and 128 on masks 0x7 and 0x8");
+      for (int k = 0; k < 8; k++) begin
+        reg_write(ctrl_addr(2*k + 1), 32'h80);
+        set_limits(2*k + 1, 128, 32, 32, 32, 32);
+        set_limits(2*k, 384, 256, 32, 32, 32);
+        reg_write(ctrl_addr(2*k), 32'h71);
+        reg_write(ctrl_addr(2*k + 1), 32'h81);
+      end
+      wait_ready('1);
+      set_scheduler(16'h5555, SCHED_STATUS, 2, 32'h1);
+      set_scheduler(16'hAAAA, SCHED_STATUS, 2);
+      set_traffic(16'hAAAA, TRAFFIC_RATE, '1, 5, 6);
+      for (int k = 0; k < 8; k++)
+        for (int i = 0; i < 256; i++) send(2*k, make_flit(2*k, 0));
+      wait_sent();
+      note("queue 0 of each even port stalled with 256 flits");
+      set_traffic(16'h5555, TRAFFIC_RATE, 32'hEEEE_EEEE, 5, 6);
+      measure_window(200, 3000);
+      check_rate('1, "sustained_permille", 1'b0);
+      stop_traffic();
+      set_scheduler('1, SCHED_DRAIN);
+      wait_drained('1);
+
+      note("a 448 and 64 split is refused");
+      reg_write(ctrl_addr(14), 32'h70);
+      reg_write(ctrl_addr(15), 32'h80);
+      set_limits(15, 64, 16, 16, 16, 16);
+      reg_write(ctrl_addr(15), 32'h81);
+      reg_write(pool_addr(14), 32'd448);
+      reg_write(ctrl_addr(14), 32'h71, EXPECT_SLVERR);
+      check_status(14);
+      reg_write(ctrl_addr(14), 32'hF1, EXPECT_SLVERR);
+      check_status(14);
+      reg_write(pool_addr(14), 32'd384);
+      check_status(14);
+      reg_write(ctrl_addr(14), 32'h71);
+      wait_ready(16'hC000);
+      set_scheduler('1, SCHED_STATUS, 2);
+      set_traffic(16'hC000, TRAFFIC_RATE, 32'hEEEE_EEEE, 5, 6);
+      tick(200);
+      finish_test();
+    endtask
+
+    static task test_collide();
+      int queue_of [PORTS];
+      int first [PORTS];
+      int base;
+      power_on(0);
+      enable_ports('1);
+      set_scheduler('1, SCHED_OFF);
+      for (int p = 0; p < PORTS; p++) queue_of[p] = (p * 3 + 1) % QUEUES;
+
+      for (int round = 0; round < 2; round++) begin
+        note($sformatf("one flit in the queue, grant from -6 to +6 cycles around the next enqueue, round %0d", round));
+        for (int p = 0; p < PORTS; p++) begin
+          send(p, make_flit(p, queue_of[p]));
+          if (p >= 13) send(p, make_flit(p, queue_of[p]));
+        end
+        tick(20);
+        base = now + 8 + round;
+        for (int p = 0; p < PORTS; p++) begin
+          send(p, make_flit(p, queue_of[p]), base);
+          send_grant(p, queue_of[p], p < 13 ? base + p - 6 : base + p - 14);
+        end
+        tick(40);
+        for (int p = 0; p < PORTS; p++) expect_queue(p, queue_of[p], p < 13 ? 1 : 2, "after one grant");
+        for (int p = 0; p < PORTS; p++) begin
+          send_grant(p, queue_of[p]);
+          if (p >= 13) send_grant(p, queue_of[p]);
+        end
+        tick(40);
+        for (int p = 0; p < PORTS; p++) expect_queue(p, queue_of[p], 0, "after the second grant");
+
+        note("empty queue, grant from -6 to +6 cycles around its flit");
+        base = now + 8 + round;
+        for (int p = 0; p < 13; p++) begin
+          send(p, make_flit(p, queue_of[p]), base);
+          send_grant(p, queue_of[p], base + p - 6);
+        end
+        for (int p = 13; p < PORTS; p++) begin
+          send(p, make_flit(p, queue_of[p]), base);
+          send(p, make_flit(p, queue_of[p]), base + 1);
+          send_grant(p, queue_of[p], base - 1);
+          send_grant(p, queue_of[p], base + p - 13);
+        end
+        tick(40);
+        for (int p = 0; p < PORTS; p++) expect_queue(p, queue_of[p], 0, "after a grant around the flit");
+      end
+
+      tick(10);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int v = 0; v < VLS; v++)
+          if (vl_credit[p][v] != int'(reg_limit[p][v]))
+            fail($sformatf("port %0d: %0d VL %0d credits back, L is %0d", p, vl_credit[p][v], v, reg_limit[p][v]));
+        if (pool_credit[p] != int'(reg_pool[p]))
+          fail($sformatf("port %0d: %0d pool credits back, P is %0d", p, pool_credit[p], reg_pool[p]));
+      end
+      finish_test();
+    endtask
+
+    static task test_axil_reset();
+      logic [1:0] resp;
+      int id;
+      int release_cycle;
+      power_on(0);
+      note("pairs split one bank pair each, odd ports hold a stalled queue");
+      for (int k = 0; k < 8; k++) begin
+        reg_write(ctrl_addr(2*k), 32'h10);
+        set_limits(2*k, 128, 32, 32, 32, 32);
+        reg_write(ctrl_addr(2*k + 1), 32'h20);
+        set_limits(2*k + 1, 128, 30, 30, 30, 60);
+        reg_write(ctrl_addr(2*k), 32'h11);
+        reg_write(ctrl_addr(2*k + 1), 32'h21);
+      end
+      wait_ready('1);
+      set_scheduler(16'hAAAA, SCHED_STATUS, 2, 32'h8);
+      set_scheduler(16'h5555, SCHED_STATUS, 2);
+      set_scheduler(16'h0010, SCHED_STATUS, 2, 32'h200);
+      for (int k = 0; k < 8; k++)
+        for (int i = 0; i < 60; i++) send(2*k + 1, make_flit(2*k + 1, 3));
+      send(5, bad_data(make_flit(5, 0), 2));
+      set_traffic(16'hAAAA, TRAFFIC_RATE, 32'h7777_7777, 5, 6);
+      set_traffic(16'h5555, TRAFFIC_RATE, ~32'h200, 5, 6);
+      wait_sent();
+      tick(300);
+
+      note("AXI4-Lite reset alone in mid-traffic");
+      wait_axil_phase();
+      axil_rst_n_request = 1'b0;
+      tick(8);
+      id = write_submit(ctrl_addr(0), 32'h31);
+      wait_axil_phase();
+      axil_rst_n_request = 1'b1;
+      release_cycle = now + 1;
+      send(2, make_flit(2, 4), release_cycle, 1'b1);
+      send_grant(4, 9, release_cycle);
+      write_wait(id, resp);
+      check_response(EXPECT_SLVERR, resp, "enable of port 0 in the first AXI4-Lite cycle");
+      check_status(0);
+      for (int k = 1; k < 8; k++) reg_write(ctrl_addr(2*k), 32'h31, EXPECT_SLVERR);
+      tick(100);
+      if (ing_ready != '0) fail($sformatf("ing_ready 0x%04h after the AXI4-Lite reset", ing_ready));
+
+      note("drain the stalled queues, then enable again");
+      set_scheduler(16'hAAAA, SCHED_STATUS, 2);
+      wait_drained(16'hFFFF);
+      for (int k = 0; k < 8; k++) begin
+        reg_write(ctrl_addr(2*k), 32'h31);
+        reg_write(ctrl_addr(2*k + 1), 32'hC1);
+      end
+      wait_ready('1);
+      send(4, make_flit(4, 9));
+      tick(40);
+      expect_queue(4, 9, 0, "flit on the grant held through the AXI4-Lite reset");
+      set_traffic('1, TRAFFIC_RATE, ~32'h200, 5, 6);
+      tick(300);
+      finish_test();
+    endtask
+
+    static task test_credit_restart();
+      int rises [PORTS];
+      power_on(0);
+      enable_ports('1);
+      set_scheduler('1, SCHED_STATUS, 2);
+      set_traffic('1, TRAFFIC_RATE, '1, 5, 6);
+      tick(300);
+
+      note("core reset in mid-traffic");
+      rst_n_request = 1'b0;
+      tick(12);
+      rst_n_request = 1'b1;
+      wait_ready('1);
+      tick(300);
+
+      note("disable ports 0 to 7 in mid-traffic, then enable again");
+      disable_ports(16'h00FF);
+      wait_drained(16'h00FF);
+      tick(4);
+      if (ing_ready[7:0] != '0) fail($sformatf("ing_ready 0x%04h on disabled ports", ing_ready));
+      enable_ports(16'h00FF);
+      tick(300);
+
+      note("a flit with a corrupted VL on ports 8 to 15");
+      for (int p = 0; p < PORTS; p++) rises[p] = rise_count[p];
+      for (int p = 8; p < PORTS; p++) send(p, bad_sideband(make_flit(p, (p * 5) % QUEUES)));
+      wait_sent();
+      tick(300);
+      for (int p = 8; p < PORTS; p++)
+        if (rise_count[p] == rises[p]) fail($sformatf("ing_ready port %0d did not restart after bad sideband parity", p));
+      finish_test();
+    endtask
+
+    static task test_core_reset();
+      logic [1:0] resp;
+      logic [31:0] value;
+      int id;
+      int release_cycle;
+      power_on(1);
+      reg_check(ctrl_addr(0), 32'h30, 32'hF1, "CTRL of port 0 after power-on");
+      reg_check(ctrl_addr(1), 32'hC0, 32'hF1, "CTRL of port 1 after power-on");
+      enable_ports(16'h7FFF);
+      set_scheduler(16'h7FFF, SCHED_STATUS, 2);
+      set_scheduler(16'h0002, SCHED_STATUS, 2, 32'h80);
+      set_scheduler(16'h0008, SCHED_STATUS, 2, 32'h20);
+      set_traffic(16'h7FFF, TRAFFIC_RATE, ~32'hA0, 5, 6);
+      tick(300);
+
+      note("core reset alone during an AXI4-Lite write");
+      id = write_submit(pool_addr(15), 32'd200);
+      while (!write_accepted_flag[id]) tick();
+      rst_n_request = 1'b0;
+      write_wait(id, resp);
+      check_response(EXPECT_OKAY, resp, "write of POOL during core reset");
+      tick(12);
+      value = '0;
+      value[1] = 1'b1;
+      reg_check(status_addr(3), value, 32'h03FF_001B, "STATUS of port 3 during core reset");
+      for (int c = 0; c < COUNTERS; c++) reg_check(counter_addr(3, c), 0, 32'hFFFF, "counter during core reset");
+      tick(4);
+      rst_n_request = 1'b1;
+      release_cycle = now + 1;
+      id = read_submit(pool_addr(15), release_cycle);
+      send(0, make_flit(0, 2), release_cycle, 1'b1);
+      send_grant(1, 7, release_cycle, 1'b1);
+      read_wait(id, value);
+      if (value[9:0] != 10'd200) fail($sformatf("POOL of port 15 reads %0d after core reset, expected 200", value[9:0]));
+      wait_ready(16'h7FFF);
+      tick(300);
+      send(1, make_flit(1, 7));
+      tick(40);
+      expect_queue(1, 7, 1, "flit after a grant dropped at the end of core reset");
+      send_grant(1, 7);
+      tick(30);
+      expect_queue(1, 7, 0, "flit after its grant");
+
+      note("AXI4-Lite reset alone in mid-traffic");
+      wait_axil_phase();
+      axil_rst_n_request = 1'b0;
+      tick(10);
+      id = read_submit(ctrl_addr(0));
+      wait_axil_phase();
+      axil_rst_n_request = 1'b1;
+      release_cycle = now + 1;
+      send(2, make_flit(2, 4), release_cycle, 1'b1);
+      send_grant(3, 5, release_cycle);
+      read_wait(id, value);
+      wait_drained('1);
+      enable_ports(16'h7FFF);
+      send(3, make_flit(3, 5));
+      tick(40);
+      expect_queue(3, 5, 0, "flit on the grant given at the end of AXI4-Lite reset");
+      tick(200);
+      finish_test();
+    endtask
+
+    static task test_errors();
+      int accepted;
+      int base;
+      power_on(0);
+      set_limits(1, 256, 80, 80, 80, 80);
+      enable_ports(16'hFFFB);
+      set_scheduler('1, SCHED_OFF);
+
+      note("flits without VL or pool credit");
+      for (int i = 0; i < 64; i++) send(0, make_flit(0, 0));
+      for (int i = 0; i < 240; i++) send(1, make_flit(1, i % 3));
+      for (int i = 0; i < 16; i++) send(1, make_flit(1, 3));
+      wait_sent();
+      tick(10);
+      send(0, make_flit(0, 4), 0, 1'b1);
+      send(0, bad_data(make_flit(0, 8), 5), 0, 1'b1);
+      send(1, make_flit(1, 3), 0, 1'b1);
+      send(1, make_flit(1, 7), 0, 1'b1);
+      wait_sent();
+      tick(10);
+
+      note("bad sideband parity before the credit check, ing_ready before both");
+      send(0, bad_sideband(make_flit(0, 0)), 0, 1'b1);
+      send(2, bad_sideband(make_flit(2, 0)), 0, 1'b1);
+      send(2, make_flit(2, 1), 0, 1'b1);
+
+      note("bad data parity is carried");
+      send(3, bad_data(make_flit(3, 2), 0));
+      send(3, bad_data(bad_data(make_flit(3, 2), 3), 7));
+      send_grant(3, 2);
+      send_grant(3, 2);
+
+      note("bad sideband parity, then a flit while ing_ready is low");
+      wait_sent();
+      base = now + 4;
+      send(5, bad_sideband(make_flit(5, 9)), base);
+      send(5, make_flit(5, 9), base + 3, 1'b1);
+      wait_sent();
+      wait_ready(16'h0020);
+      send(5, make_flit(5, 9));
+      send_grant(5, 9);
+
+      note("grants while gnt_ready is low");
+      base = now + 4;
+      for (int i = 0; i < 24; i++) send_grant(4, 6, base + i, 1'b1);
+      for (int i = 0; i < 6; i++) send_grant(6, 10, 0);
+      wait_sent();
+      tick(10);
+      accepted = pending[4][6];
+      note($sformatf("port 4 queue 6 took %0d of 24 grants", accepted));
+      if (accepted < 12 || accepted > 15) fail($sformatf("port 4 queue 6 took %0d grants, expected 12 to 15", accepted));
+      for (int i = 0; i <= accepted; i++) send(4, make_flit(4, 6));
+      for (int i = 0; i < 6; i++) send(6, make_flit(6, 10));
+      wait_sent();
+      tick(40);
+      expect_queue(4, 6, 1, "after the pending grants were used");
+      expect_queue(6, 10, 0, "after six grants");
+
+      note("counter reads and clears");
+      tick(10);
+      for (int p = 0; p < 7; p++) check_counters(p);
+      for (int p = 0; p < 7; p++)
+        for (int c = 0; c < COUNTERS; c++) reg_write(counter_addr(p, c), 32'h0);
+      tick(10);
+      for (int p = 0; p < 7; p++) check_counters(p);
+      send(3, bad_data(make_flit(3, 2), 1));
+      send_grant(3, 2);
+      wait_sent();
+      tick(20);
+      check_counters(3);
+      finish_test();
+    endtask
+
+    static task test_registers();
+      logic [31:0] value;
+      logic [1:0] resp;
+      int first;
+      int second;
+      logic [11:0] unmapped [12] = '{12'h004, 12'h100, 12'h3FC, 12'h40C, 12'h434, 12'h438, 12'h43C,
+                                     12'h44C, 12'h7F4, 12'h800, 12'hA00, 12'hFFC};
+      power_on(2);
+
+      note("reset values");
+      reg_check(12'h000, ID_VALUE, '1, "ID");
+      for (int p = 0; p < PORTS; p++) begin
+        reg_check(ctrl_addr(p), {24'b0, default_mask(p), 4'b0}, 32'hF1, "CTRL");
+        reg_check(status_addr(p), 32'h0000_0012, 32'h03FF_001F, "STATUS");
+        reg_check(pool_addr(p), 32'd256, 32'h3FF, "POOL");
+        for (int v = 0; v < VLS; v++) reg_check(limit_addr(p, v), 32'd64, 32'h3FF, "LIMIT");
+        check_counters(p);
+      end
+
+      note("unmapped and read-only addresses");
+      foreach (unmapped[i]) reg_check(unmapped[i], 32'h0, '1, "unmapped address");
+      foreach (unmapped[i]) reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_write(12'h000, 32'h0);
+      reg_write(status_addr(2), 32'hFFFF_FFFF);
+      reg_check(12'h000, ID_VALUE, '1, "ID after a write");
+      check_status(2);
+      foreach (unmapped[i]) reg_check(unmapped[i], 32'h0, '1, "unmapped address after a write");
+      for (int p = 0; p < 2; p++) begin
+        reg_check(ctrl_addr(p), {24'b0, default_mask(p), 4'b0}, 32'hF1, "CTRL after unmapped writes");
+        reg_check(pool_addr(p), 32'd256, 32'h3FF, "POOL after unmapped writes");
+      end
+
+      note("byte strobes");
+      reg_write(pool_addr(3), 32'h0000_03FF, EXPECT_OKAY, 4'b0001);
+      reg_check(pool_addr(3), 32'h1FF, 32'h3FF, "POOL after a low-byte write");
+      reg_write(pool_addr(3), 32'h0000_0200, EXPECT_OKAY, 4'b0010);
+      reg_check(pool_addr(3), 32'h2FF, 32'h3FF, "POOL after a second-byte write");
+      reg_write(pool_addr(3), 32'hFFFF_FFFF, EXPECT_OKAY, 4'b1100);
+      reg_check(pool_addr(3), 32'h2FF, 32'h3FF, "POOL after an upper-half write");
+      reg_write(limit_addr(3, 2), 32'h0000_0155, EXPECT_OKAY, 4'b0011);
+      reg_check(limit_addr(3, 2), 32'h155, 32'h3FF, "LIMIT after a two-byte write");
+      reg_write(ctrl_addr(3), 32'h0000_FF31, EXPECT_OKAY, 4'b0010);
+      reg_check(ctrl_addr(3), 32'hC0, 32'hF1, "CTRL after a write to its second byte");
+      reg_write(pool_addr(3), 32'd256);
+      reg_write(limit_addr(3, 2), 32'd64);
+
+      note("address and data in either order, write before read");
+      first = write_submit(pool_addr(4), 32'd200, 4'hF, 2);
+      write_wait(first, resp);
+      reg_check(pool_addr(4), 32'd200, 32'h3FF, "POOL written with data ahead of address");
+      first = write_submit(pool_addr(4), 32'd210, 4'hF, -2);
+      write_wait(first, resp);
+      reg_check(pool_addr(4), 32'd210, 32'h3FF, "POOL written with address ahead of data");
+      first = write_submit(pool_addr(4), 32'd220);
+      second = read_submit(pool_addr(4));
+      read_wait(second, value);
+      if (value[9:0] != 10'd220) fail($sformatf("read waiting with a write returned %0d, expected 220", value[9:0]));
+      write_wait(first, resp);
+      write_pipelined = 1'b1;
+      first = write_submit(pool_addr(4), 32'd100);
+      second = write_submit(pool_addr(4), 32'd150);
+      write_wait(second, resp);
+      write_pipelined = 1'b0;
+      reg_check(pool_addr(4), 32'd150, 32'h3FF, "POOL after two writes in a row");
+      reg_write(pool_addr(4), 32'd256);
+
+      note("enable refused when a VL limit exceeds the pool");
+      set_limits(6, 100, 101, 10, 10, 10);
+      reg_write(ctrl_addr(6), 32'h31, EXPECT_SLVERR);
+      check_status(6);
+      note("enable refused when a reserve is below 1");
+      set_limits(6, 256, 86, 85, 85, 85);
+      check_status(6);
+      reg_write(ctrl_addr(6), 32'h31, EXPECT_SLVERR);
+      reg_write(limit_addr(6, 0), 32'd85);
+      reg_write(ctrl_addr(6), 32'h31);
+      reg_write(ctrl_addr(6), 32'h30);
+      note("enable refused when the pool exceeds the mask");
+      set_limits(6, 257, 64, 64, 64, 64);
+      reg_write(ctrl_addr(6), 32'h31, EXPECT_SLVERR);
+      reg_write(pool_addr(6), 32'd256);
+      reg_write(ctrl_addr(6), 32'h11, EXPECT_SLVERR);
+      note("enable refused on a pair that the enabled partner port names");
+      reg_write(ctrl_addr(7), 32'hC1);
+      reg_write(ctrl_addr(6), 32'h71, EXPECT_SLVERR);
+      reg_write(ctrl_addr(6), 32'h31);
+      note("mask change and limit writes refused while enabled");
+      reg_write(ctrl_addr(6), 32'h21, EXPECT_SLVERR);
+      reg_write(pool_addr(6), 32'd200, EXPECT_SLVERR);
+      reg_write(limit_addr(6, 1), 32'd10, EXPECT_SLVERR);
+      check_status(6);
+      reg_write(ctrl_addr(6), 32'h31);
+      check_status(6);
+      reg_check(pool_addr(6), 32'd256, 32'h3FF, "POOL after a refused write");
+      reg_check(limit_addr(6, 1), 32'd64, 32'h3FF, "LIMIT after a refused write");
+
+      note("enable refused on a pair in which the partner port holds flits");
+      reg_write(ctrl_addr(7), 32'hC0);
+      reg_write(ctrl_addr(6), 32'h30);
+      reg_write(ctrl_addr(7), 32'h40);
+      set_limits(7, 128, 32, 32, 32, 32);
+      reg_write(ctrl_addr(7), 32'h41);
+      wait_ready(16'h0080);
+      for (int i = 0; i < 8; i++) send(7, make_flit(7, 0));
+      wait_sent();
+      tick(10);
+      reg_write(ctrl_addr(7), 32'h40);
+      reg_write(ctrl_addr(6), 32'h71, EXPECT_SLVERR);
+      reg_write(ctrl_addr(6), 32'h31);
+      note("mask change and limit writes refused while the port holds flits");
+      reg_write(ctrl_addr(7), 32'h80, EXPECT_SLVERR);
+      reg_write(pool_addr(7), 32'd100, EXPECT_SLVERR);
+      reg_write(limit_addr(7, 0), 32'd10, EXPECT_SLVERR);
+      check_status(7);
+      for (int i = 0; i < 8; i++) send_grant(7, 0);
+      wait_sent();
+      wait_drained(16'h0080);
+      tick(10);
+      reg_write(pool_addr(7), 32'd100);
+      check_status(7);
+      reg_write(pool_addr(7), 32'd128);
+      reg_write(ctrl_addr(7), 32'h41);
+
+      note("a limit write and an enable in a row are decided in order");
+      write_pipelined = 1'b1;
+      first = write_submit(limit_addr(8, 0), 32'd300);
+      second = write_submit(ctrl_addr(8), 32'h31);
+      write_wait(second, resp);
+      check_response(EXPECT_SLVERR, resp, "enable after a limit above the pool");
+      first = write_submit(limit_addr(8, 0), 32'd64);
+      second = write_submit(ctrl_addr(8), 32'h31);
+      write_wait(second, resp);
+      check_response(EXPECT_OKAY, resp, "enable after the limit was restored");
+      write_pipelined = 1'b0;
+      reg_write(limit_addr(8, 2), 32'd10, EXPECT_SLVERR);
+      for (int p = 0; p < PORTS; p++) begin
+        reg_check(ctrl_addr(p), ctrl_value(p), 32'hF1, "CTRL at the end");
+        reg_check(pool_addr(p), 32'(reg_pool[p]), 32'h3FF, "POOL at the end");
+      end
+      enable_ports(16'hFE3F);
+      set_scheduler('1, SCHED_STATUS, 2);
+      set_traffic('1, TRAFFIC_RATE, '1, 1, 2);
+      tick(200);
+      finish_test();
+    endtask
+
+    // Random configurations and events, repeatable from +seed
+    static task random_limits(int p, int pool);
+      int limit [VLS];
+      int sum;
+      bit good;
+      good = 1'b0;
+      while (!good) begin
+        for (int v = 0; v < VLS; v++) limit[v] = urange(4, pool / 2);
+        good = 1'b1;
+        for (int v = 0; v < VLS; v++) begin
+          sum = 0;
+          for (int u = 0; u < VLS; u++)
+            if (u != v) sum += limit[u];
+          if (pool - sum < 1) good = 1'b0;
+        end
+      end
+      set_limits(p, pool, limit[0], limit[1], limit[2], limit[3]);
+    endtask
+
+    static task test_random();
+      int order;
+      int split;
+      int event_kind;
+      int p;
+      logic [3:0] low_mask;
+      order = urange(0, 2);
+      power_on(order);
+      note($sformatf("random run, seed %0d", seed));
+      for (int k = 0; k < 8; k++) begin
+        split = urange(1, 3);
+        low_mask = 4'((1 << split) - 1);
+        reg_write(ctrl_addr(2*k), {24'b0, low_mask, 4'b0});
+        reg_write(ctrl_addr(2*k + 1), {24'b0, ~low_mask, 4'b0});
+        random_limits(2*k, urange(32, 128 * split));
+        random_limits(2*k + 1, urange(32, 128 * (4 - split)));
+      end
+      enable_ports('1);
+      for (p = 0; p < PORTS; p++) begin
+        sched_skip_permille[p] = urange(0, 400);
+        set_scheduler(16'(1 << p), SCHED_STATUS, urange(1, 11));
+        case (urange(0, 3))
+          0: set_traffic(16'(1 << p), TRAFFIC_FULL, rand32() | 32'h1);
+          1: set_traffic(16'(1 << p), TRAFFIC_RATE, rand32() | 32'h1, 1, 2);
+          2: set_traffic(16'(1 << p), TRAFFIC_RATE, rand32() | 32'h1, 2, 3);
+          default: set_traffic(16'(1 << p), TRAFFIC_RATE, '1, 5, 6);
+        endcase
+      end
+      for (int step = 0; step < 12; step++) begin
+        tick(urange(100, 300));
+        event_kind = urange(0, 5);
+        p = urange(0, PORTS - 1);
+        case (event_kind)
+          0: begin
+            note($sformatf("disable and enable port %0d", p));
+            disable_ports(16'(1 << p));
+            tick(urange(0, 60));
+            enable_ports(16'(1 << p));
+          end
+          1: begin
+            note($sformatf("bad sideband parity on port %0d", p));
+            send(p, bad_sideband(make_flit(p, urange(0, 31))));
+          end
+          2: begin
+            note($sformatf("bad data parity on port %0d", p));
+            send(p, bad_data(make_flit(p, urange(0, 31)), urange(0, 7)));
+          end
+          3: begin
+            note($sformatf("burst to one queue of port %0d", p));
+            for (int i = 0; i < 20; i++) send(p, make_flit(p, 5));
+          end
+          4: begin
+            note($sformatf("register reads of port %0d", p));
+            reg_check(ctrl_addr(p), ctrl_value(p), 32'hF1, "CTRL");
+            reg_check(pool_addr(p), 32'(reg_pool[p]), 32'h3FF, "POOL");
+            reg_write(pool_addr(p), 32'd16, EXPECT_SLVERR);
+          end
+          default: begin
+            if (step == 6) begin
+              note("core reset");
+              rst_n_request = 1'b0;
+              tick(urange(10, 20));
+              rst_n_request = 1'b1;
+              wait_ready('1);
+            end
+          end
+        endcase
+      end
+      finish_test();
+    endtask
+
+    // Engine: sample the cycle that ended, then plan the next one
+    static function void step();
+      int m;
+      m = now;
+      monitor_resets(m);
+      if (monitors_on) begin
+        monitor_egress(m);
+        monitor_credits(m);
+        monitor_status(m);
+      end
+      monitor_ready(m);
+      ready_2 = ready_1;
+      ready_1 = ing_ready;
+      gnt_ready_1 = gnt_ready;
+      if (axil_phase) axi_edge(1'b1);
+      else if (!cur_rst_n && !cur_axil_rst_n) axi_edge(1'b0);
+
+      now = m + 1;
+      if (now > watchdog_cycles) begin
+        $display("BENCH FAIL watchdog: %0s did not finish within %0d cycles", test_name, watchdog_cycles);
+        $finish;
+      end
+      if (rst_n_request != cur_rst_n) apply_core_reset();
+      if (now == clear_at) begin
+        clear_model();
+        monitors_on = 1'b1;
+      end
+
+      d_ing_valid = '0;
+      d_gnt_valid = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        drive_traffic(p);
+        drive_grants(p);
+      end
+    endfunction
+
+    // Main sequence
+    static task run();
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("watchdog=%d", watchdog_cycles));
+      void'($value$plusargs("window=%d", window_cycles));
+      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+      if (random_state == 0) random_state = 64'h1;
+      registers_to_defaults();
+      for (int p = 0; p < PORTS; p++) begin
+        ctrl_inflight[p] = 0;
+        traffic_mode[p] = TRAFFIC_OFF;
+        traffic_queues[p] = '1;
+        rate_num[p] = 5;
+        rate_den[p] = 6;
+        sched_mode[p] = SCHED_OFF;
+        sched_cap[p] = 2;
+        sched_block[p] = '0;
+        sched_rr[p] = 0;
+        sched_skip_permille[p] = 0;
+        rise_count[p] = 0;
+        last_accept[p] = 0;
+        ready_grace[p] = 0;
+        win_in[p] = 0;
+        win_out[p] = 0;
+        readout[p] = -1;
+        for (int i = 0; i < 32; i++) held_history[p][i] = 0;
+      end
+      for (int i = 0; i < 8; i++) begin
+        qs_history[i] = '0;
+        gnt_ready_history[i] = '0;
+      end
+      clear_model();
+      $display("sorgue_ibuf_tb: test %0s, seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
+      case (test_name)
+        "workload": test_workload();
+        "one_queue": test_one_queue();
+        "grant_first": test_grant_first();
+        "fill_drain": test_fill_drain();
+        "pool_split": test_pool_split();
+        "collide": test_collide();
+        "axil_reset": test_axil_reset();
+        "credit_restart": test_credit_restart();
+        "core_reset": test_core_reset();
+        "errors": test_errors();
+        "registers": test_registers();
+        "random": test_random();
+        default: begin
+          $display("BENCH FAIL unknown test %0s", test_name);
+          $finish;
+        end
+      endcase
+    endtask
+
+  endclass
+
+  // Drive at the falling edge, well clear of the sampling edge
+  always @(negedge clk) begin
+    rst_n <= cur_rst_n;
+    axil_rst_n <= cur_axil_rst_n;
+    ing_valid <= d_ing_valid;
+    ing_flit <= d_ing_flit;
+    gnt_valid <= d_gnt_valid;
+    gnt_queue <= d_gnt_queue;
+    axil_awvalid <= d_awvalid;
+    axil_awaddr <= d_awaddr;
+    axil_wvalid <= d_wvalid;
+    axil_wdata <= d_wdata;
+    axil_wstrb <= d_wstrb;
+    axil_bready <= d_bready;
+    axil_arvalid <= d_arvalid;
+    axil_araddr <= d_araddr;
+    axil_rready <= d_rready;
+  end
+
+  always @(posedge clk) bench::step();
+
+  initial bench::run();
+
+endmodule
