@@ -141,3 +141,6 @@ equiv: $(BUILD_DIR)/5_place.odb
 ci_place:
 	$(FLOW_DIR)/ci_place.sh
 .PHONY: ci_place
+
+# Leave the default goal to the makefile that includes this one
+.DEFAULT_GOAL :=
