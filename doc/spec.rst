@@ -219,6 +219,12 @@ and macros together fill 54% of the partition's core at placement, so with ``A``
 cells the side is the square root of (13,385 + ``A``) / 0.54. For 4,000 to 5,000 um\ :sup:`2` of cells
 that is 180 to 184 um. Trial synthesis settles ``A``.
 
+Synthesis gave 31,279 cells (7,291 flops) and about 4,800 um\ :sup:`2` of standard cells. Port buffers,
+timing repair and the scan flops added 18% of cell area at placement, so the partition's core is 190.62 um
+square for 54% utilization at placement. The die grows with it, to about 16 + 4 x 190.62 + 3 x 12 + 4 = 819
+um by 8 + 2 x 190.62 + 12 + 14 = 415 um. Partitions sit on a 0.192 um grid in y, so that the top's free M6
+tracks line up across them.
+
 A column of four banks is 187.2 um tall and does not fit, so the banks stand in three columns. Banks 0 to 2
 stand on the west edge (MY, pins facing east) and banks 4 to 6 on the east edge (R0, pins facing west), flush
 with the south edge. Banks 3 (R0) and 7 (MY) stand back to back in the middle, pins facing the side columns.
@@ -292,6 +298,36 @@ typical only. Every figure that rests on the SRAM models is an estimate.
 
 Port budgets count from the mean clock arrival at the registers. Every partition input and output is
 registered at the partition boundary, and the top gives each partition its share of the budgets above. The
+share adds, to the top's figure, the top's port buffer (45 ps at SS), the 200 um crossing of one partition
+on M7 (75 ps) and the wire in the strip and channel (20 ps). Egress goes into the top's retiming flops, so its
+budget is what those flops leave after their setup time (30 ps) and the clock skew allowed between the levels
+(75 ps). The configuration and status buses run between registers of both levels and keep the general 533 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - partition ports
+     - input delay (ps)
+     - output delay (ps)
+   * - ``ing_valid``, ``ing_flit``
+     - 567
+     -
+   * - ``ing_ready``, ``crd_*``, ``qs_nonempty``, ``gnt_ready``
+     -
+     - 567
+   * - ``gnt_valid``, ``gnt_queue``
+     - 673
+     -
+   * - ``egr_valid``, ``egr_flit``
+     -
+     - 200
+   * - ``cfg_*``, ``sts_*``, ``rst_n`` and the scan ports
+     - 533
+     - 533
+   * - every port in scan shift (10 ns)
+     - 5,365
+     - 5,365 The
 maximum transition is 160 ps, hold uncertainty is 5 ps, and clock skew through the hierarchy is at most
 100 ps. SLVT cells are at most 28% of the cells, and hold buffers at most 10% of the standard-cell area.
 

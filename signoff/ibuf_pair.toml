@@ -28,3 +28,54 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# Port budgets, the partition's share of the top's (doc/spec.rst, Timing budgets)
+[[timing.port]]
+name = "ing_*"
+modes = ["func"]
+input_ns = [0.0, 0.567]
+output_ns = [0.0, 0.567]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "crd_*"
+modes = ["func"]
+output_ns = [0.0, 0.567]
+load_ff = 5
+
+[[timing.port]]
+name = "qs_*"
+modes = ["func"]
+output_ns = [0.0, 0.567]
+load_ff = 5
+
+[[timing.port]]
+name = "gnt_*"
+modes = ["func"]
+input_ns = [0.0, 0.673]
+output_ns = [0.0, 0.567]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "egr_*"
+modes = ["func"]
+output_ns = [0.0, 0.200]
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.533]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.365]
+output_ns = [0.0, 5.365]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
