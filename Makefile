@@ -5,7 +5,7 @@ include flow/flow.mk
 SIGNOFF_OUT := build/signoff
 LEVELS := ibuf_pair sorgue_ibuf
 
-.PHONY: all bench model ci early lock-check help
+.PHONY: all bench model ci check early help
 
 all: place timing bench
 
@@ -15,7 +15,7 @@ help:
 	@echo "make synth        synthesize the partition"
 	@echo "make place        partition through global placement"
 	@echo "make timing       placed partition timing at SS and FF"
-	@echo "make ci           what continuous integration runs"
+	@echo "make check        what continuous integration runs"
 	@echo "make early        sign-off constraint checks of both levels before routing"
 
 # Testbench on the RTL
@@ -33,6 +33,21 @@ early: $(BUILD_DIR)/5_place.odb
 	$(MAKE) -f flow/top.mk synth
 	signoff run signoff/sorgue_ibuf.toml --early build/synth/sorgue_ibuf/sorgue_ibuf.v --out $(SIGNOFF_OUT)/sorgue_ibuf.early
 
-# Continuous integration
+# Continuous integration: the bench at both levels beside the partition's flow, then the early checks
+CI_CHECKS := lock,design,bench
+check:
+	$(MAKE) -j 3 check-bench-ibuf_pair check-bench-sorgue_ibuf check-place
+	$(MAKE) early
+	@echo "check: pass"
+
+check-bench-%:
+	signoff run signoff/$*.toml --only $(CI_CHECKS) -j 4 --out $(SIGNOFF_OUT)/$*.ci
+
+check-place:
+	flow/ci_place.sh
+	$(MAKE) -f flow/flow.mk floorplan_check_broken
+
+.PHONY: check-place
+
 ci:
 	.ci/run
