@@ -1,0 +1,231 @@
+Verification models
+===================
+
+The credit protocol and the enqueue and dequeue pipeline of Sorgue-IBUF are checked with two Murphi models,
+which the model checker rumur explores exhaustively. A reference model in Python follows the port and register
+rules of ``doc/interface.rst`` at the transaction level, for the testbench to use as its scoreboard. The three
+live in ``model/``.
+
+Running the models
+------------------
+
+Run ``make model`` from the top of the checkout (or ``make -C model``). It needs the Debian package
+``rumur`` and a C compiler, and installs nothing. For each model it generates the checker in C, compiles it
+with ``cc -O2 -mcx16``, runs it with four threads and keeps the log in ``build/model/``. The target fails on
+any error, on a cover that is never hit, and on a run of more than five minutes (``TIME_LIMIT``, in seconds).
+
+Run the reference model's self-test with ``python3 model/ibuf_ref.py --self-test``. It prints one line for each
+scenario and exits non-zero when a check fails.
+
+Credit model
+------------
+
+``model/credit.m`` follows one partition with two ports, cycle by cycle on the ingress side of each port. Each
+port has a link partner, the input register, its used counts, its slots in the two bank pairs, the copy of
+its limits taken when ``ing_ready`` rises, and the credit return path. The register block holds ``ENABLE``,
+the limits and the mask of each port and applies the enable rules. The model can at any time reset the core,
+reset the registers, disable or enable a port, write one of three register sets into a disabled and empty
+port, and send a flit whose sideband parity is bad. The sets are the default (one pair, ``P`` = 2, ``L`` = 1
+and 1), a wide set (both pairs, ``P`` = 3, ``L`` = 2 and 2) and a set whose pool is larger than its one pair.
+
+A flit with bad sideband parity carries no VL in the model, so any use of its VL by the block is an error.
+Every message that a state does not expect is an error: a flit admitted without a credit, a credit that
+arrives as the partner restarts, and a credit that takes the partner beyond its limit.
+
+It checks:
+
+* after each restart, the partner's credits, the flits in the input register, the flits held and the credits
+  in the return path add up to ``L[v]`` for each VL and to ``P`` for the pool
+* every admitted flit finds a free slot in the pairs of its port, and no pair holds more than it has
+* ``ing_ready`` and the acceptance rule of the cycle before, as ``doc/interface.rst`` gives them
+* traffic resumes: once resets, disables and bad flits stop, every enabled port comes back to ``ing_ready``
+  high with a credit on every VL, even while the grants of the other VL are withheld (this is what the
+  reserve of at least one slot is for)
+
+The model leaves out the four VLs (it has two), the 128-slot pairs (it has two slots a pair), the credit
+return latency beyond two stages, the four-cycle decision delay of register writes, the counters, data parity,
+and the queues and egress order, which the pipeline model covers. Register writes take effect at the next
+core edge and the two ports step independently, both of which allow more orderings than the hardware has.
+
+Pipeline model
+--------------
+
+``model/pipeline.m`` follows one port cycle by cycle with two queues, three banks of four slots, the link RAM
+entries of those slots (banks 0 and 1 as the two halves of link RAM 0, bank 2 in link RAM 1), the free map,
+the queue table with the first two flits, the tail and the pending-grant count of each queue, the input
+register, the write stage and the read planned for the next cycle. It contains only the stall and the bypasses
+of the specification: the read waits a cycle when the enqueue writes its bank, a link write forwards to a link
+read of the same slot, and an enqueue and a read-out of one queue commit at one edge.
+
+One flit at a time carries a mark, and the model tracks how many flits of its queue are ahead of it. Because
+the pipeline never looks at data, following one marked flit shows that every flit leaves in order with its own
+data.
+
+It checks:
+
+* every slot is in exactly one place: the free map, the write stage, or one queue, walked through the queue
+  table and the link RAM
+* the marked flit leaves exactly when the flits ahead of it have left, with its own data
+* an enqueue always finds a free slot, so it never waits and no flit with a credit is lost
+* a read waits only for an enqueue that had no other bank with room
+* a queue with a flit and a pending grant sends within five cycles
+* the tail is the last flit of its queue, and a planned read has a flit and a grant
+
+The model runs four cases from reset, each to the end of its script and then on with open traffic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - case
+     - traffic
+   * - open traffic
+     - any flits and grants, at most 4 flits in the port, at most 2 pending grants a queue
+   * - fill
+     - 12 flits to the two queues in turn, then grants to queue 0 only while queue 0 takes new flits, up to
+       12 in the port
+   * - one flit
+     - flit A, then a marked flit B in cycle 5 and grants for both from cycle 5 + *d*, with *d* from -2 to +2;
+       everything must have left and every slot be free by cycle 16
+   * - back to back
+     - four flits of queue 0, then a grant in each of four cycles while queue 1 takes a flit each cycle;
+       queue 0 must send in each of those four cycles
+
+Covers report that a last flit left as the next one was written, that a link read was forwarded from a write
+in the same cycle, that a read waited for an enqueue, and that a grant waited in an empty queue.
+
+The model leaves out the second port (the ports share no bank or link RAM), 30 of the 32 queues, the grant
+limit of 15 and ``gnt_ready``, the credit return (a slot's credit is back when the slot is freed), the egress
+registers, link parity and the stored sideband. Open traffic stops at 4 flits, because 6 flits did not finish in
+five minutes. Only the fill case reaches a full port.
+
+Reference model
+---------------
+
+``model/ibuf_ref.py`` keeps for each of the 16 ports the registers, the used counts ``U[v]`` and ``U``, 32
+FIFO queues, the pending-grant count of each queue, the credits due in the order the flits left, and the
+counters. The testbench calls it for every transaction it sees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - call
+     - effect
+   * - ``offer(p, flit, ready_before)``
+     - judges a flit by the acceptance rules and returns ``accepted``, ``not_ready``, ``sb_parity`` or
+       ``no_credit``
+   * - ``grant(p, queue)``
+     - counts a grant, or drops and counts it while ``gnt_ready`` is low
+   * - ``egress(p, flit)``
+     - checks that the flit is the head of its queue and that the queue holds a grant, and frees it
+   * - ``credit(p, vl)``
+     - checks that a credit is due and carries the VL of the oldest flit that left
+   * - ``write_register(address, value, strobe)``, ``read_register(address)``
+     - the register map and write rules, with ``OKAY`` or ``SLVERR``
+   * - ``core_reset()``, ``core_reset_end()``, ``register_reset()``
+     - the effect of each reset alone
+   * - ``next_egress(p)``, ``eligible(p)``
+     - the flit that round robin sends next, and the queues that may send
+
+It has no cycle timing. The testbench passes the ``ing_ready`` it saw in the cycle before each offer. The
+self-test runs four scenarios (traffic with an early grant and round robin, the three drops and data parity,
+the register rules, and both resets) with 63 checks. A copy of the file with one expectation changed (a
+``CNT_NO_CREDIT`` of 3 instead of 2) reports ``drops: FAILED`` and exits with status 1.
+
+Results
+-------
+
+The last run was ``make model`` on the models of commit ``e30ded1``, with four threads on a shared 15-core
+machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 15 25
+
+   * - model
+     - states
+     - rules fired
+     - time (s)
+     - result
+   * - ``credit.m``
+     - 1,513,528
+     - 13,295,868
+     - 120
+     - no error
+   * - ``pipeline.m``
+     - 690,296
+     - 2,903,979
+     - 25
+     - no error, all four covers hit
+   * - ``ibuf_ref.py``
+     - 63 checks
+     -
+     - below 1
+     - no failure
+
+The first versions of the credit model found four faults, each now a rule of ``doc/interface.rst`` or a
+decision below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - failing case
+     - rule that fixes it
+     - testbench case
+   * - A port holds VL 0 flits above the default limit when the registers are reset, and a flit that the
+       partner sent while ``ing_ready`` was still high is judged against the default limit and dropped.
+     - Admission and bank choice use the limits and mask copied when ``ing_ready`` rose.
+     - Register reset in mid-traffic on a port with limits above the defaults, with ``CNT_NO_CREDIT`` at zero.
+   * - A flit with bad sideband parity on an empty port drops ``ing_ready`` for one cycle. A flit sent in the
+       last cycle before the fall is accepted after the rise, and the partner reloads full credits while the
+       block holds it.
+     - ``ing_ready`` rises only after two low cycles.
+     - A bad sideband flit followed by a good one a cycle later, then a check that the partner's credits
+       return exactly to ``L`` and ``P``.
+   * - A disable and an enable two cycles apart. The flit in the input register is not yet counted as held
+       when ``ing_ready`` rises.
+     - ``ing_ready`` rises only with the input stage empty.
+     - Disable and enable at the shortest register spacing while the partner sends at full rate.
+   * - Port 1 is disabled with a flit in its input stage. Port 0 is enabled on the shared pair in that cycle,
+       then the flit is written there and port 0 fills the pair.
+     - The enable check counts the other port's flits in its ingress pipeline.
+     - A register reset with the other port sending at full rate, and an enable in the first register cycle
+       after it, with no flit dropped.
+
+The pipeline model, run with the allocator avoiding the bank of the current read instead of the read planned
+for the next cycle, finds a read that waits although two other banks have room. The specification's rule
+names the next cycle for this reason.
+
+Decisions
+---------
+
+These choices were needed to write the models, and the specification should keep them:
+
+* The partner registers ``ing_ready`` and sends in a cycle only if it saw ``ing_ready`` high in the cycle
+  before, which is the sample the block judges by. It ignores returned credits while it sees ``ing_ready``
+  low, because it reloads them at the rise.
+* A flit is judged by ``ing_ready`` in the cycle before, not by ``ENABLE``, so a flit in flight when a port is
+  disabled is accepted and returns its credit.
+* ``U[v]`` and ``U`` fall when the credit leaves on ``crd_valid``, so a credit in the return path still counts
+  as used when ``ing_ready`` may rise.
+* A core reset clears the record of ``ing_ready`` in the cycle before, so a flit in the first cycle after the
+  reset is dropped as not ready.
+* The partition copies ``L[v]``, ``P`` and ``MASK`` when ``ing_ready`` rises and uses the copy until the port
+  is empty. ``doc/interface.rst`` judges a flit against the registers, which differs only in the cycles after a
+  register reset.
+* The enable check treats the other port's pairs as taken while the other port's ``ing_ready`` was high in
+  this or the last cycle or its input stage holds a flit.
+* The reference model takes "the other port holds a flit in a pair" as "the other port holds any flit and its
+  copied mask names the pair". The hardware knows the pair of each flit, so it can accept an enable that the
+  model refuses when the other port's flits all sit in other pairs.
+* The allocator drops the bank of the next read before the tail's bank, because a clash with the read costs a
+  read cycle and the tail's bank only spreads the queue less. Ties go to the lower bank.
+* The read for a cycle is chosen in the cycle before from the queue table after that edge, so it counts the
+  flit that the write stage commits at that edge and the grants counted at it. A grant that arrives in a cycle
+  is seen by the choice one cycle later.
+* The link read is modelled as returning by the edge that ends the read cycle. The hardware meets this by
+  sending the link RAM output on to the next read address in the following cycle.
+* The allocator counts a slot as free from the edge after its read, so a slot freed in a cycle is not taken
+  in that cycle.
