@@ -68,7 +68,7 @@ It checks:
 * the marked flit leaves exactly when the flits ahead of it have left, with its own data
 * an enqueue always finds a free slot, so it never waits and no flit with a credit is lost
 * a read waits only for an enqueue that had no other bank with room
-* a queue with a flit and a pending grant sends within five cycles
+* a queue with a flit and a pending grant waits at most four cycles before it sends
 * the tail is the last flit of its queue, and a planned read has a flit and a grant
 
 The model runs four cases from reset, each to the end of its script and then on with open traffic:
@@ -136,7 +136,7 @@ the register rules, and both resets) with 63 checks. A copy of the file with one
 Results
 -------
 
-The last run was ``make model`` on the models of commit ``e30ded1``, with four threads on a shared 15-core
+The last run was ``make model`` on the models of commit ``5d5f161``, with four threads on a shared 15-core
 machine.
 
 .. list-table::
@@ -178,14 +178,15 @@ decision below:
        partner sent while ``ing_ready`` was still high is judged against the default limit and dropped.
      - Admission and bank choice use the limits and mask copied when ``ing_ready`` rose.
      - Register reset in mid-traffic on a port with limits above the defaults, with ``CNT_NO_CREDIT`` at zero.
-   * - A flit with bad sideband parity on an empty port drops ``ing_ready`` for one cycle. A flit sent in the
-       last cycle before the fall is accepted after the rise, and the partner reloads full credits while the
-       block holds it.
+   * - A flit with bad sideband parity on an empty port drops ``ing_ready`` for one cycle. The partner sends a
+       flit on its sample of the last high cycle, the block accepts it after the rise, and the partner reloads
+       full credits while the block holds it.
      - ``ing_ready`` rises only after two low cycles.
      - A bad sideband flit followed by a good one a cycle later, then a check that the partner's credits
        return exactly to ``L`` and ``P``.
    * - A disable and an enable two cycles apart. The flit in the input register is not yet counted as held
-       when ``ing_ready`` rises.
+       when ``ing_ready`` rises. Register writes are never this close in the hardware, but the rule also
+       covers any other short fall.
      - ``ing_ready`` rises only with the input stage empty.
      - Disable and enable at the shortest register spacing while the partner sends at full rate.
    * - Port 1 is disabled with a flit in its input stage. Port 0 is enabled on the shared pair in that cycle,
@@ -223,8 +224,8 @@ These choices were needed to write the models, and the specification should keep
 * The allocator drops the bank of the next read before the tail's bank, because a clash with the read costs a
   read cycle and the tail's bank only spreads the queue less. Ties go to the lower bank.
 * The read for a cycle is chosen in the cycle before from the queue table after that edge, so it counts the
-  flit that the write stage commits at that edge and the grants counted at it. A grant that arrives in a cycle
-  is seen by the choice one cycle later.
+  flit that the write stage commits at that edge. A grant that arrives in a cycle is seen by the choice one
+  cycle later.
 * The link read is modelled as returning by the edge that ends the read cycle. The hardware meets this by
   sending the link RAM output on to the next read address in the following cycle.
 * The allocator counts a slot as free from the edge after its read, so a slot freed in a cycle is not taken
