@@ -147,6 +147,11 @@ The partner loads ``L[v]`` VL credits and ``P`` pool credits in the cycle after 
 and sends only in a cycle that follows a cycle in which ``ing_ready`` was high. The block keeps the same counts
 (its used VL count ``U[v]`` and used pool count ``U``), which are zero whenever ``ing_ready`` rises.
 
+When ``ing_ready`` rises, the block copies the port's ``L[v]``, ``P`` and ``MASK`` and judges and stores flits
+with that copy until ``ing_ready`` rises again. A change of the registers while the port can still receive,
+such as an AXI4-Lite reset in mid-traffic, therefore never drops a flit that the partner sent on credit, nor
+stores it outside the pairs that the port held.
+
 Acceptance
 ~~~~~~~~~~
 
@@ -167,7 +172,7 @@ decides:
      - sideband parity is bad
      - dropped, counted in ``CNT_SB_PARITY``, ``ing_ready`` falls
    * - 3
-     - ``U[v] >= L[v]`` or ``U >= P`` for the flit's VL *v*
+     - ``U[v] >= L[v]`` or ``U >= P`` for the flit's VL *v*, with the copied limits
      - dropped, counted in ``CNT_NO_CREDIT``
    * - 4
      - otherwise
@@ -380,7 +385,8 @@ on a disabled port is refused if any of these hold, with the ``MASK`` that the w
 * the reserve of some VL *v*, ``P`` minus the sum of ``L[u]`` over the other three VLs, is below 1
 * ``P`` is more than 128 times the number of pairs in ``MASK``
 * ``MASK`` names a pair that the other port of the pair names in its own ``MASK`` while it is enabled
-* ``MASK`` names a pair in which the other port holds a flit
+* ``MASK`` names a pair in which the other port holds a flit, or a pair of the other port's copied mask while
+  that port can still receive (its ``ing_ready`` has not yet fallen after a disable or a reset)
 
 Clearing ``ENABLE`` is never refused. With the defaults every port can be enabled: ``P`` = 256 over two pairs,
 and each reserve is 64.
