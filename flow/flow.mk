@@ -137,6 +137,25 @@ equiv: $(BUILD_DIR)/5_place.odb
 	  grep -o 'Verdict: [A-Z-]*[^,]*' $(EQUIV_DIR)/run.log | tail -1; exit $$status
 .PHONY: equiv
 
+# Abstracts of the latest database: LEF, and Liberty at each corner in a session of its own
+ABSTRACT_DIR := $(BUILD_DIR)/abstract
+ABSTRACT_STAGES := 5_place 6_cts 7_route final
+ABSTRACT_SOURCE ?= $(lastword $(wildcard $(foreach stage,$(ABSTRACT_STAGES),$(BUILD_DIR)/$(stage).odb)))
+ABSTRACT_CORNERS := slow typical fast
+ABSTRACT_FILES := $(ABSTRACT_DIR)/$(DESIGN).lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(DESIGN)_$(corner).lib)
+
+$(ABSTRACT_FILES) &: $(ABSTRACT_SOURCE) $(FLOW_DIR)/abstract.tcl $(ROOT)/constraints/$(DESIGN)_func_views.sdc
+	@test -n "$(ABSTRACT_SOURCE)" || { echo "abstract: no database to write from"; exit 1; }
+	@mkdir -p $(ABSTRACT_DIR)
+	@for corner in $(ABSTRACT_CORNERS); do \
+	  ROOT=$(ROOT) TYPICAL_LIBS='$(TYPICAL_LIBS)' CORNER=$$corner SOURCE=$(ABSTRACT_SOURCE) \
+	    $(call PNR_RUN,$(FLOW_DIR)/abstract.tcl,$(ABSTRACT_DIR)/$$corner.log) > /dev/null \
+	    || { tail -20 $(ABSTRACT_DIR)/$$corner.log; exit 1; }; \
+	  grep '^abstract:' $(ABSTRACT_DIR)/$$corner.log; done
+
+abstract: $(ABSTRACT_FILES)
+.PHONY: abstract
+
 # Continuous integration through global placement
 ci_place:
 	$(FLOW_DIR)/ci_place.sh

@@ -14,5 +14,6 @@ corner_libs = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_21
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(call corner_libs,SS) $(MACRO_LIBS)
+TYPICAL_LIBS := $(call corner_libs,TT) $(MACRO_LIBS)
 FAST_LIBS := $(call corner_libs,FF) $(MACRO_LIBS)
 

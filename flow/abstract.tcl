@@ -1,0 +1,88 @@
+# Abstract views of the partition
+# CORNER is slow, typical or fast; the slow session also writes the LEF. SOURCE names the database.
+
+source [file join [file dirname [info script]] common.tcl]
+
+set corner $::env(CORNER)
+set out [file join $::env(BUILD_DIR) abstract]
+file mkdir $out
+
+# Views of one corner only, since a session with several gives every model the slow clock-to-output
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+set libraries [dict get [list slow $::env(SLOW_LIBS) typical $::env(TYPICAL_LIBS) fast $::env(FAST_LIBS)] $corner]
+foreach lib $libraries {
+    read_liberty $lib
+}
+read_db $::env(SOURCE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Routed nets have wires, and a built tree leaves the clock port with few loads
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set clocked [expr {[llength [[[$block findBTerm clk] getNet] getITerms]] < 50}]
+if {$clocked} {
+    set ::clock_tree_built 1
+}
+
+# Views take no driving cell, which would count into every arc
+read_sdc [file join $::env(ROOT) constraints $::env(DESIGN)_func_views.sdc]
+if {$clocked} {
+    set_propagated_clock [all_clocks]
+}
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+puts [format "abstract: %s from %s, %s, clock %s" $corner [file tail $::env(SOURCE)] \
+    [expr {$routed ? "extracted" : "estimated wires"}] [expr {$clocked ? "propagated" : "ideal"}]]
+
+# Timing view
+set lib_file [file join $out $::env(DESIGN)_$corner.lib]
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $lib_file
+puts "abstract: $lib_file"
+
+# Layout view, once
+if {$corner eq "slow"} {
+    set lef_file [file join $out $::env(DESIGN).lef]
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    # Open the top's M6 tracks: the obstruction covers the wires on the partition's two tracks of each group
+    # and leaves the third, with spacing on both sides of a wire on it.
+    set stream [open $lef_file]
+    set text [read $stream]
+    close $stream
+    set die [$block getDieArea]
+    set group [expr {3 * $settings(m6_pitch)}]
+    set cover [expr {1.5 * $settings(m6_pitch)}]
+    set low [expr {$settings(m6_offset) - $settings(m6_pitch) / 4}]
+    set width [microns [$die xMax]]
+    set height [microns [$die yMax]]
+    set rects {}
+    for {set y $low} {$y < $height} {set y [expr {$y + $group}]} {
+        lappend rects [format "     RECT  0 %.3f %.3f %.3f ;" [expr {max(0, $y)}] $width [expr {min($height, $y + $cover)}]]
+    }
+    set obstruction [string first "  OBS" $text]
+    set m6 [string first "    LAYER M6 ;" $text $obstruction]
+    set next [string first "    LAYER" $text [expr {$m6 + 1}]]
+    if {$next < 0} {
+        set next [string first "  END" $text $m6]
+    }
+    if {$obstruction < 0 || $m6 < 0} {
+        error "abstract: no M6 obstruction in $lef_file"
+    }
+    set text [string replace $text $m6 [expr {$next - 1}] "    LAYER M6 ;\n[join $rects \n]\n"]
+    set stream [open $lef_file w]
+    puts -nonewline $stream $text
+    close $stream
+    puts [format "abstract: %s, M6 open on %d tracks of the top" $lef_file [llength $rects]]
+}
