@@ -3,8 +3,7 @@ Verification models
 
 The credit protocol and the enqueue and dequeue pipeline of Sorgue-IBUF are checked with two Murphi models,
 which the model checker rumur explores exhaustively. A reference model in Python follows the port and register
-rules of ``doc/interface.rst`` at the transaction level, for the testbench to use as its scoreboard. The three
-live in ``model/``.
+rules of ``doc/interface.rst`` at the transaction level. The three live in ``model/``.
 
 Running the models
 ------------------
@@ -104,7 +103,7 @@ Reference model
 
 ``model/ibuf_ref.py`` keeps for each of the 16 ports the registers, the used counts ``U[v]`` and ``U``, 32
 FIFO queues, the pending-grant count of each queue, the credits due in the order the flits left, and the
-counters. The testbench calls it for every transaction it sees:
+counters. A caller reports each transaction that it sees at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +127,7 @@ counters. The testbench calls it for every transaction it sees:
    * - ``next_egress(p)``, ``eligible(p)``
      - the flit that round robin sends next, and the queues that may send
 
-It has no cycle timing. The testbench passes the ``ing_ready`` it saw in the cycle before each offer. The
+It has no cycle timing, so the caller passes the ``ing_ready`` it saw in the cycle before each offer. The SystemVerilog testbench keeps its own scoreboard, because the bench may not call out of the simulator. The
 self-test runs four scenarios (traffic with an early grant and round robin, the three drops and data parity,
 the register rules, and both resets) with 63 checks. A copy of the file with one expectation changed (a
 ``CNT_NO_CREDIT`` of 3 instead of 2) reports ``drops: FAILED`` and exits with status 1.
@@ -213,9 +212,8 @@ These choices were needed to write the models, and the specification should keep
   as used when ``ing_ready`` may rise.
 * A core reset clears the record of ``ing_ready`` in the cycle before, so a flit in the first cycle after the
   reset is dropped as not ready.
-* The partition copies ``L[v]``, ``P`` and ``MASK`` when ``ing_ready`` rises and uses the copy until the port
-  is empty. ``doc/interface.rst`` judges a flit against the registers, which differs only in the cycles after a
-  register reset.
+* The partition copies ``L[v]``, ``P`` and ``MASK`` when ``ing_ready`` rises and uses the copy until it rises
+  again, as ``doc/interface.rst`` now states.
 * The enable check treats the other port's pairs as taken while the other port's ``ing_ready`` was high in
   this or the last cycle or its input stage holds a flit.
 * The reference model takes "the other port holds a flit in a pair" as "the other port holds any flit and its
