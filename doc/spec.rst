@@ -153,6 +153,27 @@ its VL and queue cannot be trusted, and ``ing_ready`` falls until the port is em
 The buffer of a pair is lent to its two ports in bank pairs of 128 slots, so a port's pool is at most 128
 slots for each pair in its mask. With the default masks each port has two pairs.
 
+Rules settled by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Murphi models of ``doc/verification_models.rst`` settled these rules, and the RTL keeps them:
+
+* The partner registers ``ing_ready`` and sends only after a cycle in which it saw it high. It ignores credits
+  that return while it sees ``ing_ready`` low, because it reloads them at the rise.
+* A flit is judged by ``ing_ready`` in the cycle before, not by ``ENABLE``, so a flit in flight when a port
+  is disabled is accepted and returns its credit. A core reset clears the record of that cycle.
+* ``U[v]`` and ``U`` fall when the credit leaves on ``crd_valid``, so a credit still in the return path keeps
+  ``ing_ready`` low.
+* ``ing_ready`` rises only after two low cycles and with the input stage empty. A shorter fall lets the
+  partner reload its credits while a flit sent on the old ones is still to be counted.
+* The partition copies ``L[v]``, ``P`` and ``MASK`` at the rise of ``ing_ready``. Without the copy, a
+  register reset in mid-traffic judges flits sent on the old credits against the default limits.
+* The enable check takes the pairs of the other port's copied mask as taken while that port can still
+  receive, because a flit in its input stage is not yet counted as held.
+* The allocator avoids the bank of the read planned for the next cycle before it avoids the tail's bank. The
+  read is chosen a cycle ahead from the queue table after that edge, and a slot freed in a cycle is taken
+  again only from the next cycle.
+
 Clocks
 ------
 
