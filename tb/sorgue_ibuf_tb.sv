@@ -240,6 +240,16 @@ module sorgue_ibuf_tb;
   int ready_grace [PORTS];
   int must_low [PORTS][$];
 
+  // Totals
+  int total_offered = 0;
+  int total_accepted = 0;
+  int total_left = 0;
+  int total_credits = 0;
+  int total_grants = 0;
+  int total_grant_drops = 0;
+  int total_reads = 0;
+  int total_writes = 0;
+
   // Figures
   int win_start = -1;
   int win_end = -1;
@@ -290,7 +300,8 @@ module sorgue_ibuf_tb;
   logic [11:0] d_araddr = '0;
   logic d_rready = 1'b1;
 
-  // Bench routines, kept out of line by the class
+  // Keep every routine in a class. Verilator then compiles each once, where it would inline module tasks at
+  // every call and unroll their loops into tens of megabytes of C++.
   class bench;
 
     static function void fail(string message);
@@ -646,6 +657,7 @@ module sorgue_ibuf_tb;
         end
         void'(expq[p][q].pop_front());
         held[p]--;
+        total_left++;
         if (pending[p][q] <= 0)
           fail($sformatf("port %0d queue %0d: serial %0d left without a pending grant", p, q, flit_serial(f)));
         else
@@ -671,6 +683,7 @@ module sorgue_ibuf_tb;
         if (crd_valid[p]) begin
           credit_list[p].push_back('{vl: int'(crd_vl[2*p +: 2]), cycle: m});
           credits_out[p]--;
+          total_credits++;
           vl_credit[p][crd_vl[2*p +: 2]]++;
           pool_credit[p]++;
         end
@@ -812,6 +825,7 @@ module sorgue_ibuf_tb;
         else begin
           w = write_response_queue.pop_front();
           write_complete(w, axil_bresp);
+          total_writes++;
           write_result[w.id] = axil_bresp;
           write_done_flag[w.id] = 1'b1;
         end
@@ -826,6 +840,7 @@ module sorgue_ibuf_tb;
         else begin
           r = read_response_queue.pop_front();
           read_complete(r, axil_rdata, axil_rresp);
+          total_reads++;
         end
       end
 
@@ -929,6 +944,7 @@ module sorgue_ibuf_tb;
       logic [3:0] mask;
       d_ing_valid[p] = 1'b1;
       d_ing_flit[FLIT_BITS*p +: FLIT_BITS] = f;
+      total_offered++;
       if (!ready_1[p]) begin
         count_event(p, CNT_NOT_READY);
         return;
@@ -944,6 +960,7 @@ module sorgue_ibuf_tb;
       end
       vl_credit[p][v]--;
       pool_credit[p]--;
+      total_accepted++;
       if (!data_ok(f)) count_event(p, CNT_DATA_PARITY);
       mask = reg_mask[p];
       if (now < mask_loose_until) mask = 4'hF;
@@ -991,10 +1008,12 @@ module sorgue_ibuf_tb;
     static function void grant(int p, int q);
       d_gnt_valid[p] = 1'b1;
       d_gnt_queue[5*p +: 5] = 5'(q);
+      total_grants++;
       if (gnt_ready_1[p]) begin
         pending[p][q]++;
         grant_ring[now & 7][p] = q + 1;
       end else begin
+        total_grant_drops++;
         count_event(p, CNT_GRANT_DROP);
       end
     endfunction
@@ -1346,6 +1365,10 @@ module sorgue_ibuf_tb;
         check_counters(p);
       end
       reg_check(12'h000, ID_VALUE, '1, "ID");
+      note($sformatf("%0d flits offered, %0d accepted, %0d left, %0d credits", total_offered, total_accepted,
+                     total_left, total_credits));
+      note($sformatf("%0d grants, %0d dropped, %0d register reads, %0d writes", total_grants, total_grant_drops,
+                     total_reads, total_writes));
       $display("FIGURE cycles %0d", now);
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL %0d errors in %s", errors, test_name);
@@ -1388,6 +1411,8 @@ module sorgue_ibuf_tb;
 
     static task test_grant_first();
       int extra [PORTS][QUEUES];
+      int held_queues;
+      int held_grants;
       power_on(0);
       enable_ports('1);
       note("grants ahead of their flits");
@@ -1408,7 +1433,8 @@ module sorgue_ibuf_tb;
           if (expq[p][q].size() > pending[p][q])
             fail($sformatf("port %0d queue %0d: %0d flits stranded", p, q, expq[p][q].size() - pending[p][q]));
 
-      note("held grants release later flits");
+      held_queues = 0;
+      held_grants = 0;
       for (int p = 0; p < PORTS; p++)
         for (int q = 0; q < QUEUES; q++) begin
           extra[p][q] = 0;
@@ -1416,8 +1442,12 @@ module sorgue_ibuf_tb;
             for (int i = 0; i < pending[p][q]; i++) send(p, make_flit(p, q));
             send(p, make_flit(p, q));
             extra[p][q] = 1;
+            held_queues++;
+            held_grants += pending[p][q];
           end
         end
+      note($sformatf("%0d grants held on %0d empty queues release later flits", held_grants, held_queues));
+      if (held_queues == 0) fail("the scheduler left no grant held on an empty queue");
       wait_sent();
       tick(60);
       for (int p = 0; p < PORTS; p++)
@@ -1662,6 +1692,8 @@ module sorgue_ibuf_tb;
       rst_n_request = 1'b0;
       write_wait(id, resp);
       check_response(EXPECT_OKAY, resp, "write of POOL during core reset");
+      note($sformatf("core reset at %0d, write response at %0d", core_assert_cycle, now));
+      if (!core_reset_active) fail("the write did not overlap the core reset");
       tick(12);
       value = '0;
       value[1] = 1'b1;
@@ -2016,6 +2048,8 @@ module sorgue_ibuf_tb;
     // Engine: sample the cycle that ended, then plan the next one
     static function void step();
       int m;
+
+      // Check the cycle that ended
       m = now;
       monitor_resets(m);
       if (monitors_on) begin
@@ -2030,6 +2064,7 @@ module sorgue_ibuf_tb;
       if (axil_phase) axi_edge(1'b1);
       else if (!cur_rst_n && !cur_axil_rst_n) axi_edge(1'b0);
 
+      // Plan the next cycle
       now = m + 1;
       if (now > watchdog_cycles) begin
         $display("BENCH FAIL watchdog: %0s did not finish within %0d cycles", test_name, watchdog_cycles);
@@ -2105,7 +2140,7 @@ module sorgue_ibuf_tb;
 
   endclass
 
-  // Drive at the falling edge, well clear of the sampling edge
+  // Drive inputs at the falling edge, so that none changes in the time step of a clock or axil_clk edge
   always @(negedge clk) begin
     rst_n <= cur_rst_n;
     axil_rst_n <= cur_axil_rst_n;
