@@ -1133,6 +1133,27 @@ module sorgue_ibuf_tb;
       reg_check(status_addr(p), value, 32'h03FF_001F, $sformatf("STATUS of port %0d", p));
     endtask
 
+    // Read STATUS under traffic. HELD lags by up to six cycles, counts a flit from its enqueue up to three cycles
+    // after the offer, and drops it at read-out three cycles before egress, so it may sit six below the model.
+    static task check_status_live(int p);
+      logic [31:0] data;
+      int start = now;
+      int low = 1 << 30;
+      int high = 0;
+      int value;
+      reg_read(status_addr(p), data);
+      if (now - start > 20) return;
+      for (int c = start - 10; c < now; c++) begin
+        if (held_history[p][c & 31] < low) low = held_history[p][c & 31];
+        if (held_history[p][c & 31] > high) high = held_history[p][c & 31];
+      end
+      value = int'(data[25:16]);
+      if (value < low - 6 || value > high)
+        fail($sformatf("STATUS.HELD of port %0d reads %0d while the port held %0d to %0d flits", p, value, low, high));
+      if (data[1] != (value == 0))
+        fail($sformatf("STATUS.EMPTY of port %0d reads %0d with HELD %0d", p, data[1], value));
+    endtask
+
     static task check_counters(int p);
       logic [31:0] data;
       for (int c = 0; c < COUNTERS; c++) begin
@@ -1382,7 +1403,13 @@ module sorgue_ibuf_tb;
       set_scheduler('1, SCHED_STATUS, 2);
       set_traffic('1, TRAFFIC_RATE, '1, 5, 6);
       note("all ports at 5 flits in 6 cycles");
-      measure_window(500, window_cycles);
+      fork
+        measure_window(500, window_cycles);
+        begin
+          tick(1000);
+          for (int p = 0; p < PORTS; p++) check_status_live(p);
+        end
+      join
       check_rate('1, "sustained_permille", 1'b1);
       stop_traffic();
       wait_drained('1);
@@ -2030,6 +2057,7 @@ module sorgue_ibuf_tb;
             reg_check(ctrl_addr(p), ctrl_value(p), 32'hF1, "CTRL");
             reg_check(pool_addr(p), 32'(reg_pool[p]), 32'h3FF, "POOL");
             reg_write(pool_addr(p), 32'd16, EXPECT_SLVERR);
+            for (int i = 0; i < 4; i++) check_status_live(urange(0, PORTS - 1));
           end
           default: begin
             if (step == 6) begin
