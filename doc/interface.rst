@@ -304,16 +304,17 @@ Registers
 ---------
 
 The registers are reached through an AXI4-Lite subordinate with a 12-bit byte address and 32-bit data, on
-``axil_clk``. The subordinate serves one access at a time. When a write (address and data) and a read address
-are both waiting, the write is served first, so a read returns the value after that write. Address and data
-of a write may arrive in either order. Byte strobes are honoured. Reads of an address with no register return
-zero, and writes to it are ignored; both give ``OKAY``. Writes to read-only registers are ignored and give
-``OKAY``.
+``axil_clk``. Address bits 1:0 are ignored. The subordinate serves one access at a time. When a write (address
+and data) and a read address are both waiting, the write is served first, so a read returns the value after
+that write. Address and data of a write may arrive in either order. Byte strobes are honoured, and a write
+with no strobe set is still judged by the write rules below. Reads always give ``OKAY``. Reads of an address
+with no register return zero, and writes to it are ignored with ``OKAY``. Writes to read-only registers are
+ignored and give ``OKAY``.
 
-A write to ``CTRL``, ``POOL`` or ``LIMIT`` is decided four ``axil_clk`` cycles after its address and data are
-accepted, from status that includes every flit accepted up to then, and its response follows. A refused
-write changes nothing, sets ``STATUS.REFUSED`` and gives ``SLVERR``. An accepted write to one of those
-registers clears ``STATUS.REFUSED``.
+Every write is decided four ``axil_clk`` cycles after its address and data are accepted, and its response
+follows. A write to ``CTRL``, ``POOL`` or ``LIMIT`` is decided from status that includes every flit accepted up
+to then. A refused write changes nothing, sets ``STATUS.REFUSED`` and gives ``SLVERR``. An accepted write to
+one of those registers clears ``STATUS.REFUSED``. A counter is cleared at the decision, whatever the strobes.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +389,7 @@ on a disabled port is refused if any of these hold, with the ``MASK`` that the w
 * ``MASK`` names a pair in which the other port holds a flit, or a pair of the other port's copied mask while
   that port can still receive (its ``ing_ready`` has not yet fallen after a disable or a reset)
 
-Clearing ``ENABLE`` is never refused. With the defaults every port can be enabled: ``P`` = 256 over two pairs,
+Clearing ``ENABLE`` is never refused, unless the same write changes ``MASK``. With the defaults every port can be enabled: ``P`` = 256 over two pairs,
 and each reserve is 64.
 
 Ordering
