@@ -34,3 +34,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_rresp"]
+reason = "every read is answered with OKAY; the port is kept for AXI4-Lite compliance"
