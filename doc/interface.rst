@@ -209,14 +209,16 @@ Queues, grants and egress
 
 Each accepted flit joins the tail of queue ``sb[4:0]`` of its port. ``qs_nonempty`` bit 32 *p* + *q* is high
 while that queue holds a flit that has not been read out. It rises 3 cycles after the offer cycle of the flit that makes the
-queue nonempty, and falls when the last flit is read out.
+queue nonempty. It falls in the cycle in which the last flit is read out (the egress cycle less three) or in
+the next one.
 
 A grant in cycle *n* (``gnt_valid`` high) allows one flit of queue ``gnt_queue`` of its port to leave. It is
 accepted if ``gnt_ready`` was high in cycle *n-1*; otherwise it is dropped and counted in ``CNT_GRANT_DROP``.
 An accepted grant is held in the queue's pending count until the queue has a flit, so a grant may arrive
 before its flit. A queue holds at most 15 pending grants. ``gnt_ready`` is low while any queue of the port
-holds 12 or more pending grants, counting those still in the input stage, and during a core reset. A grant
-that is accepted is never lost.
+holds 12 or more pending grants, counting those still in the input stage, and during a core reset. It falls
+at most two cycles after the grant that brings a queue to 12, so a burst of grants to one queue gets at most
+15 in. A grant that is accepted is never lost.
 
 Each cycle, each port reads out at most one flit: the head of a queue that holds a flit and a pending grant.
 Flits of one queue leave in the order they arrived. The order between queues is free (this implementation
@@ -295,10 +297,13 @@ What each reset does:
      - keeps running
      - keeps running
 
-``rst_n`` reaches the buffer logic three cycles after it changes at the port. ``axil_rst_n`` reaches the
-register logic two ``axil_clk`` edges after it changes at the port. A transfer offered in the first cycle
-after a reset ends is judged by the rules above: a flit is dropped unless ``ing_ready`` was high, a grant is
-dropped unless ``gnt_ready`` was high, and an AXI4-Lite request waits for its ready.
+``rst_n`` reaches the buffer logic three cycles after it changes at the port, and ``crd_valid`` and
+``egr_valid`` are low from at most six cycles after it falls at the port. ``axil_rst_n`` reaches the register
+logic two ``axil_clk`` edges after it changes at the port. A transfer offered in the first cycle after a reset
+ends is judged by the rules above: a flit is dropped unless ``ing_ready`` was high, a grant is dropped unless
+``gnt_ready`` was high, and an AXI4-Lite request waits for its ready. A flit or grant that arrives while the
+logic behind its port is still in reset is dropped and may or may not be counted, since the counters are then
+being cleared.
 
 Registers
 ---------
@@ -367,7 +372,7 @@ one of those registers clears ``STATUS.REFUSED``. A counter is cleared at the de
      - RO, W clears
      - grants dropped because ``gnt_ready`` was low in the cycle before
 
-Counters are 16 bits wide, saturate at ``0xFFFF``, and are cleared by the core reset and by a write of any
+Reserved register bits read as zero. Counters are 16 bits wide, saturate at ``0xFFFF``, and are cleared by the core reset and by a write of any
 value. An event within four core cycles of the clear may be counted or lost; outside that window it is
 counted. Status fields and counters lag the traffic by at most six core cycles. ``LINK_ERROR`` is set when a
 next-pointer read from a link RAM has bad parity, and only a core reset clears it.
@@ -378,7 +383,9 @@ Write rules
 A bank pair is a pair of the buffer's eight banks: pair *r* holds banks 2 *r* and 2 *r* + 1, 128 slots. A port
 may use only the pairs in its ``MASK``.
 
-``POOL`` and ``LIMIT`` writes are refused while the port is enabled or holds a flit. A ``CTRL`` write that
+A port holds a flit from the flit's acceptance until its slot is freed, which is when the flit is read out
+(three cycles before it is on ``egr_valid``). ``POOL`` and ``LIMIT`` writes are refused while the port is
+enabled or holds a flit. A ``CTRL`` write that
 changes ``MASK`` is refused while the port is enabled or holds a flit. A ``CTRL`` write that sets ``ENABLE``
 on a disabled port is refused if any of these hold, with the ``MASK`` that the write gives:
 
