@@ -271,6 +271,11 @@ module sorgue_ibuf_tb;
   int write_aw_wait = 0;
   int write_w_wait = 0;
   bit write_pipelined = 1'b0;
+  bit axi_backpressure = 1'b0;
+  bit b_waiting = 1'b0;
+  logic [1:0] b_waiting_resp = '0;
+  bit r_waiting = 1'b0;
+  logic [31:0] r_waiting_data = '0;
   write_t write_response_queue [$];
   read_t read_queue [$];
   read_t read_current;
@@ -806,6 +811,21 @@ module sorgue_ibuf_tb;
       if (!divider_running) return;
       if (!cur_axil_rst_n) axil_low_edges++;
 
+      // Check that a response waits, unchanged, for its ready
+      if (!axil_reset_active) begin
+        if (b_waiting && (!axil_bvalid || axil_bresp != b_waiting_resp))
+          fail("bvalid or bresp changed before bready");
+        if (r_waiting && (!axil_rvalid || axil_rdata != r_waiting_data))
+          fail("rvalid or rdata changed before rready");
+        b_waiting = axil_bvalid && !d_bready;
+        b_waiting_resp = axil_bresp;
+        r_waiting = axil_rvalid && !d_rready;
+        r_waiting_data = axil_rdata;
+      end else begin
+        b_waiting = 1'b0;
+        r_waiting = 1'b0;
+      end
+
       // Handshakes of the cycle that ended
       if (d_awvalid && axil_awready) begin
         d_awvalid = 1'b0;
@@ -870,6 +890,10 @@ module sorgue_ibuf_tb;
           d_wstrb = write_current.strb;
         end else write_w_wait--;
       end
+
+      // Hold off responses at random when asked
+      d_bready = !axi_backpressure || rand32() % 3 != 0;
+      d_rready = !axi_backpressure || rand32() % 3 != 0;
 
       // Start the next read
       if (!read_active && read_queue.size() > 0 && read_queue[0].not_before <= now && cur_axil_rst_n
@@ -1868,7 +1892,8 @@ module sorgue_ibuf_tb;
         reg_check(pool_addr(p), 32'd256, 32'h3FF, "POOL after unmapped writes");
       end
 
-      note("byte strobes");
+      note("byte strobes, with responses held off at random from here on");
+      axi_backpressure = 1'b1;
       reg_write(pool_addr(3), 32'h0000_03FF, EXPECT_OKAY, 4'b0001);
       reg_check(pool_addr(3), 32'h1FF, 32'h3FF, "POOL after a low-byte write");
       reg_write(pool_addr(3), 32'h0000_0200, EXPECT_OKAY, 4'b0010);
@@ -2008,6 +2033,7 @@ module sorgue_ibuf_tb;
       int p;
       logic [3:0] low_mask;
       order = urange(0, 2);
+      axi_backpressure = 1'b1;
       power_on(order);
       note($sformatf("random run, seed %0d", seed));
       for (int k = 0; k < 8; k++) begin
