@@ -102,10 +102,11 @@ place_macro -macro_name [[lindex $banks 3] getName] -exact \
 place_macro -macro_name [[lindex $banks 7] getName] -exact \
     -location [list $middle $y0] -orientation MY
 
-# Link RAMs in the centre column, pins facing the queue table between them
-set free_bottom [expr {$y0 + $bank_height}]
+# Link RAMs in the centre column, pins facing the queue table between them. They stand near the
+# north edge, because their obstructions on M1 to M4 would otherwise cut the band above banks 3 and 7,
+# where read and write data cross between the two channels.
 set stack [expr {2 * $link_height + $settings(link_gap)}]
-set link_rows [list [on_m4 [expr {($free_bottom + $y1 - $stack) / 2}]]]
+set link_rows [list [on_m4 [expr {$y1 - $settings(link_top_space) - $stack}]]]
 lappend link_rows [on_m4 [expr {[lindex $link_rows 0] + $link_height + $settings(link_gap)}]]
 foreach index {0 1} {
     place_macro -macro_name [[lindex $links $index] getName] -exact \

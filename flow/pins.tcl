@@ -24,28 +24,34 @@ proc all_bits {bus} {
     concat [port_bits $bus 0] [port_bits $bus 1]
 }
 
-# Put a row of pins on the south or north edge, from x on, every few tracks
-proc place_row {names edge x} {
+# Put a row of pins on the south or north edge from x on, every few tracks of the first layer.
+# With two layers the pins alternate between them, each on its own tracks, to double the pins per micron.
+proc place_row {names edge x {layers {}}} {
     global settings die_top
-    set layer $settings(pin_layer_vertical)
-    set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
-    set xs [$grid getGridX]
-    set origin [microns [lindex $xs 0]]
-    set step [expr {[microns [lindex $xs 1]] - $origin}]
-    set track [expr {int(ceil(($x - $origin) / $step))}]
+    if {![llength $layers]} {
+        set layers [list $settings(pin_layer_vertical)]
+    }
+    set pitch [expr {$settings(pin_tracks) * 0.048 / [llength $layers]}]
     set y [expr {$edge eq "south" ? 0 : $die_top}]
+    set index 0
     foreach name $names {
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+        set xs [$grid getGridX]
+        set origin [microns [lindex $xs 0]]
+        set step [expr {[microns [lindex $xs 1]] - $origin}]
+        set track [expr {int(ceil(($x + $index * $pitch - $origin) / $step - 1e-6))}]
         place_pin -pin_name $name -layer $layer -location [list [expr {$origin + $track * $step}] $y] \
             -force_to_die_boundary
-        incr track $settings(pin_tracks)
+        incr index
     }
-    return [expr {$origin + $track * $step}]
+    return [expr {$x + $index * $pitch}]
 }
 
 # Width of a row of pins
-proc row_width {names} {
+proc row_width {names {layers 1}} {
     global settings
-    expr {[llength $names] * $settings(pin_tracks) * 0.048}
+    expr {[llength $names] * $settings(pin_tracks) * 0.048 / $layers}
 }
 
 proc place_centred {names edge centre} {
@@ -60,28 +66,27 @@ proc box_of {inst} {
 }
 set west_channel [expr {([lindex [box_of [lindex $banks 0]] 2] + [lindex [box_of [lindex $banks 3]] 0]) / 2}]
 set east_channel [expr {([lindex [box_of [lindex $banks 7]] 2] + [lindex [box_of [lindex $banks 4]] 0]) / 2}]
-set middle [expr {([lindex [box_of [lindex $banks 3]] 2] + [lindex [box_of [lindex $banks 7]] 0]) / 2}]
 
-# Ingress and credits of each port, south edge below its channel
+# South edge: in each channel the ingress and credits of its port, then toward the middle the port's
+# configuration and status. Pins under banks 3 and 7 would have to run along the core margin to reach
+# their logic in the channels, which overflows there. Reset and scan share the rows, two chains a side.
+set layers $settings(pin_layers_south)
+set extra(0) [list rst_n scan_en scan_mode {scan_in[0]} {scan_in[1]} {scan_out[0]} {scan_out[1]}]
+set extra(1) [list {scan_in[2]} {scan_in[3]} {scan_out[2]} {scan_out[3]}]
 foreach port {0 1} centre [list $west_channel $east_channel] {
-    set names [concat [port_bits ing_valid $port] [port_bits ing_flit $port] [port_bits ing_ready $port] \
+    set ingress [concat [port_bits ing_valid $port] [port_bits ing_flit $port] [port_bits ing_ready $port] \
         [port_bits crd_valid $port] [port_bits crd_vl $port]]
-    place_centred $names south $centre
-    puts [format "pins: ingress %d, %d pins about x %.1f" $port [llength $names] $centre]
-}
-
-# Configuration, status, reset and scan, south edge between the ingress rows
-set shared {}
-foreach port {0 1} {
-    set own {}
+    set control {}
     foreach bus {cfg_enable cfg_mask cfg_pool cfg_limit cfg_clear sts_held sts_pair_used sts_count sts_link_error} {
-        set own [concat $own [port_bits $bus $port]]
+        set control [concat $control [port_bits $bus $port]]
     }
-    set control($port) $own
+    set control [concat $control $extra($port)]
+    set row [expr {$port == 0 ? [concat $ingress $control] : [concat $control $ingress]}]
+    set start [expr {$centre - [row_width $row [llength $layers]] / 2}]
+    place_row $row south $start $layers
+    puts [format "pins: ingress %d, %d pins, and configuration and status, %d pins, about x %.1f on %s" \
+        $port [llength $ingress] [llength $control] $centre [join $layers " and "]]
 }
-set shared [concat $control(0) rst_n scan_en scan_mode [all_bits scan_in] [all_bits scan_out] $control(1)]
-place_centred $shared south $middle
-puts [format "pins: configuration, status, reset and scan, %d pins about x %.1f" [llength $shared] $middle]
 
 # Egress of each port, north edge above its channel, with queue status and grants toward the middle
 foreach port {0 1} centre [list $west_channel $east_channel] {

@@ -10,6 +10,25 @@ set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
 # The flow leaves the test pins free, so that shift paths are timed and repaired too.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
+# Keep cell density low beside the pin edges of the macros, where every second M4 track ends in a pin.
+# The strips hold for global placement only: taps stand in them, which legalization would refuse.
+set strips {}
+set halo $settings(halo)
+lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] xMax]] core_left core_right
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set low [expr {[microns [$box xMax]] + $halo}]
+        set high [expr {min([microns $core_right], $low + $settings(pin_strip))}]
+    } else {
+        set high [expr {[microns [$box xMin]] - $halo}]
+        set low [expr {max([microns $core_left], $high - $settings(pin_strip))}]
+    }
+    lappend strips [create_blockage -region [list $low [microns [$box yMin]] $high [microns [$box yMax]]] \
+        -max_density $settings(pin_strip_density)]
+}
+
 # Place once without timing, for the order of the scan chains
 global_placement -density $settings(density) -random_seed $settings(seed)
 
@@ -94,6 +113,9 @@ puts "place: [logic_cells] cells with port buffers, [expr {[logic_cells] - $befo
 
 # Place for timing, then repair
 global_placement -timing_driven -density $settings(density) -random_seed $settings(seed)
+foreach strip $strips {
+    odb::dbBlockage_destroy $strip
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $settings(setup_margin)

@@ -20,6 +20,7 @@ set settings(repair_growth) 0.17
 set settings(clock_gap) 4.32
 set settings(halo) 2.0
 set settings(link_gap) 2.16
+set settings(link_top_space) 10.0
 set settings(tap_master) TAPCELL_ASAP7_75t_R
 set settings(tap_distance) 25
 
@@ -31,6 +32,7 @@ set settings(m6_pitch) 0.064
 set settings(pin_layer_vertical) M5
 set settings(pin_layer_horizontal) M4
 set settings(pin_tracks) 2
+set settings(pin_layers_south) {M5 M3}
 
 # Power grid
 set settings(rail_width) 0.018
@@ -39,10 +41,10 @@ set settings(m5_spacing) 0.072
 set settings(m5_pitch) 5.4
 set settings(m5_offset) 0.3
 
-# M6 straps: a VDD and VSS pair on the two tracks between free ones, in every fourth group.
+# M6 straps: a VDD and VSS pair on the two tracks between free ones, in every eighth group.
 # A strap of two tracks' width would be 0.096 um, which the layer's width table refuses.
 set settings(m6_width) 0.032
-set settings(m6_pitch_groups) 4
+set settings(m6_pitch_groups) 8
 set settings(power_pin_layer) M6
 
 # Scan
@@ -50,10 +52,14 @@ set settings(scan_chains) 4
 set settings(scan_band) 10.0
 
 # Placement
-set settings(density) 0.60
+set settings(density) 0.45
+set settings(pin_strip) 3.0
+set settings(pin_strip_density) 50
 set settings(seed) 1
 set settings(setup_margin) 0
 set settings(max_layer) M6
 set settings(min_layer) M2
 set settings(clock_min_layer) M4
-set settings(layer_adjustment) 0.25
+
+# Global routing capacity kept back for detailed routing. M2 and M3 take the cell pins, M4 to M6 none.
+set settings(layer_adjustments) {M2 0.3 M3 0.25 M4 0.1 M5 0.1 M6 0.1}
