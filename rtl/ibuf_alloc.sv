@@ -6,7 +6,7 @@ module ibuf_alloc
   input  logic                                    clk,
   input  logic                                    rst_n,
 
-  // Bank pairs of each port
+  // Bank pairs of each port, as copied at the rise of ing_ready
   input  logic [NUM_PORTS-1:0][NUM_PAIRS-1:0]     pair_mask,
 
   // Admitted flit of each port

@@ -14,8 +14,13 @@ module ibuf_ing
 
   // Configuration
   input  logic                                enable,
+  input  logic [NUM_PAIRS-1:0]                pair_mask,
   input  logic [CREDIT_W-1:0]                 pool_limit,
   input  logic [NUM_VLS-1:0][CREDIT_W-1:0]    vl_limit,
+
+  // Copied mask and activity
+  output logic [NUM_PAIRS-1:0]                active_mask,
+  output logic                                live,
 
   // Credits returned and flits read out
   input  logic                                credit_valid,
@@ -42,6 +47,9 @@ module ibuf_ing
   logic                              ready_before;
   logic [NUM_VLS-1:0][CREDIT_W-1:0]  vl_used;
   logic [CREDIT_W-1:0]               pool_used;
+  logic [NUM_VLS-1:0][CREDIT_W-1:0]  active_limit;
+  logic [CREDIT_W-1:0]               active_pool;
+  logic                              restart;
 
   logic [SB_W-1:0]                   sideband;
   logic [VL_W-1:0]                   vl;
@@ -87,7 +95,7 @@ module ibuf_ing
   end
 
   // Judge the flit in the order of the acceptance rules
-  assign no_credit = (vl_used[vl] >= vl_limit[vl]) | (pool_used >= pool_limit);
+  assign no_credit = (vl_used[vl] >= active_limit[vl]) | (pool_used >= active_pool);
   assign drop_not_ready = flit_valid & !ready_before;
   assign drop_sb_parity = flit_valid & ready_before & sideband_error;
   assign drop_no_credit = flit_valid & ready_before & !sideband_error & no_credit;
@@ -112,15 +120,36 @@ module ibuf_ing
   end
 
   // Raise ing_ready on an empty enabled port after two low cycles, drop it on disable or bad sideband
+  assign restart = enable & !ready_last & !flit_valid & (held == '0) & (pool_used == '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ing_ready <= 1'b0;
     end else if (ing_ready) begin
       ing_ready <= enable & !drop_sb_parity;
     end else begin
-      ing_ready <= enable & !ready_last & !flit_valid & (held == '0) & (pool_used == '0);
+      ing_ready <= restart;
     end
   end
+
+  // Copy the limits and mask at the rise
+  // The copy holds until the next rise, so every flit sent on the credits of this rise is judged and stored
+  // by the values that the partner loaded, even when the registers are reset in mid-traffic.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_limit <= '0;
+      active_pool <= '0;
+      active_mask <= '0;
+    end else if (!ing_ready && restart) begin
+      active_limit <= vl_limit;
+      active_pool <= pool_limit;
+      active_mask <= pair_mask;
+    end
+  end
+
+  // Flag a port that can still take a flit into its pairs
+  // A flit that arrived while ing_ready was low is dropped, so it does not count.
+  assign live = ing_ready | ready_last | (flit_valid & ready_before);
 
   // Stage the data for the bank write
   ibuf_clkgate u_data_gate (

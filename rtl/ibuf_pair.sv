@@ -71,6 +71,8 @@ module ibuf_pair
   logic [NUM_PORTS-1:0][NUM_PAIRS-1:0]                 pair_mask;
   logic [NUM_PORTS-1:0][CREDIT_W-1:0]                  pool_limit;
   logic [NUM_PORTS-1:0][NUM_VLS-1:0][CREDIT_W-1:0]     vl_limit;
+  logic [NUM_PORTS-1:0][NUM_PAIRS-1:0]                 active_mask;
+  logic [NUM_PORTS-1:0]                                live;
 
   logic [NUM_PORTS-1:0]                                request;
   logic [NUM_PORTS-1:0][QUEUE_W-1:0]                   request_queue;
@@ -85,6 +87,7 @@ module ibuf_pair
   logic [NUM_PORTS-1:0][QUEUE_W-1:0]                   enq_queue;
   logic [NUM_PORTS-1:0][STORED_W-1:0]                  enq_stored;
   logic [NUM_PORTS-1:0][NUM_PAIRS-1:0]                 pair_used;
+  logic [NUM_PORTS-1:0][NUM_PAIRS-1:0]                 pair_taken;
 
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                head_valid;
   flit_ref_t [NUM_PORTS-1:0][NUM_QUEUES-1:0]           head;
@@ -145,7 +148,7 @@ module ibuf_pair
     .vl_limit       (vl_limit),
     .event_count    (event_count),
     .held           (held),
-    .pair_used      (pair_used),
+    .pair_taken     (pair_taken),
     .link_error     (link_error),
     .sts_held       (sts_held),
     .sts_pair_used  (sts_pair_used),
@@ -162,8 +165,11 @@ module ibuf_pair
       .ing_flit          (ing_flit[FLIT_W*p +: FLIT_W]),
       .ing_ready         (ing_ready[p]),
       .enable            (enable[p]),
+      .pair_mask         (pair_mask[p]),
       .pool_limit        (pool_limit[p]),
       .vl_limit          (vl_limit[p]),
+      .active_mask       (active_mask[p]),
+      .live              (live[p]),
       .credit_valid      (crd_valid[p]),
       .credit_vl         (crd_vl[VL_W*p +: VL_W]),
       .read_valid        (read_valid[p]),
@@ -226,12 +232,15 @@ module ibuf_pair
     );
 
     assign link_used[p] = |second_pending[p];
+
+    // Count the pairs of a live port as taken, since its partner can still send into them
+    assign pair_taken[p] = pair_used[p] | (live[p] ? active_mask[p] : '0);
   end
 
   ibuf_alloc u_alloc (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .pair_mask      (pair_mask),
+    .pair_mask      (active_mask),
     .request        (request),
     .request_queue  (request_queue),
     .request_stored (request_stored),

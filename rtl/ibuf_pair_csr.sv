@@ -22,7 +22,7 @@ module ibuf_pair_csr
   // Events and status of the units
   input  logic [NUM_PORTS-1:0][NUM_COUNTERS-1:0]            event_count,
   input  logic [NUM_PORTS-1:0][CREDIT_W-1:0]                held,
-  input  logic [NUM_PORTS-1:0][NUM_PAIRS-1:0]               pair_used,
+  input  logic [NUM_PORTS-1:0][NUM_PAIRS-1:0]               pair_taken,
   input  logic [NUM_PORTS-1:0]                              link_error,
 
   // Status to the top
@@ -80,7 +80,7 @@ module ibuf_pair_csr
       sts_link_error <= '0;
     end else begin
       sts_held <= held;
-      sts_pair_used <= pair_used;
+      sts_pair_used <= pair_taken;
       sts_link_error <= sts_link_error | link_error;
     end
   end
