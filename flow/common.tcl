@@ -20,6 +20,25 @@ proc read_stage {odb} {
     set_dont_use $::settings(dont_use)
 }
 
+# A saved stage with setup at the slow corner and hold at the fast one
+proc read_corners {odb} {
+    define_corners slow fast
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+    read_db $odb
+    read_sdc $::env(SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::settings(dont_use)
+}
+
 proc write_stage {name} {
     set base [file join $::env(BUILD_DIR) $name]
     write_db $base.odb

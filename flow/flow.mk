@@ -76,6 +76,30 @@ $(eval $(call stage_rules,2_pins,pins,$(BUILD_DIR)/1_floorplan.odb))
 $(eval $(call stage_rules,3_pdn,pdn,$(BUILD_DIR)/2_pins.odb))
 $(eval $(call stage_rules,4_scan,scan,$(BUILD_DIR)/3_pdn.odb))
 $(eval $(call stage_rules,5_place,place,$(BUILD_DIR)/4_scan.odb))
+$(eval $(call stage_rules,6_cts,cts,$(BUILD_DIR)/5_place.odb))
+$(eval $(call stage_rules,7_groute,groute,$(BUILD_DIR)/6_cts.odb))
+$(eval $(call stage_rules,8_droute,droute,$(BUILD_DIR)/7_groute.odb))
+$(eval $(call stage_rules,final,final,$(BUILD_DIR)/8_droute.odb))
+
+# GDS: the routed DEF with the cells' layouts merged in
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(FLOW_DIR)/gds.py
+	CELL_GDS='$(CELL_GDS)' $(PYTHON_EXE) $(FLOW_DIR)/gds.py $(BUILD_DIR)/final.def $@ > $(BUILD_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep -E '^gds: .*(written|ERROR)' $(BUILD_DIR)/gds.log
+
+gds: $(BUILD_DIR)/final.gds
+.PHONY: gds
+
+# Hold into the SRAMs with 10 ps of uncertainty, on the latest database from the tree on
+HOLD_SOURCE ?= $(lastword $(wildcard $(foreach stage,6_cts 7_groute 8_droute final,$(BUILD_DIR)/$(stage).odb)))
+sram_hold:
+	@test -n "$(HOLD_SOURCE)" || { echo "sram_hold: no clock tree yet"; exit 1; }
+	@SOURCE=$(HOLD_SOURCE) $(call PNR_RUN,$(FLOW_DIR)/sram_hold.tcl,$(BUILD_DIR)/sram_hold.log) > /dev/null \
+	  || { tail -20 $(BUILD_DIR)/sram_hold.log; exit 1; }
+	@grep '^sram_hold:' $(BUILD_DIR)/sram_hold.log
+.PHONY: sram_hold
 
 synth: $(NETLIST)
 .PHONY: synth
@@ -139,7 +163,7 @@ equiv: $(BUILD_DIR)/5_place.odb
 
 # Abstracts of the latest database: LEF, and Liberty at each corner in a session of its own
 ABSTRACT_DIR := $(BUILD_DIR)/abstract
-ABSTRACT_STAGES := 5_place 6_cts 7_route final
+ABSTRACT_STAGES := 5_place 6_cts 7_groute 8_droute final
 ABSTRACT_SOURCE ?= $(lastword $(wildcard $(foreach stage,$(ABSTRACT_STAGES),$(BUILD_DIR)/$(stage).odb)))
 ABSTRACT_CORNERS := slow typical fast
 ABSTRACT_FILES := $(ABSTRACT_DIR)/$(DESIGN).lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(DESIGN)_$(corner).lib)

@@ -59,7 +59,26 @@ set settings(seed) 1
 set settings(setup_margin) 0
 set settings(max_layer) M6
 set settings(min_layer) M2
-set settings(clock_min_layer) M4
+set settings(clock_min_layer) M5
 
 # Global routing capacity kept back for detailed routing. M2 and M3 take the cell pins, M4 to M6 none.
 set settings(layer_adjustments) {M2 0.3 M3 0.25 M4 0.1 M5 0.1 M6 0.1}
+
+# Clock tree
+set settings(clock_max_skew) 40
+set settings(clock_max_slew) 60
+set settings(macro_clock_pins) {clk rclk wclk}
+
+# Latency asked of the SRAM clock pins at the slow corner, about 40 ps ahead of the registers at the fast one
+set settings(sram_clock_latency) -80
+
+# HB delay cells, barred by the platform's *xp* pattern, are freed for hold repair.
+set settings(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set settings(hold_margin) 5
+
+# Routing
+set settings(congestion_iterations) 100
+
+# Fill
+set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
