@@ -27,7 +27,8 @@ AXI4-Lite registers, the clock divider ``u_clkdiv`` and the reset pipeline. Pair
    * - unit
      - function
    * - ``ing`` (one a port)
-     - input register, parity checks, admission against the VL and pool counts, ``ing_ready``
+     - input register, parity checks, admission against the VL and pool counts, ``ing_ready``, and the copy
+       of the limits and mask taken when ``ing_ready`` rises
    * - ``alloc``
      - 512-bit free map in flops, bank and slot choice for two enqueues in one cycle
    * - ``qtab``
@@ -169,7 +170,11 @@ The Murphi models of ``doc/verification_models.rst`` settled these rules, and th
 * The partition copies ``L[v]``, ``P`` and ``MASK`` at the rise of ``ing_ready``. Without the copy, a
   register reset in mid-traffic judges flits sent on the old credits against the default limits.
 * The enable check takes the pairs of the other port's copied mask as taken while that port can still
-  receive, because a flit in its input stage is not yet counted as held.
+  receive: its ``ing_ready`` is high or was high in the cycle before, or a flit that arrived while it was
+  high is in the input stage. A flit in the input stage is not yet counted as held. The status bit is clear
+  in the top's copy 5 core cycles after ``ing_ready`` falls, and a write is decided four ``axil_clk``
+  cycles (8 core cycles) after it is accepted, so the check always sees every flit that the other port can
+  still store.
 * The allocator avoids the bank of the read planned for the next cycle before it avoids the tail's bank. The
   read is chosen a cycle ahead from the queue table after that edge, and a slot freed in a cycle is taken
   again only from the next cycle.
