@@ -174,7 +174,6 @@ module sorgue_ibuf_tb;
   int clear_at = 7;
   bit axil_reset_active = 1'b1;
   int axil_assert_cycle = 0;
-  int axil_release_cycle = 0;
   int axil_low_edges = 0;
   int check_from = 1 << 30;
   int mask_loose_until = 0;
@@ -198,7 +197,6 @@ module sorgue_ibuf_tb;
   send_t sendq [PORTS][$];
   int serial_next = 1;
   int rise_count [PORTS];
-  int last_accept [PORTS];
 
   // Scheduler model
   localparam int SCHED_OFF = 0;
@@ -285,7 +283,6 @@ module sorgue_ibuf_tb;
   bit write_done_flag [int];
   bit write_accepted_flag [int];
   logic [1:0] write_result [int];
-  int write_expected [int];
   bit read_done_flag [int];
   logic [31:0] read_data [int];
   logic [1:0] read_result [int];
@@ -515,7 +512,6 @@ module sorgue_ibuf_tb;
         end
         default: check_response(EXPECT_OKAY, resp, what);
       endcase
-      write_expected[w.id] = expected;
     endfunction
 
     // Expected read data of registers whose value the model knows exactly
@@ -637,6 +633,7 @@ module sorgue_ibuf_tb;
       held_t head;
       int q;
       int found;
+      int word;
       for (int p = 0; p < PORTS; p++) begin
         readout[p] = -1;
         if (!egr_valid[p]) continue;
@@ -655,10 +652,16 @@ module sorgue_ibuf_tb;
           if (found > 0)
             fail($sformatf("port %0d queue %0d: serial %0d left ahead of serial %0d", p, q,
                            flit_serial(f), flit_serial(head.flit)));
-          else
-            fail($sformatf("port %0d queue %0d: flit differs from serial %0d (data %0s, sideband 0x%04h/0x%04h)",
-                           p, q, flit_serial(head.flit), head.flit[255:0] == f[255:0] ? "same" : "differs",
-                           f[271:256], head.flit[271:256]));
+          else begin
+            word = 0;
+            while (word < 8 && head.flit[32*word +: 32] == f[32*word +: 32]) word++;
+            if (word < 8)
+              fail($sformatf("port %0d queue %0d: flit differs from serial %0d in data word %0d (0x%08h, expected 0x%08h)",
+                             p, q, flit_serial(head.flit), word, f[32*word +: 32], head.flit[32*word +: 32]));
+            else
+              fail($sformatf("port %0d queue %0d: flit differs from serial %0d in its sideband (0x%04h, expected 0x%04h)",
+                             p, q, flit_serial(head.flit), f[271:256], head.flit[271:256]));
+          end
         end
         void'(expq[p][q].pop_front());
         held[p]--;
@@ -923,8 +926,7 @@ module sorgue_ibuf_tb;
           fail("AXI4-Lite reset asserted with a transfer in flight");
       end else begin
         axil_reset_active = 1'b0;
-        axil_release_cycle = now;
-      end
+        end
     endfunction
 
     static function void apply_core_reset();
@@ -992,7 +994,6 @@ module sorgue_ibuf_tb;
       held[p]++;
       credits_out[p]++;
       visible_adds[(now + 3) & 7].push_back(32 * p + q);
-      last_accept[p] = now;
       if (measure) begin
         measured[flit_serial(f)] = 1'b1;
         offer_cycle[flit_serial(f)] = now;
@@ -1391,7 +1392,6 @@ module sorgue_ibuf_tb;
 
     // Drain, then check the state that every run ends in
     static task finish_test();
-      logic [31:0] data;
       stop_traffic();
       tick(8);
       set_scheduler('1, SCHED_DRAIN);
@@ -1508,7 +1508,6 @@ module sorgue_ibuf_tb;
     endtask
 
     static task test_fill_drain();
-      logic [31:0] data;
       power_on(0);
       enable_ports('1);
       note("fill every port with four interleaved VLs");
@@ -1575,7 +1574,6 @@ module sorgue_ibuf_tb;
 
     static task test_collide();
       int queue_of [PORTS];
-      int first [PORTS];
       int base;
       power_on(0);
       enable_ports('1);
@@ -2159,7 +2157,6 @@ module sorgue_ibuf_tb;
         sched_rr[p] = 0;
         sched_skip_permille[p] = 0;
         rise_count[p] = 0;
-        last_accept[p] = 0;
         ready_grace[p] = 0;
         win_in[p] = 0;
         win_out[p] = 0;
