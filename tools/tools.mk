@@ -1,5 +1,5 @@
 # Tool commands
-# The rest of the build calls SYNTH_LEVEL, PNR_RUN, EQUIV_JOB and EQUIV_RUN only.
+# The rest of the build calls SYNTH_LEVEL, PNR_RUN, EQUIV_JOB, EQUIV_RUN, SIM_RUN and SIM_NETLIST_RUN only.
 
 ifndef TOOLS_MK
 TOOLS_MK := 1
@@ -35,5 +35,12 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 # The folder holds rtl/, net/ and job.yaml, written by EQUIV_JOB.
 EQUIV_JOB = $(TOOLS_DIR)/equiv_job.sh
 EQUIV_RUN = cd $(1) && $(EQUIV) --config job.yaml
+
+# Four-state simulation, compiled and run at once: $(call SIM_RUN,top,files and plusargs,include folder)
+SIM := poppy
+SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --top $(1) $(if $(3),-I $(3)) $(2)
+
+# The same for a netlist of kit cells, with their path delays and timing checks off
+SIM_NETLIST_RUN = $(call SIM_RUN,$(1),-nospecify $(2),$(3))
 
 endif
