@@ -1,0 +1,8 @@
+# Partition without its link RAMs
+# Expected: utilization: FAIL [0-9.]+% of the
+
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        odb::dbInst_destroy $inst
+    }
+}
