@@ -1,0 +1,235 @@
+# Own sign-off checks
+# The checks read the flow's and the sign-off command's files as they stand and never start the flow. Each
+# target therefore runs in a make of its own, which has no rule for those files, so that a missing one fails by
+# name. CASE gives a check a bad input; each check's -case target must see it fail.
+
+ifndef CHECKS_MK
+CHECKS_MK := 1
+
+CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECKS_GOAL := $(.DEFAULT_GOAL)
+
+OWN_CHECKS := own-utilization own-slvt own-hold-area own-channels own-skew own-flat-timing own-reset own-scan
+OWN_CASES := $(addsuffix -case,$(OWN_CHECKS))
+.PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES)
+
+ifndef CHECKS_ALONE
+
+own-checks own-cases $(OWN_CHECKS) $(OWN_CASES):
+	@$(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk CHECKS_ALONE=1 $@
+
+else
+
+ROOT := $(abspath $(CHECKS_DIR)/..)
+include $(ROOT)/tools/tools.mk
+include $(ROOT)/flow/kit.mk
+
+# Checks run on four threads
+THREADS := 4
+export PLATFORM_DIR
+
+PARTITION := ibuf_pair
+TOP := sorgue_ibuf
+BUILD := $(ROOT)/build
+CHECKS_BUILD := $(BUILD)/checks
+PARTITION_DIR := $(BUILD)/$(PARTITION)
+TOP_DIR := $(BUILD)/$(TOP)
+CASES_DIR := $(ROOT)/tests/cases
+RUN_CHECK := $(CHECKS_DIR)/run_check.sh
+CHECK_SECONDS ?= 1800
+
+# Stages read: each level's database, the placed top, the stitched netlists, and the flat design's source
+# (signoff, or a stage of the flow whose netlists have no parasitics)
+CHECK_STAGE ?= final
+PARTITION_STAGE ?= $(CHECK_STAGE)
+TOP_STAGE ?= $(CHECK_STAGE)
+CHANNEL_STAGE ?= 5_place
+SCAN_STAGE ?= 5_place
+FLAT_SOURCE ?= signoff
+
+# Logs of a case run stand apart
+TAG := $(if $(CASE),_case)
+
+# Each check in turn, all of them whatever fails
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk CHECKS_ALONE=1 $$check; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Utilization of the partition
+PARTITION_DATABASE := $(PARTITION_DIR)/$(PARTITION_STAGE).odb
+TOP_DATABASE := $(TOP_DIR)/$(TOP_STAGE).odb
+
+own-utilization: $(PARTITION_DATABASE) $(CHECKS_DIR)/utilization.tcl
+	@DATABASE=$(PARTITION_DATABASE) CASE=$(CASE) \
+	  $(RUN_CHECK) utilization $(CHECK_SECONDS) $(CHECKS_BUILD)/utilization$(TAG).log \
+	  $(call PNR_RUN,$(CHECKS_DIR)/utilization.tcl,$(CHECKS_BUILD)/utilization$(TAG).pnr.log)
+
+# SLVT share at each level and over the design
+own-slvt: $(PARTITION_DATABASE) $(TOP_DATABASE) $(CHECKS_DIR)/vt_share.tcl
+	@PARTITION=$(PARTITION) TOP=$(TOP) PARTITION_DATABASE=$(PARTITION_DATABASE) TOP_DATABASE=$(TOP_DATABASE) CASE=$(CASE) \
+	  $(RUN_CHECK) vt_share $(CHECK_SECONDS) $(CHECKS_BUILD)/vt_share$(TAG).log \
+	  $(call PNR_RUN,$(CHECKS_DIR)/vt_share.tcl,$(CHECKS_BUILD)/vt_share$(TAG).pnr.log)
+
+# Hold repair cells at each level
+own-hold-area: $(PARTITION_DATABASE) $(TOP_DATABASE) $(CHECKS_DIR)/hold_area.tcl
+	@LEVELS="$(PARTITION) $(PARTITION_DATABASE) $(TOP) $(TOP_DATABASE)" CASE=$(CASE) \
+	  $(RUN_CHECK) hold_area $(CHECK_SECONDS) $(CHECKS_BUILD)/hold_area$(TAG).log \
+	  $(call PNR_RUN,$(CHECKS_DIR)/hold_area.tcl,$(CHECKS_BUILD)/hold_area$(TAG).pnr.log)
+
+# Channels between the partitions of the placed top
+CHANNEL_DATABASE := $(TOP_DIR)/$(CHANNEL_STAGE).odb
+
+own-channels: $(CHANNEL_DATABASE) $(CHECKS_DIR)/channels.tcl
+	@DATABASE=$(CHANNEL_DATABASE) PARTITION=$(PARTITION) CASE=$(CASE) \
+	  $(RUN_CHECK) channels $(CHECK_SECONDS) $(CHECKS_BUILD)/channels$(TAG).log \
+	  $(call PNR_RUN,$(CHECKS_DIR)/channels.tcl,$(CHECKS_BUILD)/channels$(TAG).pnr.log)
+
+# Flat design: the sign-off command's netlists and parasitics of each level, or a stage of the flow
+ifeq ($(FLAT_SOURCE),signoff)
+FLAT_TOP_NETLIST := $(BUILD)/signoff/$(TOP)/layout/final.v
+FLAT_PARTITION_NETLIST := $(BUILD)/signoff/$(PARTITION)/layout/final.v
+flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+FLAT_CLOCK_TREE := 1
+else
+FLAT_TOP_NETLIST := $(TOP_DIR)/$(FLAT_SOURCE).v
+FLAT_PARTITION_NETLIST := $(PARTITION_DIR)/$(FLAT_SOURCE).v
+flat_spef =
+FLAT_CLOCK_TREE := $(if $(filter 1_% 2_% 3_% 4_% 5_%,$(FLAT_SOURCE)),0,1)
+endif
+FLAT_SDC := $(ROOT)/constraints/$(TOP)_func.sdc
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(FLAT_SDC) $(SLOW_LIBS) $(FAST_LIBS) \
+	$(foreach level,$(TOP) $(PARTITION),$(foreach corner,SS FF,$(call flat_spef,$(level),$(corner)))) \
+	$(CHECKS_DIR)/flat_design.tcl
+
+# $(call flat_run,check,corner,corner name,libraries)
+flat_run = CORNER=$(2) LIBS='$(4)' TOP=$(TOP) PARTITION=$(PARTITION) MEMORIES='$(MACROS)' \
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	TOP_SPEF=$(call flat_spef,$(TOP),$(3)) PARTITION_SPEF=$(call flat_spef,$(PARTITION),$(3)) \
+	SDC=$(FLAT_SDC) CLOCK_TREE=$(FLAT_CLOCK_TREE) CASE=$(CASE) REPORT=$(CHECKS_BUILD)/$(1)_$(2)$(TAG).txt \
+	$(RUN_CHECK) $(1) $(CHECK_SECONDS) $(CHECKS_BUILD)/$(1)_$(2)$(TAG).log \
+	$(call PNR_RUN,$(CHECKS_DIR)/$(1).tcl,$(CHECKS_BUILD)/$(1)_$(2)$(TAG).pnr.log)
+
+# Clock skew through the hierarchy at both corners
+own-skew: $(FLAT_INPUTS) $(CHECKS_DIR)/flat_skew.tcl
+	@failed=0; \
+	$(call flat_run,flat_skew,slow,SS,$(SLOW_LIBS)) || failed=$$((failed + 1)); \
+	$(call flat_run,flat_skew,fast,FF,$(FAST_LIBS)) || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "flat_skew: FAIL at $$failed of 2 corners"; exit 1; fi; \
+	echo "flat_skew: PASS at both corners"
+
+# Flat timing: setup at SS, hold at FF
+own-flat-timing: $(FLAT_INPUTS) $(CHECKS_DIR)/flat_timing.tcl
+	@failed=0; \
+	$(call flat_run,flat_timing,slow,SS,$(SLOW_LIBS)) || failed=$$((failed + 1)); \
+	$(call flat_run,flat_timing,fast,FF,$(FAST_LIBS)) || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "flat_timing: FAIL at $$failed of 2 corners"; exit 1; fi; \
+	echo "flat_timing: PASS, setup at SS and hold at FF"
+
+# Four-state reset of the top's RTL, released in each order
+design_files = $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/designs/$(1).json'))['files']))"))
+RESET_RTL := $(call design_files,$(TOP)) $(wildcard $(ROOT)/rtl/macros/*.sv)
+RESET_CASE_MODULE := $(basename $(patsubst reset_%,%,$(notdir $(CASE))))
+RESET_CASE_RTL := $(if $(CASE),$(patsubst $(ROOT)/rtl/$(RESET_CASE_MODULE).sv,$(CASE),$(RESET_RTL)))
+RESET_ORDERS := together core_first axil_first
+
+own-reset: $(RESET_RTL) $(CHECKS_DIR)/reset_tb.sv
+	@failed=0; \
+	for order in $(RESET_ORDERS); do \
+	  $(RUN_CHECK) reset $(CHECK_SECONDS) $(CHECKS_BUILD)/reset_$$order$(TAG).log \
+	    $(call SIM_RUN,reset_tb,$(or $(RESET_CASE_RTL),$(RESET_RTL)) $(CHECKS_DIR)/reset_tb.sv +order=$$order) \
+	    || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "reset: FAIL in $$failed of $(words $(RESET_ORDERS)) release orders"; exit 1; fi; \
+	echo "reset: PASS in $(words $(RESET_ORDERS)) release orders"
+
+# Kit cell models for each threshold voltage, renamed from the RVT ones, which alone the kit ships
+CELL_MODEL_DIR := $(CHECKS_BUILD)/cells
+CELL_MODEL_SOURCES := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+$(CELL_MODEL_DIR)/models.f: $(CELL_MODEL_SOURCES)
+	@test -n "$(filter asap7sc7p5t_%,$(notdir $(CELL_MODEL_SOURCES)))" || { echo "scan: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	@rm -f $(@D)/*.v
+	@for source in $(CELL_MODEL_SOURCES); do \
+	  cp $$source $(@D)/; \
+	  for flavour in L SL; do \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' $$source > $(@D)/$$(basename $$source .v)_$$flavour.v; \
+	  done; \
+	done
+	@ls $(@D)/*.v > $@
+	@echo "scan: cell models for RVT, LVT and SLVT in $(@D)"
+
+# Scan shift through every chain: the partition alone, then the top with every copy
+SCAN_PARTITION_NETLIST := $(PARTITION_DIR)/$(SCAN_STAGE).v
+SCAN_TOP_NETLIST := $(TOP_DIR)/$(SCAN_STAGE).v
+MACRO_MODELS := $(foreach macro,$(MACROS),$(ROOT)/rtl/macros/$(macro).sv)
+
+# $(call scan_run,level,netlists)
+scan_run = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' NETLISTS='$(2)' TOP=$(1) \
+	  OUT=$(CHECKS_BUILD)/scan_$(1)$(TAG) CASE=$(CASE) \
+	  $(RUN_CHECK) scan_chains $(CHECK_SECONDS) $(CHECKS_BUILD)/scan_chains_$(1)$(TAG).log \
+	  $(call PNR_RUN,$(CHECKS_DIR)/scan_chains.tcl,$(CHECKS_BUILD)/scan_chains_$(1)$(TAG).pnr.log) \
+	&& $(RUN_CHECK) scan_shift $(CHECK_SECONDS) $(CHECKS_BUILD)/scan_shift_$(1)$(TAG).log \
+	  $(call SIM_NETLIST_RUN,scan_shift_tb,$(CHECKS_DIR)/scan_shift_tb.sv \
+	    $$(cat $(CHECKS_BUILD)/scan_$(1)$(TAG)/netlists.f) $(MACRO_MODELS) $$(cat $(CELL_MODEL_DIR)/models.f),$(CHECKS_BUILD)/scan_$(1)$(TAG))
+
+own-scan: $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST) $(CELL_MODEL_DIR)/models.f $(MACRO_MODELS) \
+		$(CHECKS_DIR)/scan_chains.tcl $(CHECKS_DIR)/scan_shift_tb.sv
+	@failed=0; \
+	$(call scan_run,$(PARTITION),$(SCAN_PARTITION_NETLIST)) || failed=$$((failed + 1)); \
+	$(call scan_run,$(TOP),$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)) || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "scan: FAIL at $$failed of 2 levels"; exit 1; fi; \
+	echo "scan: PASS at both levels"
+
+# Bad inputs: each check must fail on each of its cases with the line that the case names
+CASES_own-utilization := utilization_no_link_rams.tcl
+CASES_own-slvt := slvt_swapped.tcl
+CASES_own-hold-area := hold_area_padded.tcl
+CASES_own-channels := channels_wide.tcl
+CASES_own-skew := skew_late_copy.tcl
+CASES_own-flat-timing := flat_timing_late_egress.tcl
+CASES_own-reset := reset_ibuf_crd.sv
+CASES_own-scan := scan_broken_chain.tcl scan_open_enable.tcl
+
+$(OWN_CASES): %-case:
+	@failed=0; \
+	for file in $(addprefix $(CASES_DIR)/,$(CASES_$*)); do \
+	  echo "$@: $$file"; \
+	  expected=$$(sed -n 's/^\(#\|\/\/\) Expected: //p' $$file); \
+	  if [ -z "$$expected" ]; then echo "$@: FAIL, $$file names no expected line"; failed=$$((failed + 1)); continue; fi; \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk CHECKS_ALONE=1 CASE=$$file $* \
+	      > $(CHECKS_BUILD)/$*-case.out 2>&1; then \
+	    echo "$@: FAIL, the check passed $$file"; failed=$$((failed + 1)); \
+	  elif grep -E "$$expected" $(CHECKS_BUILD)/$*-case.out; then \
+	    echo "$@: ok, the check failed on it as it must"; \
+	  else \
+	    tail -5 $(CHECKS_BUILD)/$*-case.out; \
+	    echo "$@: FAIL, the check failed, but with no line like '$$expected'"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "$@: FAIL"; exit 1; fi; \
+	echo "$@: PASS"
+
+own-cases:
+	@passed=0; failed=0; \
+	for target in $(OWN_CASES); do \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk CHECKS_ALONE=1 $$target; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own-cases: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# A file of the flow or of the sign-off command that is not there yet
+$(BUILD)/%:
+	@echo "checks: $@ is missing; the flow or the sign-off run has not written it yet"
+	@exit 1
+
+endif
+
+.DEFAULT_GOAL := $(CHECKS_GOAL)
+
+endif

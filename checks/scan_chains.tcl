@@ -1,0 +1,179 @@
+# Scan chains of a stitched netlist
+# NETLISTS are read and linked under TOP, flat. OUT receives the chain table for the shift testbench and the
+# list of netlist files that it simulates. CASE names an edit of the linked design, for a test that must fail.
+
+foreach variable {TECH_LEF CELL_LEFS MACRO_LEFS NETLISTS TOP OUT} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        puts "scan_chains: FAIL $variable is not set"
+        exit 1
+    }
+}
+set out $::env(OUT)
+file mkdir $out
+
+# Read and link the netlists
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach netlist $::env(NETLISTS) {
+    puts "scan_chains: reading $netlist"
+    read_verilog $netlist
+}
+link_design $::env(TOP)
+set block [ord::get_db_block]
+puts "scan_chains: $::env(TOP) linked flat with [llength [$block getInsts]] instances"
+
+# Apply the case, and simulate the edited netlist in place of the files read
+set simulated $::env(NETLISTS)
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+    puts "scan_chains: case $::env(CASE)"
+    source $::env(CASE)
+    set simulated [file join $out case.v]
+    write_verilog $simulated
+}
+
+# Count the scan flops and the chain ports
+set flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr flops
+    }
+}
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+    incr chains
+}
+set outputs 0
+while {[$block findBTerm "scan_out\[$outputs\]"] ne "NULL"} {
+    incr outputs
+}
+puts "scan_chains: $flops scan flops, $chains scan inputs, $outputs scan outputs"
+
+set failures 0
+proc result {condition message} {
+    global failures
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "scan_chains: ok   $message"
+    } else {
+        puts "scan_chains: FAIL $message"
+        incr failures
+    }
+}
+result {$chains > 0 && $chains == $outputs} "$chains scan inputs against $outputs scan outputs"
+
+# Loads of a net through buffers, delay cells and inverters, each with the inversions on the way
+proc loads_of {net} {
+    set found {}
+    set front [list [list $net 0]]
+    set seen {}
+    while {[llength $front]} {
+        set front [lassign $front entry]
+        lassign $entry net inverted
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$term getMTerm] getName]
+            if {[regexp {^(BUF|HB|INV)} $master]} {
+                set parity [expr {$inverted ^ [string match INV* $master]}]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend front [list [$output getNet] $parity]
+                    }
+                }
+            } elseif {[string match SDFH* $master] && $pin eq "SI"} {
+                lappend found [list flop $inst $inverted]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found [list port [$bterm getName] $inverted]
+            }
+        }
+    }
+    return $found
+}
+
+# Follow each chain from its input to its output
+set lengths {}
+set inversions {}
+set chained 0
+set visited {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set parity 0
+    set ended ""
+    set broken ""
+    while {$ended eq "" && $broken eq ""} {
+        if {$net eq "NULL"} {
+            set broken "an unconnected scan output after flop $length"
+            break
+        }
+        set next {}
+        foreach load [loads_of $net] {
+            lassign $load kind object inverted
+            if {$kind eq "port" && [string match scan_out* $object]} {
+                set ended [list $object [expr {$parity ^ $inverted}]]
+            } elseif {$kind eq "flop"} {
+                lappend next [list $object $inverted]
+            }
+        }
+        if {[llength $next] > 1} {
+            set broken "a fork into [llength $next] flops after flop $length"
+        } elseif {[llength $next] == 1 && $ended ne ""} {
+            set broken "a fork into a flop and [lindex $ended 0] after flop $length"
+        } elseif {[llength $next] == 1} {
+            lassign [lindex $next 0] inst inverted
+            if {[dict exists $visited [$inst getName]]} {
+                set broken "flop [$inst getName] reached twice"
+                break
+            }
+            dict set visited [$inst getName] $chain
+            incr length
+
+            # SDFH has QN only, so every flop inverts.
+            set parity [expr {$parity ^ $inverted ^ 1}]
+            set net [[$inst findITerm QN] getNet]
+        } elseif {$ended eq ""} {
+            set broken "no flop and no scan output after flop $length"
+        }
+    }
+    if {$broken ne ""} {
+        result 0 "chain $chain breaks at $broken"
+        lappend lengths $length
+        lappend inversions 0
+        continue
+    }
+    lassign $ended port inverting
+    result {$port eq "scan_out\[$chain\]" && $length > 0} \
+        [format "chain %d runs from scan_in\[%d\] to %s through %d flops, %s" $chain $chain $port $length \
+            [expr {$inverting ? "inverting" : "not inverting"}]]
+    lappend lengths $length
+    lappend inversions $inverting
+    incr chained $length
+}
+result {$chained == $flops} "$chained of $flops scan flops in chains"
+
+# Chain table for the testbench
+set stream [open [file join $out scan_chains.svh] w]
+puts $stream "// Scan chains of $::env(TOP), traced from [join $::env(NETLISTS) {, }]"
+puts $stream "`define SCAN_DESIGN $::env(TOP)"
+puts $stream "localparam string DESIGN = \"$::env(TOP)\";"
+puts $stream "localparam int CHAINS = $chains;"
+puts $stream "localparam int LENGTHS \[CHAINS\] = '{[join $lengths {, }]};"
+puts $stream "localparam bit INVERTS \[CHAINS\] = '{[join $inversions {, }]};"
+close $stream
+set stream [open [file join $out netlists.f] w]
+puts $stream [join $simulated \n]
+close $stream
+puts "scan_chains: table [file join $out scan_chains.svh]"
+
+if {$failures} {
+    puts "scan_chains: FAIL, $failures of [expr {$chains + 2}] items"
+    exit 1
+}
+puts "scan_chains: PASS, $chains chains hold $chained flops"

@@ -1,0 +1,11 @@
+# Stitched netlist with one scan input cut
+# Expected: scan_chains: FAIL chain [0-9]+ breaks
+
+set flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+    }
+}
+set middle [lindex [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $flops] [expr {[llength $flops] / 2}]]
+[$middle findITerm SI] disconnect
