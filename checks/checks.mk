@@ -1,7 +1,4 @@
 # Own sign-off checks
-# The checks read the flow's and the sign-off command's files as they stand and never start the flow. Each
-# target therefore runs in a make of its own, which has no rule for those files, so that a missing one fails by
-# name. CASE gives a check a bad input; each check's -case target must see it fail.
 
 ifndef CHECKS_MK
 CHECKS_MK := 1
@@ -15,6 +12,8 @@ OWN_CASES := $(addsuffix -case,$(OWN_CHECKS))
 
 ifndef CHECKS_ALONE
 
+# Run each target in a make of its own. The flow's rules would otherwise rebuild a database that a check reads,
+# where a check must take the files as they stand and fail by name on one that is missing.
 own-checks own-cases $(OWN_CHECKS) $(OWN_CASES):
 	@$(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk CHECKS_ALONE=1 $@
 

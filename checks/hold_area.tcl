@@ -26,7 +26,8 @@ foreach {level database} $levels {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
 
-    # Hold repair names each cell it inserts hold followed by a number; taps and fill are no standard-cell area
+    # Hold repair names each cell that it inserts hold followed by a number. Taps and fill count for no
+    # standard-cell area.
     set cell_area 0.0
     set hold_area 0.0
     set hold_masters [dict create]

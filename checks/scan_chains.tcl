@@ -1,10 +1,15 @@
 # Scan chains of a stitched netlist
-# NETLISTS are read and linked under TOP, flat. OUT receives the chain table for the shift testbench and the
-# list of netlist files that it simulates. CASE names an edit of the linked design, for a test that must fail.
+# CASE names an edit of the linked design, for a test that must fail.
 
 foreach variable {TECH_LEF CELL_LEFS MACRO_LEFS NETLISTS TOP OUT} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         puts "scan_chains: FAIL $variable is not set"
+        exit 1
+    }
+}
+foreach netlist $::env(NETLISTS) {
+    if {![file exists $netlist]} {
+        puts "scan_chains: FAIL $netlist does not exist"
         exit 1
     }
 }

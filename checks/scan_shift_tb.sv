@@ -24,7 +24,7 @@ module scan_shift_tb;
   logic [31:0] state [CHAINS];
   logic sent [CHAINS][$];
 
-  // Leave every other input open: in shift mode no flop takes its D input.
+  // Leave every other input open, since in shift mode no flop takes its D input.
   `SCAN_DESIGN dut (
     .clk       (clk),
     .scan_en   (scan_en),

@@ -15,7 +15,7 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Cells, taps and macros by area; fill is left out
+# Sum the areas of cells, taps and macros, leaving out fill
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0

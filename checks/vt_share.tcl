@@ -10,7 +10,7 @@ foreach database [list $::env(PARTITION_DATABASE) $::env(TOP_DATABASE)] {
     }
 }
 
-# Count the cells of a level by threshold voltage; taps and fill carry no logic and are left out
+# Count a level's cells by threshold voltage. Taps and fill carry no logic and are left out.
 proc count_level {database} {
     puts "vt_share: reading $database"
     read_db $database
