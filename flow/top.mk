@@ -1,12 +1,16 @@
-# Top-level synthesis, with the partitions as black boxes
+# Top level: synthesis with the partitions as black boxes, then the layout stages
+# A stage runs again only when the contents of its inputs change, as in flow.mk.
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT := $(abspath $(FLOW_DIR)/..)
 include $(ROOT)/tools/tools.mk
 include $(FLOW_DIR)/kit.mk
 
+# Layout runs of the top take six threads
+THREADS := 6
+
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth
+.PHONY: FORCE synth floorplan pins pdn scan place timing congestion
 FORCE:
 
 TOP := sorgue_ibuf
@@ -37,3 +41,75 @@ $(TOP_NETLIST): SYNTH_LEFS = $(TECH_LEF) $(CELL_LEFS)
 $(TOP_NETLIST): SYNTH_RC = $(PLATFORM_DIR)/setRC.tcl
 
 synth: $(TOP_NETLIST)
+
+# Partition views: built from the partition's flow when missing, else taken as they are
+PARTITION := ibuf_pair
+PARTITION_DIR := $(ROOT)/build/$(PARTITION)
+PARTITION_LEF := $(PARTITION_DIR)/abstract/$(PARTITION).lef
+PARTITION_LIBS := $(foreach corner,slow typical fast,$(PARTITION_DIR)/abstract/$(PARTITION)_$(corner).lib)
+PARTITION_VIEWS := $(PARTITION_LEF) $(PARTITION_LIBS)
+
+$(PARTITION_VIEWS):
+	$(MAKE) -f $(FLOW_DIR)/flow.mk abstract
+
+# Layout stages
+TOP_BUILD_DIR := $(ROOT)/build/$(TOP)
+TOP_FLOW_DIR := $(FLOW_DIR)/top
+TOP_SDC := $(ROOT)/constraints/$(TOP)_func.sdc
+TOP_SLOW_LIBS := $(call corner_libs,SS) $(PARTITION_DIR)/abstract/$(PARTITION)_slow.lib
+TOP_FAST_LIBS := $(call corner_libs,FF) $(PARTITION_DIR)/abstract/$(PARTITION)_fast.lib
+TOP_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' PARTITION_LEF=$(PARTITION_LEF) \
+	SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	DESIGN=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP_NETLIST) BUILD_DIR=$(TOP_BUILD_DIR)
+TOP_STAGE_INPUTS := $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/settings.tcl $(TOP_SDC_FILES) \
+	$(TOOLS_DIR)/tools.mk $(PARTITION_VIEWS)
+
+# Picture of a stage's DEF: $(call top_picture,stage[,congestion report])
+top_picture = @TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' DEF=$(TOP_BUILD_DIR)/$(1).def MACRO_LEFS=$(PARTITION_LEF) \
+	 $(if $(filter 3_pdn,$(1)),POWER=1) \
+	IMAGE=$(TOP_BUILD_DIR)/$(1)$(if $(2),_congestion).png $(if $(2),CONGESTION=$(2)) \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) $(FLOW_DIR)/picture.tcl \
+	> $(TOP_BUILD_DIR)/$(1)$(if $(2),_congestion)_picture.log 2>&1 \
+	&& grep '^picture:' $(TOP_BUILD_DIR)/$(1)$(if $(2),_congestion)_picture.log
+
+# $(call top_stage,stage,script,input)
+define top_stage
+$(TOP_BUILD_DIR)/$(1).stamp: $(3) $(PARTITION_VIEWS) FORCE
+	$$(call stamp,$(3) $(TOP_FLOW_DIR)/$(2).tcl $(TOP_STAGE_INPUTS),$(TECH_LEF) $(CELL_LEFS) $(TOP_SLOW_LIBS))
+
+$(TOP_BUILD_DIR)/$(1).odb: $(TOP_BUILD_DIR)/$(1).stamp
+	@echo "stage: $(TOP) $(1)"
+	@$(TOP_ENV) $$(call PNR_RUN,$(TOP_FLOW_DIR)/$(2).tcl,$(TOP_BUILD_DIR)/$(1).log) > /dev/null \
+	  || { tail -30 $(TOP_BUILD_DIR)/$(1).log; exit 1; }
+	@grep -E '^$(2):' $(TOP_BUILD_DIR)/$(1).log || true
+	$$(call top_picture,$(1))
+
+$(2): $(TOP_BUILD_DIR)/$(1).odb
+endef
+
+$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST)))
+$(eval $(call top_stage,2_pins,pins,$(TOP_BUILD_DIR)/1_floorplan.odb))
+$(eval $(call top_stage,3_pdn,pdn,$(TOP_BUILD_DIR)/2_pins.odb))
+$(eval $(call top_stage,4_scan,scan,$(TOP_BUILD_DIR)/3_pdn.odb))
+$(eval $(call top_stage,5_place,place,$(TOP_BUILD_DIR)/4_scan.odb))
+
+# Congestion after a trial global route of the placement
+$(TOP_BUILD_DIR)/5_place_congestion.rpt: $(TOP_BUILD_DIR)/5_place.odb $(TOP_FLOW_DIR)/congestion.tcl
+	@$(TOP_ENV) $(call PNR_RUN,$(TOP_FLOW_DIR)/congestion.tcl,$(TOP_BUILD_DIR)/congestion.log) > /dev/null \
+	  || { tail -20 $(TOP_BUILD_DIR)/congestion.log; exit 1; }
+	@grep -E 'GRT-9010|overflow' $(TOP_BUILD_DIR)/congestion.log | tail -3 || true
+	$(call top_picture,5_place,$@)
+
+congestion: $(TOP_BUILD_DIR)/5_place_congestion.rpt
+
+# Timing of the placement: setup at the slow corner, hold at the fast one
+$(TOP_BUILD_DIR)/timing.stamp: $(TOP_BUILD_DIR)/5_place.odb FORCE
+	$(call stamp,$< $(TOP_FLOW_DIR)/timing.tcl $(TOP_STAGE_INPUTS),$(TOP_SLOW_LIBS) $(TOP_FAST_LIBS))
+
+$(TOP_BUILD_DIR)/5_place_timing_slow.txt $(TOP_BUILD_DIR)/5_place_timing_fast.txt &: $(TOP_BUILD_DIR)/timing.stamp
+	@for corner in slow fast; do \
+	  $(TOP_ENV) STAGE=5_place CORNER=$$corner $(call PNR_RUN,$(TOP_FLOW_DIR)/timing.tcl,$(TOP_BUILD_DIR)/5_place_timing_$$corner.log) \
+	    > /dev/null || { tail -20 $(TOP_BUILD_DIR)/5_place_timing_$$corner.log; exit 1; }; \
+	  grep '^timing:' $(TOP_BUILD_DIR)/5_place_timing_$$corner.log | head -1; done
+
+timing: $(TOP_BUILD_DIR)/5_place_timing_slow.txt

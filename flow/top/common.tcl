@@ -1,0 +1,81 @@
+# Shared steps of the top-level stages
+
+source [file join [file dirname [info script]] settings.tcl]
+
+proc read_views {{corner slow}} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(PARTITION_LEF)] {
+        read_lef $lef
+    }
+    set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
+    foreach lib $libraries {
+        read_liberty $lib
+    }
+}
+
+proc read_stage {odb {corner slow}} {
+    read_views $corner
+    read_db $odb
+    read_sdc $::env(SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::settings(dont_use)
+}
+
+proc write_stage {name} {
+    set base [file join $::env(BUILD_DIR) $name]
+    write_db $base.odb
+    write_def $base.def
+    puts "stage: $base.odb written"
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc box_of {object} {
+    set box [$object getBBox]
+    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+# Partitions in the order of their numbers: u_pair0 to u_pair7
+proc partitions {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::settings(partition)} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+# Standard cells, without taps
+proc logic_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getType] eq "CORE"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Strips and channels of the die, as {x0 y0 x1 y1} in microns, from the partition places
+proc strips {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set width [microns [$die xMax]]
+    set height [microns [$die yMax]]
+    set pairs [partitions]
+    lassign [box_of [lindex $pairs 0]] south_x0 south_y0 south_x1 south_y1
+    lassign [box_of [lindex $pairs 4]] north_x0 north_y0 north_x1 north_y1
+    dict set result west [list 0 0 $south_x0 $height]
+    dict set result south [list 0 0 $width $south_y0]
+    dict set result north [list 0 $north_y1 $width $height]
+    dict set result middle [list 0 $south_y1 $width $north_y0]
+    return $result
+}

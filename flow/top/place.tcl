@@ -1,0 +1,193 @@
+# Global placement of the top with timing repair at the slow corner
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage [file join $::env(BUILD_DIR) 4_scan.odb]
+set block [ord::get_db_block]
+set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
+    -clock $settings(clock_min_layer)-$settings(max_layer)
+
+# Place once without timing, for the order of the scan chains
+global_placement -density $settings(density) -random_seed $settings(seed)
+
+# Stitch the chains in bands across the die, each band in turn from the other side
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        set band [expr {int([microns $y] / $settings(scan_band))}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend flops [list $band $along $inst]
+    }
+}
+set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] { lindex $entry 2 }]
+set chains $settings(scan_chains)
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {[llength $flops] / $chains + ($chain < [llength $flops] % $chains)}]
+    set members [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_$chain"]
+        $input connect $previous
+    }
+    foreach inst $members {
+        [$inst findITerm SI] connect $previous
+        set out [$inst findITerm QN]
+        set previous [$out getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+            $out connect $previous
+        }
+    }
+
+    # The last flop drives the port, whose tie cell is no longer needed
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$port getNet]
+    $port connect $previous
+    if {$old ne "NULL"} {
+        foreach term [$old getITerms] {
+            if {[$term isOutputSignal] && [llength [$old getITerms]] == 1} {
+                odb::dbInst_destroy [$term getInst]
+            }
+        }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+    puts "place: scan chain $chain holds [llength $members] flops"
+}
+
+# Remove tie cells and buffers that drive nothing now
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} continue
+        set loads 0
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+            set net [$term getNet]
+            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+        if {$loads == 0} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+}
+
+# Buffer every port but the clock
+set before [logic_cells]
+buffer_ports -inputs -outputs -buffer_cell $settings(port_buffer)
+puts "place: [logic_cells] cells with port buffers, [expr {[logic_cells] - $before}] of them at the ports"
+
+# Place again with the port buffers, then release the regions: their members have landed, and the
+# buffers on the long wires out of a region must be free to stand anywhere along them.
+global_placement -density $settings(density) -random_seed $settings(seed)
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    puts "place: region [$group getName] released with [llength [$group getInsts]] cells"
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
+# Repeat the wires between the west strip and the partitions in the vertical channels
+# No cell can stand over a partition, so a wire from the west strip to column c gets one repeater in each
+# of the c channels that it crosses, at the height of its register, and its spans cross the partitions on
+# the free M6 tracks. Left to repair, the repeaters follow the south strip and the middle channel, which
+# then overflow.
+set pairs [partitions]
+lassign [box_of [lindex $pairs 0]] first_x0
+set channels {}
+for {set column 1} {$column < $settings(columns)} {incr column} {
+    lassign [box_of [lindex $pairs [expr {$column - 1}]]] - - west_edge
+    lassign [box_of [lindex $pairs $column]] east_edge
+    lappend channels [expr {($west_edge + $east_edge) / 2}]
+}
+set repeaters 0
+set repeated 0
+foreach pair $pairs {
+    regexp {(\d+)$} [$pair getName] -> index
+    set column [expr {$index % $settings(columns)}]
+    if {$column == 0} continue
+    foreach term [$pair getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set others [lmap item [$net getITerms] { expr {$item ne $term ? $item : [continue]} }]
+        if {[$term isInputSignal]} {
+            set ends [lmap item $others { expr {[$item isOutputSignal] ? $item : [continue]} }]
+            set loads [list $term]
+        } else {
+            set ends $others
+            set loads $others
+        }
+        set west 1
+        set y 0.0
+        foreach end $ends {
+            lassign [box_of [$end getInst]] ex0 ey0 ex1 ey1
+            set west [expr {$west && $ex1 <= $first_x0}]
+            set y [expr {$y + ($ey0 + $ey1) / 2 / [llength $ends]}]
+        }
+        if {![llength $ends] || !$west} continue
+        set crossed [lrange $channels 0 [expr {$column - 1}]]
+        if {[$term isInputSignal]} {
+            set crossed [lreverse $crossed]
+        }
+        set pins [lmap load $loads { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
+        foreach x $crossed {
+            set buffer [insert_buffer -buffer_cell $settings(repeater) -load_pins $pins -location [list $x $y] \
+                -buffer_name repeater -net_name repeated]
+            set pins [get_pins [get_name $buffer]/A]
+            incr repeaters
+        }
+        incr repeated
+    }
+}
+puts "place: $repeaters repeaters in the channels on $repeated wires"
+
+# Repair at the slow corner
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $settings(setup_margin)
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Egress retiming flops in the north strip, register flops in the west strip
+set strips [strips]
+foreach {prefixes strip} {{u_egress.} north {u_regs. u_status. u_reset. u_clkdiv.} west} {
+    lassign [dict get $strips $strip] sx0 sy0 sx1 sy1
+    set inside 0
+    set outside 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set name [$inst getName]
+        set member 0
+        foreach prefix $prefixes {
+            if {[string match $prefix* $name]} {
+                set member 1
+            }
+        }
+        if {!$member} continue
+        lassign [box_of $inst] ix0 iy0 ix1 iy1
+        if {$ix0 >= $sx0 && $ix1 <= $sx1 && $iy0 >= $sy0 && $iy1 <= $sy1} {
+            incr inside
+        } else {
+            incr outside
+        }
+    }
+    puts "place: $strip strip holds $inside of its flops, $outside stand outside it"
+}
+
+# Figures
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_design_area
+puts "place: [logic_cells] cells after repair"
+write_verilog [file join $::env(BUILD_DIR) 5_place.v]
+write_stage 5_place

@@ -1,0 +1,68 @@
+# Top-level settings by stage
+
+# Every stage
+set settings(dont_use) {DFFHQx4* DFFLQ* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*}
+set settings(site) asap7sc7p5t
+set settings(partition) ibuf_pair
+set settings(columns) 4
+
+# Floorplan
+# Partitions stand on this grid in x and y, the least common step of the M5, M6 and M7 pitches, so that their
+# pins meet the top's tracks and their free M6 tracks are the top's.
+set settings(grid) 0.192
+set settings(channel) 12.0
+set settings(west_strip) 16.0
+set settings(east_margin) 4.0
+set settings(south_strip) 8.0
+set settings(north_strip) 14.0
+set settings(halo) 1.08
+set settings(port_band) 3.0
+set settings(tap_master) TAPCELL_ASAP7_75t_R
+set settings(tap_distance) 25
+
+# Pins
+set settings(pin_layer_vertical) M5
+set settings(pin_layer_horizontal) M4
+set settings(west_pin_step) 0.384
+
+# Power grid
+set settings(rail_width) 0.018
+set settings(m5_width) 0.12
+set settings(m5_spacing) 0.072
+set settings(m5_pitch) 5.4
+set settings(m5_offset) 0.3
+set settings(m6_width) 0.288
+set settings(m6_spacing) 0.096
+set settings(m6_pitch) 5.4
+set settings(m6_offset) 0.513
+set settings(m7_width) 0.288
+set settings(m7_spacing) 2.412
+set settings(m7_pitch) 5.4
+set settings(m7_offset) 1.0
+set settings(upper_width) 1.6
+set settings(upper_spacing) 3.8
+set settings(upper_pitch) 10.8
+set settings(upper_offset) 2.0
+
+# V6 cuts at the default pitch of 0.034 um break the spacing that the deck wants (0.045 um).
+set settings(m6_m7_cut_pitch) {0.078 0.078}
+set settings(m8_m9_cut_pitch) {0.114 0.114}
+
+# Bumps on M9, VDD and VSS in a checkerboard
+set settings(bump_pitch) 40.0
+set settings(bump_size) 16.0
+
+# Scan
+set settings(scan_chains) 4
+set settings(scan_band) 10.0
+
+# Placement
+set settings(port_buffer) BUFx2_ASAP7_75t_R
+set settings(repeater) BUFx6f_ASAP7_75t_R
+set settings(density) 0.60
+set settings(seed) 1
+set settings(setup_margin) 0
+set settings(min_layer) M2
+set settings(max_layer) M7
+set settings(clock_min_layer) M4
+set settings(layer_adjustment) 0.25

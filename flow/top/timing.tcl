@@ -1,0 +1,69 @@
+# Timing of one top stage at one corner
+# CORNER is slow (setup at SS, 0.63 V, 100 C) or fast (hold at FF); STAGE names the database.
+
+source [file join [file dirname [info script]] common.tcl]
+
+set corner $::env(CORNER)
+set stage $::env(STAGE)
+read_views $corner
+read_db [file join $::env(BUILD_DIR) $stage.odb]
+set block [ord::get_db_block]
+
+# A built tree leaves the clock port with few loads, and routed nets have wires
+set clocked [expr {[llength [[[$block findBTerm clk] getNet] getITerms]] < 50}]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$clocked} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$clocked} {
+    set_propagated_clock [all_clocks]
+}
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+set side [expr {$corner eq "slow" ? "max" : "min"}]
+set check [expr {$side eq "max" ? "setup" : "hold"}]
+set report [file join $::env(BUILD_DIR) ${stage}_timing_$corner.txt]
+set out [open $report w]
+
+# Worst and total negative slack, and the failing endpoints
+set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+set ends [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max 0]
+set summary [format "%s %s %s worst %.1f ps, total %.1f ps, %d failing endpoints, clocks %s, wires %s" $stage $corner \
+    $check $worst $total [llength $ends] [expr {$clocked ? "propagated" : "ideal"}] \
+    [expr {$routed ? "extracted" : "estimated"}]]
+puts $out $summary
+puts "timing: $summary"
+
+# Worst paths with their logic depth: the cells between launch and capture
+puts $out "\nslack_ps  depth  startpoint  endpoint"
+foreach end [find_timing_paths -path_delay $side -group_path_count 60 -endpoint_path_count 1 -sort_by_slack] {
+    set cells {}
+    foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
+            lappend cells $inst
+        }
+    }
+    puts $out [format "%8.1f  %5d  %s  %s" [sta::time_sta_ui [$end slack]] [expr {max(0, [llength $cells] - 2)}] \
+        [get_full_name [$end startpoint]] [get_full_name [$end endpoint]]]
+}
+close $out
+
+report_checks -path_delay $side -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1 >> $report
+if {$side eq "max"} {
+    report_check_types -max_slew -max_capacitance -violators >> $report
+}
+puts "timing: $report"
