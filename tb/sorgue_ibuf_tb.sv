@@ -176,7 +176,6 @@ module sorgue_ibuf_tb;
   int axil_assert_cycle = 0;
   int axil_low_edges = 0;
   int check_from = 1 << 30;
-  int mask_loose_until = 0;
 
   // Divider monitor
   int both_low_run = 0;
@@ -197,6 +196,8 @@ module sorgue_ibuf_tb;
   send_t sendq [PORTS][$];
   int serial_next = 1;
   int rise_count [PORTS];
+  logic [3:0] copied_mask [PORTS];
+  int ready_history [PORTS][32];
 
   // Scheduler model
   localparam int SCHED_OFF = 0;
@@ -391,6 +392,15 @@ module sorgue_ibuf_tb;
       return 2;
     endfunction
 
+    // Whether a port can still receive over the last 16 cycles: 0 no, 1 yes, 2 unsure
+    static function int live_state(int p);
+      int high = 0;
+      for (int i = 1; i <= 16; i++) high += ready_history[p][(now - i) & 31];
+      if (high == 16) return 1;
+      if (high == 0) return 0;
+      return 2;
+    endfunction
+
     // Bank pairs in which a port holds flits, certainly or possibly
     static function void pair_state(int p, output logic [3:0] certain, output logic [3:0] possible);
       int single [4];
@@ -416,8 +426,8 @@ module sorgue_ibuf_tb;
       logic [3:0] certain;
       logic [3:0] possible;
       int sum;
+      int live;
       if (mask_new != reg_mask[p]) begin
-        if (!enable_new && reg_enable[p]) return EXPECT_ANY;
         if (reg_enable[p] || holds == 1) return EXPECT_SLVERR;
         if (holds == 2) return EXPECT_ANY;
       end
@@ -434,6 +444,11 @@ module sorgue_ibuf_tb;
         if (reg_enable[other] && (mask_new & reg_mask[other]) != 0) return EXPECT_SLVERR;
         pair_state(other, certain, possible);
         if ((mask_new & certain) != 0) return EXPECT_SLVERR;
+        if ((mask_new & copied_mask[other]) != 0) begin
+          live = live_state(other);
+          if (live == 1) return EXPECT_SLVERR;
+          if (live == 2) return EXPECT_ANY;
+        end
         if ((mask_new & possible) != 0) return EXPECT_ANY;
       end
       return EXPECT_OKAY;
@@ -485,8 +500,8 @@ module sorgue_ibuf_tb;
             reg_mask[p] = merged[7:4];
             reg_refused[p] = 1'b0;
             if (enable_old && !merged[0]) begin
-              ready_grace[p] = now + 2;
-              must_low[p].push_back(now + 2);
+              ready_grace[p] = now + 1;
+              must_low[p].push_back(now + 1);
             end
           end else if (resp == RESP_SLVERR) begin
             reg_refused[p] = 1'b1;
@@ -527,15 +542,15 @@ module sorgue_ibuf_tb;
         REG_ID: value = ID_VALUE;
         REG_CTRL: begin
           value = ctrl_value(p);
-          mask = 32'h0000_00F1;
+          mask = 32'hFFFF_FFFF;
         end
         REG_POOL: begin
           value = 32'(reg_pool[p]);
-          mask = 32'h0000_03FF;
+          mask = 32'hFFFF_FFFF;
         end
         REG_LIMIT: begin
           value = 32'(reg_limit[p][index]);
-          mask = 32'h0000_03FF;
+          mask = 32'hFFFF_FFFF;
         end
         REG_NONE: value = '0;
         default: return 1'b0;
@@ -548,7 +563,7 @@ module sorgue_ibuf_tb;
           if (kind == REG_CTRL && predict_ctrl(p, strobe_merge(value, w.data, w.strb)) != EXPECT_OKAY) return 1'b0;
           if (kind != REG_CTRL && predict_limits(p) != EXPECT_OKAY) return 1'b0;
           value = strobe_merge(value, w.data, w.strb);
-          if (kind != REG_CTRL) value = value & 32'h3FF;
+          value = value & (kind == REG_CTRL ? 32'hF1 : 32'h3FF);
         end
       end
       return 1'b1;
@@ -616,10 +631,12 @@ module sorgue_ibuf_tb;
           fail("axil_clk did not start within four edges of a reset rising");
         if (scan_out != '0)
           fail($sformatf("scan_out 0x%09h in functional operation", scan_out));
-        if (core_reset_active && m >= core_assert_cycle + 5) begin
-          if (gnt_ready != '0) fail($sformatf("gnt_ready 0x%04h during core reset", gnt_ready));
-          if (ing_ready != '0) fail($sformatf("ing_ready 0x%04h during core reset", ing_ready));
-        end
+        if (core_reset_active && m >= core_assert_cycle + 4 && ing_ready != '0)
+          fail($sformatf("ing_ready 0x%04h during core reset", ing_ready));
+        if (core_reset_active && m >= core_assert_cycle + 5 && gnt_ready != '0)
+          fail($sformatf("gnt_ready 0x%04h during core reset", gnt_ready));
+        if (core_reset_active && m >= core_assert_cycle + 6 && (egr_valid != '0 || crd_valid != '0))
+          fail($sformatf("egr_valid 0x%04h, crd_valid 0x%04h during core reset", egr_valid, crd_valid));
         if (axil_reset_active && axil_low_edges >= 3 && (axil_awready || axil_wready || axil_arready))
           fail("AXI4-Lite ready high during its reset");
       end
@@ -765,7 +782,7 @@ module sorgue_ibuf_tb;
         need_low[p] = {need_low[p][1:0], after_max >= 12};
         need_high[p] = {need_high[p][1:0], before_max < 12};
         if (!checking) continue;
-        if (need_low[p] == 3'b111 && gnt_ready_history[cm & 7][p])
+        if (need_low[p][1:0] == 2'b11 && gnt_ready_history[cm & 7][p])
           fail($sformatf("gnt_ready port %0d high in cycle %0d with 12 or more pending grants", p, cm));
         if (need_high[p] == 3'b111 && !gnt_ready_history[cm & 7][p])
           fail($sformatf("gnt_ready port %0d low in cycle %0d with fewer than 12 pending grants", p, cm));
@@ -776,6 +793,7 @@ module sorgue_ibuf_tb;
     static function void monitor_ready(int m);
       for (int p = 0; p < PORTS; p++) begin
         held_history[p][m & 31] = held[p];
+        ready_history[p][m & 31] = int'(ing_ready[p]);
         if (!monitors_on) continue;
         if (ing_ready[p] && !ready_1[p]) begin
           if (ready_2[p])
@@ -787,6 +805,7 @@ module sorgue_ibuf_tb;
           if (credits_out[p] != 0)
             fail($sformatf("ing_ready port %0d rose with %0d credits not returned", p, credits_out[p]));
           rise_count[p]++;
+          copied_mask[p] = reg_mask[p];
           for (int v = 0; v < VLS; v++) vl_credit[p][v] = int'(reg_limit[p][v]);
           pool_credit[p] = int'(reg_pool[p]);
         end
@@ -916,12 +935,11 @@ module sorgue_ibuf_tb;
         axil_low_edges = 0;
         for (int p = 0; p < PORTS; p++) begin
           if (reg_enable[p]) begin
-            ready_grace[p] = now + 8;
-            must_low[p].push_back(now + 8);
+            ready_grace[p] = now + 10;
+            must_low[p].push_back(now + 10);
           end
         end
         registers_to_defaults();
-        mask_loose_until = now + 12;
         if (write_active || read_active || write_response_queue.size() > 0 || read_response_queue.size() > 0)
           fail("AXI4-Lite reset asserted with a transfer in flight");
       end else begin
@@ -934,7 +952,7 @@ module sorgue_ibuf_tb;
       if (!cur_rst_n) begin
         core_reset_active = 1'b1;
         core_assert_cycle = now;
-        clear_at = now + 7;
+        clear_at = now + 6;
         check_from = 1 << 30;
       end else begin
         core_reset_active = 1'b0;
@@ -988,8 +1006,7 @@ module sorgue_ibuf_tb;
       pool_credit[p]--;
       total_accepted++;
       if (!data_ok(f)) count_event(p, CNT_DATA_PARITY);
-      mask = reg_mask[p];
-      if (now < mask_loose_until) mask = 4'hF;
+      mask = copied_mask[p];
       expq[p][q].push_back('{flit: f, mask: mask, cycle: now});
       held[p]++;
       credits_out[p]++;
@@ -1155,7 +1172,7 @@ module sorgue_ibuf_tb;
       value[2] = reg_refused[p];
       value[4] = gnt_ready[p];
       value[25:16] = 10'(held[p]);
-      reg_check(status_addr(p), value, 32'h03FF_001F, $sformatf("STATUS of port %0d", p));
+      reg_check(status_addr(p), value, '1, $sformatf("STATUS of port %0d", p));
     endtask
 
     // Read STATUS under traffic. HELD lags by up to six cycles, counts a flit from its enqueue up to three cycles
@@ -1183,8 +1200,8 @@ module sorgue_ibuf_tb;
       logic [31:0] data;
       for (int c = 0; c < COUNTERS; c++) begin
         reg_read(counter_addr(p, c), data);
-        if (int'(data[15:0]) < count_min[p][c] || int'(data[15:0]) > count_max[p][c])
-          fail($sformatf("counter %0d of port %0d reads %0d, expected %0d to %0d", c, p, data[15:0],
+        if (data[31:16] != '0 || int'(data[15:0]) < count_min[p][c] || int'(data[15:0]) > count_max[p][c])
+          fail($sformatf("counter %0d of port %0d reads 0x%08h, expected %0d to %0d", c, p, data,
                          count_min[p][c], count_max[p][c]));
       end
     endtask
@@ -1726,8 +1743,8 @@ module sorgue_ibuf_tb;
       int id;
       int release_cycle;
       power_on(1);
-      reg_check(ctrl_addr(0), 32'h30, 32'hF1, "CTRL of port 0 after power-on");
-      reg_check(ctrl_addr(1), 32'hC0, 32'hF1, "CTRL of port 1 after power-on");
+      reg_check(ctrl_addr(0), 32'h30, '1, "CTRL of port 0 after power-on");
+      reg_check(ctrl_addr(1), 32'hC0, '1, "CTRL of port 1 after power-on");
       enable_ports(16'h7FFF);
       set_scheduler(16'h7FFF, SCHED_STATUS, 2);
       set_scheduler(16'h0002, SCHED_STATUS, 2, 32'h80);
@@ -1746,8 +1763,8 @@ module sorgue_ibuf_tb;
       tick(12);
       value = '0;
       value[1] = 1'b1;
-      reg_check(status_addr(3), value, 32'h03FF_001B, "STATUS of port 3 during core reset");
-      for (int c = 0; c < COUNTERS; c++) reg_check(counter_addr(3, c), 0, 32'hFFFF, "counter during core reset");
+      reg_check(status_addr(3), value, ~32'h4, "STATUS of port 3 during core reset");
+      for (int c = 0; c < COUNTERS; c++) reg_check(counter_addr(3, c), 0, '1, "counter during core reset");
       tick(4);
       rst_n_request = 1'b1;
       release_cycle = now + 1;
@@ -1843,11 +1860,11 @@ module sorgue_ibuf_tb;
       expect_queue(4, 6, 1, "after the pending grants were used");
       expect_queue(6, 10, 0, "after six grants");
 
-      note("counter reads and clears");
+      note("counter reads and clears, half of them with no strobe set");
       tick(10);
       for (int p = 0; p < 7; p++) check_counters(p);
       for (int p = 0; p < 7; p++)
-        for (int c = 0; c < COUNTERS; c++) reg_write(counter_addr(p, c), 32'h0);
+        for (int c = 0; c < COUNTERS; c++) reg_write(counter_addr(p, c), 32'h0, EXPECT_OKAY, c % 2 == 0 ? 4'hF : 4'h0);
       tick(10);
       for (int p = 0; p < 7; p++) check_counters(p);
       send(3, bad_data(make_flit(3, 2), 1));
@@ -1870,10 +1887,10 @@ module sorgue_ibuf_tb;
       note("reset values");
       reg_check(12'h000, ID_VALUE, '1, "ID");
       for (int p = 0; p < PORTS; p++) begin
-        reg_check(ctrl_addr(p), {24'b0, default_mask(p), 4'b0}, 32'hF1, "CTRL");
-        reg_check(status_addr(p), 32'h0000_0012, 32'h03FF_001F, "STATUS");
-        reg_check(pool_addr(p), 32'd256, 32'h3FF, "POOL");
-        for (int v = 0; v < VLS; v++) reg_check(limit_addr(p, v), 32'd64, 32'h3FF, "LIMIT");
+        reg_check(ctrl_addr(p), {24'b0, default_mask(p), 4'b0}, '1, "CTRL");
+        reg_check(status_addr(p), 32'h0000_0012, '1, "STATUS");
+        reg_check(pool_addr(p), 32'd256, '1, "POOL");
+        for (int v = 0; v < VLS; v++) reg_check(limit_addr(p, v), 32'd64, '1, "LIMIT");
         check_counters(p);
       end
 
@@ -1886,32 +1903,39 @@ module sorgue_ibuf_tb;
       check_status(2);
       foreach (unmapped[i]) reg_check(unmapped[i], 32'h0, '1, "unmapped address after a write");
       for (int p = 0; p < 2; p++) begin
-        reg_check(ctrl_addr(p), {24'b0, default_mask(p), 4'b0}, 32'hF1, "CTRL after unmapped writes");
-        reg_check(pool_addr(p), 32'd256, 32'h3FF, "POOL after unmapped writes");
+        reg_check(ctrl_addr(p), {24'b0, default_mask(p), 4'b0}, '1, "CTRL after unmapped writes");
+        reg_check(pool_addr(p), 32'd256, '1, "POOL after unmapped writes");
       end
+
+      note("address bits 1:0 are ignored");
+      reg_check(12'h003, ID_VALUE, '1, "ID at an unaligned address");
+      for (int b = 1; b < 4; b++) reg_check(pool_addr(5) + 12'(b), 32'd256, '1, "POOL at an unaligned address");
+      reg_write(pool_addr(5) + 12'd3, 32'd200);
+      reg_check(pool_addr(5), 32'd200, '1, "POOL written at an unaligned address");
+      reg_write(pool_addr(5) + 12'd1, 32'd256);
 
       note("byte strobes, with responses held off at random from here on");
       axi_backpressure = 1'b1;
       reg_write(pool_addr(3), 32'h0000_03FF, EXPECT_OKAY, 4'b0001);
-      reg_check(pool_addr(3), 32'h1FF, 32'h3FF, "POOL after a low-byte write");
+      reg_check(pool_addr(3), 32'h1FF, '1, "POOL after a low-byte write");
       reg_write(pool_addr(3), 32'h0000_0200, EXPECT_OKAY, 4'b0010);
-      reg_check(pool_addr(3), 32'h2FF, 32'h3FF, "POOL after a second-byte write");
+      reg_check(pool_addr(3), 32'h2FF, '1, "POOL after a second-byte write");
       reg_write(pool_addr(3), 32'hFFFF_FFFF, EXPECT_OKAY, 4'b1100);
-      reg_check(pool_addr(3), 32'h2FF, 32'h3FF, "POOL after an upper-half write");
+      reg_check(pool_addr(3), 32'h2FF, '1, "POOL after an upper-half write");
       reg_write(limit_addr(3, 2), 32'h0000_0155, EXPECT_OKAY, 4'b0011);
-      reg_check(limit_addr(3, 2), 32'h155, 32'h3FF, "LIMIT after a two-byte write");
+      reg_check(limit_addr(3, 2), 32'h155, '1, "LIMIT after a two-byte write");
       reg_write(ctrl_addr(3), 32'h0000_FF31, EXPECT_OKAY, 4'b0010);
-      reg_check(ctrl_addr(3), 32'hC0, 32'hF1, "CTRL after a write to its second byte");
+      reg_check(ctrl_addr(3), 32'hC0, '1, "CTRL after a write to its second byte");
       reg_write(pool_addr(3), 32'd256);
       reg_write(limit_addr(3, 2), 32'd64);
 
       note("address and data in either order, write before read");
       first = write_submit(pool_addr(4), 32'd200, 4'hF, 2);
       write_wait(first, resp);
-      reg_check(pool_addr(4), 32'd200, 32'h3FF, "POOL written with data ahead of address");
+      reg_check(pool_addr(4), 32'd200, '1, "POOL written with data ahead of address");
       first = write_submit(pool_addr(4), 32'd210, 4'hF, -2);
       write_wait(first, resp);
-      reg_check(pool_addr(4), 32'd210, 32'h3FF, "POOL written with address ahead of data");
+      reg_check(pool_addr(4), 32'd210, '1, "POOL written with address ahead of data");
       first = write_submit(pool_addr(4), 32'd220);
       second = read_submit(pool_addr(4));
       read_wait(second, value);
@@ -1922,7 +1946,7 @@ module sorgue_ibuf_tb;
       second = write_submit(pool_addr(4), 32'd150);
       write_wait(second, resp);
       write_pipelined = 1'b0;
-      reg_check(pool_addr(4), 32'd150, 32'h3FF, "POOL after two writes in a row");
+      reg_check(pool_addr(4), 32'd150, '1, "POOL after two writes in a row");
       reg_write(pool_addr(4), 32'd256);
 
       note("enable refused when a VL limit exceeds the pool");
@@ -1952,8 +1976,16 @@ module sorgue_ibuf_tb;
       check_status(6);
       reg_write(ctrl_addr(6), 32'h31);
       check_status(6);
-      reg_check(pool_addr(6), 32'd256, 32'h3FF, "POOL after a refused write");
-      reg_check(limit_addr(6, 1), 32'd64, 32'h3FF, "LIMIT after a refused write");
+      reg_check(pool_addr(6), 32'd256, '1, "POOL after a refused write");
+      reg_check(limit_addr(6, 1), 32'd64, '1, "LIMIT after a refused write");
+      note("writes with no strobe set are judged by the write rules");
+      reg_write(pool_addr(6), 32'd100, EXPECT_SLVERR, 4'b0000);
+      check_status(6);
+      reg_write(ctrl_addr(6), 32'h0, EXPECT_OKAY, 4'b0000);
+      check_status(6);
+      note("clearing ENABLE in a write that changes MASK is refused");
+      reg_write(ctrl_addr(6), 32'h20, EXPECT_SLVERR);
+      check_status(6);
 
       note("enable refused on a pair in which the partner port holds flits");
       reg_write(ctrl_addr(7), 32'hC0);
@@ -1995,8 +2027,8 @@ module sorgue_ibuf_tb;
       write_pipelined = 1'b0;
       reg_write(limit_addr(8, 2), 32'd10, EXPECT_SLVERR);
       for (int p = 0; p < PORTS; p++) begin
-        reg_check(ctrl_addr(p), ctrl_value(p), 32'hF1, "CTRL at the end");
-        reg_check(pool_addr(p), 32'(reg_pool[p]), 32'h3FF, "POOL at the end");
+        reg_check(ctrl_addr(p), ctrl_value(p), '1, "CTRL at the end");
+        reg_check(pool_addr(p), 32'(reg_pool[p]), '1, "POOL at the end");
       end
       enable_ports(16'hFE3F);
       set_scheduler('1, SCHED_STATUS, 2);
@@ -2078,8 +2110,8 @@ module sorgue_ibuf_tb;
           end
           4: begin
             note($sformatf("register reads of port %0d", p));
-            reg_check(ctrl_addr(p), ctrl_value(p), 32'hF1, "CTRL");
-            reg_check(pool_addr(p), 32'(reg_pool[p]), 32'h3FF, "POOL");
+            reg_check(ctrl_addr(p), ctrl_value(p), '1, "CTRL");
+            reg_check(pool_addr(p), 32'(reg_pool[p]), '1, "POOL");
             reg_write(pool_addr(p), 32'd16, EXPECT_SLVERR);
             for (int i = 0; i < 4; i++) check_status_live(urange(0, PORTS - 1));
           end
@@ -2157,11 +2189,15 @@ module sorgue_ibuf_tb;
         sched_rr[p] = 0;
         sched_skip_permille[p] = 0;
         rise_count[p] = 0;
+        copied_mask[p] = default_mask(p);
         ready_grace[p] = 0;
         win_in[p] = 0;
         win_out[p] = 0;
         readout[p] = -1;
-        for (int i = 0; i < 32; i++) held_history[p][i] = 0;
+        for (int i = 0; i < 32; i++) begin
+          held_history[p][i] = 0;
+          ready_history[p][i] = 0;
+        end
       end
       for (int i = 0; i < 8; i++) begin
         qs_history[i] = '0;

@@ -60,7 +60,8 @@ package sorgue_ibuf_tb_pkg;
     return port_base(p) + 12'h020 + 12'(4 * c);
   endfunction
 
-  function automatic void decode(input logic [11:0] addr, output int kind, output int p, output int index);
+  function automatic void decode(input logic [11:0] address, output int kind, output int p, output int index);
+    logic [11:0] addr = {address[11:2], 2'b00};
     int offset;
     kind = REG_NONE;
     p = 0;
