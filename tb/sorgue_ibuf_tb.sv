@@ -1648,12 +1648,13 @@ module sorgue_ibuf_tb;
     static task test_axil_reset();
       logic [1:0] resp;
       int id;
+      int accepted;
       int release_cycle;
       power_on(0);
-      note("pairs split one bank pair each, odd ports hold a stalled queue");
+      note("pairs split one bank pair each, every port holds a stalled queue");
       for (int k = 0; k < 8; k++) begin
         reg_write(ctrl_addr(2*k), 32'h10);
-        set_limits(2*k, 128, 32, 32, 32, 32);
+        set_limits(2*k, 128, 100, 9, 9, 9);
         reg_write(ctrl_addr(2*k + 1), 32'h20);
         set_limits(2*k + 1, 128, 30, 30, 30, 60);
         reg_write(ctrl_addr(2*k), 32'h11);
@@ -1661,19 +1662,24 @@ module sorgue_ibuf_tb;
       end
       wait_ready('1);
       set_scheduler(16'hAAAA, SCHED_STATUS, 2, 32'h8);
-      set_scheduler(16'h5555, SCHED_STATUS, 2);
-      set_scheduler(16'h0010, SCHED_STATUS, 2, 32'h200);
-      for (int k = 0; k < 8; k++)
+      set_scheduler(16'h5555, SCHED_STATUS, 2, 32'h1);
+      set_scheduler(16'h0010, SCHED_STATUS, 2, 32'h201);
+      for (int k = 0; k < 8; k++) begin
         for (int i = 0; i < 60; i++) send(2*k + 1, make_flit(2*k + 1, 3));
+        for (int i = 0; i < 80; i++) send(2*k, make_flit(2*k, 0));
+      end
       send(5, bad_data(make_flit(5, 0), 2));
+
+      // Keep even ports sending on VL 0 beyond its default limit of 64, which the copied limit of 100 allows
       set_traffic(16'hAAAA, TRAFFIC_RATE, 32'h7777_7777, 5, 6);
-      set_traffic(16'h5555, TRAFFIC_RATE, ~32'h200, 5, 6);
+      set_traffic(16'h5555, TRAFFIC_RATE, 32'h1111_1110, 5, 6);
       wait_sent();
       tick(300);
 
       note("AXI4-Lite reset alone in mid-traffic");
       wait_axil_phase();
       axil_rst_n_request = 1'b0;
+      accepted = total_accepted;
       tick(8);
       id = write_submit(ctrl_addr(0), 32'h31);
       wait_axil_phase();
@@ -1683,13 +1689,16 @@ module sorgue_ibuf_tb;
       send_grant(4, 9, release_cycle);
       write_wait(id, resp);
       check_response(EXPECT_SLVERR, resp, "enable of port 0 in the first AXI4-Lite cycle");
+      note($sformatf("%0d flits accepted after the AXI4-Lite reset started", total_accepted - accepted));
+      if (total_accepted - accepted < 8) fail("too few flits arrived after the AXI4-Lite reset started");
       check_status(0);
       for (int k = 1; k < 8; k++) reg_write(ctrl_addr(2*k), 32'h31, EXPECT_SLVERR);
       tick(100);
       if (ing_ready != '0) fail($sformatf("ing_ready 0x%04h after the AXI4-Lite reset", ing_ready));
 
       note("drain the stalled queues, then enable again");
-      set_scheduler(16'hAAAA, SCHED_STATUS, 2);
+      set_scheduler(16'hFFEF, SCHED_STATUS, 2);
+      set_scheduler(16'h0010, SCHED_STATUS, 2, 32'h200);
       wait_drained(16'hFFFF);
       for (int k = 0; k < 8; k++) begin
         reg_write(ctrl_addr(2*k), 32'h31);
