@@ -189,10 +189,10 @@ of reset, the port holds no flit, every credit has been returned (``U`` is zero)
 input stage, and ``ing_ready`` has been low for at least two cycles. It falls when the port is disabled, when
 either reset starts (an AXI4-Lite reset disables every port), and after a flit with bad sideband parity. The
 fall is seen at most 2 cycles after the offer cycle of a flit with bad sideband parity, at most 3 cycles after
-the register change that disables the port, at most 4 cycles after ``rst_n`` falls at the port, and at most 10
-cycles after ``axil_rst_n`` falls at the port. Flits offered while ``ing_ready`` was still high are judged as
-usual. After a fall it rises again only under the rule above, so the partner and the block restart their
-credit counts together.
+the write response (``axil_bvalid``) of a ``CTRL`` write that disables the port, at most 4 cycles after
+``rst_n`` falls at the port, and at most 10 cycles after ``axil_rst_n`` falls at the port. Flits offered while
+``ing_ready`` was still high are judged as usual. After a fall it rises again only under the rule above, so
+the partner and the block restart their credit counts together.
 
 Credit return
 ~~~~~~~~~~~~~
@@ -395,6 +395,9 @@ on a disabled port is refused if any of these hold, with the ``MASK`` that the w
 * ``MASK`` names a pair that the other port of the pair names in its own ``MASK`` while it is enabled
 * ``MASK`` names a pair in which the other port holds a flit, or a pair of the other port's copied mask while
   that port can still receive (its ``ing_ready`` has not yet fallen after a disable or a reset)
+
+With the decision delay above, the last condition never decides a response on its own, because ``ing_ready``
+of the other port has fallen before any enable can be decided. It guards the check against a shorter delay.
 
 Clearing ``ENABLE`` is never refused, unless the same write changes ``MASK``. With the defaults every port can be enabled: ``P`` = 256 over two pairs,
 and each reserve is 64.

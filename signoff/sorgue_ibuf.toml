@@ -39,3 +39,15 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "constant_output"
 names = ["axil_rresp"]
 reason = "every read is answered with OKAY; the port is kept for AXI4-Lite compliance"
+
+[[mutants.keep]]
+module = "ibuf_clkgate"
+reason = "a clock gate read through synthesis races its gated flops in simulation; its function is the kit cell's"
+
+[[mutants.keep]]
+module = "fakeram7_64x256"
+reason = "simulation model of a macro, not part of the design"
+
+[[mutants.keep]]
+module = "fakeregfile_64x64"
+reason = "simulation model of a macro, not part of the design"
