@@ -80,9 +80,11 @@ set x1 [expr {$margin + $side}]
 set y1 [expr {$margin + $side}]
 set middle [expr {$x0 + $side / 2}]
 
-# Bank rows from the south edge, with the clock gap between the second and third
-set rows [list $y0 [expr {$y0 + $bank_height}] \
-    [on_m4 [expr {$y0 + 2 * $bank_height + $settings(clock_gap)}]]]
+# Bank rows from the south edge, with the clock gap between the second and third. The first two
+# rows stand apart too: abutted, the lowest read pin of the upper bank sits between the lower bank's
+# obstruction and its own supply pin, where the router cannot reach it.
+set rows [list $y0 [on_m4 [expr {$y0 + $bank_height + $settings(bank_gap)}]]]
+lappend rows [on_m4 [expr {[lindex $rows 1] + $bank_height + $settings(clock_gap)}]]
 
 # Banks 0 to 2 on the west edge, pins facing east
 foreach index {0 1 2} {

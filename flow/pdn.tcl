@@ -29,7 +29,8 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # M6 straps are one track wide, which no via rule of the kit joins to a wide M5 strap, so they,
-# their vias and the supply pins are drawn here: a via of one cut, as tall as the strap, at each crossing.
+# their vias and the supply pins are drawn here: a via of one cut, as tall as the strap, wherever it
+# crosses an M5 strap.
 set tech [[ord::get_db] getTech]
 set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
@@ -55,7 +56,7 @@ foreach net_name {VDD VSS} shift [list 0 $settings(m6_pitch)] {
     set columns {}
     foreach box [$wire getWires] {
         if {![$box isVia] && [$box getTechLayer] eq $m5} {
-            lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend columns [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
         }
     }
     set bterm [$block findBTerm $net_name]
@@ -67,8 +68,11 @@ foreach net_name {VDD VSS} shift [list 0 $settings(m6_pitch)] {
     for {set y [expr {$first + $shift}]} {$y + $settings(m6_width) / 2 < $core_top} {set y [expr {$y + $pitch}]} {
         set centre [dbu $y]
         odb::dbSBox_create $wire $m6 $left [expr {$centre - $half_height}] $right [expr {$centre + $half_height}] STRIPE
-        foreach x $columns {
-            odb::dbSBox_create $wire $via $x $centre STRIPE
+        foreach column $columns {
+            lassign $column x low high
+            if {$low <= $centre - $half_height && $high >= $centre + $half_height} {
+                odb::dbSBox_create $wire $via $x $centre STRIPE
+            }
         }
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $m6 $left [expr {$centre - $half_height}] $right [expr {$centre + $half_height}]

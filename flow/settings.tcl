@@ -18,6 +18,7 @@ set settings(repair_growth) 0.17
 
 # Banks 1 and 2 stand apart by this much, for the clock pin and its first wire.
 set settings(clock_gap) 4.32
+set settings(bank_gap) 2.16
 set settings(halo) 2.0
 set settings(link_gap) 2.16
 set settings(link_top_space) 10.0
@@ -80,5 +81,5 @@ set settings(hold_margin) 5
 set settings(congestion_iterations) 100
 
 # Fill
-set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
