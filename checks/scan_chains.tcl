@@ -82,8 +82,8 @@ proc loads_of {net} {
             set inst [$term getInst]
             set master [[$inst getMaster] getName]
             set pin [[$term getMTerm] getName]
-            if {[regexp {^(BUF|HB|INV)} $master]} {
-                set parity [expr {$inverted ^ [string match INV* $master]}]
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                set parity [expr {$inverted ^ [regexp {^(CK)?INV} $master]}]
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend front [list [$output getNet] $parity]
@@ -91,6 +91,8 @@ proc loads_of {net} {
                 }
             } elseif {[string match SDFH* $master] && $pin eq "SI"} {
                 lappend found [list flop $inst $inverted]
+            } else {
+                lappend found [list other $master $inverted]
             }
         }
         foreach bterm [$net getBTerms] {
@@ -119,12 +121,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             break
         }
         set next {}
+        set others {}
         foreach load [loads_of $net] {
             lassign $load kind object inverted
             if {$kind eq "port" && [string match scan_out* $object]} {
                 set ended [list $object [expr {$parity ^ $inverted}]]
             } elseif {$kind eq "flop"} {
                 lappend next [list $object $inverted]
+            } elseif {$kind eq "other"} {
+                lappend others $object
             }
         }
         if {[llength $next] > 1} {
@@ -144,7 +149,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             set parity [expr {$parity ^ $inverted ^ 1}]
             set net [[$inst findITerm QN] getNet]
         } elseif {$ended eq ""} {
-            set broken "no flop and no scan output after flop $length"
+            set broken "no flop and no scan output after flop $length, whose output reaches only [join [lrange [lsort -unique $others] 0 3] {, }]"
         }
     }
     if {$broken ne ""} {
