@@ -196,6 +196,7 @@ CASES_own-reset := reset_ibuf_crd.sv
 CASES_own-scan := scan_broken_chain.tcl scan_open_enable.tcl
 
 $(OWN_CASES): %-case:
+	@mkdir -p $(CHECKS_BUILD)
 	@failed=0; \
 	for file in $(addprefix $(CASES_DIR)/,$(CASES_$*)); do \
 	  echo "$@: $$file"; \
