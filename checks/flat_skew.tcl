@@ -69,15 +69,23 @@ if {$skew > $limit} {
     incr failures
 }
 
-# Registers of each level: the top's own and each copy's
+# Registers and memories of each level: the top's own and each copy's
+proc level_of {name} {
+    set level [lindex [split $name /] 0]
+    expr {$level in $::copies ? $level : $::env(TOP)}
+}
+proc mean_of {times} {
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
 set levels {}
 foreach entry $registers {
     lassign $entry time name
-    set level [lindex [split $name /] 0]
-    if {$level ni $copies} {
-        set level $::env(TOP)
-    }
-    dict lappend levels $level $time
+    dict lappend levels [level_of $name] $time
+}
+set level_memories {}
+foreach entry $memories {
+    lassign $entry time name
+    dict lappend level_memories [level_of $name] $time
 }
 foreach level [lsort -dictionary [dict keys $levels]] {
     set times [dict get $levels $level]
@@ -85,12 +93,12 @@ foreach level [lsort -dictionary [dict keys $levels]] {
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-# Memory clock pins lead the registers by design, so they stand apart from the skew
-if {[llength $memories]} {
-    set times [lmap entry $memories { lindex $entry 0 }]
-    set lead [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts [format "flat_skew: info %s %d memory clock pins, %.1f to %.1f ps, %.1f ps ahead of the register mean (about 40 by design)" \
-        $corner [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $lead]
+# Memory clock pins lead their level's registers by design, so they stand apart from the skew
+foreach level [lsort -dictionary [dict keys $level_memories]] {
+    set times [dict get $level_memories $level]
+    set lead [expr {[mean_of [dict get $levels $level]] - [mean_of $times]}]
+    puts [format "flat_skew: info %s %-12s %d memory clock pins, %.1f to %.1f ps, %.1f ps ahead of its registers' mean (about 40 by design)" \
+        $corner $level [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $lead]
 }
 
 if {$failures} {
