@@ -5,9 +5,7 @@ module ibuf_crd
   import ibuf_pkg::*;
 (
   input  logic             clk,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             rst_n,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             read_valid,
   input  logic [VL_W-1:0]  read_vl,
   output logic             crd_valid,
