@@ -1,6 +1,7 @@
 # Sorgue-IBUF build
 
 include flow/flow.mk
+include checks/checks.mk
 
 SIGNOFF_OUT := build/signoff
 LEVELS := ibuf_pair sorgue_ibuf
@@ -38,6 +39,7 @@ CI_CHECKS := lock,design,bench
 check:
 	$(MAKE) -j 3 check-bench-ibuf_pair check-bench-sorgue_ibuf check-place
 	$(MAKE) early
+	$(MAKE) own-reset own-utilization own-reset-case own-utilization-case
 	@echo "check: pass"
 
 check-bench-%:

@@ -60,11 +60,13 @@ own-checks:
 	echo "own-checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Utilization of the partition
+# The 54% target sizes the core at placement, so the check reads the placed database.
 PARTITION_DATABASE := $(PARTITION_DIR)/$(PARTITION_STAGE).odb
+PLACED_DATABASE := $(PARTITION_DIR)/5_place.odb
 TOP_DATABASE := $(TOP_DIR)/$(TOP_STAGE).odb
 
-own-utilization: $(PARTITION_DATABASE) $(CHECKS_DIR)/utilization.tcl
-	@DATABASE=$(PARTITION_DATABASE) CASE=$(CASE) \
+own-utilization: $(PLACED_DATABASE) $(CHECKS_DIR)/utilization.tcl
+	@DATABASE=$(PLACED_DATABASE) CASE=$(CASE) \
 	  $(RUN_CHECK) utilization $(CHECK_SECONDS) $(CHECKS_BUILD)/utilization$(TAG).log \
 	  $(call PNR_RUN,$(CHECKS_DIR)/utilization.tcl,$(CHECKS_BUILD)/utilization$(TAG).pnr.log)
 

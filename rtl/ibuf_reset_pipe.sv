@@ -59,7 +59,7 @@ module ibuf_reset_pipe (
   // cycles, which holds only while both load at axil_clk edges or with the divider stopped.
   hold_at_axil_edges: assert property (@(posedge clk) $changed(restart_hold) |-> $past(axil_phase || both_low));
 
-  core_copy_at_axil_edges: assert property (@(posedge clk) disable iff (!core_rst_n)
-    $changed(axil_rst_core_n) |-> $past(axil_phase));
+  core_copy_at_axil_edges: assert property (@(posedge clk)
+    $changed(axil_rst_core_n) |-> $past(axil_phase || !core_rst_n));
 
 endmodule
