@@ -55,17 +55,23 @@ $(PARTITION_VIEWS):
 # Layout stages
 TOP_BUILD_DIR := $(ROOT)/build/$(TOP)
 TOP_FLOW_DIR := $(FLOW_DIR)/top
+
+# Routing view of the partition, with one M6 obstruction for each of its tracks
+PARTITION_VIEW := $(TOP_BUILD_DIR)/$(PARTITION).lef
+$(PARTITION_VIEW): $(PARTITION_LEF) $(TOP_FLOW_DIR)/partition_view.tcl
+	@mkdir -p $(@D)
+	tclsh $(TOP_FLOW_DIR)/partition_view.tcl $< $@
 TOP_SDC := $(ROOT)/constraints/$(TOP)_func.sdc
 TOP_SLOW_LIBS := $(call corner_libs,SS) $(PARTITION_DIR)/abstract/$(PARTITION)_slow.lib
 TOP_FAST_LIBS := $(call corner_libs,FF) $(PARTITION_DIR)/abstract/$(PARTITION)_fast.lib
-TOP_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' PARTITION_LEF=$(PARTITION_LEF) \
+TOP_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' PARTITION_LEF=$(PARTITION_VIEW) \
 	SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 	DESIGN=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP_NETLIST) BUILD_DIR=$(TOP_BUILD_DIR)
 TOP_STAGE_INPUTS := $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/settings.tcl $(TOP_SDC_FILES) \
-	$(TOOLS_DIR)/tools.mk $(PARTITION_VIEWS)
+	$(TOOLS_DIR)/tools.mk $(PARTITION_VIEWS) $(PARTITION_VIEW)
 
 # Picture of a stage's DEF: $(call top_picture,stage[,congestion report])
-top_picture = @TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' DEF=$(TOP_BUILD_DIR)/$(1).def MACRO_LEFS=$(PARTITION_LEF) \
+top_picture = @TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' DEF=$(TOP_BUILD_DIR)/$(1).def MACRO_LEFS=$(PARTITION_VIEW) \
 	 $(if $(filter 3_pdn,$(1)),POWER=1) \
 	IMAGE=$(TOP_BUILD_DIR)/$(1)$(if $(2),_congestion).png $(if $(2),CONGESTION=$(2)) \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) $(FLOW_DIR)/picture.tcl \
@@ -74,7 +80,7 @@ top_picture = @TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' DEF=$(TOP_BUILD_DIR
 
 # $(call top_stage,stage,script,input)
 define top_stage
-$(TOP_BUILD_DIR)/$(1).stamp: $(3) $(PARTITION_VIEWS) FORCE
+$(TOP_BUILD_DIR)/$(1).stamp: $(3) $(PARTITION_VIEWS) $(PARTITION_VIEW) FORCE
 	$$(call stamp,$(3) $(TOP_FLOW_DIR)/$(2).tcl $(TOP_STAGE_INPUTS),$(TECH_LEF) $(CELL_LEFS) $(TOP_SLOW_LIBS))
 
 $(TOP_BUILD_DIR)/$(1).odb: $(TOP_BUILD_DIR)/$(1).stamp

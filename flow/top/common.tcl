@@ -17,8 +17,16 @@ proc read_stage {odb {corner slow}} {
     read_views $corner
     read_db $odb
     read_sdc $::env(SDC)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    wire_values
     set_dont_use $::settings(dont_use)
+}
+
+# Wire values of the kit, with signal wires estimated on M6 and M7
+# The top's long wires run there. With the kit's mean of all layers repair would cut every span across a
+# partition, and the buffers that no row above the partition can take would drag the wires into the strips.
+proc wire_values {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -signal -layers {M6 M7}
 }
 
 proc write_stage {name} {

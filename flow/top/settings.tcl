@@ -66,3 +66,6 @@ set settings(min_layer) M2
 set settings(max_layer) M7
 set settings(clock_min_layer) M4
 set settings(layer_adjustment) 0.25
+
+# Free M6 tracks over the partitions are the top's alone.
+set settings(m6_adjustment) 0.05

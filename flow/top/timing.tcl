@@ -22,7 +22,7 @@ if {$clocked} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+wire_values
 if {$clocked} {
     set_propagated_clock [all_clocks]
 }
