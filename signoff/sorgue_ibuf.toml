@@ -45,9 +45,9 @@ module = "ibuf_clkgate"
 reason = "a clock gate read through synthesis races its gated flops in simulation; its function is the kit cell's"
 
 [[mutants.keep]]
-module = "fakeram7_64x256"
-reason = "simulation model of a macro, not part of the design"
+module = "ibuf_pair"
+reason = "the hardened partition is mutated at its own level (signoff/ibuf_pair.toml); at the top it stands as a block"
 
 [[mutants.keep]]
-module = "fakeregfile_64x64"
-reason = "simulation model of a macro, not part of the design"
+module = "ibuf_axil_regs"
+reason = "flattened by synthesis, the register block on the gated axil_clk races its clk-domain neighbours in the simulator (the run with no mutant on fails, the RTL passes); its faults are caught by the register and reset runs of the bench"
