@@ -50,4 +50,4 @@ reason = "the hardened partition is mutated at its own level (signoff/ibuf_pair.
 
 [[mutants.keep]]
 module = "ibuf_axil_regs"
-reason = "flattened by synthesis, the register block on the gated axil_clk races its clk-domain neighbours in the simulator (the run with no mutant on fails, the RTL passes); its faults are caught by the register and reset runs of the bench"
+reason = "flattened by synthesis, the register block on the gated axil_clk races its clk-domain neighbours in the simulator (the run with no mutant on fails, the RTL passes); it is not mutated at all, which leaves the bench's strength on it unmeasured"
