@@ -166,7 +166,8 @@ foreach {bus half} {ing_flit 0 egr_flit 0} {
     }
 }
 
-# Scan chains: follow each from its input to its output through buffers and inverters; ports come as names
+# Scan chains: follow each from its input to its output through buffers, inverters and the gate that
+# holds the output low outside test mode; ports come as names
 proc loads_through_buffers {net} {
     set found {}
     set nets [list $net]
@@ -178,7 +179,7 @@ proc loads_through_buffers {net} {
         foreach term [$net getITerms] {
             if {![$term isInputSignal]} continue
             set inst [$term getInst]
-            if {[regexp {BUF|INV|^HB} [[$inst getMaster] getName]]} {
+            if {[regexp {BUF|INV|^HB|^AND2} [[$inst getMaster] getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend nets [$out getNet]

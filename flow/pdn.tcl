@@ -67,12 +67,19 @@ foreach net_name {VDD VSS} shift [list 0 $settings(m6_pitch)] {
     $bterm setIoType INOUT
     for {set y [expr {$first + $shift}]} {$y + $settings(m6_width) / 2 < $core_top} {set y [expr {$y + $pitch}]} {
         set centre [dbu $y]
-        odb::dbSBox_create $wire $m6 $left [expr {$centre - $half_height}] $right [expr {$centre + $half_height}] STRIPE
+        set crossings {}
         foreach column $columns {
             lassign $column x low high
             if {$low <= $centre - $half_height && $high >= $centre + $half_height} {
-                odb::dbSBox_create $wire $via $x $centre STRIPE
+                lappend crossings $x
             }
+        }
+
+        # Skip a strap that no M5 strap reaches, such as the lowest VDD one below the M5 straps' ends
+        if {![llength $crossings]} continue
+        odb::dbSBox_create $wire $m6 $left [expr {$centre - $half_height}] $right [expr {$centre + $half_height}] STRIPE
+        foreach x $crossings {
+            odb::dbSBox_create $wire $via $x $centre STRIPE
         }
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $m6 $left [expr {$centre - $half_height}] $right [expr {$centre + $half_height}]

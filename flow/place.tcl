@@ -44,6 +44,8 @@ foreach inst [$block getInsts] {
 }
 set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] { lindex $entry 2 }]
 set chains $settings(scan_chains)
+set scan_gate [[ord::get_db] findMaster $settings(scan_out_gate)]
+set test_mode [[$block findBTerm scan_mode] getNet]
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set length [expr {[llength $flops] / $chains + ($chain < [llength $flops] % $chains)}]
@@ -60,10 +62,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
 
-    # The last flop drives the port, whose tie cell is no longer needed
+    # The last flop drives the port through a gate that holds it low outside test mode, as the RTL
+    # ties it; the tie cell is no longer needed.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
-    $port connect $previous
+    set gate [odb::dbInst_create $block $scan_gate "scan_out_gate$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm Y] connect $gated
+    $port connect $gated
     foreach term [$old getITerms] {
         set driver [$term getInst]
         if {[$term isOutputSignal] && [llength [$old getITerms]] == 1} {

@@ -51,6 +51,7 @@ set settings(power_pin_layer) M6
 # Scan
 set settings(scan_chains) 4
 set settings(scan_band) 10.0
+set settings(scan_out_gate) AND2x2_ASAP7_75t_R
 
 # Placement
 set settings(density) 0.45
@@ -79,6 +80,10 @@ set settings(hold_margin) 5
 
 # Routing
 set settings(congestion_iterations) 100
+
+# Slew kept in hand after the last repair on global routes, as a share of the limit in percent,
+# since extraction read up to 6% more than the routes' estimate on delay-cell nets
+set settings(slew_margin) 10
 
 # Fill
 set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
