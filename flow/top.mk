@@ -10,7 +10,7 @@ include $(FLOW_DIR)/kit.mk
 THREADS := 6
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pins pdn scan place timing congestion
+.PHONY: FORCE synth floorplan pins pdn scan place cts route final timing congestion
 FORCE:
 
 TOP := sorgue_ibuf
@@ -98,6 +98,26 @@ $(eval $(call top_stage,2_pins,pins,$(TOP_BUILD_DIR)/1_floorplan.odb))
 $(eval $(call top_stage,3_pdn,pdn,$(TOP_BUILD_DIR)/2_pins.odb))
 $(eval $(call top_stage,4_scan,scan,$(TOP_BUILD_DIR)/3_pdn.odb))
 $(eval $(call top_stage,5_place,place,$(TOP_BUILD_DIR)/4_scan.odb))
+$(eval $(call top_stage,6_cts,cts,$(TOP_BUILD_DIR)/5_place.odb))
+$(eval $(call top_stage,7_route,route,$(TOP_BUILD_DIR)/6_cts.odb))
+
+# Fillers and the final database
+$(TOP_BUILD_DIR)/final.def: $(TOP_BUILD_DIR)/7_route.odb $(TOP_FLOW_DIR)/final.tcl
+	@echo "stage: $(TOP) final"
+	@$(TOP_ENV) $(call PNR_RUN,$(TOP_FLOW_DIR)/final.tcl,$(TOP_BUILD_DIR)/final.log) > /dev/null \
+	  || { tail -30 $(TOP_BUILD_DIR)/final.log; exit 1; }
+	@grep -E '^final:' $(TOP_BUILD_DIR)/final.log
+
+# GDS, merged with the cells' layouts and the partition's
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PARTITION_GDS := $(PARTITION_DIR)/final.gds
+$(TOP_BUILD_DIR)/final.gds: $(TOP_BUILD_DIR)/final.def $(TOP_FLOW_DIR)/gds.py $(PARTITION_GDS)
+	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF)" \
+	  -rd def=$< -rd gds="$(CELL_GDS) $(PARTITION_GDS)" -rd out=$@ -r $(TOP_FLOW_DIR)/gds.py \
+	  > $(TOP_BUILD_DIR)/gds.log 2>&1 || { tail -20 $(TOP_BUILD_DIR)/gds.log; exit 1; }
+	@grep '^gds:' $(TOP_BUILD_DIR)/gds.log | tail -3
+
+final: $(TOP_BUILD_DIR)/final.gds
 
 # Congestion after a trial global route of the placement
 $(TOP_BUILD_DIR)/5_place_congestion.rpt: $(TOP_BUILD_DIR)/5_place.odb $(TOP_FLOW_DIR)/congestion.tcl

@@ -13,6 +13,29 @@ proc read_views {{corner slow}} {
     }
 }
 
+# Both corners in one session, for the repairs behind the clock tree
+proc read_corners {} {
+    define_corners slow fast
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(PARTITION_LEF)] {
+        read_lef $lef
+    }
+    foreach corner {slow fast} libraries [list $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
+        foreach lib $libraries {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Clock arrival at a pin, midway between early and late, at a corner
+proc clock_arrival {pin {corner slow}} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    error "no clock arrival at [get_full_name $pin]"
+}
+
 proc read_stage {odb {corner slow}} {
     read_views $corner
     read_db $odb

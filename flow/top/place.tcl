@@ -97,9 +97,10 @@ foreach group [$block getGroups] {
 
 # Repeat the wires between the west strip and the partitions in the vertical channels
 # No cell can stand over a partition, so a wire from the west strip to column c gets one repeater in each
-# of the c channels that it crosses, at the height of its register, and its spans cross the partitions on
-# the free M6 tracks. Left to repair, the repeaters follow the south strip and the middle channel, which
-# then overflow.
+# of the c channels that it crosses, and its spans cross the partitions on the free M6 tracks. The wires
+# of each row of partitions are spread over its height in the order of their registers, since the
+# registers gather near the pins' rows. Left to repair, the repeaters follow the south strip and the
+# middle channel, which then overflow.
 set pairs [partitions]
 lassign [box_of [lindex $pairs 0]] first_x0
 set channels {}
@@ -108,11 +109,11 @@ for {set column 1} {$column < $settings(columns)} {incr column} {
     lassign [box_of [lindex $pairs $column]] east_edge
     lappend channels [expr {($west_edge + $east_edge) / 2}]
 }
-set repeaters 0
-set repeated 0
+set wires [dict create]
 foreach pair $pairs {
     regexp {(\d+)$} [$pair getName] -> index
     set column [expr {$index % $settings(columns)}]
+    set row [expr {$index / $settings(columns)}]
     if {$column == 0} continue
     foreach term [$pair getITerms] {
         set net [$term getNet]
@@ -133,11 +134,24 @@ foreach pair $pairs {
             set y [expr {$y + ($ey0 + $ey1) / 2 / [llength $ends]}]
         }
         if {![llength $ends] || !$west} continue
+        set pins [lmap load $loads { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
+        dict lappend wires $row [list $y $column [$term isInputSignal] $pins]
+    }
+}
+set repeaters 0
+set repeated 0
+dict for {row entries} $wires {
+    lassign [box_of [lindex $pairs [expr {$row * $settings(columns)}]]] - row_y0 - row_y1
+    set low [expr {$row_y0 + $settings(halo)}]
+    set step [expr {($row_y1 - $row_y0 - 2 * $settings(halo)) / [llength $entries]}]
+    set rank 0
+    foreach entry [lsort -real -index 0 $entries] {
+        lassign $entry - column input pins
+        set y [expr {$low + ($rank + 0.5) * $step}]
         set crossed [lrange $channels 0 [expr {$column - 1}]]
-        if {[$term isInputSignal]} {
+        if {$input} {
             set crossed [lreverse $crossed]
         }
-        set pins [lmap load $loads { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
         foreach x $crossed {
             set buffer [insert_buffer -buffer_cell $settings(repeater) -load_pins $pins -location [list $x $y] \
                 -buffer_name repeater -net_name repeated]
@@ -145,6 +159,7 @@ foreach pair $pairs {
             incr repeaters
         }
         incr repeated
+        incr rank
     }
 }
 puts "place: $repeaters repeaters in the channels on $repeated wires"

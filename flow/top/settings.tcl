@@ -65,7 +65,17 @@ set settings(setup_margin) 0
 set settings(min_layer) M2
 set settings(max_layer) M7
 set settings(clock_min_layer) M4
-set settings(layer_adjustment) 0.25
+set settings(layer_adjustment) 0.10
 
 # Free M6 tracks over the partitions are the top's alone.
 set settings(m6_adjustment) 0.05
+
+# Clock tree
+set settings(clock_buffer) BUFx16f_ASAP7_75t_R
+set settings(clock_delay) BUFx4_ASAP7_75t_R
+set settings(clock_balance) 10
+set settings(hold_margin) 5
+
+# Routing
+set settings(route_time_limit) 5400
+set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

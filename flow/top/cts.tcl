@@ -1,0 +1,194 @@
+# Clock tree of the top
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_corners
+read_db [file join $::env(BUILD_DIR) 5_place.odb]
+read_sdc $::env(SDC)
+wire_values
+set_wire_rc -clock -layers {M6 M7}
+set_dont_use $settings(dont_use)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
+    -clock $settings(clock_min_layer)-$settings(max_layer)
+
+# Insertion delay of the partition from its slow Liberty view
+set insertion 0.0
+foreach lib $::env(SLOW_LIBS) {
+    if {[file tail $lib] ne "$settings(partition)_slow.lib"} continue
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    set at [string first "timing_type : max_clock_tree_path" $text]
+    if {$at >= 0 && [regexp {values\("([-0-9.]+)} [string range $text $at end] -> insertion]} break
+}
+puts [format "cts: partition insertion delay %.1f ps" $insertion]
+
+# Trunk points: the middle of the middle channel, and a junction in the channel west of each column
+set pairs [partitions]
+lassign [dict get [strips] middle] mx0 my0 mx1 my1
+lassign [dict get [strips] north] nx0 ny0 nx1 ny1
+set trunk_y [expr {($my0 + $my1) / 2}]
+set north_y [expr {($ny0 + $ny1) / 2}]
+set channel [expr {[lindex [box_of [lindex $pairs 1]] 0] - [lindex [box_of [lindex $pairs 0]] 2]}]
+set junctions {}
+for {set column 0} {$column < $settings(columns)} {incr column} {
+    lappend junctions [expr {[lindex [box_of [lindex $pairs $column]] 0] - $channel / 2}]
+}
+
+# Take every sink off the clock port's net
+set clock_net [[$block findBTerm clk] getNet]
+set sinks [$clock_net getITerms]
+foreach term $sinks {
+    $term disconnect
+}
+
+proc clock_buffer {name x y input} {
+    global block db settings
+    set inst [odb::dbInst_create $block [$db findMaster $settings(clock_buffer)] $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# Build the trunk: root at the port, then halves and junctions at equal distances along the channel
+# A junction feeds the clock pins of its column's two partitions, which lie at the same distance north and
+# south of the channel, so both rows see the same branch.
+set root [clock_buffer clock_root 1.0 $trunk_y $clock_net]
+set first [lindex $junctions 0]
+set last [lindex $junctions end]
+set middle [clock_buffer clock_middle [expr {($first + $last) / 2}] $trunk_y $root]
+set halves {}
+for {set half 0} {$half < $settings(columns) / 2} {incr half} {
+    set west [lindex $junctions [expr {2 * $half}]]
+    set east [lindex $junctions [expr {2 * $half + 1}]]
+    lappend halves [clock_buffer clock_half$half [expr {($west + $east) / 2}] $trunk_y $middle]
+}
+set junction_nets {}
+set north_nets {}
+set column 0
+foreach x $junctions {
+    set net [clock_buffer clock_junction$column $x $trunk_y [lindex $halves [expr {$column / 2}]]]
+    lappend junction_nets $net
+    lappend north_nets [clock_buffer clock_north$column $x $north_y $net]
+    incr column
+}
+set west_net [clock_buffer clock_west [expr {$first - 2.0}] $trunk_y [lindex $junction_nets 0]]
+
+# Hang the sinks on the trunk: partitions on their junction, north strip flops on their column's tap,
+# and the rest, in the west strip, on the west tap
+set counts [dict create]
+foreach term $sinks {
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock]} {
+        regexp {(\d+)$} [$inst getName] -> index
+        $term connect [lindex $junction_nets [expr {$index % $settings(columns)}]]
+        dict incr counts partitions
+        continue
+    }
+    lassign [box_of $inst] ix0 iy0
+    if {$iy0 >= $ny0} {
+        set column 0
+        while {$column + 1 < [llength $junctions] && $ix0 >= [lindex $junctions [expr {$column + 1}]]} {
+            incr column
+        }
+        $term connect [lindex $north_nets $column]
+        dict incr counts north
+    } else {
+        $term connect $west_net
+        dict incr counts west
+    }
+}
+puts "cts: sinks [dict get $counts partitions] partition pins, [dict get $counts north] north strip, [dict get $counts west] west strip"
+
+# Legalize the trunk and hold it
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Trees below the taps and behind the divider
+set divided [[[$block findInst [get_name [get_cells -hierarchical u_clkdiv*u_icg]]] findITerm GCLK] getNet]
+set tap_nets [concat [lmap net $north_nets { $net getName }] [$west_net getName] [$divided getName]]
+clock_tree_synthesis -clk_nets $tap_nets -buf_list $settings(clock_buffer) -root_buf $settings(clock_buffer)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean arrival at the top's registers and at the partitions' inner registers
+proc register_arrival {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {[get_property [$pin instance] is_macro]} continue
+        set sum [expr {$sum + [clock_arrival $pin]}]
+        incr count
+    }
+    expr {$sum / $count}
+}
+proc partition_arrival {} {
+    global insertion
+    set sum 0.0
+    foreach pair [partitions] {
+        set sum [expr {$sum + [clock_arrival [get_pins [$pair getName]/clk]] + $insertion}]
+    }
+    expr {$sum / [llength [partitions]]}
+}
+
+# Balance the partitions against the top's registers with delay cells on the early side, alike in every
+# branch of that side so that the branches stay equal
+set top [register_arrival]
+set inner [partition_arrival]
+puts [format "cts: before balancing, top registers at %.1f ps, partition registers at %.1f ps" $top $inner]
+set added 0
+for {set round 0} {$round < 12 && abs($top - $inner) > $settings(clock_balance)} {incr round} {
+    if {$inner < $top} {
+        foreach pair [partitions] {
+            set pin [get_pins [$pair getName]/clk]
+            insert_buffer -buffer_cell $settings(clock_delay) -load_pins $pin -buffer_name clock_delay \
+                -net_name clock_delay
+            incr added
+        }
+    } else {
+        foreach net [concat $north_nets $west_net] {
+            set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] : [continue]} }]
+            insert_buffer -buffer_cell $settings(clock_buffer) -load_pins $loads -buffer_name clock_delay \
+                -net_name clock_delay
+            incr added
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set top [register_arrival]
+    set inner [partition_arrival]
+    puts [format "cts: round %d, top registers at %.1f ps, partition registers at %.1f ps" $round $top $inner]
+}
+puts "cts: $added delay cells in the branches"
+
+# Port budgets follow the tree, so the constraints are read again before repair
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $settings(setup_margin)
+repair_timing -hold -hold_margin $settings(hold_margin)
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Figures
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_clock_skew -digits 1
+report_design_area
+puts "cts: [logic_cells] cells"
+write_verilog [file join $::env(BUILD_DIR) 6_cts.v]
+write_stage 6_cts

@@ -1,0 +1,31 @@
+# Global and detailed routing of the top
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_corners
+read_db [file join $::env(BUILD_DIR) 6_cts.odb]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+wire_values
+set_dont_use $settings(dont_use)
+set block [ord::get_db_block]
+
+# Global route, up to M7, with the free M6 tracks over the partitions kept nearly whole
+set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
+    -clock $settings(clock_min_layer)-$settings(max_layer)
+set_global_routing_layer_adjustment $settings(min_layer)-$settings(max_layer) $settings(layer_adjustment)
+set_global_routing_layer_adjustment M6 $settings(m6_adjustment)
+set report [file join $::env(BUILD_DIR) 7_route_congestion.rpt]
+global_route -allow_congestion -congestion_report_file $report
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Detailed route, bounded in time, with the violations left written out
+set violations [file join $::env(BUILD_DIR) 7_route_drc.rpt]
+detailed_route -output_drc $violations -droute_time_limit $settings(route_time_limit) -verbose 1
+puts "route: [detailed_route_num_drvs] violations left, in $violations"
+
+write_verilog [file join $::env(BUILD_DIR) 7_route.v]
+write_stage 7_route
