@@ -128,14 +128,17 @@ $(TOP_BUILD_DIR)/5_place_congestion.rpt: $(TOP_BUILD_DIR)/5_place.odb $(TOP_FLOW
 
 congestion: $(TOP_BUILD_DIR)/5_place_congestion.rpt
 
-# Timing of the placement: setup at the slow corner, hold at the fast one
-$(TOP_BUILD_DIR)/timing.stamp: $(TOP_BUILD_DIR)/5_place.odb FORCE
+# Timing of a stage, the placement unless TIMING_STAGE names another: setup at the slow corner, hold at the fast one
+TIMING_STAGE ?= 5_place
+TIMING_BASE := $(TOP_BUILD_DIR)/$(TIMING_STAGE)_timing
+$(TIMING_BASE).stamp: $(TOP_BUILD_DIR)/$(TIMING_STAGE).odb FORCE
 	$(call stamp,$< $(TOP_FLOW_DIR)/timing.tcl $(TOP_STAGE_INPUTS),$(TOP_SLOW_LIBS) $(TOP_FAST_LIBS))
 
-$(TOP_BUILD_DIR)/5_place_timing_slow.txt $(TOP_BUILD_DIR)/5_place_timing_fast.txt &: $(TOP_BUILD_DIR)/timing.stamp
+$(TIMING_BASE)_slow.txt $(TIMING_BASE)_fast.txt &: $(TIMING_BASE).stamp
 	@for corner in slow fast; do \
-	  $(TOP_ENV) STAGE=5_place CORNER=$$corner $(call PNR_RUN,$(TOP_FLOW_DIR)/timing.tcl,$(TOP_BUILD_DIR)/5_place_timing_$$corner.log) \
-	    > /dev/null || { tail -20 $(TOP_BUILD_DIR)/5_place_timing_$$corner.log; exit 1; }; \
-	  grep '^timing:' $(TOP_BUILD_DIR)/5_place_timing_$$corner.log | head -1; done
+	  $(TOP_ENV) STAGE=$(TIMING_STAGE) CORNER=$$corner \
+	    $(call PNR_RUN,$(TOP_FLOW_DIR)/timing.tcl,$(TIMING_BASE)_$$corner.log) > /dev/null \
+	    || { tail -20 $(TIMING_BASE)_$$corner.log; exit 1; }; \
+	  grep '^timing:' $(TIMING_BASE)_$$corner.log | head -1; done
 
-timing: $(TOP_BUILD_DIR)/5_place_timing_slow.txt
+timing: $(TIMING_BASE)_slow.txt

@@ -27,13 +27,13 @@ proc read_corners {} {
     }
 }
 
-# Clock arrival at a pin, midway between early and late, at a corner
+# Clock arrival of clk at a pin, midway between early and late, at a corner; empty where clk arrives not
 proc clock_arrival {pin {corner slow}} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         return [expr {($early + $late) / 2}]
     }
-    error "no clock arrival at [get_full_name $pin]"
+    return {}
 }
 
 proc read_stage {odb {corner slow}} {

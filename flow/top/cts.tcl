@@ -127,7 +127,9 @@ proc register_arrival {} {
     set count 0
     foreach pin [all_registers -clock_pins -edge_triggered] {
         if {[get_property [$pin instance] is_macro]} continue
-        set sum [expr {$sum + [clock_arrival $pin]}]
+        set arrival [clock_arrival $pin]
+        if {$arrival eq {}} continue
+        set sum [expr {$sum + $arrival}]
         incr count
     }
     expr {$sum / $count}

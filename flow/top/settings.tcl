@@ -77,5 +77,5 @@ set settings(clock_balance) 10
 set settings(hold_margin) 5
 
 # Routing
-set settings(route_time_limit) 5400
+set settings(route_time_limit) 2400
 set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
