@@ -39,7 +39,7 @@ CI_CHECKS := lock,design,bench
 check:
 	$(MAKE) -j 3 check-bench-ibuf_pair check-bench-sorgue_ibuf check-place
 	$(MAKE) early
-	$(MAKE) own-reset own-utilization own-reset-case own-utilization-case
+	$(MAKE) own-reset own-utilization own-reset-case own-utilization-case proofs proofs-case
 	@echo "check: pass"
 
 check-bench-%:
@@ -53,3 +53,20 @@ check-place:
 
 ci:
 	.ci/run
+
+# Proof of the two-cycle path into the core copy of the AXI reset, and its bad input
+PROOF_DIR := build/proofs
+proofs: checks/proofs/reset_copy.sby checks/proofs/reset_copy_proof.sv rtl/ibuf_reset_pipe.sv
+	@rm -rf $(PROOF_DIR)/reset_copy && mkdir -p $(PROOF_DIR)/reset_copy
+	@cp $^ $(PROOF_DIR)/reset_copy/
+	cd $(PROOF_DIR)/reset_copy && sby -f reset_copy.sby > sby.log 2>&1; status=$$?; tail -1 sby.log; exit $$status
+
+proofs-case: checks/proofs/reset_copy.sby checks/proofs/reset_copy_proof.sv tests/cases/reset_pipe_copy_every_edge.sv
+	@rm -rf $(PROOF_DIR)/reset_copy_case && mkdir -p $(PROOF_DIR)/reset_copy_case
+	@cp checks/proofs/reset_copy.sby checks/proofs/reset_copy_proof.sv $(PROOF_DIR)/reset_copy_case/
+	@cp tests/cases/reset_pipe_copy_every_edge.sv $(PROOF_DIR)/reset_copy_case/ibuf_reset_pipe.sv
+	@cd $(PROOF_DIR)/reset_copy_case && sby -f reset_copy.sby > sby.log 2>&1; status=$$?; tail -1 sby.log; \
+	  if [ $$status -eq 0 ]; then echo "proofs-case: the proof passed a broken reset copy"; exit 1; fi; \
+	  echo "proofs-case: the proof failed, as it must"
+
+.PHONY: proofs proofs-case

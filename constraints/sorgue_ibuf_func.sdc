@@ -76,12 +76,14 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # Exceptions
 
 # The core register of the AXI4-Lite reset loads only in the core cycle that ends at an axil_clk edge
-# (axil_phase high), two core cycles after the port changes, so its path from the port has two cycles.
+# (axil_phase high), two core cycles after the port changes, so its path from the port has two cycles. The
+# load condition is proved in checks/proofs/reset_copy.sby (make proofs).
 set_multicycle_path 2 -setup -from [get_ports axil_rst_n] -to [get_pins u_reset.axil_rst_core_n*/D]
 set_multicycle_path 1 -hold -from [get_ports axil_rst_n] -to [get_pins u_reset.axil_rst_core_n*/D]
 
 # The register that masks the AXI4-Lite handshakes after a reset also loads only in core cycles that end at
-# an axil_clk edge, or while both resets are low, so the handshake outputs behind it have two core cycles.
+# an axil_clk edge, or while both resets are low, so the handshake outputs behind it have two core cycles. The
+# bench checks at the ports that these outputs change only at axil_clk edges or while both resets are low.
 set axil_handshakes [get_ports {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid}]
 set_multicycle_path 2 -setup -start -from [get_pins u_reset.restart_hold*/CLK] -to $axil_handshakes
 set_multicycle_path 1 -hold -start -from [get_pins u_reset.restart_hold*/CLK] -to $axil_handshakes

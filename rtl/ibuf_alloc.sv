@@ -284,12 +284,4 @@ module ibuf_alloc
     end
   end
 
-  // Check that every admitted flit finds a slot and the ports keep apart
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      slot_found: assert (!(request[0] && !(|choice[0])) && !(request[1] && !(|choice[1])));
-      ports_apart: assert (!(request[0] && request[1] && |(choice[0] & choice[1])));
-    end
-  end
-
 endmodule

@@ -29,8 +29,7 @@ package ibuf_pkg;
   localparam int GRANT_W  = 4;
   localparam int COUNT_W  = 16;
 
-  // Grant limits
-  localparam int GRANT_MAX  = 15;
+  // Grant limit
   localparam int GRANT_STOP = 12;
 
   // Counter order in cfg_clear and sts_count

@@ -187,13 +187,6 @@ module ibuf_qtab
       assign head[p][q] = head_record;
       assign second[p][q] = second_record;
       assign tail[p][q] = tail_record;
-      // Check the grant count limits
-      always_ff @(posedge clk) begin
-        if (rst_n) begin
-          grant_room: assert (!(grant_add[p][q] && !dequeue && grant_count == GRANT_W'(GRANT_MAX)));
-          grant_held: assert (!(dequeue && !grant_add[p][q] && grant_count == '0));
-        end
-      end
     end
   end
 

@@ -54,12 +54,4 @@ module ibuf_reset_pipe (
   // axil_clk edge or while the divider is stopped, so its paths to the AXI4-Lite ports have two core cycles.
   assign axil_live = axil_rst_sync_n && !restart_hold;
 
-  // Check the two-cycle paths
-  // The constraints time the hold term's paths and the port's path into the core register over two core
-  // cycles, which holds only while both load at axil_clk edges or with the divider stopped.
-  hold_at_axil_edges: assert property (@(posedge clk) $changed(restart_hold) |-> $past(axil_phase || both_low));
-
-  core_copy_at_axil_edges: assert property (@(posedge clk)
-    $changed(axil_rst_core_n) |-> $past(axil_phase || !core_rst_n));
-
 endmodule
