@@ -175,6 +175,8 @@ module sorgue_ibuf_tb;
   bit axil_reset_active = 1'b1;
   int axil_assert_cycle = 0;
   int axil_low_edges = 0;
+  int axil_release_cycle = 0;
+  int axil_high_edges = 2;
   int check_from = 1 << 30;
 
   // Divider monitor
@@ -402,19 +404,20 @@ module sorgue_ibuf_tb;
     endfunction
 
     // Bank pairs in which a port holds flits, certainly or possibly
+    // Flits stored under one mask fill its pairs of 128 slots, so more of them than the other pairs can take
+    // leave some in every pair of the mask. Three are kept in reserve for flits read out but not yet seen.
     static function void pair_state(int p, output logic [3:0] certain, output logic [3:0] possible);
-      int single [4];
+      int by_mask [16];
       certain = '0;
       possible = '0;
-      for (int r = 0; r < 4; r++) single[r] = 0;
+      for (int m = 0; m < 16; m++) by_mask[m] = 0;
       for (int q = 0; q < QUEUES; q++)
         foreach (expq[p][q][i]) begin
           possible |= expq[p][q][i].mask;
-          for (int r = 0; r < 4; r++)
-            if (expq[p][q][i].mask == 4'(1 << r)) single[r]++;
+          by_mask[expq[p][q][i].mask]++;
         end
-      for (int r = 0; r < 4; r++)
-        if (single[r] > 3) certain[r] = 1'b1;
+      for (int m = 1; m < 16; m++)
+        if (by_mask[m] > 128 * (popcount4(4'(m)) - 1) + 3) certain |= 4'(m);
     endfunction
 
     // Predicted verdict of a CTRL write
@@ -625,6 +628,8 @@ module sorgue_ibuf_tb;
           fail("axil_phase high in two cycles in a row");
         if (both_low_run >= 5 && axil_phase)
           fail("axil_phase high while both resets are low");
+        if (both_low_run >= 5 && (axil_awready || axil_wready || axil_arready))
+          fail("AXI4-Lite ready high while both resets are low");
         if (running_run >= 5 && axil_phase == phase_previous)
           fail("axil_phase stopped alternating while a reset was high");
         if (running_run == 4 && !phase_seen && !axil_phase)
@@ -833,6 +838,13 @@ module sorgue_ibuf_tb;
       if (!divider_running) return;
       if (!cur_axil_rst_n) axil_low_edges++;
 
+      // Check that the register logic stays in reset up to the second axil_clk edge after the rise
+      if (cur_axil_rst_n && now > axil_release_cycle && axil_high_edges < 2) begin
+        axil_high_edges++;
+        if (axil_awready || axil_wready || axil_arready)
+          fail($sformatf("AXI4-Lite ready high at axil_clk edge %0d after axil_rst_n rose", axil_high_edges));
+      end
+
       // Check that a response waits, unchanged, for its ready
       if (!axil_reset_active) begin
         if (b_waiting && (!axil_bvalid || axil_bresp != b_waiting_resp))
@@ -944,7 +956,9 @@ module sorgue_ibuf_tb;
           fail("AXI4-Lite reset asserted with a transfer in flight");
       end else begin
         axil_reset_active = 1'b0;
-        end
+        axil_release_cycle = now;
+        axil_high_edges = 0;
+      end
     endfunction
 
     static function void apply_core_reset();
@@ -1524,8 +1538,56 @@ module sorgue_ibuf_tb;
       finish_test();
     endtask
 
+    // Fill all four bank pairs from one port of each pair, then try to enable the idle partner on each pair
+    static task fill_four_pairs(int side);
+      logic [15:0] ports = side == 0 ? 16'h5555 : 16'hAAAA;
+      int p;
+      note($sformatf("%s ports fill all four bank pairs while their partners are idle", side == 0 ? "even" : "odd"));
+      for (int k = 0; k < 8; k++) begin
+        p = 2*k + side;
+        set_limits(p ^ 1, 128, 32, 32, 32, 32);
+        reg_write(ctrl_addr(p), 32'hF0);
+        set_limits(p, 512, 128, 128, 128, 128);
+        reg_write(ctrl_addr(p), 32'hF1);
+      end
+      wait_ready(ports);
+      for (int k = 0; k < 8; k++)
+        for (int i = 0; i < 512; i++) send(2*k + side, make_flit(2*k + side, i % QUEUES));
+      wait_sent();
+      tick(20);
+      for (int k = 0; k < 8; k++) begin
+        p = 2*k + side;
+        if (held[p] != 512) fail($sformatf("port %0d holds %0d flits after the fill, expected 512", p, held[p]));
+        check_status(p);
+      end
+
+      note("partners refused on every bank pair that holds flits");
+      for (int k = 0; k < 8; k++) reg_write(ctrl_addr(2*k + side), 32'hF0);
+      for (int k = 0; k < 8; k++)
+        for (int r = 0; r < 4; r++) reg_write(ctrl_addr((2*k + side) ^ 1), {24'b0, 4'(1 << r), 4'b0001}, EXPECT_SLVERR);
+      set_scheduler(ports, SCHED_DRAIN);
+      wait_drained(ports);
+      set_scheduler(ports, SCHED_OFF);
+    endtask
+
     static task test_fill_drain();
       power_on(0);
+      fill_four_pairs(0);
+      fill_four_pairs(1);
+
+      note("AXI4-Lite reset returns every register to its default");
+      wait_axil_phase();
+      axil_rst_n_request = 1'b0;
+      tick(12);
+      wait_axil_phase();
+      axil_rst_n_request = 1'b1;
+      tick(8);
+      for (int p = 0; p < 2; p++) begin
+        reg_check(ctrl_addr(p), {24'b0, default_mask(p), 4'b0}, '1, "CTRL after the AXI4-Lite reset");
+        reg_check(pool_addr(p), 32'd256, '1, "POOL after the AXI4-Lite reset");
+        for (int v = 0; v < VLS; v++) reg_check(limit_addr(p, v), 32'd64, '1, "LIMIT after the AXI4-Lite reset");
+      end
+
       enable_ports('1);
       note("fill every port with four interleaved VLs");
       for (int p = 0; p < PORTS; p++)
@@ -1534,13 +1596,38 @@ module sorgue_ibuf_tb;
       tick(20);
       for (int p = 0; p < PORTS; p++)
         if (held[p] != 256) fail($sformatf("port %0d holds %0d flits after the fill, expected 256", p, held[p]));
-      check_status(0);
-      check_status(9);
+      for (int p = 0; p < PORTS; p++) check_status(p);
+
+      note("one flit out of every port, then twelve grants held on an empty queue");
+      for (int p = 0; p < PORTS; p++) send_grant(p, 1);
+      wait_sent();
+      tick(20);
+      for (int p = 0; p < PORTS; p++) check_status(p);
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 12; i++) send_grant(p, 5);
+      wait_sent();
+      tick(10);
+      if (gnt_ready != '0) fail($sformatf("gnt_ready 0x%04h with twelve grants held on every port", gnt_ready));
+      for (int p = 0; p < PORTS; p++) check_status(p);
+      for (int p = 0; p < PORTS; p++) send(p, make_flit(p, 5));
+      wait_sent();
+      tick(20);
+
       note("grant only queue 0, refill it as credits return");
       set_scheduler('1, SCHED_STATUS, 10, ~32'h1);
       set_traffic('1, TRAFFIC_FULL, 32'h1);
       tick(600);
       for (int p = 0; p < PORTS; p += 5) check_counters(p);
+
+      note("flits for the eleven grants still held");
+      stop_traffic();
+      set_scheduler('1, SCHED_DRAIN);
+      wait_drained('1);
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 11; i++) send(p, make_flit(p, 5));
+      wait_sent();
+      tick(40);
+      for (int p = 0; p < PORTS; p++) expect_queue(p, 5, 0, "after the held grants were used");
       finish_test();
     endtask
 
@@ -1772,7 +1859,8 @@ module sorgue_ibuf_tb;
       tick(12);
       value = '0;
       value[1] = 1'b1;
-      reg_check(status_addr(3), value, ~32'h4, "STATUS of port 3 during core reset");
+      for (int p = 0; p < PORTS; p++)
+        reg_check(status_addr(p), value, ~32'h4, $sformatf("STATUS of port %0d during core reset", p));
       for (int c = 0; c < COUNTERS; c++) reg_check(counter_addr(3, c), 0, '1, "counter during core reset");
       tick(4);
       rst_n_request = 1'b1;
@@ -1808,7 +1896,49 @@ module sorgue_ibuf_tb;
       tick(40);
       expect_queue(3, 5, 0, "flit on the grant given at the end of AXI4-Lite reset");
       tick(200);
+
+      for (int order = 2; order >= 0; order--) begin
+        both_resets(order);
+        enable_ports(16'h7FFF);
+        tick(200);
+      end
       finish_test();
+    endtask
+
+    // Drop both resets in one cycle with the registers away from their defaults, then release them in the given
+    // order. They fall together just after an axil_clk edge, where the divider stops before its next edge.
+    static task both_resets(int order);
+      note($sformatf("both resets together in mid-traffic, release order %0d", order));
+      reg_write(ctrl_addr(15), 32'h40);
+      set_limits(15, 100, 40, 20, 20, 19);
+      wait_axil_phase();
+      rst_n_request = 1'b0;
+      axil_rst_n_request = 1'b0;
+      tick(24);
+      case (order)
+        1: begin
+          rst_n_request = 1'b1;
+          tick(10);
+          axil_rst_n_request = 1'b1;
+        end
+        2: begin
+          axil_rst_n_request = 1'b1;
+          tick(10);
+          rst_n_request = 1'b1;
+        end
+        default: begin
+          rst_n_request = 1'b1;
+          axil_rst_n_request = 1'b1;
+        end
+      endcase
+      while (!cur_axil_rst_n || !cur_rst_n) tick();
+      tick(12);
+
+      for (int p = 0; p < PORTS; p++)
+        reg_check(ctrl_addr(p), {24'b0, default_mask(p), 4'b0}, '1, "CTRL after both resets");
+      reg_check(pool_addr(15), 32'd256, '1, "POOL after both resets");
+      for (int v = 0; v < VLS; v++) reg_check(limit_addr(15, v), 32'd64, '1, "LIMIT after both resets");
+      for (int c = 0; c < COUNTERS; c++) reg_check(counter_addr(15, c), 0, '1, "counter after both resets");
     endtask
 
     static task test_errors();
