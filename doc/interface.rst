@@ -100,7 +100,8 @@ Buses carry one field for each link port *p* (0 to 15). Field *p* of a bus of wi
    * - ``scan_in``, ``scan_out``
      - in/out
      - 36
-     - scan chains, four in the top and four in each pair; ``scan_out`` is low in functional operation
+     - scan chains, four in the top and four in each pair; ``scan_out`` is low in functional operation. With
+       ``scan_mode`` high the block is in test, and its other ports are not specified
 
 Flit format
 -----------
@@ -296,6 +297,11 @@ What each reset does:
    * - ``axil_clk``
      - keeps running
      - keeps running
+
+While both resets are low together, ``axil_phase`` and the AXI4-Lite readies are low from the fifth core cycle
+on. No AXI4-Lite transfer is accepted while ``axil_rst_n`` is low, whatever ``rst_n`` does, nor at the first two
+``axil_clk`` edges after it rises (counted from the divider's restart when it was stopped), so the first transfer
+can complete at the third edge.
 
 ``rst_n`` reaches the buffer logic three cycles after it changes at the port, and ``crd_valid`` and
 ``egr_valid`` are low from at most six cycles after it falls at the port. ``axil_rst_n`` reaches the register
