@@ -39,13 +39,14 @@ set settings(pin_layers_south) {M5 M3}
 set settings(rail_width) 0.018
 set settings(m5_width) 0.12
 set settings(m5_spacing) 0.072
-set settings(m5_pitch) 5.4
+# Link RAMs are 8.36 um wide, so a 5.4 um pitch left one strap pair over each, and 1.8% of drop there.
+set settings(m5_pitch) 2.7
 set settings(m5_offset) 0.3
 
-# M6 straps: a VDD and VSS pair on the two tracks between free ones, in every eighth group.
+# M6 straps: a VDD and VSS pair on the two tracks between free ones, in every fourth group.
 # A strap of two tracks' width would be 0.096 um, which the layer's width table refuses.
 set settings(m6_width) 0.032
-set settings(m6_pitch_groups) 8
+set settings(m6_pitch_groups) 4
 set settings(power_pin_layer) M6
 
 # Scan
