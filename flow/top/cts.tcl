@@ -180,6 +180,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $settings(setup_margin)
 repair_timing -hold -hold_margin $settings(hold_margin)
+
+# Repair hold in scan shift too, under its own constraints: there the divider is open, so the AXI4-Lite
+# registers take the core clock late behind it, and every scan input is timed from the flop before it.
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $settings(hold_margin)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -33,20 +33,24 @@ proc partition_pin {name} {
     list $pair $iterm
 }
 
-# Put the ports of buses onto one edge, each straight under or over its partition pin
-# Ports of the row that lies against the edge aim at the partition pin's track, those of the far row at
-# the next one. Output pins of the partition stand on M3 between its M5 pins, so where two ports aim at
-# one track the later one moves on to the next free track.
-proc place_under_partitions {buses edge} {
-    global settings die_top
-    set layer $settings(pin_layer_vertical)
+# Put the ports of buses onto one edge, under or over their partition pins
+# Ports of the partition row that lies against the edge go on M5, each on the track of its partition pin or
+# the next free one, since the partition's output pins stand on M3 between its M5 pins. Ports of the far
+# row cross the near partition on M7, so they stand on M7, every second track, in groups centred on their
+# partition pins, and their wires need no jog to reach their crossing tracks.
+proc tracks_of {layer} {
     set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
     set xs [$grid getGridX]
     set origin [microns [lindex $xs 0]]
-    set track [expr {[microns [lindex $xs 1]] - $origin}]
+    list $origin [expr {[microns [lindex $xs 1]] - $origin}]
+}
+
+proc place_under_partitions {buses edge} {
+    global settings die_top
     set y [expr {$edge eq "south" ? 0 : $die_top}]
     set near_row [expr {$edge eq "south" ? 0 : 1}]
-    set wanted {}
+    set near {}
+    set far {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         set name [$bterm getName]
         if {![regexp {^(\w+)\[} $name -> bus] || $bus ni $buses} continue
@@ -54,24 +58,53 @@ proc place_under_partitions {buses edge} {
         regexp {(\d+)$} [$pair getName] -> pair_index
         set box [$iterm getBBox]
         set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        if {$pair_index / $settings(columns) != $near_row} {
-            set x [expr {$x + $track}]
+        if {$pair_index / $settings(columns) == $near_row} {
+            lappend near [list $x $name]
+        } else {
+            lappend far [list $x $name]
         }
-        lappend wanted [list $x $name]
     }
+
+    lassign [tracks_of $settings(pin_layer_vertical)] origin track
     set last -1
     set moved 0
-    foreach entry [lsort -real -index 0 $wanted] {
+    foreach entry [lsort -real -index 0 $near] {
         lassign $entry x name
         set index [expr {round(($x - $origin) / $track)}]
         if {$index <= $last} {
             set index [expr {$last + 1}]
             incr moved
         }
-        place_pin -pin_name $name -layer $layer -location [list [expr {$origin + $index * $track}] $y]
+        place_pin -pin_name $name -layer $settings(pin_layer_vertical) -location [list [expr {$origin + $index * $track}] $y]
         set last $index
     }
-    puts "pins: $edge edge, [llength $wanted] pins under their partition pins, $moved of them a track or more aside"
+
+    lassign [tracks_of $settings(pin_layer_far)] origin track
+    set groups {}
+    set group {}
+    foreach entry [lsort -real -index 0 $far] {
+        if {[llength $group] && [lindex $entry 0] - [lindex $group end 0] > 5.0} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $entry
+    }
+    lappend groups $group
+    foreach group $groups {
+        set sum 0.0
+        foreach entry $group {
+            set sum [expr {$sum + [lindex $entry 0]}]
+        }
+        set start [expr {$sum / [llength $group] - ([llength $group] - 1) * $track}]
+        set index [expr {round(($start - $origin) / $track)}]
+        foreach entry $group {
+            place_pin -pin_name [lindex $entry 1] -layer $settings(pin_layer_far) \
+                -location [list [expr {$origin + $index * $track}] $y]
+            incr index 2
+        }
+    }
+    puts "pins: $edge edge, [llength $near] pins of the near row on $settings(pin_layer_vertical), $moved of them a\
+        track or more aside, and [llength $far] of the far row on $settings(pin_layer_far) in [llength $groups] groups"
 }
 
 # Ingress and credits on the south edge

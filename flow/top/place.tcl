@@ -85,9 +85,37 @@ set before [logic_cells]
 buffer_ports -inputs -outputs -buffer_cell $settings(port_buffer)
 puts "place: [logic_cells] cells with port buffers, [expr {[logic_cells] - $before}] of them at the ports"
 
+# Put each port buffer at its pin and hold it there through the next placement
+# Left to the placer, the buffers of the far partition row are drawn over the near one and land sideways in
+# the strip, whose wires then run along it.
+set die [$block getDieArea]
+set held {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$die xMin]), [$die xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$die yMin]), [$die yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus FIRM
+}
+puts "place: [llength $held] port buffers held at their pins"
+
 # Place again with the port buffers, then release the regions: their members have landed, and the
 # buffers on the long wires out of a region must be free to stand anywhere along them.
-global_placement -density $settings(density) -random_seed $settings(seed)
+global_placement -density $settings(density) -random_seed $settings(seed) -skip_initial_place
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 foreach group [$block getGroups] {
     set region [$group getRegion]
     puts "place: region [$group getName] released with [llength [$group getInsts]] cells"
@@ -95,66 +123,83 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
 }
 
-# Repeat the wires between the west strip and the partitions in the vertical channels
-# No cell can stand over a partition, so a wire from the west strip to column c gets one repeater in each
-# of the c channels that it crosses, and its spans cross the partitions on the free M6 tracks. The wires
-# of each row of partitions are spread over its height in the order of their registers, since the
-# registers gather near the pins' rows. Left to repair, the repeaters follow the south strip and the
-# middle channel, which then overflow.
+# Repeat the long wires in the vertical channels
+# No cell can stand over a partition, so a wire whose driver and loads lie in different columns gets one
+# repeater in each channel that it crosses, and its spans cross the partitions on the free M6 tracks. The
+# wires of each row of partitions are spread over its height in the order of their ends, since these
+# gather near the pins' rows. Left to repair, the buffers follow the south strip and the middle channel,
+# which then overflow. The repeaters are kept out of repair, which would else rebuild them along the strips.
 set pairs [partitions]
-lassign [box_of [lindex $pairs 0]] first_x0
 set channels {}
+set bounds [list [lindex [box_of [lindex $pairs 0]] 0]]
 for {set column 1} {$column < $settings(columns)} {incr column} {
     lassign [box_of [lindex $pairs [expr {$column - 1}]]] - - west_edge
     lassign [box_of [lindex $pairs $column]] east_edge
     lappend channels [expr {($west_edge + $east_edge) / 2}]
+    lappend bounds [expr {($west_edge + $east_edge) / 2}]
 }
-set wires [dict create]
-foreach pair $pairs {
-    regexp {(\d+)$} [$pair getName] -> index
-    set column [expr {$index % $settings(columns)}]
-    set row [expr {$index / $settings(columns)}]
-    if {$column == 0} continue
-    foreach term [$pair getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
-        set others [lmap item [$net getITerms] { expr {$item ne $term ? $item : [continue]} }]
-        if {[$term isInputSignal]} {
-            set ends [lmap item $others { expr {[$item isOutputSignal] ? $item : [continue]} }]
-            set loads [list $term]
-        } else {
-            set ends $others
-            set loads $others
-        }
-        set west 1
-        set y 0.0
-        foreach end $ends {
-            lassign [box_of [$end getInst]] ex0 ey0 ex1 ey1
-            set west [expr {$west && $ex1 <= $first_x0}]
-            set y [expr {$y + ($ey0 + $ey1) / 2 / [llength $ends]}]
-        }
-        if {![llength $ends] || !$west} continue
-        set pins [lmap load $loads { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
-        dict lappend wires $row [list $y $column [$term isInputSignal] $pins]
+set middle_y [expr {([lindex [dict get [strips] middle] 1] + [lindex [dict get [strips] middle] 3]) / 2}]
+
+# Column of a cell: -1 in the west strip, else that of the partition beside it
+proc column_of {inst} {
+    global bounds
+    lassign [box_of $inst] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set column -1
+    foreach bound $bounds {
+        if {$x < $bound} break
+        incr column
     }
+    return $column
+}
+
+set wires [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver {}
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver $term
+        } elseif {[$term isInputSignal]} {
+            lappend loads $term
+        }
+    }
+    if {$driver eq {} || ![llength $loads]} continue
+    set from [column_of [$driver getInst]]
+    set to {}
+    set y [expr {[lindex [box_of [$driver getInst]] 1]}]
+    foreach load $loads {
+        lappend to [column_of [$load getInst]]
+        set y [expr {$y + [lindex [box_of [$load getInst]] 1]}]
+    }
+    set to [lsort -unique $to]
+    if {[llength $to] != 1 || $to == $from} continue
+    set y [expr {$y / (1 + [llength $loads])}]
+    set row [expr {$y < $middle_y ? 0 : 1}]
+    set pins [lmap load $loads { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
+    dict lappend wires $row [list $y $from $to $pins]
 }
 set repeaters 0
 set repeated 0
+set kept {}
 dict for {row entries} $wires {
     lassign [box_of [lindex $pairs [expr {$row * $settings(columns)}]]] - row_y0 - row_y1
     set low [expr {$row_y0 + $settings(halo)}]
     set step [expr {($row_y1 - $row_y0 - 2 * $settings(halo)) / [llength $entries]}]
     set rank 0
     foreach entry [lsort -real -index 0 $entries] {
-        lassign $entry - column input pins
+        lassign $entry - from to pins
         set y [expr {$low + ($rank + 0.5) * $step}]
-        set crossed [lrange $channels 0 [expr {$column - 1}]]
-        if {$input} {
-            set crossed [lreverse $crossed]
+        if {$from < $to} {
+            set crossed [lreverse [lrange $channels [expr {max($from, 0)}] [expr {$to - 1}]]]
+        } else {
+            set crossed [lrange $channels [expr {max($to, 0)}] [expr {$from - 1}]]
         }
         foreach x $crossed {
             set buffer [insert_buffer -buffer_cell $settings(repeater) -load_pins $pins -location [list $x $y] \
                 -buffer_name repeater -net_name repeated]
+            lappend kept $buffer
             set pins [get_pins [get_name $buffer]/A]
             incr repeaters
         }
@@ -162,6 +207,7 @@ dict for {row entries} $wires {
         incr rank
     }
 }
+set_dont_touch $kept
 puts "place: $repeaters repeaters in the channels on $repeated wires"
 
 # Repair at the slow corner

@@ -22,6 +22,7 @@ set settings(tap_distance) 25
 
 # Pins
 set settings(pin_layer_vertical) M5
+set settings(pin_layer_far) M7
 set settings(pin_layer_horizontal) M4
 set settings(west_pin_step) 0.384
 
@@ -58,7 +59,7 @@ set settings(scan_band) 10.0
 
 # Placement
 set settings(port_buffer) BUFx2_ASAP7_75t_R
-set settings(repeater) BUFx6f_ASAP7_75t_R
+set settings(repeater) BUFx12f_ASAP7_75t_R
 set settings(density) 0.60
 set settings(seed) 1
 set settings(setup_margin) 0
@@ -77,5 +78,5 @@ set settings(clock_balance) 10
 set settings(hold_margin) 5
 
 # Routing
-set settings(route_time_limit) 2400
-set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set settings(route_time_limit) 1800
+set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
