@@ -67,3 +67,4 @@ Records
    :maxdepth: 1
 
    pair_place_2
+   mutants_1
