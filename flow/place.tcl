@@ -116,18 +116,7 @@ proc logic_cells {} {
     return $count
 }
 set before [logic_cells]
-set existing [dict create]
-foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
-}
 buffer_ports -inputs -outputs -buffer_cell $settings(port_buffer)
-
-# Keep the port buffers through repair, which would otherwise remove some of them
-foreach inst [$block getInsts] {
-    if {![dict exists $existing [$inst getName]]} {
-        set_dont_touch [get_cells [$inst getName]]
-    }
-}
 puts "place: [logic_cells] cells with port buffers, [expr {[logic_cells] - $before}] of them at the ports"
 
 # Place for timing, then repair

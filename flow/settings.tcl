@@ -83,8 +83,8 @@ set settings(hold_margin) 5
 set settings(congestion_iterations) 100
 
 # Slew kept in hand after the last repair on global routes, as a share of the limit in percent,
-# since extraction read up to 13% more than the routes' estimate
-set settings(slew_margin) 20
+# since extraction read up to 6% more than the routes' estimate on delay-cell nets
+set settings(slew_margin) 10
 
 # Fill
 set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
