@@ -29,12 +29,24 @@ set_load 5 [all_outputs]
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set outside_axil [at_mean_arrival axil_clk]
 
-# Every port: half the shift period
-set_input_delay {*}$outside -max 5000 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 5000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+# AXI4-Lite ports on the divided clock, as in functional mode, whose registers take the core clock late
+# behind the open divider: half the shift period
+set axil_inputs [get_ports {axil_rst_n axil_awvalid axil_awaddr* axil_wvalid axil_wdata* axil_wstrb* axil_bready axil_arvalid axil_araddr* axil_rready}]
+set axil_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp* axil_arready axil_rvalid axil_rdata* axil_rresp*}]
+set_input_delay {*}$outside_axil -max 5000 $axil_inputs
+set_input_delay {*}$outside_axil -min 0 $axil_inputs
+set_output_delay {*}$outside_axil -max 5000 $axil_outputs
+set_output_delay {*}$outside_axil -min 0 $axil_outputs
+
+# Every other port: half the shift period
+set core_inputs [remove_from_collection [all_inputs -no_clocks] $axil_inputs]
+set core_outputs [remove_from_collection [all_outputs] $axil_outputs]
+set_input_delay {*}$outside -max 5000 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 5000 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
 
 # Drivers
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
