@@ -18,6 +18,8 @@ help:
 	@echo "make timing       placed partition timing at SS and FF"
 	@echo "make check        what continuous integration runs"
 	@echo "make early        sign-off constraint checks of both levels before routing"
+	@echo "make signoff      every level to GDS, both sign-off runs, the own checks and the proofs"
+	@echo "make own-checks   the project's own sign-off scripts (checks/README.rst)"
 
 # Testbench on the RTL
 bench:
@@ -70,3 +72,21 @@ proofs-case: checks/proofs/reset_copy.sby checks/proofs/reset_copy_proof.sv test
 	  echo "proofs-case: the proof failed, as it must"
 
 .PHONY: proofs proofs-case
+
+# Every level from its sources to GDS, the sign-off runs and the own checks; failures are listed at the end
+signoff:
+	@failed=""; \
+	$(MAKE) gds abstract || failed="$$failed partition-layout"; \
+	signoff run signoff/ibuf_pair.toml -j 8 --out $(SIGNOFF_OUT)/ibuf_pair || failed="$$failed ibuf_pair"; \
+	$(MAKE) -f flow/top.mk final || failed="$$failed top-layout"; \
+	signoff run signoff/sorgue_ibuf.toml -j 8 --out $(SIGNOFF_OUT)/sorgue_ibuf || failed="$$failed sorgue_ibuf"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) proofs || failed="$$failed proofs"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every level ran"
+
+# Layout pictures for the README, scaled from the pictures that flow/picture.tcl draws of each final DEF
+pictures: build/ibuf_pair/final.png build/sorgue_ibuf/final.png
+	convert build/ibuf_pair/final.png -resize 480x480 -colors 128 doc/images/ibuf_pair.png
+	convert build/sorgue_ibuf/final.png -resize 720x720 -colors 128 doc/images/sorgue_ibuf.png
+
+.PHONY: signoff pictures
