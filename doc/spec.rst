@@ -264,6 +264,27 @@ The clock pin is at mid-height of the west edge, in the gap between banks 1 and 
 pins of both rows from the middle channel through equal branches in the vertical channels, where a pin on
 the south edge would put the two rows about 196 um, and about 55 ps at SS, apart.
 
+Partition layout as built
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first placement showed 19% of the partition over its routing capacity. Every bank connects to both ports,
+so read and write data cross between the two channels, and the link RAMs' blockages on M1 to M4 cut the
+crossing band above banks 3 and 7. The built partition therefore differs from the first floorplan in these
+points:
+
+* The link RAMs stand 10 um below the north core edge, at the sides of the centre column, with link RAMs 0
+  and 1 in MY and 2 and 3 in R0, pins facing the queue table between them.
+* Banks 0 and 1, and banks 4 and 5, stand 2.16 um apart, which keeps the router off their abutted edges.
+* The south pins sit in the channels, alternating between M3 and M5, with each port's configuration and
+  status pins beside its ingress pins toward the middle. The clock pin is on M4 at y = 97.92 um.
+* Placement density is 0.45, with low density beside the macros' pin edges, and the routing adjustments are
+  0.3 on M2, 0.25 on M3 and 0.1 on M4 to M6.
+* The power grid has M5 straps every 2.7 um and M6 strap pairs in every fourth group of three tracks. One strap
+  pair over each 8.36 um link RAM gave 1.84% of drop there, against the partition's 1.2%.
+* The SRAM clock pins get a latency of -80 ps at SS when the tree is built, which places them 39 to 47 ps ahead
+  of the registers at FF.
+* A gate on ``scan_mode`` holds each ``scan_out`` low outside test mode, as the RTL ties it.
+
 Die
 ~~~
 
