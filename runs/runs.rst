@@ -59,6 +59,66 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - 19% of the die, peak 151%
      -
      - 41,942, 54.1%
+   * - ``pair-place-A``
+     - ``3f5f78e``
+     - ``ibuf_pair``
+     - placement
+     - +51
+     - 0
+     - +7.0
+     - 7% of the die, peak 135%
+     - 
+     - 42,102, 19,703 um2
+   * - ``pair-place-F``
+     - ``3f5f78e``
+     - ``ibuf_pair``
+     - placement
+     - +52
+     - 0
+     - +7.0
+     - 54 edges, 60 tracks
+     - 
+     - 41,929, 19,748 um2
+   * - ``pair-route-1``
+     - ``47da1d3``
+     - ``ibuf_pair``
+     - detailed route
+     - +55
+     - 0
+     - +10.0
+     - 0 real, 145 derated
+     - 303, then 0
+     - 
+   * - ``pair-signoff-1``
+     - ``47da1d3``
+     - ``ibuf_pair``
+     - sign-off
+     - +62
+     - 0
+     - +9.3
+     - 
+     - 0
+     - fails grid, electrical, power, IR
+   * - ``pair-route-m``
+     - ``6d3c823``
+     - ``ibuf_pair``
+     - final
+     - +69
+     - 0
+     - +11.3
+     - 0 real
+     - 0
+     - IR 1.84% at link RAM 0
+   * - ``pair-route-o``
+     - ``a4debcc``
+     - ``ibuf_pair``
+     - final
+     - +53
+     - 0
+     - +11
+     - 0 real, 490 derated
+     - 0
+     - 46,760, 20,120 um2
 
 Records
 -------
@@ -68,3 +128,4 @@ Records
 
    pair_place_2
    mutants_1
+   pair_route
