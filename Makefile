@@ -85,8 +85,12 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every level ran"
 
 # Layout pictures for the README, scaled from the pictures that flow/picture.tcl draws of each final DEF
-pictures: build/ibuf_pair/final.png build/sorgue_ibuf/final.png
-	convert build/ibuf_pair/final.png -resize 480x480 -colors 128 doc/images/ibuf_pair.png
-	convert build/sorgue_ibuf/final.png -resize 720x720 -colors 128 doc/images/sorgue_ibuf.png
+pictures: doc/images/ibuf_pair.png doc/images/sorgue_ibuf.png
+
+doc/images/ibuf_pair.png: build/ibuf_pair/final.png
+	convert $< -resize 480x480 -colors 128 $@
+
+doc/images/sorgue_ibuf.png: build/sorgue_ibuf/final.png
+	convert $< -resize 720x720 -colors 128 $@
 
 .PHONY: signoff pictures

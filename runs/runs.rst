@@ -119,6 +119,36 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - 0 real, 490 derated
      - 0
      - 46,760, 20,120 um2
+   * - ``top-place``
+     - ``4aabe44``
+     - ``sorgue_ibuf``
+     - placement
+     - -26.4
+     - -114
+     - +16.4
+     - 
+     - 
+     - 58,938 cells
+   * - ``top-cts-1``
+     - ``86c4932``
+     - ``sorgue_ibuf``
+     - clock tree
+     - -136
+     - -33,149
+     - +3.1
+     - 
+     - 
+     - 63,087 cells
+   * - ``top-route-1``
+     - ``b3ff80d``
+     - ``sorgue_ibuf``
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 682,397
+     - stopped
 
 Records
 -------
