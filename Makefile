@@ -37,7 +37,7 @@ early: $(BUILD_DIR)/5_place.odb
 	signoff run signoff/sorgue_ibuf.toml --early build/synth/sorgue_ibuf/sorgue_ibuf.v --out $(SIGNOFF_OUT)/sorgue_ibuf.early
 
 # Continuous integration: the bench at both levels beside the partition's flow, then the early checks
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 check:
 	$(MAKE) -j 3 check-bench-ibuf_pair check-bench-sorgue_ibuf check-place
 	$(MAKE) early

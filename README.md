@@ -12,6 +12,9 @@ The picture is the routed partition `ibuf_pair` (run `pair-route-o` of `runs/run
 drawn by `flow/picture.tcl` from its final DEF and scaled by `make pictures`: eight 64x256 banks in three
 columns, the four link RAMs near the north edge, and the two datapath channels.
 
+**RTL freeze** is at commit `6d2eeb8`: later RTL changes need a reason from a report, a review or a failing test,
+and coverage runs in CI from here on.
+
 **State: not signed off.** The RTL, the testbench and both Murphi models pass. The partition is routed to
 GDS and fails sign-off on two electrical items, its mutant score and its run record (`signoff/pending` and
 `runs/`). The top is placed and its routing is open, so no top-level sign-off has run. The B0 ECO is not
