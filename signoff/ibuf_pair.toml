@@ -2,10 +2,13 @@ include = "signoff/ibuf_pair.limits.toml"
 design = "designs/ibuf_pair.json"
 patience = 2
 
+[vars]
+layout = "build/ibuf_pair"
+
 [files]
 synth = "build/synth/ibuf_pair/ibuf_pair.v"
-def = "build/ibuf_pair/final.def"
-gds = "build/ibuf_pair/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
