@@ -92,6 +92,30 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(FLOW_DIR)/gds.py
 gds: $(BUILD_DIR)/final.gds
 .PHONY: gds
 
+# ECO on the routed partition, written to a folder of its own
+# The source is hashed, not made: a build of it must never start from here, since sign-off may be reading it.
+# The stage times on sign-off's extraction of the source where ECO_SPEF names one, and extracts otherwise.
+ECO_DIR ?= $(ROOT)/build/$(DESIGN)_eco
+ECO_SOURCE ?= $(BUILD_DIR)/final.odb
+ECO_SPEF ?= $(wildcard $(ROOT)/build/signoff/$(DESIGN)/parasitics/SS.spef)
+
+$(ECO_DIR)/eco.stamp: FORCE
+	$(call stamp,$(ECO_SOURCE) $(ECO_SPEF) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(SDC_FILES) $(TOOLS_DIR)/tools.mk,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco.stamp
+	@echo "stage: eco of $(ECO_SOURCE)"
+	SOURCE=$(ECO_SOURCE) ECO_DIR=$(ECO_DIR) SPEF='$(ECO_SPEF)' \
+	  $(call PNR_RUN,$(FLOW_DIR)/eco.tcl,$(ECO_DIR)/eco.log) > /dev/null || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	@grep -E '^eco:' $(ECO_DIR)/eco.log
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(FLOW_DIR)/gds.py
+	CELL_GDS='$(CELL_GDS)' $(PYTHON_EXE) $(FLOW_DIR)/gds.py $(ECO_DIR)/final.def $@ > $(ECO_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep -E '^gds: .*(written|ERROR)' $(ECO_DIR)/gds.log
+
+eco: $(ECO_DIR)/final.gds
+.PHONY: eco
+
 # Hold into the SRAMs with 10 ps of uncertainty, on the latest database from the tree on
 HOLD_SOURCE ?= $(lastword $(wildcard $(foreach stage,6_cts 7_groute 8_droute final,$(BUILD_DIR)/$(stage).odb)))
 sram_hold:
