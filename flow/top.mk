@@ -43,6 +43,7 @@ $(TOP_NETLIST): SYNTH_RC = $(PLATFORM_DIR)/setRC.tcl
 synth: $(TOP_NETLIST)
 
 # Partition views: built from the partition's flow when missing, else taken as they are
+# The partition's abstract target takes its latest database, so a clean checkout places the partition first.
 PARTITION := ibuf_pair
 PARTITION_DIR := $(ROOT)/build/$(PARTITION)
 PARTITION_LEF := $(PARTITION_DIR)/abstract/$(PARTITION).lef
@@ -50,6 +51,7 @@ PARTITION_LIBS := $(foreach corner,slow typical fast,$(PARTITION_DIR)/abstract/$
 PARTITION_VIEWS := $(PARTITION_LEF) $(PARTITION_LIBS)
 
 $(PARTITION_VIEWS):
+	$(MAKE) -f $(FLOW_DIR)/flow.mk place
 	$(MAKE) -f $(FLOW_DIR)/flow.mk abstract
 
 # Layout stages
