@@ -41,8 +41,8 @@ set_output_delay {*}$outside_axil -max 5000 $axil_outputs
 set_output_delay {*}$outside_axil -min 0 $axil_outputs
 
 # Every other port: half the shift period
-set core_inputs [remove_from_collection [all_inputs -no_clocks] $axil_inputs]
-set core_outputs [remove_from_collection [all_outputs] $axil_outputs]
+set core_inputs [lmap port [all_inputs -no_clocks] { expr {[lsearch -exact $axil_inputs $port] < 0 ? $port : [continue]} }]
+set core_outputs [lmap port [all_outputs] { expr {[lsearch -exact $axil_outputs $port] < 0 ? $port : [continue]} }]
 set_input_delay {*}$outside -max 5000 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 5000 $core_outputs
