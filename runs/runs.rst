@@ -149,6 +149,26 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - 
      - 682,397
      - stopped
+   * - ``pair-signoff-2``
+     - ``637ba2b``
+     - ``ibuf_pair``
+     - sign-off
+     - +62
+     - 0
+     - +10.9
+     - 
+     - 0
+     - 46,771, IR 0.66%
+   * - ``pair-eco-1``
+     - ``1e85323``
+     - ``ibuf_pair``
+     - post-route ECO
+     - +62
+     - 0
+     - +10.9
+     - 
+     - 0
+     - 1 cell added
 
 Records
 -------
@@ -159,3 +179,4 @@ Records
    pair_place_2
    mutants_1
    pair_route
+   pair_signoff_2

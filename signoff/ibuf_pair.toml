@@ -2,8 +2,9 @@ include = "signoff/ibuf_pair.limits.toml"
 design = "designs/ibuf_pair.json"
 patience = 2
 
+# The layout is the routed partition after its post-route ECO stage (flow/eco.tcl).
 [vars]
-layout = "build/ibuf_pair"
+layout = "build/ibuf_pair_eco"
 
 [files]
 synth = "build/synth/ibuf_pair/ibuf_pair.v"
