@@ -15,10 +15,11 @@ columns, the four link RAMs near the north edge, and the two datapath channels.
 **RTL freeze** is at commit `6d2eeb8`: later RTL changes need a reason from a report, a review or a failing test,
 and coverage runs in CI from here on.
 
-**State: not signed off.** The RTL, the testbench and both Murphi models pass. The partition is routed to
-GDS and fails sign-off on two electrical items, its mutant score and its run record (`signoff/pending` and
-`runs/`). The top is placed and its routing is open, so no top-level sign-off has run. The B0 ECO is not
-started.
+**State: not signed off.** The RTL, the testbench and both Murphi models pass. The partition is routed to GDS
+and through a post-route ECO stage; its last whole sign-off run (`runs/pair_signoff_2.rst`) passed 24 checks,
+failed DRC and LVS on a stale GDS and one port buffer that the ECO stage then restored, and leaves its mutant
+score open in `signoff/pending`. The top is placed; its clock tree misses setup and its routing is open, so no
+top-level sign-off has run. The B0 ECO is not started.
 
 ## Targets and results
 
@@ -27,15 +28,17 @@ started.
 | sustained rate per port, in and out | at least 833 flits per 1,000 cycles | 833 (1,000 on one queue) | bench `test=workload`, `60848be` |
 | cut-through, grant held | at most 9 cycles | 7 | bench `test=workload`, `60848be` |
 | credit return | at most 4 cycles | 0 | bench `test=workload`, `60848be` |
-| partition setup at SS, routed and extracted | WNS 0 or better | +53 ps | `pair-route-o`, `a4debcc` |
-| partition hold at FF, routed | 0 or better | +11 ps | `pair-route-o`, `a4debcc` |
-| partition max transition | 160 ps | 165.2 ps on one pin, one port unbuffered | `pair-route-o`, `a4debcc` |
-| partition IR drop | 1.2% | passes | `pair-route-o`, `a4debcc` |
+| partition setup at SS, routed and extracted | WNS 0 or better | +62.0 ps | `pair-signoff-2`, `637ba2b` |
+| partition hold at FF, routed | 0 or better | +10.9 ps | `pair-signoff-2`, `637ba2b` |
+| partition max transition | 160 ps | 143.4 ps after the ECO stage | `pair-eco-1`, `1e85323` |
+| partition IR drop | 1.2% | 0.66% | `pair-signoff-2`, `637ba2b` |
+| partition clock skew | 100 ps through the hierarchy | 33 ps inside the partition | `pair-signoff-2`, `637ba2b` |
 | partition utilization at placement | 54% | 54.3% (core 190.62 um) | own check, `4c4b7d2` |
 | hold cells | at most 10% of cell area | 2.7% (2,983 cells) | `pair-route-o`, `a4debcc` |
 | SRAM clock advance | about 40 ps at FF | 39 to 47 ps | `pair-route-o`, `a4debcc` |
 | SLVT share | at most 28% of cells | 0% | own check, placed data |
 | top setup at SS, placed | -53 ps or better (placement goal) | -26.4 ps, hold +16.4 ps at FF | `top-place`, `4aabe44` |
+| top setup at SS after the clock tree | 0 or better | -243 ps, 256 endpoints | top flow at `fd5b1d0` |
 | channels between partitions | at most 12 um | 11.844 um | own check, `4aabe44` |
 | die | two rows of four partitions | 835.4 x 423.9 um | top floorplan, `4aabe44` |
 | partition cells | 25,000 planned | 31,290 synthesized, 46,760 routed | `pair-synth-1`, `pair-route-o` |
@@ -68,14 +71,17 @@ The test command is `make check`.
 
 ## Open items
 
-- `ibuf_pair`: one pin at 165.2 ps against the 160 ps transition limit, and one configuration port without a
-  buffer after repair; the mutant score is 24 of 30 against 26, with the six survivors explained in
-  `runs/mutants_1.rst`.
-- `sorgue_ibuf`: clock tree, routing, GDS and the sign-off run; the register block is kept out of mutation
-  because its gated clock races in the flattened simulation (`runs/mutants_1.rst`).
+- `ibuf_pair`: DRC and LVS on the GDS that the ECO stage writes, and a whole sign-off run on that layout; the
+  mutant score is 24 of 30 against 26, with the six survivors explained in `runs/mutants_1.rst`.
+- `sorgue_ibuf`: setup after the clock tree (-243 ps at SS), detailed routing (violations left), GDS, the
+  top's views and its sign-off run; flat timing and skew through the hierarchy on routed data; IR drop from
+  the bumps. The register block is kept out of mutation because its gated clock races in the flattened
+  simulation (`runs/mutants_1.rst`).
 - The B0 hold and transition ECO.
 - RTL internal assertions were removed because they fire from the random start states of gate-level
-  simulation; the invariants rest on the bench and the pipeline model.
+  simulation. The invariants rest on the bench and the pipeline model.
+- Duplicated code between the partition's and the top's flow scripts (scan, timing, placement helpers) is
+  still to be shared.
 
 ## Documents
 
