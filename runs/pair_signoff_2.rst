@@ -45,3 +45,17 @@ The missing port buffer came from timing repair, which removed ``cfg_pool[3]``'s
 post-route ECO stage (``flow/eco.tcl``, run ``pair-eco-1``) adds one ``BUFx2`` at that port, reroutes two nets and
 moves no other cell. On its output, sign-off passed equivalence, placement, grid, macros, electrical (worst slew
 143.4 ps), slack (+62.0 and +10.9 ps), routing and clocks. The partition's sign-off now reads the ECO output.
+
+A partial run on the ECO output (``signoff run signoff/ibuf_pair.toml --only drc,lvs,electrical``, run
+``pair-eco-1``) then passed all three:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 80 of the die's 400 windows; --seed draws others
+           note: 57366 markers lie in 11 rules that stock blocks break too, and are not judged
+
+No whole sign-off run has been made on the ECO output yet, so the partition is not signed off. Every check
+has now passed on it or on the layout one buffer before it, and the mutant score stands open.

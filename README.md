@@ -17,8 +17,8 @@ and coverage runs in CI from here on.
 
 **State: not signed off.** The RTL, the testbench and both Murphi models pass. The partition is routed to GDS
 and through a post-route ECO stage; its last whole sign-off run (`runs/pair_signoff_2.rst`) passed 24 checks,
-failed DRC and LVS on a stale GDS and one port buffer that the ECO stage then restored, and leaves its mutant
-score open in `signoff/pending`. The top is placed; its clock tree misses setup and its routing is open, so no
+failed DRC and LVS on a stale GDS and one port buffer, which the ECO stage's output then passed in a partial
+run, and leaves its mutant score open in `signoff/pending`. The top is placed; its clock tree misses setup and its routing is open, so no
 top-level sign-off has run. The B0 ECO is not started.
 
 ## Targets and results
@@ -71,8 +71,9 @@ The test command is `make check`.
 
 ## Open items
 
-- `ibuf_pair`: DRC and LVS on the GDS that the ECO stage writes, and a whole sign-off run on that layout; the
-  mutant score is 24 of 30 against 26, with the six survivors explained in `runs/mutants_1.rst`.
+- `ibuf_pair`: a whole sign-off run on the ECO stage's output, on which DRC, LVS, electrical, slack, routing,
+  clocks, grid, placement, macros and equivalence have passed in partial runs; the mutant score is 24 of 30
+  against 26, with the six survivors explained in `runs/mutants_1.rst`.
 - `sorgue_ibuf`: setup after the clock tree (-243 ps at SS), detailed routing (violations left), GDS, the
   top's views and its sign-off run; flat timing and skew through the hierarchy on routed data; IR drop from
   the bumps. The register block is kept out of mutation because its gated clock races in the flattened
