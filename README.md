@@ -81,7 +81,7 @@ The test command is `make check`.
 - The B0 hold and transition ECO.
 - RTL internal assertions were removed because they fire from the random start states of gate-level
   simulation. The invariants rest on the bench and the pipeline model.
-- Duplicated code between the partition's and the top's flow scripts (scan, timing, placement helpers) is
+- Duplicated code between the partition's and the top's flow scripts (scan, timing and placement procedures) is
   still to be shared.
 
 ## Documents
