@@ -88,11 +88,9 @@ set axil_handshakes [get_ports {axil_awready axil_wready axil_bvalid axil_arread
 set_multicycle_path 2 -setup -start -from [get_pins u_reset.restart_hold*/CLK] -to $axil_handshakes
 set_multicycle_path 1 -hold -start -from [get_pins u_reset.restart_hold*/CLK] -to $axil_handshakes
 
-# Scan ports serve only in shift mode. In functional mode scan_en is low, so no flop captures scan_in,
-# and scan_out carries the last flop of each chain, which nothing outside reads. Their setup is therefore
-# not timed at the core period, and hold stays checked.
+# Scan inputs serve only in shift mode: in functional mode scan_en is low, so no flop captures them. Their
+# setup is therefore not timed at the core period, and hold stays checked.
 set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
 
 # Drivers
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -43,10 +43,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
 
-    # The last flop drives the port, whose tie cell is no longer needed
+    # The last flop drives the port through a gate that holds it low outside test mode, as the RTL ties it,
+    # and the tie cell is no longer needed.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
-    $port connect $previous
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $settings(scan_out_gate)] scan_out_gate$chain]
+    set gated [odb::dbNet_create $block scan_out_gated$chain]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+    [$gate findITerm Y] connect $gated
+    $port connect $gated
     if {$old ne "NULL"} {
         foreach term [$old getITerms] {
             if {[$term isOutputSignal] && [llength [$old getITerms]] == 1} {

@@ -56,6 +56,7 @@ set settings(bump_size) 16.0
 # Scan
 set settings(scan_chains) 4
 set settings(scan_band) 10.0
+set settings(scan_out_gate) AND2x2_ASAP7_75t_R
 
 # Placement
 set settings(port_buffer) BUFx2_ASAP7_75t_R
