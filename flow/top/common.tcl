@@ -83,6 +83,16 @@ proc partitions {} {
     lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
 }
 
+# Cell that drives a net, if any
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return {}
+}
+
 # Standard cells, without taps
 proc logic_cells {} {
     set count 0

@@ -127,15 +127,6 @@ proc port_cone {pattern} {
     return $cells
 }
 
-proc driver_of {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getInst]
-        }
-    }
-    return {}
-}
-
 set strips [strips]
 set band $settings(port_band)
 set egress [port_cone egr_*]

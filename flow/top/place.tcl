@@ -89,6 +89,16 @@ while {$removed} {
 # Buffer every port but the clock
 set before [logic_cells]
 buffer_ports -inputs -outputs -buffer_cell $settings(port_buffer)
+
+# Buffer the scan outputs too, which the step above leaves out while their gates hold them constant
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![string match scan_out* [$bterm getName]] || $net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {$driver ne {} && [string match BUF* [[$driver getMaster] getName]]} continue
+    insert_buffer -buffer_cell $settings(port_buffer) -net [get_nets [$net getName]] \
+        -buffer_name scan_out_buffer -net_name scan_out_buffered
+}
 puts "place: [logic_cells] cells with port buffers, [expr {[logic_cells] - $before}] of them at the ports"
 
 # Put each port buffer at its pin and hold it there through the next placement
