@@ -117,3 +117,47 @@ The table keeps each finding, its fix in the plan, and the test or run that cove
      - The partition clock pin is at mid-height of the west edge, so both rows are reached by equal branches
        from the middle channel.
      - the top's clock tree and flat skew across partition and top registers at SS and FF
+   * - R13
+     - Queues A and B of one port share a VL and are empty. The scheduler sends B 12 grants, which is legal,
+       and ``gnt_ready`` falls for the whole port. The partner then spends the VL's credits on flits for A,
+       which can no longer be granted, so nothing leaves, no credit returns and the port hangs until reset.
+     - critical
+     - ``gnt_ready`` no longer falls for pending grants. A queue holds at most 15, and a grant that finds its
+       queue full is dropped and counted in ``CNT_GRANT_DROP``, so only that grant is lost and the other
+       queues stay grantable.
+     - ``test=grant_first`` (grants beyond 15 to an empty queue while flits of another queue on the same VL
+       are granted and leave, with ``gnt_ready`` high and the drops counted)
+   * - R14
+     - Port 0 on banks 0 to 3 with ``P`` = 256 and ``L`` = 85 is filled with 64 flits a VL. Each freed slot is
+       refilled with a group 1 flit when it is in bank 0 and a group 0 flit otherwise. Banks 1 to 3 end with
+       192 stalled group 0 flits, and every write and read of the live traffic goes to bank 0, at most 0.5 flit
+       a cycle each way against 0.83.
+     - critical
+     - ``P`` is at most 128 a pair less 64, and an enable above that is refused, so the flits that a port holds
+       never fill all but one of its banks and an enqueue never needs the bank being read. The defaults are
+       ``P`` = 192 and ``L`` = 48. The allocator avoids the dequeue's bank before the tail's.
+     - ``test=pool_split`` (``P`` = 256 on two pairs refused, and the fill and refill at ``P`` = 192 with the
+       live traffic at its rate)
+   * - R15
+     - A flit with bad sideband parity drops ``ing_ready`` of an empty port for a cycle. The partner saw it
+       high in the cycle before and sends flit F in the low cycle, which is accepted. If the port is found
+       empty before F is counted, ``ing_ready`` rises, the partner reloads every credit though F holds a slot,
+       and F's credit later gives it ``P`` + 1, so a flit sent on valid credits is dropped at the next full
+       pool.
+     - major
+     - ``ing_ready`` stays low until every flit that can still be accepted has passed admission and is counted
+       as held, at least two cycles after any fall. The RTL already waited two low cycles with an empty input
+       stage, so only the interface changed.
+     - ``test=errors`` (bad sideband parity on an empty port followed by a good flit in the first low cycle,
+       with the least low time and no drop at the next full pool)
+   * - R16
+     - Port 0 on pairs 0 and 1 is disabled while a flit enters its input stage, and port 1 is enabled on
+       pair 0 by the next write. If that enable is decided from status older than the flit's admission,
+       port 1 can write bank 0 in a cycle when port 0 reads it, and a flit is corrupted.
+     - critical
+     - A port counts as disabled and empty only once its partition has acknowledged the disable, shown in
+       ``STATUS.STOPPED`` and held off for three ``axil_clk`` cycles after each ``CTRL`` write. Until then its
+       ``MASK`` pairs count as used, and writes of its limits or mask and enables of the other port on those
+       pairs are refused.
+     - ``test=registers`` (disable, then an enable of the other port and limit writes before and after
+       ``STOPPED``)

@@ -185,15 +185,26 @@ A dropped flit uses no credit and returns none.
 ``ing_ready``
 ~~~~~~~~~~~~~
 
-``ing_ready`` of a port rises when all of these hold: the port is enabled (``CTRL.ENABLE``), the core is out
-of reset, the port holds no flit, every credit has been returned (``U`` is zero), no flit is in the block's
-input stage, and ``ing_ready`` has been low for at least two cycles. It falls when the port is disabled, when
-either reset starts (an AXI4-Lite reset disables every port), and after a flit with bad sideband parity. The
-fall is seen at most 2 cycles after the offer cycle of a flit with bad sideband parity, at most 3 cycles after
-the write response (``axil_bvalid``) of a ``CTRL`` write that disables the port, at most 4 cycles after
-``rst_n`` falls at the port, and at most 10 cycles after ``axil_rst_n`` falls at the port. Flits offered while
-``ing_ready`` was still high are judged as usual. After a fall it rises again only under the rule above, so
-the partner and the block restart their credit counts together.
+``ing_ready`` of a port falls when the port is disabled, when either reset starts (an AXI4-Lite reset
+disables every port), and after a flit with bad sideband parity. The fall is seen at most 2 cycles after the
+offer cycle of a flit with bad sideband parity, at most 3 cycles after the write response (``axil_bvalid``)
+of a ``CTRL`` write that disables the port, at most 4 cycles after ``rst_n`` falls at the port, and at most
+10 cycles after ``axil_rst_n`` falls at the port.
+
+A flit offered in the first cycle with ``ing_ready`` low is still judged as usual, because ``ing_ready`` was
+high in the cycle before. Once ``ing_ready`` has fallen, it stays low until that flit has passed admission
+and, if accepted, is counted as held. Only then does the block test whether the port may restart, so the
+flit's slot and credit are never handed to the partner a second time. ``ing_ready`` is high in cycle *n* + 1
+when all of these hold in cycle *n*:
+
+* the port is enabled (``CTRL.ENABLE``) and the core is out of reset
+* the port holds no flit, and every credit has been returned (``U`` is zero)
+* ``ing_ready`` was low in cycles *n* - 1 and *n*
+* no flit was offered in cycle *n* - 1
+
+After any fall, ``ing_ready`` therefore stays low for at least two cycles. When a flit is offered in the first
+low cycle, it stays low for at least three, and when that flit is accepted, until the flit has left and its
+credit has been returned. After the rise, the partner and the block restart their credit counts together.
 
 Credit return
 ~~~~~~~~~~~~~
@@ -213,18 +224,30 @@ while that queue holds a flit that has not been read out. It rises 3 cycles afte
 queue nonempty. It falls in the cycle in which the last flit is read out (the egress cycle less three) or in
 the next one.
 
-A grant in cycle *n* (``gnt_valid`` high) allows one flit of queue ``gnt_queue`` of its port to leave. It is
-accepted if ``gnt_ready`` was high in cycle *n-1*; otherwise it is dropped and counted in ``CNT_GRANT_DROP``.
-An accepted grant is held in the queue's pending count until the queue has a flit, so a grant may arrive
-before its flit. A queue holds at most 15 pending grants. ``gnt_ready`` is low while any queue of the port
-holds 12 or more pending grants, counting those still in the input stage, and during a core reset. It falls
-at most two cycles after the grant that brings a queue to 12, so a burst of grants to one queue gets at most
-15 in. A grant that is accepted is never lost.
+A grant in cycle *n* (``gnt_valid`` high) allows one flit of queue ``gnt_queue`` of its port to leave. An
+accepted grant is held in the queue's pending count until the queue has a flit, so a grant may arrive before
+its flit. A grant that is accepted is never lost.
+
+A queue holds at most 15 pending grants. The pending count of a queue is the number of grants accepted for it
+less the number of its flits that have been read out. A grant in cycle *n* is dropped and counted in
+``CNT_GRANT_DROP`` in either of these cases:
+
+* ``gnt_ready`` was low in cycle *n* - 1
+* the queue already holds 15 pending grants, counting every grant accepted before cycle *n* and taking every
+  flit of the queue that is on ``egr_valid`` up to cycle *n* + 4 as read out
+
+``gnt_ready`` is low only for a core reset, from at most 4 cycles after ``rst_n`` falls at the port until 4
+cycles after it rises. It never falls because of pending grants, so grants that wait at one queue never hold
+back the flits of the other queues. A scheduler that keeps, for
+each queue, the grants it has sent less the flits of that queue it has seen on ``egr_valid``, and grants a
+queue only while that count is below 15, never has a grant dropped. A grant beyond that is lost, and the
+port goes on.
 
 Each cycle, each port reads out at most one flit: the head of a queue that holds a flit and a pending grant.
 Flits of one queue leave in the order they arrived. The order between queues is free (this implementation
-serves eligible queues round robin). A read-out takes one pending grant of the queue. The read of a flit can
-be delayed by one cycle when a new flit of the same port is written into the bank it reads.
+serves eligible queues round robin). A read-out takes one pending grant of the queue. With ``P`` within the
+limit of the write rules below, a new flit is never written into the bank that its port reads in that cycle,
+so a read is never delayed.
 
 The flit appears on ``egr_valid`` and ``egr_flit`` for exactly one cycle, with all 272 bits as received,
 bad data parity included.
@@ -348,15 +371,16 @@ one of those registers clears ``STATUS.REFUSED``. A counter is cleared at the de
      - ``STATUS``
      - RO
      - bit 0 ``READY`` (``ing_ready``), bit 1 ``EMPTY`` (holds no flit), bit 2 ``REFUSED``, bit 3
-       ``LINK_ERROR``, bit 4 ``GNT_READY``, bits 25:16 ``HELD`` (flits held)
+       ``LINK_ERROR``, bit 4 ``GNT_READY``, bit 5 ``STOPPED`` (see `Write rules`_), bits 25:16 ``HELD``
+       (flits held)
    * - ``0x408 + 0x40p``
      - ``POOL``
      - RW
-     - bits 9:0 ``P``, default 256
+     - bits 9:0 ``P``, default 192
    * - ``0x410 + 0x40p + 4v``
      - ``LIMIT[v]``
      - RW
-     - bits 9:0 ``L[v]``, default 64
+     - bits 9:0 ``L[v]``, default 48
    * - ``0x420 + 0x40p``
      - ``CNT_NO_CREDIT``
      - RO, W clears
@@ -376,7 +400,8 @@ one of those registers clears ``STATUS.REFUSED``. A counter is cleared at the de
    * - ``0x430 + 0x40p``
      - ``CNT_GRANT_DROP``
      - RO, W clears
-     - grants dropped because ``gnt_ready`` was low in the cycle before
+     - grants dropped because ``gnt_ready`` was low in the cycle before, or because their queue already held
+       15 pending grants
 
 Reserved register bits read as zero. Counters are 16 bits wide, saturate at ``0xFFFF``, and are cleared by the core reset and by a write of any
 value. An event within four core cycles of the clear may be counted or lost; outside that window it is
@@ -390,23 +415,43 @@ A bank pair is a pair of the buffer's eight banks: pair *r* holds banks 2 *r* an
 may use only the pairs in its ``MASK``.
 
 A port holds a flit from the flit's acceptance until its slot is freed, which is when the flit is read out
-(three cycles before it is on ``egr_valid``). ``POOL`` and ``LIMIT`` writes are refused while the port is
-enabled or holds a flit. A ``CTRL`` write that
-changes ``MASK`` is refused while the port is enabled or holds a flit. A ``CTRL`` write that sets ``ENABLE``
-on a disabled port is refused if any of these hold, with the ``MASK`` that the write gives:
+(three cycles before it is on ``egr_valid``).
+
+A port is stopped once it is disabled and its partition has acknowledged the disable: the partition has
+registered it, the port's ingress is closed with no flit left to judge, and the port holds no flit.
+``STATUS.STOPPED`` shows this. Until a port is stopped, the pairs in its ``MASK`` count as used and the port
+counts as holding flits, even when ``EMPTY`` already reads 1. After you disable a port, poll ``STOPPED``
+before you write its limits or mask, or enable the other port of the pair on those pairs.
+
+``STOPPED`` reads 0 while ``ENABLE`` is set, and for at least three ``axil_clk`` cycles after the decision of
+an accepted ``CTRL`` write to the port. That hold is longer than the round trip of the status, so status that
+the partition sent before it took the write is never read as the acknowledgement. On a disabled port,
+``STOPPED`` rises at most 8 core cycles after the last flit is read out, or after ``ing_ready`` falls when
+the port holds no flit.
+
+The write rules are:
+
+* ``POOL`` and ``LIMIT`` writes are refused unless the port is stopped.
+* A ``CTRL`` write that changes ``MASK`` is refused unless the port is stopped. A write that clears
+  ``ENABLE`` and changes ``MASK`` together is therefore refused.
+* Clearing ``ENABLE`` is otherwise never refused.
+* A ``CTRL`` write that sets ``ENABLE`` on a disabled port is refused if any of the conditions below hold,
+  with the ``MASK`` that the write gives. A disabled port need not be stopped to be enabled again.
+
+The conditions that refuse an enable are:
 
 * ``L[v] > P`` for some VL *v*
 * the reserve of some VL *v*, ``P`` minus the sum of ``L[u]`` over the other three VLs, is below 1
-* ``P`` is more than 128 times the number of pairs in ``MASK``
-* ``MASK`` names a pair that the other port of the pair names in its own ``MASK`` while it is enabled
+* ``P`` is more than 128 times the number of pairs in ``MASK``, less 64 (192 with two pairs, 64 with one,
+  and every ``P`` with an empty ``MASK``)
+* ``MASK`` names a pair that the other port of the pair names in its own ``MASK`` while that port is not
+  stopped (an enabled port is never stopped)
 * ``MASK`` names a pair in which the other port holds a flit, or a pair of the other port's copied mask while
-  that port can still receive (its ``ing_ready`` has not yet fallen after a disable or a reset)
+  that port can still receive
 
-With the decision delay above, the last condition never decides a response on its own, because ``ing_ready``
-of the other port has fallen before any enable can be decided. It guards the check against a shorter delay.
-
-Clearing ``ENABLE`` is never refused, unless the same write changes ``MASK``. With the defaults every port can be enabled: ``P`` = 256 over two pairs,
-and each reserve is 64.
+The pool limit keeps one bank of the port's pairs beyond the reach of the flits it holds, which lets every
+enqueue avoid the bank that the port reads (``doc/spec.rst``, "Bank choice"). With the defaults every port
+can be enabled: ``P`` = 192 over two pairs, and each reserve is 48.
 
 Ordering
 --------
@@ -426,8 +471,11 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - the grant is counted and the flit is enqueued; the flit leaves on that grant without another
    * - grant to an empty queue
      - held until the queue's next flit, which then leaves without another grant
-   * - enqueue and read-out in one bank in one cycle
-     - the enqueue is written; the read-out waits one cycle
+   * - grant to a queue that holds 15 pending grants
+     - dropped and counted in ``CNT_GRANT_DROP``; ``gnt_ready`` stays high and the other queues are served
+   * - enqueue and read-out of one port in one bank in one cycle
+     - does not occur while ``P`` is within its limit; the enqueue would be written and the read-out would
+       wait one cycle
    * - two AXI4-Lite writes to one register
      - served one after the other, in the order of their address handshakes; the later one decides the value
    * - AXI4-Lite read and write of one register waiting together
@@ -435,6 +483,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - limit write and enable
      - a limit write while the port is enabled is refused; an enable is judged with the limits as they are
        when it is decided
+   * - disable of a port, then a limit or mask write to it, or an enable of the other port on its pairs
+     - refused with ``SLVERR`` until ``STATUS.STOPPED`` of the disabled port reads 1
    * - counter clear and a counted event
      - free within four core cycles of the clear
    * - core reset and an AXI4-Lite write

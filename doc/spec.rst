@@ -117,24 +117,45 @@ link RAM's read-during-write result is not used.
 Bank choice
 ~~~~~~~~~~~
 
-Each port enqueues and dequeues at most one flit a cycle. The allocator picks, among the banks of the port's
-mask that have a free slot:
+Each port enqueues and dequeues at most one flit a cycle. The allocator chooses in the cycle after admission
+and the bank is written in the cycle after that, so it compares against the bank that the port's dequeue reads
+in that write cycle. Among the banks of the port's copied mask that have a free slot, it takes:
 
-#. not the bank that the port's dequeue reads in the next cycle, unless it is the only one with room;
-#. of the rest, not the bank of the queue's tail, unless it is the only one with room;
+#. not the bank that the dequeue reads, unless no other bank has room;
+#. of the rest, not the bank of the queue's tail, unless no other bank has room;
 #. of the rest, the bank with the most free slots, the lower bank on a tie.
 
-When the only bank with room is the one that the dequeue reads, the enqueue takes it and the dequeue waits a
-cycle, since a grant can wait and ingress cannot. An enqueue therefore never waits, and no flit that holds a
-credit is lost. Spreading each queue over the banks keeps a drain of one queue from reading one bank for many
-cycles while every returned credit brings a flit that can only go to that bank.
+Spreading each queue over the banks keeps a drain of one queue from reading one bank for many cycles while
+every returned credit brings a flit that can only go to that bank. Avoiding the dequeue's bank comes first
+because a clash there costs a read cycle, while a tail bank only spreads the queue less.
+
+The pool limit ``P`` of a port is at most 128 *n* - 64 for *n* pairs in its mask, so the flits that a port
+holds can never fill all but one of its banks. Suppose the dequeue reads bank *X* and *X* is the only bank
+with room. The other 2 *n* - 1 banks are then full, and every slot of the port's pairs that is not free holds
+a flit that still counts in ``U``, either held or with its credit not yet returned. That is (2 *n* - 1) x 64
+flits, plus the one in *X* that the dequeue reads, plus the one being enqueued, more than ``P``, which the
+admission check never allows. An enqueue therefore always finds a bank with room other than the one being
+read, and the dequeue never waits.
+
+The RTL still handles the case that the limit excludes: when the only bank with room is the one that the
+dequeue reads, the enqueue takes it and the dequeue waits a cycle, since a grant can wait and ingress cannot.
+An enqueue never waits, and no flit that holds a credit is lost. Without the limit, a port with four banks and
+``P`` = 256 can end with 192 stalled flits in three banks, so that every write and read of its live traffic
+goes to the fourth, single-port bank, at most 0.5 flit a cycle each way.
 
 Grants and dequeue
 ~~~~~~~~~~~~~~~~~~
 
-Grants are counted for each queue, up to 15. A grant to an empty queue waits for the queue's next flit, so a
-flit whose grant is already held leaves without a new grant. Each cycle the dequeue of a port takes, round
-robin, one queue that has both a pending grant and a head flit.
+Grants are counted for each queue in 4 bits, up to 15. A grant to an empty queue waits for the queue's next
+flit, so a flit whose grant is already held leaves without a new grant. Each cycle the dequeue of a port
+takes, round robin, one queue that has both a pending grant and a head flit.
+
+A grant that finds its queue's count at 15 in the grant input stage is dropped and counted with the grants
+that arrive while ``gnt_ready`` is low. ``gnt_ready`` does not fall for full counts. A port-wide stop would
+let grants that wait at one empty queue hold back the grants of every other queue, and once the partner had
+spent a VL's credits on those other queues, no flit could leave and no credit return, so the port would hang
+until reset. The scheduler's own count per queue (grants sent less flits seen on egress) is never below the
+block's count, so a scheduler that stays within 15 never loses a grant.
 
 Credit protocol
 ---------------
@@ -151,8 +172,29 @@ block restart their counts together. ``ing_ready`` rises only once every credit 
 counts only if ``ing_ready`` was high in the cycle before. A flit with bad sideband parity is dropped, because
 its VL and queue cannot be trusted, and ``ing_ready`` falls until the port is empty.
 
-The buffer of a pair is lent to its two ports in bank pairs of 128 slots, so a port's pool is at most 128
-slots for each pair in its mask. With the default masks each port has two pairs.
+The buffer of a pair is lent to its two ports in bank pairs of 128 slots. A port's pool is at most 128 slots
+for each pair in its mask less 64, one bank, for the reason given under "Bank choice". With the default masks
+each port has two pairs, and the defaults are ``P`` = 192 and ``L[v]`` = 48, a reserve of 48 for each VL.
+
+Disable acknowledgement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block decides a write from the partition status in the top's copies, which lags the
+configuration by a round trip. The partition registers a ``CTRL`` change one core cycle after the register
+block makes it, and status that reflects the change is first used by the register block at the third
+``axil_clk`` edge after it. A port counts as stopped only when the partition has acknowledged the disable.
+The register block registers, for each port, that the status copy shows no flit held and no pair taken, where
+a pair counts as taken while the port's ingress can still accept a flit into it (``live`` in ``ing``).
+``STATUS.STOPPED`` is that bit with ``ENABLE`` clear, held at 0 for three ``axil_clk`` cycles after each
+accepted ``CTRL`` write to the port. Status from before the partition took the write can therefore never
+pass for the acknowledgement, whatever the decision delay of a write.
+
+Until a port is stopped, its ``MASK`` pairs count as used and it counts as holding flits. Without this, a
+port 0 flit sampled in the cycle that the partition registers the disable is admitted a cycle later and is
+seen at the top only after that. An enable of port 1 on the same pair, decided from older status, lets port 1
+write bank 0 in a cycle when port 0 reads it, since the allocator avoids only the reads of the writing port.
+The check uses the register block's ``MASK`` of the other port and the pairs in its status, so a port that
+still drains in pairs of an older copied mask after an AXI4-Lite reset also keeps those pairs.
 
 Rules settled by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,16 +207,16 @@ The Murphi models of ``doc/verification_models.rst`` settled these rules, and th
   is disabled is accepted and returns its credit. A core reset clears the record of that cycle.
 * ``U[v]`` and ``U`` fall when the credit leaves on ``crd_valid``, so a credit still in the return path keeps
   ``ing_ready`` low.
-* ``ing_ready`` rises only after two low cycles and with the input stage empty. A shorter fall lets the
-  partner reload its credits while a flit sent on the old ones is still to be counted.
+* ``ing_ready`` rises only after two low cycles and with the input stage empty. A flit offered in the first
+  low cycle was sent on the old credits, and it is admitted in the next cycle and counted as held a cycle
+  later. Testing for an empty port before then would let the partner reload its credits while that flit
+  holds a slot, and the flit's credit would later give the partner ``P`` + 1.
 * The partition copies ``L[v]``, ``P`` and ``MASK`` at the rise of ``ing_ready``. Without the copy, a
   register reset in mid-traffic judges flits sent on the old credits against the default limits.
 * The enable check takes the pairs of the other port's copied mask as taken while that port can still
   receive: its ``ing_ready`` is high or was high in the cycle before, or a flit that arrived while it was
-  high is in the input stage. A flit in the input stage is not yet counted as held. The status bit is clear
-  in the top's copy 5 core cycles after ``ing_ready`` falls, and a write is decided four ``axil_clk``
-  cycles (8 core cycles) after it is accepted, so the check always sees every flit that the other port can
-  still store.
+  high is in the input stage. A flit in the input stage is not yet counted as held. On top of that, the
+  other port's ``MASK`` pairs stay taken until the port is stopped (see "Disable acknowledgement").
 * The allocator avoids the bank of the read planned for the next cycle before it avoids the tail's bank. The
   read is chosen a cycle ahead from the queue table after that edge, and a slot freed in a cycle is taken
   again only from the next cycle.
@@ -374,8 +416,9 @@ budget is what those flops leave after their setup time (30 ps) and the clock sk
      - 533
    * - every port in scan shift (10 ns)
      - 5,365
-     - 5,365 The
-maximum transition is 160 ps, hold uncertainty is 5 ps, and clock skew through the hierarchy is at most
+     - 5,365
+
+The maximum transition is 160 ps, hold uncertainty is 5 ps, and clock skew through the hierarchy is at most
 100 ps. SLVT cells are at most 28% of the cells, and hold buffers at most 10% of the standard-cell area.
 
 The critical paths are the allocator loop, the 8:1 read mux across the partition's banks and the 4,352-bit

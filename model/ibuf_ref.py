@@ -10,8 +10,8 @@ VLS = 4
 QUEUES = 32
 PAIRS = 4
 PAIR_SLOTS = 128
+BANK_SLOTS = 64
 GRANT_MAX = 15
-GRANT_READY_LIMIT = 12
 COUNTER_MAX = 0xFFFF
 
 ID_VALUE = 0x49425546
@@ -25,8 +25,8 @@ LIMIT = 0x10
 COUNTERS = {0x20: "no_credit", 0x24: "sb_parity", 0x28: "data_parity", 0x2C: "not_ready",
             0x30: "grant_drop"}
 
-DEFAULT_POOL = 256
-DEFAULT_LIMIT = 64
+DEFAULT_POOL = 192
+DEFAULT_LIMIT = 48
 
 OKAY = "OKAY"
 SLVERR = "SLVERR"
@@ -117,8 +117,13 @@ class Port:
             return 0
         return self.active["mask"]
 
-    def grant_ready(self):
-        return all(count < GRANT_READY_LIMIT for count in self.pending)
+    def stopped(self):
+        """Disabled, with the disable taken by the partition and no flit held.
+
+        The register block holds this low for three axil_clk cycles after a CTRL write to the port, which
+        ends before the next write can be decided, so the model leaves that hold out.
+        """
+        return not self.enable and not self.ready and self.held() == 0
 
     def count(self, name):
         self.counters[name] = min(self.counters[name] + 1, COUNTER_MAX)
@@ -183,12 +188,17 @@ class IbufReference:
 
     # grants and egress
 
+    def grant_ready(self, p):
+        """gnt_ready is low only in a core reset, never for pending grants."""
+        return not self.in_core_reset
+
     def grant(self, p, queue):
+        """Count a grant, or drop and count it in reset or when its queue holds GRANT_MAX."""
         port = self.ports[p]
-        if self.in_core_reset or not port.grant_ready():
+        if not self.grant_ready(p) or port.pending[queue] >= GRANT_MAX:
             port.count("grant_drop")
             return False
-        port.pending[queue] = min(port.pending[queue] + 1, GRANT_MAX)
+        port.pending[queue] += 1
         return True
 
     def eligible(self, p):
@@ -272,11 +282,11 @@ class IbufReference:
                 return f"L[{vl}] is above P"
             if pool - (sum(limits) - limits[vl]) < 1:
                 return f"reserve of VL {vl} is below 1"
-        if pool > PAIR_SLOTS * pairs:
-            return "P is more than its pairs hold"
+        if pool > PAIR_SLOTS * pairs - BANK_SLOTS:
+            return "P is more than its pairs hold, less one bank"
         other = self.other(port)
-        if other.enable and mask & other.mask:
-            return "the other port is enabled on a pair of the mask"
+        if not other.stopped() and mask & other.mask:
+            return "the other port is not stopped and names a pair of the mask"
         if mask & other.pairs_in_use():
             return "the other port holds a flit in a pair of the mask"
         return None
@@ -296,7 +306,7 @@ class IbufReference:
         if offset == CTRL:
             return self.write_control(port, value)
         if offset == POOL or LIMIT <= offset < LIMIT + 4 * VLS:
-            if port.enable or port.held() > 0:
+            if not port.stopped():
                 port.refused = True
                 return SLVERR
             if offset == POOL:
@@ -309,7 +319,7 @@ class IbufReference:
     def write_control(self, port, value):
         enable = bool(value & 1)
         mask = value >> 4 & 0xF
-        if mask != port.mask and (port.enable or port.held() > 0):
+        if mask != port.mask and (port.enable or not port.stopped()):
             port.refused = True
             return SLVERR
         if enable and not port.enable:
@@ -335,7 +345,7 @@ class IbufReference:
             return int(port.enable) | port.mask << 4
         if offset == STATUS:
             return (int(port.ready) | int(port.held() == 0) << 1 | int(port.refused) << 2
-                    | int(port.grant_ready() and not self.in_core_reset) << 4
+                    | int(self.grant_ready(port.index)) << 4 | int(port.stopped()) << 5
                     | min(port.held(), 0x3FF) << 16)
         if offset == POOL:
             return port.pool
@@ -443,7 +453,7 @@ def scenario_traffic(test):
     test.expect("round robin picks queue 20 after 9", model.next_egress(0), flits[2])
     partner.drain()
     test.expect("port empty", model.read_register(port_address(0, STATUS)) & 2, 2)
-    test.expect("credits back", partner.vl_credits[:2] + [partner.pool_credits], [64, 64, 256])
+    test.expect("credits back", partner.vl_credits[:2] + [partner.pool_credits], [48, 48, 192])
 
     # out-of-order egress and a wrong credit are caught
     partner.send(make_flit(0x4444, vl=2, group=0))
@@ -502,10 +512,10 @@ def scenario_register_rules(test):
     test.expect("L above P", enable_port(model, 0), SLVERR)
     model.write_register(port_address(0, LIMIT), 40)
     test.expect("reserve below 1", enable_port(model, 0), SLVERR)
-    model.write_register(port_address(0, POOL), 257)
+    model.write_register(port_address(0, POOL), 193)
     for vl in range(VLS):
         model.write_register(port_address(0, LIMIT + 4 * vl), 64)
-    test.expect("pool beyond two pairs", enable_port(model, 0), SLVERR)
+    test.expect("pool beyond two pairs less a bank", enable_port(model, 0), SLVERR)
     test.expect("same pool on three pairs", enable_port(model, 0, mask=0x7), OKAY)
     test.expect("refused flag cleared", model.read_register(status0) >> 2 & 1, 0)
 
@@ -513,14 +523,16 @@ def scenario_register_rules(test):
     test.expect("port 1 on an enabled pair", enable_port(model, 1, mask=0xC), SLVERR)
     model.write_register(ctrl1, 0x80)
     test.expect("port 1 on pair 3 alone", enable_port(model, 1, mask=0x8), SLVERR)
-    model.write_register(port_address(1, POOL), 128)
+    model.write_register(port_address(1, POOL), 65)
     for vl in range(VLS):
-        model.write_register(port_address(1, LIMIT + 4 * vl), 32)
+        model.write_register(port_address(1, LIMIT + 4 * vl), 16)
+    test.expect("pool beyond one pair less a bank", enable_port(model, 1, mask=0x8), SLVERR)
+    model.write_register(port_address(1, POOL), 64)
     test.expect("port 1 with its pool cut", enable_port(model, 1, mask=0x8), OKAY)
     test.expect("mask change while enabled", model.write_register(ctrl0, 0x11), SLVERR)
     test.expect("limit write while enabled", model.write_register(port_address(1, LIMIT), 8), SLVERR)
     model.write_register(port_address(2, LIMIT), 0x1234, strobe=0x2)
-    test.expect("byte strobes", model.read_register(port_address(2, LIMIT)), 0x240)
+    test.expect("byte strobes", model.read_register(port_address(2, LIMIT)), 0x230)
     test.expect("unmapped address", (model.write_register(0xFFC, 5), model.read_register(0xFFC)),
                 (OKAY, 0))
 
@@ -535,9 +547,9 @@ def scenario_resets(test):
     model = IbufReference()
     partner0, partner1 = Partner(model, 0), Partner(model, 1)
     model.write_register(port_address(0, CTRL), 0x10)
-    set_limits(model, 0, 128, 32)
+    set_limits(model, 0, 64, 16)
     model.write_register(port_address(1, CTRL), 0xE0)
-    set_limits(model, 1, 384, 64)
+    set_limits(model, 1, 320, 64)
     test.expect("port 0 on pair 0", enable_port(model, 0), OKAY)
     test.expect("port 1 on pairs 1 to 3", enable_port(model, 1), OKAY)
     for i in range(5):
@@ -552,7 +564,7 @@ def scenario_resets(test):
     test.expect("port 0 refused while port 1 holds pair 1", enable_port(model, 0), SLVERR)
     test.expect("mask write on an empty port", model.write_register(port_address(0, CTRL), 0x10), OKAY)
     test.expect("default pool on one pair", enable_port(model, 0), SLVERR)
-    set_limits(model, 0, 128, 32)
+    set_limits(model, 0, 64, 16)
     test.expect("port 0 on pair 0 again", enable_port(model, 0), OKAY)
     test.expect("ing_ready", model.ing_ready(0), True)
     for queue in range(4, 8):
@@ -575,10 +587,59 @@ def scenario_resets(test):
     test.expect("ing_ready after reset", model.ing_ready(0), True)
     partner0.watch()
     test.expect("partner reloads", partner0.vl_credits + [partner0.pool_credits],
-                [32, 32, 32, 32, 128])
+                [16, 16, 16, 16, 64])
 
 
-SCENARIOS = [scenario_traffic, scenario_drops, scenario_register_rules, scenario_resets]
+def scenario_grant_limit(test):
+    model = IbufReference()
+    partner = Partner(model, 0)
+    enable_port(model, 0)
+
+    # grants beyond fifteen to an empty queue are dropped, and the port goes on
+    accepted = [model.grant(0, 3) for _ in range(17)]
+    test.expect("fifteen grants held", accepted.count(True), GRANT_MAX)
+    test.expect("two grants dropped", model.read_register(port_address(0, 0x30)), 2)
+    test.expect("gnt_ready stays high", model.read_register(port_address(0, STATUS)) >> 4 & 1, 1)
+    partner.send(make_flit(0x77, vl=3, group=1))
+    test.expect("a flit of another queue of the VL is grantable", model.grant(0, 7), True)
+    test.expect("and leaves", [flit_queue(flit) for flit in model.drain(0)], [7])
+
+    # a read-out makes room for one more grant
+    partner.send(make_flit(0x33, vl=3, group=0))
+    partner.drain()
+    test.expect("room after a read-out", model.grant(0, 3), True)
+    test.expect("full again", model.grant(0, 3), False)
+
+
+def scenario_stop_rules(test):
+    model = IbufReference()
+    partner = Partner(model, 0)
+    status0 = port_address(0, STATUS)
+    test.expect("a disabled empty port is stopped", model.read_register(status0) >> 5 & 1, 1)
+    enable_port(model, 0)
+    test.expect("an enabled port is not stopped", model.read_register(status0) >> 5 & 1, 0)
+    partner.send(make_flit(0x10, vl=0, group=0))
+    model.write_register(port_address(0, CTRL), 0x30)
+
+    # a disabled port that holds a flit keeps its mask pairs and its limits
+    test.expect("not stopped while holding", model.read_register(status0) >> 5 & 1, 0)
+    test.expect("limit write before the stop", model.write_register(port_address(0, LIMIT), 40), SLVERR)
+    test.expect("mask write before the stop", model.write_register(port_address(0, CTRL), 0x10), SLVERR)
+    model.write_register(port_address(1, CTRL), 0x20)
+    set_limits(model, 1, 64, 16)
+    test.expect("port 1 on pair 1 of port 0's mask", enable_port(model, 1), SLVERR)
+
+    # once it is drained the pairs are free
+    model.grant(0, 0)
+    partner.drain()
+    test.expect("stopped after the drain", model.read_register(status0) >> 5 & 1, 1)
+    test.expect("port 1 on pair 1 after the stop", enable_port(model, 1), OKAY)
+    test.expect("port 0 mask write after the stop", model.write_register(port_address(0, CTRL), 0x10),
+                OKAY)
+
+
+SCENARIOS = [scenario_traffic, scenario_drops, scenario_register_rules, scenario_resets,
+             scenario_grant_limit, scenario_stop_rules]
 
 
 def self_test():
