@@ -21,7 +21,7 @@ module ibuf_deq
   input  logic [NUM_QUEUES-1:0][SLOT_W-1:0]   tail,
   input  logic [NUM_QUEUES-1:0]               head_valid_next,
   input  logic [NUM_QUEUES-1:0]               granted_next,
-  input  logic [NUM_QUEUES-1:0]               grant_stop,
+  input  logic [NUM_QUEUES-1:0]               grant_full,
 
   // Admission in this cycle and the allocation register
   input  logic                                request,
@@ -62,6 +62,7 @@ module ibuf_deq
   logic [QUEUE_W-1:0]        grant_queue;
   logic                      ready_last;
   logic                      ready_before;
+  logic                      grant_accept;
 
   logic [NUM_QUEUES-1:0]     eligible;
   logic [NUM_QUEUES-1:0]     priority_mask;
@@ -100,20 +101,24 @@ module ibuf_deq
     grant_queue <= gnt_queue;
   end
 
-  // Accept a grant only if gnt_ready was high in the cycle before it
+  // Accept a grant if gnt_ready was high in the cycle before it and its queue has room
+  // A grant beyond the fifteenth of a queue is dropped here rather than held off by gnt_ready, because a
+  // port-wide stop lets grants waiting at an empty queue block the flits of every other queue.
+  assign grant_accept = grant_valid & ready_before & !grant_full[grant_queue];
+
   always_comb begin
     grant_add = '0;
-    grant_add[grant_queue] = grant_valid & ready_before;
+    grant_add[grant_queue] = grant_accept;
   end
 
-  assign grant_drop = grant_valid & !ready_before;
+  assign grant_drop = grant_valid & !grant_accept;
 
-  // Stop grants while a queue holds twelve, counting the one in the input stage
+  // Raise gnt_ready after reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gnt_ready <= 1'b0;
     end else begin
-      gnt_ready <= !(|grant_stop);
+      gnt_ready <= 1'b1;
     end
   end
 

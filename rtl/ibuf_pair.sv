@@ -97,7 +97,7 @@ module ibuf_pair
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0][SLOT_W-1:0]    tail;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                head_valid_next;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                granted_next;
-  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                grant_stop;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                grant_full;
 
   logic [NUM_PORTS-1:0]                                link_write;
   logic [NUM_PORTS-1:0][SLOT_W-1:0]                    link_write_slot;
@@ -199,7 +199,7 @@ module ibuf_pair
       .tail            (tail[p]),
       .head_valid_next (head_valid_next[p]),
       .granted_next    (granted_next[p]),
-      .grant_stop      (grant_stop[p]),
+      .grant_full      (grant_full[p]),
       .request         (request[p]),
       .request_queue   (request_queue[p]),
       .enq_bank        (enq_bank[p]),
@@ -278,7 +278,7 @@ module ibuf_pair
     .tail             (tail),
     .head_valid_next  (head_valid_next),
     .granted_next     (granted_next),
-    .grant_stop       (grant_stop),
+    .grant_full       (grant_full),
     .link_write       (link_write),
     .link_write_slot  (link_write_slot),
     .link_write_entry (link_write_entry)

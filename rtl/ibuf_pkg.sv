@@ -29,8 +29,8 @@ package ibuf_pkg;
   localparam int GRANT_W  = 4;
   localparam int COUNT_W  = 16;
 
-  // Grant limit
-  localparam int GRANT_STOP = 12;
+  // Pending grants of one queue
+  localparam int GRANT_MAX = (1 << GRANT_W) - 1;
 
   // Counter order in cfg_clear and sts_count
   localparam int CNT_NO_CREDIT   = 0;

@@ -36,7 +36,7 @@ module ibuf_qtab
   // Next state for the dequeue's eligibility and the queue status
   output logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]             head_valid_next,
   output logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]             granted_next,
-  output logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]             grant_stop,
+  output logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]             grant_full,
 
   // Link write at the old tail
   output logic [NUM_PORTS-1:0]                             link_write,
@@ -148,7 +148,7 @@ module ibuf_qtab
       end
 
       assign granted_next[p][q] = grant_add[p][q] | (grant_count > GRANT_W'(1)) | ((grant_count == GRANT_W'(1)) & !dequeue);
-      assign grant_stop[p][q] = (grant_count >= GRANT_W'(GRANT_STOP)) | ((grant_count == GRANT_W'(GRANT_STOP - 1)) & grant_add[p][q]);
+      assign grant_full[p][q] = grant_count == GRANT_W'(GRANT_MAX);
 
       // Gate the record clocks by their loads
       ibuf_clkgate u_head_gate (
