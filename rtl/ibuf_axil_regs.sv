@@ -247,7 +247,8 @@ module ibuf_axil_regs (
   assign pair_count = {2'd0, job_mask[0]} + {2'd0, job_mask[1]} + {2'd0, job_mask[2]} + {2'd0, job_mask[3]};
   assign own_enable = enable[job_port];
   assign partner_overlap = enable[partner_port] && (cfg_mask[4*partner_port +: 4] & job_mask) != 4'd0;
-  assign pool_bad = pool > {pair_count, 7'd0};
+  // Hold P one bank below its pairs, so the flits held never fill every bank but the one being read
+  assign pool_bad = {1'b0, pool} + 11'd64 > {1'b0, pair_count, 7'd0};
   assign mask_change = job_mask != cfg_mask[4*job_port +: 4];
   assign enabling = job_enable && !own_enable;
 
@@ -306,8 +307,8 @@ module ibuf_axil_regs (
     if (!axil_rst_sync_n) begin
       enable <= '0;
       cfg_mask <= {8{8'hC3}};
-      cfg_pool <= {16{10'd256}};
-      cfg_limit <= {64{10'd64}};
+      cfg_pool <= {16{10'd192}};
+      cfg_limit <= {64{10'd48}};
     end else if (decide && !refuse) begin
       case (job_target)
         TARGET_CTRL: begin
