@@ -89,12 +89,16 @@ module ibuf_axil_regs (
   logic [1:0] wait_count;
 
   logic check_refuse;
-  logic check_empty;
+  logic check_stopped;
   logic check_free;
   logic refuse;
 
   logic [15:0] enable;
   logic [15:0] refused;
+  logic [15:0] drained;
+  logic [15:0] stopped;
+  logic [1:0] guard_count;
+  logic [3:0] guard_port;
   logic bvalid;
   logic rvalid;
 
@@ -276,17 +280,17 @@ module ibuf_axil_regs (
   always_ff @(posedge axil_clk) begin
     if (state == ACCESS_WRITE && wait_count == 2'd1) begin
       check_refuse <= 1'b0;
-      check_empty <= 1'b0;
+      check_stopped <= 1'b0;
       check_free <= 1'b0;
       case (job_target)
         TARGET_CTRL: begin
           check_refuse <= (mask_change && own_enable) || (enabling && (limits_bad || pool_bad || partner_overlap));
-          check_empty <= mask_change;
+          check_stopped <= mask_change;
           check_free <= enabling;
         end
         TARGET_POOL, TARGET_LIMIT: begin
           check_refuse <= own_enable;
-          check_empty <= 1'b1;
+          check_stopped <= 1'b1;
         end
         default: begin
         end
@@ -294,13 +298,43 @@ module ibuf_axil_regs (
     end
   end
 
-  // Decide with the partition status
-  logic own_holds;
-  logic [3:0] partner_used;
+  // Hold off the stop acknowledgement of a port just after a CTRL write to it
+  // Status that the partition sent before it registered the write can reach the checks for two axil_clk
+  // edges after the decision, so it is not trusted for three.
+  always_ff @(posedge axil_clk) begin
+    if (!axil_rst_sync_n) begin
+      guard_count <= 2'd0;
+      guard_port <= 4'd0;
+    end else if (decide && !refuse && job_target == TARGET_CTRL) begin
+      guard_count <= 2'd3;
+      guard_port <= job_port;
+    end else if (guard_count != 2'd0) begin
+      guard_count <= guard_count - 2'd1;
+    end
+  end
 
-  assign own_holds = sts_held[10*job_port +: 10] != 10'd0;
+  // Register which ports hold no flit and have their ingress closed
+  always_ff @(posedge axil_clk) begin
+    for (int p = 0; p < 16; p++) begin
+      drained[p] <= sts_held[10*p +: 10] == 10'd0 && sts_pair_used[4*p +: 4] == 4'd0;
+    end
+  end
+
+  // Acknowledge a stopped port: disabled, drained, and no CTRL write to it still in flight
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      stopped[p] = !enable[p] && drained[p] && !(guard_count != 2'd0 && guard_port == 4'(p));
+    end
+  end
+
+  // Decide with the partition status
+  // Until a port is acknowledged as stopped, its pairs count as used and it counts as holding flits.
+  logic [3:0] partner_used;
+  logic [3:0] partner_claim;
+
   assign partner_used = sts_pair_used[4*partner_port +: 4];
-  assign refuse = check_refuse || (check_empty && own_holds) || (check_free && (job_mask & partner_used) != 4'd0);
+  assign partner_claim = stopped[partner_port] ? partner_used : partner_used | cfg_mask[4*partner_port +: 4];
+  assign refuse = check_refuse || (check_stopped && !stopped[job_port]) || (check_free && (job_mask & partner_claim) != 4'd0);
 
   // Update the configuration
   always_ff @(posedge axil_clk) begin
@@ -371,7 +405,7 @@ module ibuf_axil_regs (
   assign ar_port = ar_word[7:4];
   assign ar_held = sts_held[10*ar_port +: 10];
   assign ar_count = sts_count[80*ar_port +: 80];
-  assign status_word = {6'd0, ar_held, 11'd0, sts_gnt_ready[ar_port], sts_link_error[ar_port], refused[ar_port], ar_held == 10'd0, sts_ing_ready[ar_port]};
+  assign status_word = {6'd0, ar_held, 10'd0, stopped[ar_port], sts_gnt_ready[ar_port], sts_link_error[ar_port], refused[ar_port], ar_held == 10'd0, sts_ing_ready[ar_port]};
 
   always_comb begin
     read_value = '0;
