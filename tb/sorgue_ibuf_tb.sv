@@ -134,6 +134,7 @@ module sorgue_ibuf_tb;
     int          lead;
     int          not_before;
     int          id;
+    int          accepted;
   } write_t;
 
   typedef struct packed {
@@ -199,6 +200,9 @@ module sorgue_ibuf_tb;
   int serial_next = 1;
   int rise_count [PORTS];
   logic [3:0] copied_mask [PORTS];
+  int copied_limit [PORTS][VLS];
+  int copied_pool [PORTS];
+  bit surplus_seen [PORTS];
   int ready_history [PORTS][32];
 
   // Scheduler model
@@ -216,6 +220,7 @@ module sorgue_ibuf_tb;
   held_t expq [PORTS][QUEUES][$];
   int pending [PORTS][QUEUES];
   int held [PORTS];
+  int left_count [PORTS][QUEUES];
   int held_history [PORTS][32];
   int credits_out [PORTS];
   egress_t egress_list [PORTS][$];
@@ -420,8 +425,17 @@ module sorgue_ibuf_tb;
         if (by_mask[m] > 128 * (popcount4(4'(m)) - 1) + 3) certain |= 4'(m);
     endfunction
 
-    // Predicted verdict of a CTRL write
-    static function int predict_ctrl(int p, logic [31:0] value);
+    // Whether a port certainly holds a flit offered before a cycle and stored within a mask
+    // A flit beyond the pending grants of its queue cannot have been read out.
+    static function bit holds_within(int p, logic [3:0] mask, int last_cycle);
+      for (int q = 0; q < QUEUES; q++)
+        for (int i = pending[p][q]; i < expq[p][q].size(); i++)
+          if ((expq[p][q][i].mask & ~mask) == 0 && expq[p][q][i].cycle <= last_cycle) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Predicted verdict of a CTRL write, decided in the given cycle
+    static function int predict_ctrl(int p, logic [31:0] value, int decided);
       logic enable_new = value[0];
       logic [3:0] mask_new = value[7:4];
       int holds = held_state(p);
@@ -447,6 +461,7 @@ module sorgue_ibuf_tb;
         if (reg_enable[other] && (mask_new & reg_mask[other]) != 0) return EXPECT_SLVERR;
         pair_state(other, certain, possible);
         if ((mask_new & certain) != 0) return EXPECT_SLVERR;
+        if (holds_within(other, mask_new, decided - 1)) return EXPECT_SLVERR;
         if ((mask_new & copied_mask[other]) != 0) begin
           live = live_state(other);
           if (live == 1) return EXPECT_SLVERR;
@@ -495,7 +510,7 @@ module sorgue_ibuf_tb;
       case (kind)
         REG_CTRL: begin
           merged = strobe_merge(ctrl_value(p), w.data, w.strb);
-          expected = predict_ctrl(p, merged);
+          expected = predict_ctrl(p, merged, w.accepted + 8);
           check_response(expected, resp, what);
           if (resp == RESP_OKAY) begin
             enable_old = reg_enable[p];
@@ -563,7 +578,8 @@ module sorgue_ibuf_tb;
       for (int i = 0; i < write_response_queue.size(); i++) begin
         w = write_response_queue[i];
         if (w.addr == addr && (kind == REG_CTRL || kind == REG_POOL || kind == REG_LIMIT)) begin
-          if (kind == REG_CTRL && predict_ctrl(p, strobe_merge(value, w.data, w.strb)) != EXPECT_OKAY) return 1'b0;
+          if (kind == REG_CTRL && predict_ctrl(p, strobe_merge(value, w.data, w.strb), now + 16) != EXPECT_OKAY)
+            return 1'b0;
           if (kind != REG_CTRL && predict_limits(p) != EXPECT_OKAY) return 1'b0;
           value = strobe_merge(value, w.data, w.strb);
           value = value & (kind == REG_CTRL ? 32'hF1 : 32'h3FF);
@@ -687,6 +703,7 @@ module sorgue_ibuf_tb;
         end
         void'(expq[p][q].pop_front());
         held[p]--;
+        left_count[p][q]++;
         total_left++;
         if (pending[p][q] <= 0)
           fail($sformatf("port %0d queue %0d: serial %0d left without a pending grant", p, q, flit_serial(f)));
@@ -716,6 +733,15 @@ module sorgue_ibuf_tb;
           total_credits++;
           vl_credit[p][crd_vl[2*p +: 2]]++;
           pool_credit[p]++;
+
+          // Check that the partner never holds more credits than it loaded at the rise
+          if (ing_ready[p] && !surplus_seen[p] && (pool_credit[p] > copied_pool[p]
+              || vl_credit[p][crd_vl[2*p +: 2]] > copied_limit[p][crd_vl[2*p +: 2]])) begin
+            surplus_seen[p] = 1'b1;
+            fail($sformatf("port %0d: partner holds %0d VL %0d credits and %0d pool credits, L is %0d and P is %0d",
+                           p, vl_credit[p][crd_vl[2*p +: 2]], crd_vl[2*p +: 2], pool_credit[p],
+                           copied_limit[p][crd_vl[2*p +: 2]], copied_pool[p]));
+          end
         end
         while (egress_list[p].size() > 0 && credit_list[p].size() > 0) begin
           e = egress_list[p].pop_front();
@@ -811,8 +837,12 @@ module sorgue_ibuf_tb;
             fail($sformatf("ing_ready port %0d rose with %0d credits not returned", p, credits_out[p]));
           rise_count[p]++;
           copied_mask[p] = reg_mask[p];
-          for (int v = 0; v < VLS; v++) vl_credit[p][v] = int'(reg_limit[p][v]);
+          for (int v = 0; v < VLS; v++) begin
+            vl_credit[p][v] = int'(reg_limit[p][v]);
+            copied_limit[p][v] = int'(reg_limit[p][v]);
+          end
           pool_credit[p] = int'(reg_pool[p]);
+          copied_pool[p] = int'(reg_pool[p]);
         end
         if (ing_ready[p] && !reg_enable[p] && ctrl_inflight[p] == 0 && m >= ready_grace[p])
           fail($sformatf("ing_ready port %0d high on a disabled port", p));
@@ -870,6 +900,7 @@ module sorgue_ibuf_tb;
         write_w_done = 1'b1;
       end
       if (write_active && write_aw_done && write_w_done) begin
+        write_current.accepted = now;
         write_response_queue.push_back(write_current);
         write_accepted_flag[write_current.id] = 1'b1;
         write_active = 1'b0;
@@ -1120,7 +1151,8 @@ module sorgue_ibuf_tb;
     static function int write_submit(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF,
                                         int lead = 0, int not_before = 0);
       int id = axi_next_id++;
-      write_queue.push_back('{addr: addr, data: data, strb: strb, lead: lead, not_before: not_before, id: id});
+      write_queue.push_back('{addr: addr, data: data, strb: strb, lead: lead, not_before: not_before, id: id,
+                              accepted: 0});
       write_done_flag[id] = 1'b0;
       write_accepted_flag[id] = 1'b0;
       return id;
@@ -1535,8 +1567,93 @@ module sorgue_ibuf_tb;
       for (int p = 0; p < PORTS; p++)
         for (int q = 0; q < QUEUES; q++)
           if (extra[p][q] != 0) expect_queue(p, q, 1, "after the held grants were used");
+      set_scheduler('1, SCHED_DRAIN);
+      wait_drained('1);
+      set_scheduler('1, SCHED_OFF);
+      grants_on_empty_queue(1, 5);
       finish_test();
     endtask
+
+    // Twelve grants wait on empty queue B while queue A of the same VL takes every credit of that VL. A must
+    // still be granted and drain, or no credit ever returns for the flit that B waits for.
+    static task grants_on_empty_queue(int queue_a, int queue_b);
+      int bound = 600;
+      int left_before [PORTS];
+      int waited;
+      logic [15:0] moved;
+      logic [15:0] dry;
+
+      // Hold twelve grants on B
+      note($sformatf("twelve grants on empty queue %0d, then flits for queue %0d until VL %0d has no credit",
+                     queue_b, queue_a, queue_a % VLS));
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 12; i++) send_grant(p, queue_b);
+      wait_sent();
+      tick(4);
+      note($sformatf("gnt_ready 0x%04h with twelve grants held", gnt_ready));
+
+      // Spend the VL on A
+      for (int p = 0; p < PORTS; p++) left_before[p] = left_count[p][queue_a];
+      set_traffic('1, TRAFFIC_FULL, 32'(1) << queue_a);
+      dry = '0;
+      waited = 0;
+      while (dry != '1 && waited < 400) begin
+        tick();
+        waited++;
+        for (int p = 0; p < PORTS; p++) dry[p] = vl_credit[p][queue_a % VLS] == 0;
+      end
+      note($sformatf("VL %0d out of credit on ports 0x%04h, %0d flits held on port 0", queue_a % VLS, dry, held[0]));
+
+      // Grant A as a scheduler must, only while gnt_ready is high
+      set_scheduler('1, SCHED_STATUS, 4, ~(32'(1) << queue_a));
+      moved = '0;
+      waited = 0;
+      while (moved != '1 && waited < bound) begin
+        tick();
+        waited++;
+        for (int p = 0; p < PORTS; p++) moved[p] = left_count[p][queue_a] > left_before[p];
+      end
+      if (moved != '1) begin
+        for (int p = 0; p < PORTS; p++)
+          if (!moved[p])
+            fail($sformatf("port %0d hangs: no flit of queue %0d left within %0d cycles, gnt_ready %0b, %0d flits held, %0d grants waiting on queue %0d",
+                           p, queue_a, bound, gnt_ready[p], held[p], pending[p][queue_b], queue_b));
+        note("core reset to free the hung ports");
+        set_traffic('1, TRAFFIC_OFF);
+        set_scheduler('1, SCHED_OFF);
+        rst_n_request = 1'b0;
+        tick(12);
+        rst_n_request = 1'b1;
+        wait_ready('1);
+        return;
+      end
+      note($sformatf("every port sent a flit of queue %0d within %0d cycles", queue_a, waited));
+
+      // Drain A, then send the flits that the grants on B wait for
+      tick(200);
+      stop_traffic();
+      waited = 0;
+      while (total_queue(queue_a) > 0 && waited < 1000) begin
+        tick();
+        waited++;
+      end
+      set_scheduler('1, SCHED_OFF);
+      note($sformatf("flits for the twelve grants held on queue %0d", queue_b));
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 12; i++) send(p, make_flit(p, queue_b));
+      wait_sent();
+      tick(40);
+      for (int p = 0; p < PORTS; p++) begin
+        expect_queue(p, queue_a, 0, "after queue A drained");
+        expect_queue(p, queue_b, 0, "after the twelve held grants");
+      end
+    endtask
+
+    static function int total_queue(int q);
+      int total = 0;
+      for (int p = 0; p < PORTS; p++) total += expq[p][q].size();
+      return total;
+    endfunction
 
     // Fill all four bank pairs from one port of each pair, then try to enable the idle partner on each pair
     static task fill_four_pairs(int side);
@@ -1655,6 +1772,13 @@ module sorgue_ibuf_tb;
       stop_traffic();
       set_scheduler('1, SCHED_DRAIN);
       wait_drained('1);
+      set_scheduler('1, SCHED_OFF);
+      use_held_grants(16'h0001);
+
+      reg_write(ctrl_addr(0), 32'h70);
+      reg_write(ctrl_addr(0), 32'h30);
+      confined_live_traffic(256, 85);
+      set_scheduler('1, SCHED_DRAIN);
 
       note("a 448 and 64 split is refused");
       reg_write(ctrl_addr(14), 32'h70);
@@ -1675,6 +1799,109 @@ module sorgue_ibuf_tb;
       tick(200);
       finish_test();
     endtask
+
+    // Port 0 alone on banks 0 to 3 with a full pool. One flit at a time is freed and its slot refilled, with a
+    // group 1 flit when the slot is in the bank of the port's first flit and a group 0 flit elsewhere, so that
+    // stalled group 0 flits hold the other banks and live group 1 traffic has that one bank.
+    static task confined_live_traffic(int pool, int limit);
+      int first;
+      int live_bank;
+      int serial;
+      int vl;
+      int live;
+      int rounds;
+      int waited;
+      int count;
+      int rate_in;
+      int rate_out;
+      int writes_before [$];
+      int reads_before [$];
+      flit_t f;
+
+      // Fill the pool with group 0 flits
+      note($sformatf("port 0 on banks 0 to 3 with P %0d and L %0d, filled with group 0 flits", pool, limit));
+      set_limits(0, pool, limit, limit, limit, limit);
+      reg_write(ctrl_addr(0), 32'h31);
+      wait_ready(16'h0001);
+      first = serial_next;
+      for (int i = 0; i < pool; i++) send(0, make_flit(0, i % VLS));
+      wait_sent();
+      tick(20);
+      if (!bank_of_serial.exists(first)) begin
+        fail("no bank write seen for the first flit of port 0");
+        return;
+      end
+      live_bank = bank_of_serial[first];
+      note($sformatf("first flit in %s", bank_names[live_bank]));
+
+      // Free and refill one slot at a time
+      live = 0;
+      rounds = 0;
+      vl = 0;
+      while (live < 64 && rounds < 2 * pool) begin
+        rounds++;
+        serial = flit_serial(expq[0][vl][0].flit);
+        count = left_count[0][vl];
+        send_grant(0, vl);
+        waited = 0;
+        while ((left_count[0][vl] == count || pool_credit[0] == 0) && waited < 100) begin
+          tick();
+          waited++;
+        end
+        if (bank_of_serial.exists(serial) && bank_of_serial[serial] == live_bank) begin
+          send(0, make_flit(0, 4 + vl));
+          live++;
+        end else send(0, make_flit(0, vl));
+        wait_sent();
+        vl = (vl + 1) % VLS;
+      end
+      tick(20);
+      note($sformatf("%0d rounds: %0d group 1 flits wait, %0d group 0 flits stall", rounds, live, held[0] - live));
+
+      // Grant group 1 only and refill it at full rate
+      foreach (bank_writes[b]) begin
+        writes_before.push_back(bank_writes[b]);
+        reads_before.push_back(bank_reads[b]);
+      end
+      set_scheduler(16'h0001, SCHED_STATUS, 8, ~32'h0000_00F0);
+      set_traffic(16'h0001, TRAFFIC_FULL, 32'h0000_00F0);
+      measure_window(200, 2000);
+      rate_in = (win_in[0] * 1000 + 1000) / 2000;
+      rate_out = (win_out[0] * 1000 + 1000) / 2000;
+      win_start = -1;
+      foreach (bank_writes[b])
+        if (bank_writes[b] != writes_before[b] || bank_reads[b] != reads_before[b])
+          note($sformatf("%s: %0d writes, %0d reads", bank_names[b], bank_writes[b] - writes_before[b],
+                         bank_reads[b] - reads_before[b]));
+      $display("live_permille in %0d out %0d", rate_in, rate_out);
+      if (rate_in < 833 || rate_out < 833)
+        fail($sformatf("port 0: live group 1 traffic in %0d and out %0d flits per 1,000 cycles beside %0d stalled flits, at least 833 required",
+                       rate_in, rate_out, held[0] - total_group(0, 1)));
+
+      // Drain and disable
+      set_traffic(16'h0001, TRAFFIC_OFF);
+      wait_sent();
+      set_scheduler(16'h0001, SCHED_DRAIN);
+      wait_drained(16'h0001);
+      set_scheduler(16'h0001, SCHED_OFF);
+      reg_write(ctrl_addr(0), 32'h30);
+    endtask
+
+    // Send a flit for every grant held on an empty queue, and wait until they have left
+    static task use_held_grants(logic [15:0] ports);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++)
+            for (int i = expq[p][q].size(); i < pending[p][q]; i++) send(p, make_flit(p, q));
+      wait_sent();
+      wait_drained(ports);
+    endtask
+
+    static function int total_group(int p, int group);
+      int total = 0;
+      for (int v = 0; v < VLS; v++) total += expq[p][4 * group + v].size();
+      return total;
+    endfunction
 
     static task test_collide();
       int queue_of [PORTS];
@@ -2011,7 +2238,74 @@ module sorgue_ibuf_tb;
       wait_sent();
       tick(20);
       check_counters(3);
+      flit_after_parity_fall(9);
       finish_test();
+    endtask
+
+    // On three empty ports from the first one given, a flit with bad sideband parity and a good flit 1, 2 and 3
+    // cycles later. A good flit accepted after ing_ready fell must keep ing_ready low until it has left, or the
+    // partner reloads every credit while the flit holds one.
+    static task flit_after_parity_fall(int first);
+      logic [15:0] ports = 16'(7 << first);
+      logic [31:0] data;
+      int base;
+      int p;
+      int waited;
+      bit spent;
+
+      // Bad flit, then the good one on the last cycle that may still be accepted
+      note($sformatf("bad sideband parity on ports %0d to %0d, a good flit 1 to 3 cycles later", first, first + 2));
+      wait_ready(ports);
+      wait_drained(ports);
+      tick(4);
+      base = now + 4;
+      for (int i = 0; i < 3; i++) begin
+        p = first + i;
+        send(p, bad_sideband(make_flit(p, 2)), base);
+        send(p, make_flit(p, 6), base + 1 + i, 1'b1);
+      end
+      wait_sent();
+      tick(40);
+      for (int i = 0; i < 3; i++) begin
+        p = first + i;
+        note($sformatf("port %0d: good flit %0d cycles after the bad one, %0d held, ing_ready %0b, %0d rises",
+                       p, 1 + i, held[p], ing_ready[p], rise_count[p]));
+      end
+
+      // Let the held flits leave, so their credits return after the partner reloaded
+      for (int i = 0; i < 3; i++)
+        if (expq[first + i][6].size() > 0) send_grant(first + i, 6);
+      wait_sent();
+      wait_drained(ports);
+      wait_ready(ports);
+      tick(10);
+
+      // Spend every partner credit on queues without a grant
+      note($sformatf("ports %0d to %0d send on every credit the partner holds", first, first + 2));
+      set_traffic(ports, TRAFFIC_FULL, 32'h0000_0F00);
+      spent = 1'b0;
+      waited = 0;
+      while (!spent && waited < 800) begin
+        tick();
+        waited++;
+        spent = 1'b1;
+        for (int i = 0; i < 3; i++)
+          if (pool_credit[first + i] > 0) spent = 1'b0;
+      end
+      set_traffic(ports, TRAFFIC_OFF);
+      tick(20);
+      for (int i = 0; i < 3; i++) begin
+        p = first + i;
+        reg_read(counter_addr(p, CNT_NO_CREDIT), data);
+        if (data[15:0] != 0)
+          fail($sformatf("port %0d: %0d flits sent on partner credits were dropped by admission (CNT_NO_CREDIT), %0d held against P %0d",
+                         p, data[15:0], held[p], copied_pool[p]));
+      end
+
+      // Drain
+      set_scheduler(ports, SCHED_DRAIN);
+      wait_drained(ports);
+      set_scheduler(ports, SCHED_OFF);
     endtask
 
     static task test_registers();
@@ -2165,6 +2459,7 @@ module sorgue_ibuf_tb;
       check_response(EXPECT_OKAY, resp, "enable after the limit was restored");
       write_pipelined = 1'b0;
       reg_write(limit_addr(8, 2), 32'd10, EXPECT_SLVERR);
+      disable_then_enable_partner();
       for (int p = 0; p < PORTS; p++) begin
         reg_check(ctrl_addr(p), ctrl_value(p), '1, "CTRL at the end");
         reg_check(pool_addr(p), 32'(reg_pool[p]), '1, "POOL at the end");
@@ -2174,6 +2469,72 @@ module sorgue_ibuf_tb;
       set_traffic('1, TRAFFIC_RATE, '1, 1, 2);
       tick(200);
       finish_test();
+    endtask
+
+    // Disable port 0 and enable port 1 on the same pairs in back-to-back writes, with one port 0 flit offered
+    // 4 to 14 cycles after the disable is accepted. While that flit is held, port 1's enable must be refused.
+    static task disable_then_enable_partner();
+      logic [1:0] resp;
+      int disable_id;
+      int enable_id;
+      int accepted;
+      int waited;
+      bit entered;
+      string outcome;
+      bit backpressure = axi_backpressure;
+
+      note("port 0 disabled and port 1 enabled on pairs 0 and 1 in back-to-back writes, a port 0 flit around the disable");
+      axi_backpressure = 1'b0;
+      reg_write(ctrl_addr(1), 32'h30);
+      for (int offset = 4; offset <= 14; offset++) begin
+        reg_write(ctrl_addr(0), 32'h31);
+        wait_ready(16'h0001);
+        tick(6);
+
+        // Issue both writes at once and offer the flit relative to the disable's handshake
+        write_pipelined = 1'b1;
+        disable_id = write_submit(ctrl_addr(0), 32'h30);
+        enable_id = write_submit(ctrl_addr(1), 32'h31);
+        waited = 0;
+        while (!write_accepted_flag[disable_id] && waited < 100) begin
+          tick();
+          waited++;
+        end
+        accepted = now;
+        send(0, make_flit(0, 3), accepted + offset, 1'b1);
+        write_wait(enable_id, resp);
+        write_pipelined = 1'b0;
+        entered = expq[0][3].size() > 0;
+        if (entered) outcome = "accepted";
+        else outcome = "dropped";
+        note($sformatf("flit %0d cycles after the disable's handshake %s, enable of port 1 %s", offset, outcome,
+                       resp_name(resp)));
+        if (entered && resp == RESP_OKAY)
+          fail($sformatf("port 1 enabled on pairs 0 and 1 while a port 0 flit offered %0d cycles after the disable's handshake was still entering",
+                         offset));
+
+        // Traffic on port 1 while port 0 sends its flit, in case both ports now share a bank
+        if (resp == RESP_OKAY) begin
+          wait_ready(16'h0002);
+          set_scheduler(16'h0002, SCHED_STATUS, 4);
+          set_traffic(16'h0002, TRAFFIC_FULL, '1);
+          tick(20);
+        end
+        if (entered) send_grant(0, 3);
+        tick(30);
+        set_traffic(16'h0002, TRAFFIC_OFF);
+        set_scheduler(16'h0003, SCHED_DRAIN);
+        wait_drained(16'h0003);
+        set_scheduler(16'h0003, SCHED_OFF);
+        tick(20);
+
+        // Port 1 takes the pairs once port 0 is empty, then gives them back
+        if (resp != RESP_OKAY) reg_write(ctrl_addr(1), 32'h31);
+        reg_write(ctrl_addr(1), 32'h30);
+        tick(20);
+      end
+      reg_write(ctrl_addr(1), 32'hC0);
+      axi_backpressure = backpressure;
     endtask
 
     // Random configurations and events, repeatable from +seed
@@ -2329,6 +2690,10 @@ module sorgue_ibuf_tb;
         sched_skip_permille[p] = 0;
         rise_count[p] = 0;
         copied_mask[p] = default_mask(p);
+        copied_pool[p] = 0;
+        surplus_seen[p] = 1'b0;
+        for (int v = 0; v < VLS; v++) copied_limit[p][v] = 0;
+        for (int q = 0; q < QUEUES; q++) left_count[p][q] = 0;
         ready_grace[p] = 0;
         win_in[p] = 0;
         win_out[p] = 0;
@@ -2390,3 +2755,27 @@ module sorgue_ibuf_tb;
   initial bench::run();
 
 endmodule
+
+// Bank probe
+// Bound into every bank macro by module name, so that it finds the banks in a netlist as well as in the RTL. It
+// reads the flit serial from data bits 31:0, which the bank stores as received.
+module sorgue_ibuf_bank_probe (
+  input logic         clk,
+  input logic         ce_in,
+  input logic         we_in,
+  input logic [255:0] wd_in
+);
+  import sorgue_ibuf_tb_pkg::*;
+
+  int bank;
+
+  initial bank = bank_register($sformatf("%m"));
+
+  always @(posedge clk)
+    if (ce_in === 1'b1) begin
+      if (we_in === 1'b1) bank_written(bank, int'(wd_in[31:0]));
+      else if (we_in === 1'b0) bank_read(bank);
+    end
+endmodule
+
+bind fakeram7_64x256 sorgue_ibuf_bank_probe bank_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in), .wd_in(wd_in));
