@@ -158,6 +158,8 @@ module sorgue_ibuf_tb;
   logic [9:0] reg_limit   [PORTS][VLS];
   logic       reg_refused [PORTS];
   int         ctrl_inflight [PORTS];
+  bit         stopped_known [PORTS];
+  int         ctrl_decided [PORTS];
 
   // Expected counters as a range, because events near a reset may or may not count
   int count_min [PORTS][COUNTERS];
@@ -219,6 +221,8 @@ module sorgue_ibuf_tb;
   // Scoreboard
   held_t expq [PORTS][QUEUES][$];
   int pending [PORTS][QUEUES];
+  int unresolved [PORTS][QUEUES];
+  grant_t grant_wait [PORTS][$];
   int held [PORTS];
   int left_count [PORTS][QUEUES];
   int held_history [PORTS][32];
@@ -236,12 +240,12 @@ module sorgue_ibuf_tb;
   int occupancy [PORTS][QUEUES];
   int grant_ring [8][PORTS];
   int grant_count [PORTS][QUEUES];
-  logic [2:0] need_low [PORTS];
-  logic [2:0] need_high [PORTS];
 
   // ing_ready monitor
   logic [15:0] ready_1 = '0;
   logic [15:0] ready_2 = '0;
+  logic [15:0] valid_1 = '0;
+  logic [15:0] valid_2 = '0;
   logic [15:0] gnt_ready_1 = '0;
   int ready_grace [PORTS];
   int must_low [PORTS][$];
@@ -342,8 +346,8 @@ module sorgue_ibuf_tb;
       for (int p = 0; p < PORTS; p++) begin
         reg_enable[p] = 1'b0;
         reg_mask[p] = default_mask(p);
-        reg_pool[p] = 10'd256;
-        for (int v = 0; v < VLS; v++) reg_limit[p][v] = 10'd64;
+        reg_pool[p] = 10'(DEFAULT_POOL);
+        for (int v = 0; v < VLS; v++) reg_limit[p][v] = 10'(DEFAULT_LIMIT);
         reg_refused[p] = 1'b0;
       end
     endfunction
@@ -429,24 +433,36 @@ module sorgue_ibuf_tb;
     // A flit beyond the pending grants of its queue cannot have been read out.
     static function bit holds_within(int p, logic [3:0] mask, int last_cycle);
       for (int q = 0; q < QUEUES; q++)
-        for (int i = pending[p][q]; i < expq[p][q].size(); i++)
+        for (int i = granted(p, q); i < expq[p][q].size(); i++)
           if ((expq[p][q][i].mask & ~mask) == 0 && expq[p][q][i].cycle <= last_cycle) return 1'b1;
       return 1'b0;
+    endfunction
+
+    // Whether a port is stopped when a write is decided: 0 no, 1 yes, 2 unsure
+    // STOPPED holds low for three axil_clk cycles after an accepted CTRL write, and it is known high only from a
+    // STATUS read since then.
+    static function int stopped_state(int p, int decided);
+      if (reg_enable[p] || held_state(p) == 1) return 0;
+      if (decided < ctrl_decided[p] + 6) return 0;
+      if (stopped_known[p]) return 1;
+      return 2;
     endfunction
 
     // Predicted verdict of a CTRL write, decided in the given cycle
     static function int predict_ctrl(int p, logic [31:0] value, int decided);
       logic enable_new = value[0];
       logic [3:0] mask_new = value[7:4];
-      int holds = held_state(p);
+      int stopped = stopped_state(p, decided);
       int other = p ^ 1;
+      int other_stopped = stopped_state(other, decided);
       logic [3:0] certain;
       logic [3:0] possible;
       int sum;
       int live;
+      bit unsure = 1'b0;
       if (mask_new != reg_mask[p]) begin
-        if (reg_enable[p] || holds == 1) return EXPECT_SLVERR;
-        if (holds == 2) return EXPECT_ANY;
+        if (stopped == 0) return EXPECT_SLVERR;
+        if (stopped == 2) unsure = 1'b1;
       end
       if (enable_new && !reg_enable[p]) begin
         for (int v = 0; v < VLS; v++)
@@ -457,26 +473,29 @@ module sorgue_ibuf_tb;
             if (u != v) sum += int'(reg_limit[p][u]);
           if (int'(reg_pool[p]) - sum < 1) return EXPECT_SLVERR;
         end
-        if (int'(reg_pool[p]) > 128 * popcount4(mask_new)) return EXPECT_SLVERR;
-        if (reg_enable[other] && (mask_new & reg_mask[other]) != 0) return EXPECT_SLVERR;
+        if (int'(reg_pool[p]) > pool_cap(mask_new)) return EXPECT_SLVERR;
+        if ((mask_new & reg_mask[other]) != 0) begin
+          if (other_stopped == 0) return EXPECT_SLVERR;
+          if (other_stopped == 2) unsure = 1'b1;
+        end
         pair_state(other, certain, possible);
         if ((mask_new & certain) != 0) return EXPECT_SLVERR;
         if (holds_within(other, mask_new, decided - 1)) return EXPECT_SLVERR;
         if ((mask_new & copied_mask[other]) != 0) begin
           live = live_state(other);
           if (live == 1) return EXPECT_SLVERR;
-          if (live == 2) return EXPECT_ANY;
+          if (live == 2) unsure = 1'b1;
         end
-        if ((mask_new & possible) != 0) return EXPECT_ANY;
+        if ((mask_new & possible) != 0) unsure = 1'b1;
       end
-      return EXPECT_OKAY;
+      return unsure ? EXPECT_ANY : EXPECT_OKAY;
     endfunction
 
-    // Predicted verdict of a POOL or LIMIT write
-    static function int predict_limits(int p);
-      int holds = held_state(p);
-      if (reg_enable[p] || holds == 1) return EXPECT_SLVERR;
-      if (holds == 2) return EXPECT_ANY;
+    // Predicted verdict of a POOL or LIMIT write, decided in the given cycle
+    static function int predict_limits(int p, int decided);
+      int stopped = stopped_state(p, decided);
+      if (stopped == 0) return EXPECT_SLVERR;
+      if (stopped == 2) return EXPECT_ANY;
       return EXPECT_OKAY;
     endfunction
 
@@ -517,6 +536,8 @@ module sorgue_ibuf_tb;
             reg_enable[p] = merged[0];
             reg_mask[p] = merged[7:4];
             reg_refused[p] = 1'b0;
+            stopped_known[p] = 1'b0;
+            ctrl_decided[p] = w.accepted + 8;
             if (enable_old && !merged[0]) begin
               ready_grace[p] = now + 1;
               must_low[p].push_back(now + 1);
@@ -528,7 +549,7 @@ module sorgue_ibuf_tb;
         end
         REG_POOL, REG_LIMIT: begin
           merged = strobe_merge(kind == REG_POOL ? 32'(reg_pool[p]) : 32'(reg_limit[p][index]), w.data, w.strb);
-          expected = predict_limits(p);
+          expected = predict_limits(p, w.accepted + 8);
           check_response(expected, resp, what);
           if (resp == RESP_OKAY) begin
             if (kind == REG_POOL) reg_pool[p] = merged[9:0];
@@ -580,7 +601,7 @@ module sorgue_ibuf_tb;
         if (w.addr == addr && (kind == REG_CTRL || kind == REG_POOL || kind == REG_LIMIT)) begin
           if (kind == REG_CTRL && predict_ctrl(p, strobe_merge(value, w.data, w.strb), now + 16) != EXPECT_OKAY)
             return 1'b0;
-          if (kind != REG_CTRL && predict_limits(p) != EXPECT_OKAY) return 1'b0;
+          if (kind != REG_CTRL && predict_limits(p, now + 16) != EXPECT_OKAY) return 1'b0;
           value = strobe_merge(value, w.data, w.strb);
           value = value & (kind == REG_CTRL ? 32'hF1 : 32'h3FF);
         end
@@ -606,9 +627,11 @@ module sorgue_ibuf_tb;
         for (int q = 0; q < QUEUES; q++) begin
           expq[p][q].delete();
           pending[p][q] = 0;
+          unresolved[p][q] = 0;
           occupancy[p][q] = 0;
           grant_count[p][q] = 0;
         end
+        grant_wait[p].delete();
         held[p] = 0;
         credits_out[p] = 0;
         egress_list[p].delete();
@@ -619,8 +642,6 @@ module sorgue_ibuf_tb;
           count_min[p][c] = 0;
           count_max[p][c] = 0;
         end
-        need_low[p] = '0;
-        need_high[p] = '0;
       end
       for (int i = 0; i < 8; i++) begin
         visible_adds[i].delete();
@@ -772,7 +793,6 @@ module sorgue_ibuf_tb;
       int index;
       int count_before;
       int count_after;
-      int before_max;
       int after_max;
       bit checking = monitors_on && cm >= check_from && !core_reset_active;
       logic [511:0] status;
@@ -801,22 +821,15 @@ module sorgue_ibuf_tb;
       for (int p = 0; p < PORTS; p++) begin
         if (grant_ring[(cm - 1) & 7][p] != 0) grant_count[p][grant_ring[(cm - 1) & 7][p] - 1]++;
         grant_ring[(cm - 1) & 7][p] = 0;
-        before_max = 0;
         after_max = 0;
         for (int q = 0; q < QUEUES; q++) begin
-          if (grant_count[p][q] > before_max) before_max = grant_count[p][q];
           if (readout[p] == q) grant_count[p][q]--;
           if (grant_count[p][q] > after_max) after_max = grant_count[p][q];
         end
-        if (after_max > 15)
-          fail($sformatf("port %0d holds %0d pending grants in one queue, limit 15", p, after_max));
-        need_low[p] = {need_low[p][1:0], after_max >= 12};
-        need_high[p] = {need_high[p][1:0], before_max < 12};
-        if (!checking) continue;
-        if (need_low[p][1:0] == 2'b11 && gnt_ready_history[cm & 7][p])
-          fail($sformatf("gnt_ready port %0d high in cycle %0d with 12 or more pending grants", p, cm));
-        if (need_high[p] == 3'b111 && !gnt_ready_history[cm & 7][p])
-          fail($sformatf("gnt_ready port %0d low in cycle %0d with fewer than 12 pending grants", p, cm));
+        if (after_max > GRANTS_HELD)
+          fail($sformatf("port %0d holds %0d pending grants in one queue, limit %0d", p, after_max, GRANTS_HELD));
+        if (checking && !gnt_ready_history[cm & 7][p])
+          fail($sformatf("gnt_ready port %0d low in cycle %0d outside a core reset", p, cm));
       end
     endfunction
 
@@ -829,6 +842,8 @@ module sorgue_ibuf_tb;
         if (ing_ready[p] && !ready_1[p]) begin
           if (ready_2[p])
             fail($sformatf("ing_ready port %0d rose after one low cycle", p));
+          if (valid_2[p])
+            fail($sformatf("ing_ready port %0d rose with a flit offered in cycle %0d", p, m - 2));
           if (core_reset_active || m < core_release_cycle + 3)
             fail($sformatf("ing_ready port %0d rose during core reset", p));
           if (!reg_enable[p] && ctrl_inflight[p] == 0)
@@ -983,6 +998,7 @@ module sorgue_ibuf_tb;
           end
         end
         registers_to_defaults();
+        for (int p = 0; p < PORTS; p++) stopped_known[p] = 1'b0;
         if (write_active || read_active || write_response_queue.size() > 0 || read_response_queue.size() > 0)
           fail("AXI4-Lite reset asserted with a transfer in flight");
       end else begin
@@ -1097,12 +1113,34 @@ module sorgue_ibuf_tb;
       d_gnt_queue[5*p +: 5] = 5'(q);
       total_grants++;
       if (gnt_ready_1[p]) begin
-        pending[p][q]++;
-        grant_ring[now & 7][p] = q + 1;
+        grant_wait[p].push_back('{queue: q, cycle: now, force_grant: 1'b0});
+        unresolved[p][q]++;
       end else begin
         total_grant_drops++;
         count_event(p, CNT_GRANT_DROP);
       end
+    endfunction
+
+    // Judge each grant once every flit that left up to four cycles after it has been seen
+    static function void resolve_grants(int m);
+      grant_t g;
+      for (int p = 0; p < PORTS; p++)
+        while (grant_wait[p].size() > 0 && grant_wait[p][0].cycle + 4 <= m) begin
+          g = grant_wait[p].pop_front();
+          unresolved[p][g.queue]--;
+          if (pending[p][g.queue] >= GRANTS_HELD) begin
+            total_grant_drops++;
+            count_event(p, CNT_GRANT_DROP);
+          end else begin
+            pending[p][g.queue]++;
+            grant_ring[g.cycle & 7][p] = g.queue + 1;
+          end
+        end
+    endfunction
+
+    // Grants sent to a queue and not yet used, as the scheduler counts them
+    static function int granted(int p, int q);
+      return pending[p][q] + unresolved[p][q];
     endfunction
 
     static function void drive_grants(int p);
@@ -1128,9 +1166,9 @@ module sorgue_ibuf_tb;
       candidates = '0;
       for (int i = 0; i < QUEUES; i++) begin
         if (sched_mode[p] == SCHED_STATUS)
-          candidates[i] = qs_nonempty[32*p + i] && !sched_block[p][i] && pending[p][i] < sched_cap[p];
+          candidates[i] = qs_nonempty[32*p + i] && !sched_block[p][i] && granted(p, i) < sched_cap[p];
         else
-          candidates[i] = expq[p][i].size() > pending[p][i];
+          candidates[i] = expq[p][i].size() > granted(p, i) && granted(p, i) < GRANTS_HELD;
       end
       if (candidates == '0) return;
       for (int i = 1; i <= QUEUES; i++) begin
@@ -1212,13 +1250,30 @@ module sorgue_ibuf_tb;
     // STATUS as the model sees it, for a quiet port
     static task check_status(int p);
       logic [31:0] value;
+      logic [31:0] mask;
+      int stopped = stopped_state(p, now + 4);
       value = '0;
       value[0] = ing_ready[p];
       value[1] = held[p] == 0;
       value[2] = reg_refused[p];
       value[4] = gnt_ready[p];
+      value[STATUS_STOPPED] = stopped == 1;
       value[25:16] = 10'(held[p]);
-      reg_check(status_addr(p), value, '1, $sformatf("STATUS of port %0d", p));
+      mask = '1;
+      mask[STATUS_STOPPED] = stopped != 2;
+      reg_check(status_addr(p), value, mask, $sformatf("STATUS of port %0d", p));
+    endtask
+
+    // Poll STATUS.STOPPED of a disabled port
+    static task wait_stopped(int p, int limit = 60);
+      logic [31:0] data;
+      int reads = 0;
+      do begin
+        reg_read(status_addr(p), data);
+        reads++;
+      end while (!data[STATUS_STOPPED] && reads < limit);
+      if (!data[STATUS_STOPPED]) fail($sformatf("STATUS.STOPPED of port %0d still low after %0d reads", p, reads));
+      else stopped_known[p] = 1'b1;
     endtask
 
     // Read STATUS under traffic. HELD lags by up to six cycles, counts a flit from its enqueue up to three cycles
@@ -1348,7 +1403,14 @@ module sorgue_ibuf_tb;
         if (ports[p]) reg_write(ctrl_addr(p), {24'b0, reg_mask[p], 4'b0000});
     endtask
 
+    // Change the mask of a disabled port once it is stopped
+    static task set_mask(int p, logic [3:0] mask, int expected = EXPECT_OKAY);
+      if (stopped_state(p, now + 8) != 1) wait_stopped(p);
+      reg_write(ctrl_addr(p), {24'b0, mask, 4'b0000}, expected);
+    endtask
+
     static task set_limits(int p, int pool, int l0, int l1, int l2, int l3);
+      if (stopped_state(p, now + 8) != 1) wait_stopped(p);
       reg_write(pool_addr(p), 32'(pool));
       reg_write(limit_addr(p, 0), 32'(l0));
       reg_write(limit_addr(p, 1), 32'(l1));
@@ -1397,7 +1459,7 @@ module sorgue_ibuf_tb;
         for (int p = 0; p < PORTS; p++)
           if (ports[p]) begin
             queue_of[p] = (p * 7 + r * 13 + 3) % QUEUES;
-            if (pending[p][queue_of[p]] == 0) send_grant(p, queue_of[p]);
+            if (granted(p, queue_of[p]) == 0) send_grant(p, queue_of[p]);
           end
         tick(12);
         for (int p = 0; p < PORTS; p++)
@@ -1662,19 +1724,20 @@ module sorgue_ibuf_tb;
       note($sformatf("%s ports fill all four bank pairs while their partners are idle", side == 0 ? "even" : "odd"));
       for (int k = 0; k < 8; k++) begin
         p = 2*k + side;
-        set_limits(p ^ 1, 128, 32, 32, 32, 32);
-        reg_write(ctrl_addr(p), 32'hF0);
-        set_limits(p, 512, 128, 128, 128, 128);
+        set_limits(p ^ 1, 64, 16, 16, 16, 16);
+        set_mask(p, 4'hF);
+        set_limits(p, pool_cap(4'hF), 128, 128, 128, 128);
         reg_write(ctrl_addr(p), 32'hF1);
       end
       wait_ready(ports);
       for (int k = 0; k < 8; k++)
-        for (int i = 0; i < 512; i++) send(2*k + side, make_flit(2*k + side, i % QUEUES));
+        for (int i = 0; i < pool_cap(4'hF); i++) send(2*k + side, make_flit(2*k + side, i % QUEUES));
       wait_sent();
       tick(20);
       for (int k = 0; k < 8; k++) begin
         p = 2*k + side;
-        if (held[p] != 512) fail($sformatf("port %0d holds %0d flits after the fill, expected 512", p, held[p]));
+        if (held[p] != pool_cap(4'hF))
+          fail($sformatf("port %0d holds %0d flits after the fill, expected %0d", p, held[p], pool_cap(4'hF)));
         check_status(p);
       end
 
@@ -1701,18 +1764,19 @@ module sorgue_ibuf_tb;
       tick(8);
       for (int p = 0; p < 2; p++) begin
         reg_check(ctrl_addr(p), {24'b0, default_mask(p), 4'b0}, '1, "CTRL after the AXI4-Lite reset");
-        reg_check(pool_addr(p), 32'd256, '1, "POOL after the AXI4-Lite reset");
-        for (int v = 0; v < VLS; v++) reg_check(limit_addr(p, v), 32'd64, '1, "LIMIT after the AXI4-Lite reset");
+        reg_check(pool_addr(p), DEFAULT_POOL, '1, "POOL after the AXI4-Lite reset");
+        for (int v = 0; v < VLS; v++) reg_check(limit_addr(p, v), DEFAULT_LIMIT, '1, "LIMIT after the AXI4-Lite reset");
       end
 
       enable_ports('1);
       note("fill every port with four interleaved VLs");
       for (int p = 0; p < PORTS; p++)
-        for (int i = 0; i < 256; i++) send(p, make_flit(p, i % 4));
+        for (int i = 0; i < DEFAULT_POOL; i++) send(p, make_flit(p, i % 4));
       wait_sent();
       tick(20);
       for (int p = 0; p < PORTS; p++)
-        if (held[p] != 256) fail($sformatf("port %0d holds %0d flits after the fill, expected 256", p, held[p]));
+        if (held[p] != DEFAULT_POOL)
+          fail($sformatf("port %0d holds %0d flits after the fill, expected %0d", p, held[p], DEFAULT_POOL));
       for (int p = 0; p < PORTS; p++) check_status(p);
 
       note("one flit out of every port, then twelve grants held on an empty queue");
@@ -1724,7 +1788,7 @@ module sorgue_ibuf_tb;
         for (int i = 0; i < 12; i++) send_grant(p, 5);
       wait_sent();
       tick(10);
-      if (gnt_ready != '0) fail($sformatf("gnt_ready 0x%04h with twelve grants held on every port", gnt_ready));
+      if (gnt_ready != '1) fail($sformatf("gnt_ready 0x%04h with twelve grants held on every port", gnt_ready));
       for (int p = 0; p < PORTS; p++) check_status(p);
       for (int p = 0; p < PORTS; p++) send(p, make_flit(p, 5));
       wait_sent();
@@ -1750,11 +1814,11 @@ module sorgue_ibuf_tb;
 
     static task test_pool_split();
       power_on(0);
-      note("pools of 384 and 128 on masks 0x7 and 0x8");
+      note("pools of 320 and 64 on masks 0x7 and 0x8");
       for (int k = 0; k < 8; k++) begin
-        reg_write(ctrl_addr(2*k + 1), 32'h80);
-        set_limits(2*k + 1, 128, 32, 32, 32, 32);
-        set_limits(2*k, 384, 256, 32, 32, 32);
+        set_mask(2*k + 1, 4'h8);
+        set_limits(2*k + 1, 64, 16, 16, 16, 16);
+        set_limits(2*k, 320, 224, 32, 32, 32);
         reg_write(ctrl_addr(2*k), 32'h71);
         reg_write(ctrl_addr(2*k + 1), 32'h81);
       end
@@ -1763,9 +1827,9 @@ module sorgue_ibuf_tb;
       set_scheduler(16'hAAAA, SCHED_STATUS, 2);
       set_traffic(16'hAAAA, TRAFFIC_RATE, '1, 5, 6);
       for (int k = 0; k < 8; k++)
-        for (int i = 0; i < 256; i++) send(2*k, make_flit(2*k, 0));
+        for (int i = 0; i < 224; i++) send(2*k, make_flit(2*k, 0));
       wait_sent();
-      note("queue 0 of each even port stalled with 256 flits");
+      note("queue 0 of each even port stalled with 224 flits");
       set_traffic(16'h5555, TRAFFIC_RATE, 32'hEEEE_EEEE, 5, 6);
       measure_window(200, 3000);
       check_rate('1, "sustained_permille", 1'b0);
@@ -1775,22 +1839,26 @@ module sorgue_ibuf_tb;
       set_scheduler('1, SCHED_OFF);
       use_held_grants(16'h0001);
 
+      note("P 256 with L 85 on banks 0 to 3 is refused");
       reg_write(ctrl_addr(0), 32'h70);
-      reg_write(ctrl_addr(0), 32'h30);
-      confined_live_traffic(256, 85);
+      set_mask(0, 4'h3);
+      set_limits(0, 256, 85, 85, 85, 85);
+      reg_write(ctrl_addr(0), 32'h31, EXPECT_SLVERR);
+      confined_live_traffic(pool_cap(4'h3), DEFAULT_LIMIT);
       set_scheduler('1, SCHED_DRAIN);
 
-      note("a 448 and 64 split is refused");
+      note("a 384 and 64 split is refused");
       reg_write(ctrl_addr(14), 32'h70);
       reg_write(ctrl_addr(15), 32'h80);
       set_limits(15, 64, 16, 16, 16, 16);
       reg_write(ctrl_addr(15), 32'h81);
-      reg_write(pool_addr(14), 32'd448);
+      wait_stopped(14);
+      reg_write(pool_addr(14), 32'd384);
       reg_write(ctrl_addr(14), 32'h71, EXPECT_SLVERR);
       check_status(14);
       reg_write(ctrl_addr(14), 32'hF1, EXPECT_SLVERR);
       check_status(14);
-      reg_write(pool_addr(14), 32'd384);
+      reg_write(pool_addr(14), 32'd320);
       check_status(14);
       reg_write(ctrl_addr(14), 32'h71);
       wait_ready(16'hC000);
@@ -1838,7 +1906,7 @@ module sorgue_ibuf_tb;
       live = 0;
       rounds = 0;
       vl = 0;
-      while (live < 64 && rounds < 2 * pool) begin
+      while (live < pool / 4 && rounds < 2 * pool) begin
         rounds++;
         serial = flit_serial(expq[0][vl][0].flit);
         count = left_count[0][vl];
@@ -1967,10 +2035,10 @@ module sorgue_ibuf_tb;
       power_on(0);
       note("pairs split one bank pair each, every port holds a stalled queue");
       for (int k = 0; k < 8; k++) begin
-        reg_write(ctrl_addr(2*k), 32'h10);
-        set_limits(2*k, 128, 100, 9, 9, 9);
-        reg_write(ctrl_addr(2*k + 1), 32'h20);
-        set_limits(2*k + 1, 128, 30, 30, 30, 60);
+        set_mask(2*k, 4'h1);
+        set_limits(2*k, 64, 56, 3, 3, 3);
+        set_mask(2*k + 1, 4'h2);
+        set_limits(2*k + 1, 64, 10, 10, 10, 34);
         reg_write(ctrl_addr(2*k), 32'h11);
         reg_write(ctrl_addr(2*k + 1), 32'h21);
       end
@@ -1979,12 +2047,12 @@ module sorgue_ibuf_tb;
       set_scheduler(16'h5555, SCHED_STATUS, 2, 32'h1);
       set_scheduler(16'h0010, SCHED_STATUS, 2, 32'h201);
       for (int k = 0; k < 8; k++) begin
-        for (int i = 0; i < 60; i++) send(2*k + 1, make_flit(2*k + 1, 3));
-        for (int i = 0; i < 80; i++) send(2*k, make_flit(2*k, 0));
+        for (int i = 0; i < 30; i++) send(2*k + 1, make_flit(2*k + 1, 3));
+        for (int i = 0; i < 50; i++) send(2*k, make_flit(2*k, 0));
       end
       send(5, bad_data(make_flit(5, 0), 2));
 
-      // Keep even ports sending on VL 0 beyond its default limit of 64, which the copied limit of 100 allows
+      // Keep even ports sending on VL 0 beyond its default limit of 48, which the copied limit of 56 allows
       set_traffic(16'hAAAA, TRAFFIC_RATE, 32'h7777_7777, 5, 6);
       set_traffic(16'h5555, TRAFFIC_RATE, 32'h1111_1110, 5, 6);
       wait_sent();
@@ -2076,6 +2144,7 @@ module sorgue_ibuf_tb;
       tick(300);
 
       note("core reset alone during an AXI4-Lite write");
+      wait_stopped(15);
       id = write_submit(pool_addr(15), 32'd200);
       while (!write_accepted_flag[id]) tick();
       rst_n_request = 1'b0;
@@ -2087,7 +2156,7 @@ module sorgue_ibuf_tb;
       value = '0;
       value[1] = 1'b1;
       for (int p = 0; p < PORTS; p++)
-        reg_check(status_addr(p), value, ~32'h4, $sformatf("STATUS of port %0d during core reset", p));
+        reg_check(status_addr(p), value, ~32'h24, $sformatf("STATUS of port %0d during core reset", p));
       for (int c = 0; c < COUNTERS; c++) reg_check(counter_addr(3, c), 0, '1, "counter during core reset");
       tick(4);
       rst_n_request = 1'b1;
@@ -2136,8 +2205,8 @@ module sorgue_ibuf_tb;
     // order. They fall together just after an axil_clk edge, where the divider stops before its next edge.
     static task both_resets(int order);
       note($sformatf("both resets together in mid-traffic, release order %0d", order));
-      reg_write(ctrl_addr(15), 32'h40);
-      set_limits(15, 100, 40, 20, 20, 19);
+      set_mask(15, 4'h4);
+      set_limits(15, 64, 40, 10, 10, 3);
       wait_axil_phase();
       rst_n_request = 1'b0;
       axil_rst_n_request = 1'b0;
@@ -2163,23 +2232,24 @@ module sorgue_ibuf_tb;
 
       for (int p = 0; p < PORTS; p++)
         reg_check(ctrl_addr(p), {24'b0, default_mask(p), 4'b0}, '1, "CTRL after both resets");
-      reg_check(pool_addr(15), 32'd256, '1, "POOL after both resets");
-      for (int v = 0; v < VLS; v++) reg_check(limit_addr(15, v), 32'd64, '1, "LIMIT after both resets");
+      reg_check(pool_addr(15), DEFAULT_POOL, '1, "POOL after both resets");
+      for (int v = 0; v < VLS; v++) reg_check(limit_addr(15, v), DEFAULT_LIMIT, '1, "LIMIT after both resets");
       for (int c = 0; c < COUNTERS; c++) reg_check(counter_addr(15, c), 0, '1, "counter after both resets");
     endtask
 
     static task test_errors();
+      logic [31:0] data;
       int accepted;
       int base;
       power_on(0);
-      set_limits(1, 256, 80, 80, 80, 80);
+      set_limits(1, 192, 60, 60, 60, 60);
       enable_ports(16'hFFFB);
       set_scheduler('1, SCHED_OFF);
 
       note("flits without VL or pool credit");
-      for (int i = 0; i < 64; i++) send(0, make_flit(0, 0));
-      for (int i = 0; i < 240; i++) send(1, make_flit(1, i % 3));
-      for (int i = 0; i < 16; i++) send(1, make_flit(1, 3));
+      for (int i = 0; i < DEFAULT_LIMIT; i++) send(0, make_flit(0, 0));
+      for (int i = 0; i < 180; i++) send(1, make_flit(1, i % 3));
+      for (int i = 0; i < 12; i++) send(1, make_flit(1, 3));
       wait_sent();
       tick(10);
       send(0, make_flit(0, 4), 0, 1'b1);
@@ -2210,15 +2280,20 @@ module sorgue_ibuf_tb;
       send(5, make_flit(5, 9));
       send_grant(5, 9);
 
-      note("grants while gnt_ready is low");
+      note("24 grants in a row to one empty queue, 15 held and the rest dropped");
       base = now + 4;
       for (int i = 0; i < 24; i++) send_grant(4, 6, base + i, 1'b1);
       for (int i = 0; i < 6; i++) send_grant(6, 10, 0);
       wait_sent();
       tick(10);
       accepted = pending[4][6];
-      note($sformatf("port 4 queue 6 took %0d of 24 grants", accepted));
-      if (accepted < 12 || accepted > 15) fail($sformatf("port 4 queue 6 took %0d grants, expected 12 to 15", accepted));
+      note($sformatf("port 4 queue 6 took %0d of 24 grants, gnt_ready 0x%04h", accepted, gnt_ready));
+      if (accepted != GRANTS_HELD)
+        fail($sformatf("port 4 queue 6 took %0d grants, expected %0d", accepted, GRANTS_HELD));
+      reg_read(counter_addr(4, CNT_GRANT_DROP), data);
+      if (data != 32'(24 - GRANTS_HELD))
+        fail($sformatf("CNT_GRANT_DROP of port 4 reads %0d after 24 grants to one queue, expected %0d", data,
+                       24 - GRANTS_HELD));
       for (int i = 0; i <= accepted; i++) send(4, make_flit(4, 6));
       for (int i = 0; i < 6; i++) send(6, make_flit(6, 10));
       wait_sent();
@@ -2321,11 +2396,13 @@ module sorgue_ibuf_tb;
       reg_check(12'h000, ID_VALUE, '1, "ID");
       for (int p = 0; p < PORTS; p++) begin
         reg_check(ctrl_addr(p), {24'b0, default_mask(p), 4'b0}, '1, "CTRL");
-        reg_check(status_addr(p), 32'h0000_0012, '1, "STATUS");
-        reg_check(pool_addr(p), 32'd256, '1, "POOL");
-        for (int v = 0; v < VLS; v++) reg_check(limit_addr(p, v), 32'd64, '1, "LIMIT");
+        reg_check(status_addr(p), 32'h0000_0012, ~32'h20, "STATUS");
+        reg_check(pool_addr(p), DEFAULT_POOL, '1, "POOL");
+        for (int v = 0; v < VLS; v++) reg_check(limit_addr(p, v), DEFAULT_LIMIT, '1, "LIMIT");
         check_counters(p);
       end
+      note("every port stops after reset without a write");
+      for (int p = 0; p < PORTS; p++) wait_stopped(p, 4);
 
       note("unmapped and read-only addresses");
       foreach (unmapped[i]) reg_check(unmapped[i], 32'h0, '1, "unmapped address");
@@ -2337,20 +2414,20 @@ module sorgue_ibuf_tb;
       foreach (unmapped[i]) reg_check(unmapped[i], 32'h0, '1, "unmapped address after a write");
       for (int p = 0; p < 2; p++) begin
         reg_check(ctrl_addr(p), {24'b0, default_mask(p), 4'b0}, '1, "CTRL after unmapped writes");
-        reg_check(pool_addr(p), 32'd256, '1, "POOL after unmapped writes");
+        reg_check(pool_addr(p), DEFAULT_POOL, '1, "POOL after unmapped writes");
       end
 
       note("address bits 1:0 are ignored");
       reg_check(12'h003, ID_VALUE, '1, "ID at an unaligned address");
-      for (int b = 1; b < 4; b++) reg_check(pool_addr(5) + 12'(b), 32'd256, '1, "POOL at an unaligned address");
+      for (int b = 1; b < 4; b++) reg_check(pool_addr(5) + 12'(b), DEFAULT_POOL, '1, "POOL at an unaligned address");
       reg_write(pool_addr(5) + 12'd3, 32'd200);
       reg_check(pool_addr(5), 32'd200, '1, "POOL written at an unaligned address");
-      reg_write(pool_addr(5) + 12'd1, 32'd256);
+      reg_write(pool_addr(5) + 12'd1, DEFAULT_POOL);
 
       note("byte strobes, with responses held off at random from here on");
       axi_backpressure = 1'b1;
       reg_write(pool_addr(3), 32'h0000_03FF, EXPECT_OKAY, 4'b0001);
-      reg_check(pool_addr(3), 32'h1FF, '1, "POOL after a low-byte write");
+      reg_check(pool_addr(3), (DEFAULT_POOL & 'h300) | 'hFF, '1, "POOL after a low-byte write");
       reg_write(pool_addr(3), 32'h0000_0200, EXPECT_OKAY, 4'b0010);
       reg_check(pool_addr(3), 32'h2FF, '1, "POOL after a second-byte write");
       reg_write(pool_addr(3), 32'hFFFF_FFFF, EXPECT_OKAY, 4'b1100);
@@ -2359,8 +2436,9 @@ module sorgue_ibuf_tb;
       reg_check(limit_addr(3, 2), 32'h155, '1, "LIMIT after a two-byte write");
       reg_write(ctrl_addr(3), 32'h0000_FF31, EXPECT_OKAY, 4'b0010);
       reg_check(ctrl_addr(3), 32'hC0, '1, "CTRL after a write to its second byte");
-      reg_write(pool_addr(3), 32'd256);
-      reg_write(limit_addr(3, 2), 32'd64);
+      wait_stopped(3);
+      reg_write(pool_addr(3), DEFAULT_POOL);
+      reg_write(limit_addr(3, 2), DEFAULT_LIMIT);
 
       note("address and data in either order, write before read");
       first = write_submit(pool_addr(4), 32'd200, 4'hF, 2);
@@ -2380,24 +2458,31 @@ module sorgue_ibuf_tb;
       write_wait(second, resp);
       write_pipelined = 1'b0;
       reg_check(pool_addr(4), 32'd150, '1, "POOL after two writes in a row");
-      reg_write(pool_addr(4), 32'd256);
+      reg_write(pool_addr(4), DEFAULT_POOL);
 
       note("enable refused when a VL limit exceeds the pool");
       set_limits(6, 100, 101, 10, 10, 10);
       reg_write(ctrl_addr(6), 32'h31, EXPECT_SLVERR);
       check_status(6);
       note("enable refused when a reserve is below 1");
-      set_limits(6, 256, 86, 85, 85, 85);
+      set_limits(6, 192, 66, 63, 63, 63);
       check_status(6);
       reg_write(ctrl_addr(6), 32'h31, EXPECT_SLVERR);
-      reg_write(limit_addr(6, 0), 32'd85);
+      reg_write(limit_addr(6, 0), 32'd65);
       reg_write(ctrl_addr(6), 32'h31);
       reg_write(ctrl_addr(6), 32'h30);
-      note("enable refused when the pool exceeds the mask");
-      set_limits(6, 257, 64, 64, 64, 64);
+      note("enable refused when the pool exceeds 128 a pair less 64");
+      set_limits(6, 193, 48, 48, 48, 48);
       reg_write(ctrl_addr(6), 32'h31, EXPECT_SLVERR);
-      reg_write(pool_addr(6), 32'd256);
+      reg_write(pool_addr(6), 32'd192);
       reg_write(ctrl_addr(6), 32'h11, EXPECT_SLVERR);
+      set_limits(9, 65, 16, 16, 16, 16);
+      reg_write(ctrl_addr(9), 32'h41, EXPECT_SLVERR);
+      reg_write(pool_addr(9), 32'd64);
+      reg_write(ctrl_addr(9), 32'h41);
+      reg_write(ctrl_addr(9), 32'h40);
+      set_mask(9, 4'hC);
+      set_limits(9, DEFAULT_POOL, DEFAULT_LIMIT, DEFAULT_LIMIT, DEFAULT_LIMIT, DEFAULT_LIMIT);
       note("enable refused on a pair that the enabled partner port names");
       reg_write(ctrl_addr(7), 32'hC1);
       reg_write(ctrl_addr(6), 32'h71, EXPECT_SLVERR);
@@ -2409,8 +2494,8 @@ module sorgue_ibuf_tb;
       check_status(6);
       reg_write(ctrl_addr(6), 32'h31);
       check_status(6);
-      reg_check(pool_addr(6), 32'd256, '1, "POOL after a refused write");
-      reg_check(limit_addr(6, 1), 32'd64, '1, "LIMIT after a refused write");
+      reg_check(pool_addr(6), 32'd192, '1, "POOL after a refused write");
+      reg_check(limit_addr(6, 1), 32'd48, '1, "LIMIT after a refused write");
       note("writes with no strobe set are judged by the write rules");
       reg_write(pool_addr(6), 32'd100, EXPECT_SLVERR, 4'b0000);
       check_status(6);
@@ -2423,8 +2508,8 @@ module sorgue_ibuf_tb;
       note("enable refused on a pair in which the partner port holds flits");
       reg_write(ctrl_addr(7), 32'hC0);
       reg_write(ctrl_addr(6), 32'h30);
-      reg_write(ctrl_addr(7), 32'h40);
-      set_limits(7, 128, 32, 32, 32, 32);
+      set_mask(7, 4'h4);
+      set_limits(7, 64, 16, 16, 16, 16);
       reg_write(ctrl_addr(7), 32'h41);
       wait_ready(16'h0080);
       for (int i = 0; i < 8; i++) send(7, make_flit(7, 0));
@@ -2442,9 +2527,10 @@ module sorgue_ibuf_tb;
       wait_sent();
       wait_drained(16'h0080);
       tick(10);
+      wait_stopped(7);
       reg_write(pool_addr(7), 32'd100);
       check_status(7);
-      reg_write(pool_addr(7), 32'd128);
+      reg_write(pool_addr(7), 32'd64);
       reg_write(ctrl_addr(7), 32'h41);
 
       note("a limit write and an enable in a row are decided in order");
@@ -2453,7 +2539,7 @@ module sorgue_ibuf_tb;
       second = write_submit(ctrl_addr(8), 32'h31);
       write_wait(second, resp);
       check_response(EXPECT_SLVERR, resp, "enable after a limit above the pool");
-      first = write_submit(limit_addr(8, 0), 32'd64);
+      first = write_submit(limit_addr(8, 0), DEFAULT_LIMIT);
       second = write_submit(ctrl_addr(8), 32'h31);
       write_wait(second, resp);
       check_response(EXPECT_OKAY, resp, "enable after the limit was restored");
@@ -2485,8 +2571,9 @@ module sorgue_ibuf_tb;
 
       note("port 0 disabled and port 1 enabled on pairs 0 and 1 in back-to-back writes, a port 0 flit around the disable");
       axi_backpressure = 1'b0;
-      reg_write(ctrl_addr(1), 32'h30);
+      set_mask(1, 4'h3);
       for (int offset = 4; offset <= 14; offset++) begin
+        if (stopped_state(1, now + 8) != 1) wait_stopped(1);
         reg_write(ctrl_addr(0), 32'h31);
         wait_ready(16'h0001);
         tick(6);
@@ -2528,12 +2615,14 @@ module sorgue_ibuf_tb;
         set_scheduler(16'h0003, SCHED_OFF);
         tick(20);
 
-        // Port 1 takes the pairs once port 0 is empty, then gives them back
-        if (resp != RESP_OKAY) reg_write(ctrl_addr(1), 32'h31);
+        // Port 1 takes the pairs once port 0 has stopped, then gives them back
+        if (resp != RESP_OKAY) begin
+          wait_stopped(0);
+          reg_write(ctrl_addr(1), 32'h31);
+        end
         reg_write(ctrl_addr(1), 32'h30);
-        tick(20);
       end
-      reg_write(ctrl_addr(1), 32'hC0);
+      set_mask(1, 4'hC);
       axi_backpressure = backpressure;
     endtask
 
@@ -2569,10 +2658,10 @@ module sorgue_ibuf_tb;
       for (int k = 0; k < 8; k++) begin
         split = urange(1, 3);
         low_mask = 4'((1 << split) - 1);
-        reg_write(ctrl_addr(2*k), {24'b0, low_mask, 4'b0});
-        reg_write(ctrl_addr(2*k + 1), {24'b0, ~low_mask, 4'b0});
-        random_limits(2*k, urange(32, 128 * split));
-        random_limits(2*k + 1, urange(32, 128 * (4 - split)));
+        set_mask(2*k, low_mask);
+        set_mask(2*k + 1, ~low_mask);
+        random_limits(2*k, urange(32, pool_cap(low_mask)));
+        random_limits(2*k + 1, urange(32, pool_cap(~low_mask)));
       end
       enable_ports('1);
       for (p = 0; p < PORTS; p++) begin
@@ -2639,11 +2728,14 @@ module sorgue_ibuf_tb;
       if (monitors_on) begin
         monitor_egress(m);
         monitor_credits(m);
+        resolve_grants(m);
         monitor_status(m);
       end
       monitor_ready(m);
       ready_2 = ready_1;
       ready_1 = ing_ready;
+      valid_2 = valid_1;
+      valid_1 = ing_valid;
       gnt_ready_1 = gnt_ready;
       if (axil_phase) axi_edge(1'b1);
       else if (!cur_rst_n && !cur_axil_rst_n) axi_edge(1'b0);
@@ -2679,6 +2771,8 @@ module sorgue_ibuf_tb;
       registers_to_defaults();
       for (int p = 0; p < PORTS; p++) begin
         ctrl_inflight[p] = 0;
+        stopped_known[p] = 1'b0;
+        ctrl_decided[p] = -100;
         traffic_mode[p] = TRAFFIC_OFF;
         traffic_queues[p] = '1;
         rate_num[p] = 5;

@@ -18,6 +18,10 @@ package sorgue_ibuf_tb_pkg;
   localparam int COUNTERS = 5;
 
   localparam logic [31:0] ID_VALUE = 32'h4942_5546;
+  localparam int DEFAULT_POOL = 192;
+  localparam int DEFAULT_LIMIT = 48;
+  localparam int GRANTS_HELD = 15;
+  localparam int STATUS_STOPPED = 5;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -127,6 +131,11 @@ package sorgue_ibuf_tb_pkg;
 
   function automatic int popcount4(logic [3:0] m);
     return int'(m[0]) + int'(m[1]) + int'(m[2]) + int'(m[3]);
+  endfunction
+
+  // Largest pool that a mask allows: one bank of its pairs stays out of reach
+  function automatic int pool_cap(logic [3:0] m);
+    return 128 * popcount4(m) - 64;
   endfunction
 
   // Bank macro accesses, recorded by the probes bound into every bank
