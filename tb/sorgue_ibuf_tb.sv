@@ -272,6 +272,12 @@ module sorgue_ibuf_tb;
   int credit_max_measured = 0;
   int credit_max_all = 0;
 
+  // Allocator model of one port
+  int alloc_free [8];
+  int alloc_tail [QUEUES];
+  int alloc_count [QUEUES];
+  int alloc_bank [int];
+
   // AXI4-Lite manager
   write_t write_queue [$];
   write_t write_current;
@@ -1868,13 +1874,45 @@ module sorgue_ibuf_tb;
       finish_test();
     endtask
 
-    // Port 0 alone on banks 0 to 3 with a full pool. One flit at a time is freed and its slot refilled, with a
-    // group 1 flit when the slot is in the bank of the port's first flit and a group 0 flit elsewhere, so that
-    // stalled group 0 flits hold the other banks and live group 1 traffic has that one bank.
+    // Bank of each flit of one port, from the bank choice rule of the specification, for enqueues that meet no
+    // read of the port: not the tail bank of the queue while another bank has room, then the most free slots,
+    // the lower bank on a tie
+    static function void alloc_reset();
+      for (int b = 0; b < 8; b++) alloc_free[b] = 64;
+      for (int q = 0; q < QUEUES; q++) begin
+        alloc_tail[q] = -1;
+        alloc_count[q] = 0;
+      end
+      alloc_bank.delete();
+    endfunction
+
+    static function int alloc_enqueue(logic [3:0] mask, flit_t f);
+      int q = flit_queue(f);
+      int best = -1;
+      int room = 0;
+      for (int b = 0; b < 8; b++)
+        if (mask[b / 2] && alloc_free[b] > 0) room++;
+      for (int b = 0; b < 8; b++) begin
+        if (!mask[b / 2] || alloc_free[b] == 0) continue;
+        if (room > 1 && alloc_count[q] > 0 && b == alloc_tail[q]) continue;
+        if (best < 0 || alloc_free[b] > alloc_free[best]) best = b;
+      end
+      alloc_free[best]--;
+      alloc_tail[q] = best;
+      alloc_count[q]++;
+      alloc_bank[flit_serial(f)] = best;
+      return best;
+    endfunction
+
+    static function void alloc_dequeue(flit_t f);
+      alloc_free[alloc_bank[flit_serial(f)]]++;
+      alloc_count[flit_queue(f)]--;
+    endfunction
+
+    // Port 0 alone on banks 0 to 3 with its pool full of group 0 flits. One flit at a time is freed and its
+    // slot refilled, with a group 1 flit when the slot is in bank 0 and a group 0 flit elsewhere, so that stalled
+    // group 0 flits hold banks 1 to 3 and the live group 1 traffic has bank 0 alone.
     static task confined_live_traffic(int pool, int limit);
-      int first;
-      int live_bank;
-      int serial;
       int vl;
       int live;
       int rounds;
@@ -1882,33 +1920,32 @@ module sorgue_ibuf_tb;
       int count;
       int rate_in;
       int rate_out;
-      int writes_before [$];
-      int reads_before [$];
+      int stalled [8];
+      int waiting [8];
       flit_t f;
+      flit_t freed;
 
       // Fill the pool with group 0 flits
       note($sformatf("port 0 on banks 0 to 3 with P %0d and L %0d, filled with group 0 flits", pool, limit));
       set_limits(0, pool, limit, limit, limit, limit);
       reg_write(ctrl_addr(0), 32'h31);
       wait_ready(16'h0001);
-      first = serial_next;
-      for (int i = 0; i < pool; i++) send(0, make_flit(0, i % VLS));
+      alloc_reset();
+      for (int i = 0; i < pool; i++) begin
+        f = make_flit(0, i % VLS);
+        void'(alloc_enqueue(4'h3, f));
+        send(0, f);
+      end
       wait_sent();
       tick(20);
-      if (!bank_of_serial.exists(first)) begin
-        fail("no bank write seen for the first flit of port 0");
-        return;
-      end
-      live_bank = bank_of_serial[first];
-      note($sformatf("first flit in %s", bank_names[live_bank]));
 
-      // Free and refill one slot at a time
+      // Free and refill one slot at a time, with no read beside a write
       live = 0;
       rounds = 0;
       vl = 0;
       while (live < pool / 4 && rounds < 2 * pool) begin
         rounds++;
-        serial = flit_serial(expq[0][vl][0].flit);
+        freed = expq[0][vl][0].flit;
         count = left_count[0][vl];
         send_grant(0, vl);
         waited = 0;
@@ -1916,31 +1953,37 @@ module sorgue_ibuf_tb;
           tick();
           waited++;
         end
-        if (bank_of_serial.exists(serial) && bank_of_serial[serial] == live_bank) begin
-          send(0, make_flit(0, 4 + vl));
+        alloc_dequeue(freed);
+        if (alloc_bank[flit_serial(freed)] == 0) begin
+          f = make_flit(0, 4 + vl);
           live++;
-        end else send(0, make_flit(0, vl));
+        end else f = make_flit(0, vl);
+        void'(alloc_enqueue(4'h3, f));
+        send(0, f);
         wait_sent();
+        tick(4);
         vl = (vl + 1) % VLS;
       end
       tick(20);
-      note($sformatf("%0d rounds: %0d group 1 flits wait, %0d group 0 flits stall", rounds, live, held[0] - live));
+      for (int b = 0; b < 8; b++) begin
+        stalled[b] = 0;
+        waiting[b] = 0;
+      end
+      for (int q = 0; q < 2 * VLS; q++)
+        foreach (expq[0][q][i])
+          if (q < VLS) stalled[alloc_bank[flit_serial(expq[0][q][i].flit)]]++;
+          else waiting[alloc_bank[flit_serial(expq[0][q][i].flit)]]++;
+      note($sformatf("%0d rounds: group 1 flits %0d %0d %0d %0d and group 0 flits %0d %0d %0d %0d in banks 0 to 3",
+                     rounds, waiting[0], waiting[1], waiting[2], waiting[3], stalled[0], stalled[1], stalled[2],
+                     stalled[3]));
 
       // Grant group 1 only and refill it at full rate
-      foreach (bank_writes[b]) begin
-        writes_before.push_back(bank_writes[b]);
-        reads_before.push_back(bank_reads[b]);
-      end
       set_scheduler(16'h0001, SCHED_STATUS, 8, ~32'h0000_00F0);
       set_traffic(16'h0001, TRAFFIC_FULL, 32'h0000_00F0);
       measure_window(200, 2000);
       rate_in = (win_in[0] * 1000 + 1000) / 2000;
       rate_out = (win_out[0] * 1000 + 1000) / 2000;
       win_start = -1;
-      foreach (bank_writes[b])
-        if (bank_writes[b] != writes_before[b] || bank_reads[b] != reads_before[b])
-          note($sformatf("%s: %0d writes, %0d reads", bank_names[b], bank_writes[b] - writes_before[b],
-                         bank_reads[b] - reads_before[b]));
       $display("live_permille in %0d out %0d", rate_in, rate_out);
       if (rate_in < 833 || rate_out < 833)
         fail($sformatf("port 0: live group 1 traffic in %0d and out %0d flits per 1,000 cycles beside %0d stalled flits, at least 833 required",
@@ -2849,27 +2892,3 @@ module sorgue_ibuf_tb;
   initial bench::run();
 
 endmodule
-
-// Bank probe
-// Bound into every bank macro by module name, so that it finds the banks in a netlist as well as in the RTL. It
-// reads the flit serial from data bits 31:0, which the bank stores as received.
-module sorgue_ibuf_bank_probe (
-  input logic         clk,
-  input logic         ce_in,
-  input logic         we_in,
-  input logic [255:0] wd_in
-);
-  import sorgue_ibuf_tb_pkg::*;
-
-  int bank;
-
-  initial bank = bank_register($sformatf("%m"));
-
-  always @(posedge clk)
-    if (ce_in === 1'b1) begin
-      if (we_in === 1'b1) bank_written(bank, int'(wd_in[31:0]));
-      else if (we_in === 1'b0) bank_read(bank);
-    end
-endmodule
-
-bind fakeram7_64x256 sorgue_ibuf_bank_probe bank_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in), .wd_in(wd_in));

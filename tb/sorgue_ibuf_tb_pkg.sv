@@ -138,26 +138,4 @@ package sorgue_ibuf_tb_pkg;
     return 128 * popcount4(m) - 64;
   endfunction
 
-  // Bank macro accesses, recorded by the probes bound into every bank
-  string bank_names [$];
-  int bank_of_serial [int];
-  int bank_writes [$];
-  int bank_reads [$];
-
-  function automatic int bank_register(string name);
-    bank_names.push_back(name);
-    bank_writes.push_back(0);
-    bank_reads.push_back(0);
-    return bank_names.size() - 1;
-  endfunction
-
-  function automatic void bank_written(int bank, int serial);
-    bank_of_serial[serial] = bank;
-    bank_writes[bank]++;
-  endfunction
-
-  function automatic void bank_read(int bank);
-    bank_reads[bank]++;
-  endfunction
-
 endpackage
