@@ -16,9 +16,11 @@ if {$::env(SPEF) ne ""} {
     puts "eco: parasitics extracted"
 }
 
-# Judge slew against sign-off's limit, in ps
+# Judge slew against sign-off's limit less a margin, in ps: sign-off extracts afresh and read 165 ps on a pin
+# that this stage's extraction put under 160
 set max_slew 160
-set_max_transition $max_slew [current_design]
+set slew_target [expr {$max_slew * (100 - $settings(slew_margin)) / 100.0}]
+set_max_transition $slew_target [current_design]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -45,7 +47,7 @@ proc worst_slew {net} {
 }
 
 set violators [slew_violators slow]
-puts "eco: [llength $violators] pins over $max_slew ps at SS: $violators"
+puts "eco: [llength $violators] pins over $slew_target ps at SS: $violators"
 
 # Find the ports that meet logic with no buffer or inverter between
 # An inverter counts as a port buffer, as it does at sign-off, because repair chains end on them at many ports.
@@ -88,7 +90,6 @@ set changed {}
 set touched {}
 
 # Resize each over-limit driver to the smallest cell that meets the target
-set slew_target [expr {$max_slew * (100 - $settings(slew_margin)) / 100.0}]
 set resized 0
 foreach name $violators {
     set pin [get_pins $name]
@@ -195,4 +196,4 @@ foreach corner {slow fast} side {max min} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
     puts [format "eco: %s %s worst %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst]
 }
-puts "eco: [llength [slew_violators slow]] pins over $max_slew ps at SS after the ECO"
+puts "eco: [llength [slew_violators slow]] pins over $slew_target ps at SS after the ECO"
