@@ -115,7 +115,7 @@ counters. A caller reports each transaction that it sees at the ports:
      - judges a flit by the acceptance rules and returns ``accepted``, ``not_ready``, ``sb_parity`` or
        ``no_credit``
    * - ``grant(p, queue)``
-     - counts a grant, or drops and counts it while ``gnt_ready`` is low
+     - counts a grant, or drops and counts it during a core reset or when its queue already holds 15
    * - ``egress(p, flit)``
      - checks that the flit is the head of its queue and that the queue holds a grant, and frees it
    * - ``credit(p, vl)``
@@ -128,14 +128,15 @@ counters. A caller reports each transaction that it sees at the ports:
      - the flit that round robin sends next, and the queues that may send
 
 It has no cycle timing, so the caller passes the ``ing_ready`` it saw in the cycle before each offer. The SystemVerilog testbench keeps its own scoreboard, because the bench may not call out of the simulator. The
-self-test runs four scenarios (traffic with an early grant and round robin, the three drops and data parity,
-the register rules, and both resets) with 63 checks. A copy of the file with one expectation changed (a
-``CNT_NO_CREDIT`` of 3 instead of 2) reports ``drops: FAILED`` and exits with status 1.
+self-test runs six scenarios (traffic with an early grant and round robin, the three drops and data parity,
+the register rules, both resets, the limit of 15 pending grants, and the stop and refusal rules) with 80
+checks. A copy of the file with one expectation changed (a ``CNT_NO_CREDIT`` of 3 instead of 2) reports
+``drops: FAILED`` and exits with status 1.
 
 Results
 -------
 
-The last run was ``make model`` on the models of commit ``5d5f161``, with four threads on a shared 15-core
+The last run was ``make model`` on the models of commit ``3c3a7b7``, with four threads on a shared 15-core
 machine.
 
 .. list-table::
@@ -150,15 +151,15 @@ machine.
    * - ``credit.m``
      - 1,513,528
      - 13,295,868
-     - 120
+     - 96
      - no error
    * - ``pipeline.m``
      - 690,296
      - 2,903,979
-     - 25
+     - 22
      - no error, all four covers hit
    * - ``ibuf_ref.py``
-     - 63 checks
+     - 80 checks
      -
      - below 1
      - no failure
