@@ -169,6 +169,26 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - 
      - 0
      - 1 cell added
+   * - ``pair-signoff-3``
+     - ``c1870e8``
+     - ``ibuf_pair``
+     - sign-off, sources changing
+     - +79
+     - 0
+     - 
+     - 
+     - 0
+     - one pin at 165 ps slew
+   * - ``pair-signoff-4``
+     - ``3c3a7b7``
+     - ``ibuf_pair``
+     - sign-off
+     - +79
+     - 0
+     - +8.9
+     - 
+     - 0
+     - 46,823, IR 0.66%, open: mutants 23 of 30
 
 Records
 -------
@@ -180,3 +200,4 @@ Records
    mutants_1
    pair_route
    pair_signoff_2
+   pair_signoff_4
