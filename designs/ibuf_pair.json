@@ -36,8 +36,8 @@
       "rtl/ibuf_axil_regs.sv",
       "rtl/ibuf_clkdiv.sv",
       "rtl/ibuf_egress_retime.sv",
+      "rtl/ibuf_reg_relay.sv",
       "rtl/ibuf_reset_pipe.sv",
-      "rtl/ibuf_status_copy.sv",
       "rtl/sorgue_ibuf.sv",
       "tb/sorgue_ibuf_tb_pkg.sv",
       "tb/sorgue_ibuf_tb.sv"

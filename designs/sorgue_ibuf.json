@@ -17,9 +17,9 @@
     "rtl/ibuf_pair_csr.sv",
     "rtl/ibuf_qtab.sv",
     "rtl/ibuf_rdmux.sv",
+    "rtl/ibuf_reg_relay.sv",
     "rtl/ibuf_reset_pipe.sv",
     "rtl/ibuf_sram_bank.sv",
-    "rtl/ibuf_status_copy.sv",
     "rtl/sorgue_ibuf.sv"
   ],
   "inc": [],

@@ -14,7 +14,6 @@ module ibuf_pair
     ibuf_pkg::SLOT_W,
     ibuf_pkg::STORED_W,
     ibuf_pkg::CREDIT_W,
-    ibuf_pkg::COUNT_W,
     ibuf_pkg::CNT_NO_CREDIT,
     ibuf_pkg::CNT_SB_PARITY,
     ibuf_pkg::CNT_DATA_PARITY,
@@ -51,21 +50,21 @@ module ibuf_pair
   output logic [NUM_PORTS-1:0]                         egr_valid,
   output logic [NUM_PORTS*FLIT_W-1:0]                  egr_flit,
 
-  // Configuration from the top
-  input  logic [NUM_PORTS-1:0]                         cfg_enable,
-  input  logic [NUM_PORTS*NUM_PAIRS-1:0]               cfg_mask,
-  input  logic [NUM_PORTS*CREDIT_W-1:0]                cfg_pool,
-  input  logic [NUM_PORTS*NUM_VLS*CREDIT_W-1:0]        cfg_limit,
-  input  logic [NUM_PORTS*NUM_COUNTERS-1:0]            cfg_clear,
-
-  // Status to the top
-  output logic [NUM_PORTS*CREDIT_W-1:0]                sts_held,
-  output logic [NUM_PORTS*NUM_PAIRS-1:0]               sts_pair_used,
-  output logic [NUM_PORTS*NUM_COUNTERS*COUNT_W-1:0]    sts_count,
-  output logic [NUM_PORTS-1:0]                         sts_link_error
+  // Register bus from the top
+  input  logic                                         cfg_rst_n,
+  input  logic                                         cfg_request,
+  input  logic                                         cfg_write,
+  input  logic                                         cfg_port,
+  input  logic [3:0]                                   cfg_offset,
+  input  logic [31:0]                                  cfg_wdata,
+  input  logic [3:0]                                   cfg_wstrb,
+  output logic                                         sts_done,
+  output logic                                         sts_error,
+  output logic [31:0]                                  sts_rdata
 );
 
   logic                                                core_rst_n;
+  logic                                                reg_rst_n;
 
   logic [NUM_PORTS-1:0]                                enable;
   logic [NUM_PORTS-1:0][NUM_PAIRS-1:0]                 pair_mask;
@@ -129,31 +128,36 @@ module ibuf_pair
   // Leave the scan chains to the flow, which stitches them after synthesis
   assign scan_out = '0;
 
-  // Register the core reset once more
+  // Register both resets once more
   always_ff @(posedge clk) begin
     core_rst_n <= rst_n;
+    reg_rst_n <= cfg_rst_n;
   end
 
   ibuf_pair_csr u_csr (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .cfg_enable     (cfg_enable),
-    .cfg_mask       (cfg_mask),
-    .cfg_pool       (cfg_pool),
-    .cfg_limit      (cfg_limit),
-    .cfg_clear      (cfg_clear),
-    .enable         (enable),
-    .pair_mask      (pair_mask),
-    .pool_limit     (pool_limit),
-    .vl_limit       (vl_limit),
-    .event_count    (event_count),
-    .held           (held),
-    .pair_taken     (pair_taken),
-    .link_error     (link_error),
-    .sts_held       (sts_held),
-    .sts_pair_used  (sts_pair_used),
-    .sts_count      (sts_count),
-    .sts_link_error (sts_link_error)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .reg_rst_n   (reg_rst_n),
+    .cfg_request (cfg_request),
+    .cfg_write   (cfg_write),
+    .cfg_port    (cfg_port),
+    .cfg_offset  (cfg_offset),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_wstrb   (cfg_wstrb),
+    .sts_done    (sts_done),
+    .sts_error   (sts_error),
+    .sts_rdata   (sts_rdata),
+    .enable      (enable),
+    .pair_mask   (pair_mask),
+    .pool_limit  (pool_limit),
+    .vl_limit    (vl_limit),
+    .event_count (event_count),
+    .held        (held),
+    .pair_taken  (pair_taken),
+    .live        (live),
+    .link_error  (link_error),
+    .ing_ready   (ing_ready),
+    .gnt_ready   (gnt_ready)
   );
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port

@@ -32,7 +32,18 @@ package ibuf_pkg;
   // Pending grants of one queue
   localparam int GRANT_MAX = (1 << GRANT_W) - 1;
 
-  // Counter order in cfg_clear and sts_count
+  // Register words in the 0x40-byte block of a port
+  localparam logic [3:0] WORD_CTRL   = 4'h0;
+  localparam logic [3:0] WORD_STATUS = 4'h1;
+  localparam logic [3:0] WORD_POOL   = 4'h2;
+  localparam logic [3:0] WORD_LIMIT  = 4'h4;
+  localparam logic [3:0] WORD_COUNT  = 4'h8;
+
+  // Register defaults
+  localparam int DEFAULT_POOL  = 192;
+  localparam int DEFAULT_LIMIT = 48;
+
+  // Counter order, from WORD_COUNT on
   localparam int CNT_NO_CREDIT   = 0;
   localparam int CNT_SB_PARITY   = 1;
   localparam int CNT_DATA_PARITY = 2;

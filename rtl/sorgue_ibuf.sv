@@ -57,23 +57,27 @@ module sorgue_ibuf (
 
   logic [15:0] pair_egr_valid;
   logic [4351:0] pair_egr_flit;
-  logic [159:0] pair_held;
-  logic [63:0] pair_used;
-  logic [1279:0] pair_count;
-  logic [15:0] pair_link_error;
 
-  logic [15:0] cfg_enable;
-  logic [63:0] cfg_mask;
-  logic [159:0] cfg_pool;
-  logic [639:0] cfg_limit;
-  logic [79:0] cfg_clear;
+  logic [7:0] request;
+  logic request_write;
+  logic request_port;
+  logic [3:0] request_offset;
+  logic [31:0] request_wdata;
+  logic [3:0] request_wstrb;
+  logic [7:0] response_done;
+  logic [7:0] response_error;
+  logic [255:0] response_rdata;
 
-  logic [159:0] sts_held;
-  logic [63:0] sts_pair_used;
-  logic [1279:0] sts_count;
-  logic [15:0] sts_link_error;
-  logic [15:0] sts_ing_ready;
-  logic [15:0] sts_gnt_ready;
+  logic [7:0] cfg_rst_n;
+  logic [7:0] cfg_request;
+  logic [7:0] cfg_write;
+  logic [7:0] cfg_port;
+  logic [31:0] cfg_offset;
+  logic [255:0] cfg_wdata;
+  logic [31:0] cfg_wstrb;
+  logic [7:0] sts_done;
+  logic [7:0] sts_error;
+  logic [255:0] sts_rdata;
 
   // Register the resets
   ibuf_reset_pipe u_reset (
@@ -117,15 +121,16 @@ module sorgue_ibuf (
     .gnt_ready      (gnt_ready[1:0]),
     .egr_valid      (pair_egr_valid[1:0]),
     .egr_flit       (pair_egr_flit[543:0]),
-    .cfg_enable     (cfg_enable[1:0]),
-    .cfg_mask       (cfg_mask[7:0]),
-    .cfg_pool       (cfg_pool[19:0]),
-    .cfg_limit      (cfg_limit[79:0]),
-    .cfg_clear      (cfg_clear[9:0]),
-    .sts_held       (pair_held[19:0]),
-    .sts_pair_used  (pair_used[7:0]),
-    .sts_count      (pair_count[159:0]),
-    .sts_link_error (pair_link_error[1:0])
+    .cfg_rst_n      (cfg_rst_n[0]),
+    .cfg_request    (cfg_request[0]),
+    .cfg_write      (cfg_write[0]),
+    .cfg_port       (cfg_port[0]),
+    .cfg_offset     (cfg_offset[3:0]),
+    .cfg_wdata      (cfg_wdata[31:0]),
+    .cfg_wstrb      (cfg_wstrb[3:0]),
+    .sts_done       (sts_done[0]),
+    .sts_error      (sts_error[0]),
+    .sts_rdata      (sts_rdata[31:0])
   );
 
   ibuf_pair u_pair1 (
@@ -146,15 +151,16 @@ module sorgue_ibuf (
     .gnt_ready      (gnt_ready[3:2]),
     .egr_valid      (pair_egr_valid[3:2]),
     .egr_flit       (pair_egr_flit[1087:544]),
-    .cfg_enable     (cfg_enable[3:2]),
-    .cfg_mask       (cfg_mask[15:8]),
-    .cfg_pool       (cfg_pool[39:20]),
-    .cfg_limit      (cfg_limit[159:80]),
-    .cfg_clear      (cfg_clear[19:10]),
-    .sts_held       (pair_held[39:20]),
-    .sts_pair_used  (pair_used[15:8]),
-    .sts_count      (pair_count[319:160]),
-    .sts_link_error (pair_link_error[3:2])
+    .cfg_rst_n      (cfg_rst_n[1]),
+    .cfg_request    (cfg_request[1]),
+    .cfg_write      (cfg_write[1]),
+    .cfg_port       (cfg_port[1]),
+    .cfg_offset     (cfg_offset[7:4]),
+    .cfg_wdata      (cfg_wdata[63:32]),
+    .cfg_wstrb      (cfg_wstrb[7:4]),
+    .sts_done       (sts_done[1]),
+    .sts_error      (sts_error[1]),
+    .sts_rdata      (sts_rdata[63:32])
   );
 
   ibuf_pair u_pair2 (
@@ -175,15 +181,16 @@ module sorgue_ibuf (
     .gnt_ready      (gnt_ready[5:4]),
     .egr_valid      (pair_egr_valid[5:4]),
     .egr_flit       (pair_egr_flit[1631:1088]),
-    .cfg_enable     (cfg_enable[5:4]),
-    .cfg_mask       (cfg_mask[23:16]),
-    .cfg_pool       (cfg_pool[59:40]),
-    .cfg_limit      (cfg_limit[239:160]),
-    .cfg_clear      (cfg_clear[29:20]),
-    .sts_held       (pair_held[59:40]),
-    .sts_pair_used  (pair_used[23:16]),
-    .sts_count      (pair_count[479:320]),
-    .sts_link_error (pair_link_error[5:4])
+    .cfg_rst_n      (cfg_rst_n[2]),
+    .cfg_request    (cfg_request[2]),
+    .cfg_write      (cfg_write[2]),
+    .cfg_port       (cfg_port[2]),
+    .cfg_offset     (cfg_offset[11:8]),
+    .cfg_wdata      (cfg_wdata[95:64]),
+    .cfg_wstrb      (cfg_wstrb[11:8]),
+    .sts_done       (sts_done[2]),
+    .sts_error      (sts_error[2]),
+    .sts_rdata      (sts_rdata[95:64])
   );
 
   ibuf_pair u_pair3 (
@@ -204,15 +211,16 @@ module sorgue_ibuf (
     .gnt_ready      (gnt_ready[7:6]),
     .egr_valid      (pair_egr_valid[7:6]),
     .egr_flit       (pair_egr_flit[2175:1632]),
-    .cfg_enable     (cfg_enable[7:6]),
-    .cfg_mask       (cfg_mask[31:24]),
-    .cfg_pool       (cfg_pool[79:60]),
-    .cfg_limit      (cfg_limit[319:240]),
-    .cfg_clear      (cfg_clear[39:30]),
-    .sts_held       (pair_held[79:60]),
-    .sts_pair_used  (pair_used[31:24]),
-    .sts_count      (pair_count[639:480]),
-    .sts_link_error (pair_link_error[7:6])
+    .cfg_rst_n      (cfg_rst_n[3]),
+    .cfg_request    (cfg_request[3]),
+    .cfg_write      (cfg_write[3]),
+    .cfg_port       (cfg_port[3]),
+    .cfg_offset     (cfg_offset[15:12]),
+    .cfg_wdata      (cfg_wdata[127:96]),
+    .cfg_wstrb      (cfg_wstrb[15:12]),
+    .sts_done       (sts_done[3]),
+    .sts_error      (sts_error[3]),
+    .sts_rdata      (sts_rdata[127:96])
   );
 
   ibuf_pair u_pair4 (
@@ -233,15 +241,16 @@ module sorgue_ibuf (
     .gnt_ready      (gnt_ready[9:8]),
     .egr_valid      (pair_egr_valid[9:8]),
     .egr_flit       (pair_egr_flit[2719:2176]),
-    .cfg_enable     (cfg_enable[9:8]),
-    .cfg_mask       (cfg_mask[39:32]),
-    .cfg_pool       (cfg_pool[99:80]),
-    .cfg_limit      (cfg_limit[399:320]),
-    .cfg_clear      (cfg_clear[49:40]),
-    .sts_held       (pair_held[99:80]),
-    .sts_pair_used  (pair_used[39:32]),
-    .sts_count      (pair_count[799:640]),
-    .sts_link_error (pair_link_error[9:8])
+    .cfg_rst_n      (cfg_rst_n[4]),
+    .cfg_request    (cfg_request[4]),
+    .cfg_write      (cfg_write[4]),
+    .cfg_port       (cfg_port[4]),
+    .cfg_offset     (cfg_offset[19:16]),
+    .cfg_wdata      (cfg_wdata[159:128]),
+    .cfg_wstrb      (cfg_wstrb[19:16]),
+    .sts_done       (sts_done[4]),
+    .sts_error      (sts_error[4]),
+    .sts_rdata      (sts_rdata[159:128])
   );
 
   ibuf_pair u_pair5 (
@@ -262,15 +271,16 @@ module sorgue_ibuf (
     .gnt_ready      (gnt_ready[11:10]),
     .egr_valid      (pair_egr_valid[11:10]),
     .egr_flit       (pair_egr_flit[3263:2720]),
-    .cfg_enable     (cfg_enable[11:10]),
-    .cfg_mask       (cfg_mask[47:40]),
-    .cfg_pool       (cfg_pool[119:100]),
-    .cfg_limit      (cfg_limit[479:400]),
-    .cfg_clear      (cfg_clear[59:50]),
-    .sts_held       (pair_held[119:100]),
-    .sts_pair_used  (pair_used[47:40]),
-    .sts_count      (pair_count[959:800]),
-    .sts_link_error (pair_link_error[11:10])
+    .cfg_rst_n      (cfg_rst_n[5]),
+    .cfg_request    (cfg_request[5]),
+    .cfg_write      (cfg_write[5]),
+    .cfg_port       (cfg_port[5]),
+    .cfg_offset     (cfg_offset[23:20]),
+    .cfg_wdata      (cfg_wdata[191:160]),
+    .cfg_wstrb      (cfg_wstrb[23:20]),
+    .sts_done       (sts_done[5]),
+    .sts_error      (sts_error[5]),
+    .sts_rdata      (sts_rdata[191:160])
   );
 
   ibuf_pair u_pair6 (
@@ -291,15 +301,16 @@ module sorgue_ibuf (
     .gnt_ready      (gnt_ready[13:12]),
     .egr_valid      (pair_egr_valid[13:12]),
     .egr_flit       (pair_egr_flit[3807:3264]),
-    .cfg_enable     (cfg_enable[13:12]),
-    .cfg_mask       (cfg_mask[55:48]),
-    .cfg_pool       (cfg_pool[139:120]),
-    .cfg_limit      (cfg_limit[559:480]),
-    .cfg_clear      (cfg_clear[69:60]),
-    .sts_held       (pair_held[139:120]),
-    .sts_pair_used  (pair_used[55:48]),
-    .sts_count      (pair_count[1119:960]),
-    .sts_link_error (pair_link_error[13:12])
+    .cfg_rst_n      (cfg_rst_n[6]),
+    .cfg_request    (cfg_request[6]),
+    .cfg_write      (cfg_write[6]),
+    .cfg_port       (cfg_port[6]),
+    .cfg_offset     (cfg_offset[27:24]),
+    .cfg_wdata      (cfg_wdata[223:192]),
+    .cfg_wstrb      (cfg_wstrb[27:24]),
+    .sts_done       (sts_done[6]),
+    .sts_error      (sts_error[6]),
+    .sts_rdata      (sts_rdata[223:192])
   );
 
   ibuf_pair u_pair7 (
@@ -320,15 +331,225 @@ module sorgue_ibuf (
     .gnt_ready      (gnt_ready[15:14]),
     .egr_valid      (pair_egr_valid[15:14]),
     .egr_flit       (pair_egr_flit[4351:3808]),
-    .cfg_enable     (cfg_enable[15:14]),
-    .cfg_mask       (cfg_mask[63:56]),
-    .cfg_pool       (cfg_pool[159:140]),
-    .cfg_limit      (cfg_limit[639:560]),
-    .cfg_clear      (cfg_clear[79:70]),
-    .sts_held       (pair_held[159:140]),
-    .sts_pair_used  (pair_used[63:56]),
-    .sts_count      (pair_count[1279:1120]),
-    .sts_link_error (pair_link_error[15:14])
+    .cfg_rst_n      (cfg_rst_n[7]),
+    .cfg_request    (cfg_request[7]),
+    .cfg_write      (cfg_write[7]),
+    .cfg_port       (cfg_port[7]),
+    .cfg_offset     (cfg_offset[31:28]),
+    .cfg_wdata      (cfg_wdata[255:224]),
+    .cfg_wstrb      (cfg_wstrb[31:28]),
+    .sts_done       (sts_done[7]),
+    .sts_error      (sts_error[7]),
+    .sts_rdata      (sts_rdata[255:224])
+  );
+
+  // Relay the register bus beside each partition
+  ibuf_reg_relay u_relay0 (
+    .clk             (clk),
+    .axil_clk        (axil_clk),
+    .axil_rst_sync_n (axil_rst_sync_n),
+    .axil_live       (axil_live),
+    .request         (request[0]),
+    .write           (request_write),
+    .port            (request_port),
+    .offset          (request_offset),
+    .wdata           (request_wdata),
+    .wstrb           (request_wstrb),
+    .done            (response_done[0]),
+    .error           (response_error[0]),
+    .rdata           (response_rdata[31:0]),
+    .cfg_rst_n       (cfg_rst_n[0]),
+    .cfg_request     (cfg_request[0]),
+    .cfg_write       (cfg_write[0]),
+    .cfg_port        (cfg_port[0]),
+    .cfg_offset      (cfg_offset[3:0]),
+    .cfg_wdata       (cfg_wdata[31:0]),
+    .cfg_wstrb       (cfg_wstrb[3:0]),
+    .sts_done        (sts_done[0]),
+    .sts_error       (sts_error[0]),
+    .sts_rdata       (sts_rdata[31:0])
+  );
+
+  ibuf_reg_relay u_relay1 (
+    .clk             (clk),
+    .axil_clk        (axil_clk),
+    .axil_rst_sync_n (axil_rst_sync_n),
+    .axil_live       (axil_live),
+    .request         (request[1]),
+    .write           (request_write),
+    .port            (request_port),
+    .offset          (request_offset),
+    .wdata           (request_wdata),
+    .wstrb           (request_wstrb),
+    .done            (response_done[1]),
+    .error           (response_error[1]),
+    .rdata           (response_rdata[63:32]),
+    .cfg_rst_n       (cfg_rst_n[1]),
+    .cfg_request     (cfg_request[1]),
+    .cfg_write       (cfg_write[1]),
+    .cfg_port        (cfg_port[1]),
+    .cfg_offset      (cfg_offset[7:4]),
+    .cfg_wdata       (cfg_wdata[63:32]),
+    .cfg_wstrb       (cfg_wstrb[7:4]),
+    .sts_done        (sts_done[1]),
+    .sts_error       (sts_error[1]),
+    .sts_rdata       (sts_rdata[63:32])
+  );
+
+  ibuf_reg_relay u_relay2 (
+    .clk             (clk),
+    .axil_clk        (axil_clk),
+    .axil_rst_sync_n (axil_rst_sync_n),
+    .axil_live       (axil_live),
+    .request         (request[2]),
+    .write           (request_write),
+    .port            (request_port),
+    .offset          (request_offset),
+    .wdata           (request_wdata),
+    .wstrb           (request_wstrb),
+    .done            (response_done[2]),
+    .error           (response_error[2]),
+    .rdata           (response_rdata[95:64]),
+    .cfg_rst_n       (cfg_rst_n[2]),
+    .cfg_request     (cfg_request[2]),
+    .cfg_write       (cfg_write[2]),
+    .cfg_port        (cfg_port[2]),
+    .cfg_offset      (cfg_offset[11:8]),
+    .cfg_wdata       (cfg_wdata[95:64]),
+    .cfg_wstrb       (cfg_wstrb[11:8]),
+    .sts_done        (sts_done[2]),
+    .sts_error       (sts_error[2]),
+    .sts_rdata       (sts_rdata[95:64])
+  );
+
+  ibuf_reg_relay u_relay3 (
+    .clk             (clk),
+    .axil_clk        (axil_clk),
+    .axil_rst_sync_n (axil_rst_sync_n),
+    .axil_live       (axil_live),
+    .request         (request[3]),
+    .write           (request_write),
+    .port            (request_port),
+    .offset          (request_offset),
+    .wdata           (request_wdata),
+    .wstrb           (request_wstrb),
+    .done            (response_done[3]),
+    .error           (response_error[3]),
+    .rdata           (response_rdata[127:96]),
+    .cfg_rst_n       (cfg_rst_n[3]),
+    .cfg_request     (cfg_request[3]),
+    .cfg_write       (cfg_write[3]),
+    .cfg_port        (cfg_port[3]),
+    .cfg_offset      (cfg_offset[15:12]),
+    .cfg_wdata       (cfg_wdata[127:96]),
+    .cfg_wstrb       (cfg_wstrb[15:12]),
+    .sts_done        (sts_done[3]),
+    .sts_error       (sts_error[3]),
+    .sts_rdata       (sts_rdata[127:96])
+  );
+
+  ibuf_reg_relay u_relay4 (
+    .clk             (clk),
+    .axil_clk        (axil_clk),
+    .axil_rst_sync_n (axil_rst_sync_n),
+    .axil_live       (axil_live),
+    .request         (request[4]),
+    .write           (request_write),
+    .port            (request_port),
+    .offset          (request_offset),
+    .wdata           (request_wdata),
+    .wstrb           (request_wstrb),
+    .done            (response_done[4]),
+    .error           (response_error[4]),
+    .rdata           (response_rdata[159:128]),
+    .cfg_rst_n       (cfg_rst_n[4]),
+    .cfg_request     (cfg_request[4]),
+    .cfg_write       (cfg_write[4]),
+    .cfg_port        (cfg_port[4]),
+    .cfg_offset      (cfg_offset[19:16]),
+    .cfg_wdata       (cfg_wdata[159:128]),
+    .cfg_wstrb       (cfg_wstrb[19:16]),
+    .sts_done        (sts_done[4]),
+    .sts_error       (sts_error[4]),
+    .sts_rdata       (sts_rdata[159:128])
+  );
+
+  ibuf_reg_relay u_relay5 (
+    .clk             (clk),
+    .axil_clk        (axil_clk),
+    .axil_rst_sync_n (axil_rst_sync_n),
+    .axil_live       (axil_live),
+    .request         (request[5]),
+    .write           (request_write),
+    .port            (request_port),
+    .offset          (request_offset),
+    .wdata           (request_wdata),
+    .wstrb           (request_wstrb),
+    .done            (response_done[5]),
+    .error           (response_error[5]),
+    .rdata           (response_rdata[191:160]),
+    .cfg_rst_n       (cfg_rst_n[5]),
+    .cfg_request     (cfg_request[5]),
+    .cfg_write       (cfg_write[5]),
+    .cfg_port        (cfg_port[5]),
+    .cfg_offset      (cfg_offset[23:20]),
+    .cfg_wdata       (cfg_wdata[191:160]),
+    .cfg_wstrb       (cfg_wstrb[23:20]),
+    .sts_done        (sts_done[5]),
+    .sts_error       (sts_error[5]),
+    .sts_rdata       (sts_rdata[191:160])
+  );
+
+  ibuf_reg_relay u_relay6 (
+    .clk             (clk),
+    .axil_clk        (axil_clk),
+    .axil_rst_sync_n (axil_rst_sync_n),
+    .axil_live       (axil_live),
+    .request         (request[6]),
+    .write           (request_write),
+    .port            (request_port),
+    .offset          (request_offset),
+    .wdata           (request_wdata),
+    .wstrb           (request_wstrb),
+    .done            (response_done[6]),
+    .error           (response_error[6]),
+    .rdata           (response_rdata[223:192]),
+    .cfg_rst_n       (cfg_rst_n[6]),
+    .cfg_request     (cfg_request[6]),
+    .cfg_write       (cfg_write[6]),
+    .cfg_port        (cfg_port[6]),
+    .cfg_offset      (cfg_offset[27:24]),
+    .cfg_wdata       (cfg_wdata[223:192]),
+    .cfg_wstrb       (cfg_wstrb[27:24]),
+    .sts_done        (sts_done[6]),
+    .sts_error       (sts_error[6]),
+    .sts_rdata       (sts_rdata[223:192])
+  );
+
+  ibuf_reg_relay u_relay7 (
+    .clk             (clk),
+    .axil_clk        (axil_clk),
+    .axil_rst_sync_n (axil_rst_sync_n),
+    .axil_live       (axil_live),
+    .request         (request[7]),
+    .write           (request_write),
+    .port            (request_port),
+    .offset          (request_offset),
+    .wdata           (request_wdata),
+    .wstrb           (request_wstrb),
+    .done            (response_done[7]),
+    .error           (response_error[7]),
+    .rdata           (response_rdata[255:224]),
+    .cfg_rst_n       (cfg_rst_n[7]),
+    .cfg_request     (cfg_request[7]),
+    .cfg_write       (cfg_write[7]),
+    .cfg_port        (cfg_port[7]),
+    .cfg_offset      (cfg_offset[31:28]),
+    .cfg_wdata       (cfg_wdata[255:224]),
+    .cfg_wstrb       (cfg_wstrb[31:28]),
+    .sts_done        (sts_done[7]),
+    .sts_error       (sts_error[7]),
+    .sts_rdata       (sts_rdata[255:224])
   );
 
   // Tie the own scan chains until the flow stitches them
@@ -342,23 +563,6 @@ module sorgue_ibuf (
     .pair_flit  (pair_egr_flit),
     .egr_valid  (egr_valid),
     .egr_flit   (egr_flit)
-  );
-
-  // Copy the status for the read mux
-  ibuf_status_copy u_status (
-    .clk             (clk),
-    .pair_held       (pair_held),
-    .pair_used       (pair_used),
-    .pair_count      (pair_count),
-    .pair_link_error (pair_link_error),
-    .pair_ing_ready  (ing_ready),
-    .pair_gnt_ready  (gnt_ready),
-    .sts_held        (sts_held),
-    .sts_pair_used   (sts_pair_used),
-    .sts_count       (sts_count),
-    .sts_link_error  (sts_link_error),
-    .sts_ing_ready   (sts_ing_ready),
-    .sts_gnt_ready   (sts_gnt_ready)
   );
 
   // Serve the registers
@@ -383,17 +587,15 @@ module sorgue_ibuf (
     .axil_rready     (axil_rready),
     .axil_rdata      (axil_rdata),
     .axil_rresp      (axil_rresp),
-    .cfg_enable      (cfg_enable),
-    .cfg_mask        (cfg_mask),
-    .cfg_pool        (cfg_pool),
-    .cfg_limit       (cfg_limit),
-    .cfg_clear       (cfg_clear),
-    .sts_held        (sts_held),
-    .sts_pair_used   (sts_pair_used),
-    .sts_count       (sts_count),
-    .sts_link_error  (sts_link_error),
-    .sts_ing_ready   (sts_ing_ready),
-    .sts_gnt_ready   (sts_gnt_ready)
+    .request         (request),
+    .request_write   (request_write),
+    .request_port    (request_port),
+    .request_offset  (request_offset),
+    .request_wdata   (request_wdata),
+    .request_wstrb   (request_wstrb),
+    .response_done   (response_done),
+    .response_error  (response_error),
+    .response_rdata  (response_rdata)
   );
 
 endmodule
