@@ -70,6 +70,8 @@ module ibuf_axil_regs (
   logic [9:0] word;
   logic to_pair;
   logic [2:0] pair;
+  logic wait_local;
+  logic wait_id;
   logic answered;
   logic bvalid;
   logic rvalid;
@@ -150,7 +152,7 @@ module ibuf_axil_regs (
     end
   end
 
-  // Toggle the request of the partition
+  // Toggle the request of the partition, or mark an access that the top answers itself
   logic [2:0] wait_pair;
 
   always_ff @(posedge axil_clk) begin
@@ -162,14 +164,16 @@ module ibuf_axil_regs (
   end
 
   always_ff @(posedge axil_clk) begin
-    if ((issue_write || issue_read) && to_pair) begin
+    if (issue_write || issue_read) begin
       wait_pair <= pair;
+      wait_local <= !to_pair;
+      wait_id <= word == 10'd0;
     end
   end
 
   // Step the engine
   // A partition's answer is there once its relay returns the toggle of the request.
-  assign answered = response_done[wait_pair] == request[wait_pair];
+  assign answered = wait_local || response_done[wait_pair] == request[wait_pair];
 
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_sync_n) begin
@@ -177,12 +181,8 @@ module ibuf_axil_regs (
     end else begin
       case (state)
         ACCESS_IDLE: begin
-          if ((issue_write || issue_read) && to_pair) begin
+          if (issue_write || issue_read) begin
             state <= ACCESS_WAIT;
-          end else if (issue_write) begin
-            state <= ACCESS_BRESP;
-          end else if (issue_read) begin
-            state <= ACCESS_RRESP;
           end
         end
         ACCESS_WAIT: begin
@@ -209,12 +209,9 @@ module ibuf_axil_regs (
     if (!axil_rst_sync_n) begin
       bvalid <= 1'b0;
       axil_bresp <= RESP_OKAY;
-    end else if (state == ACCESS_IDLE && issue_write && !to_pair) begin
-      bvalid <= 1'b1;
-      axil_bresp <= RESP_OKAY;
     end else if (state == ACCESS_WAIT && answered && request_write) begin
       bvalid <= 1'b1;
-      axil_bresp <= response_error[wait_pair] ? RESP_SLVERR : RESP_OKAY;
+      axil_bresp <= !wait_local && response_error[wait_pair] ? RESP_SLVERR : RESP_OKAY;
     end else if (axil_bready) begin
       bvalid <= 1'b0;
     end
@@ -225,12 +222,13 @@ module ibuf_axil_regs (
     if (!axil_rst_sync_n) begin
       rvalid <= 1'b0;
       axil_rdata <= '0;
-    end else if (state == ACCESS_IDLE && issue_read && !to_pair) begin
-      rvalid <= 1'b1;
-      axil_rdata <= word == 10'd0 ? ID_VALUE : '0;
     end else if (state == ACCESS_WAIT && answered && !request_write) begin
       rvalid <= 1'b1;
-      axil_rdata <= response_rdata[32*wait_pair +: 32];
+      if (wait_local) begin
+        axil_rdata <= wait_id ? ID_VALUE : '0;
+      end else begin
+        axil_rdata <= response_rdata[32*wait_pair +: 32];
+      end
     end else if (axil_rready) begin
       rvalid <= 1'b0;
     end
