@@ -187,8 +187,8 @@ A dropped flit uses no credit and returns none.
 
 ``ing_ready`` of a port falls when the port is disabled, when either reset starts (an AXI4-Lite reset
 disables every port), and after a flit with bad sideband parity. The fall is seen at most 2 cycles after the
-offer cycle of a flit with bad sideband parity, at most 3 cycles after the write response (``axil_bvalid``)
-of a ``CTRL`` write that disables the port, at most 4 cycles after ``rst_n`` falls at the port, and at most
+offer cycle of a flit with bad sideband parity, at edge 6 of a ``CTRL`` write that disables the port (see
+`Access timing`_), before its write response, at most 4 cycles after ``rst_n`` falls at the port, and at most
 10 cycles after ``axil_rst_n`` falls at the port.
 
 A flit offered in the first cycle with ``ing_ready`` low is still judged as usual, because ``ing_ready`` was
@@ -327,8 +327,9 @@ on. No AXI4-Lite transfer is accepted while ``axil_rst_n`` is low, whatever ``rs
 can complete at the third edge.
 
 ``rst_n`` reaches the buffer logic three cycles after it changes at the port, and ``crd_valid`` and
-``egr_valid`` are low from at most six cycles after it falls at the port. ``axil_rst_n`` reaches the register
-logic two ``axil_clk`` edges after it changes at the port. A transfer offered in the first cycle after a reset
+``egr_valid`` are low from at most six cycles after it falls at the port. ``axil_rst_n`` reaches the AXI4-Lite
+logic two ``axil_clk`` edges after it changes at the port, and the registers in the partitions three core
+cycles later. A transfer offered in the first cycle after a reset
 ends is judged by the rules above: a flit is dropped unless ``ing_ready`` was high, a grant is dropped unless
 ``gnt_ready`` was high, and an AXI4-Lite request waits for its ready. A flit or grant that arrives while the
 logic behind its port is still in reset is dropped and may or may not be counted, since the counters are then
@@ -345,10 +346,8 @@ with no strobe set is still judged by the write rules below. Reads always give `
 with no register return zero, and writes to it are ignored with ``OKAY``. Writes to read-only registers are
 ignored and give ``OKAY``.
 
-Every write is decided four ``axil_clk`` cycles after its address and data are accepted, and its response
-follows. A write to ``CTRL``, ``POOL`` or ``LIMIT`` is decided from status that includes every flit accepted up
-to then. A refused write changes nothing, sets ``STATUS.REFUSED`` and gives ``SLVERR``. An accepted write to
-one of those registers clears ``STATUS.REFUSED``. A counter is cleared at the decision, whatever the strobes.
+A refused write changes nothing, sets ``STATUS.REFUSED`` and gives ``SLVERR``. An accepted write to ``CTRL``,
+``POOL`` or ``LIMIT`` clears ``STATUS.REFUSED``. A counter is cleared at the decision, whatever the strobes.
 
 .. list-table::
    :header-rows: 1
@@ -408,6 +407,36 @@ value. An event within four core cycles of the clear may be counted or lost; out
 counted. Status fields and counters lag the traffic by at most six core cycles. ``LINK_ERROR`` is set when a
 next-pointer read from a link RAM has bad parity, and only a core reset clears it.
 
+Access timing
+~~~~~~~~~~~~~
+
+The registers of port *p* are held in the partition of its pair, which decides every write to them. Edges
+below are core clock edges, counted from the ``axil_clk`` edge at which an access is accepted (edge 0): the
+edge of the read address handshake, or of the later of the write address and write data handshakes. A read
+address accepted at the edge that completes a write waits for that write, and its edge 0 is the first
+``axil_clk`` edge after the write response is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - event
+     - edge
+   * - a write to a port's register is decided, and the register or counter takes its new value
+     - 5
+   * - a read of a port's register takes its value
+     - 5, the value in the cycle before
+   * - ``ing_ready`` falls after a ``CTRL`` write that disables the port
+     - 6
+   * - ``axil_bvalid`` or ``axil_rvalid`` rises for a port's register
+     - 8
+   * - ``axil_bvalid`` or ``axil_rvalid`` rises for ``ID`` or an address outside ``0x400`` to ``0x7FF``
+     - 2
+
+A write to ``CTRL``, ``POOL`` or ``LIMIT`` is decided from the state of both ports of the pair in the cycle
+before edge 5. Every flit accepted up to then counts as held, and a port that can still accept a flit that
+its partner has sent counts as able to receive.
+
 Write rules
 ~~~~~~~~~~~
 
@@ -417,17 +446,16 @@ may use only the pairs in its ``MASK``.
 A port holds a flit from the flit's acceptance until its slot is freed, which is when the flit is read out
 (three cycles before it is on ``egr_valid``).
 
-A port is stopped once it is disabled and its partition has acknowledged the disable: the partition has
-registered it, the port's ingress is closed with no flit left to judge, and the port holds no flit.
-``STATUS.STOPPED`` shows this. Until a port is stopped, the pairs in its ``MASK`` count as used and the port
-counts as holding flits, even when ``EMPTY`` already reads 1. After you disable a port, poll ``STOPPED``
-before you write its limits or mask, or enable the other port of the pair on those pairs.
+A port is stopped when it is disabled, its ingress is closed with no flit left to judge, and it holds no
+flit. ``STATUS.STOPPED`` shows this, as the read samples it. Until a port is stopped, the pairs in its
+``MASK`` count as used and the port counts as holding flits, even when ``EMPTY`` already reads 1. After you
+disable a port, poll ``STOPPED`` before you write its limits or mask, or enable the other port of the pair on
+those pairs. A write that comes too early is refused with ``SLVERR`` and can be repeated.
 
-``STOPPED`` reads 0 while ``ENABLE`` is set, and for at least three ``axil_clk`` cycles after the decision of
-an accepted ``CTRL`` write to the port. That hold is longer than the round trip of the status, so status that
-the partition sent before it took the write is never read as the acknowledgement. On a disabled port,
-``STOPPED`` rises at most 8 core cycles after the last flit is read out, or after ``ing_ready`` falls when
-the port holds no flit.
+The partition decides a write from the state of both its ports in the cycle of the decision, so no hold
+follows a ``CTRL`` write. ``STOPPED`` reads 0 while ``ENABLE`` is set. On a disabled port it rises at most two
+core cycles after ``ing_ready`` falls when the port then holds no flit, or one core cycle after its last flit
+is read out.
 
 The write rules are:
 
@@ -484,10 +512,14 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - a limit write while the port is enabled is refused; an enable is judged with the limits as they are
        when it is decided
    * - disable of a port, then a limit or mask write to it, or an enable of the other port on its pairs
-     - refused with ``SLVERR`` until ``STATUS.STOPPED`` of the disabled port reads 1
+     - refused with ``SLVERR`` while the disabled port is not stopped at the decision, which
+       ``STATUS.STOPPED`` shows
    * - counter clear and a counted event
      - free within four core cycles of the clear
    * - core reset and an AXI4-Lite write
      - the write completes and its register keeps the value
    * - AXI4-Lite reset and traffic
      - traffic in the buffer drains; new flits are dropped once ``ing_ready`` has fallen
+   * - AXI4-Lite reset and an access in flight
+     - the access gets no response; a write decided before the reset reaches the partition takes effect, so
+       a counter clear may or may not happen, and every other register returns to its default
