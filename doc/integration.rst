@@ -32,7 +32,7 @@ Clocks and resets
 -----------------
 
 Drive ``clk`` at 937.5 MHz from a balanced tree. The block divides it by two for its AXI4-Lite logic, so the
-register bus runs at 468.75 MHz. A manager on ``clk`` can use ``axil_phase`` to find the core edges that are
+AXI4-Lite port runs at 468.75 MHz. A manager on ``clk`` can use ``axil_phase`` to find the core edges that are
 also ``axil_clk`` edges, and one on its own copy of a divided clock must keep that clock in phase with
 ``axil_phase``. Copies of the block that leave a joint reset together run their dividers in phase.
 

@@ -17,8 +17,8 @@ Hierarchy
 
 The design has two levels. The partition ``ibuf_pair`` serves two ports and is hardened once. The top
 ``sorgue_ibuf`` places eight copies, ``u_pair0`` to ``u_pair7``, and holds the egress retiming registers, the
-AXI4-Lite registers, the clock divider ``u_clkdiv`` and the reset pipeline. Pair *k* serves ports 2 *k* and
-2 *k* + 1.
+AXI4-Lite subordinate ``u_regs``, a register bus relay for each partition (``u_relay0`` to ``u_relay7``), the
+clock divider ``u_clkdiv`` and the reset pipeline. Pair *k* serves ports 2 *k* and 2 *k* + 1.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ AXI4-Lite registers, the clock divider ``u_clkdiv`` and the reset pipeline. Pair
    * - ``crd`` (one a port)
      - one credit for each freed flit
    * - ``pair_csr``
-     - configuration input registers, counters, status output registers
+     - the registers of both ports, the write rules, the counters and the end of the register bus
    * - ``sram_bank``, ``link_ram``, ``clkgate``
      - wrappers around the SRAM macros and the clock-gate cell
 
@@ -176,25 +176,22 @@ The buffer of a pair is lent to its two ports in bank pairs of 128 slots. A port
 for each pair in its mask less 64, one bank, for the reason given under "Bank choice". With the default masks
 each port has two pairs, and the defaults are ``P`` = 192 and ``L[v]`` = 48, a reserve of 48 for each VL.
 
-Disable acknowledgement
-~~~~~~~~~~~~~~~~~~~~~~~
+Write decisions
+~~~~~~~~~~~~~~~
 
-The register block decides a write from the partition status in the top's copies, which lags the
-configuration by a round trip. The partition registers a ``CTRL`` change one core cycle after the register
-block makes it, and status that reflects the change is first used by the register block at the third
-``axil_clk`` edge after it. A port counts as stopped only when the partition has acknowledged the disable.
-The register block registers, for each port, that the status copy shows no flit held and no pair taken, where
-a pair counts as taken while the port's ingress can still accept a flit into it (``live`` in ``ing``).
-``STATUS.STOPPED`` is that bit with ``ENABLE`` clear, held at 0 for three ``axil_clk`` cycles after each
-accepted ``CTRL`` write to the port. Status from before the partition took the write can therefore never
-pass for the acknowledgement, whatever the decision delay of a write.
+The partition decides each write in one core cycle from its registers and the state of both ports in that
+cycle. A port holds flits while its count of held flits (``held`` in ``ing``) is above zero, and the pairs in
+which it holds them come from the allocator's free counts. It can still receive (``live`` in ``ing``) while
+its ``ing_ready`` is high or was high in the cycle before, or while a flit that arrived while it was high is
+in the input stage. A port is stopped when it is disabled, cannot receive and holds no flit, and until then
+its ``MASK`` pairs count as taken on top of the pairs it holds or can still receive into.
 
-Until a port is stopped, its ``MASK`` pairs count as used and it counts as holding flits. Without this, a
-port 0 flit sampled in the cycle that the partition registers the disable is admitted a cycle later and is
-seen at the top only after that. An enable of port 1 on the same pair, decided from older status, lets port 1
-write bank 0 in a cycle when port 0 reads it, since the allocator avoids only the reads of the writing port.
-The check uses the register block's ``MASK`` of the other port and the pairs in its status, so a port that
-still drains in pairs of an older copied mask after an AXI4-Lite reset also keeps those pairs.
+These terms are exact, because they are read in the cycle of the decision beside the logic that changes
+them. A port 0 flit sampled in the cycle in which the partition takes a disable keeps port 0 able to receive
+until the flit is admitted, and holding a flit after that, so an enable of port 1 on the same pair is refused
+until the flit has left. An earlier design decided in the top from status copies a round trip old, and needed
+an acknowledgement of the disable and a hold of ``STATUS.STOPPED`` after each ``CTRL`` write to be safe in
+that case (``doc/design_review.rst``, R16).
 
 Rules settled by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,10 +213,143 @@ The Murphi models of ``doc/verification_models.rst`` settled these rules, and th
 * The enable check takes the pairs of the other port's copied mask as taken while that port can still
   receive: its ``ing_ready`` is high or was high in the cycle before, or a flit that arrived while it was
   high is in the input stage. A flit in the input stage is not yet counted as held. On top of that, the
-  other port's ``MASK`` pairs stay taken until the port is stopped (see "Disable acknowledgement").
+  other port's ``MASK`` pairs stay taken until the port is stopped (see "Write decisions").
 * The allocator avoids the bank of the read planned for the next cycle before it avoids the tail's bank. The
   read is chosen a cycle ahead from the queue table after that edge, and a slot freed in a cycle is taken
   again only from the next cycle.
+
+Register bus
+------------
+
+The top reaches the registers in the partitions over a register bus, one for each partition. ``u_regs``
+serves the AXI4-Lite subordinate, answers ``ID`` and the addresses outside the port blocks itself, and passes
+each access of port *p* to partition *p*/2. Each bus runs through a relay, ``ibuf_reg_relay``, which stands
+beside its partition.
+
+The bus replaced configuration and status buses that carried every register and status field. Each
+partition took about 120 configuration wires from the register block and returned about 194 status wires to a
+status copy in the top, so about 2,500 wires ran between the 16 um west strip and partitions up to 800 um away.
+The top's first route, at commit ``1027be7``, left 608,556 router violations with 32% of the die over its
+routing capacity, and setup after the top's clock tree missed mostly on those buses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - path group
+     - endpoints
+     - worst setup (ps)
+   * - ``u_regs.cfg_enable`` to ``u_pairN/cfg_enable``
+     -
+     - -155
+   * - ``u_regs.cfg_limit`` to ``u_pairN/cfg_limit``
+     - 221
+     - -130
+   * - ``u_regs.cfg_clear`` to ``u_pairN/cfg_clear``
+     -
+     - -126
+   * - ``u_regs.cfg_pool`` to ``u_pairN/cfg_pool``
+     -
+     - -111
+   * - ``u_regs.cfg_mask`` to ``u_pairN/cfg_mask``
+     -
+     - -110
+   * - ``u_pairN/sts_count`` to ``u_status.sts_count``
+     -
+     - -74
+   * - ``u_pairN/sts_pair_used`` to ``u_status.sts_pair_used``
+     -
+     - -60
+   * - ``u_pairN/sts_held`` to ``u_status.sts_held``
+     -
+     - -47
+
+The partition's end of the bus is registered at its boundary, like every other partition port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - the AXI4-Lite domain's reset as the relay copies it on ``clk``; low returns the registers to their
+       defaults and disables both ports
+   * - ``cfg_request``
+     - in
+     - 1
+     - changes once for each access
+   * - ``cfg_write``
+     - in
+     - 1
+     - the access is a write
+   * - ``cfg_port``
+     - in
+     - 1
+     - port of the pair
+   * - ``cfg_offset``
+     - in
+     - 4
+     - word in the port's block of ``0x40`` bytes
+   * - ``cfg_wdata``, ``cfg_wstrb``
+     - in
+     - 32, 4
+     - write data and byte strobes, of which bits 9:0 and strobes 1:0 reach a register
+   * - ``sts_done``
+     - out
+     - 1
+     - changes once for each answer
+   * - ``sts_error``
+     - out
+     - 1
+     - the write was refused, answered with ``SLVERR``
+   * - ``sts_rdata``
+     - out
+     - 32
+     - read data
+
+That is 78 wires for each partition. ``u_regs`` and the relays run on ``axil_clk`` and the partition on
+``clk``. Counted in core edges from the ``axil_clk`` edge at which an access is accepted (edge 0), the access
+moves as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - step
+   * - 0
+     - ``u_regs`` loads the access and toggles the request of the partition
+   * - 2
+     - the relay copies the request
+   * - 3
+     - the partition's boundary registers take it, and the change of ``cfg_request`` starts the access
+   * - 4
+     - the access register of ``pair_csr`` takes the word and the write data merged by strobes into the
+       current value
+   * - 5
+     - the write is decided and the register updated, or the read value taken; ``sts_done`` toggles with
+       ``sts_error`` and ``sts_rdata``
+   * - 6
+     - the relay copies the answer
+   * - 8
+     - ``u_regs`` sees the toggle returned and loads ``axil_bvalid`` or ``axil_rvalid``
+
+A relay holds a request for whole ``axil_clk`` cycles, so the partition takes the change of the toggle and
+not its level, and takes each access exactly once. The answer stays on ``sts_*`` until the next access. The
+wires across the die, between ``u_regs`` and the relays, have two core cycles on ``axil_clk``. The
+crossings between the clocks, from the relay into the partition and back, are ordinary single-cycle paths of
+the core clock beside the partition, with no timing exception.
+
+The relay copies ``cfg_rst_n`` on ``clk`` from the AXI4-Lite domain's live signal (``axil_live`` in the reset
+pipeline), which is known from power-on while the divider is stopped and stays low until the relays have been
+reset. A relay flop on ``axil_clk`` would miss the reset at power-on. The partition registers ``cfg_rst_n``
+once more, so its registers return to their defaults three core cycles after the top's AXI4-Lite logic, and
+are out of reset three core cycles before the first access after an AXI4-Lite reset can reach them.
 
 Clocks
 ------
@@ -246,9 +376,8 @@ Clocks
      - every flop
 
 Nothing is asynchronous. ``axil_clk`` is derived from ``clk`` and its edges coincide with ``clk`` edges, so
-paths between the two domains are timed as ordinary synchronous paths. The configuration outputs of the
-registers reach the partitions' input registers in one core cycle, and the status inputs are registered on
-``clk`` in the top before the read mux samples them.
+paths between the two domains are timed as ordinary synchronous paths. ``axil_clk`` reaches the relays beside
+the partitions as well as the west strip.
 
 The divider's toggle flop is held at zero while both resets are low together, so the divider stops. It
 starts when either reset rises, which puts copies that leave reset together in phase. It keeps running
@@ -318,7 +447,8 @@ points:
   and 1 in MY and 2 and 3 in R0, pins facing the queue table between them.
 * Banks 0 and 1, and banks 4 and 5, stand 2.16 um apart, which keeps the router off their abutted edges.
 * The south pins sit in the channels, alternating between M3 and M5, with each port's configuration and
-  status pins beside its ingress pins toward the middle. The clock pin is on M4 at y = 97.92 um.
+  status pins beside its ingress pins toward the middle. This layout predates the register bus, whose pins
+  take the place of those configuration and status pins. The clock pin is on M4 at y = 97.92 um.
 * Placement density is 0.45, with low density beside the macros' pin edges, and the routing adjustments are
   0.3 on M2, 0.25 on M3 and 0.1 on M4 to M6.
 * The power grid has M5 straps every 2.7 um and M6 strap pairs in every fourth group of three tracks. One strap
@@ -330,10 +460,15 @@ points:
 Die
 ~~~
 
-Channels between partitions are 12 um. A west strip of about 16 um holds the AXI4-Lite registers, the clock
+Channels between partitions are 12 um. A west strip of about 16 um holds the AXI4-Lite subordinate, the clock
 divider and the reset pipeline. A north strip of about 14 um holds the 4,352 egress retiming flops and the
 output buffers, and a south strip of about 8 um holds the input buffers. With 182 um partitions the die is
 16 + 4 x 182 + 3 x 12 + 4 = 784 um wide and 8 + 2 x 182 + 12 + 14 = 398 um tall.
+
+Each register bus relay stands beside its partition, under the partition's register bus pins on its south
+edge: in the south strip for the south row, and in the channel between the rows for the north row. Only the
+78 wires of each bus then run from the relay to the partition, and the wires from the west strip reach the
+relays over two core cycles.
 
 Routing
 ~~~~~~~
@@ -390,7 +525,8 @@ registered at the partition boundary, and the top gives each partition its share
 share adds, to the top's figure, the top's port buffer (45 ps at SS), the 200 um crossing of one partition
 on M7 (75 ps) and the wire in the strip and channel (20 ps). Egress goes into the top's retiming flops, so its
 budget is what those flops leave after their setup time (30 ps) and the clock skew allowed between the levels
-(75 ps). The configuration and status buses run between registers of both levels and keep the general 533 ps.
+(75 ps). The register bus runs between the relay beside each partition and the partition's boundary
+registers, and keeps the general 533 ps.
 
 .. list-table::
    :header-rows: 1
@@ -459,4 +595,6 @@ Sizes
      - 96
 
 The top also needs a buffer at each of its 9,607 switching ports, and each partition about 1,400, so the top
-is likely near 19,000 cells. The counts after synthesis are recorded in ``runs/``.
+is likely near 19,000 cells. The counts after synthesis are recorded in ``runs/``. With the register bus, the
+top's register logic is 152 flops in ``u_regs`` and 78 in each relay, and each partition's ``pair_csr`` holds
+354.
