@@ -6,6 +6,10 @@ plan. They worked concrete cases through it and reported only faults that they c
 The table keeps each finding, its fix in the plan, and the test or run that covers it. Runs named
 ``test=...`` are runs of the testbench (``tb/runs.txt``). Layout runs are recorded in ``runs/``.
 
+The move of the per-port registers into the partitions behind the register bus (``doc/spec.rst``, "Register
+bus") was reviewed the same way, by working concrete cases through the RTL of commit ``1ac8c65``. No fault
+showed, so rows R17 to R21 give each case as checked, with the bench run that covers it where one does.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
@@ -158,6 +162,58 @@ The table keeps each finding, its fix in the plan, and the test or run that cove
      - A port counts as disabled and empty only once its partition has acknowledged the disable, shown in
        ``STATUS.STOPPED`` and held off for three ``axil_clk`` cycles after each ``CTRL`` write. Until then its
        ``MASK`` pairs count as used, and writes of its limits or mask and enables of the other port on those
-       pairs are refused.
+       pairs are refused. The register bus later replaced the acknowledgement and the hold
+       with exact decisions in the partition (R19).
      - ``test=registers`` (disable, then an enable of the other port and limit writes before and after
        ``STOPPED``)
+   * - R17
+     - A read address held through an AXI4-Lite reset alone, and an access in the first cycle the subordinate
+       can take one after it. If a partition left its register reset before its relay was clean, a stale
+       request toggle would start an access that nobody issued, and an access that reached a partition still
+       in reset would be lost with its response.
+     - none
+     - Checked: no access is taken while ``axil_rst_n`` is low nor at the first two ``axil_clk`` edges after.
+       The relays' toggles are reset with the top's AXI4-Lite logic, and the partitions' register reset is
+       the relay's copy of ``axil_live``, so it ends after the relays are clean and three core cycles before
+       the first access can reach a partition. An access in flight when the reset starts gets no response,
+       and the partition's toggle record is reset with the relay's toggle, so no access follows it.
+     - ``test=core_reset`` (read submitted during an AXI4-Lite reset alone and served after it);
+       ``test=axil_reset`` (enable submitted during the reset, taken at the first chance after it and refused
+       while the other port still holds flits in those pairs). An access in flight at the reset is in no
+       bench run, because the bench treats a reset during a transfer as its own error.
+   * - R18
+     - Back-to-back writes to the two ports of one pair: a disable of port 0 and an enable of port 1 on its
+       pairs, and a limit write followed by an enable. If the second write were decided before the first had
+       updated the registers, it would be judged by the old values.
+     - none
+     - Checked: the subordinate takes the second write only after the first write's response, so the
+       partition decides it at least twelve core cycles after the first and sees the first's register update.
+     - ``test=registers`` (a limit write and an enable in a row, and the back-to-back disable and enable of
+       its last part)
+   * - R19
+     - Port 0 is disabled while one of its flits enters the input stage, and port 1 is enabled on port 0's
+       pairs by the next write, the case of R16.
+     - none
+     - Checked: the partition decides the enable from port 0's state in the cycle of the decision. The flit
+       keeps port 0 able to receive until it is admitted and holding a flit after that, so the enable is
+       refused until the flit has left, and taken once port 0 is stopped, with no hold.
+     - ``test=registers`` (flits offered 4 to 6 cycles after the disable's handshake are accepted and the
+       enable refused; from 7 cycles on the flit is dropped and the enable taken, where the earlier design
+       refused it up to 10 cycles)
+   * - R20
+     - A read of a counter while it counts, and a clear while it counts. A read that sampled a copy older than
+       the clear would show counts from before it.
+     - none
+     - Checked: a read takes the counter in the partition in the cycle before edge 5 of the access, and a
+       clear is decided at edge 5 of its own. An event in the cycle of the clear's decision is lost and every
+       later one counted, within the four cycles that ``doc/interface.rst`` allows.
+     - no bench run yet: the bench reads and clears counters only on quiet ports (``test=errors``)
+   * - R21
+     - A core reset alone in the middle of a register write. If the register bus logic in the partition were
+       reset by ``rst_n``, the write would be lost and the top would wait for its answer forever.
+     - none
+     - Checked: the bus logic, the registers and ``sts_done`` in the partition are reset only by the copy of
+       the AXI4-Lite reset, so the write completes and keeps its value. It is decided from the reset state,
+       in which no port holds a flit or can receive, which is the buffer's true state.
+     - ``test=core_reset`` (``rst_n`` falls after the handshake of a ``POOL`` write, which answers ``OKAY``
+       and keeps its value; ``STATUS`` and the counters read during the core reset)
