@@ -53,9 +53,9 @@ set_output_delay {*}$outside -min 0 [get_ports gnt_ready*]
 set_output_delay {*}$outside -max 200 [get_ports {egr_valid* egr_flit*}]
 set_output_delay {*}$outside -min 0 [get_ports {egr_valid* egr_flit*}]
 
-# Configuration and status (south edge), from and to the top's registers in the west strip: clock to
-# output 65 or setup 30, four repeated M7 spans of 75 to the far column, strip wire 20, the rest for the
-# divided clock's gate and skew
+# Register bus (south edge), from and to the partition's relay, which stands under these pins on the divided
+# clock: clock to output 65 or setup 30, a channel wire of 20, the rest for the divided clock's gate and skew.
+# cfg_rst_n, the relay's copy of the AXI4-Lite reset on the core clock, takes the same budget.
 set_input_delay {*}$outside -max 533 [get_ports cfg_*]
 set_input_delay {*}$outside -min 0 [get_ports cfg_*]
 set_output_delay {*}$outside -max 533 [get_ports sts_*]
