@@ -42,8 +42,8 @@ It checks:
   reserve of at least one slot is for)
 
 The model leaves out the four VLs (it has two), the 128-slot pairs (it has two slots a pair), the credit
-return latency beyond two stages, the four-cycle decision delay of register writes, the counters, data parity,
-and the queues and egress order, which the pipeline model covers. Register writes take effect at the next
+return latency beyond two stages, the five core cycles from a register write's handshake to its decision in
+the partition, the counters, data parity, and the queues and egress order, which the pipeline model covers. Register writes take effect at the next
 core edge and the two ports step independently, both of which allow more orderings than the hardware has.
 
 Pipeline model

@@ -118,11 +118,7 @@ class Port:
         return self.active["mask"]
 
     def stopped(self):
-        """Disabled, with the disable taken by the partition and no flit held.
-
-        The register block holds this low for three axil_clk cycles after a CTRL write to the port, which
-        ends before the next write can be decided, so the model leaves that hold out.
-        """
+        """Disabled, with its ingress closed and no flit held, as the partition decides it."""
         return not self.enable and not self.ready and self.held() == 0
 
     def count(self, name):
