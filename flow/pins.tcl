@@ -67,8 +67,19 @@ proc box_of {inst} {
 set west_channel [expr {([lindex [box_of [lindex $banks 0]] 2] + [lindex [box_of [lindex $banks 3]] 0]) / 2}]
 set east_channel [expr {([lindex [box_of [lindex $banks 7]] 2] + [lindex [box_of [lindex $banks 4]] 0]) / 2}]
 
-# South edge: in each channel the ingress and credits of its port, then toward the middle the port's
-# configuration and status. Pins under banks 3 and 7 would have to run along the core margin to reach
+# Ports of the register bus with one prefix, in the order of their names
+proc register_bus {prefix} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match ${prefix}_* [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    lsort -dictionary $names
+}
+
+# South edge: in each channel the ingress and credits of its port, then toward the middle the register bus,
+# its requests beside port 0 and its responses beside port 1. Pins under banks 3 and 7 would have to run along the core margin to reach
 # their logic in the channels, which overflows there. Reset and scan share the rows, two chains a side.
 set layers $settings(pin_layers_south)
 set extra(0) [list rst_n scan_en scan_mode {scan_in[0]} {scan_in[1]} {scan_out[0]} {scan_out[1]}]
@@ -76,15 +87,11 @@ set extra(1) [list {scan_in[2]} {scan_in[3]} {scan_out[2]} {scan_out[3]}]
 foreach port {0 1} centre [list $west_channel $east_channel] {
     set ingress [concat [port_bits ing_valid $port] [port_bits ing_flit $port] [port_bits ing_ready $port] \
         [port_bits crd_valid $port] [port_bits crd_vl $port]]
-    set control {}
-    foreach bus {cfg_enable cfg_mask cfg_pool cfg_limit cfg_clear sts_held sts_pair_used sts_count sts_link_error} {
-        set control [concat $control [port_bits $bus $port]]
-    }
-    set control [concat $control $extra($port)]
+    set control [concat [register_bus [lindex {cfg sts} $port]] $extra($port)]
     set row [expr {$port == 0 ? [concat $ingress $control] : [concat $control $ingress]}]
     set start [expr {$centre - [row_width $row [llength $layers]] / 2}]
     place_row $row south $start $layers
-    puts [format "pins: ingress %d, %d pins, and configuration and status, %d pins, about x %.1f on %s" \
+    puts [format "pins: ingress %d, %d pins, and register bus, reset and scan, %d pins, about x %.1f on %s" \
         $port [llength $ingress] [llength $control] $centre [join $layers " and "]]
 }
 
