@@ -597,4 +597,4 @@ Sizes
 The top also needs a buffer at each of its 9,607 switching ports, and each partition about 1,400, so the top
 is likely near 19,000 cells. The counts after synthesis are recorded in ``runs/``. With the register bus, the
 top's register logic is 152 flops in ``u_regs`` and 78 in each relay, and each partition's ``pair_csr`` holds
-354.
+353.

@@ -61,12 +61,12 @@ module ibuf_pair_csr
   logic [2:0]                                               job_offset;
   target_t                                                  job_target;
   logic                                                     job_enable;
+  logic                                                     job_limit_fault;
   logic [NUM_PAIRS-1:0]                                     job_mask;
   logic [CREDIT_W-1:0]                                      job_value;
 
   logic [NUM_PORTS-1:0]                                     refused;
   logic [NUM_PORTS-1:0]                                     link_flag;
-  logic [NUM_PORTS-1:0]                                     limit_fault;
   logic [NUM_PORTS-1:0]                                     stopped;
   logic [NUM_PORTS-1:0][NUM_COUNTERS-1:0][COUNT_W-1:0]      counter;
 
@@ -112,6 +112,24 @@ module ibuf_pair_csr
 
   assign start = request_in != request_seen;
 
+  // Flag limits of the port that refuse an enable: a limit above the pool, or a reserve below one
+  logic [CREDIT_W+1:0] limit_sum;
+  logic                limit_fault;
+
+  always_comb begin
+    limit_sum = '0;
+    for (int v = 0; v < NUM_VLS; v++) begin
+      limit_sum = limit_sum + (CREDIT_W+2)'(vl_limit[port_in][v]);
+    end
+    limit_fault = 1'b0;
+    for (int v = 0; v < NUM_VLS; v++) begin
+      if (vl_limit[port_in][v] > pool_limit[port_in]
+          || (CREDIT_W+2)'(pool_limit[port_in]) + (CREDIT_W+2)'(vl_limit[port_in][v]) <= limit_sum) begin
+        limit_fault = 1'b1;
+      end
+    end
+  end
+
   // Merge the write data into the current value by byte strobes
   logic [CREDIT_W-1:0] current_value;
 
@@ -132,35 +150,11 @@ module ibuf_pair_csr
       job_offset <= offset_in[2:0];
       job_target <= word_target(offset_in);
       job_enable <= wstrb_in[0] ? wdata_in[0] : enable[port_in];
+      job_limit_fault <= limit_fault;
       job_mask <= wstrb_in[0] ? wdata_in[7:4] : pair_mask[port_in];
       job_value[7:0] <= wstrb_in[0] ? wdata_in[7:0] : current_value[7:0];
       job_value[9:8] <= wstrb_in[1] ? wdata_in[9:8] : current_value[9:8];
     end
-  end
-
-  // Flag limits that refuse an enable: a limit above the pool, or a reserve below one
-  // The flags follow the registers by a cycle, and a request never comes that soon after a change.
-  logic [NUM_PORTS-1:0][CREDIT_W+1:0] limit_sum;
-  logic [NUM_PORTS-1:0]               limit_fault_next;
-
-  always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      limit_sum[p] = '0;
-      for (int v = 0; v < NUM_VLS; v++) begin
-        limit_sum[p] = limit_sum[p] + (CREDIT_W+2)'(vl_limit[p][v]);
-      end
-      limit_fault_next[p] = 1'b0;
-      for (int v = 0; v < NUM_VLS; v++) begin
-        if (vl_limit[p][v] > pool_limit[p]
-            || (CREDIT_W+2)'(pool_limit[p]) + (CREDIT_W+2)'(vl_limit[p][v]) <= limit_sum[p]) begin
-          limit_fault_next[p] = 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    limit_fault <= limit_fault_next;
   end
 
   // Find the stopped ports: disabled, ingress closed with no flit left to judge, no flit held
@@ -197,7 +191,7 @@ module ibuf_pair_csr
       case (job_target)
         TARGET_CTRL: begin
           refuse = (mask_change && !stopped[own])
-                || (enabling && (limit_fault[own] || pool_bad || (job_mask & partner_claim) != '0));
+                || (enabling && (job_limit_fault || pool_bad || (job_mask & partner_claim) != '0));
         end
         TARGET_POOL, TARGET_LIMIT: begin
           refuse = !stopped[own];
