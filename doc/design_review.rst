@@ -159,11 +159,11 @@ showed, so rows R17 to R21 give each case as checked, with the bench run that co
        pair 0 by the next write. If that enable is decided from status older than the flit's admission,
        port 1 can write bank 0 in a cycle when port 0 reads it, and a flit is corrupted.
      - critical
-     - A port counts as disabled and empty only once its partition has acknowledged the disable, shown in
-       ``STATUS.STOPPED`` and held off for three ``axil_clk`` cycles after each ``CTRL`` write. Until then its
-       ``MASK`` pairs count as used, and writes of its limits or mask and enables of the other port on those
-       pairs are refused. The register bus later replaced the acknowledgement and the hold
-       with exact decisions in the partition (R19).
+     - None was needed: the enable check already counted the other port's flits in its input stage, and the
+       next write is decided at least 12 core cycles after the disable, longer than the status round trip, so
+       the directed test passed on the design as it stood. ``STATUS.STOPPED`` then made the acknowledgement
+       explicit, held off for three ``axil_clk`` cycles after each ``CTRL`` write. The register bus later
+       replaced the acknowledgement and the hold with exact decisions in the partition (R19).
      - ``test=registers`` (disable, then an enable of the other port and limit writes before and after
        ``STOPPED``)
    * - R17
