@@ -241,6 +241,11 @@ module sorgue_ibuf_tb;
   int grant_ring [8][PORTS];
   int grant_count [PORTS][QUEUES];
 
+  // Service order monitor
+  localparam int SERVICE_WAIT_MAX = QUEUES - 1 + 8;
+  int service_wait [PORTS][QUEUES];
+  int service_wait_max = 0;
+
   // ing_ready monitor
   logic [15:0] ready_1 = '0;
   logic [15:0] ready_2 = '0;
@@ -791,6 +796,28 @@ module sorgue_ibuf_tb;
           void'(credit_list[p].pop_front());
         end
       end
+    endfunction
+
+    // Read-outs of other queues while a queue is surely eligible
+    // Round robin serves every other queue at most once between two read-outs of a queue that stays eligible.
+    // A queue counts as eligible only with a head offered 12 cycles ago and a grant counted 4 cycles after it
+    // was sent. The margin of eight covers grants and flits still in the pipeline and a read-out in flight.
+    static function void monitor_service(int m);
+      bit sure;
+      for (int p = 0; p < PORTS; p++)
+        for (int q = 0; q < QUEUES; q++) begin
+          sure = expq[p][q].size() > 0 && expq[p][q][0].cycle <= m - 12 && pending[p][q] > 0;
+          if (!sure || readout[p] == q || core_reset_active) begin
+            service_wait[p][q] = 0;
+            continue;
+          end
+          if (readout[p] < 0) continue;
+          service_wait[p][q]++;
+          if (service_wait[p][q] > service_wait_max) service_wait_max = service_wait[p][q];
+          if (service_wait[p][q] == SERVICE_WAIT_MAX + 1)
+            fail($sformatf("port %0d queue %0d eligible while %0d flits of other queues left, round robin allows %0d",
+                           p, q, service_wait[p][q], QUEUES - 1));
+        end
     endfunction
 
     // Queue status and gnt_ready, checked three cycles late once every read-out is known
@@ -1545,6 +1572,7 @@ module sorgue_ibuf_tb;
                      total_left, total_credits));
       note($sformatf("%0d grants, %0d dropped, %0d register reads, %0d writes", total_grants, total_grant_drops,
                      total_reads, total_writes));
+      note($sformatf("an eligible queue waited for at most %0d flits of other queues", service_wait_max));
       $display("FIGURE cycles %0d", now);
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL %0d errors in %s", errors, test_name);
@@ -1638,8 +1666,39 @@ module sorgue_ibuf_tb;
       set_scheduler('1, SCHED_DRAIN);
       wait_drained('1);
       set_scheduler('1, SCHED_OFF);
+      service_backlog(32'h0000_FFFF);
+      service_backlog(32'h5555_5555);
       grants_on_empty_queue(1, 5);
       finish_test();
+    endtask
+
+    // Flits wait on one half of the queues and grants on the other, then both halves are fed at once. Grants and
+    // flits then meet faster than the port reads out, and every queue stays eligible long enough for the service
+    // order to show.
+    static task service_backlog(logic [31:0] flit_half);
+      int longest = service_wait_max;
+      note($sformatf("four flits on each of queues 0x%08h and four grants on each of the others", flit_half));
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 4; i++)
+          for (int q = 0; q < QUEUES; q++)
+            if (flit_half[q]) send(p, make_flit(p, q));
+            else send_grant(p, q);
+      wait_sent();
+      tick(20);
+
+      note("grants for the flits and flits for the grants, one of each a cycle");
+      service_wait_max = 0;
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 4; i++)
+          for (int q = 0; q < QUEUES; q++)
+            if (flit_half[q]) send_grant(p, q);
+            else send(p, make_flit(p, q));
+      wait_sent();
+      wait_drained('1);
+      note($sformatf("an eligible queue waited for at most %0d flits of other queues", service_wait_max));
+      if (service_wait_max < QUEUES / 2)
+        fail($sformatf("the backlog left no queue waiting for %0d flits of other queues", QUEUES / 2));
+      if (longest > service_wait_max) service_wait_max = longest;
     endtask
 
     // Twelve grants wait on empty queue B while queue A of the same VL takes every credit of that VL. A must
@@ -2773,6 +2832,7 @@ module sorgue_ibuf_tb;
         monitor_credits(m);
         resolve_grants(m);
         monitor_status(m);
+        monitor_service(m);
       end
       monitor_ready(m);
       ready_2 = ready_1;
@@ -2830,7 +2890,10 @@ module sorgue_ibuf_tb;
         copied_pool[p] = 0;
         surplus_seen[p] = 1'b0;
         for (int v = 0; v < VLS; v++) copied_limit[p][v] = 0;
-        for (int q = 0; q < QUEUES; q++) left_count[p][q] = 0;
+        for (int q = 0; q < QUEUES; q++) begin
+          left_count[p][q] = 0;
+          service_wait[p][q] = 0;
+        end
         ready_grace[p] = 0;
         win_in[p] = 0;
         win_out[p] = 0;
