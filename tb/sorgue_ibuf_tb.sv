@@ -2126,7 +2126,130 @@ module sorgue_ibuf_tb;
         if (pool_credit[p] != int'(reg_pool[p]))
           fail($sformatf("port %0d: %0d pool credits back, P is %0d", p, pool_credit[p], reg_pool[p]));
       end
+
+      // Split the bank pairs between the two ports of each pair in every way
+      disable_ports('1);
+      for (int p = 0; p < PORTS; p++) set_limits(p, 64, 16, 16, 16, 16);
+      split_masks(4'hC, 4'h3);
+      queue_sweep(0);
+      split_masks(4'h7, 4'h8);
+      queue_sweep(2);
+      split_masks(4'h8, 4'h7);
+      queue_sweep(4);
+      split_masks(4'hF, 4'h0);
+      queue_sweep(6);
+      split_masks(4'h0, 4'hF);
+      queue_sweep(8);
       finish_test();
+    endtask
+
+    // Give the even port of every pair one mask and the odd port another, and enable each port that has pairs
+    static task split_masks(logic [3:0] even_mask, logic [3:0] odd_mask);
+      logic [3:0] mask;
+      logic [15:0] ports = '0;
+      note($sformatf("masks 0x%0h and 0x%0h on the two ports of every pair", even_mask, odd_mask));
+      for (int p = 0; p < PORTS; p++)
+        if (reg_enable[p]) reg_write(ctrl_addr(p), {24'b0, reg_mask[p], 4'b0000});
+      for (int p = 0; p < PORTS; p++) begin
+        mask = p[0] ? odd_mask : even_mask;
+        if (mask != 0 && mask != reg_mask[p]) set_mask(p, mask);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        mask = p[0] ? odd_mask : even_mask;
+        if (mask == 0) continue;
+        if ((mask & reg_mask[p ^ 1]) != 0 && stopped_state(p ^ 1, now + 8) != 1) wait_stopped(p ^ 1);
+        reg_write(ctrl_addr(p), {24'b0, mask, 4'b0001});
+        ports[p] = 1'b1;
+      end
+      wait_ready(ports);
+    endtask
+
+    // One- and two-flit queues on every queue of every enabled port, with grants and flits meeting at offsets
+    // from -4 to +4 cycles that move with the queue number and the shift
+    static task queue_sweep(int shift);
+      logic [15:0] ports = '0;
+      int base;
+      int depth [QUEUES];
+      for (int p = 0; p < PORTS; p++) ports[p] = reg_enable[p];
+
+      // Send two flits to every queue, then two grants to each
+      note("two flits in every queue, then two grants for each");
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) begin
+            send(p, make_flit(p, q));
+            send(p, make_flit(p, q));
+          end
+      wait_sent();
+      tick(10);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) begin
+            send_grant(p, q);
+            send_grant(p, q);
+          end
+      wait_sent();
+      wait_drained(ports);
+
+      // Hold two grants on every queue, then send two flits to each
+      note("two grants on every queue, then two flits for each");
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) begin
+            send_grant(p, q);
+            send_grant(p, q);
+          end
+      wait_sent();
+      tick(10);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) begin
+            send(p, make_flit(p, q));
+            send(p, make_flit(p, q));
+          end
+      wait_sent();
+      wait_drained(ports);
+
+      // Hold one or two flits, then grant around the next flit
+      // Groups of four queues alternate between depths, so that each VL keeps four credits for the timed flits.
+      note($sformatf("one or two flits in every queue, a grant from -4 to +4 cycles around the next, shift %0d", shift));
+      for (int q = 0; q < QUEUES; q++) depth[q] = 1 + (((q >> 2) + shift / 2) & 1);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++)
+            for (int i = 0; i < depth[q]; i++) send(p, make_flit(p, q));
+      wait_sent();
+      tick(10);
+      base = now + 10;
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) begin
+            send(p, make_flit(p, q), base + 12 * q);
+            send_grant(p, q, base + 12 * q + (q + shift) % 9 - 4);
+          end
+      wait_sent();
+      tick(30);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) expect_queue(p, q, depth[q], "after one grant around the next flit");
+      set_scheduler(ports, SCHED_DRAIN);
+      wait_drained(ports);
+      set_scheduler(ports, SCHED_OFF);
+
+      // Grant empty queues around their flit
+      note("empty queues, a grant from -4 to +4 cycles around the flit");
+      base = now + 10;
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) begin
+            send(p, make_flit(p, q), base + 12 * q);
+            send_grant(p, q, base + 12 * q + (q + shift + 4) % 9 - 4);
+          end
+      wait_sent();
+      tick(30);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) expect_queue(p, q, 0, "after a grant around the flit");
     endtask
 
     static task test_axil_reset();
