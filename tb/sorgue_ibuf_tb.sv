@@ -2258,6 +2258,7 @@ module sorgue_ibuf_tb;
       int accepted;
       int release_cycle;
       power_on(0);
+      tail_bank_pairs();
       note("pairs split one bank pair each, every port holds a stalled queue");
       for (int k = 0; k < 8; k++) begin
         set_mask(2*k, 4'h1);
@@ -2318,6 +2319,100 @@ module sorgue_ibuf_tb;
       set_traffic('1, TRAFFIC_RATE, ~32'h200, 5, 6);
       tick(300);
       finish_test();
+    endtask
+
+    // The bank choice of one port, seen through the pair that its last flit is left in. Four flits go to four
+    // banks, two of them are read out, and a second flit of the queue whose tail is in the odd bank of the first
+    // pair must take the even bank of that pair, the lower of the two with most room. An AXI4-Lite reset then
+    // returns the masks to their defaults, and the partner's enable is refused only on the pair that holds the
+    // flit. The even port of even port pairs runs this on banks 4 to 7 and the odd port of odd port pairs on
+    // banks 0 to 3, away from its default mask, which would keep both pairs closed to the partner.
+    static task tail_bank_pairs();
+      int port_of [8];
+      logic [3:0] mask_of [8];
+      int pair_of [8];
+      int queue_x [8];
+      int queue_a [8];
+      int queue_c [8];
+      int queue_d [8];
+      flit_t last [8];
+      flit_t first [4];
+      int p;
+      int other;
+      note("bank choice beside a queue tail in an odd bank, seen through the pair that its flit holds");
+      for (int k = 0; k < 8; k++) begin
+        port_of[k] = 2*k + k % 2;
+        mask_of[k] = k % 2 == 0 ? 4'hC : 4'h3;
+        queue_x[k] = k;
+        queue_a[k] = k + 8;
+        queue_c[k] = k + 16;
+        queue_d[k] = k + 24;
+        p = port_of[k];
+        if (mask_of[k] != reg_mask[p]) set_mask(p, mask_of[k]);
+        if (stopped_state(p ^ 1, now + 8) != 1) wait_stopped(p ^ 1);
+        reg_write(ctrl_addr(p), {24'b0, mask_of[k], 4'b0001});
+      end
+      for (int k = 0; k < 8; k++) wait_ready(16'(1 << port_of[k]));
+
+      // Send X, A, C and D, one a bank, and predict the bank of the second flit of A once X and C have left
+      for (int k = 0; k < 8; k++) begin
+        p = port_of[k];
+        first[0] = make_flit(p, queue_x[k]);
+        first[1] = make_flit(p, queue_a[k]);
+        first[2] = make_flit(p, queue_c[k]);
+        first[3] = make_flit(p, queue_d[k]);
+        last[k] = make_flit(p, queue_a[k]);
+        alloc_reset();
+        for (int i = 0; i < 4; i++) begin
+          void'(alloc_enqueue(mask_of[k], first[i]));
+          send(p, first[i]);
+        end
+        alloc_dequeue(first[0]);
+        alloc_dequeue(first[2]);
+        pair_of[k] = alloc_enqueue(mask_of[k], last[k]) / 2;
+      end
+      wait_sent();
+      tick(20);
+      for (int k = 0; k < 8; k++) begin
+        send_grant(port_of[k], queue_x[k]);
+        send_grant(port_of[k], queue_c[k]);
+      end
+      wait_sent();
+      tick(20);
+      for (int k = 0; k < 8; k++) send(port_of[k], last[k]);
+      wait_sent();
+      tick(20);
+
+      // Read out all but the second flit of A
+      for (int k = 0; k < 8; k++) begin
+        send_grant(port_of[k], queue_a[k]);
+        send_grant(port_of[k], queue_d[k]);
+      end
+      wait_sent();
+      tick(20);
+      for (int k = 0; k < 8; k++)
+        if (held[port_of[k]] != 1) fail($sformatf("port %0d holds %0d flits, expected 1", port_of[k], held[port_of[k]]));
+
+      // Return the masks to their defaults, then enable the partner on either pair
+      wait_axil_phase();
+      axil_rst_n_request = 1'b0;
+      tick(12);
+      wait_axil_phase();
+      axil_rst_n_request = 1'b1;
+      tick(24);
+      for (int k = 0; k < 8; k++) begin
+        other = port_of[k] ^ 1;
+        note($sformatf("port %0d holds its flit in pair %0d, port %0d is refused there", port_of[k], pair_of[k], other));
+        set_mask(other, 4'(1 << pair_of[k]));
+        set_limits(other, 64, 16, 16, 16, 16);
+        reg_write(ctrl_addr(other), {24'b0, 4'(1 << pair_of[k]), 4'b0001}, EXPECT_SLVERR);
+        set_mask(other, 4'(1 << (pair_of[k] ^ 1)));
+        reg_write(ctrl_addr(other), {24'b0, 4'(1 << (pair_of[k] ^ 1)), 4'b0001});
+        reg_write(ctrl_addr(other), {24'b0, 4'(1 << (pair_of[k] ^ 1)), 4'b0000});
+        send_grant(port_of[k], queue_a[k]);
+      end
+      wait_sent();
+      wait_drained('1);
     endtask
 
     static task test_credit_restart();
