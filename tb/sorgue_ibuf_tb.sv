@@ -2477,16 +2477,25 @@ module sorgue_ibuf_tb;
       value[1] = 1'b1;
       for (int p = 0; p < PORTS; p++)
         reg_check(status_addr(p), value, ~32'h24, $sformatf("STATUS of port %0d during core reset", p));
-      for (int c = 0; c < COUNTERS; c++) reg_check(counter_addr(3, c), 0, '1, "counter during core reset");
+      for (int c = 0; c < COUNTERS; c++) begin
+        reg_check(counter_addr(2, c), 0, '1, "counter during core reset");
+        reg_check(counter_addr(3, c), 0, '1, "counter during core reset");
+      end
       tick(4);
       rst_n_request = 1'b1;
       release_cycle = now + 1;
       id = read_submit(pool_addr(15), release_cycle);
       send(0, make_flit(0, 2), release_cycle, 1'b1);
       send_grant(1, 7, release_cycle, 1'b1);
+
+      // Offer a flit to the disabled port in each of the first twelve cycles, counted from the fifth on
+      for (int i = 0; i < 12; i++) send(15, make_flit(15, i), release_cycle + i, 1'b1);
       read_wait(id, value);
       if (value[9:0] != 10'd200) fail($sformatf("POOL of port 15 reads %0d after core reset, expected 200", value[9:0]));
       wait_ready(16'h7FFF);
+      check_counters(15);
+      note($sformatf("CNT_NOT_READY of port 15 within %0d to %0d after the core reset", count_min[15][CNT_NOT_READY],
+                     count_max[15][CNT_NOT_READY]));
       tick(300);
       send(1, make_flit(1, 7));
       tick(40);
