@@ -2258,7 +2258,8 @@ module sorgue_ibuf_tb;
       int accepted;
       int release_cycle;
       power_on(0);
-      tail_bank_pairs();
+      tail_bank_pairs(0);
+      tail_bank_pairs(1);
       note("pairs split one bank pair each, every port holds a stalled queue");
       for (int k = 0; k < 8; k++) begin
         set_mask(2*k, 4'h1);
@@ -2325,9 +2326,9 @@ module sorgue_ibuf_tb;
     // banks, two of them are read out, and a second flit of the queue whose tail is in the odd bank of the first
     // pair must take the even bank of that pair, the lower of the two with most room. An AXI4-Lite reset then
     // returns the masks to their defaults, and the partner's enable is refused only on the pair that holds the
-    // flit. The even port of even port pairs runs this on banks 4 to 7 and the odd port of odd port pairs on
-    // banks 0 to 3, away from its default mask, which would keep both pairs closed to the partner.
-    static task tail_bank_pairs();
+    // flit. An even port runs this on banks 4 to 7 and an odd port on banks 0 to 3, away from its default mask,
+    // which would keep both pairs closed to the partner. The side picks the port of each port pair.
+    static task tail_bank_pairs(int side);
       int port_of [8];
       logic [3:0] mask_of [8];
       int pair_of [8];
@@ -2341,8 +2342,8 @@ module sorgue_ibuf_tb;
       int other;
       note("bank choice beside a queue tail in an odd bank, seen through the pair that its flit holds");
       for (int k = 0; k < 8; k++) begin
-        port_of[k] = 2*k + k % 2;
-        mask_of[k] = k % 2 == 0 ? 4'hC : 4'h3;
+        port_of[k] = 2*k + (k + side) % 2;
+        mask_of[k] = port_of[k] % 2 == 0 ? 4'hC : 4'h3;
         queue_x[k] = k;
         queue_a[k] = k + 8;
         queue_c[k] = k + 16;
@@ -2477,10 +2478,8 @@ module sorgue_ibuf_tb;
       value[1] = 1'b1;
       for (int p = 0; p < PORTS; p++)
         reg_check(status_addr(p), value, ~32'h24, $sformatf("STATUS of port %0d during core reset", p));
-      for (int c = 0; c < COUNTERS; c++) begin
-        reg_check(counter_addr(2, c), 0, '1, "counter during core reset");
-        reg_check(counter_addr(3, c), 0, '1, "counter during core reset");
-      end
+      for (int c = 0; c < COUNTERS; c++)
+        for (int p = 0; p < 4; p++) reg_check(counter_addr(p, c), 0, '1, "counter during core reset");
       tick(4);
       rst_n_request = 1'b1;
       release_cycle = now + 1;
@@ -2488,13 +2487,18 @@ module sorgue_ibuf_tb;
       send(0, make_flit(0, 2), release_cycle, 1'b1);
       send_grant(1, 7, release_cycle, 1'b1);
 
-      // Offer a flit to the disabled port in each of the first twelve cycles, counted from the fifth on
-      for (int i = 0; i < 12; i++) send(15, make_flit(15, i), release_cycle + i, 1'b1);
+      // Offer a flit to an enabled and a disabled port in each of the first twelve cycles, counted from the fifth on
+      for (int i = 0; i < 12; i++) begin
+        send(1, make_flit(1, 16 + i), release_cycle + i, 1'b1);
+        send(15, make_flit(15, i), release_cycle + i, 1'b1);
+      end
       read_wait(id, value);
       if (value[9:0] != 10'd200) fail($sformatf("POOL of port 15 reads %0d after core reset, expected 200", value[9:0]));
       wait_ready(16'h7FFF);
+      check_counters(1);
       check_counters(15);
-      note($sformatf("CNT_NOT_READY of port 15 within %0d to %0d after the core reset", count_min[15][CNT_NOT_READY],
+      note($sformatf("CNT_NOT_READY of ports 1 and 15 within %0d to %0d and %0d to %0d after the core reset",
+                     count_min[1][CNT_NOT_READY], count_max[1][CNT_NOT_READY], count_min[15][CNT_NOT_READY],
                      count_max[15][CNT_NOT_READY]));
       tick(300);
       send(1, make_flit(1, 7));
