@@ -241,6 +241,11 @@ module sorgue_ibuf_tb;
   int grant_ring [8][PORTS];
   int grant_count [PORTS][QUEUES];
 
+  // Service order monitor
+  localparam int SERVICE_WAIT_MAX = QUEUES - 1 + 8;
+  int service_wait [PORTS][QUEUES];
+  int service_wait_max = 0;
+
   // ing_ready monitor
   logic [15:0] ready_1 = '0;
   logic [15:0] ready_2 = '0;
@@ -791,6 +796,28 @@ module sorgue_ibuf_tb;
           void'(credit_list[p].pop_front());
         end
       end
+    endfunction
+
+    // Read-outs of other queues while a queue is surely eligible
+    // Round robin serves every other queue at most once between two read-outs of a queue that stays eligible.
+    // A queue counts as eligible only with a head offered 12 cycles ago and a grant counted 4 cycles after it
+    // was sent. The margin of eight covers grants and flits still in the pipeline and a read-out in flight.
+    static function void monitor_service(int m);
+      bit sure;
+      for (int p = 0; p < PORTS; p++)
+        for (int q = 0; q < QUEUES; q++) begin
+          sure = expq[p][q].size() > 0 && expq[p][q][0].cycle <= m - 12 && pending[p][q] > 0;
+          if (!sure || readout[p] == q || core_reset_active) begin
+            service_wait[p][q] = 0;
+            continue;
+          end
+          if (readout[p] < 0) continue;
+          service_wait[p][q]++;
+          if (service_wait[p][q] > service_wait_max) service_wait_max = service_wait[p][q];
+          if (service_wait[p][q] == SERVICE_WAIT_MAX + 1)
+            fail($sformatf("port %0d queue %0d eligible while %0d flits of other queues left, round robin allows %0d",
+                           p, q, service_wait[p][q], QUEUES - 1));
+        end
     endfunction
 
     // Queue status and gnt_ready, checked three cycles late once every read-out is known
@@ -1545,6 +1572,7 @@ module sorgue_ibuf_tb;
                      total_left, total_credits));
       note($sformatf("%0d grants, %0d dropped, %0d register reads, %0d writes", total_grants, total_grant_drops,
                      total_reads, total_writes));
+      note($sformatf("an eligible queue waited for at most %0d flits of other queues", service_wait_max));
       $display("FIGURE cycles %0d", now);
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL %0d errors in %s", errors, test_name);
@@ -1638,8 +1666,39 @@ module sorgue_ibuf_tb;
       set_scheduler('1, SCHED_DRAIN);
       wait_drained('1);
       set_scheduler('1, SCHED_OFF);
+      service_backlog(32'h0000_FFFF);
+      service_backlog(32'h5555_5555);
       grants_on_empty_queue(1, 5);
       finish_test();
+    endtask
+
+    // Flits wait on one half of the queues and grants on the other, then both halves are fed at once. Grants and
+    // flits then meet faster than the port reads out, and every queue stays eligible long enough for the service
+    // order to show.
+    static task service_backlog(logic [31:0] flit_half);
+      int longest = service_wait_max;
+      note($sformatf("four flits on each of queues 0x%08h and four grants on each of the others", flit_half));
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 4; i++)
+          for (int q = 0; q < QUEUES; q++)
+            if (flit_half[q]) send(p, make_flit(p, q));
+            else send_grant(p, q);
+      wait_sent();
+      tick(20);
+
+      note("grants for the flits and flits for the grants, one of each a cycle");
+      service_wait_max = 0;
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 4; i++)
+          for (int q = 0; q < QUEUES; q++)
+            if (flit_half[q]) send_grant(p, q);
+            else send(p, make_flit(p, q));
+      wait_sent();
+      wait_drained('1);
+      note($sformatf("an eligible queue waited for at most %0d flits of other queues", service_wait_max));
+      if (service_wait_max < QUEUES / 2)
+        fail($sformatf("the backlog left no queue waiting for %0d flits of other queues", QUEUES / 2));
+      if (longest > service_wait_max) service_wait_max = longest;
     endtask
 
     // Twelve grants wait on empty queue B while queue A of the same VL takes every credit of that VL. A must
@@ -2067,7 +2126,130 @@ module sorgue_ibuf_tb;
         if (pool_credit[p] != int'(reg_pool[p]))
           fail($sformatf("port %0d: %0d pool credits back, P is %0d", p, pool_credit[p], reg_pool[p]));
       end
+
+      // Split the bank pairs between the two ports of each pair in every way
+      disable_ports('1);
+      for (int p = 0; p < PORTS; p++) set_limits(p, 64, 16, 16, 16, 16);
+      split_masks(4'hC, 4'h3);
+      queue_sweep(0);
+      split_masks(4'h7, 4'h8);
+      queue_sweep(2);
+      split_masks(4'h8, 4'h7);
+      queue_sweep(4);
+      split_masks(4'hF, 4'h0);
+      queue_sweep(6);
+      split_masks(4'h0, 4'hF);
+      queue_sweep(8);
       finish_test();
+    endtask
+
+    // Give the even port of every pair one mask and the odd port another, and enable each port that has pairs
+    static task split_masks(logic [3:0] even_mask, logic [3:0] odd_mask);
+      logic [3:0] mask;
+      logic [15:0] ports = '0;
+      note($sformatf("masks 0x%0h and 0x%0h on the two ports of every pair", even_mask, odd_mask));
+      for (int p = 0; p < PORTS; p++)
+        if (reg_enable[p]) reg_write(ctrl_addr(p), {24'b0, reg_mask[p], 4'b0000});
+      for (int p = 0; p < PORTS; p++) begin
+        mask = p[0] ? odd_mask : even_mask;
+        if (mask != 0 && mask != reg_mask[p]) set_mask(p, mask);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        mask = p[0] ? odd_mask : even_mask;
+        if (mask == 0) continue;
+        if ((mask & reg_mask[p ^ 1]) != 0 && stopped_state(p ^ 1, now + 8) != 1) wait_stopped(p ^ 1);
+        reg_write(ctrl_addr(p), {24'b0, mask, 4'b0001});
+        ports[p] = 1'b1;
+      end
+      wait_ready(ports);
+    endtask
+
+    // One- and two-flit queues on every queue of every enabled port, with grants and flits meeting at offsets
+    // from -4 to +4 cycles that move with the queue number and the shift
+    static task queue_sweep(int shift);
+      logic [15:0] ports = '0;
+      int base;
+      int depth [QUEUES];
+      for (int p = 0; p < PORTS; p++) ports[p] = reg_enable[p];
+
+      // Send two flits to every queue, then two grants to each
+      note("two flits in every queue, then two grants for each");
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) begin
+            send(p, make_flit(p, q));
+            send(p, make_flit(p, q));
+          end
+      wait_sent();
+      tick(10);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) begin
+            send_grant(p, q);
+            send_grant(p, q);
+          end
+      wait_sent();
+      wait_drained(ports);
+
+      // Hold two grants on every queue, then send two flits to each
+      note("two grants on every queue, then two flits for each");
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) begin
+            send_grant(p, q);
+            send_grant(p, q);
+          end
+      wait_sent();
+      tick(10);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) begin
+            send(p, make_flit(p, q));
+            send(p, make_flit(p, q));
+          end
+      wait_sent();
+      wait_drained(ports);
+
+      // Hold one or two flits, then grant around the next flit
+      // Groups of four queues alternate between depths, so that each VL keeps four credits for the timed flits.
+      note($sformatf("one or two flits in every queue, a grant from -4 to +4 cycles around the next, shift %0d", shift));
+      for (int q = 0; q < QUEUES; q++) depth[q] = 1 + (((q >> 2) + shift / 2) & 1);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++)
+            for (int i = 0; i < depth[q]; i++) send(p, make_flit(p, q));
+      wait_sent();
+      tick(10);
+      base = now + 10;
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) begin
+            send(p, make_flit(p, q), base + 12 * q);
+            send_grant(p, q, base + 12 * q + (q + shift) % 9 - 4);
+          end
+      wait_sent();
+      tick(30);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) expect_queue(p, q, depth[q], "after one grant around the next flit");
+      set_scheduler(ports, SCHED_DRAIN);
+      wait_drained(ports);
+      set_scheduler(ports, SCHED_OFF);
+
+      // Grant empty queues around their flit
+      note("empty queues, a grant from -4 to +4 cycles around the flit");
+      base = now + 10;
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) begin
+            send(p, make_flit(p, q), base + 12 * q);
+            send_grant(p, q, base + 12 * q + (q + shift + 4) % 9 - 4);
+          end
+      wait_sent();
+      tick(30);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int q = 0; q < QUEUES; q++) expect_queue(p, q, 0, "after a grant around the flit");
     endtask
 
     static task test_axil_reset();
@@ -2076,6 +2258,8 @@ module sorgue_ibuf_tb;
       int accepted;
       int release_cycle;
       power_on(0);
+      tail_bank_pairs(0);
+      tail_bank_pairs(1);
       note("pairs split one bank pair each, every port holds a stalled queue");
       for (int k = 0; k < 8; k++) begin
         set_mask(2*k, 4'h1);
@@ -2136,6 +2320,100 @@ module sorgue_ibuf_tb;
       set_traffic('1, TRAFFIC_RATE, ~32'h200, 5, 6);
       tick(300);
       finish_test();
+    endtask
+
+    // The bank choice of one port, seen through the pair that its last flit is left in. Four flits go to four
+    // banks, two of them are read out, and a second flit of the queue whose tail is in the odd bank of the first
+    // pair must take the even bank of that pair, the lower of the two with most room. An AXI4-Lite reset then
+    // returns the masks to their defaults, and the partner's enable is refused only on the pair that holds the
+    // flit. An even port runs this on banks 4 to 7 and an odd port on banks 0 to 3, away from its default mask,
+    // which would keep both pairs closed to the partner. The side picks the port of each port pair.
+    static task tail_bank_pairs(int side);
+      int port_of [8];
+      logic [3:0] mask_of [8];
+      int pair_of [8];
+      int queue_x [8];
+      int queue_a [8];
+      int queue_c [8];
+      int queue_d [8];
+      flit_t last [8];
+      flit_t first [4];
+      int p;
+      int other;
+      note("bank choice beside a queue tail in an odd bank, seen through the pair that its flit holds");
+      for (int k = 0; k < 8; k++) begin
+        port_of[k] = 2*k + (k + side) % 2;
+        mask_of[k] = port_of[k] % 2 == 0 ? 4'hC : 4'h3;
+        queue_x[k] = k;
+        queue_a[k] = k + 8;
+        queue_c[k] = k + 16;
+        queue_d[k] = k + 24;
+        p = port_of[k];
+        if (mask_of[k] != reg_mask[p]) set_mask(p, mask_of[k]);
+        if (stopped_state(p ^ 1, now + 8) != 1) wait_stopped(p ^ 1);
+        reg_write(ctrl_addr(p), {24'b0, mask_of[k], 4'b0001});
+      end
+      for (int k = 0; k < 8; k++) wait_ready(16'(1 << port_of[k]));
+
+      // Send X, A, C and D, one a bank, and predict the bank of the second flit of A once X and C have left
+      for (int k = 0; k < 8; k++) begin
+        p = port_of[k];
+        first[0] = make_flit(p, queue_x[k]);
+        first[1] = make_flit(p, queue_a[k]);
+        first[2] = make_flit(p, queue_c[k]);
+        first[3] = make_flit(p, queue_d[k]);
+        last[k] = make_flit(p, queue_a[k]);
+        alloc_reset();
+        for (int i = 0; i < 4; i++) begin
+          void'(alloc_enqueue(mask_of[k], first[i]));
+          send(p, first[i]);
+        end
+        alloc_dequeue(first[0]);
+        alloc_dequeue(first[2]);
+        pair_of[k] = alloc_enqueue(mask_of[k], last[k]) / 2;
+      end
+      wait_sent();
+      tick(20);
+      for (int k = 0; k < 8; k++) begin
+        send_grant(port_of[k], queue_x[k]);
+        send_grant(port_of[k], queue_c[k]);
+      end
+      wait_sent();
+      tick(20);
+      for (int k = 0; k < 8; k++) send(port_of[k], last[k]);
+      wait_sent();
+      tick(20);
+
+      // Read out all but the second flit of A
+      for (int k = 0; k < 8; k++) begin
+        send_grant(port_of[k], queue_a[k]);
+        send_grant(port_of[k], queue_d[k]);
+      end
+      wait_sent();
+      tick(20);
+      for (int k = 0; k < 8; k++)
+        if (held[port_of[k]] != 1) fail($sformatf("port %0d holds %0d flits, expected 1", port_of[k], held[port_of[k]]));
+
+      // Return the masks to their defaults, then enable the partner on either pair
+      wait_axil_phase();
+      axil_rst_n_request = 1'b0;
+      tick(12);
+      wait_axil_phase();
+      axil_rst_n_request = 1'b1;
+      tick(24);
+      for (int k = 0; k < 8; k++) begin
+        other = port_of[k] ^ 1;
+        note($sformatf("port %0d holds its flit in pair %0d, port %0d is refused there", port_of[k], pair_of[k], other));
+        set_mask(other, 4'(1 << pair_of[k]));
+        set_limits(other, 64, 16, 16, 16, 16);
+        reg_write(ctrl_addr(other), {24'b0, 4'(1 << pair_of[k]), 4'b0001}, EXPECT_SLVERR);
+        set_mask(other, 4'(1 << (pair_of[k] ^ 1)));
+        reg_write(ctrl_addr(other), {24'b0, 4'(1 << (pair_of[k] ^ 1)), 4'b0001});
+        reg_write(ctrl_addr(other), {24'b0, 4'(1 << (pair_of[k] ^ 1)), 4'b0000});
+        send_grant(port_of[k], queue_a[k]);
+      end
+      wait_sent();
+      wait_drained('1);
     endtask
 
     static task test_credit_restart();
@@ -2200,16 +2478,28 @@ module sorgue_ibuf_tb;
       value[1] = 1'b1;
       for (int p = 0; p < PORTS; p++)
         reg_check(status_addr(p), value, ~32'h24, $sformatf("STATUS of port %0d during core reset", p));
-      for (int c = 0; c < COUNTERS; c++) reg_check(counter_addr(3, c), 0, '1, "counter during core reset");
+      for (int c = 0; c < COUNTERS; c++)
+        for (int p = 0; p < 4; p++) reg_check(counter_addr(p, c), 0, '1, "counter during core reset");
       tick(4);
       rst_n_request = 1'b1;
       release_cycle = now + 1;
       id = read_submit(pool_addr(15), release_cycle);
       send(0, make_flit(0, 2), release_cycle, 1'b1);
       send_grant(1, 7, release_cycle, 1'b1);
+
+      // Offer a flit to an enabled and a disabled port in each of the first twelve cycles, counted from the fifth on
+      for (int i = 0; i < 12; i++) begin
+        send(1, make_flit(1, 16 + i), release_cycle + i, 1'b1);
+        send(15, make_flit(15, i), release_cycle + i, 1'b1);
+      end
       read_wait(id, value);
       if (value[9:0] != 10'd200) fail($sformatf("POOL of port 15 reads %0d after core reset, expected 200", value[9:0]));
       wait_ready(16'h7FFF);
+      check_counters(1);
+      check_counters(15);
+      note($sformatf("CNT_NOT_READY of ports 1 and 15 within %0d to %0d and %0d to %0d after the core reset",
+                     count_min[1][CNT_NOT_READY], count_max[1][CNT_NOT_READY], count_min[15][CNT_NOT_READY],
+                     count_max[15][CNT_NOT_READY]));
       tick(300);
       send(1, make_flit(1, 7));
       tick(40);
@@ -2773,6 +3063,7 @@ module sorgue_ibuf_tb;
         monitor_credits(m);
         resolve_grants(m);
         monitor_status(m);
+        monitor_service(m);
       end
       monitor_ready(m);
       ready_2 = ready_1;
@@ -2830,7 +3121,10 @@ module sorgue_ibuf_tb;
         copied_pool[p] = 0;
         surplus_seen[p] = 1'b0;
         for (int v = 0; v < VLS; v++) copied_limit[p][v] = 0;
-        for (int q = 0; q < QUEUES; q++) left_count[p][q] = 0;
+        for (int q = 0; q < QUEUES; q++) begin
+          left_count[p][q] = 0;
+          service_wait[p][q] = 0;
+        end
         ready_grace[p] = 0;
         win_in[p] = 0;
         win_out[p] = 0;
