@@ -244,8 +244,9 @@ queue only while that count is below 15, never has a grant dropped. A grant beyo
 port goes on.
 
 Each cycle, each port reads out at most one flit: the head of a queue that holds a flit and a pending grant.
-Flits of one queue leave in the order they arrived. The order between queues is free (this implementation
-serves eligible queues round robin). A read-out takes one pending grant of the queue. With ``P`` within the
+Flits of one queue leave in the order they arrived. Between queues the block serves eligible queues round
+robin, so a queue that stays eligible is read out before more than 31 flits of its port's other queues
+leave. Any finer order is free. A read-out takes one pending grant of the queue. With ``P`` within the
 limit of the write rules below, a new flit is never written into the bank that its port reads in that cycle,
 so a read is never delayed.
 
