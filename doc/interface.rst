@@ -200,7 +200,8 @@ when all of these hold in cycle *n*:
 * the port is enabled (``CTRL.ENABLE``) and the core is out of reset
 * the port holds no flit, and every credit has been returned (``U`` is zero)
 * ``ing_ready`` was low in cycles *n* - 1 and *n*
-* no flit was offered in cycle *n* - 1
+* no flit was offered in cycle *n* - 1, other than one that arrived while the logic behind the port was still
+  in a core reset, which is dropped
 
 After any fall, ``ing_ready`` therefore stays low for at least two cycles. When a flit is offered in the first
 low cycle, it stays low for at least three, and when that flit is accepted, until the flit has left and its

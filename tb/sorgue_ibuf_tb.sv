@@ -875,7 +875,8 @@ module sorgue_ibuf_tb;
         if (ing_ready[p] && !ready_1[p]) begin
           if (ready_2[p])
             fail($sformatf("ing_ready port %0d rose after one low cycle", p));
-          if (valid_2[p])
+          // An offer while the logic behind the port is still in a core reset is free to be lost
+          if (valid_2[p] && m - 2 >= core_release_cycle + 3)
             fail($sformatf("ing_ready port %0d rose with a flit offered in cycle %0d", p, m - 2));
           if (core_reset_active || m < core_release_cycle + 3)
             fail($sformatf("ing_ready port %0d rose during core reset", p));
