@@ -297,8 +297,8 @@ The partition's end of the bus is registered at its boundary, like every other p
      - word in the port's block of ``0x40`` bytes
    * - ``cfg_wdata``, ``cfg_wstrb``
      - in
-     - 32, 4
-     - write data and byte strobes, of which bits 9:0 and strobes 1:0 reach a register
+     - 10, 2
+     - write data bits 9:0 and the strobes of bytes 0 and 1, all that any register field takes
    * - ``sts_done``
      - out
      - 1
@@ -312,7 +312,7 @@ The partition's end of the bus is registered at its boundary, like every other p
      - 32
      - read data
 
-That is 78 wires for each partition. ``u_regs`` and the relays run on ``axil_clk`` and the partition on
+That is 54 wires for each partition. ``u_regs`` and the relays run on ``axil_clk`` and the partition on
 ``clk``. Counted in core edges from the ``axil_clk`` edge at which an access is accepted (edge 0), the access
 moves as follows:
 
@@ -467,7 +467,7 @@ output buffers, and a south strip of about 8 um holds the input buffers. With 18
 
 Each register bus relay stands beside its partition, under the partition's register bus pins on its south
 edge: in the south strip for the south row, and in the channel between the rows for the north row. Only the
-78 wires of each bus then run from the relay to the partition, and the wires from the west strip reach the
+54 wires of each bus then run from the relay to the partition, and the wires from the west strip reach the
 relays over two core cycles.
 
 Routing
@@ -596,5 +596,5 @@ Sizes
 
 The top also needs a buffer at each of its 9,607 switching ports, and each partition about 1,400, so the top
 is likely near 19,000 cells. The counts after synthesis are recorded in ``runs/``. With the register bus, the
-top's register logic is 152 flops in ``u_regs`` and 78 in each relay, and each partition's ``pair_csr`` holds
+top's register logic is 152 flops in ``u_regs`` and 54 in each relay, and each partition's ``pair_csr`` holds
 353.

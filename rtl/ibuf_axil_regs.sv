@@ -34,8 +34,8 @@ module ibuf_axil_regs (
   output logic request_write,
   output logic request_port,
   output logic [3:0] request_offset,
-  output logic [31:0] request_wdata,
-  output logic [3:0] request_wstrb,
+  output logic [9:0] request_wdata,
+  output logic [1:0] request_wstrb,
   input  logic [7:0] response_done,
   input  logic [7:0] response_error,
   input  logic [255:0] response_rdata
@@ -57,8 +57,8 @@ module ibuf_axil_regs (
   logic aw_full;
   logic [9:0] aw_word;
   logic w_full;
-  logic [31:0] w_data;
-  logic [3:0] w_strb;
+  logic [9:0] w_data;
+  logic [1:0] w_strb;
   logic ar_full;
   logic [9:0] ar_word;
 
@@ -133,8 +133,8 @@ module ibuf_axil_regs (
       aw_word <= axil_awaddr[11:2];
     end
     if (w_take) begin
-      w_data <= axil_wdata;
-      w_strb <= axil_wstrb;
+      w_data <= axil_wdata[9:0];
+      w_strb <= axil_wstrb[1:0];
     end
     if (ar_take) begin
       ar_word <= axil_araddr[11:2];
@@ -147,8 +147,8 @@ module ibuf_axil_regs (
       request_write <= issue_write;
       request_port <= word[4];
       request_offset <= word[3:0];
-      request_wdata <= w_full ? w_data : axil_wdata;
-      request_wstrb <= w_full ? w_strb : axil_wstrb;
+      request_wdata <= w_full ? w_data : axil_wdata[9:0];
+      request_wstrb <= w_full ? w_strb : axil_wstrb[1:0];
     end
   end
 

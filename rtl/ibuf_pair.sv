@@ -56,8 +56,8 @@ module ibuf_pair
   input  logic                                         cfg_write,
   input  logic                                         cfg_port,
   input  logic [3:0]                                   cfg_offset,
-  input  logic [31:0]                                  cfg_wdata,
-  input  logic [3:0]                                   cfg_wstrb,
+  input  logic [CREDIT_W-1:0]                          cfg_wdata,
+  input  logic [1:0]                                   cfg_wstrb,
   output logic                                         sts_done,
   output logic                                         sts_error,
   output logic [31:0]                                  sts_rdata

@@ -14,8 +14,8 @@ module ibuf_pair_csr
   input  logic                                              cfg_port,
   input  logic [3:0]                                        cfg_offset,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]                                       cfg_wdata,
-  input  logic [3:0]                                        cfg_wstrb,
+  input  logic [CREDIT_W-1:0]                               cfg_wdata,
+  input  logic [1:0]                                        cfg_wstrb,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                                              sts_done,
   output logic                                              sts_error,
@@ -96,8 +96,8 @@ module ibuf_pair_csr
     write_in <= cfg_write;
     port_in <= cfg_port;
     offset_in <= cfg_offset;
-    wdata_in <= cfg_wdata[CREDIT_W-1:0];
-    wstrb_in <= cfg_wstrb[1:0];
+    wdata_in <= cfg_wdata;
+    wstrb_in <= cfg_wstrb;
   end
 
   // Take each request once, when its toggle changes

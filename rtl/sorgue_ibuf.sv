@@ -62,8 +62,8 @@ module sorgue_ibuf (
   logic request_write;
   logic request_port;
   logic [3:0] request_offset;
-  logic [31:0] request_wdata;
-  logic [3:0] request_wstrb;
+  logic [9:0] request_wdata;
+  logic [1:0] request_wstrb;
   logic [7:0] response_done;
   logic [7:0] response_error;
   logic [255:0] response_rdata;
@@ -73,8 +73,8 @@ module sorgue_ibuf (
   logic [7:0] cfg_write;
   logic [7:0] cfg_port;
   logic [31:0] cfg_offset;
-  logic [255:0] cfg_wdata;
-  logic [31:0] cfg_wstrb;
+  logic [79:0] cfg_wdata;
+  logic [15:0] cfg_wstrb;
   logic [7:0] sts_done;
   logic [7:0] sts_error;
   logic [255:0] sts_rdata;
@@ -126,8 +126,8 @@ module sorgue_ibuf (
     .cfg_write      (cfg_write[0]),
     .cfg_port       (cfg_port[0]),
     .cfg_offset     (cfg_offset[3:0]),
-    .cfg_wdata      (cfg_wdata[31:0]),
-    .cfg_wstrb      (cfg_wstrb[3:0]),
+    .cfg_wdata      (cfg_wdata[9:0]),
+    .cfg_wstrb      (cfg_wstrb[1:0]),
     .sts_done       (sts_done[0]),
     .sts_error      (sts_error[0]),
     .sts_rdata      (sts_rdata[31:0])
@@ -156,8 +156,8 @@ module sorgue_ibuf (
     .cfg_write      (cfg_write[1]),
     .cfg_port       (cfg_port[1]),
     .cfg_offset     (cfg_offset[7:4]),
-    .cfg_wdata      (cfg_wdata[63:32]),
-    .cfg_wstrb      (cfg_wstrb[7:4]),
+    .cfg_wdata      (cfg_wdata[19:10]),
+    .cfg_wstrb      (cfg_wstrb[3:2]),
     .sts_done       (sts_done[1]),
     .sts_error      (sts_error[1]),
     .sts_rdata      (sts_rdata[63:32])
@@ -186,8 +186,8 @@ module sorgue_ibuf (
     .cfg_write      (cfg_write[2]),
     .cfg_port       (cfg_port[2]),
     .cfg_offset     (cfg_offset[11:8]),
-    .cfg_wdata      (cfg_wdata[95:64]),
-    .cfg_wstrb      (cfg_wstrb[11:8]),
+    .cfg_wdata      (cfg_wdata[29:20]),
+    .cfg_wstrb      (cfg_wstrb[5:4]),
     .sts_done       (sts_done[2]),
     .sts_error      (sts_error[2]),
     .sts_rdata      (sts_rdata[95:64])
@@ -216,8 +216,8 @@ module sorgue_ibuf (
     .cfg_write      (cfg_write[3]),
     .cfg_port       (cfg_port[3]),
     .cfg_offset     (cfg_offset[15:12]),
-    .cfg_wdata      (cfg_wdata[127:96]),
-    .cfg_wstrb      (cfg_wstrb[15:12]),
+    .cfg_wdata      (cfg_wdata[39:30]),
+    .cfg_wstrb      (cfg_wstrb[7:6]),
     .sts_done       (sts_done[3]),
     .sts_error      (sts_error[3]),
     .sts_rdata      (sts_rdata[127:96])
@@ -246,8 +246,8 @@ module sorgue_ibuf (
     .cfg_write      (cfg_write[4]),
     .cfg_port       (cfg_port[4]),
     .cfg_offset     (cfg_offset[19:16]),
-    .cfg_wdata      (cfg_wdata[159:128]),
-    .cfg_wstrb      (cfg_wstrb[19:16]),
+    .cfg_wdata      (cfg_wdata[49:40]),
+    .cfg_wstrb      (cfg_wstrb[9:8]),
     .sts_done       (sts_done[4]),
     .sts_error      (sts_error[4]),
     .sts_rdata      (sts_rdata[159:128])
@@ -276,8 +276,8 @@ module sorgue_ibuf (
     .cfg_write      (cfg_write[5]),
     .cfg_port       (cfg_port[5]),
     .cfg_offset     (cfg_offset[23:20]),
-    .cfg_wdata      (cfg_wdata[191:160]),
-    .cfg_wstrb      (cfg_wstrb[23:20]),
+    .cfg_wdata      (cfg_wdata[59:50]),
+    .cfg_wstrb      (cfg_wstrb[11:10]),
     .sts_done       (sts_done[5]),
     .sts_error      (sts_error[5]),
     .sts_rdata      (sts_rdata[191:160])
@@ -306,8 +306,8 @@ module sorgue_ibuf (
     .cfg_write      (cfg_write[6]),
     .cfg_port       (cfg_port[6]),
     .cfg_offset     (cfg_offset[27:24]),
-    .cfg_wdata      (cfg_wdata[223:192]),
-    .cfg_wstrb      (cfg_wstrb[27:24]),
+    .cfg_wdata      (cfg_wdata[69:60]),
+    .cfg_wstrb      (cfg_wstrb[13:12]),
     .sts_done       (sts_done[6]),
     .sts_error      (sts_error[6]),
     .sts_rdata      (sts_rdata[223:192])
@@ -336,8 +336,8 @@ module sorgue_ibuf (
     .cfg_write      (cfg_write[7]),
     .cfg_port       (cfg_port[7]),
     .cfg_offset     (cfg_offset[31:28]),
-    .cfg_wdata      (cfg_wdata[255:224]),
-    .cfg_wstrb      (cfg_wstrb[31:28]),
+    .cfg_wdata      (cfg_wdata[79:70]),
+    .cfg_wstrb      (cfg_wstrb[15:14]),
     .sts_done       (sts_done[7]),
     .sts_error      (sts_error[7]),
     .sts_rdata      (sts_rdata[255:224])
@@ -363,8 +363,8 @@ module sorgue_ibuf (
     .cfg_write       (cfg_write[0]),
     .cfg_port        (cfg_port[0]),
     .cfg_offset      (cfg_offset[3:0]),
-    .cfg_wdata       (cfg_wdata[31:0]),
-    .cfg_wstrb       (cfg_wstrb[3:0]),
+    .cfg_wdata       (cfg_wdata[9:0]),
+    .cfg_wstrb       (cfg_wstrb[1:0]),
     .sts_done        (sts_done[0]),
     .sts_error       (sts_error[0]),
     .sts_rdata       (sts_rdata[31:0])
@@ -389,8 +389,8 @@ module sorgue_ibuf (
     .cfg_write       (cfg_write[1]),
     .cfg_port        (cfg_port[1]),
     .cfg_offset      (cfg_offset[7:4]),
-    .cfg_wdata       (cfg_wdata[63:32]),
-    .cfg_wstrb       (cfg_wstrb[7:4]),
+    .cfg_wdata       (cfg_wdata[19:10]),
+    .cfg_wstrb       (cfg_wstrb[3:2]),
     .sts_done        (sts_done[1]),
     .sts_error       (sts_error[1]),
     .sts_rdata       (sts_rdata[63:32])
@@ -415,8 +415,8 @@ module sorgue_ibuf (
     .cfg_write       (cfg_write[2]),
     .cfg_port        (cfg_port[2]),
     .cfg_offset      (cfg_offset[11:8]),
-    .cfg_wdata       (cfg_wdata[95:64]),
-    .cfg_wstrb       (cfg_wstrb[11:8]),
+    .cfg_wdata       (cfg_wdata[29:20]),
+    .cfg_wstrb       (cfg_wstrb[5:4]),
     .sts_done        (sts_done[2]),
     .sts_error       (sts_error[2]),
     .sts_rdata       (sts_rdata[95:64])
@@ -441,8 +441,8 @@ module sorgue_ibuf (
     .cfg_write       (cfg_write[3]),
     .cfg_port        (cfg_port[3]),
     .cfg_offset      (cfg_offset[15:12]),
-    .cfg_wdata       (cfg_wdata[127:96]),
-    .cfg_wstrb       (cfg_wstrb[15:12]),
+    .cfg_wdata       (cfg_wdata[39:30]),
+    .cfg_wstrb       (cfg_wstrb[7:6]),
     .sts_done        (sts_done[3]),
     .sts_error       (sts_error[3]),
     .sts_rdata       (sts_rdata[127:96])
@@ -467,8 +467,8 @@ module sorgue_ibuf (
     .cfg_write       (cfg_write[4]),
     .cfg_port        (cfg_port[4]),
     .cfg_offset      (cfg_offset[19:16]),
-    .cfg_wdata       (cfg_wdata[159:128]),
-    .cfg_wstrb       (cfg_wstrb[19:16]),
+    .cfg_wdata       (cfg_wdata[49:40]),
+    .cfg_wstrb       (cfg_wstrb[9:8]),
     .sts_done        (sts_done[4]),
     .sts_error       (sts_error[4]),
     .sts_rdata       (sts_rdata[159:128])
@@ -493,8 +493,8 @@ module sorgue_ibuf (
     .cfg_write       (cfg_write[5]),
     .cfg_port        (cfg_port[5]),
     .cfg_offset      (cfg_offset[23:20]),
-    .cfg_wdata       (cfg_wdata[191:160]),
-    .cfg_wstrb       (cfg_wstrb[23:20]),
+    .cfg_wdata       (cfg_wdata[59:50]),
+    .cfg_wstrb       (cfg_wstrb[11:10]),
     .sts_done        (sts_done[5]),
     .sts_error       (sts_error[5]),
     .sts_rdata       (sts_rdata[191:160])
@@ -519,8 +519,8 @@ module sorgue_ibuf (
     .cfg_write       (cfg_write[6]),
     .cfg_port        (cfg_port[6]),
     .cfg_offset      (cfg_offset[27:24]),
-    .cfg_wdata       (cfg_wdata[223:192]),
-    .cfg_wstrb       (cfg_wstrb[27:24]),
+    .cfg_wdata       (cfg_wdata[69:60]),
+    .cfg_wstrb       (cfg_wstrb[13:12]),
     .sts_done        (sts_done[6]),
     .sts_error       (sts_error[6]),
     .sts_rdata       (sts_rdata[223:192])
@@ -545,8 +545,8 @@ module sorgue_ibuf (
     .cfg_write       (cfg_write[7]),
     .cfg_port        (cfg_port[7]),
     .cfg_offset      (cfg_offset[31:28]),
-    .cfg_wdata       (cfg_wdata[255:224]),
-    .cfg_wstrb       (cfg_wstrb[31:28]),
+    .cfg_wdata       (cfg_wdata[79:70]),
+    .cfg_wstrb       (cfg_wstrb[15:14]),
     .sts_done        (sts_done[7]),
     .sts_error       (sts_error[7]),
     .sts_rdata       (sts_rdata[255:224])

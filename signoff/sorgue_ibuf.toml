@@ -36,6 +36,11 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
 
 [[allow]]
+what = "unread_input"
+names = ["axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "no writable register field lies above bit 9, so write data bits 31:10 and the strobes of bytes 2 and 3 select nothing; the ports stay for the 32-bit AXI4-Lite bus"
+
+[[allow]]
 what = "constant_output"
 names = ["axil_rresp"]
 reason = "every read is answered with OKAY; the port is kept for AXI4-Lite compliance"
