@@ -252,7 +252,13 @@ set highest 0
 foreach net [$block getNets] {
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
-            set layer [expr {[$box isVia] ? [[$box getBlockVia] getTopLayer] : [$box getTechLayer]}]
+            if {![$box isVia]} {
+                set layer [$box getTechLayer]
+            } elseif {[$box getTechVia] ne "NULL"} {
+                set layer [[$box getTechVia] getTopLayer]
+            } else {
+                set layer [[$box getBlockVia] getTopLayer]
+            }
             set highest [expr {max($highest, [$layer getRoutingLevel])}]
         }
     }
