@@ -189,6 +189,16 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - 
      - 0
      - 46,823, IR 0.66%, open: mutants 23 of 30
+   * - ``pair-signoff-6``
+     - ``8dfe127``
+     - ``ibuf_pair``
+     - sign-off
+     - +45.7
+     - 0
+     - +11.1
+     - 
+     - 0
+     - 47,727, IR 0.64%, mutants 26 of 30
 
 Records
 -------
@@ -201,3 +211,4 @@ Records
    pair_route
    pair_signoff_2
    pair_signoff_4
+   pair_signoff_6

@@ -1,17 +1,17 @@
 name,figure,value
 ibuf_pair,bench_credit_return_cycles,0
 ibuf_pair,bench_cut_through_cycles,7
-ibuf_pair,bench_cycles,7740
+ibuf_pair,bench_cycles,8316
 ibuf_pair,bench_sustained_permille,833
-ibuf_pair,cell_area_um2,6621.61
-ibuf_pair,core_area_um2,36439
-ibuf_pair,die_area_um2,38106.9
+ibuf_pair,cell_area_um2,6727.21
+ibuf_pair,core_area_um2,36645.4
+ibuf_pair,die_area_um2,38318.1
 ibuf_pair,excepted_endpoints,0
 ibuf_pair,exceptions,4
-ibuf_pair,hold_slack_ns,0.008942
+ibuf_pair,hold_slack_ns,0.011145
 ibuf_pair,period_ns,1.0667
-ibuf_pair,power_mw,110.432
-ibuf_pair,setup_slack_ns,0.079047
-ibuf_pair,synth_cells,32248
-ibuf_pair,timed_endpoints,36800
-ibuf_pair,wire_length_um,780831
+ibuf_pair,power_mw,109.895
+ibuf_pair,setup_slack_ns,0.045747
+ibuf_pair,synth_cells,33116
+ibuf_pair,timed_endpoints,36624
+ibuf_pair,wire_length_um,769257
