@@ -2638,6 +2638,11 @@ module sorgue_ibuf_tb;
       note("counter reads and clears, half of them with no strobe set");
       tick(10);
       for (int p = 0; p < 7; p++) check_counters(p);
+
+      // Clear one counter of each port first, so that a clear that reaches another counter shows
+      for (int p = 0; p < 7; p++) reg_write(counter_addr(p, p % COUNTERS), 32'h0, EXPECT_OKAY, 4'hF);
+      tick(10);
+      for (int p = 0; p < 7; p++) check_counters(p);
       for (int p = 0; p < 7; p++)
         for (int c = 0; c < COUNTERS; c++) reg_write(counter_addr(p, c), 32'h0, EXPECT_OKAY, c % 2 == 0 ? 4'hF : 4'h0);
       tick(10);
