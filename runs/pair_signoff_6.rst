@@ -1,5 +1,5 @@
-Partition sign-off, run pair-signoff-6
-======================================
+Partition sign-off, runs pair-signoff-6 and pair-signoff-7
+==========================================================
 
 A whole sign-off run of ``ibuf_pair`` with ``--record``, from a clean checkout of commit ``8dfe127``: the
 register bus of 54 wires, the grant limit of 15 a queue and the pool limit of 128 a pair less 64, with the
@@ -56,3 +56,18 @@ clears counters only on quiet ports, where every counter is already zero.
    * - mutants caught
      - 23 of 30
      - 26 of 30
+
+pair-signoff-7
+--------------
+
+The same layout, run again in full with ``--record`` from a clean checkout of commit ``e949426``, which
+removes the stale row. Its figures equal those above, and ``runs/signoff.csv`` did not change.
+
+.. code-block:: text
+
+   PASS  mutants      5 of 5 items passed
+   SIGNOFF PASS ibuf_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The control mutant that survives (a clear that reaches the wrong counter) is caught by the errors run from
+commit ``419f7b5`` on, which clears one counter of each port before the rest; that was seen on a copy of the
+partition with the selection inverted, not yet in a sign-off run.

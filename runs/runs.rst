@@ -199,6 +199,16 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - 
      - 0
      - 47,727, IR 0.64%, mutants 26 of 30
+   * - ``pair-signoff-7``
+     - ``e949426``
+     - ``ibuf_pair``
+     - sign-off, SIGNOFF PASS
+     - +45.7
+     - 0
+     - +11.1
+     - 
+     - 0
+     - 47,727, IR 0.64%, mutants 26 of 30
 
 Records
 -------
