@@ -41,6 +41,17 @@ names = ["axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]",
 reason = "no writable register field lies above bit 9, so write data bits 31:10 and the strobes of bytes 2 and 3 select nothing; the ports stay for the 32-bit AXI4-Lite bus"
 
 [[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are word aligned and address bits 1:0 are ignored, as doc/interface.rst states"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in*", "u_pair*.scan_out*"]
+reason = "scan chains shift only in scan mode; in the functional mode scan_en holds every chain still, and the partition's timing view carries no arc to or from its scan pins"
+
+[[allow]]
 what = "constant_output"
 names = ["axil_rresp"]
 reason = "every read is answered with OKAY; the port is kept for AXI4-Lite compliance"
