@@ -27,10 +27,10 @@ proc read_corners {} {
     }
 }
 
-# Clock arrival of clk at a pin, midway between early and late, at a corner; empty where clk arrives not
-proc clock_arrival {pin {corner slow}} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+# Arrival of a clock at a pin, midway between early and late, at the slow corner; empty where it arrives not
+proc clock_arrival {pin {clock clk}} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         return [expr {($early + $late) / 2}]
     }
     return {}

@@ -80,6 +80,12 @@ foreach x $junctions {
 }
 set west_net [clock_buffer clock_west [expr {$first - 2.0}] $trunk_y [lindex $junction_nets 0]]
 
+# Feed the divider's gate from its own branch off the first junction. Its tree adds about 200 ps below the
+# gate, so on the west tap the AXI4-Lite registers would launch the configuration buses that much later than
+# the core registers.
+set divider [$block findInst [get_name [get_cells -hierarchical u_clkdiv*u_icg]]]
+set divider_net [clock_buffer clock_divider [expr {$first - 4.0}] $trunk_y [lindex $junction_nets 0]]
+
 # Hang the sinks on the trunk: partitions on their junction, north strip flops on their column's tap,
 # and the rest, in the west strip, on the west tap
 set counts [dict create]
@@ -89,6 +95,10 @@ foreach term $sinks {
         regexp {(\d+)$} [$inst getName] -> index
         $term connect [lindex $junction_nets [expr {$index % $settings(columns)}]]
         dict incr counts partitions
+        continue
+    }
+    if {$inst eq $divider} {
+        $term connect $divider_net
         continue
     }
     lassign [box_of $inst] ix0 iy0
@@ -115,19 +125,19 @@ foreach inst [$block getInsts] {
 }
 
 # Trees below the taps and behind the divider
-set divided [[[$block findInst [get_name [get_cells -hierarchical u_clkdiv*u_icg]]] findITerm GCLK] getNet]
+set divided [[$divider findITerm GCLK] getNet]
 set tap_nets [concat [lmap net $north_nets { $net getName }] [$west_net getName] [$divided getName]]
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $settings(clock_buffer) -root_buf $settings(clock_buffer)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean arrival at the top's registers and at the partitions' inner registers
-proc register_arrival {} {
+# Mean arrival at the top's registers of one clock and at the partitions' inner registers
+proc register_arrival {{clock clk}} {
     set sum 0.0
     set count 0
-    foreach pin [all_registers -clock_pins -edge_triggered] {
+    foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
         if {[get_property [$pin instance] is_macro]} continue
-        set arrival [clock_arrival $pin]
+        set arrival [clock_arrival $pin $clock]
         if {$arrival eq {}} continue
         set sum [expr {$sum + $arrival}]
         incr count
@@ -135,12 +145,12 @@ proc register_arrival {} {
     expr {$sum / $count}
 }
 proc partition_arrival {} {
-    global insertion
+    global insertion settings
     set sum 0.0
     foreach pair [partitions] {
         set sum [expr {$sum + [clock_arrival [get_pins [$pair getName]/clk]] + $insertion}]
     }
-    expr {$sum / [llength [partitions]]}
+    expr {$sum / [llength [partitions]] - $settings(clock_lead)}
 }
 
 # Balance the partitions against the top's registers with delay cells on the early side, alike in every
@@ -172,6 +182,20 @@ for {set round 0} {$round < 12 && abs($top - $inner) > $settings(clock_balance)}
     puts [format "cts: round %d, top registers at %.1f ps, partition registers at %.1f ps" $round $top $inner]
 }
 puts "cts: $added delay cells in the branches"
+
+# Bring the AXI4-Lite registers to the core registers' arrival with delay cells ahead of the divider's gate
+set core [register_arrival]
+set divided_arrival [register_arrival axil_clk]
+puts [format "cts: core registers at %.1f ps, AXI4-Lite registers at %.1f ps" $core $divided_arrival]
+for {set round 0} {$round < 12 && $core - $divided_arrival > $settings(clock_balance)} {incr round} {
+    insert_buffer -buffer_cell $settings(clock_delay) -load_pins [get_pins [$divider getName]/CLK] \
+        -buffer_name clock_delay -net_name clock_delay
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+    set divided_arrival [register_arrival axil_clk]
+    puts [format "cts: round %d, AXI4-Lite registers at %.1f ps" $round $divided_arrival]
+}
 
 # Port budgets follow the tree, so the constraints are read again before repair
 set ::clock_tree_built 1

@@ -76,6 +76,10 @@ set settings(m6_adjustment) 0.05
 set settings(clock_buffer) BUFx16f_ASAP7_75t_R
 set settings(clock_delay) BUFx4_ASAP7_75t_R
 set settings(clock_balance) 10
+
+# The top's registers are clocked this much ahead of the partitions' mean register, since most paths
+# between the levels run from the top into the partitions (configuration, grants and ingress).
+set settings(clock_lead) 50
 set settings(hold_margin) 5
 
 # Routing
