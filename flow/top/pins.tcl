@@ -33,16 +33,53 @@ proc partition_pin {name} {
     list $pair $iterm
 }
 
-# Put the ports of buses onto one edge, under or over their partition pins
-# Ports of the partition row that lies against the edge go on M5, each on the track of its partition pin or
-# the next free one, since the partition's output pins stand on M3 between its M5 pins. Ports of the far
-# row cross the near partition on M7, so they stand on M7, every second track, in groups centred on their
-# partition pins, and their wires need no jog to reach their crossing tracks.
+# Put the ports of buses onto one edge, each under or over its partition pin
+# Ports of the partition row that lies against the edge stand on M5, those of the far row on M7, on which
+# their wires cross the near partition. Each port takes the free track nearest its partition pin, so that
+# its wire runs straight. A track beside a strap of the grid is not free: the strap starts at the die edge,
+# and a pin there would have to leave along another layer.
 proc tracks_of {layer} {
     set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
     set xs [$grid getGridX]
     set origin [microns [lindex $xs 0]]
     list $origin [expr {[microns [lindex $xs 1]] - $origin}]
+}
+
+proc beside_strap {layer x} {
+    global settings
+    set key [string tolower $layer]
+    set width $settings(${key}_width)
+    set pitch $settings(${key}_pitch)
+    set keep [expr {$width / 2 + $settings(strap_clearance)}]
+    foreach centre [list $settings(${key}_offset) [expr {$settings(${key}_offset) + $width + $settings(${key}_spacing)}]] {
+        set distance [expr {fmod($x - $centre, $pitch)}]
+        if {$distance < 0} {
+            set distance [expr {$distance + $pitch}]
+        }
+        if {$distance < $keep || $pitch - $distance < $keep} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc place_row {entries layer y} {
+    lassign [tracks_of $layer] origin track
+    set taken [dict create]
+    set largest 0.0
+    foreach entry [lsort -real -index 0 $entries] {
+        lassign $entry x name
+        set best [expr {round(($x - $origin) / $track)}]
+        for {set step 0} {$step < 1000} {incr step} {
+            set index [expr {$best + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+            if {![dict exists $taken $index] && ![beside_strap $layer [expr {$origin + $index * $track}]]} break
+        }
+        dict set taken $index 1
+        set at [expr {$origin + $index * $track}]
+        set largest [expr {max($largest, abs($at - $x))}]
+        place_pin -pin_name $name -layer $layer -location [list $at $y]
+    }
+    return $largest
 }
 
 proc place_under_partitions {buses edge} {
@@ -64,47 +101,11 @@ proc place_under_partitions {buses edge} {
             lappend far [list $x $name]
         }
     }
-
-    lassign [tracks_of $settings(pin_layer_vertical)] origin track
-    set last -1
-    set moved 0
-    foreach entry [lsort -real -index 0 $near] {
-        lassign $entry x name
-        set index [expr {round(($x - $origin) / $track)}]
-        if {$index <= $last} {
-            set index [expr {$last + 1}]
-            incr moved
-        }
-        place_pin -pin_name $name -layer $settings(pin_layer_vertical) -location [list [expr {$origin + $index * $track}] $y]
-        set last $index
-    }
-
-    lassign [tracks_of $settings(pin_layer_far)] origin track
-    set groups {}
-    set group {}
-    foreach entry [lsort -real -index 0 $far] {
-        if {[llength $group] && [lindex $entry 0] - [lindex $group end 0] > 5.0} {
-            lappend groups $group
-            set group {}
-        }
-        lappend group $entry
-    }
-    lappend groups $group
-    foreach group $groups {
-        set sum 0.0
-        foreach entry $group {
-            set sum [expr {$sum + [lindex $entry 0]}]
-        }
-        set start [expr {$sum / [llength $group] - ([llength $group] - 1) * $track}]
-        set index [expr {round(($start - $origin) / $track)}]
-        foreach entry $group {
-            place_pin -pin_name [lindex $entry 1] -layer $settings(pin_layer_far) \
-                -location [list [expr {$origin + $index * $track}] $y]
-            incr index 2
-        }
-    }
-    puts "pins: $edge edge, [llength $near] pins of the near row on $settings(pin_layer_vertical), $moved of them a\
-        track or more aside, and [llength $far] of the far row on $settings(pin_layer_far) in [llength $groups] groups"
+    set near_offset [place_row $near $settings(pin_layer_vertical) $y]
+    set far_offset [place_row $far $settings(pin_layer_far) $y]
+    puts [format "pins: %s edge, %d pins of the near row on %s and %d of the far row on %s, at most %.2f and %.2f um\
+        beside their partition pins" $edge [llength $near] $settings(pin_layer_vertical) [llength $far] \
+        $settings(pin_layer_far) $near_offset $far_offset]
 }
 
 # Ingress and credits on the south edge

@@ -120,11 +120,62 @@ foreach bterm [$block getBTerms] {
     $inst setPlacementStatus PLACED
     lappend held $inst
 }
+puts "place: [llength $held] port buffers held at their pins"
+
+# Drive every wire that crosses a partition from a strong cell at the channel edge
+# Ingress and credits leave the partitions' south edges, egress, status and grants their north edges, so the
+# wires of the far row cross the near partition on M7. Left to repair, they become chains of small buffers that
+# can only stand in the strips and drag the wires along them. Inputs get a strong port buffer, and outputs a
+# strong buffer just outside the partition pin for the loads in its column. Repair keeps off the crossing net.
+set crossing_buses {
+    south {ing_valid ing_flit ing_ready crd_valid crd_vl}
+    north {egr_valid egr_flit qs_nonempty gnt_valid gnt_queue gnt_ready}
+}
+set crossings {}
+set drivers 0
+foreach pair [partitions] {
+    regexp {(\d+)$} [$pair getName] -> index
+    set edge [expr {$index < $settings(columns) ? "north" : "south"}]
+    lassign [box_of $pair] px0 py0 px1 py1
+    set y [expr {$edge eq "north" ? $py1 + $settings(halo) : $py0 - $settings(halo) - 0.27}]
+    foreach term [$pair getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [regsub {\[\d+\]$} [[$term getMTerm] getName] {}] ni [dict get $crossing_buses $edge]} continue
+        if {[$term isInputSignal]} {
+            set driver [driver_of $net]
+            if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+                error "place: [$pair getName]/[[$term getMTerm] getName] has no port buffer"
+            }
+            $driver swapMaster [[ord::get_db] findMaster $settings(crossing_driver)]
+            lappend crossings [$net getName]
+        } else {
+            set box [$term getBBox]
+            set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set loads {}
+            foreach load [$net getITerms] {
+                lassign [box_of [$load getInst]] lx0
+                if {[$load isInputSignal] && $lx0 >= $px0 && $lx0 <= $px1} {
+                    lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                }
+            }
+            if {![llength $loads]} continue
+            set buffer [insert_buffer -buffer_cell $settings(crossing_driver) -load_pins $loads \
+                -location [list $x $y] -buffer_name crossing -net_name crossing]
+            set inst [$block findInst [get_name $buffer]]
+            $inst setPlacementStatus PLACED
+            lappend held $inst
+            lappend crossings [[[$inst findITerm Y] getNet] getName]
+        }
+        incr drivers
+    }
+}
+set_dont_touch [get_nets $crossings]
+puts "place: $drivers wires cross a partition from a strong driver"
+
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus FIRM
 }
-puts "place: [llength $held] port buffers held at their pins"
 
 # Place again with the port buffers, then release the regions: their members have landed, and the
 # buffers on the long wires out of a region must be free to stand anywhere along them.

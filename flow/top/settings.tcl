@@ -26,6 +26,9 @@ set settings(pin_layer_far) M7
 set settings(pin_layer_horizontal) M4
 set settings(west_pin_step) 0.384
 
+# Wide straps ask 0.072 um of spacing, and a pin beside one keeps that much and half its own width from it.
+set settings(strap_clearance) 0.09
+
 # Power grid
 set settings(rail_width) 0.018
 set settings(m5_width) 0.12
@@ -61,6 +64,7 @@ set settings(scan_out_gate) AND2x2_ASAP7_75t_R
 # Placement
 set settings(port_buffer) BUFx2_ASAP7_75t_R
 set settings(repeater) BUFx12f_ASAP7_75t_R
+set settings(crossing_driver) BUFx12f_ASAP7_75t_R
 set settings(density) 0.60
 set settings(seed) 1
 set settings(setup_margin) 0
