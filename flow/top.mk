@@ -111,9 +111,9 @@ $(TOP_BUILD_DIR)/final.def: $(TOP_BUILD_DIR)/7_route.odb $(TOP_FLOW_DIR)/final.t
 	  || { tail -30 $(TOP_BUILD_DIR)/final.log; exit 1; }
 	@grep -E '^final:' $(TOP_BUILD_DIR)/final.log
 
-# GDS, merged with the cells' layouts and the partition's
+# GDS, merged with the cells' layouts and the partition's as its post-route ECO stage leaves it
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-PARTITION_GDS := $(PARTITION_DIR)/final.gds
+PARTITION_GDS := $(ROOT)/build/$(PARTITION)_eco/final.gds
 $(TOP_BUILD_DIR)/final.gds: $(TOP_BUILD_DIR)/final.def $(TOP_FLOW_DIR)/gds.py $(PARTITION_GDS)
 	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF)" \
 	  -rd def=$< -rd gds="$(CELL_GDS) $(PARTITION_GDS)" -rd out=$@ -r $(TOP_FLOW_DIR)/gds.py \
