@@ -77,7 +77,7 @@ proc place_row {entries layer y} {
         dict set taken $index 1
         set at [expr {$origin + $index * $track}]
         set largest [expr {max($largest, abs($at - $x))}]
-        place_pin -pin_name $name -layer $layer -location [list $at $y]
+        place_pin -pin_name $name -layer $layer -location [list $at $y] -force_to_die_boundary
     }
     return $largest
 }
