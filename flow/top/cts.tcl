@@ -58,7 +58,9 @@ proc clock_buffer {name x y input} {
 
 # Build the trunk: root at the port, then halves and junctions at equal distances along the channel
 # A junction feeds the clock pins of its column's two partitions, which lie at the same distance north and
-# south of the channel, so both rows see the same branch.
+# south of the channel, so both rows see the same branch. The strip taps hang on a buffer of their own
+# beside the junction, since on the junction's net the wire to the north strip would pass the north
+# partition's pin and load its branch alone.
 set root [clock_buffer clock_root 1.0 $trunk_y $clock_net]
 set first [lindex $junctions 0]
 set last [lindex $junctions end]
@@ -70,21 +72,24 @@ for {set half 0} {$half < $settings(columns) / 2} {incr half} {
     lappend halves [clock_buffer clock_half$half [expr {($west + $east) / 2}] $trunk_y $middle]
 }
 set junction_nets {}
+set strip_nets {}
 set north_nets {}
 set column 0
 foreach x $junctions {
-    set net [clock_buffer clock_junction$column $x $trunk_y [lindex $halves [expr {$column / 2}]]]
-    lappend junction_nets $net
-    lappend north_nets [clock_buffer clock_north$column $x $north_y $net]
+    set half [lindex $halves [expr {$column / 2}]]
+    lappend junction_nets [clock_buffer clock_junction$column $x $trunk_y $half]
+    set strip [clock_buffer clock_strip$column $x [expr {$trunk_y + 1.08}] $half]
+    lappend strip_nets $strip
+    lappend north_nets [clock_buffer clock_north$column $x $north_y $strip]
     incr column
 }
-set west_net [clock_buffer clock_west [expr {$first - 2.0}] $trunk_y [lindex $junction_nets 0]]
+set west_net [clock_buffer clock_west [expr {$first - 2.0}] $trunk_y [lindex $strip_nets 0]]
 
-# Feed the divider's gate from its own branch off the first junction. Its tree adds about 200 ps below the
+# Feed the divider's gate from its own branch off the first strip tap. Its tree adds about 200 ps below the
 # gate, so on the west tap the AXI4-Lite registers would launch the configuration buses that much later than
 # the core registers.
 set divider [$block findInst [get_name [get_cells -hierarchical u_clkdiv*u_icg]]]
-set divider_net [clock_buffer clock_divider [expr {$first - 4.0}] $trunk_y [lindex $junction_nets 0]]
+set divider_net [clock_buffer clock_divider [expr {$first - 4.0}] $trunk_y [lindex $strip_nets 0]]
 
 # Hang the sinks on the trunk: partitions on their junction, north strip flops on their column's tap,
 # and the rest, in the west strip, on the west tap
