@@ -136,71 +136,87 @@ clock_tree_synthesis -clk_nets $tap_nets -buf_list $settings(clock_buffer) -root
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean arrival at the top's registers of one clock and at the partitions' inner registers
-proc register_arrival {{clock clk}} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
-        if {[get_property [$pin instance] is_macro]} continue
-        set arrival [clock_arrival $pin $clock]
-        if {$arrival eq {}} continue
-        set sum [expr {$sum + $arrival}]
-        incr count
-    }
-    expr {$sum / $count}
-}
-proc partition_arrival {} {
+# Mean arrival of each group of registers that one side of the tree clocks: the partitions' inner registers
+# less the lead, the north strip, the rest of the core registers in the west strip, and the AXI4-Lite registers
+proc group_arrivals {} {
     global insertion settings
-    set sum 0.0
-    foreach pair [partitions] {
-        set sum [expr {$sum + [clock_arrival [get_pins [$pair getName]/clk]] + $insertion}]
+    set sums [dict create partitions 0.0 north 0.0 west 0.0 divided 0.0]
+    set counts [dict create partitions 0 north 0 west 0 divided 0]
+    foreach clock {clk axil_clk} {
+        foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+            if {[get_property [$pin instance] is_macro]} continue
+            set arrival [clock_arrival $pin $clock]
+            if {$arrival eq {}} continue
+            if {$clock eq "axil_clk"} {
+                set group divided
+            } elseif {[string match u_egress.* [get_full_name $pin]]} {
+                set group north
+            } else {
+                set group west
+            }
+            dict set sums $group [expr {[dict get $sums $group] + $arrival}]
+            dict incr counts $group
+        }
     }
-    expr {$sum / [llength [partitions]] - $settings(clock_lead)}
+    foreach pair [partitions] {
+        set arrival [expr {[clock_arrival [get_pins [$pair getName]/clk]] + $insertion - $settings(clock_lead)}]
+        dict set sums partitions [expr {[dict get $sums partitions] + $arrival}]
+        dict incr counts partitions
+    }
+    dict map {group sum} $sums { expr {$sum / [dict get $counts $group]} }
 }
 
-# Balance the partitions against the top's registers with delay cells on the early side, alike in every
-# branch of that side so that the branches stay equal
-set top [register_arrival]
-set inner [partition_arrival]
-puts [format "cts: before balancing, top registers at %.1f ps, partition registers at %.1f ps" $top $inner]
+proc show_arrivals {label arrivals} {
+    puts "cts: $label, [join [lmap {group arrival} $arrivals { format {%s %.1f} $group $arrival }] {, }] ps"
+}
+
+proc tap_loads {net} {
+    lmap term [$net getITerms] {
+        expr {[$term isInputSignal] ? [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] : [continue]}
+    }
+}
+
+# Bring the groups up to the latest one: a delay cell goes into every branch of each group that arrives early,
+# alike in every branch of a group so that its branches stay equal. The target stays where the latest group
+# started, since a step may overshoot it and the groups would otherwise climb after each other.
+set arrivals [group_arrivals]
+show_arrivals "before balancing" $arrivals
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 set added 0
-for {set round 0} {$round < 12 && abs($top - $inner) > $settings(clock_balance)} {incr round} {
-    if {$inner < $top} {
-        foreach pair [partitions] {
-            set pin [get_pins [$pair getName]/clk]
-            insert_buffer -buffer_cell $settings(clock_delay) -load_pins $pin -buffer_name clock_delay \
-                -net_name clock_delay
-            incr added
-        }
-    } else {
-        foreach net [concat $north_nets $west_net] {
-            set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] : [continue]} }]
-            insert_buffer -buffer_cell $settings(clock_buffer) -load_pins $loads -buffer_name clock_delay \
-                -net_name clock_delay
-            incr added
+for {set round 0} {$round < 12} {incr round} {
+    set early [dict keys [dict filter $arrivals script {group arrival} {
+        expr {$arrival < $target - $settings(clock_balance)}
+    }]]
+    if {![llength $early]} break
+    foreach group $early {
+        switch $group {
+            partitions {
+                foreach pair [partitions] {
+                    insert_buffer -buffer_cell $settings(clock_delay) -load_pins [get_pins [$pair getName]/clk] \
+                        -buffer_name clock_delay -net_name clock_delay
+                    incr added
+                }
+            }
+            north - west {
+                foreach net [expr {$group eq "north" ? $north_nets : [list $west_net]}] {
+                    insert_buffer -buffer_cell $settings(tap_delay) -load_pins [tap_loads $net] \
+                        -buffer_name clock_delay -net_name clock_delay
+                    incr added
+                }
+            }
+            divided {
+                insert_buffer -buffer_cell $settings(clock_delay) -load_pins [get_pins [$divider getName]/CLK] \
+                    -buffer_name clock_delay -net_name clock_delay
+                incr added
+            }
         }
     }
     detailed_placement
     estimate_parasitics -placement
-    set top [register_arrival]
-    set inner [partition_arrival]
-    puts [format "cts: round %d, top registers at %.1f ps, partition registers at %.1f ps" $round $top $inner]
+    set arrivals [group_arrivals]
+    show_arrivals "round $round" $arrivals
 }
 puts "cts: $added delay cells in the branches"
-
-# Bring the AXI4-Lite registers to the core registers' arrival with delay cells ahead of the divider's gate
-set core [register_arrival]
-set divided_arrival [register_arrival axil_clk]
-puts [format "cts: core registers at %.1f ps, AXI4-Lite registers at %.1f ps" $core $divided_arrival]
-for {set round 0} {$round < 12 && $core - $divided_arrival > $settings(clock_balance)} {incr round} {
-    insert_buffer -buffer_cell $settings(clock_delay) -load_pins [get_pins [$divider getName]/CLK] \
-        -buffer_name clock_delay -net_name clock_delay
-    incr added
-    detailed_placement
-    estimate_parasitics -placement
-    set divided_arrival [register_arrival axil_clk]
-    puts [format "cts: round %d, AXI4-Lite registers at %.1f ps" $round $divided_arrival]
-}
 
 # Port budgets follow the tree, so the constraints are read again before repair
 set ::clock_tree_built 1

@@ -79,6 +79,7 @@ set settings(m6_adjustment) 0.05
 # Clock tree
 set settings(clock_buffer) BUFx16f_ASAP7_75t_R
 set settings(clock_delay) BUFx4_ASAP7_75t_R
+set settings(tap_delay) BUFx8_ASAP7_75t_R
 set settings(clock_balance) 10
 
 # The top's registers are clocked this much ahead of the partitions' mean register, since most paths
