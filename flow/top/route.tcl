@@ -22,6 +22,18 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Repair on the global routes, whose detours and clock wires the placement estimate did not see, then route again
+repair_timing -setup -setup_margin $settings(setup_margin)
+repair_timing -hold -hold_margin $settings(hold_margin)
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -allow_congestion -congestion_report_file $report
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+
 # Detailed route, bounded in time, with the violations left written out
 set violations [file join $::env(BUILD_DIR) 7_route_drc.rpt]
 detailed_route -output_drc $violations -droute_time_limit $settings(route_time_limit) -verbose 1
