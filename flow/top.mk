@@ -110,6 +110,7 @@ $(TOP_BUILD_DIR)/final.def: $(TOP_BUILD_DIR)/7_route.odb $(TOP_FLOW_DIR)/final.t
 	@$(TOP_ENV) $(call PNR_RUN,$(TOP_FLOW_DIR)/final.tcl,$(TOP_BUILD_DIR)/final.log) > /dev/null \
 	  || { tail -30 $(TOP_BUILD_DIR)/final.log; exit 1; }
 	@grep -E '^final:' $(TOP_BUILD_DIR)/final.log
+	$(call top_picture,final)
 
 # GDS, merged with the cells' layouts and the partition's as its post-route ECO stage leaves it
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
