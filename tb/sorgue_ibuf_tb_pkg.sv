@@ -18,6 +18,10 @@ package sorgue_ibuf_tb_pkg;
   localparam int COUNTERS = 5;
 
   localparam logic [31:0] ID_VALUE = 32'h4942_5546;
+  localparam int DEFAULT_POOL = 192;
+  localparam int DEFAULT_LIMIT = 48;
+  localparam int GRANTS_HELD = 15;
+  localparam int STATUS_STOPPED = 5;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -129,26 +133,9 @@ package sorgue_ibuf_tb_pkg;
     return int'(m[0]) + int'(m[1]) + int'(m[2]) + int'(m[3]);
   endfunction
 
-  // Bank macro accesses, recorded by the probes bound into every bank
-  string bank_names [$];
-  int bank_of_serial [int];
-  int bank_writes [$];
-  int bank_reads [$];
-
-  function automatic int bank_register(string name);
-    bank_names.push_back(name);
-    bank_writes.push_back(0);
-    bank_reads.push_back(0);
-    return bank_names.size() - 1;
-  endfunction
-
-  function automatic void bank_written(int bank, int serial);
-    bank_of_serial[serial] = bank;
-    bank_writes[bank]++;
-  endfunction
-
-  function automatic void bank_read(int bank);
-    bank_reads[bank]++;
+  // Largest pool that a mask allows: one bank of its pairs stays out of reach
+  function automatic int pool_cap(logic [3:0] m);
+    return 128 * popcount4(m) - 64;
   endfunction
 
 endpackage
