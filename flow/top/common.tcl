@@ -120,3 +120,39 @@ proc strips {} {
     dict set result middle [list 0 $south_y1 $width $north_y0]
     return $result
 }
+
+# Cells of the register bus relays: the relay registers, and the gates in short chains between them and the
+# partitions' register bus pins, as a dict of name and instance
+proc relay_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match u_relay* [$inst getName]]} {
+            dict set cells [$inst getName] $inst
+        }
+    }
+    foreach pair [partitions] {
+        foreach term [$pair getITerms] {
+            if {![regexp {^(cfg|sts)_} [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} continue
+            set front [list [$term getNet]]
+            for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+                set next {}
+                foreach net $front {
+                    if {[llength [$net getITerms]] > 3} continue
+                    foreach other [$net getITerms] {
+                        set inst [$other getInst]
+                        set master [$inst getMaster]
+                        if {[$master isBlock] || [dict exists $cells [$inst getName]] || [$master isSequential]} continue
+                        dict set cells [$inst getName] $inst
+                        foreach pin [$inst getITerms] {
+                            if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
+                                lappend next [$pin getNet]
+                            }
+                        }
+                    }
+                }
+                set front $next
+            }
+        }
+    }
+    return $cells
+}

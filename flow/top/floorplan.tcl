@@ -73,7 +73,8 @@ foreach inst $pairs {
 
 # Regions for the egress retiming flops in the north strip and the register logic in the west strip
 # The placer keeps other cells out of a region, so each leaves a band along the die edge for the port
-# buffers, and takes in the inverters between its flops and the ports as well as its flops.
+# buffers, and takes in the inverters between its flops and the ports as well as its flops. The register bus
+# relays stay out of both, since placement puts them beside their partitions.
 proc fence {name box members} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -131,15 +132,18 @@ set strips [strips]
 set band $settings(port_band)
 set egress [port_cone egr_*]
 set register_logic {}
+set relay_cells [relay_cells]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TIE* [$master getName]] || [dict exists $egress [$inst getName]]} continue
+    if {[$master isBlock] || [string match TIE* [$master getName]] || [dict exists $egress [$inst getName]] \
+        || [dict exists $relay_cells [$inst getName]]} continue
     lappend register_logic $inst
 }
 lassign [dict get $strips north] nx0 ny0 nx1 ny1
 fence egress [list $nx0 [expr {$ny0 + $halo}] $nx1 [expr {$ny1 - $band}]] [dict values $egress]
 lassign [dict get $strips west] wx0 wy0 wx1 wy1
 fence registers [list [expr {$wx0 + $band}] $wy0 [expr {$wx1 - $halo}] $wy1] $register_logic
+puts "floorplan: [dict size $relay_cells] cells of the register bus relays left free to stand beside their partitions"
 
 # Cut the rows round the partitions and place taps
 tapcell -distance $settings(tap_distance) -tapcell_master $settings(tap_master) \

@@ -172,6 +172,45 @@ foreach pair [partitions] {
 set_dont_touch [get_nets $crossings]
 puts "place: $drivers wires cross a partition from a strong driver"
 
+# Put each register bus relay under its partition's register bus pins, requests under cfg_* and responses under
+# sts_*, and hold it there through the next placement
+set relay_cells [relay_cells]
+set relays 0
+foreach pair [partitions] {
+    lassign [box_of $pair] px0 py0
+    set y [expr {$py0 - $settings(halo) - 0.54}]
+    set places [dict create]
+    foreach term [$pair getITerms] {
+        if {![regexp {^(cfg|sts)_} [[$term getMTerm] getName] -> side] || [$term getNet] eq "NULL"} continue
+        set box [$term getBBox]
+        dict lappend places $side [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        foreach other [[$term getNet] getITerms] {
+            set inst [$other getInst]
+            if {[dict exists $relay_cells [$inst getName]]} {
+                dict set sides [$inst getName] $side
+            }
+        }
+    }
+    regexp {(\d+)$} [$pair getName] -> index
+    dict for {name inst} $relay_cells {
+        if {[string match u_relay$index.* $name]} {
+            set side [expr {[regexp {\.(done|error|rdata)} $name] ? "sts" : "cfg"}]
+        } elseif {[info exists sides] && [dict exists $sides $name] && ![string match u_relay* $name]} {
+            set side [dict get $sides $name]
+        } else {
+            continue
+        }
+        set xs [dict get $places $side]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        $inst setLocation [dbu $x] [dbu $y]
+        $inst setPlacementStatus PLACED
+        lappend held $inst
+        incr relays
+    }
+    unset -nocomplain sides
+}
+puts "place: $relays relay cells held beside their partitions"
+
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus FIRM
@@ -222,7 +261,7 @@ proc column_of {inst} {
 
 set wires [dict create]
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net isDoNotTouch]} continue
     set driver {}
     set loads {}
     foreach term [$net getITerms] {
@@ -287,7 +326,7 @@ global_connect
 
 # Egress retiming flops in the north strip, register flops in the west strip
 set strips [strips]
-foreach {prefixes strip} {{u_egress.} north {u_regs. u_status. u_reset. u_clkdiv.} west} {
+foreach {prefixes strip} {{u_egress.} north {u_regs. u_reset. u_clkdiv.} west} {
     lassign [dict get $strips $strip] sx0 sy0 sx1 sy1
     set inside 0
     set outside 0
