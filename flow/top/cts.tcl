@@ -74,6 +74,7 @@ for {set half 0} {$half < $settings(columns) / 2} {incr half} {
 set junction_nets {}
 set strip_nets {}
 set north_nets {}
+set relay_nets {}
 set column 0
 foreach x $junctions {
     set half [lindex $halves [expr {$column / 2}]]
@@ -81,18 +82,19 @@ foreach x $junctions {
     set strip [clock_buffer clock_strip$column $x [expr {$trunk_y + 1.08}] $half]
     lappend strip_nets $strip
     lappend north_nets [clock_buffer clock_north$column $x $north_y $strip]
+    lappend relay_nets [clock_buffer clock_relay$column $x [expr {$trunk_y - 1.08}] $strip]
     incr column
 }
 set west_net [clock_buffer clock_west [expr {$first - 2.0}] $trunk_y [lindex $strip_nets 0]]
 
-# Feed the divider's gate from its own branch off the first strip tap. Its tree adds about 200 ps below the
-# gate, so on the west tap the AXI4-Lite registers would launch the configuration buses that much later than
-# the core registers.
+# Feed the divider's gate from the root on a branch of its own. Its tree below the gate reaches the relays
+# beside every partition, so it starts early and is brought to the other registers with delay cells ahead of
+# the gate.
 set divider [$block findInst [get_name [get_cells -hierarchical u_clkdiv*u_icg]]]
-set divider_net [clock_buffer clock_divider [expr {$first - 4.0}] $trunk_y [lindex $strip_nets 0]]
+set divider_net [clock_buffer clock_divider [expr {$first - 4.0}] $trunk_y $root]
 
-# Hang the sinks on the trunk: partitions on their junction, north strip flops on their column's tap,
-# and the rest, in the west strip, on the west tap
+# Hang the sinks on the trunk: partitions on their junction, north strip flops and the relays' core clock
+# registers on their column's taps, and the rest, in the west strip, on the west tap
 set counts [dict create]
 foreach term $sinks {
     set inst [$term getInst]
@@ -107,11 +109,14 @@ foreach term $sinks {
         continue
     }
     lassign [box_of $inst] ix0 iy0
-    if {$iy0 >= $ny0} {
-        set column 0
-        while {$column + 1 < [llength $junctions] && $ix0 >= [lindex $junctions [expr {$column + 1}]]} {
-            incr column
-        }
+    set column 0
+    while {$column + 1 < [llength $junctions] && $ix0 >= [lindex $junctions [expr {$column + 1}]]} {
+        incr column
+    }
+    if {[string match u_relay* [$inst getName]]} {
+        $term connect [lindex $relay_nets $column]
+        dict incr counts relays
+    } elseif {$iy0 >= $ny0} {
         $term connect [lindex $north_nets $column]
         dict incr counts north
     } else {
@@ -119,7 +124,8 @@ foreach term $sinks {
         dict incr counts west
     }
 }
-puts "cts: sinks [dict get $counts partitions] partition pins, [dict get $counts north] north strip, [dict get $counts west] west strip"
+puts "cts: sinks [dict get $counts partitions] partition pins, [dict get $counts north] north strip,\
+    [dict get $counts relays] relays, [dict get $counts west] west strip"
 
 # Legalize the trunk and hold it
 detailed_placement
@@ -131,17 +137,18 @@ foreach inst [$block getInsts] {
 
 # Trees below the taps and behind the divider
 set divided [[$divider findITerm GCLK] getNet]
-set tap_nets [concat [lmap net $north_nets { $net getName }] [$west_net getName] [$divided getName]]
+set tap_nets [concat [lmap net [concat $north_nets $relay_nets] { $net getName }] [$west_net getName] [$divided getName]]
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $settings(clock_buffer) -root_buf $settings(clock_buffer)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Mean arrival of each group of registers that one side of the tree clocks: the partitions' inner registers
-# less the lead, the north strip, the rest of the core registers in the west strip, and the AXI4-Lite registers
+# less the lead, the north strip, the relays' core clock registers, the rest of the core registers in the west
+# strip, and the AXI4-Lite registers
 proc group_arrivals {} {
     global insertion settings
-    set sums [dict create partitions 0.0 north 0.0 west 0.0 divided 0.0]
-    set counts [dict create partitions 0 north 0 west 0 divided 0]
+    set sums [dict create partitions 0.0 north 0.0 relays 0.0 west 0.0 divided 0.0]
+    set counts [dict create partitions 0 north 0 relays 0 west 0 divided 0]
     foreach clock {clk axil_clk} {
         foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
             if {[get_property [$pin instance] is_macro]} continue
@@ -151,6 +158,8 @@ proc group_arrivals {} {
                 set group divided
             } elseif {[string match u_egress.* [get_full_name $pin]]} {
                 set group north
+            } elseif {[string match u_relay* [get_full_name $pin]]} {
+                set group relays
             } else {
                 set group west
             }
@@ -197,8 +206,8 @@ for {set round 0} {$round < 12} {incr round} {
                     incr added
                 }
             }
-            north - west {
-                foreach net [expr {$group eq "north" ? $north_nets : [list $west_net]}] {
+            north - relays - west {
+                foreach net [dict get [dict create north $north_nets relays $relay_nets west [list $west_net]] $group] {
                     insert_buffer -buffer_cell $settings(tap_delay) -load_pins [tap_loads $net] \
                         -buffer_name clock_delay -net_name clock_delay
                     incr added
