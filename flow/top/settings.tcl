@@ -17,7 +17,6 @@ set settings(south_strip) 8.0
 set settings(north_strip) 14.0
 set settings(halo) 1.08
 set settings(port_band) 3.0
-set settings(relay_margin) 10.0
 set settings(tap_master) TAPCELL_ASAP7_75t_R
 set settings(tap_distance) 25
 
