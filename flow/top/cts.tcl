@@ -74,7 +74,6 @@ for {set half 0} {$half < $settings(columns) / 2} {incr half} {
 set junction_nets {}
 set strip_nets {}
 set north_nets {}
-set relay_nets {}
 set column 0
 foreach x $junctions {
     set half [lindex $halves [expr {$column / 2}]]
@@ -82,7 +81,6 @@ foreach x $junctions {
     set strip [clock_buffer clock_strip$column $x [expr {$trunk_y + 1.08}] $half]
     lappend strip_nets $strip
     lappend north_nets [clock_buffer clock_north$column $x $north_y $strip]
-    lappend relay_nets [clock_buffer clock_relay$column $x [expr {$trunk_y - 1.08}] $strip]
     incr column
 }
 set west_net [clock_buffer clock_west [expr {$first - 2.0}] $trunk_y [lindex $strip_nets 0]]
@@ -93,8 +91,11 @@ set west_net [clock_buffer clock_west [expr {$first - 2.0}] $trunk_y [lindex $st
 set divider [$block findInst [get_name [get_cells -hierarchical u_clkdiv*u_icg]]]
 set divider_net [clock_buffer clock_divider [expr {$first - 4.0}] $trunk_y $root]
 
-# Hang the sinks on the trunk: partitions on their junction, north strip flops and the relays' core clock
-# registers on their column's taps, and the rest, in the west strip, on the west tap
+# Hang the sinks on the trunk: partitions on their junction, north strip flops on their column's tap, and the
+# rest, in the west strip, on the west tap. The relays' core clock registers join their column's north strip
+# tree, whose builder balances them with its own sinks. On a short tree of their own they were brought up to
+# the others with delay cells, which the placement estimate prices right while it puts the wire of the long
+# trees about 80 ps late, so they came out 80 ps late once routed.
 set counts [dict create]
 foreach term $sinks {
     set inst [$term getInst]
@@ -114,7 +115,7 @@ foreach term $sinks {
         incr column
     }
     if {[string match u_relay* [$inst getName]]} {
-        $term connect [lindex $relay_nets $column]
+        $term connect [lindex $north_nets $column]
         dict incr counts relays
     } elseif {$iy0 >= $ny0} {
         $term connect [lindex $north_nets $column]
@@ -137,18 +138,18 @@ foreach inst [$block getInsts] {
 
 # Trees below the taps and behind the divider
 set divided [[$divider findITerm GCLK] getNet]
-set tap_nets [concat [lmap net [concat $north_nets $relay_nets] { $net getName }] [$west_net getName] [$divided getName]]
+set tap_nets [concat [lmap net $north_nets { $net getName }] [$west_net getName] [$divided getName]]
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $settings(clock_buffer) -root_buf $settings(clock_buffer)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Mean arrival of each group of registers that one side of the tree clocks: the partitions' inner registers
-# less the lead, the north strip, the relays' core clock registers, the rest of the core registers in the west
-# strip, and the AXI4-Lite registers
+# less the lead, the north strip with the relays' core clock registers, the rest of the core registers in the
+# west strip, and the AXI4-Lite registers
 proc group_arrivals {} {
     global insertion settings
-    set sums [dict create partitions 0.0 north 0.0 relays 0.0 west 0.0 divided 0.0]
-    set counts [dict create partitions 0 north 0 relays 0 west 0 divided 0]
+    set sums [dict create partitions 0.0 north 0.0 west 0.0 divided 0.0]
+    set counts [dict create partitions 0 north 0 west 0 divided 0]
     foreach clock {clk axil_clk} {
         foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
             if {[get_property [$pin instance] is_macro]} continue
@@ -156,10 +157,8 @@ proc group_arrivals {} {
             if {$arrival eq {}} continue
             if {$clock eq "axil_clk"} {
                 set group divided
-            } elseif {[string match u_egress.* [get_full_name $pin]]} {
+            } elseif {[regexp {^u_(egress|relay)} [get_full_name $pin]]} {
                 set group north
-            } elseif {[string match u_relay* [get_full_name $pin]]} {
-                set group relays
             } else {
                 set group west
             }
@@ -206,8 +205,8 @@ for {set round 0} {$round < 12} {incr round} {
                     incr added
                 }
             }
-            north - relays - west {
-                foreach net [dict get [dict create north $north_nets relays $relay_nets west [list $west_net]] $group] {
+            north - west {
+                foreach net [expr {$group eq "north" ? $north_nets : [list $west_net]}] {
                     insert_buffer -buffer_cell $settings(tap_delay) -load_pins [tap_loads $net] \
                         -buffer_name clock_delay -net_name clock_delay
                     incr added

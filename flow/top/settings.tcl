@@ -7,9 +7,10 @@ set settings(partition) ibuf_pair
 set settings(columns) 4
 
 # Floorplan
-# Partitions stand on this grid in x and y, the least common step of the M5, M6 and M7 pitches, so that their
-# pins meet the top's tracks and their free M6 tracks are the top's.
-set settings(grid) 0.192
+# Partitions stand on this grid in x and y, the least common step of the M3 to M7 pitches, so that their pins
+# meet the top's tracks and their free M6 tracks are the top's. A 195.75 um partition on a 0.192 um step put
+# the M3 pins of three columns between tracks, where the router found no access to them.
+set settings(grid) 0.576
 set settings(channel) 12.0
 set settings(west_strip) 16.0
 set settings(east_margin) 4.0
