@@ -37,6 +37,12 @@ report_tns -max -digits 1
 # Detailed route, bounded in time, with the violations left written out
 set violations [file join $::env(BUILD_DIR) 7_route_drc.rpt]
 detailed_route -output_drc $violations -droute_time_limit $settings(route_time_limit) -verbose 1
+
+# Route again from the wires left while a few violations remain, which a further call can open
+for {set round 0} {$round < 2 && [detailed_route_num_drvs] > 0} {incr round} {
+    puts "route: [detailed_route_num_drvs] violations after round $round, routing again"
+    detailed_route -output_drc $violations -droute_time_limit $settings(route_time_limit) -verbose 1
+}
 puts "route: [detailed_route_num_drvs] violations left, in $violations"
 
 write_verilog [file join $::env(BUILD_DIR) 7_route.v]

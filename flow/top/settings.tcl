@@ -14,7 +14,7 @@ set settings(grid) 0.576
 set settings(channel) 12.0
 set settings(west_strip) 16.0
 set settings(east_margin) 4.0
-set settings(south_strip) 8.0
+set settings(south_strip) 12.0
 set settings(north_strip) 14.0
 set settings(halo) 1.08
 set settings(port_band) 3.0
@@ -83,8 +83,9 @@ set settings(clock_delay) BUFx4_ASAP7_75t_R
 set settings(tap_delay) BUFx8_ASAP7_75t_R
 set settings(clock_balance) 10
 
-# The top's registers are clocked this much ahead of the partitions' mean register, since most paths
-# between the levels run from the top into the partitions (configuration, grants and ingress).
+# The top's registers are clocked this much ahead of the partitions' mean register, since the ingress and
+# grant crossings run from the top into the partitions. Each lead costs the partitions' input pins as much
+# hold, which the router's stage pads with buffers in the south strip.
 set settings(clock_lead) 50
 set settings(hold_margin) 5
 
