@@ -200,7 +200,8 @@ when all of these hold in cycle *n*:
 * the port is enabled (``CTRL.ENABLE``) and the core is out of reset
 * the port holds no flit, and every credit has been returned (``U`` is zero)
 * ``ing_ready`` was low in cycles *n* - 1 and *n*
-* no flit was offered in cycle *n* - 1
+* no flit was offered in cycle *n* - 1, other than one that arrived while the logic behind the port was still
+  in a core reset, which is dropped
 
 After any fall, ``ing_ready`` therefore stays low for at least two cycles. When a flit is offered in the first
 low cycle, it stays low for at least three, and when that flit is accepted, until the flit has left and its
@@ -244,8 +245,9 @@ queue only while that count is below 15, never has a grant dropped. A grant beyo
 port goes on.
 
 Each cycle, each port reads out at most one flit: the head of a queue that holds a flit and a pending grant.
-Flits of one queue leave in the order they arrived. The order between queues is free (this implementation
-serves eligible queues round robin). A read-out takes one pending grant of the queue. With ``P`` within the
+Flits of one queue leave in the order they arrived. Between queues the block serves eligible queues round
+robin, so a queue that stays eligible is read out before more than 31 flits of its port's other queues
+leave. Any finer order is free. A read-out takes one pending grant of the queue. With ``P`` within the
 limit of the write rules below, a new flit is never written into the bank that its port reads in that cycle,
 so a read is never delayed.
 
