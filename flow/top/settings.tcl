@@ -86,9 +86,10 @@ set settings(clock_balance) 10
 # The top's registers are clocked this much ahead of the partitions' mean register, since the ingress and
 # grant crossings run from the top into the partitions. Each lead costs the partitions' input pins as much
 # hold, which the router's stage pads with buffers in the south strip.
-set settings(clock_lead) 50
+set settings(clock_lead) 0
 set settings(hold_margin) 5
 
 # Routing
 set settings(route_time_limit) 1800
+set settings(reroute_reach) 1.5
 set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
