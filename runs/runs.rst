@@ -189,6 +189,36 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - 
      - 0
      - 46,823, IR 0.66%, open: mutants 23 of 30
+   * - ``top-cts-2``
+     - ``c47677a``
+     - ``sorgue_ibuf``
+     - clock tree
+     - -18.8
+     - -377
+     - +2.6
+     - 33% of the die, peak 664%
+     -
+     - 65,655 cells
+   * - ``top-place-3``
+     - ``784adf6``
+     - ``sorgue_ibuf``
+     - placement
+     - +101.5
+     - 0
+     - +8.0
+     - 27% of the die, peak 558%
+     -
+     - 47,862 cells
+   * - ``top-route-3``
+     - ``8d7eb12``
+     - ``sorgue_ibuf``
+     - final
+     - +2.8
+     - 0
+     - +2.0
+     - 1 gcell edge
+     - 0
+     - 39,538 cells, 5,518 um2
 
 Records
 -------
@@ -201,3 +231,4 @@ Records
    pair_route
    pair_signoff_2
    pair_signoff_4
+   top_route

@@ -1,0 +1,147 @@
+Top to GDS, runs top-cts-2 to top-signoff-1
+============================================
+
+The top ``sorgue_ibuf`` was taken from synthesis through floorplan, pins, power grid, scan, placement, clock
+tree, global and detailed routing, fill and a GDS merged with the partition's post-route ECO layout, and then
+through one whole sign-off run. The first runs used the RTL of commit ``1027be7`` with the configuration and
+status buses. The last ones use the 54-wire register bus of commit ``8dfe127`` and the partition views built
+from it. Slack is at SS for setup and FF for hold, in ps.
+
+Congestion
+----------
+
+The first trial global route of the placement (``top-cts-2``) put 33% of the die over capacity, up to 664%.
+Three causes were found in the congestion report and the placed netlist.
+
+* The wires that cross a partition (ingress and credits of the north row, egress, status and grants of the
+  south row) were chains of small repair buffers. No cell stands over a partition, so repair put these
+  buffers in the strips and the channels, and the wires ran along them round the partitions. A wire of port 8
+  went from the south edge up the west strip and back east to ``u_pair4``.
+* The far row's ports stood on every second M7 track in groups that ignored the grid, so some sat beside an M7
+  strap. Those wires had to leave the die edge sideways, which filled the south edge at x 42 to 48 um.
+* The configuration and status buses, 2,480 partition pins wired from the west strip, ran along the south
+  strip and the middle channel with 11,500 repair buffers. Cut out of a trial database, they took all but
+  8 gcells of the overflow with them.
+
+The pins now stand each on the free track nearest its partition pin, off the straps and wholly inside the
+die, so the crossings run straight. The port buffer of a far-row input is a BUFx12f, and a far-row output gets
+a BUFx12f just outside its partition pin. Repair keeps off those 4,712 crossing nets, and the channel repeaters
+keep off them too. The register bus then replaced the configuration and status buses, with each relay placed
+under its partition's ``cfg_*`` and ``sts_*`` pins and held there through the second placement. The placement of
+the final netlist leaves 1 gcell edge over capacity.
+
+Routing violations
+------------------
+
+With the configuration and status buses cut out, the straight crossings routed with 6 violations, all
+end-of-line spacing between two ports at the south edge whose pins reached 42 nm below the die. Placing the
+pins inside the die cleared them. On the register bus netlist the partition's width changed to 195.75 um and
+the 0.192 um step of the columns put three columns' M3 pins between tracks, where the router found no access
+(DRT-0073 on 1,284 pins). The columns now step on 0.576 um, the least common step of the M3 to M7 pitches, which
+leaves the channels at 11.610 um. The last violation was two V6 cuts of one crossing that stepped one track on
+a free M6 track over ``u_pair3``, which the router did not open from its own wires. The route stage now takes up
+the wires of the nets round each violation that its rounds leave (86 nets there) and routes them anew.
+
+Clock tree
+----------
+
+The uncommitted change to the divider branch was run first. It took setup after the tree from -149 ps to
+-19 ps, and was kept. The north strip tap hung on the junction's net, where its wire passed the north
+partition's clock pin and loaded that branch alone: the north row arrived 20 ps after the south row. The strip
+taps now hang on a buffer of their own, and the eight partition clock pins lie within 2.1 ps at the placement
+estimate. Each group of registers (partitions, north strip, west strip, AXI4-Lite) is brought up to the latest
+with delay cells against a fixed target.
+
+The register bus put AXI4-Lite relays beside every partition, so the divider's tree now spans the die. Its gate
+is fed from the root. The relays' core clock registers first had short trees of their own. Their delay cells
+were priced right by the placement estimate, which puts the wire of the long trees 70 to 100 ps late, so they
+came out 80 ps late once routed. They now join their column's north strip tree. The same bias made a 50 ps
+lead of the top's registers an effective 200 ps once routed: the partitions' north-row outputs then missed
+setup by 53 ps and hold repair at global routing added 12,400 buffers, most on the ingress pins. The lead is now 0.
+
+.. code-block:: text
+
+   grp: slow west_clk 5 min 780.5 max 780.6 mean 780.6
+   grp: slow north 4368 min 802.6 max 860.9 mean 833.4
+   grp: slow west_axil 105 min 866.0 max 876.9 mean 874.1
+   grp: slow partition_pins 8 min 579.0 max 604.0 mean 588.9
+
+These are the extracted arrivals of the final layout at SS. The top's own registers spread over 96 ps, and the
+partitions' registers lie at about 855 to 880 ps, with the 276 ps of their largest insertion delay.
+
+Crossings
+---------
+
+The plan takes 0.147 fF/um on M7. Extraction of a routed crossing gave 58.6 fF and 3.2 kohm for 212 um, with its
+neighbours on the next tracks, and 327 ps of slew at a 10 fF partition pin, against 160 ps.
+
+.. code-block:: text
+
+   u_pair6/ing_flit[47]                  159.84  500.26 -340.42 (VIOLATED)
+   u_pair6/ing_flit[164]                 145.39  363.67 -218.28 (VIOLATED)
+
+A trial with 0.16 um M7 (the next width the kit allows) on the crossings left 57,807 router violations and was
+dropped. Double spacing would cut the coupling but not the resistance, so it was not carried through.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - trial global route
+     - router violations
+     - setup
+     - hold
+     - cells
+   * - top-cts-2
+     - ``1027be7``, at the start
+     - 33% of the die, peak 664%
+     - not run
+     - -18.8 (clock tree)
+     - +2.6
+     - 65,655
+   * - top-place-3
+     - ``1027be7``, straight crossings
+     - 27% of the die, peak 558%, 8 gcells without the two buses
+     - not run
+     - +8.1 (clock tree)
+     - +3.9
+     - 47,862 placed
+   * - trial
+     - the same, buses cut out
+     - 7 gcell edges
+     - 0
+     - +25.0 extracted
+     - +5.3
+     -
+   * - top-route-3
+     - ``8dfe127``, register bus
+     - 1 gcell edge
+     - 0
+     - +2.8 extracted
+     - +2.0
+     - 39,538 standard cells, 5,518 um2
+
+The final layout is 837.972 x 429.300 um with 1,428,308 instances with fill. Its standard cells hold 12,395
+hold buffers, 18.4% of their area against the 10% limit. 6,239 of them were added by hold repair after the
+tree, mostly on scan inputs, where chains pass between the AXI4-Lite tree and the core tree (worst -173.5 ps
+before repair), and 3,711 by the repair in scan shift.
+
+Sign-off
+--------
+
+Run ``top-signoff-1`` is ``signoff run signoff/sorgue_ibuf.toml -j 8`` on commit ``8d7eb12``.
+
+Open
+----
+
+* The crossings break the 160 ps slew limit at 3,175 pins (2,039 north-row ingress pins, 898 egress flops).
+  Closing them needs wider M7 wires that the router can place, or room for a repeater inside the partitions.
+* The flat skew through the hierarchy was not measured on sign-off data in this run. The extracted arrivals
+  above put it near or over 100 ps.
+* Hold cells are 18.4% of the top's cell area.
+* The trunk wire from the root to the middle buffer is 320 um long and reaches that buffer with 260 ps of
+  slew. One trial with repeaters every 110 um routed worse (setup -48.9 ps) and was taken back.
