@@ -83,9 +83,10 @@ set settings(clock_delay) BUFx4_ASAP7_75t_R
 set settings(tap_delay) BUFx8_ASAP7_75t_R
 set settings(clock_balance) 10
 
-# The top's registers are clocked this much ahead of the partitions' mean register, since the ingress and
-# grant crossings run from the top into the partitions. Each lead costs the partitions' input pins as much
-# hold, which the router's stage pads with buffers in the south strip.
+# The top's registers can be clocked ahead of the partitions' mean register, for the ingress and grant
+# crossings that run into the partitions. A lead costs the partitions' input pins as much hold. The placement
+# estimate prices the top's long trees late against the delay cells at the partition pins, so a lead of 50 ps
+# came out near 200 ps once routed, and repair padded the ingress pins with 12,400 hold buffers.
 set settings(clock_lead) 0
 set settings(hold_margin) 5
 
