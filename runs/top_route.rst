@@ -130,18 +130,41 @@ hold buffers, 18.4% of their area against the 10% limit. 6,239 of them were adde
 tree, mostly on scan inputs, where chains pass between the AXI4-Lite tree and the core tree (worst -173.5 ps
 before repair), and 3,711 by the repair in scan shift.
 
+Own checks
+----------
+
+``own-skew`` and ``own-flat-timing`` read the top's netlist and parasitics from ``top-signoff-1`` and the
+partition's from its sign-off run of the same partition (``pair-6``, whose only miss was the mutant score).
+``own-hold-area`` and ``own-slvt`` read the partition's database from that run's DEF.
+
+.. code-block:: text
+
+   flat_skew: FAIL slow skew 108.2 ps over 64374 registers (at most 100 ps), 818.4 to 926.6 ps, mean 896.6 ps
+   flat_skew:      earliest u_reset.core_rst_n$_DFF_P_/CLK
+   flat_skew:      latest   u_relay4.cfg_rst_n$_DFF_P_/CLK
+   flat_skew: FAIL fast skew 106.6 ps over 64374 registers (at most 100 ps), 493.6 to 600.1 ps, mean 558.6 ps
+   flat_timing: FAIL slow setup worst slack -9.3 ps (at least 0), total negative slack -28.3 ps, 5 of 158745 endpoints failing
+   flat_timing: FAIL fast hold worst slack -7.5 ps (at least 0), total negative slack -294.6 ps, 120 of 158745 endpoints failing
+   hold_area: FAIL sorgue_ibuf  hold cells 1013.8 um2, 18.37% of 5517.6 um2 of standard cells (at most 10%)
+   vt_share: PASS
+   channels: PASS, 10 channels
+
+The five west strip registers on the core clock (``u_reset``) are the earliest, and the relays' core clock
+registers the latest. The setup misses are grant crossings into ``u_pair0`` and ``u_pair1``, the hold misses
+ingress pins of ``u_pair0``. ``own-reset``, ``own-scan`` and ``own-utilization`` were not run.
+
 Sign-off
 --------
 
-Run ``top-signoff-1`` is ``signoff run signoff/sorgue_ibuf.toml -j 8`` on commit ``8d7eb12``.
+Run ``top-signoff-1`` is ``signoff run signoff/sorgue_ibuf.toml -j 8`` on the layout of commit ``8d7eb12``.
 
 Open
 ----
 
 * The crossings break the 160 ps slew limit at 3,175 pins (2,039 north-row ingress pins, 898 egress flops).
   Closing them needs wider M7 wires that the router can place, or room for a repeater inside the partitions.
-* The flat skew through the hierarchy was not measured on sign-off data in this run. The extracted arrivals
-  above put it near or over 100 ps.
+* The flat skew through the hierarchy is 108.2 ps at SS, against 100 ps. The balancing compares placement
+  estimates, which price the long trees late against delay cells; it needs the arrivals of a routed tree.
 * Hold cells are 18.4% of the top's cell area.
 * The trunk wire from the root to the middle buffer is 320 um long and reaches that buffer with 260 ps of
   slew. One trial with repeaters every 110 um routed worse (setup -48.9 ps) and was taken back.
