@@ -134,7 +134,7 @@ Own checks
 ----------
 
 ``own-skew`` and ``own-flat-timing`` read the top's netlist and parasitics from ``top-signoff-1`` and the
-partition's from its sign-off run of the same partition (``pair-6``, whose only miss was the mutant score).
+partition's from its sign-off run ``pair-signoff-6`` on the same layout.
 ``own-hold-area`` and ``own-slvt`` read the partition's database from that run's DEF.
 
 .. code-block:: text
