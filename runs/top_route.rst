@@ -158,6 +158,33 @@ Sign-off
 
 Run ``top-signoff-1`` is ``signoff run signoff/sorgue_ibuf.toml -j 8`` on the layout of commit ``8d7eb12``.
 
+.. code-block:: text
+
+   PASS  lock, size, design, equiv, rtl, bench, placement, coverage, gatesim, mutants, power, grid, lvs,
+         parasitics, corners, macros
+   N/A   frozen, rebuilt, antenna
+   FAIL  structure    6 of 7 items passed
+           fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input": axil_araddr[0],
+           axil_araddr[1], axil_awaddr[0], axil_awaddr[1]
+   FAIL  crossings    1 of 2 items passed
+           fail unlisted/func: 64 crossings with no [[crossing]] entry: scan_in[35] (asynchronous) to
+           u_pair7.scan_in[3] (clk), u_pair0.scan_out[3] (asynchronous) to scan_out[7] (clk) and 6 more
+   FAIL  slack        33 of 36 items passed
+           fail setup/func/SS: -0.013729 ns (at least 0), ing_valid[14] to u_pair7/ing_valid[0]; 6 of 14449 endpoints miss
+           fail hold/func/FF: -0.002737 ns (at least 0), ing_flit[441] to u_pair0/ing_flit[441]; 40 of 14485 endpoints miss
+           fail hold/shift/FF: the same 40 endpoints
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 4029 pins over; worst u_pair5/ing_flit[461] 0.4728 ns (at most 0.1409)
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 4.3396 % (at most 1.8), 30.4 mV at u_pair7 (736.083, 317.776)
+           fail drop/VSS: 4.0147 % (at most 1.8), 28.1 mV at u_pair2 (528.723, 109.712)
+
+The unread address bits and the scan crossings need entries in the sign-off configuration: the register
+block is word aligned, and the partition's Liberty view has no arcs from its clock to ``scan_out``, so those
+pins count as asynchronous. The IR analysis draws each partition's current (0.915 W in all) at one point in
+its middle, and those points see the worst drop. The worst standard cell of the top sees 14.3 mV (2.0%), so
+the top's grid misses its 1.8% too. Its cause was not analysed in this run.
+
 Open
 ----
 
@@ -166,5 +193,8 @@ Open
 * The flat skew through the hierarchy is 108.2 ps at SS, against 100 ps. The balancing compares placement
   estimates, which price the long trees late against delay cells; it needs the arrivals of a routed tree.
 * Hold cells are 18.4% of the top's cell area.
+* IR drop: 4.34% at the partitions' supply points and 2.0% at the top's own cells, against 1.8%.
+* The sign-off configuration needs the two entries named above, and the partition's Liberty view arcs to
+  ``scan_out``.
 * The trunk wire from the root to the middle buffer is 320 um long and reaches that buffer with 260 ps of
   slew. One trial with repeaters every 110 um routed worse (setup -48.9 ps) and was taken back.
