@@ -229,6 +229,16 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - 1 gcell edge
      - 0
      - 39,538 cells, 5,518 um2
+   * - ``top-signoff-1``
+     - ``8d7eb12``
+     - ``sorgue_ibuf``
+     - sign-off
+     - -13.7
+     - -47
+     - -2.7
+     -
+     -
+     - slew at 4,029 pins, IR 4.34%
 
 Records
 -------

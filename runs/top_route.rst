@@ -161,7 +161,7 @@ Run ``top-signoff-1`` is ``signoff run signoff/sorgue_ibuf.toml -j 8`` on the la
 .. code-block:: text
 
    PASS  lock, size, design, equiv, rtl, bench, placement, coverage, gatesim, mutants, power, grid, lvs,
-         parasitics, corners, macros
+         parasitics, corners, macros, exceptions, sdc
    N/A   frozen, rebuilt, antenna
    FAIL  structure    6 of 7 items passed
            fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input": axil_araddr[0],
@@ -175,13 +175,19 @@ Run ``top-signoff-1`` is ``signoff run signoff/sorgue_ibuf.toml -j 8`` on the la
            fail hold/shift/FF: the same 40 endpoints
    FAIL  electrical   7 of 13 items passed
            fail slew/func/SS: 4029 pins over; worst u_pair5/ing_flit[461] 0.4728 ns (at most 0.1409)
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/SS/clk: 0.066074 ns (at most 0.053335), u_reset.core_rst_first_n$_DFF_P_/CLK at
+           0.8184, mean 0.8845; 4 of 4372 port registers over
+   FAIL  constrained  17 of 19 items passed
+           fail endpoints/func: 32 endpoints are unconstrained: scan_out[10], scan_out[11], scan_out[12] and 29 more
    FAIL  ir           0 of 2 items passed
            fail drop/VDD: 4.3396 % (at most 1.8), 30.4 mV at u_pair7 (736.083, 317.776)
            fail drop/VSS: 4.0147 % (at most 1.8), 28.1 mV at u_pair2 (528.723, 109.712)
 
 The unread address bits and the scan crossings need entries in the sign-off configuration: the register
 block is word aligned, and the partition's Liberty view has no arcs from its clock to ``scan_out``, so those
-pins count as asynchronous. The IR analysis draws each partition's current (0.915 W in all) at one point in
+pins count as asynchronous, and the 32 partition scan outputs of the top are unconstrained. The port skew
+miss is the west strip's five core clock registers, the earliest in the flat skew too. The IR analysis draws each partition's current (0.915 W in all) at one point in
 its middle, and those points see the worst drop. The worst standard cell of the top sees 14.3 mV (2.0%), so
 the top's grid misses its 1.8% too. Its cause was not analysed in this run.
 
