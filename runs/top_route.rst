@@ -180,9 +180,17 @@ Run ``top-signoff-1`` is ``signoff run signoff/sorgue_ibuf.toml -j 8`` on the la
            0.8184, mean 0.8845; 4 of 4372 port registers over
    FAIL  constrained  17 of 19 items passed
            fail endpoints/func: 32 endpoints are unconstrained: scan_out[10], scan_out[11], scan_out[12] and 29 more
+   FAIL  routing      4 of 5 items passed
+           fail rules/Metal_Spacing/M6: 16756 in routing/violations.txt: _09770_ and inst:u_pair0 at 16.245 33.520 um,
+           _09770_ and inst:u_pair0 at 16.245 33.584 um, _09942_ and inst:u_pair0 at 16.098 36.496 um and 16753 more
    FAIL  ir           0 of 2 items passed
            fail drop/VDD: 4.3396 % (at most 1.8), 30.4 mV at u_pair7 (736.083, 317.776)
            fail drop/VSS: 4.0147 % (at most 1.8), 28.1 mV at u_pair2 (528.723, 109.712)
+
+Every routing marker is an M6 wire of the top on a free track over a partition, against the partition's
+abstract. The abstract covers each pair of partition tracks with one M6 obstruction 0.096 um tall, which asks
+0.072 um of spacing, while the router worked on the routing view of ``flow/top/partition_view.tcl``, with one
+obstruction as wide as the partition's 0.032 um wire on each track. The router's own check found nothing.
 
 The unread address bits and the scan crossings need entries in the sign-off configuration: the register
 block is word aligned, and the partition's Liberty view has no arcs from its clock to ``scan_out``, so those
@@ -201,6 +209,7 @@ Open
 * Hold cells are 18.4% of the top's cell area.
 * IR drop: 4.34% at the partitions' supply points and 2.0% at the top's own cells, against 1.8%.
 * The sign-off configuration needs the two entries named above, and the partition's Liberty view arcs to
-  ``scan_out``.
+  ``scan_out``. Sign-off's routing check reads the partition's abstract, whose merged M6 obstructions the top's
+  free-track wires break (16,756 markers); the abstract needs one obstruction on each partition track.
 * The trunk wire from the root to the middle buffer is 320 um long and reaches that buffer with 260 ps of
   slew. One trial with repeaters every 110 um routed worse (setup -48.9 ps) and was taken back.
