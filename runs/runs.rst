@@ -237,8 +237,8 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - -47
      - -2.7
      -
-     -
-     - slew at 4,029 pins, IR 4.34%
+     - 0, 16,756 against the abstract
+     - FAIL: slew at 4,029 pins, IR 4.34%, skew 109 ps
 
 Records
 -------

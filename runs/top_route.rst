@@ -161,7 +161,10 @@ Run ``top-signoff-1`` is ``signoff run signoff/sorgue_ibuf.toml -j 8`` on the la
 .. code-block:: text
 
    PASS  lock, size, design, equiv, rtl, bench, placement, coverage, gatesim, mutants, power, grid, lvs,
-         parasitics, corners, macros, exceptions, sdc
+         parasitics, corners, macros, exceptions, sdc, drc, goals
+   PASS  drc          3 of 3 items passed, 6636 s
+           note: the deck ran on 723 of the die's 3612 windows; --seed draws others
+           note: 560132 markers lie in 17 rules that stock blocks break too, and are not judged
    N/A   frozen, rebuilt, antenna
    FAIL  structure    6 of 7 items passed
            fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input": axil_araddr[0],
@@ -186,6 +189,18 @@ Run ``top-signoff-1`` is ``signoff run signoff/sorgue_ibuf.toml -j 8`` on the la
    FAIL  ir           0 of 2 items passed
            fail drop/VDD: 4.3396 % (at most 1.8), 30.4 mV at u_pair7 (736.083, 317.776)
            fail drop/VSS: 4.0147 % (at most 1.8), 28.1 mV at u_pair2 (528.723, 109.712)
+   FAIL  levels       0 of 1 items passed
+           fail ibuf_pair: build/signoff/ibuf_pair/report.json says FAIL
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for sorgue_ibuf: run once with --record, and commit it
+   SIGNOFF FAIL sorgue_ibuf (not signed off): 20 passed; failed: structure, crossings, routing, ir, slack,
+         clocks, electrical, constrained, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The run took 111 minutes, 100 of them in DRC, while two partition runs shared the machine. Its figures
+include a clock skew of 109.4 ps and a port skew of 68.9 ps among the top's own registers, 39,538 placed cells,
+1,480,825 um of signal wire (1,002,600 um of it on M7) and 914.7 mW, 879.2 mW of it in the partitions.
+``levels`` read the partition's run ``pair-signoff-6``, whose report says FAIL for its mutant score. The run was
+not made with ``--record``, so ``runs/signoff.csv`` has no row for the top.
 
 Every routing marker is an M6 wire of the top on a free track over a partition, against the partition's
 abstract. The abstract covers each pair of partition tracks with one M6 obstruction 0.096 um tall, which asks
