@@ -196,7 +196,7 @@ Run ``top-signoff-1`` is ``signoff run signoff/sorgue_ibuf.toml -j 8`` on the la
    SIGNOFF FAIL sorgue_ibuf (not signed off): 20 passed; failed: structure, crossings, routing, ir, slack,
          clocks, electrical, constrained, levels, record; not applicable: frozen, antenna, rebuilt, faults
 
-The run took 111 minutes, 100 of them in DRC, while two partition runs shared the machine. Its figures
+The run took 111 minutes, most of them in DRC, while two partition runs shared the machine. Its figures
 include a clock skew of 109.4 ps and a port skew of 68.9 ps among the top's own registers, 39,538 placed cells,
 1,480,825 um of signal wire (1,002,600 um of it on M7) and 914.7 mW, 879.2 mW of it in the partitions.
 ``levels`` read the partition's run ``pair-signoff-6``, whose report says FAIL for its mutant score. The run was
