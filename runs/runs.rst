@@ -209,6 +209,46 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - 
      - 0
      - 47,727, IR 0.64%, mutants 26 of 30
+   * - ``top-cts-2``
+     - ``c47677a``
+     - ``sorgue_ibuf``
+     - clock tree
+     - -18.8
+     - -377
+     - +2.6
+     - 33% of the die, peak 664%
+     -
+     - 65,655 cells
+   * - ``top-place-3``
+     - ``784adf6``
+     - ``sorgue_ibuf``
+     - placement
+     - +101.5
+     - 0
+     - +8.0
+     - 27% of the die, peak 558%
+     -
+     - 47,862 cells
+   * - ``top-route-3``
+     - ``8d7eb12``
+     - ``sorgue_ibuf``
+     - final
+     - +2.8
+     - 0
+     - +2.0
+     - 1 gcell edge
+     - 0
+     - 39,538 cells, 5,518 um2
+   * - ``top-signoff-1``
+     - ``8d7eb12``
+     - ``sorgue_ibuf``
+     - sign-off
+     - -13.7
+     - -47
+     - -2.7
+     -
+     - 0, 16,756 against the abstract
+     - FAIL: slew at 4,029 pins, IR 4.34%, skew 109 ps
 
 Records
 -------
@@ -222,3 +262,4 @@ Records
    pair_signoff_2
    pair_signoff_4
    pair_signoff_6
+   top_route

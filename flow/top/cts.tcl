@@ -58,7 +58,9 @@ proc clock_buffer {name x y input} {
 
 # Build the trunk: root at the port, then halves and junctions at equal distances along the channel
 # A junction feeds the clock pins of its column's two partitions, which lie at the same distance north and
-# south of the channel, so both rows see the same branch.
+# south of the channel, so both rows see the same branch. The strip taps hang on a buffer of their own
+# beside the junction, since on the junction's net the wire to the north strip would pass the north
+# partition's pin and load its branch alone.
 set root [clock_buffer clock_root 1.0 $trunk_y $clock_net]
 set first [lindex $junctions 0]
 set last [lindex $junctions end]
@@ -70,18 +72,30 @@ for {set half 0} {$half < $settings(columns) / 2} {incr half} {
     lappend halves [clock_buffer clock_half$half [expr {($west + $east) / 2}] $trunk_y $middle]
 }
 set junction_nets {}
+set strip_nets {}
 set north_nets {}
 set column 0
 foreach x $junctions {
-    set net [clock_buffer clock_junction$column $x $trunk_y [lindex $halves [expr {$column / 2}]]]
-    lappend junction_nets $net
-    lappend north_nets [clock_buffer clock_north$column $x $north_y $net]
+    set half [lindex $halves [expr {$column / 2}]]
+    lappend junction_nets [clock_buffer clock_junction$column $x $trunk_y $half]
+    set strip [clock_buffer clock_strip$column $x [expr {$trunk_y + 1.08}] $half]
+    lappend strip_nets $strip
+    lappend north_nets [clock_buffer clock_north$column $x $north_y $strip]
     incr column
 }
-set west_net [clock_buffer clock_west [expr {$first - 2.0}] $trunk_y [lindex $junction_nets 0]]
+set west_net [clock_buffer clock_west [expr {$first - 2.0}] $trunk_y [lindex $strip_nets 0]]
 
-# Hang the sinks on the trunk: partitions on their junction, north strip flops on their column's tap,
-# and the rest, in the west strip, on the west tap
+# Feed the divider's gate from the root on a branch of its own. Its tree below the gate reaches the relays
+# beside every partition, so it starts early and is brought to the other registers with delay cells ahead of
+# the gate.
+set divider [$block findInst [get_name [get_cells -hierarchical u_clkdiv*u_icg]]]
+set divider_net [clock_buffer clock_divider [expr {$first - 4.0}] $trunk_y $root]
+
+# Hang the sinks on the trunk: partitions on their junction, north strip flops on their column's tap, and the
+# rest, in the west strip, on the west tap. The relays' core clock registers join their column's north strip
+# tree, whose builder balances them with its own sinks. On a short tree of their own they were brought up to
+# the others with delay cells, which the placement estimate prices right while it puts the wire of the long
+# trees about 80 ps late, so they came out 80 ps late once routed.
 set counts [dict create]
 foreach term $sinks {
     set inst [$term getInst]
@@ -91,12 +105,19 @@ foreach term $sinks {
         dict incr counts partitions
         continue
     }
+    if {$inst eq $divider} {
+        $term connect $divider_net
+        continue
+    }
     lassign [box_of $inst] ix0 iy0
-    if {$iy0 >= $ny0} {
-        set column 0
-        while {$column + 1 < [llength $junctions] && $ix0 >= [lindex $junctions [expr {$column + 1}]]} {
-            incr column
-        }
+    set column 0
+    while {$column + 1 < [llength $junctions] && $ix0 >= [lindex $junctions [expr {$column + 1}]]} {
+        incr column
+    }
+    if {[string match u_relay* [$inst getName]]} {
+        $term connect [lindex $north_nets $column]
+        dict incr counts relays
+    } elseif {$iy0 >= $ny0} {
         $term connect [lindex $north_nets $column]
         dict incr counts north
     } else {
@@ -104,7 +125,8 @@ foreach term $sinks {
         dict incr counts west
     }
 }
-puts "cts: sinks [dict get $counts partitions] partition pins, [dict get $counts north] north strip, [dict get $counts west] west strip"
+puts "cts: sinks [dict get $counts partitions] partition pins, [dict get $counts north] north strip,\
+    [dict get $counts relays] relays, [dict get $counts west] west strip"
 
 # Legalize the trunk and hold it
 detailed_placement
@@ -115,61 +137,92 @@ foreach inst [$block getInsts] {
 }
 
 # Trees below the taps and behind the divider
-set divided [[[$block findInst [get_name [get_cells -hierarchical u_clkdiv*u_icg]]] findITerm GCLK] getNet]
+set divided [[$divider findITerm GCLK] getNet]
 set tap_nets [concat [lmap net $north_nets { $net getName }] [$west_net getName] [$divided getName]]
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $settings(clock_buffer) -root_buf $settings(clock_buffer)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean arrival at the top's registers and at the partitions' inner registers
-proc register_arrival {} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins -edge_triggered] {
-        if {[get_property [$pin instance] is_macro]} continue
-        set arrival [clock_arrival $pin]
-        if {$arrival eq {}} continue
-        set sum [expr {$sum + $arrival}]
-        incr count
+# Mean arrival of each group of registers that one side of the tree clocks: the partitions' inner registers
+# less the lead, the north strip with the relays' core clock registers, the rest of the core registers in the
+# west strip, and the AXI4-Lite registers
+proc group_arrivals {} {
+    global insertion settings
+    set sums [dict create partitions 0.0 north 0.0 west 0.0 divided 0.0]
+    set counts [dict create partitions 0 north 0 west 0 divided 0]
+    foreach clock {clk axil_clk} {
+        foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+            if {[get_property [$pin instance] is_macro]} continue
+            set arrival [clock_arrival $pin $clock]
+            if {$arrival eq {}} continue
+            if {$clock eq "axil_clk"} {
+                set group divided
+            } elseif {[regexp {^u_(egress|relay)} [get_full_name $pin]]} {
+                set group north
+            } else {
+                set group west
+            }
+            dict set sums $group [expr {[dict get $sums $group] + $arrival}]
+            dict incr counts $group
+        }
     }
-    expr {$sum / $count}
-}
-proc partition_arrival {} {
-    global insertion
-    set sum 0.0
     foreach pair [partitions] {
-        set sum [expr {$sum + [clock_arrival [get_pins [$pair getName]/clk]] + $insertion}]
+        set arrival [expr {[clock_arrival [get_pins [$pair getName]/clk]] + $insertion - $settings(clock_lead)}]
+        dict set sums partitions [expr {[dict get $sums partitions] + $arrival}]
+        dict incr counts partitions
     }
-    expr {$sum / [llength [partitions]]}
+    dict map {group sum} $sums { expr {$sum / [dict get $counts $group]} }
 }
 
-# Balance the partitions against the top's registers with delay cells on the early side, alike in every
-# branch of that side so that the branches stay equal
-set top [register_arrival]
-set inner [partition_arrival]
-puts [format "cts: before balancing, top registers at %.1f ps, partition registers at %.1f ps" $top $inner]
+proc show_arrivals {label arrivals} {
+    puts "cts: $label, [join [lmap {group arrival} $arrivals { format {%s %.1f} $group $arrival }] {, }] ps"
+}
+
+proc tap_loads {net} {
+    lmap term [$net getITerms] {
+        expr {[$term isInputSignal] ? [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] : [continue]}
+    }
+}
+
+# Bring the groups up to the latest one: a delay cell goes into every branch of each group that arrives early,
+# alike in every branch of a group so that its branches stay equal. The target stays where the latest group
+# started, since a step may overshoot it and the groups would otherwise climb after each other.
+set arrivals [group_arrivals]
+show_arrivals "before balancing" $arrivals
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 set added 0
-for {set round 0} {$round < 12 && abs($top - $inner) > $settings(clock_balance)} {incr round} {
-    if {$inner < $top} {
-        foreach pair [partitions] {
-            set pin [get_pins [$pair getName]/clk]
-            insert_buffer -buffer_cell $settings(clock_delay) -load_pins $pin -buffer_name clock_delay \
-                -net_name clock_delay
-            incr added
-        }
-    } else {
-        foreach net [concat $north_nets $west_net] {
-            set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] : [continue]} }]
-            insert_buffer -buffer_cell $settings(clock_buffer) -load_pins $loads -buffer_name clock_delay \
-                -net_name clock_delay
-            incr added
+for {set round 0} {$round < 12} {incr round} {
+    set early [dict keys [dict filter $arrivals script {group arrival} {
+        expr {$arrival < $target - $settings(clock_balance)}
+    }]]
+    if {![llength $early]} break
+    foreach group $early {
+        switch $group {
+            partitions {
+                foreach pair [partitions] {
+                    insert_buffer -buffer_cell $settings(clock_delay) -load_pins [get_pins [$pair getName]/clk] \
+                        -buffer_name clock_delay -net_name clock_delay
+                    incr added
+                }
+            }
+            north - west {
+                foreach net [expr {$group eq "north" ? $north_nets : [list $west_net]}] {
+                    insert_buffer -buffer_cell $settings(tap_delay) -load_pins [tap_loads $net] \
+                        -buffer_name clock_delay -net_name clock_delay
+                    incr added
+                }
+            }
+            divided {
+                insert_buffer -buffer_cell $settings(clock_delay) -load_pins [get_pins [$divider getName]/CLK] \
+                    -buffer_name clock_delay -net_name clock_delay
+                incr added
+            }
         }
     }
     detailed_placement
     estimate_parasitics -placement
-    set top [register_arrival]
-    set inner [partition_arrival]
-    puts [format "cts: round %d, top registers at %.1f ps, partition registers at %.1f ps" $round $top $inner]
+    set arrivals [group_arrivals]
+    show_arrivals "round $round" $arrivals
 }
 puts "cts: $added delay cells in the branches"
 

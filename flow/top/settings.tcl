@@ -7,13 +7,14 @@ set settings(partition) ibuf_pair
 set settings(columns) 4
 
 # Floorplan
-# Partitions stand on this grid in x and y, the least common step of the M5, M6 and M7 pitches, so that their
-# pins meet the top's tracks and their free M6 tracks are the top's.
-set settings(grid) 0.192
+# Partitions stand on this grid in x and y, the least common step of the M3 to M7 pitches, so that their pins
+# meet the top's tracks and their free M6 tracks are the top's. A 195.75 um partition on a 0.192 um step put
+# the M3 pins of three columns between tracks, where the router found no access to them.
+set settings(grid) 0.576
 set settings(channel) 12.0
 set settings(west_strip) 16.0
 set settings(east_margin) 4.0
-set settings(south_strip) 8.0
+set settings(south_strip) 12.0
 set settings(north_strip) 14.0
 set settings(halo) 1.08
 set settings(port_band) 3.0
@@ -25,6 +26,9 @@ set settings(pin_layer_vertical) M5
 set settings(pin_layer_far) M7
 set settings(pin_layer_horizontal) M4
 set settings(west_pin_step) 0.384
+
+# Wide straps ask 0.072 um of spacing, and a pin beside one keeps that much and half its own width from it.
+set settings(strap_clearance) 0.09
 
 # Power grid
 set settings(rail_width) 0.018
@@ -61,6 +65,7 @@ set settings(scan_out_gate) AND2x2_ASAP7_75t_R
 # Placement
 set settings(port_buffer) BUFx2_ASAP7_75t_R
 set settings(repeater) BUFx12f_ASAP7_75t_R
+set settings(crossing_driver) BUFx12f_ASAP7_75t_R
 set settings(density) 0.60
 set settings(seed) 1
 set settings(setup_margin) 0
@@ -75,9 +80,17 @@ set settings(m6_adjustment) 0.05
 # Clock tree
 set settings(clock_buffer) BUFx16f_ASAP7_75t_R
 set settings(clock_delay) BUFx4_ASAP7_75t_R
+set settings(tap_delay) BUFx8_ASAP7_75t_R
 set settings(clock_balance) 10
+
+# The top's registers can be clocked ahead of the partitions' mean register, for the ingress and grant
+# crossings that run into the partitions. A lead costs the partitions' input pins as much hold. The placement
+# estimate prices the top's long trees late against the delay cells at the partition pins, so a lead of 50 ps
+# came out near 200 ps once routed, and repair padded the ingress pins with 12,400 hold buffers.
+set settings(clock_lead) 0
 set settings(hold_margin) 5
 
 # Routing
 set settings(route_time_limit) 1800
+set settings(reroute_reach) 1.5
 set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
