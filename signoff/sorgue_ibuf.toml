@@ -25,7 +25,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "ibuf_pair"
-lef = "build/ibuf_pair/abstract/ibuf_pair.lef"
+lef = "build/sorgue_ibuf/ibuf_pair.lef"
 gds = "build/ibuf_pair_eco/final.gds"
 lib = { slow = "build/ibuf_pair/abstract/ibuf_pair_slow.lib", typical = "build/ibuf_pair/abstract/ibuf_pair_typical.lib", fast = "build/ibuf_pair/abstract/ibuf_pair_fast.lib" }
 
