@@ -8,8 +8,9 @@ places four copies. This page tells you what the block needs from the chip aroun
 Outline and pins
 ----------------
 
-The block is 835.4 um wide and 423.9 um tall, from the top-level floorplan of commit ``4aabe44``. It holds
-eight partitions of 194.94 um square in two rows of four, with channels of 11.844 um between them.
+The block is 837.972 um wide and 429.300 um tall, from the top-level layout of run ``top-route-3`` on the RTL
+of commit ``8dfe127``. It holds eight partitions of 195.75 um square in two rows of four, with channels of
+11.610 um between them.
 
 .. list-table::
    :header-rows: 1

@@ -465,6 +465,11 @@ divider and the reset pipeline. A north strip of about 14 um holds the 4,352 egr
 output buffers, and a south strip of about 8 um holds the input buffers. With 182 um partitions the die is
 16 + 4 x 182 + 3 x 12 + 4 = 784 um wide and 8 + 2 x 182 + 12 + 14 = 398 um tall.
 
+As built from commit ``8dfe127`` (run ``top-route-3``), the partitions are 195.75 um square and stand on a
+0.576 um step, the least common step of the M3 to M7 pitches, so that their pins meet the top's tracks. The
+channels are then 11.610 um. The south strip grew to 12 um, because hold buffers and relays pushed port
+buffers off their pins in 8 um. The die is 837.972 um wide and 429.300 um tall.
+
 Each register bus relay stands beside its partition, under the partition's register bus pins on its south
 edge: in the south strip for the south row, and in the channel between the rows for the north row. Only the
 54 wires of each bus then run from the relay to the partition, and the wires from the west strip reach the
@@ -478,6 +483,13 @@ top's east-west wiring, and the spine crosses the partitions on M7. Ingress of t
 status and grants of the south row cross one partition on M7, about 200 um with no repeater. With 12.5
 ohm/um and 0.147 fF/um on M7 such a wire has 2.5 kohm and 30 fF, so its driver sits at the channel edge and
 is strong.
+
+As built, each crossing has one BUFx12f at the channel edge, which timing repair leaves alone. Extraction of
+the routed top gives about 15 ohm/um and 0.276 fF/um for these wires, nearly twice the capacitance assumed
+above, so a crossing reaches the far partition's pin with 270 to 480 ps of slew against the 160 ps limit, and
+the delay exceeds the 75 ps budget. Wider M7 wires left the router with violations in a trial, so closing the
+crossings needs either wide wires that the router can place or a repeater site inside the partitions
+(``runs/top_route.rst``).
 
 Power grid
 ~~~~~~~~~~
