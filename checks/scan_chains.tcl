@@ -67,7 +67,30 @@ proc result {condition message} {
 }
 result {$chains > 0 && $chains == $outputs} "$chains scan inputs against $outputs scan outputs"
 
-# Loads of a net through buffers, delay cells and inverters, each with the inversions on the way
+# Whether a net is driven from the scan_mode port, through buffers only
+proc from_scan_mode {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_mode"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Loads of a net through buffers, delay cells, inverters and the AND gate that holds a scan output low
+# outside test mode, each with the inversions on the way
 proc loads_of {net} {
     set found {}
     set front [list [list $net 0]]
@@ -87,6 +110,12 @@ proc loads_of {net} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend front [list [$output getNet] $parity]
+                    }
+                }
+            } elseif {[regexp {^AND2} $master] && [from_scan_mode [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend front [list [$output getNet] $inverted]
                     }
                 }
             } elseif {[string match SDFH* $master] && $pin eq "SI"} {
