@@ -8,43 +8,53 @@ AXI4-Lite registers and the clock divider: 96 SRAMs in all.
 
 ![Routed partition ibuf_pair](doc/images/ibuf_pair.png)
 
-The picture is the routed partition `ibuf_pair` (run `pair-route-o` of `runs/runs.rst`, commit `a4debcc`),
+The picture is the routed partition `ibuf_pair` of run `pair-signoff-7` (`runs/runs.rst`, commit `e949426`),
 drawn by `flow/picture.tcl` from its final DEF and scaled by `make pictures`: eight 64x256 banks in three
-columns, the four link RAMs near the north edge, and the two datapath channels.
+columns, the four link RAMs near the north edge, and the two datapath channels. `doc/images/sorgue_ibuf.png`
+is the routed top of run `top-route-3`.
 
-**RTL freeze** is at commit `6d2eeb8`: later RTL changes need a reason from a report, a review or a failing test,
-and coverage runs in CI from here on.
+**RTL freeze** was declared at commit `6d2eeb8`. Later RTL changes each have a reason from a review or a report:
+the grant limit of 15 a queue and the pool limit of 128 a pair less 64 (review rows R13 and R14 of
+`doc/design_review.rst`, from failing bench runs), the register bus that moved the per-port registers into the
+partitions (the top's first route left 608,556 router violations, mostly on the configuration and status
+buses, rows R17 to R21), and its narrowing to 54 wires (sign-off's structure check). Coverage runs in CI.
 
-**State: not signed off.** The RTL, the testbench and both Murphi models pass. The partition is routed to GDS
-and through a post-route ECO stage; its last whole sign-off run (`runs/pair_signoff_2.rst`) passed 24 checks,
-failed DRC and LVS on a stale GDS and one port buffer, which the ECO stage's output then passed in a partial
-run, and leaves its mutant score open in `signoff/pending`. The top is placed; its clock tree misses setup and its routing is open, so no
-top-level sign-off has run. The B0 ECO is not started.
+**State: the partition signs off; the top does not.** `signoff run signoff/ibuf_pair.toml` gave SIGNOFF PASS
+with 28 checks in run `pair-signoff-7` at commit `e949426` (`runs/pair_signoff_6.rst`). The top is routed to GDS
+with no router violation, and its first whole sign-off run (`top-signoff-1`, layout of commit `8d7eb12`,
+`runs/top_route.rst`) fails slack, slew, IR drop, port skew and two constraint items, which stand with their
+figures in `signoff/pending`. DRC and LVS pass at both levels. The B0 ECO is not started.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained rate per port, in and out | at least 833 flits per 1,000 cycles | 833 (1,000 on one queue) | bench `test=workload`, `60848be` |
-| cut-through, grant held | at most 9 cycles | 7 | bench `test=workload`, `60848be` |
-| credit return | at most 4 cycles | 0 | bench `test=workload`, `60848be` |
-| partition setup at SS, routed and extracted | WNS 0 or better | +62.0 ps | `pair-signoff-2`, `637ba2b` |
-| partition hold at FF, routed | 0 or better | +10.9 ps | `pair-signoff-2`, `637ba2b` |
-| partition max transition | 160 ps | 143.4 ps after the ECO stage | `pair-eco-1`, `1e85323` |
-| partition IR drop | 1.2% | 0.66% | `pair-signoff-2`, `637ba2b` |
-| partition clock skew | 100 ps through the hierarchy | 33 ps inside the partition | `pair-signoff-2`, `637ba2b` |
-| partition utilization at placement | 54% | 54.3% (core 190.62 um) | own check, `4c4b7d2` |
-| hold cells | at most 10% of cell area | 2.7% (2,983 cells) | `pair-route-o`, `a4debcc` |
-| SRAM clock advance | about 40 ps at FF | 39 to 47 ps | `pair-route-o`, `a4debcc` |
-| SLVT share | at most 28% of cells | 0% | own check, placed data |
-| top setup at SS, placed | -53 ps or better (placement goal) | -26.4 ps, hold +16.4 ps at FF | `top-place`, `4aabe44` |
-| top setup at SS after the clock tree | 0 or better | -243 ps, 256 endpoints | top flow at `fd5b1d0` |
-| channels between partitions | at most 12 um | 11.844 um | own check, `4aabe44` |
-| die | two rows of four partitions | 835.4 x 423.9 um | top floorplan, `4aabe44` |
-| partition cells | 25,000 planned | 31,290 synthesized, 46,760 routed | `pair-synth-1`, `pair-route-o` |
-| top cells | 12,000 planned | 17,107 synthesized, partitions aside | `top-synth-1` |
+| sustained rate per port, in and out | at least 833 flits per 1,000 cycles | 833 (1,000 on one queue) | `pair-signoff-7` bench, `e949426` |
+| cut-through, grant held | at most 9 cycles | 7 | `pair-signoff-7` bench, `e949426` |
+| credit return | at most 4 cycles | 0 | `pair-signoff-7` bench, `e949426` |
+| partition setup at SS, extracted | 0 or better | +45.7 ps | `pair-signoff-7`, `e949426` |
+| partition hold at FF, extracted | 0 or better | +11.1 ps | `pair-signoff-7`, `e949426` |
+| partition max transition | 160 ps | passes (electrical) | `pair-signoff-7`, `e949426` |
+| partition IR drop | 1.2% | 0.64% | `pair-signoff-7`, `e949426` |
+| partition clock skew | within the 100 ps through the hierarchy | 25 ps inside the partition | `pair-signoff-7`, `e949426` |
+| partition utilization at placement | 54% | 54.2% (core 191.43 um) | own check in CI, `e949426` |
+| partition hold cells | at most 10% of cell area | 2.62% (176 um2) | own check, `pair-signoff-7` layout |
+| SRAM clock advance | about 40 ps at FF | 40.7 to 47.0 ps | partition flow, `8dfe127` |
+| coverage, mutants (partition) | 90% lines and branches, 85% of mutants | 100%, 98.0%, 26 of 30 | `pair-signoff-7`, `e949426` |
+| top setup at SS, extracted | 0 or better | -13.7 ps, 6 endpoints | `top-signoff-1`, `8d7eb12` |
+| top hold at FF, extracted | 0 or better | -2.7 ps, 40 endpoints | `top-signoff-1`, `8d7eb12` |
+| top max transition | 160 ps | 472.8 ps, 4,029 pins (partition crossings) | `top-signoff-1`, `8d7eb12` |
+| top IR drop | 1.8% | 4.34% | `top-signoff-1`, `8d7eb12` |
+| skew through the hierarchy | at most 100 ps | 108.2 ps at SS | own check, `top-signoff-1` |
+| flat timing, both levels | 0 or better | setup -9.3 ps, hold -7.5 ps | own check, `top-signoff-1` |
+| top hold cells | at most 10% of cell area | 18.4% | own check, `top-signoff-1` |
+| SLVT share | at most 28% of cells | 0% at both levels | own check, `top-signoff-1` layouts |
+| channels between partitions | at most 12 um | 11.610 um | own check, `top-signoff-1` |
+| die | two rows of four partitions | 837.972 x 429.300 um | `top-route-3`, `8d7eb12` |
+| partition cells | 25,000 planned | 33,116 synthesized, 47,727 placed | `pair-signoff-7`, `e949426` |
+| top cells | 12,000 planned | 9,981 synthesized, 39,538 placed | `top-route-3`, `8d7eb12` |
 | SRAMs | 96 | 96 (12 a partition) | RTL |
-| top routing, sign-off, skew 100 ps, top IR 1.8% | sign-off | not yet run | |
+| power on the workload | | 109.9 mW a partition, 914.7 mW in all (estimates) | `pair-signoff-7`, `top-signoff-1` |
 
 Figures that rest on the SRAM models, whose Liberty is typical only, are estimates.
 
@@ -71,16 +81,21 @@ The test command is `make check`.
 
 ## Open items
 
-- `ibuf_pair`: a whole sign-off run on the ECO stage's output, on which DRC, LVS, electrical, slack, routing,
-  clocks, grid, placement, macros and equivalence have passed in partial runs; the mutant score is 24 of 30
-  against 26, with the six survivors explained in `runs/mutants_1.rst`.
-- `sorgue_ibuf`: setup after the clock tree (-243 ps at SS), detailed routing (violations left), GDS, the
-  top's views and its sign-off run; flat timing and skew through the hierarchy on routed data; IR drop from
-  the bumps. The register block is kept out of mutation because its gated clock races in the flattened
-  simulation (`runs/mutants_1.rst`).
+Each miss of a sign-off run or an own check stands in `signoff/pending` with its figure and cause.
+
+- Top slew: the crossings of a partition are single 200 um M7 wires, and extraction gives nearly twice the
+  capacitance that the plan assumed, so 4,029 pins miss 160 ps. Closing them needs wide M7 wires that the
+  router can place, or a repeater site inside the partitions. The top's setup miss sits on the same wires.
+- Top IR drop (4.34%), port skew of four reset registers (66 ps against 53 ps), skew through the hierarchy
+  (108 ps), hold cells at the top (18.4%), and hold at FF (-2.7 ps, where the flow's extraction read +2.0).
+- The partition's timing views carry no arc to `scan_out`, so the top's 32 partition scan outputs are
+  unconstrained.
+- No top run has been recorded in `runs/signoff.csv`, because none has passed.
 - The B0 hold and transition ECO.
 - RTL internal assertions were removed because they fire from the random start states of gate-level
   simulation. The invariants rest on the bench and the pipeline model.
+- Four partition mutants of the last draw survive, each explained in `runs/pair_signoff_6.rst` (two equivalent
+  at the ports, two invisible to a zero-delay simulation).
 - Duplicated code between the partition's and the top's flow scripts (scan, timing and placement procedures) is
   still to be shared.
 
