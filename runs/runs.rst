@@ -249,6 +249,16 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      - 0, 16,756 against the abstract
      - FAIL: slew at 4,029 pins, IR 4.34%, skew 109 ps
+   * - ``top-signoff-2p``
+     - ``6d4f41e``
+     - ``sorgue_ibuf``
+     - sign-off, four checks
+     -
+     -
+     -
+     -
+     - 0
+     - structure, crossings, macros, routing pass
 
 Records
 -------

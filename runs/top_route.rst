@@ -228,3 +228,23 @@ Open
   free-track wires break (16,756 markers); the abstract needs one obstruction on each partition track.
 * The trunk wire from the root to the middle buffer is 320 um long and reaches that buffer with 260 ps of
   slew. One trial with repeaters every 110 um routed worse (setup -48.9 ps) and was taken back.
+
+Configuration fixes after top-signoff-1
+---------------------------------------
+
+Three of the misses were faults of the sign-off configuration, not of the layout. Address bits 1:0 are now
+listed as unread, since the registers are word aligned. The scan wiring through the partitions is listed as a
+crossing held still by ``scan_en`` in the functional mode. The partition's LEF for sign-off is now the routing
+view that the top was routed with (``build/sorgue_ibuf/ibuf_pair.lef``, one M6 obstruction for each of the
+partition's tracks), not the abstract with merged M6 obstructions. A partial run on the same layout from commit
+``6d4f41e`` (``signoff run signoff/sorgue_ibuf.toml --only structure,crossings,macros,routing``, run
+``top-signoff-2p``) then passed all four:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    3 of 3 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  routing      5 of 5 items passed
+
+No whole top run has been made since, so the other misses of ``top-signoff-1`` stand in ``signoff/pending``.
