@@ -1215,7 +1215,7 @@ module sorgue_ibuf_tb;
       end
     endfunction
 
-    // Sequencer helpers, which run at the falling edge
+    // Sequencer tasks, which run at the falling edge
     static task tick(int cycles = 1);
       repeat (cycles) @(negedge clk);
     endtask
