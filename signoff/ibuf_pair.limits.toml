@@ -32,3 +32,8 @@ macro_mw.fakeregfile_64x64 = 2.0
 figure = "macro_area_um2"
 min = 10272
 max = 16498
+
+[[goal]]
+figure = "die_area_um2"
+min = 37400
+max = 39300

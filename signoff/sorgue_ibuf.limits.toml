@@ -111,3 +111,8 @@ max = 9
 [[goal]]
 figure = "bench_credit_return_cycles"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+min = 350000
+max = 368500
