@@ -41,9 +41,13 @@ set settings(m6_spacing) 0.096
 set settings(m6_pitch) 5.4
 set settings(m6_offset) 0.513
 set settings(m7_width) 0.288
-set settings(m7_spacing) 2.412
-set settings(m7_pitch) 5.4
-set settings(m7_offset) 1.0
+
+# M7 straps at the centres that the partitions keep free of pins, counted from the first column's corner
+source [file join [file dirname [info script]] .. top_m7.tcl]
+set settings(m7_pitch) $top_m7(pitch)
+set settings(m7_spacing) [expr {[lindex $top_m7(centres) 1] - [lindex $top_m7(centres) 0] - $settings(m7_width)}]
+set settings(m7_offset) [expr {fmod(ceil($settings(west_strip) / $settings(grid) - 1e-9) * $settings(grid) \
+    + [lindex $top_m7(centres) 0], $top_m7(pitch))}]
 set settings(upper_width) 1.6
 set settings(upper_spacing) 3.8
 set settings(upper_pitch) 10.8
