@@ -8,13 +8,13 @@ CHECKS_GOAL := $(.DEFAULT_GOAL)
 
 OWN_CHECKS := own-utilization own-slvt own-hold-area own-channels own-skew own-flat-timing own-reset own-scan
 OWN_CASES := $(addsuffix -case,$(OWN_CHECKS))
-.PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES)
+.PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES) cell-counts cell-counts-case
 
 ifndef CHECKS_ALONE
 
 # Run each target in a make of its own. The flow's rules would otherwise rebuild a database that a check reads,
 # where a check must take the files as they stand and fail by name on one that is missing.
-own-checks own-cases $(OWN_CHECKS) $(OWN_CASES):
+own-checks own-cases $(OWN_CHECKS) $(OWN_CASES) cell-counts cell-counts-case:
 	@$(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk CHECKS_ALONE=1 $@
 
 else
@@ -75,6 +75,20 @@ own-slvt: $(PARTITION_DATABASE) $(TOP_DATABASE) $(CHECKS_DIR)/vt_share.tcl
 	@PARTITION=$(PARTITION) TOP=$(TOP) PARTITION_DATABASE=$(PARTITION_DATABASE) TOP_DATABASE=$(TOP_DATABASE) CASE=$(CASE) \
 	  $(RUN_CHECK) vt_share $(CHECK_SECONDS) $(CHECKS_BUILD)/vt_share$(TAG).log \
 	  $(call PNR_RUN,$(CHECKS_DIR)/vt_share.tcl,$(CHECKS_BUILD)/vt_share$(TAG).pnr.log)
+
+# Placed cells of each level by kind, for the size table of the specification
+cell-counts: $(PARTITION_DATABASE) $(TOP_DATABASE) $(CHECKS_DIR)/cell_counts.tcl
+	@mkdir -p $(CHECKS_BUILD)
+	@LEVELS="$(PARTITION) $(PARTITION_DATABASE) $(TOP) $(TOP_DATABASE)" CASE=$(CASE) \
+	  $(call PNR_RUN,$(CHECKS_DIR)/cell_counts.tcl,$(CHECKS_BUILD)/cell_counts$(TAG).pnr.log) > /dev/null; \
+	  status=$$?; grep '^cell_counts:' $(CHECKS_BUILD)/cell_counts$(TAG).pnr.log; exit $$status
+
+# The count must stop on a cell that no rule names
+cell-counts-case:
+	@if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk CHECKS_ALONE=1 cell-counts \
+	    CASE=$(CASES_DIR)/cell_counts_unnamed.tcl; then \
+	  echo "cell-counts-case: the count passed a cell that no rule names"; exit 1; fi; \
+	  echo "cell-counts-case: the count stopped, as it must"
 
 # Hold repair cells at each level
 own-hold-area: $(PARTITION_DATABASE) $(TOP_DATABASE) $(CHECKS_DIR)/hold_area.tcl
