@@ -76,8 +76,9 @@ proofs-case: checks/proofs/reset_copy.sby checks/proofs/reset_copy_proof.sv test
 # Every level from its sources to GDS, the sign-off runs and the own checks; failures are listed at the end
 signoff:
 	@failed=""; \
-	$(MAKE) gds abstract && $(MAKE) -f flow/flow.mk eco || failed="$$failed partition-layout"; \
+	$(MAKE) gds && $(MAKE) -f flow/flow.mk eco || failed="$$failed partition-layout"; \
 	signoff run signoff/ibuf_pair.toml -j 8 --out $(SIGNOFF_OUT)/ibuf_pair || failed="$$failed ibuf_pair"; \
+	$(MAKE) abstract || failed="$$failed partition-views"; \
 	$(MAKE) -f flow/top.mk final || failed="$$failed top-layout"; \
 	signoff run signoff/sorgue_ibuf.toml -j 8 --out $(SIGNOFF_OUT)/sorgue_ibuf || failed="$$failed sorgue_ibuf"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \

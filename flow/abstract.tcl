@@ -1,11 +1,10 @@
 # Abstract views of the partition
-# CORNER is slow, typical or fast; the slow session also writes the LEF. SOURCE names the database.
 
 source [file join [file dirname [info script]] common.tcl]
 
 set corner $::env(CORNER)
-set out [file join $::env(BUILD_DIR) abstract]
-file mkdir $out
+set lib_file $::env(LIB)
+file mkdir [file dirname $lib_file]
 
 # Views of one corner only, since a session with several gives every model the slow clock-to-output
 read_lef $::env(TECH_LEF)
@@ -34,26 +33,40 @@ if {$clocked} {
 }
 
 # Views take no driving cell, which would count into every arc
-read_sdc [file join $::env(ROOT) constraints $::env(DESIGN)_func_views.sdc]
+read_sdc $::env(VIEW_SDC)
+
+# Leave the test pins free for the view that the top reads in both of its modes. A Liberty view has one set of
+# arcs, so that view carries the functional arcs together with those of scan_in and scan_out.
+if {$::env(TEST_PINS) eq "free"} {
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+}
 if {$clocked} {
     set_propagated_clock [all_clocks]
 }
-if {$routed} {
+
+# Time on sign-off's extraction of this layout where the make rule found one, so that the views agree with the
+# partition's sign-off and with flat timing. The flow's own extraction put the hold requirement of the input
+# registers up to 4.5 ps lower.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    set wires "sign-off parasitics"
+} elseif {$routed} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set wires extracted
 } else {
     estimate_parasitics -placement
+    set wires "estimated wires"
 }
-puts [format "abstract: %s from %s, %s, clock %s" $corner [file tail $::env(SOURCE)] \
-    [expr {$routed ? "extracted" : "estimated wires"}] [expr {$clocked ? "propagated" : "ideal"}]]
+puts [format "abstract: %s %s, test pins %s, from %s, %s, clock %s" [file tail $::env(VIEW_SDC)] $corner \
+    $::env(TEST_PINS) [file tail $::env(SOURCE)] $wires [expr {$clocked ? "propagated" : "ideal"}]]
 
-# Timing view
-set lib_file [file join $out $::env(DESIGN)_$corner.lib]
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $lib_file
+# Write the timing view
+write_timing_model -library_name [file rootname [file tail $lib_file]] -cell_name $::env(DESIGN) $lib_file
 puts "abstract: $lib_file"
 
-# Layout view, once
-if {$corner eq "slow"} {
-    set lef_file [file join $out $::env(DESIGN).lef]
+# Write the layout view where asked
+if {[info exists ::env(LEF)] && $::env(LEF) ne ""} {
+    set lef_file $::env(LEF)
     write_abstract_lef -bloat_occupied_layers $lef_file
 
     # Open the top's M6 tracks: the obstruction covers the wires on the partition's two tracks of each group

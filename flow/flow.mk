@@ -185,24 +185,62 @@ equiv: $(BUILD_DIR)/5_place.odb
 	  grep -o 'Verdict: [A-Z-]*[^,]*' $(EQUIV_DIR)/run.log | tail -1; exit $$status
 .PHONY: equiv
 
-# Abstracts of the latest database: LEF, and Liberty at each corner in a session of its own
+# Abstracts of the partition as the top places it: the layout after the post-route ECO where that is newer than
+# the latest stage, else that stage. The source is hashed, not made, as for the ECO. Each Liberty view is written
+# in a session of its own corner.
 ABSTRACT_DIR := $(BUILD_DIR)/abstract
 ABSTRACT_STAGES := 5_place 6_cts 7_groute 8_droute final
-ABSTRACT_SOURCE ?= $(lastword $(wildcard $(foreach stage,$(ABSTRACT_STAGES),$(BUILD_DIR)/$(stage).odb)))
+ABSTRACT_LATEST := $(lastword $(wildcard $(foreach stage,$(ABSTRACT_STAGES),$(BUILD_DIR)/$(stage).odb)))
+ABSTRACT_SOURCE ?= $(or $(shell test $(ECO_DIR)/final.odb -nt "$(ABSTRACT_LATEST)" && echo $(ECO_DIR)/final.odb),$(ABSTRACT_LATEST))
 ABSTRACT_CORNERS := slow typical fast
-ABSTRACT_FILES := $(ABSTRACT_DIR)/$(DESIGN).lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(DESIGN)_$(corner).lib)
+ABSTRACT_MODES := func shift
 
-$(ABSTRACT_FILES) &: $(ABSTRACT_SOURCE) $(FLOW_DIR)/abstract.tcl $(ROOT)/constraints/$(DESIGN)_func_views.sdc
+# Sign-off's extraction serves only where its run read this very layout, which its report names by hash
+ABSTRACT_SIGNOFF ?= $(ROOT)/build/signoff/$(DESIGN)
+ABSTRACT_REPORT := $(wildcard $(ABSTRACT_SIGNOFF)/report.json)
+same_layout = python3 -c 'import hashlib, json, sys; \
+	digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+	sys.exit(digest not in json.load(open(sys.argv[1])).get("inputs", {}).values())' $(1) $(2)
+
+$(ABSTRACT_DIR)/abstract.stamp: FORCE
 	@test -n "$(ABSTRACT_SOURCE)" || { echo "abstract: no database to write from"; exit 1; }
-	@mkdir -p $(ABSTRACT_DIR)
-	@for corner in $(ABSTRACT_CORNERS); do \
-	  ROOT=$(ROOT) TYPICAL_LIBS='$(TYPICAL_LIBS)' CORNER=$$corner SOURCE=$(ABSTRACT_SOURCE) \
-	    $(call PNR_RUN,$(FLOW_DIR)/abstract.tcl,$(ABSTRACT_DIR)/$$corner.log) > /dev/null \
-	    || { tail -20 $(ABSTRACT_DIR)/$$corner.log; exit 1; }; \
-	  grep '^abstract:' $(ABSTRACT_DIR)/$$corner.log; done
+	$(call stamp,$(ABSTRACT_SOURCE) $(ABSTRACT_REPORT) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl \
+	  $(foreach mode,$(ABSTRACT_MODES),$(ROOT)/constraints/$(DESIGN)_$(mode)_views.sdc) $(TOOLS_DIR)/tools.mk,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
+
+# $(call write_views,mode,file prefix[,LEF]): func and shift read their own constraints, and both reads the
+# functional ones with the test pins left free
+define write_views
+	@spef_dir=; \
+	if [ -n "$(ABSTRACT_REPORT)" ] && $(call same_layout,$(ABSTRACT_REPORT),$(basename $(ABSTRACT_SOURCE)).def); then \
+	  spef_dir=$(ABSTRACT_SIGNOFF)/parasitics; \
+	else echo "abstract: no sign-off extraction of $(basename $(ABSTRACT_SOURCE)).def, so each session extracts"; fi; \
+	for corner in $(ABSTRACT_CORNERS); do \
+	  case $$corner in slow) name=SS;; typical) name=TT;; fast) name=FF;; esac; \
+	  TYPICAL_LIBS='$(TYPICAL_LIBS)' CORNER=$$corner SOURCE=$(ABSTRACT_SOURCE) \
+	  VIEW_SDC=$(ROOT)/constraints/$(DESIGN)_$(if $(filter both,$(1)),func,$(1))_views.sdc TEST_PINS=$(if $(filter both,$(1)),free,held) \
+	  LIB=$(2)_$$corner.lib SPEF=$${spef_dir:+$$spef_dir/$$name.spef} LEF=$(if $(3),$$([ $$corner = slow ] && echo $(3))) \
+	    $(call PNR_RUN,$(FLOW_DIR)/abstract.tcl,$(2)_$$corner.log) > /dev/null \
+	    || { tail -20 $(2)_$$corner.log; exit 1; }; \
+	  grep '^abstract:' $(2)_$$corner.log; done
+endef
+
+# Views that the top and its sign-off read in both modes, and the LEF
+ABSTRACT_FILES := $(ABSTRACT_DIR)/$(DESIGN).lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(DESIGN)_$(corner).lib)
+$(ABSTRACT_FILES) &: $(ABSTRACT_DIR)/abstract.stamp
+	$(call write_views,both,$(ABSTRACT_DIR)/$(DESIGN),$(ABSTRACT_DIR)/$(DESIGN).lef)
 
 abstract: $(ABSTRACT_FILES)
 .PHONY: abstract
+
+# Views of each mode alone
+define mode_views
+$(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(DESIGN)_$(1)_$(corner).lib) &: $(ABSTRACT_DIR)/abstract.stamp
+	$$(call write_views,$(1),$(ABSTRACT_DIR)/$(DESIGN)_$(1))
+endef
+$(foreach mode,$(ABSTRACT_MODES),$(eval $(call mode_views,$(mode))))
+
+abstract_modes: $(foreach mode,$(ABSTRACT_MODES),$(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+.PHONY: abstract_modes
 
 # Continuous integration through global placement
 ci_place:
