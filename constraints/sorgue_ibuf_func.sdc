@@ -23,6 +23,11 @@ set_max_transition 160 [current_design]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The partitions hold their scan outputs low through a gate on scan_mode, which their timing view cannot show,
+# since one view serves both modes. The partition's sign-off proves its netlist equal to the RTL, whose scan
+# outputs are tied low, with scan_mode and scan_en at 0 ([[inserted]] in signoff/ibuf_pair.toml).
+set_case_analysis 0 [get_pins u_pair*/scan_out*]
+
 # Loads
 set_load 5 [all_outputs]
 
