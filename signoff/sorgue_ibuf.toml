@@ -27,6 +27,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "ibuf_pair"
 lef = "build/sorgue_ibuf/ibuf_pair.lef"
 gds = "build/ibuf_pair_eco/final.gds"
+# One view at each corner serves both modes, since it is written with the test pins free (flow/abstract.tcl)
 lib = { slow = "build/ibuf_pair/abstract/ibuf_pair_slow.lib", typical = "build/ibuf_pair/abstract/ibuf_pair_typical.lib", fast = "build/ibuf_pair/abstract/ibuf_pair_fast.lib" }
 
 [[inserted]]
@@ -48,8 +49,8 @@ reason = "registers are word aligned and address bits 1:0 are ignored, as doc/in
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["scan_in*", "u_pair*.scan_out*"]
-reason = "scan chains shift only in scan mode; in the functional mode scan_en holds every chain still, and the partition's timing view carries no arc to or from its scan pins"
+from = ["scan_in*"]
+reason = "scan chains shift only in scan mode; in the functional mode scan_en holds every chain still, so the constraints leave the setup of the scan inputs untimed there and they read as asynchronous"
 
 [[allow]]
 what = "constant_output"
