@@ -43,11 +43,12 @@ proc read_flat_design {name} {
         }
         puts "$name: parasitics from $::env(TOP_SPEF), and $::env(PARTITION_SPEF) for each copy"
         sta::with_output_to_variable text {report_parasitic_annotation}
-        if {![regexp {Found (\d+) unannotated drivers} $text -> missing]} {
+        if {![regexp {Found (\d+) unannotated drivers} $text -> missing]
+            || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
             puts "$name: FAIL unread annotation report: [string trim $text]"
             exit 1
         }
-        puts "$name: note: $missing drivers have no parasitics"
+        puts "$name: note: $missing drivers have no parasitics, $partial have them only in part"
     } else {
         puts "$name: note: no parasitics, so wires count for nothing and the figures are not for sign-off"
     }

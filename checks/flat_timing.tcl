@@ -16,10 +16,6 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
     puts "flat_timing: case $::env(CASE)"
     source $::env(CASE)
 }
-if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
-    puts "flat_timing: case $::env(CASE)"
-    source $::env(CASE)
-}
 set side [dict get {slow max fast min} $corner]
 set check [dict get {max setup min hold} $side]
 
