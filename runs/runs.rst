@@ -259,6 +259,16 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      - 0
      - structure, crossings, macros, routing pass
+   * - ``top-signoff-3p``
+     - ``c4d485d``
+     - ``sorgue_ibuf``
+     - sign-off, five checks, new partition views
+     - -9.9
+     - -33
+     - -6.6
+     -
+     -
+     - every endpoint constrained; crossings pass in ``top-signoff-4p``
 
 Records
 -------
@@ -273,3 +283,4 @@ Records
    pair_signoff_4
    pair_signoff_6
    top_route
+   views
