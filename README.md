@@ -87,9 +87,9 @@ Each miss of a sign-off run or an own check stands in `signoff/pending` with its
   capacitance that the plan assumed, so 4,029 pins miss 160 ps. Closing them needs wide M7 wires that the
   router can place, or a repeater site inside the partitions. The top's setup miss sits on the same wires.
 - Top IR drop (4.34%), port skew of four reset registers (66 ps against 53 ps), skew through the hierarchy
-  (108 ps), hold cells at the top (18.4%), and hold at FF (-2.7 ps, where the flow's extraction read +2.0).
-- The partition's timing views carry no arc to `scan_out`, so the top's 32 partition scan outputs are
-  unconstrained.
+  (108 ps), hold cells at the top (18.4%), and hold at FF: -6.6 ps on the partition views that the top now
+  reads, -7.5 ps flat (`runs/views.rst`), on the ingress of `u_pair0`, whose hold the top repaired against older
+  views.
 - No top run has been recorded in `runs/signoff.csv`, because none has passed.
 - The B0 hold and transition ECO.
 - RTL internal assertions were removed because they fire from the random start states of gate-level
