@@ -171,7 +171,8 @@ SCAN_TOP_NETLIST := $(TOP_DIR)/$(SCAN_STAGE).v
 MACRO_MODELS := $(foreach macro,$(MACROS),$(ROOT)/rtl/macros/$(macro).sv)
 
 # $(call scan_run,level,netlists)
-scan_run = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' NETLISTS='$(2)' TOP=$(1) \
+scan_run = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' LIBS='$(SLOW_LIBS)' \
+	  SDC=$(ROOT)/constraints/$(1)_func.sdc NETLISTS='$(2)' TOP=$(1) \
 	  OUT=$(CHECKS_BUILD)/scan_$(1)$(TAG) CASE=$(CASE) \
 	  $(RUN_CHECK) scan_chains $(CHECK_SECONDS) $(CHECKS_BUILD)/scan_chains_$(1)$(TAG).log \
 	  $(call PNR_RUN,$(CHECKS_DIR)/scan_chains.tcl,$(CHECKS_BUILD)/scan_chains_$(1)$(TAG).pnr.log) \
@@ -180,6 +181,7 @@ scan_run = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEF
 	    $$(cat $(CHECKS_BUILD)/scan_$(1)$(TAG)/netlists.f) $(MACRO_MODELS) $$(cat $(CELL_MODEL_DIR)/models.f),$(CHECKS_BUILD)/scan_$(1)$(TAG))
 
 own-scan: $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST) $(CELL_MODEL_DIR)/models.f $(MACRO_MODELS) \
+		$(ROOT)/constraints/$(PARTITION)_func.sdc $(ROOT)/constraints/$(TOP)_func.sdc \
 		$(CHECKS_DIR)/scan_chains.tcl $(CHECKS_DIR)/scan_shift_tb.sv
 	@failed=0; \
 	$(call scan_run,$(PARTITION),$(SCAN_PARTITION_NETLIST)) || failed=$$((failed + 1)); \
@@ -195,7 +197,7 @@ CASES_own-channels := channels_wide.tcl
 CASES_own-skew := skew_late_copy.tcl
 CASES_own-flat-timing := flat_timing_late_egress.tcl
 CASES_own-reset := reset_ibuf_crd.sv
-CASES_own-scan := scan_broken_chain.tcl scan_open_enable.tcl
+CASES_own-scan := scan_broken_chain.tcl scan_open_enable.tcl scan_tree_step.tcl
 
 $(OWN_CASES): %-case:
 	@mkdir -p $(CHECKS_BUILD)

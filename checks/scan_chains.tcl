@@ -1,15 +1,15 @@
 # Scan chains of a stitched netlist
 # CASE names an edit of the linked design, for a test that must fail.
 
-foreach variable {TECH_LEF CELL_LEFS MACRO_LEFS NETLISTS TOP OUT} {
+foreach variable {TECH_LEF CELL_LEFS MACRO_LEFS LIBS SDC NETLISTS TOP OUT} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         puts "scan_chains: FAIL $variable is not set"
         exit 1
     }
 }
-foreach netlist $::env(NETLISTS) {
-    if {![file exists $netlist]} {
-        puts "scan_chains: FAIL $netlist does not exist"
+foreach file [concat $::env(NETLISTS) $::env(LIBS) $::env(SDC)] {
+    if {![file exists $file]} {
+        puts "scan_chains: FAIL $file does not exist"
         exit 1
     }
 }
@@ -20,6 +20,9 @@ file mkdir $out
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
+}
+foreach lib $::env(LIBS) {
+    read_liberty $lib
 }
 foreach netlist $::env(NETLISTS) {
     puts "scan_chains: reading $netlist"
@@ -36,6 +39,58 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
     source $::env(CASE)
     set simulated [file join $out case.v]
     write_verilog $simulated
+}
+
+# Clock of each tree: the port or clock gate output where the constraints start a clock
+puts "scan_chains: reading $::env(SDC)"
+read_sdc $::env(SDC)
+set sources [dict create]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set sources [get_full_name $source] [get_name $clock]
+    }
+}
+puts "scan_chains: clocks start at [join [lmap {source clock} $sources { string cat "$source ($clock)" }] {, }]"
+
+# Clock tree of a flop: its clock pin traced back through buffers, inverters and the clock gates that start no
+# clock of their own, up to a clock's source. Any other driver counts as a tree of its own.
+proc clock_tree {inst} {
+    global sources
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 256} {incr depth} {
+        if {$net eq "NULL"} {
+            return "an open clock pin"
+        }
+        foreach bterm [$net getBTerms] {
+            if {[dict exists $sources [$bterm getName]]} {
+                return [dict get $sources [$bterm getName]]
+            }
+            return "port [$bterm getName]"
+        }
+        set driver {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq {}} {
+            return "the undriven net [$net getName]"
+        }
+        set cell [$driver getInst]
+        set pin "[$cell getName]/[[$driver getMTerm] getName]"
+        if {[dict exists $sources $pin]} {
+            return [dict get $sources $pin]
+        }
+        set master [[$cell getMaster] getName]
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            return $pin
+        }
+    }
+    return "a clock path deeper than 256 cells"
 }
 
 # Count the scan flops and the chain ports
@@ -67,12 +122,13 @@ proc result {condition message} {
 }
 result {$chains > 0 && $chains == $outputs} "$chains scan inputs against $outputs scan outputs"
 
-# Whether a net is driven from the scan_mode port, through buffers only
+# Whether a net carries scan_mode itself, through buffers and an even number of inverters
 proc from_scan_mode {net} {
+    set inverted 0
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq "scan_mode"} {
-                return 1
+                return [expr {!$inverted}]
             }
         }
         set driver ""
@@ -81,9 +137,10 @@ proc from_scan_mode {net} {
                 set driver [$term getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
             return 0
         }
+        set inverted [expr {$inverted ^ [string match INV* [[$driver getMaster] getName]]}]
         set net [[$driver findITerm A] getNet]
     }
     return 0
@@ -133,7 +190,9 @@ proc loads_of {net} {
     return $found
 }
 
-# Follow each chain from its input to its output
+# Follow each chain from its input to its output, and count the steps from a flop on one clock tree to a flop on
+# another, which take the capture clock late or early by the difference of two trees
+set steps {}
 set lengths {}
 set inversions {}
 set chained 0
@@ -142,6 +201,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set parity 0
+    set trees {}
+    set tree ""
+    set last ""
     set ended ""
     set broken ""
     while {$ended eq "" && $broken eq ""} {
@@ -173,6 +235,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             }
             dict set visited [$inst getName] $chain
             incr length
+            set previous $tree
+            set tree [clock_tree $inst]
+            if {$tree ni $trees} {
+                lappend trees $tree
+            }
+            if {$previous ne "" && $tree ne $previous} {
+                lappend steps [list $chain $last $previous [$inst getName] $tree]
+            }
+            set last [$inst getName]
 
             # SDFH has QN only, so every flop inverts.
             set parity [expr {$parity ^ $inverted ^ 1}]
@@ -189,13 +260,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     lassign $ended port inverting
     result {$port eq "scan_out\[$chain\]" && $length > 0} \
-        [format "chain %d runs from scan_in\[%d\] to %s through %d flops, %s" $chain $chain $port $length \
-            [expr {$inverting ? "inverting" : "not inverting"}]]
+        [format "chain %d runs from scan_in\[%d\] to %s through %d flops, %s, on %s" $chain $chain $port $length \
+            [expr {$inverting ? "inverting" : "not inverting"}] [join $trees " and "]]
     lappend lengths $length
     lappend inversions $inverting
     incr chained $length
 }
 result {$chained == $flops} "$chained of $flops scan flops in chains"
+
+# Steps between clock trees, in all and for each pair of trees, with the first few
+set pairs [dict create]
+foreach step $steps {
+    lassign $step chain from from_tree to to_tree
+    dict incr pairs "$from_tree to $to_tree"
+}
+result {[llength $steps] == 0} "[llength $steps] chain steps between clock trees (at most 0)"
+dict for {pair count} $pairs {
+    puts "scan_chains:      $count [expr {$count == 1 ? "step" : "steps"}] from $pair"
+}
+foreach step [lrange $steps 0 4] {
+    lassign $step chain from from_tree to to_tree
+    puts "scan_chains:      chain $chain: $from ($from_tree) to $to ($to_tree)"
+}
 
 # Chain table for the testbench
 set stream [open [file join $out scan_chains.svh] w]
@@ -212,7 +298,7 @@ close $stream
 puts "scan_chains: table [file join $out scan_chains.svh]"
 
 if {$failures} {
-    puts "scan_chains: FAIL, $failures of [expr {$chains + 2}] items"
+    puts "scan_chains: FAIL, $failures of [expr {$chains + 3}] items"
     exit 1
 }
 puts "scan_chains: PASS, $chains chains hold $chained flops"
