@@ -1,5 +1,6 @@
 # Tool commands
-# The rest of the build calls SYNTH_LEVEL, PNR_RUN, EQUIV_JOB, EQUIV_RUN, SIM_RUN and SIM_NETLIST_RUN only.
+# The rest of the build calls SYNTH_LEVEL, PNR_RUN, PNR_HOLD_OPTIONS, EQUIV_JOB, EQUIV_RUN, SIM_RUN and
+# SIM_NETLIST_RUN only.
 
 ifndef TOOLS_MK
 TOOLS_MK := 1
@@ -30,6 +31,10 @@ SYNTH_COUNT = $(SYNTH) counts $(foreach lib,$(3),--lib $(lib)) --top $(2) -o $(4
 
 # Place and route: $(call PNR_RUN,script,log)
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# Options of hold repair beyond OpenROAD's: with a margin of 0 or more, the layout tool also pads ends that
+# already meet it (RSZ-9495), which took the top from 6% to 11% of hold cells, and this option leaves them.
+PNR_HOLD_OPTIONS := -hold_missed_only
 
 # Equivalence of a netlist with the RTL: $(call EQUIV_RUN,folder)
 # The folder holds rtl/, net/ and job.yaml, written by EQUIV_JOB.
