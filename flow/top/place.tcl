@@ -11,22 +11,41 @@ set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
 global_placement -density $settings(density) -random_seed $settings(seed)
 
 # Stitch the chains in bands across the die, each band in turn from the other side
-set flops {}
+# Each clock tree gets chains of its own, so that no chain steps between the core tree and the AXI4-Lite tree,
+# whose arrivals differ by the whole divider branch in shift. Chains go to the trees in turn, each to the tree
+# with the longest chains so far, and the top's chains stay shorter than a partition's.
+set trees [dict create]
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
         set band [expr {int([microns $y] / $settings(scan_band))}]
         set along [expr {$band % 2 ? -$x : $x}]
-        lappend flops [list $band $along $inst]
+        dict lappend trees [[[$inst findITerm CLK] getNet] getName] [list $band $along $inst]
     }
 }
-set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] { lindex $entry 2 }]
 set chains $settings(scan_chains)
-set start 0
+if {[dict size $trees] > $chains} {
+    error "place: [dict size $trees] clock trees for $chains scan chains"
+}
+set shares [dict map {tree flops} $trees { expr 1 }]
+for {set chain [dict size $trees]} {$chain < $chains} {incr chain} {
+    set lengths [lmap {tree share} $shares { list $tree [expr {double([llength [dict get $trees $tree]]) / $share}] }]
+    set longest [lindex [lsort -real -decreasing -index 1 $lengths] 0 0]
+    dict incr shares $longest
+}
+set groups {}
+dict for {tree flops} $trees {
+    set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] { lindex $entry 2 }]
+    set share [dict get $shares $tree]
+    set start 0
+    for {set part 0} {$part < $share} {incr part} {
+        set length [expr {[llength $flops] / $share + ($part < [llength $flops] % $share)}]
+        lappend groups [list $tree [lrange $flops $start [expr {$start + $length - 1}]]]
+        incr start $length
+    }
+}
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set length [expr {[llength $flops] / $chains + ($chain < [llength $flops] % $chains)}]
-    set members [lrange $flops $start [expr {$start + $length - 1}]]
-    incr start $length
+    lassign [lindex $groups $chain] tree members
     set input [$block findBTerm "scan_in\[$chain\]"]
     set previous [$input getNet]
     if {$previous eq "NULL"} {
@@ -63,7 +82,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             odb::dbNet_destroy $old
         }
     }
-    puts "place: scan chain $chain holds [llength $members] flops"
+    puts "place: scan chain $chain holds [llength $members] flops on $tree"
 }
 
 # Remove tie cells and buffers that drive nothing now
