@@ -10,7 +10,7 @@ include $(FLOW_DIR)/kit.mk
 THREADS := 6
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pins pdn scan place cts route final timing congestion
+.PHONY: FORCE synth floorplan pins pdn scan place cts route balance hold final timing congestion
 FORCE:
 
 TOP := sorgue_ibuf
@@ -69,9 +69,13 @@ TOP_FAST_LIBS := $(call corner_libs,FF) $(PARTITION_DIR)/abstract/$(PARTITION)_f
 TOP_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' PARTITION_LEF=$(PARTITION_VIEW) \
 	SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 	DESIGN=$(TOP) SDC=$(TOP_SDC) SHIFT_SDC=$(ROOT)/constraints/$(TOP)_shift.sdc NETLIST=$(TOP_NETLIST) \
-	BUILD_DIR=$(TOP_BUILD_DIR)
+	BUILD_DIR=$(TOP_BUILD_DIR) EXTRACT_RUN='$(EXTRACT_RUN)' EXTRACT_SCRIPT=$(TOP_FLOW_DIR)/extract.tcl \
+	HOLD_OPTIONS='$(PNR_HOLD_OPTIONS)'
 TOP_STAGE_INPUTS := $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/settings.tcl $(TOP_SDC_FILES) \
 	$(TOOLS_DIR)/tools.mk $(PARTITION_VIEWS) $(PARTITION_VIEW)
+
+# Extraction of a routed stage's DEF by OpenROAD, whose parasitics agree with sign-off's
+EXTRACT_RUN := openroad -no_splash -exit -threads $(THREADS)
 
 # Picture of a stage's DEF: $(call top_picture,stage[,congestion report])
 top_picture = @TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' DEF=$(TOP_BUILD_DIR)/$(1).def MACRO_LEFS=$(PARTITION_VIEW) \
@@ -96,6 +100,8 @@ $(TOP_BUILD_DIR)/$(1).odb: $(TOP_BUILD_DIR)/$(1).stamp
 $(2): $(TOP_BUILD_DIR)/$(1).odb
 endef
 
+TOP_ECO_SCRIPTS := $(TOP_FLOW_DIR)/reroute.tcl $(TOP_FLOW_DIR)/extract.tcl
+
 $(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST)))
 $(eval $(call top_stage,2_pins,pins,$(TOP_BUILD_DIR)/1_floorplan.odb))
 $(eval $(call top_stage,3_pdn,pdn,$(TOP_BUILD_DIR)/2_pins.odb))
@@ -103,9 +109,11 @@ $(eval $(call top_stage,4_scan,scan,$(TOP_BUILD_DIR)/3_pdn.odb))
 $(eval $(call top_stage,5_place,place,$(TOP_BUILD_DIR)/4_scan.odb))
 $(eval $(call top_stage,6_cts,cts,$(TOP_BUILD_DIR)/5_place.odb))
 $(eval $(call top_stage,7_route,route,$(TOP_BUILD_DIR)/6_cts.odb))
+$(eval $(call top_stage,8_balance,balance,$(TOP_BUILD_DIR)/7_route.odb $(TOP_ECO_SCRIPTS)))
+$(eval $(call top_stage,9_hold,hold,$(TOP_BUILD_DIR)/8_balance.odb $(TOP_ECO_SCRIPTS)))
 
 # Fillers and the final database
-$(TOP_BUILD_DIR)/final.def: $(TOP_BUILD_DIR)/7_route.odb $(TOP_FLOW_DIR)/final.tcl
+$(TOP_BUILD_DIR)/final.def: $(TOP_BUILD_DIR)/9_hold.odb $(TOP_FLOW_DIR)/final.tcl
 	@echo "stage: $(TOP) final"
 	@$(TOP_ENV) $(call PNR_RUN,$(TOP_FLOW_DIR)/final.tcl,$(TOP_BUILD_DIR)/final.log) > /dev/null \
 	  || { tail -30 $(TOP_BUILD_DIR)/final.log; exit 1; }

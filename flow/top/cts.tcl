@@ -72,18 +72,15 @@ for {set half 0} {$half < $settings(columns) / 2} {incr half} {
     lappend halves [clock_buffer clock_half$half [expr {($west + $east) / 2}] $trunk_y $middle]
 }
 set junction_nets {}
-set strip_nets {}
 set north_nets {}
 set column 0
 foreach x $junctions {
     set half [lindex $halves [expr {$column / 2}]]
     lappend junction_nets [clock_buffer clock_junction$column $x $trunk_y $half]
     set strip [clock_buffer clock_strip$column $x [expr {$trunk_y + 1.08}] $half]
-    lappend strip_nets $strip
     lappend north_nets [clock_buffer clock_north$column $x $north_y $strip]
     incr column
 }
-set west_net [clock_buffer clock_west [expr {$first - 2.0}] $trunk_y [lindex $strip_nets 0]]
 
 # Feed the divider's gate from the root on a branch of its own. Its tree below the gate reaches the relays
 # beside every partition, so it starts early and is brought to the other registers with delay cells ahead of
@@ -91,11 +88,13 @@ set west_net [clock_buffer clock_west [expr {$first - 2.0}] $trunk_y [lindex $st
 set divider [$block findInst [get_name [get_cells -hierarchical u_clkdiv*u_icg]]]
 set divider_net [clock_buffer clock_divider [expr {$first - 4.0}] $trunk_y $root]
 
-# Hang the sinks on the trunk: partitions on their junction, north strip flops on their column's tap, and the
-# rest, in the west strip, on the west tap. The relays' core clock registers join their column's north strip
-# tree, whose builder balances them with its own sinks. On a short tree of their own they were brought up to
-# the others with delay cells, which the placement estimate prices right while it puts the wire of the long
-# trees about 80 ps late, so they came out 80 ps late once routed.
+# Hang the sinks on the trunk: partitions on their junction, and every other core register on its column's
+# north strip tap. The relays' core clock registers join their column's north strip tree, whose builder
+# balances them with its own sinks. On a short tree of their own they were brought up to the others with delay
+# cells, which the placement estimate prices right while it puts the wire of the long trees about 80 ps late,
+# so they came out 80 ps late once routed. The reset pipeline and divider registers in the west strip drive
+# ports too, so they join the tree of the egress port registers on the first column's tap. On a tap of their
+# own they came out 66 ps ahead of the port registers' mean in sign-off's port skew.
 set counts [dict create]
 foreach term $sinks {
     set inst [$term getInst]
@@ -114,19 +113,17 @@ foreach term $sinks {
     while {$column + 1 < [llength $junctions] && $ix0 >= [lindex $junctions [expr {$column + 1}]]} {
         incr column
     }
+    $term connect [lindex $north_nets $column]
     if {[string match u_relay* [$inst getName]]} {
-        $term connect [lindex $north_nets $column]
         dict incr counts relays
     } elseif {$iy0 >= $ny0} {
-        $term connect [lindex $north_nets $column]
         dict incr counts north
     } else {
-        $term connect $west_net
         dict incr counts west
     }
 }
 puts "cts: sinks [dict get $counts partitions] partition pins, [dict get $counts north] north strip,\
-    [dict get $counts relays] relays, [dict get $counts west] west strip"
+    [dict get $counts relays] relays, [dict get $counts west] west strip, all but the partitions on the north taps"
 
 # Legalize the trunk and hold it
 detailed_placement
@@ -138,18 +135,34 @@ foreach inst [$block getInsts] {
 
 # Trees below the taps and behind the divider
 set divided [[$divider findITerm GCLK] getNet]
-set tap_nets [concat [lmap net $north_nets { $net getName }] [$west_net getName] [$divided getName]]
-clock_tree_synthesis -clk_nets $tap_nets -buf_list $settings(clock_buffer) -root_buf $settings(clock_buffer)
+set tap_nets [concat [lmap net $north_nets { $net getName }] [$divided getName]]
+clock_tree_synthesis -clk_nets $tap_nets -buf_list $settings(clock_buffer) -root_buf $settings(clock_buffer) \
+    -max_skew $settings(tree_skew)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Column of the north tap that clocks a register, traced back through the tree
+proc tap_column {inst} {
+    global north_nets
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set column [lsearch -exact $north_nets $net]
+        if {$column >= 0} {
+            return $column
+        }
+        set driver [driver_of $net]
+        if {$driver eq {} || [$driver findITerm A] eq "NULL"} break
+        set net [[$driver findITerm A] getNet]
+    }
+    error "cts: [$inst getName] hangs on no north tap"
+}
+
 # Mean arrival of each group of registers that one side of the tree clocks: the partitions' inner registers
-# less the lead, the north strip with the relays' core clock registers, the rest of the core registers in the
-# west strip, and the AXI4-Lite registers
+# less the lead, the core registers of each column's north tap, and the AXI4-Lite registers
 proc group_arrivals {} {
     global insertion settings
-    set sums [dict create partitions 0.0 north 0.0 west 0.0 divided 0.0]
-    set counts [dict create partitions 0 north 0 west 0 divided 0]
+    set sums [dict create partitions 0.0 divided 0.0]
+    set counts [dict create partitions 0 divided 0]
     foreach clock {clk axil_clk} {
         foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
             if {[get_property [$pin instance] is_macro]} continue
@@ -157,12 +170,10 @@ proc group_arrivals {} {
             if {$arrival eq {}} continue
             if {$clock eq "axil_clk"} {
                 set group divided
-            } elseif {[regexp {^u_(egress|relay)} [get_full_name $pin]]} {
-                set group north
             } else {
-                set group west
+                set group north[tap_column [sta::sta_to_db_inst [$pin instance]]]
             }
-            dict set sums $group [expr {[dict get $sums $group] + $arrival}]
+            dict set sums $group [expr {([dict exists $sums $group] ? [dict get $sums $group] : 0.0) + $arrival}]
             dict incr counts $group
         }
     }
@@ -205,15 +216,14 @@ for {set round 0} {$round < 12} {incr round} {
                     incr added
                 }
             }
-            north - west {
-                foreach net [expr {$group eq "north" ? $north_nets : [list $west_net]}] {
-                    insert_buffer -buffer_cell $settings(tap_delay) -load_pins [tap_loads $net] \
-                        -buffer_name clock_delay -net_name clock_delay
-                    incr added
-                }
-            }
             divided {
                 insert_buffer -buffer_cell $settings(clock_delay) -load_pins [get_pins [$divider getName]/CLK] \
+                    -buffer_name clock_delay -net_name clock_delay
+                incr added
+            }
+            default {
+                set tap [lindex $north_nets [string range $group 5 end]]
+                insert_buffer -buffer_cell $settings(tap_delay) -load_pins [tap_loads $tap] \
                     -buffer_name clock_delay -net_name clock_delay
                 incr added
             }
@@ -227,20 +237,13 @@ for {set round 0} {$round < 12} {incr round} {
 puts "cts: $added delay cells in the branches"
 
 # Port budgets follow the tree, so the constraints are read again before repair
+# Hold waits for the routed and balanced tree (hold.tcl). Repaired here on the placement estimate, which
+# prices the long trees 40 to 100 ps late, it padded thousands of port paths that the routed tree did not need.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $settings(setup_margin)
-repair_timing -hold -hold_margin $settings(hold_margin)
-
-# Repair hold in scan shift too, under its own constraints: there the divider is open, so the AXI4-Lite
-# registers take the core clock late behind it, and every scan input is timed from the flop before it.
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $settings(hold_margin)
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -22,9 +22,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on the global routes, whose detours and clock wires the placement estimate did not see, then route again
+# Repair setup on the global routes, whose detours and clock wires the placement estimate did not see, then
+# route again. Hold waits for the balanced tree (hold.tcl).
 repair_timing -setup -setup_margin $settings(setup_margin)
-repair_timing -hold -hold_margin $settings(hold_margin)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -87,12 +87,31 @@ set settings(clock_delay) BUFx4_ASAP7_75t_R
 set settings(tap_delay) BUFx8_ASAP7_75t_R
 set settings(clock_balance) 10
 
+# The tree builder spends skew on the data paths unless it is bounded: one AXI4-Lite branch to a relay came out
+# 130 ps after the rest of its tree.
+set settings(tree_skew) 20
+
 # The top's registers can be clocked ahead of the partitions' mean register, for the ingress and grant
 # crossings that run into the partitions. A lead costs the partitions' input pins as much hold. The placement
 # estimate prices the top's long trees late against the delay cells at the partition pins, so a lead of 50 ps
 # came out near 200 ps once routed, and repair padded the ingress pins with 12,400 hold buffers.
 set settings(clock_lead) 0
-set settings(hold_margin) 5
+
+# Balance on routed arrivals: whole delay cells while a branch is off by more than half of one, then a size of
+# the first cell of its chain. A BUFx2 at a partition's clock pin gave it 52 ps of clock slew and 17 ps more
+# setup time at the ingress pins, so the sizes start at BUFx4.
+set settings(balance_rounds) 4
+set settings(delay_guess) 20
+set settings(delay_sizes) {BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+    BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# HB delay cells, barred by the platform's *xp* pattern, are freed for hold repair, as in the partition.
+set settings(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Hold repair aims this far past zero. On the open tool's extraction, the repair's reading and sign-off's
+# differed by 0.2 ps from the routing of the new cells and by 0.14 ps between the two timers (runs/top_clock.rst).
+# The margin keeps about ten times their sum, since every repair puts cells in new places.
+set settings(hold_margin) 3
 
 # Routing
 set settings(route_time_limit) 1800

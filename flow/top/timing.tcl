@@ -26,7 +26,13 @@ wire_values
 if {$clocked} {
     set_propagated_clock [all_clocks]
 }
-if {$routed} {
+set spef [file join $::env(BUILD_DIR) $stage.spef]
+if {$routed && [file exists $spef]} {
+    # Read the constraints again on these parasitics, which choose the register that the budgets count from
+    read_spef $spef
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+} elseif {$routed} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
@@ -43,7 +49,7 @@ set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
 set ends [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max 0]
 set summary [format "%s %s %s worst %.1f ps, total %.1f ps, %d failing endpoints, clocks %s, wires %s" $stage $corner \
     $check $worst $total [llength $ends] [expr {$clocked ? "propagated" : "ideal"}] \
-    [expr {$routed ? "extracted" : "estimated"}]]
+    [expr {$routed ? ([file exists $spef] ? "from $stage.spef" : "extracted") : "estimated"}]]
 puts $out $summary
 puts "timing: $summary"
 
