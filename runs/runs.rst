@@ -259,6 +259,36 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      - 0
      - structure, crossings, macros, routing pass
+   * - ``top-clock-1``
+     - ``7f3948a``, BUFx2 delay cells
+     - ``sorgue_ibuf``
+     - final, own checks
+     - -62.7
+     - -215
+     - +3.2
+     -
+     - 0
+     - 27,553 cells, hold cells 0.60%, flat skew 48.1 ps
+   * - ``top-timing-1``
+     - ``7f3948a``, BUFx2 delay cells
+     - ``sorgue_ibuf``
+     - sign-off, timing
+     - -62.9
+     - -213
+     - +3.1
+     -
+     -
+     - port skew 15.3 ps, clock skew 33.0 ps
+   * - ``top-clock-2``
+     - ``7f3948a``
+     - ``sorgue_ibuf``
+     - final
+     - -66.7
+     - -259
+     - +3.4
+     -
+     - 0
+     - 27,565 cells, hold cells 0.61%
 
 Records
 -------
@@ -273,3 +303,4 @@ Records
    pair_signoff_4
    pair_signoff_6
    top_route
+   top_clock
