@@ -1,6 +1,6 @@
 # Tool commands
-# The rest of the build calls SYNTH_LEVEL, PNR_RUN, PNR_HOLD_OPTIONS, EQUIV_JOB, EQUIV_RUN, SIM_RUN and
-# SIM_NETLIST_RUN only.
+# The rest of the build calls SYNTH_LEVEL, PNR_RUN, PNR_HOLD_OPTIONS, PNR_TREE_OPTIONS, EQUIV_JOB, EQUIV_RUN,
+# SIM_RUN and SIM_NETLIST_RUN only.
 
 ifndef TOOLS_MK
 TOOLS_MK := 1
@@ -35,6 +35,10 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 # Options of hold repair beyond OpenROAD's: with a margin of 0 or more, the layout tool also pads ends that
 # already meet it (RSZ-9495), which took the top from 6% to 11% of hold cells, and this option leaves them.
 PNR_HOLD_OPTIONS := -hold_missed_only
+
+# Options of the tree builder beyond OpenROAD's: it spends skew on the data paths unless -max_skew bounds it,
+# and one AXI4-Lite branch of the top to a relay came out 130 ps after the rest of its tree.
+PNR_TREE_OPTIONS := -max_skew 20
 
 # Equivalence of a netlist with the RTL: $(call EQUIV_RUN,folder)
 # The folder holds rtl/, net/ and job.yaml, written by EQUIV_JOB.
