@@ -137,7 +137,7 @@ foreach inst [$block getInsts] {
 set divided [[$divider findITerm GCLK] getNet]
 set tap_nets [concat [lmap net $north_nets { $net getName }] [$divided getName]]
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $settings(clock_buffer) -root_buf $settings(clock_buffer) \
-    -max_skew $settings(tree_skew)
+    {*}$::env(TREE_OPTIONS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -87,10 +87,6 @@ set settings(clock_delay) BUFx4_ASAP7_75t_R
 set settings(tap_delay) BUFx8_ASAP7_75t_R
 set settings(clock_balance) 10
 
-# The tree builder spends skew on the data paths unless it is bounded: one AXI4-Lite branch to a relay came out
-# 130 ps after the rest of its tree.
-set settings(tree_skew) 20
-
 # The top's registers can be clocked ahead of the partitions' mean register, for the ingress and grant
 # crossings that run into the partitions. A lead costs the partitions' input pins as much hold. The placement
 # estimate prices the top's long trees late against the delay cells at the partition pins, so a lead of 50 ps
