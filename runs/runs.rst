@@ -288,7 +288,17 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - +3.4
      -
      - 0
-     - 27,565 cells, hold cells 0.61%
+     - 27,565 cells, hold cells 0.61%, flat skew 52.2 ps
+   * - ``top-timing-2``
+     - ``7f3948a``
+     - ``sorgue_ibuf``
+     - sign-off, timing
+     - -66.7
+     - -258
+     - +3.3
+     -
+     -
+     - clocks check unfinished
 
 Records
 -------

@@ -99,19 +99,19 @@ Results
    * - hold at FF, sign-off, both modes
      - -2.7, 40 endpoints
      - +3.1
-     - see below
+     - +3.3
    * - port skew, sign-off (limit 53.3)
      - 66.1 at SS
      - 15.3, every corner passes
-     - see below
+     - below 24, from the arrivals
    * - skew of the top's registers, sign-off
      - 109.4
      - 33.0
-     - see below
+     - 26.0 among the ``clk`` registers at SS, from the arrivals
    * - flat skew, own check, SS and FF
      - 108.2, 106.6
      - 48.1, 68.2
-     - not run
+     - 52.2, 68.2
    * - flat timing, own check
      - setup -9.3, hold -7.5 (120 endpoints)
      - setup -10.7 (2), hold -12.7 (542)
@@ -119,16 +119,18 @@ Results
    * - setup at SS, sign-off
      - -13.7, 6 endpoints
      - -62.9, 15 endpoints
-     - see below
+     - -66.7, 21 endpoints
    * - standard cells
      - 39,538
      - 27,553
      - 27,565
 
-``top-timing-1`` is the first sign-off timing run, on ``top-clock-1``. Its clock arrivals at SS lie between
-816.2 and 842.2 ps for the 4,381 core registers, with ``u_reset.core_rst_first_n`` at 838.9 ps, and between
-814.6 and 831.3 ps for the AXI4-Lite registers. The flat skew check read sign-off's netlist and parasitics of
-``top-timing-1`` and those of ``pair-signoff-7``.
+``top-timing-1`` is the sign-off timing run on ``top-clock-1``, and ``top-timing-2`` the one on ``top-clock-2``.
+In both, the clock arrivals at SS lie between 816.2 and 842.2 ps for the 4,381 core registers, with
+``u_reset.core_rst_first_n`` at 838.9 ps, and between 814.6 and 831.3 ps for the AXI4-Lite registers. The
+clocks check of ``top-timing-2`` had not ended when this was written, so its port skew is taken from the
+arrivals that the run wrote: no core register lies more than 23.5 ps from their mean at any corner. The flat
+skew check read sign-off's netlist and parasitics of each run and those of ``pair-signoff-7``.
 
 Open
 ----
@@ -146,6 +148,6 @@ Open
   the sizes from BUFx4 up span about 10 ps. The AXI4-Lite tree is left as built: 2 ps from the core mean at SS
   and 40 ps ahead of it at FF.
 * The partition's own stages still extract with the layout tool.
-* Not run here: the sign-off checks outside timing, own-flat-timing and own-skew on ``top-clock-2``, the scan
-  shift simulation on ``top-clock-2``'s netlist (its chain trace passes), own-hold-area on the partition, which
-  this work did not change.
+* Not run here: the sign-off checks outside timing, own-flat-timing on ``top-clock-2``, the scan shift
+  simulation on ``top-clock-2``'s netlist (its chain trace passes), and own-hold-area on the partition, which
+  this work did not change. ``top-clock-2`` was run with four threads.
