@@ -298,7 +298,7 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - +3.3
      -
      -
-     - clocks check unfinished
+     - port skew 15.3 ps, clock skew 33.0 ps
 
 Records
 -------
