@@ -20,6 +20,7 @@ help:
 	@echo "make early        sign-off constraint checks of both levels before routing"
 	@echo "make signoff      every level to GDS, both sign-off runs, the own checks and the proofs"
 	@echo "make own-checks   the project's own sign-off scripts (checks/README.rst)"
+	@echo "make assertions-case  each RTL assertion on its faulted copy of the RTL"
 
 # Testbench on the RTL
 bench:
@@ -41,7 +42,7 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 check:
 	$(MAKE) -j 3 check-bench-ibuf_pair check-bench-sorgue_ibuf check-place
 	$(MAKE) early
-	$(MAKE) own-reset own-utilization own-reset-case own-utilization-case proofs proofs-case
+	$(MAKE) own-reset own-utilization own-reset-case own-utilization-case proofs proofs-case assertions-case
 	@echo "check: pass"
 
 check-bench-%:
@@ -72,6 +73,12 @@ proofs-case: checks/proofs/reset_copy.sby checks/proofs/reset_copy_proof.sv test
 	  echo "proofs-case: the proof failed, as it must"
 
 .PHONY: proofs proofs-case
+
+# RTL assertions, each run on a copy of the RTL with a fault that must make it fail
+assertions-case:
+	tb/assertion_cases.sh
+
+.PHONY: assertions-case
 
 # Every level from its sources to GDS, the sign-off runs and the own checks; failures are listed at the end
 signoff:

@@ -284,4 +284,22 @@ module ibuf_alloc
     end
   end
 
+  // Arm the checks at the first core reset
+  // A gate-level run starts from random states, in which these invariants hold only once the reset has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Check that every admitted flit finds a slot and the ports keep apart
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      slot_found: assert (!(request[0] && !(|choice[0])) && !(request[1] && !(|choice[1])));
+      ports_apart: assert (!(request[0] && request[1] && |(choice[0] & choice[1])));
+    end
+  end
+
 endmodule

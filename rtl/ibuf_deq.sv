@@ -26,8 +26,10 @@ module ibuf_deq
   // Admission in this cycle and the allocation register
   input  logic                                request,
   input  logic [QUEUE_W-1:0]                  request_queue,
+  input  logic                                enq_valid,
   input  logic [NUM_BANKS-1:0]                enq_bank,
   input  logic [SLOT_W-1:0]                   enq_slot,
+  input  logic [QUEUE_W-1:0]                  enq_queue,
   input  logic [STORED_W-1:0]                 enq_stored,
 
   // Next slot of the link entry read last cycle
@@ -209,6 +211,23 @@ module ibuf_deq
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       status_next[q] = head_valid_next[q] | (issue_valid_next & (issue_queue_next == QUEUE_W'(q)));
+    end
+  end
+
+  // Arm the check at the first core reset
+  // A gate-level run starts from random states, in which the invariant holds only once the reset has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Check that a forwarded head is the flit being enqueued
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      forward_match: assert (!forward_head || (enq_valid && select[enq_queue]));
     end
   end
 

@@ -47,6 +47,16 @@ module ibuf_qtab
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0] second_valid_next;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0] second_pending_next;
 
+  // Arm the checks at the first core reset
+  // A gate-level run starts from random states, in which the grant counts hold only once the reset has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     flit_ref_t enqueued;
     flit_ref_t linked;
@@ -187,6 +197,14 @@ module ibuf_qtab
       assign head[p][q] = head_record;
       assign second[p][q] = second_record;
       assign tail[p][q] = tail_record;
+
+      // Check the grant count limits
+      always_ff @(posedge clk) begin
+        if (reset_seen && rst_n) begin
+          grant_room: assert (!(grant_add[p][q] && !dequeue && grant_count == GRANT_W'(GRANT_MAX)));
+          grant_held: assert (!(dequeue && !grant_add[p][q] && grant_count == '0));
+        end
+      end
     end
   end
 

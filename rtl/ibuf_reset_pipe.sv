@@ -54,4 +54,24 @@ module ibuf_reset_pipe (
   // axil_clk edge or while the divider is stopped, so its paths to the AXI4-Lite ports have two core cycles.
   assign axil_live = axil_rst_sync_n && !restart_hold;
 
+  // Arm the checks at the first core reset
+  // A gate-level run starts from random states, which the first comparison with the cycle before would see.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Check the two-cycle paths
+  // The constraints time the hold term's paths and the port's path into the core register over two core
+  // cycles, which holds only while both load at axil_clk edges or with the divider stopped.
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      hold_at_axil_edges: assert (restart_hold == $past(restart_hold) || $past(axil_phase || both_low));
+      core_copy_at_axil_edges: assert (axil_rst_core_n == $past(axil_rst_core_n) || $past(axil_phase || !core_rst_n));
+    end
+  end
+
 endmodule

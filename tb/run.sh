@@ -4,6 +4,7 @@
 set -e
 cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/tb}
+runs=${BENCH_RUNS:-tb/runs.txt}
 period=${PERIOD_NS:-1.0667}
 mkdir -p "$build"
 
@@ -40,7 +41,7 @@ while read -r plusargs; do
   fi
   printf '%-28s %s %6.2f s\n' "$name" "$result" "$seconds"
   grep -e "^FIGURE" -e "BENCH FAIL" "$log" | head -8 | sed 's/^/    /'
-done < tb/runs.txt
+done < "$runs"
 
 printf 'all runs %.2f s, %d failed\n' "$total" "$failed"
 [ "$failed" -eq 0 ]
