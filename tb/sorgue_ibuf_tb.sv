@@ -293,6 +293,7 @@ module sorgue_ibuf_tb;
   int write_w_wait = 0;
   bit write_pipelined = 1'b0;
   bit axi_backpressure = 1'b0;
+  bit invert_after_handshake = 1'b0;
   bit b_waiting = 1'b0;
   logic [1:0] b_waiting_resp = '0;
   bit r_waiting = 1'b0;
@@ -918,9 +919,11 @@ module sorgue_ibuf_tb;
       if (!cur_axil_rst_n) axil_low_edges++;
 
       // Check that the register logic stays in reset up to the second axil_clk edge after the rise
+      // A reset of one edge reaches the logic only at the second edge after it rises, so the first edge is judged
+      // only after longer resets. The AXI4 reset rule keeps every valid low at that edge.
       if (cur_axil_rst_n && now > axil_release_cycle && axil_high_edges < 2) begin
         axil_high_edges++;
-        if (axil_awready || axil_wready || axil_arready)
+        if ((axil_awready || axil_wready || axil_arready) && (axil_high_edges > 1 || axil_low_edges > 1))
           fail($sformatf("AXI4-Lite ready high at axil_clk edge %0d after axil_rst_n rose", axil_high_edges));
       end
 
@@ -940,13 +943,19 @@ module sorgue_ibuf_tb;
       end
 
       // Handshakes of the cycle that ended
+      // Invert a channel's payload after its handshake when asked, since the block must not read it again
       if (d_awvalid && axil_awready) begin
         d_awvalid = 1'b0;
         write_aw_done = 1'b1;
+        if (invert_after_handshake) d_awaddr = ~d_awaddr;
       end
       if (d_wvalid && axil_wready) begin
         d_wvalid = 1'b0;
         write_w_done = 1'b1;
+        if (invert_after_handshake) begin
+          d_wdata = ~d_wdata;
+          d_wstrb = ~d_wstrb;
+        end
       end
       if (write_active && write_aw_done && write_w_done) begin
         write_current.accepted = now;
@@ -966,6 +975,7 @@ module sorgue_ibuf_tb;
       end
       if (d_arvalid && axil_arready) begin
         d_arvalid = 1'b0;
+        if (invert_after_handshake) d_araddr = ~d_araddr;
         read_response_queue.push_back(read_current);
         read_active = 1'b0;
       end
@@ -2320,7 +2330,32 @@ module sorgue_ibuf_tb;
       expect_queue(4, 9, 0, "flit on the grant held through the AXI4-Lite reset");
       set_traffic('1, TRAFFIC_RATE, ~32'h200, 5, 6);
       tick(300);
+      one_edge_axil_reset();
       finish_test();
+    endtask
+
+    // Leave the request toggle of every partition high, then hold axil_rst_n low for one axil_clk cycle. The relays
+    // must drop their toggles with the register block, or a partition leaving its register reset would take the
+    // last access again.
+    static task one_edge_axil_reset();
+      note("one-edge AXI4-Lite reset after one write to each partition");
+      stop_traffic();
+      wait_axil_phase();
+      axil_rst_n_request = 1'b0;
+      tick(12);
+      wait_axil_phase();
+      axil_rst_n_request = 1'b1;
+      tick(8);
+      for (int k = 0; k < 8; k++) reg_write(ctrl_addr(2*k), 32'h31);
+      wait_axil_phase();
+      axil_rst_n_request = 1'b0;
+      wait_axil_phase();
+      axil_rst_n_request = 1'b1;
+      tick(20);
+      for (int k = 0; k < 8; k++)
+        reg_check(ctrl_addr(2*k), {24'b0, default_mask(2*k), 4'b0}, '1, "CTRL after a one-edge AXI4-Lite reset");
+      tick(40);
+      if (ing_ready != '0) fail($sformatf("ing_ready 0x%04h after a one-edge AXI4-Lite reset", ing_ready));
     endtask
 
     // The bank choice of one port, seen through the pair that its last flit is left in. Four flits go to four
@@ -2799,9 +2834,27 @@ module sorgue_ibuf_tb;
       reg_check(pool_addr(4), 32'd150, '1, "POOL after two writes in a row");
       reg_write(pool_addr(4), DEFAULT_POOL);
 
+      note("strobes and data taken at their handshake, with each payload inverted after it");
+      invert_after_handshake = 1'b1;
+      first = write_submit(pool_addr(4), 32'h0000_0355, 4'b0001, 2);
+      write_wait(first, resp);
+      reg_check(pool_addr(4), (DEFAULT_POOL & 'h300) | 'h55, '1, "POOL after a low-byte write with data ahead");
+      first = write_submit(pool_addr(4), 32'h0000_02AA, 4'b0010, 3);
+      write_wait(first, resp);
+      reg_check(pool_addr(4), 32'h255, '1, "POOL after a second-byte write with data ahead");
+      first = write_submit(limit_addr(4, 1), 32'h0000_0123, 4'b0011, -2);
+      write_wait(first, resp);
+      reg_check(limit_addr(4, 1), 32'h123, '1, "LIMIT after a write with address ahead");
+      reg_write(pool_addr(4), DEFAULT_POOL);
+      reg_write(limit_addr(4, 1), DEFAULT_LIMIT);
+      invert_after_handshake = 1'b0;
+
       note("enable refused when a VL limit exceeds the pool");
       set_limits(6, 100, 101, 10, 10, 10);
       reg_write(ctrl_addr(6), 32'h31, EXPECT_SLVERR);
+      note("a write answered here after a refused one in the same partition gets OKAY");
+      reg_write(12'h180, 32'hFFFF_FFFF);
+      reg_write(12'h980, 32'hFFFF_FFFF);
       check_status(6);
       note("enable refused when a reserve is below 1");
       set_limits(6, 192, 66, 63, 63, 63);
