@@ -85,10 +85,6 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[mutants.keep]]
-module = "ibuf_clkgate"
-reason = "a clock gate read through synthesis races its gated flops in simulation; its function is the kit cell's"
-
-[[mutants.keep]]
 module = "fakeram7_64x256"
 reason = "simulation model of a macro, not part of the design"
 

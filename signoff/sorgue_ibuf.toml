@@ -57,13 +57,5 @@ names = ["axil_rresp"]
 reason = "every read is answered with OKAY; the port is kept for AXI4-Lite compliance"
 
 [[mutants.keep]]
-module = "ibuf_clkgate"
-reason = "a clock gate read through synthesis races its gated flops in simulation; its function is the kit cell's"
-
-[[mutants.keep]]
 module = "ibuf_pair"
 reason = "the hardened partition is mutated at its own level (signoff/ibuf_pair.toml); at the top it stands as a block"
-
-[[mutants.keep]]
-module = "ibuf_axil_regs"
-reason = "flattened by synthesis, the register block on the gated axil_clk races its clk-domain neighbours in the simulator (the run with no mutant on fails, the RTL passes); it is not mutated at all, which leaves the bench's strength on it unmeasured"
