@@ -83,7 +83,9 @@ set_multicycle_path 1 -hold -from [get_ports axil_rst_n] -to [get_pins u_reset.a
 
 # The register that masks the AXI4-Lite handshakes after a reset also loads only in core cycles that end at
 # an axil_clk edge, or while both resets are low, so the handshake outputs behind it have two core cycles. The
-# bench checks at the ports that these outputs change only at axil_clk edges or while both resets are low.
+# load condition is asserted in ibuf_reset_pipe (hold_at_axil_edges) and proved with the reset copy's by make
+# proofs, and the bench checks at the ports that these outputs change only at axil_clk edges or while both
+# resets are low.
 set axil_handshakes [get_ports {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid}]
 set_multicycle_path 2 -setup -start -from [get_pins u_reset.restart_hold*/CLK] -to $axil_handshakes
 set_multicycle_path 1 -hold -start -from [get_pins u_reset.restart_hold*/CLK] -to $axil_handshakes
