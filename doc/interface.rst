@@ -326,7 +326,9 @@ What each reset does:
 While both resets are low together, ``axil_phase`` and the AXI4-Lite readies are low from the fifth core cycle
 on. No AXI4-Lite transfer is accepted while ``axil_rst_n`` is low, whatever ``rst_n`` does, nor at the first two
 ``axil_clk`` edges after it rises (counted from the divider's restart when it was stopped), so the first transfer
-can complete at the third edge.
+can complete at the third edge. An ``axil_rst_n`` pulse of one ``axil_clk`` cycle reaches the AXI4-Lite logic
+only after it has ended, so the readies can still be high at the edges just before and just after the rise.
+The AXI4 reset rule keeps every valid low at those edges, so no transfer is accepted there either.
 
 ``rst_n`` reaches the buffer logic three cycles after it changes at the port, and ``crd_valid`` and
 ``egr_valid`` are low from at most six cycles after it falls at the port. ``axil_rst_n`` reaches the AXI4-Lite

@@ -3,7 +3,9 @@ Verification models
 
 The credit protocol and the enqueue and dequeue pipeline of Sorgue-IBUF are checked with two Murphi models,
 which the model checker rumur explores exhaustively. A reference model in Python follows the port and register
-rules of ``doc/interface.rst`` at the transaction level. The three live in ``model/``.
+rules of ``doc/interface.rst`` at the transaction level. The three live in ``model/``. The RTL also asserts
+its own invariants in every simulation, and the sign-off command's mutant check measures how much of the RTL
+the bench can tell apart (`RTL assertions`_ and `Mutant scores`_ below).
 
 Running the models
 ------------------
@@ -229,3 +231,101 @@ These choices were needed to write the models, and the specification should keep
   sending the link RAM output on to the next read address in the following cycle.
 * The allocator counts a slot as free from the edge after its read, so a slot freed in a cycle is not taken
   in that cycle.
+
+RTL assertions
+--------------
+
+Seven immediate assertions state invariants that the bench sees only through their effects at the ports.
+Each module arms its own at the first clock edge that samples its core reset low, with a flag that starts at
+0. A gate-level run starts the RTL around the netlist of the other level from random states, and the flag
+keeps its start value there, so nothing is judged before the reset has acted. Synthesis drops the flags,
+because only assertions read them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - assertion
+     - module
+     - holds while the core reset is high
+     - fault in its case, and the run that fails
+   * - ``slot_found``
+     - ``ibuf_alloc``
+     - every admitted flit gets a bank
+     - no bank for a flit whose preferred bank is being read (workload)
+   * - ``ports_apart``
+     - ``ibuf_alloc``
+     - the two ports never take one bank in one cycle
+     - the copied mask ignored in the bank choice (workload)
+   * - ``forward_match``
+     - ``ibuf_deq``
+     - a head taken from the allocation register is the flit being enqueued to that queue
+     - a granted queue made eligible by a flit of any queue (grant_first)
+   * - ``grant_room``
+     - ``ibuf_qtab``
+     - no grant is counted in a queue that holds 15
+     - the full-queue test left out of grant acceptance (errors)
+   * - ``grant_held``
+     - ``ibuf_qtab``
+     - no flit leaves a queue without a pending grant
+     - a queue with one grant still granted in the cycle that uses it (workload)
+   * - ``hold_at_axil_edges``
+     - ``ibuf_reset_pipe``
+     - the restart hold changes only at an ``axil_clk`` edge or with both resets low (checked at every edge
+       once armed)
+     - the hold cleared at the first core edge after a joint reset (axil_reset)
+   * - ``core_copy_at_axil_edges``
+     - ``ibuf_reset_pipe``
+     - the core copy of ``axil_rst_n`` loads only at an ``axil_clk`` edge or during a core reset (checked at
+       every edge once armed)
+     - the copy loaded at every core edge (axil_reset)
+
+Each fault is a patch in ``tests/cases/assert_NAME.patch``, which names the assertion and the bench run. Run
+``make assertions-case`` to see every assertion fail: it applies each patch to a copy of the RTL in
+``build/assertion_cases/``, runs that run alone and passes only when it fails on the named assertion.
+``make proofs`` also proves the reset pipeline's two, since the proof reads that module whole.
+
+Mutant scores
+-------------
+
+The sign-off command draws 30 mutants over the RTL and 20 more in control logic, and the bench must catch 26
+and 14 of them. At the top only the hardened partition is kept out, and at the partition only the macro models.
+The runs are recorded in ``runs/mutants_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 28 14 14
+
+   * - run
+     - commit
+     - level
+     - kept out
+     - all
+     - control
+   * - ``mut-top-3``
+     - ``269aed2``
+     - ``sorgue_ibuf``
+     - partition, clock gate, register block
+     - 26 of 30
+     - 19 of 20
+   * - ``mut-top-5``
+     - ``8277f39``
+     - ``sorgue_ibuf``
+     - partition
+     - 29 of 30
+     - 20 of 20
+   * - ``mut-pair-3``
+     - ``269aed2``
+     - ``ibuf_pair``
+     - clock gate
+     - 26 of 30
+     - 20 of 20
+   * - ``mut-pair-5``
+     - ``8277f39``
+     - ``ibuf_pair``
+     - none
+     - 26 of 30
+     - 20 of 20
+
+The top's one survivor inverts a scan input at a partition pin, which the partition's RTL does not read. The
+partition's four are explained in ``runs/pair_signoff_6.rst``.

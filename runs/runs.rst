@@ -268,6 +268,7 @@ Records
 
    pair_place_2
    mutants_1
+   mutants_2
    pair_route
    pair_signoff_2
    pair_signoff_4

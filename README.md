@@ -41,6 +41,7 @@ figures in `signoff/pending`. DRC and LVS pass at both levels. The B0 ECO is not
 | partition hold cells | at most 10% of cell area | 2.62% (176 um2) | own check, `pair-signoff-7` layout |
 | SRAM clock advance | about 40 ps at FF | 40.7 to 47.0 ps | partition flow, `8dfe127` |
 | coverage, mutants (partition) | 90% lines and branches, 85% of mutants | 100%, 98.0%, 26 of 30 | `pair-signoff-7`, `e949426` |
+| mutants (top, register block included) | 85% of mutants, 70% of control mutants | 29 of 30, 20 of 20 | `mut-top-5`, `8277f39` |
 | top setup at SS, extracted | 0 or better | -13.7 ps, 6 endpoints | `top-signoff-1`, `8d7eb12` |
 | top hold at FF, extracted | 0 or better | -2.7 ps, 40 endpoints | `top-signoff-1`, `8d7eb12` |
 | top max transition | 160 ps | 472.8 ps, 4,029 pins (partition crossings) | `top-signoff-1`, `8d7eb12` |
@@ -75,6 +76,7 @@ versions and the steps they run. The ASAP7 platform is read from `$FLOW_HOME/pla
 | `make early` | sign-off constraint checks of both levels before routing |
 | `make own-checks` | the project's own sign-off scripts (`checks/README.rst`) |
 | `make proofs` | the formal proof behind the reset copy's two-cycle path |
+| `make assertions-case` | each RTL assertion run on a copy of the RTL with a fault that must make it fail |
 | `make signoff` | every level to GDS, both sign-off runs, the own checks and the proofs |
 
 The test command is `make check`.
@@ -92,8 +94,6 @@ Each miss of a sign-off run or an own check stands in `signoff/pending` with its
   unconstrained.
 - No top run has been recorded in `runs/signoff.csv`, because none has passed.
 - The B0 hold and transition ECO.
-- RTL internal assertions were removed because they fire from the random start states of gate-level
-  simulation. The invariants rest on the bench and the pipeline model.
 - Four partition mutants of the last draw survive, each explained in `runs/pair_signoff_6.rst` (two equivalent
   at the ports, two invisible to a zero-delay simulation).
 - Duplicated code between the partition's and the top's flow scripts (scan, timing and placement procedures) is
