@@ -54,12 +54,13 @@ module ibuf_reset_pipe (
   // axil_clk edge or while the divider is stopped, so its paths to the AXI4-Lite ports have two core cycles.
   assign axil_live = axil_rst_sync_n && !restart_hold;
 
-  // Arm the checks at the first core reset
-  // A gate-level run starts from random states, which the first comparison with the cycle before would see.
+  // Arm the checks at the first edge with both resets low
+  // Both registers load known values at that edge, which every power-on has. Before it, a gate-level run holds
+  // random states and a four-state run unknown ones, which a comparison with the cycle before would judge.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (both_low) begin
       reset_seen <= 1'b1;
     end
   end
