@@ -236,10 +236,11 @@ RTL assertions
 --------------
 
 Seven immediate assertions state invariants that the bench sees only through their effects at the ports.
-Each module arms its own at the first clock edge that samples its core reset low, with a flag that starts at
-0. A gate-level run starts the RTL around the netlist of the other level from random states, and the flag
-keeps its start value there, so nothing is judged before the reset has acted. Synthesis drops the flags,
-because only assertions read them.
+Each module arms its own with a flag that starts at 0: the partition's units at the first clock edge that
+samples their core reset low, and the reset pipeline at the first edge with both resets low, where its two
+registers load known values. A gate-level run starts the RTL around the netlist of the other level from random
+states, and the flag keeps its start value there, so nothing is judged before the reset has acted. Synthesis
+drops the flags, because only assertions read them.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +310,7 @@ The runs are recorded in ``runs/mutants_2.rst``.
      - 26 of 30
      - 19 of 20
    * - ``mut-top-5``
-     - ``8277f39``
+     - ``b7db8de``
      - ``sorgue_ibuf``
      - partition
      - 29 of 30
@@ -321,7 +322,7 @@ The runs are recorded in ``runs/mutants_2.rst``.
      - 26 of 30
      - 20 of 20
    * - ``mut-pair-5``
-     - ``8277f39``
+     - ``b7db8de``
      - ``ibuf_pair``
      - none
      - 26 of 30

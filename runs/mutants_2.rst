@@ -109,14 +109,14 @@ Scores
      - 20 of 20
      - 4
    * - ``mut-top-5``
-     - ``8277f39``
+     - ``b7db8de``
      - ``sorgue_ibuf``
      - partition
      - 29 of 30
      - 20 of 20
      - 1
    * - ``mut-pair-5``
-     - ``8277f39``
+     - ``b7db8de``
      - ``ibuf_pair``
      - none
      - 26 of 30
@@ -126,7 +126,8 @@ Scores
 The partition's macro models stay kept at its level. A mutant that a proof shows to change no output is
 replaced and not counted. ``mut-top-4`` and ``mut-pair-4`` ran the RTL and bench of ``b06fa91`` with the keep
 entries that ``8277f39`` removes already gone, and with the reset pipeline's assertions in an earlier form,
-which the mutant check does not read.
+which the mutant check does not read. ``mut-top-5`` and ``mut-pair-5`` gave the same figures at ``8277f39``,
+before the reset pipeline's arming changed.
 
 Line coverage stayed at 100% at both levels (660 lines at the top, 522 in the partition), and branch coverage
 went from 98.5% to 98.6% at the top (283 of 287) and from 98.0% to 98.1% in the partition (207 of 211). The
@@ -176,11 +177,14 @@ RTL assertions
 With the assertions back, gatesim passed at both levels in ``mut-top-5`` and ``mut-pair-5``, from three
 random starts and from all ones, where the partition's RTL runs around the top's netlist and the top's RTL
 around the partition's. ``make assertions-case`` saw each of the seven assertions fail on its faulted copy of
-the RTL (``doc/verification_models.rst``), and ``make proofs`` proves the reset pipeline's two.
+the RTL (``doc/verification_models.rst``), and ``make proofs`` proves the reset pipeline's two. Armed by the
+core reset alone, the reset pipeline's ``hold_at_axil_edges`` failed ``make own-reset`` on an unknown restart
+hold in the four-state simulation, so from commit ``b7db8de`` it is armed by both resets low together, and the
+reset check passes in all three release orders.
 
 Not run
 -------
 
 These runs did not include the equivalence, rtl or structure checks on the new RTL. Synthesis of both levels
-from the RTL of ``8277f39`` gave netlists identical byte for byte to those that ``pair-signoff-7`` and
+from the RTL of ``b7db8de`` gave netlists identical byte for byte to those that ``pair-signoff-7`` and
 ``top-signoff-1`` read, with the arming flags listed as removed. The whole sign-off runs were not repeated.

@@ -41,7 +41,7 @@ figures in `signoff/pending`. DRC and LVS pass at both levels. The B0 ECO is not
 | partition hold cells | at most 10% of cell area | 2.62% (176 um2) | own check, `pair-signoff-7` layout |
 | SRAM clock advance | about 40 ps at FF | 40.7 to 47.0 ps | partition flow, `8dfe127` |
 | coverage, mutants (partition) | 90% lines and branches, 85% of mutants | 100%, 98.0%, 26 of 30 | `pair-signoff-7`, `e949426` |
-| mutants (top, register block included) | 85% of mutants, 70% of control mutants | 29 of 30, 20 of 20 | `mut-top-5`, `8277f39` |
+| mutants (top, register block included) | 85% of mutants, 70% of control mutants | 29 of 30, 20 of 20 | `mut-top-5`, `b7db8de` |
 | top setup at SS, extracted | 0 or better | -13.7 ps, 6 endpoints | `top-signoff-1`, `8d7eb12` |
 | top hold at FF, extracted | 0 or better | -2.7 ps, 40 endpoints | `top-signoff-1`, `8d7eb12` |
 | top max transition | 160 ps | 472.8 ps, 4,029 pins (partition crossings) | `top-signoff-1`, `8d7eb12` |
