@@ -6,7 +6,7 @@ CHECKS_MK := 1
 CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHECKS_GOAL := $(.DEFAULT_GOAL)
 
-OWN_CHECKS := own-utilization own-slvt own-hold-area own-channels own-skew own-flat-timing own-reset own-scan
+OWN_CHECKS := own-utilization own-slvt own-hold-area own-channels own-skew own-flat-timing own-reset own-scan own-ir
 OWN_CASES := $(addsuffix -case,$(OWN_CHECKS))
 .PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES)
 
@@ -187,6 +187,22 @@ own-scan: $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST) $(CELL_MODEL_DIR)/models
 	if [ $$failed -ne 0 ]; then echo "scan: FAIL at $$failed of 2 levels"; exit 1; fi; \
 	echo "scan: PASS at both levels"
 
+# Static IR drop of the top on the sign-off run's layout and power, each partition drawing its own run's power
+# evenly along its supply pins
+IR_RUN ?= $(BUILD)/signoff/$(TOP)
+IR_DEF := $(IR_RUN)/layout/final.def
+IR_POWER := $(IR_RUN)/power/instances.tsv
+IR_PARTITION_REPORT := $(BUILD)/signoff/$(PARTITION)/report.json
+IR_PARTITION_LEF := $(TOP_DIR)/$(PARTITION).lef
+
+own-ir: $(IR_DEF) $(IR_POWER) $(IR_PARTITION_REPORT) $(IR_PARTITION_LEF) $(CHECKS_DIR)/top_ir.tcl
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' PARTITION_LEF=$(IR_PARTITION_LEF) PARTITION=$(PARTITION) \
+	  DEF=$(IR_DEF) POWER=$(IR_POWER) PARTITION_REPORT=$(IR_PARTITION_REPORT) \
+	  LIMITS=$(ROOT)/signoff/$(TOP).limits.toml TYPICAL_LIB=$(firstword $(filter %.lib,$(call corner_libs,TT))) \
+	  OUT=$(CHECKS_BUILD)/top_ir$(TAG) CASE=$(CASE) \
+	  $(RUN_CHECK) top_ir $(CHECK_SECONDS) $(CHECKS_BUILD)/top_ir$(TAG).log \
+	  $(call PNR_RUN,$(CHECKS_DIR)/top_ir.tcl,$(CHECKS_BUILD)/top_ir$(TAG).pnr.log)
+
 # Bad inputs: each check must fail on each of its cases with the line that the case names
 CASES_own-utilization := utilization_no_link_rams.tcl
 CASES_own-slvt := slvt_swapped.tcl
@@ -196,6 +212,7 @@ CASES_own-skew := skew_late_copy.tcl
 CASES_own-flat-timing := flat_timing_late_egress.tcl
 CASES_own-reset := reset_ibuf_crd.sv
 CASES_own-scan := scan_broken_chain.tcl scan_open_enable.tcl
+CASES_own-ir := ir_middle_column.tcl
 
 $(OWN_CASES): %-case:
 	@mkdir -p $(CHECKS_BUILD)

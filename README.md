@@ -86,8 +86,11 @@ Each miss of a sign-off run or an own check stands in `signoff/pending` with its
 - Top slew: the crossings of a partition are single 200 um M7 wires, and extraction gives nearly twice the
   capacitance that the plan assumed, so 4,029 pins miss 160 ps. Closing them needs wide M7 wires that the
   router can place, or a repeater site inside the partitions. The top's setup miss sits on the same wires.
-- Top IR drop (4.34%), port skew of four reset registers (66 ps against 53 ps), skew through the hierarchy
-  (108 ps), hold cells at the top (18.4%), and hold at FF (-2.7 ps, where the flow's extraction read +2.0).
+- Top IR drop: sign-off's IR check draws each partition's current at one node in the partition's middle (its
+  `tool:` rows in `signoff/pending`), so `make own-ir` judges the top grid, with each partition's current spread
+  along its supply pins (`checks/README.rst`). On the layout of `top-signoff-1` it gives 2.32% against 1.8%.
+- Port skew of four reset registers (66 ps against 53 ps), skew through the hierarchy (108 ps), hold cells at the
+  top (18.4%), and hold at FF (-2.7 ps, where the flow's extraction read +2.0).
 - The partition's timing views carry no arc to `scan_out`, so the top's 32 partition scan outputs are
   unconstrained.
 - No top run has been recorded in `runs/signoff.csv`, because none has passed.
