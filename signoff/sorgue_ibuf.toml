@@ -2,6 +2,8 @@ include = "signoff/sorgue_ibuf.limits.toml"
 design = "designs/sorgue_ibuf.json"
 patience = 4
 
+# The supplies are fed at the bumps: the top's M9 pins, one wherever a bump's pad covers a strap of its net
+# (flow/top/pdn.tcl). Sign-off takes a net's pins on their highest layer as its sources.
 [files]
 synth = "build/synth/sorgue_ibuf/sorgue_ibuf.v"
 def = "build/sorgue_ibuf/final.def"

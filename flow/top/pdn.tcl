@@ -22,10 +22,10 @@ add_pdn_stripe -grid core -layer M6 -width $settings(m6_width) -spacing $setting
     -pitch $settings(m6_pitch) -offset $settings(m6_offset)
 add_pdn_stripe -grid core -layer M7 -width $settings(m7_width) -spacing $settings(m7_spacing) \
     -pitch $settings(m7_pitch) -offset $settings(m7_offset)
-add_pdn_stripe -grid core -layer M8 -width $settings(upper_width) -spacing $settings(upper_spacing) \
-    -pitch $settings(upper_pitch) -offset $settings(upper_offset)
-add_pdn_stripe -grid core -layer M9 -width $settings(upper_width) -spacing $settings(upper_spacing) \
-    -pitch $settings(upper_pitch) -offset $settings(upper_offset)
+add_pdn_stripe -grid core -layer M8 -width $settings(m8_width) -spacing $settings(m8_spacing) \
+    -pitch $settings(m8_pitch) -offset $settings(m8_offset)
+add_pdn_stripe -grid core -layer M9 -width $settings(m9_width) -spacing $settings(m9_spacing) \
+    -pitch $settings(m9_pitch) -offset $settings(m9_offset)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -67,16 +67,17 @@ foreach net_name {VDD VSS} {
     }
 }
 
-# Bumps on M9, VDD and VSS alternating like a checkerboard
-# Each bump is a pin on the M9 straps of its net under its pad, and each strap under it a feed point.
+# Bumps on M9, VDD and VSS in a checkerboard whose outer bumps stand within half a pitch of the die edges
+# Each bump is a pin of its net wherever its pad covers an M9 strap of that net. Sign-off feeds each net at
+# these pins, its highest ones.
 set die [$block getDieArea]
 set width [microns [$die xMax]]
 set height [microns [$die yMax]]
 set pitch $settings(bump_pitch)
 set half [expr {$settings(bump_size) / 2}]
 set m9 [$tech findLayer M9]
-set columns [expr {int(floor($width / $pitch))}]
-set rows [expr {int(floor($height / $pitch))}]
+set columns [expr {int(round($width / $pitch))}]
+set rows [expr {int(round($height / $pitch))}]
 set x_start [expr {($width - ($columns - 1) * $pitch) / 2}]
 set y_start [expr {($height - ($rows - 1) * $pitch) / 2}]
 foreach net_name {VDD VSS} {
@@ -91,12 +92,12 @@ foreach net_name {VDD VSS} {
     foreach wire [$net getSWires] {
         foreach shape [$wire getWires] {
             if {![$shape isVia] && [$shape getTechLayer] eq $m9} {
-                lappend straps($net_name) [list [$shape xMin] [$shape xMax]]
+                lappend straps($net_name) [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
         }
     }
-    set sources($net_name) {}
     set bumps($net_name) 0
+    set feeds($net_name) 0
 }
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
@@ -106,29 +107,31 @@ for {set column 0} {$column < $columns} {incr column} {
         set y [expr {$y_start + $row * $pitch}]
         set pad_x0 [dbu [expr {$x - $half}]]
         set pad_x1 [dbu [expr {$x + $half}]]
-        set pad_y0 [dbu [expr {max(0, $y - $half)}]]
-        set pad_y1 [dbu [expr {min($height, $y + $half)}]]
+        set pad_y0 [dbu [expr {$y - $half}]]
+        set pad_y1 [dbu [expr {$y + $half}]]
+        set covered 0
         foreach strap $straps($net_name) {
-            lassign $strap sx0 sx1
-            if {$sx1 <= $pad_x0 || $sx0 >= $pad_x1} continue
+            lassign $strap sx0 sy0 sx1 sy1
+            set x0 [expr {max($sx0, $pad_x0)}]
+            set x1 [expr {min($sx1, $pad_x1)}]
+            set y0 [expr {max($sy0, $pad_y0)}]
+            set y1 [expr {min($sy1, $pad_y1)}]
+            if {$x1 <= $x0 || $y1 <= $y0} continue
             set pin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $pin $m9 $sx0 $pad_y0 $sx1 $pad_y1
+            odb::dbBox_create $pin $m9 $x0 $y0 $x1 $y1
             $pin setPlacementStatus FIRM
-            lappend sources($net_name) [format {["M9", %.3f, %.3f]} [microns [expr {($sx0 + $sx1) / 2}]] $y]
+            incr covered
+        }
+        if {$covered == 0} {
+            error [format "pdn: the %s bump at (%.1f, %.1f) covers no M9 strap of its net" $net_name $x $y]
         }
         incr bumps($net_name)
+        incr feeds($net_name) $covered
     }
 }
-
-# Feed points for the IR-drop analysis of sign-off
-set stream [open [file join $::env(BUILD_DIR) power_sources.toml] w]
-puts $stream "\[power\]"
 foreach net_name {VDD VSS} {
-    puts $stream "sources.$net_name = \[[join $sources($net_name) {, }]\]"
-    puts [format "pdn: %s has %d bumps every %.1f um, %d feed points on its M9 straps" $net_name \
-        $bumps($net_name) $pitch [llength $sources($net_name)]]
+    puts [format "pdn: %s has %d bumps every %.1f um in a checkerboard, %d pins on its M9 straps" $net_name \
+        $bumps($net_name) $pitch $feeds($net_name)]
 }
-close $stream
-puts "pdn: feed points in [file join $::env(BUILD_DIR) power_sources.toml]"
 
 write_stage 3_pdn

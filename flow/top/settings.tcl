@@ -48,10 +48,17 @@ set settings(m7_pitch) $top_m7(pitch)
 set settings(m7_spacing) [expr {[lindex $top_m7(centres) 1] - [lindex $top_m7(centres) 0] - $settings(m7_width)}]
 set settings(m7_offset) [expr {fmod(ceil($settings(west_strip) / $settings(grid) - 1e-9) * $settings(grid) \
     + [lindex $top_m7(centres) 0], $top_m7(pitch))}]
-set settings(upper_width) 1.6
-set settings(upper_spacing) 3.8
-set settings(upper_pitch) 10.8
-set settings(upper_offset) 2.0
+
+# M8 and M9 carry no signal, so their straps take most of the layer. M8 allows no wire wider than 2.0 um, and a
+# wire of 1.0 um or more asks 1.0 um of spacing on both layers.
+set settings(m8_width) 2.0
+set settings(m8_spacing) 1.0
+set settings(m8_pitch) 6.0
+set settings(m8_offset) 1.0
+set settings(m9_width) 4.0
+set settings(m9_spacing) 1.0
+set settings(m9_pitch) 10.0
+set settings(m9_offset) 2.0
 
 # V6 cuts at the default pitch of 0.034 um break the spacing that the deck wants (0.045 um).
 set settings(m6_m7_cut_pitch) {0.078 0.078}
