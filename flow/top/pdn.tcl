@@ -86,6 +86,34 @@ foreach net_name {VDD VSS} {
     if {$bterm eq "NULL"} {
         set bterm [odb::dbBTerm_create $net $net_name]
     }
+
+    # Keep M9 pins for the bumps alone
+    # The grid builder leaves a pin wherever a strap meets the die edge, and sign-off would feed the net there too.
+    set edge_pins 0
+    foreach pin [$bterm getBPins] {
+        set kept {}
+        foreach box [$pin getBoxes] {
+            if {[$box getTechLayer] eq $m9} {
+                incr edge_pins
+            } else {
+                lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {[llength $kept] == [llength [$pin getBoxes]]} continue
+        set status [$pin getPlacementStatus]
+        odb::dbBPin_destroy $pin
+        if {[llength $kept] > 0} {
+            set pin [odb::dbBPin_create $bterm]
+            foreach box $kept {
+                odb::dbBox_create $pin {*}$box
+            }
+            $pin setPlacementStatus $status
+        }
+    }
+    if {$edge_pins > 0} {
+        puts "pdn: $edge_pins pins of $net_name where M9 straps meet the die edge removed"
+    }
+
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
     set straps($net_name) {}

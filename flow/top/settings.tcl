@@ -54,11 +54,11 @@ set settings(m7_offset) [expr {fmod(ceil($settings(west_strip) / $settings(grid)
 set settings(m8_width) 2.0
 set settings(m8_spacing) 1.0
 set settings(m8_pitch) 6.0
-set settings(m8_offset) 1.0
+set settings(m8_offset) 2.0
 set settings(m9_width) 4.0
 set settings(m9_spacing) 1.0
 set settings(m9_pitch) 10.0
-set settings(m9_offset) 2.0
+set settings(m9_offset) 3.0
 
 # V6 cuts at the default pitch of 0.034 um break the spacing that the deck wants (0.045 um).
 set settings(m6_m7_cut_pitch) {0.078 0.078}
