@@ -232,18 +232,24 @@ proc keep_top_pins {net} {
     set feeds 0
     foreach bterm [$net getBTerms] {
         foreach pin [$bterm getBPins] {
-            set high 0
+            set kept {}
             foreach box [$pin getBoxes] {
-                set high [expr {max($high, [[$box getTechLayer] getRoutingLevel])}]
-            }
-            if {$high == $top} {
-                incr feeds
-                continue
-            }
-            foreach box [$pin getBoxes] {
-                odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+                set layer [$box getTechLayer]
+                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[$layer getRoutingLevel] == $top} {
+                    lappend kept [list $layer {*}$rect]
+                } else {
+                    odb::dbSBox_create $wire $layer {*}$rect STRIPE
+                }
             }
             odb::dbBPin_destroy $pin
+            if {[llength $kept] == 0} continue
+            set pin [odb::dbBPin_create $bterm]
+            foreach box $kept {
+                odb::dbBox_create $pin {*}$box
+            }
+            $pin setPlacementStatus FIRM
+            incr feeds [llength $kept]
         }
     }
     return [list $feeds [[$::tech findRoutingLayer $top] getName]]
@@ -254,7 +260,7 @@ set failures 0
 foreach net_name {VDD VSS} volts [list $supply 0] {
     set net [$block findNet $net_name]
     lassign [keep_top_pins $net] feeds feed_layer
-    puts "top_ir: $net_name fed over $feeds pins on $feed_layer"
+    puts "top_ir: $net_name fed over $feeds pin shapes on $feed_layer"
     set_pdnsim_net_voltage -net $net_name -voltage $volts
 }
 foreach net_name {VDD VSS} volts [list $supply 0] {
