@@ -499,6 +499,66 @@ between the free ones, with its pins on M6. The top grid has M7, M8 and M9 strap
 M9. Static IR drop is limited to 3% of the supply in all. The drops of the two levels add, so 1.2% is given
 to the partition and 1.8% to the top. Macro power is taken as 5 mW for each bank and 2 mW for each link RAM.
 
+Top grid
+~~~~~~~~
+
+The top grid is sized for the workload's 915 mW at 0.7 V (run ``top-signoff-1``), so each supply net carries
+1.31 A. A partition draws 157 mA, 4.1 A/mm\ :sup:`2` over its 195.75 um square, and the top's 1.8% is 12.6 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - layer
+     - strap width (um)
+     - VDD and VSS pair pitch (um)
+     - share of the layer for each net
+     - resistance for each net (ohm a square)
+   * - M7
+     - 0.288
+     - 5.184
+     - 5.6%
+     - 7.2
+   * - M8
+     - 2.0
+     - 6.0
+     - 33%
+     - 1.2
+   * - M9
+     - 4.0
+     - 10.0
+     - 40%
+     - 1.0
+
+The kit gives M8 and M9 no resistance, so they take M7's 0.401 ohm a square, as sign-off does.
+
+The bumps stand in a checkerboard on a 40 um pitch, with 16 um pads, centred on the die so that the outer
+bumps lie within half a pitch of its edges (19.0 um in x and 14.7 um in y on the 837.972 x 429.300 um die).
+Each net then has one bump in 3,200 um\ :sup:`2`, 231 bumps in all, and a bump over a partition feeds about
+13 mA. A bump is a pin of its net wherever its pad covers an M9 strap of that net.
+
+Most of the drop is the spread of each bump's current through M8 and M9. For a sheet of R ohm a square fed at a
+pad of half width a = 8 um, with the bump's share of the die a disc of radius r = 31.9 um, the drop to the edge
+of the disc is about I R / 2 pi x (ln(r / a) - 1/2), which is 13 mA x 1.1 ohm / 2 pi x 0.88 = 2.0 mV for the
+mesh above. The earlier 1.6 um straps on a 10.8 um pitch (2.7 ohm a square) give 5 mV by the same estimate.
+M8 and M9 carry no signal, so their straps take most of the layer. M8 allows no wire wider than 2.0 um, and a
+wire of 1.0 um or more asks 1.0 um of spacing on both layers. Bumps cut to whole pitches inside the die left
+35 to 39 um to the edges, where the drop came out about twice that of the middle.
+
+The M7 straps stand at the centres that the partitions keep free of pins (``flow/top_m7.tcl``). Each crossing
+of an M7 strap with a partition's M6 pin has a via and carries about 17 uA (157 mA over about 9,200 crossings
+for each net), 0.14 mV even through one cut of 8.2 ohm. An M7 strap collects 0.13 mA between two M8 straps of
+its net and drops 0.13 mV along them. Straps of 0.416 um, the widest that the 0.64 um window takes with its
+0.072 um spacing on each side, changed the solved drop by less than 0.1 mV, so M7 stays at 0.288 um and leaves
+its tracks to the crossings.
+
+The M5 and M6 straps of the strips and channels are those of the first grid. The top's worst cells are the
+ingress input buffers in the south strip, which take their current through the strip's 0.12 um M5 straps and
+see 5 to 7 mV more than the partition pins near them.
+
+Solved with each partition's current spread along its supply pins (``make own-ir``), the routed top of run
+``top-ir-2`` gives 0.27% at the partition pins and 1.00% at the top's cells (``runs/top_ir.rst``).
+
 Timing budgets
 --------------
 

@@ -259,6 +259,26 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      - 0
      - structure, crossings, macros, routing pass
+   * - ``top-ir-1``
+     - ``f723224``
+     - ``sorgue_ibuf``
+     - own IR check
+     -
+     -
+     -
+     -
+     -
+     - layout of ``top-signoff-1``: 2.32%, 0.26% and 1.27% with the grid of ``d7f0109`` drawn over it
+   * - ``top-ir-2``
+     - ``58b6887``
+     - ``sorgue_ibuf``
+     - final, sign-off IR
+     -
+     -
+     -
+     -
+     - 0 (router)
+     - IR 1.78% VDD, 2.37% VSS at the partitions' middle nodes; own IR 1.00%
 
 Records
 -------
@@ -273,3 +293,4 @@ Records
    pair_signoff_4
    pair_signoff_6
    top_route
+   top_ir
