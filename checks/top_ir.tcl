@@ -103,7 +103,8 @@ close $stream
 puts [format "top_ir: %d cells of the top draw %.2f mW" $cells [expr {$cell_watts * 1000}]]
 
 # Partitions: their supply pins become plain wires of the net, and taps every 2 um along them draw the current
-# The solver would tie every pin shape of an instance to one node and draw the instance's current there.
+# Solvers differ in how they draw a block's current from its pins, and sign-off's draws it at one node, so taps
+# fix where it is drawn.
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(PARTITION)} {

@@ -22,7 +22,9 @@ there. The pins are single M6 tracks (11.9 ohm/um), and in ``top-signoff-1`` the
 2.0 and 3.4 um from it, so the figure measures a column that no partition draws from. The row of
 ``signoff/pending`` for this starts with ``tool:``, and ``make own-ir`` stands in (``checks/README.rst``). It
 solves the same grid, with the same feeds, resistances and powers, but makes the partition pins plain wires of
-the net and hangs each partition's power on taps every 2 um along them.
+the net and hangs each partition's power on taps every 2 um along them. The layout tool's solver, given each
+partition as one instance drawing its power, read the same 1.63% as with the taps on this layout, so the
+single node belongs to the solver that sign-off runs.
 
 On the layout of ``top-signoff-1``, ``own-ir`` still misses (run ``top-ir-1``):
 
