@@ -8,13 +8,13 @@ CHECKS_GOAL := $(.DEFAULT_GOAL)
 
 OWN_CHECKS := own-utilization own-slvt own-hold-area own-channels own-skew own-flat-timing own-reset own-scan own-ir
 OWN_CASES := $(addsuffix -case,$(OWN_CHECKS))
-.PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES)
+.PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES) cell-counts cell-counts-case
 
 ifndef CHECKS_ALONE
 
 # Run each target in a make of its own. The flow's rules would otherwise rebuild a database that a check reads,
 # where a check must take the files as they stand and fail by name on one that is missing.
-own-checks own-cases $(OWN_CHECKS) $(OWN_CASES):
+own-checks own-cases $(OWN_CHECKS) $(OWN_CASES) cell-counts cell-counts-case:
 	@$(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk CHECKS_ALONE=1 $@
 
 else
@@ -75,6 +75,20 @@ own-slvt: $(PARTITION_DATABASE) $(TOP_DATABASE) $(CHECKS_DIR)/vt_share.tcl
 	@PARTITION=$(PARTITION) TOP=$(TOP) PARTITION_DATABASE=$(PARTITION_DATABASE) TOP_DATABASE=$(TOP_DATABASE) CASE=$(CASE) \
 	  $(RUN_CHECK) vt_share $(CHECK_SECONDS) $(CHECKS_BUILD)/vt_share$(TAG).log \
 	  $(call PNR_RUN,$(CHECKS_DIR)/vt_share.tcl,$(CHECKS_BUILD)/vt_share$(TAG).pnr.log)
+
+# Placed cells of each level by kind, for the size table of the specification
+cell-counts: $(PARTITION_DATABASE) $(TOP_DATABASE) $(CHECKS_DIR)/cell_counts.tcl
+	@mkdir -p $(CHECKS_BUILD)
+	@LEVELS="$(PARTITION) $(PARTITION_DATABASE) $(TOP) $(TOP_DATABASE)" CASE=$(CASE) \
+	  $(call PNR_RUN,$(CHECKS_DIR)/cell_counts.tcl,$(CHECKS_BUILD)/cell_counts$(TAG).pnr.log) > /dev/null; \
+	  status=$$?; grep '^cell_counts:' $(CHECKS_BUILD)/cell_counts$(TAG).pnr.log; exit $$status
+
+# The count must stop on a cell that no rule names
+cell-counts-case:
+	@if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk CHECKS_ALONE=1 cell-counts \
+	    CASE=$(CASES_DIR)/cell_counts_unnamed.tcl; then \
+	  echo "cell-counts-case: the count passed a cell that no rule names"; exit 1; fi; \
+	  echo "cell-counts-case: the count stopped, as it must"
 
 # Hold repair cells at each level
 own-hold-area: $(PARTITION_DATABASE) $(TOP_DATABASE) $(CHECKS_DIR)/hold_area.tcl
@@ -171,7 +185,8 @@ SCAN_TOP_NETLIST := $(TOP_DIR)/$(SCAN_STAGE).v
 MACRO_MODELS := $(foreach macro,$(MACROS),$(ROOT)/rtl/macros/$(macro).sv)
 
 # $(call scan_run,level,netlists)
-scan_run = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' NETLISTS='$(2)' TOP=$(1) \
+scan_run = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' LIBS='$(SLOW_LIBS)' \
+	  SDC=$(ROOT)/constraints/$(1)_func.sdc NETLISTS='$(2)' TOP=$(1) \
 	  OUT=$(CHECKS_BUILD)/scan_$(1)$(TAG) CASE=$(CASE) \
 	  $(RUN_CHECK) scan_chains $(CHECK_SECONDS) $(CHECKS_BUILD)/scan_chains_$(1)$(TAG).log \
 	  $(call PNR_RUN,$(CHECKS_DIR)/scan_chains.tcl,$(CHECKS_BUILD)/scan_chains_$(1)$(TAG).pnr.log) \
@@ -180,6 +195,7 @@ scan_run = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEF
 	    $$(cat $(CHECKS_BUILD)/scan_$(1)$(TAG)/netlists.f) $(MACRO_MODELS) $$(cat $(CELL_MODEL_DIR)/models.f),$(CHECKS_BUILD)/scan_$(1)$(TAG))
 
 own-scan: $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST) $(CELL_MODEL_DIR)/models.f $(MACRO_MODELS) \
+		$(ROOT)/constraints/$(PARTITION)_func.sdc $(ROOT)/constraints/$(TOP)_func.sdc \
 		$(CHECKS_DIR)/scan_chains.tcl $(CHECKS_DIR)/scan_shift_tb.sv
 	@failed=0; \
 	$(call scan_run,$(PARTITION),$(SCAN_PARTITION_NETLIST)) || failed=$$((failed + 1)); \
@@ -211,7 +227,7 @@ CASES_own-channels := channels_wide.tcl
 CASES_own-skew := skew_late_copy.tcl
 CASES_own-flat-timing := flat_timing_late_egress.tcl
 CASES_own-reset := reset_ibuf_crd.sv
-CASES_own-scan := scan_broken_chain.tcl scan_open_enable.tcl
+CASES_own-scan := scan_broken_chain.tcl scan_open_enable.tcl scan_tree_step.tcl
 CASES_own-ir := ir_middle_column.tcl
 
 $(OWN_CASES): %-case:

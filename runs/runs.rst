@@ -259,6 +259,56 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      - 0
      - structure, crossings, macros, routing pass
+   * - ``top-signoff-3p``
+     - ``c4d485d``
+     - ``sorgue_ibuf``
+     - sign-off, five checks, new partition views
+     - -9.9
+     - -33
+     - -6.6
+     -
+     -
+     - every endpoint constrained; crossings pass in ``top-signoff-4p``
+   * - ``top-clock-1``
+     - ``7f3948a``, BUFx2 delay cells
+     - ``sorgue_ibuf``
+     - final, own checks
+     - -62.7
+     - -215
+     - +3.2
+     -
+     - 0
+     - 27,553 cells, hold cells 0.60%, flat skew 48.1 ps
+   * - ``top-timing-1``
+     - ``7f3948a``, BUFx2 delay cells
+     - ``sorgue_ibuf``
+     - sign-off, timing
+     - -62.9
+     - -213
+     - +3.1
+     -
+     -
+     - port skew 15.3 ps, clock skew 33.0 ps
+   * - ``top-clock-2``
+     - ``7f3948a``
+     - ``sorgue_ibuf``
+     - final
+     - -66.7
+     - -259
+     - +3.4
+     -
+     - 0
+     - 27,565 cells, hold cells 0.61%, flat skew 52.2 ps
+   * - ``top-timing-2``
+     - ``7f3948a``
+     - ``sorgue_ibuf``
+     - sign-off, timing
+     - -66.7
+     - -258
+     - +3.3
+     -
+     -
+     - port skew 15.3 ps, clock skew 33.0 ps
    * - ``top-ir-1``
      - ``f723224``
      - ``sorgue_ibuf``
@@ -293,4 +343,6 @@ Records
    pair_signoff_4
    pair_signoff_6
    top_route
+   views
+   top_clock
    top_ir

@@ -90,9 +90,8 @@ Each miss of a sign-off run or an own check stands in `signoff/pending` with its
   `tool:` row in `signoff/pending`), so `make own-ir` judges the top grid, with each partition's current spread
   along its supply pins (`checks/README.rst`). With the grid of `runs/top_ir.rst` it gives 1.00% (`top-ir-2`).
 - Port skew of four reset registers (66 ps against 53 ps), skew through the hierarchy (108 ps), hold cells at the
-  top (18.4%), and hold at FF (-2.7 ps, where the flow's extraction read +2.0).
-- The partition's timing views carry no arc to `scan_out`, so the top's 32 partition scan outputs are
-  unconstrained.
+  top (18.4%), and hold at FF: -6.6 ps on the partition views that the top now reads, -7.5 ps flat
+  (`runs/views.rst`), on the ingress of `u_pair0`, whose hold the top repaired against older views.
 - No top run has been recorded in `runs/signoff.csv`, because none has passed.
 - The B0 hold and transition ECO.
 - RTL internal assertions were removed because they fire from the random start states of gate-level
