@@ -130,7 +130,7 @@ foreach net_name {VDD VSS} {
         }
         lassign [$inst getLocation] origin_x origin_y
         if {[$inst getOrient] ne "R0"} {
-            fail "[$inst getName] stands in [$inst getOrient]; the taps are laid for R0 alone"
+            fail "[$inst getName] stands in [$inst getOrient], and the taps are laid for R0 alone"
         }
         set shapes 0
         foreach mpin [[$iterm getMTerm] getMPins] {

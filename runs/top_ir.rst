@@ -43,7 +43,7 @@ the drop was about 5 mV, most of it the spread of each bump's 13 mA through M8 a
 Fix
 ---
 
-Commits ``d7f0109`` and ``58b6887`` change the grid files alone (``flow/top/pdn.tcl``,
+Commits ``d7f0109`` and ``58b6887`` change the grid files (``flow/top/pdn.tcl``,
 ``flow/top/settings.tcl``), as ``doc/spec.rst`` (Power grid) derives:
 
 * M8 straps of 2.0 um on a 6.0 um pitch and M9 straps of 4.0 um on a 10.0 um pitch, 1.2 and 1.0 ohm a square
