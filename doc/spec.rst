@@ -479,17 +479,152 @@ Routing
 ~~~~~~~
 
 Partitions route up to M6 and the top up to M7. The partition leaves every third M6 track free for the
-top's east-west wiring, and the spine crosses the partitions on M7. Ingress of the north row and egress,
-status and grants of the south row cross one partition on M7, about 200 um with no repeater. With 12.5
-ohm/um and 0.147 fF/um on M7 such a wire has 2.5 kohm and 30 fF, so its driver sits at the channel edge and
-is strong.
+top's east-west wiring, and the spine crosses the partitions on M7. Ingress and credits of the north row and
+egress, status and grants of the south row cross one partition on M7.
 
-As built, each crossing has one BUFx12f at the channel edge, which timing repair leaves alone. Extraction of
-the routed top gives about 15 ohm/um and 0.276 fF/um for these wires, nearly twice the capacitance assumed
-above, so a crossing reaches the far partition's pin with 270 to 480 ps of slew against the 160 ps limit, and
-the delay exceeds the 75 ps budget. Wider M7 wires left the router with violations in a trial, so closing the
-crossings needs either wide wires that the router can place or a repeater site inside the partitions
-(``runs/top_route.rst``).
+The first top layout ran each of these as one wire of about 212 um from a BUFx12f at the channel edge.
+Extraction gave 3.2 kohm and 58.6 fF for such a wire (0.276 fF/um, against the 0.147 fF/um planned), and 327
+to 473 ps of slew at the far partition's pin against the 160 ps limit (``runs/top_route.rst``). The wire's own
+RC product is near 190 ps, so no driver at its end can meet 160 ps, and a trial with 0.16 um M7 wires left
+57,807 router violations. Every crossing is therefore repeated once inside the partition that it crosses, in
+the feedthrough band described below.
+
+Feedthrough band
+~~~~~~~~~~~~~~~~
+
+Each partition holds 624 feedthroughs, one BUFx16f each with no register, in a band of cell rows at the
+middle of its core height. Both pins of a feedthrough are M6 pins inside the band, and the top reaches them
+from M7: a crossing comes down on the input pin and leaves from the output pin on another track. A crossing
+is then two straight M7 segments, each of at most about 110 um (98 um from a partition edge to the band, plus
+the 11.6 um channel between the rows), with about 1.65 kohm and 30 fF each.
+
+One partition design serves both rows, so the feedthroughs carry different signals in each row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - port
+     - width
+     - in a north-row partition
+     - in a south-row partition
+   * - ``feed_north_in``, ``feed_north_out``
+     - 612
+     - egress, queue status and ``gnt_ready`` of the south neighbour, on their way to the north strip (612)
+     - ingress of the north neighbour, from the top's south edge to its pins (546)
+   * - ``feed_south_in``, ``feed_south_out``
+     - 12
+     - grants of the south neighbour, from the top's north edge to its pins (12)
+     - ``ing_ready`` and credits of the north neighbour, on their way to the top's south edge (8)
+
+The bits are assigned by port, so that the two pins of a feedthrough stay on the same half of the
+partition. For port *p* (0 or 1) of the neighbour:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bits
+     - signal
+   * - ``feed_north`` 273 *p*
+     - ``egr_valid`` or ``ing_valid`` of port *p*
+   * - ``feed_north`` 273 *p* + 1 + *k*
+     - bit *k* of the port's 272-bit ``egr_flit`` or ``ing_flit``
+   * - ``feed_north`` 546 + 33 *p* + *q*
+     - ``qs_nonempty`` of queue *q* (0 to 31), then ``gnt_ready`` at *q* = 32
+   * - ``feed_south`` 6 *p* to 6 *p* + 5
+     - ``gnt_valid``, then ``gnt_queue`` bits 0 to 4
+   * - ``feed_south`` 6 *p* to 6 *p* + 3
+     - ``ing_ready``, ``crd_valid``, then ``crd_vl`` bits 0 and 1
+
+A south-row partition leaves ``feed_north`` bits 546 to 611 and ``feed_south`` bits 4, 5, 10 and 11 unused
+(66 and 4 feedthroughs). The top ties their inputs low and leaves their outputs open.
+
+Tracks
+^^^^^^
+
+In a column, the segments of up to 1,178 crossings run side by side through the channel between the rows,
+so every crossing must keep its own M7 track there. A segment that runs over a partition edge must also miss
+the pins on that edge that the top reaches from M7. The crossing pins of the partition therefore stand on
+four disjoint sets of M7 tracks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 24
+
+   * - set
+     - pins
+     - count
+     - edge
+   * - ingress
+     - ``ing_valid``, ``ing_flit``
+     - 546
+     - south
+   * - credit
+     - ``ing_ready``, ``crd_valid``, ``crd_vl``
+     - 8
+     - south
+   * - egress
+     - ``egr_valid``, ``egr_flit``, ``qs_nonempty``, ``gnt_ready``
+     - 612
+     - north
+   * - grant
+     - ``gnt_valid``, ``gnt_queue``
+     - 12
+     - north
+
+The band's pins follow these rules:
+
+* The input pin of ``feed_north`` bit *i* stands on the egress track of bit *i*, and its output pin on the
+  ingress track of bit *i*. Bits 546 to 611 have no ingress partner, and their output pins take free tracks
+  outside the four sets.
+* The input pin of ``feed_south`` bit *j* stands on the credit track of bit *j*, and its output pin on the
+  grant track of bit *j*. The four bits without a credit partner take free tracks for their inputs.
+* The offset between the two pins of a feedthrough is wired inside the band on the partition's own layers.
+
+With these rules, a segment over a north-row partition runs between its south edge and the band on an egress
+or credit track, where that edge has none of its own pins, and between the band and its north edge on an
+ingress or grant track. A south-row partition is crossed the same way in the other direction.
+
+M7 tracks lie at 0.016 + 0.064 *k* um in the partition, and the partition stands on a 0.576 um grid, so
+they are the top's. The top's M7 straps cross every partition at the same places in its own coordinates
+(``flow/top_m7.tcl``), and no pin that the top reaches on M7 may stand within the 0.64 um window round a
+strap. That leaves 62 of every 81 tracks, about 12 a micron. An edge pin is an M5 pin on the M5 track
+nearest its M7 track, at most 0.020 um off it. A band pin is an M6 rectangle 0.192 um long on one of the
+partition's own M6 tracks, centred on its M7 track, clear of the M6 supply straps.
+
+The south edge under banks 3 and 7 cannot take pins, so the ingress and credit tracks fill about four
+fifths of the tracks over the two datapath channels. The egress and grant tracks take the rest of the
+channel tracks and spread over the central column, which is free of macros at mid-height. The band therefore
+runs from the west channel to the east channel, about 123 um with about 1,470 usable tracks for the 1,248
+band pins, and the feedthrough cells stand in the channels and the central column.
+
+Drivers
+^^^^^^^
+
+At SS a BUFx12f drives like about 0.87 kohm (327 ps of slew on 3.2 kohm and 58.6 fF in the first layout). On a
+110 um segment the wire alone adds about 59 ps, so a BUFx4f-class cell (about 2.6 kohm) gives about 240 ps and
+a BUFx12f 120 to 128 ps. A BUFx16f gives about 105 ps. Every driver of a segment is therefore a BUFx16f:
+
+* the feedthroughs,
+* the partition's output buffers of the pins that start a crossing (egress, queue status and ``gnt_ready``
+  on the north edge, ``ing_ready`` and credits on the south edge),
+* the top's strip drivers of the north row's ingress and of the south row's grants.
+
+These nets are held to 120 ps, the B0 limit, already in A0. B0 keeps the pins and the band where they are and
+can only resize cells, and resizing 1,244 drivers a partition, with the cells that legalization moves for
+them, would exceed the 3% of the partition's cells that B0 may move. No other buffer may stand on a
+feedthrough's nets. The sizing is confirmed on one extracted segment before the pins are fixed
+(``runs/feedthrough.rst``).
+
+Outline
+^^^^^^^
+
+The 624 feedthroughs take 200 um\ :sup:`2` (BUFx16f, 1.188 x 0.27 um), and the 620 crossing outputs'
+buffers grow from BUFx2 to BUFx16f, another 145 um\ :sup:`2`. The band's ports get no port buffer. To stay at
+54% at placement, the core grows from 191.43 um to about 193.6 um, and the die to about 197.9 um square
+(39,170 um\ :sup:`2`), inside the die-area goal of 37,400 to 39,300 um\ :sup:`2`. The top keeps its partition
+columns 40 strap pitches (207.36 um) apart, so the channels between columns narrow to about 9.4 um.
 
 Power grid
 ~~~~~~~~~~
@@ -534,11 +669,33 @@ typical only. Every figure that rests on the SRAM models is an estimate.
 
 Port budgets count from the mean clock arrival at the registers. Every partition input and output is
 registered at the partition boundary, and the top gives each partition its share of the budgets above. The
-share adds, to the top's figure, the top's port buffer (45 ps at SS), the 200 um crossing of one partition
-on M7 (75 ps) and the wire in the strip and channel (20 ps). Egress goes into the top's retiming flops, so its
-budget is what those flops leave after their setup time (30 ps) and the clock skew allowed between the levels
-(75 ps). The register bus runs between the relay beside each partition and the partition's boundary
-registers, and keeps the general 533 ps.
+register bus runs between the relay beside each partition and the partition's boundary registers, and keeps
+the general 533 ps.
+
+The ports of the south and north edges are crossings for one row of partitions, and one design serves both
+rows, so their shares are those of the crossing row. A crossing adds, at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - part of a crossing
+     - budget (ps)
+   * - the top's strip driver (input) or port buffer (output)
+     - 45
+   * - segment from the partition edge or the die edge to the band
+     - 25
+   * - feedthrough, pin to pin, with the next segment as its load
+     - 100
+   * - segment from the band to the partition edge or the die edge
+     - 25
+   * - in all
+     - 195
+
+The first layout budgeted 140 ps for a crossing (port buffer 45, a 200 um wire 75, strip and channel wire 20).
+Egress goes into the top's retiming flops, so its budget is what the two segments and the feedthrough leave
+after those flops' setup time (30 ps) and the clock skew allowed between the levels (75 ps). The partition's
+own output buffer counts inside its share.
 
 .. list-table::
    :header-rows: 1
@@ -548,23 +705,30 @@ registers, and keeps the general 533 ps.
      - input delay (ps)
      - output delay (ps)
    * - ``ing_valid``, ``ing_flit``
-     - 567
+     - 622
      -
    * - ``ing_ready``, ``crd_*``, ``qs_nonempty``, ``gnt_ready``
      -
-     - 567
+     - 622
    * - ``gnt_valid``, ``gnt_queue``
-     - 673
+     - 728
      -
    * - ``egr_valid``, ``egr_flit``
      -
-     - 200
+     - 255
    * - ``cfg_*``, ``sts_*``, ``rst_n`` and the scan ports
      - 533
      - 533
-   * - every port in scan shift (10 ns)
+   * - every port but the band's in scan shift (10 ns)
      - 5,365
      - 5,365
+   * - ``feed_*_in`` to ``feed_*_out``, in both modes
+     - 100 pin to pin
+     -
+
+The top times a whole crossing through the partition's timing views, which carry the feedthrough arcs, and
+the flat timing check times it through both netlists. The crossing nets (the band's ports, the crossing
+outputs and the top's strip drivers) are held to 120 ps of transition.
 
 The maximum transition is 160 ps, hold uncertainty is 5 ps, and clock skew through the hierarchy is at most
 100 ps. SLVT cells are at most 28% of the cells, and hold buffers at most 10% of the standard-cell area.
