@@ -9,6 +9,7 @@
     "rtl/ibuf_clkgate.sv",
     "rtl/ibuf_crd.sv",
     "rtl/ibuf_deq.sv",
+    "rtl/ibuf_feed.sv",
     "rtl/ibuf_egress_retime.sv",
     "rtl/ibuf_ing.sv",
     "rtl/ibuf_link.sv",

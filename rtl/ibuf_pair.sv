@@ -14,6 +14,8 @@ module ibuf_pair
     ibuf_pkg::SLOT_W,
     ibuf_pkg::STORED_W,
     ibuf_pkg::CREDIT_W,
+    ibuf_pkg::FEED_NORTH_W,
+    ibuf_pkg::FEED_SOUTH_W,
     ibuf_pkg::CNT_NO_CREDIT,
     ibuf_pkg::CNT_SB_PARITY,
     ibuf_pkg::CNT_DATA_PARITY,
@@ -60,7 +62,13 @@ module ibuf_pair
   input  logic [1:0]                                   cfg_wstrb,
   output logic                                         sts_done,
   output logic                                         sts_error,
-  output logic [31:0]                                  sts_rdata
+  output logic [31:0]                                  sts_rdata,
+
+  // Crossings of the neighbouring partition through the band
+  input  logic [FEED_NORTH_W-1:0]                      feed_north_in,
+  output logic [FEED_NORTH_W-1:0]                      feed_north_out,
+  input  logic [FEED_SOUTH_W-1:0]                      feed_south_in,
+  output logic [FEED_SOUTH_W-1:0]                      feed_south_out
 );
 
   logic                                                core_rst_n;
@@ -123,6 +131,21 @@ module ibuf_pair
   // Refuse other bank counts, since the link RAMs hold exactly four bank pairs
   if (NUM_BANKS != ibuf_pkg::NUM_BANKS) begin : g_bank_count
     $error("ibuf_pair is built for %0d banks", ibuf_pkg::NUM_BANKS);
+  end
+
+  // Repeat each crossing once, with no register
+  for (genvar i = 0; i < FEED_NORTH_W; i++) begin : g_feed_north
+    ibuf_feed u_feed (
+      .in  (feed_north_in[i]),
+      .out (feed_north_out[i])
+    );
+  end
+
+  for (genvar i = 0; i < FEED_SOUTH_W; i++) begin : g_feed_south
+    ibuf_feed u_feed (
+      .in  (feed_south_in[i]),
+      .out (feed_south_out[i])
+    );
   end
 
   // Leave the scan chains to the flow, which stitches them after synthesis

@@ -29,6 +29,10 @@ package ibuf_pkg;
   localparam int GRANT_W  = 4;
   localparam int COUNT_W  = 16;
 
+  // Feedthroughs of the band: egress, status and gnt_ready of both ports northward, grants southward
+  localparam int FEED_NORTH_W = NUM_PORTS * (1 + FLIT_W + NUM_QUEUES + 1);
+  localparam int FEED_SOUTH_W = NUM_PORTS * (1 + QUEUE_W);
+
   // Pending grants of one queue
   localparam int GRANT_MAX = (1 << GRANT_W) - 1;
 

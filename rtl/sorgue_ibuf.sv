@@ -58,6 +58,25 @@ module sorgue_ibuf (
   logic [15:0] pair_egr_valid;
   logic [4351:0] pair_egr_flit;
 
+  // Partition pins of the crossing buses, and the feedthroughs of each partition's band
+  logic [7:0][1:0] edge_ing_valid;
+  logic [7:0][543:0] edge_ing_flit;
+  logic [7:0][1:0] edge_ing_ready;
+  logic [7:0][1:0] edge_crd_valid;
+  logic [7:0][3:0] edge_crd_vl;
+  logic [7:0][63:0] edge_qs_nonempty;
+  logic [7:0][1:0] edge_gnt_valid;
+  logic [7:0][9:0] edge_gnt_queue;
+  logic [7:0][1:0] edge_gnt_ready;
+  logic [7:0][1:0] edge_egr_valid;
+  logic [7:0][543:0] edge_egr_flit;
+  logic [7:0][611:0] feed_north_in;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0][611:0] feed_north_out;
+  logic [7:0][11:0] feed_south_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0][11:0] feed_south_in;
+
   logic [7:0] request;
   logic request_write;
   logic request_port;
@@ -110,17 +129,17 @@ module sorgue_ibuf (
     .scan_mode      (scan_mode),
     .scan_in        (scan_in[7:4]),
     .scan_out       (scan_out[7:4]),
-    .ing_valid      (ing_valid[1:0]),
-    .ing_flit       (ing_flit[543:0]),
-    .ing_ready      (ing_ready[1:0]),
-    .crd_valid      (crd_valid[1:0]),
-    .crd_vl         (crd_vl[3:0]),
-    .qs_nonempty    (qs_nonempty[63:0]),
-    .gnt_valid      (gnt_valid[1:0]),
-    .gnt_queue      (gnt_queue[9:0]),
-    .gnt_ready      (gnt_ready[1:0]),
-    .egr_valid      (pair_egr_valid[1:0]),
-    .egr_flit       (pair_egr_flit[543:0]),
+    .ing_valid      (edge_ing_valid[0]),
+    .ing_flit       (edge_ing_flit[0]),
+    .ing_ready      (edge_ing_ready[0]),
+    .crd_valid      (edge_crd_valid[0]),
+    .crd_vl         (edge_crd_vl[0]),
+    .qs_nonempty    (edge_qs_nonempty[0]),
+    .gnt_valid      (edge_gnt_valid[0]),
+    .gnt_queue      (edge_gnt_queue[0]),
+    .gnt_ready      (edge_gnt_ready[0]),
+    .egr_valid      (edge_egr_valid[0]),
+    .egr_flit       (edge_egr_flit[0]),
     .cfg_rst_n      (cfg_rst_n[0]),
     .cfg_request    (cfg_request[0]),
     .cfg_write      (cfg_write[0]),
@@ -130,7 +149,11 @@ module sorgue_ibuf (
     .cfg_wstrb      (cfg_wstrb[1:0]),
     .sts_done       (sts_done[0]),
     .sts_error      (sts_error[0]),
-    .sts_rdata      (sts_rdata[31:0])
+    .sts_rdata      (sts_rdata[31:0]),
+    .feed_north_in  (feed_north_in[0]),
+    .feed_north_out (feed_north_out[0]),
+    .feed_south_in  (feed_south_in[0]),
+    .feed_south_out (feed_south_out[0])
   );
 
   ibuf_pair u_pair1 (
@@ -140,17 +163,17 @@ module sorgue_ibuf (
     .scan_mode      (scan_mode),
     .scan_in        (scan_in[11:8]),
     .scan_out       (scan_out[11:8]),
-    .ing_valid      (ing_valid[3:2]),
-    .ing_flit       (ing_flit[1087:544]),
-    .ing_ready      (ing_ready[3:2]),
-    .crd_valid      (crd_valid[3:2]),
-    .crd_vl         (crd_vl[7:4]),
-    .qs_nonempty    (qs_nonempty[127:64]),
-    .gnt_valid      (gnt_valid[3:2]),
-    .gnt_queue      (gnt_queue[19:10]),
-    .gnt_ready      (gnt_ready[3:2]),
-    .egr_valid      (pair_egr_valid[3:2]),
-    .egr_flit       (pair_egr_flit[1087:544]),
+    .ing_valid      (edge_ing_valid[1]),
+    .ing_flit       (edge_ing_flit[1]),
+    .ing_ready      (edge_ing_ready[1]),
+    .crd_valid      (edge_crd_valid[1]),
+    .crd_vl         (edge_crd_vl[1]),
+    .qs_nonempty    (edge_qs_nonempty[1]),
+    .gnt_valid      (edge_gnt_valid[1]),
+    .gnt_queue      (edge_gnt_queue[1]),
+    .gnt_ready      (edge_gnt_ready[1]),
+    .egr_valid      (edge_egr_valid[1]),
+    .egr_flit       (edge_egr_flit[1]),
     .cfg_rst_n      (cfg_rst_n[1]),
     .cfg_request    (cfg_request[1]),
     .cfg_write      (cfg_write[1]),
@@ -160,7 +183,11 @@ module sorgue_ibuf (
     .cfg_wstrb      (cfg_wstrb[3:2]),
     .sts_done       (sts_done[1]),
     .sts_error      (sts_error[1]),
-    .sts_rdata      (sts_rdata[63:32])
+    .sts_rdata      (sts_rdata[63:32]),
+    .feed_north_in  (feed_north_in[1]),
+    .feed_north_out (feed_north_out[1]),
+    .feed_south_in  (feed_south_in[1]),
+    .feed_south_out (feed_south_out[1])
   );
 
   ibuf_pair u_pair2 (
@@ -170,17 +197,17 @@ module sorgue_ibuf (
     .scan_mode      (scan_mode),
     .scan_in        (scan_in[15:12]),
     .scan_out       (scan_out[15:12]),
-    .ing_valid      (ing_valid[5:4]),
-    .ing_flit       (ing_flit[1631:1088]),
-    .ing_ready      (ing_ready[5:4]),
-    .crd_valid      (crd_valid[5:4]),
-    .crd_vl         (crd_vl[11:8]),
-    .qs_nonempty    (qs_nonempty[191:128]),
-    .gnt_valid      (gnt_valid[5:4]),
-    .gnt_queue      (gnt_queue[29:20]),
-    .gnt_ready      (gnt_ready[5:4]),
-    .egr_valid      (pair_egr_valid[5:4]),
-    .egr_flit       (pair_egr_flit[1631:1088]),
+    .ing_valid      (edge_ing_valid[2]),
+    .ing_flit       (edge_ing_flit[2]),
+    .ing_ready      (edge_ing_ready[2]),
+    .crd_valid      (edge_crd_valid[2]),
+    .crd_vl         (edge_crd_vl[2]),
+    .qs_nonempty    (edge_qs_nonempty[2]),
+    .gnt_valid      (edge_gnt_valid[2]),
+    .gnt_queue      (edge_gnt_queue[2]),
+    .gnt_ready      (edge_gnt_ready[2]),
+    .egr_valid      (edge_egr_valid[2]),
+    .egr_flit       (edge_egr_flit[2]),
     .cfg_rst_n      (cfg_rst_n[2]),
     .cfg_request    (cfg_request[2]),
     .cfg_write      (cfg_write[2]),
@@ -190,7 +217,11 @@ module sorgue_ibuf (
     .cfg_wstrb      (cfg_wstrb[5:4]),
     .sts_done       (sts_done[2]),
     .sts_error      (sts_error[2]),
-    .sts_rdata      (sts_rdata[95:64])
+    .sts_rdata      (sts_rdata[95:64]),
+    .feed_north_in  (feed_north_in[2]),
+    .feed_north_out (feed_north_out[2]),
+    .feed_south_in  (feed_south_in[2]),
+    .feed_south_out (feed_south_out[2])
   );
 
   ibuf_pair u_pair3 (
@@ -200,17 +231,17 @@ module sorgue_ibuf (
     .scan_mode      (scan_mode),
     .scan_in        (scan_in[19:16]),
     .scan_out       (scan_out[19:16]),
-    .ing_valid      (ing_valid[7:6]),
-    .ing_flit       (ing_flit[2175:1632]),
-    .ing_ready      (ing_ready[7:6]),
-    .crd_valid      (crd_valid[7:6]),
-    .crd_vl         (crd_vl[15:12]),
-    .qs_nonempty    (qs_nonempty[255:192]),
-    .gnt_valid      (gnt_valid[7:6]),
-    .gnt_queue      (gnt_queue[39:30]),
-    .gnt_ready      (gnt_ready[7:6]),
-    .egr_valid      (pair_egr_valid[7:6]),
-    .egr_flit       (pair_egr_flit[2175:1632]),
+    .ing_valid      (edge_ing_valid[3]),
+    .ing_flit       (edge_ing_flit[3]),
+    .ing_ready      (edge_ing_ready[3]),
+    .crd_valid      (edge_crd_valid[3]),
+    .crd_vl         (edge_crd_vl[3]),
+    .qs_nonempty    (edge_qs_nonempty[3]),
+    .gnt_valid      (edge_gnt_valid[3]),
+    .gnt_queue      (edge_gnt_queue[3]),
+    .gnt_ready      (edge_gnt_ready[3]),
+    .egr_valid      (edge_egr_valid[3]),
+    .egr_flit       (edge_egr_flit[3]),
     .cfg_rst_n      (cfg_rst_n[3]),
     .cfg_request    (cfg_request[3]),
     .cfg_write      (cfg_write[3]),
@@ -220,7 +251,11 @@ module sorgue_ibuf (
     .cfg_wstrb      (cfg_wstrb[7:6]),
     .sts_done       (sts_done[3]),
     .sts_error      (sts_error[3]),
-    .sts_rdata      (sts_rdata[127:96])
+    .sts_rdata      (sts_rdata[127:96]),
+    .feed_north_in  (feed_north_in[3]),
+    .feed_north_out (feed_north_out[3]),
+    .feed_south_in  (feed_south_in[3]),
+    .feed_south_out (feed_south_out[3])
   );
 
   ibuf_pair u_pair4 (
@@ -230,17 +265,17 @@ module sorgue_ibuf (
     .scan_mode      (scan_mode),
     .scan_in        (scan_in[23:20]),
     .scan_out       (scan_out[23:20]),
-    .ing_valid      (ing_valid[9:8]),
-    .ing_flit       (ing_flit[2719:2176]),
-    .ing_ready      (ing_ready[9:8]),
-    .crd_valid      (crd_valid[9:8]),
-    .crd_vl         (crd_vl[19:16]),
-    .qs_nonempty    (qs_nonempty[319:256]),
-    .gnt_valid      (gnt_valid[9:8]),
-    .gnt_queue      (gnt_queue[49:40]),
-    .gnt_ready      (gnt_ready[9:8]),
-    .egr_valid      (pair_egr_valid[9:8]),
-    .egr_flit       (pair_egr_flit[2719:2176]),
+    .ing_valid      (edge_ing_valid[4]),
+    .ing_flit       (edge_ing_flit[4]),
+    .ing_ready      (edge_ing_ready[4]),
+    .crd_valid      (edge_crd_valid[4]),
+    .crd_vl         (edge_crd_vl[4]),
+    .qs_nonempty    (edge_qs_nonempty[4]),
+    .gnt_valid      (edge_gnt_valid[4]),
+    .gnt_queue      (edge_gnt_queue[4]),
+    .gnt_ready      (edge_gnt_ready[4]),
+    .egr_valid      (edge_egr_valid[4]),
+    .egr_flit       (edge_egr_flit[4]),
     .cfg_rst_n      (cfg_rst_n[4]),
     .cfg_request    (cfg_request[4]),
     .cfg_write      (cfg_write[4]),
@@ -250,7 +285,11 @@ module sorgue_ibuf (
     .cfg_wstrb      (cfg_wstrb[9:8]),
     .sts_done       (sts_done[4]),
     .sts_error      (sts_error[4]),
-    .sts_rdata      (sts_rdata[159:128])
+    .sts_rdata      (sts_rdata[159:128]),
+    .feed_north_in  (feed_north_in[4]),
+    .feed_north_out (feed_north_out[4]),
+    .feed_south_in  (feed_south_in[4]),
+    .feed_south_out (feed_south_out[4])
   );
 
   ibuf_pair u_pair5 (
@@ -260,17 +299,17 @@ module sorgue_ibuf (
     .scan_mode      (scan_mode),
     .scan_in        (scan_in[27:24]),
     .scan_out       (scan_out[27:24]),
-    .ing_valid      (ing_valid[11:10]),
-    .ing_flit       (ing_flit[3263:2720]),
-    .ing_ready      (ing_ready[11:10]),
-    .crd_valid      (crd_valid[11:10]),
-    .crd_vl         (crd_vl[23:20]),
-    .qs_nonempty    (qs_nonempty[383:320]),
-    .gnt_valid      (gnt_valid[11:10]),
-    .gnt_queue      (gnt_queue[59:50]),
-    .gnt_ready      (gnt_ready[11:10]),
-    .egr_valid      (pair_egr_valid[11:10]),
-    .egr_flit       (pair_egr_flit[3263:2720]),
+    .ing_valid      (edge_ing_valid[5]),
+    .ing_flit       (edge_ing_flit[5]),
+    .ing_ready      (edge_ing_ready[5]),
+    .crd_valid      (edge_crd_valid[5]),
+    .crd_vl         (edge_crd_vl[5]),
+    .qs_nonempty    (edge_qs_nonempty[5]),
+    .gnt_valid      (edge_gnt_valid[5]),
+    .gnt_queue      (edge_gnt_queue[5]),
+    .gnt_ready      (edge_gnt_ready[5]),
+    .egr_valid      (edge_egr_valid[5]),
+    .egr_flit       (edge_egr_flit[5]),
     .cfg_rst_n      (cfg_rst_n[5]),
     .cfg_request    (cfg_request[5]),
     .cfg_write      (cfg_write[5]),
@@ -280,7 +319,11 @@ module sorgue_ibuf (
     .cfg_wstrb      (cfg_wstrb[11:10]),
     .sts_done       (sts_done[5]),
     .sts_error      (sts_error[5]),
-    .sts_rdata      (sts_rdata[191:160])
+    .sts_rdata      (sts_rdata[191:160]),
+    .feed_north_in  (feed_north_in[5]),
+    .feed_north_out (feed_north_out[5]),
+    .feed_south_in  (feed_south_in[5]),
+    .feed_south_out (feed_south_out[5])
   );
 
   ibuf_pair u_pair6 (
@@ -290,17 +333,17 @@ module sorgue_ibuf (
     .scan_mode      (scan_mode),
     .scan_in        (scan_in[31:28]),
     .scan_out       (scan_out[31:28]),
-    .ing_valid      (ing_valid[13:12]),
-    .ing_flit       (ing_flit[3807:3264]),
-    .ing_ready      (ing_ready[13:12]),
-    .crd_valid      (crd_valid[13:12]),
-    .crd_vl         (crd_vl[27:24]),
-    .qs_nonempty    (qs_nonempty[447:384]),
-    .gnt_valid      (gnt_valid[13:12]),
-    .gnt_queue      (gnt_queue[69:60]),
-    .gnt_ready      (gnt_ready[13:12]),
-    .egr_valid      (pair_egr_valid[13:12]),
-    .egr_flit       (pair_egr_flit[3807:3264]),
+    .ing_valid      (edge_ing_valid[6]),
+    .ing_flit       (edge_ing_flit[6]),
+    .ing_ready      (edge_ing_ready[6]),
+    .crd_valid      (edge_crd_valid[6]),
+    .crd_vl         (edge_crd_vl[6]),
+    .qs_nonempty    (edge_qs_nonempty[6]),
+    .gnt_valid      (edge_gnt_valid[6]),
+    .gnt_queue      (edge_gnt_queue[6]),
+    .gnt_ready      (edge_gnt_ready[6]),
+    .egr_valid      (edge_egr_valid[6]),
+    .egr_flit       (edge_egr_flit[6]),
     .cfg_rst_n      (cfg_rst_n[6]),
     .cfg_request    (cfg_request[6]),
     .cfg_write      (cfg_write[6]),
@@ -310,7 +353,11 @@ module sorgue_ibuf (
     .cfg_wstrb      (cfg_wstrb[13:12]),
     .sts_done       (sts_done[6]),
     .sts_error      (sts_error[6]),
-    .sts_rdata      (sts_rdata[223:192])
+    .sts_rdata      (sts_rdata[223:192]),
+    .feed_north_in  (feed_north_in[6]),
+    .feed_north_out (feed_north_out[6]),
+    .feed_south_in  (feed_south_in[6]),
+    .feed_south_out (feed_south_out[6])
   );
 
   ibuf_pair u_pair7 (
@@ -320,17 +367,17 @@ module sorgue_ibuf (
     .scan_mode      (scan_mode),
     .scan_in        (scan_in[35:32]),
     .scan_out       (scan_out[35:32]),
-    .ing_valid      (ing_valid[15:14]),
-    .ing_flit       (ing_flit[4351:3808]),
-    .ing_ready      (ing_ready[15:14]),
-    .crd_valid      (crd_valid[15:14]),
-    .crd_vl         (crd_vl[31:28]),
-    .qs_nonempty    (qs_nonempty[511:448]),
-    .gnt_valid      (gnt_valid[15:14]),
-    .gnt_queue      (gnt_queue[79:70]),
-    .gnt_ready      (gnt_ready[15:14]),
-    .egr_valid      (pair_egr_valid[15:14]),
-    .egr_flit       (pair_egr_flit[4351:3808]),
+    .ing_valid      (edge_ing_valid[7]),
+    .ing_flit       (edge_ing_flit[7]),
+    .ing_ready      (edge_ing_ready[7]),
+    .crd_valid      (edge_crd_valid[7]),
+    .crd_vl         (edge_crd_vl[7]),
+    .qs_nonempty    (edge_qs_nonempty[7]),
+    .gnt_valid      (edge_gnt_valid[7]),
+    .gnt_queue      (edge_gnt_queue[7]),
+    .gnt_ready      (edge_gnt_ready[7]),
+    .egr_valid      (edge_egr_valid[7]),
+    .egr_flit       (edge_egr_flit[7]),
     .cfg_rst_n      (cfg_rst_n[7]),
     .cfg_request    (cfg_request[7]),
     .cfg_write      (cfg_write[7]),
@@ -340,8 +387,63 @@ module sorgue_ibuf (
     .cfg_wstrb      (cfg_wstrb[15:14]),
     .sts_done       (sts_done[7]),
     .sts_error      (sts_error[7]),
-    .sts_rdata      (sts_rdata[255:224])
+    .sts_rdata      (sts_rdata[255:224]),
+    .feed_north_in  (feed_north_in[7]),
+    .feed_north_out (feed_north_out[7]),
+    .feed_south_in  (feed_south_in[7]),
+    .feed_south_out (feed_south_out[7])
   );
+
+  // Wire each crossing through the band of the partition that it crosses
+  // Column c holds pair c in the south row and pair c + 4 in the north row. The south row's ingress and the
+  // north row's egress, status and grants meet their ports directly.
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    localparam int SOUTH = column;
+    localparam int NORTH = column + 4;
+
+    assign edge_ing_valid[SOUTH] = ing_valid[2*SOUTH +: 2];
+    assign edge_ing_flit[SOUTH] = ing_flit[544*SOUTH +: 544];
+    assign ing_ready[2*SOUTH +: 2] = edge_ing_ready[SOUTH];
+    assign crd_valid[2*SOUTH +: 2] = edge_crd_valid[SOUTH];
+    assign crd_vl[4*SOUTH +: 4] = edge_crd_vl[SOUTH];
+
+    assign edge_gnt_valid[NORTH] = gnt_valid[2*NORTH +: 2];
+    assign edge_gnt_queue[NORTH] = gnt_queue[10*NORTH +: 10];
+    assign gnt_ready[2*NORTH +: 2] = edge_gnt_ready[NORTH];
+    assign qs_nonempty[64*NORTH +: 64] = edge_qs_nonempty[NORTH];
+    assign pair_egr_valid[2*NORTH +: 2] = edge_egr_valid[NORTH];
+    assign pair_egr_flit[544*NORTH +: 544] = edge_egr_flit[NORTH];
+
+    // Tie low the south partition's status feedthroughs, which nothing crosses
+    assign feed_north_in[SOUTH][611:546] = '0;
+
+    for (genvar port = 0; port < 2; port++) begin : g_port
+      // North row's ingress through the south partition
+      assign feed_north_in[SOUTH][273*port +: 273] = {ing_flit[544*NORTH + 272*port +: 272], ing_valid[2*NORTH + port]};
+      assign edge_ing_valid[NORTH][port] = feed_north_out[SOUTH][273*port];
+      assign edge_ing_flit[NORTH][272*port +: 272] = feed_north_out[SOUTH][273*port + 1 +: 272];
+
+      // North row's ready and credits through the south partition
+      assign feed_south_in[SOUTH][6*port +: 6] = {2'b00, edge_crd_vl[NORTH][2*port +: 2], edge_crd_valid[NORTH][port],
+                                                  edge_ing_ready[NORTH][port]};
+      assign ing_ready[2*NORTH + port] = feed_south_out[SOUTH][6*port];
+      assign crd_valid[2*NORTH + port] = feed_south_out[SOUTH][6*port + 1];
+      assign crd_vl[4*NORTH + 2*port +: 2] = feed_south_out[SOUTH][6*port + 2 +: 2];
+
+      // South row's egress, status and gnt_ready through the north partition
+      assign feed_north_in[NORTH][273*port +: 273] = {edge_egr_flit[SOUTH][272*port +: 272], edge_egr_valid[SOUTH][port]};
+      assign feed_north_in[NORTH][546 + 33*port +: 33] = {edge_gnt_ready[SOUTH][port], edge_qs_nonempty[SOUTH][32*port +: 32]};
+      assign pair_egr_valid[2*SOUTH + port] = feed_north_out[NORTH][273*port];
+      assign pair_egr_flit[544*SOUTH + 272*port +: 272] = feed_north_out[NORTH][273*port + 1 +: 272];
+      assign qs_nonempty[64*SOUTH + 32*port +: 32] = feed_north_out[NORTH][546 + 33*port +: 32];
+      assign gnt_ready[2*SOUTH + port] = feed_north_out[NORTH][546 + 33*port + 32];
+
+      // South row's grants through the north partition
+      assign feed_south_in[NORTH][6*port +: 6] = {gnt_queue[10*SOUTH + 5*port +: 5], gnt_valid[2*SOUTH + port]};
+      assign edge_gnt_valid[SOUTH][port] = feed_south_out[NORTH][6*port];
+      assign edge_gnt_queue[SOUTH][5*port +: 5] = feed_south_out[NORTH][6*port + 1 +: 5];
+    end
+  end
 
   // Relay the register bus beside each partition
   ibuf_reg_relay u_relay0 (
