@@ -41,6 +41,13 @@ if {[llength $gates]} {
 }
 puts "synth: [llength $gates] clock gates kept"
 
+# Keep the feedthrough buffers of the RTL, which synthesis would otherwise take out as plain wires
+set repeaters [get_cells -hierarchical -filter "ref_name =~ BUFx16f*"]
+if {[llength $repeaters]} {
+    set_dont_touch $repeaters
+}
+puts "synth: [llength $repeaters] feedthrough buffers kept"
+
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
