@@ -22,36 +22,39 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Loads
+# An output that starts a crossing, and a feedthrough's output, drive the next segment, about 110 um of M7.
 set_load 5 [all_outputs]
+set_load 30 [get_ports {egr_valid* egr_flit* qs_nonempty* gnt_ready* ing_ready* crd_valid* crd_vl* feed_north_out* feed_south_out*}]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Ingress (south edge): top 427, top input buffer 45, M7 crossing 75, strip and channel wire 20
-set_input_delay {*}$outside -max 567 [get_ports {ing_valid* ing_flit*}]
+# Crossings: a port on the south or north edge is a crossing for one row of partitions, so it takes the
+# crossing row's share: top 427 (533 for grants), the top's strip driver or port buffer 45, a segment to the
+# band 25, the other partition's feedthrough 100 and a segment from the band 25
+
+# Ingress and credits (south edge)
+set_input_delay {*}$outside -max 622 [get_ports {ing_valid* ing_flit*}]
 set_input_delay {*}$outside -min 0 [get_ports {ing_valid* ing_flit*}]
-set_output_delay {*}$outside -max 567 [get_ports ing_ready*]
-set_output_delay {*}$outside -min 0 [get_ports ing_ready*]
+set_output_delay {*}$outside -max 622 [get_ports {ing_ready* crd_valid* crd_vl*}]
+set_output_delay {*}$outside -min 0 [get_ports {ing_ready* crd_valid* crd_vl*}]
 
-# Credits (south edge): top 427, top output buffer 45, M7 crossing 75, strip and channel wire 20
-set_output_delay {*}$outside -max 567 [get_ports {crd_valid* crd_vl*}]
-set_output_delay {*}$outside -min 0 [get_ports {crd_valid* crd_vl*}]
+# Queue status and gnt_ready (north edge)
+set_output_delay {*}$outside -max 622 [get_ports {qs_nonempty* gnt_ready*}]
+set_output_delay {*}$outside -min 0 [get_ports {qs_nonempty* gnt_ready*}]
 
-# Queue status (north edge): as credits
-set_output_delay {*}$outside -max 567 [get_ports qs_nonempty*]
-set_output_delay {*}$outside -min 0 [get_ports qs_nonempty*]
-
-# Grants (north edge): top 533 in, 427 out, with the same buffer and crossing
-set_input_delay {*}$outside -max 673 [get_ports {gnt_valid* gnt_queue*}]
+# Grants (north edge)
+set_input_delay {*}$outside -max 728 [get_ports {gnt_valid* gnt_queue*}]
 set_input_delay {*}$outside -min 0 [get_ports {gnt_valid* gnt_queue*}]
-set_output_delay {*}$outside -max 567 [get_ports gnt_ready*]
-set_output_delay {*}$outside -min 0 [get_ports gnt_ready*]
 
-# Egress (north edge) into the top's retiming registers: M7 crossing 75, strip wire 20,
-# register setup 30, and 75 for clock skew between the levels
-set_output_delay {*}$outside -max 200 [get_ports {egr_valid* egr_flit*}]
+# Egress (north edge) into the top's retiming registers: two segments 50, feedthrough 100, register setup 30,
+# and 75 for clock skew between the levels
+set_output_delay {*}$outside -max 255 [get_ports {egr_valid* egr_flit*}]
 set_output_delay {*}$outside -min 0 [get_ports {egr_valid* egr_flit*}]
+
+# Crossing nets are held to the 120 ps of revision B0, whose ECO can only resize their drivers.
+set_max_transition 120 [get_ports {egr_valid* egr_flit* qs_nonempty* gnt_ready* ing_ready* crd_valid* crd_vl*}]
 
 # Register bus (south edge), from and to the partition's relay, which stands under these pins on the divided
 # clock: clock to output 65 or setup 30, a channel wire of 20, the rest for the divided clock's gate and skew.
@@ -66,3 +69,14 @@ set_input_delay {*}$outside -max 533 [get_ports {rst_n scan_en scan_mode scan_in
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_mode scan_in*}]
 set_output_delay {*}$outside -max 533 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Feedthroughs of the band, with no register between their pins
+set feed_inputs [get_ports {feed_north_in* feed_south_in*}]
+set feed_outputs [get_ports {feed_north_out* feed_south_out*}]
+set_max_transition 120 [concat $feed_inputs $feed_outputs]
+set_input_delay 0 $feed_inputs
+set_output_delay 0 $feed_outputs
+
+# A feedthrough is a wire of the top repeated inside the partition, so its budget is a delay from pin to pin:
+# 100 ps, its share of a crossing (doc/spec.rst, Timing budgets).
+set_max_delay 100 -from $feed_inputs -to $feed_outputs

@@ -23,13 +23,28 @@ set_case_analysis 1 [get_ports scan_en]
 
 # Loads
 set_load 5 [all_outputs]
+set_load 30 [get_ports {egr_valid* egr_flit* qs_nonempty* gnt_ready* ing_ready* crd_valid* crd_vl* feed_north_out* feed_south_out*}]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every port: the top's 5000, its port buffer 45, repeated wire to the far column 300, strip wire 20
-set_input_delay {*}$outside -max 5365 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 5365 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+# Every port but the band's: the top's 5000, its port buffer 45, repeated wire to the far column 300, strip wire 20
+set feed_inputs [get_ports {feed_north_in* feed_south_in*}]
+set feed_outputs [get_ports {feed_north_out* feed_south_out*}]
+set inputs [lmap port [all_inputs -no_clocks] { expr {[lsearch -exact $feed_inputs $port] < 0 ? $port : [continue]} }]
+set outputs [lmap port [all_outputs] { expr {[lsearch -exact $feed_outputs $port] < 0 ? $port : [continue]} }]
+set_input_delay {*}$outside -max 5365 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 5365 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Crossing nets and the feedthroughs of the band, as in the functional mode
+set_max_transition 120 [get_ports {egr_valid* egr_flit* qs_nonempty* gnt_ready* ing_ready* crd_valid* crd_vl*}]
+set_max_transition 120 [concat $feed_inputs $feed_outputs]
+set_input_delay 0 $feed_inputs
+set_output_delay 0 $feed_outputs
+
+# A feedthrough is a wire of the top repeated inside the partition, so its budget is a delay from pin to pin:
+# 100 ps, its share of a crossing (doc/spec.rst, Timing budgets).
+set_max_delay 100 -from $feed_inputs -to $feed_outputs
