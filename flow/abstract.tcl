@@ -67,9 +67,40 @@ if {$corner eq "slow"} {
     set low [expr {$settings(m6_offset) - $settings(m6_pitch) / 4}]
     set width [microns [$die xMax]]
     set height [microns [$die yMax]]
+    # The band's M6 pins stand on partition tracks, so the groups that hold them are covered track by track,
+    # with a gap round each pin for the top's via onto it.
+    set pins [dict create]
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M6"} continue
+                dict lappend pins [format %.3f [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+                    [list [microns [$box xMin]] [microns [$box xMax]]]
+            }
+        }
+    }
+    set gap $settings(m6_pitch)
     set rects {}
     for {set y $low} {$y < $height} {set y [expr {$y + $group}]} {
-        lappend rects [format "     RECT  0 %.3f %.3f %.3f ;" [expr {max(0, $y)}] $width [expr {min($height, $y + $cover)}]]
+        set tracks [list [expr {$y + $settings(m6_pitch) / 4}] [expr {$y + 5 * $settings(m6_pitch) / 4}]]
+        if {![dict exists $pins [format %.3f [lindex $tracks 0]]] && ![dict exists $pins [format %.3f [lindex $tracks 1]]]} {
+            lappend rects [format "     RECT  0 %.3f %.3f %.3f ;" [expr {max(0, $y)}] $width [expr {min($height, $y + $cover)}]]
+            continue
+        }
+        foreach centre $tracks bottom [list [expr {max(0, $y)}] [expr {$y + $cover / 2}]] {
+            set top [expr {min($height, $bottom + $cover / 2)}]
+            set x 0.0
+            set key [format %.3f $centre]
+            set spans [expr {[dict exists $pins $key] ? [lsort -real -index 0 [dict get $pins $key]] : {}}]
+            foreach span $spans {
+                lassign $span x0 x1
+                if {$x0 - $gap > $x} {
+                    lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" $x $bottom [expr {$x0 - $gap}] $top]
+                }
+                set x [expr {$x1 + $gap}]
+            }
+            lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" $x $bottom $width $top]
+        }
     }
     set obstruction [string first "  OBS" $text]
     set m6 [string first "    LAYER M6 ;" $text $obstruction]

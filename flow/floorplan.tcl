@@ -9,15 +9,20 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Sum macro and cell area of the netlist
+# Sum macro and cell area of the netlist, with the band's feedthroughs apart, since repair leaves them alone
 set macro_area 0.0
 set cell_area 0.0
 set scan_area 0.0
+set feed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[$master getName] eq $settings(feed_cell)} {
+        set feed_area [expr {$feed_area + $area}]
         continue
     }
     set cell_area [expr {$cell_area + $area}]
@@ -27,14 +32,26 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Count one port buffer for each signal port but the clock
-set buffer [$db findMaster $settings(port_buffer)]
-set buffer_area [expr {[microns [$buffer getWidth]] * [microns [$buffer getHeight]]}]
-set ports [expr {[llength [$block getBTerms]] - 1}]
-set port_area [expr {$ports * $buffer_area}]
+# Count one port buffer for each signal port but the clock and the band's, a strong one where a crossing starts
+proc area_of {name} {
+    set master [[ord::get_db] findMaster $name]
+    expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+set ports 0
+set crossing_ports 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name eq "clk" || [string match feed_* $name]} continue
+    if {[regexp $settings(crossing_outputs) $name]} {
+        incr crossing_ports
+    } else {
+        incr ports
+    }
+}
+set port_area [expr {$ports * [area_of $settings(port_buffer)] + $crossing_ports * [area_of $settings(crossing_buffer)]}]
 
 # Size a square core for the target utilization at placement
-set placed_area [expr {($cell_area + $scan_area) * (1 + $settings(repair_growth)) + $port_area}]
+set placed_area [expr {($cell_area + $scan_area) * (1 + $settings(repair_growth)) + $feed_area + $port_area}]
 foreach lib [$db getLibs] {
     set site [$lib findSite $settings(site)]
     if {$site ne "NULL"} break
@@ -42,8 +59,8 @@ foreach lib [$db getLibs] {
 set row_height [microns [$site getHeight]]
 set side [expr {sqrt(($macro_area + $placed_area) / $settings(utilization))}]
 set side [expr {ceil($side / $row_height) * $row_height}]
-puts [format "floorplan: macros %.1f um2, cells %.1f um2, scan %.1f um2, %d port buffers %.1f um2" \
-    $macro_area $cell_area $scan_area $ports $port_area]
+puts [format "floorplan: macros %.1f um2, cells %.1f um2, scan %.1f um2, feedthroughs %.1f um2, %d port buffers %.1f um2" \
+    $macro_area $cell_area $scan_area $feed_area [expr {$ports + $crossing_ports}] $port_area]
 puts [format "floorplan: core %.2f um square for %.1f um2 at placement" $side [expr {$macro_area + $placed_area}]]
 
 set margin $settings(core_margin)

@@ -115,9 +115,61 @@ proc logic_cells {} {
     }
     return $count
 }
+# The band's ports take no port buffer and their nets no repair: the feedthrough cell is their buffer.
+set feed_ports [get_ports {feed_north_in* feed_north_out* feed_south_in* feed_south_out*}]
+set_dont_touch [get_nets -of_objects $feed_ports]
 set before [logic_cells]
 buffer_ports -inputs -outputs -buffer_cell $settings(port_buffer)
 puts "place: [logic_cells] cells with port buffers, [expr {[logic_cells] - $before}] of them at the ports"
+foreach bterm [$block getBTerms] {
+    if {![string match feed_* [$bterm getName]]} continue
+    set cells [lsort -unique [lmap term [[$bterm getNet] getITerms] { [[$term getInst] getMaster] getName }]]
+    if {$cells ne [list $settings(feed_cell)]} {
+        error "place: [$bterm getName] reaches $cells, not its feedthrough cell alone"
+    }
+}
+
+# Drive each output that starts a crossing from a strong buffer at its pin, fixed there, with nothing more on
+# the net to the pin
+set core [$block getCoreArea]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+set reach [expr {$settings(crossing_rows) * 0.27}]
+set strong [[ord::get_db] findMaster $settings(crossing_buffer)]
+foreach edge {north south} {
+    set entries {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![regexp $settings(crossing_outputs) $name]} continue
+        set box [$bterm getBBox]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {($edge eq "north") != ($y > $core_top / 2)} continue
+        set driver {}
+        foreach term [[$bterm getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "place: $name has no port buffer"
+        }
+        $driver swapMaster $strong
+        set target_y [expr {$edge eq "north" ? $core_top - 0.27 : $core_bottom}]
+        lappend entries [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $target_y $driver]
+        lappend crossing_nets [$bterm getNet]
+        lappend crossing_cells $driver
+    }
+    set rows [expr {$edge eq "north" ? [list [expr {$core_top - $reach}] $core_top] : [list $core_bottom [expr {$core_bottom + $reach}]]}]
+    set moved [place_near [row_space {*}$rows] [lsort -real -index 0 $entries]]
+    puts [format "place: %d crossing outputs on the %s edge driven by %s, at most %.2f um from their pins" \
+        [llength $entries] $edge $settings(crossing_buffer) $moved]
+}
+foreach net $crossing_nets {
+    $net setDoNotTouch 1
+}
+foreach inst $crossing_cells {
+    $inst setDoNotTouch 1
+}
 
 # Place for timing, then repair
 global_placement -timing_driven -density $settings(density) -random_seed $settings(seed)

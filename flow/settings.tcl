@@ -13,6 +13,11 @@ set settings(utilization) 0.54
 set settings(core_margin) 2.16
 set settings(port_buffer) BUFx2_ASAP7_75t_R
 
+# Feedthroughs and the outputs that start a crossing drive about 110 um of M7 each, held to 120 ps.
+set settings(feed_cell) BUFx16f_ASAP7_75t_R
+set settings(crossing_buffer) BUFx16f_ASAP7_75t_R
+set settings(crossing_outputs) {^(egr_valid|egr_flit|qs_nonempty|gnt_ready|ing_ready|crd_valid|crd_vl)\[}
+
 # Area that repair adds at placement, as a share of the scan netlist's cell area
 set settings(repair_growth) 0.17
 
@@ -31,9 +36,21 @@ set settings(m6_pitch) 0.064
 
 # Pins
 set settings(pin_layer_vertical) M5
+set settings(pin_layer_crossing) M5
+set settings(pin_layer_control) M3
+set settings(pin_layer_band) M6
 set settings(pin_layer_horizontal) M4
 set settings(pin_tracks) 2
 set settings(pin_layers_south) {M5 M3}
+
+# Feedthrough band: cell rows at mid-height of the core, and M6 pins 0.192 um long over them. Crossing pins keep
+# clear of the bank edges by this much.
+set settings(band_rows) 12
+set settings(band_pin_length) 0.192
+set settings(band_edge_keep) 0.5
+
+# Rows next to an edge in which the buffers of the crossing outputs stand
+set settings(crossing_rows) 24
 
 # Power grid
 set settings(rail_width) 0.018
