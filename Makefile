@@ -49,7 +49,7 @@ check-bench-%:
 
 check-place:
 	flow/ci_place.sh
-	$(MAKE) -f flow/flow.mk floorplan_check_broken
+	$(MAKE) -f flow/flow.mk floorplan_check_broken floorplan_check_tracks
 
 .PHONY: check-place
 

@@ -134,7 +134,7 @@ proc side_of {bterm} {
 }
 set sides {
     ing_ south crd_ south cfg_ south sts_ south rst_n south scan_ south
-    egr_ north qs_ north gnt_ north clk west
+    egr_ north qs_ north gnt_ north clk west feed_ inside
 }
 set misplaced {}
 set counted 0
@@ -165,6 +165,219 @@ foreach {bus half} {ing_flit 0 egr_flit 0} {
         check {($port == 0) == ($x < $middle)} [format "%s\[%d\] of port %d at x %.1f" $bus $index $port $x]
     }
 }
+
+# Crossing tracks: the M7 track of every crossing pin, which the top reaches on M7. The ingress, credit, egress
+# and grant pins stand on four disjoint sets of tracks, each feedthrough's input on its source's track and its
+# output on its sink's, and none in the window round a top strap.
+source [file join [file dirname [info script]] .. flow top_m7.tcl]
+set m7_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M7]]
+set m7_origin [microns [lindex [$m7_grid getGridX] 0]]
+set m7_step [expr {[microns [lindex [$m7_grid getGridX] 1]] - $m7_origin}]
+proc pin_centre {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+        return {}
+    }
+    lassign [box_of [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]] x0 y0 x1 y1
+    list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+}
+proc track_of {name} {
+    global m7_origin m7_step
+    set centre [pin_centre $name]
+    if {$centre eq {}} {
+        return {}
+    }
+    expr {round(([lindex $centre 0] - $m7_origin) / $m7_step)}
+}
+proc bits {bus first count} {
+    set names {}
+    for {set index $first} {$index < $first + $count} {incr index} {
+        lappend names "$bus\[$index\]"
+    }
+    return $names
+}
+foreach port {0 1} {
+    set order(ingress,$port) [concat [bits ing_valid $port 1] [bits ing_flit [expr {272 * $port}] 272]]
+    set order(credit,$port) [concat [bits ing_ready $port 1] [bits crd_valid $port 1] [bits crd_vl [expr {2 * $port}] 2]]
+    set order(egress,$port) [concat [bits egr_valid $port 1] [bits egr_flit [expr {272 * $port}] 272] \
+        [bits qs_nonempty [expr {32 * $port}] 32] [bits gnt_ready $port 1]]
+    set order(grant,$port) [concat [bits gnt_valid $port 1] [bits gnt_queue [expr {5 * $port}] 5]]
+}
+set owner [dict create]
+set clashes {}
+set off_track {}
+set missing {}
+foreach set_name {ingress credit egress grant} {
+    foreach port {0 1} {
+        foreach name $order($set_name,$port) {
+            set track [track_of $name]
+            if {$track eq {}} {
+                lappend missing $name
+                continue
+            }
+            set x [lindex [pin_centre $name] 0]
+            if {abs($x - ($m7_origin + $track * $m7_step)) > 0.024 + 1e-6} {
+                lappend off_track $name
+            }
+            if {[dict exists $owner $track]} {
+                lappend clashes "$name and [dict get $owner $track]"
+            } else {
+                dict set owner $track $name
+            }
+            dict set set_of $name $set_name
+        }
+    }
+}
+check {[llength $missing] == 0} "[dict size $owner] crossing pins on the edges [lrange $missing 0 3]"
+check {[llength $clashes] == 0} "ingress, credit, egress and grant pins on disjoint M7 tracks [lrange $clashes 0 2]"
+check {[llength $off_track] == 0} "edge pins within 0.024 um of their M7 track [lrange $off_track 0 3]"
+
+# Feedthrough pins by the rule of the band
+set wrong {}
+set band {}
+foreach port {0 1} {
+    for {set k 0} {$k < 273} {incr k} {
+        set bit [expr {273 * $port + $k}]
+        lappend band [list "feed_north_in\[$bit\]" [lindex $order(egress,$port) $k]] \
+            [list "feed_north_out\[$bit\]" [lindex $order(ingress,$port) $k]]
+    }
+    for {set q 0} {$q < 33} {incr q} {
+        set bit [expr {546 + 33 * $port + $q}]
+        lappend band [list "feed_north_in\[$bit\]" [lindex $order(egress,$port) [expr {273 + $q}]]] \
+            [list "feed_north_out\[$bit\]" {}]
+    }
+    for {set j 0} {$j < 6} {incr j} {
+        set bit [expr {6 * $port + $j}]
+        lappend band [list "feed_south_in\[$bit\]" [expr {$j < 4 ? [lindex $order(credit,$port) $j] : {}}]] \
+            [list "feed_south_out\[$bit\]" [lindex $order(grant,$port) $j]]
+    }
+}
+set band_tracks [dict create]
+set band_layers {}
+foreach entry $band {
+    lassign $entry name partner
+    set track [track_of $name]
+    if {$track eq {}} {
+        lappend wrong "$name has no pin"
+        continue
+    }
+    lappend band_layers [lindex [pin_centre $name] 2]
+    set x [lindex [pin_centre $name] 0]
+    if {abs($x - ($m7_origin + $track * $m7_step)) > 1e-3} {
+        lappend wrong "$name off its M7 track"
+    }
+    if {$partner ne {}} {
+        if {$track != [track_of $partner]} {
+            lappend wrong "$name not on the track of $partner"
+        }
+    } elseif {[dict exists $owner $track]} {
+        lappend wrong "$name on the track of [dict get $owner $track]"
+    }
+    if {[dict exists $band_tracks $track]} {
+        lappend wrong "$name on the track of [dict get $band_tracks $track]"
+    }
+    dict set band_tracks $track $name
+}
+check {[llength $wrong] == 0} "[llength $band] band pins on the tracks of their sources and sinks, or free ones [lrange $wrong 0 2]"
+check {[lsort -unique $band_layers] eq $settings(pin_layer_band)} "band pins on [lsort -unique $band_layers]"
+
+# Straps of the top: no pin that the top reaches on M7 within the window round one
+set under {}
+foreach track [concat [dict keys $owner] [dict keys $band_tracks]] {
+    set x [expr {$m7_origin + $track * $m7_step}]
+    foreach centre $top_m7(centres) {
+        set distance [expr {fmod($x - $centre, $top_m7(pitch))}]
+        if {$distance < 0} {
+            set distance [expr {$distance + $top_m7(pitch)}]
+        }
+        if {min($distance, $top_m7(pitch) - $distance) < $top_m7(window) / 2} {
+            lappend under [format %.3f $x]
+        }
+    }
+}
+check {[llength $under] == 0} "pins reached on M7 clear of the top's strap windows [lrange $under 0 3]"
+
+# Band pins clear of the supply straps, on the partition's own M6 tracks
+set supply {}
+foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+                lappend supply [box_of $box]
+            }
+        }
+    }
+}
+set touching {}
+set free_track {}
+foreach entry $band {
+    set name [lindex $entry 0]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} continue
+    lassign [box_of [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]] x0 y0 x1 y1
+    foreach strap $supply {
+        lassign $strap s0 t0 s1 t1
+        if {$x0 < $s1 && $s0 < $x1 && $y0 < $t1 + 0.032 && $t0 < $y1 + 0.032} {
+            lappend touching $name
+            break
+        }
+    }
+    set slot [expr {round(((($y0 + $y1) / 2) - $settings(m6_offset)) / $settings(m6_pitch))}]
+    if {$slot % 3 == 2} {
+        lappend free_track $name
+    }
+}
+check {[llength $touching] == 0} "band pins clear of the M6 supply straps [lrange $touching 0 3]"
+check {[llength $free_track] == 0} "band pins off the top's free M6 tracks [lrange $free_track 0 3]"
+
+# Feedthrough cells: fixed in the band between their pins, with nothing else on their nets; crossing outputs
+# driven by strong buffers
+set loose {}
+set crowded {}
+set far {}
+foreach entry $band {
+    set name [lindex $entry 0]
+    if {![regexp {^feed_(north|south)_in(\[\d+\])$} $name -> direction bit]} continue
+    set bterm [$block findBTerm $name]
+    set cells [[$bterm getNet] getITerms]
+    set out_net [[$block findBTerm feed_${direction}_out$bit] getNet]
+    if {[llength $cells] != 1 || [llength [$out_net getITerms]] != 1} {
+        lappend crowded $name
+        continue
+    }
+    set cell [[lindex $cells 0] getInst]
+    if {[[$cell getMaster] getName] ne $settings(feed_cell) || [[[lindex [$out_net getITerms] 0] getInst] getName] ne [$cell getName]} {
+        lappend crowded $name
+        continue
+    }
+    if {[$cell getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend loose [$cell getName]
+    }
+    lassign [box_of $cell] cx0 cy0 cx1 cy1
+    set xs [list [lindex [pin_centre $name] 0] [lindex [pin_centre feed_${direction}_out$bit] 0]]
+    set ys [list [lindex [pin_centre $name] 1] [lindex [pin_centre feed_${direction}_out$bit] 1]]
+    if {$cx1 < [tcl::mathfunc::min {*}$xs] - 5 || $cx0 > [tcl::mathfunc::max {*}$xs] + 5 ||
+        abs(($cy0 + $cy1) / 2 - [tcl::mathfunc::min {*}$ys]) > 5} {
+        lappend far [$cell getName]
+    }
+}
+check {[llength $crowded] == 0} "every feedthrough net holds its port and its feedthrough cell alone [lrange $crowded 0 2]"
+check {[llength $loose] == 0} "feedthrough cells fixed [lrange $loose 0 2]"
+check {[llength $far] == 0} "feedthrough cells in the band between their pins [lrange $far 0 2]"
+set weak {}
+foreach bterm [$block getBTerms] {
+    if {![regexp $settings(crossing_outputs) [$bterm getName]]} continue
+    set drivers {}
+    foreach term [[$bterm getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            lappend drivers [[[$term getInst] getMaster] getName]
+        }
+    }
+    if {$drivers ne [list $settings(crossing_buffer)]} {
+        lappend weak "[$bterm getName] $drivers"
+    }
+}
+check {[llength $weak] == 0} "crossing outputs driven by $settings(crossing_buffer) [lrange $weak 0 2]"
 
 # Scan chains: follow each from its input to its output through buffers, inverters and the gate that
 # holds the output low outside test mode; ports come as names

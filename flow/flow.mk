@@ -177,6 +177,15 @@ floorplan_check_broken: $(BUILD_DIR)/5_place.odb
 	  echo "floorplan_check_broken: the check failed, as it must"
 .PHONY: floorplan_check_broken
 
+# It must also fail on a crossing pin moved onto another set's M7 track
+TRACK_CASE := $(ROOT)/tests/cases/floorplan_track_clash.tcl
+floorplan_check_tracks: $(BUILD_DIR)/5_place.odb
+	@CASE=$(TRACK_CASE) $(call PNR_RUN,$(ROOT)/checks/floorplan_check.tcl,$(BUILD_DIR)/floorplan_check_tracks.log) > /dev/null; \
+	  status=$$?; grep '^floorplan_check:' $(BUILD_DIR)/floorplan_check_tracks.log | grep -v ': ok '; \
+	  if [ $$status -eq 0 ]; then echo "floorplan_check_tracks: the check passed a pin on another set's track"; exit 1; fi; \
+	  echo "floorplan_check_tracks: the check failed, as it must"
+.PHONY: floorplan_check_tracks
+
 # Equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(BUILD_DIR)/equiv
 equiv: $(BUILD_DIR)/5_place.odb
