@@ -49,7 +49,28 @@ puts [format "abstract: %s from %s, %s, clock %s" $corner [file tail $::env(SOUR
 # Timing view
 set lib_file [file join $out $::env(DESIGN)_$corner.lib]
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $lib_file
-puts "abstract: $lib_file"
+
+# Hold the crossing pins to 120 ps in the view, since the top's constraints cannot name a partition pin and
+# every segment of a crossing ends on one
+set stream [open $lib_file]
+set text [read $stream]
+close $stream
+set held 0
+set result {}
+set start 0
+while {[regexp -indices -start $start {pin\("((feed|ing|crd|egr|qs|gnt)_[^"]*)"\) \{[^{}]*?max_transition : ([0-9.]+);} $text match name]} {
+    lassign $match first last
+    set pin_text [string range $text $first $last]
+    regsub {max_transition : [0-9.]+;} $pin_text "max_transition : $settings(crossing_slew);" pin_text
+    append result [string range $text $start [expr {$first - 1}]] $pin_text
+    set start [expr {$last + 1}]
+    incr held
+}
+append result [string range $text $start end]
+set stream [open $lib_file w]
+puts -nonewline $stream $result
+close $stream
+puts "abstract: $lib_file, $held crossing pins held to $settings(crossing_slew) ps"
 
 # Layout view, once
 if {$corner eq "slow"} {

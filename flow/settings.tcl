@@ -17,6 +17,7 @@ set settings(port_buffer) BUFx2_ASAP7_75t_R
 set settings(feed_cell) BUFx16f_ASAP7_75t_R
 set settings(crossing_buffer) BUFx16f_ASAP7_75t_R
 set settings(crossing_outputs) {^(egr_valid|egr_flit|qs_nonempty|gnt_ready|ing_ready|crd_valid|crd_vl)\[}
+set settings(crossing_slew) 120
 
 # Area that repair adds at placement, as a share of the scan netlist's cell area
 set settings(repair_growth) 0.17
