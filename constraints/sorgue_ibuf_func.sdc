@@ -19,6 +19,10 @@ set_timing_derate -late 1.05
 # Design rules
 set_max_transition 160 [current_design]
 
+# Crossings through the partitions' bands are held to the 120 ps of revision B0, whose ECO can only resize
+# their drivers. The partition's views carry the limit on its crossing pins, where the segments end.
+set_max_transition 120 [get_ports {ing_valid* ing_flit* ing_ready* crd_valid* crd_vl* qs_nonempty* gnt_valid* gnt_queue* gnt_ready*}]
+
 # Functional mode holds the scan multiplexers on D and the clock gates on their enables.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]

@@ -21,12 +21,13 @@ proc grid_down {value} {
 # Across: the west strip, four partitions with three channels between them, and the east margin. Up: the
 # south strip, two partitions with one channel, and the north strip. Partition corners stand on the grid,
 # so the strips are rounded up and the channels down, and the die is then rounded up to whole sites and rows.
+# Columns step by whole pitches of the M7 straps, which every partition keeps its M7 pins clear of.
 set master [$db findMaster $settings(partition)]
 set side_x [microns [$master getWidth]]
 set side_y [microns [$master getHeight]]
 set x0 [grid_up $settings(west_strip)]
 set y0 [grid_up $settings(south_strip)]
-set step_x [grid_down [expr {$side_x + $settings(channel)}]]
+set step_x [expr {floor(($side_x + $settings(channel)) / $settings(m7_pitch) + 1e-9) * $settings(m7_pitch)}]
 set step_y [grid_down [expr {$side_y + $settings(channel)}]]
 set columns $settings(columns)
 foreach lib [$db getLibs] {

@@ -17,27 +17,38 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Partition pin of a top port bit: the same bus, the port's field within the pair
+# Partition pin that a top port bit reaches: the band pin or edge pin on its net, or for egress, which the
+# retiming registers take, the pin that brings the flit to the north strip
 proc partition_pin {name} {
-    global pairs widths
-    if {![regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
-        return {}
+    global pairs widths settings
+    set block [ord::get_db_block]
+    foreach term [[[$block findBTerm $name] getNet] getITerms] {
+        if {[[[$term getInst] getMaster] getName] eq $settings(partition)} {
+            return [list [$term getInst] $term]
+        }
+    }
+    if {![regexp {^(egr_valid|egr_flit)\[(\d+)\]$} $name -> bus bit]} {
+        error "pins: $name reaches no partition"
     }
     set field [expr {[dict get $widths $bus] / 16}]
     set port [expr {$bit / $field}]
-    set pair [lindex $pairs [expr {$port / 2}]]
-    set iterm [$pair findITerm [format "%s\[%d\]" $bus [expr {($port % 2) * $field + $bit % $field}]]]
-    if {$iterm eq "NULL"} {
-        error "pins: $name has no partition pin"
+    set index [expr {$port / 2}]
+    if {$index < $settings(columns)} {
+        set pair [lindex $pairs [expr {$index + $settings(columns)}]]
+        set offset [expr {$bus eq "egr_valid" ? 0 : 1 + $bit % $field}]
+        set pin [format "feed_north_out\[%d\]" [expr {273 * ($port % 2) + $offset}]]
+    } else {
+        set pair [lindex $pairs $index]
+        set pin [format "%s\[%d\]" $bus [expr {($port % 2) * $field + $bit % $field}]]
     }
-    list $pair $iterm
+    list $pair [$pair findITerm $pin]
 }
 
 # Put the ports of buses onto one edge, each under or over its partition pin
-# Ports of the partition row that lies against the edge stand on M5, those of the far row on M7, on which
-# their wires cross the near partition. Each port takes the free track nearest its partition pin, so that
-# its wire runs straight. A track beside a strap of the grid is not free: the strap starts at the die edge,
-# and a pin there would have to leave along another layer.
+# A port whose wire runs to the band of the partition beside its edge stands on M7, on the band pin's track, and
+# the rest on M5. Each port takes the free track nearest its partition pin, so that its wire runs straight. A
+# track beside a strap of the grid is not free: the strap starts at the die edge, and a pin there would have to
+# leave along another layer.
 proc tracks_of {layer} {
     set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
     set xs [$grid getGridX]
@@ -85,25 +96,23 @@ proc place_row {entries layer y} {
 proc place_under_partitions {buses edge} {
     global settings die_top
     set y [expr {$edge eq "south" ? 0 : $die_top}]
-    set near_row [expr {$edge eq "south" ? 0 : 1}]
     set near {}
     set far {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         set name [$bterm getName]
         if {![regexp {^(\w+)\[} $name -> bus] || $bus ni $buses} continue
         lassign [partition_pin $name] pair iterm
-        regexp {(\d+)$} [$pair getName] -> pair_index
         set box [$iterm getBBox]
         set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        if {$pair_index / $settings(columns) == $near_row} {
-            lappend near [list $x $name]
-        } else {
+        if {[string match feed_* [[$iterm getMTerm] getName]] && ![string match egr_* $name]} {
             lappend far [list $x $name]
+        } else {
+            lappend near [list $x $name]
         }
     }
     set near_offset [place_row $near $settings(pin_layer_vertical) $y]
     set far_offset [place_row $far $settings(pin_layer_far) $y]
-    puts [format "pins: %s edge, %d pins of the near row on %s and %d of the far row on %s, at most %.2f and %.2f um\
+    puts [format "pins: %s edge, %d pins at partition edges on %s and %d at the bands on %s, at most %.2f and %.2f um\
         beside their partition pins" $edge [llength $near] $settings(pin_layer_vertical) [llength $far] \
         $settings(pin_layer_far) $near_offset $far_offset]
 }

@@ -122,55 +122,61 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [llength $held] port buffers held at their pins"
 
-# Drive every wire that crosses a partition from a strong cell at the channel edge
-# Ingress and credits leave the partitions' south edges, egress, status and grants their north edges, so the
-# wires of the far row cross the near partition on M7. Left to repair, they become chains of small buffers that
-# can only stand in the strips and drag the wires along them. Inputs get a strong port buffer, and outputs a
-# strong buffer just outside the partition pin for the loads in its column. Repair keeps off the crossing net.
-set crossing_buses {
-    south {ing_valid ing_flit ing_ready crd_valid crd_vl}
-    north {egr_valid egr_flit qs_nonempty gnt_valid gnt_queue gnt_ready}
-}
-set crossings {}
+# Crossings run through the band of the partition that they cross, as two M7 segments with its feedthrough
+# between them. The north row's ingress and the south row's grants start at a strong strip driver, the port
+# buffer, and every other segment at a partition's own strong buffer or feedthrough. No other cell may stand on a
+# segment, so repair keeps off them. The inputs of the south row's unused feedthroughs each get a tie cell of
+# their own in the south strip, under the pin, since a shared one would run along the strip to every band.
+set segments {}
 set drivers 0
+set ties 0
+set strip_y [expr {[lindex [dict get [strips] south] 3] / 2}]
+set tie_master [[ord::get_db] findMaster $settings(tie_low)]
 foreach pair [partitions] {
-    regexp {(\d+)$} [$pair getName] -> index
-    set edge [expr {$index < $settings(columns) ? "north" : "south"}]
-    lassign [box_of $pair] px0 py0 px1 py1
-    set y [expr {$edge eq "north" ? $py1 + $settings(halo) : $py0 - $settings(halo) - 0.27}]
     foreach term [$pair getITerms] {
         set net [$term getNet]
-        if {$net eq "NULL" || [regsub {\[\d+\]$} [[$term getMTerm] getName] {}] ni [dict get $crossing_buses $edge]} continue
+        if {$net eq "NULL" || ![string match feed_* [[$term getMTerm] getName]]} continue
         if {[$term isInputSignal]} {
             set driver [driver_of $net]
-            if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
-                error "place: [$pair getName]/[[$term getMTerm] getName] has no port buffer"
+            if {$driver eq {}} {
+                error "place: [$pair getName]/[[$term getMTerm] getName] has no driver"
             }
-            $driver swapMaster [[ord::get_db] findMaster $settings(crossing_driver)]
-            lappend crossings [$net getName]
-        } else {
-            set box [$term getBBox]
-            set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-            set loads {}
-            foreach load [$net getITerms] {
-                lassign [box_of [$load getInst]] lx0
-                if {[$load isInputSignal] && $lx0 >= $px0 && $lx0 <= $px1} {
-                    lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-                }
+            set master [[$driver getMaster] getName]
+            if {[string match TIE* $master]} {
+                set tie [odb::dbInst_create $block $tie_master tie_[$pair getName]_[[$term getMTerm] getName]]
+                set tied [odb::dbNet_create $block tied_[$pair getName]_[[$term getMTerm] getName]]
+                $term disconnect
+                $term connect $tied
+                [$tie findITerm L] connect $tied
+                set box [$term getBBox]
+                $tie setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [dbu $strip_y]
+                $tie setPlacementStatus PLACED
+                lappend held $tie
+                lappend segments $tied
+                incr ties
+                continue
             }
-            if {![llength $loads]} continue
-            set buffer [insert_buffer -buffer_cell $settings(crossing_driver) -load_pins $loads \
-                -location [list $x $y] -buffer_name crossing -net_name crossing]
-            set inst [$block findInst [get_name $buffer]]
-            $inst setPlacementStatus PLACED
-            lappend held $inst
-            lappend crossings [[[$inst findITerm Y] getNet] getName]
+            if {[string match BUF* $master] && [llength [$net getITerms]] == 2} {
+                $driver swapMaster [[ord::get_db] findMaster $settings(crossing_driver)]
+                incr drivers
+            }
         }
-        incr drivers
+        lappend segments $net
     }
 }
-set_dont_touch [get_nets $crossings]
-puts "place: $drivers wires cross a partition from a strong driver"
+foreach net [lsort -unique $segments] {
+    $net setDoNotTouch 1
+}
+set orphans 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set out [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+    if {[$out getNet] eq "NULL" || [llength [[$out getNet] getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        incr orphans
+    }
+}
+puts "place: [llength [lsort -unique $segments]] crossing segments, $drivers strip drivers, $ties tie cells at the bands' spare inputs, $orphans shared tie cells removed"
 
 # Put each register bus relay under its partition's register bus pins, requests under cfg_* and responses under
 # sts_*, and hold it there through the next placement

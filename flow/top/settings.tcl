@@ -69,7 +69,8 @@ set settings(scan_out_gate) AND2x2_ASAP7_75t_R
 # Placement
 set settings(port_buffer) BUFx2_ASAP7_75t_R
 set settings(repeater) BUFx12f_ASAP7_75t_R
-set settings(crossing_driver) BUFx12f_ASAP7_75t_R
+set settings(crossing_driver) BUFx16f_ASAP7_75t_R
+set settings(tie_low) TIELOx1_ASAP7_75t_R
 set settings(density) 0.60
 set settings(seed) 1
 set settings(setup_margin) 0
