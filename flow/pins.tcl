@@ -245,11 +245,16 @@ set band_high [expr {$band_low + $settings(band_rows) * $row_height}]
 set group [expr {3 * $settings(m6_pitch)}]
 set strap_first [expr {ceil($core_bottom / $group) * $group + $settings(m6_offset)}]
 set strap_pitch [expr {$settings(m6_pitch_groups) * $group}]
-set rows {}
+# The lower tracks of the groups come first and the upper ones after, so that pins on neighbouring M7 tracks
+# never stand on neighbouring M6 tracks: the top's two V6 cuts onto such pins break the cut spacing.
+set lower {}
+set upper {}
 for {set y [expr {ceil(($band_low - $settings(m6_offset)) / $group) * $group + $settings(m6_offset)}]} {$y < $band_high} {set y [expr {$y + $group}]} {
     if {abs(fmod($y - $strap_first, $strap_pitch)) < 1e-3 || abs(fmod($y - $strap_first, $strap_pitch) - $strap_pitch) < 1e-3} continue
-    lappend rows $y [expr {$y + $settings(m6_pitch)}]
+    lappend lower $y
+    lappend upper [expr {$y + $settings(m6_pitch)}]
 }
+set rows [concat $lower $upper]
 set m6 [[[ord::get_db] getTech] findLayer $settings(pin_layer_band)]
 set half [expr {$settings(band_pin_length) / 2}]
 set index 0
@@ -263,7 +268,7 @@ foreach entry [lsort -real -index 0 $band_pins] {
     dict set track_of $name $x
     incr index
 }
-puts [format "pins: %d band pins on M6 in %d rows from y %.3f to %.3f" [llength $band_pins] [llength $rows] [lindex $rows 0] [lindex $rows end]]
+puts [format "pins: %d band pins on M6 in %d rows from y %.3f to %.3f" [llength $band_pins] [llength $rows] [lindex $lower 0] [lindex $upper end]]
 
 # Feedthrough cells in the band's rows, each as near the middle of its two pins as the rows allow, and fixed
 proc feed_cell {net} {

@@ -17,7 +17,11 @@ is the routed top of run `top-route-3`.
 the grant limit of 15 a queue and the pool limit of 128 a pair less 64 (review rows R13 and R14 of
 `doc/design_review.rst`, from failing bench runs), the register bus that moved the per-port registers into the
 partitions (the top's first route left 608,556 router violations, mostly on the configuration and status
-buses, rows R17 to R21), and its narrowing to 54 wires (sign-off's structure check). Coverage runs in CI.
+buses, rows R17 to R21), its narrowing to 54 wires (sign-off's structure check), and the feedthrough ports
+`feed_north_in`, `feed_north_out` (612 bits) and `feed_south_in`, `feed_south_out` (12 bits) of `ibuf_pair`.
+These repeat every partition crossing once inside the partition it crosses, because the slew report of the
+top's first whole sign-off run (`top-signoff-1`) found 4,029 pins over the 160 ps limit on the unrepeated
+212 um M7 crossings, worst 472.8 ps (`doc/spec.rst`, Feedthrough band). Coverage runs in CI.
 
 **State: the partition signs off; the top does not.** `signoff run signoff/ibuf_pair.toml` gave SIGNOFF PASS
 with 28 checks in run `pair-signoff-7` at commit `e949426` (`runs/pair_signoff_6.rst`). The top is routed to GDS
