@@ -129,12 +129,13 @@ proc grant_set {port} {
     concat [port_bits gnt_valid $port] [port_bits gnt_queue $port]
 }
 
-# Put an edge pin on the M5 track nearest its M7 track
+# Put an edge pin on the M5 track nearest its M7 track, long enough to pass under several of the top's M6
+# tracks, so that the top's steps from M7 down to neighbouring pins can stand at different heights
 proc place_edge {name x edge} {
     global settings die_top
     lassign [track_origin $settings(pin_layer_crossing)] origin step
     set at [expr {$origin + round(($x - $origin) / $step) * $step}]
-    place_pin -pin_name $name -layer $settings(pin_layer_crossing) \
+    place_pin -pin_name $name -layer $settings(pin_layer_crossing) -pin_size [list 0.024 $settings(crossing_pin_length)] \
         -location [list $at [expr {$edge eq "south" ? 0 : $die_top}]] -force_to_die_boundary
 }
 

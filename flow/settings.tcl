@@ -49,6 +49,7 @@ set settings(pin_layers_south) {M5 M3}
 set settings(band_rows) 12
 set settings(band_pin_length) 0.192
 set settings(band_edge_keep) 0.5
+set settings(crossing_pin_length) 1.536
 
 # Rows next to an edge in which the buffers of the crossing outputs stand
 set settings(crossing_rows) 24
