@@ -228,6 +228,14 @@ global_placement -density $settings(density) -random_seed $settings(seed) -skip_
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+
+# Keep the tie cells of the bands' spare inputs under their pins, where repair would draw them toward the strips'
+# ends beside the bands
+foreach inst $held {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 foreach group [$block getGroups] {
     set region [$group getRegion]
     puts "place: region [$group getName] released with [llength [$group getInsts]] cells"
