@@ -98,9 +98,13 @@ foreach name $violators {
     set inst [sta::sta_to_db_inst [$driver instance]]
     set master [[$inst getMaster] getName]
     regexp {^(.*?)x[0-9a-z]+(_ASAP7_75t_[RL])$} $master -> family flavor
-    set area [get_property [get_lib_cells */$master] area]
+    # Both corners' libraries hold every cell, so take one of each name
+    set area [get_property [lindex [get_lib_cells */$master] 0] area]
     set sizes {}
+    set seen {}
     foreach cell [get_lib_cells */${family}x*$flavor] {
+        if {[get_property $cell name] in $seen} continue
+        lappend seen [get_property $cell name]
         set size [get_property $cell name]
         set usable [expr {[get_property $cell area] > $area}]
         foreach pattern $settings(dont_use) {
