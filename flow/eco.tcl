@@ -12,7 +12,7 @@ if {$::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     puts "eco: parasitics from $::env(SPEF)"
 } else {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     puts "eco: parasitics extracted"
 }
 
@@ -126,8 +126,34 @@ foreach name $violators {
     incr resized
 }
 
-# Put a buffer at each port that has lost its own
+# Split each net that a larger driver could not bring under the target with a buffer halfway between its
+# driver and its loads: these are long wires that the router took round the banks
 set added 0
+foreach name $violators {
+    set net [get_nets -of_objects [get_pins $name]]
+    if {[worst_slew $net] <= $slew_target} continue
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {$driver eq {} || ![llength $loads] || [[$block findNet [get_full_name $net]] isDoNotTouch]} continue
+    set from [[sta::sta_to_db_inst [$driver instance]] getLocation]
+    set xs 0.0
+    set ys 0.0
+    foreach load $loads {
+        lassign [[sta::sta_to_db_inst [$load instance]] getLocation] lx ly
+        set xs [expr {$xs + $lx}]
+        set ys [expr {$ys + $ly}]
+    }
+    set x [microns [expr {([lindex $from 0] + $xs / [llength $loads]) / 2}]]
+    set y [microns [expr {([lindex $from 1] + $ys / [llength $loads]) / 2}]]
+    set buffer [insert_buffer -load_pins $loads -buffer_cell $settings(eco_repeater) -location [list $x $y] \
+        -buffer_name eco_repeater -net_name eco_repeated]
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend changed $inst
+    incr added
+    puts [format "eco: %s split by %s at %.1f %.1f" [get_full_name $net] [$inst getName] $x $y]
+}
+
+# Put a buffer at each port that has lost its own
 foreach port $unbuffered {
     set net [$port getNet]
     set box [$port getBBox]
@@ -195,7 +221,7 @@ write_verilog -include_pwr_gnd $base.pg.v
 puts "eco: $base.odb, .def and .v written"
 
 # Time the result on a fresh extraction
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner {slow fast} side {max min} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
     puts [format "eco: %s %s worst %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst]

@@ -23,7 +23,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $settings(setup_margin)
 repair_timing -hold -hold_margin $settings(hold_margin)
-repair_design -slew_margin $settings(slew_margin)
+repair_design -slew_margin $settings(route_slew_margin)
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(BUILD_DIR) 7_groute_congestion.rpt]
 check_placement -verbose

@@ -101,9 +101,15 @@ set settings(hold_margin) 5
 # Routing
 set settings(congestion_iterations) 100
 
-# Slew kept in hand after the last repair on global routes, as a share of the limit in percent,
-# since extraction read up to 6% more than the routes' estimate on delay-cell nets
+# Slew kept in hand after the post-route stage, as a share of the limit in percent, since sign-off's extraction
+# read up to 6% more than the flow's on delay-cell nets
 set settings(slew_margin) 10
+set settings(eco_repeater) BUFx12f_ASAP7_75t_R
+
+# Slew kept in hand after the last repair on global routes. The write data that cross from one channel to the
+# far bank column detour over banks 3 and 7 once routed in detail, and with a margin of 10 a few of them
+# reached 236 to 400 ps at sign-off.
+set settings(route_slew_margin) 40
 
 # Fill
 set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
