@@ -128,6 +128,7 @@ puts "place: [llength $held] port buffers held at their pins"
 # segment, so repair keeps off them. The inputs of the south row's unused feedthroughs each get a tie cell of
 # their own in the south strip, under the pin, since a shared one would run along the strip to every band.
 set segments {}
+set spare_ties {}
 set drivers 0
 set ties 0
 set strip_y [expr {[lindex [dict get [strips] south] 3] / 2}]
@@ -149,9 +150,7 @@ foreach pair [partitions] {
                 $term connect $tied
                 [$tie findITerm L] connect $tied
                 set box [$term getBBox]
-                $tie setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [dbu $strip_y]
-                $tie setPlacementStatus PLACED
-                lappend held $tie
+                lappend spare_ties [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $tie]
                 lappend segments $tied
                 incr ties
                 continue
@@ -166,6 +165,38 @@ foreach pair [partitions] {
 }
 foreach net [lsort -unique $segments] {
     $net setDoNotTouch 1
+}
+
+# Fix the spare inputs' tie cells in the south strip under their pins, spread over a few rows and clear of the
+# taps; legalization would otherwise draw them toward the bands, into the west strip
+set site [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $settings(tap_master)} {
+        lappend taps [box_of $inst]
+    }
+}
+set rows [lsort -unique -real [lmap row [$block getRows] { expr {[microns [[$row getBBox] yMin]] < $strip_y - 1.5 || [microns [[$row getBBox] yMin]] > $strip_y + 1.5 ? [continue] : [microns [[$row getBBox] yMin]]} }]]
+set orients [dict create]
+foreach row [$block getRows] {
+    dict set orients [microns [[$row getBBox] yMin]] [$row getOrient]
+}
+set index 0
+foreach entry [lsort -real -index 0 $spare_ties] {
+    lassign $entry x tie
+    set y [lindex $rows [expr {$index % [llength $rows]}]]
+    set width [microns [[$tie getMaster] getWidth]]
+    set x [expr {floor(($x - $width / 2) / $site) * $site}]
+    foreach tap $taps {
+        lassign $tap tx0 ty0 tx1 ty1
+        if {abs($ty0 - $y) < 1e-3 && $x < $tx1 && $tx0 < $x + $width} {
+            set x [expr {ceil($tx1 / $site - 1e-6) * $site}]
+        }
+    }
+    $tie setOrient [dict get $orients $y]
+    $tie setLocation [dbu $x] [dbu $y]
+    $tie setPlacementStatus FIRM
+    incr index
 }
 set orphans 0
 foreach inst [$block getInsts] {
@@ -229,13 +260,6 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Keep the tie cells of the bands' spare inputs under their pins, where repair would draw them toward the strips'
-# ends beside the bands
-foreach inst $held {
-    if {[string match TIE* [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus FIRM
-    }
-}
 foreach group [$block getGroups] {
     set region [$group getRegion]
     puts "place: region [$group getName] released with [llength [$group getInsts]] cells"
