@@ -10,6 +10,11 @@ The move of the per-port registers into the partitions behind the register bus (
 bus") was reviewed the same way, by working concrete cases through the RTL of commit ``1ac8c65``. No fault
 showed, so rows R17 to R21 give each case as checked, with the bench run that covers it where one does.
 
+The feedthrough band (``doc/spec.rst``, "Feedthrough band") was reviewed twice. Rows R22 and R23 are the faults
+found in the plan of the band before it was specified, and rows R24 to R29 the faults that a second reviewer,
+who had only the requirements and the revised specification, found in the specification. Rows with an open fix
+stand in ``signoff/pending`` where a check fails under them.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
@@ -217,3 +222,70 @@ showed, so rows R17 to R21 give each case as checked, with the bench run that co
        in which no port holds a flit or can receive, which is the buffer's true state.
      - ``test=core_reset`` (``rst_n`` falls after the handshake of a ``POOL`` write, which answers ``OKAY``
        and keeps its value; ``STATUS`` and the counters read during the core reset)
+   * - R22
+     - A BUFx4f-class repeater on a 110 um segment (about 1.65 kohm and 30 fF) gives about 240 ps, and a
+       BUFx12f 120 to 128 ps, over B0's 120 ps. B0 keeps pins and band and can only resize, and 624
+       feedthroughs and 620 crossing outputs a partition exceed the 3% of cells that B0 may move.
+     - critical
+     - Every segment driver (feedthroughs, the partition outputs that start a crossing, the top's strip
+       drivers) is a BUFx16f, and the A0 constraints hold these nets to 120 ps.
+     - trial segment ``segment-trial-1`` (``runs/feedthrough.rst``); sign-off's electrical check of the top
+       against the constraints' 120 ps (``top-signoff-3p``: no crossing over 160 ps, 1,717 pins over 120 ps,
+       see R24)
+   * - R23
+     - Pair 4's ingress bit 0 leaves pair 0's band at x0 while pair 0's egress bit 0 leaves its north edge at
+       x0 for pair 4's band: two nets on one M7 track in the channel, for 554 bits a column.
+     - critical
+     - Ingress, egress, credit and grant pins stand on four disjoint sets of M7 tracks, and each
+       feedthrough's input pin is on its source's track and its output pin on its sink's.
+     - ``make floorplan_check`` (fails on ``tests/cases/floorplan_track_clash.tcl``); the top's trial global
+       route and detailed route (``runs/feedthrough.rst``)
+   * - R24
+     - The band's own wire from a feedthrough's input pin (egress track) to its output pin (ingress track) is
+       not counted. Ingress pins fill the channels, so most egress tracks lie in the central column and the
+       wire is 17 to 32 um for about 408 feedthroughs a partition, which puts a segment at 119 to 135 ps
+       against 120 ps.
+     - critical
+     - Open. The routed top confirms it: 1,717 crossing pins read 120 to 158.6 ps at SS, with 22 to 31 um of
+       M6 and M5 beside 102 um of M7 at the worst. A0 meets 160 ps. The fix is a second feedthrough buffer
+       at the output pin wherever the two pins stand more than about 6 um apart, with 40 ps more for a
+       crossing taken from the partitions' port shares.
+     - sign-off's electrical check of the top (``signoff/pending``)
+   * - R25
+     - The band's offset wires need at least 204 horizontal routes across each channel edge, about 7 um of
+       band at full use, in the rows where the bank data cross between the channels and the clock pin
+       enters.
+     - major
+     - The partition's routing with the band placed: global route and detailed route without violation
+       (``runs/feedthrough.rst``). A band height is not yet set in the specification.
+     - the partition's global and detailed route, and sign-off's routing check of the partition
+   * - R26
+     - The egress budget of 255 ps counts 75 ps of skew between the levels, which no limit states. At the
+       100 ps that the hierarchy allows, a crossing with a long offset misses by a few ps.
+     - minor
+     - The balance stage of the top holds the partitions within 16 ps of the top's mean arrival, and flat
+       skew is 52.2 ps at SS (``runs/top_clock.rst``).
+     - ``make own-skew``; sign-off's setup check of the top
+   * - R27
+     - The 280 unused feedthroughs of the south row need tie cells and M7 routes that are neither placed nor
+       counted, and about 1,120 stuck-at faults that no test reaches.
+     - minor
+     - Each spare band input has a tie cell of its own in the south strip under its pin. The faults are
+       left untested, because one partition design serves both rows.
+     - sign-off's parasitics check of the top (no open net)
+   * - R28
+     - The outline figures were left at the old partition: 154 um2 of output buffer growth (not 145), and
+       the die, channels and clock pin not restated.
+     - minor
+     - The specification gives the built outline (partition 197.37 um, die 839.592 x 432.810 um, 9.990 um
+       channels between columns).
+     - ``make own-channels``; the locked die-area goals of both levels
+   * - R29
+     - The feedthrough ports pass control signals straight through, so a partition-level four-state run or
+       bench with undriven feed inputs shows unknown outputs, and a bit-map error between the rows passes
+       equivalence because the RTL holds the same map.
+     - minor
+     - The partition is tested where it stands in the top, where every feed input is driven. The bench's
+       traffic carries random flit data of every port across the crossings of both rows, but no run walks a
+       one across every crossing bit, so a swap among queue status or credit bits could pass.
+     - bench at the top (``make bench``); a walking-one run is still to be written
