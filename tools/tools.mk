@@ -1,5 +1,5 @@
 # Tool commands
-# The rest of the build calls SYNTH_LEVEL, PNR_RUN, EQUIV_JOB, EQUIV_RUN, SIM_RUN and SIM_NETLIST_RUN only.
+# The rest of the build calls SYNTH_LEVEL, PNR_RUN, EQUIV_JOB, EQUIV_NETLIST_JOB, EQUIV_RUN, SIM_RUN and SIM_NETLIST_RUN only.
 
 ifndef TOOLS_MK
 TOOLS_MK := 1
@@ -34,6 +34,9 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 # Equivalence of a netlist with the RTL: $(call EQUIV_RUN,folder)
 # The folder holds rtl/, net/ and job.yaml, written by EQUIV_JOB.
 EQUIV_JOB = $(TOOLS_DIR)/equiv_job.sh
+
+# Equivalence of a changed netlist with the one it was changed from, written by EQUIV_NETLIST_JOB and run by EQUIV_RUN
+EQUIV_NETLIST_JOB = $(TOOLS_DIR)/equiv_netlists.sh
 EQUIV_RUN = cd $(1) && $(EQUIV) --config job.yaml
 
 # Four-state simulation, compiled and run at once: $(call SIM_RUN,top,files and plusargs,include folder)
