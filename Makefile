@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
 
 SIGNOFF_OUT := build/signoff
 LEVELS := ibuf_pair sorgue_ibuf

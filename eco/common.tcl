@@ -1,0 +1,284 @@
+# Shared steps of the B0 ECO
+
+# Standard cells, fill and taps aside
+proc is_standard {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [string match CORE* [$master getType]] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}}
+}
+
+# Standard cells of the start, as name and {master x y orientation}
+proc record_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_standard $inst]} continue
+        set master [$inst getMaster]
+        dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc is_flop {inst} {
+    [$inst getMaster] isSequential
+}
+
+# Parasitics of sign-off's SS and FF extraction from a folder, or extracted here when there is none
+proc read_parasitics {folder} {
+    if {$folder eq ""} {
+        extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        puts "b0: parasitics extracted"
+        return
+    }
+    foreach corner {slow fast} file {SS FF} {
+        read_spef -corner $corner [file join $folder $file.spef]
+    }
+    puts "b0: parasitics from $folder"
+}
+
+# Changes against the start: displaced, added and resized cells, each cell counted once as moved
+proc count_changes {start label} {
+    set block [ord::get_db_block]
+    set displaced 0
+    set resized 0
+    set both 0
+    set added 0
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {![is_standard $inst]} continue
+        set master [$inst getMaster]
+        set name [$inst getName]
+        if {![dict exists $start $name]} {
+            incr added
+            incr flops [is_flop $inst]
+            continue
+        }
+        lassign [dict get $start $name] was_master x y orientation
+        set moved [expr {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orientation]}]
+        set grown [expr {[$master getName] ne $was_master}]
+        incr displaced $moved
+        incr resized $grown
+        incr both [expr {$moved && $grown}]
+    }
+    set removed 0
+    dict for {name record} $start {
+        if {[$block findInst $name] eq "NULL"} {
+            incr removed
+        }
+    }
+    set cells [dict size $start]
+    set moved [expr {$displaced + $resized - $both + $added + $removed}]
+    puts [format "%s: %d displaced, %d added, %d resized (%d of them also displaced), %d removed, %d added flops" \
+        $label $displaced $added $resized $both $removed $flops]
+    puts [format "%s: %d of %d start cells moved, %.2f%%" $label $moved $cells [expr {100.0 * $moved / $cells}]]
+    return $moved
+}
+
+# Occupied spans of each row, for resizing a cell where it stands
+proc row_spans {} {
+    set spans [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    return $spans
+}
+
+# Whether a master fits at the instance's place without covering a neighbour or leaving its row
+proc fits_in_place {spans inst master} {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [expr {$x0 + [$master getWidth]}]
+    set core [[ord::get_db_block] getCoreArea]
+    if {$x1 > [$core xMax]} {
+        return 0
+    }
+    foreach span [dict get $spans [$box yMin]] {
+        lassign $span left right name
+        if {$name ne [$inst getName] && $left < $x1 && $right > $x0} {
+            return 0
+        }
+    }
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] < $x1 && [$area xMax] > $x0 && [$area yMin] < [$box yMax] && [$area yMax] > [$box yMin]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc update_span {spans inst} {
+    upvar $spans table
+    set box [$inst getBBox]
+    set row [dict get $table [$box yMin]]
+    set kept [lsearch -all -inline -not -index 2 $row [$inst getName]]
+    lappend kept [list [$box xMin] [$box xMax] [$inst getName]]
+    dict set table [$box yMin] $kept
+}
+
+# Worst slew over a net's pins, in ps
+proc worst_slew {net} {
+    set worst 0
+    foreach pin [get_pins -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# Pins over a slew limit at one corner, from the checker's report
+proc slew_violators {corner limit report} {
+    set_max_transition $limit [current_design]
+    report_check_types -max_slew -violators -corner $corner -digits 4 > $report
+    set pins {}
+    set stream [open $report]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $stream
+    return [lsort -unique $pins]
+}
+
+# Nets of the pins, each once, with its driving instance; clock nets and nets without a cell driver aside
+proc violating_nets {pins} {
+    set nets [dict create]
+    foreach name $pins {
+        set net [get_nets -of_objects [get_pins $name]]
+        set net_name [get_full_name $net]
+        if {[dict exists $nets $net_name]} continue
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq "" || [sta::is_clock $driver]} {
+            puts "eco: $net_name left alone: [expr {$driver eq "" ? "no cell drives it" : "it carries a clock"}]"
+            continue
+        }
+        dict set nets $net_name [sta::sta_to_db_inst [$driver instance]]
+    }
+    return $nets
+}
+
+# Larger sizes of a cell's family, smallest first, without the barred cells
+proc larger_sizes {master dont_use} {
+    if {![regexp {^(.*?)x[0-9a-z]+(_ASAP7_75t_[RL])$} $master -> family flavor]} {
+        return {}
+    }
+    set area [get_property [lindex [get_lib_cells */$master] 0] area]
+    set sizes {}
+    foreach cell [get_lib_cells */${family}x*$flavor] {
+        set size [get_property $cell name]
+        if {[get_property $cell area] <= $area || [lsearch -exact [lmap pair $sizes { lindex $pair 1 }] $size] >= 0} continue
+        set barred 0
+        foreach pattern $dont_use {
+            if {[string match $pattern $size]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            lappend sizes [list [get_property $cell area] $size]
+        }
+    }
+    lmap pair [lsort -real -index 0 $sizes] { lindex $pair 1 }
+}
+
+# Resize a net's driver to the smallest size that meets the target and fits where the cell stands, so that
+# no cell of the start moves. Returns 1, or 0 with the driver back at its own size.
+proc resize_driver {spans_name net inst target dont_use} {
+    upvar $spans_name spans
+    set original [[$inst getMaster] getName]
+    set db [ord::get_db]
+    foreach size [larger_sizes $original $dont_use] {
+        if {![fits_in_place $spans $inst [$db findMaster $size]]} continue
+        replace_cell [$inst getName] $size
+        if {[worst_slew $net] <= $target} {
+            update_span spans $inst
+            return 1
+        }
+    }
+    replace_cell [$inst getName] $original
+    return 0
+}
+
+# Put a buffer beside a net's driver, so that the driver sees one input and the buffer drives the wire.
+# The buffer takes the smallest of the sizes that meets the target.
+proc buffer_driver {net inst sizes target name} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -net [get_full_name $net] -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net]
+    set output [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+    foreach size $sizes {
+        replace_cell [get_full_name $buffer] $size
+        if {[worst_slew $output] <= $target} break
+    }
+    $block findInst [get_full_name $buffer]
+}
+
+# One round of slew repair on the nets over the target: resize the driver where a larger size of its
+# family meets the target in place, and buffer it otherwise, unless buffer_sizes is empty. Returns the cells changed.
+proc repair_slew {nets spans_name target dont_use buffer_sizes round} {
+    upvar $spans_name spans
+    estimate_parasitics -global_routing
+    set changed {}
+    set index 0
+    dict for {name inst} $nets {
+        set net [get_nets $name]
+        set was [[$inst getMaster] getName]
+        if {[resize_driver spans $net $inst $target $dont_use]} {
+            lappend changed $inst
+            puts "b0: round $round, [$inst getName] resized from $was to [[$inst getMaster] getName]"
+            continue
+        }
+        if {![llength $buffer_sizes]} {
+            puts "b0: round $round, $name left over the target: no size of $was meets it where it stands"
+            continue
+        }
+        set buffer [buffer_driver $net $inst $buffer_sizes $target b0_slew_${round}_$index]
+        incr index
+        lappend changed $buffer
+        puts "b0: round $round, $name buffered after $was [$inst getName] by [$buffer getName], [[$buffer getMaster] getName]"
+    }
+    return $changed
+}
+
+# Signal nets on the pins of the changed cells
+proc nets_of {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
+}
+
+# Legalize only the cells that the ECO changed: every other cell stays LOCKED while the legalizer runs
+proc legalize_changed {changed} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# New cells since the start, taps and fill aside
+proc added_cells {start} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_standard $inst] && ![dict exists $start [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}

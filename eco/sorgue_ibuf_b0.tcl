@@ -1,0 +1,120 @@
+# B0 ECO of the routed top
+
+source [file join [file dirname [info script]] .. flow top common.tcl]
+source [file join [file dirname [info script]] common.tcl]
+
+read_corners
+read_db $::env(SOURCE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+wire_values
+set_dont_use $settings(dont_use)
+set block [ord::get_db_block]
+set out $::env(OUT)
+file mkdir $out
+puts "b0: [file tail $::env(SOURCE)] with [file tail $::env(SDC)] and the partition view [file tail $::env(PARTITION_LEF)]"
+
+# Record the start, fill aside
+remove_fillers
+set start [record_cells]
+puts "b0: [dict size $start] standard cells at the start"
+
+# Read sign-off's extraction of the start at each corner, or extract
+read_parasitics $::env(PARASITICS)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Judge slew against B0's 120 ps less the partition flow's margin, since sign-off extracts afresh
+set max_slew 120
+set slew_margin 10
+set slew_target [expr {$max_slew * (100 - $slew_margin) / 100.0}]
+set buffer_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# Route as the top's flow does
+set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
+    -clock $settings(clock_min_layer)-$settings(max_layer)
+set_global_routing_layer_adjustment $settings(min_layer)-$settings(max_layer) $settings(layer_adjustment)
+set_global_routing_layer_adjustment M6 $settings(m6_adjustment)
+
+# Repair in rounds, each routed and extracted again. A net that reaches a partition pin is only resized:
+# the crossings run over the partitions, where no row takes a buffer.
+set hold_margin 2
+set rounds 2
+for {set round 1} {$round <= $rounds} {incr round} {
+    set violators [slew_violators slow $slew_target [file join $out slew_round$round.rpt]]
+    puts "b0: round $round, [llength $violators] pins over $slew_target ps at SS"
+    if {![llength $violators] && $round > 1} break
+    set nets [violating_nets $violators]
+    set inside [dict create]
+    set reaching [dict create]
+    dict for {name inst} $nets {
+        set reaches 0
+        foreach term [[$block findNet $name] getITerms] {
+            if {[[[$term getInst] getMaster] isBlock]} {
+                set reaches 1
+                break
+            }
+        }
+        dict set [expr {$reaches ? "reaching" : "inside"}] $name $inst
+    }
+    puts "b0: round $round, [dict size $reaching] nets reach a partition, [dict size $inside] lie in the top alone"
+    global_route -start_incremental -allow_congestion
+    set before [added_cells $start]
+
+    # Repair hold at B0's uncertainty first, while the parasitics are still sign-off's, with no cell of the
+    # clock tree moved
+    if {$round == 1} {
+        repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_last_gasp
+    }
+
+    # Resize or buffer each driver over the target
+    set spans [row_spans]
+    set changed [repair_slew $inside spans $slew_target $settings(dont_use) $buffer_sizes $round]
+    lappend changed {*}[repair_slew $reaching spans $slew_target $settings(dont_use) {} $round]
+
+    # Legalize the new and resized cells only
+    foreach inst [added_cells $start] {
+        if {$inst ni $before} {
+            lappend changed $inst
+        }
+    }
+    set changed [lsort -unique $changed]
+    legalize_changed $changed
+
+    # Route the touched nets again
+    set touched [nets_of $changed]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "b0: round $round, [llength $changed] cells changed, [llength $touched] nets rerouted"
+    global_route -end_incremental
+    detailed_route -output_drc [file join $out drc.rpt] -droute_time_limit $settings(route_time_limit) -verbose 1
+    puts "b0: round $round, [detailed_route_num_drvs] router violations"
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+set moved [count_changes $start b0]
+
+# Fill and connect supplies
+filler_placement $settings(fill_cells)
+global_connect
+check_placement -verbose
+
+# Write the views
+set base [file join $out final]
+write_db $base.odb
+write_def $base.def
+write_verilog $base.v
+puts "b0: $base.odb, .def and .v written"
+
+# Time the result on a fresh extraction
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner {slow fast} side {max min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    puts [format "b0: %s %s worst %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+}
+foreach limit [list $slew_target $max_slew] {
+    puts "b0: [llength [slew_violators slow $limit [file join $out slew_final.rpt]]] pins over $limit ps at SS after the ECO"
+}
