@@ -141,21 +141,55 @@ proc slew_violators {corner limit report} {
     return [lsort -unique $pins]
 }
 
-# Nets of the pins, each once, with its driving instance; clock nets and nets without a cell driver aside
+# Nets of the pins, each once, with its driving instance. Clock nets, nets without a cell driver and nets or
+# drivers under dont_touch are left alone.
 proc violating_nets {pins} {
+    set block [ord::get_db_block]
     set nets [dict create]
+    set left [dict create]
     foreach name $pins {
         set net [get_nets -of_objects [get_pins $name]]
         set net_name [get_full_name $net]
-        if {[dict exists $nets $net_name]} continue
+        if {[dict exists $nets $net_name] || [dict exists $left $net_name]} continue
         set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-        if {$driver eq "" || [sta::is_clock $driver]} {
-            puts "eco: $net_name left alone: [expr {$driver eq "" ? "no cell drives it" : "it carries a clock"}]"
-            continue
+        if {$driver eq ""} {
+            dict set left $net_name "no cell drives it"
+        } elseif {[sta::is_clock $driver]} {
+            dict set left $net_name "it carries a clock"
+        } elseif {[[$block findNet $net_name] isDoNotTouch] || [[sta::sta_to_db_inst [$driver instance]] isDoNotTouch]} {
+            dict set left $net_name "it is under dont_touch"
+        } else {
+            dict set nets $net_name [sta::sta_to_db_inst [$driver instance]]
         }
-        dict set nets $net_name [sta::sta_to_db_inst [$driver instance]]
+    }
+    set reasons [dict create]
+    dict for {net_name reason} $left {
+        dict incr reasons $reason
+    }
+    dict for {reason count} $reasons {
+        puts "b0: $count nets left alone: $reason"
     }
     return $nets
+}
+
+# Half perimeter of the box round a net's pins, in microns
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        set box [[$term getInst] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    foreach term [$net getBTerms] {
+        set box [$term getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $xs]} {
+        return 0
+    }
+    microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
 # Larger sizes of a cell's family, smallest first, without the barred cells
@@ -223,6 +257,7 @@ proc repair_slew {nets spans_name target dont_use buffer_sizes round} {
     estimate_parasitics -global_routing
     set changed {}
     set index 0
+    set kept 0
     dict for {name inst} $nets {
         set net [get_nets $name]
         set was [[$inst getMaster] getName]
@@ -232,13 +267,16 @@ proc repair_slew {nets spans_name target dont_use buffer_sizes round} {
             continue
         }
         if {![llength $buffer_sizes]} {
-            puts "b0: round $round, $name left over the target: no size of $was meets it where it stands"
+            incr kept
             continue
         }
         set buffer [buffer_driver $net $inst $buffer_sizes $target b0_slew_${round}_$index]
         incr index
         lappend changed $buffer
         puts "b0: round $round, $name buffered after $was [$inst getName] by [$buffer getName], [[$buffer getMaster] getName]"
+    }
+    if {$kept} {
+        puts "b0: round $round, $kept nets left over the target: no size of their drivers meets it where it stands"
     }
     return $changed
 }
@@ -257,8 +295,8 @@ proc nets_of {insts} {
     return $nets
 }
 
-# Legalize only the cells that the ECO changed: every other cell stays LOCKED while the legalizer runs
-proc legalize_changed {changed} {
+# Hold every placed cell but the changed ones LOCKED while a command runs
+proc holding_placed {changed command} {
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
@@ -266,10 +304,15 @@ proc legalize_changed {changed} {
             lappend held $inst
         }
     }
-    detailed_placement
+    uplevel 1 $command
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
+}
+
+# Legalize only the cells that the ECO changed
+proc legalize_changed {changed} {
+    holding_placed $changed detailed_placement
 }
 
 # New cells since the start, taps and fill aside

@@ -48,7 +48,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # ports left free, the scan output gates read as hold misses that neither mode has, and padded 328 paths.
     if {$round == 1} {
         unset_dont_use $settings(hold_cells)
-        repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_last_gasp
+        holding_placed {} {repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_last_gasp}
         set_dont_use $settings(hold_cells)
     }
 

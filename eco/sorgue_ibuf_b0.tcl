@@ -37,10 +37,13 @@ set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
 set_global_routing_layer_adjustment $settings(min_layer)-$settings(max_layer) $settings(layer_adjustment)
 set_global_routing_layer_adjustment M6 $settings(m6_adjustment)
 
-# Repair in rounds, each routed and extracted again. A net that reaches a partition pin is only resized:
-# the crossings run over the partitions, where no row takes a buffer.
-set hold_margin 2
+# Repair in rounds, each routed and extracted again. A net that reaches a partition pin or spans more than
+# a partition's half side is only resized: such nets cross the partitions, where no row takes a buffer, and a
+# buffer beside the driver leaves the wire's own slew as it is.
+# In A0 the flow's own extraction read the top's hold 4.7 ps better than sign-off did, so the top keeps a larger margin.
+set hold_margin 4
 set rounds 2
+set longest_buffered 100
 for {set round 1} {$round <= $rounds} {incr round} {
     set violators [slew_violators slow $slew_target [file join $out slew_round$round.rpt]]
     puts "b0: round $round, [llength $violators] pins over $slew_target ps at SS"
@@ -49,8 +52,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set inside [dict create]
     set reaching [dict create]
     dict for {name inst} $nets {
-        set reaches 0
-        foreach term [[$block findNet $name] getITerms] {
+        set net [$block findNet $name]
+        set reaches [expr {[net_span $net] > $longest_buffered}]
+        foreach term [$net getITerms] {
             if {[[[$term getInst] getMaster] isBlock]} {
                 set reaches 1
                 break
@@ -58,14 +62,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
         dict set [expr {$reaches ? "reaching" : "inside"}] $name $inst
     }
-    puts "b0: round $round, [dict size $reaching] nets reach a partition, [dict size $inside] lie in the top alone"
+    puts "b0: round $round, [dict size $reaching] nets reach a partition or span over $longest_buffered um,\
+        [dict size $inside] lie in the top alone"
     global_route -start_incremental -allow_congestion
     set before [added_cells $start]
 
     # Repair hold at B0's uncertainty first, while the parasitics are still sign-off's, with no cell of the
     # clock tree moved
     if {$round == 1} {
-        repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_last_gasp
+        holding_placed {} {repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_last_gasp}
     }
 
     # Resize or buffer each driver over the target
