@@ -3,6 +3,7 @@
 include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
+include checks/b0.mk
 
 SIGNOFF_OUT := build/signoff
 LEVELS := ibuf_pair sorgue_ibuf
@@ -21,6 +22,8 @@ help:
 	@echo "make early        sign-off constraint checks of both levels before routing"
 	@echo "make signoff      every level to GDS, both sign-off runs, the own checks and the proofs"
 	@echo "make own-checks   the project's own sign-off scripts (checks/README.rst)"
+	@echo "make b0           revision B0: the ECO of both levels, both sign-off runs and the B0 checks (eco/README.rst)"
+	@echo "make handoff      hand-off views of A0 and B0 at both levels in build/handoff"
 
 # Testbench on the RTL
 bench:
@@ -84,6 +87,17 @@ signoff:
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) proofs || failed="$$failed proofs"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every level ran"
+
+# Revision B0 on A0's layouts: the ECO of both levels, both sign-off runs and the B0 checks; failures are listed at the end
+b0:
+	@failed=""; \
+	$(MAKE) b0-pair b0-top || failed="$$failed layout"; \
+	signoff run signoff/ibuf_pair_b0.toml -j 4 --out build/so-pair-b0 || failed="$$failed ibuf_pair_b0"; \
+	signoff run signoff/sorgue_ibuf_b0.toml -j 4 --out build/so-top-b0 || failed="$$failed sorgue_ibuf_b0"; \
+	$(MAKE) b0-checks || failed="$$failed b0-checks"; \
+	if [ -n "$$failed" ]; then echo "b0: failed:$$failed"; exit 1; fi; echo "b0: every level ran"
+
+.PHONY: b0
 
 # Layout pictures for the README, scaled from the pictures that flow/picture.tcl draws of each final DEF
 pictures: doc/images/ibuf_pair.png doc/images/sorgue_ibuf.png

@@ -89,3 +89,39 @@ $(B0_TOP_DIR)/final.gds: $(B0_TOP_DIR)/final.odb $(B0_TOP_FLOW)/gds.py $(B0_PAIR
 b0-top: $(B0_TOP_DIR)/final.gds
 .PHONY: b0-top
 
+# Hand-off views of both revisions at both levels, in build/handoff/REVISION/LEVEL
+# The layouts are taken as they stand, as sign-off takes them: the targets build nothing but the views.
+HANDOFF_DIR := $(ROOT)/build/handoff
+HANDOFF_SCRIPT := $(B0_DIR)/handoff.tcl
+HANDOFF_NAMES := SS,slow TT,typical FF,fast
+
+# $(call handoff_rules,revision,level,database,GDS,block LEFs,Liberty folder of the partition or empty,SDC stem)
+define handoff_rules
+handoff-$(1)-$(2):
+	@for file in $(3) $(4) $(5) $(if $(6),$(foreach name,slow typical fast,$(6)/$(DESIGN)_$(name).lib)); do \
+	  test -f $$$$file || { echo "handoff: $$$$file is missing"; exit 1; }; done
+	@mkdir -p $(HANDOFF_DIR)/$(1)/$(2)
+	@cp $(4) $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds
+	@echo "handoff: $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds"
+	@$(foreach pair,$(HANDOFF_NAMES),LEVEL=$(2) SOURCE=$(3) OUT=$(HANDOFF_DIR)/$(1)/$(2) CORNER=$(word 1,$(subst $(comma), ,$(pair))) \
+	  SDC=$(7)_func.sdc BLOCK_LEFS='$(5)' \
+	  LIBS='$(call corner_libs,$(word 1,$(subst $(comma), ,$(pair)))) $(MACRO_LIBS) $(if $(6),$(6)/$(DESIGN)_$(word 2,$(subst $(comma), ,$(pair))).lib)' \
+	  $(call PNR_RUN,$(HANDOFF_SCRIPT),$(HANDOFF_DIR)/$(1)/$(2)/$(word 1,$(subst $(comma), ,$(pair))).log) > /dev/null \
+	  || { tail -20 $(HANDOFF_DIR)/$(1)/$(2)/$(word 1,$(subst $(comma), ,$(pair))).log; exit 1; }; \
+	  grep '^handoff:' $(HANDOFF_DIR)/$(1)/$(2)/$(word 1,$(subst $(comma), ,$(pair))).log;)
+	@$(foreach mode,func shift,LEVEL=$(2) SOURCE=$(3) OUT=$(HANDOFF_DIR)/$(1)/$(2) MODE=$(mode) SDC=$(7)_$(mode).sdc \
+	  BLOCK_LEFS='$(5)' LIBS='$(SLOW_LIBS) $(if $(6),$(6)/$(DESIGN)_slow.lib)' \
+	  $(call PNR_RUN,$(HANDOFF_SCRIPT),$(HANDOFF_DIR)/$(1)/$(2)/$(mode).log) > /dev/null \
+	  || { tail -20 $(HANDOFF_DIR)/$(1)/$(2)/$(mode).log; exit 1; }; \
+	  grep '^handoff:' $(HANDOFF_DIR)/$(1)/$(2)/$(mode).log;)
+
+handoff: handoff-$(1)-$(2)
+.PHONY: handoff-$(1)-$(2)
+endef
+
+comma := ,
+$(eval $(call handoff_rules,A0,$(DESIGN),$(ECO_DIR)/final.odb,$(ECO_DIR)/final.gds,$(MACRO_LEFS),,$(ROOT)/constraints/$(DESIGN)))
+$(eval $(call handoff_rules,B0,$(DESIGN),$(B0_PAIR_DIR)/final.odb,$(B0_PAIR_DIR)/final.gds,$(MACRO_LEFS),,$(B0_DIR)/$(DESIGN)_b0))
+$(eval $(call handoff_rules,A0,$(B0_TOP),$(ROOT)/build/$(B0_TOP)/final.odb,$(ROOT)/build/$(B0_TOP)/final.gds,$(ROOT)/build/$(B0_TOP)/$(DESIGN).lef,$(BUILD_DIR)/abstract,$(ROOT)/constraints/$(B0_TOP)))
+$(eval $(call handoff_rules,B0,$(B0_TOP),$(B0_TOP_DIR)/final.odb,$(B0_TOP_DIR)/final.gds,$(B0_TOP_VIEW),$(B0_ABSTRACT_DIR),$(B0_DIR)/$(B0_TOP)_b0))
+.PHONY: handoff

@@ -1,0 +1,56 @@
+# Hand-off views of one level and revision
+# A session with CORNER set writes that corner's Liberty and SPEF, and at SS the LEF and netlist too. A session
+# with MODE set writes that mode's constraints as the timer holds them.
+
+set level $::env(LEVEL)
+set out $::env(OUT)
+file mkdir $out
+
+# Read the kit, the memories or the partition view, and one corner's Liberty
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(BLOCK_LEFS)] {
+    read_lef $lef
+}
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_db $::env(SOURCE)
+set ::clock_tree_built 1
+
+# Constraints of one mode
+if {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
+    read_sdc $::env(SDC)
+    set file [file join $out ${level}_$::env(MODE).sdc]
+    write_sdc -digits 4 $file
+    puts "handoff: $file"
+    return
+}
+
+# Timing views take no driving cell, which would count into every arc
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set corner $::env(CORNER)
+
+# Parasitics of this corner, which the timing view reads back. The kit has one set of extraction rules, so
+# the three files differ only in name.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set file [file join $out ${level}_$corner.spef]
+write_spef $file
+read_spef $file
+puts "handoff: $file"
+
+set file [file join $out ${level}_$corner.lib]
+write_timing_model -library_name ${level}_$corner -cell_name $level $file
+puts "handoff: $file"
+
+# Layout view and netlist, once
+if {$corner eq "SS"} {
+    set file [file join $out $level.lef]
+    write_abstract_lef -bloat_occupied_layers $file
+    puts "handoff: $file"
+    set file [file join $out $level.v]
+    write_verilog $file
+    puts "handoff: $file"
+}
