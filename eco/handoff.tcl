@@ -23,7 +23,7 @@ if {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
     set file [file join $out ${level}_$::env(MODE).sdc]
     write_sdc -digits 4 $file
     puts "handoff: $file"
-    return
+    exit
 }
 
 # Timing views take no driving cell, which would count into every arc
