@@ -141,6 +141,26 @@ proc slew_violators {corner limit report} {
     return [lsort -unique $pins]
 }
 
+# Pins over the limit and the worst slew, for the record of the start and the end
+proc slew_summary {corner limit report} {
+    set pins [slew_violators $corner $limit $report]
+    set worst_report [file rootname $report]_worst.rpt
+    report_check_types -max_slew -corner $corner -digits 4 > $worst_report
+    set worst ""
+    set stream [open $worst_report]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\S+\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+} $line -> slew]} {
+            set worst $slew
+            break
+        }
+    }
+    close $stream
+    if {$worst eq ""} {
+        error "b0: no worst slew in $worst_report"
+    }
+    format "%d pins over %g ps at SS, worst %.1f ps" [llength $pins] $limit $worst
+}
+
 # Nets of the pins, each once, with its driving instance. Clock nets, nets without a cell driver and nets or
 # drivers under dont_touch are left alone.
 proc violating_nets {pins} {

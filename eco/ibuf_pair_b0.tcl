@@ -17,13 +17,16 @@ puts "b0: [dict size $start] standard cells at the start"
 
 # Read sign-off's extraction of the start at each corner, or extract
 read_parasitics $::env(PARASITICS)
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # Judge slew against B0's 120 ps less the flow's margin, since sign-off extracts afresh
 set max_slew 120
 set slew_target [expr {$max_slew * (100 - $settings(slew_margin)) / 100.0}]
 set buffer_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+puts "b0: start, [slew_summary slow $max_slew [file join $out slew_start.rpt]]"
+foreach corner {slow fast} side {max min} {
+    puts [format "b0: start, %s %s worst %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+        [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+}
 
 # Route within the partition's layers
 set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
@@ -98,8 +101,7 @@ puts "b0: $base.odb, .def and .v written"
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner {slow fast} side {max min} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-    puts [format "b0: %s %s worst %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+    puts [format "b0: end, %s %s worst %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst]
 }
-foreach limit [list $slew_target $max_slew] {
-    puts "b0: [llength [slew_violators slow $limit [file join $out slew_final.rpt]]] pins over $limit ps at SS after the ECO"
-}
+puts "b0: end, [slew_summary slow $slew_target [file join $out slew_target.rpt]]"
+puts "b0: end, [slew_summary slow $max_slew [file join $out slew_final.rpt]]"
