@@ -3,6 +3,10 @@
 # (make signoff, or make gds abstract, make -f flow/flow.mk eco and make -f flow/top.mk final).
 
 B0_DIR := $(ROOT)/eco
+comma := ,
+
+# Kit corners and the names that the partition's views give them
+HANDOFF_NAMES := SS,slow TT,typical FF,fast
 
 # Partition: A0's post-route ECO output, which the A0 sign-off reads
 B0_PAIR_SOURCE ?= $(ECO_DIR)/final.odb
@@ -31,17 +35,24 @@ $(B0_PAIR_DIR)/final.gds: $(B0_PAIR_DIR)/final.odb $(FLOW_DIR)/gds.py
 	  || { tail -20 $(B0_PAIR_DIR)/gds.log; rm -f $@; exit 1; }
 	@grep -E '^gds: .*(written|ERROR)' $(B0_PAIR_DIR)/gds.log
 
-# Partition views of B0 for the top, each corner in a session of its own
+# Partition views of B0 for the top: the LEF from the A0 flow's abstract script, and the Liberty views with
+# B0's constraints, since a view carries the maximum transition of its pins. Each corner has a session of its own.
 B0_ABSTRACT_DIR := $(B0_PAIR_DIR)/abstract
 B0_ABSTRACT_FILES := $(B0_ABSTRACT_DIR)/$(DESIGN).lef $(foreach corner,$(ABSTRACT_CORNERS),$(B0_ABSTRACT_DIR)/$(DESIGN)_$(corner).lib)
 
-$(B0_ABSTRACT_FILES) &: $(B0_PAIR_DIR)/final.odb $(FLOW_DIR)/abstract.tcl $(ROOT)/constraints/$(DESIGN)_func_views.sdc
+$(B0_ABSTRACT_FILES) &: $(B0_PAIR_DIR)/final.odb $(FLOW_DIR)/abstract.tcl $(B0_DIR)/handoff.tcl $(B0_PAIR_SDC)
 	@mkdir -p $(B0_ABSTRACT_DIR)
-	@for corner in $(ABSTRACT_CORNERS); do \
-	  ROOT=$(ROOT) BUILD_DIR=$(B0_PAIR_DIR) TYPICAL_LIBS='$(TYPICAL_LIBS)' CORNER=$$corner SOURCE=$(B0_PAIR_DIR)/final.odb \
-	    $(call PNR_RUN,$(FLOW_DIR)/abstract.tcl,$(B0_ABSTRACT_DIR)/$$corner.log) > /dev/null \
-	    || { tail -20 $(B0_ABSTRACT_DIR)/$$corner.log; exit 1; }; \
-	  grep '^abstract:' $(B0_ABSTRACT_DIR)/$$corner.log; done
+	@ROOT=$(ROOT) BUILD_DIR=$(B0_PAIR_DIR) TYPICAL_LIBS='$(TYPICAL_LIBS)' CORNER=slow SOURCE=$(B0_PAIR_DIR)/final.odb \
+	  $(call PNR_RUN,$(FLOW_DIR)/abstract.tcl,$(B0_ABSTRACT_DIR)/lef.log) > /dev/null \
+	  || { tail -20 $(B0_ABSTRACT_DIR)/lef.log; exit 1; }
+	@grep '^abstract: .*lef' $(B0_ABSTRACT_DIR)/lef.log
+	@$(foreach pair,$(HANDOFF_NAMES),LEVEL=$(DESIGN) SOURCE=$(B0_PAIR_DIR)/final.odb OUT=$(B0_ABSTRACT_DIR) \
+	  CORNER=$(word 1,$(subst $(comma), ,$(pair))) SDC=$(B0_PAIR_SDC) BLOCK_LEFS='$(MACRO_LEFS)' \
+	  LIBS='$(call corner_libs,$(word 1,$(subst $(comma), ,$(pair)))) $(MACRO_LIBS)' \
+	  LIBERTY=$(B0_ABSTRACT_DIR)/$(DESIGN)_$(word 2,$(subst $(comma), ,$(pair))).lib \
+	  $(call PNR_RUN,$(B0_DIR)/handoff.tcl,$(B0_ABSTRACT_DIR)/$(word 2,$(subst $(comma), ,$(pair))).log) > /dev/null \
+	  || { tail -20 $(B0_ABSTRACT_DIR)/$(word 2,$(subst $(comma), ,$(pair))).log; exit 1; }; \
+	  grep '^handoff:' $(B0_ABSTRACT_DIR)/$(word 2,$(subst $(comma), ,$(pair))).log;)
 
 b0-pair: $(B0_PAIR_DIR)/final.gds $(B0_ABSTRACT_FILES)
 .PHONY: b0-pair
@@ -93,7 +104,6 @@ b0-top: $(B0_TOP_DIR)/final.gds
 # The layouts are taken as they stand, as sign-off takes them: the targets build nothing but the views.
 HANDOFF_DIR := $(ROOT)/build/handoff
 HANDOFF_SCRIPT := $(B0_DIR)/handoff.tcl
-HANDOFF_NAMES := SS,slow TT,typical FF,fast
 
 # $(call handoff_rules,revision,level,database,GDS,block LEFs,Liberty folder of the partition or empty,SDC stem)
 define handoff_rules
@@ -119,7 +129,6 @@ handoff: handoff-$(1)-$(2)
 .PHONY: handoff-$(1)-$(2)
 endef
 
-comma := ,
 $(eval $(call handoff_rules,A0,$(DESIGN),$(ECO_DIR)/final.odb,$(ECO_DIR)/final.gds,$(MACRO_LEFS),,$(ROOT)/constraints/$(DESIGN)))
 $(eval $(call handoff_rules,B0,$(DESIGN),$(B0_PAIR_DIR)/final.odb,$(B0_PAIR_DIR)/final.gds,$(MACRO_LEFS),,$(B0_DIR)/$(DESIGN)_b0))
 $(eval $(call handoff_rules,A0,$(B0_TOP),$(ROOT)/build/$(B0_TOP)/final.odb,$(ROOT)/build/$(B0_TOP)/final.gds,$(ROOT)/build/$(B0_TOP)/$(DESIGN).lef,$(BUILD_DIR)/abstract,$(ROOT)/constraints/$(B0_TOP)))

@@ -1,6 +1,7 @@
 # Hand-off views of one level and revision
-# A session with CORNER set writes that corner's Liberty and SPEF, and at SS the LEF and netlist too. A session
-# with MODE set writes that mode's constraints as the timer holds them.
+# A session with CORNER set writes that corner's Liberty and SPEF, and at SS the LEF and netlist too, or only
+# the Liberty where LIBERTY names its file. A session with MODE set writes that mode's constraints as the timer
+# holds them.
 
 set level $::env(LEVEL)
 set out $::env(OUT)
@@ -32,6 +33,14 @@ proc set_driving_cell {args} {}
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set corner $::env(CORNER)
+
+# Timing view alone, for the top's flow
+if {[info exists ::env(LIBERTY)] && $::env(LIBERTY) ne ""} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_timing_model -library_name ${level}_$corner -cell_name $level $::env(LIBERTY)
+    puts "handoff: $::env(LIBERTY)"
+    exit
+}
 
 # Parasitics of this corner, which the timing view reads back. The kit has one set of extraction rules, so
 # the three files differ only in name.
