@@ -1,6 +1,6 @@
 # Tool commands
-# The rest of the build calls SYNTH_LEVEL, PNR_RUN, PNR_HOLD_OPTIONS, PNR_TREE_OPTIONS, EQUIV_JOB, EQUIV_RUN,
-# SIM_RUN and SIM_NETLIST_RUN only.
+# The rest of the build calls SYNTH_LEVEL, PNR_RUN, PNR_HOLD_OPTIONS, PNR_TREE_OPTIONS, EQUIV_JOB,
+# EQUIV_NETLIST_JOB, EQUIV_RUN, SIM_RUN and SIM_NETLIST_RUN only.
 
 ifndef TOOLS_MK
 TOOLS_MK := 1
@@ -43,6 +43,9 @@ PNR_TREE_OPTIONS := -max_skew 20
 # Equivalence of a netlist with the RTL: $(call EQUIV_RUN,folder)
 # The folder holds rtl/, net/ and job.yaml, written by EQUIV_JOB.
 EQUIV_JOB = $(TOOLS_DIR)/equiv_job.sh
+
+# Equivalence of a changed netlist with the one it was changed from, written by EQUIV_NETLIST_JOB and run by EQUIV_RUN
+EQUIV_NETLIST_JOB = $(TOOLS_DIR)/equiv_netlists.sh
 EQUIV_RUN = cd $(1) && $(EQUIV) --config job.yaml
 
 # Four-state simulation, compiled and run at once: $(call SIM_RUN,top,files and plusargs,include folder)
