@@ -20,7 +20,7 @@ help:
 	@echo "make timing       placed partition timing at SS and FF"
 	@echo "make check        what continuous integration runs"
 	@echo "make early        sign-off constraint checks of both levels before routing"
-	@echo "make signoff      every level to GDS, both sign-off runs, the own checks and the proofs"
+	@echo "make signoff      every level to GDS, both sign-off runs with --record, the own checks, the proofs and B0"
 	@echo "make own-checks   the project's own sign-off scripts (checks/README.rst)"
 	@echo "make assertions-case  each RTL assertion on its faulted copy of the RTL"
 	@echo "make b0           revision B0: the ECO of both levels, both sign-off runs and the B0 checks (eco/README.rst)"
@@ -88,12 +88,13 @@ assertions-case:
 signoff:
 	@failed=""; \
 	$(MAKE) gds && $(MAKE) -f flow/flow.mk eco || failed="$$failed partition-layout"; \
-	signoff run signoff/ibuf_pair.toml -j 8 --out $(SIGNOFF_OUT)/ibuf_pair || failed="$$failed ibuf_pair"; \
+	signoff run signoff/ibuf_pair.toml --record -j 8 --out $(SIGNOFF_OUT)/ibuf_pair || failed="$$failed ibuf_pair"; \
 	$(MAKE) abstract || failed="$$failed partition-views"; \
 	$(MAKE) -f flow/top.mk final || failed="$$failed top-layout"; \
-	signoff run signoff/sorgue_ibuf.toml -j 8 --out $(SIGNOFF_OUT)/sorgue_ibuf || failed="$$failed sorgue_ibuf"; \
+	signoff run signoff/sorgue_ibuf.toml --record -j 8 --out $(SIGNOFF_OUT)/sorgue_ibuf || failed="$$failed sorgue_ibuf"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) proofs || failed="$$failed proofs"; \
+	$(MAKE) b0 || failed="$$failed b0"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every level ran"
 
 # Revision B0 on A0's layouts: the ECO of both levels, both sign-off runs and the B0 checks; failures are listed at the end
