@@ -144,8 +144,10 @@ foreach pair [partitions] {
             }
             set master [[$driver getMaster] getName]
             if {[string match TIE* $master]} {
-                set tie [odb::dbInst_create $block $tie_master tie_[$pair getName]_[[$term getMTerm] getName]]
-                set tied [odb::dbNet_create $block tied_[$pair getName]_[[$term getMTerm] getName]]
+                # Name them without brackets, which the parasitics would read as a bus bit
+                set label [regsub -all {[][]} [$pair getName]_[[$term getMTerm] getName] _]
+                set tie [odb::dbInst_create $block $tie_master tie_$label]
+                set tied [odb::dbNet_create $block tied_$label]
                 $term disconnect
                 $term connect $tied
                 [$tie findITerm L] connect $tied
