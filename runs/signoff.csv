@@ -3,15 +3,16 @@ ibuf_pair,bench_credit_return_cycles,0
 ibuf_pair,bench_cut_through_cycles,7
 ibuf_pair,bench_cycles,8316
 ibuf_pair,bench_sustained_permille,833
-ibuf_pair,cell_area_um2,6727.21
-ibuf_pair,core_area_um2,36645.4
-ibuf_pair,die_area_um2,38318.1
-ibuf_pair,excepted_endpoints,0
-ibuf_pair,exceptions,4
-ibuf_pair,hold_slack_ns,0.011145
+ibuf_pair,cell_area_um2,7367.54
+ibuf_pair,core_area_um2,37268.3
+ibuf_pair,die_area_um2,38954.9
+ibuf_pair,excepted_endpoints,1248
+ibuf_pair,exceptions,6
+ibuf_pair,hold_slack_ns,0.009345
+ibuf_pair,max_delays_ns,0.1
 ibuf_pair,period_ns,1.0667
-ibuf_pair,power_mw,109.895
-ibuf_pair,setup_slack_ns,0.045747
-ibuf_pair,synth_cells,33116
-ibuf_pair,timed_endpoints,36624
-ibuf_pair,wire_length_um,769257
+ibuf_pair,power_mw,113.485
+ibuf_pair,setup_slack_ns,0.010486
+ibuf_pair,synth_cells,33776
+ibuf_pair,timed_endpoints,37872
+ibuf_pair,wire_length_um,795006
