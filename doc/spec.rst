@@ -590,8 +590,10 @@ M7 tracks lie at 0.016 + 0.064 *k* um in the partition, and the partition stands
 they are the top's. The top's M7 straps cross every partition at the same places in its own coordinates
 (``flow/top_m7.tcl``), and no pin that the top reaches on M7 may stand within the 0.64 um window round a
 strap. That leaves 62 of every 81 tracks, about 12 a micron. An edge pin is an M5 pin on the M5 track
-nearest its M7 track, at most 0.020 um off it. A band pin is an M6 rectangle 0.192 um long on one of the
-partition's own M6 tracks, centred on its M7 track, clear of the M6 supply straps.
+nearest its M7 track, at most 0.020 um off it, and 1.536 um long, so that it passes under eight of the top's
+M6 tracks on which the top can step from M7 down to it. A band pin is an M6 rectangle 0.192 um long on one of
+the partition's own M6 tracks, centred on its M7 track, clear of the M6 supply straps. Pins on neighbouring M7
+tracks never stand on neighbouring M6 tracks, where the top's two V6 cuts onto them would be too close.
 
 The south edge under banks 3 and 7 cannot take pins, so the ingress and credit tracks fill about four
 fifths of the tracks over the two datapath channels. The egress and grant tracks take the rest of the
@@ -617,6 +619,11 @@ them, would exceed the 3% of the partition's cells that B0 may move. No other bu
 feedthrough's nets. The sizing is confirmed on one extracted segment before the pins are fixed
 (``runs/feedthrough.rst``).
 
+In the routed die the estimate does not hold: sign-off's extraction of the top reads 120 to 175 ps at the far
+pins of BUFx16f segments among the other crossings, and 2,194 crossing pins are over 120 ps in
+``top-signoff-6p``, six of them over 160 ps. Meeting 120 ps needs stronger segment drivers or a second
+feedthrough in each crossing.
+
 Outline
 ^^^^^^^
 
@@ -625,6 +632,9 @@ buffers grow from BUFx2 to BUFx16f, another 145 um\ :sup:`2`. The band's ports g
 54% at placement, the core grows from 191.43 um to about 193.6 um, and the die to about 197.9 um square
 (39,170 um\ :sup:`2`), inside the die-area goal of 37,400 to 39,300 um\ :sup:`2`. The top keeps its partition
 columns 40 strap pitches (207.36 um) apart, so the channels between columns narrow to about 9.4 um.
+
+As built (``runs/feedthrough.rst``), the core is 193.05 um square for 54.3% at placement, the die 197.37 um
+square (38,955 um\ :sup:`2`), and the channels between columns 9.990 um.
 
 Power grid
 ~~~~~~~~~~

@@ -259,6 +259,56 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      - 0
      - structure, crossings, macros, routing pass
+   * - ``segment-trial-1``
+     -
+     - trial
+     - 110 um M7 segment
+     -
+     -
+     -
+     -
+     - 0
+     - slew 40 to 74 ps at SS, 0.09 to 0.16 fF/um
+   * - ``pair-signoff-8``
+     - ``4b3b5da``
+     - ``ibuf_pair``
+     - sign-off, stopped
+     -
+     -
+     -
+     -
+     - 0
+     - FAIL: slew at 15 pins, up to 314.8 ps
+   * - ``pair-signoff-9``
+     - ``8eedd08``
+     - ``ibuf_pair``
+     - sign-off
+     - +10.5
+     - 0
+     - +9.3
+     -
+     - 0
+     - PASS, 28 checks; 49,400 cells, 7,368 um2
+   * - ``top-signoff-3p``
+     - ``a313165``
+     - ``sorgue_ibuf``
+     - sign-off, timing
+     - met
+     - 0
+     - -6.2
+     - 4 gcell edges
+     - 1
+     - crossings 0 over 160 ps, 1,717 over 120 ps
+   * - ``top-signoff-6p``
+     - ``e0faf58``
+     - ``sorgue_ibuf``
+     - sign-off, timing
+     - +85.6
+     - 0
+     - +15.5
+     - 3 gcell edges
+     - 0
+     - crossings 6 over 160 ps, 2,194 over 120 ps
 
 Records
 -------
@@ -273,3 +323,4 @@ Records
    pair_signoff_4
    pair_signoff_6
    top_route
+   feedthrough

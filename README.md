@@ -24,41 +24,44 @@ top's first whole sign-off run (`top-signoff-1`) found 4,029 pins over the 160 p
 212 um M7 crossings, worst 472.8 ps (`doc/spec.rst`, Feedthrough band). Coverage runs in CI.
 
 **State: the partition signs off; the top does not.** `signoff run signoff/ibuf_pair.toml` gave SIGNOFF PASS
-with 28 checks in run `pair-signoff-7` at commit `e949426` (`runs/pair_signoff_6.rst`). The top is routed to GDS
-with no router violation, and its first whole sign-off run (`top-signoff-1`, layout of commit `8d7eb12`,
-`runs/top_route.rst`) fails slack, slew, IR drop, port skew and two constraint items, which stand with their
-figures in `signoff/pending`. DRC and LVS pass at both levels. The B0 ECO is not started.
+with 28 checks in run `pair-signoff-9` at commit `8eedd08`, with the feedthrough band (`runs/feedthrough.rst`).
+The top's first whole sign-off run (`top-signoff-1`, layout of commit `8d7eb12`, `runs/top_route.rst`) failed
+slack, slew, IR drop, port skew and two constraint items. Routed through the bands (`top-route-7`, commit
+`e0faf58`), the top has no router violation, and sign-off's timing checks (`top-signoff-6p`) pass setup and
+hold. Slew still misses: 2,194 crossing pins exceed the 120 ps that the crossings are held to, and 101 other
+pins exceed 160 ps. The misses stand with their figures in `signoff/pending`. DRC and LVS passed at both levels
+in the last whole runs. The B0 ECO is not started.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained rate per port, in and out | at least 833 flits per 1,000 cycles | 833 (1,000 on one queue) | `pair-signoff-7` bench, `e949426` |
-| cut-through, grant held | at most 9 cycles | 7 | `pair-signoff-7` bench, `e949426` |
-| credit return | at most 4 cycles | 0 | `pair-signoff-7` bench, `e949426` |
-| partition setup at SS, extracted | 0 or better | +45.7 ps | `pair-signoff-7`, `e949426` |
-| partition hold at FF, extracted | 0 or better | +11.1 ps | `pair-signoff-7`, `e949426` |
-| partition max transition | 160 ps | passes (electrical) | `pair-signoff-7`, `e949426` |
-| partition IR drop | 1.2% | 0.64% | `pair-signoff-7`, `e949426` |
-| partition clock skew | within the 100 ps through the hierarchy | 25 ps inside the partition | `pair-signoff-7`, `e949426` |
-| partition utilization at placement | 54% | 54.2% (core 191.43 um) | own check in CI, `e949426` |
+| sustained rate per port, in and out | at least 833 flits per 1,000 cycles | 833 (1,000 on one queue) | `pair-signoff-9` bench, `8eedd08` |
+| cut-through, grant held | at most 9 cycles | 7 | `pair-signoff-9` bench, `8eedd08` |
+| credit return | at most 4 cycles | 0 | `pair-signoff-9` bench, `8eedd08` |
+| partition setup at SS, extracted | 0 or better | +10.5 ps (a feedthrough, 89.5 of its 100 ps), +25.2 ps on clocked paths | `pair-signoff-9`, `8eedd08` |
+| partition hold at FF, extracted | 0 or better | +9.3 ps | `pair-signoff-9`, `8eedd08` |
+| partition max transition | 160 ps, 120 ps on crossing nets | passes (electrical) | `pair-signoff-9`, `8eedd08` |
+| partition IR drop | 1.2% | 0.65% | `pair-signoff-9`, `8eedd08` |
+| partition clock skew | within the 100 ps through the hierarchy | 26 ps inside the partition | `pair-signoff-9`, `8eedd08` |
+| partition utilization at placement | 54% | 54.3% (core 193.05 um) | floorplan check, `8eedd08` |
 | partition hold cells | at most 10% of cell area | 2.62% (176 um2) | own check, `pair-signoff-7` layout |
 | SRAM clock advance | about 40 ps at FF | 40.7 to 47.0 ps | partition flow, `8dfe127` |
-| coverage, mutants (partition) | 90% lines and branches, 85% of mutants | 100%, 98.0%, 26 of 30 | `pair-signoff-7`, `e949426` |
-| top setup at SS, extracted | 0 or better | -13.7 ps, 6 endpoints | `top-signoff-1`, `8d7eb12` |
-| top hold at FF, extracted | 0 or better | -2.7 ps, 40 endpoints | `top-signoff-1`, `8d7eb12` |
-| top max transition | 160 ps | 472.8 ps, 4,029 pins (partition crossings) | `top-signoff-1`, `8d7eb12` |
+| coverage, mutants (partition) | 90% lines and branches, 85% of mutants | 100%, 98.0%, 26 of 30 | `pair-signoff-9`, `8eedd08` |
+| top setup at SS, extracted | 0 or better | +85.6 ps | `top-signoff-6p`, `e0faf58` |
+| top hold at FF, extracted | 0 or better | +15.5 ps | `top-signoff-6p`, `e0faf58` |
+| top max transition | 160 ps, 120 ps on crossing nets | crossings: 2,194 pins over 120 ps, worst 173.0 ps; 101 other pins over 160 ps, worst 276.6 ps | `top-signoff-6p`, `e0faf58` |
 | top IR drop | 1.8% | 4.34% | `top-signoff-1`, `8d7eb12` |
 | skew through the hierarchy | at most 100 ps | 108.2 ps at SS | own check, `top-signoff-1` |
 | flat timing, both levels | 0 or better | setup -9.3 ps, hold -7.5 ps | own check, `top-signoff-1` |
 | top hold cells | at most 10% of cell area | 18.4% | own check, `top-signoff-1` |
 | SLVT share | at most 28% of cells | 0% at both levels | own check, `top-signoff-1` layouts |
-| channels between partitions | at most 12 um | 11.610 um | own check, `top-signoff-1` |
-| die | two rows of four partitions | 837.972 x 429.300 um | `top-route-3`, `8d7eb12` |
-| partition cells | 25,000 planned | 33,116 synthesized, 47,727 placed | `pair-signoff-7`, `e949426` |
+| channels between partitions | at most 12 um | 9.990 um between columns, 11.718 um between the rows | top floorplan, `e0faf58` (own check not run) |
+| die | two rows of four partitions | 839.592 x 432.810 um | `top-route-7`, `e0faf58` |
+| partition cells | 25,000 planned | 33,776 synthesized, 49,400 placed | `pair-signoff-9`, `8eedd08` |
 | top cells | 12,000 planned | 9,981 synthesized, 39,538 placed | `top-route-3`, `8d7eb12` |
 | SRAMs | 96 | 96 (12 a partition) | RTL |
-| power on the workload | | 109.9 mW a partition, 914.7 mW in all (estimates) | `pair-signoff-7`, `top-signoff-1` |
+| power on the workload | | 113.5 mW a partition (`pair-signoff-9`); 914.7 mW in all before the bands (`top-signoff-1`) (estimates) | `pair-signoff-9`, `top-signoff-1` |
 
 Figures that rest on the SRAM models, whose Liberty is typical only, are estimates.
 
@@ -87,11 +90,14 @@ The test command is `make check`.
 
 Each miss of a sign-off run or an own check stands in `signoff/pending` with its figure and cause.
 
-- Top slew: the crossings of a partition are single 200 um M7 wires, and extraction gives nearly twice the
-  capacitance that the plan assumed, so 4,029 pins miss 160 ps. Closing them needs wide M7 wires that the
-  router can place, or a repeater site inside the partitions. The top's setup miss sits on the same wires.
+- Top slew: each crossing now runs through a feedthrough in the band of the partition it crosses, and none of
+  the crossings exceeds 173 ps (six exceed 160 ps), but 2,194 crossing pins exceed the 120 ps that they are
+  held to for B0. A BUFx16f on about 110 um of M7 among the other crossings gives 120 to 175 ps where 105 ps was
+  estimated. Stronger drivers or a second feedthrough are still to be tried. The scan enable near `u_pair1`
+  and the clock trunk exceed 160 ps (`runs/feedthrough.rst`).
 - Top IR drop (4.34%), port skew of four reset registers (66 ps against 53 ps), skew through the hierarchy
-  (108 ps), hold cells at the top (18.4%), and hold at FF (-2.7 ps, where the flow's extraction read +2.0).
+  (108 ps) and hold cells at the top (18.4%), all from `top-signoff-1`; none of them was measured again on the
+  layout with the bands.
 - The partition's timing views carry no arc to `scan_out`, so the top's 32 partition scan outputs are
   unconstrained.
 - No top run has been recorded in `runs/signoff.csv`, because none has passed.
