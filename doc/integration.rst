@@ -73,11 +73,56 @@ The chip must meet the complementary budgets outside the block:
      - 533
      - 533
 
-The hand-off views are the GDS, the LEF abstract, Liberty at SS, TT and FF, the routed netlist, SPEF at each
-corner and the SDC of each mode (``constraints/sorgue_ibuf_func.sdc`` and ``constraints/sorgue_ibuf_shift.sdc``).
-Each Liberty view must be written in a session of its own, so that the fast view carries fast clock-to-output
-figures. The partition's views are written by ``make abstract``. The top's LEF and Liberty views are not
-written yet. Figures that rest on the SRAM models, which have typical Liberty only, are estimates.
+Figures that rest on the SRAM models, which have typical Liberty only, are estimates.
+
+Revisions
+---------
+
+The block comes in two revisions with the same outline, pins, power grid, clock tree and logic. A0 is timed
+with 5 ps of hold uncertainty and a maximum transition of 160 ps. B0 meets the next stepping's reliability
+figures, 10 ps of hold uncertainty and a maximum transition of 120 ps, and is an ECO on A0's layout that only
+resizes and adds cells (``doc/spec.rst``, Revision B0). A chip built for one revision takes the other
+without any change of its floorplan or wiring, but you must time it with the views of the revision that it
+carries, and a B0 chip must itself meet the B0 figures on the block's ports: 120 ps of transition at every
+input pin, and the outside budgets above with 10 ps of hold uncertainty.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions at both levels into ``build/handoff/REVISION/LEVEL``,
+for example ``build/handoff/B0/sorgue_ibuf``. You integrate ``sorgue_ibuf``. The partition's views are there
+for a flat analysis of the block and for checking the top's views against it. The views are written from the
+same database as the GDS, and each corner's in a session of its own, so that the fast view carries fast
+clock-to-output figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - use
+   * - ``LEVEL.gds``
+     - the layout, merged with the cells' layouts (and at the top with the partitions'), for the chip's GDS
+       and its DRC and LVS
+   * - ``LEVEL.lef``
+     - the abstract for placement and routing, with the pins and an obstruction over the whole block on
+       every layer that it uses. M8 and M9 are blocked whole too, so a router keeps every wire off the block,
+       and routing between the top's straps needs a view that opens them
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - the timing views, setup at SS and hold at FF. They are written without a driving cell on the inputs,
+       so the chip's own driver counts once. They carry the block's clock latency, so balance the chip's
+       clock to the block's ``clk`` pin with the latency of the view of the same corner
+   * - ``LEVEL.v``
+     - the routed netlist, for gate-level simulation with the kit's cell models and for equivalence
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the block's parasitics, for a flat timing run of the chip with the netlist (``read_spef -path`` on
+       the block's instance). The kit has one set of extraction rules, so the three files hold the same values
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as the timer holds them, with the port budgets resolved to this layout's
+       clock arrival, for a flat run and to derive the chip's budgets at the block's pins
+
+The views of a revision must be used together, with its own SDC. The functional SDC holds ``scan_mode`` and
+``scan_en`` at 0, and the shift SDC at 1, so time the chip in both modes.
 
 Power
 -----

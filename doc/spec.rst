@@ -579,8 +579,47 @@ B0 raises hold uncertainty to 10 ps and cuts the maximum transition to 120 ps. A
 change is an ECO on A0's routed partition and top. It may resize and add cells but adds no flop, and moves at
 most 3% of the standard cells of a partition. Macros, pins, the power grid and the clock tree stay frozen,
 and the logic stays equivalent to A0. The A0 layout is built for it: the SRAM clock advance and the free HB
-delay cells keep the hold endpoints few, the drivers of the crossing nets can meet 120 ps, and the partitions
-keep their whitespace.
+delay cells keep the partition's hold endpoints few, and the partitions keep their whitespace, so that a
+larger cell mostly fits where the smaller one stood. How the ECO is run and checked is in ``eco/README.rst``.
+
+Moved cells
+~~~~~~~~~~~
+
+A standard cell of A0's layout counts as moved when the ECO displaces it (its origin or orientation
+changes), resizes it (its cell changes) or removes it, and every cell that the ECO adds counts as moved. A
+cell that is both resized and displaced counts once. Taps and fill are not counted, and the share is taken
+over the standard cells of A0's partition, 47,727 in the layout of ``pair-signoff-7``. The ECO stage and the
+check ``b0-cells`` give displaced, added and resized cells separately. The top is not a partition, so its
+share is given without a limit.
+
+The ECO displaces no cell of A0. A driver is resized only where the larger cell fits in its own place, and
+is buffered otherwise, so the moved cells are the added and resized ones.
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - partition
+     - A0 layout with B0's figures
+     - B0
+   * - cells resized, added, displaced
+     -
+     - 24, 67, 0 (0.19% moved)
+   * - pins over 120 ps at SS, worst slew
+     - 28, 135.8 ps
+     - 0, 104.7 ps
+   * - setup at SS, hold at FF
+     - +45.8 ps, +6.2 ps
+     - +45.7 ps, +6.1 ps
+
+The first column is the layout of ``pair-signoff-7`` as the ECO stage of run ``pair-b0-eco-1`` timed it, with
+B0's constraints on sign-off's parasitics, and the second is sign-off run ``pair-b0-signoff-2``
+(``runs/b0_eco.rst``). Hold at FF was already met with
+10 ps, so the ECO added no hold cell in the partition, and 67 buffers and 24 larger drivers brought every
+slew under 120 ps.
 
 Sizes
 -----

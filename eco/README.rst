@@ -20,8 +20,8 @@ the stage with its name, and you then build A0 first (``make signoff``, or the A
    * - target
      - what it does
    * - ``make b0-pair``
-     - the partition's ECO into ``build/ibuf_pair_b0``: DEF, database, netlists and GDS, and the LEF and
-       Liberty views at SS, TT and FF, each corner in a session of its own
+     - the partition's ECO into ``build/ibuf_pair_b0``: DEF, database, netlists and GDS, the LEF for the top,
+       and Liberty views at SS, TT and FF with B0's constraints, each corner in a session of its own
    * - ``make b0-top``
      - the top's ECO into ``build/sorgue_ibuf_b0``, on the partition's B0 views, and its GDS with the B0
        partition merged in
@@ -31,6 +31,10 @@ the stage with its name, and you then build A0 first (``make signoff``, or the A
      - the B0 checks below, each one whatever the others give
    * - ``make handoff``
      - the hand-off views of A0 and B0 at both levels (``doc/integration.rst``)
+
+The partition's Liberty views must be written with B0's constraints, because a view carries a maximum
+transition on each pin, derived from the limit of the constraints that it was written with (110 to 118 ps
+for B0, against 150 to 158 ps from A0's).
 
 B0's constraints are ``eco/*_b0_func.sdc`` and ``eco/*_b0_shift.sdc``. Each one sources A0's constraints of
 the same level and mode and then sets B0's hold uncertainty and maximum transition, so a change of A0's

@@ -259,6 +259,36 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      - 0
      - structure, crossings, macros, routing pass
+   * - ``pair-b0-eco-1``
+     - ``c3cadc6``
+     - ``ibuf_pair``
+     - B0 ECO
+     - +36.6
+     - 0
+     - +6.3
+     -
+     - 0
+     - 24 resized, 67 added, 0.19% moved
+   * - ``pair-b0-signoff-1``
+     - ``d58c2d1``
+     - ``ibuf_pair``
+     - B0 sign-off
+     - +45.7
+     - 0
+     - +6.1
+     -
+     - 0
+     - FAIL: record only, no row yet
+   * - ``pair-b0-signoff-2``
+     - ``22e192f``
+     - ``ibuf_pair``
+     - B0 sign-off, SIGNOFF PASS
+     - +45.7
+     - 0
+     - +6.1
+     -
+     - 0
+     - 47,794, worst slew 104.7 ps
 
 Records
 -------
@@ -273,3 +303,4 @@ Records
    pair_signoff_4
    pair_signoff_6
    top_route
+   b0_eco
