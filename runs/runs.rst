@@ -379,6 +379,36 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - 3 gcell edges
      - 0
      - crossings 6 over 160 ps, 2,194 over 120 ps
+   * - ``pair-b0-eco-1``
+     - ``c3cadc6``
+     - ``ibuf_pair``
+     - B0 ECO
+     - +36.6
+     - 0
+     - +6.3
+     -
+     - 0
+     - 24 resized, 67 added, 0.19% moved
+   * - ``pair-b0-signoff-1``
+     - ``d58c2d1``
+     - ``ibuf_pair``
+     - B0 sign-off
+     - +45.7
+     - 0
+     - +6.1
+     -
+     - 0
+     - FAIL: record only, no row yet
+   * - ``pair-b0-signoff-2``
+     - ``22e192f``
+     - ``ibuf_pair``
+     - B0 sign-off, SIGNOFF PASS
+     - +45.7
+     - 0
+     - +6.1
+     -
+     - 0
+     - 47,794, worst slew 104.7 ps
 
 Records
 -------
@@ -398,3 +428,4 @@ Records
    top_clock
    top_ir
    feedthrough
+   b0_eco
