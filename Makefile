@@ -20,7 +20,7 @@ help:
 	@echo "make timing       placed partition timing at SS and FF"
 	@echo "make check        what continuous integration runs"
 	@echo "make early        sign-off constraint checks of both levels before routing"
-	@echo "make signoff      every level to GDS, both sign-off runs with --record, the own checks, the proofs and B0"
+	@echo "make signoff      every level to GDS, the four sign-off runs with --record and --release, the own checks, the proofs and B0"
 	@echo "make own-checks   the project's own sign-off scripts (checks/README.rst)"
 	@echo "make assertions-case  each RTL assertion on its faulted copy of the RTL"
 	@echo "make b0           revision B0: the ECO of both levels, both sign-off runs and the B0 checks (eco/README.rst)"
@@ -84,18 +84,70 @@ assertions-case:
 
 .PHONY: assertions-case
 
-# Every level from its sources to GDS, the sign-off runs and the own checks; failures are listed at the end
+# Every level from its sources to GDS, the four sign-off runs with --record and --release, the own checks,
+# the proofs and B0. The steps run side by side where their inputs allow; a failed step is listed at the end,
+# and the steps that need its output do not run. The B0 ECOs read sign-off's parasitics of A0 from runs of the
+# parasitics check alone, so that they need not wait for A0's whole sign-off runs.
+SIGNOFF_FAILED := build/signoff.failed
+SIGNOFF_LOGS := build/signoff-logs
+so_fail = echo $(1) >> $(SIGNOFF_FAILED)
+# $(call so_run,config,out,cores,options,name): one sign-off run, its last lines printed, a failure listed
+so_run = signoff run signoff/$(1).toml $(4) -j $(3) --out $(2) > $(SIGNOFF_LOGS)/$(5).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_LOGS)/$(5).log | tail -40; \
+	[ $$status -eq 0 ] || $(call so_fail,$(5))
+SIGNOFF_STEPS := so-pair so-top so-b0-pair-signoff so-b0-top-signoff so-own so-proofs so-b0-checks
+
 signoff:
-	@failed=""; \
-	$(MAKE) gds && $(MAKE) -f flow/flow.mk eco || failed="$$failed partition-layout"; \
-	signoff run signoff/ibuf_pair.toml --record -j 8 --out $(SIGNOFF_OUT)/ibuf_pair || failed="$$failed ibuf_pair"; \
-	$(MAKE) abstract || failed="$$failed partition-views"; \
-	$(MAKE) -f flow/top.mk final || failed="$$failed top-layout"; \
-	signoff run signoff/sorgue_ibuf.toml --record -j 8 --out $(SIGNOFF_OUT)/sorgue_ibuf || failed="$$failed sorgue_ibuf"; \
-	$(MAKE) own-checks || failed="$$failed own-checks"; \
-	$(MAKE) proofs || failed="$$failed proofs"; \
-	$(MAKE) b0 || failed="$$failed b0"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every level ran"
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	@$(MAKE) -k -j 8 $(SIGNOFF_STEPS) || true
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: every level ran and passed"
+
+so-pair-layout:
+	$(MAKE) gds && $(MAKE) -f flow/flow.mk eco || { $(call so_fail,partition-layout); exit 1; }
+
+so-pair: so-pair-layout
+	@$(call so_run,ibuf_pair,$(SIGNOFF_OUT)/ibuf_pair,6,--record --release,ibuf_pair)
+
+so-views: so-pair-layout
+	$(MAKE) abstract || { $(call so_fail,partition-views); exit 1; }
+
+so-top-layout: so-views
+	$(MAKE) -f flow/top.mk final || { $(call so_fail,top-layout); exit 1; }
+
+so-top: so-top-layout
+	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf,6,--record --release,sorgue_ibuf)
+
+so-pair-parasitics: so-pair-layout
+	@$(call so_run,ibuf_pair,$(SIGNOFF_OUT)/ibuf_pair.parasitics,2,--only parasitics,ibuf_pair-parasitics)
+
+so-top-parasitics: so-top-layout
+	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf.parasitics,2,--only parasitics,sorgue_ibuf-parasitics)
+
+so-b0-pair: so-pair-parasitics
+	$(MAKE) b0-pair B0_PAIR_PARASITICS=$(ROOT)/$(SIGNOFF_OUT)/ibuf_pair.parasitics/parasitics \
+	  || { $(call so_fail,partition-b0-layout); exit 1; }
+
+so-b0-top: so-b0-pair so-top-parasitics
+	$(MAKE) b0-top B0_TOP_PARASITICS=$(ROOT)/$(SIGNOFF_OUT)/sorgue_ibuf.parasitics/parasitics \
+	  || { $(call so_fail,top-b0-layout); exit 1; }
+
+so-b0-pair-signoff: so-b0-pair
+	@$(call so_run,ibuf_pair_b0,build/so-pair-b0,4,--record --release,ibuf_pair_b0)
+
+so-b0-top-signoff: so-b0-top
+	@$(call so_run,sorgue_ibuf_b0,build/so-top-b0,5,--record --release,sorgue_ibuf_b0)
+
+so-own: so-pair so-top
+	$(MAKE) own-checks || $(call so_fail,own-checks)
+
+so-proofs:
+	$(MAKE) proofs || $(call so_fail,proofs)
+
+so-b0-checks: so-b0-pair-signoff so-b0-top-signoff
+	$(MAKE) b0-checks || $(call so_fail,b0-checks)
+
+.PHONY: so-pair-layout so-views so-top-layout so-pair-parasitics so-top-parasitics so-b0-pair so-b0-top $(SIGNOFF_STEPS)
 
 # Revision B0 on A0's layouts: the ECO of both levels, both sign-off runs and the B0 checks; failures are listed at the end
 b0:
