@@ -20,7 +20,7 @@ help:
 	@echo "make timing       placed partition timing at SS and FF"
 	@echo "make check        what continuous integration runs"
 	@echo "make early        sign-off constraint checks of both levels before routing"
-	@echo "make signoff      every level to GDS, the four sign-off runs with --record and --release, the own checks, the proofs and B0"
+	@echo "make signoff      every level to GDS, the four sign-off runs with --record, A0's release runs, the own checks, the proofs and B0"
 	@echo "make own-checks   the project's own sign-off scripts (checks/README.rst)"
 	@echo "make assertions-case  each RTL assertion on its faulted copy of the RTL"
 	@echo "make b0           revision B0: the ECO of both levels, both sign-off runs and the B0 checks (eco/README.rst)"
@@ -84,18 +84,19 @@ assertions-case:
 
 .PHONY: assertions-case
 
-# Every level from its sources to GDS, the four sign-off runs with --record and --release, the own checks,
-# the proofs and B0. The steps run side by side where their inputs allow; a failed step is listed at the end,
-# and the steps that need its output do not run. The B0 ECOs read sign-off's parasitics of A0 from runs of the
-# parasitics check alone, so that they need not wait for A0's whole sign-off runs.
+# Every level from its sources to GDS, the four sign-off runs with --record, the release runs of A0, the own
+# checks, the proofs and B0. The steps run side by side where their inputs allow; a failed step is listed at the
+# end, and the steps that need its output do not run. The partition's views and both B0 ECOs read sign-off's
+# parasitics from runs of the parasitics check alone, so that they need not wait for a whole sign-off run. A
+# release run compares its figures with the record, so it follows the recording run of its level.
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_LOGS := build/signoff-logs
 so_fail = echo $(1) >> $(SIGNOFF_FAILED)
-# $(call so_run,config,out,cores,options,name): one sign-off run, its last lines printed, a failure listed
+# $(call so_run,config,out,cores,options,name): one sign-off run, its verdicts printed, a failure listed
 so_run = signoff run signoff/$(1).toml $(4) -j $(3) --out $(2) > $(SIGNOFF_LOGS)/$(5).log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_LOGS)/$(5).log | tail -40; \
 	[ $$status -eq 0 ] || $(call so_fail,$(5))
-SIGNOFF_STEPS := so-pair so-top so-b0-pair-signoff so-b0-top-signoff so-own so-proofs so-b0-checks
+SIGNOFF_STEPS := so-pair-release so-top-release so-b0-pair-signoff so-b0-top-signoff so-own so-proofs so-b0-checks
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
@@ -106,23 +107,29 @@ signoff:
 so-pair-layout:
 	$(MAKE) gds && $(MAKE) -f flow/flow.mk eco || { $(call so_fail,partition-layout); exit 1; }
 
-so-pair: so-pair-layout
-	@$(call so_run,ibuf_pair,$(SIGNOFF_OUT)/ibuf_pair,6,--record --release,ibuf_pair)
+so-pair-parasitics: so-pair-layout
+	@$(call so_run,ibuf_pair,$(SIGNOFF_OUT)/ibuf_pair.parasitics,2,--only parasitics,ibuf_pair-parasitics)
 
-so-views: so-pair-layout
-	$(MAKE) abstract || { $(call so_fail,partition-views); exit 1; }
+so-pair: so-pair-layout
+	@$(call so_run,ibuf_pair,$(SIGNOFF_OUT)/ibuf_pair,6,--record,ibuf_pair)
+
+so-pair-release: so-pair
+	@$(call so_run,ibuf_pair,$(SIGNOFF_OUT)/ibuf_pair.release,4,--release,ibuf_pair-release)
+
+so-views: so-pair-parasitics
+	$(MAKE) abstract ABSTRACT_SIGNOFF=$(ROOT)/$(SIGNOFF_OUT)/ibuf_pair.parasitics || { $(call so_fail,partition-views); exit 1; }
 
 so-top-layout: so-views
 	$(MAKE) -f flow/top.mk final || { $(call so_fail,top-layout); exit 1; }
 
-so-top: so-top-layout
-	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf,6,--record --release,sorgue_ibuf)
-
-so-pair-parasitics: so-pair-layout
-	@$(call so_run,ibuf_pair,$(SIGNOFF_OUT)/ibuf_pair.parasitics,2,--only parasitics,ibuf_pair-parasitics)
-
 so-top-parasitics: so-top-layout
 	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf.parasitics,2,--only parasitics,sorgue_ibuf-parasitics)
+
+so-top: so-top-layout
+	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf,6,--record,sorgue_ibuf)
+
+so-top-release: so-top
+	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf.release,4,--release,sorgue_ibuf-release)
 
 so-b0-pair: so-pair-parasitics
 	$(MAKE) b0-pair B0_PAIR_PARASITICS=$(ROOT)/$(SIGNOFF_OUT)/ibuf_pair.parasitics/parasitics \
@@ -133,10 +140,10 @@ so-b0-top: so-b0-pair so-top-parasitics
 	  || { $(call so_fail,top-b0-layout); exit 1; }
 
 so-b0-pair-signoff: so-b0-pair
-	@$(call so_run,ibuf_pair_b0,build/so-pair-b0,4,--record --release,ibuf_pair_b0)
+	@$(call so_run,ibuf_pair_b0,build/so-pair-b0,4,--record,ibuf_pair_b0)
 
 so-b0-top-signoff: so-b0-top
-	@$(call so_run,sorgue_ibuf_b0,build/so-top-b0,5,--record --release,sorgue_ibuf_b0)
+	@$(call so_run,sorgue_ibuf_b0,build/so-top-b0,5,--record,sorgue_ibuf_b0)
 
 so-own: so-pair so-top
 	$(MAKE) own-checks || $(call so_fail,own-checks)
@@ -147,7 +154,7 @@ so-proofs:
 so-b0-checks: so-b0-pair-signoff so-b0-top-signoff
 	$(MAKE) b0-checks || $(call so_fail,b0-checks)
 
-.PHONY: so-pair-layout so-views so-top-layout so-pair-parasitics so-top-parasitics so-b0-pair so-b0-top $(SIGNOFF_STEPS)
+.PHONY: so-pair-layout so-pair so-views so-top-layout so-top so-pair-parasitics so-top-parasitics so-b0-pair so-b0-top $(SIGNOFF_STEPS)
 
 # Revision B0 on A0's layouts: the ECO of both levels, both sign-off runs and the B0 checks; failures are listed at the end
 b0:
