@@ -7,16 +7,9 @@ set lib_file $::env(LIB)
 file mkdir [file dirname $lib_file]
 
 # Views of one corner only, since a session with several gives every model the slow clock-to-output
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-}
-set libraries [dict get [list slow $::env(SLOW_LIBS) typical $::env(TYPICAL_LIBS) fast $::env(FAST_LIBS)] $corner]
-foreach lib $libraries {
-    read_liberty $lib
-}
+read_views $corner
 read_db $::env(SOURCE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+wire_values
 
 # Routed nets have wires, and a built tree leaves the clock port with few loads
 set block [ord::get_db_block]

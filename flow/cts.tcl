@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_corners [file join $::env(BUILD_DIR) 5_place.odb]
+read_stage [file join $::env(BUILD_DIR) 5_place.odb] {slow fast}
 set block [ord::get_db_block]
 set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
     -clock $settings(clock_min_layer)-$settings(max_layer)
@@ -30,15 +30,6 @@ set_clock_latency $settings(sram_clock_latency) $sram_pins
 clock_tree_synthesis -max_skew $settings(clock_max_skew) -max_slew $settings(clock_max_slew) \
     -apply_ndr none -latency_as_skew
 estimate_parasitics -placement
-
-# Clock arrival at a pin at one corner, midway between early and late
-proc clock_arrival {pin corner} {
-    sta::with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2}]
-    }
-    return ""
-}
 
 # Report how far the SRAMs lead the registers' mean, and the registers' spread
 foreach corner {slow fast} {

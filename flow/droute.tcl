@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-read_corners [file join $::env(BUILD_DIR) 7_groute.odb]
+read_stage [file join $::env(BUILD_DIR) 7_groute.odb] {slow fast}
 set block [ord::get_db_block]
 detailed_route -bottom_routing_layer $settings(min_layer) -top_routing_layer $settings(max_layer) \
     -output_drc [file join $::env(BUILD_DIR) 8_droute_drc.rpt] -verbose 1

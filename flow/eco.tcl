@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-read_corners $::env(SOURCE)
+read_stage $::env(SOURCE) {slow fast}
 set block [ord::get_db_block]
 set eco_dir $::env(ECO_DIR)
 
@@ -25,28 +25,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Find the pins over the limit at SS
-proc slew_violators {corner} {
-    set report [file join $::eco_dir slew_$corner.rpt]
-    report_check_types -max_slew -violators -corner $corner -digits 4 > $report
-    set pins {}
-    foreach line [split [read [set channel [open $report]]] \n] {
-        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    close $channel
-    return [lsort -unique $pins]
-}
-
-proc worst_slew {net} {
-    set worst 0
-    foreach pin [get_pins -of_objects $net] {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    return $worst
-}
-
-set violators [slew_violators slow]
+set slew_report [file join $eco_dir slew_slow.rpt]
+set violators [slew_violators slow $slew_target $slew_report]
 puts "eco: [llength $violators] pins over $slew_target ps at SS: $violators"
 
 # Find the ports that meet logic with no buffer or inverter between
@@ -97,27 +77,8 @@ foreach name $violators {
     set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
     set inst [sta::sta_to_db_inst [$driver instance]]
     set master [[$inst getMaster] getName]
-    regexp {^(.*?)x[0-9a-z]+(_ASAP7_75t_[RL])$} $master -> family flavor
-    # Both corners' libraries hold every cell, so take one of each name
-    set area [get_property [lindex [get_lib_cells */$master] 0] area]
-    set sizes {}
-    set seen {}
-    foreach cell [get_lib_cells */${family}x*$flavor] {
-        if {[get_property $cell name] in $seen} continue
-        lappend seen [get_property $cell name]
-        set size [get_property $cell name]
-        set usable [expr {[get_property $cell area] > $area}]
-        foreach pattern $settings(dont_use) {
-            if {[string match $pattern $size]} {
-                set usable 0
-            }
-        }
-        if {$usable} {
-            lappend sizes [list [get_property $cell area] $size]
-        }
-    }
-    foreach size [lsort -real -index 0 $sizes] {
-        replace_cell [$inst getName] [lindex $size 1]
+    foreach size [larger_sizes $master $settings(dont_use)] {
+        replace_cell [$inst getName] $size
         if {[worst_slew $net] <= $slew_target} break
     }
     puts [format "eco: %s resized from %s to %s, worst slew on its net %.1f ps" \
@@ -226,4 +187,4 @@ foreach corner {slow fast} side {max min} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
     puts [format "eco: %s %s worst %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst]
 }
-puts "eco: [llength [slew_violators slow]] pins over $slew_target ps at SS after the ECO"
+puts "eco: [llength [slew_violators slow $slew_target $slew_report]] pins over $slew_target ps at SS after the ECO"

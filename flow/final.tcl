@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-read_corners [file join $::env(BUILD_DIR) 8_droute.odb]
+read_stage [file join $::env(BUILD_DIR) 8_droute.odb] {slow fast}
 set block [ord::get_db_block]
 
 # Fill every gap in the rows

@@ -59,7 +59,7 @@ picture = @DEF=$(BUILD_DIR)/$(1).def $(if $(filter 3_pdn,$(1)),POWER=1) IMAGE=$(
 # Layout stages: $(call stage_rules,stage,script,input)
 define stage_rules
 $(BUILD_DIR)/$(1).stamp: $(3) FORCE
-	$$(call stamp,$(3) $(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(SDC_FILES) $(TOOLS_DIR)/tools.mk,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS))
+	$$(call stamp,$(3) $(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/procs.tcl $(FLOW_DIR)/settings.tcl $(SDC_FILES) $(TOOLS_DIR)/tools.mk,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS))
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
 	@echo "stage: $(1)"
@@ -100,7 +100,7 @@ ECO_SOURCE ?= $(BUILD_DIR)/final.odb
 ECO_SPEF ?= $(wildcard $(ROOT)/build/signoff/$(DESIGN)/parasitics/SS.spef)
 
 $(ECO_DIR)/eco.stamp: FORCE
-	$(call stamp,$(ECO_SOURCE) $(ECO_SPEF) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(SDC_FILES) $(TOOLS_DIR)/tools.mk,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS))
+	$(call stamp,$(ECO_SOURCE) $(ECO_SPEF) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/procs.tcl $(FLOW_DIR)/settings.tcl $(SDC_FILES) $(TOOLS_DIR)/tools.mk,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.stamp
 	@echo "stage: eco of $(ECO_SOURCE)"
@@ -139,7 +139,7 @@ congestion: $(BUILD_DIR)/5_place_congestion.rpt
 
 # Timing of the placement: setup at the slow corner, hold at the fast one
 $(BUILD_DIR)/timing.stamp: $(BUILD_DIR)/5_place.odb FORCE
-	$(call stamp,$< $(FLOW_DIR)/timing.tcl $(SDC_FILES),$(SLOW_LIBS) $(FAST_LIBS))
+	$(call stamp,$< $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/procs.tcl $(SDC_FILES),$(SLOW_LIBS) $(FAST_LIBS))
 
 $(BUILD_DIR)/timing_slow.txt $(BUILD_DIR)/timing_fast.txt &: $(BUILD_DIR)/timing.stamp
 	@for corner in slow fast; do \
@@ -213,7 +213,7 @@ same_layout = python3 -c 'import hashlib, json, sys; \
 
 $(ABSTRACT_DIR)/abstract.stamp: FORCE
 	@test -n "$(ABSTRACT_SOURCE)" || { echo "abstract: no database to write from"; exit 1; }
-	$(call stamp,$(ABSTRACT_SOURCE) $(ABSTRACT_REPORT) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl \
+	$(call stamp,$(ABSTRACT_SOURCE) $(ABSTRACT_REPORT) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/procs.tcl $(FLOW_DIR)/settings.tcl \
 	  $(foreach mode,$(ABSTRACT_MODES),$(ROOT)/constraints/$(DESIGN)_$(mode)_views.sdc) $(TOOLS_DIR)/tools.mk,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
 # $(call write_views,mode,file prefix[,LEF]): func and shift read their own constraints, and both reads the

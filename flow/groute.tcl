@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-read_corners [file join $::env(BUILD_DIR) 6_cts.odb]
+read_stage [file join $::env(BUILD_DIR) 6_cts.odb] {slow fast}
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use $settings(hold_cells)
 set block [ord::get_db_block]

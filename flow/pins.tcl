@@ -60,10 +60,6 @@ proc place_centred {names edge centre} {
 
 # Channels between the bank columns
 set banks [macros_of $settings(bank_master)]
-proc box_of {inst} {
-    set box [$inst getBBox]
-    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
-}
 set west_channel [expr {([lindex [box_of [lindex $banks 0]] 2] + [lindex [box_of [lindex $banks 3]] 0]) / 2}]
 set east_channel [expr {([lindex [box_of [lindex $banks 7]] 2] + [lindex [box_of [lindex $banks 4]] 0]) / 2}]
 

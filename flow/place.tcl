@@ -36,85 +36,24 @@ global_placement -density $settings(density) -random_seed $settings(seed)
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        set band [expr {int([microns $y] / $settings(scan_band))}]
-        set along [expr {$band % 2 ? -$x : $x}]
-        lappend flops [list $band $along $inst]
+        lappend flops $inst
     }
 }
-set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] { lindex $entry 2 }]
+set flops [chain_order $flops]
 set chains $settings(scan_chains)
-set scan_gate [[ord::get_db] findMaster $settings(scan_out_gate)]
-set test_mode [[$block findBTerm scan_mode] getNet]
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set length [expr {[llength $flops] / $chains + ($chain < [llength $flops] % $chains)}]
     set members [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach inst $members {
-        [$inst findITerm SI] connect $previous
-        set out [$inst findITerm QN]
-        set previous [$out getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
-            $out connect $previous
-        }
-    }
-
-    # The last flop drives the port through a gate that holds it low outside test mode, as the RTL
-    # ties it; the tie cell is no longer needed.
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set old [$port getNet]
-    set gate [odb::dbInst_create $block $scan_gate "scan_out_gate$chain"]
-    set gated [odb::dbNet_create $block "scan_out_gated$chain"]
-    [$gate findITerm A] connect $previous
-    [$gate findITerm B] connect $test_mode
-    [$gate findITerm Y] connect $gated
-    $port connect $gated
-    foreach term [$old getITerms] {
-        set driver [$term getInst]
-        if {[$term isOutputSignal] && [llength [$old getITerms]] == 1} {
-            odb::dbInst_destroy $driver
-        }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-        odb::dbNet_destroy $old
-    }
+    stitch_chain $chain $members
     puts "place: scan chain $chain holds [llength $members] flops"
 }
 
 # Remove tie cells and buffers that drive nothing now
-set removed 1
-while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![string match TIE* $master] && ![string match BUF* $master]} continue
-        set loads 0
-        foreach term [$inst getITerms] {
-            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-            set net [$term getNet]
-            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-        }
-        if {$loads == 0} {
-            odb::dbInst_destroy $inst
-            incr removed
-        }
-    }
-}
+remove_unloaded
 
 # Buffer every port but the clock
-proc logic_cells {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock] && [$master getType] eq "CORE"} {
-            incr count
-        }
-    }
-    return $count
-}
 # The band's ports take no port buffer and their nets no repair: the feedthrough cell is their buffer.
 set feed_ports [get_ports {feed_north_in* feed_north_out* feed_south_in* feed_south_out*}]
 set_dont_touch [get_nets -of_objects $feed_ports]
@@ -144,12 +83,7 @@ foreach edge {north south} {
         set box [$bterm getBBox]
         set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         if {($edge eq "north") != ($y > $core_top / 2)} continue
-        set driver {}
-        foreach term [[$bterm getNet] getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver [$term getInst]
-            }
-        }
+        set driver [driver_of [$bterm getNet]]
         if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
             error "place: $name has no port buffer"
         }

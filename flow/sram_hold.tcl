@@ -3,17 +3,11 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-}
-foreach lib $::env(FAST_LIBS) {
-    read_liberty $lib
-}
+read_views fast
 read_db $::env(SOURCE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+wire_values
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {

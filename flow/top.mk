@@ -71,7 +71,7 @@ TOP_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' PARTITION_LEF=$(PARTITIO
 	DESIGN=$(TOP) SDC=$(TOP_SDC) SHIFT_SDC=$(ROOT)/constraints/$(TOP)_shift.sdc NETLIST=$(TOP_NETLIST) \
 	BUILD_DIR=$(TOP_BUILD_DIR) EXTRACT_RUN='$(EXTRACT_RUN)' EXTRACT_SCRIPT=$(TOP_FLOW_DIR)/extract.tcl \
 	HOLD_OPTIONS='$(PNR_HOLD_OPTIONS)' TREE_OPTIONS='$(PNR_TREE_OPTIONS)'
-TOP_STAGE_INPUTS := $(TOP_FLOW_DIR)/common.tcl $(TOP_FLOW_DIR)/settings.tcl $(TOP_SDC_FILES) \
+TOP_STAGE_INPUTS := $(TOP_FLOW_DIR)/common.tcl $(FLOW_DIR)/procs.tcl $(TOP_FLOW_DIR)/settings.tcl $(TOP_SDC_FILES) \
 	$(TOOLS_DIR)/tools.mk $(PARTITION_VIEWS) $(PARTITION_VIEW)
 
 # Extraction of a routed stage's DEF by OpenROAD, whose parasitics agree with sign-off's

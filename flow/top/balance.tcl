@@ -31,15 +31,6 @@ foreach corner {slow fast} libs [list $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
 }
 puts "balance: partition insertion delay [dict get $insertion slow] ps at SS, [dict get $insertion fast] ps at FF"
 
-# Arrival of a clock at a pin at one corner, midway between early and late
-proc arrival {pin scene clock} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        return [expr {($early + $late) / 2}]
-    }
-    return {}
-}
-
 # Branch of the tree above a register: the tap net that it hangs on, found by tracing its clock pin back
 proc branch_of {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -77,7 +68,7 @@ proc branch_arrivals {scene} {
         set clock [expr {$branch eq "divided" ? "axil_clk" : "clk"}]
         set times {}
         foreach pin $pins {
-            set time [arrival $pin $scene $clock]
+            set time [clock_arrival $pin $scene $clock]
             if {$time ne {}} {
                 lappend times $time
             }
@@ -135,8 +126,8 @@ proc cell_delays {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match clock_delay* [$inst getName]]} continue
         set master [[$inst getMaster] getName]
-        set in [arrival [get_pins [$inst getName]/A] slow clk]
-        set out [arrival [get_pins [$inst getName]/Y] slow clk]
+        set in [clock_arrival [get_pins [$inst getName]/A] slow clk]
+        set out [clock_arrival [get_pins [$inst getName]/Y] slow clk]
         if {$in eq {} || $out eq {}} continue
         dict set sums $master [expr {[dict exists $sums $master] ? [dict get $sums $master] + $out - $in : $out - $in}]
         dict incr counts $master
@@ -161,12 +152,12 @@ proc size_nearest {branch error} {
         return {}
     }
     set pin [lindex [dict get $branches $branch] 0]
-    set base [arrival $pin slow clk]
+    set base [clock_arrival $pin slow clk]
     set original [[$delay getMaster] getName]
     set best [list [expr {abs($error)}] $original]
     foreach size $settings(delay_sizes) {
         replace_cell [$delay getName] $size
-        set off [expr {abs($error + [arrival $pin slow clk] - $base)}]
+        set off [expr {abs($error + [clock_arrival $pin slow clk] - $base)}]
         if {$off < [lindex $best 0]} {
             set best [list $off $size]
         }
@@ -179,11 +170,11 @@ proc size_nearest {branch error} {
 proc add_nearest {branch error} {
     global block branches settings
     set pin [lindex [dict get $branches $branch] 0]
-    set base [arrival $pin slow clk]
+    set base [clock_arrival $pin slow clk]
     set best [list [expr {abs($error)}] {}]
     foreach size $settings(delay_sizes) {
         set buffer [add_delay $branch $size]
-        set off [expr {abs($error + [arrival $pin slow clk] - $base)}]
+        set off [expr {abs($error + [clock_arrival $pin slow clk] - $base)}]
         remove_buffers [get_name $buffer]
         if {$off < [lindex $best 0]} {
             set best [list $off $size]

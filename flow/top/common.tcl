@@ -1,48 +1,7 @@
 # Shared steps of the top-level stages
 
 source [file join [file dirname [info script]] settings.tcl]
-
-proc read_views {{corner slow}} {
-    read_lef $::env(TECH_LEF)
-    foreach lef [concat $::env(CELL_LEFS) $::env(PARTITION_LEF)] {
-        read_lef $lef
-    }
-    set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
-    foreach lib $libraries {
-        read_liberty $lib
-    }
-}
-
-# Both corners in one session, for the repairs behind the clock tree
-proc read_corners {} {
-    define_corners slow fast
-    read_lef $::env(TECH_LEF)
-    foreach lef [concat $::env(CELL_LEFS) $::env(PARTITION_LEF)] {
-        read_lef $lef
-    }
-    foreach corner {slow fast} libraries [list $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
-        foreach lib $libraries {
-            read_liberty -corner $corner $lib
-        }
-    }
-}
-
-# Arrival of a clock at a pin, midway between early and late, at the slow corner; empty where it arrives not
-proc clock_arrival {pin {clock clk}} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
-    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        return [expr {($early + $late) / 2}]
-    }
-    return {}
-}
-
-proc read_stage {odb {corner slow}} {
-    read_views $corner
-    read_db $odb
-    read_sdc $::env(SDC)
-    wire_values
-    set_dont_use $::settings(dont_use)
-}
+source [file join [file dirname [info script]] .. procs.tcl]
 
 # Wire values of the kit, with signal wires estimated on M6 and M7
 # The top's long wires run there. With the kit's mean of all layers repair would cut every span across a
@@ -52,57 +11,9 @@ proc wire_values {} {
     set_wire_rc -signal -layers {M6 M7}
 }
 
-proc write_stage {name} {
-    set base [file join $::env(BUILD_DIR) $name]
-    write_db $base.odb
-    write_def $base.def
-    puts "stage: $base.odb written"
-}
-
-proc microns {dbu} {
-    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
-
-proc dbu {microns} {
-    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
-}
-
-proc box_of {object} {
-    set box [$object getBBox]
-    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
-}
-
 # Partitions in the order of their numbers: u_pair0 to u_pair7
 proc partitions {} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $::settings(partition)} {
-            lappend found [list [$inst getName] $inst]
-        }
-    }
-    lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
-}
-
-# Cell that drives a net, if any
-proc driver_of {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getInst]
-        }
-    }
-    return {}
-}
-
-# Standard cells, without taps
-proc logic_cells {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock] && [$master getType] eq "CORE"} {
-            incr count
-        }
-    }
-    return $count
+    macros_of $::settings(partition)
 }
 
 # Strips and channels of the die, as {x0 y0 x1 y1} in microns, from the partition places

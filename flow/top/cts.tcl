@@ -2,12 +2,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_corners
-read_db [file join $::env(BUILD_DIR) 5_place.odb]
-read_sdc $::env(SDC)
-wire_values
+read_stage [file join $::env(BUILD_DIR) 5_place.odb] {slow fast}
 set_wire_rc -clock -layers {M6 M7}
-set_dont_use $settings(dont_use)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
@@ -166,7 +162,7 @@ proc group_arrivals {} {
     foreach clock {clk axil_clk} {
         foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
             if {[get_property [$pin instance] is_macro]} continue
-            set arrival [clock_arrival $pin $clock]
+            set arrival [clock_arrival $pin slow $clock]
             if {$arrival eq {}} continue
             if {$clock eq "axil_clk"} {
                 set group divided

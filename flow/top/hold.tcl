@@ -31,18 +31,7 @@ proc repair_modes {} {
 
 proc load_stage {odb corners} {
     global settings
-    if {$corners eq "both"} {
-        read_corners
-    } else {
-        define_corners fast
-        read_lef $::env(TECH_LEF)
-        foreach lef [concat $::env(CELL_LEFS) $::env(PARTITION_LEF)] {
-            read_lef $lef
-        }
-        foreach lib $::env(FAST_LIBS) {
-            read_liberty -corner fast $lib
-        }
-    }
+    read_corners $corners
     read_db $odb
     wire_values
     set_dont_use $settings(dont_use)
@@ -53,7 +42,7 @@ proc load_stage {odb corners} {
 }
 
 # Repair first with both corners loaded, where a hold cell that would break setup at SS is not taken
-load_stage $balanced.odb both
+load_stage $balanced.odb {slow fast}
 set block [ord::get_db_block]
 set before [lmap inst [$block getInsts] { $inst getName }]
 hold_report "balanced tree, both corners"

@@ -17,10 +17,7 @@ global_placement -density $settings(density) -random_seed $settings(seed)
 set trees [dict create]
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        set band [expr {int([microns $y] / $settings(scan_band))}]
-        set along [expr {$band % 2 ? -$x : $x}]
-        dict lappend trees [[[$inst findITerm CLK] getNet] getName] [list $band $along $inst]
+        dict lappend trees [[[$inst findITerm CLK] getNet] getName] $inst
     }
 }
 set chains $settings(scan_chains)
@@ -35,7 +32,7 @@ for {set chain [dict size $trees]} {$chain < $chains} {incr chain} {
 }
 set groups {}
 dict for {tree flops} $trees {
-    set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] { lindex $entry 2 }]
+    set flops [chain_order $flops]
     set share [dict get $shares $tree]
     set start 0
     for {set part 0} {$part < $share} {incr part} {
@@ -46,64 +43,12 @@ dict for {tree flops} $trees {
 }
 for {set chain 0} {$chain < $chains} {incr chain} {
     lassign [lindex $groups $chain] tree members
-    set input [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$input getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in_$chain"]
-        $input connect $previous
-    }
-    foreach inst $members {
-        [$inst findITerm SI] connect $previous
-        set out [$inst findITerm QN]
-        set previous [$out getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
-            $out connect $previous
-        }
-    }
-
-    # The last flop drives the port through a gate that holds it low outside test mode, as the RTL ties it,
-    # and the tie cell is no longer needed.
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set old [$port getNet]
-    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $settings(scan_out_gate)] scan_out_gate$chain]
-    set gated [odb::dbNet_create $block scan_out_gated$chain]
-    [$gate findITerm A] connect $previous
-    [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
-    [$gate findITerm Y] connect $gated
-    $port connect $gated
-    if {$old ne "NULL"} {
-        foreach term [$old getITerms] {
-            if {[$term isOutputSignal] && [llength [$old getITerms]] == 1} {
-                odb::dbInst_destroy [$term getInst]
-            }
-        }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
-        }
-    }
+    stitch_chain $chain $members
     puts "place: scan chain $chain holds [llength $members] flops on $tree"
 }
 
 # Remove tie cells and buffers that drive nothing now
-set removed 1
-while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![string match TIE* $master] && ![string match BUF* $master]} continue
-        set loads 0
-        foreach term [$inst getITerms] {
-            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-            set net [$term getNet]
-            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-        }
-        if {$loads == 0} {
-            odb::dbInst_destroy $inst
-            incr removed
-        }
-    }
-}
+remove_unloaded
 
 # Buffer every port but the clock
 set before [logic_cells]

@@ -2,13 +2,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_corners
-read_db [file join $::env(BUILD_DIR) 6_cts.odb]
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_stage [file join $::env(BUILD_DIR) 6_cts.odb] {slow fast}
 set_propagated_clock [all_clocks]
-wire_values
-set_dont_use $settings(dont_use)
 set block [ord::get_db_block]
 
 # Global route, up to M7, with the free M6 tracks over the partitions kept nearly whole

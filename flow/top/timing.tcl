@@ -53,19 +53,8 @@ set summary [format "%s %s %s worst %.1f ps, total %.1f ps, %d failing endpoints
 puts $out $summary
 puts "timing: $summary"
 
-# Worst paths with their logic depth: the cells between launch and capture
-puts $out "\nslack_ps  depth  startpoint  endpoint"
-foreach end [find_timing_paths -path_delay $side -group_path_count 60 -endpoint_path_count 1 -sort_by_slack] {
-    set cells {}
-    foreach pin [[$end path] pins] {
-        set inst [$pin instance]
-        if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
-            lappend cells $inst
-        }
-    }
-    puts $out [format "%8.1f  %5d  %s  %s" [sta::time_sta_ui [$end slack]] [expr {max(0, [llength $cells] - 2)}] \
-        [get_full_name [$end startpoint]] [get_full_name [$end endpoint]]]
-}
+# Worst paths with their logic depth
+depth_table $out $side 60
 close $out
 
 report_checks -path_delay $side -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1 >> $report

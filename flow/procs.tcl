@@ -1,0 +1,321 @@
+# Procedures of both levels
+
+# Units
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Box of an object, or a box itself, as {x0 y0 x1 y1} in microns
+proc box_of {object} {
+    if {[catch {$object getBBox} box]} {
+        set box $object
+    }
+    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+# Views of the blocks below the level: the partition's view at the top, which its make names in PARTITION_LEF,
+# and the SRAMs in the partition
+proc block_lefs {} {
+    if {[info exists ::env(PARTITION_LEF)]} {
+        return $::env(PARTITION_LEF)
+    }
+    return $::env(MACRO_LEFS)
+}
+
+proc read_lefs {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) [block_lefs]] {
+        read_lef $lef
+    }
+}
+
+# Libraries of a corner: slow, typical or fast
+proc corner_libraries {corner} {
+    return $::env([string toupper $corner]_LIBS)
+}
+
+# Views at one corner
+proc read_views {{corner slow}} {
+    read_lefs
+    foreach lib [corner_libraries $corner] {
+        read_liberty $lib
+    }
+}
+
+# Views with each corner defined, for setup at the slow one and hold at the fast one in one session
+proc read_corners {{corners {slow fast}}} {
+    define_corners {*}$corners
+    read_lefs
+    foreach corner $corners {
+        foreach lib [corner_libraries $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# A saved stage with its constraints, at one corner or with several defined
+proc read_stage {odb {corners slow}} {
+    if {[llength $corners] == 1} {
+        read_views $corners
+    } else {
+        read_corners $corners
+    }
+    read_db $odb
+    read_sdc $::env(SDC)
+    wire_values
+    set_dont_use $::settings(dont_use)
+}
+
+proc write_stage {name} {
+    set base [file join $::env(BUILD_DIR) $name]
+    write_db $base.odb
+    write_def $base.def
+    puts "stage: $base.odb written"
+}
+
+# Instances of a master pattern, in the order of the numbers in their names
+proc macros_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+# Cell that drives a net, if any
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return {}
+}
+
+# Standard cells, without taps
+proc logic_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getType] eq "CORE"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Arrival of a clock at a pin in one scene, midway between early and late; empty where the clock does not reach it
+proc clock_arrival {pin {scene slow} {clock clk}} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return {}
+}
+
+# Scan insertion: each flop's scan twin in its place, with the same name, nets and region, and shift enable on
+# scan_en; returns the number swapped
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^DFFHQNx(\d+)_(.*)$} [$master getName] -> size flavour]} continue
+        set twin [$db findMaster SDFHx${size}_$flavour]
+        if {$twin eq "NULL"} {
+            error "scan: no scan twin for [$master getName]"
+        }
+        set name [$inst getName]
+        set group [$inst getGroup]
+        set nets {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL"} {
+                dict set nets [[$term getMTerm] getName] $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block $twin $name]
+        dict for {pin net} $nets {
+            [$scan findITerm $pin] connect $net
+        }
+        [$scan findITerm SE] connect $scan_enable
+        if {$group ne "NULL"} {
+            $group addInst $scan
+        }
+        incr swapped
+    }
+    return $swapped
+}
+
+# Stop on a flop left without a scan twin, which would break the chains, and on a clock gate whose test enable
+# is not scan_mode; returns the number of clock gates
+proc check_scan_cells {} {
+    set block [ord::get_db_block]
+    set plain {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] \
+            && ![string match ICG* [$master getName]]} {
+            lappend plain [$inst getName]
+        }
+    }
+    if {[llength $plain]} {
+        error "scan: [llength $plain] registers have no scan twin, such as [lrange $plain 0 4]"
+    }
+    set test_mode [[$block findBTerm scan_mode] getNet]
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        incr gates
+        if {[[$inst findITerm SE] getNet] ne $test_mode} {
+            error "scan: clock gate [$inst getName] has its test enable off scan_mode"
+        }
+    }
+    return $gates
+}
+
+# Scan flops in chain order: in bands across the die, each band in turn from the other side
+proc chain_order {flops} {
+    set entries {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set band [expr {int([microns $y] / $::settings(scan_band))}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend entries [list $band $along $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] { lindex $entry 2 }
+}
+
+# Stitch one chain from scan_in to scan_out through its flops in order
+# The last flop drives the port through a gate that holds it low outside test mode, as the RTL ties it, and the
+# tie cell is no longer needed.
+proc stitch_chain {chain members} {
+    set block [ord::get_db_block]
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_$chain"]
+        $input connect $previous
+    }
+    foreach inst $members {
+        [$inst findITerm SI] connect $previous
+        set out [$inst findITerm QN]
+        set previous [$out getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+            $out connect $previous
+        }
+    }
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$port getNet]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::settings(scan_out_gate)] scan_out_gate$chain]
+    set gated [odb::dbNet_create $block scan_out_gated$chain]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+    [$gate findITerm Y] connect $gated
+    $port connect $gated
+    if {$old ne "NULL"} {
+        foreach term [$old getITerms] {
+            if {[$term isOutputSignal] && [llength [$old getITerms]] == 1} {
+                odb::dbInst_destroy [$term getInst]
+            }
+        }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+}
+
+# Remove tie cells and buffers that drive nothing, until none is left
+proc remove_unloaded {} {
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![string match TIE* $master] && ![string match BUF* $master]} continue
+            set loads 0
+            foreach term [$inst getITerms] {
+                if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+                set net [$term getNet]
+                set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            }
+            if {$loads == 0} {
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+    }
+}
+
+# Worst endpoints of one side with their logic depth, the cells between launch and capture, to a channel
+proc depth_table {out side count} {
+    puts $out "\nslack_ps  depth  startpoint  endpoint"
+    foreach end [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        set cells {}
+        foreach pin [[$end path] pins] {
+            set inst [$pin instance]
+            if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
+                lappend cells $inst
+            }
+        }
+        puts $out [format "%8.1f  %5d  %s  %s" [sta::time_sta_ui [$end slack]] [expr {max(0, [llength $cells] - 2)}] \
+            [get_full_name [$end startpoint]] [get_full_name [$end endpoint]]]
+    }
+}
+
+# Worst slew over a net's pins, in ps
+proc worst_slew {net} {
+    set worst 0
+    foreach pin [get_pins -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# Pins over a slew limit at one corner, from the checker's report
+proc slew_violators {corner limit report} {
+    set_max_transition $limit [current_design]
+    report_check_types -max_slew -violators -corner $corner -digits 4 > $report
+    set pins {}
+    set stream [open $report]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $stream
+    return [lsort -unique $pins]
+}
+
+# Larger sizes of a cell's family, smallest first, without the barred cells
+proc larger_sizes {master dont_use} {
+    if {![regexp {^(.*?)x[0-9a-z]+(_ASAP7_75t_[RL])$} $master -> family flavor]} {
+        return {}
+    }
+    set area [get_property [lindex [get_lib_cells */$master] 0] area]
+    set sizes {}
+    foreach cell [get_lib_cells */${family}x*$flavor] {
+        set size [get_property $cell name]
+        if {[get_property $cell area] <= $area || [lsearch -exact [lmap pair $sizes { lindex $pair 1 }] $size] >= 0} continue
+        set barred 0
+        foreach pattern $dont_use {
+            if {[string match $pattern $size]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            lappend sizes [list [get_property $cell area] $size]
+        }
+    }
+    lmap pair [lsort -real -index 0 $sizes] { lindex $pair 1 }
+}
