@@ -117,30 +117,6 @@ proc update_span {spans inst} {
     dict set table [$box yMin] $kept
 }
 
-# Worst slew over a net's pins, in ps
-proc worst_slew {net} {
-    set worst 0
-    foreach pin [get_pins -of_objects $net] {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    return $worst
-}
-
-# Pins over a slew limit at one corner, from the checker's report
-proc slew_violators {corner limit report} {
-    set_max_transition $limit [current_design]
-    report_check_types -max_slew -violators -corner $corner -digits 4 > $report
-    set pins {}
-    set stream [open $report]
-    foreach line [split [read $stream] \n] {
-        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    close $stream
-    return [lsort -unique $pins]
-}
-
 # Pins over the limit and the worst slew, for the record of the start and the end
 proc slew_summary {corner limit report} {
     set pins [slew_violators $corner $limit $report]
@@ -210,29 +186,6 @@ proc net_span {net} {
         return 0
     }
     microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-# Larger sizes of a cell's family, smallest first, without the barred cells
-proc larger_sizes {master dont_use} {
-    if {![regexp {^(.*?)x[0-9a-z]+(_ASAP7_75t_[RL])$} $master -> family flavor]} {
-        return {}
-    }
-    set area [get_property [lindex [get_lib_cells */$master] 0] area]
-    set sizes {}
-    foreach cell [get_lib_cells */${family}x*$flavor] {
-        set size [get_property $cell name]
-        if {[get_property $cell area] <= $area || [lsearch -exact [lmap pair $sizes { lindex $pair 1 }] $size] >= 0} continue
-        set barred 0
-        foreach pattern $dont_use {
-            if {[string match $pattern $size]} {
-                set barred 1
-            }
-        }
-        if {!$barred} {
-            lappend sizes [list [get_property $cell area] $size]
-        }
-    }
-    lmap pair [lsort -real -index 0 $sizes] { lindex $pair 1 }
 }
 
 # Resize a net's driver to the smallest size that meets the target and fits where the cell stands, so that

@@ -13,7 +13,7 @@ B0_PAIR_SOURCE ?= $(ECO_DIR)/final.odb
 B0_PAIR_DIR := $(ROOT)/build/$(DESIGN)_b0
 B0_PAIR_SDC := $(B0_DIR)/$(DESIGN)_b0_func.sdc
 B0_PAIR_PARASITICS ?= $(wildcard $(ROOT)/build/signoff/$(DESIGN)/parasitics)
-B0_PAIR_INPUTS := $(B0_DIR)/$(DESIGN)_b0.tcl $(B0_DIR)/common.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl \
+B0_PAIR_INPUTS := $(B0_DIR)/$(DESIGN)_b0.tcl $(B0_DIR)/common.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/procs.tcl $(FLOW_DIR)/settings.tcl \
 	$(SDC_FILES) $(wildcard $(B0_DIR)/$(DESIGN)_b0_*.sdc) $(TOOLS_DIR)/tools.mk
 
 # $(call b0_source,file): stop with the A0 target to run when the start of the ECO is missing
@@ -67,7 +67,7 @@ B0_TOP_FLOW := $(FLOW_DIR)/top
 B0_TOP_VIEW := $(B0_TOP_DIR)/$(DESIGN).lef
 B0_TOP_SLOW_LIBS := $(call corner_libs,SS) $(B0_ABSTRACT_DIR)/$(DESIGN)_slow.lib
 B0_TOP_FAST_LIBS := $(call corner_libs,FF) $(B0_ABSTRACT_DIR)/$(DESIGN)_fast.lib
-B0_TOP_INPUTS := $(B0_DIR)/$(B0_TOP)_b0.tcl $(B0_DIR)/common.tcl $(B0_TOP_FLOW)/common.tcl $(B0_TOP_FLOW)/settings.tcl \
+B0_TOP_INPUTS := $(B0_DIR)/$(B0_TOP)_b0.tcl $(B0_DIR)/common.tcl $(B0_TOP_FLOW)/common.tcl $(FLOW_DIR)/procs.tcl $(B0_TOP_FLOW)/settings.tcl \
 	$(FLOW_DIR)/top_m7.tcl $(wildcard $(ROOT)/constraints/$(B0_TOP)_*.sdc) $(wildcard $(B0_DIR)/$(B0_TOP)_b0_*.sdc) \
 	$(TOOLS_DIR)/tools.mk
 

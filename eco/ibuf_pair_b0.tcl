@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-read_corners $::env(SOURCE)
+read_stage $::env(SOURCE) {slow fast}
 set block [ord::get_db_block]
 set out $::env(OUT)
 file mkdir $out

@@ -3,13 +3,9 @@
 source [file join [file dirname [info script]] .. flow top common.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
-read_corners
-read_db $::env(SOURCE)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_stage $::env(SOURCE) {slow fast}
 set_propagated_clock [all_clocks]
-wire_values
-set_dont_use $settings(dont_use)
 set block [ord::get_db_block]
 set out $::env(OUT)
 file mkdir $out
