@@ -65,3 +65,9 @@ proc read_flat_design {name} {
     set_timing_derate -late 1.10 -cell_delay $memories
     return $copies
 }
+
+# Level of a pin or instance name: the partition copy that holds it, or the top
+proc level_of {name} {
+    set level [lindex [split $name /] 0]
+    expr {$level in $::copies ? $level : $::env(TOP)}
+}

@@ -70,10 +70,6 @@ if {$skew > $limit} {
 }
 
 # Registers and memories of each level: the top's own and each copy's
-proc level_of {name} {
-    set level [lindex [split $name /] 0]
-    expr {$level in $::copies ? $level : $::env(TOP)}
-}
 proc mean_of {times} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }

@@ -19,12 +19,6 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
 set side [dict get {slow max fast min} $corner]
 set check [dict get {max setup min hold} $side]
 
-# Endpoints of each level
-proc level_of {name} {
-    set level [lindex [split $name /] 0]
-    expr {$level in $::copies ? $level : $::env(TOP)}
-}
-
 # Worst and total negative slack, and the failing endpoints by level
 puts "flat_timing: timing $check at the $corner corner"
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]

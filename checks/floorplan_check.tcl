@@ -22,13 +22,6 @@ proc check {condition message} {
     }
 }
 
-proc box_of {object} {
-    if {[catch {$object getBBox} box]} {
-        set box $object
-    }
-    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
-}
-
 proc near {a b} {
     expr {abs($a - $b) < 0.01}
 }
