@@ -429,3 +429,4 @@ Records
    top_ir
    feedthrough
    b0_eco
+   shared_procs
