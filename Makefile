@@ -23,6 +23,7 @@ help:
 	@echo "make signoff      every level to GDS, the four sign-off runs with --record and --release, the own checks, the proofs and B0"
 	@echo "make own-checks   the project's own sign-off scripts (checks/README.rst)"
 	@echo "make assertions-case  each RTL assertion on its faulted copy of the RTL"
+	@echo "make crossing-walk    a one and a zero walked across every partition crossing of the top's RTL"
 	@echo "make b0           revision B0: the ECO of both levels, both sign-off runs and the B0 checks (eco/README.rst)"
 	@echo "make handoff      hand-off views of A0 and B0 at both levels in build/handoff"
 
@@ -46,7 +47,8 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 check:
 	$(MAKE) -j 3 check-bench-ibuf_pair check-bench-sorgue_ibuf check-place
 	$(MAKE) early
-	$(MAKE) own-reset own-utilization own-reset-case own-utilization-case proofs proofs-case assertions-case
+	$(MAKE) own-reset own-utilization own-reset-case own-utilization-case proofs proofs-case assertions-case \
+	  crossing-walk crossing-walk-case
 	@echo "check: pass"
 
 check-bench-%:

@@ -8,13 +8,13 @@ CHECKS_GOAL := $(.DEFAULT_GOAL)
 
 OWN_CHECKS := own-utilization own-slvt own-hold-area own-channels own-skew own-flat-timing own-reset own-scan own-ir
 OWN_CASES := $(addsuffix -case,$(OWN_CHECKS))
-.PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES) cell-counts cell-counts-case
+.PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES) cell-counts cell-counts-case crossing-walk crossing-walk-case
 
 ifndef CHECKS_ALONE
 
 # Run each target in a make of its own. The flow's rules would otherwise rebuild a database that a check reads,
 # where a check must take the files as they stand and fail by name on one that is missing.
-own-checks own-cases $(OWN_CHECKS) $(OWN_CASES) cell-counts cell-counts-case:
+own-checks own-cases $(OWN_CHECKS) $(OWN_CASES) cell-counts cell-counts-case crossing-walk crossing-walk-case:
 	@$(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk CHECKS_ALONE=1 $@
 
 else
@@ -202,6 +202,43 @@ own-scan: $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST) $(CELL_MODEL_DIR)/models
 	$(call scan_run,$(TOP),$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)) || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "scan: FAIL at $$failed of 2 levels"; exit 1; fi; \
 	echo "scan: PASS at both levels"
+
+# Walk a one and a zero across every partition crossing of the top's RTL
+# A case is a sed script, applied to a copy of the top's RTL, that must change it.
+WALK_SECONDS ?= 300
+WALK_TB := $(CHECKS_DIR)/crossing_walk_tb.sv
+WALK_RTL := $(call design_files,$(TOP)) $(wildcard $(ROOT)/rtl/macros/*.sv)
+WALK_CASE_DIR := $(CHECKS_BUILD)/crossing_walk_case
+
+# $(call walk_edit,source,copy): the case's copy of a source
+walk_edit = mkdir -p $(WALK_CASE_DIR) && sed -f $(CASE) $(1) > $(2) || exit 1; \
+	if cmp -s $(1) $(2); then echo "crossing_walk: FAIL, $(notdir $(CASE)) changes nothing in $(1)"; exit 1; fi
+
+crossing-walk: $(WALK_RTL) $(WALK_TB)
+	@rtl="$(WALK_RTL)"; \
+	if [ -n "$(CASE)" ]; then \
+	  $(call walk_edit,$(ROOT)/rtl/$(TOP).sv,$(WALK_CASE_DIR)/$(TOP).sv); \
+	  rtl="$(patsubst $(ROOT)/rtl/$(TOP).sv,$(WALK_CASE_DIR)/$(TOP).sv,$(WALK_RTL))"; \
+	fi; \
+	$(RUN_CHECK) crossing_walk $(WALK_SECONDS) $(CHECKS_BUILD)/crossing_walk$(TAG).log \
+	  $(call SIM_RUN,crossing_walk_tb,$$rtl $(WALK_TB))
+
+# The walk must fail on its RTL case with the line that the case names
+WALK_RTL_CASE := crossing_walk_credit_swap.sed
+
+crossing-walk-case:
+	@mkdir -p $(CHECKS_BUILD)
+	@expected=$$(sed -n 's/^# Expected: //p' $(CASES_DIR)/$(WALK_RTL_CASE)); \
+	if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk CHECKS_ALONE=1 crossing-walk CASE=$(CASES_DIR)/$(WALK_RTL_CASE) \
+	    > $(CHECKS_BUILD)/crossing-walk-case.out 2>&1; then \
+	  echo "crossing-walk-case: FAIL, the walk passed $(WALK_RTL_CASE)"; exit 1; \
+	elif [ -n "$$expected" ] && grep -q -E "$$expected" $(CHECKS_BUILD)/crossing-walk-case.out; then \
+	  grep -E "$$expected" $(CHECKS_BUILD)/crossing-walk-case.out | head -3; \
+	  echo "crossing-walk-case: PASS, the walk failed on $(WALK_RTL_CASE) as it must"; \
+	else \
+	  tail -5 $(CHECKS_BUILD)/crossing-walk-case.out; \
+	  echo "crossing-walk-case: FAIL, the walk failed, but with no line like '$$expected'"; exit 1; \
+	fi
 
 # Static IR drop of the top on the sign-off run's layout and power, each partition drawing its own run's power
 # evenly along its supply pins
