@@ -6,7 +6,8 @@ CHECKS_MK := 1
 CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHECKS_GOAL := $(.DEFAULT_GOAL)
 
-OWN_CHECKS := own-utilization own-slvt own-hold-area own-channels own-skew own-flat-timing own-reset own-scan own-ir
+OWN_CHECKS := own-utilization own-slvt own-hold-area own-channels own-skew own-flat-timing own-reset own-scan own-ir \
+	own-crossing-walk
 OWN_CASES := $(addsuffix -case,$(OWN_CHECKS))
 .PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES) cell-counts cell-counts-case crossing-walk crossing-walk-case
 
@@ -203,11 +204,13 @@ own-scan: $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST) $(CELL_MODEL_DIR)/models
 	if [ $$failed -ne 0 ]; then echo "scan: FAIL at $$failed of 2 levels"; exit 1; fi; \
 	echo "scan: PASS at both levels"
 
-# Walk a one and a zero across every partition crossing of the top's RTL
-# A case is a sed script, applied to a copy of the top's RTL, that must change it.
+# Walk a one and a zero across every partition crossing of the top, on the RTL or on the routed netlists.
+# A case is a sed script, applied to a copy of the top's RTL or netlist, that must change it.
 WALK_SECONDS ?= 300
 WALK_TB := $(CHECKS_DIR)/crossing_walk_tb.sv
 WALK_RTL := $(call design_files,$(TOP)) $(wildcard $(ROOT)/rtl/macros/*.sv)
+WALK_TOP_NETLIST ?= $(TOP_DIR)/final.v
+WALK_PARTITION_NETLIST ?= $(BUILD)/$(PARTITION)_eco/final.v
 WALK_CASE_DIR := $(CHECKS_BUILD)/crossing_walk_case
 
 # $(call walk_edit,source,copy): the case's copy of a source
@@ -222,6 +225,16 @@ crossing-walk: $(WALK_RTL) $(WALK_TB)
 	fi; \
 	$(RUN_CHECK) crossing_walk $(WALK_SECONDS) $(CHECKS_BUILD)/crossing_walk$(TAG).log \
 	  $(call SIM_RUN,crossing_walk_tb,$$rtl $(WALK_TB))
+
+own-crossing-walk: $(WALK_TOP_NETLIST) $(WALK_PARTITION_NETLIST) $(CELL_MODEL_DIR)/models.f $(MACRO_MODELS) $(WALK_TB)
+	@top=$(WALK_TOP_NETLIST); \
+	if [ -n "$(CASE)" ]; then \
+	  $(call walk_edit,$(WALK_TOP_NETLIST),$(WALK_CASE_DIR)/$(TOP).v); \
+	  top=$(WALK_CASE_DIR)/$(TOP).v; \
+	fi; \
+	$(RUN_CHECK) crossing_walk $(CHECK_SECONDS) $(CHECKS_BUILD)/crossing_walk_netlist$(TAG).log \
+	  $(call SIM_NETLIST_RUN,crossing_walk_tb,$(WALK_TB) $$top $(WALK_PARTITION_NETLIST) $(MACRO_MODELS) \
+	    $$(cat $(CELL_MODEL_DIR)/models.f))
 
 # The walk must fail on its RTL case with the line that the case names
 WALK_RTL_CASE := crossing_walk_credit_swap.sed
@@ -266,6 +279,7 @@ CASES_own-flat-timing := flat_timing_late_egress.tcl
 CASES_own-reset := reset_ibuf_crd.sv
 CASES_own-scan := scan_broken_chain.tcl scan_open_enable.tcl scan_tree_step.tcl
 CASES_own-ir := ir_middle_column.tcl
+CASES_own-crossing-walk := crossing_walk_netlist_swap.sed
 
 $(OWN_CASES): %-case:
 	@mkdir -p $(CHECKS_BUILD)
