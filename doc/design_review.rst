@@ -285,7 +285,11 @@ stand in ``signoff/pending`` where a check fails under them.
        bench with undriven feed inputs shows unknown outputs, and a bit-map error between the rows passes
        equivalence because the RTL holds the same map.
      - minor
-     - The partition is tested where it stands in the top, where every feed input is driven. The bench's
-       traffic carries random flit data of every port across the crossings of both rows, but no run walks a
-       one across every crossing bit, so a swap among queue status or credit bits could pass.
-     - bench at the top (``make bench``); a walking-one run is still to be written
+     - The partition is tested where it stands in the top, where every feed input is driven. A walk of a one
+       and then a zero across each of the 4,712 crossing bits, against a map taken from the port and band
+       tables of the specification, checks that each bit reaches exactly its feedthrough's pins and its
+       destination pin, and no other pin (``checks/README.rst``, "Crossing walk").
+     - bench at the top (``make bench``); ``make crossing-walk`` on the RTL, in ``make check``, and
+       ``make own-crossing-walk`` on the routed netlists of both levels, both passed at commit ``cb9e79b``
+       with 9,428 steps of 19,408 pins and no wrong pin; ``make crossing-walk-case`` and
+       ``make own-crossing-walk-case`` fail on a swap of two crossing bits, as they must
