@@ -144,7 +144,7 @@ proc violating_nets {pins} {
     set nets [dict create]
     set left [dict create]
     foreach name $pins {
-        set net [get_nets -of_objects [get_pins $name]]
+        set net [net_of_name $name]
         set net_name [get_full_name $net]
         if {[dict exists $nets $net_name] || [dict exists $left $net_name]} continue
         set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
@@ -210,9 +210,25 @@ proc resize_driver {spans_name net inst target dont_use} {
 # The buffer takes the smallest of the sizes that meets the target.
 proc buffer_driver {net inst sizes target name} {
     set block [ord::get_db_block]
+    # Halfway between the driver and its loads, so that a long wire is cut in two: beside the driver, a
+    # buffer left the write-data wires that detour round the banks up to 161 ps
     set box [$inst getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads]} {
+        set xs 0.0
+        set ys 0.0
+        foreach load $loads {
+            lassign [[sta::sta_to_db_inst [$load instance]] getLocation] lx ly
+            set xs [expr {$xs + $lx}]
+            set ys [expr {$ys + $ly}]
+        }
+        set x [expr {($x + $xs / [llength $loads]) / 2}]
+        set y [expr {($y + $ys / [llength $loads]) / 2}]
+    }
+    set x [microns $x]
+    set y [microns $y]
     set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -net [get_full_name $net] -location [list $x $y] \
         -buffer_name $name -net_name ${name}_net]
     set output [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]

@@ -35,14 +35,17 @@ $(B0_PAIR_DIR)/final.gds: $(B0_PAIR_DIR)/final.odb $(FLOW_DIR)/gds.py
 	  || { tail -20 $(B0_PAIR_DIR)/gds.log; rm -f $@; exit 1; }
 	@grep -E '^gds: .*(written|ERROR)' $(B0_PAIR_DIR)/gds.log
 
-# Partition views of B0 for the top: the LEF from the A0 flow's abstract script, and the Liberty views with
-# B0's constraints, since a view carries the maximum transition of its pins. Each corner has a session of its own.
+# Partition views of B0 for the top: the LEF from the A0 flow's abstract script, whose own Liberty view
+# (lef_slow.lib) is not used, and the Liberty views with B0's constraints, since a view carries the maximum
+# transition of its pins. Each corner has a session of its own.
 B0_ABSTRACT_DIR := $(B0_PAIR_DIR)/abstract
 B0_ABSTRACT_FILES := $(B0_ABSTRACT_DIR)/$(DESIGN).lef $(foreach corner,$(ABSTRACT_CORNERS),$(B0_ABSTRACT_DIR)/$(DESIGN)_$(corner).lib)
 
 $(B0_ABSTRACT_FILES) &: $(B0_PAIR_DIR)/final.odb $(FLOW_DIR)/abstract.tcl $(B0_DIR)/handoff.tcl $(B0_PAIR_SDC)
 	@mkdir -p $(B0_ABSTRACT_DIR)
 	@ROOT=$(ROOT) BUILD_DIR=$(B0_PAIR_DIR) TYPICAL_LIBS='$(TYPICAL_LIBS)' CORNER=slow SOURCE=$(B0_PAIR_DIR)/final.odb \
+	  VIEW_SDC=$(ROOT)/constraints/$(DESIGN)_func_views.sdc TEST_PINS=free LIB=$(B0_ABSTRACT_DIR)/lef_slow.lib \
+	  LEF=$(B0_ABSTRACT_DIR)/$(DESIGN).lef \
 	  $(call PNR_RUN,$(FLOW_DIR)/abstract.tcl,$(B0_ABSTRACT_DIR)/lef.log) > /dev/null \
 	  || { tail -20 $(B0_ABSTRACT_DIR)/lef.log; exit 1; }
 	@grep '^abstract: .*lef' $(B0_ABSTRACT_DIR)/lef.log

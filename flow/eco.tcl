@@ -69,50 +69,10 @@ global_route -start_incremental
 set changed {}
 set touched {}
 
-# Resize each over-limit driver to the smallest cell that meets the target
-set resized 0
-foreach name $violators {
-    set pin [get_pins $name]
-    set net [get_nets -of_objects $pin]
-    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-    set inst [sta::sta_to_db_inst [$driver instance]]
-    set master [[$inst getMaster] getName]
-    foreach size [larger_sizes $master $settings(dont_use)] {
-        replace_cell [$inst getName] $size
-        if {[worst_slew $net] <= $slew_target} break
-    }
-    puts [format "eco: %s resized from %s to %s, worst slew on its net %.1f ps" \
-        [$inst getName] $master [[$inst getMaster] getName] [worst_slew $net]]
-    lappend changed $inst
-    incr resized
-}
-
-# Split each net that a larger driver could not bring under the target with a buffer halfway between its
-# driver and its loads: these are long wires that the router took round the banks
-set added 0
-foreach name $violators {
-    set net [get_nets -of_objects [get_pins $name]]
-    if {[worst_slew $net] <= $slew_target} continue
-    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {$driver eq {} || ![llength $loads] || [[$block findNet [get_full_name $net]] isDoNotTouch]} continue
-    set from [[sta::sta_to_db_inst [$driver instance]] getLocation]
-    set xs 0.0
-    set ys 0.0
-    foreach load $loads {
-        lassign [[sta::sta_to_db_inst [$load instance]] getLocation] lx ly
-        set xs [expr {$xs + $lx}]
-        set ys [expr {$ys + $ly}]
-    }
-    set x [microns [expr {([lindex $from 0] + $xs / [llength $loads]) / 2}]]
-    set y [microns [expr {([lindex $from 1] + $ys / [llength $loads]) / 2}]]
-    set buffer [insert_buffer -load_pins $loads -buffer_cell $settings(eco_repeater) -location [list $x $y] \
-        -buffer_name eco_repeater -net_name eco_repeated]
-    set inst [$block findInst [get_full_name $buffer]]
-    lappend changed $inst
-    incr added
-    puts [format "eco: %s split by %s at %.1f %.1f" [get_full_name $net] [$inst getName] $x $y]
-}
+# Resize each over-limit driver, and split the nets that a larger driver could not bring under the target:
+# these are long wires that the router took round the banks
+lassign [repair_routed_slew $violators $slew_target $settings(eco_repeater) eco] repaired resized added
+lappend changed {*}$repaired
 
 # Put a buffer at each port that has lost its own
 foreach port $unbuffered {

@@ -319,3 +319,66 @@ proc larger_sizes {master dont_use} {
     }
     lmap pair [lsort -real -index 0 $sizes] { lindex $pair 1 }
 }
+
+# Net of a pin or a top-level port, by name
+proc net_of_name {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        return [get_nets -of_objects $pin]
+    }
+    get_nets [[[ord::get_db_block] findBTerm $name] getNet] getName]
+}
+
+# Repair the pins over a slew target on a routed level: resize each driver to the smallest larger size of its
+# family that meets the target, then split each net still over it with a buffer halfway between its driver and
+# its loads, for long wires that no driver brings under the target. Returns the changed cells and the counts of
+# resized and added cells.
+proc repair_routed_slew {pins target buffer label} {
+    global settings
+    set block [ord::get_db_block]
+    set changed {}
+
+    # Resize the drivers
+    set resized 0
+    foreach name $pins {
+        set net [net_of_name $name]
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        set master [[$inst getMaster] getName]
+        foreach size [larger_sizes $master $settings(dont_use)] {
+            replace_cell [$inst getName] $size
+            if {[worst_slew $net] <= $target} break
+        }
+        puts [format "%s: %s resized from %s to %s, worst slew on its net %.1f ps" \
+            $label [$inst getName] $master [[$inst getMaster] getName] [worst_slew $net]]
+        lappend changed $inst
+        incr resized
+    }
+
+    # Split the nets still over the target
+    set added 0
+    foreach name $pins {
+        set net [net_of_name $name]
+        if {[worst_slew $net] <= $target} continue
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        if {$driver eq {} || ![llength $loads] || [[$block findNet [get_full_name $net]] isDoNotTouch]} continue
+        set from [[sta::sta_to_db_inst [$driver instance]] getLocation]
+        set xs 0.0
+        set ys 0.0
+        foreach load $loads {
+            lassign [[sta::sta_to_db_inst [$load instance]] getLocation] lx ly
+            set xs [expr {$xs + $lx}]
+            set ys [expr {$ys + $ly}]
+        }
+        set x [microns [expr {([lindex $from 0] + $xs / [llength $loads]) / 2}]]
+        set y [microns [expr {([lindex $from 1] + $ys / [llength $loads]) / 2}]]
+        set inserted [insert_buffer -load_pins $loads -buffer_cell $buffer -location [list $x $y] \
+            -buffer_name eco_repeater -net_name eco_repeated]
+        set inst [$block findInst [get_full_name $inserted]]
+        lappend changed $inst
+        incr added
+        puts [format "%s: %s split by %s at %.1f %.1f" $label [get_full_name $net] [$inst getName] $x $y]
+    }
+    list $changed $resized $added
+}

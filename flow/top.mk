@@ -10,7 +10,7 @@ include $(FLOW_DIR)/kit.mk
 THREADS := 6
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pins pdn scan place cts route balance hold final timing congestion
+.PHONY: FORCE synth floorplan pins pdn scan place cts route balance hold slew final timing congestion
 FORCE:
 
 TOP := sorgue_ibuf
@@ -111,9 +111,10 @@ $(eval $(call top_stage,6_cts,cts,$(TOP_BUILD_DIR)/5_place.odb))
 $(eval $(call top_stage,7_route,route,$(TOP_BUILD_DIR)/6_cts.odb))
 $(eval $(call top_stage,8_balance,balance,$(TOP_BUILD_DIR)/7_route.odb $(TOP_ECO_SCRIPTS)))
 $(eval $(call top_stage,9_hold,hold,$(TOP_BUILD_DIR)/8_balance.odb $(TOP_ECO_SCRIPTS)))
+$(eval $(call top_stage,10_slew,slew,$(TOP_BUILD_DIR)/9_hold.odb $(TOP_ECO_SCRIPTS)))
 
 # Fillers and the final database
-$(TOP_BUILD_DIR)/final.def: $(TOP_BUILD_DIR)/9_hold.odb $(TOP_FLOW_DIR)/final.tcl
+$(TOP_BUILD_DIR)/final.def: $(TOP_BUILD_DIR)/10_slew.odb $(TOP_FLOW_DIR)/final.tcl
 	@echo "stage: $(TOP) final"
 	@$(TOP_ENV) $(call PNR_RUN,$(TOP_FLOW_DIR)/final.tcl,$(TOP_BUILD_DIR)/final.log) > /dev/null \
 	  || { tail -30 $(TOP_BUILD_DIR)/final.log; exit 1; }

@@ -60,7 +60,16 @@ proc clock_buffer {name x y input} {
 set root [clock_buffer clock_root 1.0 $trunk_y $clock_net]
 set first [lindex $junctions 0]
 set last [lindex $junctions end]
-set middle [clock_buffer clock_middle [expr {($first + $last) / 2}] $trunk_y $root]
+
+# Repeat the trunk from the root to its middle at equal distances
+set centre [expr {($first + $last) / 2}]
+set repeats [expr {int(ceil(($centre - 1.0) / $settings(trunk_segment))) - 1}]
+set feed $root
+for {set repeat 1} {$repeat <= $repeats} {incr repeat} {
+    set feed [clock_buffer clock_trunk$repeat [expr {1.0 + ($centre - 1.0) * $repeat / ($repeats + 1)}] $trunk_y $feed]
+}
+puts "cts: $repeats trunk repeaters between the root and the middle"
+set middle [clock_buffer clock_middle $centre $trunk_y $feed]
 set halves {}
 for {set half 0} {$half < $settings(columns) / 2} {incr half} {
     set west [lindex $junctions [expr {2 * $half}]]

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage [file join $::env(BUILD_DIR) 9_hold.odb]
+read_stage [file join $::env(BUILD_DIR) 10_slew.odb]
 set block [ord::get_db_block]
 
 # Fill every gap in the rows with plain fillers, which add no metal next to the wires

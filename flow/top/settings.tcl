@@ -117,6 +117,17 @@ set settings(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_
 # The margin keeps about ten times their sum, since every repair puts cells in new places.
 set settings(hold_margin) 3
 
+# Slew repair after hold repair, on routed and extracted wires. The placement estimate puts every signal wire
+# on M6 and M7, so the short nets of the strips, routed on the low layers, came out up to 300 ps slow. The
+# crossings keep their BUFx16f drivers, which no larger size improves, and the clock tree is left to the
+# trunk's own repeaters.
+set settings(slew_margin) 10
+set settings(slew_repeater) BUFx12f_ASAP7_75t_R
+set settings(crossing_pins) {^u_pair[0-9]+/(feed_|ing_|egr_|qs_|gnt_|crd_)}
+
+# Trunk repeaters: one BUFx16f on the 320 um from the root to the trunk's middle gave 330 ps of slew there.
+set settings(trunk_segment) 90
+
 # Routing
 set settings(route_time_limit) 1800
 set settings(reroute_reach) 1.5
