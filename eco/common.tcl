@@ -168,26 +168,6 @@ proc violating_nets {pins} {
     return $nets
 }
 
-# Half perimeter of the box round a net's pins, in microns
-proc net_span {net} {
-    set xs {}
-    set ys {}
-    foreach term [$net getITerms] {
-        set box [[$term getInst] getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-    }
-    foreach term [$net getBTerms] {
-        set box [$term getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-    }
-    if {![llength $xs]} {
-        return 0
-    }
-    microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
 # Resize a net's driver to the smallest size that meets the target and fits where the cell stands, so that
 # no cell of the start moves. Returns 1, or 0 with the driver back at its own size.
 proc resize_driver {spans_name net inst target dont_use} {
@@ -215,21 +195,40 @@ proc buffer_driver {net inst sizes target name} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {[llength $loads]} {
-        set xs 0.0
-        set ys 0.0
-        foreach load $loads {
-            lassign [[sta::sta_to_db_inst [$load instance]] getLocation] lx ly
-            set xs [expr {$xs + $lx}]
-            set ys [expr {$ys + $ly}]
+    # Loads under dont_touch, such as the crossings' strip drivers, stay on the driver
+    set loads [lmap load [get_pins -of_objects $net -filter "direction == input"] {
+        expr {[[sta::sta_to_db_inst [$load instance]] isDoNotTouch] ? [continue] : $load}
+    }]
+    if {![llength $loads]} {
+        return {}
+    }
+    set xs 0.0
+    set ys 0.0
+    foreach load $loads {
+        lassign [[sta::sta_to_db_inst [$load instance]] getLocation] lx ly
+        set xs [expr {$xs + $lx}]
+        set ys [expr {$ys + $ly}]
+    }
+    set middle_x [expr {($x + $xs / [llength $loads]) / 2}]
+    set middle_y [expr {($y + $ys / [llength $loads]) / 2}]
+    # Over a macro the buffer has no row, and legalization drew one 17.8 um off its net, so it stays beside
+    # the driver there
+    set free 1
+    foreach other [$block getInsts] {
+        if {![[$other getMaster] isBlock]} continue
+        set macro [$other getBBox]
+        if {$middle_x >= [$macro xMin] && $middle_x <= [$macro xMax] && $middle_y >= [$macro yMin] && $middle_y <= [$macro yMax]} {
+            set free 0
+            break
         }
-        set x [expr {($x + $xs / [llength $loads]) / 2}]
-        set y [expr {($y + $ys / [llength $loads]) / 2}]
+    }
+    if {$free} {
+        set x $middle_x
+        set y $middle_y
     }
     set x [microns $x]
     set y [microns $y]
-    set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -net [get_full_name $net] -location [list $x $y] \
+    set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $loads -location [list $x $y] \
         -buffer_name $name -net_name ${name}_net]
     set output [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
     foreach size $sizes {
@@ -241,8 +240,14 @@ proc buffer_driver {net inst sizes target name} {
 
 # One round of slew repair on the nets over the target: resize the driver where a larger size of its
 # family meets the target in place, and buffer it otherwise, unless buffer_sizes is empty. Returns the cells changed.
+# The scan pins that the functional constraints hold at 0 are freed meanwhile, since the layout tool judges no
+# slew on a constant net.
 proc repair_slew {nets spans_name target dont_use buffer_sizes round} {
     upvar $spans_name spans
+    set held [get_ports -quiet {scan_mode scan_en}]
+    if {[llength $held]} {
+        unset_case_analysis $held
+    }
     estimate_parasitics -global_routing
     set changed {}
     set index 0
@@ -261,11 +266,18 @@ proc repair_slew {nets spans_name target dont_use buffer_sizes round} {
         }
         set buffer [buffer_driver $net $inst $buffer_sizes $target b0_slew_${round}_$index]
         incr index
+        if {$buffer eq {}} {
+            incr kept
+            continue
+        }
         lappend changed $buffer
         puts "b0: round $round, $name buffered after $was [$inst getName] by [$buffer getName], [[$buffer getMaster] getName]"
     }
     if {$kept} {
         puts "b0: round $round, $kept nets left over the target: no size of their drivers meets it where it stands"
+    }
+    if {[llength $held]} {
+        set_case_analysis 0 $held
     }
     return $changed
 }

@@ -283,9 +283,18 @@ proc worst_slew {net} {
 }
 
 # Pins over a slew limit at one corner, from the checker's report
+# The layout tool checks no slew on a net that case analysis holds constant, where sign-off does, so the scan
+# pins that the functional constraints hold at 0 are freed for the report.
 proc slew_violators {corner limit report} {
     set_max_transition $limit [current_design]
+    set held [get_ports -quiet {scan_mode scan_en}]
+    if {[llength $held]} {
+        unset_case_analysis $held
+    }
     report_check_types -max_slew -violators -corner $corner -digits 4 > $report
+    if {[llength $held]} {
+        set_case_analysis 0 $held
+    }
     set pins {}
     set stream [open $report]
     foreach line [split [read $stream] \n] {
@@ -320,6 +329,26 @@ proc larger_sizes {master dont_use} {
     lmap pair [lsort -real -index 0 $sizes] { lindex $pair 1 }
 }
 
+# Half perimeter of the box round a net's pins, in microns
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        set box [[$term getInst] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    foreach term [$net getBTerms] {
+        set box [$term getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $xs]} {
+        return 0
+    }
+    microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # Net of a pin or a top-level port, by name
 proc net_of_name {name} {
     set pin [get_pins -quiet $name]
@@ -331,19 +360,23 @@ proc net_of_name {name} {
 
 # Repair the pins over a slew target on a routed level: resize each driver to the smallest larger size of its
 # family that meets the target, then split each net still over it with a buffer halfway between its driver and
-# its loads, for long wires that no driver brings under the target. Returns the changed cells and the counts of
-# resized and added cells.
-proc repair_routed_slew {pins target buffer label} {
+# its loads, for long wires that no driver brings under the target. A net that reaches a hardened block, or
+# spans more than split_span um, is only resized, since its halfway point may lie over a block where no row
+# takes a buffer; an empty split_span splits every net. Returns the changed cells and the counts of resized
+# and added cells.
+proc repair_routed_slew {pins target buffer label {split_span {}}} {
     global settings
     set block [ord::get_db_block]
     set changed {}
 
-    # Resize the drivers
+    # Resize the drivers, once a net
     set resized 0
     foreach name $pins {
         set net [net_of_name $name]
+        if {[worst_slew $net] <= $target} continue
         set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
         set inst [sta::sta_to_db_inst [$driver instance]]
+        if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
         set master [[$inst getMaster] getName]
         foreach size [larger_sizes $master $settings(dont_use)] {
             replace_cell [$inst getName] $size
@@ -361,8 +394,21 @@ proc repair_routed_slew {pins target buffer label} {
         set net [net_of_name $name]
         if {[worst_slew $net] <= $target} continue
         set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-        set loads [get_pins -of_objects $net -filter "direction == input"]
-        if {$driver eq {} || ![llength $loads] || [[$block findNet [get_full_name $net]] isDoNotTouch]} continue
+        # Loads under dont_touch, such as the crossings' strip drivers, stay on the driver
+        set loads [lmap load [get_pins -of_objects $net -filter "direction == input"] {
+            expr {[[sta::sta_to_db_inst [$load instance]] isDoNotTouch] ? [continue] : $load}
+        }]
+        set db_net [$block findNet [get_full_name $net]]
+        if {$driver eq {} || ![llength $loads] || [$db_net isDoNotTouch]} continue
+        if {$split_span ne {}} {
+            set reaches [expr {[net_span $db_net] > $split_span}]
+            foreach term [$db_net getITerms] {
+                if {[[[$term getInst] getMaster] isBlock]} {
+                    set reaches 1
+                }
+            }
+            if {$reaches} continue
+        }
         set from [[sta::sta_to_db_inst [$driver instance]] getLocation]
         set xs 0.0
         set ys 0.0

@@ -50,9 +50,11 @@ dict for {reason count} $left {
     puts "slew: $count pins left alone: $reason"
 }
 
-# Resize or split, then place and route the changed cells again
+# Resize or split, then place and route the changed cells again. The scan pins stay free while the nets are
+# judged, as in the report.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 global_route -start_incremental -allow_congestion
-lassign [repair_routed_slew $repairable $target $settings(slew_repeater) slew] changed resized added
+lassign [repair_routed_slew $repairable $target $settings(slew_repeater) slew $settings(split_span)] changed resized added
 set changed [lsort -unique $changed]
 puts "slew: $resized drivers resized, $added buffers added"
 reroute $changed {} "slew repair" 10_slew
