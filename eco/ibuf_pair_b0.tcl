@@ -35,9 +35,10 @@ foreach {layer adjustment} $settings(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Repair in rounds, each routed and extracted again, until no pin is over the target
+# Repair in rounds, each routed and extracted again, until no pin is over the target. Three rounds took the
+# pins over the target from 54 to 27 to 10 and left two over 120 ps.
 set hold_margin 2
-set rounds 3
+set rounds 5
 for {set round 1} {$round <= $rounds} {incr round} {
     set violators [slew_violators slow $slew_target [file join $out slew_round$round.rpt]]
     puts "b0: round $round, [llength $violators] pins over $slew_target ps at SS"

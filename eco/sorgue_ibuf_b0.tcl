@@ -41,7 +41,7 @@ set_global_routing_layer_adjustment M6 $settings(m6_adjustment)
 # buffer beside the driver leaves the wire's own slew as it is.
 # In A0 the flow's own extraction read the top's hold 4.7 ps better than sign-off did, so the top keeps a larger margin.
 set hold_margin 4
-set rounds 2
+set rounds 3
 set longest_buffered 100
 for {set round 1} {$round <= $rounds} {incr round} {
     set violators [slew_violators slow $slew_target [file join $out slew_round$round.rpt]]
