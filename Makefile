@@ -90,7 +90,9 @@ assertions-case:
 # checks, the proofs and B0. The steps run side by side where their inputs allow; a failed step is listed at the
 # end, and the steps that need its output do not run. The partition's views and both B0 ECOs read sign-off's
 # parasitics from runs of the parasitics check alone, so that they need not wait for a whole sign-off run. A
-# release run compares its figures with the record, so it follows the recording run of its level.
+# release run compares its figures with the record, so the partition's follows its recording run. The top's
+# runs beside its recording run, since each takes about two hours, and its record item then reads the figures
+# committed before.
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_LOGS := build/signoff-logs
 so_fail = echo $(1) >> $(SIGNOFF_FAILED)
@@ -130,7 +132,7 @@ so-top-parasitics: so-top-layout
 so-top: so-top-layout
 	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf,6,--record,sorgue_ibuf)
 
-so-top-release: so-top
+so-top-release: so-top-layout
 	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf.release,4,--release,sorgue_ibuf-release)
 
 so-b0-pair: so-pair-parasitics
