@@ -246,11 +246,13 @@ stand in ``signoff/pending`` where a check fails under them.
        wire is 17 to 32 um for about 408 feedthroughs a partition, which puts a segment at 119 to 135 ps
        against 120 ps.
      - critical
-     - Open. The routed top confirms it: 1,717 crossing pins read 120 to 158.6 ps at SS, with 22 to 31 um of
-       M6 and M5 beside 102 um of M7 at the worst. A0 meets 160 ps. The fix is a second feedthrough buffer
-       at the output pin wherever the two pins stand more than about 6 um apart, with 40 ps more for a
-       crossing taken from the partitions' port shares.
-     - sign-off's electrical check of the top (``signoff/pending``)
+     - Open. The band wire adds to the segments behind a feedthrough (95.9 ps at a feedthrough's output pin
+       in its view, 166.9 ps at the far pin), but the segments from the top's strip drivers, with no band
+       wire, also read up to 116.6 ps on 98 um of M7 from 28.5 ps at the driver (``release-1``,
+       ``doc/spec.rst``, Drivers). A second buffer at the output pin would take the worst segments under
+       160 ps but not all under 120 ps. Shorter segments (a second band) or spread crossing tracks are
+       needed, and both move the partition's pins.
+     - sign-off's electrical check of the top (``signoff/pending``, ``runs/release.rst``)
    * - R25
      - The band's offset wires need at least 204 horizontal routes across each channel edge, about 7 um of
        band at full use, in the rows where the bank data cross between the channels and the clock pin

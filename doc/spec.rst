@@ -383,6 +383,11 @@ The divider's toggle flop is held at zero while both resets are low together, so
 starts when either reset rises, which puts copies that leave reset together in phase. It keeps running
 through either reset alone. In scan mode ``scan_mode`` opens the gate and ``axil_clk`` equals ``clk``.
 
+The top's clock enters at the west edge and runs east along the middle channel as a trunk of BUFx16f
+cells: three repeaters 80 um apart from the root to the trunk's middle, then one buffer for each half and a
+junction west of each column, which feeds the clock pins of its two partitions and a tap for the north strip.
+With a single BUFx16f on the 320 um from the root to the middle, the middle read 330 ps of slew.
+
 The SRAM clock pins are clocked about 40 ps ahead of the registers. The macros need 50 ps of hold at every
 corner, and a flop at the fast corner gives about 40 ps, so without the advance each of the 2,680 SRAM inputs
 of a partition would need hold buffers, far beyond the limit of 10% of the cell area.
@@ -488,6 +493,13 @@ to 473 ps of slew at the far partition's pin against the 160 ps limit (``runs/to
 RC product is near 190 ps, so no driver at its end can meet 160 ps, and a trial with 0.16 um M7 wires left
 57,807 router violations. Every crossing is therefore repeated once inside the partition that it crosses, in
 the feedthrough band described below.
+
+The top's placement prices every signal wire on M6 and M7, which suits the crossings and the channel wires,
+but the short nets of the strips are routed on the low layers. After hold repair the top therefore repairs
+slew once more on its routed and extracted wires, to 144 ps: a driver is resized, or its net split halfway
+where the net neither reaches a partition nor spans more than 100 um. The crossings keep their BUFx16f
+drivers. In run ``slew-trial-1``, on the hold stage of ``release-1``, the stage took the scan enable nets of
+the south strip, which read up to 304 ps, under the limit.
 
 Feedthrough band
 ~~~~~~~~~~~~~~~~
@@ -619,10 +631,15 @@ them, would exceed the 3% of the partition's cells that B0 may move. No other bu
 feedthrough's nets. The sizing is confirmed on one extracted segment before the pins are fixed
 (``runs/feedthrough.rst``).
 
-In the routed die the estimate does not hold: sign-off's extraction of the top reads 120 to 175 ps at the far
-pins of BUFx16f segments among the other crossings, and 2,194 crossing pins are over 120 ps in
-``top-signoff-6p``, six of them over 160 ps. Meeting 120 ps needs stronger segment drivers or a second
-feedthrough in each crossing.
+In the routed die the estimate does not hold, and the wire rather than the driver sets the slew. On the top of
+run ``release-1`` (commit ``d39995f``), timed at SS on the flow's extraction, which agrees with sign-off's, a
+strip driver's BUFx16f has 28.5 ps at its output and the band input 98 um away reads 116.6 ps, on 1.4 kohm and
+32.5 fF. A feedthrough's timing view gives 95.9 ps at its output pin, since its band wire runs up to 30 um
+inside the partition, and the next segment then reads 166.9 ps at the north partition's ingress pin, which
+loads it with 9.7 fF of its own wire. No larger driver brings such a segment to 120 ps. The segments must be
+shorter, about 70 um with a second band in each partition, or the crossing tracks spread to lower their
+coupling, and both move the partition's pins. A0 keeps the 120 ps rule on these nets, and the crossing pins
+that miss it stand in ``signoff/pending`` with their figures (``runs/release.rst``).
 
 Outline
 ^^^^^^^

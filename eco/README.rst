@@ -44,22 +44,25 @@ constraints reaches B0 unchanged. The sign-off configurations are ``signoff/ibuf
 How the ECO works
 -----------------
 
-Each stage reads the A0 database with B0's constraints and sign-off's extraction of A0 at SS and FF, found
-in ``build/signoff/LEVEL/parasitics``. Without it the stage extracts the layout itself. It then works in
-rounds:
+Each stage reads the A0 database with B0's constraints and sign-off's extraction of A0 at SS and FF, which
+``make signoff`` takes from a run of sign-off's parasitics check alone (``build/signoff/LEVEL.parasitics``).
+Without it the stage extracts the layout itself. It then works in rounds:
 
 #. Hold is repaired first, in the first round only, while the parasitics are still sign-off's. Only ends
    that miss the margin are padded, and every cell of A0 is locked meanwhile.
 #. Every pin whose slew at SS is over 108 ps, B0's limit less the 10% margin of the A0 flow, gives a net to
-   repair. Clock nets and nets under dont_touch are left alone.
+   repair. Clock nets and nets under dont_touch are left alone. The scan pins are freed while slew is judged,
+   since the layout tool judges no slew on a net that case analysis holds constant and sign-off does.
 #. The driver of each net takes the smallest larger size of its own family that meets the target and fits
-   where the cell stands. Where no such size exists, a buffer beside the driver drives the net, and takes the
-   smallest of four sizes that meets the target. At the top, a net that reaches a partition pin or spans
-   more than 100 um is only resized, because it crosses a partition, where no row takes a buffer.
+   where the cell stands. Where no such size exists, a buffer halfway between the driver and its loads drives
+   the loads, and takes the smallest of four sizes that meets the target. Where that point lies over a macro,
+   the buffer stands beside the driver instead, and loads under dont_touch stay on the driver. At the top, a
+   net that reaches a partition pin or spans more than 100 um is only resized, because it crosses a
+   partition, where no row takes a buffer.
 #. The new and resized cells are legalized with every other cell locked, their nets are routed again, and
    the layout is extracted for the next round.
 
-The partition runs three rounds and the top two. The stage prints the cells displaced, added and resized,
+The partition runs up to five rounds and the top three, and a round with nothing over the target ends them. The stage prints the cells displaced, added and resized,
 the share of A0's cells that moved, and the slack and slew of the result on the flow's own extraction.
 
 Checks
