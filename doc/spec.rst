@@ -897,6 +897,64 @@ Sizes
      - 96
 
 The top also needs a buffer at each of its 9,607 switching ports, and each partition about 1,400, so the top
-is likely near 19,000 cells. The counts after synthesis are recorded in ``runs/``. With the register bus, the
-top's register logic is 152 flops in ``u_regs`` and 54 in each relay, and each partition's ``pair_csr`` holds
-353.
+is likely near 19,000 cells. With the register bus, the top's register logic is 152 flops in ``u_regs`` and
+54 in each relay, and each partition's ``pair_csr`` holds 353.
+
+The estimates above did not hold, and the design keeps its eight banks and 96 SRAMs rather than being cut to
+them. As placed in run ``release-2`` (commit ``87ec494``, ``make cell-counts``), each level holds these
+standard cells, taps and fill aside:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - kind
+     - ``ibuf_pair``
+     - ``sorgue_ibuf``
+     - die (8 partitions and the top)
+   * - synthesized logic (scan flops and their gates included)
+     - 32,513
+     - 10,246
+     - 270,350
+   * - port, strip and crossing buffers
+     - 1,172
+     - 9,652
+     - 19,028
+   * - feedthrough buffers
+     - 624
+     - 0
+     - 4,992
+   * - timing and slew repair
+     - 11,050
+     - 4,248
+     - 92,648
+   * - clock tree
+     - 613
+     - 344
+     - 5,248
+   * - hold repair
+     - 3,424
+     - 189
+     - 27,581
+   * - scan output gates and buffers
+     - 4
+     - 40
+     - 72
+   * - placed in all
+     - 49,400
+     - 24,719
+     - 419,919
+   * - estimate
+     - 25,000
+     - 12,000
+     - 212,000
+   * - taps and fill
+     - 503,153
+     - 1,393,201
+     -
+
+Synthesis gave 33,788 cells for the partition and 9,980 for the top, so the logic alone is 1.3 times the
+partition's estimate and near the top's. Repair, the clock tree, hold repair and the buffers at the ports and
+crossings then add 16,887 cells to each partition and 14,473 to the top, which is more than the top's whole
+estimate. The planned size of the design is therefore about 420,000 placed cells, twice the estimate of the
+requirements.
