@@ -90,9 +90,9 @@ assertions-case:
 # checks, the proofs and B0. The steps run side by side where their inputs allow; a failed step is listed at the
 # end, and the steps that need its output do not run. The partition's views and both B0 ECOs read sign-off's
 # parasitics from runs of the parasitics check alone, so that they need not wait for a whole sign-off run. A
-# release run compares its figures with the record, so the partition's follows its recording run. The top's
-# runs beside its recording run, since each takes about two hours, and its record item then reads the figures
-# committed before.
+# release run compares its figures with the record, so it follows its level's recording run. A sign-off run of
+# the top holds about 10 GB and more with each core, and two of them beside the B0 ECO ran out of the 47 GB of
+# memory, so the top's release run waits for its recording run, and the top's runs take four cores each.
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_LOGS := build/signoff-logs
 so_fail = echo $(1) >> $(SIGNOFF_FAILED)
@@ -130,9 +130,9 @@ so-top-parasitics: so-top-layout
 	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf.parasitics,2,--only parasitics,sorgue_ibuf-parasitics)
 
 so-top: so-top-layout
-	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf,6,--record,sorgue_ibuf)
+	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf,4,--record,sorgue_ibuf)
 
-so-top-release: so-top-layout
+so-top-release: so-top
 	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf.release,4,--release,sorgue_ibuf-release)
 
 so-b0-pair: so-pair-parasitics
@@ -147,7 +147,7 @@ so-b0-pair-signoff: so-b0-pair
 	@$(call so_run,ibuf_pair_b0,build/so-pair-b0,4,--record,ibuf_pair_b0)
 
 so-b0-top-signoff: so-b0-top
-	@$(call so_run,sorgue_ibuf_b0,build/so-top-b0,5,--record,sorgue_ibuf_b0)
+	@$(call so_run,sorgue_ibuf_b0,build/so-top-b0,4,--record,sorgue_ibuf_b0)
 
 so-own: so-pair so-top
 	$(MAKE) own-checks || $(call so_fail,own-checks)

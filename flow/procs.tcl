@@ -355,7 +355,7 @@ proc net_of_name {name} {
     if {$pin ne ""} {
         return [get_nets -of_objects $pin]
     }
-    get_nets [[[ord::get_db_block] findBTerm $name] getNet] getName]
+    get_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]
 }
 
 # Repair the pins over a slew target on a routed level: resize each driver to the smallest larger size of its
