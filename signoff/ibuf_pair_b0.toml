@@ -42,39 +42,41 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
 
 # Port budgets, the partition's share of the top's (doc/spec.rst, Timing budgets)
+# A crossing adds the top's strip driver or port buffer, two M7 segments and the other partition's feedthrough
+# (doc/spec.rst, Feedthrough band), and its outputs drive a segment of about 30 fF.
 [[timing.port]]
 name = "ing_*"
 modes = ["func"]
-input_ns = [0.0, 0.567]
-output_ns = [0.0, 0.567]
+input_ns = [0.0, 0.622]
+output_ns = [0.0, 0.622]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 30
 
 [[timing.port]]
 name = "crd_*"
 modes = ["func"]
-output_ns = [0.0, 0.567]
-load_ff = 5
+output_ns = [0.0, 0.622]
+load_ff = 30
 
 [[timing.port]]
 name = "qs_*"
 modes = ["func"]
-output_ns = [0.0, 0.567]
-load_ff = 5
+output_ns = [0.0, 0.622]
+load_ff = 30
 
 [[timing.port]]
 name = "gnt_*"
 modes = ["func"]
-input_ns = [0.0, 0.673]
-output_ns = [0.0, 0.567]
+input_ns = [0.0, 0.728]
+output_ns = [0.0, 0.622]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 30
 
 [[timing.port]]
 name = "egr_*"
 modes = ["func"]
-output_ns = [0.0, 0.200]
-load_ff = 5
+output_ns = [0.0, 0.255]
+load_ff = 30
 
 [[timing.port]]
 name = "*"
@@ -91,10 +93,6 @@ input_ns = [0.0, 5.365]
 output_ns = [0.0, 5.365]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
-
-[[mutants.keep]]
-module = "ibuf_clkgate"
-reason = "a clock gate read through synthesis races its gated flops in simulation; its function is the kit cell's"
 
 [[mutants.keep]]
 module = "fakeram7_64x256"

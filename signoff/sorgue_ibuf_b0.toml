@@ -3,7 +3,7 @@ design = "designs/sorgue_ibuf.json"
 patience = 4
 
 # Revision B0: the layout is the top after the B0 ECO (eco/sorgue_ibuf_b0.tcl) on A0's routed top, with the
-# partition's B0 views.
+# partition's B0 views. The supplies are fed at the bumps, as in A0.
 [files]
 synth = "build/synth/sorgue_ibuf/sorgue_ibuf.v"
 def = "build/sorgue_ibuf_b0/final.def"
@@ -38,6 +38,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "ibuf_pair"
 lef = "build/sorgue_ibuf_b0/ibuf_pair.lef"
 gds = "build/ibuf_pair_b0/final.gds"
+# One view at each corner serves both modes, since it is written with the test pins free
 lib = { slow = "build/ibuf_pair_b0/abstract/ibuf_pair_slow.lib", typical = "build/ibuf_pair_b0/abstract/ibuf_pair_typical.lib", fast = "build/ibuf_pair_b0/abstract/ibuf_pair_fast.lib" }
 report = "build/so-pair-b0/report.json"
 
@@ -60,8 +61,8 @@ reason = "registers are word aligned and address bits 1:0 are ignored, as doc/in
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["scan_in*", "u_pair*.scan_out*"]
-reason = "scan chains shift only in scan mode; in the functional mode scan_en holds every chain still, and the partition's timing view carries no arc to or from its scan pins"
+from = ["scan_in*"]
+reason = "scan chains shift only in scan mode; in the functional mode scan_en holds every chain still, so the constraints leave the setup of the scan inputs untimed there and they read as asynchronous"
 
 [[allow]]
 what = "constant_output"
@@ -69,13 +70,5 @@ names = ["axil_rresp"]
 reason = "every read is answered with OKAY; the port is kept for AXI4-Lite compliance"
 
 [[mutants.keep]]
-module = "ibuf_clkgate"
-reason = "a clock gate read through synthesis races its gated flops in simulation; its function is the kit cell's"
-
-[[mutants.keep]]
 module = "ibuf_pair"
 reason = "the hardened partition is mutated at its own level (signoff/ibuf_pair.toml); at the top it stands as a block"
-
-[[mutants.keep]]
-module = "ibuf_axil_regs"
-reason = "flattened by synthesis, the register block on the gated axil_clk races its clk-domain neighbours in the simulator (the run with no mutant on fails, the RTL passes); it is not mutated at all, which leaves the bench's strength on it unmeasured"
