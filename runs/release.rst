@@ -73,3 +73,89 @@ Fixes
   now runs up to five rounds and the top three.
 * The partition's post-route repair and the top's slew stage share one procedure (``flow/procs.tcl``). On the
   partition of ``release-1`` the shared version gave the same ECO layout, netlist and views byte for byte.
+
+release-2
+---------
+
+Run ``release-2`` is ``make signoff`` from a clean checkout of commit ``87ec494``, on 15 cores with 47 GB of
+memory. Both levels were built from the RTL to GDS in 29 minutes: the partition in 6, sign-off's parasitics
+of it in 13, which the views wait for, and the views and the top in 10. The partition's layout, netlist and figures
+equal those of ``pair-signoff-9`` (commit ``8eedd08``), so its record in ``runs/signoff.csv`` did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - sign-off run
+     - verdict
+     - notes
+   * - ``ibuf_pair``, ``--record``
+     - SIGNOFF PASS, 28 checks
+     - setup +10.5 ps at SS, hold +9.3 ps at FF, IR 0.65%, skew 26.0 ps
+   * - ``ibuf_pair``, ``--release``
+     - SIGNOFF PASS, 29 checks
+     - the record check among them
+   * - ``ibuf_pair_b0``, ``--record``
+     - SIGNOFF PASS, 29 checks
+     - run again at ``4ff3922``, see below
+   * - ``sorgue_ibuf``, ``--record``
+     - stopped
+     - 25 checks passed, electrical open, IR failed; DRC, routing, goals and the record had not reported
+   * - ``sorgue_ibuf``, ``--release``
+     - not run
+     - stopped by the lack of memory, see below
+   * - ``sorgue_ibuf_b0``
+     - stopped
+     - the B0 ECO stopped on a script fault, see below
+
+The top's recording and release runs, started side by side beside the B0 top's ECO and the partition's
+runs, were stopped by the kernel for lack of memory 35 minutes in (each held about 10 GB, ``dmesg``:
+``Out of memory: Killed process ... (python3)``). The top's recording run was started again alone on the
+same layout at the same commit. Its checks reported as below before it was stopped at 22:22, once its DRC
+had judged 115 of 740 windows in 85 minutes, which put the whole deck near seven more hours at four cores:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 3067 s
+   OPEN  electrical   7 of 13 items passed, 3067 s
+           fail slew/func/SS: 2197 pins over; worst scan_out_buffer9550/A 0.3333 ns (at most 0.16)
+   PASS  lvs          7 of 7 items passed, 3462 s
+   PASS  clocks       16 of 16 items passed, 5621 s
+   PASS  constrained  19 of 19 items passed, 5624 s
+   FAIL  ir           0 of 2 items passed, 6230 s
+           fail drop/VDD: 2.2524 % (at most 1.8), 15.8 mV at u_pair2 (529.533, 111.184)
+           fail drop/VSS: 2.1103 % (at most 1.8), 14.8 mV at u_pair0 (114.813, 110.48) [open: tool: ...]
+
+Setup is +103.0 ps at SS and hold +3.0 ps at FF in the functional mode. The 2,197 pins over their slew
+limits at SS are 2,181 crossing pins over their 120 ps (worst 164.9 ps, 6 over 160 ps) and 17 inputs of the
+scan output buffers (worst 333.3 ps). The scan enable nets and the clock trunk no longer appear. Both IR
+misses lie at a partition's middle node, where the check draws the partition's whole current (the ``tool:``
+row of ``signoff/pending``); the VDD miss is new with this layout's current, since the VDD row had been
+dropped when ``top-ir-2`` read 1.78%.
+
+The B0 top's ECO stopped in its first round on a fault of the shared procedure that finds a top-level port's
+net (fixed in ``3e6a025``). It was run again with that commit's scripts on the A0 top of ``release-2``:
+
+.. code-block:: text
+
+   b0: start, 2936 pins over 120 ps at SS, worst 301.6 ps
+   b0: start, fast hold worst -5.0 ps
+   b0: round 1, 4189 pins over 108.0 ps at SS
+   b0: round 2, 629 pins over 108.0 ps at SS
+   b0: round 3, 614 pins over 108.0 ps at SS
+   b0: 175 of 24719 start cells moved, 0.71%
+   b0: end, slow setup worst 40.2 ps
+   b0: end, fast hold worst -8.9 ps
+   b0: end, 355 pins over 120 ps at SS, worst 435.7 ps
+
+The crossings cannot reach 120 ps by resizing (``doc/spec.rst``, Drivers), and the scan output wires, which
+the ECO may only resize, read up to 435.7 ps. Hold at FF ends at -8.9 ps on the flow's extraction.
+
+The B0 sign-off configurations still held the partition's port budgets and loads from before the feedthrough
+band, mutant exclusions that the A0 configurations had dropped, and a crossing entry for the partitions' scan
+outputs that the views now time, so the B0 top's crossings check failed on it. Commit ``4ff3922`` brings
+them to A0's. ``signoff run signoff/ibuf_pair_b0.toml --record`` at that commit, on the B0 partition of
+``release-2``, gave SIGNOFF PASS with 29 checks: setup +10.5 ps at SS, hold +4.3 ps at FF with 10 ps of
+uncertainty, no pin over 120 ps, 33 cells added and 12 resized (0.09% of the partition's cells). The B0 top's
+sign-off run at that commit ran out of memory beside the A0 top's, and was started again without DRC and the
+function checks that B0 does not change (``--only``); its result is below.

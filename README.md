@@ -8,10 +8,10 @@ AXI4-Lite registers and the clock divider: 96 SRAMs in all.
 
 ![Routed partition ibuf_pair](doc/images/ibuf_pair.png)
 
-The picture is the routed partition `ibuf_pair` of run `pair-signoff-7` (`runs/runs.rst`, commit `e949426`),
-drawn by `flow/picture.tcl` from its final DEF and scaled by `make pictures`: eight 64x256 banks in three
+The picture is the routed partition `ibuf_pair` of run `release-2` (`runs/release.rst`, commit `87ec494`),
+drawn by `flow/picture.tcl` from its final DEF and scaled as `make pictures` does: eight 64x256 banks in three
 columns, the four link RAMs near the north edge, and the two datapath channels. `doc/images/sorgue_ibuf.png`
-is the routed top of run `top-route-3`.
+is the routed top of the same run.
 
 **RTL freeze** was declared at commit `6d2eeb8`. Later RTL changes each have a reason from a review or a report:
 the grant limit of 15 a queue and the pool limit of 128 a pair less 64 (review rows R13 and R14 of
@@ -21,50 +21,72 @@ buses, rows R17 to R21), its narrowing to 54 wires (sign-off's structure check),
 `feed_north_in`, `feed_north_out` (612 bits) and `feed_south_in`, `feed_south_out` (12 bits) of `ibuf_pair`.
 These repeat every partition crossing once inside the partition it crosses, because the slew report of the
 top's first whole sign-off run (`top-signoff-1`) found 4,029 pins over the 160 ps limit on the unrepeated
-212 um M7 crossings, worst 472.8 ps (`doc/spec.rst`, Feedthrough band). Coverage runs in CI.
+212 um M7 crossings, worst 472.8 ps (`doc/spec.rst`, Feedthrough band).
 
-**State: the partition signs off; the top does not.** `signoff run signoff/ibuf_pair.toml` gave SIGNOFF PASS
-with 28 checks in run `pair-signoff-9` at commit `8eedd08`, with the feedthrough band (`runs/feedthrough.rst`).
-The top's first whole sign-off run (`top-signoff-1`, layout of commit `8d7eb12`, `runs/top_route.rst`) failed
-slack, slew, IR drop, port skew and two constraint items. Routed through the bands (`top-route-7`, commit
-`e0faf58`), the top has no router violation, and sign-off's timing checks (`top-signoff-6p`) pass setup and
-hold. Slew still misses: 2,194 crossing pins exceed the 120 ps that the crossings are held to, and 101 other
-pins exceed 160 ps. The misses stand with their figures in `signoff/pending`. DRC and LVS passed at both levels
-in the last whole runs. The B0 ECO is not started.
+**State: the design is not signed off.** The partition signs off in both revisions; the top does not. Run
+`release-2` is `make signoff` from a clean checkout of commit `87ec494` (`runs/release.rst`):
+
+| configuration | verdict | what fails |
+|---|---|---|
+| `ibuf_pair` (A0), recording run | SIGNOFF PASS, 28 checks | |
+| `ibuf_pair` (A0), release run | SIGNOFF PASS, 29 checks | |
+| `ibuf_pair_b0` (B0) | SIGNOFF PASS, 29 checks (configuration of `4ff3922`) | |
+| `sorgue_ibuf` (A0), recording run | stopped: 25 checks passed, electrical open, IR failed; DRC, routing and the record had not reported | |
+| `sorgue_ibuf` (A0), release run | not run | |
+| `sorgue_ibuf_b0` (B0) | @@TOPB0@@ | |
+
+Both top runs of `release-2` ran out of memory side by side and were started again on the same layouts, and
+the B0 top's ECO stopped on a script fault: the B0 top and the B0 sign-off configurations were run again at
+commit `4ff3922` on the layouts of `release-2`, as `runs/release.rst` says. No release is tagged, since no
+`make signoff` run has passed at every level.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| sustained rate per port, in and out | at least 833 flits per 1,000 cycles | 833 (1,000 on one queue) | `pair-signoff-9` bench, `8eedd08` |
-| cut-through, grant held | at most 9 cycles | 7 | `pair-signoff-9` bench, `8eedd08` |
-| credit return | at most 4 cycles | 0 | `pair-signoff-9` bench, `8eedd08` |
-| partition setup at SS, extracted | 0 or better | +10.5 ps (a feedthrough, 89.5 of its 100 ps), +25.2 ps on clocked paths | `pair-signoff-9`, `8eedd08` |
-| partition hold at FF, extracted | 0 or better | +9.3 ps | `pair-signoff-9`, `8eedd08` |
-| partition max transition | 160 ps, 120 ps on crossing nets | passes (electrical) | `pair-signoff-9`, `8eedd08` |
-| partition IR drop | 1.2% | 0.65% | `pair-signoff-9`, `8eedd08` |
-| partition clock skew | within the 100 ps through the hierarchy | 26 ps inside the partition | `pair-signoff-9`, `8eedd08` |
-| partition utilization at placement | 54% | 54.3% (core 193.05 um) | floorplan check, `8eedd08` |
-| partition hold cells | at most 10% of cell area | 2.62% (176 um2) | own check, `pair-signoff-7` layout |
-| SRAM clock advance | about 40 ps at FF | 40.7 to 47.0 ps | partition flow, `8dfe127` |
-| coverage, mutants (partition) | 90% lines and branches, 85% of mutants | 100%, 98.0%, 26 of 30 | `pair-signoff-9`, `8eedd08` |
-| mutants (top, register block included) | 85% of mutants, 70% of control mutants | 29 of 30, 20 of 20 | `mut-top-5`, `b7db8de` |
-| top setup at SS, extracted | 0 or better | +85.6 ps | `top-signoff-6p`, `e0faf58` |
-| top hold at FF, extracted | 0 or better | +15.5 ps | `top-signoff-6p`, `e0faf58` |
-| top max transition | 160 ps, 120 ps on crossing nets | crossings: 2,194 pins over 120 ps, worst 173.0 ps; 101 other pins over 160 ps, worst 276.6 ps | `top-signoff-6p`, `e0faf58` |
-| top IR drop | 1.8% | 1.00% (own check; sign-off reads 2.37% at a partition's middle node) | `top-ir-2`, `58b6887` |
-| skew through the hierarchy | at most 100 ps | 108.2 ps at SS | own check, `top-signoff-1` |
-| flat timing, both levels | 0 or better | setup -9.3 ps, hold -7.5 ps | own check, `top-signoff-1` |
-| top hold cells | at most 10% of cell area | 18.4% | own check, `top-signoff-1` |
-| SLVT share | at most 28% of cells | 0% at both levels | own check, `top-signoff-1` layouts |
-| channels between partitions | at most 12 um | 9.990 um between columns, 11.718 um between the rows | top floorplan, `e0faf58` (own check not run) |
-| die | two rows of four partitions | 839.592 x 432.810 um | `top-route-7`, `e0faf58` |
-| partition cells | 25,000 planned | 33,776 synthesized, 49,400 placed | `pair-signoff-9`, `8eedd08` |
-| top cells | 12,000 planned | 9,981 synthesized, 39,538 placed | `top-route-3`, `8d7eb12` |
-| SRAMs | 96 | 96 (12 a partition) | RTL |
-| power on the workload | | 113.5 mW a partition (`pair-signoff-9`); 914.7 mW in all before the bands (`top-signoff-1`) (estimates) | `pair-signoff-9`, `top-signoff-1` |
+| target | specification | A0 | B0 | run, commit |
+|---|---|---|---|---|
+| sustained rate per port, in and out | at least 833 flits per 1,000 cycles | 833 (1,000 on one queue) | 833 | `release-2` bench, `87ec494` |
+| cut-through, grant held | at most 9 cycles | 7 | 7 | `release-2` bench, `87ec494` |
+| credit return | at most 4 cycles | 0 | 0 | `release-2` bench, `87ec494` |
+| partition setup at SS, extracted | 0 or better | +10.5 ps (a feedthrough, 89.5 of its 100 ps) | +10.5 ps | `release-2`, `87ec494` |
+| partition hold at FF, extracted | 0 or better, 10 ps of uncertainty in B0 | +9.3 ps | +4.3 ps | `release-2`, `87ec494` |
+| partition max transition | 160 ps (B0 120 ps), 120 ps on crossing nets | met | met | `release-2`, `87ec494` |
+| partition IR drop | 1.2% | 0.65% | 0.65% | `release-2`, `87ec494` |
+| partition clock skew | within the 100 ps through the hierarchy | 26.0 ps inside the partition | 26.2 ps | `release-2`, `87ec494` |
+| partition utilization | 54% | 54.7% of the 193.05 um core | | own check, `release-2` |
+| coverage, mutants (partition) | 90% lines and branches, 85% of mutants | 100%, 98.1%, 26 of 30 (86.7%) | the same | `release-2`, `87ec494` |
+| mutants (top, register block included) | 85% of mutants, 70% of control mutants | 29 of 30, 20 of 20 | | `mut-top-5`, `b7db8de` |
+| B0 cells moved in the partition | at most 3% | | 45 of 49,400 (0.09%): 33 added, 12 resized, 0 displaced | `release-2` B0 ECO, `87ec494` |
+| top setup at SS, extracted | 0 or better | +103.0 ps | @@B0TOPSETUP@@ | `release-2` |
+| top hold at FF, extracted | 0 or better | +3.0 ps | @@B0TOPHOLD@@ | `release-2` |
+| top max transition | 160 ps (B0 120 ps), 120 ps on crossing nets | 2,181 crossing pins over 120 ps (worst 164.9 ps, 6 over 160 ps); 17 scan output buffer inputs over 160 ps (worst 333.3 ps) | @@B0TOPSLEW@@ | `release-2` |
+| top IR drop | 1.8% | sign-off: 2.25% VDD, 2.11% VSS, each at a partition's middle node (`tool:` rows); own check: 0.64% and 0.60% at the top's cells, 0.31% and 0.27% at the partition pins | | `release-2` |
+| skew through the hierarchy | at most 100 ps | 49.5 ps at SS, 52.9 ps at FF over 64,374 registers | | own check, `release-2` |
+| flat timing, both levels | 0 or better | setup +24.6 ps; hold -12.3 ps at FF, 353 endpoints | | own check, `release-2` |
+| top hold cells | at most 10% of cell area | 0.37% at the top, 2.90% in the partition | | own check, `release-2` |
+| SLVT share | at most 28% of cells | 0% at both levels | | own check, `release-2` |
+| channels between partitions | at most 12 um | 9.990 um between columns, 11.718 um between the rows | | own check, `release-2` |
+| die | two rows of four partitions | 839.592 x 432.810 um | | `release-2` |
+| power on the workload | | 113.5 mW a partition (estimate) | | `release-2` |
 
 Figures that rest on the SRAM models, whose Liberty is typical only, are estimates.
+
+### Cells
+
+Placed standard cells of run `release-2` (`make cell-counts`), taps and fill aside, against the requirements'
+estimates. The design keeps its eight banks, so the specification's planned size is corrected to these counts
+(`doc/spec.rst`, Sizes).
+
+| kind | `ibuf_pair` | `sorgue_ibuf` | die |
+|---|---|---|---|
+| synthesized logic | 32,513 | 10,246 | 270,350 |
+| port, strip and crossing buffers | 1,172 | 9,652 | 19,028 |
+| feedthrough buffers | 624 | 0 | 4,992 |
+| timing and slew repair | 11,050 | 4,248 | 92,648 |
+| clock tree | 613 | 344 | 5,248 |
+| hold repair | 3,424 | 189 | 27,581 |
+| scan output gates and buffers | 4 | 40 | 72 |
+| placed in all | 49,400 | 24,719 | 419,919 |
+| estimate | 25,000 | 12,000 | 212,000 |
 
 ## Using the repository
 
@@ -74,7 +96,7 @@ versions and the steps they run. The ASAP7 platform is read from `$FLOW_HOME/pla
 
 | command | what it does |
 |---|---|
-| `make check` | what continuous integration runs (`.ci/run` calls it), about 15 minutes |
+| `make check` | what continuous integration runs (`.ci/run` calls it), about 30 minutes |
 | `make bench` | every testbench run on the RTL |
 | `make model` | the Murphi models (Debian package `rumur`) and the reference model's self-test |
 | `make place` | the partition from synthesis through global placement |
@@ -84,31 +106,45 @@ versions and the steps they run. The ASAP7 platform is read from `$FLOW_HOME/pla
 | `make own-checks` | the project's own sign-off scripts (`checks/README.rst`) |
 | `make proofs` | the formal proof behind the reset copy's two-cycle path |
 | `make assertions-case` | each RTL assertion run on a copy of the RTL with a fault that must make it fail |
-| `make signoff` | every level to GDS, both sign-off runs, the own checks and the proofs |
+| `make crossing-walk` | a one and a zero walked across every partition crossing of the RTL |
+| `make cell-counts` | placed cells of each level by kind |
+| `make signoff` | every level and both revisions to GDS, the four sign-off runs with `--record`, A0's release runs, the own checks, the proofs and the B0 checks |
+| `make handoff` | the hand-off views of both revisions and levels (`doc/integration.rst`) |
 
-The test command is `make check`.
+The test command is `make check`. `make signoff` takes about three hours on 15 cores and needs about 40 GB of
+memory, mostly for the top's sign-off runs.
 
 ## Open items
 
 Each miss of a sign-off run or an own check stands in `signoff/pending` with its figure and cause.
 
-- Top slew: each crossing now runs through a feedthrough in the band of the partition it crosses, and none of
-  the crossings exceeds 173 ps (six exceed 160 ps), but 2,194 crossing pins exceed the 120 ps that they are
-  held to for B0. A BUFx16f on about 110 um of M7 among the other crossings gives 120 to 175 ps where 105 ps was
-  estimated. Stronger drivers or a second feedthrough are still to be tried. The scan enable near `u_pair1`
-  and the clock trunk exceed 160 ps (`runs/feedthrough.rst`).
-- Top IR drop: sign-off's IR check draws each partition's current at one node in the partition's middle (its
-  `tool:` row in `signoff/pending`), so `make own-ir` judges the top grid, with each partition's current spread
-  along its supply pins (`checks/README.rst`). With the grid of `runs/top_ir.rst` it gives 1.00% (`top-ir-2`).
-- Hold through the hierarchy: sign-off through the partition views passes, and flat timing across both levels'
-  netlists and parasitics read hold -12.7 ps on the ingress of `u_pair0` and `u_pair1` in `top-clock-1`
-  (`runs/top_clock.rst`); the two readings disagree and the cause is open.
-- No top run has been recorded in `runs/signoff.csv`, because none has passed.
-- The B0 hold and transition ECO.
-- Four partition mutants of the last draw survive, each explained in `runs/pair_signoff_6.rst` (two equivalent
-  at the ports, two invisible to a zero-delay simulation).
-- Duplicated code between the partition's and the top's flow scripts (scan, timing and placement procedures) is
-  still to be shared.
+- Top slew, A0 and B0. The crossings are held to 120 ps, B0's limit, because B0 cannot move their pins, and
+  2,181 crossing pins miss it at SS in A0, 6 of them also A0's 160 ps. The M7 segment itself sets the slew: a
+  strip driver's BUFx16f with 28.5 ps at its output reaches a band 98 um away at 116.6 ps (`doc/spec.rst`,
+  Drivers, and review row R24). Meeting 120 ps needs shorter segments, with a second band in each partition,
+  or the crossing tracks spread, and both move the partition's pins. Three attempts stand behind this: wide M7
+  wires (57,807 router violations), the band of BUFx16f feedthroughs, and the edge pins moved under the top's
+  M6 tracks (`runs/feedthrough.rst`).
+- Top slew, scan outputs: 17 inputs of the scan output buffers at the west edge read up to 333.3 ps, on the
+  last span of channel wires that cross a whole partition column with no row to repeat them in. Ending the
+  top's chains in the west column, or routing these wires along the middle channel with repeaters, is still
+  to be done.
+- Top IR drop: sign-off's IR check draws each partition's current at one node in the partition's middle, so
+  it reads 2.25% and 2.11% there (the `tool:` rows of `signoff/pending`). `make own-ir` stands in: with each
+  partition's current spread over its supply pins in the same grid it reads 0.64% at the top's cells
+  (`checks/README.rst`).
+- Flat hold across both levels reads -12.3 ps at FF on 353 top inputs into partition registers, where sign-off
+  through the partition's timing views reads +3.0 ps. The 15 ps between the two is not explained.
+- The top's whole sign-off runs did not finish in `release-2`: two side by side ran out of memory, and the run
+  started again alone was stopped with its DRC at 115 of 740 windows. The top's DRC stands as last judged in
+  `top-signoff-1`, and its release run was not made.
+- B0 at the top: the ECO leaves 355 pins over 120 ps (the crossings and the scan output wires, which it may
+  only resize) and hold at -8.9 ps at FF on the flow's extraction.
+- Four partition mutants survive, each explained in `runs/pair_signoff_6.rst` (two equivalent at the ports,
+  two invisible to a zero-delay simulation), and one of the top (`scan_in[25]` of `u_pair5`, untestable).
+- The limits files give the partition a size of 50,000 cells and the top 24,000, where the requirements
+  estimate 25,000 and 12,000. Sign-off's size check passes against either, and the placed counts above stand
+  against the requirements' estimates. The item stands in `signoff/pending`.
 
 ## Documents
 
@@ -117,5 +153,6 @@ Each miss of a sign-off run or an own check stands in `signoff/pending` with its
 - `doc/integration.rst`: what the chip around the block must provide
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `doc/verification_models.rst`: the Murphi and reference models
+- `eco/README.rst`: the B0 ECO and its checks
 - `runs/runs.rst`: the run table and records
 - `tools/README.rst`: the tools and which one runs each step
