@@ -409,6 +409,76 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      - 0
      - 47,794, worst slew 104.7 ps
+   * - ``release-1``
+     - ``d39995f``
+     - both
+     - make signoff, stopped after the top layout
+     -
+     -
+     -
+     -
+     -
+     - B0 partition LEF and top port faults found
+   * - ``slew-trial-1``
+     - ``e738ad9``
+     - ``sorgue_ibuf``
+     - slew stage on the hold stage of release-1
+     -
+     -
+     -
+     -
+     - 0 (router)
+     - 2,508 pins over 144 ps before; none but 13 scan output wires and one repeater over 160 ps after
+   * - ``release-2``
+     - ``87ec494``
+     - ``ibuf_pair``
+     - make signoff, sign-off --record, SIGNOFF PASS
+     - +10.5
+     - 0
+     - +9.3
+     -
+     - 0
+     - 49,400, 7,368 um2
+   * - ``release-2``
+     - ``87ec494``
+     - ``ibuf_pair``
+     - sign-off --release, SIGNOFF PASS
+     - +10.5
+     - 0
+     - +9.3
+     -
+     - 0
+     - 29 checks
+   * - ``release-2``
+     - ``87ec494``
+     - ``sorgue_ibuf``
+     - final, sign-off --record stopped
+     - +103.0
+     - 0
+     - +3.0
+     -
+     -
+     - 24,719; slew, IR open; DRC not finished
+   * - ``release-2``
+     - 87ec494, B0 at 4ff3922
+     - ``ibuf_pair``
+     - B0 sign-off, SIGNOFF PASS
+     - +10.5
+     - 0
+     - +4.3
+     -
+     - 0
+     - 49,433, 0.09% moved
+   * - ``release-2``
+     - 87ec494, B0 ECO at 3e6a025
+     - ``sorgue_ibuf``
+     - B0 ECO
+     - +40.2
+     -
+     - -8.9
+     -
+     -
+     - 355 pins over 120 ps, 0.71% moved
 
 Records
 -------
@@ -430,3 +500,4 @@ Records
    feedthrough
    b0_eco
    shared_procs
+   release
