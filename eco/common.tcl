@@ -196,21 +196,11 @@ proc buffer_driver {net inst sizes target name} {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     # Loads under dont_touch, such as the crossings' strip drivers, stay on the driver
-    set loads [lmap load [get_pins -of_objects $net -filter "direction == input"] {
-        expr {[[sta::sta_to_db_inst [$load instance]] isDoNotTouch] ? [continue] : $load}
-    }]
+    set loads [free_loads $net]
     if {![llength $loads]} {
         return {}
     }
-    set xs 0.0
-    set ys 0.0
-    foreach load $loads {
-        lassign [[sta::sta_to_db_inst [$load instance]] getLocation] lx ly
-        set xs [expr {$xs + $lx}]
-        set ys [expr {$ys + $ly}]
-    }
-    set middle_x [expr {($x + $xs / [llength $loads]) / 2}]
-    set middle_y [expr {($y + $ys / [llength $loads]) / 2}]
+    lassign [halfway_to $x $y $loads] middle_x middle_y
     # Over a macro the buffer has no row, and legalization drew one 17.8 um off its net, so it stays beside
     # the driver there
     set free 1

@@ -358,6 +358,25 @@ proc net_of_name {name} {
     get_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]
 }
 
+# Input pins of a net whose cells are not under dont_touch, such as the crossings' strip drivers
+proc free_loads {net} {
+    lmap load [get_pins -of_objects $net -filter "direction == input"] {
+        expr {[[sta::sta_to_db_inst [$load instance]] isDoNotTouch] ? [continue] : $load}
+    }
+}
+
+# Point halfway between a place and the mean place of some pins' cells, in database units
+proc halfway_to {x y pins} {
+    set xs 0.0
+    set ys 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] px py
+        set xs [expr {$xs + $px}]
+        set ys [expr {$ys + $py}]
+    }
+    list [expr {($x + $xs / [llength $pins]) / 2}] [expr {($y + $ys / [llength $pins]) / 2}]
+}
+
 # Repair the pins over a slew target on a routed level: resize each driver to the smallest larger size of its
 # family that meets the target, then split each net still over it with a buffer halfway between its driver and
 # its loads, for long wires that no driver brings under the target. A net that reaches a hardened block, or
@@ -394,10 +413,8 @@ proc repair_routed_slew {pins target buffer label {split_span {}}} {
         set net [net_of_name $name]
         if {[worst_slew $net] <= $target} continue
         set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-        # Loads under dont_touch, such as the crossings' strip drivers, stay on the driver
-        set loads [lmap load [get_pins -of_objects $net -filter "direction == input"] {
-            expr {[[sta::sta_to_db_inst [$load instance]] isDoNotTouch] ? [continue] : $load}
-        }]
+        # Loads under dont_touch stay on the driver
+        set loads [free_loads $net]
         set db_net [$block findNet [get_full_name $net]]
         if {$driver eq {} || ![llength $loads] || [$db_net isDoNotTouch]} continue
         if {$split_span ne {}} {
@@ -409,16 +426,9 @@ proc repair_routed_slew {pins target buffer label {split_span {}}} {
             }
             if {$reaches} continue
         }
-        set from [[sta::sta_to_db_inst [$driver instance]] getLocation]
-        set xs 0.0
-        set ys 0.0
-        foreach load $loads {
-            lassign [[sta::sta_to_db_inst [$load instance]] getLocation] lx ly
-            set xs [expr {$xs + $lx}]
-            set ys [expr {$ys + $ly}]
-        }
-        set x [microns [expr {([lindex $from 0] + $xs / [llength $loads]) / 2}]]
-        set y [microns [expr {([lindex $from 1] + $ys / [llength $loads]) / 2}]]
+        lassign [halfway_to {*}[[sta::sta_to_db_inst [$driver instance]] getLocation] $loads] x y
+        set x [microns $x]
+        set y [microns $y]
         set inserted [insert_buffer -load_pins $loads -buffer_cell $buffer -location [list $x $y] \
             -buffer_name eco_repeater -net_name eco_repeated]
         set inst [$block findInst [get_full_name $inserted]]
