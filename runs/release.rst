@@ -159,3 +159,24 @@ them to A0's. ``signoff run signoff/ibuf_pair_b0.toml --record`` at that commit,
 uncertainty, no pin over 120 ps, 33 cells added and 12 resized (0.09% of the partition's cells). The B0 top's
 sign-off run at that commit ran out of memory beside the A0 top's, and was started again without DRC and the
 function checks that B0 does not change (``--only``); its result is below.
+
+The B0 top's sign-off at ``4ff3922``, without DRC and the function checks that B0 leaves as A0's, read:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 551 s
+   PASS  slack        36 of 36 items passed, 1660 s
+   FAIL  electrical   7 of 13 items passed, 1660 s
+           fail slew/func/SS: 2738 pins over; worst scan_out_buffer9550/A 0.3334 ns (at most 0.12)
+
+Setup is +103.2 ps at SS and hold +3.0 ps at FF with B0's 10 ps of hold uncertainty, so the flow's own
+extraction, which read -8.9 ps at the end of the ECO, was pessimistic here. Of the pins over 120 ps, 2,526
+are crossing pins (worst 167.0 ps), 27 inputs of the scan output buffers (worst 333.4 ps), and 186 others up
+to 157.0 ps: the clock trunk's halves, which B0 keeps as A0 left them, and scan enable pins of the south strip.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote the views of both revisions and both levels from the layouts above into
+``build/handoff``: for each, the GDS, the LEF, Liberty and SPEF at SS, TT and FF, the netlist, and the SDC of
+each mode. The B0 top's views are of the layout of the ECO run at ``3e6a025``.

@@ -33,7 +33,7 @@ top's first whole sign-off run (`top-signoff-1`) found 4,029 pins over the 160 p
 | `ibuf_pair_b0` (B0) | SIGNOFF PASS, 29 checks (configuration of `4ff3922`) | |
 | `sorgue_ibuf` (A0), recording run | stopped: 25 checks passed, electrical open, IR failed; DRC, routing and the record had not reported | |
 | `sorgue_ibuf` (A0), release run | not run | |
-| `sorgue_ibuf_b0` (B0) | @@TOPB0@@ | |
+| `sorgue_ibuf_b0` (B0) | partial run without DRC and the function checks at `4ff3922`: slack, frozen and 9 more checks pass, electrical fails | |
 
 Both top runs of `release-2` ran out of memory side by side and were started again on the same layouts, and
 the B0 top's ECO stopped on a script fault: the B0 top and the B0 sign-off configurations were run again at
@@ -56,9 +56,9 @@ commit `4ff3922` on the layouts of `release-2`, as `runs/release.rst` says. No r
 | coverage, mutants (partition) | 90% lines and branches, 85% of mutants | 100%, 98.1%, 26 of 30 (86.7%) | the same | `release-2`, `87ec494` |
 | mutants (top, register block included) | 85% of mutants, 70% of control mutants | 29 of 30, 20 of 20 | | `mut-top-5`, `b7db8de` |
 | B0 cells moved in the partition | at most 3% | | 45 of 49,400 (0.09%): 33 added, 12 resized, 0 displaced | `release-2` B0 ECO, `87ec494` |
-| top setup at SS, extracted | 0 or better | +103.0 ps | @@B0TOPSETUP@@ | `release-2` |
-| top hold at FF, extracted | 0 or better | +3.0 ps | @@B0TOPHOLD@@ | `release-2` |
-| top max transition | 160 ps (B0 120 ps), 120 ps on crossing nets | 2,181 crossing pins over 120 ps (worst 164.9 ps, 6 over 160 ps); 17 scan output buffer inputs over 160 ps (worst 333.3 ps) | @@B0TOPSLEW@@ | `release-2` |
+| top setup at SS, extracted | 0 or better | +103.0 ps | +103.2 ps | `release-2` |
+| top hold at FF, extracted | 0 or better | +3.0 ps | +3.0 ps | `release-2` |
+| top max transition | 160 ps (B0 120 ps), 120 ps on crossing nets | 2,181 crossing pins over 120 ps (worst 164.9 ps, 6 over 160 ps); 17 scan output buffer inputs over 160 ps (worst 333.3 ps) | 2,526 crossing pins over 120 ps (worst 167.0 ps), 27 scan output buffer inputs (worst 333.4 ps), 186 other pins up to 157.0 ps | `release-2` |
 | top IR drop | 1.8% | sign-off: 2.25% VDD, 2.11% VSS, each at a partition's middle node (`tool:` rows); own check: 0.64% and 0.60% at the top's cells, 0.31% and 0.27% at the partition pins | | `release-2` |
 | skew through the hierarchy | at most 100 ps | 49.5 ps at SS, 52.9 ps at FF over 64,374 registers | | own check, `release-2` |
 | flat timing, both levels | 0 or better | setup +24.6 ps; hold -12.3 ps at FF, 353 endpoints | | own check, `release-2` |
@@ -138,8 +138,10 @@ Each miss of a sign-off run or an own check stands in `signoff/pending` with its
 - The top's whole sign-off runs did not finish in `release-2`: two side by side ran out of memory, and the run
   started again alone was stopped with its DRC at 115 of 740 windows. The top's DRC stands as last judged in
   `top-signoff-1`, and its release run was not made.
-- B0 at the top: the ECO leaves 355 pins over 120 ps (the crossings and the scan output wires, which it may
-  only resize) and hold at -8.9 ps at FF on the flow's extraction.
+- B0 at the top: sign-off reads setup +103.2 ps and hold +3.0 ps with B0's 10 ps of hold uncertainty, and
+  the frozen check passes (175 of A0's 24,719 cells moved), but 2,738 pins miss 120 ps at SS: the crossings
+  and the scan output wires as in A0, and 186 others up to 157.0 ps, on the clock trunk's halves, which B0
+  keeps as A0 left them, and on the scan enable nets of the south strip.
 - Four partition mutants survive, each explained in `runs/pair_signoff_6.rst` (two equivalent at the ports,
   two invisible to a zero-delay simulation), and one of the top (`scan_in[25]` of `u_pair5`, untestable).
 - The limits files give the partition a size of 50,000 cells and the top 24,000, where the requirements
