@@ -180,3 +180,39 @@ Hand-off views
 ``make handoff`` wrote the views of both revisions and both levels from the layouts above into
 ``build/handoff``: for each, the GDS, the LEF, Liberty and SPEF at SS, TT and FF, the netlist, and the SDC of
 each mode. The B0 top's views are of the layout of the ECO run at ``3e6a025``.
+
+Own checks
+----------
+
+``make own-checks`` at ``87ec494`` read the layouts of ``release-2`` and the parasitics and power that the
+top's stopped recording run had written: 9 passed and one failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - figure
+   * - ``own-utilization``
+     - 54.73% of the 193.05 um core
+   * - ``own-slvt``
+     - 0% SLVT at both levels (LVT 19.10% in the partition, 1.78% at the top)
+   * - ``own-hold-area``
+     - 2.90% in the partition, 0.37% at the top
+   * - ``own-channels``
+     - 9.990 um between columns, 11.718 um between the rows
+   * - ``own-skew``
+     - 49.5 ps at SS and 52.9 ps at FF over 64,374 registers
+   * - ``own-flat-timing``
+     - FAIL: setup +24.6 ps; hold -12.3 ps at FF on 353 top inputs into partition registers
+   * - ``own-reset``, ``own-scan``
+     - pass, in three release orders and on 36 chains
+   * - ``own-ir``
+     - 0.64% (VDD) and 0.60% (VSS) at the top's cells, 0.31% and 0.27% at the partition pins
+   * - ``own-crossing-walk``
+     - 4,712 crossings walked with a one and a zero on the routed netlists, no wrong step
+
+``make b0-checks`` at ``4ff3922`` on the B0 layouts: the partition moved 45 of 49,400 cells (0.09%: 33
+added, 12 resized, none displaced) and the top 175 of 24,719 (0.71%), with no flop added or removed; both B0
+netlists were proved equal to A0's; hold cells are 2.90% and 0.62%; skew through the hierarchy is 49.5 ps at
+SS. Flat timing fails hold at FF with B0's uncertainty, -18.4 ps on 775 endpoints, the same inputs as in A0.

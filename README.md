@@ -55,14 +55,15 @@ commit `4ff3922` on the layouts of `release-2`, as `runs/release.rst` says. No r
 | partition utilization | 54% | 54.7% of the 193.05 um core | | own check, `release-2` |
 | coverage, mutants (partition) | 90% lines and branches, 85% of mutants | 100%, 98.1%, 26 of 30 (86.7%) | the same | `release-2`, `87ec494` |
 | mutants (top, register block included) | 85% of mutants, 70% of control mutants | 29 of 30, 20 of 20 | | `mut-top-5`, `b7db8de` |
-| B0 cells moved in the partition | at most 3% | | 45 of 49,400 (0.09%): 33 added, 12 resized, 0 displaced | `release-2` B0 ECO, `87ec494` |
+| B0 cells moved in the partition | at most 3% | | 45 of 49,400 (0.09%): 33 added, 12 resized, 0 displaced | B0 check, `release-2` |
+| B0 logic equal to A0, no flop added | proved at both levels | | passes | B0 check, `release-2` |
 | top setup at SS, extracted | 0 or better | +103.0 ps | +103.2 ps | `release-2` |
 | top hold at FF, extracted | 0 or better | +3.0 ps | +3.0 ps | `release-2` |
 | top max transition | 160 ps (B0 120 ps), 120 ps on crossing nets | 2,181 crossing pins over 120 ps (worst 164.9 ps, 6 over 160 ps); 17 scan output buffer inputs over 160 ps (worst 333.3 ps) | 2,526 crossing pins over 120 ps (worst 167.0 ps), 27 scan output buffer inputs (worst 333.4 ps), 186 other pins up to 157.0 ps | `release-2` |
 | top IR drop | 1.8% | sign-off: 2.25% VDD, 2.11% VSS, each at a partition's middle node (`tool:` rows); own check: 0.64% and 0.60% at the top's cells, 0.31% and 0.27% at the partition pins | | `release-2` |
-| skew through the hierarchy | at most 100 ps | 49.5 ps at SS, 52.9 ps at FF over 64,374 registers | | own check, `release-2` |
-| flat timing, both levels | 0 or better | setup +24.6 ps; hold -12.3 ps at FF, 353 endpoints | | own check, `release-2` |
-| top hold cells | at most 10% of cell area | 0.37% at the top, 2.90% in the partition | | own check, `release-2` |
+| skew through the hierarchy | at most 100 ps | 49.5 ps at SS, 52.9 ps at FF over 64,374 registers | 49.5 ps at SS | own check, `release-2` |
+| flat timing, both levels | 0 or better | setup +24.6 ps; hold -12.3 ps at FF, 353 endpoints | hold -18.4 ps at FF, 775 endpoints | own check, `release-2` |
+| top hold cells | at most 10% of cell area | 0.37% at the top, 2.90% in the partition | 0.62% at the top, 2.90% in the partition | own check, `release-2` |
 | SLVT share | at most 28% of cells | 0% at both levels | | own check, `release-2` |
 | channels between partitions | at most 12 um | 9.990 um between columns, 11.718 um between the rows | | own check, `release-2` |
 | die | two rows of four partitions | 839.592 x 432.810 um | | `release-2` |
@@ -133,8 +134,9 @@ Each miss of a sign-off run or an own check stands in `signoff/pending` with its
   it reads 2.25% and 2.11% there (the `tool:` rows of `signoff/pending`). `make own-ir` stands in: with each
   partition's current spread over its supply pins in the same grid it reads 0.64% at the top's cells
   (`checks/README.rst`).
-- Flat hold across both levels reads -12.3 ps at FF on 353 top inputs into partition registers, where sign-off
-  through the partition's timing views reads +3.0 ps. The 15 ps between the two is not explained.
+- Flat hold across both levels reads -12.3 ps at FF on 353 top inputs into partition registers (-18.4 ps in
+  B0), where sign-off through the partition's timing views reads +3.0 ps. The 15 ps between the two is not
+  explained.
 - The top's whole sign-off runs did not finish in `release-2`: two side by side ran out of memory, and the run
   started again alone was stopped with its DRC at 115 of 740 windows. The top's DRC stands as last judged in
   `top-signoff-1`, and its release run was not made.
