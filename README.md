@@ -26,14 +26,14 @@ top's first whole sign-off run (`top-signoff-1`) found 4,029 pins over the 160 p
 **State: the design is not signed off.** The partition signs off in both revisions; the top does not. Run
 `release-2` is `make signoff` from a clean checkout of commit `87ec494` (`runs/release.rst`):
 
-| configuration | verdict | what fails |
-|---|---|---|
-| `ibuf_pair` (A0), recording run | SIGNOFF PASS, 28 checks | |
-| `ibuf_pair` (A0), release run | SIGNOFF PASS, 29 checks | |
-| `ibuf_pair_b0` (B0) | SIGNOFF PASS, 29 checks (configuration of `4ff3922`) | |
-| `sorgue_ibuf` (A0), recording run | stopped: 25 checks passed, electrical open, IR failed; DRC, routing and the record had not reported | |
-| `sorgue_ibuf` (A0), release run | not run | |
-| `sorgue_ibuf_b0` (B0) | partial run without DRC and the function checks at `4ff3922`: slack, frozen and 9 more checks pass, electrical fails | |
+| configuration | verdict |
+|---|---|
+| `ibuf_pair` (A0), recording run | SIGNOFF PASS, 28 checks |
+| `ibuf_pair` (A0), release run | SIGNOFF PASS, 29 checks |
+| `ibuf_pair_b0` (B0) | SIGNOFF PASS, 29 checks (configuration of `4ff3922`) |
+| `sorgue_ibuf` (A0), recording run | stopped: 25 checks passed, electrical open, IR failed; DRC, routing and the record had not reported |
+| `sorgue_ibuf` (A0), release run | not run |
+| `sorgue_ibuf_b0` (B0) | partial run without DRC and the function checks at `4ff3922`: slack, frozen and 9 more checks pass, electrical fails |
 
 Both top runs of `release-2` ran out of memory side by side and were started again on the same layouts, and
 the B0 top's ECO stopped on a script fault: the B0 top and the B0 sign-off configurations were run again at
