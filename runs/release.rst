@@ -126,6 +126,11 @@ had judged 115 of 740 windows in 85 minutes, which put the whole deck near seven
            fail drop/VDD: 2.2524 % (at most 1.8), 15.8 mV at u_pair2 (529.533, 111.184)
            fail drop/VSS: 2.1103 % (at most 1.8), 14.8 mV at u_pair0 (114.813, 110.48) [open: tool: ...]
 
+A run of the DRC check alone on eight cores (``--only drc``, from 22:22) had judged 89 of the 740 windows
+when it was stopped an hour later, so the top's DRC was not judged in this session. Sign-off counts the
+kit's own markers of a stock block apart from violations, and these partial windows were not read for a
+verdict.
+
 Setup is +103.0 ps at SS and hold +3.0 ps at FF in the functional mode. The 2,197 pins over their slew
 limits at SS are 2,181 crossing pins over their 120 ps (worst 164.9 ps, 6 over 160 ps) and 17 inputs of the
 scan output buffers (worst 333.3 ps). The scan enable nets and the clock trunk no longer appear. Both IR
