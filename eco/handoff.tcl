@@ -34,8 +34,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set corner $::env(CORNER)
 
-# Timing view alone, for the top's flow
+# Timing view alone, for the top's flow and sign-off
+# The top reads one view in both of its modes, so the test pins are left free and the view carries the arcs of
+# scan_in and scan_out, as A0's does (flow/abstract.tcl). Held by the functional constraints, the B0 view had
+# none, and the B0 top's 32 partition scan outputs stood unconstrained in shift mode.
 if {[info exists ::env(LIBERTY)] && $::env(LIBERTY) ne ""} {
+    unset_case_analysis [get_ports {scan_mode scan_en}]
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_timing_model -library_name ${level}_$corner -cell_name $level $::env(LIBERTY)
     puts "handoff: $::env(LIBERTY)"
