@@ -174,6 +174,12 @@ The B0 top's sign-off at ``4ff3922``, without DRC and the function checks that B
    FAIL  electrical   7 of 13 items passed, 1660 s
            fail slew/func/SS: 2738 pins over; worst scan_out_buffer9550/A 0.3334 ns (at most 0.12)
 
+Clocks, exceptions, sdc, lvs and power passed too, and constrained failed: the 32 partition scan outputs
+stood unconstrained in shift mode, since the partition's B0 timing views were written under the functional
+case analysis and carried no ``scan_out`` arc. ``eco/handoff.tcl`` now leaves the test pins free for these
+views (commit ``f20fb68``), and the SS view written again carries the arcs; the B0 top was not signed off
+again with them. IR and routing had not reported when this record was written.
+
 Setup is +103.2 ps at SS and hold +3.0 ps at FF with B0's 10 ps of hold uncertainty, so the flow's own
 extraction, which read -8.9 ps at the end of the ECO, was pessimistic here. Of the pins over 120 ps, 2,526
 are crossing pins (worst 167.0 ps), 27 inputs of the scan output buffers (worst 333.4 ps), and 186 others up

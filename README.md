@@ -33,7 +33,7 @@ top's first whole sign-off run (`top-signoff-1`) found 4,029 pins over the 160 p
 | `ibuf_pair_b0` (B0) | SIGNOFF PASS, 29 checks (configuration of `4ff3922`) |
 | `sorgue_ibuf` (A0), recording run | stopped: 25 checks passed, electrical open, IR failed; DRC, routing and the record had not reported |
 | `sorgue_ibuf` (A0), release run | not run |
-| `sorgue_ibuf_b0` (B0) | partial run without DRC and the function checks at `4ff3922`: slack, frozen and 9 more checks pass, electrical fails |
+| `sorgue_ibuf_b0` (B0) | partial run without DRC and the function checks at `4ff3922`: slack, frozen, clocks and 12 more checks pass, electrical and constrained (32 partition scan outputs in shift mode) fail; IR and routing had not reported |
 
 Both top runs of `release-2` ran out of memory side by side and were started again on the same layouts, and
 the B0 top's ECO stopped on a script fault: the B0 top and the B0 sign-off configurations were run again at
@@ -143,7 +143,9 @@ Each miss of a sign-off run or an own check stands in `signoff/pending` with its
 - B0 at the top: sign-off reads setup +103.2 ps and hold +3.0 ps with B0's 10 ps of hold uncertainty, and
   the frozen check passes (175 of A0's 24,719 cells moved), but 2,738 pins miss 120 ps at SS: the crossings
   and the scan output wires as in A0, and 186 others up to 157.0 ps, on the clock trunk's halves, which B0
-  keeps as A0 left them, and on the scan enable nets of the south strip.
+  keeps as A0 left them, and on the scan enable nets of the south strip. The partition's B0 timing views
+  carried no scan output arcs, so 32 endpoints stood unconstrained in shift mode; the views now carry them,
+  and the B0 top has not been signed off again with them.
 - Four partition mutants survive, each explained in `runs/pair_signoff_6.rst` (two equivalent at the ports,
   two invisible to a zero-delay simulation), and one of the top (`scan_in[25]` of `u_pair5`, untestable).
 - The limits files give the partition a size of 50,000 cells and the top 24,000, where the requirements
