@@ -112,8 +112,9 @@ versions and the steps they run. The ASAP7 platform is read from `$FLOW_HOME/pla
 | `make signoff` | every level and both revisions to GDS, the four sign-off runs with `--record`, A0's release runs, the own checks, the proofs and the B0 checks |
 | `make handoff` | the hand-off views of both revisions and levels (`doc/integration.rst`) |
 
-The test command is `make check`. `make signoff` takes about three hours on 15 cores and needs about 40 GB of
-memory, mostly for the top's sign-off runs.
+The test command is `make check`. `make signoff` builds both levels to GDS in about half an hour on 15
+cores, and its sign-off runs take most of the rest: each top run holds 10 GB or more, and in `release-2` the
+top's DRC of 740 windows needed more hours than were left (`runs/release.rst`).
 
 ## Open items
 
