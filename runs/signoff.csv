@@ -20,15 +20,16 @@ ibuf_pair_b0,bench_credit_return_cycles,0
 ibuf_pair_b0,bench_cut_through_cycles,7
 ibuf_pair_b0,bench_cycles,8316
 ibuf_pair_b0,bench_sustained_permille,833
-ibuf_pair_b0,cell_area_um2,6734.68
-ibuf_pair_b0,core_area_um2,36645.4
-ibuf_pair_b0,die_area_um2,38318.1
-ibuf_pair_b0,excepted_endpoints,0
-ibuf_pair_b0,exceptions,4
-ibuf_pair_b0,hold_slack_ns,0.006145
+ibuf_pair_b0,cell_area_um2,7373.5
+ibuf_pair_b0,core_area_um2,37268.3
+ibuf_pair_b0,die_area_um2,38954.9
+ibuf_pair_b0,excepted_endpoints,1248
+ibuf_pair_b0,exceptions,6
+ibuf_pair_b0,hold_slack_ns,0.00429
+ibuf_pair_b0,max_delays_ns,0.1
 ibuf_pair_b0,period_ns,1.0667
-ibuf_pair_b0,power_mw,109.904
-ibuf_pair_b0,setup_slack_ns,0.045747
-ibuf_pair_b0,synth_cells,33116
-ibuf_pair_b0,timed_endpoints,36624
-ibuf_pair_b0,wire_length_um,768797
+ibuf_pair_b0,power_mw,113.494
+ibuf_pair_b0,setup_slack_ns,0.010486
+ibuf_pair_b0,synth_cells,33776
+ibuf_pair_b0,timed_endpoints,37872
+ibuf_pair_b0,wire_length_um,794123
