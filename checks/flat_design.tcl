@@ -53,9 +53,29 @@ proc read_flat_design {name} {
         puts "$name: note: no parasitics, so wires count for nothing and the figures are not for sign-off"
     }
 
+    # Hold the clock out of the partition copies while the top's constraints are read, so that the port budgets
+    # count from the register nearest the mean arrival of the top's own registers. The top's sign-off and hold
+    # repair see only those registers through the views, and the mean over both levels can lie 18 ps earlier.
+    set entries {}
+    foreach copy $copies {
+        set pins [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $copy]/clk]]
+        if {[llength $pins] == 0} {
+            puts "$name: FAIL no clock pin inside [get_full_name $copy]"
+            exit 1
+        }
+        lappend entries {*}$pins
+    }
+    set_disable_timing $entries
+
     # Constraints of the top, with the memories' own derate, which the partition's constraints carry
     set ::clock_tree_built $::env(CLOCK_TREE)
     read_sdc $::env(SDC)
+    set top_mean [mean_clock_arrival clk]
+    unset_disable_timing $entries
+    if {$::env(CLOCK_TREE)} {
+        puts [format "%s: port budgets count from the top's own registers, mean clock arrival %.1f ps; both levels' mean %.1f ps" \
+            $name $top_mean [mean_clock_arrival clk]]
+    }
     set memories [get_lib_cells -quiet [lmap memory $::env(MEMORIES) { string cat */ $memory }]]
     if {[llength $memories] == 0} {
         puts "$name: FAIL no Liberty cell for $::env(MEMORIES)"
