@@ -44,7 +44,9 @@ register known. Afterwards each reset can be used alone, with the effects given 
 Timing
 ------
 
-Port budgets are given at SS, 0.63 V and 100 C against the mean clock arrival at the block's port registers.
+Port budgets are given at SS, 0.63 V and 100 C against the mean clock arrival at the top's own registers on
+``clk``, with each partition taken as its timing view, as the top's sign-off computes it. The partitions'
+registers do not count: flat, their mean lies about 18 ps earlier at FF (``runs/flat_hold.rst``).
 The chip must meet the complementary budgets outside the block:
 
 .. list-table::
