@@ -20,7 +20,8 @@ help:
 	@echo "make timing       placed partition timing at SS and FF"
 	@echo "make check        what continuous integration runs"
 	@echo "make early        sign-off constraint checks of both levels before routing"
-	@echo "make signoff      every level to GDS, the four sign-off runs with --record, A0's release runs, the own checks, the proofs and B0"
+	@echo "make signoff      every level to GDS, the four sign-off runs with --record, the own checks, the proofs and B0"
+	@echo "make release      the release runs of both A0 levels, on the build that make signoff left"
 	@echo "make own-checks   the project's own sign-off scripts (checks/README.rst)"
 	@echo "make assertions-case  each RTL assertion on its faulted copy of the RTL"
 	@echo "make crossing-walk    a one and a zero walked across every partition crossing of the top's RTL"
@@ -86,13 +87,13 @@ assertions-case:
 
 .PHONY: assertions-case
 
-# Every level from its sources to GDS, the four sign-off runs with --record, the release runs of A0, the own
-# checks, the proofs and B0. The steps run side by side where their inputs allow; a failed step is listed at the
-# end, and the steps that need its output do not run. The partition's views and both B0 ECOs read sign-off's
-# parasitics from runs of the parasitics check alone, so that they need not wait for a whole sign-off run. A
-# release run compares its figures with the record, so it follows its level's recording run. A sign-off run of
-# the top holds about 10 GB and more with each core, and two of them beside the B0 ECO ran out of the 47 GB of
-# memory, so the top's release run waits for its recording run, and the top's runs take four cores each.
+# Every level from its sources to GDS, the four sign-off runs with --record, the own checks, the proofs and B0.
+# The steps run side by side where their inputs allow; a failed step is listed at the end, and the steps that
+# need its output do not run. The partition's views and both B0 ECOs read sign-off's parasitics from runs of the
+# parasitics check alone, so that they need not wait for a whole sign-off run. A sign-off run of the top holds
+# up to 17 GB and spends most of its time in DRC, about 25 core-hours on its 740 windows, so the two top runs
+# share the cores and nothing else runs beside them. The release runs compare their figures with the record and
+# take as long again: make release runs them on the build that make signoff left.
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_LOGS := build/signoff-logs
 so_fail = echo $(1) >> $(SIGNOFF_FAILED)
@@ -100,13 +101,20 @@ so_fail = echo $(1) >> $(SIGNOFF_FAILED)
 so_run = signoff run signoff/$(1).toml $(4) -j $(3) --out $(2) > $(SIGNOFF_LOGS)/$(5).log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_LOGS)/$(5).log | tail -40; \
 	[ $$status -eq 0 ] || $(call so_fail,$(5))
-SIGNOFF_STEPS := so-pair-release so-top-release so-b0-pair-signoff so-b0-top-signoff so-own so-proofs so-b0-checks
+SIGNOFF_STEPS := so-pair so-top so-b0-pair-signoff so-b0-top-signoff so-own so-proofs so-b0-checks
+RELEASE_STEPS := so-pair-release so-top-release
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	@$(MAKE) -k -j 8 $(SIGNOFF_STEPS) || true
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: every level ran and passed"
+
+release:
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	@$(MAKE) -k -j 2 $(RELEASE_STEPS) || true
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "release: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "release: both levels passed the release bars"
 
 so-pair-layout:
 	$(MAKE) gds && $(MAKE) -f flow/flow.mk eco || { $(call so_fail,partition-layout); exit 1; }
@@ -117,7 +125,7 @@ so-pair-parasitics: so-pair-layout
 so-pair: so-pair-layout
 	@$(call so_run,ibuf_pair,$(SIGNOFF_OUT)/ibuf_pair,6,--record,ibuf_pair)
 
-so-pair-release: so-pair
+so-pair-release:
 	@$(call so_run,ibuf_pair,$(SIGNOFF_OUT)/ibuf_pair.release,4,--release,ibuf_pair-release)
 
 so-views: so-pair-parasitics
@@ -129,11 +137,11 @@ so-top-layout: so-views
 so-top-parasitics: so-top-layout
 	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf.parasitics,2,--only parasitics,sorgue_ibuf-parasitics)
 
-so-top: so-top-layout
-	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf,4,--record,sorgue_ibuf)
+so-top: so-top-layout so-pair so-b0-pair-signoff
+	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf,7,--record,sorgue_ibuf)
 
-so-top-release: so-top
-	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf.release,4,--release,sorgue_ibuf-release)
+so-top-release:
+	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf.release,11,--release,sorgue_ibuf-release)
 
 so-b0-pair: so-pair-parasitics
 	$(MAKE) b0-pair B0_PAIR_PARASITICS=$(ROOT)/$(SIGNOFF_OUT)/ibuf_pair.parasitics/parasitics \
@@ -146,8 +154,8 @@ so-b0-top: so-b0-pair so-top-parasitics
 so-b0-pair-signoff: so-b0-pair
 	@$(call so_run,ibuf_pair_b0,build/so-pair-b0,4,--record,ibuf_pair_b0)
 
-so-b0-top-signoff: so-b0-top
-	@$(call so_run,sorgue_ibuf_b0,build/so-top-b0,4,--record,sorgue_ibuf_b0)
+so-b0-top-signoff: so-b0-top so-pair so-b0-pair-signoff
+	@$(call so_run,sorgue_ibuf_b0,build/so-top-b0,7,--record,sorgue_ibuf_b0)
 
 so-own: so-pair so-top
 	$(MAKE) own-checks || $(call so_fail,own-checks)
@@ -158,7 +166,7 @@ so-proofs:
 so-b0-checks: so-b0-pair-signoff so-b0-top-signoff
 	$(MAKE) b0-checks || $(call so_fail,b0-checks)
 
-.PHONY: so-pair-layout so-pair so-views so-top-layout so-top so-pair-parasitics so-top-parasitics so-b0-pair so-b0-top $(SIGNOFF_STEPS)
+.PHONY: signoff release so-pair-layout so-pair so-views so-top-layout so-top so-pair-parasitics so-top-parasitics so-b0-pair so-b0-top $(SIGNOFF_STEPS) $(RELEASE_STEPS)
 
 # Revision B0 on A0's layouts: the ECO of both levels, both sign-off runs and the B0 checks; failures are listed at the end
 b0:

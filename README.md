@@ -109,7 +109,8 @@ versions and the steps they run. The ASAP7 platform is read from `$FLOW_HOME/pla
 | `make assertions-case` | each RTL assertion run on a copy of the RTL with a fault that must make it fail |
 | `make crossing-walk` | a one and a zero walked across every partition crossing of the RTL |
 | `make cell-counts` | placed cells of each level by kind |
-| `make signoff` | every level and both revisions to GDS, the four sign-off runs with `--record`, A0's release runs, the own checks, the proofs and the B0 checks |
+| `make signoff` | every level and both revisions to GDS, the four sign-off runs with `--record`, the own checks, the proofs and the B0 checks |
+| `make release` | the release runs of both A0 levels, on the build that `make signoff` left |
 | `make handoff` | the hand-off views of both revisions and levels (`doc/integration.rst`) |
 
 The test command is `make check`. `make signoff` builds both levels to GDS in about half an hour on 15
