@@ -480,6 +480,17 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      - 355 pins over 120 ps, 0.71% moved
 
+   * - ``flat-hold-3``
+     - ``ef426fc`` on the layouts of ``release-2``
+     - both
+     - flat timing, top's budget reference
+     - +14.3
+     -
+     - +3.1
+     -
+     -
+     - B0: hold -1.7 ps, 136 endpoints
+
 Records
 -------
 
@@ -501,3 +512,4 @@ Records
    b0_eco
    shared_procs
    release
+   flat_hold
