@@ -377,12 +377,52 @@ proc halfway_to {x y pins} {
     list [expr {($x + $xs / [llength $pins]) / 2}] [expr {($y + $ys / [llength $pins]) / 2}]
 }
 
+# Whether a point in microns lies clear of every hardened block
+# A point within a micron of a block's edge counts as clear, since legalization takes a cell there to the rows
+# beside the block, and a wire from a block's pin starts on its edge.
+proc clear_of_blocks {x y} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        lassign [box_of $inst] x0 y0 x1 y1
+        if {$x > $x0 + 1 && $x < $x1 - 1 && $y > $y0 + 1 && $y < $y1 - 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Point halfway along a wire from a block's pin to the mean place of some pins' cells, in microns, that lies
+# clear of every block: the straight midpoint, else halfway along either L-shaped route; empty where none is
+proc split_point {term pins} {
+    lassign [box_of $term] x0 y0 x1 y1
+    set from_x [expr {($x0 + $x1) / 2}]
+    set from_y [expr {($y0 + $y1) / 2}]
+    lassign [halfway_to [dbu $from_x] [dbu $from_y] $pins] x y
+    set dx [expr {2 * ([microns $x] - $from_x)}]
+    set dy [expr {2 * ([microns $y] - $from_y)}]
+    set half [expr {(abs($dx) + abs($dy)) / 2}]
+    set along_x [expr {min($half, abs($dx))}]
+    set along_y [expr {min($half, abs($dy))}]
+    set candidates [list [list [expr {$from_x + $dx / 2}] [expr {$from_y + $dy / 2}]] \
+        [list [expr {$from_x + ($dx < 0 ? -$along_x : $along_x)}] \
+            [expr {$from_y + ($dy < 0 ? -1 : 1) * ($half - $along_x)}]] \
+        [list [expr {$from_x + ($dx < 0 ? -1 : 1) * ($half - $along_y)}] \
+            [expr {$from_y + ($dy < 0 ? -$along_y : $along_y)}]]]
+    foreach point $candidates {
+        if {[clear_of_blocks {*}$point]} {
+            return $point
+        }
+    }
+    return {}
+}
+
 # Repair the pins over a slew target on a routed level: resize each driver to the smallest larger size of its
 # family that meets the target, then split each net still over it with a buffer halfway between its driver and
 # its loads, for long wires that no driver brings under the target. A net that reaches a hardened block, or
 # spans more than split_span um, is only resized, since its halfway point may lie over a block where no row
-# takes a buffer; an empty split_span splits every net. Returns the changed cells and the counts of resized
-# and added cells.
+# takes a buffer. A net that a block drives is split instead halfway along its route where that point lies
+# clear of the blocks. An empty split_span splits every net halfway. Returns the changed cells and the counts
+# of resized and added cells.
 proc repair_routed_slew {pins target buffer label {split_span {}}} {
     global settings
     set block [ord::get_db_block]
@@ -417,7 +457,15 @@ proc repair_routed_slew {pins target buffer label {split_span {}}} {
         set loads [free_loads $net]
         set db_net [$block findNet [get_full_name $net]]
         if {$driver eq {} || ![llength $loads] || [$db_net isDoNotTouch]} continue
-        if {$split_span ne {}} {
+        set source [sta::sta_to_db_inst [$driver instance]]
+        lassign [halfway_to {*}[$source getLocation] $loads] x y
+        set x [microns $x]
+        set y [microns $y]
+        if {$split_span ne {} && [[$source getMaster] isBlock]} {
+            set point [split_point [sta::sta_to_db_pin $driver] $loads]
+            if {![llength $point]} continue
+            lassign $point x y
+        } elseif {$split_span ne {}} {
             set reaches [expr {[net_span $db_net] > $split_span}]
             foreach term [$db_net getITerms] {
                 if {[[[$term getInst] getMaster] isBlock]} {
@@ -426,9 +474,6 @@ proc repair_routed_slew {pins target buffer label {split_span {}}} {
             }
             if {$reaches} continue
         }
-        lassign [halfway_to {*}[[sta::sta_to_db_inst [$driver instance]] getLocation] $loads] x y
-        set x [microns $x]
-        set y [microns $y]
         set inserted [insert_buffer -load_pins $loads -buffer_cell $buffer -location [list $x $y] \
             -buffer_name eco_repeater -net_name eco_repeated]
         set inst [$block findInst [get_full_name $inserted]]

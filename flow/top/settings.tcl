@@ -125,6 +125,7 @@ set settings(slew_margin) 10
 set settings(slew_repeater) BUFx12f_ASAP7_75t_R
 # A net longer than this, or one that reaches a partition, is only resized: its halfway point may lie over a
 # partition, where no row takes a buffer, and legalization then drew a buffer 100 um off, to 395 ps of slew.
+# A net that a partition drives is split where its route passes halfway through a strip or channel.
 set settings(split_span) 100
 set settings(crossing_pins) {^u_pair[0-9]+/(feed_|ing_|egr_|qs_|gnt_|crd_)}
 
