@@ -288,8 +288,45 @@ foreach net [$block getNets] {
     set y [expr {$y / (1 + [llength $loads])}]
     set row [expr {$y < $middle_y ? 0 : 1}]
     set pins [lmap load $loads { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
-    dict lappend wires $row [list $y $from $to $pins]
+
+    # Note the heights of a wire that crosses a channel to a port buffer in the west strip
+    set heights {}
+    if {$to == -1 && $from > 0 && [llength $loads] == 1} {
+        set port_buffer [[lindex $loads 0] getInst]
+        set output [[$port_buffer findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getBTerms]]} {
+            lassign [box_of $port_buffer] - port_y0 - port_y1
+            lassign [box_of $driver] - pin_y0 - pin_y1
+            set heights [list [expr {($port_y0 + $port_y1) / 2}] [expr {($pin_y0 + $pin_y1) / 2}]]
+        }
+    }
+    dict lappend wires $row [list $y $from $to $pins $heights]
 }
+
+# A wire to a port buffer in the west strip, such as a partition's scan output, crosses every partition near
+# the port's height, so that its last span runs straight over the west column. It climbs to that height in the
+# channel next to its driver, from a repeater level with the driver's pin. Spread by rank like the others, the
+# last span ran up to 170 um diagonally across the west column to the weak port buffer, to 333 ps of slew.
+# The crossings are spread around the ports' middle, since the ports stand 0.384 um apart and a partition
+# leaves the top one M6 track in 0.768 um: 24 wires at the ports' own heights zigzagged between tracks.
+set port_heights {}
+dict for {row entries} $wires {
+    foreach entry $entries {
+        if {[llength [lindex $entry 4]]} {
+            lappend port_heights [lindex $entry 4 0]
+        }
+    }
+}
+set port_heights [lsort -real $port_heights]
+set crossing_heights [dict create]
+set index 0
+foreach port_y $port_heights {
+    set middle [expr {([lindex $port_heights 0] + [lindex $port_heights end]) / 2}]
+    set offset [expr {($index - ([llength $port_heights] - 1) / 2.0) * $settings(port_wire_pitch)}]
+    dict set crossing_heights $port_y [expr {$middle + $offset}]
+    incr index
+}
+
 set repeaters 0
 set repeated 0
 set kept {}
@@ -299,15 +336,28 @@ dict for {row entries} $wires {
     set step [expr {($row_y1 - $row_y0 - 2 * $settings(halo)) / [llength $entries]}]
     set rank 0
     foreach entry [lsort -real -index 0 $entries] {
-        lassign $entry - from to pins
+        lassign $entry - from to pins heights
         set y [expr {$low + ($rank + 0.5) * $step}]
         if {$from < $to} {
             set crossed [lreverse [lrange $channels [expr {max($from, 0)}] [expr {$to - 1}]]]
         } else {
             set crossed [lrange $channels [expr {max($to, 0)}] [expr {$from - 1}]]
         }
-        foreach x $crossed {
-            set buffer [insert_buffer -buffer_cell $settings(repeater) -load_pins $pins -location [list $x $y] \
+        set places [lmap x $crossed { list $x $y }]
+
+        # Climb in the driver's channel with a repeater every climb_span um at most
+        if {[llength $heights]} {
+            lassign $heights port_y pin_y
+            set y [dict get $crossing_heights $port_y]
+            set places [lmap x $crossed { list $x $y }]
+            set climb [expr {$pin_y - $y}]
+            set pieces [expr {max(1, int(ceil(abs($climb) / $settings(climb_span))))}]
+            for {set piece 1} {$piece <= $pieces} {incr piece} {
+                lappend places [list [lindex $crossed end] [expr {$y + $climb * $piece / $pieces}]]
+            }
+        }
+        foreach place $places {
+            set buffer [insert_buffer -buffer_cell $settings(repeater) -load_pins $pins -location $place \
                 -buffer_name repeater -net_name repeated]
             lappend kept $buffer
             set pins [get_pins [get_name $buffer]/A]
@@ -318,7 +368,7 @@ dict for {row entries} $wires {
     }
 }
 set_dont_touch $kept
-puts "place: $repeaters repeaters in the channels on $repeated wires"
+puts "place: $repeaters repeaters in the channels on $repeated wires, [llength $port_heights] of them to west ports"
 
 # Repair at the slow corner
 estimate_parasitics -placement

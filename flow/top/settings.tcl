@@ -86,6 +86,11 @@ set settings(max_layer) M7
 set settings(clock_min_layer) M4
 set settings(layer_adjustment) 0.10
 
+# Channel wires to the west ports: crossings 1.536 um apart, two of the partition's free M6 tracks, and a
+# repeater every 100 um where such a wire climbs a channel. One repeater on a 175 um climb gave 144 ps.
+set settings(port_wire_pitch) 1.536
+set settings(climb_span) 100
+
 # Free M6 tracks over the partitions are the top's alone.
 set settings(m6_adjustment) 0.05
 
