@@ -134,6 +134,10 @@ set settings(slew_repeater) BUFx12f_ASAP7_75t_R
 set settings(split_span) 100
 set settings(crossing_pins) {^u_pair[0-9]+/(feed_|ing_|egr_|qs_|gnt_|crd_)}
 
+# Scan output wires aim at B0's limit, since the B0 ECO cannot move a cell across a partition to mend them.
+set settings(scan_out_slew) 120
+set settings(slew_rounds) 2
+
 # Trunk repeaters: one BUFx16f on the 320 um from the root to the trunk's middle gave 330 ps of slew there.
 set settings(trunk_segment) 90
 

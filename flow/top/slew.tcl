@@ -17,54 +17,103 @@ set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
 set_global_routing_layer_adjustment $settings(min_layer)-$settings(max_layer) $settings(layer_adjustment)
 set_global_routing_layer_adjustment M6 $settings(m6_adjustment)
 
-# Pins over the limit less a margin at SS, since sign-off extracts afresh
-set max_slew 160
-set target [expr {$max_slew * (100 - $settings(slew_margin)) / 100.0}]
-set report [file join $::env(BUILD_DIR) 10_slew_start.rpt]
-set pins [slew_violators slow $target $report]
-puts "slew: [llength $pins] pins over $target ps at SS"
-
-# Leave the crossings and the clock tree to their own drivers
-set repairable {}
-set left [dict create]
-foreach name $pins {
-    set net [net_of_name $name]
-    set reason {}
-    if {[[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} {
-        set reason "clock tree"
-    } else {
-        foreach pin [get_pins -of_objects $net] {
-            if {[regexp $settings(crossing_pins) [get_full_name $pin]]} {
-                set reason crossing
-                break
-            }
+# Nets of the scan output wires, from each port buffer back through its repeaters and delay cells
+proc scan_output_nets {} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        set driver [driver_of [$bterm getNet]]
+        while {$driver ne {} && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm A] getNet]
+            lappend nets [$net getName]
+            set driver [driver_of $net]
         }
     }
-    if {$reason eq {}} {
-        lappend repairable $name
-    } else {
-        dict incr left $reason
+    return $nets
+}
+
+# Pins over the limit less a margin at SS, since sign-off extracts afresh. The scan output wires aim lower.
+set max_slew 160
+set target [expr {$max_slew * (100 - $settings(slew_margin)) / 100.0}]
+set scan_target [expr {$settings(scan_out_slew) * (100 - $settings(slew_margin)) / 100.0}]
+
+# Repair in rounds, each judged on a fresh extraction of the one before. A driver resized on the old wires
+# can still miss once its net is routed again: a scan enable net of the south strip read 138.5 ps after its
+# driver was resized, and 168.3 ps once routed and extracted.
+set extracted 0
+for {set round 1} {$round <= $settings(slew_rounds)} {incr round} {
+    set report [file join $::env(BUILD_DIR) [expr {$round == 1 ? "10_slew_start.rpt" : "10_slew_round$round.rpt"}]]
+    set pins [slew_violators slow $target $report]
+    puts "slew: round $round, [llength $pins] pins over $target ps at SS"
+
+    # Leave the crossings and the clock tree to their own drivers
+    set repairable {}
+    set left [dict create]
+    foreach name $pins {
+        set net [net_of_name $name]
+        set reason {}
+        if {[[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} {
+            set reason "clock tree"
+        } else {
+            foreach pin [get_pins -of_objects $net] {
+                if {[regexp $settings(crossing_pins) [get_full_name $pin]]} {
+                    set reason crossing
+                    break
+                }
+            }
+        }
+        if {$reason eq {}} {
+            lappend repairable $name
+        } else {
+            dict incr left $reason
+        }
     }
+    dict for {reason count} $left {
+        puts "slew: round $round, $count pins left alone: $reason"
+    }
+
+    # Find the scan output wires over their target, with the scan pins free as in the report
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+    set scan_nets [scan_output_nets]
+    set scan_pins {}
+    foreach name $scan_nets {
+        set net [get_nets $name]
+        if {[worst_slew $net] > $scan_target} {
+            lappend scan_pins [get_full_name [lindex [get_pins -of_objects $net -filter "direction == input"] 0]]
+        }
+    }
+    puts "slew: round $round, [llength $scan_pins] of [llength $scan_nets] scan output wires over $scan_target ps at SS"
+    if {![llength $repairable] && ![llength $scan_pins]} {
+        set_case_analysis 0 [get_ports {scan_mode scan_en}]
+        break
+    }
+
+    # Resize or split, then place and route the changed cells again
+    global_route -start_incremental -allow_congestion
+    lassign [repair_routed_slew $scan_pins $scan_target $settings(slew_repeater) slew $settings(split_span)] \
+        changed resized added
+    lassign [repair_routed_slew $repairable $target $settings(slew_repeater) slew $settings(split_span)] \
+        more more_resized more_added
+    set changed [lsort -unique [concat $changed $more]]
+    puts "slew: round $round, [expr {$resized + $more_resized}] drivers resized, [expr {$added + $more_added}] buffers added"
+    reroute $changed {} "round $round, slew repair" 10_slew
+    check_placement -verbose
+    global_connect
+    extract_stage 10_slew
+    set extracted 1
 }
-dict for {reason count} $left {
-    puts "slew: $count pins left alone: $reason"
+if {!$extracted} {
+    extract_stage 10_slew
 }
 
-# Resize or split, then place and route the changed cells again. The scan pins stay free while the nets are
-# judged, as in the report.
-unset_case_analysis [get_ports {scan_mode scan_en}]
-global_route -start_incremental -allow_congestion
-lassign [repair_routed_slew $repairable $target $settings(slew_repeater) slew $settings(split_span)] changed resized added
-set changed [lsort -unique $changed]
-puts "slew: $resized drivers resized, $added buffers added"
-reroute $changed {} "slew repair" 10_slew
-check_placement -verbose
-global_connect
-
-# Figures on a fresh extraction
-extract_stage 10_slew
+# Figures on the last extraction
 set after [slew_violators slow $max_slew [file join $::env(BUILD_DIR) 10_slew_end.rpt]]
 puts "slew: routed, [llength $after] pins over $max_slew ps at SS"
+unset_case_analysis [get_ports {scan_mode scan_en}]
+set scan_slews [lmap name [scan_output_nets] { worst_slew [get_nets $name] }]
+puts [format "slew: routed, %d scan output wires, worst %.1f ps at SS" [llength $scan_slews] \
+    [tcl::mathfunc::max {*}$scan_slews]]
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 foreach corner {slow fast} side {max min} {
     puts [format "slew: routed, %s %s worst %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
         [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
