@@ -1,0 +1,126 @@
+Top scan output wires, runs scan-out-1 to scan-out-3
+====================================================
+
+The top's 36 scan outputs leave on the west edge, between y = 178 and 193 um, each through a BUFx2 port buffer
+held at its pin. Four come from the top's own chains and 32 from the partitions, whose ``scan_out`` pins sit
+on each partition's south edge, 64.6 and 135.3 um from its west corner. In ``release-2`` 16 of these port
+buffer inputs read over 160 ps in the slew stage's report, and sign-off read 17, worst 333.3 ps. The B0 ECO
+cannot move a cell across a partition, so these wires must meet B0's 120 ps at the top.
+
+Runs ``scan-out-1`` to ``scan-out-3`` took the top from synthesis to GDS in the build folder
+``/var/cache/so-build``, on four threads, with the partition views and partition GDS of ``release-2``
+copied in. The partition was not built again. The first two runs used earlier, uncommitted forms of the
+scripts that the Runs section describes.
+
+Cause
+-----
+
+Two kinds of wire missed the limit. The wires from columns 1 to 3 got one BUFx12f in each channel that they
+crossed, at a height spread over the row by rank (17 to 150 um). The last span then ran from the first channel
+across ``u_pair0`` and up to the port buffer, a bent wire of up to 218 um across and 170 um up:
+
+.. code-block:: text
+
+   scan_out_buffer9550/A                 160.0000  301.5828 -141.5828 (VIOLATED)
+   repeated9576: repeater9576 at (218.5, 17.0) to scan_out_buffer9550 at (0.1, 185.2), 47.6 fF, 4.9 kohm
+
+The spans between channels (about 207 um, straight) read 89 to 97 ps. The four scan outputs of ``u_pair0``
+ran from its south edge up the west strip, 183 to 259 ps. The slew stage only resized a net that reached a
+partition, and a partition pin cannot be resized, so these stayed as routed.
+
+Fix
+---
+
+* Placement (``flow/top/place.tcl``) now repeats a channel wire that ends at a port buffer in the west strip
+  near the port's height in every channel, so that each span over a partition is straight. The wire climbs to
+  that height in the channel next to its driver, from a repeater level with the driver's pin and with one
+  more every 100 um (``climb_span``). The crossings are spread 1.536 um apart around the ports' middle
+  (``port_wire_pitch``), because a partition leaves the top one M6 track in every 0.768 um.
+* The slew stage may split a net that a partition pin drives, where a point halfway along its route lies
+  clear of the partitions (``split_point`` in ``flow/procs.tcl``). The straight midpoint is tried first, then
+  either L-shaped route. Other nets keep the old rule, and the partition's ECO, which passes no span, is
+  unchanged.
+* The slew stage takes the scan output wires to 108 ps, B0's 120 ps less the slew margin, before the other
+  pins, and repairs in two rounds, each judged on a fresh extraction.
+
+Runs
+----
+
+``scan-out-1`` placed the repeaters at the ports' own heights with one repeater on each climb, and the stage
+repaired once. The 24 wires shared 18 free M6 tracks over ``u_pair0`` and zigzagged between them, and a
+175 um climb read 144 ps, so the worst port buffer input was 137.2 ps. ``scan-out-2`` spread the crossings
+and cut the climbs. Its scan output wires met the target, but a scan enable net of the south strip, resized
+to 138.5 ps on the old wires, read 168.3 ps once routed and extracted again. ``scan-out-3`` is commit
+``a40204b``, which adds the second round:
+
+.. code-block:: text
+
+   place: 149 repeaters in the channels on 83 wires, 24 of them to west ports
+   slew: round 1, 10 of 120 scan output wires over 108.0 ps at SS
+   slew: scan_out_buffered9570 split by eco_repeater14384 at 0.1 61.3
+   slew: round 2, 0 of 126 scan output wires over 108.0 ps at SS
+   slew: load_slew9747 resized from BUFx4_ASAP7_75t_R to BUFx6f_ASAP7_75t_R, worst slew on its net 132.7 ps
+   slew: routed, 126 scan output wires, worst 98.8 ps at SS
+
+The trial global route of the placement left one gcell edge a track over its adjusted capacity with free
+tracks, in a feedthrough band of the north row, and the route stage's congestion report holds one such edge,
+in a band of the south row. The router left 7 violations after two rounds and none once it had routed the 248
+nets round them anew. The stages after it left none.
+
+The layout tool reads about 10% less slew on these wires than sign-off, so the table also gives OpenROAD's
+reading of the final DEF with the stage's SPEF at SS, with the scan pins free. On ``release-2`` that reading
+gives sign-off's 333.3 ps. The timing rows come from ``make -f flow/top.mk timing``, which times one corner at a
+time on the stage's SPEF (``TIMING_STAGE=10_slew``) or on the layout tool's own extraction
+(``TIMING_STAGE=final``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - ``release-2`` (``87ec494``)
+     - ``scan-out-3`` (``a40204b``)
+   * - worst scan output buffer input, ``10_slew_end.rpt``
+     - 301.6 ps
+     - none over 160 ps (98.8 ps in the stage)
+   * - worst scan output buffer input, OpenROAD
+     - 333.3 ps
+     - 112.2 ps
+   * - pins over 160 ps that are not crossing pins
+     - 16
+     - 0
+   * - pins over 120 ps that are not crossing pins
+     - 418, 35 of them on scan output wires
+     - 484, none on scan output wires
+   * - crossing pins over 120 ps, over 160 ps
+     - 2,184, 6
+     - 2,122, 6
+   * - setup at SS, hold at FF, ``10_slew`` on its SPEF
+     - +20.3 ps, +3.1 ps
+     - +25.7 ps, +1.7 ps
+   * - setup at SS, hold at FF, ``final``
+     - +43.4 ps, -12.6 ps (9 endpoints)
+     - +50.3 ps, -12.8 ps (15 endpoints)
+   * - router violations, route stage and each later stage
+     - 0
+     - 0
+   * - cells after the slew stage
+     - 24,438
+     - 24,504
+
+The pin counts come from OpenROAD with every pin held to 120 ps, and a crossing pin is one whose net reaches a
+partition's ``feed_``, ``ing_``, ``egr_``, ``qs_``, ``gnt_`` or ``crd_`` pin. The worst scan output buffer
+input, ``scan_out_buffer9543/A``, ends a 218 um span across ``u_pair0`` that jogs 8 um down to its port. The
+pins over 120 ps that remain are the egress output port nets at 120.0 to 126.7 ps (231, against 141), the scan
+enable pins of the strips (195, against 180), repair buffers, hold cells and the clock trunk, all under the 160
+ps limit.
+
+Hold on the layout tool's extraction misses on the same register bus relay inputs in both runs, by 12.8 ps at
+most. On the stage's SPEF, from OpenROAD's extraction, hold reads +1.7 ps, where ``release-2`` read +3.1 ps
+and sign-off +3.0 ps.
+
+Not run
+-------
+
+Sign-off was not run on ``scan-out-3``, so its DRC, its own extraction and the B0 ECO on this layout are
+unchecked. The partition's flow, whose post-route ECO shares ``repair_routed_slew``, was not run again.
