@@ -86,6 +86,11 @@ set settings(max_layer) M7
 set settings(clock_min_layer) M4
 set settings(layer_adjustment) 0.10
 
+# Channel wires to the west ports: crossings 1.536 um apart, two of the partition's free M6 tracks, and a
+# repeater every 100 um where such a wire climbs a channel. One repeater on a 175 um climb gave 144 ps.
+set settings(port_wire_pitch) 1.536
+set settings(climb_span) 100
+
 # Free M6 tracks over the partitions are the top's alone.
 set settings(m6_adjustment) 0.05
 
@@ -125,8 +130,13 @@ set settings(slew_margin) 10
 set settings(slew_repeater) BUFx12f_ASAP7_75t_R
 # A net longer than this, or one that reaches a partition, is only resized: its halfway point may lie over a
 # partition, where no row takes a buffer, and legalization then drew a buffer 100 um off, to 395 ps of slew.
+# A net that a partition drives is split where its route passes halfway through a strip or channel.
 set settings(split_span) 100
 set settings(crossing_pins) {^u_pair[0-9]+/(feed_|ing_|egr_|qs_|gnt_|crd_)}
+
+# Scan output wires aim at B0's limit, since the B0 ECO cannot move a cell across a partition to mend them.
+set settings(scan_out_slew) 120
+set settings(slew_rounds) 2
 
 # Trunk repeaters: one BUFx16f on the 320 um from the root to the trunk's middle gave 330 ps of slew there.
 set settings(trunk_segment) 90
