@@ -494,12 +494,23 @@ RC product is near 190 ps, so no driver at its end can meet 160 ps, and a trial 
 57,807 router violations. Every crossing is therefore repeated once inside the partition that it crosses, in
 the feedthrough band described below.
 
+A top wire whose driver and loads stand in different partition columns gets a BUFx12f repeater in each
+vertical channel that it crosses, and its spans cross the partitions on the free M6 tracks. Wires that end at
+a west port, the scan outputs among them, cross every partition near their port's height, 1.536 um apart
+(two free M6 tracks), and climb in the channel next to their driver with a repeater every 100 um, so that no
+span bends across a partition. Where these wires ran at heights spread over the row, the last span from the
+first channel to the west strip climbed up to 170 um across the west column, and scan output buffer inputs
+read up to 333.3 ps in ``release-2`` (``runs/scan_out.rst``).
+
 The top's placement prices every signal wire on M6 and M7, which suits the crossings and the channel wires,
 but the short nets of the strips are routed on the low layers. After hold repair the top therefore repairs
-slew once more on its routed and extracted wires, to 144 ps: a driver is resized, or its net split halfway
-where the net neither reaches a partition nor spans more than 100 um. The crossings keep their BUFx16f
-drivers. In run ``slew-trial-1``, on the hold stage of ``release-1``, the stage took the scan enable nets of
-the south strip, which read up to 304 ps, under the limit.
+slew once more on its routed and extracted wires, to 144 ps (108 ps on the scan output wires, which the B0 ECO
+could not mend), in two rounds, each judged on a fresh extraction: a driver is resized, or its net split
+halfway. A net that spans more than 100 um is split only where a partition pin drives it and the halfway
+point along its route lies in a strip or channel, since a point over a partition would be legalized far off.
+The crossings keep their BUFx16f drivers. In run ``slew-trial-1``, on the hold stage of ``release-1``, the
+stage took the scan enable nets of the south strip, which read up to 304 ps, under the limit, and in run
+``scan-out-3`` u_pair0's scan outputs, which run 175 um up the west strip.
 
 Feedthrough band
 ~~~~~~~~~~~~~~~~
