@@ -506,8 +506,9 @@ The top's placement prices every signal wire on M6 and M7, which suits the cross
 but the short nets of the strips are routed on the low layers. After hold repair the top therefore repairs
 slew once more on its routed and extracted wires, to 144 ps (108 ps on the scan output wires, which the B0 ECO
 could not mend), in two rounds, each judged on a fresh extraction: a driver is resized, or its net split
-halfway. A net that spans more than 100 um is split only where a partition pin drives it and the halfway
-point along its route lies in a strip or channel, since a point over a partition would be legalized far off.
+halfway. A net that a partition pin drives is split where the halfway point along its route lies in a strip
+or channel. Any other net is split only if it spans at most 100 um and reaches no partition, since a point over
+a partition would be legalized far off.
 The crossings keep their BUFx16f drivers. In run ``slew-trial-1``, on the hold stage of ``release-1``, the
 stage took the scan enable nets of the south strip, which read up to 304 ps, under the limit, and in run
 ``scan-out-3`` u_pair0's scan outputs, which run 175 um up the west strip.
