@@ -185,6 +185,23 @@ extraction, which read -8.9 ps at the end of the ECO, was pessimistic here. Of t
 are crossing pins (worst 167.0 ps), 27 inputs of the scan output buffers (worst 333.4 ps), and 186 others up
 to 157.0 ps: the clock trunk's halves, which B0 keeps as A0 left them, and scan enable pins of the south strip.
 
+The B0 partition's views were written again with ``eco/handoff.tcl`` of ``f20fb68`` on the same B0 layout,
+and the B0 top's ECO run again on them (run ``b0-top-3``, the scripts of ``4ff3922``): 137 cells added and
+38 resized (175 of 24,719 moved, 0.71%), 366 pins over 120 ps at the flow's count. Its sign-off run with
+``--only parasitics,corners,slack,electrical,constrained`` then passed the constrained check:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 814 s
+   FAIL  electrical   7 of 13 items passed, 814 s
+           fail slew/func/SS: 2744 pins over; worst scan_out_buffer9550/A 0.3334 ns (at most 0.12)
+   PASS  constrained  19 of 19 items passed, 6121 s
+   figures: period_ns=1.0667 setup_slack_ns=0.0174 hold_slack_ns=0.002976 timed_endpoints=38970
+
+With the scan arcs in the views, setup at SS is +17.4 ps, on ``gnt_valid[3]`` into ``u_pair1``, where the
+views held by the functional case analysis gave +103.2 ps. The run did not say why the free test pins move
+that input's arc; it was not traced. Hold stays at +3.0 ps at FF.
+
 Hand-off views
 --------------
 
