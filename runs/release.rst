@@ -131,7 +131,7 @@ when it was stopped an hour later, so the top's DRC was not judged in this sessi
 kit's own markers of a stock block apart from violations, and these partial windows were not read for a
 verdict.
 
-Setup is +103.0 ps at SS and hold +3.0 ps at FF in the functional mode. The 2,197 pins over their slew
+Setup is +20.7 ps at SS, on ``gnt_valid[3]`` into ``u_pair1``, and hold +3.0 ps at FF in the functional mode. The 2,197 pins over their slew
 limits at SS are 2,181 crossing pins over their 120 ps (worst 164.9 ps, 6 over 160 ps) and 17 inputs of the
 scan output buffers (worst 333.3 ps). The scan enable nets and the clock trunk no longer appear. Both IR
 misses lie at a partition's middle node, where the check draws the partition's whole current (the ``tool:``
@@ -180,7 +180,7 @@ case analysis and carried no ``scan_out`` arc. ``eco/handoff.tcl`` now leaves th
 views (commit ``f20fb68``), and the SS view written again carries the arcs; the B0 top was not signed off
 again with them. IR and routing had not reported when this record was written.
 
-Setup is +103.2 ps at SS and hold +3.0 ps at FF with B0's 10 ps of hold uncertainty, so the flow's own
+Setup is +17.4 ps at SS, on ``gnt_valid[3]`` into ``u_pair1``, and hold +3.0 ps at FF with B0's 10 ps of hold uncertainty, so the flow's own
 extraction, which read -8.9 ps at the end of the ECO, was pessimistic here. Of the pins over 120 ps, 2,526
 are crossing pins (worst 167.0 ps), 27 inputs of the scan output buffers (worst 333.4 ps), and 186 others up
 to 157.0 ps: the clock trunk's halves, which B0 keeps as A0 left them, and scan enable pins of the south strip.
@@ -198,9 +198,13 @@ and the B0 top's ECO run again on them (run ``b0-top-3``, the scripts of ``4ff39
    PASS  constrained  19 of 19 items passed, 6121 s
    figures: period_ns=1.0667 setup_slack_ns=0.0174 hold_slack_ns=0.002976 timed_endpoints=38970
 
-With the scan arcs in the views, setup at SS is +17.4 ps, on ``gnt_valid[3]`` into ``u_pair1``, where the
-views held by the functional case analysis gave +103.2 ps. The run did not say why the free test pins move
-that input's arc; it was not traced. Hold stays at +3.0 ps at FF.
+With the scan arcs in the views, setup at SS stays at +17.4 ps, on ``gnt_valid[3]`` into ``u_pair1``, and
+hold at +3.0 ps at FF.
+
+An earlier edition of this record and of the README gave the top's setup as +103.0 ps in A0 and +103.2 ps in
+B0. Those were the first lines of sign-off's timing table (``timing/func/SS/sta.tsv``), which is not sorted by
+slack, and belong to a register path of ``axil_clk``. The worst setup paths are the grant inputs into the
+partitions, at +20.7 ps in A0 and +17.4 ps in B0, as the figures line of the B0 run above gives.
 
 Hand-off views
 --------------

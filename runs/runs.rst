@@ -453,7 +453,7 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - ``87ec494``
      - ``sorgue_ibuf``
      - final, sign-off --record stopped
-     - +103.0
+     - +20.7
      - 0
      - +3.0
      -

@@ -57,7 +57,7 @@ commit `4ff3922` on the layouts of `release-2`, as `runs/release.rst` says. No r
 | mutants (top, register block included) | 85% of mutants, 70% of control mutants | 29 of 30, 20 of 20 | | `mut-top-5`, `b7db8de` |
 | B0 cells moved in the partition | at most 3% | | 45 of 49,400 (0.09%): 33 added, 12 resized, 0 displaced | B0 check, `release-2` |
 | B0 logic equal to A0, no flop added | proved at both levels | | passes | B0 check, `release-2` |
-| top setup at SS, extracted | 0 or better | +103.0 ps | +103.2 ps | `release-2` |
+| top setup at SS, extracted | 0 or better | +20.7 ps (`gnt_valid[3]` into `u_pair1`) | +17.4 ps | `release-2` |
 | top hold at FF, extracted | 0 or better | +3.0 ps | +3.0 ps | `release-2` |
 | top max transition | 160 ps (B0 120 ps), 120 ps on crossing nets | 2,181 crossing pins over 120 ps (worst 164.9 ps, 6 over 160 ps); 17 scan output buffer inputs over 160 ps (worst 333.3 ps) | 2,526 crossing pins over 120 ps (worst 167.0 ps), 27 scan output buffer inputs (worst 333.4 ps), 186 other pins up to 157.0 ps | `release-2` |
 | top IR drop | 1.8% | sign-off: 2.25% VDD, 2.11% VSS, each at a partition's middle node (`tool:` rows); own check: 0.64% and 0.60% at the top's cells, 0.31% and 0.27% at the partition pins | | `release-2` |
@@ -142,7 +142,7 @@ Each miss of a sign-off run or an own check stands in `signoff/pending` with its
 - The top's whole sign-off runs did not finish in `release-2`: two side by side ran out of memory, and the run
   started again alone was stopped with its DRC at 115 of 740 windows. The top's DRC stands as last judged in
   `top-signoff-1`, and its release run was not made.
-- B0 at the top: sign-off reads setup +103.2 ps and hold +3.0 ps with B0's 10 ps of hold uncertainty, and
+- B0 at the top: sign-off reads setup +17.4 ps and hold +3.0 ps with B0's 10 ps of hold uncertainty, and
   the frozen check passes (175 of A0's 24,719 cells moved), but 2,738 pins miss 120 ps at SS: the crossings
   and the scan output wires as in A0, and 186 others up to 157.0 ps, on the clock trunk's halves, which B0
   keeps as A0 left them, and on the scan enable nets of the south strip. The partition's B0 timing views
