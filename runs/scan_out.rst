@@ -119,8 +119,61 @@ Hold on the layout tool's extraction misses on the same register bus relay input
 most. On the stage's SPEF, from OpenROAD's extraction, hold reads +1.7 ps, where ``release-2`` read +3.1 ps
 and sign-off +3.0 ps.
 
+Sign-off
+--------
+
+Run ``top-signoff-8`` is ``signoff run signoff/sorgue_ibuf.toml -j 12`` at commit ``80836d9`` on the layout
+of ``scan-out-3``, without ``--record``. It is the top's first whole sign-off run since ``top-signoff-1`` in
+which DRC finished. The run took 148 minutes on 12 cores, most of them in DRC on 740 of the die's 3,696
+windows:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 3660 s
+   OPEN  electrical   7 of 13 items passed, 4139 s
+   PASS  slack        36 of 36 items passed, 4139 s
+   OPEN  ir           0 of 2 items passed, 6637 s
+   PASS  clocks       16 of 16 items passed, 6708 s
+   PASS  constrained  19 of 19 items passed, 6710 s
+   PASS  routing      5 of 5 items passed, 7831 s
+   PASS  drc          3 of 3 items passed, 8869 s
+           note: 835944 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  goals        5 of 5 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for sorgue_ibuf: run once with --record, and commit it
+   SIGNOFF FAIL sorgue_ibuf (not signed off): 27 passed; failed: record; open: ir, electrical
+
+Setup is +25.6 ps at SS and hold +2.7 ps at TT and +3.2 ps at FF. No router violation, open or short, and
+port skew at most 11.9 ps. At SS, 2,118 pins are over their limits: 2,117 crossing pins over 120 ps (worst
+166.0 ps on ``u_pair6/ing_flit[179]``, 6 over 160 ps) and the output port ``qs_nonempty[497]`` at 120.6 ps
+against its 120 ps, which the slew stage judges against 120 ps with no margin. No scan output wire is among
+them. IR reads 2.25% and 2.11% at the partitions' middle nodes as in ``release-2``, the ``tool:`` rows of
+``signoff/pending``. The record check fails because the top has no row in ``runs/signoff.csv``: no recorded
+run of the top has finished.
+
+The own checks at commit ``ba7185c`` on this run's files all pass (run ``own-scan-out-3``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - figure
+   * - ``own-flat-timing``
+     - setup +24.6 ps at SS, hold +1.7 ps at FF
+   * - ``own-skew``
+     - 49.7 ps at SS, 53.8 ps at FF over 64,374 registers
+   * - ``own-ir``
+     - 0.64% (VDD) and 0.61% (VSS) at the top's cells, 0.31% and 0.27% at the partition pins
+   * - ``own-hold-area``
+     - 2.90% in the partition, 0.41% at the top
+   * - ``own-utilization``, ``own-slvt``, ``own-channels``
+     - 54.73%, 0% SLVT, 9.990 and 11.718 um
+   * - ``own-reset``, ``own-scan``, ``own-crossing-walk``
+     - pass, on 36 chains and 4,712 crossings
+
 Not run
 -------
 
-Sign-off was not run on ``scan-out-3``, so its DRC, its own extraction and the B0 ECO on this layout are
-unchecked. The partition's flow, whose post-route ECO shares ``repair_routed_slew``, was not run again.
+The partition's flow, whose post-route ECO shares ``repair_routed_slew``, was not run again: this layout uses
+the partition of ``release-2``. No recorded or release run of the top was made on it.
