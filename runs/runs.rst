@@ -491,6 +491,37 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      - B0: hold -1.7 ps, 136 endpoints
 
+   * - ``b0-top-3``
+     - 4ff3922, views of f20fb68
+     - ``sorgue_ibuf``
+     - B0 ECO and sign-off without DRC
+     - +17.4
+     -
+     - +3.0
+     -
+     -
+     - 2,744 pins over 120 ps; constrained passes
+   * - ``scan-out-3``
+     - ``a40204b``
+     - ``sorgue_ibuf``
+     - final, the flow's reports
+     - +25.7
+     -
+     - +1.7
+     -
+     - 0
+     - 24,504; scan output wires at most 112.2 ps
+   * - ``top-signoff-8``
+     - ``80836d9``
+     - ``sorgue_ibuf``
+     - sign-off of ``scan-out-3``
+     - +25.6
+     - 0
+     - +2.7
+     -
+     - 0
+     - 24,785; slew and IR open, no record
+
 Records
 -------
 
@@ -513,3 +544,4 @@ Records
    shared_procs
    release
    flat_hold
+   scan_out
