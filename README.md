@@ -11,7 +11,7 @@ AXI4-Lite registers and the clock divider: 96 SRAMs in all.
 The picture is the routed partition `ibuf_pair` of run `release-2` (`runs/release.rst`, commit `87ec494`),
 drawn by `flow/picture.tcl` from its final DEF and scaled as `make pictures` does: eight 64x256 banks in three
 columns, the four link RAMs near the north edge, and the two datapath channels. `doc/images/sorgue_ibuf.png`
-is the routed top of the same run.
+is the routed top of run `scan-out-3` (commit `a40204b`), drawn the same way.
 
 **RTL freeze** was declared at commit `6d2eeb8`. Later RTL changes each have a reason from a review or a report:
 the grant limit of 15 a queue and the pool limit of 128 a pair less 64 (review rows R13 and R14 of
@@ -23,22 +23,23 @@ These repeat every partition crossing once inside the partition it crosses, beca
 top's first whole sign-off run (`top-signoff-1`) found 4,029 pins over the 160 ps limit on the unrepeated
 212 um M7 crossings, worst 472.8 ps (`doc/spec.rst`, Feedthrough band).
 
-**State: the design is not signed off.** The partition signs off in both revisions; the top does not. Run
-`release-2` is `make signoff` from a clean checkout of commit `87ec494` (`runs/release.rst`):
+**State: the design is not signed off.** The partition signs off in both revisions; the top does not. The
+partition's figures come from run `release-2`, `make signoff` from a clean checkout of commit `87ec494`
+(`runs/release.rst`). The top's latest layout is that of run `scan-out-3` (commit `a40204b`, on the partition
+of `release-2`), and `top-signoff-8` is its whole sign-off run (`runs/scan_out.rst`):
 
-| configuration | verdict |
-|---|---|
-| `ibuf_pair` (A0), recording run | SIGNOFF PASS, 28 checks |
-| `ibuf_pair` (A0), release run | SIGNOFF PASS, 29 checks |
-| `ibuf_pair_b0` (B0) | SIGNOFF PASS, 29 checks (configuration of `4ff3922`) |
-| `sorgue_ibuf` (A0), recording run | stopped: 25 checks passed, electrical open, IR failed; DRC, routing and the record had not reported |
-| `sorgue_ibuf` (A0), release run | not run |
-| `sorgue_ibuf_b0` (B0) | partial run without DRC and the function checks at `4ff3922`: slack, frozen, clocks and 12 more checks pass, electrical and constrained (32 partition scan outputs in shift mode) fail; IR and routing had not reported |
+| configuration | run, commit | verdict |
+|---|---|---|
+| `ibuf_pair` (A0), recording run | `release-2`, `87ec494` | SIGNOFF PASS, 28 checks |
+| `ibuf_pair` (A0), release run | `release-2`, `87ec494` | SIGNOFF PASS, 29 checks |
+| `ibuf_pair_b0` (B0) | `release-2`, configuration of `4ff3922` | SIGNOFF PASS, 29 checks |
+| `sorgue_ibuf` (A0) | `top-signoff-8`, `80836d9` | SIGNOFF FAIL: 27 checks pass, DRC, routing and LVS among them; electrical and IR open as listed in `signoff/pending`; the record check fails, since no recorded run of the top has finished |
+| `sorgue_ibuf` (A0), release run | | not run |
+| `sorgue_ibuf_b0` (B0) | `release-2` at `4ff3922`, and `b0-top-3` | partial runs without DRC and the function checks on the layouts of `release-2`: frozen, clocks, LVS, power and 11 more passed at `4ff3922`; with the partition views carrying the scan arcs (`b0-top-3`), slack and constrained pass; electrical fails on the pending slew rows |
 
-Both top runs of `release-2` ran out of memory side by side and were started again on the same layouts, and
-the B0 top's ECO stopped on a script fault: the B0 top and the B0 sign-off configurations were run again at
-commit `4ff3922` on the layouts of `release-2`, as `runs/release.rst` says. No release is tagged, since no
-`make signoff` run has passed at every level.
+The top's whole sign-off run takes about two and a half hours on 12 cores, most of it in DRC, and holds up to
+17 GB: `make signoff` now runs the four recording runs and `make release` the release runs on the same build
+(`Makefile`). No release is tagged, since no `make signoff` run has finished at every level.
 
 ## Targets and results
 
@@ -57,15 +58,16 @@ commit `4ff3922` on the layouts of `release-2`, as `runs/release.rst` says. No r
 | mutants (top, register block included) | 85% of mutants, 70% of control mutants | 29 of 30, 20 of 20 | | `mut-top-5`, `b7db8de` |
 | B0 cells moved in the partition | at most 3% | | 45 of 49,400 (0.09%): 33 added, 12 resized, 0 displaced | B0 check, `release-2` |
 | B0 logic equal to A0, no flop added | proved at both levels | | passes | B0 check, `release-2` |
-| top setup at SS, extracted | 0 or better | +20.7 ps (`gnt_valid[3]` into `u_pair1`) | +17.4 ps | `release-2` |
-| top hold at FF, extracted | 0 or better | +3.0 ps | +3.0 ps | `release-2` |
-| top max transition | 160 ps (B0 120 ps), 120 ps on crossing nets | 2,181 crossing pins over 120 ps (worst 164.9 ps, 6 over 160 ps); 17 scan output buffer inputs over 160 ps (worst 333.3 ps) | 2,526 crossing pins over 120 ps (worst 167.0 ps), 27 scan output buffer inputs (worst 333.4 ps), 186 other pins up to 157.0 ps | `release-2` |
-| top IR drop | 1.8% | sign-off: 2.25% VDD, 2.11% VSS, each at a partition's middle node (`tool:` rows); own check: 0.64% and 0.60% at the top's cells, 0.31% and 0.27% at the partition pins | | `release-2` |
-| skew through the hierarchy | at most 100 ps | 49.5 ps at SS, 52.9 ps at FF over 64,374 registers | 49.5 ps at SS | own check, `release-2` |
-| flat timing, both levels | 0 or better | setup +24.6 ps; hold -12.3 ps at FF, 353 endpoints | hold -18.4 ps at FF, 775 endpoints | own check, `release-2` |
-| top hold cells | at most 10% of cell area | 0.37% at the top, 2.90% in the partition | 0.62% at the top, 2.90% in the partition | own check, `release-2` |
+| top setup at SS, extracted | 0 or better | +25.6 ps | +17.4 ps (`gnt_valid[3]` into `u_pair1`) | A0 `top-signoff-8`, B0 `b0-top-3` |
+| top hold, extracted | 0 or better | +2.7 ps at TT, +3.2 ps at FF | +3.0 ps at FF | A0 `top-signoff-8`, B0 `b0-top-3` |
+| top max transition | 160 ps (B0 120 ps), 120 ps on crossing nets and the block's ports | 2,117 crossing pins over 120 ps (worst 166.0 ps, 6 over 160 ps), `qs_nonempty[497]` at 120.6 ps | 2,744 pins over 120 ps: crossings, scan output wires and others, on the layout of `release-2` | A0 `top-signoff-8`, B0 `b0-top-3` |
+| top IR drop | 1.8% | sign-off: 2.25% VDD, 2.11% VSS, each at a partition's middle node (`tool:` rows); own check: 0.64% and 0.61% at the top's cells, 0.31% and 0.27% at the partition pins | | `top-signoff-8`, `own-scan-out-3` |
+| skew through the hierarchy | at most 100 ps | 49.7 ps at SS, 53.8 ps at FF over 64,374 registers | 49.5 ps at SS | own check, A0 `own-scan-out-3`, B0 `release-2` |
+| flat timing, both levels | 0 or better | setup +24.6 ps at SS, hold +1.7 ps at FF | hold -1.7 ps at FF, 136 endpoints | own check, A0 `own-scan-out-3`, B0 `flat-hold-3` |
+| top hold cells | at most 10% of cell area | 0.41% at the top, 2.90% in the partition | 0.62% at the top, 2.90% in the partition | own check, A0 `own-scan-out-3`, B0 `release-2` |
 | SLVT share | at most 28% of cells | 0% at both levels | | own check, `release-2` |
 | channels between partitions | at most 12 um | 9.990 um between columns, 11.718 um between the rows | | own check, `release-2` |
+| top DRC, routing, LVS | no violation | none: DRC on 740 of 3,696 windows, no router violation, open or short | not run | `top-signoff-8` |
 | die | two rows of four partitions | 839.592 x 432.810 um | | `release-2` |
 | power on the workload | | 113.5 mW a partition (estimate) | | `release-2` |
 
@@ -114,40 +116,36 @@ versions and the steps they run. The ASAP7 platform is read from `$FLOW_HOME/pla
 | `make handoff` | the hand-off views of both revisions and levels (`doc/integration.rst`) |
 
 The test command is `make check`. `make signoff` builds both levels to GDS in about half an hour on 15
-cores, and its sign-off runs take most of the rest: each top run holds 10 GB or more, and in `release-2` the
-top's DRC of 740 windows needed more hours than were left (`runs/release.rst`).
+cores, and its sign-off runs take most of the rest: a top run holds up to 17 GB and took 148 minutes on 12
+cores in `top-signoff-8`, most of it in DRC.
 
 ## Open items
 
 Each miss of a sign-off run or an own check stands in `signoff/pending` with its figure and cause.
 
 - Top slew, A0 and B0. The crossings are held to 120 ps, B0's limit, because B0 cannot move their pins, and
-  2,181 crossing pins miss it at SS in A0, 6 of them also A0's 160 ps. The M7 segment itself sets the slew: a
-  strip driver's BUFx16f with 28.5 ps at its output reaches a band 98 um away at 116.6 ps (`doc/spec.rst`,
-  Drivers, and review row R24). Meeting 120 ps needs shorter segments, with a second band in each partition,
-  or the crossing tracks spread, and both move the partition's pins. Three attempts stand behind this: wide M7
-  wires (57,807 router violations), the band of BUFx16f feedthroughs, and the edge pins moved under the top's
-  M6 tracks (`runs/feedthrough.rst`).
-- Top slew, scan outputs: 17 inputs of the scan output buffers at the west edge read up to 333.3 ps, on the
-  last span of channel wires that cross a whole partition column with no row to repeat them in. Ending the
-  top's chains in the west column, or routing these wires along the middle channel with repeaters, is still
-  to be done.
+  2,117 crossing pins miss it at SS in A0 (`top-signoff-8`), 6 of them also A0's 160 ps. The M7 segment itself
+  sets the slew: a strip driver's BUFx16f with 28.5 ps at its output reaches a band 98 um away at 116.6 ps
+  (`doc/spec.rst`, Drivers, and review row R24). Meeting 120 ps needs shorter segments, with a second band in
+  each partition, or the crossing tracks spread, and both move the partition's pins. Three attempts stand
+  behind this: wide M7 wires (57,807 router violations), the band of BUFx16f feedthroughs, and the edge pins
+  moved under the top's M6 tracks (`runs/feedthrough.rst`).
+- One output port, `qs_nonempty[497]`, reads 120.6 ps against the 120 ps that the constraints give the
+  block's ports: the top's slew stage takes a port's own limit with no margin. Not yet mended.
+- The scan output wires, up to 333.3 ps in `release-2`, now cross the west column straight at their ports'
+  heights and are split in the strips by the slew stage: at most 112.2 ps (`runs/scan_out.rst`). The B0 ECO
+  has not yet run on this layout, so B0's figures are still those of `release-2`'s layout.
 - Top IR drop: sign-off's IR check draws each partition's current at one node in the partition's middle, so
-  it reads 2.25% and 2.11% there (the `tool:` rows of `signoff/pending`). `make own-ir` stands in: with each
-  partition's current spread over its supply pins in the same grid it reads 0.64% at the top's cells
-  (`checks/README.rst`).
-- Flat hold across both levels reads -12.3 ps at FF on 353 top inputs into partition registers (-18.4 ps in
-  B0), where sign-off through the partition's timing views reads +3.0 ps. The 15 ps between the two is not
-  explained.
-- The top's whole sign-off runs did not finish in `release-2`: two side by side ran out of memory, and the run
-  started again alone was stopped with its DRC at 115 of 740 windows. The top's DRC stands as last judged in
-  `top-signoff-1`, and its release run was not made.
-- B0 at the top: sign-off reads setup +17.4 ps and hold +3.0 ps with B0's 10 ps of hold uncertainty, and
-  the frozen check passes (175 of A0's 24,719 cells moved), but 2,738 pins miss 120 ps at SS: the crossings
-  and the scan output wires as in A0, and 186 others up to 157.0 ps, on the clock trunk's halves, which B0
-  keeps as A0 left them, and on the scan enable nets of the south strip. The partition's B0 timing views
-  carried no scan output arcs, so 32 endpoints stood unconstrained in shift mode; the views now carry them,
-  and the B0 top has not been signed off again with them.
+  it reads 2.25% and 2.11% there, in `release-2` and again in `top-signoff-8` (the `tool:` rows of
+  `signoff/pending`). `make own-ir` stands in: with each partition's current spread over its supply pins in
+  the same grid it reads 0.64% at the top's cells (`checks/README.rst`).
+- Flat hold: the flat checks now count the port budgets from the top's own registers, as the top's sign-off
+  does, and A0 passes (+1.7 ps at FF). Counted from all registers of both levels, whose mean clock arrival is
+  about 18 ps earlier, the input ports would miss hold by up to 12 ps (`runs/flat_hold.rst`); the integration
+  guide states the top's reference. B0's flat hold misses by 1.7 ps on 136 endpoints, mostly `egr_flit` output
+  holds that sign-off reads at +48.3 ps.
+- The top has no recorded sign-off run, so its record check fails, and its release run has not been made. A
+  recorded run takes as long as `top-signoff-8`.
 - Four partition mutants survive, each explained in `runs/pair_signoff_6.rst` (two equivalent at the ports,
   two invisible to a zero-delay simulation), and one of the top (`scan_in[25]` of `u_pair5`, untestable).
 - The limits files give the partition a size of 50,000 cells and the top 24,000, where the requirements
