@@ -522,6 +522,17 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - 0
      - 24,785; slew and IR open, no record
 
+   * - ``b0-top-4``
+     - ``ba7185c``
+     - ``sorgue_ibuf``
+     - B0 ECO of ``scan-out-3``, sign-off without DRC
+     - +29.4
+     -
+     - +3.3
+     -
+     -
+     - 193 moved (0.78%); 2,779 pins over
+
 Records
 -------
 

@@ -172,6 +172,30 @@ The own checks at commit ``ba7185c`` on this run's files all pass (run ``own-sca
    * - ``own-reset``, ``own-scan``, ``own-crossing-walk``
      - pass, on 36 chains and 4,712 crossings
 
+B0 on this layout
+-----------------
+
+Run ``b0-top-4`` is ``make b0-top`` at commit ``ba7185c`` on this layout, with sign-off's parasitics of
+``top-signoff-8`` and the B0 partition of ``release-2`` (its ECO run again, with the same 45 cells changed),
+then ``signoff run signoff/sorgue_ibuf_b0.toml --only parasitics,corners,slack,electrical,constrained,frozen``:
+
+.. code-block:: text
+
+   b0: 0 displaced, 155 added, 38 resized (0 of them also displaced), 0 removed, 0 added flops
+   b0: 193 of 24785 start cells moved, 0.78%
+   b0: end, 474 pins over 120 ps at SS, worst 187.4 ps
+   PASS  frozen       9 of 9 items passed, 275 s
+   OPEN  electrical   7 of 13 items passed, 528 s
+           fail slew/func/SS: 2779 pins over; worst u_pair6/ing_flit[179] 0.1681 ns (at most 0.1062)
+   PASS  slack        36 of 36 items passed, 528 s
+
+Setup is +29.4 ps at SS and hold +3.3 ps at TT and +3.9 ps at FF, with B0's 10 ps of hold uncertainty. Of
+the 2,779 pins over their limits at SS, 2,494 are crossing pins (worst 168.1 ps); the B0 partition views give
+some crossing pins 103.5 to 106.2 ps rather than 120 ps, since the view carries the partition's own limit
+less the slew that its wires add. The other 285 reach 149.9 ps: 119 ``egr_flit`` output ports, 112 inputs
+of their port buffers, and relay registers, hold cells and the clock trunk's halves. No scan output wire is
+among them, where the layout of ``release-2`` left 27, up to 333.4 ps.
+
 Not run
 -------
 
