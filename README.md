@@ -35,7 +35,7 @@ of `release-2`), and `top-signoff-8` is its whole sign-off run (`runs/scan_out.r
 | `ibuf_pair_b0` (B0) | `release-2`, configuration of `4ff3922` | SIGNOFF PASS, 29 checks |
 | `sorgue_ibuf` (A0) | `top-signoff-8`, `80836d9` | SIGNOFF FAIL: 27 checks pass, DRC, routing and LVS among them; electrical and IR open as listed in `signoff/pending`; the record check fails, since no recorded run of the top has finished |
 | `sorgue_ibuf` (A0), release run | | not run |
-| `sorgue_ibuf_b0` (B0) | `release-2` at `4ff3922`, and `b0-top-3` | partial runs without DRC and the function checks on the layouts of `release-2`: frozen, clocks, LVS, power and 11 more passed at `4ff3922`; with the partition views carrying the scan arcs (`b0-top-3`), slack and constrained pass; electrical fails on the pending slew rows |
+| `sorgue_ibuf_b0` (B0) | `b0-top-4`, `ba7185c` | partial run without DRC and the function checks, on the B0 ECO of `scan-out-3`: frozen (193 of 24,785 cells moved, 0.78%), slack and parasitics pass, electrical fails on the pending slew rows; constrained passed on the layouts of `release-2` (`b0-top-3`) once the partition views carried the scan arcs |
 
 The top's whole sign-off run takes about two and a half hours on 12 cores, most of it in DRC, and holds up to
 17 GB: `make signoff` now runs the four recording runs and `make release` the release runs on the same build
@@ -58,9 +58,9 @@ The top's whole sign-off run takes about two and a half hours on 12 cores, most 
 | mutants (top, register block included) | 85% of mutants, 70% of control mutants | 29 of 30, 20 of 20 | | `mut-top-5`, `b7db8de` |
 | B0 cells moved in the partition | at most 3% | | 45 of 49,400 (0.09%): 33 added, 12 resized, 0 displaced | B0 check, `release-2` |
 | B0 logic equal to A0, no flop added | proved at both levels | | passes | B0 check, `release-2` |
-| top setup at SS, extracted | 0 or better | +25.6 ps | +17.4 ps (`gnt_valid[3]` into `u_pair1`) | A0 `top-signoff-8`, B0 `b0-top-3` |
-| top hold, extracted | 0 or better | +2.7 ps at TT, +3.2 ps at FF | +3.0 ps at FF | A0 `top-signoff-8`, B0 `b0-top-3` |
-| top max transition | 160 ps (B0 120 ps), 120 ps on crossing nets and the block's ports | 2,117 crossing pins over 120 ps (worst 166.0 ps, 6 over 160 ps), `qs_nonempty[497]` at 120.6 ps | 2,744 pins over 120 ps: crossings, scan output wires and others, on the layout of `release-2` | A0 `top-signoff-8`, B0 `b0-top-3` |
+| top setup at SS, extracted | 0 or better | +25.6 ps | +29.4 ps | A0 `top-signoff-8`, B0 `b0-top-4` |
+| top hold, extracted | 0 or better, 10 ps of uncertainty in B0 | +2.7 ps at TT, +3.2 ps at FF | +3.3 ps at TT, +3.9 ps at FF | A0 `top-signoff-8`, B0 `b0-top-4` |
+| top max transition | 160 ps (B0 120 ps), 120 ps on crossing nets and the block's ports | 2,117 crossing pins over 120 ps (worst 166.0 ps, 6 over 160 ps), `qs_nonempty[497]` at 120.6 ps | 2,494 crossing pins (worst 168.1 ps) and 285 other pins up to 149.9 ps, no scan output wire | A0 `top-signoff-8`, B0 `b0-top-4` |
 | top IR drop | 1.8% | sign-off: 2.25% VDD, 2.11% VSS, each at a partition's middle node (`tool:` rows); own check: 0.64% and 0.61% at the top's cells, 0.31% and 0.27% at the partition pins | | `top-signoff-8`, `own-scan-out-3` |
 | skew through the hierarchy | at most 100 ps | 49.7 ps at SS, 53.8 ps at FF over 64,374 registers | 49.5 ps at SS | own check, A0 `own-scan-out-3`, B0 `release-2` |
 | flat timing, both levels | 0 or better | setup +24.6 ps at SS, hold +1.7 ps at FF | hold -1.7 ps at FF, 136 endpoints | own check, A0 `own-scan-out-3`, B0 `flat-hold-3` |
@@ -133,8 +133,9 @@ Each miss of a sign-off run or an own check stands in `signoff/pending` with its
 - One output port, `qs_nonempty[497]`, reads 120.6 ps against the 120 ps that the constraints give the
   block's ports: the top's slew stage takes a port's own limit with no margin. Not yet mended.
 - The scan output wires, up to 333.3 ps in `release-2`, now cross the west column straight at their ports'
-  heights and are split in the strips by the slew stage: at most 112.2 ps (`runs/scan_out.rst`). The B0 ECO
-  has not yet run on this layout, so B0's figures are still those of `release-2`'s layout.
+  heights and are split in the strips by the slew stage: at most 112.2 ps (`runs/scan_out.rst`), and none
+  misses B0's 120 ps after the B0 ECO of this layout (`b0-top-4`). B0 still leaves 285 pins that are not
+  crossings over 120 ps at SS, up to 149.9 ps, mostly the egress output ports and their port buffers' inputs.
 - Top IR drop: sign-off's IR check draws each partition's current at one node in the partition's middle, so
   it reads 2.25% and 2.11% there, in `release-2` and again in `top-signoff-8` (the `tool:` rows of
   `signoff/pending`). `make own-ir` stands in: with each partition's current spread over its supply pins in
@@ -142,7 +143,7 @@ Each miss of a sign-off run or an own check stands in `signoff/pending` with its
 - Flat hold: the flat checks now count the port budgets from the top's own registers, as the top's sign-off
   does, and A0 passes (+1.7 ps at FF). Counted from all registers of both levels, whose mean clock arrival is
   about 18 ps earlier, the input ports would miss hold by up to 12 ps (`runs/flat_hold.rst`); the integration
-  guide states the top's reference. B0's flat hold misses by 1.7 ps on 136 endpoints, mostly `egr_flit` output
+  guide states the top's reference. B0's flat hold (`flat-hold-3`, on the layouts of `release-2`) misses by 1.7 ps on 136 endpoints, mostly `egr_flit` output
   holds that sign-off reads at +48.3 ps.
 - The top has no recorded sign-off run, so its record check fails, and its release run has not been made. A
   recorded run takes as long as `top-signoff-8`.
