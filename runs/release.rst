@@ -248,3 +248,6 @@ top's stopped recording run had written: 9 passed and one failed.
 added, 12 resized, none displaced) and the top 175 of 24,719 (0.71%), with no flop added or removed; both B0
 netlists were proved equal to A0's; hold cells are 2.90% and 0.62%; skew through the hierarchy is 49.5 ps at
 SS. Flat timing fails hold at FF with B0's uncertainty, -18.4 ps on 775 endpoints, the same inputs as in A0.
+
+The flat checks have since counted the port budgets from the top's own registers, as the top's sign-off does,
+and on these layouts read hold at +3.1 ps in A0 and -1.7 ps in B0 (``runs/flat_hold.rst``).
