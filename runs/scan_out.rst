@@ -188,6 +188,8 @@ then ``signoff run signoff/sorgue_ibuf_b0.toml --only parasitics,corners,slack,e
    OPEN  electrical   7 of 13 items passed, 528 s
            fail slew/func/SS: 2779 pins over; worst u_pair6/ing_flit[179] 0.1681 ns (at most 0.1062)
    PASS  slack        36 of 36 items passed, 528 s
+   PASS  constrained  19 of 19 items passed, 2088 s
+   SIGNOFF PARTIAL sorgue_ibuf_b0 (not signed off): 5 passed; open: electrical
 
 Setup is +29.4 ps at SS and hold +3.3 ps at TT and +3.9 ps at FF, with B0's 10 ps of hold uncertainty. Of
 the 2,779 pins over their limits at SS, 2,494 are crossing pins (worst 168.1 ps); the B0 partition views give

@@ -35,7 +35,7 @@ of `release-2`), and `top-signoff-8` is its whole sign-off run (`runs/scan_out.r
 | `ibuf_pair_b0` (B0) | `release-2`, configuration of `4ff3922` | SIGNOFF PASS, 29 checks |
 | `sorgue_ibuf` (A0) | `top-signoff-8`, `80836d9` | SIGNOFF FAIL: 27 checks pass, DRC, routing and LVS among them; electrical and IR open as listed in `signoff/pending`; the record check fails, since no recorded run of the top has finished |
 | `sorgue_ibuf` (A0), release run | | not run |
-| `sorgue_ibuf_b0` (B0) | `b0-top-4`, `ba7185c` | partial run without DRC and the function checks, on the B0 ECO of `scan-out-3`: frozen (193 of 24,785 cells moved, 0.78%), slack and parasitics pass, electrical fails on the pending slew rows; constrained passed on the layouts of `release-2` (`b0-top-3`) once the partition views carried the scan arcs |
+| `sorgue_ibuf_b0` (B0) | `b0-top-4`, `ba7185c` | partial run without DRC and the function checks, on the B0 ECO of `scan-out-3`: SIGNOFF PARTIAL: frozen (193 of 24,785 cells moved, 0.78%), slack, constrained and parasitics pass, electrical is open on the pending slew rows |
 
 The top's whole sign-off run takes about two and a half hours on 12 cores, most of it in DRC, and holds up to
 17 GB: `make signoff` now runs the four recording runs and `make release` the release runs on the same build
