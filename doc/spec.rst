@@ -913,8 +913,9 @@ is likely near 19,000 cells. With the register bus, the top's register logic is 
 54 in each relay, and each partition's ``pair_csr`` holds 353.
 
 The estimates above did not hold, and the design keeps its eight banks and 96 SRAMs rather than being cut to
-them. As placed in run ``release-2`` (commit ``87ec494``, ``make cell-counts``), each level holds these
-standard cells, taps and fill aside:
+them. As placed in run ``release-3`` (commit ``c0ff704``, ``make cell-counts``), each level holds these
+standard cells, taps and fill aside. The partition's column counts the layout that sign-off reads, after the
+post-route ECO, which holds 10 repair buffers more than the routed database that ``make cell-counts`` reads.
 
 .. list-table::
    :header-rows: 1
@@ -930,39 +931,39 @@ standard cells, taps and fill aside:
      - 270,350
    * - port, strip and crossing buffers
      - 1,172
-     - 9,652
-     - 19,028
+     - 9,688
+     - 19,064
    * - feedthrough buffers
      - 624
      - 0
      - 4,992
    * - timing and slew repair
      - 11,050
-     - 4,248
-     - 92,648
+     - 4,254
+     - 92,654
    * - clock tree
      - 613
      - 344
      - 5,248
    * - hold repair
      - 3,424
-     - 189
-     - 27,581
+     - 213
+     - 27,605
    * - scan output gates and buffers
      - 4
      - 40
      - 72
    * - placed in all
      - 49,400
-     - 24,719
-     - 419,919
+     - 24,785
+     - 419,985
    * - estimate
      - 25,000
      - 12,000
      - 212,000
    * - taps and fill
      - 503,153
-     - 1,393,201
+     - 1,392,883
      -
 
 Synthesis gave 33,788 cells for the partition and 9,980 for the top, so the logic alone is 1.3 times the

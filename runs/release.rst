@@ -1,4 +1,4 @@
-Release runs, release-1 to release-2
+Release runs, release-1 to release-3
 ====================================
 
 ``make signoff`` builds both levels from a clean checkout and runs every sign-off configuration, the own
@@ -251,3 +251,119 @@ SS. Flat timing fails hold at FF with B0's uncertainty, -18.4 ps on 775 endpoint
 
 The flat checks have since counted the port budgets from the top's own registers, as the top's sign-off does,
 and on these layouts read hold at +3.1 ps in A0 and -1.7 ps in B0 (``runs/flat_hold.rst``).
+
+release-3
+---------
+
+Run ``release-3`` is ``make signoff`` from a clean checkout of commit ``c0ff704``, on 15 cores with 47 GB of
+memory, from 09:35. Synthesis, the partition's layout and its post-route ECO to GDS took 7 minutes, sign-off's
+parasitics of the partition 14, and the views and the top to GDS 15 more, so the top's GDS was written at
+10:10 and the B0 top's at 10:29. Both layouts, netlists and figures equal those of ``release-2`` (partition)
+and ``scan-out-3`` (top), so the partition's records in ``runs/signoff.csv`` did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - sign-off run
+     - verdict
+     - notes
+   * - ``ibuf_pair``, ``--record``
+     - SIGNOFF PASS, 28 checks
+     - setup +10.5 ps at SS, hold +9.3 ps at FF, 47 minutes at 6 cores
+   * - ``ibuf_pair``, ``--release``
+     - SIGNOFF PASS, 29 checks
+     - the record check among them; started by hand (``make so-pair-release``) beside the B0 partition's run
+   * - ``ibuf_pair_b0``, ``--record``
+     - SIGNOFF PASS, 29 checks
+     - hold +4.3 ps at FF with 10 ps of uncertainty, 45 cells moved (0.09%)
+   * - ``sorgue_ibuf``, ``--record``
+     - SIGNOFF OPEN, 27 checks pass
+     - open: electrical and IR, each on its ``signoff/pending`` rows; DRC, routing and LVS pass; 3 h 16 min at
+       7 cores
+   * - ``sorgue_ibuf``, ``--release``
+     - running when this record was written
+     - started by hand at 14:33 on 10 cores, once the recording run had written its row
+   * - ``sorgue_ibuf_b0``, ``--record``
+     - SIGNOFF FAIL, 28 checks pass
+     - failed: IR, which had no pending row for the B0 top; open: electrical; 3 h 15 min at 7 cores
+
+``make signoff`` ended at 14:40 after 5 hours 5 minutes with ``signoff: failed: sorgue_ibuf_b0``. The own
+checks passed, 10 of 10, and so did the B0 checks, 5 of 5, and the proof of the reset copy. The two top runs
+ran side by side after both partition runs, each at 7 cores, and their DRC took two and a half hours of it
+(740 windows each, about 5 a minute). They held up to 15 GB each, and a third sign-off run started beside
+them was stopped by the kernel for lack of memory while both top runs went on.
+
+.. code-block:: text
+
+   SIGNOFF PASS ibuf_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ibuf_pair_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 11738 s
+           note: the deck ran on 740 of the die's 3696 windows; --seed draws others
+   SIGNOFF OPEN sorgue_ibuf (not signed off): 27 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  ir           0 of 2 items passed, 4536 s
+           fail drop/VDD: 2.2527 % (at most 1.8), 15.8 mV at u_pair2 (529.533, 111.184)
+           fail drop/VSS: 2.1104 % (at most 1.8), 14.8 mV at u_pair0 (114.813, 110.48)
+   SIGNOFF FAIL sorgue_ibuf_b0 (not signed off): 28 passed; failed: ir; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+The top's layout and figures equal those of ``top-signoff-8``, and the same 2,118 pins are over their slew
+limits at SS, 2,117 of them crossing pins. The B0 top equals ``b0-top-4``, with 193 of 24,785 cells moved
+(0.78%) and 2,779 pins over their limits at SS. Sign-off's worst paths of the functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - check
+     - A0
+     - B0, 10 ps of hold uncertainty
+   * - setup at SS
+     - +25.6 ps, ``u_reset.restart_hold`` to ``u_relay3.cfg_rst_n``
+     - +29.4 ps, ``gnt_queue[25]`` into ``u_pair2``
+   * - hold at TT
+     - +2.7 ps, ``u_pair7/sts_rdata[31]`` to ``u_relay7.rdata[31]``
+     - +3.3 ps, ``u_pair6/sts_rdata[29]`` to ``u_relay6.rdata[29]``
+   * - hold at FF
+     - +3.2 ps, ``u_pair4/sts_rdata[28]`` to ``u_relay4.rdata[28]``
+     - +3.9 ps, ``u_pair3/sts_rdata[31]`` to ``u_relay3.rdata[31]``
+   * - output hold at FF
+     - +51.9 ps, ``egr_flit[3998]``
+     - +46.9 ps, ``egr_flit[3998]`` This is the B0 top's first run with the IR check,
+which reads the A0 figures, since B0 keeps the grid and the partitions' currents. The check draws each
+partition's current at one node (the ``tool:`` rows), and the rows for the B0 configuration were missing,
+so the B0 top failed where A0's is open. The rows are now in ``signoff/pending``; the run was not repeated
+with them. Sign-off 1.6d, on which these runs were made, reads the same single node as the earlier versions
+did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - own check
+     - A0
+     - B0
+   * - ``own-utilization``
+     - 54.73% of the 193.05 um core
+     -
+   * - ``own-hold-area``
+     - 2.90% in the partition, 0.41% at the top
+     - 2.90% in the partition, 0.69% at the top
+   * - ``own-skew``
+     - 49.7 ps at SS, 53.8 ps at FF over 64,374 registers
+     - 49.7 ps at SS, 54.1 ps at FF
+   * - ``own-flat-timing``
+     - setup +24.6 ps at SS, hold +1.7 ps at FF, 158,377 endpoints
+     - setup +24.6 ps, hold +1.1 ps with 10 ps of uncertainty
+   * - ``own-ir``
+     - 0.64% (VDD) and 0.61% (VSS) at the top's cells, 0.31% and 0.27% at the partition pins
+     -
+   * - cells moved, flops
+     -
+     - 45 of 49,400 in the partition (0.09%), 193 of 24,785 at the top, no flop added or removed
+   * - equivalence with A0
+     -
+     - proved at both levels
+
+SLVT, channels, reset, scan and the crossing walk passed as in ``release-2``. B0's flat hold, which missed by
+1.7 ps on the layouts of ``release-2`` (``runs/flat_hold.rst``), passes here at +1.1 ps on the layouts of
+``scan-out-3``, so its row left ``signoff/pending``.

@@ -532,6 +532,46 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      -
      - 193 moved (0.78%); 2,779 pins over
+   * - ``release-3``
+     - ``c0ff704``
+     - ``ibuf_pair``
+     - make signoff, sign-off --record and --release, SIGNOFF PASS
+     - +10.5
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 49,400, 7,368 um2; 28 and 29 checks
+   * - ``release-3``
+     - ``c0ff704``
+     - ``ibuf_pair``
+     - B0 sign-off --record, SIGNOFF PASS
+     - +10.5
+     - 0
+     - +4.3
+     - 
+     - 0
+     - 45 moved (0.09%)
+   * - ``release-3``
+     - ``c0ff704``
+     - ``sorgue_ibuf``
+     - make signoff, sign-off --record, SIGNOFF OPEN
+     - +25.6
+     - 0
+     - +2.7
+     - 
+     - 0
+     - 24,785; slew and IR open
+   * - ``release-3``
+     - ``c0ff704``
+     - ``sorgue_ibuf``
+     - B0 sign-off --record, SIGNOFF FAIL
+     - +29.4
+     - 0
+     - +3.3
+     - 
+     - 0
+     - 193 moved (0.78%); IR without a pending row, slew open
 
 Records
 -------

@@ -23,72 +23,71 @@ These repeat every partition crossing once inside the partition it crosses, beca
 top's first whole sign-off run (`top-signoff-1`) found 4,029 pins over the 160 ps limit on the unrepeated
 212 um M7 crossings, worst 472.8 ps (`doc/spec.rst`, Feedthrough band).
 
-**State: the design is not signed off.** The partition signs off in both revisions; the top does not. The
-partition's figures come from run `release-2`, `make signoff` from a clean checkout of commit `87ec494`
-(`runs/release.rst`). The top's latest layout is that of run `scan-out-3` (commit `a40204b`, on the partition
-of `release-2`), and `top-signoff-8` is its whole sign-off run (`runs/scan_out.rst`):
+**State: the design is not signed off.** The partition signs off in both revisions; the top does not. Every
+figure below comes from run `release-3`, `make signoff` from a clean checkout of commit `c0ff704`
+(`runs/release.rst`), unless a row names another run. Its layouts equal those of `release-2` (partition) and
+`scan-out-3` (top).
 
 | configuration | run, commit | verdict |
 |---|---|---|
-| `ibuf_pair` (A0), recording run | `release-2`, `87ec494` | SIGNOFF PASS, 28 checks |
-| `ibuf_pair` (A0), release run | `release-2`, `87ec494` | SIGNOFF PASS, 29 checks |
-| `ibuf_pair_b0` (B0) | `release-2`, configuration of `4ff3922` | SIGNOFF PASS, 29 checks |
-| `sorgue_ibuf` (A0) | `top-signoff-8`, `80836d9` | SIGNOFF FAIL: 27 checks pass, DRC, routing and LVS among them; electrical and IR open as listed in `signoff/pending`; the record check fails, since no recorded run of the top has finished |
-| `sorgue_ibuf` (A0), release run | | not run |
-| `sorgue_ibuf_b0` (B0) | `b0-top-4`, `ba7185c` | partial run without DRC and the function checks, on the B0 ECO of `scan-out-3`: SIGNOFF PARTIAL: frozen (193 of 24,785 cells moved, 0.78%), slack, constrained and parasitics pass, electrical is open on the pending slew rows |
+| `ibuf_pair` (A0), recording run | `release-3`, `c0ff704` | SIGNOFF PASS, 28 checks |
+| `ibuf_pair` (A0), release run | `release-3`, `c0ff704` | SIGNOFF PASS, 29 checks |
+| `ibuf_pair_b0` (B0), recording run | `release-3`, `c0ff704` | SIGNOFF PASS, 29 checks |
+| `sorgue_ibuf` (A0), recording run | `release-3`, `c0ff704` | SIGNOFF OPEN: 27 checks pass, DRC, routing and LVS among them; electrical and IR open on their `signoff/pending` rows |
+| `sorgue_ibuf` (A0), release run | `release-3`, `c0ff704` | running when this was written |
+| `sorgue_ibuf_b0` (B0), recording run | `release-3`, `c0ff704` | SIGNOFF FAIL: 28 checks pass, frozen among them; electrical open; IR failed, since its `tool:` rows were missing for the B0 configuration (added since, not run again) |
 
-The top's whole sign-off run takes about two and a half hours on 12 cores, most of it in DRC, and holds up to
-17 GB: `make signoff` now runs the four recording runs and `make release` the release runs on the same build
-(`Makefile`). No release is tagged, since no `make signoff` run has finished at every level.
+The own checks passed, 10 of 10, and so did the five B0 checks and the proof of the reset copy. `make signoff`
+took 5 hours on 15 cores, most of it in the two top runs' DRC. No release is tagged yet.
 
 ## Targets and results
 
 | target | specification | A0 | B0 | run, commit |
 |---|---|---|---|---|
-| sustained rate per port, in and out | at least 833 flits per 1,000 cycles | 833 (1,000 on one queue) | 833 | `release-2` bench, `87ec494` |
-| cut-through, grant held | at most 9 cycles | 7 | 7 | `release-2` bench, `87ec494` |
-| credit return | at most 4 cycles | 0 | 0 | `release-2` bench, `87ec494` |
-| partition setup at SS, extracted | 0 or better | +10.5 ps (a feedthrough, 89.5 of its 100 ps) | +10.5 ps | `release-2`, `87ec494` |
-| partition hold at FF, extracted | 0 or better, 10 ps of uncertainty in B0 | +9.3 ps | +4.3 ps | `release-2`, `87ec494` |
-| partition max transition | 160 ps (B0 120 ps), 120 ps on crossing nets | met | met | `release-2`, `87ec494` |
-| partition IR drop | 1.2% | 0.65% | 0.65% | `release-2`, `87ec494` |
-| partition clock skew | within the 100 ps through the hierarchy | 26.0 ps inside the partition | 26.2 ps | `release-2`, `87ec494` |
-| partition utilization | 54% | 54.7% of the 193.05 um core | | own check, `release-2` |
-| coverage, mutants (partition) | 90% lines and branches, 85% of mutants | 100%, 98.1%, 26 of 30 (86.7%) | the same | `release-2`, `87ec494` |
-| mutants (top, register block included) | 85% of mutants, 70% of control mutants | 29 of 30, 20 of 20 | | `mut-top-5`, `b7db8de` |
-| B0 cells moved in the partition | at most 3% | | 45 of 49,400 (0.09%): 33 added, 12 resized, 0 displaced | B0 check, `release-2` |
-| B0 logic equal to A0, no flop added | proved at both levels | | passes | B0 check, `release-2` |
-| top setup at SS, extracted | 0 or better | +25.6 ps | +29.4 ps | A0 `top-signoff-8`, B0 `b0-top-4` |
-| top hold, extracted | 0 or better, 10 ps of uncertainty in B0 | +2.7 ps at TT, +3.2 ps at FF | +3.3 ps at TT, +3.9 ps at FF | A0 `top-signoff-8`, B0 `b0-top-4` |
-| top max transition | 160 ps (B0 120 ps), 120 ps on crossing nets and the block's ports | 2,117 crossing pins over 120 ps (worst 166.0 ps, 6 over 160 ps), `qs_nonempty[497]` at 120.6 ps | 2,494 crossing pins (worst 168.1 ps) and 285 other pins up to 149.9 ps, no scan output wire | A0 `top-signoff-8`, B0 `b0-top-4` |
-| top IR drop | 1.8% | sign-off: 2.25% VDD, 2.11% VSS, each at a partition's middle node (`tool:` rows); own check: 0.64% and 0.61% at the top's cells, 0.31% and 0.27% at the partition pins | | `top-signoff-8`, `own-scan-out-3` |
-| skew through the hierarchy | at most 100 ps | 49.7 ps at SS, 53.8 ps at FF over 64,374 registers | 49.5 ps at SS | own check, A0 `own-scan-out-3`, B0 `release-2` |
-| flat timing, both levels | 0 or better | setup +24.6 ps at SS, hold +1.7 ps at FF | hold -1.7 ps at FF, 136 endpoints | own check, A0 `own-scan-out-3`, B0 `flat-hold-3` |
-| top hold cells | at most 10% of cell area | 0.41% at the top, 2.90% in the partition | 0.62% at the top, 2.90% in the partition | own check, A0 `own-scan-out-3`, B0 `release-2` |
-| SLVT share | at most 28% of cells | 0% at both levels | | own check, `release-2` |
-| channels between partitions | at most 12 um | 9.990 um between columns, 11.718 um between the rows | | own check, `release-2` |
-| top DRC, routing, LVS | no violation | none: DRC on 740 of 3,696 windows, no router violation, open or short | not run | `top-signoff-8` |
-| die | two rows of four partitions | 839.592 x 432.810 um | | `release-2` |
-| power on the workload | | 113.5 mW a partition (estimate) | | `release-2` |
+| sustained rate per port, in and out | at least 833 flits per 1,000 cycles | 833 (1,000 on one queue) | 833 | `release-3` bench, `c0ff704` |
+| cut-through, grant held | at most 9 cycles | 7 | 7 | `release-3` bench, `c0ff704` |
+| credit return | at most 4 cycles | 0 | 0 | `release-3` bench, `c0ff704` |
+| partition setup at SS, extracted | 0 or better | +10.5 ps (a feedthrough, 89.5 of its 100 ps) | +10.5 ps | `release-3`, `c0ff704` |
+| partition hold at FF, extracted | 0 or better, 10 ps of uncertainty in B0 | +9.3 ps | +4.3 ps | `release-3`, `c0ff704` |
+| partition max transition | 160 ps (B0 120 ps), 120 ps on crossing nets | met | met | `release-3`, `c0ff704` |
+| partition IR drop | 1.2% | 0.65% | 0.65% | `release-3`, `c0ff704` |
+| partition clock skew | within the 100 ps through the hierarchy | 26.0 ps inside the partition | 26.2 ps | `release-3`, `c0ff704` |
+| partition utilization | 54% | 54.7% of the 193.05 um core | | own check, `release-3` |
+| coverage, mutants (partition) | 90% lines and branches, 85% of mutants | 100%, 98.1%, 26 of 30 (86.7%) | the same | `release-3`, `c0ff704` |
+| mutants (top, register block included) | 85% of mutants, 70% of control mutants | 30 of 30 and 20 of 20 in this draw (29 of 30 in `mut-top-5`), one more proved equivalent | | `release-3`, `c0ff704` |
+| B0 cells moved in the partition | at most 3% | | 45 of 49,400 (0.09%): 33 added, 12 resized, 0 displaced | B0 check, `release-3` |
+| B0 logic equal to A0, no flop added | proved at both levels | | passes | B0 check, `release-3` |
+| top setup at SS, extracted | 0 or better | +25.6 ps | +29.4 ps | `release-3`, `c0ff704` |
+| top hold, extracted | 0 or better, 10 ps of uncertainty in B0 | +2.7 ps at TT, +3.2 ps at FF | +3.3 ps at TT, +3.9 ps at FF | `release-3`, `c0ff704` |
+| top max transition | 160 ps (B0 120 ps), 120 ps on crossing nets and the block's ports | 2,117 crossing pins over 120 ps (worst 166.0 ps, 6 over 160 ps), `qs_nonempty[497]` at 120.6 ps | 2,494 crossing pins (worst 168.1 ps) and 285 other pins up to 149.9 ps, no scan output wire | `release-3`, `c0ff704` |
+| top IR drop | 1.8% | sign-off: 2.25% VDD, 2.11% VSS, each at a partition's middle node (`tool:` rows); own check: 0.64% and 0.61% at the top's cells, 0.31% and 0.27% at the partition pins | sign-off: the same | `release-3`, `c0ff704` |
+| skew through the hierarchy | at most 100 ps | 49.7 ps at SS, 53.8 ps at FF over 64,374 registers | 49.7 ps at SS, 54.1 ps at FF | own check, `release-3` |
+| flat timing, both levels | 0 or better | setup +24.6 ps at SS, hold +1.7 ps at FF | setup +24.6 ps, hold +1.1 ps at FF | own check, `release-3` |
+| top hold cells | at most 10% of cell area | 0.41% at the top, 2.90% in the partition | 0.69% at the top, 2.90% in the partition | own check, `release-3` |
+| SLVT share | at most 28% of cells | 0% at both levels | | own check, `release-3` |
+| channels between partitions | at most 12 um | 9.990 um between columns, 11.718 um between the rows | | own check, `release-3` |
+| top DRC, routing, LVS | no violation | none: DRC on 740 of 3,696 windows, no router violation, open or short | the same | `release-3`, `c0ff704` |
+| die | two rows of four partitions | 839.592 x 432.810 um | | `release-3` |
+| power on the workload | | 113.5 mW a partition (estimate), 929 mW for the block | | `release-3` |
 
 Figures that rest on the SRAM models, whose Liberty is typical only, are estimates.
 
 ### Cells
 
-Placed standard cells of run `release-2` (`make cell-counts`), taps and fill aside, against the requirements'
-estimates. The design keeps its eight banks, so the specification's planned size is corrected to these counts
+Placed standard cells of run `release-3` (`make cell-counts`; the partition after its post-route ECO, as
+sign-off reads it), taps and fill aside, against the requirements' estimates. The design keeps its eight banks, so the specification's planned size is corrected to these counts
 (`doc/spec.rst`, Sizes).
 
 | kind | `ibuf_pair` | `sorgue_ibuf` | die |
 |---|---|---|---|
 | synthesized logic | 32,513 | 10,246 | 270,350 |
-| port, strip and crossing buffers | 1,172 | 9,652 | 19,028 |
+| port, strip and crossing buffers | 1,172 | 9,688 | 19,064 |
 | feedthrough buffers | 624 | 0 | 4,992 |
-| timing and slew repair | 11,050 | 4,248 | 92,648 |
+| timing and slew repair | 11,050 | 4,254 | 92,654 |
 | clock tree | 613 | 344 | 5,248 |
-| hold repair | 3,424 | 189 | 27,581 |
+| hold repair | 3,424 | 213 | 27,605 |
 | scan output gates and buffers | 4 | 40 | 72 |
-| placed in all | 49,400 | 24,719 | 419,919 |
+| placed in all | 49,400 | 24,785 | 419,985 |
 | estimate | 25,000 | 12,000 | 212,000 |
 
 ## Using the repository
@@ -115,40 +114,41 @@ versions and the steps they run. The ASAP7 platform is read from `$FLOW_HOME/pla
 | `make release` | the release runs of both A0 levels, on the build that `make signoff` left |
 | `make handoff` | the hand-off views of both revisions and levels (`doc/integration.rst`) |
 
-The test command is `make check`. `make signoff` builds both levels to GDS in about half an hour on 15
-cores, and its sign-off runs take most of the rest: a top run holds up to 17 GB and took 148 minutes on 12
-cores in `top-signoff-8`, most of it in DRC.
+The test command is `make check`. `make signoff` builds both levels to GDS in about an hour on 15 cores,
+and its sign-off runs take most of the rest, 5 hours in all in `release-3`: each top run holds up to 15 GB
+and took 3 hours 15 minutes on 7 cores, two and a half of them in DRC.
 
 ## Open items
 
 Each miss of a sign-off run or an own check stands in `signoff/pending` with its figure and cause.
 
 - Top slew, A0 and B0. The crossings are held to 120 ps, B0's limit, because B0 cannot move their pins, and
-  2,117 crossing pins miss it at SS in A0 (`top-signoff-8`), 6 of them also A0's 160 ps. The M7 segment itself
+  2,117 crossing pins miss it at SS in A0 (`release-3`), 6 of them also A0's 160 ps. The M7 segment itself
   sets the slew: a strip driver's BUFx16f with 28.5 ps at its output reaches a band 98 um away at 116.6 ps
   (`doc/spec.rst`, Drivers, and review row R24). Meeting 120 ps needs shorter segments, with a second band in
   each partition, or the crossing tracks spread, and both move the partition's pins. Three attempts stand
   behind this: wide M7 wires (57,807 router violations), the band of BUFx16f feedthroughs, and the edge pins
   moved under the top's M6 tracks (`runs/feedthrough.rst`).
 - One output port, `qs_nonempty[497]`, reads 120.6 ps against the 120 ps that the constraints give the
-  block's ports: the top's slew stage takes a port's own limit with no margin. Not yet mended.
-- The scan output wires, up to 333.3 ps in `release-2`, now cross the west column straight at their ports'
-  heights and are split in the strips by the slew stage: at most 112.2 ps (`runs/scan_out.rst`), and none
-  misses B0's 120 ps after the B0 ECO of this layout (`b0-top-4`). B0 still leaves 285 pins that are not
-  crossings over 120 ps at SS, up to 149.9 ps, mostly the egress output ports and their port buffers' inputs.
+  block's ports. Hold repair made its port buffer an `HB1xp67`, and the top's slew stage judges the net at
+  that buffer's pin against 144 ps, not at the port against 120 ps less the margin. Not yet mended.
+- B0 leaves 285 pins that are not crossings over 120 ps at SS, up to 149.9 ps, mostly the egress output ports
+  and their port buffers' inputs. Hold repair made 341 of the top's output port buffers `HB1xp67`, which has
+  no larger size, and the ECO judged a port's net at its driver's pin.
 - Top IR drop: sign-off's IR check draws each partition's current at one node in the partition's middle, so
-  it reads 2.25% and 2.11% there, in `release-2` and again in `top-signoff-8` (the `tool:` rows of
-  `signoff/pending`). `make own-ir` stands in: with each partition's current spread over its supply pins in
-  the same grid it reads 0.64% at the top's cells (`checks/README.rst`).
-- Flat hold: the flat checks now count the port budgets from the top's own registers, as the top's sign-off
-  does, and A0 passes (+1.7 ps at FF). Counted from all registers of both levels, whose mean clock arrival is
-  about 18 ps earlier, the input ports would miss hold by up to 12 ps (`runs/flat_hold.rst`); the integration
-  guide states the top's reference. B0's flat hold (`flat-hold-3`, on the layouts of `release-2`) misses by 1.7 ps on 136 endpoints, mostly `egr_flit` output
-  holds that sign-off reads at +48.3 ps.
-- The top has no recorded sign-off run, so its record check fails, and its release run has not been made. A
-  recorded run takes as long as `top-signoff-8`.
+  it reads 2.25% and 2.11% there, in `release-2`, `top-signoff-8` and `release-3` and in A0 and B0 alike (the
+  `tool:` rows of `signoff/pending`). `make own-ir` stands in: with each partition's current spread over its
+  supply pins in the same grid it reads 0.64% at the top's cells (`checks/README.rst`).
+- The B0 top's recording run failed on IR because its `tool:` rows were missing; they are now listed, and
+  the run has not been made again with them.
+- The top's release run was started after its recording run and had not ended when this was written; it
+  cannot pass while items are open.
+- Flat timing counts the port budgets from the top's own registers, as the top's sign-off does. Counted from
+  all registers of both levels, whose mean clock arrival is about 18 ps earlier, the input ports would miss
+  hold by up to 12 ps (`runs/flat_hold.rst`); the integration guide states the top's reference.
 - Four partition mutants survive, each explained in `runs/pair_signoff_6.rst` (two equivalent at the ports,
-  two invisible to a zero-delay simulation), and one of the top (`scan_in[25]` of `u_pair5`, untestable).
+  two invisible to a zero-delay simulation), and one of the top in `mut-top-5` (`scan_in[25]` of `u_pair5`,
+  untestable); the draw of `release-3` caught 30 of 30 at the top.
 - The limits files give the partition a size of 50,000 cells and the top 24,000, where the requirements
   estimate 25,000 and 12,000. Sign-off's size check passes against either, and the placed counts above stand
   against the requirements' estimates. The item stands in `signoff/pending`.
