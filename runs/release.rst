@@ -288,6 +288,10 @@ and ``scan-out-3`` (top), so the partition's records in ``runs/signoff.csv`` did
      - SIGNOFF FAIL, 28 checks pass
      - failed: IR, which had no pending row for the B0 top; open: electrical; 3 h 15 min at 7 cores
 
+Release 1.0 is tagged ``v1.0`` at the commit that records this run. Its code, constraints and scripts are
+those of ``c0ff704``; it adds the records, the pending rows that the B0 top's IR check showed missing, and the
+documents.
+
 ``make signoff`` ended at 14:40 after 5 hours 5 minutes with ``signoff: failed: sorgue_ibuf_b0``. The own
 checks passed, 10 of 10, and so did the B0 checks, 5 of 5, and the proof of the reset copy. The two top runs
 ran side by side after both partition runs, each at 7 cores, and their DRC took two and a half hours of it

@@ -38,7 +38,9 @@ figure below comes from run `release-3`, `make signoff` from a clean checkout of
 | `sorgue_ibuf_b0` (B0), recording run | `release-3`, `c0ff704` | SIGNOFF FAIL: 28 checks pass, frozen among them; electrical open; IR failed, since its `tool:` rows were missing for the B0 configuration (added since, not run again) |
 
 The own checks passed, 10 of 10, and so did the five B0 checks and the proof of the reset copy. `make signoff`
-took 5 hours on 15 cores, most of it in the two top runs' DRC. No release is tagged yet.
+took 5 hours on 15 cores, most of it in the two top runs' DRC. Release 1.0 is tagged `v1.0` at the commit
+that records this run, with the code and scripts of `c0ff704`. It is not signed off: it carries the open
+items below.
 
 ## Targets and results
 
