@@ -30,6 +30,51 @@ foreach corner {slow fast} side {max min} {
         [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
 }
 
+# Slew at a net's output ports, which its driver's own pin reads below
+proc port_slew {net} {
+    set worst 0
+    foreach bterm [[[ord::get_db_block] findNet [get_full_name $net]] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set worst [expr {max($worst, [get_property [get_ports [$bterm getName]] slew_max])}]
+    }
+    return $worst
+}
+
+proc drives_port {net} {
+    foreach bterm [[[ord::get_db_block] findNet [get_full_name $net]] getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Buffer an output port at its pin, the smallest size that meets the target. Hold repair made 341 of the
+# port buffers HB1xp67, which has no larger size and reads up to 127 ps at the port.
+proc buffer_port {net sizes target name} {
+    set block [ord::get_db_block]
+    set bterm {}
+    foreach term [[$block findNet [get_full_name $net]] getBTerms] {
+        if {[$term getIoType] eq "OUTPUT"} {
+            set bterm $term
+        }
+    }
+    set box [$bterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set inserted [insert_buffer -buffer_cell [lindex $sizes 0] -net $net -location [list $x $y] -buffer_name $name \
+        -net_name ${name}_net]
+    set name [get_full_name $inserted]
+    set buffer [$block findInst $name]
+    set input [get_nets -of_objects [get_pins $name/A]]
+    set output [get_nets -of_objects [get_pins $name/Y]]
+    foreach size $sizes {
+        replace_cell $name $size
+        if {[port_slew $output] <= $target && [worst_slew $output] <= $target && [worst_slew $input] <= $target} break
+    }
+    return $buffer
+}
+
 # Route as the top's flow does
 set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
     -clock $settings(clock_min_layer)-$settings(max_layer)
@@ -72,9 +117,29 @@ for {set round 1} {$round <= $rounds} {incr round} {
         holding_placed {} {repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_last_gasp}
     }
 
-    # Resize or buffer each driver over the target
+    # Resize or buffer each driver over the target. An output port's net is judged at the port.
     set spans [row_spans]
-    set changed [repair_slew $inside spans $slew_target $settings(dont_use) $buffer_sizes $round]
+    set ports 0
+    set changed {}
+    dict for {name inst} $inside {
+        set net [get_nets $name]
+        if {![drives_port $net]} continue
+        dict unset inside $name
+        if {[port_slew $net] <= $slew_target && [worst_slew $net] <= $slew_target} continue
+        set was [[$inst getMaster] getName]
+        if {[resize_driver spans $net $inst $slew_target $settings(dont_use)]} {
+            lappend changed $inst
+            puts "b0: round $round, port driver [$inst getName] resized from $was to [[$inst getMaster] getName]"
+            if {[port_slew $net] <= $slew_target} continue
+        }
+        set buffer [buffer_port $net $buffer_sizes $slew_target b0_port_${round}_$ports]
+        incr ports
+        lappend changed $buffer
+        puts [format "b0: round %d, %s buffered at its port after %s %s by %s, %.1f ps at the port" $round $name \
+            $was [$inst getName] [[$buffer getMaster] getName] [port_slew [get_nets -of_objects [get_pins [$buffer getName]/Y]]]]
+    }
+    puts "b0: round $round, $ports output ports buffered"
+    lappend changed {*}[repair_slew $inside spans $slew_target $settings(dont_use) $buffer_sizes $round]
     lappend changed {*}[repair_slew $reaching spans $slew_target $settings(dont_use) {} $round]
 
     # Legalize the new and resized cells only
