@@ -77,3 +77,51 @@ same layout with ``--record``:
 The frozen check found no change of ports, logic, clock tree, placement, pins, pin order or outline against
 ``build/ibuf_pair_eco/final.def``. The worst hold is the scan input of a queue table register, the same path
 as in A0.
+
+Top output ports
+----------------
+
+In ``b0-top-4`` the B0 top's sign-off found 285 pins over 120 ps at SS that are not crossings, 119 of them
+``egr_flit`` output ports. Hold repair in A0 had made 341 of the top's output port buffers ``HB1xp67``, which
+drives a port's 5 fF at up to 127 ps. The ECO could not mend them: ``HB1xp67`` has no larger size of its own
+name, a buffer beside the driver needs a load pin where these nets end on a port, and the ECO judged each net
+on its driver's pin, not at the port. Commit ``86e2b49`` judges an output port's net at the port and, where
+no larger driver meets 108 ps there, puts a buffer at the port pin behind the port buffer.
+
+Run ``b0-ports-1`` is that ECO on the A0 top of ``release-3`` (commit ``c0ff704``), with sign-off's
+parasitics of that run and the B0 partition views, run by hand with the make rule's inputs:
+
+.. code-block:: text
+
+   b0: start, 2979 pins over 120 ps at SS, worst 168.5 ps
+   b0: round 1, egr_flit[1632] buffered at its port after HB1xp67_ASAP7_75t_R output5330 by BUFx4_ASAP7_75t_R, 28.9 ps at the port
+   b0: round 1, 352 output ports buffered
+   b0: 0 displaced, 507 added, 38 resized (0 of them also displaced), 0 removed, 0 added flops
+   b0: 545 of 24785 start cells moved, 2.20%
+   b0: end, slow setup worst 46.9 ps
+   b0: end, fast hold worst -11.9 ps
+   b0: end, 157 pins over 120 ps at SS, worst 187.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's count at SS, after the ECO
+     - ECO of ``c0ff704``
+     - ECO of ``86e2b49``
+   * - pins over 120 ps
+     - 474
+     - 157
+   * - output ports and port buffer outputs among them
+     - 305
+     - 0
+   * - cells added, resized, moved
+     - 155, 38, 193 (0.78%)
+     - 507, 38, 545 (2.20%)
+
+Of the 157 left, 65 are crossing pins, 24 inputs of the west scan output buffers and 27 channel repeaters (up
+to 187.4 ps on the flow's extraction, where sign-off read no scan output wire over 120 ps in ``b0-top-4``),
+28 scan enable pins of the relay registers, and the clock trunk's halves, which B0 keeps as A0 left them.
+Sign-off has not judged this layout: a run of its parasitics, slack, electrical and frozen checks beside the
+two top runs of ``release-3`` was stopped by the kernel for lack of memory. The added buffers also lengthen
+the ``egr_flit`` output paths, where the B0 flat hold check missed by 1.7 ps, so that check is to be run again
+on this layout with sign-off's parasitics.

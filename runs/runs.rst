@@ -532,6 +532,16 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      -
      - 193 moved (0.78%); 2,779 pins over
+   * - ``b0-ports-1``
+     - ``86e2b49``
+     - ``sorgue_ibuf``
+     - B0 ECO of the top of ``release-3``, ports buffered
+     - +46.9
+     -
+     - -11.9
+     -
+     - 0 (router)
+     - 545 moved (2.20%); 157 pins over 120 ps at the flow's count
 
 Records
 -------
