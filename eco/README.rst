@@ -59,6 +59,9 @@ Without it the stage extracts the layout itself. It then works in rounds:
    the buffer stands beside the driver instead, and loads under dont_touch stay on the driver. At the top, a
    net that reaches a partition pin or spans more than 100 um is only resized, because it crosses a
    partition, where no row takes a buffer.
+#. At the top, a net that ends on an output port is judged at the port. Where no larger driver meets the
+   target there, a buffer at the port pin drives the port, because hold repair left many port buffers as
+   ``HB1xp67``, which has no larger size.
 #. The new and resized cells are legalized with every other cell locked, their nets are routed again, and
    the layout is extracted for the next round.
 
