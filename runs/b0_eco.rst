@@ -121,7 +121,39 @@ parasitics of that run and the B0 partition views, run by hand with the make rul
 Of the 157 left, 65 are crossing pins, 24 inputs of the west scan output buffers and 27 channel repeaters (up
 to 187.4 ps on the flow's extraction, where sign-off read no scan output wire over 120 ps in ``b0-top-4``),
 28 scan enable pins of the relay registers, and the clock trunk's halves, which B0 keeps as A0 left them.
-Sign-off has not judged this layout: a run of its parasitics, slack, electrical and frozen checks beside the
-two top runs of ``release-3`` was stopped by the kernel for lack of memory. The added buffers also lengthen
-the ``egr_flit`` output paths, where the B0 flat hold check missed by 1.7 ps, so that check is to be run again
-on this layout with sign-off's parasitics.
+Run ``b0-ports-signoff-1`` is ``signoff run signoff/sorgue_ibuf_b0.toml --only
+parasitics,electrical,slack,frozen`` on this layout, at commit ``86e2b49`` (a first try beside the two top runs
+of ``release-3`` was stopped by the kernel for lack of memory):
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 319 s
+   PASS  slack        36 of 36 items passed, 649 s
+   OPEN  electrical   7 of 13 items passed, 649 s
+           fail slew/func/SS: 2539 pins over; worst u_pair6/ing_flit[179] 0.1681 ns (at most 0.1062)
+           fail slew/func/TT: 1277 pins over; worst u_pair6/ing_flit[179] 0.1599 ns (at most 0.1061)
+           fail slew/func/FF: 783 pins over; worst u_pair6/ing_flit[179] 0.156 ns (at most 0.1061)
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off at SS
+     - ECO of ``c0ff704`` (``release-3``)
+     - ECO of ``86e2b49`` (``b0-ports-signoff-1``)
+   * - crossing pins over their limits
+     - 2,494
+     - 2,494
+   * - other pins over 120 ps
+     - 285, up to 149.9 ps
+     - 46, up to 149.9 ps
+   * - setup at SS, hold at TT and FF
+     - +29.4, +3.3, +3.9
+     - +29.4, +3.2, +3.7
+   * - output hold at FF
+     - +46.9 (``egr_flit[3998]``)
+     - +47.5 (``egr_flit[3998]``)
+
+The 46 pins left are the scan enable pins of the relay registers (29, up to 138.5 ps), five D pins of egress
+registers, six repair buffer pins and four of the clock trunk (``clock_half0/A`` at 149.9 ps, which B0 keeps
+as A0 left it). DRC, LVS, IR and the function checks were not run on this layout, and the B0 checks (cells
+moved, equivalence, flat timing) not either.

@@ -582,6 +582,16 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      - 0 (router)
      - 545 moved (2.20%); 157 pins over 120 ps at the flow's count
+   * - ``b0-ports-signoff-1``
+     - ``86e2b49``
+     - ``sorgue_ibuf``
+     - B0 sign-off of ``b0-ports-1``: parasitics, slack, electrical, frozen
+     - +29.4
+     - 0
+     - +3.2
+     -
+     -
+     - 2,539 pins over at SS, 46 of them not crossings
 
 Records
 -------
