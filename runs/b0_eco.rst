@@ -155,5 +155,10 @@ of ``release-3`` was stopped by the kernel for lack of memory):
 
 The 46 pins left are the scan enable pins of the relay registers (29, up to 138.5 ps), five D pins of egress
 registers, six repair buffer pins and four of the clock trunk (``clock_half0/A`` at 149.9 ps, which B0 keeps
-as A0 left it). DRC, LVS, IR and the function checks were not run on this layout, and the B0 checks (cells
-moved, equivalence, flat timing) not either.
+as A0 left it). DRC, LVS, IR and the function checks were not run on this layout.
+
+The B0 checks (``make b0-checks`` with ``B0_TOP_SIGNOFF`` naming that run's folder, the rest from
+``release-3``) pass on it, all five: 545 of 24,785 cells moved at the top (2.20%: 507 added, 38 resized, none
+displaced) and no flop added or removed, the B0 netlist proved equal to A0's, hold cells 0.68% of the top's
+cell area, skew 49.7 ps at SS and 54.0 ps at FF, and flat timing setup +24.6 ps at SS and hold +1.1 ps at FF
+with 10 ps of uncertainty.

@@ -141,7 +141,8 @@ Each miss of a sign-off run or an own check stands in `signoff/pending` with its
   of pins over 120 ps fell from 474 to 157, for 545 cells moved (2.20%), in run `b0-ports-1`
   (`runs/b0_eco.rst`). Sign-off's electrical check on that layout (`b0-ports-signoff-1`, without DRC, IR and
   the function checks) finds 46 pins that are not crossings over 120 ps, where the ECO of `c0ff704` left 285,
-  with the same setup and hold. The figures above are of the ECO of `c0ff704`.
+  with the same setup and hold, and the five B0 checks pass on it. The figures above are of the ECO of
+  `c0ff704`.
 - Top IR drop: sign-off's IR check draws each partition's current at one node in the partition's middle, so
   it reads 2.25% and 2.11% there, in `release-2`, `top-signoff-8` and `release-3` and in A0 and B0 alike (the
   `tool:` rows of `signoff/pending`). `make own-ir` stands in: with each partition's current spread over its
