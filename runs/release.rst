@@ -282,8 +282,9 @@ and ``scan-out-3`` (top), so the partition's records in ``runs/signoff.csv`` did
      - open: electrical and IR, each on its ``signoff/pending`` rows; DRC, routing and LVS pass; 3 h 16 min at
        7 cores
    * - ``sorgue_ibuf``, ``--release``
-     - running when this record was written
-     - started by hand at 14:33 on 10 cores, once the recording run had written its row
+     - SIGNOFF FAIL, 28 checks pass
+     - failed under the release bars: electrical, ir; the record check PASS; started by hand at 14:33 on 10
+       cores, once the recording run had written its row
    * - ``sorgue_ibuf_b0``, ``--record``
      - SIGNOFF FAIL, 28 checks pass
      - failed: IR, which had no pending row for the B0 top; open: electrical; 3 h 15 min at 7 cores
@@ -371,3 +372,16 @@ did.
 SLVT, channels, reset, scan and the crossing walk passed as in ``release-2``. B0's flat hold, which missed by
 1.7 ps on the layouts of ``release-2`` (``runs/flat_hold.rst``), passes here at +1.1 ps on the layouts of
 ``scan-out-3``, so its row left ``signoff/pending``.
+
+The top's release run (``signoff run signoff/sorgue_ibuf.toml --release -j 10``) on the same build ended:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 3093 s
+   FAIL  ir           0 of 2 items passed, 5533 s
+   PASS  drc          3 of 3 items passed, 8854 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL sorgue_ibuf (not signed off): 28 passed; failed: ir, electrical; not applicable: frozen, antenna,
+
+Under the release bars an item on the pending list fails, so the top's release run fails on the items that
+the recording run left open.

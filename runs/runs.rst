@@ -572,6 +572,16 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      - 
      - 0
      - 193 moved (0.78%); IR without a pending row, slew open
+   * - ``release-3``
+     - ``c0ff704``
+     - ``sorgue_ibuf``
+     - sign-off --release, SIGNOFF FAIL
+     - +25.6
+     - 0
+     - +2.7
+     -
+     - 0
+     - 28 checks pass; failed: electrical, ir
    * - ``b0-ports-1``
      - ``86e2b49``
      - ``sorgue_ibuf``

@@ -34,7 +34,7 @@ figure below comes from run `release-3`, `make signoff` from a clean checkout of
 | `ibuf_pair` (A0), release run | `release-3`, `c0ff704` | SIGNOFF PASS, 29 checks |
 | `ibuf_pair_b0` (B0), recording run | `release-3`, `c0ff704` | SIGNOFF PASS, 29 checks |
 | `sorgue_ibuf` (A0), recording run | `release-3`, `c0ff704` | SIGNOFF OPEN: 27 checks pass, DRC, routing and LVS among them; electrical and IR open on their `signoff/pending` rows |
-| `sorgue_ibuf` (A0), release run | `release-3`, `c0ff704` | running when this was written |
+| `sorgue_ibuf` (A0), release run | `release-3`, `c0ff704` | SIGNOFF FAIL: 28 checks pass, the record check among them; failed under the release bars: electrical, ir |
 | `sorgue_ibuf_b0` (B0), recording run | `release-3`, `c0ff704` | SIGNOFF FAIL: 28 checks pass, frozen among them; electrical open; IR failed, since its `tool:` rows were missing for the B0 configuration (added since, not run again) |
 
 The own checks passed, 10 of 10, and so did the five B0 checks and the proof of the reset copy. `make signoff`
@@ -149,8 +149,8 @@ Each miss of a sign-off run or an own check stands in `signoff/pending` with its
   supply pins in the same grid it reads 0.64% at the top's cells (`checks/README.rst`).
 - The B0 top's recording run failed on IR because its `tool:` rows were missing; they are now listed, and
   the run has not been made again with them.
-- The top's release run was started after its recording run and had not ended when this was written; it
-  cannot pass while items are open.
+- The top's release run (`release-3`) ends SIGNOFF FAIL: an open item fails under the release bars
+  (electrical, ir).
 - Flat timing counts the port budgets from the top's own registers, as the top's sign-off does. Counted from
   all registers of both levels, whose mean clock arrival is about 18 ps earlier, the input ports would miss
   hold by up to 12 ps (`runs/flat_hold.rst`); the integration guide states the top's reference.
