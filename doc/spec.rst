@@ -386,7 +386,11 @@ through either reset alone. In scan mode ``scan_mode`` opens the gate and ``axil
 The top's clock enters at the west edge and runs east along the middle channel as a trunk of BUFx16f
 cells: three repeaters 80 um apart from the root to the trunk's middle, then one buffer for each half and a
 junction west of each column, which feeds the clock pins of its two partitions and a tap for the north strip.
-With a single BUFx16f on the 320 um from the root to the middle, the middle read 330 ps of slew.
+With a single BUFx16f on the 320 um from the root to the middle, the middle read 330 ps of slew. The 207 um
+from the middle to each half and the 210 um from each strip tap up its channel to the north tap are repeated
+in the same way, no run longer than 90 um (two repeaters each): unrepeated, the halves read 149.9 ps and a
+north tap 137.1 ps at SS in run ``b0-ports-signoff-1``, under A0's 160 ps but over B0's 120 ps, and B0
+keeps the clock tree as A0 leaves it.
 
 The SRAM clock pins are clocked about 40 ps ahead of the registers. The macros need 50 ps of hold at every
 corner, and a flop at the fast corner gives about 40 ps, so without the advance each of the 2,680 SRAM inputs
@@ -504,9 +508,13 @@ read up to 333.3 ps in ``release-2`` (``runs/scan_out.rst``).
 
 The top's placement prices every signal wire on M6 and M7, which suits the crossings and the channel wires,
 but the short nets of the strips are routed on the low layers. After hold repair the top therefore repairs
-slew once more on its routed and extracted wires, to 144 ps (108 ps on the scan output wires, which the B0 ECO
-could not mend), in two rounds, each judged on a fresh extraction: a driver is resized, or its net split
-halfway. A net that a partition pin drives is split where the halfway point along its route lies in a strip
+slew once more on its routed and extracted wires, to B0's 120 ps less 10%, 108 ps, in two rounds, each
+judged on a fresh extraction: a driver is resized, or its net split halfway. A0's own limit is 160 ps; the top
+aims at B0's because the B0 ECO may move few cells and keeps the clock tree, and on the top of ``release-3``
+it left relay scan enables, egress output ports and the trunk's halves over 120 ps. The net of an output port
+is judged at the port: its driver is resized, or the port buffered at its pin, since hold repair makes some
+port buffers HB1xp67, which has no larger size (``qs_nonempty[497]`` read 120.6 ps against 120 ps at its port
+in ``release-3``, where the stage read the net at the buffer's pin). A net that a partition pin drives is split where the halfway point along its route lies in a strip
 or channel. Any other net is split only if it spans at most 100 um and reaches no partition, since a point over
 a partition would be legalized far off.
 The crossings keep their BUFx16f drivers. In run ``slew-trial-1``, on the hold stage of ``release-1``, the

@@ -30,51 +30,6 @@ foreach corner {slow fast} side {max min} {
         [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
 }
 
-# Slew at a net's output ports, which its driver's own pin reads below
-proc port_slew {net} {
-    set worst 0
-    foreach bterm [[[ord::get_db_block] findNet [get_full_name $net]] getBTerms] {
-        if {[$bterm getIoType] ne "OUTPUT"} continue
-        set worst [expr {max($worst, [get_property [get_ports [$bterm getName]] slew_max])}]
-    }
-    return $worst
-}
-
-proc drives_port {net} {
-    foreach bterm [[[ord::get_db_block] findNet [get_full_name $net]] getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# Buffer an output port at its pin, the smallest size that meets the target. Hold repair made 341 of the
-# port buffers HB1xp67, which has no larger size and reads up to 127 ps at the port.
-proc buffer_port {net sizes target name} {
-    set block [ord::get_db_block]
-    set bterm {}
-    foreach term [[$block findNet [get_full_name $net]] getBTerms] {
-        if {[$term getIoType] eq "OUTPUT"} {
-            set bterm $term
-        }
-    }
-    set box [$bterm getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set inserted [insert_buffer -buffer_cell [lindex $sizes 0] -net $net -location [list $x $y] -buffer_name $name \
-        -net_name ${name}_net]
-    set name [get_full_name $inserted]
-    set buffer [$block findInst $name]
-    set input [get_nets -of_objects [get_pins $name/A]]
-    set output [get_nets -of_objects [get_pins $name/Y]]
-    foreach size $sizes {
-        replace_cell $name $size
-        if {[port_slew $output] <= $target && [worst_slew $output] <= $target && [worst_slew $input] <= $target} break
-    }
-    return $buffer
-}
-
 # Route as the top's flow does
 set_routing_layers -signal $settings(min_layer)-$settings(max_layer) \
     -clock $settings(clock_min_layer)-$settings(max_layer)

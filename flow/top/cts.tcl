@@ -70,11 +70,27 @@ for {set repeat 1} {$repeat <= $repeats} {incr repeat} {
 }
 puts "cts: $repeats trunk repeaters between the root and the middle"
 set middle [clock_buffer clock_middle $centre $trunk_y $feed]
+
+# Repeaters at equal distances on a straight run of the trunk, none longer than a trunk segment; returns the
+# net that the last one drives
+proc repeat_run {name x0 y0 x1 y1 input} {
+    global settings
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set repeats [expr {int(ceil($length / $settings(trunk_segment))) - 1}]
+    for {set repeat 1} {$repeat <= $repeats} {incr repeat} {
+        set input [clock_buffer $name$repeat [expr {$x0 + ($x1 - $x0) * $repeat / ($repeats + 1)}] \
+            [expr {$y0 + ($y1 - $y0) * $repeat / ($repeats + 1)}] $input]
+    }
+    return $input
+}
+
 set halves {}
 for {set half 0} {$half < $settings(columns) / 2} {incr half} {
     set west [lindex $junctions [expr {2 * $half}]]
     set east [lindex $junctions [expr {2 * $half + 1}]]
-    lappend halves [clock_buffer clock_half$half [expr {($west + $east) / 2}] $trunk_y $middle]
+    set x [expr {($west + $east) / 2}]
+    set span [repeat_run clock_span${half}_ $centre $trunk_y $x $trunk_y $middle]
+    lappend halves [clock_buffer clock_half$half $x $trunk_y $span]
 }
 set junction_nets {}
 set north_nets {}
@@ -83,7 +99,8 @@ foreach x $junctions {
     set half [lindex $halves [expr {$column / 2}]]
     lappend junction_nets [clock_buffer clock_junction$column $x $trunk_y $half]
     set strip [clock_buffer clock_strip$column $x [expr {$trunk_y + 1.08}] $half]
-    lappend north_nets [clock_buffer clock_north$column $x $north_y $strip]
+    set climb [repeat_run clock_climb${column}_ $x [expr {$trunk_y + 1.08}] $x $north_y $strip]
+    lappend north_nets [clock_buffer clock_north$column $x $north_y $climb]
     incr column
 }
 

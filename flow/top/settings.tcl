@@ -126,6 +126,10 @@ set settings(hold_margin) 3
 # on M6 and M7, so the short nets of the strips, routed on the low layers, came out up to 300 ps slow. The
 # crossings keep their BUFx16f drivers, which no larger size improves, and the clock tree is left to the
 # trunk's own repeaters.
+# Every net aims at B0's 120 ps, not at A0's 160 ps: the B0 ECO keeps the clock tree and may move few cells,
+# and on the A0 top of release-3 it left relay scan enables at up to 138.5 ps and the trunk's halves at up to
+# 149.9 ps, which it may not mend (run b0-ports-signoff-1). An output port's net is judged at the port.
+set settings(slew_limit) 120
 set settings(slew_margin) 10
 set settings(slew_repeater) BUFx12f_ASAP7_75t_R
 # A net longer than this, or one that reaches a partition, is only resized: its halfway point may lie over a
@@ -139,6 +143,8 @@ set settings(scan_out_slew) 120
 set settings(slew_rounds) 2
 
 # Trunk repeaters: one BUFx16f on the 320 um from the root to the trunk's middle gave 330 ps of slew there.
+# The trunk's middle to its halves and each strip tap to its north tap, about 208 um each, are repeated alike:
+# unrepeated they read 149.9 and 137.1 ps at SS in b0-ports-signoff-1, against B0's 120 ps.
 set settings(trunk_segment) 90
 
 # Routing

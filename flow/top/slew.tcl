@@ -32,10 +32,70 @@ proc scan_output_nets {} {
     return $nets
 }
 
-# Pins over the limit less a margin at SS, since sign-off extracts afresh. The scan output wires aim lower.
+# Pins over B0's limit less a margin at SS, since sign-off extracts afresh; A0's own limit is reported too
 set max_slew 160
-set target [expr {$max_slew * (100 - $settings(slew_margin)) / 100.0}]
+set target [expr {$settings(slew_limit) * (100 - $settings(slew_margin)) / 100.0}]
 set scan_target [expr {$settings(scan_out_slew) * (100 - $settings(slew_margin)) / 100.0}]
+set port_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# Whether a net reaches a partition's crossing pin
+proc on_crossing {net} {
+    foreach pin [get_pins -of_objects $net] {
+        if {[regexp $::settings(crossing_pins) [get_full_name $pin]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Slew of a net at its worst pin or output port
+proc net_slew {net} {
+    expr {max([worst_slew $net], [port_slew $net])}
+}
+
+# Repair the nets of output ports over the target, judged at the port: resize the driver, else buffer the port
+# at its pin. The repair of other nets reads a net at its cells' pins alone, and so it left qs_nonempty[497]
+# at 120.6 ps behind an HB1xp67 in release-3. Returns the changed cells and the counts of resized and added
+# cells.
+proc repair_port_slew {pins target sizes round} {
+    global settings
+    set block [ord::get_db_block]
+    set changed {}
+    set resized 0
+    set added 0
+    set done {}
+    foreach name $pins {
+        set net [net_of_name $name]
+        set net_name [get_full_name $net]
+        if {$net_name in $done || ![drives_port $net]} continue
+        lappend done $net_name
+        if {[net_slew $net] <= $target} continue
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq {}} continue
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+        set was [[$inst getMaster] getName]
+        foreach size [larger_sizes $was $settings(dont_use)] {
+            replace_cell [$inst getName] $size
+            if {[net_slew $net] <= $target} break
+        }
+        if {[[$inst getMaster] getName] ne $was} {
+            lappend changed $inst
+            incr resized
+        }
+        if {[net_slew $net] <= $target} {
+            puts [format "slew: %s port driver %s resized from %s to %s, %.1f ps" $net_name [$inst getName] $was \
+                [[$inst getMaster] getName] [net_slew $net]]
+            continue
+        }
+        set buffer [buffer_port $net $sizes $target port_slew_${round}_$added]
+        lappend changed $buffer
+        incr added
+        puts [format "slew: %s buffered at its port after %s %s by %s, %.1f ps at the port" $net_name $was \
+            [$inst getName] [[$buffer getMaster] getName] [port_slew [get_nets -of_objects [get_pins [$buffer getName]/Y]]]]
+    }
+    list $changed $resized $added
+}
 
 # Repair in rounds, each judged on a fresh extraction of the one before. A driver resized on the old wires
 # can still miss once its net is routed again: a scan enable net of the south strip read 138.5 ps after its
@@ -55,11 +115,8 @@ for {set round 1} {$round <= $settings(slew_rounds)} {incr round} {
         if {[[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} {
             set reason "clock tree"
         } else {
-            foreach pin [get_pins -of_objects $net] {
-                if {[regexp $settings(crossing_pins) [get_full_name $pin]]} {
-                    set reason crossing
-                    break
-                }
+            if {[on_crossing $net]} {
+                set reason crossing
             }
         }
         if {$reason eq {}} {
@@ -90,11 +147,13 @@ for {set round 1} {$round <= $settings(slew_rounds)} {incr round} {
 
     # Resize or split, then place and route the changed cells again
     global_route -start_incremental -allow_congestion
+    lassign [repair_port_slew $repairable $target $port_sizes $round] ported port_resized port_added
+    puts "slew: round $round, $port_resized port drivers resized, $port_added ports buffered"
     lassign [repair_routed_slew $scan_pins $scan_target $settings(slew_repeater) slew $settings(split_span)] \
         changed resized added
     lassign [repair_routed_slew $repairable $target $settings(slew_repeater) slew $settings(split_span)] \
         more more_resized more_added
-    set changed [lsort -unique [concat $changed $more]]
+    set changed [lsort -unique [concat $ported $changed $more]]
     puts "slew: round $round, [expr {$resized + $more_resized}] drivers resized, [expr {$added + $more_added}] buffers added"
     reroute $changed {} "round $round, slew repair" 10_slew
     check_placement -verbose
@@ -106,7 +165,10 @@ if {!$extracted} {
     extract_stage 10_slew
 }
 
-# Figures on the last extraction
+# Figures on the last extraction, at B0's limit and at A0's
+set after [slew_violators slow $settings(slew_limit) [file join $::env(BUILD_DIR) 10_slew_b0.rpt]]
+set others [lmap name $after { expr {[on_crossing [net_of_name $name]] ? [continue] : $name} }]
+puts "slew: routed, [llength $after] pins over $settings(slew_limit) ps at SS, [llength $others] of them off the crossings: $others"
 set after [slew_violators slow $max_slew [file join $::env(BUILD_DIR) 10_slew_end.rpt]]
 puts "slew: routed, [llength $after] pins over $max_slew ps at SS"
 unset_case_analysis [get_ports {scan_mode scan_en}]
