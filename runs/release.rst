@@ -333,12 +333,13 @@ limits at SS, 2,117 of them crossing pins. The B0 top equals ``b0-top-4``, with 
      - +3.9 ps, ``u_pair3/sts_rdata[31]`` to ``u_relay3.rdata[31]``
    * - output hold at FF
      - +51.9 ps, ``egr_flit[3998]``
-     - +46.9 ps, ``egr_flit[3998]`` This is the B0 top's first run with the IR check,
-which reads the A0 figures, since B0 keeps the grid and the partitions' currents. The check draws each
-partition's current at one node (the ``tool:`` rows), and the rows for the B0 configuration were missing,
-so the B0 top failed where A0's is open. The rows are now in ``signoff/pending``; the run was not repeated
-with them. Sign-off 1.6d, on which these runs were made, reads the same single node as the earlier versions
-did.
+     - +46.9 ps, ``egr_flit[3998]``
+
+This is the B0 top's first run with the IR check, which reads the A0 figures, since B0 keeps the grid and
+the partitions' currents. The check draws each partition's current at one node (the ``tool:`` rows), and the
+rows for the B0 configuration were missing, so the B0 top failed where A0's is open. The rows are now in
+``signoff/pending``; the run was not repeated with them. Sign-off 1.6d, on which these runs were made, reads
+the same single node as the earlier versions did.
 
 .. list-table::
    :header-rows: 1
