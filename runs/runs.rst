@@ -602,6 +602,26 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      -
      - 2,539 pins over at SS, 46 of them not crossings
+   * - ``slew-b0-1``
+     - ``175a180``
+     - ``sorgue_ibuf``
+     - top layout, slew to 108 ps, ports judged at the port, trunk repeated
+     - +16.8
+     -
+     - +3.0
+     -
+     - 0 (router)
+     - 24,673 at the slew stage; 1 pin off the crossings over 120 ps at the flow's count
+   * - ``slew-b0-signoff-1``
+     - ``175a180``
+     - ``sorgue_ibuf``
+     - sign-off of ``slew-b0-1``: parasitics, slack, electrical
+     - +18.1
+     - 0
+     - +3.2
+     -
+     -
+     - 1,871 pins over at SS, all crossing pins
 
 Records
 -------
@@ -626,3 +646,4 @@ Records
    release
    flat_hold
    scan_out
+   top_slew
