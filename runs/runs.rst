@@ -622,6 +622,16 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      -
      - 1,871 pins over at SS, all crossing pins
+   * - ``pin-inputs-4``
+     - ``481c4ce``
+     - both
+     - trial: partition ingress buffers held at the pins, top to its slew stage
+     - -11.7
+     -
+     - +3.8
+     -
+     - 0 (router)
+     - no pin over 160 ps, worst crossing 145.3 ps at the flow's count; not for release
 
 Records
 -------
@@ -647,3 +657,4 @@ Records
    flat_hold
    scan_out
    top_slew
+   pair_inputs
