@@ -921,7 +921,7 @@ is likely near 19,000 cells. With the register bus, the top's register logic is 
 54 in each relay, and each partition's ``pair_csr`` holds 353.
 
 The estimates above did not hold, and the design keeps its eight banks and 96 SRAMs rather than being cut to
-them. As placed in run ``release-3`` (commit ``c0ff704``, ``make cell-counts``), each level holds these
+them. As placed in run ``release-4`` (commit ``175a180``, ``make cell-counts``), each level holds these
 standard cells, taps and fill aside. The partition's column counts the layout that sign-off reads, after the
 post-route ECO, which holds 10 repair buffers more than the routed database that ``make cell-counts`` reads.
 
@@ -935,8 +935,8 @@ post-route ECO, which holds 10 repair buffers more than the routed database that
      - die (8 partitions and the top)
    * - synthesized logic (scan flops and their gates included)
      - 32,513
-     - 10,246
-     - 270,350
+     - 10,248
+     - 270,352
    * - port, strip and crossing buffers
      - 1,172
      - 9,688
@@ -947,31 +947,31 @@ post-route ECO, which holds 10 repair buffers more than the routed database that
      - 4,992
    * - timing and slew repair
      - 11,050
-     - 4,254
-     - 92,654
+     - 4,251
+     - 92,651
    * - clock tree
      - 613
-     - 344
-     - 5,248
+     - 364
+     - 5,268
    * - hold repair
      - 3,424
-     - 213
-     - 27,605
+     - 363
+     - 27,755
    * - scan output gates and buffers
      - 4
      - 40
      - 72
    * - placed in all
      - 49,400
-     - 24,785
-     - 419,985
+     - 24,954
+     - 420,154
    * - estimate
      - 25,000
      - 12,000
      - 212,000
    * - taps and fill
      - 503,153
-     - 1,392,883
+     - 1,391,887
      -
 
 Synthesis gave 33,788 cells for the partition and 9,980 for the top, so the logic alone is 1.3 times the

@@ -1,4 +1,4 @@
-Release runs, release-1 to release-3
+Release runs, release-1 to release-4
 ====================================
 
 ``make signoff`` builds both levels from a clean checkout and runs every sign-off configuration, the own
@@ -386,3 +386,130 @@ The top's release run (``signoff run signoff/sorgue_ibuf.toml --release -j 10``)
 
 Under the release bars an item on the pending list fails, so the top's release run fails on the items that
 the recording run left open.
+
+release-4
+---------
+
+Run ``release-4`` is ``make signoff`` from a clean checkout of commit ``175a180``, on 15 cores with 47 GB of
+memory, from 17:54. The top's slew stage now aims at B0's 120 ps, judges an output port's net at the port, and
+the clock trunk is repeated to its halves and north taps (``runs/top_slew.rst``); the partition and the B0
+ECO scripts are those of ``release-3`` and ``86e2b49``. The partition's GDS was written at 18:03, its
+parasitics at 18:18, the top's GDS at 18:38, and the B0 top's at 18:57; the layouts shared the cores with
+other runs until 19:00. The partition's layout and netlist equal those of ``release-3``, and the top's
+figures those of ``slew-b0-1``. The top runs started at 19:36, once both partition runs had ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - sign-off run
+     - verdict
+     - notes
+   * - ``ibuf_pair``, ``--record``
+     - SIGNOFF PASS, 28 checks
+     - setup +10.5 ps at SS, hold +9.3 ps at FF, as in ``release-3``
+   * - ``ibuf_pair_b0``, ``--record``
+     - SIGNOFF PASS, 29 checks
+     - hold +4.3 ps at FF with 10 ps of uncertainty
+   * - ``sorgue_ibuf``, ``--record``
+     - SIGNOFF OPEN, 27 checks pass
+     - open: electrical and IR, each on its ``signoff/pending`` rows; DRC (740 windows), routing and LVS pass;
+       3 h 18 min at 7 cores
+   * - ``sorgue_ibuf_b0``, ``--record``
+     - SIGNOFF OPEN, 28 checks pass
+     - open: electrical and IR on their pending rows; frozen, DRC, routing and LVS pass; the B0 top's first
+       run with no failed check
+
+No release run was made on this build: the top's takes about two and a half hours after its recording run,
+which did not fit the session. The partition's code and layout equal those of ``release-3``, whose release
+run passed.
+
+``make signoff`` ended at 23:00 after 5 hours 6 minutes with ``signoff: failed: own-checks b0-checks``:
+both top runs ended SIGNOFF OPEN, and the flat timing check failed hold in A0 and in B0, as below. The two top
+runs ran side by side at 7 cores each; their DRC took 3 h 18 min of it.
+
+.. code-block:: text
+
+   SIGNOFF PASS ibuf_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ibuf_pair_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 11879 s
+   OPEN  ir           0 of 2 items passed, 5374 s
+           fail drop/VDD: 2.2526 % (at most 1.8), 15.8 mV at u_pair2 (529.533, 111.184)
+   OPEN  electrical   7 of 13 items passed, 2985 s
+           fail slew/func/SS: 1871 pins over; worst u_pair6/ing_flit[204] 0.1661 ns (at most 0.12), u_pair7/ing_flit[179] 0.1654 ns (at most 0.12)
+   SIGNOFF OPEN sorgue_ibuf (not signed off): 27 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  drc          3 of 3 items passed, 11936 s
+   OPEN  electrical   7 of 13 items passed, 1723 s
+           fail slew/func/SS: 2334 pins over; worst u_pair6/ing_flit[204] 0.1679 ns (at most 0.1058), u_pair7/ing_flit[179] 0.1675 ns (at most 0.1062)
+   SIGNOFF OPEN sorgue_ibuf_b0 (not signed off): 28 passed; open: ir, electrical; not applicable: antenna, rebuilt, faults, record
+
+The B0 top ECO on the new A0 top moved 414 of 24,954 cells (1.66%: 403 added, 11 resized, none displaced).
+Its own count after the ECO, 119 pins over 120 ps with the scan output wires up to 187.8 ps, comes from the
+layout tool's own extraction in its later rounds: on sign-off's extraction at its start the scan output
+wires read at most 109.2 ps, their routes are unchanged, and sign-off finds none of them over 120 ps. The top's flow
+reads its extraction with OpenROAD for this reason (``flow/top/extract.tcl``); the B0 ECO does not yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - top, functional mode
+     - A0
+     - B0, 10 ps of hold uncertainty
+   * - pins over their slew limits at SS
+     - 1,871, all crossing pins; worst 166.1 ps, 6 over 160 ps
+     - 2,334: 2,333 on the crossings (worst 167.9 ps) and ``u_relay2.rdata[9]/SE`` at 127.4 ps
+   * - at TT, at FF
+     - 409, 208
+     - 1,152 (the scan enable at 121.1 ps among them), 737
+   * - setup at SS
+     - +18.1 ps, ``gnt_valid[3]`` into ``u_pair1`` (+25.6 ps in ``release-3``)
+     - +15.0 ps, the same path
+   * - hold at TT, at FF
+     - +4.6 ps, +3.2 ps; output hold at FF +48.8 ps
+     - +8.2 ps, +2.4 ps (``ing_flit[75]`` into ``u_pair0``); output hold at FF +43.9 ps
+   * - IR drop at the partitions' middle nodes (``tool:`` rows)
+     - 2.25% VDD, 2.11% VSS
+     - the same
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - own check
+     - A0
+     - B0
+   * - ``own-utilization``
+     - 54.73% of the 193.05 um core
+     -
+   * - ``own-hold-area``
+     - 2.90% in the partition, 0.76% at the top
+     - 2.90% in the partition, 1.49% at the top
+   * - ``own-skew``
+     - 52.0 ps at SS, 50.8 ps at FF over 64,374 registers
+     - the same
+   * - ``own-flat-timing``
+     - FAIL: setup +12.5 ps at SS; hold -5.2 ps at FF on 226 egress output ports
+     - FAIL: setup +12.6 ps; hold -10.1 ps at FF on 566 endpoints, 555 of them at the top
+   * - ``own-ir``
+     - 0.66% (VDD) and 0.61% (VSS) at the top's cells, 0.31% and 0.27% at the partition pins
+     -
+   * - cells moved, flops
+     -
+     - 45 of 49,400 in the partition (0.09%), 414 of 24,954 at the top (1.66%: 403 added, 11 resized), no flop
+       added or removed
+   * - equivalence with A0
+     -
+     - proved at both levels
+
+SLVT, channels, reset (three release orders), scan (36 chains) and the crossing walk (4,712 crossings)
+passed. The proof of the reset copy passed.
+
+Flat hold at FF fails on the egress output ports, worst ``u_egress.egr_flit[3891]`` to ``egr_flit[3891]``,
+-5.2 ps in A0, where sign-off's output hold reads the same port at +48.8 ps. The flat check counts a port's
+budget from the mean clock arrival of the top's own registers (``runs/flat_hold.rst``), which the repeated
+trunk moved from 487.4 to 500.5 ps at FF, and in ``release-3`` it passed at +1.7 ps. Why the two readings of
+the same path differ by 54 ps was not traced in this run; the miss is listed in ``signoff/pending`` and the
+README.
+
+

@@ -622,6 +622,46 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      -
      - 1,871 pins over at SS, all crossing pins
+   * - ``release-4``
+     - ``175a180``
+     - ``ibuf_pair``
+     - sign-off --record, SIGNOFF PASS
+     - +10.5
+     - 0
+     - +9.3
+     -
+     - 0
+     - 49,400, as in ``release-3``
+   * - ``release-4``
+     - ``175a180``
+     - ``ibuf_pair``
+     - B0 sign-off --record, SIGNOFF PASS
+     - +10.5
+     - 0
+     - +4.3
+     -
+     - 0
+     - 45 moved (0.09%)
+   * - ``release-4``
+     - ``175a180``
+     - ``sorgue_ibuf``
+     - sign-off --record, SIGNOFF OPEN
+     - +18.1
+     - 0
+     - +3.2
+     -
+     - 0
+     - 24,954; 1,871 crossing pins over 120 ps, IR open
+   * - ``release-4``
+     - ``175a180``
+     - ``sorgue_ibuf``
+     - B0 sign-off --record, SIGNOFF OPEN
+     - +15.0
+     - 0
+     - +2.4
+     -
+     - 0
+     - 414 moved (1.66%); 2,334 pins over at SS, 1 off the crossings
    * - ``pin-inputs-4``
      - ``481c4ce``
      - both

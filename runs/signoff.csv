@@ -37,33 +37,33 @@ sorgue_ibuf,bench_credit_return_cycles,0
 sorgue_ibuf,bench_cut_through_cycles,7
 sorgue_ibuf,bench_cycles,8316
 sorgue_ibuf,bench_sustained_permille,833
-sorgue_ibuf,cell_area_um2,3874.45
+sorgue_ibuf,cell_area_um2,3901.56
 sorgue_ibuf,core_area_um2,363384
 sorgue_ibuf,die_area_um2,363384
 sorgue_ibuf,excepted_endpoints,48
 sorgue_ibuf,exceptions,10
-sorgue_ibuf,hold_slack_ns,0.002664
+sorgue_ibuf,hold_slack_ns,0.00319
 sorgue_ibuf,multicycles,3
 sorgue_ibuf,period_ns,1.0667
-sorgue_ibuf,power_mw,929.001
-sorgue_ibuf,setup_slack_ns,0.025615
+sorgue_ibuf,power_mw,929.244
+sorgue_ibuf,setup_slack_ns,0.018145
 sorgue_ibuf,synth_cells,9972
 sorgue_ibuf,timed_endpoints,38970
-sorgue_ibuf,wire_length_um,1.45778e+06
+sorgue_ibuf,wire_length_um,1.45797e+06
 sorgue_ibuf_b0,bench_credit_return_cycles,0
 sorgue_ibuf_b0,bench_cut_through_cycles,7
 sorgue_ibuf_b0,bench_cycles,8316
 sorgue_ibuf_b0,bench_sustained_permille,833
-sorgue_ibuf_b0,cell_area_um2,3887.89
+sorgue_ibuf_b0,cell_area_um2,3931.85
 sorgue_ibuf_b0,core_area_um2,363384
 sorgue_ibuf_b0,die_area_um2,363384
 sorgue_ibuf_b0,excepted_endpoints,48
 sorgue_ibuf_b0,exceptions,10
-sorgue_ibuf_b0,hold_slack_ns,0.003284
+sorgue_ibuf_b0,hold_slack_ns,0.002431
 sorgue_ibuf_b0,multicycles,3
 sorgue_ibuf_b0,period_ns,1.0667
-sorgue_ibuf_b0,power_mw,929.145
-sorgue_ibuf_b0,setup_slack_ns,0.029352
+sorgue_ibuf_b0,power_mw,929.431
+sorgue_ibuf_b0,setup_slack_ns,0.015022
 sorgue_ibuf_b0,synth_cells,9972
 sorgue_ibuf_b0,timed_endpoints,38970
-sorgue_ibuf_b0,wire_length_um,1.45797e+06
+sorgue_ibuf_b0,wire_length_um,1.45851e+06

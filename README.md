@@ -10,8 +10,9 @@ AXI4-Lite registers and the clock divider: 96 SRAMs in all.
 
 The picture is the routed partition `ibuf_pair` of run `release-2` (`runs/release.rst`, commit `87ec494`),
 drawn by `flow/picture.tcl` from its final DEF and scaled as `make pictures` does: eight 64x256 banks in three
-columns, the four link RAMs near the north edge, and the two datapath channels. `doc/images/sorgue_ibuf.png`
-is the routed top of run `scan-out-3` (commit `a40204b`), drawn the same way.
+columns, the four link RAMs near the north edge, and the two datapath channels. The partition of `release-4`
+is the same layout. `doc/images/sorgue_ibuf.png` is the routed top of run `release-4` (commit `175a180`),
+drawn the same way.
 
 **RTL freeze** was declared at commit `6d2eeb8`. Later RTL changes each have a reason from a review or a report:
 the grant limit of 15 a queue and the pool limit of 128 a pair less 64 (review rows R13 and R14 of
@@ -24,72 +25,74 @@ top's first whole sign-off run (`top-signoff-1`) found 4,029 pins over the 160 p
 212 um M7 crossings, worst 472.8 ps (`doc/spec.rst`, Feedthrough band).
 
 **State: the design is not signed off.** The partition signs off in both revisions; the top does not. Every
-figure below comes from run `release-3`, `make signoff` from a clean checkout of commit `c0ff704`
-(`runs/release.rst`), unless a row names another run. Its layouts equal those of `release-2` (partition) and
-`scan-out-3` (top).
+figure below comes from run `release-4`, `make signoff` from a clean checkout of commit `175a180`
+(`runs/release.rst`), unless a row names another run. Its partition equals that of `release-2` and
+`release-3`; its top is new: the top's slew stage aims at B0's 120 ps, judges an output port's net at the
+port, and the clock trunk is repeated to its halves and north taps (`runs/top_slew.rst`).
 
 | configuration | run, commit | verdict |
 |---|---|---|
-| `ibuf_pair` (A0), recording run | `release-3`, `c0ff704` | SIGNOFF PASS, 28 checks |
-| `ibuf_pair` (A0), release run | `release-3`, `c0ff704` | SIGNOFF PASS, 29 checks |
-| `ibuf_pair_b0` (B0), recording run | `release-3`, `c0ff704` | SIGNOFF PASS, 29 checks |
-| `sorgue_ibuf` (A0), recording run | `release-3`, `c0ff704` | SIGNOFF OPEN: 27 checks pass, DRC, routing and LVS among them; electrical and IR open on their `signoff/pending` rows |
-| `sorgue_ibuf` (A0), release run | `release-3`, `c0ff704` | SIGNOFF FAIL: 28 checks pass, the record check among them; failed under the release bars: electrical, ir |
-| `sorgue_ibuf_b0` (B0), recording run | `release-3`, `c0ff704` | SIGNOFF FAIL: 28 checks pass, frozen among them; electrical open; IR failed, since its `tool:` rows were missing for the B0 configuration (added since, not run again) |
+| `ibuf_pair` (A0), recording run | `release-4`, `175a180` | SIGNOFF PASS, 28 checks |
+| `ibuf_pair` (A0), release run | `release-3`, `c0ff704` (the same partition) | SIGNOFF PASS, 29 checks |
+| `ibuf_pair_b0` (B0), recording run | `release-4`, `175a180` | SIGNOFF PASS, 29 checks |
+| `sorgue_ibuf` (A0), recording run | `release-4`, `175a180` | SIGNOFF OPEN: 27 checks pass, DRC, routing and LVS among them; electrical and IR open on their `signoff/pending` rows |
+| `sorgue_ibuf` (A0), release run | `release-3`, `c0ff704` (the previous top) | SIGNOFF FAIL: 28 checks pass; failed under the release bars: electrical, ir; not run in `release-4` |
+| `sorgue_ibuf_b0` (B0), recording run | `release-4`, `175a180` | SIGNOFF OPEN: 28 checks pass, frozen, DRC and LVS among them; electrical and IR open on their `signoff/pending` rows |
 
-The own checks passed, 10 of 10, and so did the five B0 checks and the proof of the reset copy. `make signoff`
-took 5 hours on 15 cores, most of it in the two top runs' DRC. Release 1.0 is tagged `v1.0` at the commit
-that records this run, with the code and scripts of `c0ff704`. It is not signed off: it carries the open
-items below.
+Nine of the ten own checks passed, and four of the five B0 checks; flat timing failed hold at FF in both
+revisions, on the top's egress output ports (below). The proof of the reset copy passed. `make signoff` took
+5 hours 6 minutes on 15 cores, most of it in the two top runs' DRC. Release 1.1 is tagged `v1.1` at the
+commit that records this run, with the code and scripts of `175a180`; release 1.0 (`v1.0`) recorded
+`release-3`. Neither is signed off: both carry the open items below.
 
 ## Targets and results
 
 | target | specification | A0 | B0 | run, commit |
 |---|---|---|---|---|
-| sustained rate per port, in and out | at least 833 flits per 1,000 cycles | 833 (1,000 on one queue) | 833 | `release-3` bench, `c0ff704` |
-| cut-through, grant held | at most 9 cycles | 7 | 7 | `release-3` bench, `c0ff704` |
-| credit return | at most 4 cycles | 0 | 0 | `release-3` bench, `c0ff704` |
-| partition setup at SS, extracted | 0 or better | +10.5 ps (a feedthrough, 89.5 of its 100 ps) | +10.5 ps | `release-3`, `c0ff704` |
-| partition hold at FF, extracted | 0 or better, 10 ps of uncertainty in B0 | +9.3 ps | +4.3 ps | `release-3`, `c0ff704` |
-| partition max transition | 160 ps (B0 120 ps), 120 ps on crossing nets | met | met | `release-3`, `c0ff704` |
-| partition IR drop | 1.2% | 0.65% | 0.65% | `release-3`, `c0ff704` |
+| sustained rate per port, in and out | at least 833 flits per 1,000 cycles | 833 (1,000 on one queue) | 833 | `release-4` bench, `175a180` |
+| cut-through, grant held | at most 9 cycles | 7 | 7 | `release-4` bench, `175a180` |
+| credit return | at most 4 cycles | 0 | 0 | `release-4` bench, `175a180` |
+| partition setup at SS, extracted | 0 or better | +10.5 ps (a feedthrough, 89.5 of its 100 ps) | +10.5 ps | `release-4`, `175a180` |
+| partition hold at FF, extracted | 0 or better, 10 ps of uncertainty in B0 | +9.3 ps | +4.3 ps | `release-4`, `175a180` |
+| partition max transition | 160 ps (B0 120 ps), 120 ps on crossing nets | met | met | `release-4`, `175a180` |
+| partition IR drop | 1.2% | 0.65% | 0.65% | `release-4`, `175a180` |
 | partition clock skew | within the 100 ps through the hierarchy | 26.0 ps inside the partition | 26.2 ps | `release-3`, `c0ff704` |
-| partition utilization | 54% | 54.7% of the 193.05 um core | | own check, `release-3` |
-| coverage, mutants (partition) | 90% lines and branches, 85% of mutants | 100%, 98.1%, 26 of 30 (86.7%) | the same | `release-3`, `c0ff704` |
-| mutants (top, register block included) | 85% of mutants, 70% of control mutants | 30 of 30 and 20 of 20 in this draw (29 of 30 in `mut-top-5`), one more proved equivalent | | `release-3`, `c0ff704` |
-| B0 cells moved in the partition | at most 3% | | 45 of 49,400 (0.09%): 33 added, 12 resized, 0 displaced | B0 check, `release-3` |
-| B0 logic equal to A0, no flop added | proved at both levels | | passes | B0 check, `release-3` |
-| top setup at SS, extracted | 0 or better | +25.6 ps | +29.4 ps | `release-3`, `c0ff704` |
-| top hold, extracted | 0 or better, 10 ps of uncertainty in B0 | +2.7 ps at TT, +3.2 ps at FF | +3.3 ps at TT, +3.9 ps at FF | `release-3`, `c0ff704` |
-| top max transition | 160 ps (B0 120 ps), 120 ps on crossing nets and the block's ports | 2,117 crossing pins over 120 ps (worst 166.0 ps, 6 over 160 ps), `qs_nonempty[497]` at 120.6 ps | 2,494 crossing pins (worst 168.1 ps) and 285 other pins up to 149.9 ps, no scan output wire | `release-3`, `c0ff704` |
-| top IR drop | 1.8% | sign-off: 2.25% VDD, 2.11% VSS, each at a partition's middle node (`tool:` rows); own check: 0.64% and 0.61% at the top's cells, 0.31% and 0.27% at the partition pins | sign-off: the same | `release-3`, `c0ff704` |
-| skew through the hierarchy | at most 100 ps | 49.7 ps at SS, 53.8 ps at FF over 64,374 registers | 49.7 ps at SS, 54.1 ps at FF | own check, `release-3` |
-| flat timing, both levels | 0 or better | setup +24.6 ps at SS, hold +1.7 ps at FF | setup +24.6 ps, hold +1.1 ps at FF | own check, `release-3` |
-| top hold cells | at most 10% of cell area | 0.41% at the top, 2.90% in the partition | 0.69% at the top, 2.90% in the partition | own check, `release-3` |
-| SLVT share | at most 28% of cells | 0% at both levels | | own check, `release-3` |
-| channels between partitions | at most 12 um | 9.990 um between columns, 11.718 um between the rows | | own check, `release-3` |
-| top DRC, routing, LVS | no violation | none: DRC on 740 of 3,696 windows, no router violation, open or short | the same | `release-3`, `c0ff704` |
-| die | two rows of four partitions | 839.592 x 432.810 um | | `release-3` |
-| power on the workload | | 113.5 mW a partition (estimate), 929 mW for the block | | `release-3` |
+| partition utilization | 54% | 54.7% of the 193.05 um core | | own check, `release-4` |
+| coverage, mutants (partition) | 90% lines and branches, 85% of mutants | 100%, 98.1%, 26 of 30 (86.7%) | the same | `release-4`, `175a180` |
+| mutants (top, register block included) | 85% of mutants, 70% of control mutants | 30 of 30 and 20 of 20 in the draws of `release-3` and `release-4` (29 of 30 in `mut-top-5`), one more proved equivalent | | `release-4`, `175a180` |
+| B0 cells moved in the partition | at most 3% | | 45 of 49,400 (0.09%): 33 added, 12 resized, 0 displaced; at the top 414 of 24,954 (1.66%) | B0 check, `release-4` |
+| B0 logic equal to A0, no flop added | proved at both levels | | passes | B0 check, `release-4` |
+| top setup at SS, extracted | 0 or better | +18.1 ps | +15.0 ps | `release-4`, `175a180` |
+| top hold, extracted | 0 or better, 10 ps of uncertainty in B0 | +4.6 ps at TT, +3.2 ps at FF | +8.2 ps at TT, +2.4 ps at FF | `release-4`, `175a180` |
+| top max transition | 160 ps (B0 120 ps), 120 ps on crossing nets and the block's ports | 1,871 crossing pins over 120 ps (worst 166.1 ps, 6 over 160 ps); no other pin over its limit | 2,333 pins on the crossings (worst 167.9 ps) and one relay scan enable at 127.4 ps | `release-4`, `175a180` |
+| top IR drop | 1.8% | sign-off: 2.25% VDD, 2.11% VSS, each at a partition's middle node (`tool:` rows); own check: 0.66% and 0.61% at the top's cells, 0.31% and 0.27% at the partition pins | sign-off: the same | `release-4`, `175a180` |
+| skew through the hierarchy | at most 100 ps | 52.0 ps at SS, 50.8 ps at FF over 64,374 registers | the same | own check, `release-4` |
+| flat timing, both levels | 0 or better | setup +12.5 ps at SS; hold -5.2 ps at FF on 226 egress output ports (missed) | setup +12.6 ps; hold -10.1 ps at FF (missed) | own check, `release-4` |
+| top hold cells | at most 10% of cell area | 0.76% at the top, 2.90% in the partition | 1.49% at the top, 2.90% in the partition | own check, `release-4` |
+| SLVT share | at most 28% of cells | 0% at both levels | | own check, `release-4` |
+| channels between partitions | at most 12 um | 9.990 um between columns, 11.718 um between the rows | | own check, `release-4` |
+| top DRC, routing, LVS | no violation | none: DRC on 740 of 3,696 windows, no router violation, open or short | the same | `release-4`, `175a180` |
+| die | two rows of four partitions | 839.592 x 432.810 um | | `release-4` |
+| power on the workload | | 113.5 mW a partition (estimate), 929 mW for the block | | `release-4` |
 
 Figures that rest on the SRAM models, whose Liberty is typical only, are estimates.
 
 ### Cells
 
-Placed standard cells of run `release-3` (`make cell-counts`; the partition after its post-route ECO, as
+Placed standard cells of run `release-4` (`make cell-counts`; the partition after its post-route ECO, as
 sign-off reads it), taps and fill aside, against the requirements' estimates. The design keeps its eight banks, so the specification's planned size is corrected to these counts
 (`doc/spec.rst`, Sizes).
 
 | kind | `ibuf_pair` | `sorgue_ibuf` | die |
 |---|---|---|---|
-| synthesized logic | 32,513 | 10,246 | 270,350 |
+| synthesized logic | 32,513 | 10,248 | 270,352 |
 | port, strip and crossing buffers | 1,172 | 9,688 | 19,064 |
 | feedthrough buffers | 624 | 0 | 4,992 |
-| timing and slew repair | 11,050 | 4,254 | 92,654 |
-| clock tree | 613 | 344 | 5,248 |
-| hold repair | 3,424 | 213 | 27,605 |
+| timing and slew repair | 11,050 | 4,251 | 92,651 |
+| clock tree | 613 | 364 | 5,268 |
+| hold repair | 3,424 | 363 | 27,755 |
 | scan output gates and buffers | 4 | 40 | 72 |
-| placed in all | 49,400 | 24,785 | 419,985 |
+| placed in all | 49,400 | 24,954 | 420,154 |
 | estimate | 25,000 | 12,000 | 212,000 |
 
 ## Using the repository
@@ -117,46 +120,48 @@ versions and the steps they run. The ASAP7 platform is read from `$FLOW_HOME/pla
 | `make handoff` | the hand-off views of both revisions and levels (`doc/integration.rst`) |
 
 The test command is `make check`. `make signoff` builds both levels to GDS in about an hour on 15 cores,
-and its sign-off runs take most of the rest, 5 hours in all in `release-3`: each top run holds up to 15 GB
-and took 3 hours 15 minutes on 7 cores, two and a half of them in DRC.
+and its sign-off runs take most of the rest, 5 hours in all in `release-3` and `release-4`: each top run
+holds up to 15 GB and took about 3 hours 20 minutes on 7 cores, most of it in DRC.
 
 ## Open items
 
 Each miss of a sign-off run or an own check stands in `signoff/pending` with its figure and cause.
 
 - Top slew, A0 and B0. The crossings are held to 120 ps, B0's limit, because B0 cannot move their pins, and
-  2,117 crossing pins miss it at SS in A0 (`release-3`), 6 of them also A0's 160 ps. The M7 segment itself
-  sets the slew: a strip driver's BUFx16f with 28.5 ps at its output reaches a band 98 um away at 116.6 ps
-  (`doc/spec.rst`, Drivers, and review row R24). Meeting 120 ps needs shorter segments, with a second band in
-  each partition, or the crossing tracks spread, and both move the partition's pins. Three attempts stand
-  behind this: wide M7 wires (57,807 router violations), the band of BUFx16f feedthroughs, and the edge pins
-  moved under the top's M6 tracks (`runs/feedthrough.rst`).
-- One output port, `qs_nonempty[497]`, reads 120.6 ps against the 120 ps that the constraints give the
-  block's ports. Hold repair made its port buffer an `HB1xp67`, and the top's slew stage judges the net at
-  that buffer's pin against 144 ps, not at the port against 120 ps less the margin. Not yet mended.
-- B0 leaves 285 pins that are not crossings over 120 ps at SS, up to 149.9 ps, mostly the egress output ports
-  and their port buffers' inputs. Hold repair made 341 of the top's output port buffers `HB1xp67`, which has
-  no larger size, and the ECO of `c0ff704` judged a port's net at its driver's pin. Since `86e2b49` the ECO
-  judges such a net at the port and buffers the port at its pin: on the A0 top of `release-3` the flow's count
-  of pins over 120 ps fell from 474 to 157, for 545 cells moved (2.20%), in run `b0-ports-1`
-  (`runs/b0_eco.rst`). Sign-off's electrical check on that layout (`b0-ports-signoff-1`, without DRC, IR and
-  the function checks) finds 46 pins that are not crossings over 120 ps, where the ECO of `c0ff704` left 285,
-  with the same setup and hold, and the five B0 checks pass on it. The figures above are of the ECO of
-  `c0ff704`.
+  1,871 crossing pins miss it at SS in A0 (`release-4`), 6 of them also A0's 160 ps; every pin over its limit
+  is a crossing pin. The M7 segment itself sets the slew: a strip driver's BUFx16f with 28.5 ps at its output
+  reaches a band 98 um away at 116.6 ps (`doc/spec.rst`, Drivers, and review row R24). Meeting 120 ps needs
+  shorter segments, with a second band in each partition, or the crossing tracks spread, and both move the
+  partition's pins. Three attempts stand behind this: wide M7 wires (57,807 router violations), the band of
+  BUFx16f feedthroughs, and the edge pins moved under the top's M6 tracks (`runs/feedthrough.rst`). A fourth,
+  not signed off, found why the six worst pins exceed 160 ps: the partition's view gives them about 10 fF, the
+  wire to a port buffer far inside. Holding the ingress buffers at the pins took every crossing pin under
+  160 ps and the worst ingress pin to 133.8 ps at the flow's count, but missed setup on the north row's
+  ingress by 11.7 ps with a BUFx4, or cost the top 1,861 hold cells with a BUFx8 (`runs/pair_inputs.rst`,
+  commit `481c4ce`, kept off the release line).
+- The output port `qs_nonempty[497]` (120.6 ps in `release-3`) and the B0 top's 285 pins off the crossings in
+  `release-3` (46 in `b0-ports-signoff-1`: relay scan enables, repair buffers and the clock trunk's halves
+  and north taps, up to 149.9 ps) are mended in A0: the top's slew stage aims at B0's 120 ps and judges a port's net at the port, and
+  the trunk is repeated (`runs/top_slew.rst`). One pin off the crossings is left in B0, the relay scan enable
+  `u_relay2.rdata[9]/SE` at 127.4 ps at SS, on a 140 um net of the south strip that the slew stage and the
+  B0 ECO only resize, its driver being at its largest size; A0's limit there is 160 ps.
 - Top IR drop: sign-off's IR check draws each partition's current at one node in the partition's middle, so
-  it reads 2.25% and 2.11% there, in `release-2`, `top-signoff-8` and `release-3` and in A0 and B0 alike (the
-  `tool:` rows of `signoff/pending`). `make own-ir` stands in: with each partition's current spread over its
+  it reads 2.25% and 2.11% there, in `release-2`, `top-signoff-8`, `release-3` and `release-4` and in A0 and
+  B0 alike (the `tool:` rows of `signoff/pending`). `make own-ir` stands in: with each partition's current spread over its
   supply pins in the same grid it reads 0.64% at the top's cells (`checks/README.rst`).
-- The B0 top's recording run failed on IR because its `tool:` rows were missing; they are now listed, and
-  the run has not been made again with them.
-- The top's release run (`release-3`) ends SIGNOFF FAIL: an open item fails under the release bars
-  (electrical, ir).
+- The top's release run was last made in `release-3` and ended SIGNOFF FAIL: an open item fails under the
+  release bars (electrical, ir). No release run was made in `release-4`.
+- Flat timing fails hold at FF in `release-4`: -5.2 ps in A0 on 226 egress output ports (worst
+  `egr_flit[3891]`) and -10.1 ps in B0 with its 10 ps of uncertainty, where sign-off's output hold reads the
+  same port at +48.8 ps and `release-3` passed at +1.7 ps. The repeated trunk moved the mean clock arrival of
+  the top's registers, from which the check counts a port's budget, from 487.4 to 500.5 ps at FF; why the two
+  readings differ by 54 ps is not yet traced. Rows `flat-timing` and `b0-flat-timing` of `signoff/pending`.
 - Flat timing counts the port budgets from the top's own registers, as the top's sign-off does. Counted from
   all registers of both levels, whose mean clock arrival is about 18 ps earlier, the input ports would miss
   hold by up to 12 ps (`runs/flat_hold.rst`); the integration guide states the top's reference.
 - Four partition mutants survive, each explained in `runs/pair_signoff_6.rst` (two equivalent at the ports,
   two invisible to a zero-delay simulation), and one of the top in `mut-top-5` (`scan_in[25]` of `u_pair5`,
-  untestable); the draw of `release-3` caught 30 of 30 at the top.
+  untestable); the draws of `release-3` and `release-4` caught 30 of 30 at the top.
 - The limits files give the partition a size of 50,000 cells and the top 24,000, where the requirements
   estimate 25,000 and 12,000. Sign-off's size check passes against either, and the placed counts above stand
   against the requirements' estimates. The item stands in `signoff/pending`.
