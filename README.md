@@ -42,8 +42,9 @@ port, and the clock trunk is repeated to its halves and north taps (`runs/top_sl
 Nine of the ten own checks passed, and four of the five B0 checks; flat timing failed hold at FF in both
 revisions, on the top's egress output ports (below). The proof of the reset copy passed. `make signoff` took
 5 hours 6 minutes on 15 cores, most of it in the two top runs' DRC. Release 1.1 is tagged `v1.1` at the
-commit that records this run, with the code and scripts of `175a180`; release 1.0 (`v1.0`) recorded
-`release-3`. Neither is signed off: both carry the open items below.
+commit that records this run, with the RTL, constraints and flow of `175a180` (the CI script since checks
+`FLOW_HOME`); release 1.0 (`v1.0`) recorded `release-3`. Neither is signed off: both carry the open items
+below.
 
 ## Targets and results
 
