@@ -420,6 +420,10 @@ figures those of ``slew-b0-1``. The top runs started at 19:36, once both partiti
      - open: electrical and IR on their pending rows; frozen, DRC, routing and LVS pass; the B0 top's first
        run with no failed check
 
+``make handoff`` wrote the views of both revisions and both levels from these layouts into ``build/handoff``
+(44 files: for each, the GDS, the LEF, Liberty and SPEF at SS, TT and FF, the netlist and the SDC of each
+mode), while the top runs went on.
+
 No release run was made on this build: the top's takes about two and a half hours after its recording run,
 which did not fit the session. The partition's code and layout equal those of ``release-3``, whose release
 run passed.
