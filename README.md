@@ -120,7 +120,8 @@ versions and the steps they run. The ASAP7 platform is read from `$FLOW_HOME/pla
 | `make release` | the release runs of both A0 levels, on the build that `make signoff` left |
 | `make handoff` | the hand-off views of both revisions and levels (`doc/integration.rst`) |
 
-The test command is `make check`. `make signoff` builds both levels to GDS in about an hour on 15 cores,
+The test command is `make check`. `.ci/run` passed at commit `ab1c341` in a clean clone with an empty HOME,
+in 1,697 s on this machine beside other runs; later commits change records and documents only. `make signoff` builds both levels to GDS in about an hour on 15 cores,
 and its sign-off runs take most of the rest, 5 hours in all in `release-3` and `release-4`: each top run
 holds up to 15 GB and took about 3 hours 20 minutes on 7 cores, most of it in DRC.
 
