@@ -64,20 +64,25 @@ check-place:
 ci:
 	.ci/run
 
-# Proof of the two-cycle path into the core copy of the AXI reset, and its bad input
+# Proof of the two-cycle paths into the core copy of the AXI reset, and its bad inputs
 PROOF_DIR := build/proofs
-proofs: checks/proofs/reset_copy.sby checks/proofs/reset_copy_proof.sv rtl/ibuf_reset_pipe.sv
+PROOF_FILES := checks/proofs/reset_copy.sby checks/proofs/reset_copy_proof.sv checks/proofs/cells.sv \
+  rtl/ibuf_clkdiv.sv rtl/ibuf_clkgate.sv
+PROOF_CASES := reset_pipe_copy_every_edge reset_pipe_copy_in_core_reset
+proofs: $(PROOF_FILES) rtl/ibuf_reset_pipe.sv
 	@rm -rf $(PROOF_DIR)/reset_copy && mkdir -p $(PROOF_DIR)/reset_copy
 	@cp $^ $(PROOF_DIR)/reset_copy/
 	cd $(PROOF_DIR)/reset_copy && sby -f reset_copy.sby > sby.log 2>&1; status=$$?; tail -1 sby.log; exit $$status
 
-proofs-case: checks/proofs/reset_copy.sby checks/proofs/reset_copy_proof.sv tests/cases/reset_pipe_copy_every_edge.sv
-	@rm -rf $(PROOF_DIR)/reset_copy_case && mkdir -p $(PROOF_DIR)/reset_copy_case
-	@cp checks/proofs/reset_copy.sby checks/proofs/reset_copy_proof.sv $(PROOF_DIR)/reset_copy_case/
-	@cp tests/cases/reset_pipe_copy_every_edge.sv $(PROOF_DIR)/reset_copy_case/ibuf_reset_pipe.sv
-	@cd $(PROOF_DIR)/reset_copy_case && sby -f reset_copy.sby > sby.log 2>&1; status=$$?; tail -1 sby.log; \
-	  if [ $$status -eq 0 ]; then echo "proofs-case: the proof passed a broken reset copy"; exit 1; fi; \
-	  echo "proofs-case: the proof failed, as it must"
+proofs-case: $(PROOF_FILES) $(PROOF_CASES:%=tests/cases/%.sv)
+	@for case in $(PROOF_CASES); do \
+	  rm -rf $(PROOF_DIR)/$$case && mkdir -p $(PROOF_DIR)/$$case && \
+	  cp $(PROOF_FILES) $(PROOF_DIR)/$$case/ && cp tests/cases/$$case.sv $(PROOF_DIR)/$$case/ibuf_reset_pipe.sv && \
+	  (cd $(PROOF_DIR)/$$case && sby -f reset_copy.sby > sby.log 2>&1); status=$$?; \
+	  grep -E "failed assertion" $(PROOF_DIR)/$$case/sby.log | sed "s/^.*failed/  failed/"; \
+	  if [ $$status -eq 0 ]; then echo "proofs-case: the proof passed $$case"; exit 1; fi; \
+	  echo "proofs-case: the proof failed on $$case, as it must"; \
+	done
 
 .PHONY: proofs proofs-case
 

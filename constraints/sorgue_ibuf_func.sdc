@@ -84,11 +84,14 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Exceptions
 
-# The core register of the AXI4-Lite reset loads only in the core cycle that ends at an axil_clk edge
-# (axil_phase high), two core cycles after the port changes, so its path from the port has two cycles. The
-# load condition is proved in checks/proofs/reset_copy.sby (make proofs).
-set_multicycle_path 2 -setup -from [get_ports axil_rst_n] -to [get_pins u_reset.axil_rst_core_n*/D]
-set_multicycle_path 1 -hold -from [get_ports axil_rst_n] -to [get_pins u_reset.axil_rst_core_n*/D]
+# The core copy of the AXI4-Lite reset loads the port only in the core cycle that ends at an axil_clk edge
+# (axil_phase high), two core cycles after the port changes, so its path from the port has two cycles. The port
+# sample beside it decides the copy only in the core cycle after an axil_clk edge, so the sample taken at that
+# edge is the only one read, and its path has two cycles too. While both resets are low the port is not read,
+# and the divider restarts on rst_n alone. Both conditions are proved in checks/proofs/reset_copy.sby
+# (make proofs) and asserted in ibuf_reset_pipe.
+set_multicycle_path 2 -setup -from [get_ports axil_rst_n] -to [get_pins {u_reset.axil_rst_core_n*/D u_reset.axil_rst_port_n*/D}]
+set_multicycle_path 1 -hold -from [get_ports axil_rst_n] -to [get_pins {u_reset.axil_rst_core_n*/D u_reset.axil_rst_port_n*/D}]
 
 # The register that masks the AXI4-Lite handshakes after a reset also loads only in core cycles that end at
 # an axil_clk edge, or while both resets are low, so the handshake outputs behind it have two core cycles. The

@@ -277,14 +277,20 @@ drops the flags, because only assertions read them.
      - the hold cleared at the first core edge after a joint reset (axil_reset)
    * - ``core_copy_at_axil_edges``
      - ``ibuf_reset_pipe``
-     - the core copy of ``axil_rst_n`` loads only at an ``axil_clk`` edge or during a core reset (checked at
-       every edge once armed)
+     - the core copy of ``axil_rst_n`` changes only at an ``axil_clk`` edge (checked at every edge once armed)
      - the copy loaded at every core edge (axil_reset)
+   * - ``port_sample_after_axil_edges``
+     - ``ibuf_reset_pipe``
+     - the port sample of ``axil_rst_n`` decides the copy only in the core cycle after an ``axil_clk`` edge
+       (checked at every edge once armed)
+     - the divider stopped by a core reset alone (core_reset)
 
 Each fault is a patch in ``tests/cases/assert_NAME.patch``, which names the assertion and the bench run. Run
 ``make assertions-case`` to see every assertion fail: it applies each patch to a copy of the RTL in
 ``build/assertion_cases/``, runs that run alone and passes only when it fails on the named assertion.
-``make proofs`` also proves the reset pipeline's two, since the proof reads that module whole.
+``make proofs`` also proves the reset pipeline's three with the divider beside it, together with the stopped
+divider's rule that it restarts only when the core reset ends, and ``make proofs-case`` sees the proof fail on
+a copy that loads at every core edge and on one that loads at every edge of a core reset.
 
 Mutant scores
 -------------

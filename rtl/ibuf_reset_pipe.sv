@@ -13,6 +13,7 @@ module ibuf_reset_pipe (
 );
 
   logic core_rst_first_n;
+  logic axil_rst_port_n;
   logic both_low;
   logic restart_hold;
 
@@ -22,13 +23,24 @@ module ibuf_reset_pipe (
     core_rst_n <= core_rst_first_n;
   end
 
-  // Sample the AXI reset on the core clock
-  // The port changes just after axil_clk edges, so the flop loads only at those edges and the path is
-  // timed over two core cycles. During a core reset the divider may stop, so the flop then loads on every
-  // edge to keep both resets known at power-on.
+  // Sample the AXI reset port on every core edge
+  // Only the sample taken at an axil_clk edge is read, in the next core cycle, so its path from the port is
+  // timed over two core cycles like the core copy's.
   always_ff @(posedge clk) begin
-    if (axil_phase || !core_rst_n) begin
+    axil_rst_port_n <= axil_rst_n;
+  end
+
+  // Copy the AXI reset on the core clock
+  // The port changes just after axil_clk edges, so the copy takes it only at those edges, over two core
+  // cycles. During a core reset the copy is also pulled low from the port sample, which at the core edge after
+  // an axil_clk edge agrees with the copy and so changes nothing. It serves at power-on, where the divider's
+  // phase is not yet known and the sample makes the copy low, which stops the divider. While both resets are
+  // low the copy stays low, so the divider restarts only when the core reset ends.
+  always_ff @(posedge clk) begin
+    if (axil_phase) begin
       axil_rst_core_n <= axil_rst_n;
+    end else if (!core_rst_n) begin
+      axil_rst_core_n <= axil_rst_core_n && axil_rst_port_n;
     end
   end
 
@@ -66,12 +78,15 @@ module ibuf_reset_pipe (
   end
 
   // Check the two-cycle paths
-  // The constraints time the hold term's paths and the port's path into the core register over two core
-  // cycles, which holds only while both load at axil_clk edges or with the divider stopped.
+  // The constraints time the port's paths into the copy and into the port sample, and the hold term's paths
+  // to the AXI4-Lite ports, over two core cycles. That holds only while the copy changes at axil_clk edges
+  // alone, the port sample decides the copy only in the core cycle after an axil_clk edge, and the hold term
+  // loads at axil_clk edges or with both resets low.
   always_ff @(posedge clk) begin
     if (reset_seen) begin
       hold_at_axil_edges: assert (restart_hold == $past(restart_hold) || $past(axil_phase || both_low));
-      core_copy_at_axil_edges: assert (axil_rst_core_n == $past(axil_rst_core_n) || $past(axil_phase || !core_rst_n));
+      core_copy_at_axil_edges: assert (axil_rst_core_n == $past(axil_rst_core_n) || $past(axil_phase));
+      port_sample_after_axil_edges: assert (axil_phase || core_rst_n || !axil_rst_core_n || $past(axil_phase));
     end
   end
 
