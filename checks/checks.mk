@@ -264,7 +264,7 @@ IR_PARTITION_LEF := $(TOP_DIR)/$(PARTITION).lef
 own-ir: $(IR_DEF) $(IR_POWER) $(IR_PARTITION_REPORT) $(IR_PARTITION_LEF) $(CHECKS_DIR)/top_ir.tcl
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' PARTITION_LEF=$(IR_PARTITION_LEF) PARTITION=$(PARTITION) \
 	  DEF=$(IR_DEF) POWER=$(IR_POWER) PARTITION_REPORT=$(IR_PARTITION_REPORT) \
-	  LIMITS=$(ROOT)/signoff/$(TOP).limits.toml TYPICAL_LIB=$(firstword $(filter %.lib,$(call corner_libs,TT))) \
+	  LIMITS=$(ROOT)/signoff/$(TOP).limits.toml SUPPLY_LIB=$(firstword $(filter %.lib,$(call corner_libs,SS))) \
 	  OUT=$(CHECKS_BUILD)/top_ir$(TAG) CASE=$(CASE) \
 	  $(RUN_CHECK) top_ir $(CHECK_SECONDS) $(CHECKS_BUILD)/top_ir$(TAG).log \
 	  $(call PNR_RUN,$(CHECKS_DIR)/top_ir.tcl,$(CHECKS_BUILD)/top_ir$(TAG).pnr.log)

@@ -5,13 +5,13 @@ proc fail {text} {
     exit 1
 }
 
-foreach name {TECH_LEF PARTITION_LEF DEF POWER PARTITION_REPORT LIMITS TYPICAL_LIB PLATFORM_DIR PARTITION OUT} {
+foreach name {TECH_LEF PARTITION_LEF DEF POWER PARTITION_REPORT LIMITS SUPPLY_LIB PLATFORM_DIR PARTITION OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
 }
 foreach file [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(PARTITION_LEF) $::env(DEF) $::env(POWER) \
-        $::env(PARTITION_REPORT) $::env(LIMITS) $::env(TYPICAL_LIB) $::env(PLATFORM_DIR)/setRC.tcl] {
+        $::env(PARTITION_REPORT) $::env(LIMITS) $::env(SUPPLY_LIB) $::env(PLATFORM_DIR)/setRC.tcl] {
     if {![file exists $file]} {
         fail "$file does not exist"
     }
@@ -29,13 +29,18 @@ proc read_text {file} {
 if {![regexp -line {^\s*ir_drop_pct\s*=\s*([0-9.]+)} [read_text $::env(LIMITS)] -> limit]} {
     fail "no ir_drop_pct in $::env(LIMITS)"
 }
-if {![regexp {nom_voltage\s*:\s*([0-9.]+)} [read_text $::env(TYPICAL_LIB)] -> supply]} {
-    fail "no nom_voltage in $::env(TYPICAL_LIB)"
+if {![regexp {nom_voltage\s*:\s*([0-9.]+)} [read_text $::env(SUPPLY_LIB)] -> supply]} {
+    fail "no nom_voltage in $::env(SUPPLY_LIB)"
 }
 if {![regexp {"power_mw":\s*\{\s*"value":\s*([0-9.eE+-]+)} [read_text $::env(PARTITION_REPORT)] -> partition_mw]} {
     fail "no power_mw figure in $::env(PARTITION_REPORT)"
 }
-puts [format "top_ir: limit %.2f%% of %.3f V, %.2f mW for each %s" $limit $supply $partition_mw $::env(PARTITION)]
+
+# Judge at the limits' corner, with the power of sign-off's workload run at the typical corner held, so each
+# cell draws that power over the lower supply. That overstates the current, because the power falls with the
+# supply.
+puts [format "top_ir: limit %.2f%% of %.3f V (%s), %.2f mW for each %s at the typical corner" $limit $supply \
+    [file tail $::env(SUPPLY_LIB)] $partition_mw $::env(PARTITION)]
 
 # Layout
 puts "top_ir: reading $::env(DEF)"

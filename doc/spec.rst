@@ -684,8 +684,10 @@ to the partition and 1.8% to the top. Macro power is taken as 5 mW for each bank
 Top grid
 ~~~~~~~~
 
-The top grid is sized for the workload's 915 mW at 0.7 V (run ``top-signoff-1``), so each supply net carries
-1.31 A. A partition draws 157 mA, 4.1 A/mm\ :sup:`2` over its 195.75 um square, and the top's 1.8% is 12.6 mV.
+The top grid is sized at the limits' corner, 0.63 V, for the workload's 929 mW (run ``release-4``, whose power
+comes from the typical corner), so each supply net carries 1.47 A. A partition draws 113.5 mW, 180 mA at
+0.63 V and 4.7 A/mm\ :sup:`2` over its 195.75 um square, and the top's 1.8% is 11.3 mV. Holding the typical
+power at the lower supply overstates the current, because the power falls with the supply.
 
 .. list-table::
    :header-rows: 1
@@ -717,20 +719,20 @@ The kit gives M8 and M9 no resistance, so they take M7's 0.401 ohm a square, as 
 The bumps stand in a checkerboard on a 40 um pitch, with 16 um pads, centred on the die so that the outer
 bumps lie within half a pitch of its edges (19.0 um in x and 14.7 um in y on the 837.972 x 429.300 um die).
 Each net then has one bump in 3,200 um\ :sup:`2`, 231 bumps in all, and a bump over a partition feeds about
-13 mA. A bump is a pin of its net wherever its pad covers an M9 strap of that net.
+15 mA. A bump is a pin of its net wherever its pad covers an M9 strap of that net.
 
 Most of the drop is the spread of each bump's current through M8 and M9. For a sheet of R ohm a square fed at a
 pad of half width a = 8 um, with the bump's share of the die a disc of radius r = 31.9 um, the drop to the edge
-of the disc is about I R / 2 pi x (ln(r / a) - 1/2), which is 13 mA x 1.1 ohm / 2 pi x 0.88 = 2.0 mV for the
-mesh above. The earlier 1.6 um straps on a 10.8 um pitch (2.7 ohm a square) give 5 mV by the same estimate.
+of the disc is about I R / 2 pi x (ln(r / a) - 1/2), which is 15 mA x 1.1 ohm / 2 pi x 0.88 = 2.3 mV for the
+mesh above. The earlier 1.6 um straps on a 10.8 um pitch (2.7 ohm a square) give 5.7 mV by the same estimate.
 M8 and M9 carry no signal, so their straps take most of the layer. M8 allows no wire wider than 2.0 um, and a
 wire of 1.0 um or more asks 1.0 um of spacing on both layers. Bumps cut to whole pitches inside the die left
 35 to 39 um to the edges, where the drop came out about twice that of the middle.
 
 The M7 straps stand at the centres that the partitions keep free of pins (``flow/top_m7.tcl``). Each crossing
-of an M7 strap with a partition's M6 pin has a via and carries about 17 uA (157 mA over about 9,200 crossings
-for each net), 0.14 mV even through one cut of 8.2 ohm. An M7 strap collects 0.13 mA between two M8 straps of
-its net and drops 0.13 mV along them. Straps of 0.416 um, the widest that the 0.64 um window takes with its
+of an M7 strap with a partition's M6 pin has a via and carries about 20 uA (180 mA over about 9,200 crossings
+for each net), 0.16 mV even through one cut of 8.2 ohm. An M7 strap collects 0.15 mA between two M8 straps of
+its net and drops 0.15 mV along them. Straps of 0.416 um, the widest that the 0.64 um window takes with its
 0.072 um spacing on each side, changed the solved drop by less than 0.1 mV, so M7 stays at 0.288 um and leaves
 its tracks to the crossings.
 
