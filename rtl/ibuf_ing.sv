@@ -45,6 +45,8 @@ module ibuf_ing
   logic [FLIT_W-1:0]                 flit;
   logic                              ready_last;
   logic                              ready_before;
+  logic                              marked;
+  logic [1:0]                        low_cycles;
   logic [NUM_VLS-1:0][CREDIT_W-1:0]  vl_used;
   logic [CREDIT_W-1:0]               pool_used;
   logic [NUM_VLS-1:0][CREDIT_W-1:0]  active_limit;
@@ -119,22 +121,39 @@ module ibuf_ing
     end
   end
 
-  // Raise ing_ready on an empty enabled port after two low cycles, drop it on disable or bad sideband
-  assign restart = enable & !ready_last & !flit_valid & (held == '0) & (pool_used == '0);
+  // Count the low cycles since ing_ready was last high or the core left reset, up to three
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_cycles <= '0;
+    end else if (ing_ready) begin
+      low_cycles <= '0;
+    end else if (low_cycles != 2'd3) begin
+      low_cycles <= low_cycles + 2'd1;
+    end
+  end
 
+  // Restart an empty enabled port after four low cycles
+  assign restart = enable & (low_cycles == 2'd3) & !flit_valid & (held == '0) & (pool_used == '0);
+
+  // Drop ing_ready for one cycle on bad sideband, or until a restart on disable
+  // A mark keeps the counts and the copied registers, so the port comes back on the partner's own counts.
+  // A disable during a mark turns its low time into a restart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ing_ready <= 1'b0;
-    end else if (ing_ready) begin
+      marked <= 1'b0;
+    end else if (ing_ready || marked) begin
       ing_ready <= enable & !drop_sb_parity;
+      marked <= enable & drop_sb_parity;
     end else begin
       ing_ready <= restart;
     end
   end
 
-  // Copy the limits and mask at the rise
-  // The copy holds until the next rise, so every flit sent on the credits of this rise is judged and stored
-  // by the values that the partner loaded, even when the registers are reset in mid-traffic.
+  // Copy the limits and mask at a restart's rise
+  // The copy holds until the next restart, so every flit sent on the credits of that rise is judged and stored
+  // by the values that the partner loaded, even when the registers are reset in mid-traffic. A run of marks
+  // lasts at most three cycles, so restart, which needs four low cycles, never holds while the port is marked.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_limit <= '0;
@@ -148,8 +167,9 @@ module ibuf_ing
   end
 
   // Flag a port that can still take a flit into its pairs
-  // A flit that arrived while ing_ready was low is dropped, so it does not count.
-  assign live = ing_ready | ready_last | (flit_valid & ready_before);
+  // A flit that arrived while ing_ready was low is dropped, so it does not count. A marked port rises again
+  // without a new copy, so it stays live.
+  assign live = ing_ready | ready_last | (flit_valid & ready_before) | marked;
 
   // Stage the data for the bank write
   ibuf_clkgate u_data_gate (
