@@ -177,8 +177,8 @@ decides:
      - dropped, counted in ``CNT_NO_CREDIT``
    * - 4
      - otherwise
-     - accepted, ``U[v]`` and ``U`` rise by one; a bad data parity bit is counted in ``CNT_DATA_PARITY``
-       and the flit is carried unchanged
+     - accepted, ``U[v]`` and ``U`` rise by one; a flit with bad data parity is counted once in
+       ``CNT_DATA_PARITY`` and carried unchanged
 
 A dropped flit uses no credit and returns none.
 
@@ -198,7 +198,8 @@ flit's slot and credit are never handed to the partner a second time. ``ing_read
 when all of these hold in cycle *n*:
 
 * the port is enabled (``CTRL.ENABLE``) and the core is out of reset
-* the port holds no flit, and every credit has been returned (``U`` is zero)
+* the port holds no flit, and every credit has been returned (``U`` is zero from the cycle after its last
+  credit is on ``crd_valid``)
 * ``ing_ready`` was low in cycles *n* - 1 and *n*
 * no flit was offered in cycle *n* - 1, other than one that arrived while the logic behind the port was still
   in a core reset, which is dropped
@@ -221,9 +222,10 @@ Queues, grants and egress
 -------------------------
 
 Each accepted flit joins the tail of queue ``sb[4:0]`` of its port. ``qs_nonempty`` bit 32 *p* + *q* is high
-while that queue holds a flit that has not been read out. It rises 3 cycles after the offer cycle of the flit that makes the
-queue nonempty. It falls in the cycle in which the last flit is read out (the egress cycle less three) or in
-the next one.
+while that queue holds a flit that has not been read out. It rises 3 cycles after the offer cycle of the flit
+that makes the queue nonempty. It falls in the cycle in which the last flit is read out (the egress cycle less
+three) or in the next one. When the rise for a new flit comes in the read-out cycle of the last flit or the
+next one, the bit stays high.
 
 A grant in cycle *n* (``gnt_valid`` high) allows one flit of queue ``gnt_queue`` of its port to leave. An
 accepted grant is held in the queue's pending count until the queue has a flit, so a grant may arrive before
@@ -240,8 +242,9 @@ less the number of its flits that have been read out. A grant in cycle *n* is dr
 ``gnt_ready`` is low only for a core reset, from at most 4 cycles after ``rst_n`` falls at the port until 4
 cycles after it rises. It never falls because of pending grants, so grants that wait at one queue never hold
 back the flits of the other queues. A scheduler that keeps, for
-each queue, the grants it has sent less the flits of that queue it has seen on ``egr_valid``, and grants a
-queue only while that count is below 15, never has a grant dropped. A grant beyond that is lost, and the
+each queue, the grants it has sent less the flits of that queue it has seen on ``egr_valid``, grants a queue
+only while that count is below 15, and starts its counts from zero when ``gnt_ready`` rises after a core reset
+never has a grant dropped. A grant beyond that is lost, and the
 port goes on.
 
 Each cycle, each port reads out at most one flit: the head of a queue that holds a flit and a pending grant.
@@ -267,6 +270,10 @@ Timing figures
    * - cut-through latency
      - 7 cycles, at most 9
      - from the offer cycle of a flit whose grant is already held to the cycle it is on ``egr_valid``, with
+       no other traffic on the port
+   * - grant to egress
+     - 7 cycles
+     - from the cycle of a grant to a queue whose head flit waits, to the cycle it is on ``egr_valid``, with
        no other traffic on the port
    * - credit return
      - at most 4 cycles
@@ -302,7 +309,8 @@ What each reset does:
      - ``rst_n`` low alone
      - ``axil_rst_n`` low alone
    * - flits held and in flight
-     - lost, no credit returned; every queue, grant count and the free map are emptied
+     - lost, with no credit returned once ``crd_valid`` is low; every queue, grant count and the free map
+       are emptied
      - kept; they drain on grants and return credits
    * - ``ing_ready``
      - low, rises after reset when the port is enabled
@@ -314,8 +322,8 @@ What each reset does:
      - low
      - unchanged
    * - registers
-     - unchanged, counters cleared
-     - defaults, counters unchanged
+     - unchanged, ``STATUS.REFUSED`` too; counters cleared
+     - defaults, ``STATUS.REFUSED`` cleared; counters unchanged
    * - AXI4-Lite transfers
      - served; status reads show the reset state
      - none accepted (``awready``, ``wready``, ``arready`` low)
@@ -325,19 +333,19 @@ What each reset does:
 
 While both resets are low together, ``axil_phase`` and the AXI4-Lite readies are low from the fifth core cycle
 on. No AXI4-Lite transfer is accepted while ``axil_rst_n`` is low, whatever ``rst_n`` does, nor at the first two
-``axil_clk`` edges after it rises (counted from the divider's restart when it was stopped), so the first transfer
-can complete at the third edge. An ``axil_rst_n`` pulse of one ``axil_clk`` cycle reaches the AXI4-Lite logic
-only after it has ended, so the readies can still be high at the edges just before and just after the rise.
-The AXI4 reset rule keeps every valid low at those edges, so no transfer is accepted there either.
+``axil_clk`` edges after it rises (counted from the divider's restart when it was stopped), so a request
+waiting at the third edge is accepted there.
 
-``rst_n`` reaches the buffer logic three cycles after it changes at the port, and ``crd_valid`` and
-``egr_valid`` are low from at most six cycles after it falls at the port. ``axil_rst_n`` reaches the AXI4-Lite
-logic two ``axil_clk`` edges after it changes at the port, and the registers in the partitions three core
-cycles later. A transfer offered in the first cycle after a reset
+Hold ``rst_n`` low for at least two core cycles. Hold ``axil_rst_n`` low for at least two ``axil_clk`` cycles.
+
+``rst_n`` reaches the buffer logic three cycles after it changes at the port, and ``crd_valid``,
+``egr_valid`` and ``qs_nonempty`` are low from at most six cycles after it falls at the port. Until then, a
+flit that has been read out may or may not appear on ``egr_valid``, and its credit may be returned although it
+does not. ``axil_rst_n`` reaches the AXI4-Lite logic two ``axil_clk`` edges after it changes at the port, and
+the registers in the partitions three core cycles later. A transfer offered in the first cycle after a reset
 ends is judged by the rules above: a flit is dropped unless ``ing_ready`` was high, a grant is dropped unless
 ``gnt_ready`` was high, and an AXI4-Lite request waits for its ready. A flit or grant that arrives while the
-logic behind its port is still in reset is dropped and may or may not be counted, since the counters are then
-being cleared.
+logic behind its port is still in reset is dropped.
 
 Registers
 ---------
@@ -407,8 +415,11 @@ A refused write changes nothing, sets ``STATUS.REFUSED`` and gives ``SLVERR``. A
        15 pending grants
 
 Reserved register bits read as zero. Counters are 16 bits wide, saturate at ``0xFFFF``, and are cleared by the core reset and by a write of any
-value. An event within four core cycles of the clear may be counted or lost; outside that window it is
-counted. Status fields and counters lag the traffic by at most six core cycles. ``LINK_ERROR`` is set when a
+value. An event within four core cycles of a write's clear may be counted or lost, and one outside that
+window is counted. Around a core reset, an event from six cycles before ``rst_n`` falls to four cycles after it
+rises may or may not be counted, and a read of a cycle up to three cycles after the fall may still show the old
+count. Status fields other than ``STOPPED``, and counters, lag the traffic by at most six core cycles. The
+fields of one ``STATUS`` read are taken in the same cycle. ``LINK_ERROR`` is set when a
 next-pointer read from a link RAM has bad parity, and only a core reset clears it.
 
 Access timing
@@ -432,7 +443,8 @@ address accepted at the edge that completes a write waits for that write, and it
      - 5, the value in the cycle before
    * - ``ing_ready`` falls after a ``CTRL`` write that disables the port
      - 6
-   * - ``axil_bvalid`` or ``axil_rvalid`` rises for a port's register
+   * - ``axil_bvalid`` or ``axil_rvalid`` rises for a port's register or any other address from ``0x400`` to
+       ``0x7FF``
      - 8
    * - ``axil_bvalid`` or ``axil_rvalid`` rises for ``ID`` or an address outside ``0x400`` to ``0x7FF``
      - 2
