@@ -80,9 +80,10 @@ stand in ``signoff/pending`` where a check fails under them.
        re-enable the last credit can still be in its return path. A flit with a corrupted VL is linked into the
        wrong queue and its credit returns to the wrong VL.
      - major
-     - ``ing_ready`` rises only when the port holds no flit and has returned every credit. A flit counts only if
-       ``ing_ready`` was high in the cycle before. A flit with bad sideband parity is dropped and ``ing_ready``
-       falls until the port is empty.
+     - At the end of a restart, ``ing_ready`` rises only when the port holds no flit and has returned every
+       credit. A flit counts only if ``ing_ready`` was high in the cycle before. A flit with bad sideband
+       parity is dropped and marked by one low cycle of ``ing_ready``, after which the partner gives back that
+       flit's credits and keeps its other counts.
      - ``test=credit_restart`` (core reset, disable and enable, corrupted VL); the same three cases in
        ``model/credit.m``
    * - R8
@@ -154,9 +155,9 @@ stand in ``signoff/pending`` where a check fails under them.
        and F's credit later gives it ``P`` + 1, so a flit sent on valid credits is dropped at the next full
        pool.
      - major
-     - ``ing_ready`` stays low until every flit that can still be accepted has passed admission and is counted
-       as held, at least two cycles after any fall. The RTL already waited two low cycles with an empty input
-       stage, so only the interface changed.
+     - The low cycle of a bad flit is a mark, after which the partner reloads nothing, so F's credit returns
+       to counts that still include it. A restart keeps ``ing_ready`` low until every flit that can still be
+       accepted has passed admission and is counted as held, at least four cycles after its fall.
      - ``test=errors`` (bad sideband parity on an empty port followed by a good flit in the first low cycle,
        with the least low time and no drop at the next full pool)
    * - R16

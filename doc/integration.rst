@@ -35,9 +35,13 @@ Clocks and resets
 Drive ``clk`` at 937.5 MHz from a balanced tree. The block divides it by two for its AXI4-Lite logic, so the
 AXI4-Lite port runs at 468.75 MHz. A manager on ``clk`` can use ``axil_phase`` to find the core edges that are
 also ``axil_clk`` edges, and one on its own copy of a divided clock must keep that clock in phase with
-``axil_phase``. Copies of the block that leave a joint reset together run their dividers in phase.
+``axil_phase``. A divider stopped by a joint reset restarts only when ``rst_n`` rises, so copies of the block
+that leave a joint reset together restart their dividers at the same core edge and run them in phase,
+whichever reset rises first.
 
-Both resets are synchronous and active low, ``rst_n`` to ``clk`` and ``axil_rst_n`` to ``axil_clk``. At
+Both resets are synchronous and active low, ``rst_n`` to ``clk`` and ``axil_rst_n`` to ``axil_clk``. Their
+budgets in the table under `Timing`_ hold in every case, ``rst_n`` in the row of every other port and
+``axil_rst_n`` in the AXI4-Lite row, because ``axil_rst_n`` is never sampled while the divider is stopped. At
 power-on, hold both low together for at least four core cycles: that sets the divider's phase and makes every
 register known. Afterwards each reset can be used alone, with the effects given in ``doc/interface.rst``.
 

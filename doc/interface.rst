@@ -144,14 +144,14 @@ the VL for every flit that leaves, and each returned credit gives the partner ba
 pool credit. This is the scheme of "Switching Fabrics with Internal Backpressure using the ATLAS I
 Single-Chip ATM Switch", section 1.2, with the pool as the shared count.
 
-The partner loads ``L[v]`` VL credits and ``P`` pool credits in the cycle after it sees ``ing_ready`` rise,
-and sends only in a cycle that follows a cycle in which ``ing_ready`` was high. The block keeps the same counts
-(its used VL count ``U[v]`` and used pool count ``U``), which are zero whenever ``ing_ready`` rises.
+The partner sends only in a cycle that follows a cycle in which ``ing_ready`` was high. The block keeps the
+same counts as the partner (its used VL count ``U[v]`` and used pool count ``U``), and both sides start them
+afresh at the end of each restart of ``ing_ready`` (see ``ing_ready`` below).
 
-When ``ing_ready`` rises, the block copies the port's ``L[v]``, ``P`` and ``MASK`` and judges and stores flits
-with that copy until ``ing_ready`` rises again. A change of the registers while the port can still receive,
-such as an AXI4-Lite reset in mid-traffic, therefore never drops a flit that the partner sent on credit, nor
-stores it outside the pairs that the port held.
+At the rise that ends a restart, the block copies the port's ``L[v]``, ``P`` and ``MASK`` and judges and
+stores flits with that copy until the next restart ends. A change of the registers while the port can still
+receive, such as an AXI4-Lite reset in mid-traffic, therefore never drops a flit that the partner sent on
+credit, nor stores it outside the pairs that the port held.
 
 Acceptance
 ~~~~~~~~~~
@@ -171,7 +171,8 @@ decides:
      - dropped, counted in ``CNT_NOT_READY``
    * - 2
      - sideband parity is bad
-     - dropped, counted in ``CNT_SB_PARITY``, ``ing_ready`` falls
+     - dropped, counted in ``CNT_SB_PARITY``, and marked by one low cycle of ``ing_ready`` (see
+       ``ing_ready`` below)
    * - 3
      - ``U[v] >= L[v]`` or ``U >= P`` for the flit's VL *v*, with the copied limits
      - dropped, counted in ``CNT_NO_CREDIT``
@@ -180,33 +181,71 @@ decides:
      - accepted, ``U[v]`` and ``U`` rise by one; a flit with bad data parity is counted once in
        ``CNT_DATA_PARITY`` and carried unchanged
 
-A dropped flit uses no credit and returns none.
+A dropped flit uses no credit at the block and returns none.
 
 ``ing_ready``
 ~~~~~~~~~~~~~
 
-``ing_ready`` of a port falls when the port is disabled, when either reset starts (an AXI4-Lite reset
-disables every port), and after a flit with bad sideband parity. The fall is seen at most 2 cycles after the
-offer cycle of a flit with bad sideband parity, at edge 6 of a ``CTRL`` write that disables the port (see
-`Access timing`_), before its write response, at most 4 cycles after ``rst_n`` falls at the port, and at most
-10 cycles after ``axil_rst_n`` falls at the port.
+``ing_ready`` of a port is low for one of two reasons. A mark drops a single flit with bad sideband parity,
+and both sides keep their counts. Any other fall starts a restart, at whose end both sides start their counts
+afresh. The low cycles are these:
 
-A flit offered in the first cycle with ``ing_ready`` low is still judged as usual, because ``ing_ready`` was
-high in the cycle before. Once ``ing_ready`` has fallen, it stays low until that flit has passed admission
-and, if accepted, is counted as held. Only then does the block test whether the port may restart, so the
-flit's slot and credit are never handed to the partner a second time. ``ing_ready`` is high in cycle *n* + 1
-when all of these hold in cycle *n*:
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - cause
+     - ``ing_ready`` low
+     - kind
+   * - a flit offered in cycle *n* has bad sideband parity
+     - in cycle *n* + 2
+     - mark
+   * - a ``CTRL`` write disables the port
+     - from edge 6 (see `Access timing`_), before its write response
+     - restart
+   * - ``rst_n`` falls at the port
+     - from at most 4 cycles later
+     - restart
+   * - ``axil_rst_n`` falls at the port, which disables every port
+     - from at most 10 cycles later
+     - restart
+
+At a mark the block keeps ``U[v]``, ``U`` and the flits it holds, and copies no register. ``ing_ready`` is
+high again in cycle *n* + 3 unless another mark or a restart holds it low. Because the partner sends only after
+a cycle with ``ing_ready`` high, flits with bad sideband parity in cycles *n*, *n* + 1 and *n* + 2 give marks
+in *n* + 2, *n* + 3 and *n* + 4, and a run of marks is never longer than three cycles. Each low cycle of such a
+run marks the flit offered two cycles before it.
+
+A restart keeps ``ing_ready`` low for at least four cycles. A flit offered in its first low cycle is still
+judged as usual, because ``ing_ready`` was high in the cycle before, and it has passed admission and counts as
+held before the rise can come, so its slot and credit are never handed to the partner a second time. A mark
+inside a restart's low time is covered by the reload at its end. ``ing_ready`` is high in cycle *n* + 1 when
+all of these hold in cycle *n*:
 
 * the port is enabled (``CTRL.ENABLE``) and the core is out of reset
 * the port holds no flit, and every credit has been returned (``U`` is zero from the cycle after its last
   credit is on ``crd_valid``)
-* ``ing_ready`` was low in cycles *n* - 1 and *n*
+* ``ing_ready`` was low in cycles *n* - 3 to *n*, and the core was out of reset in each of them
 * no flit was offered in cycle *n* - 1, other than one that arrived while the logic behind the port was still
   in a core reset, which is dropped
 
-After any fall, ``ing_ready`` therefore stays low for at least two cycles. When a flit is offered in the first
-low cycle, it stays low for at least three, and when that flit is accepted, until the flit has left and its
-credit has been returned. After the rise, the partner and the block restart their credit counts together.
+The partner tells a run of marks from a restart by the number of low cycles between two high cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - low cycles
+     - the partner
+   * - 1 to 3
+     - gives back, for each low cycle of the run, the VL credit and the pool credit of the flit that it offered
+       two cycles before that cycle, and keeps all its other counts, adding the credits returned during the
+       run as usual
+   * - 4 or more
+     - loads ``L[v]`` VL credits and ``P`` pool credits in the cycle after it sees ``ing_ready`` rise
+
+After every mark the partner's counts equal the block's, so no credit is lost or doubled, and each VL keeps
+moving after a bad flit whatever the egress of another VL does.
 
 Credit return
 ~~~~~~~~~~~~~
@@ -294,10 +333,12 @@ at a rising edge of ``axil_clk``, so a master clocked by ``clk`` can drive and s
 the core edges that follow a cycle with ``axil_phase`` high. The divider keeps running through either reset
 alone, and its period is never shorter than two core cycles.
 
-While both resets are low together, the divider is stopped with ``axil_phase`` low. It starts when either
-reset rises, with its first rising edge within four core edges of that, so copies that leave reset together
-run in phase. The AXI4-Lite logic is held in reset until at least one ``axil_clk`` edge has
-seen ``axil_rst_n`` low, which is why the registers are known after power-on whichever reset rises first.
+While both resets are low together, the divider is stopped with ``axil_phase`` low, and ``axil_rst_n`` is
+not sampled. The divider starts only when ``rst_n`` rises, with its first rising edge within four core edges of
+the rise at the port, so copies that leave a joint reset together run in phase whichever reset rises first.
+An ``axil_rst_n`` that rose first is taken at the first ``axil_clk`` edge after the divider starts. The
+AXI4-Lite logic is held in reset until at least one ``axil_clk`` edge has seen ``axil_rst_n`` low, which is why
+the registers are known after power-on whichever reset rises first.
 
 What each reset does:
 
@@ -451,7 +492,7 @@ address accepted at the edge that completes a write waits for that write, and it
 
 A write to ``CTRL``, ``POOL`` or ``LIMIT`` is decided from the state of both ports of the pair in the cycle
 before edge 5. Every flit accepted up to then counts as held, and a port that can still accept a flit that
-its partner has sent counts as able to receive.
+its partner has sent, or whose ``ing_ready`` is low for a mark, counts as able to receive.
 
 Write rules
 ~~~~~~~~~~~

@@ -28,7 +28,7 @@ clock divider ``u_clkdiv`` and the reset pipeline. Pair *k* serves ports 2 *k* a
      - function
    * - ``ing`` (one a port)
      - input register, parity checks, admission against the VL and pool counts, ``ing_ready``, and the copy
-       of the limits and mask taken when ``ing_ready`` rises
+       of the limits and mask taken at the rise of ``ing_ready`` that ends a restart
    * - ``alloc``
      - 512-bit free map in flops, bank and slot choice for two enqueues in one cycle
    * - ``qtab``
@@ -167,10 +167,13 @@ VLs can never take. VL *v* can borrow from the pool up to ``L[v]``. A reserve of
 VL free of deadlock, because a VL always has room for one flit whatever the others hold.
 
 The partition keeps its own count of each VL and of the pool, and drops a flit that arrives without credit.
-The acceptance rules and the ``ing_ready`` rules are in ``doc/interface.rst``. They make the partner and the
-block restart their counts together. ``ing_ready`` rises only once every credit has been returned, and a flit
-counts only if ``ing_ready`` was high in the cycle before. A flit with bad sideband parity is dropped, because
-its VL and queue cannot be trusted, and ``ing_ready`` falls until the port is empty.
+A flit counts only if ``ing_ready`` was high in the cycle before. After a disable or a reset (a restart),
+``ing_ready`` rises only once every credit has been returned, and the partner and the block then start their
+counts afresh together. A flit with bad sideband parity is dropped, because its VL and queue cannot be trusted.
+The block marks it with one low cycle of ``ing_ready`` and keeps its counts, and the partner gives back the
+credits it spent on that flit, so the port never has to drain and each VL keeps moving whatever another VL's
+egress does. The cycles of the acceptance rules, the marks and the restart are given in *Sorgue-IBUF
+interface*, "Acceptance" and "``ing_ready``".
 
 The buffer of a pair is lent to its two ports in bank pairs of 128 slots. A port's pool is at most 128 slots
 for each pair in its mask less 64, one bank, for the reason given under "Bank choice". With the default masks
@@ -182,9 +185,10 @@ Write decisions
 The partition decides each write in one core cycle from its registers and the state of both ports in that
 cycle. A port holds flits while its count of held flits (``held`` in ``ing``) is above zero, and the pairs in
 which it holds them come from the allocator's free counts. It can still receive (``live`` in ``ing``) while
-its ``ing_ready`` is high or was high in the cycle before, or while a flit that arrived while it was high is
-in the input stage. A port is stopped when it is disabled, cannot receive and holds no flit, and until then
-its ``MASK`` pairs count as taken on top of the pairs it holds or can still receive into.
+its ``ing_ready`` is high or was high in the cycle before, while a flit that arrived while it was high is in
+the input stage, or while its ``ing_ready`` is low for a mark. A port is stopped when it is disabled, cannot
+receive and holds no flit, and until then its ``MASK`` pairs count as taken on top of the pairs it holds or can
+still receive into.
 
 These terms are exact, because they are read in the cycle of the decision beside the logic that changes
 them. A port 0 flit sampled in the cycle in which the partition takes a disable keeps port 0 able to receive
@@ -199,21 +203,20 @@ Rules settled by the models
 The Murphi models of ``doc/verification_models.rst`` settled these rules, and the RTL keeps them:
 
 * The partner registers ``ing_ready`` and sends only after a cycle in which it saw it high. It ignores credits
-  that return while it sees ``ing_ready`` low, because it reloads them at the rise.
+  that return during a restart, because it reloads them at the rise that ends it.
 * A flit is judged by ``ing_ready`` in the cycle before, not by ``ENABLE``, so a flit in flight when a port
   is disabled is accepted and returns its credit. A core reset clears the record of that cycle.
-* ``U[v]`` and ``U`` fall when the credit leaves on ``crd_valid``, so a credit still in the return path keeps
-  ``ing_ready`` low.
-* ``ing_ready`` rises only after two low cycles and with the input stage empty. A flit offered in the first
-  low cycle was sent on the old credits, and it is admitted in the next cycle and counted as held a cycle
-  later. Testing for an empty port before then would let the partner reload its credits while that flit
-  holds a slot, and the flit's credit would later give the partner ``P`` + 1.
-* The partition copies ``L[v]``, ``P`` and ``MASK`` at the rise of ``ing_ready``. Without the copy, a
+* ``U[v]`` and ``U`` fall when the credit leaves on ``crd_valid``, so a credit still in the return path holds
+  off the rise that ends a restart.
+* The rise that ends a restart comes only after at least two low cycles and with the input stage empty. A
+  flit offered in the first low cycle was sent on the old credits, and it is admitted in the next cycle and
+  counted as held a cycle later. Testing for an empty port before then would let the partner reload its
+  credits while that flit holds a slot, and the flit's credit would later give the partner ``P`` + 1.
+* The partition copies ``L[v]``, ``P`` and ``MASK`` at the rise that ends a restart. Without the copy, a
   register reset in mid-traffic judges flits sent on the old credits against the default limits.
 * The enable check takes the pairs of the other port's copied mask as taken while that port can still
-  receive: its ``ing_ready`` is high or was high in the cycle before, or a flit that arrived while it was
-  high is in the input stage. A flit in the input stage is not yet counted as held. On top of that, the
-  other port's ``MASK`` pairs stay taken until the port is stopped (see "Write decisions").
+  receive (see "Write decisions"), which covers a flit in its input stage that is not yet counted as held.
+  On top of that, the other port's ``MASK`` pairs stay taken until the port is stopped.
 * The allocator avoids the bank of the read planned for the next cycle before it avoids the tail's bank. The
   read is chosen a cycle ahead from the queue table after that edge, and a slot freed in a cycle is taken
   again only from the next cycle.
@@ -380,8 +383,9 @@ paths between the two domains are timed as ordinary synchronous paths. ``axil_cl
 the partitions as well as the west strip.
 
 The divider's toggle flop is held at zero while both resets are low together, so the divider stops. It
-starts when either reset rises, which puts copies that leave reset together in phase. It keeps running
-through either reset alone. In scan mode ``scan_mode`` opens the gate and ``axil_clk`` equals ``clk``.
+starts again only when ``rst_n`` rises, so copies that leave a joint reset together restart at the same core
+edge and run in phase, whichever reset rises first. It keeps running through either reset alone. In scan
+mode ``scan_mode`` opens the gate and ``axil_clk`` equals ``clk``.
 
 The top's clock enters at the west edge and runs east along the middle channel as a trunk of BUFx16f
 cells: three repeaters 80 um apart from the root to the trunk's middle, then one buffer for each half and a
@@ -400,9 +404,16 @@ Resets and modes
 ----------------
 
 Resets are synchronous and active low. ``rst_n`` is registered twice in the top and once more in each
-partition. ``axil_rst_n`` is registered first on ``clk``, so that it is known at power-on, and then in the
-AXI4-Lite domain, which stays in reset until an ``axil_clk`` edge has seen it. What each reset alone does to
-traffic in flight is given in the reset table of ``doc/interface.rst``.
+partition. ``axil_rst_n`` is registered first on ``clk``, in the core copy (``axil_rst_core_n`` in the reset
+pipeline), and then in the AXI4-Lite domain, which stays in reset until an ``axil_clk`` edge has seen it. The
+core copy loads the port only in the core cycle that ends at an ``axil_clk`` edge, so the path from the port
+keeps the two core cycles of the AXI4-Lite budget. A second flop samples the port at every core edge. It is
+used only during a core reset, to pull the copy low at the core edge after an ``axil_clk`` edge, so that the
+copy is known at power-on, when the divider's phase is not, and it never changes the copy in normal operation.
+While both resets are low, the divider is stopped, the copy stays low and ``axil_rst_n`` is not sampled. An
+``axil_rst_n`` that rose first is taken at the first ``axil_clk`` edge after ``rst_n`` restarts the
+divider. What each reset alone does to traffic in flight is given in the reset table of *Sorgue-IBUF
+interface*, "Clocks and resets".
 
 The modes are ``func`` and ``shift``. Full scan uses mux-D scan flops (``SDFH*``, which have no asynchronous
 reset) and clock gates with a test enable (``ICG*``). ``scan_mode`` opens every clock gate and the divider,
