@@ -200,7 +200,10 @@ module sorgue_ibuf_tb;
   int pool_credit [PORTS];
   send_t sendq [PORTS][$];
   int serial_next = 1;
-  int rise_count [PORTS];
+  int spent_vl [PORTS][32];
+  int low_run [PORTS];
+  int restart_count [PORTS];
+  int mark_count [PORTS];
   logic [3:0] copied_mask [PORTS];
   int copied_limit [PORTS][VLS];
   int copied_pool [PORTS];
@@ -246,7 +249,14 @@ module sorgue_ibuf_tb;
   int service_wait [PORTS][QUEUES];
   int service_wait_max = 0;
 
+  // Free credits of the block (L[v] less U[v], P less U), which differ from the partner's while it waits to
+  // get back the credits of a dropped flit
+  int block_vl_free [PORTS][VLS];
+  int block_pool_free [PORTS];
+
   // ing_ready monitor
+  int mark_cycle [PORTS][32];
+  bit run_restart [PORTS];
   logic [15:0] ready_1 = '0;
   logic [15:0] ready_2 = '0;
   logic [15:0] valid_1 = '0;
@@ -375,6 +385,7 @@ module sorgue_ibuf_tb;
       for (int i = 0; i < 8; i++) data[32*i +: 32] = rand32();
       data[31:0] = 32'(serial_next);
       data[39:32] = 8'(p);
+      data[47:40] = 8'(q);
       serial_next++;
       sb = sideband(q, data, rand32() % 2 == 0, rand32() % 2 == 0);
       return {sb, data};
@@ -416,6 +427,7 @@ module sorgue_ibuf_tb;
     endfunction
 
     // Whether a port can still receive over the last 16 cycles: 0 no, 1 yes, 2 unsure
+    // A marked cycle counts as high, since a port still receives through its marks.
     static function int live_state(int p);
       int high = 0;
       for (int i = 1; i <= 16; i++) high += ready_history[p][(now - i) & 31];
@@ -648,8 +660,12 @@ module sorgue_ibuf_tb;
         credits_out[p] = 0;
         egress_list[p].delete();
         credit_list[p].delete();
-        for (int v = 0; v < VLS; v++) vl_credit[p][v] = 0;
+        for (int v = 0; v < VLS; v++) begin
+          vl_credit[p][v] = 0;
+          block_vl_free[p][v] = 0;
+        end
         pool_credit[p] = 0;
+        block_pool_free[p] = 0;
         for (int c = 0; c < COUNTERS; c++) begin
           count_min[p][c] = 0;
           count_max[p][c] = 0;
@@ -766,6 +782,8 @@ module sorgue_ibuf_tb;
           total_credits++;
           vl_credit[p][crd_vl[2*p +: 2]]++;
           pool_credit[p]++;
+          block_vl_free[p][crd_vl[2*p +: 2]]++;
+          block_pool_free[p]++;
 
           // Check that the partner never holds more credits than it loaded at the rise
           if (ing_ready[p] && !surplus_seen[p] && (pool_credit[p] > copied_pool[p]
@@ -867,40 +885,108 @@ module sorgue_ibuf_tb;
       end
     endfunction
 
+    // Whether a disable or a reset may hold ing_ready of a port low
+    static function bit restart_cause(int p);
+      return !reg_enable[p] || ctrl_inflight[p] > 0 || core_reset_active || axil_reset_active;
+    endfunction
+
     // ing_ready rises and falls
+    // A low cycle marks the flit with bad sideband parity offered two cycles before it, and any other low cycle
+    // belongs to a restart. The partner tells them apart by the length of the low run: after one to three low
+    // cycles it gets back the credits of the flits it offered two cycles before each of them, and after four or
+    // more it loads L[v] and P.
     static function void monitor_ready(int m);
+      bit mark;
+      int length;
+      int sent;
       for (int p = 0; p < PORTS; p++) begin
+        mark = mark_cycle[p][m & 31] == m;
         held_history[p][m & 31] = held[p];
-        ready_history[p][m & 31] = int'(ing_ready[p]);
-        if (!monitors_on) continue;
-        if (ing_ready[p] && !ready_1[p]) begin
-          if (ready_2[p])
-            fail($sformatf("ing_ready port %0d rose after one low cycle", p));
-          // An offer while the logic behind the port is still in a core reset is free to be lost
-          if (valid_2[p] && m - 2 >= core_release_cycle + 3)
-            fail($sformatf("ing_ready port %0d rose with a flit offered in cycle %0d", p, m - 2));
-          if (core_reset_active || m < core_release_cycle + 3)
-            fail($sformatf("ing_ready port %0d rose during core reset", p));
-          if (!reg_enable[p] && ctrl_inflight[p] == 0)
-            fail($sformatf("ing_ready port %0d rose on a disabled port", p));
-          if (credits_out[p] != 0)
-            fail($sformatf("ing_ready port %0d rose with %0d credits not returned", p, credits_out[p]));
-          rise_count[p]++;
-          copied_mask[p] = reg_mask[p];
-          for (int v = 0; v < VLS; v++) begin
-            vl_credit[p][v] = int'(reg_limit[p][v]);
-            copied_limit[p][v] = int'(reg_limit[p][v]);
-          end
-          pool_credit[p] = int'(reg_pool[p]);
-          copied_pool[p] = int'(reg_pool[p]);
+        ready_history[p][m & 31] = int'(ing_ready[p] || mark);
+
+        // Check that a low cycle other than a mark has a disable or a reset behind it
+        if (!ing_ready[p] && !mark && !run_restart[p]) begin
+          run_restart[p] = 1'b1;
+          if (monitors_on && !restart_cause(p))
+            fail($sformatf("ing_ready port %0d low in cycle %0d with no mark, disable or reset behind it%s", p, m,
+                           low_run[p] > 0 ? $sformatf(", after %0d marked cycles", low_run[p]) : ""));
         end
+
+        if (ing_ready[p] && !ready_1[p]) begin
+          length = low_run[p];
+          if (monitors_on) begin
+            if (!reg_enable[p] && ctrl_inflight[p] == 0)
+              fail($sformatf("ing_ready port %0d rose on a disabled port", p));
+            if (run_restart[p] && length < RESTART_LOW)
+              fail($sformatf("ing_ready port %0d rose after %0d low cycles of a restart, at least %0d required", p,
+                             length, RESTART_LOW));
+          end
+
+          if (length >= RESTART_LOW) begin
+            if (monitors_on) begin
+              // An offer while the logic behind the port is still in a core reset is free to be lost
+              if (valid_2[p] && m - 2 >= core_release_cycle + 3)
+                fail($sformatf("ing_ready port %0d rose with a flit offered in cycle %0d", p, m - 2));
+              if (core_reset_active || m < core_release_cycle + 3)
+                fail($sformatf("ing_ready port %0d rose during core reset", p));
+              else if (m < core_release_cycle + 3 + RESTART_LOW)
+                fail($sformatf("ing_ready port %0d rose in cycle %0d, fewer than %0d low cycles after the core reset left its logic in cycle %0d",
+                               p, m, RESTART_LOW, core_release_cycle + 3));
+              if (credits_out[p] != 0)
+                fail($sformatf("ing_ready port %0d rose with %0d credits not returned", p, credits_out[p]));
+            end
+
+            // Load the credits and copy the registers, as the partner and the block do at a restart
+            restart_count[p]++;
+            copied_mask[p] = reg_mask[p];
+            for (int v = 0; v < VLS; v++) begin
+              vl_credit[p][v] = int'(reg_limit[p][v]);
+              copied_limit[p][v] = int'(reg_limit[p][v]);
+              block_vl_free[p][v] = int'(reg_limit[p][v]);
+            end
+            pool_credit[p] = int'(reg_pool[p]);
+            copied_pool[p] = int'(reg_pool[p]);
+            block_pool_free[p] = int'(reg_pool[p]);
+          end else begin
+            // Get back the credits of the marked flits and keep every other count
+            for (int c = m - length; c < m; c++) begin
+              sent = spent_vl[p][(c - 2) & 31];
+              if (sent >= 0) begin
+                vl_credit[p][sent]++;
+                pool_credit[p]++;
+              end
+            end
+            mark_count[p]++;
+
+            // Compare the counts, less a bad flit offered in the cycle before the rise, whose mark is still to come
+            sent = mark_cycle[p][(m + 1) & 31] == m + 1 ? spent_vl[p][(m - 1) & 31] : -1;
+            if (monitors_on && !run_restart[p]) begin
+              for (int v = 0; v < VLS; v++)
+                if (vl_credit[p][v] + (sent == v ? 1 : 0) != block_vl_free[p][v])
+                  fail($sformatf("port %0d: after %0d marked cycles the partner holds %0d VL %0d credits, the block has %0d free",
+                                 p, length, vl_credit[p][v], v, block_vl_free[p][v]));
+              if (pool_credit[p] + (sent >= 0 ? 1 : 0) != block_pool_free[p])
+                fail($sformatf("port %0d: after %0d marked cycles the partner holds %0d pool credits, the block has %0d free",
+                               p, length, pool_credit[p], block_pool_free[p]));
+            end
+          end
+        end
+        if (ing_ready[p]) begin
+          low_run[p] = 0;
+          run_restart[p] = 1'b0;
+        end else begin
+          low_run[p]++;
+        end
+
+        if (!monitors_on) continue;
         if (ing_ready[p] && !reg_enable[p] && ctrl_inflight[p] == 0 && m >= ready_grace[p])
           fail($sformatf("ing_ready port %0d high on a disabled port", p));
-        while (must_low[p].size() > 0 && must_low[p][0] <= m) begin
-          if (must_low[p][0] == m && ing_ready[p])
-            fail($sformatf("ing_ready port %0d still high in cycle %0d", p, m));
-          void'(must_low[p].pop_front());
-        end
+        for (int i = must_low[p].size() - 1; i >= 0; i--)
+          if (must_low[p][i] <= m) begin
+            if (must_low[p][i] == m && ing_ready[p])
+              fail($sformatf("ing_ready port %0d still high in cycle %0d", p, m));
+            must_low[p].delete(i);
+          end
       end
     endfunction
 
@@ -1075,6 +1161,7 @@ module sorgue_ibuf_tb;
     static function int pick_queue(int p);
       int q;
       int start;
+
       for (int tries = 0; tries < 6; tries++) begin
         q = int'(rand32() % 32);
         if (traffic_queues[p][q] && vl_credit[p][q % 4] > 0) return q;
@@ -1090,6 +1177,7 @@ module sorgue_ibuf_tb;
     static function void offer(int p, flit_t f, bit measure);
       int q = flit_queue(f);
       int v = flit_vl(f);
+      int sent = flit_sent_vl(f);
       logic [3:0] mask;
       d_ing_valid[p] = 1'b1;
       d_ing_flit[FLIT_BITS*p +: FLIT_BITS] = f;
@@ -1098,17 +1186,29 @@ module sorgue_ibuf_tb;
         count_event(p, CNT_NOT_READY);
         return;
       end
+
+      // Spend the partner's credits on every flit it sends while it holds them
+      // A corrupted flit still costs the partner the credits of the VL it was sent on, and they come back after
+      // the mark. A flit forced out without credit spends none.
+      if (has_credit(p, sent)) begin
+        vl_credit[p][sent]--;
+        pool_credit[p]--;
+        spent_vl[p][now & 31] = sent;
+      end
+
+      // Judge the flit as the block does, against its own counts
       if (!sideband_ok(f)) begin
         count_event(p, CNT_SB_PARITY);
         must_low[p].push_back(now + 2);
+        mark_cycle[p][(now + 2) & 31] = now + 2;
         return;
       end
-      if (!has_credit(p, v)) begin
+      if (block_vl_free[p][v] <= 0 || block_pool_free[p] <= 0) begin
         count_event(p, CNT_NO_CREDIT);
         return;
       end
-      vl_credit[p][v]--;
-      pool_credit[p]--;
+      block_vl_free[p][v]--;
+      block_pool_free[p]--;
       total_accepted++;
       if (!data_ok(f)) count_event(p, CNT_DATA_PARITY);
       mask = copied_mask[p];
@@ -1132,7 +1232,7 @@ module sorgue_ibuf_tb;
         if (item.cycle != 0 && item.cycle < now) begin
           fail($sformatf("port %0d: flit for cycle %0d came too late", p, item.cycle));
           void'(sendq[p].pop_front());
-        end else if (item.force_send || (ready_1[p] && has_credit(p, flit_vl(item.flit)))) begin
+        end else if (item.force_send || (ready_1[p] && has_credit(p, flit_sent_vl(item.flit)))) begin
           void'(sendq[p].pop_front());
           offer(p, item.flit, item.measure);
         end else if (item.cycle != 0) begin
@@ -2453,7 +2553,8 @@ module sorgue_ibuf_tb;
     endtask
 
     static task test_credit_restart();
-      int rises [PORTS];
+      int restarts [PORTS];
+      int marks [PORTS];
       power_on(0);
       enable_ports('1);
       set_scheduler('1, SCHED_STATUS, 2);
@@ -2475,13 +2576,23 @@ module sorgue_ibuf_tb;
       enable_ports(16'h00FF);
       tick(300);
 
+      // Expect one marked cycle on each port and traffic going on without a restart
       note("a flit with a corrupted VL on ports 8 to 15");
-      for (int p = 0; p < PORTS; p++) rises[p] = rise_count[p];
+      for (int p = 0; p < PORTS; p++) begin
+        restarts[p] = restart_count[p];
+        marks[p] = mark_count[p];
+      end
       for (int p = 8; p < PORTS; p++) send(p, bad_sideband(make_flit(p, (p * 5) % QUEUES)));
       wait_sent();
       tick(300);
-      for (int p = 8; p < PORTS; p++)
-        if (rise_count[p] == rises[p]) fail($sformatf("ing_ready port %0d did not restart after bad sideband parity", p));
+      for (int p = 0; p < PORTS; p++) begin
+        if (restart_count[p] != restarts[p])
+          fail($sformatf("ing_ready port %0d restarted %0d times after bad sideband parity", p,
+                         restart_count[p] - restarts[p]));
+        if (mark_count[p] - marks[p] != (p >= 8 ? 1 : 0))
+          fail($sformatf("ing_ready port %0d rose after %0d runs of marks, expected %0d", p, mark_count[p] - marks[p],
+                         p >= 8 ? 1 : 0));
+      end
       finish_test();
     endtask
 
@@ -2688,12 +2799,61 @@ module sorgue_ibuf_tb;
       tick(20);
       check_counters(3);
       flit_after_parity_fall(9);
+      mark_runs(8);
       finish_test();
     endtask
 
+    // On seven empty ports from the first one given, three flits in a row with bad sideband parity on the pattern
+    // 1 to 7 of their offer cycles. Bad flits in adjacent cycles make one run of up to three marked cycles, and
+    // one between good flits a run of its own, after each of which the partner holds what the block has free.
+    static task mark_runs(int first);
+      logic [15:0] ports = 16'(7'h7F << first);
+      int base;
+      int p;
+      int runs [7];
+      int marks [7];
+      int restarts [7];
+      flit_t f;
+
+      note($sformatf("runs of one to three flits with bad sideband parity on ports %0d to %0d", first, first + 6));
+      wait_ready(ports);
+      wait_drained(ports);
+      tick(4);
+      base = now + 4;
+      for (int i = 0; i < 7; i++) begin
+        p = first + i;
+        marks[i] = mark_count[p];
+        restarts[i] = restart_count[p];
+        runs[i] = 0;
+        for (int k = 0; k < 3; k++) begin
+          f = make_flit(p, 4 * k + i % 4);
+          if ((i + 1) & (1 << k)) begin
+            if (k == 0 || ((i + 1) & (1 << (k - 1))) == 0) runs[i]++;
+            f = bad_sideband(f);
+          end
+          send(p, f, base + k);
+        end
+      end
+      wait_sent();
+      tick(20);
+
+      // Check the runs, then let the good flits leave
+      for (int i = 0; i < 7; i++) begin
+        p = first + i;
+        if (mark_count[p] - marks[i] != runs[i] || restart_count[p] != restarts[i])
+          fail($sformatf("port %0d: bad flits on pattern %03b gave %0d runs of marks and %0d restarts, expected %0d runs and none",
+                         p, i + 1, mark_count[p] - marks[i], restart_count[p] - restarts[i], runs[i]));
+        for (int q = 0; q < QUEUES; q++)
+          for (int j = 0; j < expq[p][q].size(); j++) send_grant(p, q);
+      end
+      wait_sent();
+      wait_drained(ports);
+    endtask
+
     // On three empty ports from the first one given, a flit with bad sideband parity and a good flit 1, 2 and 3
-    // cycles later. A good flit accepted after ing_ready fell must keep ing_ready low until it has left, or the
-    // partner reloads every credit while the flit holds one.
+    // cycles later. The first two good flits are accepted and the third meets the marked cycle. The partner gets
+    // back the bad flit's credits and keeps the good ones' without a restart, so that when it then spends every
+    // credit it holds, no flit may be dropped for want of credit.
     static task flit_after_parity_fall(int first);
       logic [15:0] ports = 16'(7 << first);
       logic [31:0] data;
@@ -2701,6 +2861,7 @@ module sorgue_ibuf_tb;
       int p;
       int waited;
       bit spent;
+      int restarts [3];
 
       // Bad flit, then the good one on the last cycle that may still be accepted
       note($sformatf("bad sideband parity on ports %0d to %0d, a good flit 1 to 3 cycles later", first, first + 2));
@@ -2710,6 +2871,7 @@ module sorgue_ibuf_tb;
       base = now + 4;
       for (int i = 0; i < 3; i++) begin
         p = first + i;
+        restarts[i] = restart_count[p];
         send(p, bad_sideband(make_flit(p, 2)), base);
         send(p, make_flit(p, 6), base + 1 + i, 1'b1);
       end
@@ -2717,11 +2879,14 @@ module sorgue_ibuf_tb;
       tick(40);
       for (int i = 0; i < 3; i++) begin
         p = first + i;
-        note($sformatf("port %0d: good flit %0d cycles after the bad one, %0d held, ing_ready %0b, %0d rises",
-                       p, 1 + i, held[p], ing_ready[p], rise_count[p]));
+        note($sformatf("port %0d: good flit %0d cycles after the bad one, %0d held, ing_ready %0b, %0d restarts",
+                       p, 1 + i, held[p], ing_ready[p], restart_count[p] - restarts[i]));
+        expect_queue(p, 6, i < 2 ? 1 : 0, "after a good flit beside a mark");
+        if (restart_count[p] != restarts[i])
+          fail($sformatf("port %0d restarted after bad sideband parity", p));
       end
 
-      // Let the held flits leave, so their credits return after the partner reloaded
+      // Let the held flits leave, so their credits return to the partner's kept counts
       for (int i = 0; i < 3; i++)
         if (expq[first + i][6].size() > 0) send_grant(first + i, 6);
       wait_sent();
@@ -3148,6 +3313,7 @@ module sorgue_ibuf_tb;
       d_ing_valid = '0;
       d_gnt_valid = '0;
       for (int p = 0; p < PORTS; p++) begin
+        spent_vl[p][now & 31] = -1;
         drive_traffic(p);
         drive_grants(p);
       end
@@ -3175,7 +3341,10 @@ module sorgue_ibuf_tb;
         sched_block[p] = '0;
         sched_rr[p] = 0;
         sched_skip_permille[p] = 0;
-        rise_count[p] = 0;
+        low_run[p] = 0;
+        run_restart[p] = 1'b1;
+        restart_count[p] = 0;
+        mark_count[p] = 0;
         copied_mask[p] = default_mask(p);
         copied_pool[p] = 0;
         surplus_seen[p] = 1'b0;
@@ -3191,6 +3360,8 @@ module sorgue_ibuf_tb;
         for (int i = 0; i < 32; i++) begin
           held_history[p][i] = 0;
           ready_history[p][i] = 0;
+          spent_vl[p][i] = -1;
+          mark_cycle[p][i] = -1;
         end
       end
       for (int i = 0; i < 8; i++) begin

@@ -22,6 +22,7 @@ package sorgue_ibuf_tb_pkg;
   localparam int DEFAULT_LIMIT = 48;
   localparam int GRANTS_HELD = 15;
   localparam int STATUS_STOPPED = 5;
+  localparam int RESTART_LOW = 4;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -113,6 +114,11 @@ package sorgue_ibuf_tb_pkg;
 
   function automatic int flit_vl(flit_t f);
     return int'(f[257:256]);
+  endfunction
+
+  // The partner keeps the queue it sent on in data bits 44:40, because a bad sideband no longer shows it
+  function automatic int flit_sent_vl(flit_t f);
+    return int'(f[41:40]);
   endfunction
 
   function automatic bit sideband_ok(flit_t f);
