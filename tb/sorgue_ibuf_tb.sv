@@ -200,6 +200,8 @@ module sorgue_ibuf_tb;
   int pool_credit [PORTS];
   send_t sendq [PORTS][$];
   int serial_next = 1;
+  bit traffic_rotate [PORTS];
+  int rotate_next [PORTS];
   int spent_vl [PORTS][32];
   int low_run [PORTS];
   int restart_count [PORTS];
@@ -281,6 +283,7 @@ module sorgue_ibuf_tb;
   int win_delay = 16;
   int win_in [PORTS];
   int win_out [PORTS];
+  int vl_out [PORTS][VLS];
   int cut_max = 0;
   int cut_min = 1 << 30;
   int cut_count = 0;
@@ -759,6 +762,7 @@ module sorgue_ibuf_tb;
         else
           pending[p][q]--;
         egress_list[p].push_back('{vl: flit_vl(f), cycle: m, measure: measured.exists(flit_serial(f))});
+        vl_out[p][flit_vl(f)]++;
         if (win_start >= 0 && m >= win_start + win_delay && m < win_end + win_delay) win_out[p]++;
         if (measured.exists(flit_serial(f))) begin
           int latency = m - offer_cycle[flit_serial(f)];
@@ -1161,6 +1165,18 @@ module sorgue_ibuf_tb;
     static function int pick_queue(int p);
       int q;
       int start;
+
+      // Take the queues in turn when asked, so that every VL gets an even share
+      if (traffic_rotate[p]) begin
+        for (int i = 0; i < QUEUES; i++) begin
+          q = (rotate_next[p] + i) % QUEUES;
+          if (traffic_queues[p][q] && vl_credit[p][q % 4] > 0) begin
+            rotate_next[p] = (q + 1) % QUEUES;
+            return q;
+          end
+        end
+        return -1;
+      end
 
       for (int tries = 0; tries < 6; tries++) begin
         q = int'(rand32() % 32);
@@ -2922,6 +2938,210 @@ module sorgue_ibuf_tb;
       set_scheduler(ports, SCHED_OFF);
     endtask
 
+    static function int vl_held(int p, int v);
+      int total = 0;
+      for (int q = v; q < QUEUES; q += VLS) total += expq[p][q].size();
+      return total;
+    endfunction
+
+    // Flits of VLs 1 to 3 that left each port since the counts given
+    static function void vl_window(int start [PORTS][VLS], output int carried [PORTS][VLS]);
+      for (int p = 0; p < PORTS; p++)
+        for (int v = 0; v < VLS; v++) carried[p][v] = vl_out[p][v] - start[p][v];
+    endfunction
+
+    static task window_progress(int start [PORTS][VLS], int cycles, string what);
+      int carried [PORTS][VLS];
+      int total;
+      for (int step = 0; step < cycles / 250; step++) begin
+        tick(250);
+        vl_window(start, carried);
+        total = 0;
+        for (int p = 0; p < PORTS; p++) total += carried[p][1] + carried[p][2] + carried[p][3];
+        note($sformatf("%s: %0d flits of VLs 1 to 3 left the 16 ports in %0d cycles", what, total, 250 * (step + 1)));
+      end
+    endtask
+
+    // One flit every two cycles on all 32 queues of every port, with VL 0 never granted, so that VL 0 fills to
+    // its limit while VLs 1 to 3 carry about 500 flits per 1,000 cycles. Then one flit with bad sideband parity on
+    // every port, which must cost one marked cycle and no restart, keep VLs 1 to 3 at their rate, and give every
+    // credit back once VL 0 is granted and everything drains.
+    static task test_sb_recovery();
+      int t;
+      int waited;
+      bit full;
+      string seen;
+      logic [15:0] patterns [string];
+      int errors_before;
+      int restarts [PORTS];
+      int start [PORTS][VLS];
+      int rate_before [PORTS][VLS];
+      int rate_after [PORTS][VLS];
+      logic [15:0] ready_seen [8];
+      logic [31:0] data;
+      logic [31:0] status;
+      int before_sum;
+      int after_sum;
+      int before_low = 1 << 30;
+      int after_low = 1 << 30;
+      int kept;
+      int kept_low = 1 << 30;
+      int kept_port = 0;
+      int kept_vl = 0;
+      bit slow;
+
+      power_on(0);
+      enable_ports('1);
+      for (int p = 0; p < PORTS; p++) begin
+        restarts[p] = restart_count[p];
+        traffic_rotate[p] = 1'b1;
+      end
+      set_scheduler('1, SCHED_STATUS, GRANTS_HELD, 32'h1111_1111);
+      set_traffic('1, TRAFFIC_RATE, '1, 1, 2);
+      note("one flit in two cycles on all 32 queues of every port, VLs 1 to 3 granted, VL 0 not");
+
+      // Wait for VL 0 to fill on every port
+      full = 1'b0;
+      waited = 0;
+      while (!full && waited < 2000) begin
+        tick();
+        waited++;
+        full = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          if (vl_held(p, 0) < DEFAULT_LIMIT) full = 1'b0;
+      end
+      if (!full) fail($sformatf("VL 0 did not fill to %0d flits on every port within %0d cycles", DEFAULT_LIMIT, waited));
+      note($sformatf("VL 0 holds %0d flits on every port after %0d cycles", vl_held(0, 0), waited));
+      tick(100);
+
+      // Measure VLs 1 to 3 for 1,000 cycles before t
+      for (int p = 0; p < PORTS; p++)
+        for (int v = 0; v < VLS; v++) start[p][v] = vl_out[p][v];
+      window_progress(start, 1000, "before the bad flits");
+      vl_window(start, rate_before);
+
+      // Send one flit with bad sideband parity on every port in cycle t, on VLs 1 to 3 in turn
+      // The corruption flips VL bit 0, so the block sees VL 1 as VL 0, which has no room left.
+      t = now + 1;
+      for (int p = 0; p < PORTS; p++) send(p, bad_sideband(make_flit(p, 4 * (p % 8) + 1 + p % 3)), t);
+      note($sformatf("cycle %0d: one flit with bad sideband parity on every port", t));
+      for (int p = 0; p < PORTS; p++)
+        for (int v = 0; v < VLS; v++) start[p][v] = vl_out[p][v];
+      ready_seen[0] = ing_ready;
+      for (int i = 1; i < 8; i++) begin
+        tick();
+        ready_seen[i] = ing_ready;
+      end
+
+      // Check that ing_ready is low in cycle t + 2 alone, with one line for the ports that show each pattern
+      for (int p = 0; p < PORTS; p++) begin
+        seen = "";
+        for (int i = 0; i < 8; i++) seen = {seen, ready_seen[i][p] ? "1" : "0"};
+        if (seen != "11101111") begin
+          if (!patterns.exists(seen)) patterns[seen] = '0;
+          patterns[seen][p] = 1'b1;
+        end
+      end
+      foreach (patterns[pattern])
+        fail($sformatf("ports 0x%04h: ing_ready %s in cycles %0d to %0d, expected low in cycle %0d alone",
+                       patterns[pattern], pattern, t - 1, t + 6, t + 2));
+      note($sformatf("ing_ready in cycles %0d to %0d: 0x%04h 0x%04h 0x%04h 0x%04h 0x%04h 0x%04h 0x%04h 0x%04h", t - 1,
+                     t + 6, ready_seen[0], ready_seen[1], ready_seen[2], ready_seen[3], ready_seen[4], ready_seen[5],
+                     ready_seen[6], ready_seen[7]));
+
+      // Measure VLs 1 to 3 for 1,000 cycles from t
+      window_progress(start, 1000 - 250, "after the bad flits");
+      while (now < t + 999) tick();
+      vl_window(start, rate_after);
+
+      // Compare each VL of each port with its rate before t
+      for (int p = 0; p < PORTS; p++) begin
+        slow = 1'b0;
+        before_sum = 0;
+        after_sum = 0;
+        for (int v = 1; v < VLS; v++) begin
+          before_sum += rate_before[p][v];
+          after_sum += rate_after[p][v];
+          kept = rate_before[p][v] > 0 ? (rate_after[p][v] * 1000) / rate_before[p][v] : 0;
+          if (kept < kept_low) begin
+            kept_low = kept;
+            kept_port = p;
+            kept_vl = v;
+          end
+          if (rate_after[p][v] * 10 < rate_before[p][v] * 9 || rate_before[p][v] == 0) slow = 1'b1;
+        end
+        if (slow)
+          fail($sformatf("port %0d: VLs 1 to 3 carried %0d %0d %0d flits in the 1,000 cycles from the bad flit against %0d %0d %0d before, at least 90%% each required",
+                         p, rate_after[p][1], rate_after[p][2], rate_after[p][3], rate_before[p][1], rate_before[p][2],
+                         rate_before[p][3]));
+        if (before_sum < before_low) before_low = before_sum;
+        if (after_sum < after_low) after_low = after_sum;
+        note($sformatf("port %0d: VLs 1 to 3 carried %0d %0d %0d flits before and %0d %0d %0d after, VL 0 holds %0d",
+                       p, rate_before[p][1], rate_before[p][2], rate_before[p][3], rate_after[p][1], rate_after[p][2],
+                       rate_after[p][3], vl_held(p, 0)));
+      end
+      $display("FIGURE sb_recovery_vl13_before_per_1000 %0d", before_low);
+      $display("FIGURE sb_recovery_vl13_after_per_1000 %0d", after_low);
+      $display("FIGURE sb_recovery_kept_permille %0d", kept_low);
+      note($sformatf("lowest share kept on port %0d VL %0d", kept_port, kept_vl));
+
+      // Check that each bad flit was dropped and counted, and left VL 0 as it was
+      for (int p = 0; p < PORTS; p++) begin
+        reg_read(counter_addr(p, CNT_SB_PARITY), data);
+        if (data != 32'd1) fail($sformatf("CNT_SB_PARITY of port %0d reads %0d, expected 1", p, data));
+        if (vl_held(p, 0) != DEFAULT_LIMIT)
+          fail($sformatf("port %0d holds %0d flits of VL 0, expected %0d", p, vl_held(p, 0), DEFAULT_LIMIT));
+      end
+
+      // Grant VL 0 and drain, then check that every credit came back without a restart
+      note("VL 0 granted, every port drains");
+      set_traffic('1, TRAFFIC_OFF);
+      wait_sent();
+      set_scheduler('1, SCHED_DRAIN);
+      wait_drained('1);
+      set_scheduler('1, SCHED_OFF);
+      use_held_grants('1);
+      tick(12);
+      errors_before = errors;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ing_ready[p]) fail($sformatf("ing_ready port %0d low after the drain", p));
+        if (restart_count[p] != restarts[p])
+          fail($sformatf("port %0d: %0d restarts after the bad flit, so its credits were loaded again rather than kept",
+                         p, restart_count[p] - restarts[p]));
+        for (int v = 0; v < VLS; v++)
+          if (vl_credit[p][v] != int'(reg_limit[p][v]))
+            fail($sformatf("port %0d: partner holds %0d VL %0d credits after the drain, L is %0d", p, vl_credit[p][v], v,
+                           reg_limit[p][v]));
+        if (pool_credit[p] != int'(reg_pool[p]))
+          fail($sformatf("port %0d: partner holds %0d pool credits after the drain, P is %0d", p, pool_credit[p],
+                         reg_pool[p]));
+      end
+      if (errors == errors_before) note("every port holds L[v] and P again, with no restart since the bad flit");
+
+      // Spend every credit with no grant, which fills each port to P only if the block's counts are the partner's
+      note("every port sends on all its credits with no grant");
+      set_traffic('1, TRAFFIC_FULL);
+      waited = 0;
+      full = 1'b0;
+      while (!full && waited < 600) begin
+        tick();
+        waited++;
+        full = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          if (pool_credit[p] > 0) full = 1'b0;
+      end
+      set_traffic('1, TRAFFIC_OFF);
+      tick(20);
+      for (int p = 0; p < PORTS; p++) begin
+        reg_read(counter_addr(p, CNT_NO_CREDIT), data);
+        reg_read(status_addr(p), status);
+        if (data != 32'd0 || int'(status[25:16]) != int'(reg_pool[p]))
+          fail($sformatf("port %0d: STATUS.HELD reads %0d after the partner spent its credits, P is %0d, CNT_NO_CREDIT reads %0d",
+                         p, status[25:16], reg_pool[p], data));
+      end
+      finish_test();
+    endtask
+
     static task test_registers();
       logic [31:0] value;
       logic [1:0] resp;
@@ -3341,6 +3561,8 @@ module sorgue_ibuf_tb;
         sched_block[p] = '0;
         sched_rr[p] = 0;
         sched_skip_permille[p] = 0;
+        traffic_rotate[p] = 1'b0;
+        rotate_next[p] = 0;
         low_run[p] = 0;
         run_restart[p] = 1'b1;
         restart_count[p] = 0;
@@ -3357,6 +3579,7 @@ module sorgue_ibuf_tb;
         win_in[p] = 0;
         win_out[p] = 0;
         readout[p] = -1;
+        for (int v = 0; v < VLS; v++) vl_out[p][v] = 0;
         for (int i = 0; i < 32; i++) begin
           held_history[p][i] = 0;
           ready_history[p][i] = 0;
@@ -3381,6 +3604,7 @@ module sorgue_ibuf_tb;
         "credit_restart": test_credit_restart();
         "core_reset": test_core_reset();
         "errors": test_errors();
+        "sb_recovery": test_sb_recovery();
         "registers": test_registers();
         "random": test_random();
         default: begin
