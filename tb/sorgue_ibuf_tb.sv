@@ -183,7 +183,11 @@ module sorgue_ibuf_tb;
   int check_from = 1 << 30;
 
   // Divider monitor
-  int both_low_run = 0;
+  // The divider stops while both resets are low and stays stopped until rst_n rises, even when axil_rst_n
+  // rises first.
+  bit divider_held = 1'b1;
+  bit axil_joint = 1'b1;
+  int held_run = 0;
   int running_run = 0;
   bit phase_previous = 1'b0;
   bit phase_seen = 1'b0;
@@ -321,6 +325,7 @@ module sorgue_ibuf_tb;
   bit write_accepted_flag [int];
   logic [1:0] write_result [int];
   bit read_done_flag [int];
+  int read_accepted_at [int];
   logic [31:0] read_data [int];
   logic [1:0] read_result [int];
 
@@ -682,26 +687,33 @@ module sorgue_ibuf_tb;
 
     // Reset and divider monitor
     static function void monitor_resets(int m);
-      bit both_low = !cur_rst_n && !cur_axil_rst_n;
-      if (both_low) begin
-        both_low_run++;
+      if (!cur_rst_n && !cur_axil_rst_n) begin
+        divider_held = 1'b1;
+        axil_joint = 1'b1;
+      end else if (cur_rst_n) begin
+        divider_held = 1'b0;
+      end
+      if (divider_held) begin
+        held_run++;
         running_run = 0;
         phase_seen = 1'b0;
       end else begin
-        both_low_run = 0;
+        held_run = 0;
         running_run++;
       end
       if (monitors_on) begin
         if (axil_phase && phase_previous)
           fail("axil_phase high in two cycles in a row");
-        if (both_low_run >= 5 && axil_phase)
-          fail("axil_phase high while both resets are low");
-        if (both_low_run >= 5 && (axil_awready || axil_wready || axil_arready))
-          fail("AXI4-Lite ready high while both resets are low");
+        if (held_run >= 5 && axil_phase)
+          fail(cur_axil_rst_n ? "axil_phase high while rst_n is still low after a joint reset"
+                              : "axil_phase high while both resets are low");
+        if (held_run >= 5 && (axil_awready || axil_wready || axil_arready))
+          fail(cur_axil_rst_n ? "AXI4-Lite ready high while rst_n is still low after a joint reset"
+                              : "AXI4-Lite ready high while both resets are low");
         if (running_run >= 5 && axil_phase == phase_previous)
           fail("axil_phase stopped alternating while a reset was high");
         if (running_run == 4 && !phase_seen && !axil_phase)
-          fail("axil_clk did not start within four edges of a reset rising");
+          fail("axil_clk did not start within four edges of rst_n rising after a joint reset");
         if (scan_out != '0)
           fail($sformatf("scan_out 0x%09h in functional operation", scan_out));
         if (core_reset_active && m >= core_assert_cycle + 4 && ing_ready != '0)
@@ -1010,10 +1022,11 @@ module sorgue_ibuf_tb;
 
       // Check that the register logic stays in reset up to the second axil_clk edge after the rise
       // A reset of one edge reaches the logic only at the second edge after it rises, so the first edge is judged
-      // only after longer resets. The AXI4 reset rule keeps every valid low at that edge.
+      // only after longer resets. The AXI4 reset rule keeps every valid low at that edge. After a joint reset the
+      // edges count from the divider's restart at the rise of rst_n, and both are judged.
       if (cur_axil_rst_n && now > axil_release_cycle && axil_high_edges < 2) begin
         axil_high_edges++;
-        if ((axil_awready || axil_wready || axil_arready) && (axil_high_edges > 1 || axil_low_edges > 1))
+        if ((axil_awready || axil_wready || axil_arready) && (axil_high_edges > 1 || axil_low_edges > 1 || axil_joint))
           fail($sformatf("AXI4-Lite ready high at axil_clk edge %0d after axil_rst_n rose", axil_high_edges));
       end
 
@@ -1065,6 +1078,7 @@ module sorgue_ibuf_tb;
       end
       if (d_arvalid && axil_arready) begin
         d_arvalid = 1'b0;
+        read_accepted_at[read_current.id] = now;
         if (invert_after_handshake) d_araddr = ~d_araddr;
         read_response_queue.push_back(read_current);
         read_active = 1'b0;
@@ -1123,6 +1137,7 @@ module sorgue_ibuf_tb;
       cur_axil_rst_n = axil_rst_n_request;
       if (!cur_axil_rst_n) begin
         axil_reset_active = 1'b1;
+        axil_joint = 1'b0;
         axil_assert_cycle = now;
         axil_low_edges = 0;
         for (int p = 0; p < PORTS; p++) begin
@@ -1590,6 +1605,7 @@ module sorgue_ibuf_tb;
 
     // Start with both resets low, then release them in the given order
     static task power_on(int order);
+      int early;
       tick(12);
       case (order)
         1: begin
@@ -1599,6 +1615,7 @@ module sorgue_ibuf_tb;
         end
         2: begin
           axil_rst_n_request = 1'b1;
+          early = read_submit(12'h000);
           tick(10);
           rst_n_request = 1'b1;
         end
@@ -1610,6 +1627,21 @@ module sorgue_ibuf_tb;
       while (!cur_axil_rst_n || !cur_rst_n) tick();
       tick(12);
       note($sformatf("out of reset, release order %0d", order));
+      if (order == 2) early_read(early);
+    endtask
+
+    // Wait for a read asked for while rst_n was still low after a joint reset
+    // The divider restarts only at the rise of rst_n, and the first two axil_clk edges after it accept nothing,
+    // which the edge count of axi_edge checks.
+    static task early_read(int id);
+      logic [31:0] data;
+      read_wait(id, data);
+      if (!read_accepted_at.exists(id)) return;
+      note($sformatf("read asked for while rst_n was low accepted in cycle %0d, rst_n rose in cycle %0d",
+                     read_accepted_at[id], core_release_cycle));
+      if (read_accepted_at[id] <= core_release_cycle)
+        fail($sformatf("AXI4-Lite read accepted in cycle %0d, before rst_n rose in cycle %0d after a joint reset",
+                       read_accepted_at[id], core_release_cycle));
     endtask
 
     // Cut-through and credit return on single flits whose grant is already held
@@ -2700,6 +2732,7 @@ module sorgue_ibuf_tb;
     // Drop both resets in one cycle with the registers away from their defaults, then release them in the given
     // order. They fall together just after an axil_clk edge, where the divider stops before its next edge.
     static task both_resets(int order);
+      int early;
       note($sformatf("both resets together in mid-traffic, release order %0d", order));
       set_mask(15, 4'h4);
       set_limits(15, 64, 40, 10, 10, 3);
@@ -2715,6 +2748,7 @@ module sorgue_ibuf_tb;
         end
         2: begin
           axil_rst_n_request = 1'b1;
+          early = read_submit(ctrl_addr(15));
           tick(10);
           rst_n_request = 1'b1;
         end
@@ -2725,6 +2759,7 @@ module sorgue_ibuf_tb;
       endcase
       while (!cur_axil_rst_n || !cur_rst_n) tick();
       tick(12);
+      if (order == 2) early_read(early);
 
       for (int p = 0; p < PORTS; p++)
         reg_check(ctrl_addr(p), {24'b0, default_mask(p), 4'b0}, '1, "CTRL after both resets");
@@ -3516,7 +3551,7 @@ module sorgue_ibuf_tb;
       valid_1 = ing_valid;
       gnt_ready_1 = gnt_ready;
       if (axil_phase) axi_edge(1'b1);
-      else if (!cur_rst_n && !cur_axil_rst_n) axi_edge(1'b0);
+      else if (divider_held) axi_edge(1'b0);
 
       // Plan the next cycle
       now = m + 1;
