@@ -2641,7 +2641,51 @@ module sorgue_ibuf_tb;
           fail($sformatf("ing_ready port %0d rose after %0d runs of marks, expected %0d", p, mark_count[p] - marks[p],
                          p >= 8 ? 1 : 0));
       end
+      mark_beside_disable(3);
       finish_test();
+    endtask
+
+    // A flit with bad sideband parity offered 4 to 0 cycles before ing_ready falls for a disable, so that its
+    // mark comes just before the fall, on it or inside the restart's low time. The first round sends no bad flit
+    // and checks that the fall comes at edge 6 of the write. Only a mark with a high cycle before the fall is a
+    // run of its own; every other one is covered by the restart, which must last four cycles and reload.
+    static task mark_beside_disable(int p);
+      logic [1:0] resp;
+      int id;
+      int fall;
+      int restarts;
+      int marks;
+      bit high_before;
+      bit low_at;
+      note($sformatf("bad sideband parity 4 to 0 cycles before port %0d falls for a disable", p));
+      for (int k = -1; k <= 4; k++) begin
+        tick(20);
+        restarts = restart_count[p];
+        marks = mark_count[p];
+        id = write_submit(ctrl_addr(p), {24'b0, reg_mask[p], 4'b0000});
+        // The wait ends in the cycle that edge 0 of the write starts, so edge 6 starts cycle now + 6
+        while (!write_accepted_flag[id]) tick();
+        fall = now + 6;
+        if (k >= 0) send(p, bad_sideband(make_flit(p, 4 * k + 1)), fall - k);
+        while (now < fall + RESTART_LOW - 1) begin
+          tick();
+          if (now == fall - 1) high_before = ing_ready[p];
+          if (now == fall) low_at = !ing_ready[p];
+          if (now >= fall && ing_ready[p])
+            fail($sformatf("port %0d: ing_ready high in cycle %0d, %0d cycles after its fall for a disable", p, now,
+                           now - fall));
+        end
+        if (k < 0 && !(high_before && low_at))
+          fail($sformatf("port %0d: ing_ready %0b and %0b in cycles %0d and %0d, expected to fall at edge 6 of the disable",
+                         p, high_before, !low_at, fall - 1, fall));
+        write_wait(id, resp);
+        check_response(EXPECT_OKAY, resp, "disable");
+        wait_drained(16'(1 << p));
+        enable_ports(16'(1 << p));
+        if (restart_count[p] != restarts + 1 || mark_count[p] != marks + (k == 4 ? 1 : 0))
+          fail($sformatf("port %0d: bad flit %0d cycles before the fall for a disable gave %0d restarts and %0d runs of marks, expected 1 and %0d",
+                         p, k, restart_count[p] - restarts, mark_count[p] - marks, k == 4 ? 1 : 0));
+      end
     endtask
 
     static task test_core_reset();
