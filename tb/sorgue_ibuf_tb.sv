@@ -183,7 +183,11 @@ module sorgue_ibuf_tb;
   int check_from = 1 << 30;
 
   // Divider monitor
-  int both_low_run = 0;
+  // The divider stops while both resets are low and stays stopped until rst_n rises, even when axil_rst_n
+  // rises first.
+  bit divider_held = 1'b1;
+  bit axil_joint = 1'b1;
+  int held_run = 0;
   int running_run = 0;
   bit phase_previous = 1'b0;
   bit phase_seen = 1'b0;
@@ -200,7 +204,12 @@ module sorgue_ibuf_tb;
   int pool_credit [PORTS];
   send_t sendq [PORTS][$];
   int serial_next = 1;
-  int rise_count [PORTS];
+  bit traffic_rotate [PORTS];
+  int rotate_next [PORTS];
+  int spent_vl [PORTS][32];
+  int low_run [PORTS];
+  int restart_count [PORTS];
+  int mark_count [PORTS];
   logic [3:0] copied_mask [PORTS];
   int copied_limit [PORTS][VLS];
   int copied_pool [PORTS];
@@ -246,7 +255,14 @@ module sorgue_ibuf_tb;
   int service_wait [PORTS][QUEUES];
   int service_wait_max = 0;
 
+  // Free credits of the block (L[v] less U[v], P less U), which differ from the partner's while it waits to
+  // get back the credits of a dropped flit
+  int block_vl_free [PORTS][VLS];
+  int block_pool_free [PORTS];
+
   // ing_ready monitor
+  int mark_cycle [PORTS][32];
+  bit run_restart [PORTS];
   logic [15:0] ready_1 = '0;
   logic [15:0] ready_2 = '0;
   logic [15:0] valid_1 = '0;
@@ -271,6 +287,7 @@ module sorgue_ibuf_tb;
   int win_delay = 16;
   int win_in [PORTS];
   int win_out [PORTS];
+  int vl_out [PORTS][VLS];
   int cut_max = 0;
   int cut_min = 1 << 30;
   int cut_count = 0;
@@ -308,6 +325,7 @@ module sorgue_ibuf_tb;
   bit write_accepted_flag [int];
   logic [1:0] write_result [int];
   bit read_done_flag [int];
+  int read_accepted_at [int];
   logic [31:0] read_data [int];
   logic [1:0] read_result [int];
 
@@ -375,6 +393,7 @@ module sorgue_ibuf_tb;
       for (int i = 0; i < 8; i++) data[32*i +: 32] = rand32();
       data[31:0] = 32'(serial_next);
       data[39:32] = 8'(p);
+      data[47:40] = 8'(q);
       serial_next++;
       sb = sideband(q, data, rand32() % 2 == 0, rand32() % 2 == 0);
       return {sb, data};
@@ -416,6 +435,7 @@ module sorgue_ibuf_tb;
     endfunction
 
     // Whether a port can still receive over the last 16 cycles: 0 no, 1 yes, 2 unsure
+    // A marked cycle counts as high, since a port still receives through its marks.
     static function int live_state(int p);
       int high = 0;
       for (int i = 1; i <= 16; i++) high += ready_history[p][(now - i) & 31];
@@ -648,8 +668,12 @@ module sorgue_ibuf_tb;
         credits_out[p] = 0;
         egress_list[p].delete();
         credit_list[p].delete();
-        for (int v = 0; v < VLS; v++) vl_credit[p][v] = 0;
+        for (int v = 0; v < VLS; v++) begin
+          vl_credit[p][v] = 0;
+          block_vl_free[p][v] = 0;
+        end
         pool_credit[p] = 0;
+        block_pool_free[p] = 0;
         for (int c = 0; c < COUNTERS; c++) begin
           count_min[p][c] = 0;
           count_max[p][c] = 0;
@@ -663,26 +687,33 @@ module sorgue_ibuf_tb;
 
     // Reset and divider monitor
     static function void monitor_resets(int m);
-      bit both_low = !cur_rst_n && !cur_axil_rst_n;
-      if (both_low) begin
-        both_low_run++;
+      if (!cur_rst_n && !cur_axil_rst_n) begin
+        divider_held = 1'b1;
+        axil_joint = 1'b1;
+      end else if (cur_rst_n) begin
+        divider_held = 1'b0;
+      end
+      if (divider_held) begin
+        held_run++;
         running_run = 0;
         phase_seen = 1'b0;
       end else begin
-        both_low_run = 0;
+        held_run = 0;
         running_run++;
       end
       if (monitors_on) begin
         if (axil_phase && phase_previous)
           fail("axil_phase high in two cycles in a row");
-        if (both_low_run >= 5 && axil_phase)
-          fail("axil_phase high while both resets are low");
-        if (both_low_run >= 5 && (axil_awready || axil_wready || axil_arready))
-          fail("AXI4-Lite ready high while both resets are low");
+        if (held_run >= 5 && axil_phase)
+          fail(cur_axil_rst_n ? "axil_phase high while rst_n is still low after a joint reset"
+                              : "axil_phase high while both resets are low");
+        if (held_run >= 5 && (axil_awready || axil_wready || axil_arready))
+          fail(cur_axil_rst_n ? "AXI4-Lite ready high while rst_n is still low after a joint reset"
+                              : "AXI4-Lite ready high while both resets are low");
         if (running_run >= 5 && axil_phase == phase_previous)
           fail("axil_phase stopped alternating while a reset was high");
         if (running_run == 4 && !phase_seen && !axil_phase)
-          fail("axil_clk did not start within four edges of a reset rising");
+          fail("axil_clk did not start within four edges of rst_n rising after a joint reset");
         if (scan_out != '0)
           fail($sformatf("scan_out 0x%09h in functional operation", scan_out));
         if (core_reset_active && m >= core_assert_cycle + 4 && ing_ready != '0)
@@ -743,6 +774,7 @@ module sorgue_ibuf_tb;
         else
           pending[p][q]--;
         egress_list[p].push_back('{vl: flit_vl(f), cycle: m, measure: measured.exists(flit_serial(f))});
+        vl_out[p][flit_vl(f)]++;
         if (win_start >= 0 && m >= win_start + win_delay && m < win_end + win_delay) win_out[p]++;
         if (measured.exists(flit_serial(f))) begin
           int latency = m - offer_cycle[flit_serial(f)];
@@ -766,6 +798,8 @@ module sorgue_ibuf_tb;
           total_credits++;
           vl_credit[p][crd_vl[2*p +: 2]]++;
           pool_credit[p]++;
+          block_vl_free[p][crd_vl[2*p +: 2]]++;
+          block_pool_free[p]++;
 
           // Check that the partner never holds more credits than it loaded at the rise
           if (ing_ready[p] && !surplus_seen[p] && (pool_credit[p] > copied_pool[p]
@@ -867,40 +901,108 @@ module sorgue_ibuf_tb;
       end
     endfunction
 
+    // Whether a disable or a reset may hold ing_ready of a port low
+    static function bit restart_cause(int p);
+      return !reg_enable[p] || ctrl_inflight[p] > 0 || core_reset_active || axil_reset_active;
+    endfunction
+
     // ing_ready rises and falls
+    // A low cycle marks the flit with bad sideband parity offered two cycles before it, and any other low cycle
+    // belongs to a restart. The partner tells them apart by the length of the low run: after one to three low
+    // cycles it gets back the credits of the flits it offered two cycles before each of them, and after four or
+    // more it loads L[v] and P.
     static function void monitor_ready(int m);
+      bit mark;
+      int length;
+      int sent;
       for (int p = 0; p < PORTS; p++) begin
+        mark = mark_cycle[p][m & 31] == m;
         held_history[p][m & 31] = held[p];
-        ready_history[p][m & 31] = int'(ing_ready[p]);
-        if (!monitors_on) continue;
-        if (ing_ready[p] && !ready_1[p]) begin
-          if (ready_2[p])
-            fail($sformatf("ing_ready port %0d rose after one low cycle", p));
-          // An offer while the logic behind the port is still in a core reset is free to be lost
-          if (valid_2[p] && m - 2 >= core_release_cycle + 3)
-            fail($sformatf("ing_ready port %0d rose with a flit offered in cycle %0d", p, m - 2));
-          if (core_reset_active || m < core_release_cycle + 3)
-            fail($sformatf("ing_ready port %0d rose during core reset", p));
-          if (!reg_enable[p] && ctrl_inflight[p] == 0)
-            fail($sformatf("ing_ready port %0d rose on a disabled port", p));
-          if (credits_out[p] != 0)
-            fail($sformatf("ing_ready port %0d rose with %0d credits not returned", p, credits_out[p]));
-          rise_count[p]++;
-          copied_mask[p] = reg_mask[p];
-          for (int v = 0; v < VLS; v++) begin
-            vl_credit[p][v] = int'(reg_limit[p][v]);
-            copied_limit[p][v] = int'(reg_limit[p][v]);
-          end
-          pool_credit[p] = int'(reg_pool[p]);
-          copied_pool[p] = int'(reg_pool[p]);
+        ready_history[p][m & 31] = int'(ing_ready[p] || mark);
+
+        // Check that a low cycle other than a mark has a disable or a reset behind it
+        if (!ing_ready[p] && !mark && !run_restart[p]) begin
+          run_restart[p] = 1'b1;
+          if (monitors_on && !restart_cause(p))
+            fail($sformatf("ing_ready port %0d low in cycle %0d with no mark, disable or reset behind it%s", p, m,
+                           low_run[p] > 0 ? $sformatf(", after %0d marked cycles", low_run[p]) : ""));
         end
+
+        if (ing_ready[p] && !ready_1[p]) begin
+          length = low_run[p];
+          if (monitors_on) begin
+            if (!reg_enable[p] && ctrl_inflight[p] == 0)
+              fail($sformatf("ing_ready port %0d rose on a disabled port", p));
+            if (run_restart[p] && length < RESTART_LOW)
+              fail($sformatf("ing_ready port %0d rose after %0d low cycles of a restart, at least %0d required", p,
+                             length, RESTART_LOW));
+          end
+
+          if (length >= RESTART_LOW) begin
+            if (monitors_on) begin
+              // An offer while the logic behind the port is still in a core reset is free to be lost
+              if (valid_2[p] && m - 2 >= core_release_cycle + 3)
+                fail($sformatf("ing_ready port %0d rose with a flit offered in cycle %0d", p, m - 2));
+              if (core_reset_active || m < core_release_cycle + 3)
+                fail($sformatf("ing_ready port %0d rose during core reset", p));
+              else if (m < core_release_cycle + 3 + RESTART_LOW)
+                fail($sformatf("ing_ready port %0d rose in cycle %0d, fewer than %0d low cycles after the core reset left its logic in cycle %0d",
+                               p, m, RESTART_LOW, core_release_cycle + 3));
+              if (credits_out[p] != 0)
+                fail($sformatf("ing_ready port %0d rose with %0d credits not returned", p, credits_out[p]));
+            end
+
+            // Load the credits and copy the registers, as the partner and the block do at a restart
+            restart_count[p]++;
+            copied_mask[p] = reg_mask[p];
+            for (int v = 0; v < VLS; v++) begin
+              vl_credit[p][v] = int'(reg_limit[p][v]);
+              copied_limit[p][v] = int'(reg_limit[p][v]);
+              block_vl_free[p][v] = int'(reg_limit[p][v]);
+            end
+            pool_credit[p] = int'(reg_pool[p]);
+            copied_pool[p] = int'(reg_pool[p]);
+            block_pool_free[p] = int'(reg_pool[p]);
+          end else begin
+            // Get back the credits of the marked flits and keep every other count
+            for (int c = m - length; c < m; c++) begin
+              sent = spent_vl[p][(c - 2) & 31];
+              if (sent >= 0) begin
+                vl_credit[p][sent]++;
+                pool_credit[p]++;
+              end
+            end
+            mark_count[p]++;
+
+            // Compare the counts, less a bad flit offered in the cycle before the rise, whose mark is still to come
+            sent = mark_cycle[p][(m + 1) & 31] == m + 1 ? spent_vl[p][(m - 1) & 31] : -1;
+            if (monitors_on && !run_restart[p]) begin
+              for (int v = 0; v < VLS; v++)
+                if (vl_credit[p][v] + (sent == v ? 1 : 0) != block_vl_free[p][v])
+                  fail($sformatf("port %0d: after %0d marked cycles the partner holds %0d VL %0d credits, the block has %0d free",
+                                 p, length, vl_credit[p][v], v, block_vl_free[p][v]));
+              if (pool_credit[p] + (sent >= 0 ? 1 : 0) != block_pool_free[p])
+                fail($sformatf("port %0d: after %0d marked cycles the partner holds %0d pool credits, the block has %0d free",
+                               p, length, pool_credit[p], block_pool_free[p]));
+            end
+          end
+        end
+        if (ing_ready[p]) begin
+          low_run[p] = 0;
+          run_restart[p] = 1'b0;
+        end else begin
+          low_run[p]++;
+        end
+
+        if (!monitors_on) continue;
         if (ing_ready[p] && !reg_enable[p] && ctrl_inflight[p] == 0 && m >= ready_grace[p])
           fail($sformatf("ing_ready port %0d high on a disabled port", p));
-        while (must_low[p].size() > 0 && must_low[p][0] <= m) begin
-          if (must_low[p][0] == m && ing_ready[p])
-            fail($sformatf("ing_ready port %0d still high in cycle %0d", p, m));
-          void'(must_low[p].pop_front());
-        end
+        for (int i = must_low[p].size() - 1; i >= 0; i--)
+          if (must_low[p][i] <= m) begin
+            if (must_low[p][i] == m && ing_ready[p])
+              fail($sformatf("ing_ready port %0d still high in cycle %0d", p, m));
+            must_low[p].delete(i);
+          end
       end
     endfunction
 
@@ -920,10 +1022,11 @@ module sorgue_ibuf_tb;
 
       // Check that the register logic stays in reset up to the second axil_clk edge after the rise
       // A reset of one edge reaches the logic only at the second edge after it rises, so the first edge is judged
-      // only after longer resets. The AXI4 reset rule keeps every valid low at that edge.
+      // only after longer resets. The AXI4 reset rule keeps every valid low at that edge. After a joint reset the
+      // edges count from the divider's restart at the rise of rst_n, and both are judged.
       if (cur_axil_rst_n && now > axil_release_cycle && axil_high_edges < 2) begin
         axil_high_edges++;
-        if ((axil_awready || axil_wready || axil_arready) && (axil_high_edges > 1 || axil_low_edges > 1))
+        if ((axil_awready || axil_wready || axil_arready) && (axil_high_edges > 1 || axil_low_edges > 1 || axil_joint))
           fail($sformatf("AXI4-Lite ready high at axil_clk edge %0d after axil_rst_n rose", axil_high_edges));
       end
 
@@ -975,6 +1078,7 @@ module sorgue_ibuf_tb;
       end
       if (d_arvalid && axil_arready) begin
         d_arvalid = 1'b0;
+        read_accepted_at[read_current.id] = now;
         if (invert_after_handshake) d_araddr = ~d_araddr;
         read_response_queue.push_back(read_current);
         read_active = 1'b0;
@@ -1033,6 +1137,7 @@ module sorgue_ibuf_tb;
       cur_axil_rst_n = axil_rst_n_request;
       if (!cur_axil_rst_n) begin
         axil_reset_active = 1'b1;
+        axil_joint = 1'b0;
         axil_assert_cycle = now;
         axil_low_edges = 0;
         for (int p = 0; p < PORTS; p++) begin
@@ -1075,6 +1180,19 @@ module sorgue_ibuf_tb;
     static function int pick_queue(int p);
       int q;
       int start;
+
+      // Take the queues in turn when asked, so that every VL gets an even share
+      if (traffic_rotate[p]) begin
+        for (int i = 0; i < QUEUES; i++) begin
+          q = (rotate_next[p] + i) % QUEUES;
+          if (traffic_queues[p][q] && vl_credit[p][q % 4] > 0) begin
+            rotate_next[p] = (q + 1) % QUEUES;
+            return q;
+          end
+        end
+        return -1;
+      end
+
       for (int tries = 0; tries < 6; tries++) begin
         q = int'(rand32() % 32);
         if (traffic_queues[p][q] && vl_credit[p][q % 4] > 0) return q;
@@ -1090,6 +1208,7 @@ module sorgue_ibuf_tb;
     static function void offer(int p, flit_t f, bit measure);
       int q = flit_queue(f);
       int v = flit_vl(f);
+      int sent = flit_sent_vl(f);
       logic [3:0] mask;
       d_ing_valid[p] = 1'b1;
       d_ing_flit[FLIT_BITS*p +: FLIT_BITS] = f;
@@ -1098,17 +1217,29 @@ module sorgue_ibuf_tb;
         count_event(p, CNT_NOT_READY);
         return;
       end
+
+      // Spend the partner's credits on every flit it sends while it holds them
+      // A corrupted flit still costs the partner the credits of the VL it was sent on, and they come back after
+      // the mark. A flit forced out without credit spends none.
+      if (has_credit(p, sent)) begin
+        vl_credit[p][sent]--;
+        pool_credit[p]--;
+        spent_vl[p][now & 31] = sent;
+      end
+
+      // Judge the flit as the block does, against its own counts
       if (!sideband_ok(f)) begin
         count_event(p, CNT_SB_PARITY);
         must_low[p].push_back(now + 2);
+        mark_cycle[p][(now + 2) & 31] = now + 2;
         return;
       end
-      if (!has_credit(p, v)) begin
+      if (block_vl_free[p][v] <= 0 || block_pool_free[p] <= 0) begin
         count_event(p, CNT_NO_CREDIT);
         return;
       end
-      vl_credit[p][v]--;
-      pool_credit[p]--;
+      block_vl_free[p][v]--;
+      block_pool_free[p]--;
       total_accepted++;
       if (!data_ok(f)) count_event(p, CNT_DATA_PARITY);
       mask = copied_mask[p];
@@ -1132,7 +1263,7 @@ module sorgue_ibuf_tb;
         if (item.cycle != 0 && item.cycle < now) begin
           fail($sformatf("port %0d: flit for cycle %0d came too late", p, item.cycle));
           void'(sendq[p].pop_front());
-        end else if (item.force_send || (ready_1[p] && has_credit(p, flit_vl(item.flit)))) begin
+        end else if (item.force_send || (ready_1[p] && has_credit(p, flit_sent_vl(item.flit)))) begin
           void'(sendq[p].pop_front());
           offer(p, item.flit, item.measure);
         end else if (item.cycle != 0) begin
@@ -1474,6 +1605,7 @@ module sorgue_ibuf_tb;
 
     // Start with both resets low, then release them in the given order
     static task power_on(int order);
+      int early;
       tick(12);
       case (order)
         1: begin
@@ -1483,6 +1615,7 @@ module sorgue_ibuf_tb;
         end
         2: begin
           axil_rst_n_request = 1'b1;
+          early = read_submit(12'h000);
           tick(10);
           rst_n_request = 1'b1;
         end
@@ -1494,6 +1627,21 @@ module sorgue_ibuf_tb;
       while (!cur_axil_rst_n || !cur_rst_n) tick();
       tick(12);
       note($sformatf("out of reset, release order %0d", order));
+      if (order == 2) early_read(early);
+    endtask
+
+    // Wait for a read asked for while rst_n was still low after a joint reset
+    // The divider restarts only at the rise of rst_n, and the first two axil_clk edges after it accept nothing,
+    // which the edge count of axi_edge checks.
+    static task early_read(int id);
+      logic [31:0] data;
+      read_wait(id, data);
+      if (!read_accepted_at.exists(id)) return;
+      note($sformatf("read asked for while rst_n was low accepted in cycle %0d, rst_n rose in cycle %0d",
+                     read_accepted_at[id], core_release_cycle));
+      if (read_accepted_at[id] <= core_release_cycle)
+        fail($sformatf("AXI4-Lite read accepted in cycle %0d, before rst_n rose in cycle %0d after a joint reset",
+                       read_accepted_at[id], core_release_cycle));
     endtask
 
     // Cut-through and credit return on single flits whose grant is already held
@@ -2453,7 +2601,8 @@ module sorgue_ibuf_tb;
     endtask
 
     static task test_credit_restart();
-      int rises [PORTS];
+      int restarts [PORTS];
+      int marks [PORTS];
       power_on(0);
       enable_ports('1);
       set_scheduler('1, SCHED_STATUS, 2);
@@ -2475,14 +2624,68 @@ module sorgue_ibuf_tb;
       enable_ports(16'h00FF);
       tick(300);
 
+      // Expect one marked cycle on each port and traffic going on without a restart
       note("a flit with a corrupted VL on ports 8 to 15");
-      for (int p = 0; p < PORTS; p++) rises[p] = rise_count[p];
+      for (int p = 0; p < PORTS; p++) begin
+        restarts[p] = restart_count[p];
+        marks[p] = mark_count[p];
+      end
       for (int p = 8; p < PORTS; p++) send(p, bad_sideband(make_flit(p, (p * 5) % QUEUES)));
       wait_sent();
       tick(300);
-      for (int p = 8; p < PORTS; p++)
-        if (rise_count[p] == rises[p]) fail($sformatf("ing_ready port %0d did not restart after bad sideband parity", p));
+      for (int p = 0; p < PORTS; p++) begin
+        if (restart_count[p] != restarts[p])
+          fail($sformatf("ing_ready port %0d restarted %0d times after bad sideband parity", p,
+                         restart_count[p] - restarts[p]));
+        if (mark_count[p] - marks[p] != (p >= 8 ? 1 : 0))
+          fail($sformatf("ing_ready port %0d rose after %0d runs of marks, expected %0d", p, mark_count[p] - marks[p],
+                         p >= 8 ? 1 : 0));
+      end
+      mark_beside_disable(3);
       finish_test();
+    endtask
+
+    // A flit with bad sideband parity offered 4 to 0 cycles before ing_ready falls for a disable, so that its
+    // mark comes just before the fall, on it or inside the restart's low time. The first round sends no bad flit
+    // and checks that the fall comes at edge 6 of the write. Only a mark with a high cycle before the fall is a
+    // run of its own; every other one is covered by the restart, which must last four cycles and reload.
+    static task mark_beside_disable(int p);
+      logic [1:0] resp;
+      int id;
+      int fall;
+      int restarts;
+      int marks;
+      bit high_before;
+      bit low_at;
+      note($sformatf("bad sideband parity 4 to 0 cycles before port %0d falls for a disable", p));
+      for (int k = -1; k <= 4; k++) begin
+        tick(20);
+        restarts = restart_count[p];
+        marks = mark_count[p];
+        id = write_submit(ctrl_addr(p), {24'b0, reg_mask[p], 4'b0000});
+        // The wait ends in the cycle that edge 0 of the write starts, so edge 6 starts cycle now + 6
+        while (!write_accepted_flag[id]) tick();
+        fall = now + 6;
+        if (k >= 0) send(p, bad_sideband(make_flit(p, 4 * k + 1)), fall - k);
+        while (now < fall + RESTART_LOW - 1) begin
+          tick();
+          if (now == fall - 1) high_before = ing_ready[p];
+          if (now == fall) low_at = !ing_ready[p];
+          if (now >= fall && ing_ready[p])
+            fail($sformatf("port %0d: ing_ready high in cycle %0d, %0d cycles after its fall for a disable", p, now,
+                           now - fall));
+        end
+        if (k < 0 && !(high_before && low_at))
+          fail($sformatf("port %0d: ing_ready %0b and %0b in cycles %0d and %0d, expected to fall at edge 6 of the disable",
+                         p, high_before, !low_at, fall - 1, fall));
+        write_wait(id, resp);
+        check_response(EXPECT_OKAY, resp, "disable");
+        wait_drained(16'(1 << p));
+        enable_ports(16'(1 << p));
+        if (restart_count[p] != restarts + 1 || mark_count[p] != marks + (k == 4 ? 1 : 0))
+          fail($sformatf("port %0d: bad flit %0d cycles before the fall for a disable gave %0d restarts and %0d runs of marks, expected 1 and %0d",
+                         p, k, restart_count[p] - restarts, mark_count[p] - marks, k == 4 ? 1 : 0));
+      end
     endtask
 
     static task test_core_reset();
@@ -2573,6 +2776,7 @@ module sorgue_ibuf_tb;
     // Drop both resets in one cycle with the registers away from their defaults, then release them in the given
     // order. They fall together just after an axil_clk edge, where the divider stops before its next edge.
     static task both_resets(int order);
+      int early;
       note($sformatf("both resets together in mid-traffic, release order %0d", order));
       set_mask(15, 4'h4);
       set_limits(15, 64, 40, 10, 10, 3);
@@ -2588,6 +2792,7 @@ module sorgue_ibuf_tb;
         end
         2: begin
           axil_rst_n_request = 1'b1;
+          early = read_submit(ctrl_addr(15));
           tick(10);
           rst_n_request = 1'b1;
         end
@@ -2598,6 +2803,7 @@ module sorgue_ibuf_tb;
       endcase
       while (!cur_axil_rst_n || !cur_rst_n) tick();
       tick(12);
+      if (order == 2) early_read(early);
 
       for (int p = 0; p < PORTS; p++)
         reg_check(ctrl_addr(p), {24'b0, default_mask(p), 4'b0}, '1, "CTRL after both resets");
@@ -2688,12 +2894,61 @@ module sorgue_ibuf_tb;
       tick(20);
       check_counters(3);
       flit_after_parity_fall(9);
+      mark_runs(8);
       finish_test();
     endtask
 
+    // On seven empty ports from the first one given, three flits in a row with bad sideband parity on the pattern
+    // 1 to 7 of their offer cycles. Bad flits in adjacent cycles make one run of up to three marked cycles, and
+    // one between good flits a run of its own, after each of which the partner holds what the block has free.
+    static task mark_runs(int first);
+      logic [15:0] ports = 16'(7'h7F << first);
+      int base;
+      int p;
+      int runs [7];
+      int marks [7];
+      int restarts [7];
+      flit_t f;
+
+      note($sformatf("runs of one to three flits with bad sideband parity on ports %0d to %0d", first, first + 6));
+      wait_ready(ports);
+      wait_drained(ports);
+      tick(4);
+      base = now + 4;
+      for (int i = 0; i < 7; i++) begin
+        p = first + i;
+        marks[i] = mark_count[p];
+        restarts[i] = restart_count[p];
+        runs[i] = 0;
+        for (int k = 0; k < 3; k++) begin
+          f = make_flit(p, 4 * k + i % 4);
+          if ((i + 1) & (1 << k)) begin
+            if (k == 0 || ((i + 1) & (1 << (k - 1))) == 0) runs[i]++;
+            f = bad_sideband(f);
+          end
+          send(p, f, base + k);
+        end
+      end
+      wait_sent();
+      tick(20);
+
+      // Check the runs, then let the good flits leave
+      for (int i = 0; i < 7; i++) begin
+        p = first + i;
+        if (mark_count[p] - marks[i] != runs[i] || restart_count[p] != restarts[i])
+          fail($sformatf("port %0d: bad flits on pattern %03b gave %0d runs of marks and %0d restarts, expected %0d runs and none",
+                         p, i + 1, mark_count[p] - marks[i], restart_count[p] - restarts[i], runs[i]));
+        for (int q = 0; q < QUEUES; q++)
+          for (int j = 0; j < expq[p][q].size(); j++) send_grant(p, q);
+      end
+      wait_sent();
+      wait_drained(ports);
+    endtask
+
     // On three empty ports from the first one given, a flit with bad sideband parity and a good flit 1, 2 and 3
-    // cycles later. A good flit accepted after ing_ready fell must keep ing_ready low until it has left, or the
-    // partner reloads every credit while the flit holds one.
+    // cycles later. The first two good flits are accepted and the third meets the marked cycle. The partner gets
+    // back the bad flit's credits and keeps the good ones' without a restart, so that when it then spends every
+    // credit it holds, no flit may be dropped for want of credit.
     static task flit_after_parity_fall(int first);
       logic [15:0] ports = 16'(7 << first);
       logic [31:0] data;
@@ -2701,6 +2956,7 @@ module sorgue_ibuf_tb;
       int p;
       int waited;
       bit spent;
+      int restarts [3];
 
       // Bad flit, then the good one on the last cycle that may still be accepted
       note($sformatf("bad sideband parity on ports %0d to %0d, a good flit 1 to 3 cycles later", first, first + 2));
@@ -2710,6 +2966,7 @@ module sorgue_ibuf_tb;
       base = now + 4;
       for (int i = 0; i < 3; i++) begin
         p = first + i;
+        restarts[i] = restart_count[p];
         send(p, bad_sideband(make_flit(p, 2)), base);
         send(p, make_flit(p, 6), base + 1 + i, 1'b1);
       end
@@ -2717,11 +2974,14 @@ module sorgue_ibuf_tb;
       tick(40);
       for (int i = 0; i < 3; i++) begin
         p = first + i;
-        note($sformatf("port %0d: good flit %0d cycles after the bad one, %0d held, ing_ready %0b, %0d rises",
-                       p, 1 + i, held[p], ing_ready[p], rise_count[p]));
+        note($sformatf("port %0d: good flit %0d cycles after the bad one, %0d held, ing_ready %0b, %0d restarts",
+                       p, 1 + i, held[p], ing_ready[p], restart_count[p] - restarts[i]));
+        expect_queue(p, 6, i < 2 ? 1 : 0, "after a good flit beside a mark");
+        if (restart_count[p] != restarts[i])
+          fail($sformatf("port %0d restarted after bad sideband parity", p));
       end
 
-      // Let the held flits leave, so their credits return after the partner reloaded
+      // Let the held flits leave, so their credits return to the partner's kept counts
       for (int i = 0; i < 3; i++)
         if (expq[first + i][6].size() > 0) send_grant(first + i, 6);
       wait_sent();
@@ -2755,6 +3015,210 @@ module sorgue_ibuf_tb;
       set_scheduler(ports, SCHED_DRAIN);
       wait_drained(ports);
       set_scheduler(ports, SCHED_OFF);
+    endtask
+
+    static function int vl_held(int p, int v);
+      int total = 0;
+      for (int q = v; q < QUEUES; q += VLS) total += expq[p][q].size();
+      return total;
+    endfunction
+
+    // Flits of VLs 1 to 3 that left each port since the counts given
+    static function void vl_window(int start [PORTS][VLS], output int carried [PORTS][VLS]);
+      for (int p = 0; p < PORTS; p++)
+        for (int v = 0; v < VLS; v++) carried[p][v] = vl_out[p][v] - start[p][v];
+    endfunction
+
+    static task window_progress(int start [PORTS][VLS], int cycles, string what);
+      int carried [PORTS][VLS];
+      int total;
+      for (int step = 0; step < cycles / 250; step++) begin
+        tick(250);
+        vl_window(start, carried);
+        total = 0;
+        for (int p = 0; p < PORTS; p++) total += carried[p][1] + carried[p][2] + carried[p][3];
+        note($sformatf("%s: %0d flits of VLs 1 to 3 left the 16 ports in %0d cycles", what, total, 250 * (step + 1)));
+      end
+    endtask
+
+    // One flit every two cycles on all 32 queues of every port, with VL 0 never granted, so that VL 0 fills to
+    // its limit while VLs 1 to 3 carry about 500 flits per 1,000 cycles. Then one flit with bad sideband parity on
+    // every port, which must cost one marked cycle and no restart, keep VLs 1 to 3 at their rate, and give every
+    // credit back once VL 0 is granted and everything drains.
+    static task test_sb_recovery();
+      int t;
+      int waited;
+      bit full;
+      string seen;
+      logic [15:0] patterns [string];
+      int errors_before;
+      int restarts [PORTS];
+      int start [PORTS][VLS];
+      int rate_before [PORTS][VLS];
+      int rate_after [PORTS][VLS];
+      logic [15:0] ready_seen [8];
+      logic [31:0] data;
+      logic [31:0] status;
+      int before_sum;
+      int after_sum;
+      int before_low = 1 << 30;
+      int after_low = 1 << 30;
+      int kept;
+      int kept_low = 1 << 30;
+      int kept_port = 0;
+      int kept_vl = 0;
+      bit slow;
+
+      power_on(0);
+      enable_ports('1);
+      for (int p = 0; p < PORTS; p++) begin
+        restarts[p] = restart_count[p];
+        traffic_rotate[p] = 1'b1;
+      end
+      set_scheduler('1, SCHED_STATUS, GRANTS_HELD, 32'h1111_1111);
+      set_traffic('1, TRAFFIC_RATE, '1, 1, 2);
+      note("one flit in two cycles on all 32 queues of every port, VLs 1 to 3 granted, VL 0 not");
+
+      // Wait for VL 0 to fill on every port
+      full = 1'b0;
+      waited = 0;
+      while (!full && waited < 2000) begin
+        tick();
+        waited++;
+        full = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          if (vl_held(p, 0) < DEFAULT_LIMIT) full = 1'b0;
+      end
+      if (!full) fail($sformatf("VL 0 did not fill to %0d flits on every port within %0d cycles", DEFAULT_LIMIT, waited));
+      note($sformatf("VL 0 holds %0d flits on every port after %0d cycles", vl_held(0, 0), waited));
+      tick(100);
+
+      // Measure VLs 1 to 3 for 1,000 cycles before t
+      for (int p = 0; p < PORTS; p++)
+        for (int v = 0; v < VLS; v++) start[p][v] = vl_out[p][v];
+      window_progress(start, 1000, "before the bad flits");
+      vl_window(start, rate_before);
+
+      // Send one flit with bad sideband parity on every port in cycle t, on VLs 1 to 3 in turn
+      // The corruption flips VL bit 0, so the block sees VL 1 as VL 0, which has no room left.
+      t = now + 1;
+      for (int p = 0; p < PORTS; p++) send(p, bad_sideband(make_flit(p, 4 * (p % 8) + 1 + p % 3)), t);
+      note($sformatf("cycle %0d: one flit with bad sideband parity on every port", t));
+      for (int p = 0; p < PORTS; p++)
+        for (int v = 0; v < VLS; v++) start[p][v] = vl_out[p][v];
+      ready_seen[0] = ing_ready;
+      for (int i = 1; i < 8; i++) begin
+        tick();
+        ready_seen[i] = ing_ready;
+      end
+
+      // Check that ing_ready is low in cycle t + 2 alone, with one line for the ports that show each pattern
+      for (int p = 0; p < PORTS; p++) begin
+        seen = "";
+        for (int i = 0; i < 8; i++) seen = {seen, ready_seen[i][p] ? "1" : "0"};
+        if (seen != "11101111") begin
+          if (!patterns.exists(seen)) patterns[seen] = '0;
+          patterns[seen][p] = 1'b1;
+        end
+      end
+      foreach (patterns[pattern])
+        fail($sformatf("ports 0x%04h: ing_ready %s in cycles %0d to %0d, expected low in cycle %0d alone",
+                       patterns[pattern], pattern, t - 1, t + 6, t + 2));
+      note($sformatf("ing_ready in cycles %0d to %0d: 0x%04h 0x%04h 0x%04h 0x%04h 0x%04h 0x%04h 0x%04h 0x%04h", t - 1,
+                     t + 6, ready_seen[0], ready_seen[1], ready_seen[2], ready_seen[3], ready_seen[4], ready_seen[5],
+                     ready_seen[6], ready_seen[7]));
+
+      // Measure VLs 1 to 3 for 1,000 cycles from t
+      window_progress(start, 1000 - 250, "after the bad flits");
+      while (now < t + 999) tick();
+      vl_window(start, rate_after);
+
+      // Compare each VL of each port with its rate before t
+      for (int p = 0; p < PORTS; p++) begin
+        slow = 1'b0;
+        before_sum = 0;
+        after_sum = 0;
+        for (int v = 1; v < VLS; v++) begin
+          before_sum += rate_before[p][v];
+          after_sum += rate_after[p][v];
+          kept = rate_before[p][v] > 0 ? (rate_after[p][v] * 1000) / rate_before[p][v] : 0;
+          if (kept < kept_low) begin
+            kept_low = kept;
+            kept_port = p;
+            kept_vl = v;
+          end
+          if (rate_after[p][v] * 10 < rate_before[p][v] * 9 || rate_before[p][v] == 0) slow = 1'b1;
+        end
+        if (slow)
+          fail($sformatf("port %0d: VLs 1 to 3 carried %0d %0d %0d flits in the 1,000 cycles from the bad flit against %0d %0d %0d before, at least 90%% each required",
+                         p, rate_after[p][1], rate_after[p][2], rate_after[p][3], rate_before[p][1], rate_before[p][2],
+                         rate_before[p][3]));
+        if (before_sum < before_low) before_low = before_sum;
+        if (after_sum < after_low) after_low = after_sum;
+        note($sformatf("port %0d: VLs 1 to 3 carried %0d %0d %0d flits before and %0d %0d %0d after, VL 0 holds %0d",
+                       p, rate_before[p][1], rate_before[p][2], rate_before[p][3], rate_after[p][1], rate_after[p][2],
+                       rate_after[p][3], vl_held(p, 0)));
+      end
+      $display("FIGURE sb_recovery_vl13_before_per_1000 %0d", before_low);
+      $display("FIGURE sb_recovery_vl13_after_per_1000 %0d", after_low);
+      $display("FIGURE sb_recovery_kept_permille %0d", kept_low);
+      note($sformatf("lowest share kept on port %0d VL %0d", kept_port, kept_vl));
+
+      // Check that each bad flit was dropped and counted, and left VL 0 as it was
+      for (int p = 0; p < PORTS; p++) begin
+        reg_read(counter_addr(p, CNT_SB_PARITY), data);
+        if (data != 32'd1) fail($sformatf("CNT_SB_PARITY of port %0d reads %0d, expected 1", p, data));
+        if (vl_held(p, 0) != DEFAULT_LIMIT)
+          fail($sformatf("port %0d holds %0d flits of VL 0, expected %0d", p, vl_held(p, 0), DEFAULT_LIMIT));
+      end
+
+      // Grant VL 0 and drain, then check that every credit came back without a restart
+      note("VL 0 granted, every port drains");
+      set_traffic('1, TRAFFIC_OFF);
+      wait_sent();
+      set_scheduler('1, SCHED_DRAIN);
+      wait_drained('1);
+      set_scheduler('1, SCHED_OFF);
+      use_held_grants('1);
+      tick(12);
+      errors_before = errors;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ing_ready[p]) fail($sformatf("ing_ready port %0d low after the drain", p));
+        if (restart_count[p] != restarts[p])
+          fail($sformatf("port %0d: %0d restarts after the bad flit, so its credits were loaded again rather than kept",
+                         p, restart_count[p] - restarts[p]));
+        for (int v = 0; v < VLS; v++)
+          if (vl_credit[p][v] != int'(reg_limit[p][v]))
+            fail($sformatf("port %0d: partner holds %0d VL %0d credits after the drain, L is %0d", p, vl_credit[p][v], v,
+                           reg_limit[p][v]));
+        if (pool_credit[p] != int'(reg_pool[p]))
+          fail($sformatf("port %0d: partner holds %0d pool credits after the drain, P is %0d", p, pool_credit[p],
+                         reg_pool[p]));
+      end
+      if (errors == errors_before) note("every port holds L[v] and P again, with no restart since the bad flit");
+
+      // Spend every credit with no grant, which fills each port to P only if the block's counts are the partner's
+      note("every port sends on all its credits with no grant");
+      set_traffic('1, TRAFFIC_FULL);
+      waited = 0;
+      full = 1'b0;
+      while (!full && waited < 600) begin
+        tick();
+        waited++;
+        full = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          if (pool_credit[p] > 0) full = 1'b0;
+      end
+      set_traffic('1, TRAFFIC_OFF);
+      tick(20);
+      for (int p = 0; p < PORTS; p++) begin
+        reg_read(counter_addr(p, CNT_NO_CREDIT), data);
+        reg_read(status_addr(p), status);
+        if (data != 32'd0 || int'(status[25:16]) != int'(reg_pool[p]))
+          fail($sformatf("port %0d: STATUS.HELD reads %0d after the partner spent its credits, P is %0d, CNT_NO_CREDIT reads %0d",
+                         p, status[25:16], reg_pool[p], data));
+      end
+      finish_test();
     endtask
 
     static task test_registers();
@@ -3131,7 +3595,7 @@ module sorgue_ibuf_tb;
       valid_1 = ing_valid;
       gnt_ready_1 = gnt_ready;
       if (axil_phase) axi_edge(1'b1);
-      else if (!cur_rst_n && !cur_axil_rst_n) axi_edge(1'b0);
+      else if (divider_held) axi_edge(1'b0);
 
       // Plan the next cycle
       now = m + 1;
@@ -3148,6 +3612,7 @@ module sorgue_ibuf_tb;
       d_ing_valid = '0;
       d_gnt_valid = '0;
       for (int p = 0; p < PORTS; p++) begin
+        spent_vl[p][now & 31] = -1;
         drive_traffic(p);
         drive_grants(p);
       end
@@ -3175,7 +3640,12 @@ module sorgue_ibuf_tb;
         sched_block[p] = '0;
         sched_rr[p] = 0;
         sched_skip_permille[p] = 0;
-        rise_count[p] = 0;
+        traffic_rotate[p] = 1'b0;
+        rotate_next[p] = 0;
+        low_run[p] = 0;
+        run_restart[p] = 1'b1;
+        restart_count[p] = 0;
+        mark_count[p] = 0;
         copied_mask[p] = default_mask(p);
         copied_pool[p] = 0;
         surplus_seen[p] = 1'b0;
@@ -3188,9 +3658,12 @@ module sorgue_ibuf_tb;
         win_in[p] = 0;
         win_out[p] = 0;
         readout[p] = -1;
+        for (int v = 0; v < VLS; v++) vl_out[p][v] = 0;
         for (int i = 0; i < 32; i++) begin
           held_history[p][i] = 0;
           ready_history[p][i] = 0;
+          spent_vl[p][i] = -1;
+          mark_cycle[p][i] = -1;
         end
       end
       for (int i = 0; i < 8; i++) begin
@@ -3210,6 +3683,7 @@ module sorgue_ibuf_tb;
         "credit_restart": test_credit_restart();
         "core_reset": test_core_reset();
         "errors": test_errors();
+        "sb_recovery": test_sb_recovery();
         "registers": test_registers();
         "random": test_random();
         default: begin
