@@ -200,6 +200,12 @@ proc buffer_driver {net inst sizes target name} {
     if {![llength $loads]} {
         return {}
     }
+    # Buffer only where a free load is over the target. With the pin over it held, such as a port buffer's
+    # input, each round put one more buffer ahead of the free loads and took 205 ps of their setup.
+    set over [lmap load $loads {expr {[get_property $load slew_max] > $target ? $load : [continue]}}]
+    if {![llength $over]} {
+        return {}
+    }
     lassign [halfway_to $x $y $loads] middle_x middle_y
     # Over a macro the buffer has no row, and legalization drew one 17.8 um off its net, so it stays beside
     # the driver there

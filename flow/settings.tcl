@@ -19,8 +19,9 @@ set settings(crossing_buffer) BUFx16f_ASAP7_75t_R
 set settings(crossing_outputs) {^(egr_valid|egr_flit|qs_nonempty|gnt_ready|ing_ready|crd_valid|crd_vl)\[}
 set settings(crossing_slew) 120
 
-# Area that repair adds at placement, as a share of the scan netlist's cell area
-set settings(repair_growth) 0.17
+# Area that repair and the taps add at placement, as a share of the scan netlist's cell area. The netlist
+# with the ingress marks grew by 22% in placement, and the taps take 2% more.
+set settings(repair_growth) 0.245
 
 # Banks 1 and 2 stand apart by this much, for the clock pin and its first wire.
 set settings(clock_gap) 4.32
