@@ -52,6 +52,7 @@ type
     slots: array[pair_t] of slots_t;
     active: limits_t;
     crd: array[stage_t] of credit_t;
+    restart: boolean;
   end;
 
   partner_t: record
@@ -322,9 +323,15 @@ begin
     blk[p].crd[0].vl := free_vl;
   end;
 
+  -- note a restart, which lasts until the rise
+  if !regs[p].enable then
+    blk[p].restart := true;
+  end;
+
   -- take the limits and mask at the rise
   if ready & !blk[p].ready then
     blk[p].active := regs[p].set;
+    blk[p].restart := false;
     partner[p].synced := false;
   end;
   blk[p].ready_last := blk[p].ready;
@@ -348,6 +355,7 @@ begin
     undefine blk[p].crd[s];
     blk[p].crd[s].valid := false;
   end;
+  blk[p].restart := true;
 end;
 
 procedure reset_regs(p: port_t);
@@ -376,12 +384,11 @@ ruleset p: port_t; send: send_t; send_vl: vl_t; free: boolean; free_vl: vl_t; fr
         alloc_pair: pair_t do
   rule "cycle"
     (send = SEND_NONE
-     | (partner[p].seen & partner[p].credit[send_vl] > 0 & partner[p].pool > 0
-        & (send = SEND_GOOD | !calm)))
+     | (partner[p].seen & partner[p].credit[send_vl] > 0 & partner[p].pool > 0))
     & (send != SEND_NONE | send_vl = 0)
     & (free
        -> (blk[p].held[free_vl] > 0 & blk[p].slots[free_pair] > 0
-           & !(calm & free_vl = STARVED_VL & blk[p].ready)))
+           & !(calm & free_vl = STARVED_VL & !blk[p].restart)))
     & (!free -> (free_vl = 0 & free_pair = 0))
     & (needs_slot(p) -> alloc_allowed(p, alloc_pair))
     & (!needs_slot(p) -> alloc_pair = 0)
@@ -434,9 +441,10 @@ rule "register reset"
   end;
 end;
 
--- From here on the model only enables ports, sends good flits and grants. Grants of VL 1 are
--- withheld while the port is ready, which shows that the reserve keeps VL 0 moving. The sets
--- treat both VLs alike, so VL 0 needs no run of its own.
+-- From here on the model no longer resets or disables a port, but still sends bad flits. Grants of
+-- VL 1 are withheld except while a port restarts after a disable or a reset, so VL 0 must keep
+-- moving through the recovery from a bad flit as well as while the port is ready. The sets treat
+-- both VLs alike, so VL 0 needs no run of its own.
 rule "settle"
   !calm
 ==>
