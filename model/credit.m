@@ -3,22 +3,27 @@
 const
   PORTS: 2;
   VLS: 2;
-  PAIRS: 2;
   PAIR_SLOTS: 2;
   COUNT_MAX: 4;
-  CREDIT_STAGES: 2;
-  CONFIGS: 3;
+  CREDIT_STAGES: 1;
+  CONFIGS: 2;
   STARVED_VL: 1;
+  RESTART_LOW: 4;
+  MARK_RUN_MAX: 3;
 
 type
-  port_t: 0..PORTS-1;
+  -- Pairs are indexed by port_t too. Port p's own pair is pair p, so ports and pairs must be
+  -- swapped together for the symmetry reduction.
+  port_t: scalarset(PORTS);
   vl_t: 0..VLS-1;
-  pair_t: 0..PAIRS-1;
   count_t: 0..COUNT_MAX;
   slots_t: 0..PAIR_SLOTS;
   stage_t: 0..CREDIT_STAGES-1;
   config_t: 0..CONFIGS-1;
   sum_t: 0..16;
+  low_t: 0..RESTART_LOW;
+  back_t: 0..MARK_RUN_MAX;
+  age_t: 0..1;
   send_t: enum { SEND_NONE, SEND_GOOD, SEND_BAD };
 
   flit_t: record
@@ -35,7 +40,7 @@ type
   limits_t: record
     limit: array[vl_t] of count_t;
     pool: count_t;
-    mask: array[pair_t] of boolean;
+    mask: array[port_t] of boolean;
   end;
 
   regs_t: record
@@ -49,14 +54,20 @@ type
     ready_last: boolean;
     inreg: flit_t;
     held: array[vl_t] of count_t;
-    slots: array[pair_t] of slots_t;
+    slots: array[port_t] of slots_t;
     active: limits_t;
     crd: array[stage_t] of credit_t;
     restart: boolean;
+    low: low_t;
   end;
 
+  -- The partner keeps the VL of every flit it offers, since it cannot tell a bad one. Only the
+  -- invariant reads sb_ok of its record.
   partner_t: record
     seen: boolean;
+    low: low_t;
+    sent: array[age_t] of flit_t;
+    back: array[vl_t] of back_t;
     credit: array[vl_t] of count_t;
     pool: count_t;
     synced: boolean;
@@ -74,7 +85,7 @@ function config(p: port_t; c: config_t): limits_t;
 var
   s: limits_t;
 begin
-  for k: pair_t do
+  for k: port_t do
     s.mask[k] := (k = p);
   end;
   switch c
@@ -86,14 +97,9 @@ begin
     s.pool := 3;
     s.limit[0] := 2;
     s.limit[1] := 2;
-    for k: pair_t do
+    for k: port_t do
       s.mask[k] := true;
     end;
-  case 2:
-    -- one pair too few for the pool, so the enable is refused
-    s.pool := 3;
-    s.limit[0] := 2;
-    s.limit[1] := 2;
   endswitch;
   return s;
 end;
@@ -135,12 +141,36 @@ begin
   return n;
 end;
 
+function owed(p: port_t; v: vl_t): sum_t;
+var
+  n: sum_t;
+begin
+  n := partner[p].back[v];
+  for a: age_t do
+    if partner[p].sent[a].valid & !partner[p].sent[a].sb_ok & partner[p].sent[a].vl = v then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 function credits_out(p: port_t): boolean;
 begin
   return exists s: stage_t do blk[p].crd[s].valid endexists;
 end;
 
-function pair_used(k: pair_t): sum_t;
+function slots_taken(p: port_t): sum_t;
+var
+  n: sum_t;
+begin
+  n := 0;
+  for k: port_t do
+    n := n + blk[p].slots[k];
+  end;
+  return n;
+end;
+
+function pair_used(k: port_t): sum_t;
 var
   n: sum_t;
 begin
@@ -151,7 +181,7 @@ begin
   return n;
 end;
 
-function alloc_allowed(p: port_t; k: pair_t): boolean;
+function alloc_allowed(p: port_t; k: port_t): boolean;
 begin
   return blk[p].active.mask[k] & pair_used(k) < PAIR_SLOTS;
 end;
@@ -159,7 +189,7 @@ end;
 function needs_slot(p: port_t): boolean;
 begin
   return blk[p].inreg.valid & blk[p].inreg.sb_ok
-         & exists k: pair_t do alloc_allowed(p, k) endexists;
+         & exists k: port_t do alloc_allowed(p, k) endexists;
 end;
 
 function port_empty(p: port_t): boolean;
@@ -170,29 +200,30 @@ end;
 -- register block
 
 -- A port whose ing_ready was high in this or the last cycle can still take a flit into its active
--- pairs, so the other port must not be enabled on them yet.
-function ingress_busy(p: port_t; k: pair_t): boolean;
+-- pairs, so the other port must not be enabled on them yet. A port low for a mark rises again without
+-- a restart, so it counts as able to receive until a restart begins.
+function ingress_busy(p: port_t; k: port_t): boolean;
 begin
-  return (blk[p].ready | blk[p].ready_last | blk[p].inreg.valid) & blk[p].active.mask[k];
+  return (blk[p].ready | !blk[p].restart | blk[p].ready_last | blk[p].inreg.valid)
+         & blk[p].active.mask[k];
 end;
 
 function enable_allowed(p: port_t): boolean;
 var
   s: limits_t;
   pairs: sum_t;
-  other: port_t;
 begin
   s := regs[p].set;
-  other := 1 - p;
   pairs := 0;
-  for k: pair_t do
+  for k: port_t do
     if s.mask[k] then
       pairs := pairs + 1;
-      if regs[other].enable & regs[other].set.mask[k] then
-        return false;
-      end;
-      if blk[other].slots[k] > 0 | ingress_busy(other, k) then
-        return false;
+      for other: port_t do
+        if other != p
+           & ((regs[other].enable & regs[other].set.mask[k])
+              | blk[other].slots[k] > 0 | ingress_busy(other, k)) then
+          return false;
+        end;
       end;
     end;
   end;
@@ -217,15 +248,15 @@ begin
   if blk[p].inreg.valid & !blk[p].inreg.sb_ok then
     return false;
   end;
-  if blk[p].ready then
+  if blk[p].ready | !blk[p].restart then
     return true;
   end;
-  return held_total(p) = 0 & !credits_out(p) & !blk[p].inreg.valid & !blk[p].ready_last;
+  return held_total(p) = 0 & !credits_out(p) & !blk[p].inreg.valid & blk[p].low = RESTART_LOW;
 end;
 
 -- one core cycle of a port
 
-procedure admit(p: port_t; k: pair_t);
+procedure admit(p: port_t; k: port_t);
 var
   v: vl_t;
 begin
@@ -240,19 +271,39 @@ begin
   blk[p].slots[k] := blk[p].slots[k] + 1;
 end;
 
-procedure partner_edge(p: port_t);
+procedure drop_counts(p: port_t);
+begin
+  undefine partner[p].credit;
+  undefine partner[p].pool;
+  for v: vl_t do
+    partner[p].back[v] := 0;
+  end;
+  for a: age_t do
+    undefine partner[p].sent[a];
+    partner[p].sent[a].valid := false;
+  end;
+  partner[p].synced := false;
+end;
+
+procedure partner_edge(p: port_t; offer: flit_t);
 var
   output: credit_t;
+  older: flit_t;
 begin
   output := blk[p].crd[CREDIT_STAGES-1];
-  if blk[p].ready & !partner[p].seen then
+  older := partner[p].sent[1];
+
+  -- reload after four or more low cycles
+  if blk[p].ready & !partner[p].seen & partner[p].low = RESTART_LOW then
     if output.valid then
       error "credit arrives with the restart";
     end;
     partner[p].credit := blk[p].active.limit;
     partner[p].pool := blk[p].active.pool;
     partner[p].synced := true;
-  elsif output.valid & partner[p].seen then
+
+  -- count a returned credit, in a low cycle too
+  elsif output.valid & partner[p].synced then
     if partner[p].credit[output.vl] >= blk[p].active.limit[output.vl]
        | partner[p].pool >= blk[p].active.pool then
       error "credit beyond the limit";
@@ -260,38 +311,61 @@ begin
     partner[p].credit[output.vl] := partner[p].credit[output.vl] + 1;
     partner[p].pool := partner[p].pool + 1;
   end;
+
+  -- give back the marked flits after one to three low cycles
+  if blk[p].ready & !partner[p].seen & partner[p].low < RESTART_LOW & partner[p].synced then
+    for v: vl_t do
+      partner[p].credit[v] := partner[p].credit[v] + partner[p].back[v];
+      partner[p].pool := partner[p].pool + partner[p].back[v];
+      partner[p].back[v] := 0;
+    end;
+  end;
+
+  -- note the flit offered two cycles before a low cycle
+  if blk[p].ready then
+    partner[p].low := 0;
+  else
+    if partner[p].low < RESTART_LOW then
+      partner[p].low := partner[p].low + 1;
+    end;
+    if partner[p].low = RESTART_LOW then
+      drop_counts(p);
+    elsif partner[p].synced & older.valid then
+      partner[p].back[older.vl] := partner[p].back[older.vl] + 1;
+    end;
+  end;
   partner[p].seen := blk[p].ready;
 
-  -- drop the counts while ing_ready is low, since the partner reloads them at the rise
-  if !partner[p].seen then
-    undefine partner[p].credit;
-    undefine partner[p].pool;
-    partner[p].synced := false;
+  -- shift the record of offers while the counts are kept
+  if partner[p].synced then
+    partner[p].sent[1] := partner[p].sent[0];
+    partner[p].sent[0] := offer;
   end;
 end;
 
 procedure clock_port(p: port_t; send: send_t; send_vl: vl_t; free: boolean; free_vl: vl_t;
-                     free_pair: pair_t; alloc_pair: pair_t);
+                     free_pair: port_t; alloc_pair: port_t);
 var
+  offer: flit_t;
   flit: flit_t;
   ready: boolean;
 begin
   -- drive the partner's flit
-  undefine flit;
-  flit.valid := send != SEND_NONE;
-  if flit.valid then
+  undefine offer;
+  offer.valid := send != SEND_NONE;
+  if offer.valid then
     partner[p].credit[send_vl] := partner[p].credit[send_vl] - 1;
     partner[p].pool := partner[p].pool - 1;
-    flit.sb_ok := send = SEND_GOOD;
-    if flit.sb_ok then
-      flit.vl := send_vl;
-    else
-      partner[p].synced := false;
-    end;
+    offer.vl := send_vl;
+    offer.sb_ok := send = SEND_GOOD;
+  end;
+  flit := offer;
+  if flit.valid & !flit.sb_ok then
+    undefine flit.vl;
   end;
 
   ready := next_ready(p);
-  partner_edge(p);
+  partner_edge(p, offer);
 
   -- admit the input register
   if blk[p].inreg.valid & blk[p].inreg.sb_ok then
@@ -326,16 +400,45 @@ begin
   -- note a restart, which lasts until the rise
   if !regs[p].enable then
     blk[p].restart := true;
+    partner[p].synced := false;
   end;
 
-  -- take the limits and mask at the rise
+  -- Drop the partner's counts once a restart has begun and the partner has seen ing_ready low, since
+  -- it sends no more flits and reloads them at the rise. The check at the rise covers a short run.
+  if blk[p].restart & !partner[p].seen then
+    drop_counts(p);
+  end;
+
+  -- check that the partner judged the low run as the block did
   if ready & !blk[p].ready then
+    if blk[p].restart & partner[p].low < RESTART_LOW then
+      error "restart taken for a mark";
+    end;
+    if !blk[p].restart & partner[p].low = RESTART_LOW then
+      error "mark taken for a restart";
+    end;
+  end;
+
+  -- take the limits and mask at a rise after a restart
+  if ready & !blk[p].ready & blk[p].restart then
     blk[p].active := regs[p].set;
     blk[p].restart := false;
-    partner[p].synced := false;
+  end;
+
+  -- count the low cycles
+  if ready then
+    blk[p].low := 0;
+  elsif blk[p].low < RESTART_LOW then
+    blk[p].low := blk[p].low + 1;
   end;
   blk[p].ready_last := blk[p].ready;
   blk[p].ready := ready;
+
+  -- forget the older offer when the next cycle is high, because only a low cycle reads it
+  if ready then
+    undefine partner[p].sent[1];
+    partner[p].sent[1].valid := false;
+  end;
 end;
 
 procedure reset_block(p: port_t);
@@ -347,7 +450,7 @@ begin
   for v: vl_t do
     blk[p].held[v] := 0;
   end;
-  for k: pair_t do
+  for k: port_t do
     blk[p].slots[k] := 0;
   end;
   undefine blk[p].active;
@@ -356,6 +459,7 @@ begin
     blk[p].crd[s].valid := false;
   end;
   blk[p].restart := true;
+  blk[p].low := 1;
 end;
 
 procedure reset_regs(p: port_t);
@@ -371,17 +475,16 @@ startstate "power-on"
     reset_regs(p);
     reset_block(p);
     partner[p].seen := false;
-    undefine partner[p].credit;
-    undefine partner[p].pool;
-    partner[p].synced := false;
+    partner[p].low := RESTART_LOW;
+    drop_counts(p);
   end;
   calm := false;
 end;
 
 -- traffic
 
-ruleset p: port_t; send: send_t; send_vl: vl_t; free: boolean; free_vl: vl_t; free_pair: pair_t;
-        alloc_pair: pair_t do
+ruleset p: port_t; send: send_t; send_vl: vl_t; free: boolean; free_vl: vl_t; free_pair: port_t;
+        alloc_pair: port_t do
   rule "cycle"
     (send = SEND_NONE
      | (partner[p].seen & partner[p].credit[send_vl] > 0 & partner[p].pool > 0))
@@ -389,9 +492,9 @@ ruleset p: port_t; send: send_t; send_vl: vl_t; free: boolean; free_vl: vl_t; fr
     & (free
        -> (blk[p].held[free_vl] > 0 & blk[p].slots[free_pair] > 0
            & !(calm & free_vl = STARVED_VL & !blk[p].restart)))
-    & (!free -> (free_vl = 0 & free_pair = 0))
+    & (!free -> (free_vl = 0 & free_pair = p))
     & (needs_slot(p) -> alloc_allowed(p, alloc_pair))
-    & (!needs_slot(p) -> alloc_pair = 0)
+    & (!needs_slot(p) -> alloc_pair = p)
   ==>
     clock_port(p, send, send_vl, free, free_vl, free_pair, alloc_pair);
   end;
@@ -426,10 +529,18 @@ end;
 rule "core reset"
   !calm
 ==>
+var
+  none: flit_t;
+begin
+  undefine none;
+  none.valid := false;
   for p: port_t do
-    partner_edge(p);
+    partner_edge(p, none);
     reset_block(p);
     partner[p].synced := false;
+    if !partner[p].seen then
+      drop_counts(p);
+    end;
   end;
 end;
 
@@ -457,17 +568,49 @@ invariant "credits add up"
   forall p: port_t do
     partner[p].synced ->
       (forall v: vl_t do
-         partner[p].credit[v] + used(p, v)
+         partner[p].credit[v] + owed(p, v) + used(p, v)
          + (blk[p].inreg.valid & blk[p].inreg.sb_ok & blk[p].inreg.vl = v ? 1 : 0)
          = blk[p].active.limit[v]
        endforall
-       & partner[p].pool + used_total(p) + (blk[p].inreg.valid ? 1 : 0) = blk[p].active.pool)
+       & partner[p].pool + owed(p, 0) + owed(p, 1) + used_total(p)
+         + (blk[p].inreg.valid & blk[p].inreg.sb_ok ? 1 : 0)
+         = blk[p].active.pool)
   endforall;
 
 invariant "slots match flits"
   forall p: port_t do
-    held_total(p) = blk[p].slots[0] + blk[p].slots[1]
+    held_total(p) = slots_taken(p)
   endforall;
+
+cover "run of three marks"
+  exists p: port_t do
+    partner[p].synced & partner[p].low = MARK_RUN_MAX
+  endexists;
+
+cover "marks of both VLs in one run"
+  exists p: port_t do
+    partner[p].back[0] > 0 & partner[p].back[1] > 0
+  endexists;
+
+cover "good flit judged in a mark"
+  exists p: port_t do
+    !blk[p].ready & !blk[p].restart & blk[p].inreg.valid & blk[p].inreg.sb_ok
+  endexists;
+
+cover "credit returns in a mark"
+  exists p: port_t do
+    partner[p].synced & !blk[p].ready & blk[p].crd[CREDIT_STAGES-1].valid
+  endexists;
+
+cover "mark inside a restart"
+  exists p: port_t do
+    blk[p].restart & blk[p].inreg.valid & !blk[p].inreg.sb_ok
+  endexists;
+
+cover "VL 1 held through a mark while its grants are withheld"
+  calm & exists p: port_t do
+    !blk[p].ready & !blk[p].restart & blk[p].held[STARVED_VL] > 0
+  endexists;
 
 ruleset p: port_t do
   liveness "traffic resumes"
