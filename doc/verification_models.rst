@@ -25,28 +25,74 @@ Credit model
 port has a link partner, the input register, its used counts, its slots in the two bank pairs, the copy of
 its limits taken when ``ing_ready`` rises, and the credit return path. The register block holds ``ENABLE``,
 the limits and the mask of each port and applies the enable rules. The model can at any time reset the core,
-reset the registers, disable or enable a port, write one of three register sets into a disabled and empty
+reset the registers, disable or enable a port, write one of two register sets into a disabled and empty
 port, and send a flit whose sideband parity is bad. The sets are the default (one pair, ``P`` = 2, ``L`` = 1
-and 1), a wide set (both pairs, ``P`` = 3, ``L`` = 2 and 2) and a set whose pool is larger than its one pair.
+and 1) and a wide set (both pairs, ``P`` = 3, ``L`` = 2 and 2).
 
-A flit with bad sideband parity carries no VL in the model, so any use of its VL by the block is an error.
-Every message that a state does not expect is an error: a flit admitted without a credit, a credit that
-arrives as the partner restarts, and a credit that takes the partner beyond its limit.
+Each step is one core cycle of one port, and the two ports step in any order. The partner registers
+``ing_ready`` and sends only in a cycle after one in which it saw it high. The block judges a flit in the
+cycle after its offer, by ``ing_ready`` in the cycle before the offer, and a judged flit with bad sideband
+parity holds ``ing_ready`` low in the next cycle. A bad flit offered in cycle *n* therefore gives the low
+cycle of *n* + 2, and the flits offered in *n* + 1 and *n* + 2 are still judged. The partner remembers the VL
+of its offers in the last two cycles, and the block and the partner each count low cycles up to four. Resets
+and register writes act between two cycles.
+
+Recovery from a bad sideband flit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model holds the block and the partner to this rule:
+
+* A judged flit with bad sideband parity is dropped and gives a mark, one low cycle of ``ing_ready`` two
+  cycles after its offer. The block keeps its counts and copies no registers, and ``ing_ready`` is high again
+  in the next cycle unless a restart or another mark holds it low. A run of marks is at most three cycles.
+* Every other fall (a disable or either reset) is a restart. ``ing_ready`` then rises only on an enabled port
+  that holds no flit, has every credit back and has been low for the last four cycles, counted from the end of
+  a core reset. A mark inside a restart is covered by the restart.
+* The partner counts returned credits in low cycles as in high ones. After a run of one to three low cycles
+  it gives back, for each low cycle, the VL credit and the pool credit of the flit it offered two cycles
+  before. After four or more it loads ``L[v]`` and ``P``.
+* A port low for a mark counts as able to receive for the enable rules. Without this, the model finds an
+  enable of the other port on a shared pair in the second cycle of a run of marks, and a credited flit that
+  later finds no free slot.
+
+Under the rule that a bad flit keeps ``ing_ready`` low until the port has drained, the model fails. A VL 1
+flit offered in the cycle after the bad flit is still accepted, VL 1 is never granted, so the port never
+drains and VL 0 stops too. rumur reports this as a deadlock within a second, and as ``traffic resumes``
+violated when its deadlock check is off.
+
+Checks
+~~~~~~
+
+A flit with bad sideband parity carries no VL at the block, so any use of its VL there is an error. Every
+message that a state does not expect is an error: a flit admitted without a credit (so no flit that the
+partner sent on a credit is dropped), a credit that arrives as the partner reloads, a credit that takes the
+partner beyond its limit, and a rise after which the partner would take a restart for a run of marks or the
+reverse.
 
 It checks:
 
-* after each restart, the partner's credits, the flits in the input register, the flits held and the credits
-  in the return path add up to ``L[v]`` for each VL and to ``P`` for the pool
+* from each reload to the next restart, marks included, the partner's credits, the credits it is owed for
+  marked flits, the flits in the input register, the flits held and the credits in the return path add up
+  to ``L[v]`` for each VL and to ``P`` for the pool
 * every admitted flit finds a free slot in the pairs of its port, and no pair holds more than it has
 * ``ing_ready`` and the acceptance rule of the cycle before, as ``doc/interface.rst`` gives them
-* traffic resumes: once resets, disables and bad flits stop, every enabled port comes back to ``ing_ready``
-  high with a credit on every VL, even while the grants of the other VL are withheld (this is what the
-  reserve of at least one slot is for)
+* no deadlock: from every state some step leads to another state
+* traffic resumes: once resets and disables stop, every enabled port comes back to ``ing_ready`` high with a
+  credit of VL 0 and of the pool, while bad flits still arrive and the grants of VL 1 are withheld except
+  during a restart (this is what the reserve of at least one slot is for)
+
+Covers report a run of three marks, marks of both VLs in one run, a good flit judged in a mark's low cycle,
+a credit returned in a mark's low cycle, a mark inside a restart, and a VL 1 flit held through a mark while
+its grants are withheld.
 
 The model leaves out the four VLs (it has two), the 128-slot pairs (it has two slots a pair), the credit
-return latency beyond two stages, the five core cycles from a register write's handshake to its decision in
-the partition, the counters, data parity, and the queues and egress order, which the pipeline model covers. Register writes take effect at the next
-core edge and the two ports step independently, both of which allow more orderings than the hardware has.
+return latency beyond one stage, the refusal of a pool larger than the port's pairs (the reference model
+checks it), the five core cycles from a register write's handshake to its decision in the partition, the
+counters, data parity, and the queues and egress order, which the pipeline model covers. Register writes take
+effect at the next core edge and the two ports step independently, both of which allow more orderings than
+the hardware has. The partner's counts are dropped once a restart has begun and the partner has seen
+``ing_ready`` low, because it sends nothing more before it reloads them. Ports and their own pairs are
+swapped together by rumur's symmetry reduction, which the mask rules allow.
 
 Pipeline model
 --------------
@@ -138,8 +184,8 @@ checks. A copy of the file with one expectation changed (a ``CNT_NO_CREDIT`` of 
 Results
 -------
 
-The last run was ``make model`` on the models of commit ``3c3a7b7``, with four threads on a shared 15-core
-machine.
+The last run was ``make model`` on the models of commit ``527fe05``, with four threads on a shared 15-core
+machine under a load of about 19.
 
 .. list-table::
    :header-rows: 1
@@ -151,14 +197,14 @@ machine.
      - time (s)
      - result
    * - ``credit.m``
-     - 1,513,528
-     - 13,295,868
-     - 96
-     - no error
+     - 1,549,226
+     - 13,409,810
+     - 106
+     - no error, all six covers hit
    * - ``pipeline.m``
      - 690,296
      - 2,903,979
-     - 22
+     - 20
      - no error, all four covers hit
    * - ``ibuf_ref.py``
      - 80 checks
@@ -183,7 +229,8 @@ decision below:
    * - A flit with bad sideband parity on an empty port drops ``ing_ready`` for one cycle. The partner sends a
        flit on its sample of the last high cycle, the block accepts it after the rise, and the partner reloads
        full credits while the block holds it.
-     - ``ing_ready`` rises only after two low cycles.
+     - A restart keeps ``ing_ready`` low for at least four cycles, and the partner reloads only after four
+       or more. After a shorter low run it gives back the credits of the marked flits alone.
      - A bad sideband flit followed by a good one a cycle later, then a check that the partner's credits
        return exactly to ``L`` and ``P``.
    * - A disable and an enable two cycles apart. The flit in the input register is not yet counted as held
@@ -207,18 +254,18 @@ Decisions
 These choices were needed to write the models, and the specification should keep them:
 
 * The partner registers ``ing_ready`` and sends in a cycle only if it saw ``ing_ready`` high in the cycle
-  before, which is the sample the block judges by. It ignores returned credits while it sees ``ing_ready``
-  low, because it reloads them at the rise.
+  before, which is the sample the block judges by. It counts returned credits while it sees ``ing_ready``
+  low too, because it cannot tell a mark from a restart before the fourth low cycle.
 * A flit is judged by ``ing_ready`` in the cycle before, not by ``ENABLE``, so a flit in flight when a port is
   disabled is accepted and returns its credit.
 * ``U[v]`` and ``U`` fall when the credit leaves on ``crd_valid``, so a credit in the return path still counts
   as used when ``ing_ready`` may rise.
 * A core reset clears the record of ``ing_ready`` in the cycle before, so a flit in the first cycle after the
   reset is dropped as not ready.
-* The partition copies ``L[v]``, ``P`` and ``MASK`` when ``ing_ready`` rises and uses the copy until it rises
-  again, as ``doc/interface.rst`` now states.
+* The partition copies ``L[v]``, ``P`` and ``MASK`` when ``ing_ready`` rises after a restart and uses the copy
+  until the next such rise. The rise after a mark copies nothing.
 * The enable check treats the other port's pairs as taken while the other port's ``ing_ready`` was high in
-  this or the last cycle or its input stage holds a flit.
+  this or the last cycle, is low for a mark, or its input stage holds a flit.
 * The reference model takes "the other port holds a flit in a pair" as "the other port holds any flit and its
   copied mask names the pair". The hardware knows the pair of each flit, so it can accept an enable that the
   model refuses when the other port's flits all sit in other pairs.
