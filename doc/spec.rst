@@ -202,13 +202,17 @@ Rules settled by the models
 
 The Murphi models of ``doc/verification_models.rst`` settled these rules, and the RTL keeps them:
 
-* The partner registers ``ing_ready`` and sends only after a cycle in which it saw it high. It ignores credits
-  that return during a restart, because it reloads them at the rise that ends it.
+* The partner registers ``ing_ready`` and sends only after a cycle in which it saw it high. It counts the
+  credits that return while ``ing_ready`` is low, because it cannot tell a run of marks from a restart before
+  the fourth low cycle, and at the rise that ends a restart its reload replaces them.
+* The partner keeps the VLs of its last two offers, so that it gives back exactly the credits of the marked
+  flits. A mark copies no register, and a port counts as able to receive through its marks, since it rises
+  again on the copy that it holds.
 * A flit is judged by ``ing_ready`` in the cycle before, not by ``ENABLE``, so a flit in flight when a port
   is disabled is accepted and returns its credit. A core reset clears the record of that cycle.
 * ``U[v]`` and ``U`` fall when the credit leaves on ``crd_valid``, so a credit still in the return path holds
   off the rise that ends a restart.
-* The rise that ends a restart comes only after at least two low cycles and with the input stage empty. A
+* The rise that ends a restart comes only after at least four low cycles and with the input stage empty. A
   flit offered in the first low cycle was sent on the old credits, and it is admitted in the next cycle and
   counted as held a cycle later. Testing for an empty port before then would let the partner reload its
   credits while that flit holds a slot, and the flit's credit would later give the partner ``P`` + 1.

@@ -23,7 +23,7 @@ Credit model
 
 ``model/credit.m`` follows one partition with two ports, cycle by cycle on the ingress side of each port. Each
 port has a link partner, the input register, its used counts, its slots in the two bank pairs, the copy of
-its limits taken when ``ing_ready`` rises, and the credit return path. The register block holds ``ENABLE``,
+its limits taken when a restart ends, and the credit return path. The register block holds ``ENABLE``,
 the limits and the mask of each port and applies the enable rules. The model can at any time reset the core,
 reset the registers, disable or enable a port, write one of two register sets into a disabled and empty
 port, and send a flit whose sideband parity is bad. The sets are the default (one pair, ``P`` = 2, ``L`` = 1
@@ -224,7 +224,7 @@ decision below:
      - testbench case
    * - A port holds VL 0 flits above the default limit when the registers are reset, and a flit that the
        partner sent while ``ing_ready`` was still high is judged against the default limit and dropped.
-     - Admission and bank choice use the limits and mask copied when ``ing_ready`` rose.
+     - Admission and bank choice use the limits and mask copied at the rise that ended the last restart.
      - Register reset in mid-traffic on a port with limits above the defaults, with ``CNT_NO_CREDIT`` at zero.
    * - A flit with bad sideband parity on an empty port drops ``ing_ready`` for one cycle. The partner sends a
        flit on its sample of the last high cycle, the block accepts it after the rise, and the partner reloads
