@@ -263,8 +263,8 @@ Queues, grants and egress
 Each accepted flit joins the tail of queue ``sb[4:0]`` of its port. ``qs_nonempty`` bit 32 *p* + *q* is high
 while that queue holds a flit that has not been read out. It rises 3 cycles after the offer cycle of the flit
 that makes the queue nonempty. It falls in the cycle in which the last flit is read out (the egress cycle less
-three) or in the next one. When the rise for a new flit comes in the read-out cycle of the last flit or the
-next one, the bit stays high.
+three) or in the next one. When the rise for a new flit comes in the read-out cycle of the last flit, the bit
+stays high. When it comes in the next cycle, the bit can be low in the read-out cycle.
 
 A grant in cycle *n* (``gnt_valid`` high) allows one flit of queue ``gnt_queue`` of its port to leave. An
 accepted grant is held in the queue's pending count until the queue has a flit, so a grant may arrive before
