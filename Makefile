@@ -96,8 +96,8 @@ assertions-case:
 # The steps run side by side where their inputs allow; a failed step is listed at the end, and the steps that
 # need its output do not run. The partition's views and both B0 ECOs read sign-off's parasitics from runs of the
 # parasitics check alone, so that they need not wait for a whole sign-off run. A sign-off run of the top holds
-# up to 17 GB and spends most of its time in DRC, about 25 core-hours on its 740 windows, so the two top runs
-# share the cores and nothing else runs beside them. The release runs compare their figures with the record and
+# over 23 GB and spends most of its time in DRC, about 10 core-hours on its 740 windows. Two top runs side by
+# side ran out of 47 GB of memory, so the B0 top's run waits for the A0 top's, and each takes 12 cores. The release runs compare their figures with the record and
 # take as long again: make release runs them on the build that make signoff left.
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_LOGS := build/signoff-logs
@@ -143,7 +143,7 @@ so-top-parasitics: so-top-layout
 	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf.parasitics,2,--only parasitics,sorgue_ibuf-parasitics)
 
 so-top: so-top-layout so-pair so-b0-pair-signoff
-	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf,7,--record,sorgue_ibuf)
+	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf,12,--record,sorgue_ibuf)
 
 so-top-release:
 	@$(call so_run,sorgue_ibuf,$(SIGNOFF_OUT)/sorgue_ibuf.release,11,--release,sorgue_ibuf-release)
@@ -159,8 +159,8 @@ so-b0-top: so-b0-pair so-top-parasitics
 so-b0-pair-signoff: so-b0-pair
 	@$(call so_run,ibuf_pair_b0,build/so-pair-b0,4,--record,ibuf_pair_b0)
 
-so-b0-top-signoff: so-b0-top so-pair so-b0-pair-signoff
-	@$(call so_run,sorgue_ibuf_b0,build/so-top-b0,7,--record,sorgue_ibuf_b0)
+so-b0-top-signoff: so-b0-top so-pair so-b0-pair-signoff so-top
+	@$(call so_run,sorgue_ibuf_b0,build/so-top-b0,12,--record,sorgue_ibuf_b0)
 
 so-own: so-pair so-top
 	$(MAKE) own-checks || $(call so_fail,own-checks)
