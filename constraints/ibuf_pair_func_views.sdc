@@ -44,8 +44,9 @@ set_output_delay {*}$outside -min 0 [get_ports {ing_ready* crd_valid* crd_vl*}]
 set_output_delay {*}$outside -max 622 [get_ports {qs_nonempty* gnt_ready*}]
 set_output_delay {*}$outside -min 0 [get_ports {qs_nonempty* gnt_ready*}]
 
-# Grants (north edge)
-set_input_delay {*}$outside -max 728 [get_ports {gnt_valid* gnt_queue*}]
+# Grants (north edge): the shares above come to 728, and the grants take 32 ps more, because the south row's
+# grants pass a feedthrough of about 106 ps and a segment of about 34 ps at 115 ps of slew at SS.
+set_input_delay {*}$outside -max 760 [get_ports {gnt_valid* gnt_queue*}]
 set_input_delay {*}$outside -min 0 [get_ports {gnt_valid* gnt_queue*}]
 
 # Egress (north edge) into the top's retiming registers: two segments 50, feedthrough 100, register setup 30,

@@ -59,7 +59,7 @@ load_ff = 30
 [[timing.port]]
 name = "gnt_*"
 modes = ["func"]
-input_ns = [0.0, 0.728]
+input_ns = [0.0, 0.760]
 output_ns = [0.0, 0.622]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 30
