@@ -1,5 +1,5 @@
-Release runs, release-1 to release-4
-====================================
+Release runs, release-1 to release-7
+=====================================
 
 ``make signoff`` builds both levels from a clean checkout and runs every sign-off configuration, the own
 checks, the proofs and B0. Its steps now run side by side where their inputs allow: the partition's
@@ -517,3 +517,74 @@ the same path differ by 54 ps was not traced in this run; the miss is listed in 
 README.
 
 
+release-5
+---------
+
+Run ``release-5`` is ``make signoff`` from a clean checkout of commit ``7d058c7``, the first with the mark for
+a bad sideband flit and the reset copy loaded at ``axil_clk`` edges. It was stopped before the top's sign-off
+and is no record. Two findings stopped it, the first from CI on the same commit:
+
+* The own utilization check at placement read 55.07% of a 193.59 um core, over 54% within one point: the
+  netlist with the marks grew by 22% in placement, and the floorplan allowed 17%.
+* The B0 partition's sign-off missed setup by 9.5 ps from ``crd_vl`` to ``vl_used``: each of the five rounds
+  of the B0 partition ECO put one more BUFx4 ahead of the free loads of ``net588``, whose pin over the target
+  was the input of a held port buffer (``output588/A``, 118.7 ps). The five buffers took 205 ps.
+
+Commit ``dfb1628`` allowed 24.5% of growth, and buffers only where a free load is over the target.
+
+release-6
+---------
+
+Run ``release-6`` is ``make signoff`` from a clean checkout of commit ``e99903b`` on 15 cores with 47 GB of
+memory, from 08:19 to 11:25. It ended with ``signoff: failed: ibuf_pair ibuf_pair_b0 sorgue_ibuf_b0
+b0-checks sorgue_ibuf own-checks``. Its build is no longer at hand, so only the figures below, read from its
+logs at the time, remain, and its pictures were not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - sign-off run
+     - verdict
+     - notes
+   * - ``ibuf_pair``, ``--record``
+     - SIGNOFF FAIL, 27 checks pass
+     - goals: die 40,028 um2 over 39,300 (core 195.75 um). Setup +17.0 ps at SS
+       (``feed_north_in[85]`` to ``feed_north_out[85]``), +57.2 ps inside; hold +10.2 ps at FF; slew worst
+       86.0 ps; IR 0.644% and 0.630%; power 113.3 mW; port skew 16.0 ps; coverage 100% and 98.14%; mutants
+       pass
+   * - ``ibuf_pair_b0``, ``--record``
+     - SIGNOFF FAIL, 28 checks pass
+     - goals: the same die. Hold +6.2 ps at FF, worst slew 113.7 ps (``output943/A``), 13 cells moved (0.03%)
+   * - ``sorgue_ibuf``, ``--record``
+     - SIGNOFF FAIL, 24 checks pass
+     - setup -25.3 ps at SS from ``gnt_valid[1]`` into ``u_pair0`` (533 ps outside, the port's BUFx16f,
+       ``u_pair4``'s feedthrough 105.8 ps, a 33.9 ps segment at 114.5 ps of slew); levels (the partition
+       failed); goals: die 369,100 um2 over 368,500; slew over limits on 1,823 pins at SS (worst
+       ``u_pair6/ing_flit[173]``, 172.4 ps), 506 at TT, 217 at FF, the same in shift; IR VDD 2.38% at
+       ``u_pair1`` (``tool:`` row) and VSS 1.23%, which passes. Hold +1.7 ps at FF, +13.0 ps at TT. DRC (5,426
+       s), LVS, routing, equivalence, clocks and power (927.9 mW) pass
+   * - ``sorgue_ibuf_b0``, ``--record``
+     - killed
+     - killed by the kernel for memory at about 09:25, after its mutants, while the A0 top's run held the rest
+       of the 47 GB (the B0 run's largest process held 23 GB)
+
+The B0 top ECO took setup from -42.1 to -11.4 ps and hold from -13.4 to -1.7 ps at its own count, with 86 pins
+left over 120 ps (worst 200.8 ps), adding 4,151 cells and resizing 12 (15.26% of the top's cells, which has
+no limit at the top); the B0 partition ECO moved 0.03%. Equivalence with A0 was proved at both levels. Hold
+cells were 9.31% of the B0 top's cell area and 2.71% of the partition's; skew 78.8 ps at SS and 65.0 ps at
+FF. B0 flat timing failed setup -32.2 ps (5 endpoints, the grant path above) and hold -1.4 ps at FF (15
+endpoints, ``ing_flit[127]`` into ``u_pair0``).
+
+Own checks on A0: 9 of 10 pass. Flat timing fails setup -32.2 ps at SS (5 endpoints, the same grant path);
+hold passes at +1.1 ps at FF, so the egress output hold miss of ``release-4`` is gone. Skew 78.7 ps at SS
+and 64.9 ps at FF; hold cells 2.16% at the top and 2.71% in the partition; utilization 53.60% of the 195.75
+um core; SLVT, channels, reset, scan (36 chains, 64,423 flops) and the crossing walk (4,712 crossings) pass.
+The top's IR check at the SS corner's 0.63 V passes: VDD 0.32% at the partition pins and 0.82% at the top's
+cells (``output7863``), VSS 0.40% and 0.69% (``input2544``), from 113.25 mW a partition and 21.89 mW of top
+cells at the typical corner. The reset copy proof passes.
+
+Diagnosis: the partition's core, sized for all of placement's growth, made the partition die and the top die
+miss their goals, and the grant path from the north edge into the south row misses setup where ``release-4``
+(core 193.05 um) had +18.1 ps. Commits ``6a0573b`` (core 193.86 um, the B0 top's run after the A0 top's) and
+``c24cb91`` (32 ps more of the grant budget outside the partition) follow.

@@ -698,3 +698,4 @@ Records
    scan_out
    top_slew
    pair_inputs
+   recovery
