@@ -187,8 +187,9 @@ proc resize_driver {spans_name net inst target dont_use} {
 }
 
 # Put a buffer beside a net's driver, so that the driver sees one input and the buffer drives the wire.
-# The buffer takes the smallest of the sizes that meets the target.
-proc buffer_driver {net inst sizes target name} {
+# The buffer takes the smallest of the sizes that meets the target. over_pins are the pins that the
+# extraction of the round found over the target.
+proc buffer_driver {net inst sizes target name {over_pins {}}} {
     set block [ord::get_db_block]
     # Halfway between the driver and its loads, so that a long wire is cut in two: beside the driver, a
     # buffer left the write-data wires that detour round the banks up to 161 ps
@@ -201,8 +202,12 @@ proc buffer_driver {net inst sizes target name} {
         return {}
     }
     # Buffer only where a free load is over the target. With the pin over it held, such as a port buffer's
-    # input, each round put one more buffer ahead of the free loads and took 205 ps of their setup.
-    set over [lmap load $loads {expr {[get_property $load slew_max] > $target ? $load : [continue]}}]
+    # input, each round put one more buffer ahead of the free loads and took 205 ps of their setup. A load
+    # counts as over where the round's extraction put it over, since the global route's estimate can read it
+    # under the target: one such pin, 125.8 ps extracted, was left over B0's 120 ps for five rounds.
+    set over [lmap load $loads {
+        expr {[get_full_name $load] in $over_pins || [get_property $load slew_max] > $target ? $load : [continue]}
+    }]
     if {![llength $over]} {
         return {}
     }
@@ -238,7 +243,7 @@ proc buffer_driver {net inst sizes target name} {
 # family meets the target in place, and buffer it otherwise, unless buffer_sizes is empty. Returns the cells changed.
 # The scan pins that the functional constraints hold at 0 are freed meanwhile, since the layout tool judges no
 # slew on a constant net.
-proc repair_slew {nets spans_name target dont_use buffer_sizes round} {
+proc repair_slew {nets spans_name target dont_use buffer_sizes round {over_pins {}}} {
     upvar $spans_name spans
     set held [get_ports -quiet {scan_mode scan_en}]
     if {[llength $held]} {
@@ -260,7 +265,7 @@ proc repair_slew {nets spans_name target dont_use buffer_sizes round} {
             incr kept
             continue
         }
-        set buffer [buffer_driver $net $inst $buffer_sizes $target b0_slew_${round}_$index]
+        set buffer [buffer_driver $net $inst $buffer_sizes $target b0_slew_${round}_$index $over_pins]
         incr index
         if {$buffer eq {}} {
             incr kept

@@ -58,7 +58,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # Resize or buffer each driver over the target
     set spans [row_spans]
-    set changed [repair_slew $nets spans $slew_target $settings(dont_use) $buffer_sizes $round]
+    set changed [repair_slew $nets spans $slew_target $settings(dont_use) $buffer_sizes $round $violators]
 
     # Legalize the new and resized cells only
     foreach inst [added_cells $start] {

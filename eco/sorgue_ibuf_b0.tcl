@@ -94,7 +94,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             $was [$inst getName] [[$buffer getMaster] getName] [port_slew [get_nets -of_objects [get_pins [$buffer getName]/Y]]]]
     }
     puts "b0: round $round, $ports output ports buffered"
-    lappend changed {*}[repair_slew $inside spans $slew_target $settings(dont_use) $buffer_sizes $round]
+    lappend changed {*}[repair_slew $inside spans $slew_target $settings(dont_use) $buffer_sizes $round $violators]
     lappend changed {*}[repair_slew $reaching spans $slew_target $settings(dont_use) {} $round]
 
     # Legalize the new and resized cells only
