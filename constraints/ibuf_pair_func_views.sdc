@@ -46,11 +46,8 @@ set_output_delay {*}$outside -min 0 [get_ports {qs_nonempty* gnt_ready*}]
 
 # Grants (north edge): the shares above come to 728, and the grants take 32 ps more, because the south row's
 # grants pass a feedthrough of about 106 ps and a segment of about 34 ps at 115 ps of slew at SS.
-# Their hold takes 25 ps from outside: the top pads the north row's short grant paths in its own strip,
-# since hold cells inside the partition at its pins (145 ps of them at SS on one grant input with 0 here)
-# slow the south row's grants, which already cross a feedthrough.
 set_input_delay {*}$outside -max 760 [get_ports {gnt_valid* gnt_queue*}]
-set_input_delay {*}$outside -min 25 [get_ports {gnt_valid* gnt_queue*}]
+set_input_delay {*}$outside -min 0 [get_ports {gnt_valid* gnt_queue*}]
 
 # Egress (north edge) into the top's retiming registers: two segments 50, feedthrough 100, register setup 30,
 # and 75 for clock skew between the levels

@@ -36,8 +36,6 @@ set inputs [lmap port [all_inputs -no_clocks] { expr {[lsearch -exact $feed_inpu
 set outputs [lmap port [all_outputs] { expr {[lsearch -exact $feed_outputs $port] < 0 ? $port : [continue]} }]
 set_input_delay {*}$outside -max 5365 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-# The grants' hold takes 25 ps from outside, as in the functional mode: the top pads the north row's grant paths
-set_input_delay {*}$outside -min 25 [get_ports {gnt_valid* gnt_queue*}]
 set_output_delay {*}$outside -max 5365 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

@@ -818,10 +818,7 @@ rows, so their shares are those of the crossing row. A crossing adds, at SS:
 
 The first layout budgeted 140 ps for a crossing (port buffer 45, a 200 um wire 75, strip and channel wire 20).
 Grants take 32 ps more than these shares (760 ps against 728), because a south-row grant's feedthrough and
-last segment read about 106 and 34 ps at SS on the routed top. Every input's minimum delay is 0 but the
-grants', which is 25 ps: the north row's grant paths are short, and the top pads them with hold cells in
-its north strip, so that the partition adds none for them at its pins, where they would also slow the south
-row's grants, which already cross a feedthrough.
+last segment read about 106 and 34 ps at SS on the routed top.
 Egress goes into the top's retiming flops, so its budget is what the two segments and the feedthrough leave
 after those flops' setup time (30 ps) and the clock skew allowed between the levels (75 ps). The partition's
 own output buffer counts inside its share.

@@ -67,18 +67,10 @@ load_ff = 30
 [[timing.port]]
 name = "gnt_*"
 modes = ["func"]
-input_ns = [0.025, 0.760]
+input_ns = [0.0, 0.760]
 output_ns = [0.0, 0.622]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 30
-
-[[timing.port]]
-name = "gnt_*"
-modes = ["shift"]
-input_ns = [0.025, 5.365]
-output_ns = [0.0, 5.365]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
 
 [[timing.port]]
 name = "egr_*"
