@@ -588,3 +588,99 @@ Diagnosis: the partition's core, sized for all of placement's growth, made the p
 miss their goals, and the grant path from the north edge into the south row misses setup where ``release-4``
 (core 193.05 um) had +18.1 ps. Commits ``6a0573b`` (core 193.86 um, the B0 top's run after the A0 top's) and
 ``c24cb91`` (32 ps more of the grant budget outside the partition) follow.
+
+release-7
+---------
+
+Run ``release-7`` is ``make signoff`` from a clean checkout of commit ``c24cb91`` on 15 cores with 47 GB of
+memory, from 16:13: the partition's core at 193.86 um (die 39,275 um2), the grants' outside budget at 760 ps,
+and the B0 top's sign-off after the A0 top's. Every A0 step ran at that commit. The B0 partition's sign-off
+failed electrical by 0.2 ps (``rebuffer2884/A`` 120.2 ps against 120 ps), a pin that the B0 ECO had left over
+its target for five rounds, because the repair read the global route's estimate and not the round's
+extraction. With that mended (``0493d4d``), the B0 partition ECO, its views and the B0 top ECO were made
+again in the same build, and both B0 sign-off runs read their results; the B0 top's run started once the A0
+top's had ended, as the makefile orders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - sign-off run
+     - verdict
+     - notes
+   * - ``ibuf_pair``, ``--record``
+     - SIGNOFF PASS, 28 checks
+     - setup +13.3 ps at SS, hold +0.5 ps at FF (``ing_flit[519]``), die 39,275 um2, IR 0.63% and 0.65%,
+       skew 25.1 ps, port skew 16.3 ps, power 113.1 mW, coverage 100% and 98.1%, mutants 26 of 30
+   * - ``ibuf_pair_b0``, ``--record`` (``0493d4d``)
+     - SIGNOFF PASS, 29 checks
+     - setup +13.3 ps, hold +6.9 ps at FF with 10 ps of uncertainty; 18 cells moved (0.04%), no pin over
+       108 ps at the ECO's own count (worst 107.0 ps)
+   * - ``sorgue_ibuf``, ``--record``
+     - SIGNOFF FAIL, 26 checks pass
+     - failed: setup -5.0 ps at SS, one endpoint (``gnt_queue[19]`` into ``u_pair1/gnt_queue[9]``, through
+       ``u_pair5``'s feedthrough), next worst +11.3 ps; open: slew on 2,071 crossing pins at SS (1,608 band
+       inputs, 459 ingress pins, 4 grant pins; worst ``u_pair7/ing_flit[167]`` 173.7 ps, 3 over 160 ps), 492 at
+       TT, 252 at FF, the same in shift; IR at the partitions' middle nodes 2.36% (VDD, ``u_pair1``) and 1.84%
+       (VSS, ``u_pair0``), the ``tool:`` rows. Hold +2.5 ps, die 364,869 um2 (840.402 x 434.160 um), power
+       926.8 mW; levels, goals, DRC (3,512 s), LVS and routing pass
+   * - ``sorgue_ibuf_b0``, ``--record`` (``0493d4d``)
+     - SIGNOFF FAIL, 27 checks pass
+     - failed: setup -8.4 ps at SS on the same grant endpoint; open: slew on 2,585 pins at SS against the B0
+       views' 104.8 to 120 ps (2,055 band inputs, 517 ingress pins, 7 grant and south band pins, 4 egress
+       register inputs at the end of a crossing up to 126.0 ps, and 2 scan output buffers,
+       ``scan_out_buffer9547/A`` at 132.7 ps), 1,403 at TT, 985 at FF, the same in shift; IR as in A0. Hold
+       +3.5 ps with 10 ps of uncertainty; frozen, DRC, LVS and routing pass
+
+The grant path at the top: the port's BUFx12f takes 24.3 ps, ``u_pair5``'s feedthrough 84.1 ps and the last
+segment 26.6 ps, 143 ps against the crossing's 195 ps of shares, but the partition's view adds its setup time
+at the pin, and inside the partition the path held four hold cells behind its port buffer (145 ps at SS, 31
+ps of hold slack at FF), padded for an outside minimum of 0. Every other size of the port's buffer read worse
+(a larger one loads the port more). A later clock at ``u_pair1`` would break its ingress hold (+3.4 ps at FF at the flow's count).
+Commit ``3bb6ec8`` moves the grants' hold padding of the north row to the top.
+
+Own checks on A0: 9 of 10 pass. Flat timing fails setup, -8.7 ps at SS on the same endpoint (1 of 158,763);
+hold passes at +1.1 ps at FF. Utilization 54.68% of the 193.86 um core at placement; SLVT 0%; hold cells
+2.48% of the partition's cell area and 1.45% of the top's; channels 9.180 um between columns and 11.484 um
+between the rows; skew 51.9 ps at SS and 40.5 ps at FF over 64,423 registers; reset, scan (36 chains) and the
+crossing walk (4,712 crossings) pass. The top's IR check at 0.63 V passes: VDD 0.33% at the partition pins and
+0.82% at the top's cells (``input1887``), VSS 0.33% and 0.77% (``input2526``), from 113.15 mW a partition
+and 21.63 mW of top cells at the typical corner. The reset copy proof passes.
+
+The B0 top ECO moved 563 of 25,585 cells (2.20%: 556 added, 7 resized) and read hold -2.9 ps at its own
+count, where sign-off reads +3.5 ps. B0 checks: 4 of 5 pass. The partition's ECO moved 18 of 50,333 cells
+(0.04%), with no flop added or removed at either level; B0 equals A0 at both levels; hold cells are 2.49% of
+the partition's cell area and 2.45% of the top's; skew 51.9 ps at SS and 40.5 ps at FF. Flat timing fails
+setup -7.6 ps at SS on the same endpoint and passes hold at +1.4 ps at FF.
+
+``make signoff`` ended at 18:57, 2 hours 44 minutes after its start, with ``signoff: failed: ibuf_pair_b0
+sorgue_ibuf own-checks sorgue_ibuf_b0 b0-checks``; its ``ibuf_pair_b0`` entry is the B0 partition's run on
+the ECO of ``c24cb91``, which was stopped once it had failed electrical and which the run on the ECO of
+``0493d4d`` replaced. ``.ci/run`` passed at ``0493d4d`` in a clean clone with an empty HOME, in 1,168 s
+beside these runs.
+
+release-8
+---------
+
+Run ``release-8`` is ``make signoff`` from a clean checkout of commit ``3bb6ec8``, from 18:31, which moved the
+grants' hold padding of the north row from the partition to the top: 25 ps of minimum outside delay at the
+partition's grant inputs in both modes. It was stopped at 19:04, once the top's layout and both partition
+sign-off runs had shown:
+
+* The partition signed off (setup and hold pass, ``sdc`` and ``constrained`` pass with the new budgets). The
+  top's hold stage added 316 cells, and the grant paths into the south row no longer led the top's setup.
+* The top's flow read setup -10.4 ps at SS, against -5.8 ps in ``release-7`` at the same count, on the north
+  row's ingress: ``ing_flit[3627]`` through ``u_pair2``'s feedthrough (106.7 ps) into ``u_pair6``, with 6
+  endpoints failing. The crossing's own parts took 178 ps of its 195 ps of shares.
+* The B0 partition's sign-off failed slew on two held port buffers, ``output591/A`` at 136.6 ps and
+  ``output589/A`` at 133.7 ps at SS, which the ECO does not buffer ahead of.
+
+Commit ``b87dc21`` returns to the constraints of ``release-7``. Both top misses, in ``release-7`` and here,
+lie on crossings into a partition whose top portion is within its shares. The budgets count every share
+from a clock arrival, the partition's mean inside the partition and the egress registers' at the top, and
+at the top the launch clock is derated late and the capture clock early over about 0.5 to 0.9 ns of tree,
+with no common-path credit in sign-off's reports (``clock reconvergence pessimism`` reads 0 on these paths).
+The grant path of ``release-7`` read +18.3 ps in the partition's sign-off, with its 760 ps of outside delay,
+and -5.0 ps at the top, although its top portion took 52 ps less than its shares: the difference lies in the
+clock arrivals that the two levels count from, which the budgets do not yet allow for. Not run: a top with
+those arrivals measured and the crossing shares cut to fit them.

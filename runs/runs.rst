@@ -672,6 +672,106 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      - 0 (router)
      - no pin over 160 ps, worst crossing 145.3 ps at the flow's count; not for release
+   * - ``release-6``
+     - ``e99903b``
+     - ``ibuf_pair``
+     - sign-off --record, SIGNOFF FAIL (die goal)
+     - +17.0
+     - 0
+     - +10.2
+     -
+     - 0
+     - die 40,028 um2 over 39,300
+   * - ``release-6``
+     - ``e99903b``
+     - ``sorgue_ibuf``
+     - sign-off --record, SIGNOFF FAIL
+     - -25.3
+     -
+     - +1.7
+     -
+     - 0
+     - die 369,100 um2 over 368,500; 1,823 crossing pins over 120 ps; B0 top run killed for memory
+   * - ``sb-recovery-old``
+     - ``c24cb91`` bench, ``0e47aef`` RTL
+     - both
+     - bench run ``sb_recovery``, FAIL
+     -
+     -
+     -
+     -
+     -
+     - VLs 1 to 3 carry 2, 2 and 1 flits a port in 1,000 cycles after a bad sideband flit (``runs/recovery.rst``)
+   * - ``sb-recovery-new``
+     - ``c24cb91``
+     - both
+     - bench, 14 runs PASS
+     -
+     -
+     -
+     -
+     -
+     - 499 of 500 flits kept after the bad flit
+   * - ``release-7``
+     - ``c24cb91``
+     - ``ibuf_pair``
+     - sign-off --record, SIGNOFF PASS
+     - +13.3
+     - 0
+     - +0.5
+     -
+     - 0
+     - 50,333; die 39,275 um2
+   * - ``release-7``
+     - ``0493d4d``
+     - ``ibuf_pair``
+     - B0 sign-off --record, SIGNOFF PASS
+     - +13.3
+     - 0
+     - +6.9
+     -
+     - 0
+     - 18 moved (0.04%)
+   * - ``release-7``
+     - ``c24cb91``
+     - ``sorgue_ibuf``
+     - sign-off --record, SIGNOFF FAIL
+     - -5.0
+     - -5.0
+     - +2.5
+     -
+     - 0
+     - 25,585; 2,071 crossing pins over 120 ps; IR ``tool:`` rows
+   * - ``release-7``
+     - ``0493d4d``
+     - ``sorgue_ibuf``
+     - B0 sign-off --record, SIGNOFF FAIL
+     - -8.4
+     - -8.4
+     - +3.5
+     -
+     - 0
+     - 563 moved (2.20%); 2,585 pins over the B0 limits, 2 scan output buffers among them
+   * - ``release-8``
+     - ``3bb6ec8``
+     - ``ibuf_pair``
+     - sign-off --record, SIGNOFF PASS; B0 sign-off failed slew (136.6 ps); stopped
+     -
+     -
+     -
+     -
+     - 0
+     - grants' hold padding moved to the top; not kept
+   * - ``release-8``
+     - ``3bb6ec8``
+     - ``sorgue_ibuf``
+     - flow to GDS, stopped before sign-off
+     - -10.4
+     -
+     - +3.2
+     -
+     -
+     - 316 hold cells at the top; north-row ingress misses setup (flow's count)
 
 Records
 -------
