@@ -489,10 +489,11 @@ divider and the reset pipeline. A north strip of about 14 um holds the 4,352 egr
 output buffers, and a south strip of about 8 um holds the input buffers. With 182 um partitions the die is
 16 + 4 x 182 + 3 x 12 + 4 = 784 um wide and 8 + 2 x 182 + 12 + 14 = 398 um tall.
 
-As built from commit ``8dfe127`` (run ``top-route-3``), the partitions are 195.75 um square and stand on a
+As built in run ``release-7`` (commit ``c24cb91``), the partitions are 198.18 um square and stand on a
 0.576 um step, the least common step of the M3 to M7 pitches, so that their pins meet the top's tracks. The
-channels are then 11.610 um. The south strip grew to 12 um, because hold buffers and relays pushed port
-buffers off their pins in 8 um. The die is 837.972 um wide and 429.300 um tall.
+channels are 9.180 um between the columns and 11.484 um between the rows. The south strip is 12 um, because
+hold buffers and relays pushed port buffers off their pins in 8 um. The die is 840.402 um wide and 434.160 um
+tall (364,869 um\ :sup:`2`).
 
 Each register bus relay stands beside its partition, under the partition's register bus pins on its south
 edge: in the south strip for the south row, and in the channel between the rows for the north row. Only the
@@ -685,8 +686,10 @@ buffers grow from BUFx2 to BUFx16f, another 145 um\ :sup:`2`. The band's ports g
 (39,170 um\ :sup:`2`), inside the die-area goal of 37,400 to 39,300 um\ :sup:`2`. The top keeps its partition
 columns 40 strap pitches (207.36 um) apart, so the channels between columns narrow to about 9.4 um.
 
-As built (``runs/feedthrough.rst``), the core is 193.05 um square for 54.3% at placement, the die 197.37 um
-square (38,955 um\ :sup:`2`), and the channels between columns 9.990 um.
+As built in run ``release-7``, the core is 193.86 um square for 54.68% at placement, and the die 198.18 um
+square (39,275 um\ :sup:`2`). The netlist with the ingress marks grows by about 22% in placement and the taps
+add 2%, so the floorplan counts 17.7% of growth: counting all of it gave a 195.75 um core and a die over the
+goal (``runs/release.rst``, release-6).
 
 Power grid
 ~~~~~~~~~~
@@ -699,9 +702,9 @@ to the partition and 1.8% to the top. Macro power is taken as 5 mW for each bank
 Top grid
 ~~~~~~~~
 
-The top grid is sized at the limits' corner, 0.63 V, for the workload's 929 mW (run ``release-4``, whose power
-comes from the typical corner), so each supply net carries 1.47 A. A partition draws 113.5 mW, 180 mA at
-0.63 V and 4.7 A/mm\ :sup:`2` over its 195.75 um square, and the top's 1.8% is 11.3 mV. Holding the typical
+The top grid is sized at the limits' corner, 0.63 V, for the workload's 927 mW (run ``release-7``, whose power
+comes from the typical corner), so each supply net carries 1.47 A. A partition draws 113.1 mW, 180 mA at
+0.63 V and 4.6 A/mm\ :sup:`2` over its 198.18 um square, and the top's 1.8% is 11.3 mV. Holding the typical
 power at the lower supply overstates the current, because the power falls with the supply.
 
 .. list-table::
@@ -732,7 +735,7 @@ power at the lower supply overstates the current, because the power falls with t
 The kit gives M8 and M9 no resistance, so they take M7's 0.401 ohm a square, as sign-off does.
 
 The bumps stand in a checkerboard on a 40 um pitch, with 16 um pads, centred on the die so that the outer
-bumps lie within half a pitch of its edges (19.0 um in x and 14.7 um in y on the 837.972 x 429.300 um die).
+bumps lie about half a pitch from its edges (20.2 um in x and 17.1 um in y on the 840.402 x 434.160 um die).
 Each net then has one bump in 3,200 um\ :sup:`2`, 231 bumps in all, and a bump over a partition feeds about
 15 mA. A bump is a pin of its net wherever its pad covers an M9 strap of that net.
 
@@ -753,10 +756,12 @@ its tracks to the crossings.
 
 The M5 and M6 straps of the strips and channels are those of the first grid. The top's worst cells are the
 ingress input buffers in the south strip, which take their current through the strip's 0.12 um M5 straps and
-see 5 to 7 mV more than the partition pins near them.
+see about 3 mV more than the partition pins.
 
-Solved with each partition's current spread along its supply pins (``make own-ir``), the routed top of run
-``top-ir-2`` gives 0.27% at the partition pins and 1.00% at the top's cells (``runs/top_ir.rst``).
+Solved at 0.63 V with each partition's current spread along its supply pins (``make own-ir``), the routed top
+of run ``release-7`` gives 0.33% (2.1 mV) at the partition pins on both nets, and 0.82% (5.2 mV, VDD) and
+0.77% (4.8 mV, VSS) at the top's cells, input buffers of the south strip. Sign-off's IR check, which draws
+each partition's current at one node, reads 2.36% and 1.84% there (``signoff/pending``).
 
 Timing budgets
 --------------
@@ -940,9 +945,9 @@ is likely near 19,000 cells. With the register bus, the top's register logic is 
 54 in each relay, and each partition's ``pair_csr`` holds 353.
 
 The estimates above did not hold, and the design keeps its eight banks and 96 SRAMs rather than being cut to
-them. As placed in run ``release-4`` (commit ``175a180``, ``make cell-counts``), each level holds these
-standard cells, taps and fill aside. The partition's column counts the layout that sign-off reads, after the
-post-route ECO, which holds 10 repair buffers more than the routed database that ``make cell-counts`` reads.
+them. As placed in run ``release-7`` (commit ``c24cb91``, ``make cell-counts``), each level holds these
+standard cells, taps and fill aside. The partition's post-route ECO changed no cell in that run, so the routed
+database that ``make cell-counts`` reads is the layout that sign-off reads.
 
 .. list-table::
    :header-rows: 1
@@ -953,44 +958,44 @@ post-route ECO, which holds 10 repair buffers more than the routed database that
      - ``sorgue_ibuf``
      - die (8 partitions and the top)
    * - synthesized logic (scan flops and their gates included)
-     - 32,513
-     - 10,248
-     - 270,352
+     - 32,312
+     - 10,453
+     - 268,949
    * - port, strip and crossing buffers
-     - 1,172
-     - 9,688
-     - 19,064
+     - 1,187
+     - 9,685
+     - 19,181
    * - feedthrough buffers
      - 624
      - 0
      - 4,992
    * - timing and slew repair
-     - 11,050
-     - 4,251
-     - 92,651
+     - 12,916
+     - 4,256
+     - 107,584
    * - clock tree
-     - 613
-     - 364
-     - 5,268
+     - 430
+     - 422
+     - 3,862
    * - hold repair
-     - 3,424
-     - 363
-     - 27,755
+     - 2,860
+     - 729
+     - 23,609
    * - scan output gates and buffers
      - 4
      - 40
      - 72
    * - placed in all
-     - 49,400
-     - 24,954
-     - 420,154
+     - 50,333
+     - 25,585
+     - 428,249
    * - estimate
      - 25,000
      - 12,000
      - 212,000
    * - taps and fill
-     - 503,153
-     - 1,391,887
+     - 510,320
+     - 1,353,974
      -
 
 Synthesis gave 33,788 cells for the partition and 9,980 for the top, so the logic alone is 1.3 times the
