@@ -104,15 +104,15 @@ register, the write stage and the read planned for the next cycle. It contains o
 of the specification: the read waits a cycle when the enqueue writes its bank, a link write forwards to a link
 read of the same slot, and an enqueue and a read-out of one queue commit at one edge.
 
-One flit at a time carries a mark, and the model tracks how many flits of its queue are ahead of it. Because
-the pipeline never looks at data, following one marked flit shows that every flit leaves in order with its own
+One flit at a time is tracked, and the model counts how many flits of its queue are ahead of it. Because
+the pipeline never looks at data, following one tracked flit shows that every flit leaves in order with its own
 data.
 
 It checks:
 
 * every slot is in exactly one place: the free map, the write stage, or one queue, walked through the queue
   table and the link RAM
-* the marked flit leaves exactly when the flits ahead of it have left, with its own data
+* the tracked flit leaves exactly when the flits ahead of it have left, with its own data
 * an enqueue always finds a free slot, so it never waits and no flit with a credit is lost
 * a read waits only for an enqueue that had no other bank with room
 * a queue with a flit and a pending grant waits at most four cycles before it sends
@@ -132,7 +132,7 @@ The model runs four cases from reset, each to the end of its script and then on 
      - 12 flits to the two queues in turn, then grants to queue 0 only while queue 0 takes new flits, up to
        12 in the port
    * - one flit
-     - flit A, then a marked flit B in cycle 5 and grants for both from cycle 5 + *d*, with *d* from -2 to +2;
+     - flit A, then a tracked flit B in cycle 5 and grants for both from cycle 5 + *d*, with *d* from -2 to +2;
        everything must have left and every slot be free by cycle 16
    * - back to back
      - four flits of queue 0, then a grant in each of four cycles while queue 1 takes a flit each cycle;
