@@ -55,7 +55,9 @@ Without it the stage extracts the layout itself. It then works in rounds:
    since the layout tool judges no slew on a net that case analysis holds constant and sign-off does.
 #. The driver of each net takes the smallest larger size of its own family that meets the target and fits
    where the cell stands. Where no such size exists, a buffer halfway between the driver and its loads drives
-   the loads, and takes the smallest of four sizes that meets the target. Where that point lies over a macro,
+   the loads, and takes the smallest of four sizes that meets the target. A net is buffered only where a load
+   that is not under dont_touch is over the target, by the round's extraction or by the global route's
+   estimate that the sizing reads. Where that point lies over a macro,
    the buffer stands beside the driver instead, and loads under dont_touch stay on the driver. At the top, a
    net that reaches a partition pin or spans more than 100 um is only resized, because it crosses a
    partition, where no row takes a buffer.
