@@ -109,7 +109,7 @@ versions and the steps they run. The ASAP7 platform is read from `$FLOW_HOME/pla
 
 | command | what it does |
 |---|---|
-| `make check` | what continuous integration runs (`.ci/run` calls it), about 30 minutes |
+| `make check` | what continuous integration runs (`.ci/run` calls it), about 15 minutes |
 | `make bench` | every testbench run on the RTL |
 | `make model` | the Murphi models (Debian package `rumur`) and the reference model's self-test |
 | `make place` | the partition from synthesis through global placement |
@@ -125,9 +125,8 @@ versions and the steps they run. The ASAP7 platform is read from `$FLOW_HOME/pla
 | `make release` | the release runs of both A0 levels, on the build that `make signoff` left |
 | `make handoff` | the hand-off views of both revisions and levels (`doc/integration.rst`) |
 
-The test command is `make check`. `.ci/run` passed at commit `0493d4d` in a clean clone with an empty HOME,
-in 1,168 s on this machine beside other runs; the commits since change records, documents and a reverted
-constraint trial only. `make signoff` builds both levels to GDS in about 25 minutes on 15 cores, and its
+The test command is `make check`. `.ci/run` passed at commit `9b30e09` in a clean clone with an empty HOME,
+in 793 s on this machine with nothing else running; later commits change this README only. `make signoff` builds both levels to GDS in about 25 minutes on 15 cores, and its
 sign-off runs take most of the rest, 2 hours 44 minutes in all in `release-7`: each top run takes about an
 hour on 12 cores, most of it in DRC, and the B0 top's run follows the A0 top's, since two top runs side by
 side ran out of memory in `release-6` (one process held 23 GB).
