@@ -33,10 +33,13 @@ set outside [at_mean_arrival clk]
 # Crossings: a port on the south or north edge is a crossing for one row of partitions, so it takes the
 # crossing row's share: top 427 (533 for grants), the top's strip driver or port buffer 45, a segment to the
 # band 25, the other partition's feedthrough 100 and a segment from the band 25
+# An ingress or grant input takes 25 ps of outside minimum delay, the top's port buffer and segment at FF.
+# The row that a crossing reaches straight from the top's ports gets any hold padding that it needs at the top,
+# so that the row behind a feedthrough keeps a fast path inside.
 
 # Ingress and credits (south edge)
 set_input_delay {*}$outside -max 622 [get_ports {ing_valid* ing_flit*}]
-set_input_delay {*}$outside -min 0 [get_ports {ing_valid* ing_flit*}]
+set_input_delay {*}$outside -min 25 [get_ports {ing_valid* ing_flit*}]
 set_output_delay {*}$outside -max 622 [get_ports {ing_ready* crd_valid* crd_vl*}]
 set_output_delay {*}$outside -min 0 [get_ports {ing_ready* crd_valid* crd_vl*}]
 
@@ -47,7 +50,7 @@ set_output_delay {*}$outside -min 0 [get_ports {qs_nonempty* gnt_ready*}]
 # Grants (north edge): the shares above come to 728, and the grants take 32 ps more, because the south row's
 # grants pass a feedthrough of about 106 ps and a segment of about 34 ps at 115 ps of slew at SS.
 set_input_delay {*}$outside -max 760 [get_ports {gnt_valid* gnt_queue*}]
-set_input_delay {*}$outside -min 0 [get_ports {gnt_valid* gnt_queue*}]
+set_input_delay {*}$outside -min 25 [get_ports {gnt_valid* gnt_queue*}]
 
 # Egress (north edge) into the top's retiming registers: two segments 50, feedthrough 100, register setup 30,
 # and 75 for clock skew between the levels

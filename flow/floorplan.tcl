@@ -32,23 +32,26 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Count one port buffer for each signal port but the clock and the band's, a strong one where a crossing starts
+# Count one port buffer for each signal port but the clock and the band's, at the size that placement holds
 proc area_of {name} {
     set master [[ord::get_db] findMaster $name]
     expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
 }
 set ports 0
-set crossing_ports 0
+set port_area 0.0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {$name eq "clk" || [string match feed_* $name]} continue
-    if {[regexp $settings(crossing_outputs) $name]} {
-        incr crossing_ports
+    if {[regexp $settings(crossing_outputs) $name] || [regexp $settings(scan_outputs) $name]} {
+        set buffer $settings(crossing_buffer)
+    } elseif {[regexp $settings(crossing_inputs) $name]} {
+        set buffer $settings(crossing_input_buffer)
     } else {
-        incr ports
+        set buffer $settings(port_buffer)
     }
+    set port_area [expr {$port_area + [area_of $buffer]}]
+    incr ports
 }
-set port_area [expr {$ports * [area_of $settings(port_buffer)] + $crossing_ports * [area_of $settings(crossing_buffer)]}]
 
 # Size a square core for the target utilization at placement
 set placed_area [expr {($cell_area + $scan_area) * (1 + $settings(repair_growth)) + $feed_area + $port_area}]
@@ -60,7 +63,7 @@ set row_height [microns [$site getHeight]]
 set side [expr {sqrt(($macro_area + $placed_area) / $settings(utilization))}]
 set side [expr {ceil($side / $row_height) * $row_height}]
 puts [format "floorplan: macros %.1f um2, cells %.1f um2, scan %.1f um2, feedthroughs %.1f um2, %d port buffers %.1f um2" \
-    $macro_area $cell_area $scan_area $feed_area [expr {$ports + $crossing_ports}] $port_area]
+    $macro_area $cell_area $scan_area $feed_area $ports $port_area]
 puts [format "floorplan: core %.2f um square for %.1f um2 at placement" $side [expr {$macro_area + $placed_area}]]
 
 set margin $settings(core_margin)

@@ -19,7 +19,8 @@ ifndef RTL
 RTL := $(call design_files,$(DESIGN))
 endif
 PARAMETERS := NUM_BANKS=8
-SDC := $(ROOT)/constraints/$(DESIGN)_func.sdc
+# Repair times the crossing inputs at their transition at the top (constraints/ibuf_pair_flow.sdc).
+SDC := $(ROOT)/constraints/$(DESIGN)_flow.sdc
 SDC_FILES := $(wildcard $(ROOT)/constraints/$(DESIGN)_*.sdc)
 SYNTH_DIR := $(ROOT)/build/synth/$(DESIGN)
 BUILD_DIR := $(ROOT)/build/$(DESIGN)
@@ -45,7 +46,7 @@ $(NETLIST): SYNTH_TOP = $(DESIGN)
 $(NETLIST): SYNTH_RTL = $(RTL)
 $(NETLIST): SYNTH_PARAMETERS = $(PARAMETERS)
 $(NETLIST): SYNTH_RESETS = rst_n
-$(NETLIST): SYNTH_SDC = $(SDC)
+$(NETLIST): SYNTH_SDC = $(ROOT)/constraints/$(DESIGN)_func.sdc
 $(NETLIST): SYNTH_OUT = $(SYNTH_DIR)
 $(NETLIST): SYNTH_LIBS = $(SLOW_LIBS)
 $(NETLIST): SYNTH_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)

@@ -68,40 +68,60 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Drive each output that starts a crossing from a strong buffer at its pin, fixed there, with nothing more on
-# the net to the pin
+# Drive each output that starts a crossing, and each scan output, from a strong buffer at its pin, and take
+# each input that ends a crossing into its own buffer at the pin. Each buffer is fixed there, with nothing more on the net
+# to the pin.
 set core [$block getCoreArea]
 set core_bottom [microns [$core yMin]]
 set core_top [microns [$core yMax]]
 set reach [expr {$settings(crossing_rows) * 0.27}]
-set strong [[ord::get_db] findMaster $settings(crossing_buffer)]
+set held_kinds [list \
+    $settings(crossing_outputs) $settings(crossing_buffer) "crossing outputs" \
+    $settings(scan_outputs) $settings(crossing_buffer) "scan outputs" \
+    $settings(crossing_inputs) $settings(crossing_input_buffer) "crossing inputs"]
+set held_nets {}
+set held_cells {}
 foreach edge {north south} {
     set entries {}
+    set counts [dict create]
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
-        if {![regexp $settings(crossing_outputs) $name]} continue
+        set master {}
+        foreach {pattern cell kind} $held_kinds {
+            if {[regexp $pattern $name]} {
+                set master $cell
+                break
+            }
+        }
+        if {$master eq {}} continue
         set box [$bterm getBBox]
         set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         if {($edge eq "north") != ($y > $core_top / 2)} continue
-        set driver [driver_of [$bterm getNet]]
-        if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
-            error "place: $name has no port buffer"
+        set terms [[$bterm getNet] getITerms]
+        set buffer [[lindex $terms 0] getInst]
+        if {[llength $terms] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+            error "place: $name has no port buffer of its own"
         }
-        $driver swapMaster $strong
+        $buffer swapMaster [[ord::get_db] findMaster $master]
         set target_y [expr {$edge eq "north" ? $core_top - 0.27 : $core_bottom}]
-        lappend entries [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $target_y $driver]
-        lappend crossing_nets [$bterm getNet]
-        lappend crossing_cells $driver
+        lappend entries [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $target_y $buffer]
+        lappend held_nets [$bterm getNet]
+        lappend held_cells $buffer
+        dict incr counts "$kind by $master"
     }
+    if {[llength $entries] == 0} continue
     set rows [expr {$edge eq "north" ? [list [expr {$core_top - $reach}] $core_top] : [list $core_bottom [expr {$core_bottom + $reach}]]}]
     set moved [place_near [row_space {*}$rows] [lsort -real -index 0 $entries]]
-    puts [format "place: %d crossing outputs on the %s edge driven by %s, at most %.2f um from their pins" \
-        [llength $entries] $edge $settings(crossing_buffer) $moved]
+    dict for {kind count} $counts {
+        puts "place: $count $kind on the $edge edge"
+    }
+    puts [format "place: %d port buffers held on the %s edge, at most %.2f um from their pins" \
+        [llength $entries] $edge $moved]
 }
-foreach net $crossing_nets {
+foreach net $held_nets {
     $net setDoNotTouch 1
 }
-foreach inst $crossing_cells {
+foreach inst $held_cells {
     $inst setDoNotTouch 1
 }
 

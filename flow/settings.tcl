@@ -19,9 +19,15 @@ set settings(crossing_buffer) BUFx16f_ASAP7_75t_R
 set settings(crossing_outputs) {^(egr_valid|egr_flit|qs_nonempty|gnt_ready|ing_ready|crd_valid|crd_vl)\[}
 set settings(crossing_slew) 120
 
+# Inputs that end a crossing (ingress and grants) take a port buffer at the pin, so that the top's segment ends on the buffer's
+# input and not on a wire that runs into the core. The scan outputs keep their buffers at the pins beside them.
+set settings(crossing_inputs) {^(ing_valid|ing_flit|gnt_valid|gnt_queue)\[}
+set settings(crossing_input_buffer) BUFx4_ASAP7_75t_R
+set settings(scan_outputs) {^scan_out\[}
+
 # Area that repair and the taps add at placement, as a share of the scan netlist's cell area. The netlist
-# with the ingress marks grows by about 22% in placement and the taps take 2% more, but counting all of it
-# gives a 195.75 um core and a die over its 39,300 um2 goal. At 0.177 the core is 193.86 um (die 39,275 um2)
+# grows by about 22% in placement and the taps take 2% more, but counting all of it would put the die over
+# its 39,300 um2 goal. At 0.177 the core is 193.86 um (die 39,275 um2)
 # and placement reads about 54.7%, within a point of the 54% target.
 set settings(repair_growth) 0.177
 

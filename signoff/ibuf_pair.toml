@@ -39,7 +39,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[timing.port]]
 name = "ing_*"
 modes = ["func"]
-input_ns = [0.0, 0.622]
+input_ns = [0.025, 0.622]
 output_ns = [0.0, 0.622]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 30
@@ -59,7 +59,7 @@ load_ff = 30
 [[timing.port]]
 name = "gnt_*"
 modes = ["func"]
-input_ns = [0.0, 0.760]
+input_ns = [0.025, 0.760]
 output_ns = [0.0, 0.622]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 30
