@@ -39,6 +39,10 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 5365 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
+# Ingress and grant inputs keep the 25 ps of outside minimum delay of the functional mode, the top's port
+# buffer and segment, which the top pads where it needs more.
+set_input_delay {*}$outside -min 25 [get_ports {ing_valid* ing_flit* gnt_valid* gnt_queue*}]
+
 # Crossing nets and the feedthroughs of the band, as in the functional mode
 set_max_transition 120 [get_ports {egr_valid* egr_flit* qs_nonempty* gnt_ready* ing_ready* crd_valid* crd_vl*}]
 set_max_transition 120 [concat $feed_inputs $feed_outputs]

@@ -87,6 +87,22 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
+name = "ing_*"
+modes = ["shift"]
+input_ns = [0.025, 5.365]
+output_ns = [0.0, 5.365]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "gnt_*"
+modes = ["shift"]
+input_ns = [0.025, 5.365]
+output_ns = [0.0, 5.365]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.365]
