@@ -161,6 +161,17 @@ set tap_nets [concat [lmap net $north_nets { $net getName }] [$divided getName]]
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $settings(clock_buffer) -root_buf $settings(clock_buffer) \
     {*}$::env(TREE_OPTIONS)
 set_propagated_clock [all_clocks]
+
+# Clock the divider's phase register from the net ahead of its leaf buffer. Its path into the gate's enable
+# starts at a leaf of the first column's tree and ends at the gate, whose clock comes from the root, so the
+# whole depth of the divided tree stands between them, and the gate wants 60 ps of setup at SS.
+set phase [lsearch -inline -glob [lmap inst [$block getInsts] { $inst getName }] {u_clkdiv.phase*}]
+set phase_clock [[$block findInst $phase] findITerm CLK]
+set leaf [driver_of [$phase_clock getNet]]
+set upper [[$leaf findITerm A] getNet]
+$phase_clock disconnect
+$phase_clock connect $upper
+puts "cts: $phase clocked from [$upper getName], ahead of [$leaf getName]"
 estimate_parasitics -placement
 
 # Column of the north tap that clocks a register, traced back through the tree
