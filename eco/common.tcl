@@ -186,6 +186,19 @@ proc resize_driver {spans_name net inst target dont_use} {
     return 0
 }
 
+# Input pins on a net of the buffers under dont_touch that drive a port and nothing else
+proc held_port_buffer_loads {net} {
+    set pins {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set inst [sta::sta_to_db_inst [$load instance]]
+        if {![$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getBTerms]] == 0} continue
+        lappend pins $load
+    }
+    return $pins
+}
+
 # Put a buffer beside a net's driver, so that the driver sees one input and the buffer drives the wire.
 # The buffer takes the smallest of the sizes that meets the target. over_pins are the pins that the
 # extraction of the round found over the target.
@@ -198,9 +211,6 @@ proc buffer_driver {net inst sizes target name {over_pins {}}} {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     # Loads under dont_touch, such as the crossings' strip drivers, stay on the driver
     set loads [free_loads $net]
-    if {![llength $loads]} {
-        return {}
-    }
     # Buffer only where a free load is over the target. With the pin over it held, such as a port buffer's
     # input, each round put one more buffer ahead of the free loads and took 205 ps of their setup. A load
     # counts as over where the round's extraction put it over, since the global route's estimate can read it
@@ -208,7 +218,16 @@ proc buffer_driver {net inst sizes target name {over_pins {}}} {
     set over [lmap load $loads {
         expr {[get_full_name $load] in $over_pins || [get_property $load slew_max] > $target ? $load : [continue]}
     }]
+    # Where no free load is over, a port buffer held at its pin may be. B0 can neither move nor resize it, so
+    # it alone is buffered, from a buffer halfway along its wire.
+    set held {}
     if {![llength $over]} {
+        set loads [lmap load [held_port_buffer_loads $net] {
+            expr {[get_full_name $load] in $over_pins || [get_property $load slew_max] > $target ? $load : [continue]}
+        }]
+        set held [lmap load $loads { sta::sta_to_db_inst [$load instance] }]
+    }
+    if {![llength $loads]} {
         return {}
     }
     lassign [halfway_to $x $y $loads] middle_x middle_y
@@ -229,8 +248,14 @@ proc buffer_driver {net inst sizes target name {over_pins {}}} {
     }
     set x [microns $x]
     set y [microns $y]
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
     set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $loads -location [list $x $y] \
         -buffer_name $name -net_name ${name}_net]
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
     set output [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
     foreach size $sizes {
         replace_cell [get_full_name $buffer] $size
