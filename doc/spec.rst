@@ -400,6 +400,12 @@ in the same way, no run longer than 90 um (two repeaters each): unrepeated, the 
 north tap 137.1 ps at SS in run ``b0-ports-signoff-1``, under A0's 160 ps but over B0's 120 ps, and B0
 keeps the clock tree as A0 leaves it.
 
+The divider's gate takes its clock from the root on a branch of its own, and the tree behind it reaches the
+relays beside every partition, some 820 to 880 ps deep. The phase register that enables the gate drives
+``axil_phase`` as well, so it stays on the tree of the port registers, and its path into the gate's enable
+spans the whole depth of the divided tree against the gate's 60 ps of setup. The register is therefore clocked
+from the net ahead of its leaf buffer, about 26 ps before its neighbours and within the port skew.
+
 The SRAM clock pins are clocked about 40 ps ahead of the registers. The macros need 50 ps of hold at every
 corner, and a flop at the fast corner gives about 40 ps, so without the advance each of the 2,680 SRAM inputs
 of a partition would need hold buffers, far beyond the limit of 10% of the cell area.
@@ -480,6 +486,8 @@ points:
 * The SRAM clock pins get a latency of -80 ps at SS when the tree is built, which places them 39 to 47 ps ahead
   of the registers at FF.
 * A gate on ``scan_mode`` holds each ``scan_out`` low outside test mode, as the RTL ties it.
+* Each ingress and grant input takes its port buffer, a BUFx4, within 6 um of its pin, and each scan output a
+  BUFx16f, placed along the edge and fixed like the buffers of the crossing outputs (Drivers).
 
 Die
 ~~~
@@ -687,9 +695,8 @@ buffers grow from BUFx2 to BUFx16f, another 145 um\ :sup:`2`. The band's ports g
 columns 40 strap pitches (207.36 um) apart, so the channels between columns narrow to about 9.4 um.
 
 As built in run ``release-7``, the core is 193.86 um square for 54.68% at placement, and the die 198.18 um
-square (39,275 um\ :sup:`2`). The netlist with the ingress marks grows by about 22% in placement and the taps
-add 2%, so the floorplan counts 17.7% of growth: counting all of it gave a 195.75 um core and a die over the
-goal (``runs/release.rst``, release-6).
+square (39,275 um\ :sup:`2`). The netlist grows by about 22% in placement and the taps add 2%.
+The floorplan counts 17.7% of growth, because counting all of it would put the die over its goal.
 
 Power grid
 ~~~~~~~~~~
@@ -836,13 +843,13 @@ own output buffer counts inside its share.
      - input delay (ps)
      - output delay (ps)
    * - ``ing_valid``, ``ing_flit``
-     - 622
+     - 622, at least 25
      -
    * - ``ing_ready``, ``crd_*``, ``qs_nonempty``, ``gnt_ready``
      -
      - 622
    * - ``gnt_valid``, ``gnt_queue``
-     - 760
+     - 760, at least 25
      -
    * - ``egr_valid``, ``egr_flit``
      -
@@ -856,6 +863,18 @@ own output buffer counts inside its share.
    * - ``feed_*_in`` to ``feed_*_out``, in both modes
      - 100 pin to pin
      -
+
+Ingress and grant inputs take 25 ps of outside minimum delay, about what the top's port buffer and a segment
+take at FF. One row of partitions receives them through the other row's feedthroughs and the other row
+straight from the top's ports, and one design serves both. Padding them in the partition for a zero outside
+delay put four hold cells (about 225 ps at SS) on paths that the feedthrough row needs fast, so the top pads
+the row that it reaches straight from its ports where that row needs more.
+
+The top reads a partition's timing view at the transition that a segment delivers, 80 to 145 ps at SS, where
+a BUFx2 gives about 19 ps. The layout's repair in the partition therefore times setup at the crossing inputs
+with 120 ps, the limit to which the top holds these nets (``constraints/ibuf_pair_flow.sdc``), while
+sign-off keeps the BUFx2, which its port check asks for at both edges. Each of these inputs has its port
+buffer at the pin, so that the segment ends on a small load and the first cell takes the slow edge.
 
 The top times a whole crossing through the partition's timing views, which carry the feedthrough arcs, and
 the flat timing check times it through both netlists. The crossing nets (the band's ports, the crossing

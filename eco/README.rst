@@ -58,9 +58,10 @@ Without it the stage extracts the layout itself. It then works in rounds:
    the loads, and takes the smallest of four sizes that meets the target. A net is buffered only where a load
    that is not under dont_touch is over the target, by the round's extraction or by the global route's
    estimate that the sizing reads. Where that point lies over a macro,
-   the buffer stands beside the driver instead, and loads under dont_touch stay on the driver. At the top, a
-   net that reaches a partition pin or spans more than 100 um is only resized, because it crosses a
-   partition, where no row takes a buffer.
+   the buffer stands beside the driver instead, and loads under dont_touch stay on the driver. A port buffer
+   held at its pin is the exception: where its input alone is over the target, a buffer halfway along its
+   wire drives it, since B0 can neither move nor resize it. At the top, a net that reaches a partition pin or
+   spans more than 100 um is only resized, because it crosses a partition, where no row takes a buffer.
 #. At the top, a net that ends on an output port is judged at the port. Where no larger driver meets the
    target there, a buffer at the port pin drives the port, because hold repair left many port buffers as
    ``HB1xp67``, which has no larger size.

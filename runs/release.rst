@@ -684,3 +684,35 @@ The grant path of ``release-7`` read +18.3 ps in the partition's sign-off, with 
 and -5.0 ps at the top, although its top portion took 52 ps less than its shares: the difference lies in the
 clock arrivals that the two levels count from, which the budgets do not yet allow for. Not run: a top with
 those arrivals measured and the crossing shares cut to fit them.
+
+release-9
+---------
+
+Run ``release-9`` is ``make signoff`` from a clean checkout of commit ``12f5e91``, which mends the crossings
+into a partition (``runs/crossing_inputs.rst``), from 22:47. It was stopped at 23:20, once both partition
+runs had ended and the top's layout was built, because each showed a fault that a new layout needed:
+
+.. code-block:: text
+
+   ibuf_pair     FAIL  slack  fail hold/shift/FF: -0.002391 ns (at least 0), gnt_valid[0] to
+                              g_port[0].u_deq.grant_valid$_SDFF_PP0_/D; 2 of 17668 endpoints miss
+   ibuf_pair_b0  FAIL  electrical  fail slew/func/SS: 1 pins over; worst output589/A 0.1311 ns (at most 0.12)
+                 FAIL  slack  fail hold/shift/FF: -0.005884 ns (at least 0), gnt_valid[0] to ...
+   sorgue_ibuf   flow: slow setup worst -7.9 ps, u_clkdiv.phase into u_clkdiv.u_gate.u_icg/ENA
+
+Every other check of both partition runs passed, DRC, LVS, power and IR among them. The top's crossings read
++62.3 ps (ingress) and +41.5 ps (grants) at the flow's count, and its slew stage counted 1,290 crossing pins
+over 120 ps.
+
+* The shift constraints still counted the ingress and grant inputs' hold from a zero outside delay, while
+  repair padded for the functional mode's 25 ps. Commit ``f2d8f5b`` gives scan shift the same 25 ps.
+* ``output589`` is the BUFx16f held at ``crd_vl[1]``. Its input net runs from a CKINVDCx20, the largest size,
+  and the B0 ECO kept every load under dont_touch on its driver. Commit ``46a287d`` lets it buffer ahead of a
+  port buffer held at its pin. On this run's A0 partition (run ``b0-held-1``) the ECO then left no pin over
+  108 ps at its own count, moved 15 of 49,392 cells and read setup +12.0 ps and hold +4.6 ps.
+* The divider's phase register sits at a leaf of the first column's tree, at 995 ps (late derate), while the
+  gate whose enable it drives takes its clock from the root at 66 ps and wants 60 ps of setup. In this layout
+  the divided tree came out 883 ps deep, against 821 ps in ``release-7``, and the whole tree 80 ps later.
+  Commit ``212e33b`` clocks the register from the net ahead of its leaf buffer. On the same partition views
+  (run ``crossing-in-5``, the flow's count) that path read +20.8 ps, the top's worst, with the crossings from
+  +34.2 ps and hold +2.0 ps.

@@ -798,4 +798,5 @@ Records
    scan_out
    top_slew
    pair_inputs
+   crossing_inputs
    recovery

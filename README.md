@@ -21,11 +21,11 @@ buses, rows R17 to R21), its narrowing to 54 wires (sign-off's structure check),
 `feed_north_in`, `feed_north_out` (612 bits) and `feed_south_in`, `feed_south_out` (12 bits) of `ibuf_pair`.
 These repeat every partition crossing once inside the partition it crosses, because the slew report of the
 top's first whole sign-off run (`top-signoff-1`) found 4,029 pins over the 160 ps limit on the unrepeated
-212 um M7 crossings, worst 472.8 ps (`doc/spec.rst`, Feedthrough band). Two faults were mended after that,
-each with a test that fails on the design before the mend (`runs/recovery.rst`): a flit with bad sideband
-parity now marks `ing_ready` low for one cycle instead of stopping every VL of its port until the port has
-drained, and the core copy of `axil_rst_n` loads only at `axil_clk` edges, so that its two-cycle exception
-holds in every case.
+212 um M7 crossings, worst 472.8 ps (`doc/spec.rst`, Feedthrough band). Two later changes each come with
+a test (`runs/recovery.rst`). A flit with bad sideband parity marks `ing_ready` low for one cycle and the
+port's other VLs keep moving, because stopping the port until it drained would stall all four VLs for one
+bad flit. The core copy of `axil_rst_n` loads only at `axil_clk` edges, so that the two-cycle exception on
+its path holds in every case.
 
 **State: the design is not signed off.** Both partition revisions sign off; the top does not, in either
 revision. Every figure below comes from run `release-7`, `make signoff` from a clean checkout of commit
@@ -55,7 +55,7 @@ commits `4d75beb` (`release-3`) and `4842c0b` (`release-4`), neither signed off.
 | sustained rate per port, in and out | at least 833 flits per 1,000 cycles | 833 (1,000 on one queue) | 833 | `release-7` bench |
 | cut-through, grant held | at most 9 cycles | 7 | 7 | `release-7` bench |
 | credit return | at most 4 cycles | 0 | 0 | `release-7` bench |
-| VLs 1 to 3 after a bad sideband flit, VL 0 stopped | keep moving | 499 of 500 flits per 1,000 cycles a port (2, 2 and 1 flits a VL before the mend) | | bench run `sb_recovery`, `runs/recovery.rst` |
+| VLs 1 to 3 after a bad sideband flit, VL 0 stopped | keep moving | 499 of 500 flits per 1,000 cycles a port | | bench run `sb_recovery`, `runs/recovery.rst` |
 | partition setup at SS, extracted | 0 or better | +13.3 ps | +13.3 ps | `release-7` |
 | partition hold at FF, extracted | 0 or better, 10 ps of uncertainty in B0 | +0.5 ps (`ing_flit[519]`) | +6.9 ps | `release-7` |
 | partition max transition | 160 ps (B0 120 ps), 120 ps on crossing nets | met | met, worst 107.0 ps at the ECO's count | `release-7` |
