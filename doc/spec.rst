@@ -497,7 +497,7 @@ divider and the reset pipeline. A north strip of about 14 um holds the 4,352 egr
 output buffers, and a south strip of about 8 um holds the input buffers. With 182 um partitions the die is
 16 + 4 x 182 + 3 x 12 + 4 = 784 um wide and 8 + 2 x 182 + 12 + 14 = 398 um tall.
 
-As built in run ``release-7`` (commit ``c24cb91``), the partitions are 198.18 um square and stand on a
+As built in run ``release-10`` (commit ``46a287d``), the partitions are 198.18 um square and stand on a
 0.576 um step, the least common step of the M3 to M7 pitches, so that their pins meet the top's tracks. The
 channels are 9.180 um between the columns and 11.484 um between the rows. The south strip is 12 um, because
 hold buffers and relays pushed port buffers off their pins in 8 um. The die is 840.402 um wide and 434.160 um
@@ -694,7 +694,7 @@ buffers grow from BUFx2 to BUFx16f, another 145 um\ :sup:`2`. The band's ports g
 (39,170 um\ :sup:`2`), inside the die-area goal of 37,400 to 39,300 um\ :sup:`2`. The top keeps its partition
 columns 40 strap pitches (207.36 um) apart, so the channels between columns narrow to about 9.4 um.
 
-As built in run ``release-7``, the core is 193.86 um square for 54.68% at placement, and the die 198.18 um
+As built in run ``release-10``, the core is 193.86 um square for 54.78% at placement, and the die 198.18 um
 square (39,275 um\ :sup:`2`). The netlist grows by about 22% in placement and the taps add 2%.
 The floorplan counts 17.7% of growth, because counting all of it would put the die over its goal.
 
@@ -709,8 +709,8 @@ to the partition and 1.8% to the top. Macro power is taken as 5 mW for each bank
 Top grid
 ~~~~~~~~
 
-The top grid is sized at the limits' corner, 0.63 V, for the workload's 927 mW (run ``release-7``, whose power
-comes from the typical corner), so each supply net carries 1.47 A. A partition draws 113.1 mW, 180 mA at
+The top grid is sized at the limits' corner, 0.63 V, for the workload's 928 mW (run ``release-10``, whose power
+comes from the typical corner), so each supply net carries 1.47 A. A partition draws 113.3 mW, 180 mA at
 0.63 V and 4.6 A/mm\ :sup:`2` over its 198.18 um square, and the top's 1.8% is 11.3 mV. Holding the typical
 power at the lower supply overstates the current, because the power falls with the supply.
 
@@ -766,9 +766,10 @@ ingress input buffers in the south strip, which take their current through the s
 see about 3 mV more than the partition pins.
 
 Solved at 0.63 V with each partition's current spread along its supply pins (``make own-ir``), the routed top
-of run ``release-7`` gives 0.33% (2.1 mV) at the partition pins on both nets, and 0.82% (5.2 mV, VDD) and
-0.77% (4.8 mV, VSS) at the top's cells, input buffers of the south strip. Sign-off's IR check, which draws
-each partition's current at one node, reads 2.36% and 1.84% there (``signoff/pending``).
+of run ``release-10`` gives 0.33% (2.1 mV) at the partition pins on both nets, and 0.90% (5.7 mV, VDD) and
+0.87% (5.5 mV, VSS) at the top's cells, at the root of a north tap's tree in the channel between ``u_pair5``
+and ``u_pair6``. Sign-off's IR check, which draws each partition's current at one node, reads 2.36% and 1.84%
+there (``signoff/pending``).
 
 Timing budgets
 --------------
@@ -964,7 +965,7 @@ is likely near 19,000 cells. With the register bus, the top's register logic is 
 54 in each relay, and each partition's ``pair_csr`` holds 353.
 
 The estimates above did not hold, and the design keeps its eight banks and 96 SRAMs rather than being cut to
-them. As placed in run ``release-7`` (commit ``c24cb91``, ``make cell-counts``), each level holds these
+them. As placed in run ``release-10`` (commit ``46a287d``, ``make cell-counts``), each level holds these
 standard cells, taps and fill aside. The partition's post-route ECO changed no cell in that run, so the routed
 database that ``make cell-counts`` reads is the layout that sign-off reads.
 
@@ -977,48 +978,48 @@ database that ``make cell-counts`` reads is the layout that sign-off reads.
      - ``sorgue_ibuf``
      - die (8 partitions and the top)
    * - synthesized logic (scan flops and their gates included)
-     - 32,312
-     - 10,453
-     - 268,949
+     - 32,454
+     - 10,946
+     - 270,578
    * - port, strip and crossing buffers
-     - 1,187
-     - 9,685
-     - 19,181
+     - 1,201
+     - 9,690
+     - 19,298
    * - feedthrough buffers
      - 624
      - 0
      - 4,992
    * - timing and slew repair
-     - 12,916
-     - 4,256
-     - 107,584
+     - 11,850
+     - 4,374
+     - 99,174
    * - clock tree
-     - 430
-     - 422
-     - 3,862
+     - 481
+     - 478
+     - 4,326
    * - hold repair
-     - 2,860
-     - 729
-     - 23,609
+     - 2,778
+     - 2,052
+     - 24,276
    * - scan output gates and buffers
      - 4
      - 40
      - 72
    * - placed in all
-     - 50,333
-     - 25,585
-     - 428,249
+     - 49,392
+     - 27,580
+     - 422,716
    * - estimate
      - 25,000
      - 12,000
      - 212,000
    * - taps and fill
-     - 510,320
-     - 1,353,974
+     - 512,027
+     - 1,349,058
      -
 
-Synthesis gave 33,788 cells for the partition and 9,980 for the top, so the logic alone is 1.3 times the
+Synthesis gave 33,741 cells for the partition and 9,982 for the top, so the logic alone is 1.3 times the
 partition's estimate and near the top's. Repair, the clock tree, hold repair and the buffers at the ports and
-crossings then add 16,887 cells to each partition and 14,473 to the top, which is more than the top's whole
+crossings then add 15,651 cells to each partition and 17,598 to the top, which is more than the top's whole
 estimate. The planned size of the design is therefore about 420,000 placed cells, twice the estimate of the
 requirements.

@@ -716,3 +716,105 @@ over 120 ps.
   Commit ``212e33b`` clocks the register from the net ahead of its leaf buffer. On the same partition views
   (run ``crossing-in-5``, the flow's count) that path read +20.8 ps, the top's worst, with the crossings from
   +34.2 ps and hold +2.0 ps.
+
+release-10
+----------
+
+Run ``release-10`` is ``make signoff`` from a clean checkout of commit ``46a287d``, from 23:22, with the
+mends of ``release-9``. Its B0 top's sign-off run read ``signoff/pending`` of commit ``1b7fe9c``, which drops
+the two setup rows that the A0 top's run had found with nothing under them; that commit changes no other file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - sign-off run
+     - verdict
+     - notes
+   * - ``ibuf_pair``, ``--record``
+     - SIGNOFF PASS, 28 checks
+     - setup +14.4 ps at SS, hold +9.2 ps at FF, die 39,275 um2, IR 0.65%, skew 22.6 ps, port skew 14.6 ps,
+       power 113.3 mW, coverage 100% and 98.1%, mutants 26 of 30
+   * - ``ibuf_pair_b0``, ``--record``
+     - SIGNOFF PASS, 29 checks
+     - setup +14.4 ps, hold +4.2 ps at FF with 10 ps of uncertainty; 15 of 49,392 cells moved (0.03%), no pin
+       over 108 ps at the ECO's own count (worst 107.1 ps)
+   * - ``sorgue_ibuf``, ``--record``
+     - SIGNOFF FAIL, 25 checks pass
+     - setup +20.7 ps at SS (``gnt_queue[20]`` into ``u_pair2``), hold +1.9 ps at FF; failed: DRC, one
+       V5.S.1-2-3 marker at (140.98, 210.16) among 748 of 3,740 windows, and slack only on the pending row of
+       ``release-7``'s setup miss, under which nothing failed; open: slew on 1,364 crossing pins at SS (1,201
+       band inputs, 162 ingress pins, 1 south band input; worst ``u_pair5/ing_flit[189]`` 143.1 ps, none over
+       160 ps), 141 at TT, 33 at FF; IR at the partitions' middle nodes 2.36% and 1.84% (the ``tool:`` rows).
+       Die 364,869 um2, power 928.0 mW; LVS, routing, clocks, levels and goals pass
+   * - ``sorgue_ibuf``, ``--only parasitics,slack`` (``1b7fe9c``)
+     - SIGNOFF PARTIAL, both pass
+     - the same layout, with the setup rows gone from ``signoff/pending``: 36 of 36 slack items pass
+   * - ``sorgue_ibuf_b0``, ``--record`` (pending rows of ``1b7fe9c``)
+     - SIGNOFF FAIL, 27 checks pass
+     - setup +20.7 ps at SS, hold +4.3 ps at FF with 10 ps of uncertainty; frozen, LVS and routing pass;
+       failed: DRC, the same V5.S.1-2-3 marker; open: slew on 1,845 pins at SS (1,657 band inputs, 182 ingress
+       pins, 2 grant and south band pins, worst ``u_pair7/feed_north_in[485]`` 143.1 ps; off the crossings
+       ``load_slew11482/A`` 121.5 ps, ``load_slew12291/A`` 121.4 ps and two egress register inputs up to
+       123.9 ps), 769 at TT, 508 at FF; IR as in A0
+
+The DRC marker lies on ``u_pair0``'s north pin ``egr_flit[417]``. The partition's router reaches that M5 pin
+from M6 through a V5 cut at (124.86, 198.03) in the partition, 0.15 um inside its edge, and the top drops its
+own V5 onto the same pin at (140.988, 210.192) on the die, 64 nm away: 32 nm of cut spacing against 33 nm. In
+the routed partition no other net has a V5 cut within 0.3 um of its north edge, but the pin stands in all
+eight partitions, and the deck ran on 748 of 3,740 windows. It is not mended: keeping the partition's V5 and
+M6 off the ends of its edge pins needs a new layout of both levels and a new sign-off.
+
+Against the figures of ``release-4``, the top's best before the mends of ``release-7``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure at SS
+     - ``release-4``
+     - ``release-7``
+     - ``release-10``
+   * - A0 crossing pins over 120 ps
+     - 1,871
+     - 2,071
+     - 1,364
+   * - A0 worst crossing pin
+     - 166.1 ps
+     - 173.7 ps
+     - 143.1 ps
+   * - B0 crossing pins over their limits
+     - 2,333
+     - 2,583
+     - 1,841
+   * - B0 worst crossing pin
+     - 167.9 ps
+     - 174.3 ps
+     - 143.1 ps
+   * - B0 worst pin off the crossings
+     - 127.4 ps
+     - 132.7 ps
+     - 123.9 ps
+   * - top setup, A0 and B0
+     - +18.1 ps, +15.0 ps
+     - -5.0 ps, -8.4 ps
+     - +20.7 ps, +20.7 ps
+   * - flat setup, A0 and B0
+     - +12.5 ps, +12.6 ps
+     - -8.7 ps, -7.6 ps
+     - +20.8 ps, +20.8 ps
+
+Own checks on A0: 10 of 10 pass. Flat timing +20.8 ps at SS and +1.7 ps at FF over 158,779 endpoints;
+utilization 54.78% of the 193.86 um core; SLVT 0%; hold cells 2.24% of the partition's cell area and 3.48% of
+the top's; skew 56.6 ps at SS and 51.1 ps at FF over 64,423 registers; channels 9.180 and 11.484 um; reset,
+scan and the crossing walk pass; own IR 0.90% (VDD) and 0.87% (VSS) at the top's cells, 0.33% at the
+partition pins. B0 checks: 4 of 5 pass. The partition's ECO moved 15 of 49,392 cells (0.03%), the top's 1,486
+of 27,580 (5.39%, 1,474 of them added, mostly hold cells for B0's uncertainty on the crossings that the top
+now pads; the requirements limit each partition's share), with no flop added or removed; B0 equals A0 at
+both levels; hold cells 2.24% and 5.95%. The B0 flat check fails hold, -8.0 ps at FF on 1,996 egress output
+ports from the top's egress registers, where sign-off's B0 top reads +4.3 ps with output holds included; the
+cause of the difference was not traced.
+
+``make signoff`` ended at 01:53, 2 hours 31 minutes after its start, with ``signoff: failed: sorgue_ibuf
+sorgue_ibuf_b0 b0-checks``. ``.ci/run`` passed at ``46a287d`` in a clean clone with an empty HOME, in 878 s
+beside these runs. No ``--release`` run was made.

@@ -772,6 +772,116 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      -
      - 316 hold cells at the top; north-row ingress misses setup (flow's count)
+   * - ``crossing-in-1``
+     - (trial)
+     - both
+     - flow to GDS
+     - -23.1
+     -
+     -
+     -
+     -
+     - 120 ps at crossing inputs for repair, ingress buffers held; 1,416 pins over 120 ps (flow's count)
+   * - ``crossing-in-2``
+     - (trial)
+     - both
+     - flow to GDS
+     - -13.3
+     -
+     -
+     -
+     -
+     - grant buffers held too; 160 top hold cells
+   * - ``crossing-in-3``
+     - (trial)
+     - both
+     - flow to GDS
+     - +12.7
+     - 0
+     - +0.2
+     -
+     -
+     - clock lead of 25 ps; 419 top hold cells
+   * - ``crossing-in-4``
+     - ``12f5e91``
+     - both
+     - flow to GDS
+     - +31.0
+     - 0
+     - +2.4
+     -
+     -
+     - 25 ps of minimum outside delay; 2,124 top hold cells, 1,283 pins over 120 ps
+   * - ``release-9``
+     - ``12f5e91``
+     - both
+     - make signoff, stopped
+     -
+     -
+     -
+     -
+     -
+     - partition shift hold -2.4 ps, B0 output589/A 131.1 ps, top flow -7.9 ps on the divider gate
+   * - ``crossing-in-5``
+     - ``212e33b``
+     - ``sorgue_ibuf``
+     - flow to GDS
+     - +20.8
+     - 0
+     - +2.0
+     -
+     - 0
+     - phase register one level up; 1,371 pins over 120 ps
+   * - ``b0-held-1``
+     - ``46a287d``
+     - ``ibuf_pair``
+     - B0 ECO
+     - +12.0
+     - 0
+     - +4.6
+     -
+     - 0
+     - 15 moved (0.03%), no pin over 108 ps
+   * - ``release-10``
+     - ``46a287d``
+     - ``ibuf_pair``
+     - sign-off --record, SIGNOFF PASS
+     - +14.4
+     - 0
+     - +9.2
+     -
+     - 0
+     - 49,392; die 39,275 um2
+   * - ``release-10``
+     - ``46a287d``
+     - ``ibuf_pair``
+     - B0 sign-off --record, SIGNOFF PASS
+     - +14.4
+     - 0
+     - +4.2
+     -
+     - 0
+     - 15 moved (0.03%)
+   * - ``release-10``
+     - ``46a287d``
+     - ``sorgue_ibuf``
+     - sign-off --record, SIGNOFF FAIL
+     - +20.7
+     - 0
+     - +1.9
+     -
+     - 1
+     - 27,580; 1,364 crossing pins over 120 ps; IR ``tool:`` rows
+   * - ``release-10``
+     - ``1b7fe9c``
+     - ``sorgue_ibuf``
+     - B0 sign-off --record, SIGNOFF FAIL
+     - +20.7
+     - 0
+     - +4.3
+     -
+     - 1
+     - 1,486 moved (5.39%); 1,845 pins over the B0 limits, 4 off the crossings
 
 Records
 -------
