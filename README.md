@@ -129,7 +129,7 @@ versions and the steps they run. The ASAP7 platform is read from `$FLOW_HOME/pla
 | `make handoff` | the hand-off views of both revisions and levels (`doc/integration.rst`) |
 
 The test command is `make check`. `.ci/run` passed at commit `46a287d` in a clean clone with an empty HOME,
-in 878 s on this machine beside `make signoff`. `make signoff` builds both levels to GDS in about 25 minutes on 15 cores, and its
+in 878 s on this machine beside `make signoff`; later commits change records, documents and pending rows only. `make signoff` builds both levels to GDS in about 25 minutes on 15 cores, and its
 sign-off runs take most of the rest, 2 hours 31 minutes in all in `release-10`: each top run takes about an
 hour on 12 cores, most of it in DRC, and the B0 top's run follows the A0 top's, since two top runs side by
 side ran out of memory in `release-6` (one process held 23 GB).
