@@ -6,7 +6,7 @@ B0_CHECKS_MK := 1
 B0_CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 B0_CHECKS_GOAL := $(.DEFAULT_GOAL)
 
-B0_CHECKS := b0-cells b0-equiv b0-hold-area b0-skew b0-flat-timing
+B0_CHECKS := b0-cells b0-equiv b0-hold-area b0-skew b0-flat-timing b0-edge-cuts
 B0_CASES := $(addsuffix -case,$(B0_CHECKS))
 .PHONY: b0-checks b0-cases $(B0_CHECKS) $(B0_CASES)
 
@@ -94,9 +94,10 @@ B0_OVERRIDES := CHECKS_BUILD=$(B0_BUILD) \
 	FLAT_TOP_NETLIST=$(B0_TOP_SIGNOFF)/layout/final.v FLAT_PARTITION_NETLIST=$(B0_PARTITION_SIGNOFF)/layout/final.v \
 	FLAT_SDC=$(ROOT)/eco/$(TOP)_b0_func.sdc FLAT_CLOCK_TREE=1 \
 	'flat_spef=$$(B0_SPEF_$$(1))/$$(2).spef' \
-	B0_SPEF_$(TOP)=$(B0_TOP_SIGNOFF)/parasitics B0_SPEF_$(PARTITION)=$(B0_PARTITION_SIGNOFF)/parasitics
+	B0_SPEF_$(TOP)=$(B0_TOP_SIGNOFF)/parasitics B0_SPEF_$(PARTITION)=$(B0_PARTITION_SIGNOFF)/parasitics \
+	EDGE_CUTS_GDS=$(B0_TOP)/final.gds
 
-b0-hold-area b0-skew b0-flat-timing b0-hold-area-case b0-skew-case b0-flat-timing-case: b0-%:
+b0-hold-area b0-skew b0-flat-timing b0-edge-cuts b0-hold-area-case b0-skew-case b0-flat-timing-case b0-edge-cuts-case: b0-%:
 	@$(MAKE) --no-print-directory -f $(B0_CHECKS_DIR)/checks.mk CHECKS_ALONE=1 own-$* $(B0_OVERRIDES)
 
 # Bad inputs: each check must fail on each of its cases with the line that the case names

@@ -7,7 +7,7 @@ CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHECKS_GOAL := $(.DEFAULT_GOAL)
 
 OWN_CHECKS := own-utilization own-slvt own-hold-area own-channels own-skew own-flat-timing own-reset own-scan own-ir \
-	own-crossing-walk
+	own-crossing-walk own-edge-cuts
 OWN_CASES := $(addsuffix -case,$(OWN_CHECKS))
 .PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES) cell-counts cell-counts-case crossing-walk crossing-walk-case
 
@@ -269,6 +269,13 @@ own-ir: $(IR_DEF) $(IR_POWER) $(IR_PARTITION_REPORT) $(IR_PARTITION_LEF) $(CHECK
 	  $(RUN_CHECK) top_ir $(CHECK_SECONDS) $(CHECKS_BUILD)/top_ir$(TAG).log \
 	  $(call PNR_RUN,$(CHECKS_DIR)/top_ir.tcl,$(CHECKS_BUILD)/top_ir$(TAG).pnr.log)
 
+# Cuts of the top within spacing of a partition's cuts, over and beside every copy on the die
+EDGE_CUTS_GDS ?= $(TOP_DIR)/final.gds
+
+own-edge-cuts: $(EDGE_CUTS_GDS) $(CHECKS_DIR)/edge_cuts.py
+	@CASE=$(CASE) $(RUN_CHECK) edge_cuts $(CHECK_SECONDS) $(CHECKS_BUILD)/edge_cuts$(TAG).log \
+	  $(PYTHON_EXE) $(CHECKS_DIR)/edge_cuts.py $(EDGE_CUTS_GDS) $(PARTITION)
+
 # Bad inputs: each check must fail on each of its cases with the line that the case names
 CASES_own-utilization := utilization_no_link_rams.tcl
 CASES_own-slvt := slvt_swapped.tcl
@@ -280,6 +287,7 @@ CASES_own-reset := reset_ibuf_crd.sv
 CASES_own-scan := scan_broken_chain.tcl scan_open_enable.tcl scan_tree_step.tcl
 CASES_own-ir := ir_middle_column.tcl
 CASES_own-crossing-walk := crossing_walk_netlist_swap.sed
+CASES_own-edge-cuts := edge_cuts_beside_cut.py
 
 $(OWN_CASES): %-case:
 	@mkdir -p $(CHECKS_BUILD)
