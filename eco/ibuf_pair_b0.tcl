@@ -78,8 +78,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     puts "b0: round $round, [llength $changed] cells changed, [llength $touched] nets rerouted"
     global_route -end_incremental
+    set edge_cuts [hold_edge_cuts]
     detailed_route -bottom_routing_layer $settings(min_layer) -top_routing_layer $settings(max_layer) \
         -output_drc [file join $out drc.rpt] -verbose 1
+    release_edge_cuts $edge_cuts
     puts "b0: round $round, [detailed_route_num_drvs] router violations"
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }

@@ -79,3 +79,81 @@ proc place_near {free entries} {
     }
     return $worst
 }
+
+# Keep the partition's cuts clear of the top's near the edges, for one run of the router. The top reaches an edge
+# pin through its own cuts, over the pin or just outside the edge, where the partition's router cannot see them:
+# a partition cut on a pin's track one M6 track from the top's lands 32 nm from it, under the 33 nm of V5
+# spacing. The partition therefore takes no cut in a strip along each edge, nor on the layers next to an edge
+# pin over the pin and a clearance beyond it. Returns the obstructions, which release_edge_cuts removes before
+# the database is written.
+proc hold_edge_cuts {} {
+    global settings
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set die [$block getDieArea]
+    set clearance [dbu $settings(edge_cut_clearance)]
+    set obstructions {}
+
+    # Strip along every edge on each cut layer that the partition routes through
+    set low [[$tech findLayer $settings(min_layer)] getRoutingLevel]
+    set high [[$tech findLayer $settings(max_layer)] getRoutingLevel]
+    set cut_layers {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "CUT"} continue
+        set below [$layer getLowerLayer]
+        set above [$layer getUpperLayer]
+        if {$below eq "NULL" || $above eq "NULL"} continue
+        if {[$below getRoutingLevel] >= $low && [$above getRoutingLevel] <= $high} {
+            lappend cut_layers $layer
+        }
+    }
+    set x0 [$die xMin]
+    set y0 [$die yMin]
+    set x1 [$die xMax]
+    set y1 [$die yMax]
+    foreach layer $cut_layers {
+        foreach strip [list [list $x0 $y0 $x1 [expr {$y0 + $clearance}]] [list $x0 [expr {$y1 - $clearance}] $x1 $y1] \
+                [list $x0 $y0 [expr {$x0 + $clearance}] $y1] [list [expr {$x1 - $clearance}] $y0 $x1 $y1]] {
+            lappend obstructions [odb::dbObstruction_create $block $layer {*}$strip]
+        }
+    }
+
+    # Cut layers below and above each edge pin, over the pin and the clearance inward
+    set pins 0
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set bx0 [$box xMin]
+                set by0 [$box yMin]
+                set bx1 [$box xMax]
+                set by1 [$box yMax]
+                if {$by0 == $y0} {
+                    set by1 [expr {$by1 + $clearance}]
+                } elseif {$by1 == $y1} {
+                    set by0 [expr {$by0 - $clearance}]
+                } elseif {$bx0 == $x0} {
+                    set bx1 [expr {$bx1 + $clearance}]
+                } elseif {$bx1 == $x1} {
+                    set bx0 [expr {$bx0 - $clearance}]
+                } else {
+                    continue
+                }
+                set layer [$box getTechLayer]
+                foreach cut [list [$layer getLowerLayer] [$layer getUpperLayer]] {
+                    if {$cut ne "NULL" && $cut in $cut_layers} {
+                        lappend obstructions [odb::dbObstruction_create $block $cut $bx0 $by0 $bx1 $by1]
+                    }
+                }
+                incr pins
+            }
+        }
+    }
+    puts "edge cuts: [llength $obstructions] cut obstructions, $pins edge pins, clearance $settings(edge_cut_clearance) um"
+    return $obstructions
+}
+
+proc release_edge_cuts {obstructions} {
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+}

@@ -5,8 +5,10 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 read_stage [file join $::env(BUILD_DIR) 7_groute.odb] {slow fast}
 set block [ord::get_db_block]
+set edge_cuts [hold_edge_cuts]
 detailed_route -bottom_routing_layer $settings(min_layer) -top_routing_layer $settings(max_layer) \
     -output_drc [file join $::env(BUILD_DIR) 8_droute_drc.rpt] -verbose 1
+release_edge_cuts $edge_cuts
 
 # The top's M6 tracks must stay empty: every third track from the die's lower edge
 set tech [[ord::get_db] getTech]

@@ -125,8 +125,10 @@ foreach net $touched {
 }
 puts "eco: [llength $touched] nets rerouted: [lmap net $touched { $net getName }]"
 global_route -end_incremental
+set edge_cuts [hold_edge_cuts]
 detailed_route -bottom_routing_layer $settings(min_layer) -top_routing_layer $settings(max_layer) \
     -output_drc [file join $eco_dir eco_drc.rpt] -verbose 1
+release_edge_cuts $edge_cuts
 
 # Fill and connect supplies
 filler_placement $settings(fill_cells)

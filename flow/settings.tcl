@@ -110,6 +110,9 @@ set settings(hold_margin) 5
 # Routing
 set settings(congestion_iterations) 100
 
+# No cut of the partition within this much of its edge, nor of an edge pin's inner end, where the top's cuts land
+set settings(edge_cut_clearance) 0.1
+
 # Slew kept in hand after the post-route stage, as a share of the limit in percent, since sign-off's extraction
 # read up to 6% more than the flow's on delay-cell nets
 set settings(slew_margin) 10
