@@ -42,9 +42,10 @@ for {set round 0} {$round < 2 && [detailed_route_num_drvs] > 0} {incr round} {
 
 # Take up the wires of every net round a violation that is still left, and route those nets anew
 # A crossing that steps one track to meet its partition pin was seen to jog on a free M6 track over the
-# partition with its two V6 cuts too close, and the router did not open that from its own wires.
-if {[detailed_route_num_drvs] > 0} {
-    set reach $settings(reroute_reach)
+# partition with its two V6 cuts too close, and the router did not open that from its own wires. Each further
+# round tears up twice as far round the markers, since one round at 1.5 um was seen to leave two such jogs.
+set reach $settings(reroute_reach)
+for {set round 0} {$round < $settings(reroute_rounds) && [detailed_route_num_drvs] > 0} {incr round} {
     set markers {}
     set stream [open $violations]
     foreach line [split [read $stream] \n] {
@@ -70,8 +71,9 @@ if {[detailed_route_num_drvs] > 0} {
         }
     }
     global_route -end_incremental -allow_congestion
-    puts "route: [llength $markers] violations left, $torn nets round them routed anew"
+    puts "route: [llength $markers] violations left, $torn nets within $reach um of them routed anew"
     detailed_route -output_drc $violations -droute_time_limit $settings(route_time_limit) -verbose 1
+    set reach [expr {2 * $reach}]
 }
 puts "route: [detailed_route_num_drvs] violations left, in $violations"
 

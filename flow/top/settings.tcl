@@ -150,4 +150,5 @@ set settings(trunk_segment) 90
 # Routing
 set settings(route_time_limit) 1800
 set settings(reroute_reach) 1.5
+set settings(reroute_rounds) 3
 set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
