@@ -93,6 +93,7 @@ puts "place: [llength $held] port buffers held at their pins"
 # their own in the south strip, under the pin, since a shared one would run along the strip to every band.
 set segments {}
 set spare_ties {}
+set strip_drivers {}
 set drivers 0
 set ties 0
 set strip_y [expr {[lindex [dict get [strips] south] 3] / 2}]
@@ -123,6 +124,7 @@ foreach pair [partitions] {
             }
             if {[string match BUF* $master] && [llength [$net getITerms]] == 2} {
                 $driver swapMaster [[ord::get_db] findMaster $settings(crossing_driver)]
+                lappend strip_drivers [list $driver $pair]
                 incr drivers
             }
         }
@@ -174,6 +176,22 @@ foreach inst [$block getInsts] {
     }
 }
 puts "place: [llength [lsort -unique $segments]] crossing segments, $drivers strip drivers, $ties tie cells at the bands' spare inputs, $orphans shared tie cells removed"
+
+# Move each strip driver of the north row's ingress from its port's pin to the top of the south strip, under
+# its pin's x. At the pin on the die's edge its segment began 12 um further off and climbed the strip on M5,
+# and 403 band inputs of the south row read over 120 ps in edge-cuts-2, against 199 in release-10, whose
+# placement had drawn the drivers halfway up the strip. The grants' drivers stay at their pins in the north
+# strip, where moved ones crowded the egress clock taps.
+set moved 0
+foreach entry $strip_drivers {
+    lassign $entry driver pair
+    lassign [box_of $pair] px0 py0 px1 py1
+    lassign [$driver getLocation] x y
+    if {[microns $y] >= $py0} continue
+    $driver setLocation $x [dbu [expr {$py0 - $settings(strip_driver_depth)}]]
+    incr moved
+}
+puts "place: $moved of [llength $strip_drivers] strip drivers moved to the top of the south strip"
 
 # Put each register bus relay under its partition's register bus pins, requests under cfg_* and responses under
 # sts_*, and hold it there through the next placement
