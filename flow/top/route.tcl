@@ -1,6 +1,7 @@
 # Global and detailed routing of the top
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 
 set ::clock_tree_built 1
 read_stage [file join $::env(BUILD_DIR) 6_cts.odb] {slow fast}
@@ -41,41 +42,7 @@ for {set round 0} {$round < 2 && [detailed_route_num_drvs] > 0} {incr round} {
 }
 
 # Take up the wires of every net round a violation that is still left, and route those nets anew
-# A crossing that steps one track to meet its partition pin was seen to jog on a free M6 track over the
-# partition with its two V6 cuts too close, and the router did not open that from its own wires. Each further
-# round tears up twice as far round the markers, since one round at 1.5 um was seen to leave two such jogs.
-set reach $settings(reroute_reach)
-for {set round 0} {$round < $settings(reroute_rounds) && [detailed_route_num_drvs] > 0} {incr round} {
-    set markers {}
-    set stream [open $violations]
-    foreach line [split [read $stream] \n] {
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend markers [list [dbu [expr {$x0 - $reach}]] [dbu [expr {$y0 - $reach}]] \
-                [dbu [expr {$x1 + $reach}]] [dbu [expr {$y1 + $reach}]]]
-        }
-    }
-    close $stream
-    global_route -start_incremental -allow_congestion
-    set torn 0
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set box [$wire getBBox]
-        foreach marker $markers {
-            lassign $marker mx0 my0 mx1 my1
-            if {[$box xMin] <= $mx1 && [$box xMax] >= $mx0 && [$box yMin] <= $my1 && [$box yMax] >= $my0} {
-                odb::dbWire_destroy $wire
-                incr torn
-                break
-            }
-        }
-    }
-    global_route -end_incremental -allow_congestion
-    puts "route: [llength $markers] violations left, $torn nets within $reach um of them routed anew"
-    detailed_route -output_drc $violations -droute_time_limit $settings(route_time_limit) -verbose 1
-    set reach [expr {2 * $reach}]
-}
-puts "route: [detailed_route_num_drvs] violations left, in $violations"
+tear_up_violations $violations route
 
 write_verilog [file join $::env(BUILD_DIR) 7_route.v]
 write_stage 7_route

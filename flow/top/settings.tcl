@@ -143,6 +143,11 @@ set settings(crossing_pins) {^u_pair[0-9]+/(feed_|ing_|egr_|qs_|gnt_|crd_)}
 # Scan output wires aim at B0's limit, since the B0 ECO cannot move a cell across a partition to mend them.
 set settings(scan_out_slew) 120
 set settings(slew_rounds) 2
+# Crossing segments still over this slew after the repair get M7 of the layer's next width, with the spacing
+# that a wider wire asks
+set settings(wide_crossing_slew) 138
+set settings(wide_crossing_width) 0.16
+set settings(wide_crossing_spacing) 0.072
 
 # Trunk repeaters: one BUFx16f on the 320 um from the root to the trunk's middle gave 330 ps of slew there.
 # The trunk's middle to its halves and each strip tap to its north tap, about 208 um each, are repeated alike:

@@ -165,6 +165,36 @@ if {!$extracted} {
     extract_stage 10_slew
 }
 
+# Widen the M7 of the slowest crossing segments and route them again
+# A 0.16 um wire has a fifth of the resistance, and five segments at 138 to 145 ps read 71 to 77 ps so. Widened
+# over 130 ps, 76 segments pushed their neighbours off their tracks, up to 159 ps, so only the slowest few are.
+set wide_pins [slew_violators slow $settings(wide_crossing_slew) [file join $::env(BUILD_DIR) 10_slew_wide.rpt]]
+set wide_nets {}
+foreach name $wide_pins {
+    set net [net_of_name $name]
+    if {[on_crossing $net] && [worst_slew $net] > $settings(wide_crossing_slew)} {
+        lappend wide_nets [$block findNet [get_full_name $net]]
+    }
+}
+set wide_nets [lsort -unique $wide_nets]
+puts "slew: [llength $wide_nets] crossing nets over $settings(wide_crossing_slew) ps at SS get M7 of $settings(wide_crossing_width) um"
+if {[llength $wide_nets]} {
+    create_ndr -name crossing_wide -width [list M7 $settings(wide_crossing_width)] \
+        -spacing [list M7 $settings(wide_crossing_spacing)]
+    foreach net $wide_nets {
+        assign_ndr -ndr crossing_wide -net [$net getName]
+    }
+    global_route -start_incremental -allow_congestion
+    reroute {} $wide_nets "wide crossings" 10_slew
+    tear_up_violations [file join $::env(BUILD_DIR) 10_slew_drc.rpt] slew
+    check_placement -verbose
+    global_connect
+    extract_stage 10_slew
+    foreach net $wide_nets {
+        puts [format "slew: %s %.1f ps after widening" [$net getName] [worst_slew [get_nets [$net getName]]]]
+    }
+}
+
 # Figures on the last extraction, at B0's limit and at A0's
 set after [slew_violators slow $settings(slew_limit) [file join $::env(BUILD_DIR) 10_slew_b0.rpt]]
 set others [lmap name $after { expr {[on_crossing [net_of_name $name]] ? [continue] : $name} }]
