@@ -180,15 +180,22 @@ puts "place: [llength [lsort -unique $segments]] crossing segments, $drivers str
 # Move each strip driver of the north row's ingress from its port's pin to the top of the south strip, under
 # its pin's x. At the pin on the die's edge its segment began 12 um further off and climbed the strip on M5,
 # and 403 band inputs of the south row read over 120 ps in edge-cuts-2, against 199 in release-10, whose
-# placement had drawn the drivers halfway up the strip. The grants' drivers stay at their pins in the north
-# strip, where moved ones crowded the egress clock taps.
+# placement had drawn the drivers halfway up the strip. Neighbours in x take two depths in turn, since at one
+# depth the drivers filled a few rows and the top's IR drop peaked among them in release-11. The grants'
+# drivers stay at their pins in the north strip, where moved ones crowded the egress clock taps.
 set moved 0
+set below {}
 foreach entry $strip_drivers {
     lassign $entry driver pair
     lassign [box_of $pair] px0 py0 px1 py1
     lassign [$driver getLocation] x y
     if {[microns $y] >= $py0} continue
-    $driver setLocation $x [dbu [expr {$py0 - $settings(strip_driver_depth)}]]
+    lappend below [list $driver $x $py0]
+}
+foreach entry [lsort -integer -index 1 $below] {
+    lassign $entry driver x py0
+    set depth [lindex $settings(strip_driver_depths) [expr {$moved % [llength $settings(strip_driver_depths)]}]]
+    $driver setLocation $x [dbu [expr {$py0 - $depth}]]
     incr moved
 }
 puts "place: $moved of [llength $strip_drivers] strip drivers moved to the top of the south strip"

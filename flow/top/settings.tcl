@@ -77,8 +77,9 @@ set settings(scan_out_gate) AND2x2_ASAP7_75t_R
 set settings(port_buffer) BUFx2_ASAP7_75t_R
 set settings(repeater) BUFx12f_ASAP7_75t_R
 set settings(crossing_driver) BUFx16f_ASAP7_75t_R
-# The north row's ingress drivers stand this far below the south row's edge, under the relays' rows
-set settings(strip_driver_depth) 3.24
+# The north row's ingress drivers stand at these depths below the south row's edge in turn along x, under the
+# relays' rows
+set settings(strip_driver_depths) {3.24 4.59}
 set settings(tie_low) TIELOx1_ASAP7_75t_R
 set settings(density) 0.60
 set settings(seed) 1
