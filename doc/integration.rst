@@ -8,8 +8,8 @@ places four copies. This page tells you what the block needs from the chip aroun
 Outline and pins
 ----------------
 
-The block is 840.402 um wide and 434.160 um tall, from the top-level layout of run ``release-10`` (commit
-``46a287d``). It holds eight partitions of 198.18 um square in two rows of four, with channels of 9.180 um
+The block is 840.402 um wide and 434.160 um tall, from the top-level layout of run ``release-11`` (commit
+``f686790``). It holds eight partitions of 198.18 um square in two rows of four, with channels of 9.180 um
 between the columns and 11.484 um between the rows.
 
 .. list-table::

@@ -488,6 +488,10 @@ points:
 * A gate on ``scan_mode`` holds each ``scan_out`` low outside test mode, as the RTL ties it.
 * Each ingress and grant input takes its port buffer, a BUFx4, within 6 um of its pin, and each scan output a
   BUFx16f, placed along the edge and fixed like the buffers of the crossing outputs (Drivers).
+* The partition's router takes no cut on V2 to V5 within 0.1 um of the partition's edges, nor on the cut
+  layers next to an edge pin over the pin and 0.1 um beyond it. The top reaches an M5 edge pin through its own
+  V5 on a free M6 track over the pin, which the partition's router cannot see, and a partition cut on the same
+  M5 track one M6 track away would stand 32 nm from it, under the 33 nm of V5 spacing.
 
 Die
 ~~~
@@ -497,7 +501,7 @@ divider and the reset pipeline. A north strip of about 14 um holds the 4,352 egr
 output buffers, and a south strip of about 8 um holds the input buffers. With 182 um partitions the die is
 16 + 4 x 182 + 3 x 12 + 4 = 784 um wide and 8 + 2 x 182 + 12 + 14 = 398 um tall.
 
-As built in run ``release-10`` (commit ``46a287d``), the partitions are 198.18 um square and stand on a
+As built in run ``release-11`` (commit ``f686790``), the partitions are 198.18 um square and stand on a
 0.576 um step, the least common step of the M3 to M7 pitches, so that their pins meet the top's tracks. The
 channels are 9.180 um between the columns and 11.484 um between the rows. The south strip is 12 um, because
 hold buffers and relays pushed port buffers off their pins in 8 um. The die is 840.402 um wide and 434.160 um
@@ -669,6 +673,11 @@ a BUFx12f 120 to 128 ps. A BUFx16f gives about 105 ps. Every driver of a segment
   on the north edge, ``ing_ready`` and credits on the south edge),
 * the top's strip drivers of the north row's ingress and of the south row's grants.
 
+The strip drivers of the north row's ingress stand 3.24 um and 4.59 um below the south row's edge in turn
+along x, under their pins' x and below the rows of the register bus relays, so that their segments start at
+the partition and not 12 um lower at the die's edge, where they climbed the strip on M5. The ports' own wires
+cross the strip instead. The grants' drivers stay at their pins in the north strip.
+
 These nets are held to 120 ps, the B0 limit, already in A0. B0 keeps the pins and the band where they are and
 can only resize cells, and resizing 1,244 drivers a partition, with the cells that legalization moves for
 them, would exceed the 3% of the partition's cells that B0 may move. No other buffer may stand on a
@@ -685,6 +694,10 @@ shorter, about 70 um with a second band in each partition, or the crossing track
 coupling, and both move the partition's pins. A0 keeps the 120 ps rule on these nets, and the crossing pins
 that miss it stand in ``signoff/pending`` with their figures (``runs/release.rst``).
 
+The few segments that still read over 138 ps after the top's slew repair get M7 of 0.16 um, the layer's
+next width, which has a fifth of the resistance and takes five tracks (``runs/wide_crossings.rst``). A
+segment that lost its track to a neighbour at the partition's edge is among them.
+
 Outline
 ^^^^^^^
 
@@ -694,7 +707,7 @@ buffers grow from BUFx2 to BUFx16f, another 145 um\ :sup:`2`. The band's ports g
 (39,170 um\ :sup:`2`), inside the die-area goal of 37,400 to 39,300 um\ :sup:`2`. The top keeps its partition
 columns 40 strap pitches (207.36 um) apart, so the channels between columns narrow to about 9.4 um.
 
-As built in run ``release-10``, the core is 193.86 um square for 54.78% at placement, and the die 198.18 um
+As built in run ``release-11``, the core is 193.86 um square for 54.78% at placement, and the die 198.18 um
 square (39,275 um\ :sup:`2`). The netlist grows by about 22% in placement and the taps add 2%.
 The floorplan counts 17.7% of growth, because counting all of it would put the die over its goal.
 
@@ -709,7 +722,7 @@ to the partition and 1.8% to the top. Macro power is taken as 5 mW for each bank
 Top grid
 ~~~~~~~~
 
-The top grid is sized at the limits' corner, 0.63 V, for the workload's 928 mW (run ``release-10``, whose power
+The top grid is sized at the limits' corner, 0.63 V, for the workload's 928 mW (run ``release-11``, whose power
 comes from the typical corner), so each supply net carries 1.47 A. A partition draws 113.3 mW, 180 mA at
 0.63 V and 4.6 A/mm\ :sup:`2` over its 198.18 um square, and the top's 1.8% is 11.3 mV. Holding the typical
 power at the lower supply overstates the current, because the power falls with the supply.
@@ -766,10 +779,11 @@ ingress input buffers in the south strip, which take their current through the s
 see about 3 mV more than the partition pins.
 
 Solved at 0.63 V with each partition's current spread along its supply pins (``make own-ir``), the routed top
-of run ``release-10`` gives 0.33% (2.1 mV) at the partition pins on both nets, and 0.90% (5.7 mV, VDD) and
-0.87% (5.5 mV, VSS) at the top's cells, at the root of a north tap's tree in the channel between ``u_pair5``
-and ``u_pair6``. Sign-off's IR check, which draws each partition's current at one node, reads 2.36% and 1.84%
-there (``signoff/pending``).
+of run ``release-11`` gives 0.33% (2.1 mV) at the partition pins on both nets, and 0.99% (6.2 mV, VDD) and
+1.02% (6.4 mV, VSS) at the top's cells, at strip drivers of the north row's ingress in the south strip
+(``input1890`` and ``input2519``), which stand under the relays. In run ``release-10``, with those drivers at
+their pins, the top's cells read 0.90% and 0.87%. Sign-off's IR check, which draws each partition's current at
+one node, reads 2.36% and 1.84% at the middle nodes of ``u_pair1`` and ``u_pair0`` (``signoff/pending``).
 
 Timing budgets
 --------------
@@ -965,7 +979,7 @@ is likely near 19,000 cells. With the register bus, the top's register logic is 
 54 in each relay, and each partition's ``pair_csr`` holds 353.
 
 The estimates above did not hold, and the design keeps its eight banks and 96 SRAMs rather than being cut to
-them. As placed in run ``release-10`` (commit ``46a287d``, ``make cell-counts``), each level holds these
+them. As placed in run ``release-11`` (commit ``f686790``, ``make cell-counts``), each level holds these
 standard cells, taps and fill aside. The partition's post-route ECO changed no cell in that run, so the routed
 database that ``make cell-counts`` reads is the layout that sign-off reads.
 
@@ -979,8 +993,8 @@ database that ``make cell-counts`` reads is the layout that sign-off reads.
      - die (8 partitions and the top)
    * - synthesized logic (scan flops and their gates included)
      - 32,454
-     - 10,946
-     - 270,578
+     - 10,707
+     - 270,339
    * - port, strip and crossing buffers
      - 1,201
      - 9,690
@@ -991,35 +1005,35 @@ database that ``make cell-counts`` reads is the layout that sign-off reads.
      - 4,992
    * - timing and slew repair
      - 11,850
-     - 4,374
-     - 99,174
+     - 4,472
+     - 99,272
    * - clock tree
      - 481
-     - 478
-     - 4,326
+     - 383
+     - 4,231
    * - hold repair
      - 2,778
-     - 2,052
-     - 24,276
+     - 1,722
+     - 23,946
    * - scan output gates and buffers
      - 4
      - 40
      - 72
    * - placed in all
      - 49,392
-     - 27,580
-     - 422,716
+     - 27,014
+     - 422,150
    * - estimate
      - 25,000
      - 12,000
      - 212,000
    * - taps and fill
      - 512,027
-     - 1,349,058
+     - 1,351,341
      -
 
 Synthesis gave 33,741 cells for the partition and 9,982 for the top, so the logic alone is 1.3 times the
 partition's estimate and near the top's. Repair, the clock tree, hold repair and the buffers at the ports and
-crossings then add 15,651 cells to each partition and 17,598 to the top, which is more than the top's whole
+crossings then add 15,651 cells to each partition and 17,032 to the top, which is more than the top's whole
 estimate. The planned size of the design is therefore about 420,000 placed cells, twice the estimate of the
 requirements.

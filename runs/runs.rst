@@ -882,6 +882,126 @@ Area is the standard-cell area. Figures that rest on the SRAM models are estimat
      -
      - 1
      - 1,486 moved (5.39%); 1,845 pins over the B0 limits, 4 off the crossings
+   * - ``edge-cuts-0``
+     - ``3727785``
+     - ``sorgue_ibuf``
+     - GDS, own-edge-cuts FAIL
+     -
+     -
+     -
+     -
+     - 1
+     - the layout of ``release-10``; one V5 pair of the two levels at 32.0 nm
+   * - ``edge-cuts-1``
+     - ``3dceb62``
+     - ``sorgue_ibuf``
+     - GDS
+     -
+     -
+     - +1.6
+     -
+     - 2
+     - partition routed clean, no partition cut within reach of a top cut; 2 top V6 jogs left
+   * - ``edge-cuts-2``
+     - ``96676a1``
+     - ``sorgue_ibuf``
+     - GDS, own-edge-cuts PASS
+     - +38.0
+     -
+     - +1.5
+     -
+     - 0
+     - flow's count at the top's last stage
+   * - ``strip-drivers-1``
+     - ``96676a1``
+     - ``sorgue_ibuf``
+     - GDS
+     -
+     -
+     - -2.6
+     -
+     - 0
+     - every strip driver beside its partition: 992 pins over 120 ps, a clock leaf at 238.9 ps
+   * - ``strip-drivers-2``
+     - ``96676a1``
+     - ``sorgue_ibuf``
+     - GDS
+     -
+     -
+     -
+     -
+     - 0
+     - ingress drivers in the south strip's top row: 1,050 pins, relay clock leaves at 206 and 299 ps
+   * - ``strip-drivers-3``
+     - ``f4441ec``
+     - ``sorgue_ibuf``
+     - GDS
+     - +43.6
+     -
+     - +2.4
+     -
+     - 0
+     - ingress drivers 3.24 um below the south row: 1,043 pins over 120 ps at the flow's count
+   * - ``strip-drivers-4``
+     - ``f4441ec``
+     - ``sorgue_ibuf``
+     - GDS
+     - -6.9
+     -
+     - +2.4
+     -
+     - 0
+     - ingress drivers 6.0 um below the south row: 1,161 pins
+   * - ``sorgue-top-f4441ec``
+     - ``f4441ec``
+     - ``sorgue_ibuf``
+     - sign-off --record, SIGNOFF OPEN
+     - +44.3
+     - 0
+     - +2.2
+     -
+     - 0
+     - 1,025 crossing pins over 120 ps, worst 145.0 ps; own IR 1.03%, 1.08%
+   * - ``wide-crossings-0``
+     - ``f4441ec`` and an edit
+     - ``sorgue_ibuf``
+     - slew stage
+     - +42.7
+     -
+     - -8.0
+     -
+     - 0
+     - every crossing net over its limit widened (1,035): worst pin 493.8 ps
+   * - ``wide-crossings-1``
+     - ``f4441ec`` and an edit
+     - ``sorgue_ibuf``
+     - slew stage
+     - +43.6
+     -
+     - +2.4
+     -
+     - 0
+     - 5 nets over 138 ps widened, 71 to 77 ps after; worst 136.9 ps, 1,035 pins
+   * - ``wide-crossings-2``
+     - ``f4441ec`` and an edit
+     - ``sorgue_ibuf``
+     - slew stage
+     - +43.5
+     -
+     - +2.5
+     -
+     - 3
+     - 76 nets over 130 ps widened: worst 159.2 ps, 906 pins
+   * - ``strip-drivers-5``
+     - ``f686790``
+     - ``sorgue_ibuf``
+     - GDS
+     - +46.9
+     -
+     - +2.8
+     -
+     - 0
+     - two driver depths, 8 nets widened: 1,057 pins, worst 139.8 ps; own IR 0.99%, 1.02%
 
 Records
 -------
@@ -910,3 +1030,6 @@ Records
    pair_inputs
    crossing_inputs
    recovery
+   edge_cuts
+   strip_drivers
+   wide_crossings
