@@ -55,3 +55,7 @@ whatever the rerouted nets leave.
 
 A 0.16 um wire needs five M7 tracks, so only the few slowest segments can have it. The threshold of 138 ps
 stays, and ``strip-drivers-5`` carries it into the layout of ``release-11``.
+
+Sign-off's routing check passes on the layout of ``release-11`` in A0 and B0, with the note that nets with a
+non-default rule were held to the LEF's spacing and not to the rule's 0.072 um. DRC found no marker in A0,
+on the 748 of 3,740 windows that its deck drew, which need not hold a wide segment.

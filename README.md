@@ -8,7 +8,7 @@ AXI4-Lite registers and the clock divider: 96 SRAMs in all.
 
 ![Routed partition ibuf_pair](doc/images/ibuf_pair.png)
 
-The picture is the routed partition `ibuf_pair` of run `release-10` (`runs/release.rst`, commit `46a287d`),
+The picture is the routed partition `ibuf_pair` of run `release-11` (`runs/release.rst`, commit `f686790`),
 drawn by `flow/picture.tcl` from its final DEF and scaled as `make pictures` does: eight 64x256 banks in three
 columns, the four link RAMs near the north edge, and the two datapath channels. `doc/images/sorgue_ibuf.png`
 is the routed top of the same run, drawn the same way.
@@ -28,80 +28,81 @@ bad flit. The core copy of `axil_rst_n` loads only at `axil_clk` edges, so that 
 its path holds in every case.
 
 **State: the design is not signed off.** Both partition revisions sign off. The top does not, in either
-revision: its setup, hold, LVS and routing pass, as do the A0 flat check and every A0 own check, but its
-DRC check finds one via spacing marker, the crossings' slew and the IR check's `tool:` rows stay open, and the
-B0 flat check misses hold on egress output ports.
-Every figure below comes from run `release-10`, `make signoff` from a clean checkout of commit `46a287d`
-(`runs/release.rst`), unless a row names another run. The B0 top's sign-off run read the pending rows of
-commit `1b7fe9c`, which only drops the two setup rows under which the A0 top's run had found nothing. Later
-commits change records and documents only.
+revision, though only open rows keep it back: its setup, hold, DRC, LVS and routing pass, as do the A0 flat
+check and every A0 own check, and the crossings' slew and the IR check's `tool:` rows stay open. In B0 the flat check's hold (-0.7 ps) stays open too. Against `release-10`, the own IR figure and B0's pins off the crossings read worse, and every other listed figure better.
+Every figure below comes from run `release-11` (`runs/release.rst`), unless a row names another run. Its
+partition steps are `make signoff`'s on a clean checkout of commit `f4441ec`: the partition's layout, views,
+both partition recording runs and the proof of the reset copy. Its top steps (the top's layout, both top
+sign-off runs, the B0 top ECO, the own checks and the B0 checks) were run on the same build at commit
+`f686790`, which changes only the top's placement and slew stage, so that the partition's layout and sign-off
+runs stand as they were. `f686790` is the commit of the last finished layout; later commits change records
+and documents only.
 
 | configuration | run, commit | verdict |
 |---|---|---|
-| `ibuf_pair` (A0), recording run | `release-10`, `46a287d` | SIGNOFF PASS, 28 checks |
-| `ibuf_pair_b0` (B0), recording run | `release-10`, `46a287d` | SIGNOFF PASS, 29 checks |
-| `sorgue_ibuf` (A0), recording run | `release-10`, `46a287d` | SIGNOFF FAIL: 25 checks pass, LVS, routing, clocks, levels and goals among them; failed: DRC (one V5 spacing marker) and slack, on the stale pending row alone (setup +20.7 ps, hold +1.9 ps); open: electrical and IR on their `signoff/pending` rows |
-| `sorgue_ibuf` (A0), slack alone (`--only parasitics,slack`) | `release-10` layout, `1b7fe9c` | SIGNOFF PARTIAL, both checks pass |
-| `sorgue_ibuf_b0` (B0), recording run | `release-10`, pending rows of `1b7fe9c` | SIGNOFF FAIL: 27 checks pass, frozen, slack, LVS and routing among them; failed: DRC (the same V5 marker); open: electrical and IR |
+| `ibuf_pair` (A0), recording run | `release-11`, `f4441ec` | SIGNOFF PASS, 28 checks |
+| `ibuf_pair_b0` (B0), recording run | `release-11`, `f4441ec` | SIGNOFF PASS, 29 checks |
+| `sorgue_ibuf` (A0), recording run | `release-11`, `f686790` | SIGNOFF OPEN: 27 checks pass, DRC, LVS, routing, slack, clocks, levels and goals among them; open: electrical (crossing slew) and IR, on their `signoff/pending` rows |
+| `sorgue_ibuf_b0` (B0), recording run | `release-11`, `f686790` | SIGNOFF OPEN: 28 checks pass, frozen, DRC, LVS, routing, slack and clocks among them; open: electrical (slew) and IR, on their `signoff/pending` rows |
 | release runs (`--release`) of either level | not made on this layout | the last, in `release-3`, passed the partition and failed the top |
 
-All ten own checks passed, and four of the five B0 checks: the B0 flat check failed hold at FF. The proof of
-the reset copy passed.
-`make signoff` took 2 hours 31 minutes on 15 cores, with the B0 top's run after the A0 top's, since two top runs side
-by side ran out of the 47 GB of memory in `release-6`. Releases 1.0 and 1.1 were recorded at commits
-`4d75beb` (`release-3`) and `4842c0b` (`release-4`), neither signed off.
+All eleven own checks passed, among them the new check of the cut spacing between the two levels
+(`own-edge-cuts`), and 5 of the 6 B0 checks (the B0 flat check fails on hold, below). The proof of the reset copy passed. The top's DRC marker of `release-10` is mended: the partition's router keeps
+its cuts off its edges and off the ends of its edge pins (`runs/edge_cuts.rst`). Releases 1.0 and 1.1 were
+recorded at commits `4d75beb` (`release-3`) and `4842c0b` (`release-4`), neither signed off.
 
 ## Targets and results
 
 | target | specification | A0 | B0 | run, commit |
 |---|---|---|---|---|
-| sustained rate per port, in and out | at least 833 flits per 1,000 cycles | 833 (1,000 on one queue) | 833 | `release-10` bench |
-| cut-through, grant held | at most 9 cycles | 7 | 7 | `release-10` bench |
-| credit return | at most 4 cycles | 0 | 0 | `release-10` bench |
+| sustained rate per port, in and out | at least 833 flits per 1,000 cycles | 833 (1,000 on one queue) | 833 | `release-11` bench |
+| cut-through, grant held | at most 9 cycles | 7 | 7 | `release-11` bench |
+| credit return | at most 4 cycles | 0 | 0 | `release-11` bench |
 | VLs 1 to 3 after a bad sideband flit, VL 0 stopped | keep moving | 499 of 500 flits per 1,000 cycles a port | | bench run `sb_recovery`, `runs/recovery.rst` |
-| partition setup at SS, extracted | 0 or better | +14.4 ps | +14.4 ps | `release-10` |
-| partition hold at FF, extracted | 0 or better, 10 ps of uncertainty in B0 | +9.2 ps | +4.2 ps | `release-10` |
-| partition max transition | 160 ps (B0 120 ps), 120 ps on crossing nets | met | met, worst 107.1 ps at the ECO's count | `release-10` |
-| partition IR drop | 1.2% | 0.65% | the same | `release-10` |
-| partition clock skew, port skew | within the 100 ps through the hierarchy | 22.6 ps, 14.6 ps | the same | `release-10` |
-| partition die | 37,400 to 39,300 um2 | 39,275 um2 (198.18 um square) | the same | `release-10` |
-| partition utilization | 54% | 54.78% of the 193.86 um core at placement | | own check, `release-10` |
-| coverage, mutants (partition) | 90% lines and branches, 85% of mutants | 100%, 98.1%, 26 of 30 (86.7%), 20 of 20 control | the same | `release-10` |
-| mutants (top, register block included) | 85% of mutants, 70% of control mutants | 100%, 100% | 100%, 100% | `release-10` |
-| B0 cells moved in the partition | at most 3% | | 15 of 49,392 (0.03%): 11 added, 4 resized; at the top, which has no such limit, 1,486 of 27,580 (5.39%): 1,474 added, 12 resized | B0 check, `release-10` |
-| B0 logic equal to A0, no flop added | proved at both levels | | passes | B0 check, `release-10` |
-| top setup at SS, extracted | 0 or better | +20.7 ps (`gnt_queue[20]` into `u_pair2`) | +20.7 ps | `release-10` |
-| top hold, extracted | 0 or better, 10 ps of uncertainty in B0 | +1.9 ps | +4.3 ps | `release-10` |
-| top max transition | 160 ps (B0 120 ps), 120 ps on crossing nets and the block's ports | 1,364 crossing pins over 120 ps (worst 143.1 ps, none over 160 ps); no other pin over its limit | 1,845 pins, 4 of them off the crossings (up to 123.9 ps); worst crossing pin 143.1 ps | `release-10` |
-| top IR drop | 1.8% of 0.63 V | sign-off: 2.36% VDD, 1.84% VSS, each at a partition's middle node (`tool:` rows); own check: 0.90% and 0.87% at the top's cells, 0.33% at the partition pins | sign-off: the same | `release-10` |
-| skew through the hierarchy | at most 100 ps | 56.6 ps at SS, 51.1 ps at FF over 64,423 registers | the same | own check, `release-10` |
-| flat timing, both levels | 0 or better | setup +20.8 ps at SS, hold +1.7 ps at FF | setup +20.8 ps; hold -8.0 ps at FF on 1,996 egress output ports (missed) | own check, `release-10` |
-| top hold cells | at most 10% of cell area | 3.48% at the top, 2.24% in the partition | 5.95% at the top, 2.24% in the partition | own check, `release-10` |
-| SLVT share | at most 28% of cells | 0% at both levels | | own check, `release-10` |
-| channels between partitions | at most 12 um | 9.180 um between columns, 11.484 um between the rows | | own check, `release-10` |
-| top DRC, routing, LVS | no violation | DRC: one V5.S.1-2-3 marker on 748 of 3,740 windows (missed); no router violation, open or short; LVS passes | DRC: the same marker (missed); routing and LVS pass | `release-10` |
-| top die | at most 368,500 um2 | 364,869 um2 (840.402 x 434.160 um) | | `release-10` |
-| power on the workload | | 113.3 mW a partition (estimate), 928.0 mW for the block | | `release-10` |
+| partition setup at SS, extracted | 0 or better | +14.3 ps | +14.3 ps | `release-11` |
+| partition hold at FF, extracted | 0 or better, 10 ps of uncertainty in B0 | +9.4 ps | +4.4 ps | `release-11` |
+| partition max transition | 160 ps (B0 120 ps), 120 ps on crossing nets | met | met, worst 107.8 ps at the ECO's count | `release-11` |
+| partition IR drop | 1.2% | 0.65% | the same | `release-11` |
+| partition clock skew, port skew | within the 100 ps through the hierarchy | 22.7 ps, 14.9 ps | the same | `release-11` |
+| partition die | 37,400 to 39,300 um2 | 39,275 um2 (198.18 um square) | the same | `release-11` |
+| partition utilization | 54% | 54.78% of the 193.86 um core at placement | | own check, `release-11` |
+| coverage, mutants (partition) | 90% lines and branches, 85% of mutants | 100%, 98.1%, 26 of 30 (86.7%), 20 of 20 control | the same | `release-11` |
+| mutants (top, register block included) | 85% of mutants, 70% of control mutants | 100%, 100% | 100%, 100% | `release-11` |
+| B0 cells moved in the partition | at most 3% | | 14 of 49,392 (0.03%): 10 added, 4 resized; at the top, which has no such limit, 1,265 of 27,014 (4.68%): 1,255 added, 10 resized | B0 check, `release-11` |
+| B0 logic equal to A0, no flop added | proved at both levels | | proved at both levels; no flop added or removed | B0 check, `release-11` |
+| top setup at SS, extracted | 0 or better | +47.4 ps (`gnt_queue[21]` into `u_pair2`) | +46.4 ps (`gnt_queue[21]` into `u_pair2`) | `release-11` |
+| top hold, extracted | 0 or better, 10 ps of uncertainty in B0 | +2.2 ps (`ing_flit[1143]` into `u_pair2`) | +4.1 ps (`u_pair4` into the egress register of `egr_flit[2716]`) | `release-11` |
+| top max transition | 160 ps (B0 120 ps), 120 ps on crossing nets and the block's ports | 1,046 crossing pins over 120 ps (worst 139.7 ps, none over 160 ps); no other pin over its limit | 1,275 crossing pins over their limits (worst 139.8 ps), 6 pins off the crossings (worst 132.5 ps) | `release-11` |
+| top IR drop | 1.8% of 0.63 V | sign-off: 2.36% VDD, 1.84% VSS, each at a partition's middle node (`tool:` rows); own check: 0.99% and 1.02% at the top's cells, 0.33% at the partition pins | sign-off: 2.36%, 1.84%, as in A0 (`tool:` rows); own check not run on B0 | `release-11` |
+| skew through the hierarchy | at most 100 ps | 66.1 ps at SS, 54.1 ps at FF over 64,423 registers | 66.6 ps at SS, 54.5 ps at FF | own check, `release-11` |
+| flat timing, both levels | 0 or better | setup +39.2 ps at SS, hold +2.6 ps at FF | setup +39.1 ps, hold -0.7 ps at FF on 152 egress output ports | own check, `release-11` |
+| top hold cells | at most 10% of cell area | 2.89% at the top, 2.24% in the partition | 5.09% at the top, 2.24% in the partition | own check, `release-11` |
+| SLVT share | at most 28% of cells | 0% at both levels | | own check, `release-11` |
+| channels between partitions | at most 12 um | 9.180 um between columns, 11.484 um between the rows | | own check, `release-11` |
+| cut spacing between the levels | no pair within the kit's spacing | none, over all eight partition copies | none | own check, `release-11` |
+| top DRC, routing, LVS | no violation | pass; no router violation, open or short | pass; no router violation, open or short | `release-11` |
+| top die | at most 368,500 um2 | 364,869 um2 (840.402 x 434.160 um) | | `release-11` |
+| power on the workload | | 113.3 mW a partition (estimate), 927.5 mW for the block | | `release-11` |
 
 Figures that rest on the SRAM models, whose Liberty is typical only, are estimates.
 
 ### Cells
 
-Placed standard cells of run `release-10` (`make cell-counts`), taps and fill aside, against the
+Placed standard cells of run `release-11` (`make cell-counts`), taps and fill aside, against the
 requirements' estimates. The design keeps its eight banks, so the specification's planned size is corrected
 to these counts (`doc/spec.rst`, Sizes). The limits file's size check counts the partition's 33,741
 synthesized cells against its 50,000.
 
 | kind | `ibuf_pair` | `sorgue_ibuf` | die |
 |---|---|---|---|
-| synthesized logic | 32,454 | 10,946 | 270,578 |
+| synthesized logic | 32,454 | 10,707 | 270,339 |
 | port, strip and crossing buffers | 1,201 | 9,690 | 19,298 |
 | feedthrough buffers | 624 | 0 | 4,992 |
-| timing and slew repair | 11,850 | 4,374 | 99,174 |
-| clock tree | 481 | 478 | 4,326 |
-| hold repair | 2,778 | 2,052 | 24,276 |
+| timing and slew repair | 11,850 | 4,472 | 99,272 |
+| clock tree | 481 | 383 | 4,231 |
+| hold repair | 2,778 | 1,722 | 23,946 |
 | scan output gates and buffers | 4 | 40 | 72 |
-| placed in all | 49,392 | 27,580 | 422,716 |
+| placed in all | 49,392 | 27,014 | 422,150 |
 | estimate | 25,000 | 12,000 | 212,000 |
 
 ## Using the repository
@@ -128,46 +129,47 @@ versions and the steps they run. The ASAP7 platform is read from `$FLOW_HOME/pla
 | `make release` | the release runs of both A0 levels, on the build that `make signoff` left |
 | `make handoff` | the hand-off views of both revisions and levels (`doc/integration.rst`) |
 
-The test command is `make check`. `.ci/run` passed at commit `46a287d` in a clean clone with an empty HOME,
-in 878 s on this machine beside `make signoff`; later commits change records, documents and pending rows only. `make signoff` builds both levels to GDS in about 25 minutes on 15 cores, and its
-sign-off runs take most of the rest, 2 hours 31 minutes in all in `release-10`: each top run takes about an
-hour on 12 cores, most of it in DRC, and the B0 top's run follows the A0 top's, since two top runs side by
-side ran out of memory in `release-6` (one process held 23 GB).
+The test command is `make check`. `.ci/run` passed at commit `f686790` in a clean clone with an empty HOME,
+in 1,990 s on this machine beside the B0 top's sign-off run; later commits change records, documents and pending
+rows only. `make signoff` builds both levels to GDS in about 25 minutes on 15 cores, and its sign-off runs
+take most of the rest. In `release-11` the two partition runs took 47 and 63 minutes side by side, and each
+top run about two hours on 12 cores, most of it in DRC. The B0 top's run follows the A0 top's, since two top
+runs side by side ran out of memory in `release-6` (one process held 23 GB).
 
 ## Open items
 
 Each miss of a sign-off run or an own check stands in `signoff/pending` with its figure and cause.
 
-- Top DRC: one V5.S.1-2-3 marker at (140.98, 210.16) in `release-10`, on `u_pair0`'s north pin
-  `egr_flit[417]`, in A0 and B0 alike. The partition's router reaches that M5 pin from M6 through a V5 cut 0.15 um
-  inside the partition's edge, and the top drops its own V5 onto the same pin 64 nm away, 32 nm apart against
-  the rule's 33 nm. No other net of the routed partition has a V5 cut within 0.3 um of its north edge, but the
-  pin stands in all eight partitions, and the deck ran on 748 of 3,740 windows. Keeping the partition's V5
-  and M6 off the ends of its edge pins needs a new layout of both levels, which was not made.
 - Top slew, A0 and B0. The crossings are held to 120 ps, B0's limit, because B0 cannot move their pins, and
-  1,364 crossing pins miss it at SS in A0 (worst 143.1 ps, none over A0's 160 ps); every A0 pin over its
-  limit is a crossing pin. B0 reads 1,845 pins, 4 of them off the crossings: two repair buffers' inputs at
-  121.5 and 121.4 ps and two egress register inputs at the end of a crossing, up to 123.9 ps. The M7 segment
-  itself sets the slew: a strip driver's BUFx16f with 28.5 ps at its output reaches a band 98 um away at
-  116.6 ps (`doc/spec.rst`, Drivers, and review row R24). Meeting 120 ps needs shorter segments, with a second
-  band in each partition, or the crossing tracks spread, and both move the partition's pins. Three attempts
-  stand behind this: wide M7 wires (57,807 router violations), the band of BUFx16f feedthroughs, and the edge
-  pins moved under the top's M6 tracks (`runs/feedthrough.rst`). The ingress and grant port buffers held at
-  the pins since `release-10` took the pins over 160 ps away (`runs/crossing_inputs.rst`).
+  1,046 crossing pins miss it at SS in A0 (963 band inputs and 74 ingress pins of the north row, 9 band inputs
+  of the south row; worst `u_pair7/feed_north_in[484]` 139.7 ps, none over A0's 160 ps); every A0 pin over
+  its limit is a crossing pin. In B0, 1,275 crossing pins miss the 111.6 to 120 ps that the B0 partition views give them (worst
+  `u_pair4/feed_north_in[134]` 139.8 ps), and six pins off the crossings miss 120 ps: three repair buffers'
+  inputs on nets that span over 100 um (`load_slew11345/A` 132.5 ps the worst), for which the ECO found no
+  driver size that meets its target where they stand, and three egress register inputs at the end of a
+  crossing, up to 123.4 ps. In `release-10` four pins off the crossings missed, the worst at 123.9 ps; the
+  three repair buffers' nets first read over 120 ps in A0 with the drivers at two depths (`strip-drivers-5`). The M7 segment itself sets the slew: a strip driver's BUFx16f
+  with 28.5 ps at its output reaches a band 98 um away at 116.6 ps (`doc/spec.rst`, Drivers, and review row
+  R24). Meeting 120 ps needs shorter segments, with a second band in each partition, or the crossing tracks
+  spread, and both move the partition's pins. Three attempts stand behind this: wide M7 on every crossing
+  (57,807 router violations), the band of BUFx16f feedthroughs, and the edge pins moved under the top's M6
+  tracks (`runs/feedthrough.rst`). Wide M7 does serve the few slowest segments: the eight over 138 ps now
+  read 68 to 85 ps at the flow's count, while widening the 76 over 130 ps pushed their neighbours off their
+  tracks (`runs/wide_crossings.rst`). Against `release-10` (1,364 pins, worst 143.1 ps) both figures are
+  lower.
 - Top IR drop: sign-off's IR check draws each partition's current at one node in the partition's middle, so
-  it reads 2.36% (VDD, `u_pair1`) and 1.84% (VSS, `u_pair0`) there in `release-10`, in A0 and B0 alike (the
-  `tool:` rows of `signoff/pending`; tried again in this run, as before). `make own-ir` stands in: with each
-  partition's current spread over its supply pins in the same grid, at the SS corner's 0.63 V, it reads 0.90%
-  and 0.87% at the top's cells and 0.33% at the partition pins (`checks/README.rst`). Its power is the
-  workload's at the typical corner held at 0.63 V, which overstates the current.
-- The B0 top ECO moved 1,486 of 27,580 (5.39%) of the top's cells, most of them hold cells for B0's 10 ps of
-  uncertainty on the crossings that reach the partitions straight from the top's ports, which the top now pads.
-  The requirements limit the moved cells of each partition, where B0 moved 0.03%.
-- B0 flat hold: -8.0 ps at FF on 1,996 egress output ports (`egr_flit[1320]` the worst), from the top's
-  egress registers straight to the ports, counted from the top's own registers' mean arrival with B0's 10 ps
-  of uncertainty. The B0 top's sign-off reads hold +4.3 ps on the same layout, output holds included, and the
-  A0 flat check passes at +1.7 ps. The difference between the flat check's port reference and sign-off's on
-  these paths was not traced in this run.
+  it reads 2.36% (VDD, `u_pair1`) and 1.84% (VSS, `u_pair0`) there in `release-11`, as in earlier runs (the
+  `tool:` rows of `signoff/pending`, tried again in this run). `make own-ir` stands in: with each partition's
+  current spread over its supply pins in the same grid, at the SS corner's 0.63 V, it reads 0.99% and 1.02% at
+  the top's cells and 0.33% at the partition pins (`checks/README.rst`), within the top's 1.8%. This is worse
+  than the 0.90% and 0.87% of `release-10`. The worst cells are the north row's ingress drivers, which now
+  stand in the south strip near their partitions; spreading them over two depths took only 4% to 6% off
+  their drop, and what sets it was not found (`runs/strip_drivers.rst`). Its power is the workload's at the
+  typical corner held at 0.63 V, which overstates the current.
+- B0 flat timing: hold -0.7 ps at FF on 152 egress output ports (worst `egr_flit[3847]`), counted from the
+  top's own registers with B0's 10 ps of uncertainty, where sign-off's B0 top reads +4.1 ps on the same layout
+  and the A0 flat check passes at +2.6 ps. The difference in the port reference on these paths was not traced.
+  It stands in `signoff/pending` (`b0-flat-timing`); `release-10` read -8.0 ps.
 - No release run (`--release`) was made on this layout. The last, in `release-3`, passed the partition and
   ended SIGNOFF FAIL at the top, where an open item fails under the release bars.
 - Flat timing counts the port budgets from the top's own registers, as the top's sign-off does. Counted from
@@ -178,6 +180,7 @@ Each miss of a sign-off run or an own check stands in `signoff/pending` with its
 - The limits files give the partition a size of 50,000 cells and the top 24,000, where the requirements
   estimate 25,000 and 12,000. Sign-off's size check passes against either, and the placed counts above stand
   against the requirements' estimates. The item stands in `signoff/pending`.
+- No ECO or metal patch was written for the DRC marker of `release-10`, so none is kept in the tree.
 
 ## Documents
 
